@@ -1,0 +1,225 @@
+Units and internal interfaces
+=============================
+
+The top level ``snowpack_top`` has one parameter, ``VARIANT`` (0 waveform, 1 pulse). It contains the shell and one ``variant_core``. The port list of ``variant_core`` is the same in both variants, so the shell netlist does not depend on the variant.
+
+Top-level ports
+---------------
+
+LVDS inputs are declared by their positive leg. The negative leg is implied by the I/O standard.
+
+.. table:: Top-level ports
+
+   ========================= ===== ====== ====================================================
+   Port                      Width Dir    Function
+   ========================= ===== ====== ====================================================
+   ``clk_sample``            1     in     80 MHz sample clock copy, LVCMOS25
+   ``clk25``                 1     in     25 MHz oscillator
+   ``adc_a_dco``             1     in     ADC A bit clock, 280 MHz, LVDS25
+   ``adc_a_fco``             1     in     ADC A frame clock lane, LVDS25
+   ``adc_a_data``            16    in     ADC A lanes, channel ``c`` on lanes ``2c`` and ``2c+1``
+   ``adc_b_dco``             1     in     ADC B bit clock
+   ``adc_b_fco``             1     in     ADC B frame clock lane
+   ``adc_b_data``            16    in     ADC B lanes, channels 8 to 15
+   ``adc_sclk``              1     out    ADC SPI clock
+   ``adc_sdio``              1     inout  ADC SPI data, three-wire
+   ``adc_a_csb``             1     out    ADC A SPI select, active low
+   ``adc_b_csb``             1     out    ADC B SPI select, active low
+   ``adc_pdwn``              1     out    ADC power-down, active high
+   ``sdram_clk``             1     out    forwarded SDRAM clock
+   ``sdram_cke``             1     out
+   ``sdram_ras_n``           1     out
+   ``sdram_cas_n``           1     out
+   ``sdram_we_n``            1     out    chip select is tied low on the board
+   ``sdram_ba``              2     out
+   ``sdram_a``               13    out
+   ``sdram_dqm``             4     out
+   ``sdram_dq``              32    inout
+   ``eth_rxc``               1     in     RGMII receive clock, 125 MHz
+   ``eth_rx_ctl``            1     in
+   ``eth_rxd``               4     in
+   ``eth_txc``               1     out    RGMII transmit clock
+   ``eth_tx_ctl``            1     out
+   ``eth_txd``               4     out
+   ``eth_mdc``               1     out
+   ``eth_mdio``              1     inout
+   ``eth_rst_n``             1     out    PHY reset
+   ``flash_cs_n``            1     out    configuration flash, clock through ``USRMCLK``
+   ``flash_mosi``            1     out
+   ``flash_miso``            1     in
+   ``flash_wp_n``            1     out
+   ``trig_out``              1     out    trigger-out, from an I/O register
+   ``reboot_n``              1     out    to ``PROGRAMN``, open drain
+   ``led``                   4     out
+   ========================= ===== ====== ====================================================
+
+Clocks and resets
+-----------------
+
+.. table:: Clock domains
+
+   ================= ========= ============================================
+   Clock             Frequency Reset (active high, synchronous release)
+   ================= ========= ============================================
+   ``cap_l_clk``     140 MHz   ``cap_l_rst``
+   ``cap_r_clk``     140 MHz   ``cap_r_rst``
+   ``proc_clk``      80 MHz    ``proc_rst``
+   ``eth_rx_clk``    125 MHz   ``eth_rx_rst``
+   ``eth_tx_clk``    125 MHz   ``eth_tx_rst``
+   ``sys_clk``       100 MHz   ``sys_rst``
+   ================= ========= ============================================
+
+Every reset is asserted asynchronously and released synchronously to its own clock by ``reset_sync``. A module that receives a reset treats it as synchronous to its clock.
+
+Common modules
+--------------
+
+These modules live in ``rtl/common`` and are used by every unit.
+
+.. table:: Common modules
+
+   ===================== ===============================================================================
+   Module                Ports and behavior
+   ===================== ===============================================================================
+   ``reset_sync``        ``clk, arst_in -> rst_out``. Asynchronous assert, release after 3 edges.
+   ``sync_bit``          ``#(STAGES=2) clk, d -> q``. Plain synchronizer for a level.
+   ``toggle_xfer``       ``#(W)`` ``src_clk, src_rst, src_valid, src_data[W], -> src_ready``;
+                         ``dst_clk, dst_rst -> dst_valid (pulse), dst_data[W]``. Toggle handshake that
+                         holds data stable until acknowledged. Each end holds itself in reset while the
+                         other end is in reset, seen through a synchronizer, and both ends leave reset
+                         with equal toggles. ``src_ready`` is low while either end is in reset.
+   ``settings_copy``     ``#(W)`` ``src_clk, src_rst, src_data[W]``; ``dst_clk, dst_rst -> dst_data[W],
+                         dst_loaded``. Copies a snapshot of ``src_data`` to ``dst_data`` continuously, one
+                         round trip of the handshake at a time. ``dst_loaded`` rises after the first copy
+                         following a release of either reset. A write in ``src_clk`` is therefore seen in
+                         ``dst_clk`` within two round trips, and every setting is copied again at every
+                         release of the far reset.
+   ``status_bridge``     ``#(AW)`` ``sys_clk, sys_rst, req_valid, req_addr[AW] -> req_ready, req_error,
+                         rsp_data[32]``; ``far_clk, far_rst -> far_addr[AW], far_strobe``,
+                         ``far_data[32]``. One read at a time into another domain. The answer comes with
+                         ``req_ready``. While the far end is in reset the read ends at once with
+                         ``req_error``. A read abandoned by the bus (``req_valid`` dropped) is finished
+                         and its answer discarded, and answers are tagged so a late answer is never taken
+                         for a later read.
+   ``async_fifo``        ``#(W, DEPTH_LOG2)`` Gray-coded pointers, distributed RAM. ``wr_clk, wr_rst,
+                         wr_en, wr_data -> wr_full, wr_level``; ``rd_clk, rd_rst, rd_en -> rd_data,
+                         rd_empty, rd_level``. Each end is held in reset while the other is.
+   ``async_fifo_ebr``    The same with block RAM storage.
+   ===================== ===============================================================================
+
+Register bus
+------------
+
+The register bridge is the only bus master. The bus runs in ``sys_clk`` and carries one access at a time.
+
+.. table:: Master port (bridge to decoder)
+
+   ================ ===== ====== ===============================================================
+   Signal           Width Dir    Function
+   ================ ===== ====== ===============================================================
+   ``rb_valid``     1     m->s   held until ``rb_ready``
+   ``rb_write``     1     m->s
+   ``rb_addr``      14    m->s   word address, bits 15 to 2 of the byte address
+   ``rb_wdata``     32    m->s
+   ``rb_ready``     1     s->m   one-cycle end of the access
+   ``rb_status``    2     s->m   0 done, 1 bus timeout, 2 peer in reset
+   ``rb_rdata``     32    s->m   read data, with ``rb_ready``
+   ================ ===== ====== ===============================================================
+
+The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0.
+
+.. table:: Page port (decoder to page)
+
+   ================ ===== ====== ===============================================================
+   Signal           Width Dir    Function
+   ================ ===== ====== ===============================================================
+   ``pg_valid``     1     d->p   access to this page, held until ``pg_ready`` or a timeout
+   ``pg_write``     1     d->p
+   ``pg_addr``      9     d->p   word offset in the page, bits 10 to 2
+   ``pg_wdata``     32    d->p
+   ``pg_ready``     1     p->d   one-cycle end of the access
+   ``pg_error``     1     p->d   with ``pg_ready``, a status read of a domain in reset
+   ``pg_rdata``     32    p->d   read data, with ``pg_ready``
+   ================ ===== ====== ===============================================================
+
+A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``.
+
+Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
+
+Register descriptions
+---------------------
+
+Every page is described in ``regs/`` by one YAML file. ``tools/regmap.py`` reads them, checks them and writes ``rtl/gen/regmap_pkg.sv`` and ``doc/gen/registers.rst``. A page module takes its offsets and reset values from ``regmap_pkg``.
+
+Event buffer producer port
+--------------------------
+
+Every producer of records (the event builder, the epoch marker writer, list mode and histogram dumps) owns one producer port of ``event_dma`` in ``sys_clk``.
+
+.. table:: Producer port
+
+   ==================== ===== ====== ============================================================
+   Signal               Width Dir    Function
+   ==================== ===== ====== ============================================================
+   ``prod_req``         1     p->d   request for space, held until ``prod_grant`` or ``prod_refuse``
+   ``prod_req_words``   24    p->d   size of the record in words, stable while ``prod_req``
+   ``prod_grant``       1     d->p   one-cycle pulse, the space is reserved
+   ``prod_refuse``      1     d->p   one-cycle pulse, no space, nothing is kept
+   ``prod_valid``       1     p->d   record word, only after a grant
+   ``prod_data``        32    p->d
+   ``prod_ready``       1     d->p
+   ``prod_abort``       1     p->d   one-cycle pulse, abandons the granted record
+   ==================== ===== ====== ============================================================
+
+A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM.
+
+Stream port
+-----------
+
+``event_dma`` hands committed words in ring order to the stream packetizer with ``stream_valid``, ``stream_data[31:0]`` and ``stream_ready``. The packetizer finds record boundaries from the record headers.
+
+SDRAM controller port
+---------------------
+
+.. table:: Command port (DMA to controller)
+
+   ==================== ===== ====== ============================================================
+   Signal               Width Dir    Function
+   ==================== ===== ====== ============================================================
+   ``cmd_valid``        1     d->c
+   ``cmd_ready``        1     c->d
+   ``cmd_write``        1     d->c
+   ``cmd_addr``         24    d->c   word address: bank 23:22, row 21:9, column 8:0
+   ``cmd_len``          8     d->c   1 to 128 words, never crossing a 128-word boundary
+   ``wr_req``           1     c->d   the controller takes ``wr_data`` in this cycle
+   ``wr_data``          32    d->c   next word of the write burst, valid from ``cmd_valid``
+   ``rd_valid``         1     c->d   one read word, no back-pressure
+   ``rd_data``          32    c->d
+   ==================== ===== ====== ============================================================
+
+The DMA issues a write only when the whole burst is in its write FIFO and a read only when its read FIFO has room for the whole burst. Bursts are aligned so that none crosses a row.
+
+Variant core
+------------
+
+.. table:: ``variant_core`` ports
+
+   ======================== ===== ====== ===========================================================
+   Signal                   Width Dir    Function
+   ======================== ===== ====== ===========================================================
+   ``proc_clk``, ``proc_rst`` 1   in
+   ``run``                  1     in     channels may process samples, see Channel processing
+   ``samples``              224   in     16 samples of 14 bits, channel ``c`` in bits ``14c+13:14c``
+   ``timestamp_l``          48    in     left replica, for channels 0 to 7
+   ``timestamp_r``          48    in     right replica, for channels 8 to 15
+   ``armed_proc``           1     in     acquisition armed, in ``proc_clk``
+   ``cross``                16    out    discriminator ``cross`` per channel
+   ``above``                16    out    discriminator ``above`` per channel
+   ``sys_clk``, ``sys_rst`` 1     in
+   ``vpg_*``                      in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 13 bits
+   ``armed_sys``            1     in     acquisition armed, in ``sys_clk``
+   ``abort``                1     in     supervisor abort of the event in progress
+   ``prod_*``                     in/out one producer port
+   ======================== ===== ====== ===========================================================
+
+``cross`` and ``above`` leave ``chan_discriminator`` through the same number of registers in both variants.
