@@ -1,0 +1,15 @@
+`timescale 1ns / 1ps
+
+module DCCA (
+    input  CLKI,
+    input  CE,
+    output CLKO
+);
+
+  reg enabled = 1'b1;
+
+  always @(negedge CLKI) enabled <= CE;
+
+  assign CLKO = CLKI & enabled;
+
+endmodule

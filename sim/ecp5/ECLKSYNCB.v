@@ -1,0 +1,16 @@
+`timescale 1ns / 1ps
+
+module ECLKSYNCB (
+    input  ECLKI,
+    input  STOP,
+    output ECLKO
+);
+
+  // stop and restart only while the clock is low, so the output never glitches
+  reg stopped = 1'b0;
+
+  always @(negedge ECLKI) stopped <= STOP;
+
+  assign ECLKO = ECLKI & ~stopped;
+
+endmodule
