@@ -1,0 +1,115 @@
+module async_fifo_ebr #(
+  parameter int W          = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst,
+  input  logic                wr_en,
+  input  logic [W-1:0]        wr_data,
+  output logic                wr_full,
+  output logic [DEPTH_LOG2:0] wr_level,
+
+  input  logic                rd_clk,
+  input  logic                rd_rst,
+  input  logic                rd_en,
+  output logic [W-1:0]        rd_data,
+  output logic                rd_empty,
+  output logic [DEPTH_LOG2:0] rd_level
+);
+
+  localparam int N = DEPTH_LOG2;
+
+  function automatic logic [N:0] to_gray(input logic [N:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [N:0] from_gray(input logic [N:0] gray);
+    logic [N:0] value;
+    value[N] = gray[N];
+    for (int i = N - 1; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  // Either reset holds both ends, which restart with empty pointers. The path
+  // from either reset to the far hold must stay shorter than one far clock
+  // period, so a cleared pointer is never seen as a fill change.
+  logic either_rst;
+  logic wr_hold;
+  logic rd_hold;
+
+  assign either_rst = wr_rst | rd_rst;
+
+  reset_sync wr_reset (.clk(wr_clk), .arst_in(either_rst), .rst_out(wr_hold));
+  reset_sync rd_reset (.clk(rd_clk), .arst_in(either_rst), .rst_out(rd_hold));
+
+  logic [W-1:0] memory [2**N];
+
+  logic [N:0] wr_pointer;
+  logic [N:0] wr_gray;
+  logic [N:0] rd_gray_sync [2];
+  logic       write;
+  logic [N:0] rd_pointer;
+  logic [N:0] rd_gray;
+  logic [N:0] wr_gray_sync [2];
+
+  // write end
+
+  assign wr_level = wr_pointer - from_gray(rd_gray_sync[1]);
+  assign wr_full  = wr_hold | wr_level[N];
+  assign write    = wr_en & ~wr_full;
+
+  always_ff @(posedge wr_clk)
+    if (wr_hold) begin
+      wr_pointer      <= '0;
+      wr_gray         <= '0;
+      rd_gray_sync[0] <= '0;
+      rd_gray_sync[1] <= '0;
+    end else begin
+      rd_gray_sync[0] <= rd_gray;
+      rd_gray_sync[1] <= rd_gray_sync[0];
+      if (write) begin
+        wr_pointer <= wr_pointer + 1'b1;
+        wr_gray    <= to_gray(wr_pointer + 1'b1);
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (write)
+      memory[wr_pointer[N-1:0]] <= wr_data;
+
+  // read end, the block RAM output register is refilled while it drains so the
+  // first word falls through as in the distributed version
+  logic [N:0] stored;
+  logic       out_valid;
+  logic       fetch;
+
+  assign stored   = from_gray(wr_gray_sync[1]) - rd_pointer;
+  assign fetch    = (stored != '0) & (~out_valid | rd_en);
+  assign rd_level = stored + out_valid;
+  assign rd_empty = rd_hold | ~out_valid;
+
+  always_ff @(posedge rd_clk)
+    if (fetch)
+      rd_data <= memory[rd_pointer[N-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (rd_hold) begin
+      rd_pointer      <= '0;
+      rd_gray         <= '0;
+      wr_gray_sync[0] <= '0;
+      wr_gray_sync[1] <= '0;
+      out_valid       <= 1'b0;
+    end else begin
+      wr_gray_sync[0] <= wr_gray;
+      wr_gray_sync[1] <= wr_gray_sync[0];
+      if (fetch) begin
+        rd_pointer <= rd_pointer + 1'b1;
+        rd_gray    <= to_gray(rd_pointer + 1'b1);
+        out_valid  <= 1'b1;
+      end else if (rd_en) begin
+        out_valid <= 1'b0;
+      end
+    end
+
+endmodule
