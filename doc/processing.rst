@@ -77,11 +77,11 @@ Waveform channel
    ``zs_threshold``  15      minimum peak-to-peak of a kept record
    ================= ======= ==========================================================
 
-Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. The other buffer becomes live at the next sample if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
+Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. The first buffer goes live at the sample with timestamp 0. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. The other buffer becomes live at sample ``n - P + R``, the first sample after the record, if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
 
 A channel can accept a trigger at sample ``n`` only when a buffer is live, it is not receiving post-trigger samples, and it has received at least ``P`` samples before ``n`` since it went live. A record therefore never contains a sample of an earlier record.
 
-The sample at which a released buffer becomes live depends on the readout in ``sys_clk`` and is not part of the bit-exact definition. The model takes the release times as an input.
+The sample at which a released buffer becomes live depends on the readout in ``sys_clk`` and is not part of the bit-exact definition. The model takes the release times as an input. A buffer released at sample ``r`` is free from ``r`` on, and it becomes live at ``r`` when the other buffer is neither live nor receiving post-trigger samples.
 
 The record's minimum and maximum are taken over its ``R`` samples. The record is suppressed when ``zs_enable`` is set and ``max - min < zs_threshold``.
 
@@ -94,7 +94,7 @@ Constant-fraction timing
 
 After every ``cross`` of its own at sample ``s``, the channel searches ``z`` from ``s+1`` to ``s+16`` for the first sample with ``c[z-1] > 0`` and ``c[z] <= 0``. The fraction is ``min(1023, floor((c[z-1] << 10) / (c[z-1] - c[z])))`` and the zero crossing lies at ``z - 1 + fraction/1024``. A search that finds no such sample has no result.
 
-A record triggered at sample ``n`` takes the result of the channel's latest ``cross`` at a sample ``s`` with ``n - W < s <= n``, where ``W`` is the coincidence window. Its CFD offset is ``z - 1 - n`` and its fraction is as above. The CFD time of the record is invalid when there is no such ``cross`` or its search has no result.
+A record triggered at sample ``n`` takes the result of the channel's latest ``cross`` at a sample ``s`` with ``n - W < s <= n``, where ``W`` is the coincidence window. Its CFD offset is ``z - 1 - n`` and its fraction is as above. The CFD time of the record is invalid when there is no such ``cross`` or its search has no result, and its offset and fraction are then zero.
 
 Coincidence and admission
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -126,4 +126,126 @@ The event is admitted only when every channel of its readout set can accept a tr
 Pulse channel
 -------------
 
-The pulse chain is defined with its reference model and is not part of the waveform image.
+The pulse channel measures the energy of every pulse with a trapezoidal filter whose pole-zero correction removes the preamplifier's exponential tail. It detects pulses with a slope filter of its own, times them with the constant-fraction method, flags pulses whose neighbours lie within the inspection interval, and writes one list-mode event per pulse. It uses ``v[n]``, ``S[n]`` and ``settle[n]`` of the discriminator. The discriminator's ``cross`` still drives the trigger-out pin, as in the waveform image.
+
+.. table:: Pulse channel settings
+
+   =================== ======= ==========================================================
+   Setting             Width   Meaning
+   =================== ======= ==========================================================
+   ``rise``            11      rise ``R`` of the trapezoid, at least 1
+   ``flat``            11      flat top ``G``, with ``R + G`` at most 1,024
+   ``pole_zero``       24      pole-zero coefficient ``M``, in 1/256 sample
+   ``energy_shift``    5       shift ``q`` ahead of the gain
+   ``gain``            17      gain ``g``, in 1/65,536
+   ``peak``            11      delay ``K`` from the pulse's ``pcross`` to its energy sample
+   ``pileup``          11      inspection interval ``I``, 0 turns the pile-up flag off
+   ``pulse_threshold`` 16      signed threshold ``U`` on the slope filter
+   ``bl_holdoff``      12      samples after the last ``pabove`` before the restorer moves
+   ``bl_weight``       16      restorer weight ``w``, in 1/65,536
+   ``cfd_delay``       4       CFD delay ``D``, 1 to 15 samples
+   ``cfd_fraction``    8       CFD fraction ``F``, in 1/256
+   ``hist_pileup``     1       pile-up events enter the histogram too
+   =================== ======= ==========================================================
+
+``rise`` and ``flat`` are written together in one register. A write with ``R = 0`` or ``R + G > 1024`` is refused: both keep their previous values and a sticky refusal flag of the channel is set. The limit keeps both delay lines inside one block RAM each (1,024 x 18 bits), so ``R = 944`` with ``G = 80`` is accepted and ``R = 945`` with ``G = 80`` is refused.
+
+Trapezoid and pole-zero correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   e[n] = v[n] - v[n-R]                                15-bit signed, delay line 1 holds v
+   d[n] = e[n] - e[n-R-G]                              16-bit signed, delay line 2 holds e
+   p[n] = p[n-1] + d[n]                                25-bit signed
+   r[n] = (p[n] << 8) + M * d[n]                       41-bit signed
+   s[n] = s[n-1] + r[n]                                50-bit signed
+
+``p`` and ``s`` stay inside their widths for every input, because ``p[n]`` is the sum of ``v`` over the last ``R`` samples less the same sum ``R + G`` samples earlier. The accumulators can therefore wrap at their widths without changing a result. For a step of height ``A`` that decays by the factor ``M / (M + 256)`` per sample, the flat top of ``s`` is ``A * R * (M + 256)``. A constant input ``b`` gives ``s = 256 * R * (R + G) * b``, which the baseline restorer removes. ``M * d`` takes two multipliers, with ``M`` split into bits 23 to 17 and 16 to 0.
+
+Gain
+~~~~
+
+.. code-block:: text
+
+   t[n] = clamp(s[n] >>> q, -2**33, 2**33 - 1)          34-bit signed
+   y[n] = (t[n] * g) >>> 16                            35-bit signed
+
+``t * g`` takes two multipliers, with ``t`` split into its signed bits 33 to 17 and its unsigned bits 16 to 0. ``tclip[n]`` is set when the clamp changed ``t[n]``. An energy of ``E`` units per ADC unit of step height is reached with the largest ``q`` for which ``R * (M + 256) >> q`` is at least ``E``, and ``g = round(E * 2**(q+16) / (R * (M + 256)))``.
+
+Slope filter
+~~~~~~~~~~~~
+
+The slope filter is the difference of two adjacent moving sums, so a pulse on the tail of an earlier one is still detected.
+
+.. code-block:: text
+
+   slope[n]  = (S[n] - S[n-L]) >>> l                   16-bit signed
+   pabove[n] = !settle[n] && slope[n] >= U
+   pcross[n] = pabove[n] && !pabove[n-1]
+
+Every ``pcross`` is a pulse.
+
+Baseline restorer
+~~~~~~~~~~~~~~~~~
+
+The restorer follows the output ``y`` while no pulse is near, and sees ``y`` 16 samples late so that it stops before the rising edge of a pulse reaches it. Its state ``Q`` carries 16 fractional bits (51-bit signed).
+
+.. code-block:: text
+
+   j[0]   = 0
+   j[n+1] = pabove[n] ? bl_holdoff : (j[n] > 0 ? j[n] - 1 : 0)
+   bupd[n] = !pabove[n] && j[n] == 0
+   Q[0]   = 0
+   Q[n+1] = !bupd[n]  ? Q[n]
+          : n < 4096  ? y[n-16] << 16
+          :             Q[n] + clamp(y[n-16] - (Q[n] >>> 16), -2**17, 2**17 - 1) * w
+
+The first 4,096 samples of a run load ``Q`` directly, so the restorer starts at the filter's constant output at once. ``clamp(...) * w`` takes one multiplier. The restorer's time constant is ``65536 / w`` samples, and the clamp limits how far a pulse that the slope filter misses can move it.
+
+Energy
+~~~~~~
+
+A pulse with ``pcross`` at sample ``u`` takes its energy at sample ``m = u + K``:
+
+.. code-block:: text
+
+   H = y[m] - (Q[m] >>> 16)
+   energy = clamp(H, 0, 65535)
+
+The energy is saturated when ``H > 65535``, when ``tclip[m]`` is set, or when a sample ``x`` of ``m - 2R - G + 1`` to ``m`` is -8,192 or 8,191, the ends of the ADC's range.
+
+Timing and pile-up
+~~~~~~~~~~~~~~~~~~
+
+The pulse is timed like a waveform record, with the slope filter in place of the fast filter:
+
+.. code-block:: text
+
+   cp[n] = ((F * slope[n]) >>> 8) - slope[n-D]          17-bit signed
+
+The search runs from ``u + 1`` to ``u + 16`` exactly as in constant-fraction timing above and takes one multiplier. When it finds ``z``, the event carries the timestamp of sample ``z - 1`` and the fraction, with the CFD time valid. Otherwise it carries the timestamp of ``u``, fraction zero and the CFD time invalid.
+
+The pulse is piled up when another ``pcross`` of the channel lies at a sample ``u'`` with ``|u' - u| < I``. A piled-up pulse still produces its event with the pile-up flag set.
+
+Events and histogram
+~~~~~~~~~~~~~~~~~~~~
+
+A ``pcross`` at ``u`` produces an event when the unit is armed at ``u`` and ``u >= 4096``, so the trapezoid and the restorer have settled. The event is complete at sample ``u + max(K, I - 1, 16)``. Every pulse enters the pile-up test of its neighbours, including those that produce no event. The model orders events by completion sample and then by channel, and the merge of the channels may write events of different channels in another order. The pulse-shape field is zero.
+
+Every event with the pile-up flag clear, and every event when ``hist_pileup`` is set, increments bin ``energy >> 5`` of the channel's histogram. A bin holds at 2\ :sup:`32` - 1.
+
+.. table:: Resources of one pulse channel
+
+   ===================== ======= ==============================================
+   Resource              Count   Use
+   ===================== ======= ==============================================
+   MULT18X18D            2       pole-zero ``M * d``
+   MULT18X18D            2       gain ``t * g``
+   MULT18X18D            1       CFD ``F * slope``
+   MULT18X18D            1       restorer ``clamp(...) * w``
+   DP16KD                1       delay line 1, ``v`` for ``R`` samples (up to 1,023)
+   DP16KD                1       delay line 2, ``e`` for ``R + G`` samples (up to 1,024)
+   ===================== ======= ==============================================
+
+A delay of 1,024 samples in a memory of 1,024 words reads each word in the cycle that overwrites it, so delay line 2 reads before it writes.

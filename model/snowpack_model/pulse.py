@@ -1,0 +1,253 @@
+from dataclasses import dataclass, field
+from itertools import accumulate
+
+from .common import SAMPLE_MAX, SAMPLE_MIN, TIMESTAMP_MASK, check_range, check_signed, delayed
+from .discriminator import CFD_SEARCH, SETTLE, cfd_search, cfd_signal, discriminate
+from .formats import HISTOGRAM_BINS, ListModeEvent
+
+SHAPING_LIMIT = 1024
+PULSE_SETTLE = 4096
+LOOKAHEAD = 16
+TOP_BITS = 34
+STEP_LIMIT = 1 << 17
+ENERGY_MAX = 0xFFFF
+BIN_SHIFT = 5
+COUNT_MAX = 0xFFFFFFFF
+
+
+class ShapingRefused(ValueError):
+    pass
+
+
+def check_shaping(rise, flat):
+    check_range("rise", rise, 0, 2047)
+    check_range("flat", flat, 0, 2047)
+    if rise < 1 or rise + flat > SHAPING_LIMIT:
+        raise ShapingRefused(f"rise {rise} with flat top {flat} is outside rise >= 1, rise + flat <= 1024")
+
+
+@dataclass(frozen=True)
+class PulseSettings:
+    rise: int = 100
+    flat: int = 20
+    pole_zero: int = 0
+    energy_shift: int = 0
+    gain: int = 65536
+    peak: int = 110
+    pileup: int = 120
+    pulse_threshold: int = 100
+    bl_holdoff: int = 256
+    bl_weight: int = 256
+    cfd_delay: int = 2
+    cfd_fraction: int = 128
+    hist_pileup: int = 0
+
+    def __post_init__(self):
+        check_shaping(self.rise, self.flat)
+        check_range("pole_zero", self.pole_zero, 0, (1 << 24) - 1)
+        check_range("energy_shift", self.energy_shift, 0, 31)
+        check_range("gain", self.gain, 0, (1 << 17) - 1)
+        check_range("peak", self.peak, 0, 2047)
+        check_range("pileup", self.pileup, 0, 2047)
+        check_range("pulse_threshold", self.pulse_threshold, -32768, 32767)
+        check_range("bl_holdoff", self.bl_holdoff, 0, 4095)
+        check_range("bl_weight", self.bl_weight, 0, 0xFFFF)
+        check_range("cfd_delay", self.cfd_delay, 1, 15)
+        check_range("cfd_fraction", self.cfd_fraction, 0, 255)
+        check_range("hist_pileup", self.hist_pileup, 0, 1)
+
+
+class ShapingRegister:
+    """rise and flat top are written together and a write outside the limit is refused"""
+
+    def __init__(self, rise=100, flat=20):
+        check_shaping(rise, flat)
+        self.rise = rise
+        self.flat = flat
+        self.refused = False
+
+    def write(self, rise, flat):
+        try:
+            check_shaping(rise, flat)
+        except ShapingRefused:
+            self.refused = True
+            return False
+        self.rise, self.flat = rise, flat
+        return True
+
+
+def pole_zero_coefficient(decay):
+    """pole_zero code for an exponential decay time constant given in samples"""
+    from math import exp
+    return round(256 / (exp(1 / decay) - 1))
+
+
+def energy_gain(rise, pole_zero, scale):
+    """(energy_shift, gain) that make the energy about scale units per ADC unit of step height"""
+    top = rise * (pole_zero + 256)
+    shift = max(0, min(31, (top // scale).bit_length() - 1))
+    gain = round(scale * (1 << (shift + 16)) / top)
+    if not 0 <= gain < 1 << 17:
+        raise ValueError("no gain setting reaches that scale")
+    return shift, gain
+
+
+def clamp(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+@dataclass
+class ShapingTrace:
+    e: list
+    d: list
+    p: list
+    r: list
+    s: list
+    top: list
+    top_clamped: list
+    y: list
+    base: list
+
+
+def shape(v, settings):
+    rise, flat = settings.rise, settings.flat
+    pole_zero = settings.pole_zero
+    e = [a - b for a, b in zip(v, delayed(v, rise))]
+    d = [a - b for a, b in zip(e, delayed(e, rise + flat))]
+    p = list(accumulate(d))
+    r = [(pn << 8) + pole_zero * dn for pn, dn in zip(p, d)]
+    s = list(accumulate(r))
+
+    limit = 1 << (TOP_BITS - 1)
+    shift = settings.energy_shift
+    top, clamped = [], []
+    for value in s:
+        t = value >> shift
+        clamped.append(not -limit <= t < limit)
+        top.append(clamp(t, -limit, limit - 1))
+    gain = settings.gain
+    y = [(t * gain) >> 16 for t in top]
+    return ShapingTrace(e, d, p, r, s, top, clamped, y, [0] * len(v))
+
+
+def restore(y, above, settings):
+    """base[n] is the restorer state seen at sample n, with 16 fractional bits"""
+    count = len(y)
+    base = [0] * count
+    state = 0
+    hold = 0
+    weight = settings.bl_weight
+    for n in range(count):
+        base[n] = state
+        delayed_y = y[n - LOOKAHEAD] if n >= LOOKAHEAD else 0
+        if not above[n] and hold == 0:
+            if n < PULSE_SETTLE:
+                state = delayed_y << 16
+            else:
+                step = clamp(delayed_y - (state >> 16), -STEP_LIMIT, STEP_LIMIT - 1)
+                state += step * weight
+        if above[n]:
+            hold = settings.bl_holdoff
+        elif hold > 0:
+            hold -= 1
+    return base
+
+
+@dataclass
+class SlopeTrace:
+    slope: list
+    above: list
+    cross: list
+
+    def crosses(self):
+        return [n for n, flag in enumerate(self.cross) if flag]
+
+
+def detect(moving_sum, fast_length, threshold):
+    length = 1 << fast_length
+    slope = [check_signed("slope", (a - b) >> fast_length, 16)
+             for a, b in zip(moving_sum, delayed(moving_sum, length))]
+    above = [n >= SETTLE and k >= threshold for n, k in enumerate(slope)]
+    cross = [flag and not (n and above[n - 1]) for n, flag in enumerate(above)]
+    return SlopeTrace(slope, above, cross)
+
+
+@dataclass
+class Pulse:
+    channel: int
+    cross: int
+    done: int
+    event: ListModeEvent
+    energy_raw: int
+    histogram_bin: object
+
+
+@dataclass
+class PulseRun:
+    pulses: list
+    words: list
+    histograms: list
+    pending: list
+    traces: list = field(default_factory=list)
+    shaping: list = field(default_factory=list)
+
+
+def pulse_channel(samples, discriminator, settings, channel=0, arm=0):
+    trace = discriminate(samples, discriminator)
+    slope = detect(trace.moving_sum, discriminator.fast_length, settings.pulse_threshold)
+    shaping = shape(trace.v, settings)
+    shaping.base = restore(shaping.y, slope.above, settings)
+    crosses = slope.crosses()
+    c = cfd_signal(slope.slope, settings.cfd_delay, settings.cfd_fraction)
+    count = len(samples)
+    span = 2 * settings.rise + settings.flat
+    rail = [x in (SAMPLE_MIN, SAMPLE_MAX) for x in samples]
+    last_rail = list(accumulate((n if flag else -1 for n, flag in enumerate(rail)), max))
+
+    pulses, pending = [], []
+    for index, s in enumerate(crosses):
+        if s < arm or s < PULSE_SETTLE:
+            continue
+        t = s + settings.peak
+        done = s + max(settings.peak, settings.pileup - 1, CFD_SEARCH)
+        if done >= count:
+            pending.append(s)
+            continue
+        neighbours = crosses[max(0, index - 1):index] + crosses[index + 1:index + 2]
+        pileup = any(abs(other - s) < settings.pileup for other in neighbours)
+        timing = cfd_search(c, s)
+        raw = shaping.y[t] - (shaping.base[t] >> 16)
+        saturated = raw > ENERGY_MAX or shaping.top_clamped[t] or last_rail[t] > t - span
+        energy = clamp(raw, 0, ENERGY_MAX)
+        stamp = timing.zero if timing.valid else s
+        event = ListModeEvent(channel=channel, timestamp=(stamp - arm) & TIMESTAMP_MASK, energy=energy,
+                              pileup=pileup, saturated=saturated, cfd_valid=timing.valid,
+                              cfd_fraction=timing.fraction)
+        binned = energy >> BIN_SHIFT if settings.hist_pileup or not pileup else None
+        pulses.append(Pulse(channel, s, done, event, raw, binned))
+    trace.slope = slope
+    return pulses, pending, trace, shaping
+
+
+def run_pulse(samples, discriminator, settings, arm=0, histograms=None):
+    channels = len(samples)
+    if not isinstance(discriminator, (list, tuple)):
+        discriminator = [discriminator] * channels
+    if not isinstance(settings, (list, tuple)):
+        settings = [settings] * channels
+    histograms = [list(h) for h in histograms] if histograms else [[0] * HISTOGRAM_BINS for _ in range(channels)]
+    run = PulseRun([], [], histograms, [])
+    for channel in range(channels):
+        pulses, pending, trace, shaping = pulse_channel(samples[channel], discriminator[channel],
+                                                        settings[channel], channel, arm)
+        run.pulses += pulses
+        run.pending += [(channel, s) for s in pending]
+        run.traces.append(trace)
+        run.shaping.append(shaping)
+        for pulse in pulses:
+            if pulse.histogram_bin is not None:
+                bins = histograms[channel]
+                bins[pulse.histogram_bin] = min(COUNT_MAX, bins[pulse.histogram_bin] + 1)
+    run.pulses.sort(key=lambda pulse: (pulse.done, pulse.channel))
+    run.words = [pulse.event.encode() for pulse in run.pulses]
+    return run
