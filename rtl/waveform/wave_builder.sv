@@ -1,0 +1,326 @@
+module wave_builder (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              abort,
+  input  logic              peer_down,
+  input  logic              clear,
+
+  input  logic              event_empty,
+  input  logic [95:0]       event_data,
+  output logic              event_pop,
+
+  input  logic [15:0]       record_ready,
+  input  logic [15:0][11:0] record_words,
+  input  logic [15:0]       record_match,
+  output logic [47:0]       event_timestamp,
+  output logic [15:0]       read_advance,
+  output logic [15:0]       read_release,
+  input  logic [15:0]       channel_valid,
+  input  logic [15:0][31:0] channel_data,
+
+  output logic              prod_req,
+  output logic [23:0]       prod_req_words,
+  input  logic              prod_grant,
+  input  logic              prod_refuse,
+  output logic              prod_valid,
+  output logic [31:0]       prod_data,
+  input  logic              prod_ready,
+  output logic              prod_abort,
+
+  output logic [3:0]        state_code,
+  output logic [31:0]       written,
+  output logic [31:0]       refused,
+  output logic [31:0]       aborted,
+  output logic [31:0]       mismatched
+);
+
+  localparam int DEPTH_LOG2 = 4;
+
+  typedef enum logic [3:0] {IDLE, WAIT, SIZE, REQUEST, HEADER, RECORDS, FLUSH, DROP} state_t;
+  state_t state;
+
+  assign state_code = state;
+
+  // event in progress
+  logic [31:0] event_number;
+  logic [15:0] event_set;
+  logic [15:0] unread;
+  logic [15:0] unreleased;
+  logic [23:0] event_words;
+  logic [23:0] words_left;
+  logic [3:0]  size_channel;
+  logic [1:0]  header_index;
+  logic        abort_pending;
+
+  // channel being read
+  logic        reading;
+  logic [3:0]  read_channel;
+  logic [11:0] read_left;
+  logic [15:0] lowest_unread;
+  logic [3:0]  lowest_index;
+
+  always_comb begin
+    lowest_index = '0;
+    for (int i = 15; i >= 0; i--)
+      if (unread[i]) lowest_index = 4'(i);
+  end
+
+  assign lowest_unread = 16'(1) << lowest_index;
+
+  // read data from the channels, one 8:1 stage per side and a 2:1 stage
+  logic        left_valid;
+  logic [31:0] left_data;
+  logic        right_valid;
+  logic [31:0] right_data;
+  logic        joined_valid;
+  logic [31:0] joined_data;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      left_valid   <= 1'b0;
+      right_valid  <= 1'b0;
+      joined_valid <= 1'b0;
+      left_data    <= '0;
+      right_data   <= '0;
+      joined_data  <= '0;
+    end else begin
+      left_valid   <= |channel_valid[7:0];
+      right_valid  <= |channel_valid[15:8];
+      left_data    <= channel_data[0] | channel_data[1] | channel_data[2] | channel_data[3]
+                    | channel_data[4] | channel_data[5] | channel_data[6] | channel_data[7];
+      right_data   <= channel_data[8] | channel_data[9] | channel_data[10] | channel_data[11]
+                    | channel_data[12] | channel_data[13] | channel_data[14] | channel_data[15];
+      joined_valid <= left_valid | right_valid;
+      joined_data  <= left_data | right_data;
+    end
+
+  // words in flight and queued, never more than the queue holds
+  logic [31:0]         queue [2**DEPTH_LOG2];
+  logic [DEPTH_LOG2:0] queue_write;
+  logic [DEPTH_LOG2:0] queue_read;
+  logic [DEPTH_LOG2:0] credit_used;
+  logic                queue_empty;
+  logic                issue;
+  logic                take_word;
+  logic                flush_queue;
+
+  assign queue_empty = queue_write == queue_read;
+  assign issue       = reading && !credit_used[DEPTH_LOG2] && state != FLUSH;
+
+  always_ff @(posedge clk)
+    if (joined_valid)
+      queue[queue_write[DEPTH_LOG2-1:0]] <= joined_data;
+
+  always_ff @(posedge clk)
+    if (rst || flush_queue) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      credit_used <= '0;
+    end else begin
+      if (joined_valid)
+        queue_write <= queue_write + 1'b1;
+      if (take_word)
+        queue_read <= queue_read + 1'b1;
+      credit_used <= credit_used + (DEPTH_LOG2 + 1)'(issue) - (DEPTH_LOG2 + 1)'(take_word);
+    end
+
+  // producer port
+  logic       transfer;
+  logic       last_word;
+  logic       stop;
+  logic [2:0] drain;
+
+  logic [31:0] header_word;
+
+  always_comb
+    case (header_index)
+      2'd0:    header_word = {8'h10, event_words};
+      2'd1:    header_word = event_number;
+      2'd2:    header_word = {event_set, event_timestamp[47:32]};
+      default: header_word = event_timestamp[31:0];
+    endcase
+
+  assign prod_valid = (state == HEADER) || (state == RECORDS && !queue_empty);
+  assign prod_data  = state == HEADER ? header_word : queue[queue_read[DEPTH_LOG2-1:0]];
+  assign take_word  = state == RECORDS && !queue_empty && prod_ready;
+  assign event_pop  = state == IDLE && !event_empty && !stop;
+
+
+  assign transfer       = prod_valid && prod_ready;
+  assign last_word      = transfer && words_left == 24'd1;
+  assign stop           = abort || peer_down;
+  assign prod_req_words = event_words;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state           <= IDLE;
+      event_number    <= '0;
+      event_set       <= '0;
+      event_timestamp <= '0;
+      unread          <= '0;
+      unreleased      <= '0;
+      event_words     <= '0;
+      words_left      <= '0;
+      size_channel    <= '0;
+      header_index    <= '0;
+      abort_pending   <= 1'b0;
+      reading         <= 1'b0;
+      read_channel    <= '0;
+      read_left       <= '0;
+      read_advance    <= '0;
+      read_release    <= '0;
+      prod_req        <= 1'b0;
+      prod_abort      <= 1'b0;
+      drain           <= '0;
+      flush_queue     <= 1'b0;
+    end else begin
+      read_advance <= '0;
+      read_release <= '0;
+      prod_abort   <= 1'b0;
+      flush_queue  <= 1'b0;
+
+      // channel reads in ascending order, released after their last word
+      if (issue) begin
+        read_advance[read_channel] <= 1'b1;
+        read_left                  <= read_left - 1'b1;
+        if (read_left == 12'd1) begin
+          reading                    <= 1'b0;
+          read_release[read_channel] <= 1'b1;
+          unreleased[read_channel]   <= 1'b0;
+        end
+      end else if (!reading && unread != '0 && (state == HEADER || state == RECORDS)) begin
+        reading              <= 1'b1;
+        read_channel         <= lowest_index;
+        read_left            <= record_words[lowest_index];
+        unread               <= unread & ~lowest_unread;
+      end
+
+      if (transfer)
+        words_left <= words_left - 1'b1;
+
+      case (state)
+        IDLE:
+          if (!event_empty && !stop) begin
+            state           <= WAIT;
+            event_number    <= event_data[95:64];
+            event_set       <= event_data[63:48];
+            event_timestamp <= event_data[47:0];
+            unread          <= event_data[63:48];
+            unreleased      <= event_data[63:48];
+            abort_pending   <= 1'b0;
+          end
+
+        WAIT:
+          if (stop) begin
+            state <= IDLE;
+          end else if ((record_ready | ~event_set) == '1) begin
+            state        <= SIZE;
+            size_channel <= '0;
+            event_words  <= 24'd4;
+          end
+
+        SIZE: begin
+          if (event_set[size_channel])
+            event_words <= event_words + 24'(record_words[size_channel]);
+          size_channel <= size_channel + 1'b1;
+          if (stop) begin
+            state <= IDLE;
+          end else if (size_channel == 4'd15) begin
+            state    <= REQUEST;
+            prod_req <= 1'b1;
+          end
+        end
+
+        REQUEST: begin
+          words_left   <= event_words;
+          header_index <= '0;
+          if (stop)
+            abort_pending <= 1'b1;
+          if (prod_grant) begin
+            prod_req <= 1'b0;
+            if (stop || abort_pending) begin
+              prod_abort <= 1'b1;
+              unread     <= '0;
+              drain      <= '1;
+              state      <= FLUSH;
+            end else begin
+              state <= HEADER;
+            end
+          end else if (prod_refuse) begin
+            prod_req <= 1'b0;
+            state    <= DROP;
+          end
+        end
+
+        HEADER, RECORDS:
+          if (stop) begin
+            prod_abort <= 1'b1;
+            unread     <= '0;
+            drain      <= '1;
+            state      <= FLUSH;
+          end else if (last_word) begin
+            state <= IDLE;
+          end else if (state == HEADER && prod_ready) begin
+            header_index <= header_index + 1'b1;
+            if (header_index == 2'd3)
+              state <= RECORDS;
+          end
+
+        // reads already issued land in the queue and are thrown away
+        FLUSH: begin
+          reading <= 1'b0;
+          drain   <= drain - 3'(drain != '0);
+          if (drain == '0) begin
+            read_release <= unreleased;
+            unreleased   <= '0;
+            flush_queue  <= 1'b1;
+            state        <= IDLE;
+          end
+        end
+
+        DROP: begin
+          read_release <= unreleased;
+          unreleased   <= '0;
+          unread       <= '0;
+          state        <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // counts
+  logic clear_seen;
+  logic finished;
+  logic refusal;
+  logic abandon;
+  logic check;
+
+  assign finished = (state == HEADER || state == RECORDS) && !stop && last_word;
+  assign refusal  = state == REQUEST && !prod_grant && prod_refuse;
+  assign abandon  = prod_abort;
+  assign check    = state == SIZE && event_set[size_channel] && !record_match[size_channel];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      written    <= '0;
+      refused    <= '0;
+      aborted    <= '0;
+      mismatched <= '0;
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= clear;
+      if (clear != clear_seen) begin
+        written    <= '0;
+        refused    <= '0;
+        aborted    <= '0;
+        mismatched <= '0;
+      end else begin
+        if (finished && written != '1)     written    <= written + 1'b1;
+        if (refusal && refused != '1)      refused    <= refused + 1'b1;
+        if (abandon && aborted != '1)      aborted    <= aborted + 1'b1;
+        if (check && mismatched != '1)     mismatched <= mismatched + 1'b1;
+      end
+    end
+
+endmodule

@@ -1,0 +1,188 @@
+module wave_registers
+  import regmap_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic              vpg_valid,
+  input  logic              vpg_write,
+  input  logic [13:0]       vpg_addr,
+  input  logic [31:0]       vpg_wdata,
+  output logic              vpg_ready,
+  output logic              vpg_error,
+  output logic [31:0]       vpg_rdata,
+
+  output logic [15:0]       coinc_mask,
+  output logic [4:0]        multiplicity,
+  output logic [7:0]        window,
+  output logic [15:0]       readout_mask,
+  output logic              readout_self,
+  output logic              global_clear,
+
+  output logic [15:0]       polarity,
+  output logic [15:0][1:0]  fast_length,
+  output logic [15:0][3:0]  bl_shift,
+  output logic [15:0][11:0] holdoff,
+  output logic [15:0][15:0] threshold,
+  output logic [15:0][12:0] record_length,
+  output logic [15:0][12:0] pretrigger,
+  output logic [15:0][3:0]  cfd_delay,
+  output logic [15:0][7:0]  cfd_fraction,
+  output logic [15:0]       zs_enable,
+  output logic [15:0][14:0] zs_threshold,
+  output logic [15:0]       channel_clear,
+
+  input  logic [3:0]        builder_state,
+  input  logic              builder_pending,
+  input  logic [31:0]       builder_written,
+  input  logic [31:0]       builder_refused,
+  input  logic [31:0]       builder_aborted,
+  input  logic [31:0]       builder_mismatched,
+
+  output logic              status_valid,
+  output logic [6:0]        status_addr,
+  input  logic              status_ready,
+  input  logic              status_error,
+  input  logic [31:0]       status_data
+);
+
+  logic [4:0] page;
+  logic [8:0] offset;
+  logic [3:0] channel;
+  logic       global_page;
+  logic       channel_page;
+  logic       status_read;
+
+  assign page         = vpg_addr[13:9];
+  assign offset       = vpg_addr[8:0];
+  assign channel      = page[3:0];
+  assign global_page  = page == 5'(WAVE_PAGE);
+  assign channel_page = page[4];
+
+  // status registers of the processing domain go through the bridge
+  always_comb begin
+    status_read = 1'b0;
+    status_addr = '0;
+    if (global_page && (offset == WAVE_ADMITTED || offset == WAVE_LOST)) begin
+      status_read = 1'b1;
+      status_addr = {1'b0, 4'd0, offset == WAVE_LOST ? 2'd1 : 2'd0};
+    end else if (channel_page && offset >= WAVE_CHANNEL_BASELINE && offset <= WAVE_CHANNEL_LOST_TRIGGERS) begin
+      status_read = 1'b1;
+      status_addr = {1'b1, channel, 2'(offset - WAVE_CHANNEL_BASELINE)};
+    end
+  end
+
+  assign status_valid = vpg_valid && !vpg_write && status_read;
+
+  // local registers answer one cycle after the request
+  logic        local_ready;
+  logic [31:0] local_data;
+  logic        local_access;
+
+  assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write);
+  assign vpg_ready    = local_ready || status_ready;
+  assign vpg_error    = status_ready && status_error;
+  assign vpg_rdata    = local_ready ? local_data : status_data;
+
+  function automatic logic [31:0] limit(input logic [31:0] value, input logic [31:0] low,
+                                        input logic [31:0] high);
+    return value < low ? low : (value > high ? high : value);
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      coinc_mask    <= WAVE_COINC_MASK_RESET[15:0];
+      multiplicity  <= WAVE_MULTIPLICITY_RESET[4:0];
+      window        <= WAVE_WINDOW_RESET[7:0];
+      readout_mask  <= WAVE_READOUT_RESET[15:0];
+      readout_self  <= WAVE_READOUT_RESET[16];
+      global_clear  <= 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        polarity[i]      <= WAVE_CHANNEL_POLARITY_RESET[0];
+        fast_length[i]   <= WAVE_CHANNEL_FAST_LENGTH_RESET[1:0];
+        bl_shift[i]      <= WAVE_CHANNEL_BL_SHIFT_RESET[3:0];
+        holdoff[i]       <= WAVE_CHANNEL_HOLDOFF_RESET[11:0];
+        threshold[i]     <= WAVE_CHANNEL_THRESHOLD_RESET[15:0];
+        record_length[i] <= WAVE_CHANNEL_RECORD_LENGTH_RESET[12:0];
+        pretrigger[i]    <= WAVE_CHANNEL_PRETRIGGER_RESET[12:0];
+        cfd_delay[i]     <= WAVE_CHANNEL_CFD_RESET[3:0];
+        cfd_fraction[i]  <= WAVE_CHANNEL_CFD_RESET[15:8];
+        zs_enable[i]     <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[31];
+        zs_threshold[i]  <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[14:0];
+        channel_clear[i] <= 1'b0;
+      end
+    end else if (local_access && vpg_write) begin
+      if (global_page)
+        case (offset)
+          WAVE_COINC_MASK:   coinc_mask   <= vpg_wdata[15:0];
+          WAVE_MULTIPLICITY: multiplicity <= 5'(limit(32'(vpg_wdata[4:0]), 1, 16));
+          WAVE_WINDOW:       window       <= 8'(limit(32'(vpg_wdata[7:0]), 1, 128));
+          WAVE_READOUT: begin
+            readout_mask <= vpg_wdata[15:0];
+            readout_self <= vpg_wdata[16];
+          end
+          WAVE_CONTROL:      global_clear <= global_clear ^ vpg_wdata[0];
+          default: ;
+        endcase
+      else if (channel_page)
+        case (offset)
+          WAVE_CHANNEL_POLARITY:      polarity[channel]      <= vpg_wdata[0];
+          WAVE_CHANNEL_FAST_LENGTH:   fast_length[channel]   <= vpg_wdata[1:0];
+          WAVE_CHANNEL_BL_SHIFT:      bl_shift[channel]      <= 4'(limit(32'(vpg_wdata[3:0]), 4, 15));
+          WAVE_CHANNEL_HOLDOFF:       holdoff[channel]       <= vpg_wdata[11:0];
+          WAVE_CHANNEL_THRESHOLD:     threshold[channel]     <= vpg_wdata[15:0];
+          WAVE_CHANNEL_RECORD_LENGTH:
+            record_length[channel] <= 13'(limit(32'({vpg_wdata[12:1], 1'b0}), 2, 4096));
+          WAVE_CHANNEL_PRETRIGGER:
+            pretrigger[channel]    <= 13'(limit(32'(vpg_wdata[12:0]), 0, 4096));
+          WAVE_CHANNEL_CFD: begin
+            cfd_delay[channel]    <= 4'(limit(32'(vpg_wdata[3:0]), 1, 15));
+            cfd_fraction[channel] <= vpg_wdata[15:8];
+          end
+          WAVE_CHANNEL_ZERO_SUPPRESSION: begin
+            zs_enable[channel]    <= vpg_wdata[31];
+            zs_threshold[channel] <= vpg_wdata[14:0];
+          end
+          WAVE_CHANNEL_CONTROL:       channel_clear[channel] <= channel_clear[channel] ^ vpg_wdata[0];
+          default: ;
+        endcase
+    end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      local_ready <= 1'b0;
+      local_data  <= '0;
+    end else begin
+      local_ready <= local_access;
+      local_data  <= '0;
+      if (local_access && !vpg_write) begin
+        if (global_page)
+          case (offset)
+            WAVE_COINC_MASK:   local_data <= 32'(coinc_mask);
+            WAVE_MULTIPLICITY: local_data <= 32'(multiplicity);
+            WAVE_WINDOW:       local_data <= 32'(window);
+            WAVE_READOUT:      local_data <= {15'd0, readout_self, readout_mask};
+            WAVE_BUILDER:      local_data <= {23'd0, builder_pending, 4'd0, builder_state};
+            WAVE_WRITTEN:      local_data <= builder_written;
+            WAVE_REFUSED:      local_data <= builder_refused;
+            WAVE_ABORTED:      local_data <= builder_aborted;
+            WAVE_MISMATCHED:   local_data <= builder_mismatched;
+            default: ;
+          endcase
+        else if (channel_page)
+          case (offset)
+            WAVE_CHANNEL_POLARITY:         local_data <= 32'(polarity[channel]);
+            WAVE_CHANNEL_FAST_LENGTH:      local_data <= 32'(fast_length[channel]);
+            WAVE_CHANNEL_BL_SHIFT:         local_data <= 32'(bl_shift[channel]);
+            WAVE_CHANNEL_HOLDOFF:          local_data <= 32'(holdoff[channel]);
+            WAVE_CHANNEL_THRESHOLD:        local_data <= 32'(threshold[channel]);
+            WAVE_CHANNEL_RECORD_LENGTH:    local_data <= 32'(record_length[channel]);
+            WAVE_CHANNEL_PRETRIGGER:       local_data <= 32'(pretrigger[channel]);
+            WAVE_CHANNEL_CFD:              local_data <= {16'd0, cfd_fraction[channel], 4'd0, cfd_delay[channel]};
+            WAVE_CHANNEL_ZERO_SUPPRESSION: local_data <= {zs_enable[channel], 16'd0, zs_threshold[channel]};
+            default: ;
+          endcase
+      end
+    end
+
+endmodule
