@@ -1,0 +1,376 @@
+module net_bridge
+  import net_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  replay_rst,
+
+  input  logic                  request_start,
+  input  logic [31:0]           request_ip,
+  input  logic [15:0]           request_port,
+  input  logic [7:0]            request_flags,
+  input  logic [31:0]           request_token,
+  input  logic [31:0]           request_sequence,
+  input  logic [31:0]           request_crc,
+  input  logic                  request_malformed,
+  input  logic                  request_too_long,
+  input  logic [15:0]           request_operations,
+  output logic                  response_valid,
+  output logic                  response_abandon,
+  output logic [2:0]            response_status,
+  output logic [31:0]           response_token,
+  output logic                  response_cached,
+  output logic [1:0]            response_slot,
+  output logic [8:0]            response_words,
+  input  logic [10:0]           cache_address,
+  output logic [31:0]           cache_data,
+
+  input  logic                  rx_active,
+  output logic                  rx_rd_en,
+  output logic                  rx_rewind,
+  input  logic [31:0]           rx_rd_data,
+
+  output logic                  rb_valid,
+  output logic                  rb_write,
+  output logic [13:0]           rb_addr,
+  output logic [31:0]           rb_wdata,
+  input  logic                  rb_ready,
+  input  logic [1:0]            rb_status,
+  input  logic [31:0]           rb_rdata,
+
+  output logic                  executed,
+  output logic                  resent,
+  output logic [4:0]            rejected
+);
+
+  localparam int ENTRIES = 4;
+
+  typedef enum logic [3:0] {
+    IDLE, LOOKUP, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
+  } state_t;
+
+  // replay table, cleared only at power-up
+
+  logic        entry_used     [ENTRIES];
+  logic [31:0] entry_ip       [ENTRIES];
+  logic [15:0] entry_port     [ENTRIES];
+  logic [31:0] entry_token    [ENTRIES];
+  logic [31:0] entry_open     [ENTRIES];
+  logic [31:0] entry_last     [ENTRIES];
+  logic [31:0] entry_crc      [ENTRIES];
+  logic        entry_cached   [ENTRIES];
+  logic [8:0]  entry_words    [ENTRIES];
+  logic [1:0]  entry_rank     [ENTRIES];
+  logic [31:0] lfsr;
+
+  // request in progress
+
+  state_t      state;
+  logic        hit;
+  logic [1:0]  slot;
+  logic [1:0]  victim;
+  logic [31:0] distance;
+  logic        table_open;
+  logic        table_execute;
+  logic        table_touch;
+
+  logic [4:0]  skip;
+  logic        pending;
+  logic [1:0]  opcode;
+  logic        have_operation;
+  logic [15:0] done_operations;
+  logic [13:0] length;
+  logic [13:0] address;
+  logic [8:0]  result;
+  logic [8:0]  status_index;
+  logic [1:0]  status;
+
+  logic        cache_we;
+  logic [8:0]  cache_index;
+  logic [31:0] cache_wd;
+  logic [31:0] cache [ENTRIES * 512];
+
+  always_ff @(posedge clk)
+    if (cache_we)
+      cache[{slot, cache_index}] <= cache_wd;
+
+  always_ff @(posedge clk)
+    cache_data <= cache[cache_address];
+
+  // lookup
+
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] free;
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = entry_used[i] && entry_ip[i] == request_ip && entry_port[i] == request_port;
+      free[i]  = !entry_used[i];
+    end
+
+  // an open reuses its own source's entry, else a free one, else the least
+  // recently used one (rank 3)
+  always_ff @(posedge clk)
+    if (state == LOOKUP) begin
+      hit    <= match != '0;
+      slot   <= '0;
+      victim <= '0;
+      for (int i = 0; i < ENTRIES; i++)
+        if (entry_rank[i] == 2'd3)
+          victim <= 2'(i);
+      for (int i = ENTRIES - 1; i >= 0; i--)
+        if (free[i])
+          victim <= 2'(i);
+      for (int i = 0; i < ENTRIES; i++)
+        if (match[i]) begin
+          slot   <= 2'(i);
+          victim <= 2'(i);
+        end
+    end
+
+  assign distance = request_sequence - entry_last[slot];
+
+  // replay table updates
+
+  always_ff @(posedge clk)
+    if (replay_rst) begin
+      lfsr <= 32'h1;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_used[i]   <= 1'b0;
+        entry_cached[i] <= 1'b0;
+        entry_rank[i]   <= 2'(i);
+      end
+    end else begin
+      lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
+
+      if (table_open) begin
+        entry_used[victim]   <= 1'b1;
+        entry_ip[victim]     <= request_ip;
+        entry_port[victim]   <= request_port;
+        entry_token[victim]  <= lfsr == entry_token[victim] ? ~lfsr : lfsr;
+        entry_open[victim]   <= request_sequence;
+        entry_last[victim]   <= request_sequence;
+        entry_cached[victim] <= 1'b0;
+      end
+
+      // the cached response is overwritten from the first result on
+      if (state == REWIND)
+        entry_cached[slot] <= 1'b0;
+
+      if (table_execute) begin
+        entry_last[slot]   <= request_sequence;
+        entry_crc[slot]    <= request_crc;
+        entry_cached[slot] <= 1'b1;
+        entry_words[slot]  <= result - 9'd4;
+      end
+
+      if (table_touch || table_open)
+        for (int i = 0; i < ENTRIES; i++)
+          if (2'(i) == (table_open ? victim : slot))
+            entry_rank[i] <= 2'd0;
+          else if (entry_rank[i] < entry_rank[table_open ? victim : slot])
+            entry_rank[i] <= entry_rank[i] + 1'b1;
+    end
+
+  // decision
+
+  logic       open_request;
+  logic       reopen;
+  logic [2:0] decision;
+  logic       repeat_hit;
+
+  assign open_request = request_flags[0];
+  assign reopen       = hit && entry_open[slot] == request_sequence;
+  assign repeat_hit   = distance == '0 && entry_cached[slot] && entry_crc[slot] == request_crc;
+
+  always_comb begin
+    if (request_malformed)
+      decision = 3'd1;
+    else if (request_too_long)
+      decision = 3'd2;
+    else if (open_request)
+      decision = 3'd0;
+    else if (!hit)
+      decision = 3'd3;
+    else if (request_token != entry_token[slot])
+      decision = 3'd4;
+    else if (distance == '0 ? !repeat_hit : distance[31])
+      decision = 3'd5;
+    else
+      decision = 3'd0;
+  end
+
+  assign table_open    = state == DECIDE && decision == 3'd0 && open_request && !reopen;
+  assign table_execute = state == FINISH;
+  assign table_touch   = state == DECIDE && decision == 3'd0 && !open_request;
+
+  // execution
+
+  assign rx_rewind = state == REWIND;
+  assign rx_rd_en  = (state == SKIP && skip != '0) || (state == FETCH && !pending);
+
+  assign rb_valid = state == ACCESS;
+  assign rb_write = opcode == 2'd1;
+  assign rb_addr  = address;
+
+  always_comb begin
+    cache_we    = 1'b0;
+    cache_index = result;
+    cache_wd    = rb_rdata;
+    case (state)
+      ACCESS:
+        if (rb_ready && !rb_write) begin
+          cache_we    = 1'b1;
+          cache_index = result;
+        end
+      STATUS: begin
+        cache_we    = 1'b1;
+        cache_index = status_index;
+        cache_wd    = {30'h0, status};
+      end
+      HEADER: begin
+        cache_we    = 1'b1;
+        cache_index = 9'(skip);
+        case (skip[1:0])
+          2'd0:    cache_wd = {REQUEST_MAGIC, VERSION, request_flags | 8'h80};
+          2'd1:    cache_wd = request_token;
+          2'd2:    cache_wd = request_sequence;
+          default: cache_wd = {16'h0000, done_operations};
+        endcase
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state          <= IDLE;
+      pending        <= 1'b0;
+      response_valid <= 1'b0;
+      executed       <= 1'b0;
+      resent         <= 1'b0;
+      rejected       <= '0;
+    end else begin
+      response_valid <= 1'b0;
+      executed       <= 1'b0;
+      resent         <= 1'b0;
+      rejected       <= '0;
+      pending        <= rx_rd_en;
+
+      case (state)
+        IDLE:
+          if (request_start)
+            state <= LOOKUP;
+
+        LOOKUP:
+          state <= DECIDE;
+
+        DECIDE: begin
+          response_status  <= decision;
+          response_token   <= request_token;
+          response_cached  <= 1'b0;
+          response_slot    <= slot;
+          response_words   <= entry_words[slot];
+          response_abandon <= 1'b0;
+          if (decision != 3'd0) begin
+            rejected[decision - 3'd1] <= 1'b1;
+            state <= ANSWER;
+          end else if (open_request) begin
+            response_token <= reopen ? entry_token[slot] : (lfsr == entry_token[victim] ? ~lfsr : lfsr);
+            state          <= ANSWER;
+          end else if (distance == '0) begin
+            response_cached <= 1'b1;
+            resent          <= 1'b1;
+            state           <= ANSWER;
+          end else
+            state <= REWIND;
+        end
+
+        REWIND: begin
+          skip            <= 5'(HEADER_WORDS + 3);
+          done_operations <= '0;
+          result          <= 9'd4;
+          have_operation  <= 1'b0;
+          state           <= SKIP;
+        end
+
+        SKIP: begin
+          if (skip != '0)
+            skip <= skip - 1'b1;
+          else if (!pending)
+            state <= FETCH;
+          if (skip == '0 && !pending && done_operations == request_operations)
+            state <= HEADER;
+        end
+
+        // a write fetches its data word after the operation word
+        FETCH:
+          if (pending) begin
+            if (!have_operation) begin
+              opcode         <= rx_rd_data[31:30];
+              address        <= rx_rd_data[15:2];
+              length         <= rx_rd_data[31:30] == 2'd2 ? rx_rd_data[29:16] : 14'd1;
+              have_operation <= 1'b1;
+              status         <= 2'd0;
+              status_index   <= result;
+              result         <= result + 1'b1;
+              if (rx_rd_data[31:30] != 2'd1)
+                state <= ACCESS;
+            end else begin
+              rb_wdata <= rx_rd_data;
+              state    <= ACCESS;
+            end
+          end
+
+        ACCESS:
+          if (rb_ready) begin
+            if (status == 2'd0)
+              status <= rb_status;
+            if (!rb_write)
+              result <= result + 1'b1;
+            address <= address + 1'b1;
+            length  <= length - 1'b1;
+            if (length == 14'd1)
+              state <= STATUS;
+          end
+
+        STATUS: begin
+          have_operation  <= 1'b0;
+          done_operations <= done_operations + 1'b1;
+          skip            <= '0;
+          if (done_operations + 1'b1 == request_operations)
+            state <= HEADER;
+          else
+            state <= FETCH;
+        end
+
+        HEADER: begin
+          skip <= skip + 1'b1;
+          if (skip == 5'd3)
+            state <= FINISH;
+        end
+
+        FINISH: begin
+          response_cached <= 1'b1;
+          response_words  <= result - 9'd4;
+          executed        <= 1'b1;
+          state           <= ANSWER;
+        end
+
+        ANSWER: begin
+          response_valid <= 1'b1;
+          state          <= IDLE;
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+
+      // losing the receive fifo loses the rest of the operation list
+      if (!rx_active && (state == REWIND || state == SKIP || state == FETCH)) begin
+        response_abandon <= 1'b1;
+        state            <= ANSWER;
+      end
+    end
+
+endmodule

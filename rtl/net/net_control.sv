@@ -1,0 +1,515 @@
+module net_control
+  import net_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  hold,
+
+  input  logic [47:0]           mac_address,
+  input  logic [31:0]           ip_address,
+  input  logic [15:0]           register_port,
+
+  input  logic                  rx_active,
+  input  logic                  rx_available,
+  output logic                  rx_rd_en,
+  input  logic [FIFO_WIDTH-1:0] rx_rd_data,
+  output logic                  rx_mark,
+  output logic                  rx_rewind,
+  output logic                  rx_release,
+
+  input  logic                  tx_active,
+  output logic                  tx_en,
+  output logic                  tx_start,
+  output logic [FIFO_WIDTH-1:0] tx_data,
+  output logic                  tx_commit,
+  output logic                  tx_discard,
+  input  logic                  tx_consumed,
+
+  output logic                  request_start,
+  output logic [31:0]           request_ip,
+  output logic [15:0]           request_port,
+  output logic [7:0]            request_flags,
+  output logic [31:0]           request_token,
+  output logic [31:0]           request_sequence,
+  output logic [31:0]           request_crc,
+  output logic                  request_malformed,
+  output logic                  request_too_long,
+  output logic [15:0]           request_operations,
+  input  logic                  response_valid,
+  input  logic                  response_abandon,
+  input  logic [2:0]            response_status,
+  input  logic [31:0]           response_token,
+  input  logic                  response_cached,
+  input  logic [1:0]            response_slot,
+  input  logic [8:0]            response_words,
+  output logic [10:0]           cache_address,
+  input  logic [31:0]           cache_data,
+
+  output logic                  frame_received,
+  output logic                  frame_dropped,
+  output logic                  response_sent
+);
+
+  typedef enum logic [3:0] {
+    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, HEADER, COPY, BODY, COMMIT, SENT, DROP
+  } state_t;
+
+  typedef enum logic [1:0] {ARP, ICMP, UDP} kind_t;
+
+  state_t      state;
+  kind_t       kind;
+  logic        pending;
+  logic [8:0]  index;
+
+  // parse results
+  logic        to_us;
+  logic        unicast;
+  logic        broadcast;
+  logic [47:0] peer_mac;
+  logic [15:0] ethertype;
+  logic [31:0] peer_ip;
+  logic [15:0] peer_port;
+  logic        arp_ok;
+  logic [7:0]  version_length;
+  logic [15:0] total_length;
+  logic        fragment;
+  logic [7:0]  protocol;
+  logic [19:0] header_sum;
+  logic        ip_to_us;
+  logic [15:0] destination_port;
+  logic [15:0] icmp_type_code;
+  logic [15:0] icmp_checksum;
+  logic [19:0] payload_sum;
+  logic [15:0] ip_left;
+  logic [15:0] udp_left;
+  logic        udp_short;
+  logic [8:0]  payload_index;
+  logic [31:0] crc;
+  logic        expect_data;
+  logic        malformed;
+  logic        too_long;
+  logic [15:0] results;
+  logic [15:0] operations;
+  logic [8:0]  last_index;
+  logic [1:0]  last_bytes;
+
+  // reply
+  logic [15:0] ident;
+  logic [15:0] reply_length;
+  logic [15:0] reply_checksum;
+  logic [8:0]  body_words;
+  logic        body_pending;
+  logic [8:0]  body_index;
+  logic [8:0]  written_index;
+  logic [8:0]  fetch;
+
+  logic        data_valid;
+  logic [31:0] data;
+  logic        data_last;
+  logic [15:0] icmp_reply;
+  logic [16:0] icmp_step;
+  logic [31:0] header_word;
+  logic [31:0] response_word;
+  logic [19:0] reply_sum;
+
+  assign data_valid = pending;
+  assign data       = rx_rd_data[31:0];
+  assign data_last  = rx_rd_data[34];
+
+  // receive pass
+
+  function automatic logic [19:0] sum_bytes(input logic [19:0] sum, input logic [31:0] word,
+                                            input logic [15:0] left);
+    logic [31:0] masked;
+    masked = word;
+    if (left < 16'd4) masked[7:0]   = 8'h00;
+    if (left < 16'd3) masked[15:8]  = 8'h00;
+    if (left < 16'd2) masked[23:16] = 8'h00;
+    if (left < 16'd1) masked[31:24] = 8'h00;
+    return sum + 20'(masked[31:16]) + 20'(masked[15:0]);
+  endfunction
+
+  function automatic logic [15:0] less4(input logic [15:0] left);
+    return left > 16'd4 ? left - 16'd4 : 16'd0;
+  endfunction
+
+  always_comb begin
+    rx_rd_en = 1'b0;
+    if (state == IDLE)
+      rx_rd_en = rx_available;
+    else if (state == PARSE)
+      rx_rd_en = !(data_valid && data_last);
+    else if (state == COPY)
+      rx_rd_en = fetch <= last_index;
+  end
+
+  assign rx_mark    = state == PARSE && data_valid && data_last;
+  assign rx_rewind  = state == DECIDE && kind == ICMP;
+  assign rx_release = (state == DROP) || (state == COMMIT);
+
+  always_ff @(posedge clk)
+    if (rst)
+      pending <= 1'b0;
+    else
+      pending <= rx_rd_en && rx_active;
+
+  // request fields leave from the parse registers
+  assign request_ip        = peer_ip;
+  assign request_port      = peer_port;
+  assign request_crc       = crc;
+  assign request_malformed = malformed || payload_index < 9'd3 || expect_data
+                             || udp_short || (request_flags[0] && operations != '0);
+  assign request_too_long  = too_long;
+  assign request_operations = operations;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      arp_ok        <= 1'b1;
+      header_sum    <= '0;
+      payload_sum   <= '0;
+      payload_index <= '0;
+      crc           <= '1;
+      expect_data   <= 1'b0;
+      malformed     <= 1'b0;
+      too_long      <= 1'b0;
+      results       <= '0;
+      operations    <= '0;
+      udp_short     <= 1'b0;
+      request_flags <= '0;
+      request_token <= '0;
+      request_sequence <= '0;
+    end
+
+    if (state == PARSE && data_valid) begin
+      case (index)
+        9'd0: begin
+          unicast   <= data[15:0] == mac_address[47:32];
+          broadcast <= data[15:0] == 16'hFFFF;
+        end
+        9'd1: begin
+          unicast   <= unicast && data == mac_address[31:0];
+          broadcast <= broadcast && data == 32'hFFFFFFFF;
+        end
+        9'd2: peer_mac[47:16] <= data;
+        9'd3: begin
+          peer_mac[15:0] <= data[31:16];
+          ethertype      <= data[15:0];
+        end
+        9'd4: begin
+          version_length <= data[31:24];
+          total_length   <= data[15:0];
+          arp_ok         <= data == 32'h00010800;
+        end
+        9'd5: begin
+          fragment <= data[13:0] != '0;
+          arp_ok   <= arp_ok && data == 32'h06040001;
+        end
+        9'd6: protocol <= data[23:16];
+        9'd7: peer_ip <= data;
+        9'd8: begin
+          ip_to_us <= data == ip_address;
+          ip_left  <= total_length - 16'd20;
+        end
+        9'd9: begin
+          peer_port        <= data[31:16];
+          destination_port <= data[15:0];
+          icmp_type_code   <= data[31:16];
+          icmp_checksum    <= data[15:0];
+        end
+        9'd10: begin
+          udp_left   <= data[31:16] - 16'd8;
+          udp_short  <= data[31:16] < 16'd8 || data[31:16] > total_length - 16'd20;
+        end
+        default: ;
+      endcase
+
+      // arp fields sit where the ip header would be
+      if (index == 9'd6 && ethertype == ETHERTYPE_ARP)
+        peer_mac[47:16] <= data;
+      if (index == 9'd7 && ethertype == ETHERTYPE_ARP) begin
+        peer_mac[15:0]  <= data[31:16];
+        peer_ip[31:16]  <= data[15:0];
+      end
+      if (index == 9'd8 && ethertype == ETHERTYPE_ARP)
+        peer_ip[15:0] <= data[31:16];
+      if (index == 9'd10 && ethertype == ETHERTYPE_ARP)
+        ip_to_us <= data == ip_address;
+
+      if (index >= 9'd4 && index <= 9'd8)
+        header_sum <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
+
+      if (index >= 9'd9) begin
+        payload_sum <= sum_bytes(payload_sum, data, ip_left);
+        ip_left     <= less4(ip_left);
+      end
+
+      // register request
+      if (index >= 9'd11 && udp_left != '0) begin
+        udp_left      <= less4(udp_left);
+        payload_index <= payload_index + 1'b1;
+        crc           <= crc32_word(crc, data);
+        if (udp_left < 16'd4)
+          malformed <= 1'b1;
+        case (payload_index)
+          9'd0: begin
+            request_flags <= data[7:0];
+            if (data[31:8] != {REQUEST_MAGIC, VERSION})
+              malformed <= 1'b1;
+          end
+          9'd1: request_token <= data;
+          9'd2: request_sequence <= data;
+          default:
+            if (expect_data)
+              expect_data <= 1'b0;
+            else begin
+              operations <= operations + 1'b1;
+              if (data[1:0] != 2'b00 || data[31:30] == 2'd3 || (data[31:30] == 2'd2 && data[29:16] == '0))
+                malformed <= 1'b1;
+              if (data[31:30] == 2'd1)
+                expect_data <= 1'b1;
+              if (!too_long) begin
+                case (data[31:30])
+                  2'd0:    results <= results + 16'd2;
+                  2'd1:    results <= results + 16'd1;
+                  default: results <= results + 16'd1 + 16'(data[29:16]);
+                endcase
+              end
+            end
+        endcase
+      end
+
+      if (results > 16'(PAYLOAD_WORDS))
+        too_long <= 1'b1;
+    end
+
+    if (state == DECIDE && results > 16'(PAYLOAD_WORDS))
+      too_long <= 1'b1;
+  end
+
+  // classification
+
+  logic ip_ok;
+  logic icmp_ok;
+  logic udp_ok;
+  logic arp_request;
+
+  assign to_us = unicast || broadcast;
+
+  assign ip_ok = to_us && ethertype == ETHERTYPE_IPV4 && version_length == 8'h45
+                 && fold(header_sum) == 16'hFFFF && !fragment && ip_to_us && ip_left == '0
+                 && total_length >= 16'd28;
+  assign icmp_ok = ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800
+                   && fold(payload_sum) == 16'hFFFF;
+  assign udp_ok  = ip_ok && protocol == PROTOCOL_UDP && destination_port == register_port;
+  assign arp_request = to_us && ethertype == ETHERTYPE_ARP && arp_ok && ip_to_us && index >= 9'd11;
+
+  // reply header
+
+  assign icmp_step  = {1'b0, ~icmp_checksum} + 17'h0F7FF;
+  assign icmp_reply = ~(icmp_step[15:0] + {15'h0000, icmp_step[16]});
+
+  assign reply_sum = 20'h4500 + 20'(reply_length) + 20'(ident) + 20'h4000
+                   + {12'h000, 8'd64} + 20'(kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP)
+                   + 20'(ip_address[31:16]) + 20'(ip_address[15:0])
+                   + 20'(peer_ip[31:16]) + 20'(peer_ip[15:0]);
+
+  always_comb begin
+    if (kind == ARP)
+      case (index[3:0])
+        4'd0:    header_word = {16'h0000, peer_mac[47:32]};
+        4'd1:    header_word = peer_mac[31:0];
+        4'd2:    header_word = mac_address[47:16];
+        4'd3:    header_word = {mac_address[15:0], ETHERTYPE_ARP};
+        4'd4:    header_word = 32'h00010800;
+        4'd5:    header_word = 32'h06040002;
+        4'd6:    header_word = mac_address[47:16];
+        4'd7:    header_word = {mac_address[15:0], ip_address[31:16]};
+        4'd8:    header_word = {ip_address[15:0], peer_mac[47:32]};
+        4'd9:    header_word = peer_mac[31:0];
+        default: header_word = peer_ip;
+      endcase
+    else
+      case (index[3:0])
+        4'd0:    header_word = {16'h0000, peer_mac[47:32]};
+        4'd1:    header_word = peer_mac[31:0];
+        4'd2:    header_word = mac_address[47:16];
+        4'd3:    header_word = {mac_address[15:0], ETHERTYPE_IPV4};
+        4'd4:    header_word = {16'h4500, reply_length};
+        4'd5:    header_word = {ident, 16'h4000};
+        4'd6:    header_word = {8'd64, kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP, reply_checksum};
+        4'd7:    header_word = ip_address;
+        4'd8:    header_word = peer_ip;
+        4'd9:    header_word = kind == ICMP ? {16'h0000, icmp_reply} : {register_port, peer_port};
+        default: header_word = {reply_length - 16'd20, 16'h0000};
+      endcase
+  end
+
+  logic [31:0] status_word;
+  assign status_word = {13'h0000, response_status, response_status == 3'd0 ? operations : 16'h0000};
+
+  always_comb
+    case (written_index[1:0])
+      2'd0:    response_word = {REQUEST_MAGIC, VERSION, request_flags | 8'h80};
+      2'd1:    response_word = response_token;
+      2'd2:    response_word = request_sequence;
+      default: response_word = status_word;
+    endcase
+
+  assign cache_address = {response_slot, body_index};
+
+  always_comb begin
+    tx_en     = 1'b0;
+    tx_start  = index == '0;
+    tx_data   = {1'b0, 2'd3, header_word};
+    tx_commit = state == COMMIT;
+    tx_discard = state == COPY && !rx_active;
+    case (state)
+      HEADER: begin
+        tx_en   = 1'b1;
+        tx_data = {kind == ARP && index == 9'd10, 2'd3, header_word};
+      end
+      COPY: begin
+        tx_en = data_valid;
+        if (index > 9'd9)
+          tx_data = {index == last_index, index == last_index ? last_bytes : 2'd3, data};
+      end
+      BODY: begin
+        tx_en   = body_pending;
+        tx_data = {written_index == body_words - 9'd1, 2'd3, response_cached ? cache_data : response_word};
+      end
+      default: ;
+    endcase
+  end
+
+  // sequencing
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      state          <= IDLE;
+      kind           <= ARP;
+      ident          <= '0;
+      request_start  <= 1'b0;
+      frame_received <= 1'b0;
+      frame_dropped  <= 1'b0;
+      response_sent  <= 1'b0;
+      body_pending   <= 1'b0;
+    end else begin
+      request_start  <= 1'b0;
+      frame_received <= 1'b0;
+      frame_dropped  <= 1'b0;
+      response_sent  <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          index <= '0;
+          if (rx_available && rx_active)
+            state <= PARSE;
+        end
+
+        PARSE: begin
+          if (data_valid)
+            index <= index + 1'b1;
+          if (data_valid && data_last) begin
+            frame_received <= 1'b1;
+            state          <= DECIDE;
+          end
+        end
+
+        DECIDE: begin
+          index        <= '0;
+          // the ip packet ends in word 4 + total_length / 4 of the padded frame
+          last_index   <= 9'((total_length + 16'd15) >> 2);
+          last_bytes   <= 2'(total_length - 16'd1);
+          // nothing is answered while a requested reset waits for its response
+          if (hold) begin
+            frame_dropped <= 1'b1;
+            state         <= DROP;
+          end else if (arp_request) begin
+            kind  <= ARP;
+            state <= HEADER;
+          end else if (icmp_ok) begin
+            kind         <= ICMP;
+            reply_length <= total_length;
+            state        <= PREPARE;
+          end else if (udp_ok) begin
+            kind          <= UDP;
+            request_start <= 1'b1;
+            state         <= BRIDGE;
+          end else begin
+            frame_dropped <= 1'b1;
+            state         <= DROP;
+          end
+        end
+
+        BRIDGE:
+          if (response_valid && (response_abandon || !rx_active))
+            state <= IDLE;
+          else if (response_valid) begin
+            body_words   <= response_cached ? response_words + 9'd4 : 9'd4;
+            reply_length <= 16'd44 + {5'h00, response_cached ? response_words : 9'd0, 2'b00};
+            state        <= PREPARE;
+          end
+
+        PREPARE: begin
+          reply_checksum <= ~fold(reply_sum);
+          index          <= '0;
+          fetch          <= '0;
+          if (kind == ICMP)
+            state <= COPY;
+          else
+            state <= HEADER;
+        end
+
+        HEADER: begin
+          index <= index + 1'b1;
+          if (kind == ARP && index == 9'd10)
+            state <= COMMIT;
+          if (kind == UDP && index == 9'd10) begin
+            body_index   <= '0;
+            body_pending <= 1'b0;
+            state        <= BODY;
+          end
+        end
+
+        COPY: begin
+          if (rx_rd_en)
+            fetch <= fetch + 1'b1;
+          if (data_valid) begin
+            index <= index + 1'b1;
+            if (index == last_index)
+              state <= COMMIT;
+          end
+        end
+
+        BODY: begin
+          body_pending  <= body_index != body_words;
+          written_index <= body_index;
+          if (body_index != body_words)
+            body_index <= body_index + 1'b1;
+          if (body_pending && written_index == body_words - 9'd1)
+            state <= COMMIT;
+        end
+
+        COMMIT: begin
+          ident <= ident + 1'b1;
+          state <= SENT;
+        end
+
+        SENT:
+          if (tx_consumed || !tx_active) begin
+            response_sent <= kind == UDP;
+            state         <= IDLE;
+          end
+
+        DROP:
+          state <= IDLE;
+
+        default:
+          state <= IDLE;
+      endcase
+
+      if (!rx_active && (state == PARSE || state == DECIDE || state == COPY || state == DROP))
+        state <= IDLE;
+    end
+
+endmodule

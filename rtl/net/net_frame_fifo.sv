@@ -1,0 +1,182 @@
+module net_frame_fifo #(
+  parameter int WIDTH      = 35,
+  parameter int DEPTH_LOG2 = 9,
+  parameter int SLOTS_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  output logic                  wr_active,
+  input  logic                  wr_en,
+  input  logic                  wr_start,
+  input  logic [WIDTH-1:0]      wr_data,
+  input  logic                  wr_poke,
+  input  logic [DEPTH_LOG2-1:0] wr_poke_index,
+  input  logic [WIDTH-1:0]      wr_poke_data,
+  input  logic                  wr_commit,
+  input  logic                  wr_discard,
+  output logic                  wr_full,
+  output logic [DEPTH_LOG2:0]   wr_free,
+  output logic                  wr_consumed,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_active,
+  output logic                  rd_available,
+  input  logic                  rd_en,
+  output logic [WIDTH-1:0]      rd_data,
+  input  logic                  rd_mark,
+  input  logic                  rd_rewind,
+  input  logic                  rd_release
+);
+
+  localparam int N = DEPTH_LOG2;
+  localparam int S = SLOTS_LOG2;
+
+  // Frames are published by a count of committed frames and returned by a
+  // count of released frames. Both counts step by one, so their Gray codes
+  // cross safely, while a pointer that jumps a whole frame would not.
+  function automatic logic [S:0] to_gray(input logic [S:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [S:0] from_gray(input logic [S:0] gray);
+    logic [S:0] value;
+    value[S] = gray[S];
+    for (int i = S - 1; i >= 0; i--)
+      value[i] = value[i+1] ^ gray[i];
+    return value;
+  endfunction
+
+  logic either_rst;
+  logic wr_hold;
+  logic rd_hold;
+
+  assign either_rst = wr_rst | rd_rst;
+
+  reset_sync wr_reset (.clk(wr_clk), .arst_in(either_rst), .rst_out(wr_hold));
+  reset_sync rd_reset (.clk(rd_clk), .arst_in(either_rst), .rst_out(rd_hold));
+
+  assign wr_active = ~wr_hold;
+  assign rd_active = ~rd_hold;
+
+  logic [WIDTH-1:0] memory [2**N];
+
+  logic [S:0] committed;
+  logic [S:0] committed_gray;
+  logic [S:0] released;
+  logic [S:0] released_gray;
+
+  // write end
+
+  logic [N:0]   wr_pointer;
+  logic [N:0]   frame_start;
+  logic [N:0]   freed;
+  logic [S:0]   returned;
+  logic [S:0]   released_sync [2];
+  logic [N:0]   lengths [2**S];
+  logic         lost;
+  logic         slots_full;
+  logic         write;
+  logic         commit;
+  logic         give_back;
+  logic [N:0]   used;
+  logic [N:0]   next_pointer;
+
+  assign used         = wr_pointer - freed;
+  assign slots_full   = (committed - returned) == (S+1)'(2**S);
+  assign wr_full      = wr_hold | used[N] | slots_full;
+  assign wr_free      = (N+1)'(2**N) - used;
+  assign write        = wr_en & ~wr_full & ~(lost & ~wr_start);
+  assign next_pointer = wr_pointer + (N+1)'(write);
+  assign commit       = wr_commit & ~lost & ~slots_full & ~wr_hold;
+  assign give_back    = returned != from_gray(released_sync[1]);
+
+  always_ff @(posedge wr_clk)
+    if (wr_hold) begin
+      wr_pointer       <= '0;
+      frame_start      <= '0;
+      freed            <= '0;
+      committed        <= '0;
+      committed_gray   <= '0;
+      returned         <= '0;
+      released_sync[0] <= '0;
+      released_sync[1] <= '0;
+      lost             <= 1'b1;
+      wr_consumed      <= 1'b0;
+    end else begin
+      released_sync[0] <= released_gray;
+      released_sync[1] <= released_sync[0];
+      wr_consumed      <= give_back;
+
+      if (wr_en & wr_start)
+        lost <= 1'b0;
+
+      if (commit) begin
+        wr_pointer        <= next_pointer;
+        frame_start       <= next_pointer;
+        committed         <= committed + 1'b1;
+        committed_gray    <= to_gray(committed + 1'b1);
+      end else if (wr_discard | wr_commit)
+        wr_pointer <= frame_start;
+      else
+        wr_pointer <= next_pointer;
+
+      if (give_back) begin
+        freed    <= freed + lengths[returned[S-1:0]];
+        returned <= returned + 1'b1;
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (commit)
+      lengths[committed[S-1:0]] <= next_pointer - frame_start;
+
+  always_ff @(posedge wr_clk)
+    if (wr_poke)
+      memory[N'(frame_start + (N+1)'(wr_poke_index))] <= wr_poke_data;
+    else if (write)
+      memory[wr_pointer[N-1:0]] <= wr_data;
+
+  // read end
+
+  logic [N:0] rd_pointer;
+  logic [N:0] rd_start;
+  logic [N:0] rd_end;
+  logic [S:0] committed_sync [2];
+  logic [N:0] rd_next;
+
+  assign rd_available = ~rd_hold & (released != from_gray(committed_sync[1]));
+  assign rd_next      = rd_pointer + (N+1)'(rd_en);
+
+  always_ff @(posedge rd_clk)
+    if (rd_hold) begin
+      rd_pointer        <= '0;
+      rd_start          <= '0;
+      rd_end            <= '0;
+      released          <= '0;
+      released_gray     <= '0;
+      committed_sync[0] <= '0;
+      committed_sync[1] <= '0;
+    end else begin
+      committed_sync[0] <= committed_gray;
+      committed_sync[1] <= committed_sync[0];
+
+      if (rd_mark)
+        rd_end <= rd_next;
+
+      if (rd_release) begin
+        rd_pointer    <= rd_mark ? rd_next : rd_end;
+        rd_start      <= rd_mark ? rd_next : rd_end;
+        released      <= released + 1'b1;
+        released_gray <= to_gray(released + 1'b1);
+      end else if (rd_rewind)
+        rd_pointer <= rd_start;
+      else
+        rd_pointer <= rd_next;
+    end
+
+  always_ff @(posedge rd_clk)
+    if (rd_en)
+      rd_data <= memory[rd_pointer[N-1:0]];
+
+endmodule

@@ -1,0 +1,152 @@
+module net_mac_tx
+  import net_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  control_active,
+  input  logic                  control_available,
+  output logic                  control_rd_en,
+  input  logic [FIFO_WIDTH-1:0] control_rd_data,
+  output logic                  control_release,
+
+  input  logic                  stream_active,
+  input  logic                  stream_available,
+  output logic                  stream_rd_en,
+  input  logic [FIFO_WIDTH-1:0] stream_rd_data,
+  output logic                  stream_release,
+
+  output logic                  tx_valid,
+  output logic [7:0]            tx_byte
+);
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, PAD, FCS, GAP} state_t;
+
+  state_t                state;
+  logic                  from_control;
+  logic [3:0]            step;
+  logic [10:0]           count;
+  logic [1:0]            index;
+  logic [FIFO_WIDTH-1:0] word;
+  logic [31:0]           crc;
+  logic [31:0]           fcs;
+
+  logic                  rd_en;
+  logic                  release_frame;
+  logic [FIFO_WIDTH-1:0] rd_data;
+  logic                  active;
+  logic [7:0]            data_byte;
+  logic                  word_end;
+  logic                  frame_end;
+
+  assign rd_data   = from_control ? control_rd_data : stream_rd_data;
+  assign active    = from_control ? control_active : stream_active;
+  assign data_byte = word[{1'b0, ~index, 3'b000} +: 8];
+  assign word_end  = index == 2'd3 || (word[34] && index == word[33:32]);
+  assign frame_end = word[34] && index == word[33:32];
+
+  // in IDLE the first word is fetched from the fifo about to be chosen
+  assign control_rd_en   = state == IDLE ? control_available : rd_en & from_control;
+  assign stream_rd_en    = state == IDLE ? ~control_available & stream_available : rd_en & ~from_control;
+  assign control_release = release_frame & from_control;
+  assign stream_release  = release_frame & ~from_control;
+
+  always_comb begin
+    rd_en = 1'b0;
+    if (state == IDLE)
+      rd_en = control_available || stream_available;
+    else if (state == DATA && index == 2'd2 && !word[34])
+      rd_en = 1'b1;
+  end
+
+  assign release_frame = state == FCS && step == 4'd3;
+
+  // arbitration happens only here, between frames, with control frames first
+  always_ff @(posedge clk)
+    if (rst) begin
+      state        <= IDLE;
+      from_control <= 1'b1;
+      tx_valid     <= 1'b0;
+      tx_byte      <= 8'h00;
+      step         <= '0;
+    end else begin
+      tx_valid <= 1'b0;
+      tx_byte  <= 8'h00;
+      case (state)
+        IDLE: begin
+          step  <= '0;
+          count <= '0;
+          crc   <= '1;
+          if (control_available) begin
+            from_control <= 1'b1;
+            state        <= PREAMBLE;
+          end else if (stream_available) begin
+            from_control <= 1'b0;
+            state        <= PREAMBLE;
+          end
+        end
+
+        PREAMBLE: begin
+          tx_valid <= 1'b1;
+          tx_byte  <= step == 4'd7 ? 8'hD5 : 8'h55;
+          step     <= step + 1'b1;
+          if (step == 4'd7) begin
+            word  <= rd_data;
+            index <= 2'd2;
+            state <= DATA;
+          end
+        end
+
+        DATA: begin
+          tx_valid <= 1'b1;
+          tx_byte  <= data_byte;
+          crc      <= crc32_byte(crc, data_byte);
+          count    <= count + 1'b1;
+          index    <= index + 1'b1;
+          if (frame_end && count < 11'd59)
+            state <= PAD;
+          else if (frame_end)
+            state <= FCS;
+          else if (word_end)
+            word <= rd_data;
+          step <= '0;
+        end
+
+        PAD: begin
+          tx_valid <= 1'b1;
+          crc      <= crc32_byte(crc, 8'h00);
+          count    <= count + 1'b1;
+          if (count == 11'd59)
+            state <= FCS;
+        end
+
+        FCS: begin
+          tx_valid <= 1'b1;
+          tx_byte  <= step == 4'd0 ? ~crc[7:0] : fcs[7:0];
+          fcs      <= step == 4'd0 ? {8'h00, ~crc[31:8]} : {8'h00, fcs[31:8]};
+          step     <= step + 1'b1;
+          if (step == 4'd3) begin
+            step  <= '0;
+            state <= GAP;
+          end
+        end
+
+        GAP: begin
+          step <= step + 1'b1;
+          if (step == 4'd11)
+            state <= IDLE;
+        end
+
+        default:
+          state <= IDLE;
+      endcase
+
+      // a reset of the far end truncates the frame, so it leaves with a bad FCS
+      if ((state == PREAMBLE || state == DATA || state == PAD) && !active) begin
+        tx_valid <= 1'b0;
+        step     <= '0;
+        state    <= GAP;
+      end
+    end
+
+endmodule

@@ -1,0 +1,72 @@
+module net_mdio #(
+  parameter int HALF_PERIOD = 20
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [26:0] command,
+  output logic        busy,
+  output logic [15:0] data,
+  output logic        mdc,
+  output logic        mdio_out,
+  output logic        mdio_enable,
+  input  logic        mdio_in
+);
+
+  // 32 preamble bits, start, opcode, addresses, turnaround and 16 data bits,
+  // plus one period to sample the last read bit on the next rising edge
+  localparam int BITS = 65;
+
+  logic [63:0] shift;
+  logic [6:0]  bit_count;
+  logic [5:0]  phase;
+  logic        read;
+  logic        rising;
+  logic        falling;
+
+  assign rising  = phase == 6'(HALF_PERIOD - 1);
+  assign falling = phase == 6'(2 * HALF_PERIOD - 1);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      busy        <= 1'b0;
+      mdc         <= 1'b0;
+      mdio_out    <= 1'b1;
+      mdio_enable <= 1'b0;
+      data        <= '0;
+      phase       <= '0;
+    end else if (!busy) begin
+      mdc   <= 1'b0;
+      phase <= '0;
+      if (start) begin
+        busy        <= 1'b1;
+        read        <= command[26];
+        bit_count   <= '0;
+        shift       <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:21],
+                        command[20:16], command[26] ? 2'b11 : 2'b10, command[26] ? 16'h0000 : command[15:0]};
+        mdio_enable <= 1'b1;
+        mdio_out    <= 1'b1;
+      end
+    end else begin
+      phase <= falling ? '0 : phase + 1'b1;
+      if (phase == '0) begin
+        mdio_out    <= shift[63];
+        mdio_enable <= !(read && bit_count >= 7'd46) && bit_count < 7'd64;
+      end
+      if (rising) begin
+        mdc <= 1'b1;
+        if (read && bit_count >= 7'd49)
+          data <= {data[14:0], mdio_in};
+      end
+      if (falling) begin
+        mdc       <= 1'b0;
+        shift     <= {shift[62:0], 1'b1};
+        bit_count <= bit_count + 1'b1;
+        if (bit_count == 7'(BITS - 1)) begin
+          busy        <= 1'b0;
+          mdio_enable <= 1'b0;
+        end
+      end
+    end
+
+endmodule

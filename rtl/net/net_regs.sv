@@ -1,0 +1,150 @@
+module net_regs
+  import regmap_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        pg_valid,
+  input  logic        pg_write,
+  input  logic [8:0]  pg_addr,
+  input  logic [31:0] pg_wdata,
+  output logic        pg_ready,
+  output logic        pg_error,
+  output logic [31:0] pg_rdata,
+
+  output logic [47:0] mac_address,
+  output logic [31:0] ip_address,
+  output logic [15:0] register_port,
+  output logic [47:0] stream_mac,
+  output logic [31:0] stream_ip,
+  output logic [15:0] stream_port,
+  output logic [15:0] stream_source_port,
+  output logic        phy_reset,
+
+  output logic        mdio_start,
+  output logic [26:0] mdio_command,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_data,
+
+  input  logic        count_rx_frame,
+  input  logic        count_fcs_error,
+  input  logic [1:0]  count_dropped,
+  input  logic        count_executed,
+  input  logic [4:0]  count_rejected,
+  input  logic        count_resent,
+  input  logic        count_stream_packet,
+  input  logic [31:0] stream_sequence
+);
+
+  logic        access;
+  logic        write;
+  logic        clear;
+  logic [31:0] rx_frames;
+  logic [31:0] fcs_errors;
+  logic [31:0] rx_dropped;
+  logic [31:0] requests_executed;
+  logic [31:0] requests_rejected [5];
+  logic [31:0] responses_resent;
+  logic [31:0] stream_packets;
+
+  // every access ends in the cycle after it is seen
+  assign access = pg_valid && !pg_ready;
+  assign write  = access && pg_write;
+  assign clear  = write && pg_addr == NET_COUNTER_CLEAR && pg_wdata[NET_COUNTER_CLEAR_CLEAR_LSB];
+
+  assign mdio_start = write && pg_addr == NET_MDIO_COMMAND && !mdio_busy;
+
+  // settings
+  always_ff @(posedge clk)
+    if (rst) begin
+      mac_address        <= {NET_MAC_HIGH_RESET[15:0], NET_MAC_LOW_RESET};
+      ip_address         <= NET_IP_ADDRESS_RESET;
+      register_port      <= NET_REGISTER_PORT_RESET[15:0];
+      stream_mac         <= {NET_STREAM_MAC_HIGH_RESET[15:0], NET_STREAM_MAC_LOW_RESET};
+      stream_ip          <= NET_STREAM_IP_RESET;
+      stream_port        <= NET_STREAM_PORTS_RESET[15:0];
+      stream_source_port <= NET_STREAM_PORTS_RESET[31:16];
+      phy_reset          <= NET_PHY_CONTROL_RESET[0];
+      mdio_command       <= NET_MDIO_COMMAND_RESET[26:0];
+    end else if (write)
+      case (pg_addr)
+        NET_MAC_HIGH:        mac_address[47:32] <= pg_wdata[15:0];
+        NET_MAC_LOW:         mac_address[31:0]  <= pg_wdata;
+        NET_IP_ADDRESS:      ip_address         <= pg_wdata;
+        NET_REGISTER_PORT:   register_port      <= pg_wdata[15:0];
+        NET_STREAM_MAC_HIGH: stream_mac[47:32]  <= pg_wdata[15:0];
+        NET_STREAM_MAC_LOW:  stream_mac[31:0]   <= pg_wdata;
+        NET_STREAM_IP:       stream_ip          <= pg_wdata;
+        NET_STREAM_PORTS: begin
+          stream_port        <= pg_wdata[15:0];
+          stream_source_port <= pg_wdata[31:16];
+        end
+        NET_MDIO_COMMAND:    if (!mdio_busy) mdio_command <= pg_wdata[26:0];
+        NET_PHY_CONTROL:     phy_reset <= pg_wdata[NET_PHY_CONTROL_RESET_LSB];
+        default: ;
+      endcase
+
+  // counters
+  function automatic logic [31:0] step(input logic [31:0] value, input logic [1:0] amount,
+                                       input logic zero);
+    return zero ? 32'h0 : value + 32'(amount);
+  endfunction
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      rx_frames         <= '0;
+      fcs_errors        <= '0;
+      rx_dropped        <= '0;
+      requests_executed <= '0;
+      responses_resent  <= '0;
+      stream_packets    <= '0;
+      for (int i = 0; i < 5; i++)
+        requests_rejected[i] <= '0;
+    end else begin
+      rx_frames         <= step(rx_frames, {1'b0, count_rx_frame}, clear);
+      fcs_errors        <= step(fcs_errors, {1'b0, count_fcs_error}, clear);
+      rx_dropped        <= step(rx_dropped, {1'b0, count_dropped[0]} + {1'b0, count_dropped[1]}, clear);
+      requests_executed <= step(requests_executed, {1'b0, count_executed}, clear);
+      responses_resent  <= step(responses_resent, {1'b0, count_resent}, clear);
+      stream_packets    <= step(stream_packets, {1'b0, count_stream_packet}, clear);
+      for (int i = 0; i < 5; i++)
+        requests_rejected[i] <= step(requests_rejected[i], {1'b0, count_rejected[i]}, clear);
+    end
+
+  // read back
+  always_ff @(posedge clk)
+    if (rst) begin
+      pg_ready <= 1'b0;
+      pg_rdata <= '0;
+    end else begin
+      pg_ready <= access;
+      pg_rdata <= '0;
+      if (access && !pg_write)
+        case (pg_addr)
+          NET_MAC_HIGH:        pg_rdata <= {16'h0000, mac_address[47:32]};
+          NET_MAC_LOW:         pg_rdata <= mac_address[31:0];
+          NET_IP_ADDRESS:      pg_rdata <= ip_address;
+          NET_REGISTER_PORT:   pg_rdata <= {16'h0000, register_port};
+          NET_STREAM_MAC_HIGH: pg_rdata <= {16'h0000, stream_mac[47:32]};
+          NET_STREAM_MAC_LOW:  pg_rdata <= stream_mac[31:0];
+          NET_STREAM_IP:       pg_rdata <= stream_ip;
+          NET_STREAM_PORTS:    pg_rdata <= {stream_source_port, stream_port};
+          NET_MDIO_COMMAND:    pg_rdata <= {5'h00, mdio_command};
+          NET_MDIO_STATUS:     pg_rdata <= {mdio_busy, 15'h0000, mdio_data};
+          NET_PHY_CONTROL:     pg_rdata <= {31'h0, phy_reset};
+          NET_RX_FRAMES:       pg_rdata <= rx_frames;
+          NET_FCS_ERRORS:      pg_rdata <= fcs_errors;
+          NET_RX_DROPPED:      pg_rdata <= rx_dropped;
+          NET_REQUESTS_EXECUTED: pg_rdata <= requests_executed;
+          NET_RESPONSES_RESENT:  pg_rdata <= responses_resent;
+          NET_STREAM_PACKETS:    pg_rdata <= stream_packets;
+          NET_STREAM_SEQUENCE:   pg_rdata <= stream_sequence;
+          default:
+            if (pg_addr >= NET_REQUESTS_REJECTED && pg_addr < NET_REQUESTS_REJECTED + 9'd5)
+              pg_rdata <= requests_rejected[3'(pg_addr - NET_REQUESTS_REJECTED)];
+        endcase
+    end
+
+  assign pg_error = 1'b0;
+
+endmodule
