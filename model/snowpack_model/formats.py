@@ -397,9 +397,9 @@ def decode_request(words):
         address = word & 0xFFFF
         if opcode == OP_INVALID or address % 4:
             return request, 1
-        if (opcode == OP_BURST) != (length > 0):
+        if opcode == OP_BURST and length == 0:
             return request, 1
-        operation = Operation(opcode, address, length)
+        operation = Operation(opcode, address, length if opcode == OP_BURST else 0)
         position += 1
         if opcode == OP_WRITE:
             if position >= len(words):

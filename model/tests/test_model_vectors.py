@@ -1,0 +1,57 @@
+from snowpack_model import (CoincidenceSettings, DiscriminatorSettings, PulseSettings, WaveformSettings,
+                            expected_pulse_words, expected_waveform_words, write_vectors)
+from snowpack_model.formats import WaveformEvent, split_records
+
+QUIET = DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=0, threshold=100)
+
+
+def channels(count, pulses):
+    samples = [[0] * count for _ in range(16)]
+    for channel, n in pulses:
+        samples[channel][n:n + 4] = [300, 250, 200, -7]
+    return samples
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if not line.startswith("//")]
+
+
+def test_waveform_vectors(tmp_path):
+    samples = channels(1400, [(0, 1100), (9, 1101), (15, 1300)])
+    waveform = WaveformSettings(record_length=16, pretrigger=4)
+    coinc = CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=2, window=4)
+    expected = expected_waveform_words(samples, QUIET, waveform, coinc, arm=50, releases=[[1200]] * 16)
+    assert len(expected.records) == 1 and expected.lost == 0
+    event, length = WaveformEvent.decode(expected.words)
+    assert event.readout_set == 1 << 0 | 1 << 9 and event.timestamp == 1101 - 50
+    assert [r.codes[3:7] for r in event.records] == [[300, 250, 200, -7], [0, 300, 250, 200]]
+    assert expected.trig[1100] and expected.trig[1101] and expected.trig[1300]
+    assert expected.cross[1101] == 1 << 9 and expected.above[1101] == 1 << 0 | 1 << 9
+
+    path = write_vectors(tmp_path / "wave", samples, expected,
+                         {"discriminator": QUIET, "waveform": waveform, "coincidence": coinc},
+                         arm=50, releases=[[1200]] * 16)
+    bus = read_hex(path / "samples.hex")
+    assert len(bus) == 1400
+    assert bus[1101] == (250 << 0) | (300 << 14 * 9)
+    assert bus[1103] == ((-7) & 0x3FFF) | (200 << 14 * 9)
+    assert read_hex(path / "expected.hex") == expected.words
+    assert read_hex(path / "discriminator.hex")[1101] == 1 << 32 | (1 << 0 | 1 << 9) << 16 | 1 << 9
+    settings = (path / "settings.txt").read_text()
+    assert "waveform.pretrigger = 4" in settings and "records = 1" in settings
+    assert (path / "releases.txt").read_text().splitlines()[1] == "0 0 1200"
+
+
+def test_pulse_vectors(tmp_path):
+    samples = channels(6000, [(2, 5000), (2, 5500), (14, 5200)])
+    discriminator = DiscriminatorSettings(fast_length=0, threshold=100, holdoff=0)
+    pulse = PulseSettings(rise=8, flat=4, pole_zero=0, energy_shift=8, gain=65536, peak=10, pileup=20,
+                          pulse_threshold=100)
+    expected = expected_pulse_words(samples, discriminator, pulse)
+    kinds = split_records(expected.words)
+    assert [words[0] >> 20 & 0xF for kind, words in kinds] == [2, 14, 2]
+    path = write_vectors(tmp_path / "pulse", samples, expected, {"pulse": pulse})
+    assert read_hex(path / "expected.hex") == expected.words
+    dumps = read_hex(path / "histograms.hex")
+    assert len(dumps) == 16 * 2050
+    assert dumps[2 * 2050 + 1] == 2 << 28 and sum(dumps[2 * 2050 + 2:3 * 2050]) == 2
