@@ -1,25 +1,18 @@
 module lane_control (
   input  logic               sys_clk,
   input  logic               sys_rst,
-  input  logic               realign,
-  input  logic               override_valid,
-  input  logic [4:0]         override_lane,
-  input  logic [6:0]         override_delay,
-  input  logic [2:0]         override_slip,
-  input  logic [4:0]         lane_select,
-  output logic               align_busy,
-  output logic               align_done,
+  input  logic               align_start,
   output logic               aligned,
-  output logic [16:0]        lane_ok,
-  output logic [6:0]         lane_delay,
-  output logic [2:0]         lane_slip,
-  output logic               capturing,
-  output logic [4:0]         level_min,
-  output logic [4:0]         level_max,
-  output logic               cap_in_reset,
   output logic               frame_error,
   output logic               fifo_underflow,
   output logic               fifo_overflow,
+  input  logic               reg_valid,
+  input  logic               reg_write,
+  input  logic [7:0]         reg_addr,
+  input  logic [31:0]        reg_wdata,
+  output logic               reg_ready,
+  output logic               reg_error,
+  output logic [31:0]        reg_rdata,
 
   input  logic               cap_clk,
   input  logic               cap_rst,
@@ -42,13 +35,51 @@ module lane_control (
 );
 
   import capture_pkg::*;
+  import regmap_pkg::*;
+
+  // window offsets, the same for both sides
+  localparam logic [8:0] BASE = CAPTURE_LEFT_STATUS;
+  localparam logic [7:0] STATUS      = 8'(CAPTURE_LEFT_STATUS - BASE);
+  localparam logic [7:0] SELECT      = 8'(CAPTURE_LEFT_LANE_SELECT - BASE);
+  localparam logic [7:0] LANE        = 8'(CAPTURE_LEFT_LANE - BASE);
+  localparam logic [7:0] OVERRIDE    = 8'(CAPTURE_LEFT_LANE_OVERRIDE - BASE);
+  localparam logic [7:0] CONTROL     = 8'(CAPTURE_LEFT_CONTROL - BASE);
+  localparam logic [7:0] LATENCY     = 8'(CAPTURE_LEFT_LATENCY - BASE);
+  localparam logic [7:0] FRAMES      = 8'(CAPTURE_LEFT_FRAME_ERRORS - BASE);
+  localparam logic [7:0] UNDERFLOWS  = 8'(CAPTURE_LEFT_UNDERFLOWS - BASE);
+  localparam logic [7:0] OVERFLOWS   = 8'(CAPTURE_LEFT_OVERFLOWS - BASE);
+  localparam logic [7:0] TRAININGS   = 8'(CAPTURE_LEFT_TRAININGS - BASE);
+
+  logic              cap_in_reset;
+  logic              align_busy;
+  logic              align_done;
+  logic              trained;
+  logic              capturing;
+  logic              reading_sys;
+  logic              frame_seen;
+  logic              underflow_seen;
+  logic              overflow_seen;
+  logic [16:0]       lane_ok;
+  logic [4:0]        level_min;
+  logic [4:0]        level_max;
+  logic [4:0]        lane_select;
+  logic [6:0]        override_delay;
+  logic [2:0]        override_slip;
+  logic              override_valid;
 
   // levels
 
   sync_bit reset_to_sys     (.clk(sys_clk), .d(cap_rst),         .q(cap_in_reset));
-  sync_bit frame_to_sys     (.clk(sys_clk), .d(frame_error_cap), .q(frame_error));
-  sync_bit overflow_to_sys  (.clk(sys_clk), .d(overflow_cap),    .q(fifo_overflow));
-  sync_bit underflow_to_sys (.clk(sys_clk), .d(underflow_proc),  .q(fifo_underflow));
+  sync_bit frame_to_sys     (.clk(sys_clk), .d(frame_error_cap), .q(frame_seen));
+  sync_bit overflow_to_sys  (.clk(sys_clk), .d(overflow_cap),    .q(overflow_seen));
+  sync_bit underflow_to_sys (.clk(sys_clk), .d(underflow_proc),  .q(underflow_seen));
+  sync_bit reading_to_sys   (.clk(sys_clk), .d(reading),         .q(reading_sys));
+
+  // flags left over from before a training are hidden until it is done
+  assign frame_error    = frame_seen & align_done;
+  assign fifo_underflow = underflow_seen & align_done;
+  assign fifo_overflow  = overflow_seen & align_done;
+  assign aligned        = align_done & trained & reading_sys;
 
   // commands to the trainer, each training carries a generation so that
   // reports from an earlier training are never taken for its result
@@ -151,7 +182,7 @@ module lane_control (
       generation       <= '0;
       align_busy       <= 1'b0;
       align_done       <= 1'b0;
-      aligned          <= 1'b0;
+      trained          <= 1'b0;
       reset_seen       <= 1'b0;
       lane_ok          <= '0;
       for (int i = 0; i < LANES; i++) begin
@@ -166,20 +197,20 @@ module lane_control (
 
       // a capture reset during training loses the command, so it is sent again
       reset_seen <= cap_in_reset;
-      if (realign || (align_busy && cap_in_reset && !reset_seen)) begin
+      if (align_start || (align_busy && cap_in_reset && !reset_seen)) begin
         pending_train <= 1'b1;
         generation    <= generation + 1'b1;
         align_busy    <= 1'b1;
         align_done    <= 1'b0;
-        aligned       <= 1'b0;
+        trained       <= 1'b0;
       end else if (override_valid && !align_busy) begin
         pending_override <= 1'b1;
-        override_fields  <= {override_lane, override_delay, override_slip};
+        override_fields  <= {lane_select, override_delay, override_slip};
         generation       <= generation + 1'b1;
         align_done       <= 1'b0;
       end
 
-      if (report_valid && report_current && !realign) begin
+      if (report_valid && report_current && !align_start) begin
         table_delay[report_index] <= report_data[10:4];
         table_slip[report_index]  <= report_data[3:1];
         lane_ok[report_index]     <= report_data[0];
@@ -187,13 +218,117 @@ module lane_control (
           align_done <= 1'b0;
         end else if (report_index == 5'(LANES - 1) && !pending_train && !pending_override) begin
           align_done <= 1'b1;
-          aligned    <= report_data[18];
+          trained    <= report_data[18];
           align_busy <= 1'b0;
         end
       end
     end
 
+  // counters
+
+  logic        frame_last;
+  logic        underflow_last;
+  logic        overflow_last;
+  logic        done_last;
+  logic        clear;
+  logic [15:0] frame_count;
+  logic [15:0] underflow_count;
+  logic [15:0] overflow_count;
+  logic [15:0] aligned_count;
+  logic [15:0] failed_count;
+
+  function automatic logic [15:0] bump(input logic [15:0] count, input logic event_seen);
+    return event_seen && count != 16'hFFFF ? count + 1'b1 : count;
+  endfunction
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      frame_last      <= 1'b0;
+      underflow_last  <= 1'b0;
+      overflow_last   <= 1'b0;
+      done_last       <= 1'b0;
+      frame_count     <= '0;
+      underflow_count <= '0;
+      overflow_count  <= '0;
+      aligned_count   <= '0;
+      failed_count    <= '0;
+    end else begin
+      frame_last     <= frame_error;
+      underflow_last <= fifo_underflow;
+      overflow_last  <= fifo_overflow;
+      done_last      <= align_done;
+      aligned_count  <= bump(aligned_count, align_done & ~done_last & trained);
+      failed_count   <= bump(failed_count, align_done & ~done_last & ~trained);
+      if (clear) begin
+        frame_count     <= '0;
+        underflow_count <= '0;
+        overflow_count  <= '0;
+      end else begin
+        frame_count     <= bump(frame_count, frame_error & ~frame_last);
+        underflow_count <= bump(underflow_count, fifo_underflow & ~underflow_last);
+        overflow_count  <= bump(overflow_count, fifo_overflow & ~overflow_last);
+      end
+    end
+
+  // register window
+
+  logic [6:0]  lane_delay;
+  logic [2:0]  lane_slip;
+  logic [31:0] lane_ok_wide;
+  logic        accept;
+
+  assign lane_ok_wide = 32'(lane_ok);
+
   assign lane_delay = lane_select < 5'(LANES) ? table_delay[lane_select] : '0;
   assign lane_slip  = lane_select < 5'(LANES) ? table_slip[lane_select] : '0;
+  assign accept     = reg_valid & ~reg_ready;
+  assign clear      = accept & reg_write & reg_addr == CONTROL & reg_wdata[CAPTURE_LEFT_CONTROL_CLEAR_LSB];
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      reg_ready      <= 1'b0;
+      reg_error      <= 1'b0;
+      reg_rdata      <= '0;
+      lane_select    <= '0;
+      override_delay <= '0;
+      override_slip  <= '0;
+      override_valid <= 1'b0;
+    end else begin
+      reg_ready      <= accept;
+      reg_error      <= 1'b0;
+      reg_rdata      <= '0;
+      override_valid <= 1'b0;
+      if (accept && reg_write) begin
+        if (reg_addr == SELECT)
+          lane_select <= reg_wdata[4:0];
+        if (reg_addr == OVERRIDE) begin
+          override_delay <= reg_wdata[6:0];
+          override_slip  <= reg_wdata[10:8];
+        end
+        if (reg_addr == CONTROL)
+          override_valid <= reg_wdata[CAPTURE_LEFT_CONTROL_OVERRIDE_LSB];
+      end else if (accept) begin
+        unique case (reg_addr)
+          STATUS:
+            reg_rdata <= {7'd0, lane_ok, cap_in_reset, fifo_overflow, fifo_underflow, frame_error,
+                          capturing, aligned, align_done, align_busy};
+          SELECT:     reg_rdata <= {27'd0, lane_select};
+          LANE: begin
+            reg_rdata <= {15'd0, lane_ok_wide[lane_select], 5'd0, lane_slip, 1'b0, lane_delay};
+            reg_error <= cap_in_reset;
+          end
+          OVERRIDE:   reg_rdata <= {21'd0, override_slip, 1'b0, override_delay};
+          LATENCY: begin
+            reg_rdata <= {11'd0, 5'(FIFO_START), 3'd0, level_max, 3'd0, level_min};
+            reg_error <= cap_in_reset;
+          end
+          FRAMES:     reg_rdata <= {16'd0, frame_count};
+          UNDERFLOWS: reg_rdata <= {16'd0, underflow_count};
+          OVERFLOWS:  reg_rdata <= {16'd0, overflow_count};
+          TRAININGS:  reg_rdata <= {failed_count, aligned_count};
+          default:    reg_rdata <= '0;
+        endcase
+      end
+    end
 
 endmodule

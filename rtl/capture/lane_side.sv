@@ -1,40 +1,35 @@
 module lane_side #(
+  parameter int SIDE = 0,
   parameter int OBSERVE_WORDS = 64
 ) (
   input  logic         dco,
   input  logic         fco,
-  input  logic [15:0]  data,
+  input  logic [15:0]  lanes,
 
   output logic         cap_clk,
   input  logic         cap_rst,
+
+  input  logic         sys_clk,
+  input  logic         sys_rst,
 
   input  logic         proc_clk,
   input  logic         proc_rst,
   output logic [111:0] samples,
   output logic         samples_valid,
 
-  input  logic         sys_clk,
-  input  logic         sys_rst,
-  input  logic         realign,
-  input  logic         run,
-  input  logic         override_valid,
-  input  logic [4:0]   override_lane,
-  input  logic [6:0]   override_delay,
-  input  logic [2:0]   override_slip,
-  input  logic [4:0]   lane_select,
-  output logic         align_busy,
-  output logic         align_done,
+  input  logic         align_start,
   output logic         aligned,
-  output logic [16:0]  lane_ok,
-  output logic [6:0]   lane_delay,
-  output logic [2:0]   lane_slip,
-  output logic         capturing,
-  output logic [4:0]   level_min,
-  output logic [4:0]   level_max,
-  output logic         cap_in_reset,
   output logic         frame_error,
   output logic         fifo_underflow,
-  output logic         fifo_overflow
+  output logic         fifo_overflow,
+
+  input  logic         reg_valid,
+  input  logic         reg_write,
+  input  logic [7:0]   reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ready,
+  output logic         reg_error,
+  output logic [31:0]  reg_rdata
 );
 
   import capture_pkg::*;
@@ -76,7 +71,7 @@ module lane_side #(
   logic [LANES-1:0] delay_flag;
   logic [3:0]       quad [LANES];
 
-  assign pads = {fco, data};
+  assign pads = {fco, lanes};
 
   for (genvar i = 0; i < LANES; i++) begin : input_cell
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
@@ -170,7 +165,6 @@ module lane_side #(
 
   // capture into the fifo
 
-  logic run_cap;
   logic writing;
   logic write_hold;
   logic proc_alive;
@@ -182,7 +176,6 @@ module lane_side #(
   logic overflow_cap;
   logic [111:0] write_data;
 
-  sync_bit run_to_cap (.clk(cap_clk), .d(run), .q(run_cap));
   sync_bit proc_to_cap (.clk(cap_clk), .d(proc_alive), .q(proc_alive_cap));
 
   for (genvar c = 0; c < 8; c++) begin : channel
@@ -201,8 +194,8 @@ module lane_side #(
       frame_error_cap <= 1'b0;
       overflow_cap    <= 1'b0;
     end else begin
-      writing       <= run_cap;
-      write_hold    <= ~run_cap;
+      writing       <= train_done & train_aligned;
+      write_hold    <= ~(train_done & train_aligned);
       reader_age    <= !proc_alive_cap ? 4'd0 : reader_age + 4'(~reader_age[3]);
       overflow_seen <= {overflow_seen[4:0], writing & strobe & wr_full & reader_age[3]};
       if (!writing) begin
@@ -231,7 +224,6 @@ module lane_side #(
 
   // read side, from the cycle in which the fill reaches the start level
 
-  logic run_proc;
   logic cap_alive_proc;
   logic [3:0] writer_age;
   logic [3:0] underflow_seen;
@@ -239,7 +231,6 @@ module lane_side #(
   logic [LEVEL_BITS-1:0] lowest;
   logic [LEVEL_BITS-1:0] highest;
 
-  sync_bit run_to_proc (.clk(proc_clk), .d(run), .q(run_proc));
   sync_bit cap_to_proc (.clk(proc_clk), .d(writing), .q(cap_alive_proc));
 
   always_ff @(posedge proc_clk)
@@ -255,13 +246,13 @@ module lane_side #(
       lowest         <= '1;
       highest        <= '0;
     end else begin
-      read_hold      <= ~run_proc;
-      proc_alive     <= run_proc;
+      read_hold      <= ~cap_alive_proc;
+      proc_alive     <= cap_alive_proc;
       writer_age     <= !cap_alive_proc ? 4'd0 : writer_age + 4'(~writer_age[3]);
       underflow_seen <= {underflow_seen[2:0], reading & rd_empty & writer_age[3]};
       samples        <= read_data;
       samples_valid  <= reading & ~rd_empty;
-      if (!run_proc || !cap_alive_proc) begin
+      if (!cap_alive_proc) begin
         reading        <= 1'b0;
         underflow_proc <= 1'b0;
         lowest         <= '1;
@@ -282,12 +273,10 @@ module lane_side #(
 
   lane_control control (
     .sys_clk(sys_clk), .sys_rst(sys_rst),
-    .realign(realign), .override_valid(override_valid), .override_lane(override_lane),
-    .override_delay(override_delay), .override_slip(override_slip), .lane_select(lane_select),
-    .align_busy(align_busy), .align_done(align_done), .aligned(aligned), .lane_ok(lane_ok),
-    .lane_delay(lane_delay), .lane_slip(lane_slip), .capturing(capturing),
-    .level_min(level_min), .level_max(level_max), .cap_in_reset(cap_in_reset),
-    .frame_error(frame_error), .fifo_underflow(fifo_underflow), .fifo_overflow(fifo_overflow),
+    .align_start(align_start), .aligned(aligned), .frame_error(frame_error),
+    .fifo_underflow(fifo_underflow), .fifo_overflow(fifo_overflow),
+    .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
+    .reg_ready(reg_ready), .reg_error(reg_error), .reg_rdata(reg_rdata),
     .cap_clk(cap_clk), .cap_rst(cap_rst), .command_valid(command_valid), .command(command),
     .train_done(train_done), .train_aligned(train_aligned), .train_ok(train_ok), .taps(taps),
     .slips(slips), .frame_error_cap(frame_error_cap), .overflow_cap(overflow_cap),

@@ -8,3 +8,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/lane_side.sv" -match "*delay_fla
 
 // the fifo levels are copied continuously, so the ready of the copy is not needed
 lint_off -rule PINCONNECTEMPTY -file "*rtl/capture/lane_control.sv" -match "*src_ready*"
+
+// both sides are built alike, SIDE only names the instance for the top level
+lint_off -rule UNUSEDPARAM -file "*rtl/capture/lane_side.sv" -match "*SIDE*"
+
+// the generated register package holds every page, a unit uses its own page only
+lint_off -rule UNUSEDPARAM -file "*rtl/gen/regmap_pkg.sv"
