@@ -130,6 +130,10 @@ module net_bridge
 
   assign distance = request_sequence - entry_last[slot];
 
+  // a new token differs from the one it replaces
+  logic [31:0] fresh;
+  assign fresh = entry_used[victim] && lfsr == entry_token[victim] ? ~lfsr : lfsr;
+
   // replay table updates
 
   always_ff @(posedge clk)
@@ -147,7 +151,7 @@ module net_bridge
         entry_used[victim]   <= 1'b1;
         entry_ip[victim]     <= request_ip;
         entry_port[victim]   <= request_port;
-        entry_token[victim]  <= lfsr == entry_token[victim] ? ~lfsr : lfsr;
+        entry_token[victim]  <= fresh;
         entry_open[victim]   <= request_sequence;
         entry_last[victim]   <= request_sequence;
         entry_cached[victim] <= 1'b0;
@@ -276,7 +280,7 @@ module net_bridge
             rejected[decision - 3'd1] <= 1'b1;
             state <= ANSWER;
           end else if (open_request) begin
-            response_token <= reopen ? entry_token[slot] : (lfsr == entry_token[victim] ? ~lfsr : lfsr);
+            response_token <= reopen ? entry_token[slot] : (fresh);
             state          <= ANSWER;
           end else if (distance == '0) begin
             response_cached <= 1'b1;

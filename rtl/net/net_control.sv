@@ -144,7 +144,7 @@ module net_control
   end
 
   assign rx_mark    = state == PARSE && data_valid && data_last;
-  assign rx_rewind  = state == DECIDE && kind == ICMP;
+  assign rx_rewind  = state == PREPARE && kind == ICMP;
   assign rx_release = (state == DROP) || (state == COMMIT);
 
   always_ff @(posedge clk)
@@ -309,7 +309,7 @@ module net_control
   assign icmp_reply = ~(icmp_step[15:0] + {15'h0000, icmp_step[16]});
 
   assign reply_sum = 20'h4500 + 20'(reply_length) + 20'(ident) + 20'h4000
-                   + {12'h000, 8'd64} + 20'(kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP)
+                   + 20'h4000 + 20'(kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP)
                    + 20'(ip_address[31:16]) + 20'(ip_address[15:0])
                    + 20'(peer_ip[31:16]) + 20'(peer_ip[15:0]);
 
