@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+RESOURCES = [("LUT4", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"), ("MULT", "MULT18X18D"),
+             ("PLL", "EHXPLLL"), ("IO", "TRELLIS_IO")]
+
+
+DEVICE = {"LUT4": 83640, "FF": 83640, "EBR": 208, "MULT": 156, "PLL": 4}
+
+
+class SummaryError(Exception):
+    pass
+
+
+def load_run(log_path, report_path):
+    log_path, report_path = Path(log_path), Path(report_path)
+    if not log_path.is_file():
+        raise SummaryError(f"{log_path}: no log")
+    log = log_path.read_text(errors="replace")
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    if not report_path.is_file():
+        raise SummaryError(f"{report_path}: no report" + (f" ({errors[0]})" if errors else ""))
+    try:
+        report = json.loads(report_path.read_text())
+        fmax = {name: (float(entry["constraint"]), float(entry["achieved"])) for name, entry in report["fmax"].items()}
+        utilization = {name: (int(entry["used"]), int(entry["available"]))
+                       for name, entry in report["utilization"].items()}
+    except (ValueError, KeyError, TypeError) as error:
+        raise SummaryError(f"{report_path}: cannot read report ({error})")
+    if not fmax:
+        raise SummaryError(f"{report_path}: no clock in the report")
+    holds = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", log)]
+    return {"fmax": fmax, "utilization": utilization, "hold": holds[-1] if holds else 0, "errors": errors}
+
+
+def clock_name(net):
+    return net.removeprefix("$glbnet$")
+
+
+def format_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip()]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join(lines)
+
+
+def ooc(args):
+    run = load_run(args.log, args.report)
+    rows = []
+    failed = False
+    for net, (constraint, achieved) in sorted(run["fmax"].items()):
+        verdict = "pass" if achieved >= constraint else "FAIL"
+        failed |= verdict == "FAIL"
+        rows.append((clock_name(net), f"{constraint:.1f}", f"{achieved:.1f}", f"{achieved / constraint - 1:+.0%}", verdict))
+    print(format_table(["clock", "constraint MHz", "achieved MHz", "margin", "result"], rows))
+    print(f"hold violations: {run['hold']}")
+    failed |= run["hold"] > 0
+    used = [f"{label} {run['utilization'][cell][0]}" for label, cell in RESOURCES if cell in run["utilization"]]
+    print("placed: " + ", ".join(used))
+    if run["errors"]:
+        print("\n".join(run["errors"]))
+        failed = True
+    return 1 if failed else 0
+
+
+def load_clocks(path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["clock", "target", "net"]:
+            raise SummaryError(f"{path}: columns must be clock,target,net")
+        return [(row["clock"], float(row["target"]), re.compile(row["net"])) for row in reader]
+
+
+def load_estimates(path, variant):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["variant", "resource", "estimate"]:
+            raise SummaryError(f"{path}: columns must be variant,resource,estimate")
+        return {row["resource"]: int(row["estimate"]) for row in reader if row["variant"] == variant}
+
+
+def full(args):
+    clocks = load_clocks(args.clocks)
+    estimates = load_estimates(args.estimates, args.variant)
+    runs = []
+    for item in args.run:
+        seed, log, report = item.split(":", 2)
+        runs.append((seed, load_run(log, report)))
+    problems = []
+    verdicts = {}
+    rows = []
+    for seed, run in runs:
+        verdicts[seed] = not run["errors"] and run["hold"] == 0
+        matched = set()
+        for clock, target, pattern in clocks:
+            nets = [net for net in run["fmax"] if pattern.search(clock_name(net))]
+            if len(nets) != 1:
+                problems.append(f"seed {seed}: clock {clock} matches {len(nets)} nets")
+                verdicts[seed] = False
+                continue
+            matched.add(nets[0])
+            constraint, achieved = run["fmax"][nets[0]]
+            if abs(constraint - target) > 0.05 * target:
+                problems.append(f"seed {seed}: clock {clock} constrained at {constraint:.1f} MHz, target {target:g}")
+                verdicts[seed] = False
+            if achieved < target:
+                verdicts[seed] = False
+        for net in sorted(set(run["fmax"]) - matched):
+            problems.append(f"seed {seed}: clock {clock_name(net)} is not in the clock table")
+            verdicts[seed] = False
+
+    header = ["clock", "target MHz"] + [f"seed {seed}" for seed, _ in runs]
+    for clock, target, pattern in clocks:
+        row = [clock, f"{target:g}"]
+        for seed, run in runs:
+            nets = [net for net in run["fmax"] if pattern.search(clock_name(net))]
+            if len(nets) == 1:
+                achieved = run["fmax"][nets[0]][1]
+                row.append(f"{achieved:.1f} {'pass' if achieved >= target else 'FAIL'}")
+            else:
+                row.append("missing")
+        rows.append(row)
+    rows.append(["hold violations", ""] + [str(run["hold"]) for _, run in runs])
+    rows.append(["result", ""] + ["pass" if verdicts[seed] else "FAIL" for seed, _ in runs])
+    print(format_table(header, rows))
+    print()
+
+    first = runs[0][1]
+    usage = []
+    for label, cell in RESOURCES:
+        if cell not in first["utilization"]:
+            continue
+        used, available = first["utilization"][cell]
+        estimate = estimates.get(label)
+        usage.append((label, used, available, f"{used / available:.0%}",
+                      f"{estimate:,}" if estimate else "", f"{used / estimate:.0%}" if estimate else ""))
+    print(format_table(["resource", "used", "device", "load", "estimate", "of estimate"], usage))
+
+    for problem in problems:
+        print(f"problem: {problem}")
+    committed = runs[0][0]
+    others = [seed for seed, _ in runs[1:] if verdicts[seed]]
+    closed = verdicts[committed] and (len(runs) == 1 or others)
+    print(f"committed seed {committed}: {'pass' if verdicts[committed] else 'FAIL'}"
+          + (f", other seeds passing: {len(others)} of {len(runs) - 1}" if len(runs) > 1 else ""))
+    return 0 if closed and not problems else 1
+
+
+def synth(args):
+    path = Path(args.stat)
+    try:
+        cells = json.loads(path.read_text())["design"]["num_cells_by_type"]
+    except (OSError, ValueError, KeyError) as error:
+        raise SummaryError(f"{path}: cannot read yosys statistics ({error})")
+    estimates = load_estimates(args.estimates, args.variant)
+    counts = {
+        "LUT4": cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0),
+        "FF": cells.get("TRELLIS_FF", 0),
+        "EBR": cells.get("DP16KD", 0),
+        "MULT": cells.get("MULT18X18D", 0),
+        "PLL": cells.get("EHXPLLL", 0),
+    }
+    rows = []
+    for label, count in counts.items():
+        estimate = estimates.get(label)
+        rows.append((label, count, DEVICE[label], f"{count / DEVICE[label]:.0%}",
+                     f"{estimate:,}" if estimate else "", f"{count / estimate:.0%}" if estimate else ""))
+    print(format_table(["resource", "synthesized", "device", "load", "estimate", "of estimate"], rows))
+    print("LUT4 counts each CCU2C as two.")
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="summarize yosys and nextpnr-ecp5 runs: cells, Fmax per clock, hold")
+    commands = parser.add_subparsers(dest="command", required=True)
+    synthesis = commands.add_parser("synth", help="cells after synthesis against the estimates")
+    synthesis.add_argument("--stat", required=True, help="output of yosys stat -json")
+    synthesis.add_argument("--estimates", required=True)
+    synthesis.add_argument("--variant", required=True)
+    single = commands.add_parser("ooc", help="one out-of-context run")
+    single.add_argument("--log", required=True)
+    single.add_argument("--report", required=True)
+    single.add_argument("--utilization", help="yosys stat output, kept for reference")
+    several = commands.add_parser("full", help="full-size runs, committed seed first")
+    several.add_argument("--clocks", required=True)
+    several.add_argument("--estimates", required=True)
+    several.add_argument("--variant", required=True)
+    several.add_argument("run", nargs="+", help="SEED:LOG:REPORT, committed seed first")
+    args = parser.parse_args(argv)
+    try:
+        return {"synth": synth, "ooc": ooc, "full": full}[args.command](args)
+    except (SummaryError, OSError) as error:
+        print(f"pnr_summary: {error}", file=sys.stderr)
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
