@@ -3,7 +3,7 @@ TOP ?= snowpack_top
 RTL_FILES ?= $(sort $(shell find rtl -name '*.sv'))
 SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 LINT_CONFIGS := $(sort $(shell find rtl sim -name '*.vlt'))
-LPF := constraints/snowpack.lpf
+LPF ?= constraints/snowpack.lpf
 CLOCK_TABLE ?= constraints/clocks.csv
 ESTIMATES := constraints/estimates.csv
 SEED := $(shell cat constraints/seed)
@@ -18,7 +18,6 @@ VARIANT_NUMBER = $(or $(VARIANT_$(VARIANT)),$(error VARIANT must be waveform or 
 OUT := $(FLOW)/$(VARIANT)
 
 .PHONY: pins pins-check lint synth pack pnr seeds ooc full flow-clean FORCE
-.PRECIOUS: $(FLOW)/%.key
 
 # content keys: a stage reruns when the hash of its inputs and settings changes, never for a new date
 define content_key
@@ -39,7 +38,7 @@ pins-check:
 
 # lint
 lint:
-	verilator --lint-only -Wall --timing -Mdir $(FLOW)/lint --top-module $(TOP) $(LINT_CONFIGS) $(RTL_FILES) $(SIM_MODELS)
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Mdir $(FLOW)/lint --top-module $(TOP) $(LINT_CONFIGS) $(RTL_FILES) $(SIM_MODELS)
 
 # synthesis
 SYNTH_SETTINGS = "$(TOP) VARIANT=$(VARIANT_NUMBER) synth_ecp5 -nowidelut" "$$(yosys -V)"
@@ -48,26 +47,31 @@ $(OUT)/synth.key: FORCE
 	$(call content_key,$(SYNTH_SETTINGS),$(RTL_FILES))
 
 $(OUT)/snowpack.json: $(OUT)/synth.key
-	yosys -q -l $(OUT)/synth.log -p "read_slang --top $(TOP) -G VARIANT=$(VARIANT_NUMBER) --empty-blackboxes -v $(ECP5_CELLS) $(RTL_FILES); synth_ecp5 -nowidelut -top $(TOP) -json $@.tmp; tee -q -o $(OUT)/stat.json stat -json" \
+	@echo "yosys: $(TOP) VARIANT=$(VARIANT_NUMBER), $(words $(RTL_FILES)) files, log in $(OUT)/synth.log"
+	@yosys -q -l $(OUT)/synth.log -p "read_slang --top $(TOP) -G VARIANT=$(VARIANT_NUMBER) --empty-blackboxes -v $(ECP5_CELLS) $(RTL_FILES); synth_ecp5 -nowidelut -top $(TOP) -json $@.tmp; tee -q -o $(OUT)/stat.json stat -json" \
 	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/synth.log | head -40; exit 1; }
 	mv $@.tmp $@
 
 synth: $(OUT)/snowpack.json
-	$(PYTHON) tools/flow_report.py synth --stat $(OUT)/stat.json --estimates $(ESTIMATES) --variant $(VARIANT) | tee $(OUT)/utilization.txt
+	@$(PYTHON) tools/flow_report.py synth --stat $(OUT)/stat.json --estimates $(ESTIMATES) --variant $(VARIANT) \
+	    > $(OUT)/utilization.txt; status=$$?; cat $(OUT)/utilization.txt; exit $$status
 
 # packing
 $(OUT)/pack.key: $(OUT)/snowpack.json FORCE
 	$(call content_key,"$(DEVICE_OPTIONS)" "$$(nextpnr-ecp5 --version 2>&1)",$< $(LPF))
 
 $(OUT)/packed.json: $(OUT)/pack.key
-	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(OUT)/snowpack.json --lpf $(LPF) --pack-only --write $@.tmp \
+	@echo "nextpnr-ecp5: pack $(OUT)/snowpack.json with $(LPF), log in $(OUT)/pack.log"
+	@nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(OUT)/snowpack.json --lpf $(LPF) --pack-only --write $@.tmp \
 	    --log $(OUT)/pack.log > /dev/null 2>&1 || { grep -E "^ERROR" $(OUT)/pack.log; exit 1; }
 	mv $@.tmp $@
 
 pack: $(OUT)/packed.json
 	@grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" $(OUT)/pack.log
 
-# place and route, full size
+# place and route, full size; a run that ends with a report is judged by the summary
+.PRECIOUS: $(OUT)/seed-%/pnr.key $(OUT)/seed-%/report.json
+
 $(OUT)/seed-%/pnr.key: $(OUT)/snowpack.json FORCE
 	$(call content_key,"$(PNR_OPTIONS) --seed $*" "$$(nextpnr-ecp5 --version 2>&1)",$< $(LPF))
 
@@ -76,20 +80,20 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	status=0; nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(OUT)/snowpack.json --lpf $(LPF) \
 	    --write $(@D)/routed.json --report $(@D)/report.tmp --placed-svg $(@D)/placed.svg \
 	    --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \
-	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; fi; exit $$status
+	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; exit $$status; fi
 	if command -v rsvg-convert > /dev/null; then rsvg-convert -w 2048 $(@D)/placed.svg -o $(@D)/placed.png; fi
 
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
 pnr: $(OUT)/seed-$(SEED)/report.json
-	$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEED)) | tee $(OUT)/summary-$(SEED).txt
+	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
+	    $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
 # nextpnr places on one core, so the seeds run two at a time
 seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
-	$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEEDS)) | tee $(OUT)/summary-seeds.txt
+	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
+	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 
 # out of context, for one unit
 ooc:
