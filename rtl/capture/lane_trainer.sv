@@ -32,296 +32,277 @@ module lane_trainer #(
 
   localparam int FRAME = LANES - 1;
 
+  // one lane at a time: sweep its delay, centre it in the widest eye, then find
+  // its bitslip; the frame lane goes first and sets the gearbox phase
+
   typedef enum logic [3:0] {
     IDLE, LOAD, SETTLE, OBSERVE, SCAN_RUN, SCAN_BEST, MOVE_HIGH, MOVE_LOW,
-    CENTER, PLACE_MASK, FRAME_CHECK, DATA_CHECK, FINISH
+    CENTER, PLACE, SEARCH, NEXT, FINISH
   } state_t;
 
-  typedef enum logic [1:0] {SCAN, PLACE, FRAME_SEARCH, DATA_SEARCH} stage_t;
+  state_t     state;
+  logic       scanning;
+  logic       overriding;
+  logic [4:0] lane;
+  logic [LANES-1:0] selected;
+  logic [4:0] wait_count;
+  logic [7:0] word_count;
+  logic [6:0] step;
+  logic [6:0] remaining;
+  logic [2:0] tries;
 
-  state_t         state;
-  stage_t         stage;
-  logic [4:0]     wait_count;
-  logic [7:0]     word_count;
-  logic [6:0]     step;
-  logic [2:0]     tries;
-  logic           overriding;
-  logic [LANES-1:0] override_mask;
-  logic [LANES-1:0] mask;
+  // selected lane, two register stages of multiplexer
+  logic [6:0] group_word [5];
+  logic [6:0] group_expected [5];
+  logic [4:0] group_strobe;
+  logic [6:0] lane_word;
+  logic [6:0] lane_expected;
+  logic       lane_strobe;
 
-  // per lane observation and eye tracking
-  logic [6:0]     reference  [LANES];
-  logic [6:0]     previous   [LANES];
-  logic [6:0]     lane_taps  [LANES];
-  logic [6:0]     best_end   [LANES];
-  logic [6:0]     target     [LANES];
-  logic [7:0]     run_length [LANES];
-  logic [7:0]     best_length [LANES];
-  logic [2:0]     lane_slip  [LANES];
-  logic [LANES-1:0] first;
-  logic [LANES-1:0] stable;
-  logic [LANES-1:0] match;
-  logic [LANES-1:0] previous_pass;
-  logic [LANES-1:0] eye_ok;
-  logic [LANES-1:0] locked;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 5; g++) begin
+      group_word[g]     <= '0;
+      group_expected[g] <= '0;
+      for (int i = 4 * g; i < 4 * g + 4 && i < LANES; i++)
+        if (lane[1:0] == 2'(i % 4)) begin
+          group_word[g]     <= words[7*i +: 7];
+          group_expected[g] <= expected[7*i +: 7];
+        end
+    end
+    group_strobe <= {5{strobe}};
+    lane_word     <= group_word[lane[4:2]];
+    lane_expected <= group_expected[lane[4:2]];
+    lane_strobe   <= group_strobe[lane[4:2]];
+  end
+
+  // eye tracking
+  logic [6:0] reference;
+  logic [6:0] previous;
+  logic       first;
+  logic       stable;
+  logic       match;
+  logic       previous_pass;
+  logic [6:0] run_length;
+  logic [6:0] best_length;
+  logic [6:0] best_end;
+
+  logic [6:0] target [LANES];
+  logic [2:0] lane_slip [LANES];
 
   always_ff @(posedge clk)
     if (rst) begin
-      state       <= IDLE;
-      stage       <= SCAN;
-      wait_count  <= '0;
-      word_count  <= '0;
-      step        <= '0;
-      tries       <= '0;
-      overriding  <= 1'b0;
-      override_mask <= '0;
-      mask        <= '0;
-      delay_loadn <= '1;
-      delay_move  <= '0;
-      gear_slip   <= 1'b0;
-      done        <= 1'b0;
-      aligned     <= 1'b0;
-      lane_ok     <= '0;
-      first       <= '0;
-      stable      <= '0;
-      match       <= '0;
-      previous_pass <= '0;
-      eye_ok      <= '0;
-      locked      <= '0;
+      state         <= IDLE;
+      scanning      <= 1'b0;
+      overriding    <= 1'b0;
+      lane          <= '0;
+      selected      <= '0;
+      wait_count    <= '0;
+      word_count    <= '0;
+      step          <= '0;
+      remaining     <= '0;
+      tries         <= '0;
+      reference     <= '0;
+      previous      <= '0;
+      first         <= 1'b0;
+      stable        <= 1'b0;
+      match         <= 1'b0;
+      previous_pass <= 1'b0;
+      run_length    <= '0;
+      best_length   <= '0;
+      best_end      <= '0;
+      delay_loadn   <= '1;
+      delay_move    <= '0;
+      gear_slip     <= 1'b0;
+      done          <= 1'b0;
+      aligned       <= 1'b0;
+      lane_ok       <= '0;
       for (int i = 0; i < LANES; i++) begin
-        reference[i]   <= '0;
-        previous[i]    <= '0;
-        lane_taps[i]   <= '0;
-        best_end[i]    <= '0;
-        target[i]      <= '0;
-        run_length[i]  <= '0;
-        best_length[i] <= '0;
-        lane_slip[i]   <= i == FRAME ? FRAME_SLIP : 3'd0;
+        target[i]    <= '0;
+        lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
       end
     end else begin
       gear_slip <= 1'b0;
+      for (int i = 0; i < LANES; i++)
+        selected[i] <= lane == 5'(i);
 
       // a training command restarts from any state, an override waits for idle
       if (command_valid && (state == IDLE || !command_override)) begin
-        done       <= 1'b0;
-        wait_count <= '0;
-        state      <= LOAD;
+        done        <= 1'b0;
+        wait_count  <= '0;
+        delay_move  <= '0;
+        delay_loadn <= '1;
+        state       <= LOAD;
         if (command_override) begin
-          overriding    <= 1'b1;
-          stage         <= PLACE;
-          mask          <= lane_mask(command_lane);
-          override_mask <= lane_mask(command_lane);
+          overriding <= 1'b1;
+          scanning   <= 1'b0;
+          lane       <= command_lane;
           for (int i = 0; i < LANES; i++)
             if (command_lane == 5'(i)) begin
               target[i]    <= command_delay;
               lane_slip[i] <= command_slip;
             end
         end else begin
-          overriding    <= 1'b0;
-          override_mask <= '1;
-          stage         <= SCAN;
-          mask          <= '1;
-          aligned       <= 1'b0;
-          lane_ok       <= '0;
-          previous_pass <= '0;
-          locked        <= '0;
-          delay_move    <= '0;
-          delay_loadn   <= '1;
-          for (int i = 0; i < LANES; i++) begin
-            run_length[i]  <= '0;
-            best_length[i] <= '0;
-            best_end[i]    <= '0;
-            lane_slip[i]   <= i == FRAME ? FRAME_SLIP : 3'd0;
-          end
-        end
-      end else
-      unique case (state)
-        IDLE: ;
-
-        // delay reload of the masked lanes
-        LOAD: begin
-          delay_loadn <= ~mask;
-          wait_count  <= wait_count + 1'b1;
-          step        <= '0;
-          if (wait_count == 5'd3) begin
-            delay_loadn <= '1;
-            for (int i = 0; i < LANES; i++)
-              if (mask[i]) lane_taps[i] <= '0;
-            wait_count <= '0;
-            if (stage == SCAN) state <= SETTLE;
-            else               state <= PLACE_MASK;
-          end
-        end
-
-        SETTLE: begin
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'(SETTLE_CYCLES - 1)) begin
-            wait_count <= '0;
-            word_count <= '0;
-            first      <= '1;
-            stable     <= '1;
-            match      <= '1;
-            state      <= OBSERVE;
-          end
-        end
-
-        OBSERVE:
-          if (strobe) begin
-            word_count <= word_count + 1'b1;
-            first      <= '0;
-            for (int i = 0; i < LANES; i++) begin
-              if (first[i])
-                reference[i] <= words[7*i +: 7];
-              else if (words[7*i +: 7] != reference[i])
-                stable[i] <= 1'b0;
-              if (words[7*i +: 7] != expected[7*i +: 7])
-                match[i] <= 1'b0;
-            end
-            if (word_count == 8'(OBSERVE_WORDS - 1))
-              unique case (stage)
-                SCAN:         state <= SCAN_RUN;
-                FRAME_SEARCH: state <= FRAME_CHECK;
-                default:      state <= DATA_CHECK;
-              endcase
-          end
-
-        // an eye is a run of taps that all give the same steady word
-        SCAN_RUN: begin
-          for (int i = 0; i < LANES; i++) begin
-            if (!stable[i])
-              run_length[i] <= '0;
-            else if (previous_pass[i] && reference[i] == previous[i])
-              run_length[i] <= run_length[i] + 1'b1;
-            else
-              run_length[i] <= 8'd1;
-            previous[i] <= reference[i];
-          end
-          previous_pass <= stable;
-          state <= SCAN_BEST;
-        end
-
-        SCAN_BEST: begin
+          overriding <= 1'b0;
+          scanning   <= 1'b1;
+          lane       <= 5'(FRAME);
+          aligned    <= 1'b0;
+          lane_ok    <= '0;
           for (int i = 0; i < LANES; i++)
-            if (run_length[i] > best_length[i]) begin
-              best_length[i] <= run_length[i];
-              best_end[i]    <= step;
+            lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
+        end
+      end else begin
+        unique case (state)
+          IDLE: ;
+
+          // delay of the lane back to zero taps
+          LOAD: begin
+            wait_count  <= wait_count + 1'b1;
+            delay_loadn <= wait_count == '0 ? '1 : ~selected;
+            step        <= '0;
+            run_length  <= '0;
+            best_length <= '0;
+            best_end    <= '0;
+            previous_pass <= 1'b0;
+            if (wait_count == 5'd4) begin
+              delay_loadn <= '1;
+              wait_count  <= '0;
+              remaining   <= target[lane];
+              if (scanning) state <= SETTLE;
+              else          state <= PLACE;
             end
-          if (step == 7'd127)
-            state <= CENTER;
-          else
-            state <= MOVE_HIGH;
-        end
-
-        MOVE_HIGH: begin
-          delay_move <= mask;
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd1) begin
-            wait_count <= '0;
-            state      <= MOVE_LOW;
           end
-        end
 
-        MOVE_LOW: begin
-          delay_move <= '0;
-          wait_count <= wait_count + 1'b1;
-          if (wait_count == 5'd0)
-            for (int i = 0; i < LANES; i++)
-              if (mask[i]) lane_taps[i] <= lane_taps[i] + 1'b1;
-          if (wait_count == 5'd1) begin
-            wait_count <= '0;
-            step       <= step + 1'b1;
-            if (stage == SCAN) state <= SETTLE;
-            else               state <= PLACE_MASK;
+          SETTLE: begin
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 5'(SETTLE_CYCLES - 1)) begin
+              wait_count <= '0;
+              word_count <= '0;
+              first      <= 1'b1;
+              stable     <= 1'b1;
+              match      <= 1'b1;
+              state      <= OBSERVE;
+            end
           end
-        end
 
-        CENTER: begin
-          for (int i = 0; i < LANES; i++) begin
-            target[i] <= best_length[i] == '0 ? '0 : best_end[i] - 7'((best_length[i] - 8'd1) >> 1);
-            eye_ok[i] <= best_length[i] >= 8'(MIN_EYE);
-          end
-          mask       <= '1;
-          stage      <= PLACE;
-          wait_count <= '0;
-          state      <= LOAD;
-        end
-
-        PLACE_MASK: begin
-          for (int i = 0; i < LANES; i++)
-            mask[i] <= override_mask[i] && lane_taps[i] < target[i];
-          if (wait_count == 5'd1) begin
-            wait_count <= '0;
-            if (mask == '0) begin
-              tries <= '0;
-              if (overriding) begin
-                state <= FINISH;
-              end else begin
-                stage <= FRAME_SEARCH;
-                state <= SETTLE;
+          OBSERVE:
+            if (lane_strobe) begin
+              word_count <= word_count + 1'b1;
+              first      <= 1'b0;
+              if (first)
+                reference <= lane_word;
+              else if (lane_word != reference)
+                stable <= 1'b0;
+              if (lane_word != lane_expected)
+                match <= 1'b0;
+              if (word_count == 8'(OBSERVE_WORDS - 1)) begin
+                if (scanning) state <= SCAN_RUN;
+                else          state <= SEARCH;
               end
+            end
+
+          // an eye is a run of taps that all give the same steady word
+          SCAN_RUN: begin
+            if (!stable)
+              run_length <= '0;
+            else if (previous_pass && reference == previous)
+              run_length <= run_length + 7'(run_length != 7'd127);
+            else
+              run_length <= 7'd1;
+            previous      <= reference;
+            previous_pass <= stable;
+            state         <= SCAN_BEST;
+          end
+
+          SCAN_BEST: begin
+            if (run_length > best_length) begin
+              best_length <= run_length;
+              best_end    <= step;
+            end
+            if (step == 7'd127) state <= CENTER;
+            else                state <= MOVE_HIGH;
+          end
+
+          MOVE_HIGH: begin
+            delay_move <= selected;
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 5'd1) begin
+              wait_count <= '0;
+              state      <= MOVE_LOW;
+            end
+          end
+
+          MOVE_LOW: begin
+            delay_move <= '0;
+            wait_count <= wait_count + 1'b1;
+            if (wait_count == 5'd1) begin
+              wait_count <= '0;
+              step       <= step + 1'b1;
+              remaining  <= remaining - 7'(remaining != '0);
+              if (scanning) state <= SETTLE;
+              else          state <= PLACE;
+            end
+          end
+
+          CENTER: begin
+            for (int i = 0; i < LANES; i++)
+              if (selected[i])
+                target[i] <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+            lane_ok[lane] <= best_length >= 7'(MIN_EYE);
+            scanning      <= 1'b0;
+            wait_count    <= '0;
+            state         <= LOAD;
+          end
+
+          PLACE:
+            if (remaining == '0) begin
+              tries <= '0;
+              if (overriding) state <= FINISH;
+              else            state <= SETTLE;
             end else
               state <= MOVE_HIGH;
-          end else
-            wait_count <= wait_count + 1'b1;
-        end
 
-        // frame word boundary by slipping the common gearbox
-        FRAME_CHECK:
-          if (match[FRAME]) begin
-            stage <= DATA_SEARCH;
-            step  <= '0;
-            state <= SETTLE;
-          end else if (tries == 3'd6) begin
-            eye_ok[FRAME] <= 1'b0;
-            state <= FINISH;
-          end else begin
-            tries     <= tries + 1'b1;
-            gear_slip <= 1'b1;
-            state     <= SETTLE;
+          // bitslip, of the gearbox for the frame lane and of the lane otherwise
+          SEARCH:
+            if (match) begin
+              state <= NEXT;
+            end else if (tries == 3'd6) begin
+              lane_ok[lane] <= 1'b0;
+              state         <= NEXT;
+            end else begin
+              tries <= tries + 1'b1;
+              if (lane == 5'(FRAME))
+                gear_slip <= 1'b1;
+              for (int i = 0; i < FRAME; i++)
+                if (selected[i])
+                  lane_slip[i] <= lane_slip[i] + 1'b1;
+              state <= SETTLE;
+            end
+
+          NEXT: begin
+            wait_count <= '0;
+            scanning   <= 1'b1;
+            lane       <= lane == 5'(FRAME) ? 5'd0 : lane + 1'b1;
+            if (lane == 5'(FRAME - 1)) state <= FINISH;
+            else                       state <= LOAD;
           end
 
-        DATA_CHECK: begin
-          for (int i = 0; i < FRAME; i++)
-            if (match[i])
-              locked[i] <= 1'b1;
-            else if (!locked[i])
-              lane_slip[i] <= lane_slip[i] == 3'd6 ? 3'd0 : lane_slip[i] + 1'b1;
-          locked[FRAME] <= 1'b1;
-          step <= step + 1'b1;
-          if (step == 7'd6 || &(match[FRAME-1:0] | locked[FRAME-1:0]))
-            state <= FINISH;
-          else
-            state <= SETTLE;
-        end
-
-        FINISH: begin
-          if (overriding) begin
-            lane_ok <= lane_ok | override_mask;
-            aligned <= &(lane_ok | override_mask);
-          end else begin
-            lane_ok <= eye_ok & locked;
-            aligned <= &(eye_ok & locked);
+          FINISH: begin
+            if (overriding)
+              lane_ok <= lane_ok | selected;
+            aligned <= overriding ? &(lane_ok | selected) : &lane_ok;
+            done    <= 1'b1;
+            state   <= IDLE;
           end
-          done  <= 1'b1;
-          state <= IDLE;
-        end
 
-        default: state <= IDLE;
-      endcase
+          default: state <= IDLE;
+        endcase
+      end
     end
-
-  function automatic logic [LANES-1:0] lane_mask(input logic [4:0] lane);
-    logic [LANES-1:0] result;
-    result = '0;
-    for (int i = 0; i < LANES; i++)
-      if (lane == 5'(i)) result[i] = 1'b1;
-    return result;
-  endfunction
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
       slips[3*i +: 3] = lane_slip[i];
-      taps[7*i +: 7]  = lane_taps[i];
+      taps[7*i +: 7]  = target[i];
     end
 
 endmodule

@@ -14,3 +14,9 @@ lint_off -rule UNUSEDPARAM -file "*rtl/capture/lane_side.sv" -match "*SIDE*"
 
 // the generated register package holds every page, a unit uses its own page only
 lint_off -rule UNUSEDPARAM -file "*rtl/gen/regmap_pkg.sv"
+
+// the package serves lane_side and capture_regs, each uses part of it
+lint_off -rule UNUSEDPARAM -file "*rtl/capture/capture_pkg.sv"
+
+// the read flag leaves the shift register as the first bit and is not read back
+lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/adc_spi.sv" -match "*shift*"
