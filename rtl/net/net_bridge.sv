@@ -46,7 +46,7 @@ module net_bridge
   localparam int ENTRIES = 4;
 
   typedef enum logic [3:0] {
-    IDLE, LOOKUP, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
+    IDLE, LOOKUP, COMPARE, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
   } state_t;
 
   // replay table, cleared only at power-up
@@ -151,7 +151,7 @@ module net_bridge
         entry_used[victim]   <= 1'b1;
         entry_ip[victim]     <= request_ip;
         entry_port[victim]   <= request_port;
-        entry_token[victim]  <= fresh;
+        entry_token[victim]  <= new_token;
         entry_open[victim]   <= request_sequence;
         entry_last[victim]   <= request_sequence;
         entry_cached[victim] <= 1'b0;
@@ -176,29 +176,45 @@ module net_bridge
             entry_rank[i] <= entry_rank[i] + 1'b1;
     end
 
-  // decision
+  // decision, from comparisons registered in COMPARE
 
-  logic       open_request;
-  logic       reopen;
-  logic [2:0] decision;
-  logic       repeat_hit;
+  logic        open_request;
+  logic        reopen;
+  logic        malformed;
+  logic        too_long;
+  logic        token_match;
+  logic        same_number;
+  logic        older;
+  logic        repeat_hit;
+  logic [31:0] new_token;
+  logic [2:0]  decision;
 
   assign open_request = request_flags[0];
-  assign reopen       = hit && entry_open[slot] == request_sequence;
-  assign repeat_hit   = distance == '0 && entry_cached[slot] && entry_crc[slot] == request_crc;
+
+  always_ff @(posedge clk)
+    if (state == COMPARE) begin
+      malformed   <= request_malformed;
+      too_long    <= request_too_long;
+      reopen      <= hit && entry_open[slot] == request_sequence;
+      token_match <= request_token == entry_token[slot];
+      same_number <= distance == '0;
+      older       <= distance[31];
+      repeat_hit  <= entry_cached[slot] && entry_crc[slot] == request_crc;
+      new_token   <= fresh;
+    end
 
   always_comb begin
-    if (request_malformed)
+    if (malformed)
       decision = 3'd1;
-    else if (request_too_long)
+    else if (too_long)
       decision = 3'd2;
     else if (open_request)
       decision = 3'd0;
     else if (!hit)
       decision = 3'd3;
-    else if (request_token != entry_token[slot])
+    else if (!token_match)
       decision = 3'd4;
-    else if (distance == '0 ? !repeat_hit : distance[31])
+    else if (same_number ? !repeat_hit : older)
       decision = 3'd5;
     else
       decision = 3'd0;
@@ -267,6 +283,9 @@ module net_bridge
             state <= LOOKUP;
 
         LOOKUP:
+          state <= COMPARE;
+
+        COMPARE:
           state <= DECIDE;
 
         DECIDE: begin
@@ -280,9 +299,9 @@ module net_bridge
             rejected[decision - 3'd1] <= 1'b1;
             state <= ANSWER;
           end else if (open_request) begin
-            response_token <= reopen ? entry_token[slot] : (fresh);
+            response_token <= reopen ? entry_token[slot] : new_token;
             state          <= ANSWER;
-          end else if (distance == '0) begin
+          end else if (same_number) begin
             response_cached <= 1'b1;
             resent          <= 1'b1;
             state           <= ANSWER;

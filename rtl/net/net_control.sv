@@ -103,18 +103,25 @@ module net_control
   logic [8:0]  written_index;
   logic [8:0]  fetch;
 
+  logic        fetched;
   logic        data_valid;
   logic [31:0] data;
   logic        data_last;
+  logic [31:0] crc_next;
   logic [15:0] icmp_reply;
   logic [16:0] icmp_step;
   logic [31:0] header_word;
   logic [31:0] response_word;
   logic [19:0] reply_sum;
 
-  assign data_valid = pending;
-  assign data       = rx_rd_data[31:0];
-  assign data_last  = rx_rd_data[34];
+  // received words are registered once, as the block RAM output is slow
+  always_ff @(posedge clk) begin
+    data_valid <= pending && !rst;
+    data       <= rx_rd_data[31:0];
+    data_last  <= rx_rd_data[34];
+  end
+
+  net_crc32_word payload_crc (.crc(crc), .data(data), .next(crc_next));
 
   // receive pass
 
@@ -138,12 +145,12 @@ module net_control
     if (state == IDLE)
       rx_rd_en = rx_available;
     else if (state == PARSE)
-      rx_rd_en = !(data_valid && data_last);
+      rx_rd_en = !fetched && !(pending && rx_rd_data[34]);
     else if (state == COPY)
       rx_rd_en = fetch <= last_index;
   end
 
-  assign rx_mark    = state == PARSE && data_valid && data_last;
+  assign rx_mark    = state == PARSE && pending && rx_rd_data[34];
   assign rx_rewind  = state == PREPARE && kind == ICMP;
   assign rx_release = (state == DROP) || (state == COMMIT);
 
@@ -247,7 +254,7 @@ module net_control
       if (index >= 9'd11 && udp_left != '0) begin
         udp_left      <= less4(udp_left);
         payload_index <= payload_index + 1'b1;
-        crc           <= crc32_word(crc, data);
+        crc           <= crc_next;
         if (udp_left < 16'd4)
           malformed <= 1'b1;
         case (payload_index)
@@ -401,12 +408,15 @@ module net_control
 
       case (state)
         IDLE: begin
-          index <= '0;
+          index   <= '0;
+          fetched <= 1'b0;
           if (rx_available && rx_active)
             state <= PARSE;
         end
 
         PARSE: begin
+          if (rx_mark)
+            fetched <= 1'b1;
           if (data_valid)
             index <= index + 1'b1;
           if (data_valid && data_last) begin

@@ -76,15 +76,20 @@ module net_frame_fifo #(
   logic [N:0]   lengths [2**S];
   logic         lost;
   logic         slots_full;
+  logic         space_full;
   logic         write;
   logic         commit;
   logic         give_back;
+  logic         store;
+  logic [N:0]   store_start;
+  logic [N:0]   store_end;
   logic [N:0]   used;
   logic [N:0]   next_pointer;
 
+  // Both full flags are registered and set one word or one frame early, which
+  // covers the write or commit of the cycle in which they are computed.
   assign used         = wr_pointer - freed;
-  assign slots_full   = (committed - returned) == (S+1)'(2**S);
-  assign wr_full      = wr_hold | used[N] | slots_full;
+  assign wr_full      = wr_hold | space_full | slots_full;
   assign wr_free      = (N+1)'(2**N) - used;
   assign write        = wr_en & ~wr_full & ~(lost & ~wr_start);
   assign next_pointer = wr_pointer + (N+1)'(write);
@@ -103,19 +108,32 @@ module net_frame_fifo #(
       released_sync[1] <= '0;
       lost             <= 1'b1;
       wr_consumed      <= 1'b0;
+      space_full       <= 1'b1;
+      slots_full       <= 1'b1;
+      store            <= 1'b0;
     end else begin
       released_sync[0] <= released_gray;
       released_sync[1] <= released_sync[0];
       wr_consumed      <= give_back;
+      space_full       <= used >= (N+1)'(2**N - 1);
+      slots_full       <= committed + (S+1)'(store) - returned >= (S+1)'(2**S - 1);
+
+      // the length of a committed frame is stored, and the frame published,
+      // one cycle after its commit
+      store       <= commit;
+      store_start <= frame_start;
+      store_end   <= next_pointer;
+      if (store) begin
+        committed      <= committed + 1'b1;
+        committed_gray <= to_gray(committed + 1'b1);
+      end
 
       if (wr_en & wr_start)
         lost <= 1'b0;
 
       if (commit) begin
-        wr_pointer        <= next_pointer;
-        frame_start       <= next_pointer;
-        committed         <= committed + 1'b1;
-        committed_gray    <= to_gray(committed + 1'b1);
+        wr_pointer  <= next_pointer;
+        frame_start <= next_pointer;
       end else if (wr_discard | wr_commit)
         wr_pointer <= frame_start;
       else
@@ -128,8 +146,8 @@ module net_frame_fifo #(
     end
 
   always_ff @(posedge wr_clk)
-    if (commit)
-      lengths[committed[S-1:0]] <= next_pointer - frame_start;
+    if (store)
+      lengths[committed[S-1:0]] <= store_end - store_start;
 
   always_ff @(posedge wr_clk)
     if (wr_poke)
@@ -145,7 +163,9 @@ module net_frame_fifo #(
   logic [S:0] committed_sync [2];
   logic [N:0] rd_next;
 
-  assign rd_available = ~rd_hold & (released != from_gray(committed_sync[1]));
+  // registered, and cleared by a release in the same cycle
+  always_ff @(posedge rd_clk)
+    rd_available <= ~rd_hold & ((released + (S+1)'(rd_release)) != from_gray(committed_sync[1]));
   assign rd_next      = rd_pointer + (N+1)'(rd_en);
 
   always_ff @(posedge rd_clk)

@@ -18,7 +18,7 @@ module net_mac_rx
   output logic                  drop_toggle
 );
 
-  typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, SKIP} state_t;
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, SKIP, ENDING} state_t;
 
   state_t      state;
   logic [31:0] crc;
@@ -31,6 +31,7 @@ module net_mac_rx
   logic        errored;
   logic        overflow;
   logic        too_long;
+  logic        crc_good;
 
   logic        take;
   logic        finish;
@@ -38,8 +39,10 @@ module net_mac_rx
   logic        good;
   logic        keep;
 
+  // the frame is closed one cycle after its last byte, so the fcs check is a
+  // registered compare
   assign take   = state == DATA && rx_valid && !too_long;
-  assign finish = state == DATA && !rx_valid;
+  assign finish = state == ENDING;
 
   always_comb begin
     merged = word;
@@ -59,7 +62,7 @@ module net_mac_rx
     end
   end
 
-  assign good       = crc == CRC_RESIDUE && !errored;
+  assign good       = crc_good && !errored;
   assign keep       = !(overflow || (wr_en && wr_full) || too_long || count < 11'd64);
   assign wr_commit  = finish && good && keep;
   assign wr_discard = finish && !(good && keep);
@@ -84,7 +87,9 @@ module net_mac_rx
             state <= SKIP;
         DATA:
           if (!rx_valid)
-            state <= IDLE;
+            state <= ENDING;
+        ENDING:
+          state <= IDLE;
         SKIP:
           if (!rx_valid)
             state <= IDLE;
@@ -92,7 +97,9 @@ module net_mac_rx
           state <= IDLE;
       endcase
 
-      if (state != DATA) begin
+      crc_good <= crc == CRC_RESIDUE;
+
+      if (state != DATA && state != ENDING) begin
         crc      <= '1;
         count    <= '0;
         index    <= 2'd2;
@@ -102,7 +109,7 @@ module net_mac_rx
         errored  <= 1'b0;
         overflow <= 1'b0;
         too_long <= 1'b0;
-      end else if (rx_valid) begin
+      end else if (state == DATA && rx_valid) begin
         crc   <= crc32_byte(crc, rx_byte);
         count <= count + 1'b1;
         if (rx_error)

@@ -29,7 +29,11 @@ module net_mac_tx
   logic [1:0]            index;
   logic [FIFO_WIDTH-1:0] word;
   logic [31:0]           crc;
-  logic [31:0]           fcs;
+  logic                  stage_valid;
+  logic                  stage_crc;
+  logic                  stage_fcs;
+  logic [1:0]            stage_index;
+  logic [7:0]            stage_byte;
 
   logic                  rd_en;
   logic                  release_frame;
@@ -66,17 +70,19 @@ module net_mac_tx
     if (rst) begin
       state        <= IDLE;
       from_control <= 1'b1;
-      tx_valid     <= 1'b0;
-      tx_byte      <= 8'h00;
+      stage_valid  <= 1'b0;
+      stage_crc    <= 1'b0;
+      stage_fcs    <= 1'b0;
       step         <= '0;
     end else begin
-      tx_valid <= 1'b0;
-      tx_byte  <= 8'h00;
+      stage_valid <= 1'b0;
+      stage_crc   <= 1'b0;
+      stage_fcs   <= 1'b0;
+      stage_byte  <= 8'h00;
       case (state)
         IDLE: begin
           step  <= '0;
           count <= '0;
-          crc   <= '1;
           if (control_available) begin
             from_control <= 1'b1;
             state        <= PREAMBLE;
@@ -87,8 +93,8 @@ module net_mac_tx
         end
 
         PREAMBLE: begin
-          tx_valid <= 1'b1;
-          tx_byte  <= step == 4'd7 ? 8'hD5 : 8'h55;
+          stage_valid <= 1'b1;
+          stage_byte  <= step == 4'd7 ? 8'hD5 : 8'h55;
           step     <= step + 1'b1;
           if (step == 4'd7) begin
             word  <= rd_data;
@@ -98,10 +104,10 @@ module net_mac_tx
         end
 
         DATA: begin
-          tx_valid <= 1'b1;
-          tx_byte  <= data_byte;
-          crc      <= crc32_byte(crc, data_byte);
-          count    <= count + 1'b1;
+          stage_valid <= 1'b1;
+          stage_crc   <= 1'b1;
+          stage_byte  <= data_byte;
+          count       <= count + 1'b1;
           index    <= index + 1'b1;
           if (frame_end && count < 11'd59)
             state <= PAD;
@@ -113,18 +119,18 @@ module net_mac_tx
         end
 
         PAD: begin
-          tx_valid <= 1'b1;
-          crc      <= crc32_byte(crc, 8'h00);
-          count    <= count + 1'b1;
+          stage_valid <= 1'b1;
+          stage_crc   <= 1'b1;
+          count       <= count + 1'b1;
           if (count == 11'd59)
             state <= FCS;
         end
 
         FCS: begin
-          tx_valid <= 1'b1;
-          tx_byte  <= step == 4'd0 ? ~crc[7:0] : fcs[7:0];
-          fcs      <= step == 4'd0 ? {8'h00, ~crc[31:8]} : {8'h00, fcs[31:8]};
-          step     <= step + 1'b1;
+          stage_valid <= 1'b1;
+          stage_fcs   <= 1'b1;
+          stage_index <= step[1:0];
+          step        <= step + 1'b1;
           if (step == 4'd3) begin
             step  <= '0;
             state <= GAP;
@@ -143,10 +149,28 @@ module net_mac_tx
 
       // a reset of the far end truncates the frame, so it leaves with a bad FCS
       if ((state == PREAMBLE || state == DATA || state == PAD) && !active) begin
-        tx_valid <= 1'b0;
-        step     <= '0;
-        state    <= GAP;
+        stage_valid <= 1'b0;
+        stage_crc   <= 1'b0;
+        step        <= '0;
+        state       <= GAP;
       end
+    end
+
+  // The fcs leaves one stage behind the data, so the crc absorbs a byte one
+  // cycle after the byte is chosen and is complete when the fcs is sent.
+  always_ff @(posedge clk)
+    if (rst || state == IDLE)
+      crc <= '1;
+    else if (stage_crc)
+      crc <= crc32_byte(crc, stage_byte);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      tx_valid <= 1'b0;
+      tx_byte  <= 8'h00;
+    end else begin
+      tx_valid <= stage_valid;
+      tx_byte  <= stage_fcs ? ~crc[{stage_index, 3'b000} +: 8] : stage_byte;
     end
 
 endmodule

@@ -29,13 +29,22 @@ package net_pkg;
     return value;
   endfunction
 
-  function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
-    logic [31:0] value;
-    value = crc32_byte(crc, data[31:24]);
-    value = crc32_byte(value, data[23:16]);
-    value = crc32_byte(value, data[15:8]);
-    value = crc32_byte(value, data[7:0]);
-    return value;
+  // each bit of a word update is a fixed xor of state and data bits, so the
+  // mask of a bit is found by stepping the register symbolically and every
+  // bit becomes one balanced xor tree
+  function automatic logic [63:0] crc32_word_mask(input logic [4:0] bit_index);
+    logic [63:0] state [32];
+    logic [63:0] feedback;
+    for (int j = 0; j < 32; j++)
+      state[j] = 64'(1) << j;
+    for (int b = 0; b < 4; b++)
+      for (int i = 0; i < 8; i++) begin
+        feedback = state[0] ^ (64'(1) << (32 + 8 * (3 - b) + i));
+        for (int j = 0; j < 31; j++)
+          state[j] = state[j+1] ^ (CRC_POLY[j] ? feedback : 64'(0));
+        state[31] = CRC_POLY[31] ? feedback : 64'(0);
+      end
+    return state[bit_index];
   endfunction
 
   function automatic logic [15:0] fold(input logic [19:0] sum);
