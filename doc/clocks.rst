@@ -132,4 +132,4 @@ Every crossing uses one of the common modules (see Units and internal interfaces
    :header-rows: 1
    :widths: 12, 12, 28, 26, 22
 
-A new crossing is one row in ``constraints/crossings.csv``. nextpnr-ecp5 reports cross-domain paths but cannot exempt them (its ``set_false_path`` has no effect), so the bounds are checked against the routed delays of the full-size runs, not by a timing exception.
+A new crossing is one row in ``constraints/crossings.csv``. nextpnr-ecp5 times cross-domain paths but cannot exempt them (its ``set_false_path`` has no effect), so the bounds are checked on the routed result instead. nextpnr reports the worst routed path of every pair of clock domains, and the summary of ``make pnr`` and ``make seeds`` fails a run when a pair is missing from the table or when that path takes longer than the shorter of the two clock periods. That is the tightest of the bounds above, so a pair that passes meets every bound of its crossings. A pair whose worst path is a ``sync_bit`` level or a reset assertion is held to the same limit, which is stricter than needed.

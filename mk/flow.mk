@@ -5,6 +5,7 @@ SIM_MODELS := $(sort $(wildcard sim/ecp5/*.v))
 LINT_CONFIGS := $(sort $(shell find rtl sim -name '*.vlt'))
 LPF ?= constraints/snowpack.lpf
 CLOCK_TABLE ?= constraints/clocks.csv
+CROSSING_TABLE ?= constraints/crossings.csv
 ESTIMATES := constraints/estimates.csv
 SEED := $(shell cat constraints/seed)
 SEEDS := $(SEED) $(shell echo $$(( $(SEED) + 1 )) $$(( $(SEED) + 2 )) $$(( $(SEED) + 3 )))
@@ -86,13 +87,13 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
 pnr: $(OUT)/seed-$(SEED)/report.json
-	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
+	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
 # nextpnr places on one core, so the seeds run two at a time
 seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
-	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
+	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 
 # out of context, for one unit

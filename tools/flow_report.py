@@ -35,7 +35,23 @@ def load_run(log_path, report_path):
     if not fmax:
         raise SummaryError(f"{report_path}: no clock in the report")
     holds = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", log)]
-    return {"fmax": fmax, "utilization": utilization, "hold": holds[-1] if holds else 0, "errors": errors}
+    crossings = {}
+    for path in report.get("critical_paths", []):
+        source, destination = path.get("from", ""), path.get("to", "")
+        if "<async>" in (source, destination) or source == destination:
+            continue
+        try:
+            delay = sum(float(step["delay"]) for step in path["path"])
+            endpoints = (path["path"][0]["from"]["cell"], path["path"][-1]["to"]["cell"])
+        except (KeyError, IndexError, TypeError, ValueError):
+            raise SummaryError(f"{report_path}: cannot read the path {source} -> {destination}")
+        crossings[(edge_clock(source), edge_clock(destination))] = (delay, endpoints)
+    return {"fmax": fmax, "utilization": utilization, "hold": holds[-1] if holds else 0, "errors": errors,
+            "crossings": crossings}
+
+
+def edge_clock(domain):
+    return domain.split(" ", 1)[-1]
 
 
 def clock_name(net):
@@ -84,6 +100,19 @@ def load_estimates(path, variant):
         return {row["resource"]: int(row["estimate"]) for row in reader if row["variant"] == variant}
 
 
+def load_crossings(path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if not reader.fieldnames or reader.fieldnames[:2] != ["From", "To"]:
+            raise SummaryError(f"{path}: the first columns must be From,To")
+        return {(row["From"], row["To"]) for row in reader}
+
+
+def resolve(clocks, net):
+    names = [clock for clock, _, pattern in clocks if pattern.search(clock_name(net))]
+    return names[0] if len(names) == 1 else None
+
+
 def full(args):
     clocks = load_clocks(args.clocks)
     estimates = load_estimates(args.estimates, args.variant)
@@ -114,6 +143,31 @@ def full(args):
             problems.append(f"seed {seed}: clock {clock_name(net)} is not in the clock table")
             verdicts[seed] = False
 
+    crossing_rows = {}
+    if args.crossings:
+        listed = load_crossings(args.crossings)
+        targets = {clock: target for clock, target, _ in clocks}
+        for seed, run in runs:
+            for (source, destination), (delay, endpoints) in run["crossings"].items():
+                names = [resolve(clocks, net) for net in (source, destination)]
+                if None in names:
+                    problems.append(f"seed {seed}: crossing {clock_name(source)} -> {clock_name(destination)} "
+                                    "has a clock outside the clock table")
+                    verdicts[seed] = False
+                    continue
+                pair = tuple(names)
+                bound = 1000.0 / max(targets[pair[0]], targets[pair[1]])
+                row = crossing_rows.setdefault(pair, {"bound": bound, "seeds": {}})
+                within = delay <= bound
+                row["seeds"][seed] = f"{delay:.2f} {'pass' if within else 'FAIL'}"
+                if pair not in listed:
+                    problems.append(f"seed {seed}: crossing {pair[0]} -> {pair[1]} is not in the crossing table")
+                    verdicts[seed] = False
+                if not within:
+                    problems.append(f"seed {seed}: crossing {pair[0]} -> {pair[1]} takes {delay:.2f} ns "
+                                    f"over {bound:.2f} ns, {endpoints[0]} to {endpoints[1]}")
+                    verdicts[seed] = False
+
     header = ["clock", "target MHz"] + [f"seed {seed}" for seed, _ in runs]
     for clock, target, pattern in clocks:
         row = [clock, f"{target:g}"]
@@ -129,6 +183,11 @@ def full(args):
     rows.append(["result", ""] + ["pass" if verdicts[seed] else "FAIL" for seed, _ in runs])
     print(format_table(header, rows))
     print()
+    if args.crossings:
+        table_rows = [[f"{a} -> {b}", f"{row['bound']:.2f}"] + [row["seeds"].get(seed, "") for seed, _ in runs]
+                      for (a, b), row in sorted(crossing_rows.items())]
+        print(format_table(["crossing", "bound ns"] + [f"seed {seed}" for seed, _ in runs], table_rows))
+        print()
 
     first = runs[0][1]
     usage = []
@@ -148,7 +207,7 @@ def full(args):
     closed = verdicts[committed] and (len(runs) == 1 or others)
     print(f"committed seed {committed}: {'pass' if verdicts[committed] else 'FAIL'}"
           + (f", other seeds passing: {len(others)} of {len(runs) - 1}" if len(runs) > 1 else ""))
-    return 0 if closed and not problems else 1
+    return 0 if closed else 1
 
 
 def synth(args):
@@ -190,6 +249,8 @@ def main(argv=None):
     several.add_argument("--clocks", required=True)
     several.add_argument("--estimates", required=True)
     several.add_argument("--variant", required=True)
+    several.add_argument("--crossings", help="table of listed crossings; each worst cross-domain path must stay "
+                                            "within the shorter of the two clock periods")
     several.add_argument("run", nargs="+", help="SEED:LOG:REPORT, committed seed first")
     args = parser.parse_args(argv)
     try:

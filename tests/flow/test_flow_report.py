@@ -13,7 +13,7 @@ CLOCKS = "clock,target,net\nsys_clk,100,(^|\\.)sys_clk$\nproc_clk,80,(^|\\.)proc
 ESTIMATES = "variant,resource,estimate\nwaveform,LUT4,44500\nwaveform,EBR,154\n"
 
 
-def write_run(folder, fmax, hold=0, error=None):
+def write_run(folder, fmax, hold=0, error=None, crossings=()):
     folder.mkdir(parents=True, exist_ok=True)
     log = "Info: Program finished normally.\n"
     if hold:
@@ -24,17 +24,24 @@ def write_run(folder, fmax, hold=0, error=None):
     report = {
         "fmax": {f"$glbnet${name}": {"constraint": target, "achieved": achieved} for name, (target, achieved) in fmax.items()},
         "utilization": {"TRELLIS_COMB": {"used": 40000, "available": 83640}, "DP16KD": {"used": 150, "available": 208}},
-        "critical_paths": [],
+        "critical_paths": [
+            {"from": f"posedge $glbnet${source}", "to": f"posedge $glbnet${destination}",
+             "path": [{"delay": 0.4, "from": {"cell": "launch"}, "to": {"cell": "launch"}, "type": "clk-to-q"},
+                      {"delay": delay - 0.4, "from": {"cell": "launch"}, "to": {"cell": "capture"}, "type": "routing"}]}
+            for source, destination, delay in crossings],
     }
     (folder / "report.json").write_text(json.dumps(report))
     return f"{folder / 'pnr.log'}:{folder / 'report.json'}"
 
 
-def full(tmp_path, capsys, runs):
+def full(tmp_path, capsys, runs, crossings=None):
     (tmp_path / "clocks.csv").write_text(CLOCKS)
     (tmp_path / "estimates.csv").write_text(ESTIMATES)
     arguments = ["full", "--clocks", str(tmp_path / "clocks.csv"), "--estimates", str(tmp_path / "estimates.csv"),
                  "--variant", "waveform", *runs]
+    if crossings is not None:
+        (tmp_path / "crossings.csv").write_text("From,To,Signals,Synchronizer,Bound\n" + crossings)
+        arguments[1:1] = ["--crossings", str(tmp_path / "crossings.csv")]
     code = flow_report.main(arguments)
     return code, capsys.readouterr().out
 
@@ -107,3 +114,28 @@ def test_synth_summary_rejects_bad_statistics(tmp_path, capsys):
     code = flow_report.main(["synth", "--stat", str(tmp_path / "stat.json"), "--estimates", str(tmp_path / "estimates.csv"),
                              "--variant", "waveform"])
     assert code == 2
+
+
+def test_crossing_within_bound(tmp_path, capsys):
+    runs = ["1:" + write_run(tmp_path / "1", GOOD, crossings=[("proc_clk", "sys_clk", 8.0)])]
+    code, out = full(tmp_path, capsys, runs, crossings="proc_clk,sys_clk,status,status_bridge,10 ns\n")
+    assert code == 0, out
+    assert "proc_clk -> sys_clk  10.00     8.00 pass" in out
+
+
+@pytest.mark.parametrize("delay,listed,message", [
+    (10.5, "proc_clk,sys_clk,status,status_bridge,10 ns\n", "takes 10.50 ns over 10.00 ns, launch to capture"),
+    (8.0, "sys_clk,proc_clk,settings,settings_copy,12.5 ns\n", "proc_clk -> sys_clk is not in the crossing table"),
+])
+def test_crossing_fails(tmp_path, capsys, delay, listed, message):
+    runs = ["1:" + write_run(tmp_path / "1", GOOD, crossings=[("proc_clk", "sys_clk", delay)])]
+    code, out = full(tmp_path, capsys, runs, crossings=listed)
+    assert code == 1
+    assert message in out
+
+
+def test_crossing_with_unknown_clock(tmp_path, capsys):
+    runs = ["1:" + write_run(tmp_path / "1", GOOD, crossings=[("spare_clk", "sys_clk", 3.0)])]
+    code, out = full(tmp_path, capsys, runs, crossings="")
+    assert code == 1
+    assert "has a clock outside the clock table" in out
