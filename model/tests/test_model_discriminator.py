@@ -27,9 +27,12 @@ def test_baseline_steps_and_rounding():
 def test_nothing_is_reported_while_settling():
     samples = [0] * 1100
     samples[1000:1004] = [500] * 4
+    samples[1023] = 500
     trace = discriminate(samples, DiscriminatorSettings(fast_length=0, threshold=100))
     assert not any(trace.above[:1024])
     assert trace.crosses() == []
+    samples[1024] = 500
+    assert discriminate(samples, DiscriminatorSettings(fast_length=0, threshold=100)).crosses() == [1024]
 
 
 def test_above_cross_holdoff_and_update():
@@ -80,6 +83,13 @@ def test_cfd_without_zero_crossing():
     assert not result.valid
     assert result.done == 17
     assert cfd_search(c[:10], 1).done is None
+
+
+def test_cfd_search_reaches_sixteen_samples():
+    c = [0] + [10] * 16 + [-10]
+    late = cfd_search(c, 1)
+    assert (late.zero, late.fraction, late.done) == (16, 512, 17)
+    assert not cfd_search(c, 0).valid
 
 
 def test_settings_are_range_checked():

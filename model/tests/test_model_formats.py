@@ -35,6 +35,8 @@ def test_lane_round_trip_with_bit_offset():
 def test_no_frame_alignment():
     with pytest.raises(FormatError):
         formats.frame_offset([1, 0] * 20)
+    with pytest.raises(FormatError):
+        formats.frame_offset([1, 1, 1, 1, 0, 0, 0] + [1, 0] * 10)
 
 
 def test_ring_entry_and_wire_sample():
@@ -136,6 +138,9 @@ def test_register_request_round_trip():
     words = request.encode()
     assert words == [0x53520100, 0x1234, 41, 0x0000000C, 0x4000000C, 0xCAFEF00D, 0x80038000]
     assert formats.decode_request(words) == (request, 0)
+    opening = Request(sequence=1, open_session=True)
+    assert opening.encode() == [0x53520101, 0, 1]
+    assert formats.decode_request(opening.encode()) == (opening, 0)
 
 
 @pytest.mark.parametrize("words", [

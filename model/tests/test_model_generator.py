@@ -1,6 +1,7 @@
+import random
 import statistics
 
-from snowpack_model.generator import PulseSource, generate
+from snowpack_model.generator import PulseSource, draw_amplitude, generate
 
 
 def test_same_seed_same_samples():
@@ -44,3 +45,10 @@ def test_noise_and_drift():
     assert abs(statistics.mean(quiet.samples) - 200) < 0.2
     drift = generate(PulseSource(count=1000, drift_amplitude=50.0, drift_period=1000.0))
     assert drift.samples[250] == 50 and drift.samples[750] == -50 and drift.samples[0] == 0
+
+
+def test_amplitude_lines_follow_their_weights():
+    rng = random.Random(4)
+    draws = [draw_amplitude([(500, 1), (1500, 3)], rng) for _ in range(4000)]
+    assert set(draws) == {500.0, 1500.0}
+    assert 0.22 < draws.count(500.0) / len(draws) < 0.28

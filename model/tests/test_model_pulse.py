@@ -74,6 +74,8 @@ def test_slope_filter():
     slope = detect(moving, 0, 50)
     assert slope.slope[1025:1030] == [0, 40, 60, 0, -60]
     assert slope.crosses() == [1027]
+    early = [0] * 1000 + [100] * 30
+    assert detect(early, 0, 50).crosses() == [] and not any(detect(early, 0, 50).above)
     twice = detect([0] * 1025 + [0, 8, 16, 24, 32], 1, 4)
     assert twice.slope[1025:1030] == [0, 4, 8, 8, 8]
     assert twice.crosses() == [1026]
@@ -140,9 +142,39 @@ def test_energy_saturation():
     rail = run_pulse([railed], DISCRIMINATOR, pulse_settings())
     assert [(p.cross, p.event.saturated) for p in rail.pulses] == [(4995, True), (5000, True)]
     outside = impulses(6000, [5000])
-    outside[4993] = 8191
+    outside[4994] = 8191
     clean = run_pulse([outside], DISCRIMINATOR, pulse_settings())
-    assert [(p.cross, p.event.saturated) for p in clean.pulses] == [(4993, True), (5000, False)]
+    assert [(p.cross, p.event.saturated) for p in clean.pulses] == [(4994, True), (5000, False)]
+
+
+def test_saturation_limits():
+    edge = run_pulse([impulses(6000, [5000], height=64)], DISCRIMINATOR, pulse_settings(energy_shift=0))
+    assert (edge.pulses[0].energy_raw, edge.pulses[0].event.energy, edge.pulses[0].event.saturated) == \
+        (65536, 65535, True)
+    below = run_pulse([impulses(6000, [5000], height=63)], DISCRIMINATOR, pulse_settings(energy_shift=0))
+    assert (below.pulses[0].event.energy, below.pulses[0].event.saturated) == (64512, False)
+    clipped = run_pulse([impulses(6000, [5000], height=8000)], DISCRIMINATOR,
+                        pulse_settings(energy_shift=0, gain=0, peak=0, pole_zero=(1 << 24) - 1))
+    assert (clipped.pulses[0].event.energy, clipped.pulses[0].event.saturated) == (0, True)
+
+
+def test_energy_above_a_restored_baseline():
+    samples = [10] * 6000
+    samples[5000] = 110
+    run = run_pulse([samples], DISCRIMINATOR, pulse_settings())
+    assert run.shaping[0].y[4000] == 240
+    assert run.pulses[0].event.energy == 400
+
+
+def test_cfd_time_and_fraction():
+    samples = [0] * 5000 + [60, 120] + [120] * 998
+    timed = run_pulse([samples], DISCRIMINATOR, pulse_settings(cfd_delay=2, cfd_fraction=128), arm=100)
+    event = timed.pulses[0].event
+    assert (timed.pulses[0].cross, event.timestamp, event.cfd_valid, event.cfd_fraction) == (5000, 4901, True, 341)
+    step = [0] * 5000 + [100] * 1000
+    untimed = run_pulse([step], DISCRIMINATOR, pulse_settings(cfd_delay=1, cfd_fraction=0), arm=100)
+    event = untimed.pulses[0].event
+    assert (event.timestamp, event.cfd_valid, event.cfd_fraction) == (4900, False, 0)
 
 
 def test_no_event_while_settling_or_disarmed():
@@ -168,3 +200,10 @@ def test_negative_energy_reads_zero():
     assert run.pulses[0].energy_raw == -300
     assert (run.pulses[0].event.energy, run.pulses[0].event.saturated) == (0, False)
     assert run.histograms[0][0] == 1
+
+
+def test_event_completing_after_the_run_is_pending():
+    done = run_pulse([impulses(5017, [5000])], DISCRIMINATOR, pulse_settings())
+    assert len(done.pulses) == 1 and done.pending == []
+    late = run_pulse([impulses(5016, [5000])], DISCRIMINATOR, pulse_settings())
+    assert late.pulses == [] and late.pending == [(0, 5000)]

@@ -55,6 +55,13 @@ def test_pretrigger_counts_only_samples_since_live():
     assert result.admitted[1].buffers == {0: 205}
 
 
+def test_first_buffer_goes_live_at_arm():
+    settings = [WaveformSettings(record_length=200, pretrigger=100)]
+    result = admit([(1050, 1), (1099, 1), (1100, 1)], settings, 1000, ListReleases([[]]), 1)
+    assert [a.sample for a in result.admitted] == [1100]
+    assert result.lost == [1050, 1099]
+
+
 def test_release_makes_a_buffer_live():
     settings = [WaveformSettings(record_length=20, pretrigger=20)]
     result = admit([(100, 1), (130, 1), (160, 1), (169, 1), (170, 1)], settings, 0,
@@ -130,11 +137,20 @@ def test_zero_suppression():
 
 
 def test_record_needing_samples_beyond_the_run_is_pending():
-    count = 1100
-    samples = [pulses(count, [1090])] + [[0] * count for _ in range(15)]
-    run = run_waveform(samples, QUIET, WaveformSettings(record_length=20, pretrigger=2),
-                       CoincidenceSettings(coinc_mask=1))
-    assert run.events == [] and len(run.pending) == 1
+    for count, complete in ((1107, False), (1108, True)):
+        samples = [pulses(count, [1090])] + [[0] * count for _ in range(15)]
+        run = run_waveform(samples, QUIET, WaveformSettings(record_length=20, pretrigger=2),
+                           CoincidenceSettings(coinc_mask=1))
+        assert (len(run.events), len(run.pending)) == ((1, 0) if complete else (0, 1))
+
+
+def test_cfd_takes_crosses_inside_the_window_only():
+    count = 1200
+    coinc = CoincidenceSettings(coinc_mask=1, multiplicity=1, window=4, readout_mask=0b11, readout_self=0)
+    for other, valid in ((1100, False), (1101, True)):
+        samples = [pulses(count, [1104]), pulses(count, [other])] + [[0] * count for _ in range(14)]
+        run = run_waveform(samples, QUIET, WaveformSettings(record_length=8, pretrigger=2), coinc)
+        assert [r.cfd_valid for r in run.events[0].records] == [True, valid]
 
 
 def test_release_before_full_is_refused():
@@ -149,3 +165,13 @@ def test_periodic_triggers_lose_nothing_with_the_drain_estimate():
     fires = [(5000 + k * period, 0xFFFF) for k in range(200)]
     result = admit(fires, settings, 0, drain)
     assert result.lost == [] and len(result.admitted) == 200
+
+
+def test_cfd_search_beyond_the_run_is_pending():
+    waveform = WaveformSettings(record_length=8, pretrigger=6, cfd_fraction=0)
+    for count, complete in ((1116, False), (1117, True)):
+        channel0 = [0] * 1100 + [500] * (count - 1100)
+        samples = [channel0] + [[0] * count for _ in range(15)]
+        run = run_waveform(samples, QUIET, waveform, CoincidenceSettings(coinc_mask=1))
+        assert (len(run.events), len(run.pending)) == ((1, 0) if complete else (0, 1))
+    assert not run.events[0].records[0].cfd_valid
