@@ -1,0 +1,87 @@
+module ident_page
+  import regmap_pkg::*;
+#(
+  parameter int          VARIANT  = 0,
+  parameter bit          GOLDEN   = 1'b0,
+  parameter logic [31:0] BUILD_ID = 32'h0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        pg_valid,
+  input  logic        pg_write,
+  input  logic [8:0]  pg_addr,
+  input  logic [31:0] pg_wdata,
+  output logic        pg_ready,
+  output logic        pg_error,
+  output logic [31:0] pg_rdata,
+
+  input  logic [31:0] bus_errors,
+  input  logic        response_done,
+  output logic        unit_reset,
+  output logic        reboot
+);
+
+  localparam logic [7:0]  CODE        = 8'(VARIANT);
+  localparam logic [31:0] SWITCH_KEY  = 32'h5EB0_0000 | 32'(VARIANT == 0 ? 1 : 0);
+
+  logic [31:0] variant_word;
+  logic [31:0] scratch;
+  logic        reset_pending;
+  logic        reboot_pending;
+  logic        access;
+
+  always_comb begin
+    variant_word = IDENT_VARIANT_RESET;
+    variant_word[IDENT_VARIANT_CODE_LSB +: IDENT_VARIANT_CODE_WIDTH] = CODE;
+    variant_word[IDENT_VARIANT_GOLDEN_LSB] = GOLDEN;
+  end
+
+  assign access   = pg_valid && !pg_ready;
+  assign pg_error = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      pg_ready       <= 1'b0;
+      pg_rdata       <= '0;
+      scratch        <= IDENT_SCRATCH_RESET;
+      reset_pending  <= 1'b0;
+      reboot_pending <= 1'b0;
+      unit_reset     <= 1'b0;
+      reboot         <= 1'b0;
+    end else begin
+      pg_ready <= access;
+      pg_rdata <= '0;
+
+      // act on the first response that leaves after the write, a write in the
+      // same cycle waits for the next one
+      if (response_done) begin
+        unit_reset     <= reset_pending;
+        reboot         <= reboot | reboot_pending;
+        reset_pending  <= 1'b0;
+        reboot_pending <= 1'b0;
+      end
+
+      if (access) begin
+        case (pg_addr)
+          IDENT_MAGIC:        pg_rdata <= IDENT_MAGIC_RESET;
+          IDENT_VARIANT:      pg_rdata <= variant_word;
+          IDENT_BUILD:        pg_rdata <= BUILD_ID;
+          IDENT_SCRATCH:      pg_rdata <= scratch;
+          IDENT_BUS_ERRORS:   pg_rdata <= bus_errors;
+          IDENT_IMAGE_SELECT: pg_rdata <= 32'(CODE);
+          default:            pg_rdata <= '0;
+        endcase
+
+        if (pg_write) begin
+          if (pg_addr == IDENT_SCRATCH)
+            scratch <= pg_wdata;
+          if (pg_addr == IDENT_RESET && pg_wdata[IDENT_RESET_UNIT_LSB])
+            reset_pending <= 1'b1;
+          if (pg_addr == IDENT_IMAGE_SELECT && pg_wdata == SWITCH_KEY)
+            reboot_pending <= 1'b1;
+        end
+      end
+    end
+
+endmodule
