@@ -73,6 +73,16 @@ module net_bridge
   logic        table_open;
   logic        table_execute;
   logic        table_touch;
+  logic        open_request;
+  logic        reopen;
+  logic        malformed;
+  logic        too_long;
+  logic        token_match;
+  logic        same_number;
+  logic        older;
+  logic        repeat_hit;
+  logic [31:0] new_token;
+  logic [2:0]  decision;
 
   logic [4:0]  skip;
   logic        pending;
@@ -177,17 +187,6 @@ module net_bridge
     end
 
   // decision, from comparisons registered in COMPARE
-
-  logic        open_request;
-  logic        reopen;
-  logic        malformed;
-  logic        too_long;
-  logic        token_match;
-  logic        same_number;
-  logic        older;
-  logic        repeat_hit;
-  logic [31:0] new_token;
-  logic [2:0]  decision;
 
   assign open_request = request_flags[0];
 

@@ -1,9 +1,10 @@
 module net_control
   import net_pkg::*;
-(
+#(
+  parameter int GUARD_CYCLES = 16
+) (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  hold,
 
   input  logic [47:0]           mac_address,
   input  logic [31:0]           ip_address,
@@ -51,7 +52,7 @@ module net_control
 );
 
   typedef enum logic [3:0] {
-    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, HEADER, COPY, BODY, COMMIT, SENT, DROP
+    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
   } state_t;
 
   typedef enum logic [1:0] {ARP, ICMP, UDP} kind_t;
@@ -430,11 +431,7 @@ module net_control
           // the ip packet ends in word 4 + total_length / 4 of the padded frame
           last_index   <= 9'((total_length + 16'd15) >> 2);
           last_bytes   <= 2'(total_length - 16'd1);
-          // nothing is answered while a requested reset waits for its response
-          if (hold) begin
-            frame_dropped <= 1'b1;
-            state         <= DROP;
-          end else if (arp_request) begin
+          if (arp_request) begin
             kind  <= ARP;
             state <= HEADER;
           end else if (icmp_ok) begin
@@ -505,11 +502,24 @@ module net_control
           state <= SENT;
         end
 
-        SENT:
+        SENT: begin
+          index <= '0;
           if (tx_consumed || !tx_active) begin
             response_sent <= kind == UDP;
-            state         <= IDLE;
+            if (kind == UDP)
+              state <= GUARD;
+            else
+              state <= IDLE;
           end
+        end
+
+        // A reset or reboot that the request asked for starts within these
+        // cycles after response_sent, before another request can run.
+        GUARD: begin
+          index <= index + 1'b1;
+          if (index == 9'(GUARD_CYCLES - 1))
+            state <= IDLE;
+        end
 
         DROP:
           state <= IDLE;

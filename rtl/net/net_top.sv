@@ -20,7 +20,7 @@ module net_top
   input  logic        eth_tx_rst,
   input  logic        sys_clk,
   input  logic        sys_rst,
-  input  logic        sys_por_rst,
+  input  logic        power_rst,
 
   output logic        rb_valid,
   output logic        rb_write,
@@ -41,10 +41,9 @@ module net_top
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
   output logic        stream_ready,
-  input  logic        arm,
+  input  logic        armed,
 
-  input  logic        reset_pending,
-  output logic        response_sent
+  output logic        response_done
 );
 
   assign eth_rx_clk = eth_rxc;
@@ -172,7 +171,7 @@ module net_top
   logic [31:0]           cache_data;
 
   net_control control (
-    .clk(sys_clk), .rst(sys_rst), .hold(reset_pending),
+    .clk(sys_clk), .rst(sys_rst),
     .mac_address(mac_address), .ip_address(ip_address), .register_port(register_port),
     .rx_active(rx_active), .rx_available(rx_available), .rx_rd_en(control_rx_rd_en),
     .rx_rd_data(rx_rd_data), .rx_mark(rx_mark), .rx_rewind(control_rx_rewind),
@@ -189,11 +188,11 @@ module net_top
     .response_status(response_status), .response_token(response_token),
     .response_cached(response_cached), .response_slot(response_slot),
     .response_words(response_words), .cache_address(cache_address), .cache_data(cache_data),
-    .frame_received(frame_received), .frame_dropped(frame_dropped), .response_sent(response_sent)
+    .frame_received(frame_received), .frame_dropped(frame_dropped), .response_sent(response_done)
   );
 
   net_bridge bridge (
-    .clk(sys_clk), .rst(sys_rst), .replay_rst(sys_por_rst),
+    .clk(sys_clk), .rst(sys_rst), .replay_rst(power_rst),
     .request_start(request_start), .request_ip(request_ip), .request_port(request_port),
     .request_flags(request_flags), .request_token(request_token),
     .request_sequence(request_sequence), .request_crc(request_crc),
@@ -209,6 +208,15 @@ module net_top
     .rb_ready(rb_ready), .rb_status(rb_status), .rb_rdata(rb_rdata),
     .executed(executed), .resent(resent), .rejected(rejected)
   );
+
+  // sequence and position restart when acquisition is armed
+  logic armed_seen;
+  logic arm;
+
+  always_ff @(posedge sys_clk)
+    armed_seen <= armed && !sys_rst;
+
+  assign arm = armed && !armed_seen;
 
   logic                  stream_active;
   logic                  stream_full;
@@ -318,7 +326,7 @@ module net_top
   logic        phy_hold;
 
   always_ff @(posedge sys_clk)
-    if (sys_por_rst) begin
+    if (power_rst) begin
       phy_timer <= '0;
       phy_hold  <= 1'b1;
     end else if (phy_hold) begin
