@@ -36,8 +36,23 @@ module DELAYF #(
     end
   end
 
-  // transport delay, so every pulse longer than a tap change survives
+  // transport delay
+`ifdef VERILATOR
+  // an intra-assignment delay holds the whole process in Verilator and drops
+  // the edges that arrive meanwhile, so each edge gets a process of its own
+  always @(A) begin : transport
+    automatic reg value = A;
+    automatic realtime wait_ns = TAP_NS * taps;
+    fork
+      begin
+        #(wait_ns);
+        delayed = value;
+      end
+    join_none
+  end
+`else
   always @(A) delayed <= #(TAP_NS * taps) A;
+`endif
 
   assign Z = delayed;
   assign CFLAG = last_direction ? taps == 7'd0 : taps == 7'd127;
