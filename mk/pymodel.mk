@@ -1,6 +1,6 @@
 PYMODEL := $(BUILD)/pymodel
 
-.PHONY: model-test model-figures model-vectors
+.PHONY: model-test model-figures model-vectors model-mutants
 
 model-test:
 	$(PYTHON) -m pytest -q model/tests
@@ -11,3 +11,7 @@ model-figures:
 
 model-vectors:
 	PYTHONPATH=model $(PYTHON) -m snowpack_model.vectors $(PYMODEL)/vectors
+
+# every model test must fail under at least one broken formula, outside CI
+model-mutants:
+	$(PYTHON) model/tests/mutants.py
