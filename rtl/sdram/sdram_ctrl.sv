@@ -299,6 +299,7 @@ module sdram_ctrl #(
     .clk(sys_clk), .d(wr_data), .q(sdram_dq_out)
   );
 
+  // one enable flop per pin, so each packs into its own I/O cell
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) tristate_reg (
     .clk(sys_clk), .d({32{!wr_req}}), .q(sdram_dq_tristate)
   );
