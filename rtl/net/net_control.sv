@@ -52,7 +52,7 @@ module net_control
 );
 
   typedef enum logic [3:0] {
-    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
+    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, CHECKSUM, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
   } state_t;
 
   typedef enum logic [1:0] {ARP, ICMP, UDP} kind_t;
@@ -114,6 +114,8 @@ module net_control
   logic [31:0] header_word;
   logic [31:0] response_word;
   logic [19:0] reply_sum;
+  logic [15:0] reply_term;
+  logic [2:0]  sum_step;
 
   // received words are registered once, as the block RAM output is slow
   always_ff @(posedge clk) begin
@@ -316,10 +318,18 @@ module net_control
   assign icmp_step  = {1'b0, ~icmp_checksum} + 17'h0F7FF;
   assign icmp_reply = ~(icmp_step[15:0] + {15'h0000, icmp_step[16]});
 
-  assign reply_sum = 20'h4500 + 20'(reply_length) + 20'(ident) + 20'h4000
-                   + 20'h4000 + 20'(kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP)
-                   + 20'(ip_address[31:16]) + 20'(ip_address[15:0])
-                   + 20'(peer_ip[31:16]) + 20'(peer_ip[15:0]);
+  // the header checksum adds one term per cycle
+  always_comb
+    case (sum_step)
+      3'd0:    reply_term = 16'h4500 + 16'h4000 + 16'h4000;
+      3'd1:    reply_term = {8'h00, kind == ICMP ? PROTOCOL_ICMP : PROTOCOL_UDP};
+      3'd2:    reply_term = reply_length;
+      3'd3:    reply_term = ident;
+      3'd4:    reply_term = ip_address[31:16];
+      3'd5:    reply_term = ip_address[15:0];
+      3'd6:    reply_term = peer_ip[31:16];
+      default: reply_term = peer_ip[15:0];
+    endcase
 
   always_comb begin
     if (kind == ARP)
@@ -407,6 +417,11 @@ module net_control
       frame_dropped  <= 1'b0;
       response_sent  <= 1'b0;
 
+      if (state != PREPARE) begin
+        sum_step  <= '0;
+        reply_sum <= '0;
+      end
+
       case (state)
         IDLE: begin
           index   <= '0;
@@ -449,7 +464,7 @@ module net_control
         end
 
         BRIDGE:
-          if (response_valid && (response_abandon || !rx_active))
+          if (response_valid && response_abandon)
             state <= IDLE;
           else if (response_valid) begin
             body_words   <= response_cached ? response_words + 9'd4 : 9'd4;
@@ -458,6 +473,13 @@ module net_control
           end
 
         PREPARE: begin
+          sum_step  <= sum_step + 1'b1;
+          reply_sum <= reply_sum + 20'(reply_term);
+          if (sum_step == 3'd7)
+            state <= CHECKSUM;
+        end
+
+        CHECKSUM: begin
           reply_checksum <= ~fold(reply_sum);
           index          <= '0;
           fetch          <= '0;

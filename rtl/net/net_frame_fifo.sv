@@ -164,8 +164,14 @@ module net_frame_fifo #(
   logic [N:0] rd_next;
 
   // registered, and cleared by a release in the same cycle
+  logic [S:0] committed_read;
+  logic [S:0] released_plus;
+
+  assign committed_read = from_gray(committed_sync[1]);
+  assign released_plus  = released + 1'b1;
+
   always_ff @(posedge rd_clk)
-    rd_available <= ~rd_hold & ((released + (S+1)'(rd_release)) != from_gray(committed_sync[1]));
+    rd_available <= ~rd_hold & (rd_release ? released_plus != committed_read : released != committed_read);
   assign rd_next      = rd_pointer + (N+1)'(rd_en);
 
   always_ff @(posedge rd_clk)
@@ -187,8 +193,8 @@ module net_frame_fifo #(
       if (rd_release) begin
         rd_pointer    <= rd_mark ? rd_next : rd_end;
         rd_start      <= rd_mark ? rd_next : rd_end;
-        released      <= released + 1'b1;
-        released_gray <= to_gray(released + 1'b1);
+        released      <= released_plus;
+        released_gray <= to_gray(released_plus);
       end else if (rd_rewind)
         rd_pointer <= rd_start;
       else

@@ -57,6 +57,7 @@ module net_stream
   logic        timed_out;
   logic [23:0] record_length;
   logic [19:0] header_sum;
+  logic [15:0] header_term;
 
   assign stream_ready = state == DATA && count != 9'(PAYLOAD_WORDS) && !arm_pending && wr_active;
   assign accept       = stream_ready && stream_valid;
@@ -70,9 +71,16 @@ module net_stream
       default:             record_length = 24'd1;
     endcase
 
-  assign header_sum = 20'h4500 + 20'(total_length) + 20'(ident) + 20'h4000 + 20'h4011
-                    + 20'(ip_address[31:16]) + 20'(ip_address[15:0])
-                    + 20'(stream_ip[31:16]) + 20'(stream_ip[15:0]);
+  // the header checksum adds one term per cycle
+  always_comb
+    case (index[2:0])
+      3'd0:    header_term = total_length;
+      3'd1:    header_term = ident;
+      3'd2:    header_term = ip_address[31:16];
+      3'd3:    header_term = ip_address[15:0];
+      3'd4:    header_term = stream_ip[31:16];
+      default: header_term = stream_ip[15:0];
+    endcase
 
   always_comb
     case (index[3:0])
@@ -174,15 +182,22 @@ module net_stream
           end
           if (!wr_active || (arm_pending && count == '0))
             state <= IDLE;
-          else if (count == 9'(PAYLOAD_WORDS) || (count != '0 && (arm_pending || (!stream_valid && timed_out))))
-            state <= CLOSE;
+          else if (count == 9'(PAYLOAD_WORDS) || (count != '0 && (arm_pending || (!stream_valid && timed_out)))) begin
+            index      <= '0;
+            header_sum <= 20'h4500 + 20'h4000 + 20'h4011;
+            state      <= CLOSE;
+          end
           total_length <= 16'd44 + {5'h00, count + 9'(accept), 2'b00};
         end
 
         CLOSE: begin
-          checksum <= ~fold(header_sum);
-          index    <= '0;
-          state    <= HEADER;
+          index      <= index + 1'b1;
+          header_sum <= header_sum + 20'(header_term);
+          if (index == 5'd6) begin
+            checksum <= ~fold(header_sum);
+            index    <= '0;
+            state    <= HEADER;
+          end
         end
 
         HEADER: begin
