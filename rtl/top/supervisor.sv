@@ -188,7 +188,7 @@ module supervisor #(
             // the marker of a new epoch is written before the core sees armed
             if (arm && !armed && !marker_busy && !marker_request) begin
               marker_request <= 1'b1;
-              marker_cause   <= pending | {15'h0, arm_new};
+              marker_cause   <= pending | {15'h0, arm_new | !arm_seen};
               marker_busy    <= 1'b1;
               marker_current <= 1'b1;
               pending        <= '0;
