@@ -127,7 +127,15 @@ def shape(v, settings):
         top.append(clamp(t, -limit, limit - 1))
     gain = settings.gain
     y = [(t * gain) >> 16 for t in top]
+    for name, values, bits in (("e", e, 15), ("d", d, 16), ("p", p, 25), ("r", r, 41), ("s", s, 50), ("y", y, 35)):
+        check_width(name, values, bits)
     return ShapingTrace(e, d, p, r, s, top, clamped, y, [0] * len(v))
+
+
+def check_width(name, values, bits):
+    if values:
+        check_signed(name, min(values), bits)
+        check_signed(name, max(values), bits)
 
 
 def restore(y, above, settings):
@@ -150,6 +158,7 @@ def restore(y, above, settings):
             hold = settings.bl_holdoff
         elif hold > 0:
             hold -= 1
+    check_width("restorer", base, 51)
     return base
 
 

@@ -207,3 +207,13 @@ def test_event_completing_after_the_run_is_pending():
     assert len(done.pulses) == 1 and done.pending == []
     late = run_pulse([impulses(5016, [5000])], DISCRIMINATOR, pulse_settings())
     assert late.pulses == [] and late.pending == [(0, 5000)]
+
+
+def test_widths_hold_at_full_scale():
+    samples = [-8192] * 2048 + [8191] * 3072
+    settings = PulseSettings(rise=1023, flat=1, pole_zero=(1 << 24) - 1, energy_shift=0, gain=(1 << 17) - 1)
+    trace = shape(samples, settings)
+    assert max(trace.p) == 1023 * 16383
+    assert max(trace.e) == 16383 and max(trace.d) == 16383
+    assert max(trace.s) < 1 << 49 and min(trace.s) >= -(1 << 49)
+    assert max(trace.y) == ((1 << 33) - 1) * ((1 << 17) - 1) >> 16
