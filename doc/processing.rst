@@ -126,7 +126,7 @@ The event is admitted only when every channel of its readout set can accept a tr
 Pulse channel
 -------------
 
-The pulse channel measures the energy of every pulse with a trapezoidal filter whose pole-zero correction removes the preamplifier's exponential tail. It detects pulses with a slope filter of its own, times them with the constant-fraction method, flags pulses whose neighbours lie within the inspection interval, and writes one list-mode event per pulse. It uses ``v[n]``, ``S[n]`` and ``settle[n]`` of the discriminator. The discriminator's ``cross`` still drives the trigger-out pin, as in the waveform image.
+The pulse channel measures the energy of every pulse with a trapezoidal filter whose pole-zero correction removes the preamplifier's exponential tail. It detects pulses with a slope filter of its own, times them with the constant-fraction method, flags pulses whose neighbours lie within the inspection interval, and writes one list-mode event per pulse. It uses ``v[n]``, ``S[n]``, ``L``, ``l`` and ``settle[n]`` of the discriminator. The discriminator's ``cross`` still drives the trigger-out pin, as in the waveform image.
 
 .. table:: Pulse channel settings
 
@@ -148,7 +148,7 @@ The pulse channel measures the energy of every pulse with a trapezoidal filter w
    ``hist_pileup``     1       pile-up events enter the histogram too
    =================== ======= ==========================================================
 
-``rise`` and ``flat`` are written together in one register. A write with ``R = 0`` or ``R + G > 1024`` is refused: both keep their previous values and a sticky refusal flag of the channel is set. The limit keeps both delay lines inside one block RAM each (1,024 x 18 bits), so ``R = 944`` with ``G = 80`` is accepted and ``R = 945`` with ``G = 80`` is refused.
+``rise`` and ``flat`` are written together in one register. A write with ``R = 0`` or ``R + G > 1024`` is refused: both keep their previous values and a sticky refusal flag of the channel is set. ``R = 944`` with ``G = 80`` is accepted, and ``R = 945`` with ``G = 80`` is refused. The limit keeps each delay line inside one block RAM (1,024 x 18 bits).
 
 Trapezoid and pole-zero correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +244,8 @@ Every event with the pile-up flag clear, and every event when ``hist_pileup`` is
    MULT18X18D            2       gain ``t * g``
    MULT18X18D            1       CFD ``F * slope``
    MULT18X18D            1       restorer ``clamp(...) * w``
-   DP16KD                1       delay line 1, ``v`` for ``R`` samples (up to 1,023)
+   DP16KD                1       delay line 1, ``v`` for ``R`` samples (up to 1,024)
    DP16KD                1       delay line 2, ``e`` for ``R + G`` samples (up to 1,024)
    ===================== ======= ==============================================
 
-A delay of 1,024 samples in a memory of 1,024 words reads each word in the cycle that overwrites it, so delay line 2 reads before it writes.
+A delay of 1,024 samples in a memory of 1,024 words reads each word in the cycle that overwrites it, so both delay lines read before they write.

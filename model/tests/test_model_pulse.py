@@ -18,6 +18,7 @@ def impulses(count, at, height=100):
 def test_r8_shaping_limit():
     PulseSettings(rise=944, flat=80)
     PulseSettings(rise=1, flat=1023)
+    PulseSettings(rise=1024, flat=0)
     for rise, flat in ((945, 80), (1025, 0), (0, 10), (1024, 1)):
         with pytest.raises(ShapingRefused):
             PulseSettings(rise=rise, flat=flat)
