@@ -148,7 +148,7 @@ module net_control
     if (state == IDLE)
       rx_rd_en = rx_available;
     else if (state == PARSE)
-      rx_rd_en = !fetched && !(pending && rx_rd_data[34]);
+      rx_rd_en = !fetched;
     else if (state == COPY)
       rx_rd_en = fetch <= last_index;
   end

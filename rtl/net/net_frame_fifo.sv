@@ -160,6 +160,7 @@ module net_frame_fifo #(
   logic [N:0] rd_pointer;
   logic [N:0] rd_start;
   logic [N:0] rd_end;
+  logic [N:0] rd_after;
   logic [S:0] committed_sync [2];
   logic [N:0] rd_next;
 
@@ -179,6 +180,7 @@ module net_frame_fifo #(
       rd_pointer        <= '0;
       rd_start          <= '0;
       rd_end            <= '0;
+      rd_after          <= '0;
       released          <= '0;
       released_gray     <= '0;
       committed_sync[0] <= '0;
@@ -187,12 +189,16 @@ module net_frame_fifo #(
       committed_sync[0] <= committed_gray;
       committed_sync[1] <= committed_sync[0];
 
+      // the frame ends after the word shown on rd_data when rd_mark is given,
+      // so a reader may fetch ahead of the last word
+      if (rd_en)
+        rd_after <= rd_pointer + 1'b1;
       if (rd_mark)
-        rd_end <= rd_next;
+        rd_end <= rd_after;
 
       if (rd_release) begin
-        rd_pointer    <= rd_mark ? rd_next : rd_end;
-        rd_start      <= rd_mark ? rd_next : rd_end;
+        rd_pointer    <= rd_mark ? rd_after : rd_end;
+        rd_start      <= rd_mark ? rd_after : rd_end;
         released      <= released_plus;
         released_gray <= to_gray(released_plus);
       end else if (rd_rewind)
