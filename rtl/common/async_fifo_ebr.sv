@@ -48,14 +48,16 @@ module async_fifo_ebr #(
   logic [N:0] wr_pointer;
   logic [N:0] wr_gray;
   logic [N:0] rd_gray_sync [2];
+  logic [N:0] rd_seen;
   logic       write;
   logic [N:0] rd_pointer;
   logic [N:0] rd_gray;
   logic [N:0] wr_gray_sync [2];
+  logic [N:0] wr_seen;
 
-  // write end
-
-  assign wr_level = wr_pointer - from_gray(rd_gray_sync[1]);
+  // write end, each synchronized pointer is decoded in a register of its own to
+  // keep the Gray decode out of the full and empty flags
+  assign wr_level = wr_pointer - rd_seen;
   assign wr_full  = wr_hold | wr_level[N];
   assign write    = wr_en & ~wr_full;
 
@@ -65,9 +67,11 @@ module async_fifo_ebr #(
       wr_gray         <= '0;
       rd_gray_sync[0] <= '0;
       rd_gray_sync[1] <= '0;
+      rd_seen         <= '0;
     end else begin
       rd_gray_sync[0] <= rd_gray;
       rd_gray_sync[1] <= rd_gray_sync[0];
+      rd_seen         <= from_gray(rd_gray_sync[1]);
       if (write) begin
         wr_pointer <= wr_pointer + 1'b1;
         wr_gray    <= to_gray(wr_pointer + 1'b1);
@@ -84,7 +88,7 @@ module async_fifo_ebr #(
   logic       out_valid;
   logic       fetch;
 
-  assign stored   = from_gray(wr_gray_sync[1]) - rd_pointer;
+  assign stored   = wr_seen - rd_pointer;
   assign fetch    = (stored != '0) & (~out_valid | rd_en);
   assign rd_level = stored + out_valid;
   assign rd_empty = rd_hold | ~out_valid;
@@ -99,10 +103,12 @@ module async_fifo_ebr #(
       rd_gray         <= '0;
       wr_gray_sync[0] <= '0;
       wr_gray_sync[1] <= '0;
+      wr_seen         <= '0;
       out_valid       <= 1'b0;
     end else begin
       wr_gray_sync[0] <= wr_gray;
       wr_gray_sync[1] <= wr_gray_sync[0];
+      wr_seen         <= from_gray(wr_gray_sync[1]);
       if (fetch) begin
         rd_pointer <= rd_pointer + 1'b1;
         rd_gray    <= to_gray(rd_pointer + 1'b1);
