@@ -163,8 +163,11 @@ module capture_regs #(
               step  <= step + 1'b1;
               if (step == 4'(SETUP_STEPS - 1))
                 state <= PAUSE;
-              else if (step == 4'(STEPS - 1))
+              else if (step == 4'(STEPS - 1)) begin
+                if (left_aligned && right_aligned)
+                  done_count <= done_count + 16'(done_count != 16'hFFFF);
                 state <= READY;
+              end
               else
                 state <= WRITE;
             end
@@ -193,11 +196,8 @@ module capture_regs #(
               end
             end
 
-          READY: begin
+          READY:
             capture_ready <= left_aligned & right_aligned;
-            if (!capture_ready && left_aligned && right_aligned && timer == '0 + 1'b1)
-              done_count <= done_count + 16'(done_count != 16'hFFFF);
-          end
 
           default: state <= IDLE;
         endcase
@@ -233,12 +233,21 @@ module capture_regs #(
 
   // own registers
 
-  logic own;
-  logic accept;
-  logic power_down;
+  logic        own;
+  logic        accept;
+  logic        power_down;
+  logic        own_ready;
+  logic        own_error;
+  logic [31:0] own_rdata;
+
+  // side answers pass straight through, so the decoder drops pg_valid before
+  // the side could take the access a second time
+  assign pg_ready = own_ready | left_reg_ready | right_reg_ready;
+  assign pg_error = left_reg_ready ? left_reg_error : right_reg_ready ? right_reg_error : own_error;
+  assign pg_rdata = left_reg_ready ? left_reg_rdata : right_reg_ready ? right_reg_rdata : own_rdata;
 
   assign own    = !left_window && !right_window;
-  assign accept = pg_valid & own & ~pg_ready;
+  assign accept = pg_valid & own & ~own_ready;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
@@ -248,14 +257,14 @@ module capture_regs #(
       user_result  <= '0;
       power_down   <= 1'b0;
       realign      <= 1'b0;
-      pg_ready     <= 1'b0;
-      pg_error     <= 1'b0;
-      pg_rdata     <= '0;
+      own_ready    <= 1'b0;
+      own_error    <= 1'b0;
+      own_rdata    <= '0;
     end else begin
-      realign  <= 1'b0;
-      pg_ready <= 1'b0;
-      pg_error <= 1'b0;
-      pg_rdata <= '0;
+      realign   <= 1'b0;
+      own_ready <= 1'b0;
+      own_error <= 1'b0;
+      own_rdata <= '0;
 
       if (user_start) begin
         user_pending <= 1'b0;
@@ -266,16 +275,8 @@ module capture_regs #(
         user_result  <= spi_result;
       end
 
-      if (left_reg_ready) begin
-        pg_ready <= 1'b1;
-        pg_error <= left_reg_error;
-        pg_rdata <= left_reg_rdata;
-      end else if (right_reg_ready) begin
-        pg_ready <= 1'b1;
-        pg_error <= right_reg_error;
-        pg_rdata <= right_reg_rdata;
-      end else if (accept) begin
-        pg_ready <= 1'b1;
+      if (accept) begin
+        own_ready <= 1'b1;
         if (pg_write) begin
           if (pg_addr == CAPTURE_ADC_SPI) begin
             adc_spi_reg  <= pg_wdata;
@@ -287,14 +288,14 @@ module capture_regs #(
             realign <= pg_wdata[CAPTURE_ALIGN_CONTROL_REALIGN_LSB];
         end else begin
           unique case (pg_addr)
-            CAPTURE_ADC_SPI:         pg_rdata <= adc_spi_reg;
-            CAPTURE_ADC_SPI_STATUS:  pg_rdata <= {16'd0, user_result, 7'd0, user_pending | user_running};
-            CAPTURE_ADC_CONTROL:     pg_rdata <= {31'd0, power_down};
+            CAPTURE_ADC_SPI:         own_rdata <= adc_spi_reg;
+            CAPTURE_ADC_SPI_STATUS:  own_rdata <= {16'd0, user_result, 7'd0, user_pending | user_running};
+            CAPTURE_ADC_CONTROL:     own_rdata <= {31'd0, power_down};
             CAPTURE_ALIGN_STATUS:
-              pg_rdata <= {22'd0, attempt, 3'd0, failed, right_aligned, left_aligned, capture_ready,
+              own_rdata <= {22'd0, attempt, 3'd0, failed, right_aligned, left_aligned, capture_ready,
                            state != IDLE && state != READY && state != FAILED};
-            CAPTURE_ALIGN_COUNT:     pg_rdata <= {failed_count, done_count};
-            default:                 pg_rdata <= '0;
+            CAPTURE_ALIGN_COUNT:     own_rdata <= {failed_count, done_count};
+            default:                 own_rdata <= '0;
           endcase
         end
       end

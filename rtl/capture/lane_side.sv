@@ -215,9 +215,9 @@ module lane_side #(
   logic [111:0]          read_data;
   logic [LEVEL_BITS-1:0] rd_level;
 
-  async_fifo #(.W(112), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (
+  capture_fifo #(.W(112), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (
     .wr_clk(cap_clk), .wr_rst(write_hold), .wr_en(writing & strobe), .wr_data(write_data),
-    .wr_full(wr_full), .wr_level(),
+    .wr_full(wr_full),
     .rd_clk(proc_clk), .rd_rst(read_hold), .rd_en(reading), .rd_data(read_data),
     .rd_empty(rd_empty), .rd_level(rd_level)
   );

@@ -36,7 +36,7 @@ module lane_trainer #(
   // its bitslip; the frame lane goes first and sets the gearbox phase
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, SETTLE, OBSERVE, SCAN_RUN, SCAN_BEST, MOVE_HIGH, MOVE_LOW,
+    IDLE, START, LOAD, SETTLE, OBSERVE, SCAN_RUN, SCAN_BEST, MOVE_HIGH, MOVE_LOW,
     CENTER, PLACE, SEARCH, NEXT, FINISH
   } state_t;
 
@@ -50,6 +50,29 @@ module lane_trainer #(
   logic [6:0] step;
   logic [6:0] remaining;
   logic [2:0] tries;
+
+  // commands are registered, they come from the transfer with long routes
+  logic       start_train;
+  logic       start_override;
+  logic [4:0] command_lane_q;
+  logic [6:0] command_delay_q;
+  logic [2:0] command_slip_q;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      start_train    <= 1'b0;
+      start_override <= 1'b0;
+    end else begin
+      start_train    <= command_valid & ~command_override;
+      start_override <= command_valid & command_override;
+    end
+
+  always_ff @(posedge clk)
+    if (command_valid) begin
+      command_lane_q  <= command_lane;
+      command_delay_q <= command_delay;
+      command_slip_q  <= command_slip;
+    end
 
   // selected lane, two register stages of multiplexer
   logic [6:0] group_word [5];
@@ -88,6 +111,32 @@ module lane_trainer #(
 
   logic [6:0] target [LANES];
   logic [2:0] lane_slip [LANES];
+  logic [6:0] center;
+  logic       write_target;
+  logic [6:0] target_value;
+  logic       write_slip;
+  logic [2:0] slip_value;
+  logic       clear_slips;
+
+  // lane settings have a single registered write port each
+  always_ff @(posedge clk)
+    center <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      for (int i = 0; i < LANES; i++) begin
+        target[i]    <= '0;
+        lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
+      end
+    end else
+      for (int i = 0; i < LANES; i++) begin
+        if (write_target && selected[i])
+          target[i] <= target_value;
+        if (clear_slips)
+          lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
+        else if (write_slip && selected[i])
+          lane_slip[i] <= slip_value;
+      end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -116,43 +165,46 @@ module lane_trainer #(
       done          <= 1'b0;
       aligned       <= 1'b0;
       lane_ok       <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        target[i]    <= '0;
-        lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
-      end
+      write_target  <= 1'b0;
+      target_value  <= '0;
+      write_slip    <= 1'b0;
+      slip_value    <= '0;
+      clear_slips   <= 1'b0;
     end else begin
-      gear_slip <= 1'b0;
+      gear_slip    <= 1'b0;
+      write_target <= 1'b0;
+      write_slip   <= 1'b0;
+      clear_slips  <= 1'b0;
       for (int i = 0; i < LANES; i++)
         selected[i] <= lane == 5'(i);
 
       // a training command restarts from any state, an override waits for idle
-      if (command_valid && (state == IDLE || !command_override)) begin
+      if (start_train || (start_override && state == IDLE)) begin
         done        <= 1'b0;
-        wait_count  <= '0;
         delay_move  <= '0;
         delay_loadn <= '1;
-        state       <= LOAD;
-        if (command_override) begin
-          overriding <= 1'b1;
-          scanning   <= 1'b0;
-          lane       <= command_lane;
-          for (int i = 0; i < LANES; i++)
-            if (command_lane == 5'(i)) begin
-              target[i]    <= command_delay;
-              lane_slip[i] <= command_slip;
-            end
-        end else begin
-          overriding <= 1'b0;
-          scanning   <= 1'b1;
-          lane       <= 5'(FRAME);
-          aligned    <= 1'b0;
-          lane_ok    <= '0;
-          for (int i = 0; i < LANES; i++)
-            lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
-        end
+        overriding  <= start_override;
+        scanning    <= start_train;
+        lane        <= start_train ? 5'(FRAME) : command_lane_q;
+        state       <= START;
       end else begin
         unique case (state)
           IDLE: ;
+
+          START: begin
+            wait_count <= '0;
+            if (overriding) begin
+              write_target <= 1'b1;
+              target_value <= command_delay_q;
+              write_slip   <= 1'b1;
+              slip_value   <= command_slip_q;
+            end else begin
+              clear_slips <= 1'b1;
+              aligned     <= 1'b0;
+              lane_ok     <= '0;
+            end
+            state <= LOAD;
+          end
 
           // delay of the lane back to zero taps
           LOAD: begin
@@ -166,7 +218,7 @@ module lane_trainer #(
             if (wait_count == 5'd4) begin
               delay_loadn <= '1;
               wait_count  <= '0;
-              remaining   <= target[lane];
+              remaining   <= target_value;
               if (scanning) state <= SETTLE;
               else          state <= PLACE;
             end
@@ -244,9 +296,8 @@ module lane_trainer #(
           end
 
           CENTER: begin
-            for (int i = 0; i < LANES; i++)
-              if (selected[i])
-                target[i] <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+            write_target  <= 1'b1;
+            target_value  <= center;
             lane_ok[lane] <= best_length >= 7'(MIN_EYE);
             scanning      <= 1'b0;
             wait_count    <= '0;
@@ -270,11 +321,12 @@ module lane_trainer #(
               state         <= NEXT;
             end else begin
               tries <= tries + 1'b1;
-              if (lane == 5'(FRAME))
+              if (lane == 5'(FRAME)) begin
                 gear_slip <= 1'b1;
-              for (int i = 0; i < FRAME; i++)
-                if (selected[i])
-                  lane_slip[i] <= lane_slip[i] + 1'b1;
+              end else begin
+                write_slip <= 1'b1;
+                slip_value <= tries + 1'b1;
+              end
               state <= SETTLE;
             end
 
