@@ -29,6 +29,7 @@ module ident_page
   logic [31:0] scratch;
   logic        reset_pending;
   logic        reboot_pending;
+  logic [6:0]  reboot_timer;
   logic        access;
 
   always_comb begin
@@ -40,6 +41,9 @@ module ident_page
   assign access   = pg_valid && !pg_ready;
   assign pg_error = 1'b0;
 
+  // PROGRAMN is pulled low for 1.27 us
+  assign reboot   = reboot_timer != '0;
+
   always_ff @(posedge clk)
     if (rst) begin
       pg_ready       <= 1'b0;
@@ -48,18 +52,21 @@ module ident_page
       reset_pending  <= 1'b0;
       reboot_pending <= 1'b0;
       unit_reset     <= 1'b0;
-      reboot         <= 1'b0;
+      reboot_timer   <= '0;
     end else begin
       pg_ready <= access;
       pg_rdata <= '0;
 
       // act on the first response that leaves after the write, a write in the
       // same cycle waits for the next one
+      if (reboot_timer != '0)
+        reboot_timer <= reboot_timer - 1'b1;
       if (response_done) begin
         unit_reset     <= reset_pending;
-        reboot         <= reboot | reboot_pending;
         reset_pending  <= 1'b0;
         reboot_pending <= 1'b0;
+        if (reboot_pending)
+          reboot_timer <= '1;
       end
 
       if (access) begin
