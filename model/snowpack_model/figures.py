@@ -67,7 +67,10 @@ def resolution(pulses_per_point=300, spacing=3000):
              "figure of an ideal trapezoid, 2.355 sigma sqrt(2/R).")
     summary = (f"Without noise and drift the FWHM is {rows[0][4]} units, from the quantization of the samples and of "
                f"the energy. The drift raises it to {rows[1][4]} units, because the restorer lags behind it. Above "
-               "that floor the FWHM follows the white-noise figure of the trapezoid.")
+               "that floor the FWHM follows the white-noise figure of the trapezoid. With 300 events a row, each "
+               "FWHM carries a statistical error of about 4 %. The mean lies about 0.1 % below 10,000 because, "
+               "after pole-zero correction, the rise time constant removes the fraction rise/decay of the step "
+               "height.")
     header = ["noise (ADC rms)", "drift (ADC)", "events", "mean energy", "FWHM", "FWHM (%)", "white-noise FWHM"]
     return intro, header, rows, summary
 
@@ -130,8 +133,8 @@ def waveform_loss(triggers=100_000, seed=23):
         error = math.sqrt(lost * (1 - lost) / triggers)
         losses[arrival, pretrigger] = (lost, error)
         rows.append([pretrigger, arrival, triggers, len(result.lost), f"{100 * lost:.2f}", f"{100 * error:.2f}"])
-    intro = ("All 16 channels record 4,096 samples at every trigger (multiplicity 1 over all channels, readout set "
-             "of all channels), at 800 triggers/s. The readout is modelled as one event at a time, starting when "
+    intro = ("Triggers at 800/s are fed straight to the admission model, and each fires an event whose readout "
+             "set is all 16 channels, every channel recording 4,096 samples. The readout is modelled as one event at a time, starting when "
              "the records are full and the previous event is drained, and releasing each channel's buffer once its "
              "record is read, in ascending channel order. A full 16-channel event (32,820 words) drains in 470 us. "
              "That drain time is an assumption taken from the drain estimate of the snowpack-dpp architecture "
