@@ -68,7 +68,7 @@ module event_dma #(
   logic [23:0] request_words, grant_words, remaining;
   logic [PW-1:0] free_words;
   logic [RING_LOG2-1:0] grant_start;
-  logic granted, room, push, abort, close_record, fits;
+  logic granted, room, push, abort, close_record, fits, last_word;
 
   logic skip_pending, skip_issued, header_phase, header_command;
   logic [PW-1:0] skip_at, skip_end;
@@ -81,7 +81,8 @@ module event_dma #(
   logic [ENDS_LOG2:0] end_count;
   logic [15:0] tail_records;
   logic [PW-1:0] head_end, head_distance;
-  logic commit, merge;
+  logic commit, merge, head_reached, commit_hold, committed;
+  logic [15:0] committed_records;
 
   logic [31:0] write_head;
   logic write_head_valid;
@@ -128,6 +129,7 @@ module event_dma #(
       grant_end <= '0;
       grant_words <= '0;
       remaining <= '0;
+      last_word <= 1'b0;
     end else begin
       prod_grant <= '0;
       prod_refuse <= '0;
@@ -164,6 +166,10 @@ module event_dma #(
       endcase
       if (push)
         remaining <= remaining - 1'b1;
+      if (arb_state == ARB_DECIDE)
+        last_word <= request_words == 1;
+      else if (push)
+        last_word <= remaining == 2;
     end
 
   // producer data
@@ -177,8 +183,8 @@ module event_dma #(
   assign push = granted && prod_valid[owner] && room;
 
   // a record closes with its last word or with an abort by its owner
-  assign abort = granted && prod_abort[owner] && !(push && remaining == 1);
-  assign close_record = (push && remaining == 1) || abort;
+  assign abort = granted && prod_abort[owner] && !(push && last_word);
+  assign close_record = (push && last_word) || abort;
 
   // an aborted span keeps its words, and its first word is rewritten with a skip
   // header once every staged word of the span has been written
@@ -208,7 +214,7 @@ module event_dma #(
   // entry moves to the new end, which only delays the commit of the records it covers.
   assign head_end = end_address[end_head];
   assign head_distance = done_pointer - head_end;
-  assign commit = end_count != 0 && !head_distance[PW-1];
+  assign commit = head_reached && !commit_hold;
   assign merge = end_count == ENDS && !commit;
   assign end_last = end_tail - 1'b1;
 
@@ -217,6 +223,22 @@ module event_dma #(
       end_address[merge ? end_last : end_tail] <= grant_end;
       end_records[merge ? end_last : end_tail] <= merge ? tail_records + 1'b1 : 16'd1;
     end
+
+  // the head is compared one cycle ahead, so a commit waits a cycle for the next head
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      head_reached <= 1'b0;
+      commit_hold <= 1'b0;
+      committed <= 1'b0;
+    end else begin
+      head_reached <= end_count != 0 && !head_distance[PW-1];
+      commit_hold <= commit;
+      committed <= commit;
+    end
+
+  always_ff @(posedge sys_clk)
+    if (commit)
+      committed_records <= end_records[end_head];
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
@@ -381,7 +403,7 @@ module event_dma #(
       refreshes_count <= refreshes_count + 32'(refresh_strobe);
     end
 
-  assign records_total = {1'b0, records_count} + 33'(commit ? end_records[end_head] : 16'd0);
+  assign records_total = {1'b0, records_count} + 33'(committed ? committed_records : 16'd0);
   assign lost_events = refusals_count;
 
   dma_registers registers (
