@@ -31,7 +31,13 @@ def lane_masks(traces, name):
 
 def expected_waveform_words(samples, discriminator, waveform, coincidence, arm=0, releases=None,
                             trigger_mask=0xFFFF):
-    """event records exactly as the event builder writes them, for admitted events that complete in the run"""
+    """event records exactly as the event builder writes them, for admitted events that complete in the run
+
+    samples holds 16 lists of 14-bit codes from the first sample of the run; discriminator and waveform are one
+    settings object or one per channel; arm is the sample with timestamp 0. releases gives, per channel, the
+    sample at which each of its filled buffers is released, in the order the buffers fill (None or a missing
+    entry keeps the buffer), or is an object with schedule(sample, records) like DrainReadout.
+    """
     run = run_waveform(samples, discriminator, waveform, coincidence, arm, releases, trigger_mask)
     words = [word for record in run.words for word in record]
     return Expected(words=words, records=run.words, lost=len(run.lost), pending=len(run.pending),

@@ -135,8 +135,8 @@ class ChannelBuffers:
         return buffer
 
     def set_release(self, buffer, sample):
-        if sample is not None and sample < buffer.end:
-            raise ValueError(f"release at {sample} before the record is full at {buffer.end}")
+        if sample is not None and sample <= buffer.end:
+            raise ValueError(f"release at {sample} is not after the record is full at {buffer.end}")
         buffer.release = sample
 
 

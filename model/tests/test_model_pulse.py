@@ -2,8 +2,8 @@ import pytest
 
 from snowpack_model.discriminator import DiscriminatorSettings
 from snowpack_model.formats import ListModeEvent
-from snowpack_model.pulse import (PulseSettings, ShapingRefused, ShapingRegister, detect, energy_gain,
-                                  pulse_channel, restore, run_pulse, shape)
+from snowpack_model.pulse import (PulseSettings, ShapingRefused, ShapingRegister, detect, energy_gain, restore,
+                                  run_pulse, shape)
 
 DISCRIMINATOR = DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=0, threshold=1000)
 
