@@ -80,7 +80,7 @@ module net_control
   logic [15:0] destination_port;
   logic [15:0] icmp_type_code;
   logic [15:0] icmp_checksum;
-  logic [19:0] payload_sum;
+  logic [25:0] payload_sum;
   logic [15:0] ip_left;
   logic [15:0] udp_left;
   logic        udp_short;
@@ -102,6 +102,9 @@ module net_control
   logic        body_pending;
   logic [8:0]  body_index;
   logic [8:0]  written_index;
+  logic        body_valid;
+  logic        body_last;
+  logic [31:0] body_word;
   logic [8:0]  fetch;
 
   logic        fetched;
@@ -128,7 +131,7 @@ module net_control
 
   // receive pass
 
-  function automatic logic [19:0] sum_bytes(input logic [19:0] sum, input logic [31:0] word,
+  function automatic logic [25:0] sum_bytes(input logic [25:0] sum, input logic [31:0] word,
                                             input logic [15:0] left);
     logic [31:0] masked;
     masked = word;
@@ -136,7 +139,7 @@ module net_control
     if (left < 16'd3) masked[15:8]  = 8'h00;
     if (left < 16'd2) masked[23:16] = 8'h00;
     if (left < 16'd1) masked[31:24] = 8'h00;
-    return sum + 20'(masked[31:16]) + 20'(masked[15:0]);
+    return sum + 26'(masked[31:16]) + 26'(masked[15:0]);
   endfunction
 
   function automatic logic [15:0] less4(input logic [15:0] left);
@@ -306,7 +309,7 @@ module net_control
   assign to_us = unicast || broadcast;
 
   assign ip_ok = to_us && ethertype == ETHERTYPE_IPV4 && version_length == 8'h45
-                 && fold(header_sum) == 16'hFFFF && !fragment && ip_to_us && ip_left == '0
+                 && fold(26'(header_sum)) == 16'hFFFF && !fragment && ip_to_us && ip_left == '0
                  && total_length >= 16'd28;
   assign icmp_ok = ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800
                    && fold(payload_sum) == 16'hFFFF;
@@ -315,8 +318,7 @@ module net_control
 
   // reply header
 
-  assign icmp_step  = {1'b0, ~icmp_checksum} + 17'h0F7FF;
-  assign icmp_reply = ~(icmp_step[15:0] + {15'h0000, icmp_step[16]});
+  assign icmp_step = {1'b0, ~icmp_checksum} + 17'h0F7FF;
 
   // the header checksum adds one term per cycle
   always_comb
@@ -392,8 +394,8 @@ module net_control
           tx_data = {index == last_index, index == last_index ? last_bytes : 2'd3, data};
       end
       BODY: begin
-        tx_en   = body_pending;
-        tx_data = {written_index == body_words - 9'd1, 2'd3, response_cached ? cache_data : response_word};
+        tx_en   = body_valid;
+        tx_data = {body_last, 2'd3, body_word};
       end
       default: ;
     endcase
@@ -480,7 +482,8 @@ module net_control
         end
 
         CHECKSUM: begin
-          reply_checksum <= ~fold(reply_sum);
+          reply_checksum <= ~fold(26'(reply_sum));
+          icmp_reply     <= ~(icmp_step[15:0] + {15'h0000, icmp_step[16]});
           index          <= '0;
           fetch          <= '0;
           if (kind == ICMP)
@@ -496,6 +499,7 @@ module net_control
           if (kind == UDP && index == 9'd10) begin
             body_index   <= '0;
             body_pending <= 1'b0;
+            body_valid   <= 1'b0;
             state        <= BODY;
           end
         end
@@ -511,11 +515,15 @@ module net_control
         end
 
         BODY: begin
+          // cache words are registered once on their way to the fifo
           body_pending  <= body_index != body_words;
           written_index <= body_index;
           if (body_index != body_words)
             body_index <= body_index + 1'b1;
-          if (body_pending && written_index == body_words - 9'd1)
+          body_valid <= body_pending;
+          body_last  <= written_index == body_words - 9'd1;
+          body_word  <= response_cached ? cache_data : response_word;
+          if (body_valid && body_last)
             state <= COMMIT;
         end
 

@@ -47,9 +47,10 @@ package net_pkg;
     return state[bit_index];
   endfunction
 
-  function automatic logic [15:0] fold(input logic [19:0] sum);
+  // ones' complement sum of up to 1,024 halfwords
+  function automatic logic [15:0] fold(input logic [25:0] sum);
     logic [16:0] partial;
-    partial = {1'b0, sum[15:0]} + {13'h0, sum[19:16]};
+    partial = {1'b0, sum[15:0]} + {7'h00, sum[25:16]};
     return partial[15:0] + {15'h0, partial[16]};
   endfunction
 

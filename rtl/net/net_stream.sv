@@ -194,7 +194,7 @@ module net_stream
           index      <= index + 1'b1;
           header_sum <= header_sum + 20'(header_term);
           if (index == 5'd6) begin
-            checksum <= ~fold(header_sum);
+            checksum <= ~fold(26'(header_sum));
             index    <= '0;
             state    <= HEADER;
           end
