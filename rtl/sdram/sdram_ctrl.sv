@@ -37,9 +37,7 @@ module sdram_ctrl #(
   output logic [1:0]  sdram_ba,
   output logic [12:0] sdram_a,
   output logic [3:0]  sdram_dqm,
-  output logic [31:0] sdram_dq_out,
-  output logic [31:0] sdram_dq_tristate,
-  input  logic [31:0] sdram_dq_in
+  inout  wire  [31:0] sdram_dq
 );
 
   localparam int RCD = (T_RCD_NS * 1000 + CLOCK_PS - 1) / CLOCK_PS;
@@ -101,7 +99,7 @@ module sdram_ctrl #(
   logic [2:0] command_d;
   logic [1:0] bank_d;
   logic [12:0] address_d;
-  logic [31:0] dq_captured;
+  logic [31:0] dq_out, dq_tristate, dq_in, dq_captured;
 
   // command slot
   assign cmd_ready = init_done && !slot_valid;
@@ -296,16 +294,28 @@ module sdram_ctrl #(
   );
 
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) data_out_reg (
-    .clk(sys_clk), .d(wr_data), .q(sdram_dq_out)
+    .clk(sys_clk), .d(wr_data), .q(dq_out)
   );
 
   // one enable flop per pin, so each packs into its own I/O cell
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) tristate_reg (
-    .clk(sys_clk), .d({32{!wr_req}}), .q(sdram_dq_tristate)
+    .clk(sys_clk), .d({32{!wr_req}}), .q(dq_tristate)
   );
 
   sdram_io_reg #(.WIDTH(32), .INPUT(1), .IO_CELLS(IO_CELLS)) data_in_reg (
-    .clk(sys_clk), .d(sdram_dq_in), .q(dq_captured)
+    .clk(sys_clk), .d(dq_in), .q(dq_captured)
   );
+
+  // the enable flop must drive the buffer directly to be packed with it
+  if (IO_CELLS) begin : pads
+    for (genvar i = 0; i < 32; i++) begin : pad
+      BB buffer (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_in[i]), .B(sdram_dq[i]));
+    end
+  end else begin : pads
+    for (genvar i = 0; i < 32; i++) begin : pad
+      assign sdram_dq[i] = dq_tristate[i] ? 1'bz : dq_out[i];
+    end
+    assign dq_in = sdram_dq;
+  end
 
 endmodule
