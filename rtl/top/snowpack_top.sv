@@ -543,9 +543,6 @@ module snowpack_top #(
     .prod_abort     (prod_abort[1])
   );
 
-  logic [31:0] sdram_dq_out;
-  logic [31:0] sdram_dq_tristate;
-
   sdram_ctrl sdram (
     .sys_clk     (sys_clk),
     .sys_rst     (sys_rst),
@@ -567,14 +564,8 @@ module snowpack_top #(
     .sdram_ba    (sdram_ba),
     .sdram_a     (sdram_a),
     .sdram_dqm         (sdram_dqm),
-    .sdram_dq_out      (sdram_dq_out),
-    .sdram_dq_tristate (sdram_dq_tristate),
-    .sdram_dq_in       (sdram_dq)
+    .sdram_dq          (sdram_dq)
   );
-
-  for (genvar i = 0; i < 32; i++) begin : sdram_data
-    assign sdram_dq[i] = sdram_dq_tristate[i] ? 1'bz : sdram_dq_out[i];
-  end
 
   // forwarded SDRAM clock, phase-advanced in the system PLL
   ODDRX1F sdram_clock (.SCLK(sdram_clk_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sdram_clk));
