@@ -111,7 +111,6 @@ module net_control
   logic        data_valid;
   logic [31:0] data;
   logic        data_last;
-  logic [31:0] crc_next;
   logic [15:0] icmp_reply;
   logic [16:0] icmp_step;
   logic [31:0] header_word;
@@ -126,8 +125,6 @@ module net_control
     data       <= rx_rd_data[31:0];
     data_last  <= rx_rd_data[34];
   end
-
-  net_crc32_word payload_crc (.crc(crc), .data(data), .next(crc_next));
 
   // receive pass
 
@@ -181,7 +178,6 @@ module net_control
       header_sum    <= '0;
       payload_sum   <= '0;
       payload_index <= '0;
-      crc           <= '1;
       expect_data   <= 1'b0;
       malformed     <= 1'b0;
       too_long      <= 1'b0;
@@ -193,7 +189,11 @@ module net_control
       request_sequence <= '0;
     end
 
-    if (state == PARSE && data_valid) begin
+    // the last word is the trailer with the crc of the udp payload
+    if (state == PARSE && data_valid && data_last)
+      crc <= data;
+
+    if (state == PARSE && data_valid && !data_last) begin
       case (index)
         9'd0: begin
           unicast   <= data[15:0] == mac_address[47:32];
@@ -260,7 +260,6 @@ module net_control
       if (index >= 9'd11 && udp_left != '0) begin
         udp_left      <= less4(udp_left);
         payload_index <= payload_index + 1'b1;
-        crc           <= crc_next;
         if (udp_left < 16'd4)
           malformed <= 1'b1;
         case (payload_index)
@@ -435,7 +434,7 @@ module net_control
         PARSE: begin
           if (rx_mark)
             fetched <= 1'b1;
-          if (data_valid)
+          if (data_valid && !data_last)
             index <= index + 1'b1;
           if (data_valid && data_last) begin
             frame_received <= 1'b1;

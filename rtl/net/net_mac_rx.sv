@@ -18,15 +18,19 @@ module net_mac_rx
   output logic                  drop_toggle
 );
 
-  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, SKIP, ENDING} state_t;
+  // byte offsets of an ipv4 udp frame without options
+  localparam int UDP_LENGTH_OFFSET = 38;
+  localparam int PAYLOAD_OFFSET = 42;
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, SKIP, ENDING, TRAILER} state_t;
 
   state_t      state;
   logic [31:0] crc;
+  logic [31:0] payload_crc;
   logic [10:0] count;
+  logic [10:0] payload_end;
   logic [1:0]  index;
   logic [31:0] word;
-  logic [31:0] held;
-  logic        pending;
   logic        first;
   logic        errored;
   logic        overflow;
@@ -34,45 +38,50 @@ module net_mac_rx
   logic        crc_good;
 
   logic        take;
-  logic        finish;
   logic [31:0] merged;
   logic        good;
   logic        keep;
 
-  // the frame is closed one cycle after its last byte, so the fcs check is a
-  // registered compare
-  assign take   = state == DATA && rx_valid && !too_long;
-  assign finish = state == ENDING;
+  assign take = state == DATA && rx_valid && !too_long;
 
   always_comb begin
     merged = word;
     merged[{~index, 3'b000} +: 8] = rx_byte;
   end
 
-  // a full word is held back one byte, so the last word of a frame is known
+  // Every frame ends with a trailer word holding the crc of its udp payload,
+  // which the register bridge compares to find a repeated request. The frame
+  // is closed two cycles after its last byte, so the fcs check is a
+  // registered compare.
   always_comb begin
     wr_en    = 1'b0;
     wr_start = first;
-    wr_data  = {1'b0, 2'd3, held};
-    if (take && pending)
-      wr_en = 1'b1;
-    else if (finish) begin
-      wr_en   = 1'b1;
-      wr_data = pending ? {1'b1, 2'd3, held} : {1'b1, 2'(index - 2'd1), word};
-    end
+    wr_data  = {1'b0, 2'd3, merged};
+    case (state)
+      DATA:
+        wr_en = take && index == 2'd3;
+      ENDING: begin
+        wr_en   = index != 2'd0;
+        wr_data = {1'b0, 2'(index - 2'd1), word};
+      end
+      TRAILER: begin
+        wr_en   = 1'b1;
+        wr_data = {1'b1, 2'd3, payload_crc};
+      end
+      default: ;
+    endcase
   end
 
   assign good       = crc_good && !errored;
   assign keep       = !(overflow || (wr_en && wr_full) || too_long || count < 11'd64);
-  assign wr_commit  = finish && good && keep;
-  assign wr_discard = finish && !(good && keep);
+  assign wr_commit  = state == TRAILER && good && keep;
+  assign wr_discard = state == TRAILER && !(good && keep);
 
   always_ff @(posedge clk)
     if (rst) begin
       state       <= IDLE;
       bad_toggle  <= 1'b0;
       drop_toggle <= 1'b0;
-      pending     <= 1'b0;
       first       <= 1'b0;
     end else begin
       case (state)
@@ -89,6 +98,8 @@ module net_mac_rx
           if (!rx_valid)
             state <= ENDING;
         ENDING:
+          state <= TRAILER;
+        TRAILER:
           state <= IDLE;
         SKIP:
           if (!rx_valid)
@@ -99,44 +110,45 @@ module net_mac_rx
 
       crc_good <= crc == CRC_RESIDUE;
 
-      if (state != DATA && state != ENDING) begin
-        crc      <= '1;
-        count    <= '0;
-        index    <= 2'd2;
-        word     <= '0;
-        pending  <= 1'b0;
-        first    <= 1'b1;
-        errored  <= 1'b0;
-        overflow <= 1'b0;
-        too_long <= 1'b0;
+      if (state != DATA && state != ENDING && state != TRAILER) begin
+        crc         <= '1;
+        payload_crc <= '1;
+        payload_end <= 11'(PAYLOAD_OFFSET);
+        count       <= '0;
+        index       <= 2'd2;
+        word        <= '0;
+        first       <= 1'b1;
+        errored     <= 1'b0;
+        overflow    <= 1'b0;
+        too_long    <= 1'b0;
       end else if (state == DATA && rx_valid) begin
         crc   <= crc32_byte(crc, rx_byte);
         count <= count + 1'b1;
+        if (count == 11'(UDP_LENGTH_OFFSET))
+          payload_end[10:8] <= rx_byte[2:0];
+        if (count == 11'(UDP_LENGTH_OFFSET + 1))
+          payload_end <= {payload_end[10:8], rx_byte} + 11'(PAYLOAD_OFFSET - 8);
+        if (count >= 11'(PAYLOAD_OFFSET) && count < payload_end)
+          payload_crc <= crc32_byte(payload_crc, rx_byte);
         if (rx_error)
           errored <= 1'b1;
         if (count == 11'(MAX_BYTES))
           too_long <= 1'b1;
         if (take) begin
-          if (wr_en) begin
-            first <= 1'b0;
-            if (wr_full)
-              overflow <= 1'b1;
-          end
           index <= index + 1'b1;
-          if (index == 2'd3) begin
-            held    <= merged;
-            pending <= 1'b1;
-            word    <= '0;
-          end else begin
-            word    <= merged;
-            pending <= 1'b0;
-          end
+          word  <= index == 2'd3 ? '0 : merged;
         end
       end
 
-      if (finish && !good)
+      if (wr_en) begin
+        first <= 1'b0;
+        if (wr_full)
+          overflow <= 1'b1;
+      end
+
+      if (state == TRAILER && !good)
         bad_toggle <= !bad_toggle;
-      if (finish && good && !keep)
+      if (state == TRAILER && good && !keep)
         drop_toggle <= !drop_toggle;
     end
 

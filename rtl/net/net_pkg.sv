@@ -29,24 +29,6 @@ package net_pkg;
     return value;
   endfunction
 
-  // each bit of a word update is a fixed xor of state and data bits, so the
-  // mask of a bit is found by stepping the register symbolically and every
-  // bit becomes one balanced xor tree
-  function automatic logic [63:0] crc32_word_mask(input logic [4:0] bit_index);
-    logic [63:0] state [32];
-    logic [63:0] feedback;
-    for (int j = 0; j < 32; j++)
-      state[j] = 64'(1) << j;
-    for (int b = 0; b < 4; b++)
-      for (int i = 0; i < 8; i++) begin
-        feedback = state[0] ^ (64'(1) << (32 + 8 * (3 - b) + i));
-        for (int j = 0; j < 31; j++)
-          state[j] = state[j+1] ^ (CRC_POLY[j] ? feedback : 64'(0));
-        state[31] = CRC_POLY[31] ? feedback : 64'(0);
-      end
-    return state[bit_index];
-  endfunction
-
   // ones' complement sum of up to 1,024 halfwords
   function automatic logic [15:0] fold(input logic [25:0] sum);
     logic [16:0] partial;
