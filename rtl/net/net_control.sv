@@ -52,7 +52,7 @@ module net_control
 );
 
   typedef enum logic [3:0] {
-    IDLE, PARSE, DECIDE, BRIDGE, PREPARE, CHECKSUM, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
+    IDLE, PARSE, CLASSIFY, DECIDE, BRIDGE, PREPARE, CHECKSUM, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
   } state_t;
 
   typedef enum logic [1:0] {ARP, ICMP, UDP} kind_t;
@@ -304,14 +304,21 @@ module net_control
   logic icmp_ok;
   logic udp_ok;
   logic arp_request;
+  logic header_good;
+  logic payload_good;
+
+  always_ff @(posedge clk) begin
+    header_good  <= fold(26'(header_sum)) == 16'hFFFF;
+    payload_good <= fold(payload_sum) == 16'hFFFF;
+  end
 
   assign to_us = unicast || broadcast;
 
   assign ip_ok = to_us && ethertype == ETHERTYPE_IPV4 && version_length == 8'h45
-                 && fold(26'(header_sum)) == 16'hFFFF && !fragment && ip_to_us && ip_left == '0
+                 && header_good && !fragment && ip_to_us && ip_left == '0
                  && total_length >= 16'd28;
   assign icmp_ok = ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800
-                   && fold(payload_sum) == 16'hFFFF;
+                   && payload_good;
   assign udp_ok  = ip_ok && protocol == PROTOCOL_UDP && destination_port == register_port;
   assign arp_request = to_us && ethertype == ETHERTYPE_ARP && arp_ok && ip_to_us && index >= 9'd11;
 
@@ -438,9 +445,12 @@ module net_control
             index <= index + 1'b1;
           if (data_valid && data_last) begin
             frame_received <= 1'b1;
-            state          <= DECIDE;
+            state          <= CLASSIFY;
           end
         end
+
+        CLASSIFY:
+          state <= DECIDE;
 
         DECIDE: begin
           index        <= '0;
@@ -557,7 +567,7 @@ module net_control
           state <= IDLE;
       endcase
 
-      if (!rx_active && (state == PARSE || state == DECIDE || state == COPY || state == DROP))
+      if (!rx_active && (state == PARSE || state == CLASSIFY || state == DECIDE || state == COPY || state == DROP))
         state <= IDLE;
     end
 

@@ -36,8 +36,4 @@ package net_pkg;
     return partial[15:0] + {15'h0, partial[16]};
   endfunction
 
-  function automatic logic [16:0] add16(input logic [15:0] a, input logic [15:0] b);
-    return {1'b0, a} + {1'b0, b};
-  endfunction
-
 endpackage
