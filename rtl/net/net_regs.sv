@@ -52,7 +52,9 @@ module net_regs
   assign write  = access && pg_write;
   assign clear  = write && pg_addr == NET_COUNTER_CLEAR && pg_wdata[NET_COUNTER_CLEAR_CLEAR_LSB];
 
-  assign mdio_start = write && pg_addr == NET_MDIO_COMMAND && !mdio_busy;
+  // the frame starts once the command register holds the new command
+  always_ff @(posedge clk)
+    mdio_start <= !rst && write && pg_addr == NET_MDIO_COMMAND && !mdio_busy;
 
   // settings
   always_ff @(posedge clk)
