@@ -17,6 +17,7 @@ module net_frame_fifo #(
   output logic                  wr_full,
   output logic [DEPTH_LOG2:0]   wr_free,
   output logic                  wr_consumed,
+  output logic                  wr_dropped,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst,
@@ -94,6 +95,7 @@ module net_frame_fifo #(
   assign write        = wr_en & ~wr_full & ~(lost & ~wr_start);
   assign next_pointer = wr_pointer + (N+1)'(write);
   assign commit       = wr_commit & ~lost & ~slots_full & ~wr_hold;
+  assign wr_dropped   = wr_commit & ~wr_hold & (lost | slots_full);
   assign give_back    = returned != from_gray(released_sync[1]);
 
   always_ff @(posedge wr_clk)
@@ -128,8 +130,11 @@ module net_frame_fifo #(
         committed_gray <= to_gray(committed + 1'b1);
       end
 
+      // a write into a full fifo loses the rest of its frame
       if (wr_en & wr_start)
         lost <= 1'b0;
+      if (wr_en & wr_full)
+        lost <= 1'b1;
 
       if (commit) begin
         wr_pointer  <= next_pointer;
@@ -149,11 +154,21 @@ module net_frame_fifo #(
     if (store)
       lengths[committed[S-1:0]] <= store_end - store_start;
 
+  // the block RAM write port is registered, a frame is published two cycles
+  // after its commit at the earliest
+  logic             memory_write;
+  logic [N-1:0]     memory_address;
+  logic [WIDTH-1:0] memory_data;
+
+  always_ff @(posedge wr_clk) begin
+    memory_write   <= wr_poke | write;
+    memory_address <= wr_poke ? N'(frame_start + (N+1)'(wr_poke_index)) : wr_pointer[N-1:0];
+    memory_data    <= wr_poke ? wr_poke_data : wr_data;
+  end
+
   always_ff @(posedge wr_clk)
-    if (wr_poke)
-      memory[N'(frame_start + (N+1)'(wr_poke_index))] <= wr_poke_data;
-    else if (write)
-      memory[wr_pointer[N-1:0]] <= wr_data;
+    if (memory_write)
+      memory[memory_address] <= memory_data;
 
   // read end
 

@@ -13,7 +13,7 @@ module net_mac_rx
   output logic [FIFO_WIDTH-1:0] wr_data,
   output logic                  wr_commit,
   output logic                  wr_discard,
-  input  logic                  wr_full,
+  input  logic                  wr_dropped,
   output logic                  bad_toggle,
   output logic                  drop_toggle
 );
@@ -33,7 +33,6 @@ module net_mac_rx
   logic [31:0] word;
   logic        first;
   logic        errored;
-  logic        overflow;
   logic        too_long;
   logic        crc_good;
 
@@ -41,6 +40,8 @@ module net_mac_rx
   logic [31:0] merged;
   logic        good;
   logic        keep;
+  logic                  write;
+  logic [FIFO_WIDTH-1:0] write_data;
 
   assign take = state == DATA && rx_valid && !too_long;
 
@@ -54,28 +55,40 @@ module net_mac_rx
   // is closed two cycles after its last byte, so the fcs check is a
   // registered compare.
   always_comb begin
-    wr_en    = 1'b0;
-    wr_start = first;
-    wr_data  = {1'b0, 2'd3, merged};
+    write      = 1'b0;
+    write_data = {1'b0, 2'd3, merged};
     case (state)
       DATA:
-        wr_en = take && index == 2'd3;
+        write = take && index == 2'd3;
       ENDING: begin
-        wr_en   = index != 2'd0;
-        wr_data = {1'b0, 2'(index - 2'd1), word};
+        write      = index != 2'd0;
+        write_data = {1'b0, 2'(index - 2'd1), word};
       end
       TRAILER: begin
-        wr_en   = 1'b1;
-        wr_data = {1'b1, 2'd3, payload_crc};
+        write      = 1'b1;
+        write_data = {1'b1, 2'd3, payload_crc};
       end
       default: ;
     endcase
   end
 
-  assign good       = crc_good && !errored;
-  assign keep       = !(overflow || (wr_en && wr_full) || too_long || count < 11'd64);
-  assign wr_commit  = state == TRAILER && good && keep;
-  assign wr_discard = state == TRAILER && !(good && keep);
+  assign good = crc_good && !errored;
+  assign keep = !(too_long || count < 11'd64);
+
+  // the fifo port is registered, and the fifo itself drops a frame that met
+  // a full buffer
+  always_ff @(posedge clk)
+    if (rst) begin
+      wr_en      <= 1'b0;
+      wr_commit  <= 1'b0;
+      wr_discard <= 1'b0;
+    end else begin
+      wr_en      <= write;
+      wr_start   <= first;
+      wr_data    <= write_data;
+      wr_commit  <= state == TRAILER && good && keep;
+      wr_discard <= state == TRAILER && !(good && keep);
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -119,7 +132,6 @@ module net_mac_rx
         word        <= '0;
         first       <= 1'b1;
         errored     <= 1'b0;
-        overflow    <= 1'b0;
         too_long    <= 1'b0;
       end else if (state == DATA && rx_valid) begin
         crc   <= crc32_byte(crc, rx_byte);
@@ -140,15 +152,12 @@ module net_mac_rx
         end
       end
 
-      if (wr_en) begin
+      if (write)
         first <= 1'b0;
-        if (wr_full)
-          overflow <= 1'b1;
-      end
 
       if (state == TRAILER && !good)
         bad_toggle <= !bad_toggle;
-      if (state == TRAILER && good && !keep)
+      if ((state == TRAILER && good && !keep) || wr_dropped)
         drop_toggle <= !drop_toggle;
     end
 

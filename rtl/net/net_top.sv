@@ -84,7 +84,7 @@ module net_top
   logic [FIFO_WIDTH-1:0] rx_wr_data;
   logic                  rx_wr_commit;
   logic                  rx_wr_discard;
-  logic                  rx_wr_full;
+  logic                  rx_wr_dropped;
   logic                  bad_toggle;
   logic                  drop_toggle;
 
@@ -97,7 +97,7 @@ module net_top
     .clk(eth_rx_clk), .rst(eth_rx_rst),
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_byte(rx_byte),
     .wr_en(rx_wr_en), .wr_start(rx_wr_start), .wr_data(rx_wr_data),
-    .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard), .wr_full(rx_wr_full),
+    .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard), .wr_dropped(rx_wr_dropped),
     .bad_toggle(bad_toggle), .drop_toggle(drop_toggle)
   );
 
@@ -121,7 +121,7 @@ module net_top
     .wr_en(rx_wr_en), .wr_start(rx_wr_start), .wr_data(rx_wr_data),
     .wr_poke(1'b0), .wr_poke_index('0), .wr_poke_data('0),
     .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard),
-    .wr_full(rx_wr_full), .wr_free(), .wr_consumed(),
+    .wr_full(), .wr_free(), .wr_consumed(), .wr_dropped(rx_wr_dropped),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_active(rx_active), .rd_available(rx_available),
     .rd_en(rx_rd_en), .rd_data(rx_rd_data), .rd_mark(rx_mark),
     .rd_rewind(rx_rewind), .rd_release(rx_release)
@@ -263,7 +263,7 @@ module net_top
     .wr_en(control_wr_en), .wr_start(control_wr_start), .wr_data(control_wr_data),
     .wr_poke(1'b0), .wr_poke_index('0), .wr_poke_data('0),
     .wr_commit(control_wr_commit), .wr_discard(control_wr_discard),
-    .wr_full(), .wr_free(), .wr_consumed(control_consumed),
+    .wr_full(), .wr_free(), .wr_consumed(control_consumed), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_control_active),
     .rd_available(tx_control_available), .rd_en(tx_control_rd_en), .rd_data(tx_control_rd_data),
     .rd_mark(tx_control_release), .rd_rewind(1'b0), .rd_release(tx_control_release)
@@ -274,7 +274,7 @@ module net_top
     .wr_en(stream_wr_en), .wr_start(stream_wr_start), .wr_data(stream_wr_data),
     .wr_poke(stream_poke), .wr_poke_index(stream_poke_index), .wr_poke_data(stream_poke_data),
     .wr_commit(stream_commit), .wr_discard(stream_discard),
-    .wr_full(stream_full), .wr_free(stream_free), .wr_consumed(),
+    .wr_full(stream_full), .wr_free(stream_free), .wr_consumed(), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_stream_active),
     .rd_available(tx_stream_available), .rd_en(tx_stream_rd_en), .rd_data(tx_stream_rd_data),
     .rd_mark(tx_stream_release), .rd_rewind(1'b0), .rd_release(tx_stream_release)
