@@ -11,7 +11,7 @@ SEED := $(shell cat constraints/seed)
 SEEDS := $(SEED) $(shell echo $$(( $(SEED) + 1 )) $$(( $(SEED) + 2 )) $$(( $(SEED) + 3 )))
 DEVICE_OPTIONS := --85k --package CABGA381 --speed 8
 PNR_OPTIONS := $(DEVICE_OPTIONS) --placer static
-ECP5_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+ECP5_CELLS := $(FLOW)/ecp5_cells.v
 
 VARIANT_waveform := 0
 VARIANT_pulse := 1
@@ -44,8 +44,12 @@ lint:
 # synthesis
 SYNTH_SETTINGS = "$(TOP) VARIANT=$(VARIANT_NUMBER) synth_ecp5 -nowidelut" "$$(yosys -V)"
 
-$(OUT)/synth.key: FORCE
-	$(call content_key,$(SYNTH_SETTINGS),$(RTL_FILES))
+$(ECP5_CELLS): tools/ecp5_cells.sh
+	@mkdir -p $(@D)
+	tools/ecp5_cells.sh $@
+
+$(OUT)/synth.key: $(ECP5_CELLS) FORCE
+	$(call content_key,$(SYNTH_SETTINGS),$(RTL_FILES) $(ECP5_CELLS))
 
 $(OUT)/snowpack.json: $(OUT)/synth.key
 	@echo "yosys: $(TOP) VARIANT=$(VARIANT_NUMBER), $(words $(RTL_FILES)) files, log in $(OUT)/synth.log"

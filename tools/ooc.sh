@@ -33,7 +33,8 @@ search=$(find "$root/rtl" -type d | sort | sed 's/^/-y /' | tr '\n' ' ')
 
 out=${OUT:-$root/build/flow/ooc/$top}
 mkdir -p "$out"
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+cells=$out/ecp5_cells.v
+"$root/tools/ecp5_cells.sh" "$cells"
 
 overrides=""
 for param in ${PARAMS:-}; do
