@@ -154,8 +154,11 @@ def test_cfd_takes_crosses_inside_the_window_only():
 
 
 def test_release_before_full_is_refused():
-    with pytest.raises(ValueError):
-        admit([(100, 1)], [WaveformSettings(record_length=20, pretrigger=10)], 0, ListReleases([[105]]), 1)
+    settings = [WaveformSettings(record_length=20, pretrigger=10)]
+    for release in (105, 110):
+        with pytest.raises(ValueError):
+            admit([(100, 1)], settings, 0, ListReleases([[release]]), 1)
+    assert admit([(100, 1)], settings, 0, ListReleases([[111]]), 1).lost == []
 
 
 def test_periodic_triggers_lose_nothing_with_the_drain_estimate():
