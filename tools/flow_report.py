@@ -34,6 +34,7 @@ def load_run(log_path, report_path):
         raise SummaryError(f"{report_path}: cannot read report ({error})")
     if not fmax:
         raise SummaryError(f"{report_path}: no clock in the report")
+    # nextpnr prints the hold count only when it is not zero, and then also an error for each path
     holds = [int(count) for count in re.findall(r"(\d+) Hold/min time violations", log)]
     crossings = {}
     for path in report.get("critical_paths", []):
