@@ -7,7 +7,7 @@ lint_off -rule UNUSEDPARAM -file "*/regmap_pkg.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/wave_coincidence.sv"
 
 // ring entries keep three zero bits above the sample and its above flag
-lint_off -rule UNUSEDSIGNAL -file "*/wave_channel.sv" -match "*ring_*_q*"
+lint_off -rule UNUSEDSIGNAL -file "*/wave_channel.sv" -match "*'ring_*"
 
 // the status bridge strobe is not needed, the sources are read continuously
 lint_off -rule UNUSEDSIGNAL -file "*/wave_core.sv" -match "*far_strobe*"

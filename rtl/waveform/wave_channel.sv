@@ -496,6 +496,7 @@ module wave_channel #(
   logic        reading;
   logic        scan_read;
   logic        scan_pair;
+  logic        scan_data;
   logic        suppressed;
   logic signed [13:0] minimum;
   logic signed [13:0] maximum;
@@ -505,21 +506,30 @@ module wave_channel #(
   logic [17:0] ring_even_q;
   logic [17:0] ring_odd_q;
 
+  logic [17:0] ring_even_r;
+  logic [17:0] ring_odd_r;
+
   always_ff @(posedge sys_clk)
     ring_even_q <= ring_even[address_even];
 
   always_ff @(posedge sys_clk)
     ring_odd_q <= ring_odd[address_odd];
 
+  // block RAM output is slow, one fabric register follows it
+  always_ff @(posedge sys_clk) begin
+    ring_even_r <= ring_even_q;
+    ring_odd_r  <= ring_odd_q;
+  end
+
   logic signed [13:0] first_q;
   logic signed [13:0] second_q;
   logic               first_above;
   logic               second_above;
 
-  assign first_q      = odd_start ? ring_odd_q[13:0] : ring_even_q[13:0];
-  assign second_q     = odd_start ? ring_even_q[13:0] : ring_odd_q[13:0];
-  assign first_above  = odd_start ? ring_odd_q[14] : ring_even_q[14];
-  assign second_above = odd_start ? ring_even_q[14] : ring_odd_q[14];
+  assign first_q      = odd_start ? ring_odd_r[13:0] : ring_even_r[13:0];
+  assign second_q     = odd_start ? ring_even_r[13:0] : ring_odd_r[13:0];
+  assign first_above  = odd_start ? ring_odd_r[14] : ring_even_r[14];
+  assign second_above = odd_start ? ring_even_r[14] : ring_odd_r[14];
 
   // fraction divider, one quotient bit per cycle
   logic [16:0] divisor;
@@ -548,6 +558,7 @@ module wave_channel #(
       word_index         <= '0;
       scan_read          <= 1'b0;
       scan_pair          <= 1'b0;
+      scan_data          <= 1'b0;
       pair_valid         <= 1'b0;
       pair_min           <= '0;
       pair_max           <= '0;
@@ -565,7 +576,8 @@ module wave_channel #(
       release_buffer_sys <= 1'b0;
     end else begin
       scan_pair  <= scan_read;
-      pair_valid <= scan_pair;
+      scan_data  <= scan_pair;
+      pair_valid <= scan_data;
       pair_min   <= first_q < second_q ? first_q : second_q;
       pair_max   <= first_q < second_q ? second_q : first_q;
       if (pair_valid) begin
@@ -612,7 +624,7 @@ module wave_channel #(
         end
 
         SETTLE:
-          if (!scan_read && !scan_pair && !pair_valid && !dividing) begin
+          if (!scan_read && !scan_pair && !scan_data && !pair_valid && !dividing) begin
             state        <= READY;
             odd_start    <= meta_start[0];
             address_odd  <= {meta_buffer, meta_start[11:1]};
@@ -663,29 +675,38 @@ module wave_channel #(
     record_match <= meta_time == event_timestamp;
 
   logic       issue1;
+  logic       issue2;
   logic       sample1;
+  logic       sample2;
   logic [1:0] index1;
+  logic [1:0] index2;
 
   assign reading = state == READY && read_advance;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
       issue1    <= 1'b0;
+      issue2    <= 1'b0;
       sample1   <= 1'b0;
+      sample2   <= 1'b0;
       index1    <= '0;
+      index2    <= '0;
       out_valid <= 1'b0;
       out_data  <= '0;
     end else begin
       issue1    <= reading;
+      issue2    <= issue1;
       sample1   <= reading && word_index == 2'd3;
+      sample2   <= sample1;
       index1    <= word_index;
-      out_valid <= issue1;
-      if (!issue1)
+      index2    <= index1;
+      out_valid <= issue2;
+      if (!issue2)
         out_data <= '0;
-      else if (sample1)
+      else if (sample2)
         out_data <= {1'b0, first_above, first_q, 1'b0, second_above, second_q};
       else
-        out_data <= header[index1];
+        out_data <= header[index2];
     end
 
 endmodule

@@ -151,145 +151,172 @@ module wave_coincidence #(
     end
 
   // buffer control and admission
-  logic [15:0] ready;
-  logic        fifo_full;
-  logic        admit;
-
-  assign admit = fire2 && (ready | ~set2) == '1 && !fifo_full;
-
-  for (genvar i = 0; i < 16; i++) begin : control
+  typedef struct packed {
     logic        has_live;
     logic        live_buffer;
     logic [1:0]  busy;
     logic        post;
     logic [12:0] post_left;
     logic [12:0] count;
-    logic        enough_samples;
-    logic        enough_after_one;
+    logic        enough;
+  } control_t;
 
-    logic        n_has_live;
-    logic        n_live_buffer;
-    logic [1:0]  n_busy;
-    logic        n_post;
-    logic [12:0] n_post_left;
-    logic [12:0] n_count;
-    logic        n_enough;
-    logic        take;
-    logic        write;
-    logic        write_buffer;
-    logic        done;
+  typedef struct packed {
+    control_t next;
+    logic     write;
+    logic     write_buffer;
+    logic     done;
+  } step_t;
 
-    assign enough_after_one = 14'(count) + 14'd1 >= 14'(pretrigger_use[i]);
-    assign ready[i] = live2[i] && has_live && !post && armed_pipe[7] && enough_samples;
-    assign take     = admit && set2[i];
+  // One sample of a channel's buffers. Both outcomes of the admission are
+  // formed from registers, and the admission only selects one of them, which
+  // keeps the loop through the 16 channels short.
+  function automatic step_t advance(input control_t now, input logic take, input logic sample_live,
+                                    input logic armed_now, input logic [1:0] freed,
+                                    input logic no_post_now, input logic one_post_now,
+                                    input logic [12:0] post_start_now, input logic no_pretrigger_now,
+                                    input logic short_pretrigger_now, input logic enough_after_one);
+    step_t      result;
+    logic [1:0] mine;
+    logic [1:0] other;
+    mine                     = now.live_buffer ? 2'b10 : 2'b01;
+    other                    = ~mine;
+    result.next              = now;
+    result.next.busy         = now.busy & ~freed;
+    result.write             = 1'b0;
+    result.write_buffer      = now.live_buffer;
+    result.done              = 1'b0;
 
-    always_comb begin
-      n_has_live    = has_live;
-      n_live_buffer = live_buffer;
-      n_busy        = busy & ~(release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00);
-      n_post        = post;
-      n_post_left   = post_left;
-      n_count       = count;
-      n_enough      = enough_samples;
-      write         = 1'b0;
-      write_buffer  = live_buffer;
-      done          = 1'b0;
-
-      if (!live2[i]) begin
-        // a record cut short by a stop is offered as it is
-        if (post) begin
-          done                = 1'b1;
-          n_busy[live_buffer] = 1'b1;
-          n_post              = 1'b0;
-          n_has_live          = 1'b0;
-        end
-        n_count  = '0;
-        n_enough = no_pretrigger[i];
-      end else if (post) begin
-        write       = 1'b1;
-        n_post_left = post_left - 1'b1;
-        if (post_left == '0) begin
-          done                = 1'b1;
-          n_busy[live_buffer] = 1'b1;
-          n_post              = 1'b0;
-          if (!n_busy[!live_buffer]) begin
-            n_live_buffer = !live_buffer;
-            n_count       = '0;
-            n_enough      = no_pretrigger[i];
-          end else begin
-            n_has_live = 1'b0;
-          end
-        end
-      end else if (has_live && armed_pipe[7]) begin
-        if (take && no_post[i]) begin
-          done                = 1'b1;
-          n_busy[live_buffer] = 1'b1;
-          if (!n_busy[!live_buffer]) begin
-            write         = 1'b1;
-            write_buffer  = !live_buffer;
-            n_live_buffer = !live_buffer;
-            n_count       = 13'd1;
-            n_enough      = short_pretrigger[i];
-          end else begin
-            n_has_live = 1'b0;
-          end
-        end else if (take && one_post[i]) begin
-          write               = 1'b1;
-          done                = 1'b1;
-          n_busy[live_buffer] = 1'b1;
-          if (!n_busy[!live_buffer]) begin
-            n_live_buffer = !live_buffer;
-            n_count       = '0;
-            n_enough      = no_pretrigger[i];
-          end else begin
-            n_has_live = 1'b0;
-          end
-        end else if (take) begin
-          write       = 1'b1;
-          n_post      = 1'b1;
-          n_post_left = post_start[i];
-        end else begin
-          write = 1'b1;
-          if (!count[12]) n_count = count + 1'b1;
-          n_enough = enough_after_one;
-        end
-      end else if (has_live) begin
-        n_count  = '0;
-        n_enough = no_pretrigger[i];
+    if (!sample_live) begin
+      // a record cut short by a stop is offered as it is
+      if (now.post) begin
+        result.done                           = 1'b1;
+        result.next.busy     = result.next.busy | mine;
+        result.next.post                      = 1'b0;
+        if ((result.next.busy & other) == '0)
+          result.next.live_buffer = !now.live_buffer;
+        else
+          result.next.has_live = 1'b0;
       end
-
-      if (!n_has_live) begin
-        if (!n_busy[0]) begin
-          n_has_live    = 1'b1;
-          n_live_buffer = 1'b0;
-          n_count       = '0;
-          n_enough      = no_pretrigger[i];
-        end else if (!n_busy[1]) begin
-          n_has_live    = 1'b1;
-          n_live_buffer = 1'b1;
-          n_count       = '0;
-          n_enough      = no_pretrigger[i];
+      result.next.count  = '0;
+      result.next.enough = no_pretrigger_now;
+    end else if (now.post) begin
+      result.write          = 1'b1;
+      result.next.post_left = now.post_left - 1'b1;
+      if (now.post_left == '0) begin
+        result.done                       = 1'b1;
+        result.next.busy = result.next.busy | mine;
+        result.next.post                  = 1'b0;
+        if ((result.next.busy & other) == '0) begin
+          result.next.live_buffer = !now.live_buffer;
+          result.next.count       = '0;
+          result.next.enough      = no_pretrigger_now;
+        end else begin
+          result.next.has_live = 1'b0;
         end
+      end
+    end else if (now.has_live && armed_now) begin
+      if (take && no_post_now) begin
+        result.done                       = 1'b1;
+        result.next.busy = result.next.busy | mine;
+        if ((result.next.busy & other) == '0) begin
+          result.write            = 1'b1;
+          result.write_buffer     = !now.live_buffer;
+          result.next.live_buffer = !now.live_buffer;
+          result.next.count       = 13'd1;
+          result.next.enough      = short_pretrigger_now;
+        end else begin
+          result.next.has_live = 1'b0;
+        end
+      end else if (take && one_post_now) begin
+        result.write                      = 1'b1;
+        result.done                       = 1'b1;
+        result.next.busy = result.next.busy | mine;
+        if ((result.next.busy & other) == '0) begin
+          result.next.live_buffer = !now.live_buffer;
+          result.next.count       = '0;
+          result.next.enough      = no_pretrigger_now;
+        end else begin
+          result.next.has_live = 1'b0;
+        end
+      end else if (take) begin
+        result.write          = 1'b1;
+        result.next.post      = 1'b1;
+        result.next.post_left = post_start_now;
+      end else begin
+        result.write = 1'b1;
+        if (!now.count[12])
+          result.next.count = now.count + 1'b1;
+        result.next.enough = enough_after_one;
+      end
+    end else if (now.has_live) begin
+      result.next.count  = '0;
+      result.next.enough = no_pretrigger_now;
+    end
+
+    // A switch that finds the other buffer busy leaves both busy, so only a
+    // channel that was already without a live buffer can pick one up here.
+    if (!now.has_live) begin
+      if (!result.next.busy[0]) begin
+        result.next.has_live    = 1'b1;
+        result.next.live_buffer = 1'b0;
+        result.next.count       = '0;
+        result.next.enough      = no_pretrigger_now;
+      end else if (!result.next.busy[1]) begin
+        result.next.has_live    = 1'b1;
+        result.next.live_buffer = 1'b1;
+        result.next.count       = '0;
+        result.next.enough      = no_pretrigger_now;
       end
     end
+    return result;
+  endfunction
+
+  logic [15:0] ready;
+  logic [5:0]  fifo_level;
+  logic        fifo_room;
+  logic        admit;
+
+  // the queue level is registered, so two places are kept in reserve
+  always_ff @(posedge proc_clk)
+    if (proc_rst) fifo_room <= 1'b0;
+    else          fifo_room <= fifo_level < 6'd30;
+
+  assign admit = fire2 && (ready | ~set2) == '1 && fifo_room;
+
+  for (genvar i = 0; i < 16; i++) begin : control
+    control_t   state;
+    logic [1:0] freed;
+    logic       enough_after_one;
+    (* keep *) step_t kept;
+    (* keep *) step_t taken;
+    step_t      chosen;
+    logic       take;
+
+    assign freed            = release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
+    assign enough_after_one = 14'(state.count) + 14'd1 >= 14'(pretrigger_use[i]);
+    assign kept             = advance(state, 1'b0, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+                                      post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
+    assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+                                      post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
+    assign take             = admit && set2[i];
+    assign chosen           = take ? taken : kept;
+
+    // acceptance of the next sample, registered from both outcomes
+    (* keep *) logic ready_kept;
+    (* keep *) logic ready_taken;
+
+    assign ready_kept  = live1[i] && kept.next.has_live && !kept.next.post && armed_pipe[6] && kept.next.enough;
+    assign ready_taken = live1[i] && taken.next.has_live && !taken.next.post && armed_pipe[6]
+                         && taken.next.enough;
 
     always_ff @(posedge proc_clk)
       if (proc_rst) begin
-        has_live         <= 1'b0;
-        live_buffer      <= 1'b0;
-        busy             <= '0;
-        post             <= 1'b0;
-        post_left        <= '0;
-        count            <= '0;
-        enough_samples   <= 1'b0;
+        state    <= '0;
+        ready[i] <= 1'b0;
       end else begin
-        has_live         <= n_has_live;
-        live_buffer      <= n_live_buffer;
-        busy             <= n_busy;
-        post             <= n_post;
-        post_left        <= n_post_left;
-        count            <= n_count;
-        enough_samples   <= n_enough;
+        state    <= chosen.next;
+        ready[i] <= take ? ready_taken : ready_kept;
       end
 
     always_ff @(posedge proc_clk)
@@ -304,14 +331,14 @@ module wave_coincidence #(
         cmd_done_buffer[i]    <= 1'b0;
         cmd_lost[i]           <= 1'b0;
       end else begin
-        cmd_write[i]          <= write;
-        cmd_write_buffer[i]   <= write_buffer;
+        cmd_write[i]          <= chosen.write;
+        cmd_write_buffer[i]   <= chosen.write_buffer;
         cmd_trigger[i]        <= take;
-        cmd_trigger_buffer[i] <= live_buffer;
+        cmd_trigger_buffer[i] <= state.live_buffer;
         cmd_length[i]         <= length_use[i];
         cmd_pretrigger[i]     <= pretrigger_use[i];
-        cmd_done[i]           <= done;
-        cmd_done_buffer[i]    <= live_buffer;
+        cmd_done[i]           <= chosen.done;
+        cmd_done_buffer[i]    <= state.live_buffer;
         cmd_lost[i]           <= fire2 && set2[i] && !admit;
       end
   end
@@ -356,8 +383,8 @@ module wave_coincidence #(
     .wr_rst   (proc_rst),
     .wr_en    (admit),
     .wr_data  ({event_number, set2, event_time}),
-    .wr_full  (fifo_full),
-    .wr_level (),
+    .wr_full  (),
+    .wr_level (fifo_level),
     .rd_clk   (sys_clk),
     .rd_rst   (sys_rst),
     .rd_en    (event_pop),
