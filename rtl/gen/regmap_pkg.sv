@@ -392,6 +392,41 @@ package regmap_pkg;
   localparam logic [8:0] NET_STREAM_SEQUENCE = 9'h01b;
   localparam logic [31:0] NET_STREAM_SEQUENCE_RESET = 32'h00000000;
 
+  // dma
+  localparam int DMA_PAGE = 5;
+  localparam logic [8:0] DMA_FILL = 9'h000;
+  localparam logic [31:0] DMA_FILL_RESET = 32'h00000000;
+  localparam int DMA_FILL_WORDS_LSB = 0;
+  localparam int DMA_FILL_WORDS_WIDTH = 25;
+  localparam logic [8:0] DMA_UNREAD = 9'h001;
+  localparam logic [31:0] DMA_UNREAD_RESET = 32'h00000000;
+  localparam int DMA_UNREAD_WORDS_LSB = 0;
+  localparam int DMA_UNREAD_WORDS_WIDTH = 25;
+  localparam logic [8:0] DMA_RECORDS = 9'h002;
+  localparam logic [31:0] DMA_RECORDS_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_GRANTS = 9'h003;
+  localparam logic [31:0] DMA_GRANTS_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_REFUSALS = 9'h004;
+  localparam logic [31:0] DMA_REFUSALS_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_SKIPS = 9'h005;
+  localparam logic [31:0] DMA_SKIPS_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_WORDS_WRITTEN = 9'h006;
+  localparam logic [31:0] DMA_WORDS_WRITTEN_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_WORDS_READ = 9'h007;
+  localparam logic [31:0] DMA_WORDS_READ_RESET = 32'h00000000;
+  localparam logic [8:0] DMA_STATUS = 9'h008;
+  localparam logic [31:0] DMA_STATUS_RESET = 32'h00000000;
+  localparam int DMA_STATUS_INIT_DONE_LSB = 0;
+  localparam int DMA_STATUS_INIT_DONE_WIDTH = 1;
+  localparam int DMA_STATUS_GRANTED_LSB = 1;
+  localparam int DMA_STATUS_GRANTED_WIDTH = 1;
+  localparam int DMA_STATUS_SKIP_PENDING_LSB = 2;
+  localparam int DMA_STATUS_SKIP_PENDING_WIDTH = 1;
+  localparam int DMA_STATUS_EMPTY_LSB = 3;
+  localparam int DMA_STATUS_EMPTY_WIDTH = 1;
+  localparam logic [8:0] DMA_REFRESHES = 9'h009;
+  localparam logic [31:0] DMA_REFRESHES_RESET = 32'h00000000;
+
   // acquisition
   localparam int ACQUISITION_PAGE = 6;
   localparam logic [8:0] ACQUISITION_CONTROL = 9'h000;
