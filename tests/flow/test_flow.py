@@ -101,3 +101,13 @@ def test_ooc_fails_above_fmax(tmp_path):
     result = run_ooc(tmp_path, 2000)
     assert result.returncode == 1
     assert "FAIL" in result.stdout
+
+
+def test_ecp5_cell_library(tmp_path):
+    library = tmp_path / "cells.v"
+    result = subprocess.run([str(ROOT / "tools" / "ecp5_cells.sh"), str(library)], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    text = library.read_text()
+    assert '(* blackbox *) module IFS1P3DX(input CD, D, SP, SCLK, output Q); parameter GSR = "ENABLED"; endmodule' in text
+    assert "module ECLKBRIDGECS" in text and 'parameter DIV = "2.0";' in text
+    assert "TRELLIS_FF" not in text.split("module IFS1P3DX", 1)[1].split("endmodule", 1)[0]
