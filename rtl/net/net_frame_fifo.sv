@@ -172,30 +172,41 @@ module net_frame_fifo #(
 
   // read end
 
-  logic [N:0] rd_pointer;
-  logic [N:0] rd_start;
-  logic [N:0] rd_end;
-  logic [N:0] rd_after;
+  // Every pointer is kept with its successor, so the read enable and the
+  // frame controls only select between registers.
+  logic [N-1:0] rd_pointer;
+  logic [N-1:0] rd_pointer_plus;
+  logic [N-1:0] rd_start;
+  logic [N-1:0] rd_start_plus;
+  logic [N-1:0] rd_end;
+  logic [N-1:0] rd_end_plus;
+  logic [N-1:0] rd_after;
+  logic [N-1:0] rd_after_plus;
   logic [S:0] committed_sync [2];
-  logic [N:0] rd_next;
-
-  // registered, and cleared by a release in the same cycle
   logic [S:0] committed_read;
   logic [S:0] released_plus;
+  logic [N-1:0] rd_target;
+  logic [N-1:0] rd_target_plus;
 
   assign committed_read = from_gray(committed_sync[1]);
   assign released_plus  = released + 1'b1;
+  assign rd_target      = rd_mark ? rd_after : rd_end;
+  assign rd_target_plus = rd_mark ? rd_after_plus : rd_end_plus;
 
+  // registered, and cleared by a release in the same cycle
   always_ff @(posedge rd_clk)
     rd_available <= ~rd_hold & (rd_release ? released_plus != committed_read : released != committed_read);
-  assign rd_next      = rd_pointer + (N+1)'(rd_en);
 
   always_ff @(posedge rd_clk)
     if (rd_hold) begin
       rd_pointer        <= '0;
+      rd_pointer_plus   <= N'(1);
       rd_start          <= '0;
+      rd_start_plus     <= N'(1);
       rd_end            <= '0;
+      rd_end_plus       <= N'(1);
       rd_after          <= '0;
+      rd_after_plus     <= N'(1);
       released          <= '0;
       released_gray     <= '0;
       committed_sync[0] <= '0;
@@ -206,24 +217,33 @@ module net_frame_fifo #(
 
       // the frame ends after the word shown on rd_data when rd_mark is given,
       // so a reader may fetch ahead of the last word
-      if (rd_en)
-        rd_after <= rd_pointer + 1'b1;
-      if (rd_mark)
-        rd_end <= rd_after;
+      if (rd_en) begin
+        rd_after      <= rd_pointer_plus;
+        rd_after_plus <= rd_pointer_plus + 1'b1;
+      end
+      if (rd_mark) begin
+        rd_end      <= rd_after;
+        rd_end_plus <= rd_after_plus;
+      end
 
       if (rd_release) begin
-        rd_pointer    <= rd_mark ? rd_after : rd_end;
-        rd_start      <= rd_mark ? rd_after : rd_end;
-        released      <= released_plus;
-        released_gray <= to_gray(released_plus);
-      end else if (rd_rewind)
-        rd_pointer <= rd_start;
-      else
-        rd_pointer <= rd_next;
+        rd_pointer      <= rd_target;
+        rd_pointer_plus <= rd_target_plus;
+        rd_start        <= rd_target;
+        rd_start_plus   <= rd_target_plus;
+        released        <= released_plus;
+        released_gray   <= to_gray(released_plus);
+      end else if (rd_rewind) begin
+        rd_pointer      <= rd_start;
+        rd_pointer_plus <= rd_start_plus;
+      end else if (rd_en) begin
+        rd_pointer      <= rd_pointer_plus;
+        rd_pointer_plus <= rd_pointer_plus + 1'b1;
+      end
     end
 
   always_ff @(posedge rd_clk)
     if (rd_en)
-      rd_data <= memory[rd_pointer[N-1:0]];
+      rd_data <= memory[rd_pointer];
 
 endmodule
