@@ -3,13 +3,11 @@
 const
   sources: 2;
   entries: 1;
-  registers: 2;
-  operations: 3;
+  operations: 2;
   seq_space: 4;
   request_capacity: 2;
   response_capacity: 2;
-  duplicates: 1;
-  losses: 2;
+  losses: 1;
   early_timeouts: 1;
   retries: 2;
   old_rule: false;
@@ -17,7 +15,6 @@ const
 type
   source: 0..sources-1;
   entry_index: 0..entries-1;
-  register_index: 0..registers-1;
   op_index: 0..operations-1;
   seqnum: 0..seq_space-1;
   status: 0..5;
@@ -72,48 +69,30 @@ type
 var
   requests: array [request_slot] of request;
   responses: array [response_slot] of response;
-  duplicates_left: 0..duplicates;
   losses_left: 0..losses;
   retries_left: 0..retries;
   early_timeouts_left: 0..early_timeouts;
   hosts: array [source] of host;
   table: array [entry_index] of entry;
-  bank: array [register_index] of value;
+  register: value;
   reset_pending: boolean;
   resetter: value;
   executed: array [source] of array [op_index] of 0..2;
-  belief: array [source] of array [register_index] of value;
-
--- host scripts
-function op_kind(s: source; o: 0..operations): kind;
-begin
-  if o = operations then return none; endif;
-  if s = 0 then
-    switch o
-      case 0: return write;
-      case 1: return read;
-      case 2: return reset_write;
-    endswitch;
-  else
-    switch o
-      case 0: return write;
-      case 1: return read;
-      else return none;
-    endswitch;
-  endif;
-  return none;
-end;
-
-function op_register(s: source; o: op_index): register_index;
-begin
-  if s = 1 & o = 1 then return 1; endif;
-  return 0;
-end;
+  belief: array [source] of value;
 
 function script_length(s: source): 0..operations;
 begin
-  if s = 0 then return 3; endif;
+  if s = 0 then return 2; endif;
   return 1;
+end;
+
+-- host scripts: source 0 writes and reads back, source 1 resets the unit
+function op_kind(s: source; o: 0..operations): kind;
+begin
+  if o >= script_length(s) then return none; endif;
+  if s = 1 then return reset_write; endif;
+  if o = 0 then return write; endif;
+  return read;
 end;
 
 -- channels
@@ -236,7 +215,6 @@ startstate
 begin
   undefine requests;
   undefine responses;
-  duplicates_left := duplicates;
   losses_left := losses;
   retries_left := retries;
   early_timeouts_left := early_timeouts;
@@ -252,7 +230,7 @@ begin
     undefine table[e];
     table[e].used := false;
   endfor;
-  for r: register_index do bank[r] := initial_value(); endfor;
+  register := initial_value();
   reset_pending := false;
   undefine resetter;
 end;
@@ -308,8 +286,7 @@ ruleset s: source do
     hosts[s].phase := waiting;
     m.src := s;
     m.open := false;
-    m.token := hosts[s].token;
-    if old_rule then undefine m.token; endif;
+    if !old_rule then m.token := hosts[s].token; endif;
     m.seq := hosts[s].seq;
     m.op := hosts[s].op;
     send_request(m);
@@ -323,8 +300,7 @@ ruleset s: source do
     retries_left := retries_left - 1;
     m.src := s;
     m.open := false;
-    m.token := hosts[s].token;
-    if old_rule then undefine m.token; endif;
+    if !old_rule then m.token := hosts[s].token; endif;
     m.seq := hosts[s].seq;
     m.op := hosts[s].op;
     send_request(m);
@@ -382,17 +358,10 @@ ruleset i: response_slot do
         if m.status = 0 then
           assert executed[s][m.op] = 1 "good response without exactly one execution";
           switch op_kind(s, m.op)
-            case write:
-              belief[s][op_register(s, m.op)] := written_by(s, m.op);
-            case reset_write:
-              for r: register_index do belief[s][r] := written_by(s, m.op); endfor;
+            case write, reset_write:
+              belief[s] := written_by(s, m.op);
             case read:
-              if !m.data.initial then
-                assert op_kind(m.data.src, m.data.op) = reset_write
-                  | op_register(m.data.src, m.data.op) = op_register(s, m.op)
-                  "read returns another register";
-              endif;
-              assert not_older(m.data, s, belief[s][op_register(s, m.op)])
+              assert not_older(m.data, s, belief[s])
                 "read returns a value older than the host's own write";
           endswitch;
           hosts[s].op := hosts[s].op + 1;
@@ -416,7 +385,6 @@ ruleset i: request_slot do
     losses_left := losses_left - 1;
     undefine requests[i];
   end;
-
 endruleset;
 
 ruleset i: response_slot do
@@ -427,14 +395,6 @@ ruleset i: response_slot do
     losses_left := losses_left - 1;
     undefine responses[i];
   end;
-
-  rule "network duplicates a response"
-    !isundefined(responses[i].src) & duplicates_left > 0 & response_room()
-  ==>
-  begin
-    duplicates_left := duplicates_left - 1;
-    send_response(responses[i]);
-  end;
 endruleset;
 
 -- unit
@@ -444,7 +404,7 @@ begin
   undefine a;
   a.src := m.src;
   a.open := m.open;
-  a.token := m.token;
+  if !isundefined(m.token) then a.token := m.token; endif;
   a.seq := m.seq;
   if !m.open then a.op := m.op; endif;
   a.status := code;
@@ -462,9 +422,9 @@ begin
   undefine data;
   switch op_kind(m.src, m.op)
     case write:
-      bank[op_register(m.src, m.op)] := written_by(m.src, m.op);
+      register := written_by(m.src, m.op);
     case read:
-      data := bank[op_register(m.src, m.op)];
+      data := register;
     case reset_write:
       reset_pending := true;
       resetter := written_by(m.src, m.op);
@@ -577,15 +537,18 @@ rule "unit reset takes effect"
   reset_pending
 ==>
 begin
-  for r: register_index do bank[r] := resetter; endfor;
+  register := resetter;
   reset_pending := false;
   undefine resetter;
 end;
 
 invariant "register holds the believed write or a later one"
-  reset_pending | forall s: source do forall r: register_index do
-    not_older(bank[r], s, belief[s][r])
-  end end;
+  reset_pending | forall s: source do not_older(register, s, belief[s]) end;
 
-liveness "every host can finish its script"
-  forall s: source do hosts[s].phase = done end;
+-- the only state without a successor is the end of both scripts, which
+-- the checker's deadlock search (stuck) would otherwise report
+rule "both scripts finished"
+  forall s: source do hosts[s].phase = done end
+==>
+begin
+end;

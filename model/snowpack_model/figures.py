@@ -8,7 +8,8 @@ import time
 
 from .discriminator import DiscriminatorSettings
 from .generator import PulseSource, generate
-from .pulse import PulseSettings, energy_gain, pole_zero_coefficient, pulse_channel
+from .discriminator import discriminate
+from .pulse import PulseSettings, detect, energy_gain, pole_zero_coefficient, pulse_channel
 from .waveform import DrainReadout, WaveformSettings, admit
 
 SAMPLE_RATE = 80e6
@@ -150,10 +151,37 @@ def waveform_loss(triggers=100_000, seed=23):
     return intro, header, rows, summary
 
 
+def detection(count=400_000):
+    discriminator = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=20)
+    rows = []
+    for decay, rate in ((40.0, 250e3), (4000.0, 10e3), (4000.0, 250e3)):
+        source = PulseSource(count=count, rate=rate / SAMPLE_RATE, amplitude=100.0, rise=RISE, decay=decay,
+                             baseline=-500.0, noise=2.0, seed=3)
+        signal = generate(source)
+        trace = discriminate(signal.samples, discriminator)
+        slope = detect(trace.moving_sum, discriminator.fast_length, 10)
+        pulses = sum(1 for t in signal.times if t >= 1024)
+        rows.append([f"{decay:.0f}", f"{rate:,.0f}", pulses, len(trace.crosses()), len(slope.crosses())])
+    intro = ("Pulses of 100 ADC units at random (Poisson) times, noise 2 ADC units rms, for 400,000 samples. The "
+             "discriminator has a moving sum of 4, baseline shift 8, hold-off 64 and threshold 20. The slope filter "
+             "of the pulse channel uses the same moving sum with threshold 10. Only pulses after the 1,024-sample "
+             "settling time are counted.")
+    summary = (f"With a short decay both count nearly every pulse. With a 4,000-sample (50 us) preamplifier tail the "
+               f"discriminator, whose fast filter is a level above a held baseline, gives {rows[1][3]} crosses for "
+               f"{rows[1][2]} pulses at 10,000 counts/s, because noise carries the fast filter across the threshold "
+               f"again and again while the tail decays through it, and {rows[2][3]} cross for {rows[2][2]} pulses at 250,000 counts/s, because "
+               "the piled-up tails never fall below the threshold. The discriminator has no hysteresis, and its "
+               "baseline is held while it is above the threshold. The slope filter counts the pulses in both cases, "
+               "less those closer than its dead time. The trigger-out pin follows the discriminator in both images.")
+    header = ["decay (samples)", "rate (counts/s)", "pulses", "discriminator crosses", "slope-filter pulses"]
+    return intro, header, rows, summary
+
+
 FIGURES = {
     "resolution": (resolution, "Energy resolution against noise"),
     "pileup": (pileup, "Pile-up flag against pulse separation"),
     "waveform": (waveform_loss, "Waveform loss at 800 triggers/s"),
+    "detection": (detection, "Pulse detection on preamplifier tails"),
 }
 
 

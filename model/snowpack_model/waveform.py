@@ -1,3 +1,4 @@
+import math
 from dataclasses import dataclass, field
 
 from .common import CHANNELS, TIMESTAMP_MASK, check_range
@@ -99,8 +100,7 @@ class ChannelBuffers:
             if buffer.state == FREE:
                 buffer.state = LIVE
                 buffer.since = sample
-                return True
-        return False
+                return
 
     def advance(self, n):
         """apply every buffer end and release at or before sample n, in time order"""
@@ -144,9 +144,9 @@ class ListReleases:
     """release samples given per channel, taken in the order that the channel's records fill"""
 
     def __init__(self, releases):
-        self.releases = {c: list(r) for c, r in enumerate(releases)} if isinstance(releases, list) \
-            else {c: list(r) for c, r in releases.items()}
-        self.used = {c: 0 for c in self.releases}
+        items = releases.items() if isinstance(releases, dict) else enumerate(releases)
+        self.releases = {channel: list(times) for channel, times in items}
+        self.used = {channel: 0 for channel in self.releases}
 
     def schedule(self, n, records):
         result = {}
@@ -171,7 +171,7 @@ class DrainReadout:
         for channel in sorted(records):
             end, words = records[channel]
             start += words * self.samples_per_word
-            result[channel] = int(-(-start // 1))
+            result[channel] = math.ceil(start)
         self.free_at = start
         return result
 
@@ -184,7 +184,7 @@ def record_words(record_length, suppressed=False):
 class Admission:
     sample: int
     readout_set: int
-    buffers: dict
+    ends: dict
     number: int
 
 
@@ -205,8 +205,8 @@ def admit(fires, settings, arm, readout, channels=CHANNELS):
             records = {c: (buffers[c].end, record_words(settings[c].record_length)) for c in members}
             for channel, sample in readout.schedule(n, records).items():
                 state[channel].set_release(buffers[channel], sample)
-            result.admitted.append(Admission(n, readout_set, {c: b.end for c, b in buffers.items()},
-                                             len(result.admitted)))
+            ends = {c: b.end for c, b in buffers.items()}
+            result.admitted.append(Admission(n, readout_set, ends, len(result.admitted)))
         else:
             result.lost.append(n)
     return result
@@ -252,7 +252,7 @@ def run_waveform(samples, discriminator, waveform, coincidence_settings, arm=0, 
         n = admission.sample
         records = []
         complete = True
-        for channel in sorted(admission.buffers):
+        for channel in sorted(admission.ends):
             setting = waveform[channel]
             start = n - setting.pretrigger
             stop = start + setting.record_length

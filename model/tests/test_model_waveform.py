@@ -52,7 +52,7 @@ def test_pretrigger_counts_only_samples_since_live():
     result = admit([(5, 1), (10, 1), (105, 1), (115, 1), (200, 1)], settings, 0, ListReleases([[150, 300]]), 1)
     assert [a.sample for a in result.admitted] == [10, 115]
     assert result.lost == [5, 105, 200]
-    assert result.admitted[1].buffers == {0: 205}
+    assert result.admitted[1].ends == {0: 205}
 
 
 def test_first_buffer_goes_live_at_arm():
