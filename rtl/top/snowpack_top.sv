@@ -96,12 +96,12 @@ module snowpack_top #(
 
   assign unit_hold = unit_timer != '0;
 
-  reset_sync sys_reset    (.clk(sys_clk),    .arst_in(power_rst | unit_hold),                         .rst_out(sys_rst));
-  reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst_in(sys_rst | soft_reset[4]),                       .rst_out(eth_tx_rst));
-  reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst_in(sys_rst | soft_reset[3]),                       .rst_out(eth_rx_rst));
-  reset_sync proc_reset   (.clk(proc_clk),   .arst_in(sys_rst | hold_proc | soft_reset[2]),           .rst_out(proc_rst));
-  reset_sync cap_l_reset  (.clk(cap_l_clk),  .arst_in(sys_rst | hold_capture | soft_reset[0]),        .rst_out(cap_l_rst));
-  reset_sync cap_r_reset  (.clk(cap_r_clk),  .arst_in(sys_rst | hold_capture | soft_reset[1]),        .rst_out(cap_r_rst));
+  reset_sync sys_reset    (.clk(sys_clk),    .arst_in(power_rst | unit_hold),                  .rst_out(sys_rst));
+  reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst_in(sys_rst | soft_reset[4]),                .rst_out(eth_tx_rst));
+  reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst_in(sys_rst | soft_reset[3]),                .rst_out(eth_rx_rst));
+  reset_sync proc_reset   (.clk(proc_clk),   .arst_in(sys_rst | hold_proc | soft_reset[2]),    .rst_out(proc_rst));
+  reset_sync cap_l_reset  (.clk(cap_l_clk),  .arst_in(sys_rst | hold_capture | soft_reset[0]), .rst_out(cap_l_rst));
+  reset_sync cap_r_reset  (.clk(cap_r_clk),  .arst_in(sys_rst | hold_capture | soft_reset[1]), .rst_out(cap_r_rst));
 
   // register bus
   logic             rb_valid;
@@ -490,38 +490,38 @@ module snowpack_top #(
   logic              refresh_strobe;
 
   event_dma #(.PRODUCERS(2)) event_buffer (
-    .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
-    .prod_req       (prod_req),
-    .prod_req_words (prod_req_words),
-    .prod_grant     (prod_grant),
-    .prod_refuse    (prod_refuse),
-    .prod_valid     (prod_valid),
-    .prod_data      (prod_data),
-    .prod_ready     (prod_ready),
-    .prod_abort     (prod_abort),
-    .stream_valid   (stream_valid),
-    .stream_data    (stream_data),
-    .stream_ready   (stream_ready),
-    .cmd_valid      (cmd_valid),
-    .cmd_ready      (cmd_ready),
-    .cmd_write      (cmd_write),
-    .cmd_addr       (cmd_addr),
-    .cmd_len        (cmd_len),
-    .wr_req         (wr_req),
-    .wr_data        (wr_data),
-    .rd_valid       (rd_valid),
-    .rd_data        (rd_data),
+    .sys_clk         (sys_clk),
+    .sys_rst         (sys_rst),
+    .prod_req        (prod_req),
+    .prod_req_words  (prod_req_words),
+    .prod_grant      (prod_grant),
+    .prod_refuse     (prod_refuse),
+    .prod_valid      (prod_valid),
+    .prod_data       (prod_data),
+    .prod_ready      (prod_ready),
+    .prod_abort      (prod_abort),
+    .stream_valid    (stream_valid),
+    .stream_data     (stream_data),
+    .stream_ready    (stream_ready),
+    .cmd_valid       (cmd_valid),
+    .cmd_ready       (cmd_ready),
+    .cmd_write       (cmd_write),
+    .cmd_addr        (cmd_addr),
+    .cmd_len         (cmd_len),
+    .wr_req          (wr_req),
+    .wr_data         (wr_data),
+    .rd_valid        (rd_valid),
+    .rd_data         (rd_data),
     .sdram_init_done (sdram_init_done),
-    .refresh_strobe (refresh_strobe),
-    .pg_valid       (pg_valid[5]),
-    .pg_write       (pg_write),
-    .pg_addr        (pg_addr),
-    .pg_wdata       (pg_wdata),
-    .pg_ready       (pg_ready[5]),
-    .pg_error       (pg_error[5]),
-    .pg_rdata       (pg_rdata[5]),
-    .lost_events    (lost_events)
+    .refresh_strobe  (refresh_strobe),
+    .pg_valid        (pg_valid[5]),
+    .pg_write        (pg_write),
+    .pg_addr         (pg_addr),
+    .pg_wdata        (pg_wdata),
+    .pg_ready        (pg_ready[5]),
+    .pg_error        (pg_error[5]),
+    .pg_rdata        (pg_rdata[5]),
+    .lost_events     (lost_events)
   );
 
   epoch_writer marker (
@@ -544,27 +544,27 @@ module snowpack_top #(
   );
 
   sdram_ctrl sdram (
-    .sys_clk     (sys_clk),
-    .sys_rst     (sys_rst),
-    .cmd_valid   (cmd_valid),
-    .cmd_ready   (cmd_ready),
-    .cmd_write   (cmd_write),
-    .cmd_addr    (cmd_addr),
-    .cmd_len     (cmd_len),
-    .wr_req      (wr_req),
-    .wr_data     (wr_data),
-    .rd_valid    (rd_valid),
-    .rd_data     (rd_data),
-    .init_done         (sdram_init_done),
-    .refresh_strobe    (refresh_strobe),
-    .sdram_cke   (sdram_cke),
-    .sdram_ras_n (sdram_ras_n),
-    .sdram_cas_n (sdram_cas_n),
-    .sdram_we_n  (sdram_we_n),
-    .sdram_ba    (sdram_ba),
-    .sdram_a     (sdram_a),
-    .sdram_dqm         (sdram_dqm),
-    .sdram_dq          (sdram_dq)
+    .sys_clk        (sys_clk),
+    .sys_rst        (sys_rst),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_write      (cmd_write),
+    .cmd_addr       (cmd_addr),
+    .cmd_len        (cmd_len),
+    .wr_req         (wr_req),
+    .wr_data        (wr_data),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .init_done      (sdram_init_done),
+    .refresh_strobe (refresh_strobe),
+    .sdram_cke      (sdram_cke),
+    .sdram_ras_n    (sdram_ras_n),
+    .sdram_cas_n    (sdram_cas_n),
+    .sdram_we_n     (sdram_we_n),
+    .sdram_ba       (sdram_ba),
+    .sdram_a        (sdram_a),
+    .sdram_dqm      (sdram_dqm),
+    .sdram_dq       (sdram_dq)
   );
 
   // forwarded SDRAM clock, phase-advanced in the system PLL
@@ -613,12 +613,13 @@ module snowpack_top #(
     .settings_loaded      (trigger_loaded)
   );
 
-  sync_bit ready_sync  (.clk(proc_clk), .d(capture_ready & running), .q(ready_proc));
-  sync_bit armed_sync  (.clk(proc_clk), .d(armed),                   .q(armed_seen));
-  sync_bit run_back    (.clk(sys_clk),  .d(run),                     .q(run_seen));
-  sync_bit mismatch_back (.clk(sys_clk), .d(mismatch_sticky),        .q(mismatch_seen));
+  sync_bit ready_sync    (.clk(proc_clk), .d(capture_ready & running), .q(ready_proc));
+  sync_bit armed_sync    (.clk(proc_clk), .d(armed),                   .q(armed_seen));
+  sync_bit run_back      (.clk(sys_clk),  .d(run),                     .q(run_seen));
+  sync_bit mismatch_back (.clk(sys_clk),  .d(mismatch_sticky),         .q(mismatch_seen));
 
-  // armed reaches the core in the cycle in which the cleared timestamps read zero
+  // Timestamps restart at every arming and every run start. armed reaches the
+  // core three cycles after the clear, when both replicas read zero.
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
       run             <= 1'b0;
@@ -643,13 +644,13 @@ module snowpack_top #(
   );
 
   trigger_out trigger (
-    .clk   (proc_clk),
-    .rst   (proc_rst),
-    .run   (run & trigger_loaded),
+    .clk      (proc_clk),
+    .rst      (proc_rst),
+    .run      (run & trigger_loaded),
     .crossing (crossing),
-    .mask  (trigger_mask),
-    .width (trigger_width),
-    .pin   (trig_out)
+    .mask     (trigger_mask),
+    .width    (trigger_width),
+    .pin      (trig_out)
   );
 
   // channel logic of the variant
