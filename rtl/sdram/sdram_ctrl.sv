@@ -12,6 +12,7 @@ module sdram_ctrl #(
   parameter int T_REFI_NS = 7812,
   parameter int INIT_NS = 200000,
   parameter int INIT_REFRESHES = 8,
+  parameter bit OUTPUT_STAGE = 1,
   parameter bit IO_CELLS = 1
 ) (
   input  logic        sys_clk,
@@ -93,12 +94,14 @@ module sdram_ctrl #(
   logic [8:0] column;
   logic [7:0] remaining;
 
-  logic [CAS_LATENCY+3:0] read_pipe;
+  localparam int READ_DELAY = CAS_LATENCY + 4 + int'(OUTPUT_STAGE);
+  logic [READ_DELAY-1:0] read_pipe;
 
   logic issue_activate, issue_column, issue_precharge, issue_refresh, issue_mode;
   logic [2:0] command_d;
   logic [1:0] bank_d;
   logic [12:0] address_d;
+  logic [55:0] pins_d, pins_q;
   logic [31:0] dq_out, dq_tristate, dq_in, dq_captured;
 
   // command slot
@@ -269,37 +272,37 @@ module sdram_ctrl #(
     if (sys_rst)
       read_pipe <= '0;
     else
-      read_pipe <= {read_pipe[CAS_LATENCY+2:0], issue_column && !burst_write};
+      read_pipe <= {read_pipe[READ_DELAY-2:0], issue_column && !burst_write};
 
   always_ff @(posedge sys_clk)
     rd_data <= dq_captured;
 
-  assign rd_valid = read_pipe[CAS_LATENCY+3];
+  assign rd_valid = read_pipe[READ_DELAY-1];
+
+  // The SDRAM pins lie on both sides of the device, so a plain register stage
+  // ahead of the I/O registers keeps the routing to them out of the command logic.
+  assign pins_d = {clock_enable && !sys_rst, command_d, bank_d, address_d, {4{!init_done}}, !wr_req, wr_data};
+
+  if (OUTPUT_STAGE) begin : stage
+    always_ff @(posedge sys_clk)
+      pins_q <= pins_d;
+  end else begin : no_stage
+    assign pins_q = pins_d;
+  end
 
   // I/O registers
-  sdram_io_reg #(.WIDTH(1), .IO_CELLS(IO_CELLS)) cke_reg (
-    .clk(sys_clk), .d(clock_enable && !sys_rst), .q(sdram_cke)
-  );
-
-  sdram_io_reg #(.WIDTH(3), .IO_CELLS(IO_CELLS)) command_reg (
-    .clk(sys_clk), .d(command_d), .q({sdram_ras_n, sdram_cas_n, sdram_we_n})
-  );
-
-  sdram_io_reg #(.WIDTH(15), .IO_CELLS(IO_CELLS)) address_reg (
-    .clk(sys_clk), .d({bank_d, address_d}), .q({sdram_ba, sdram_a})
-  );
-
-  sdram_io_reg #(.WIDTH(4), .IO_CELLS(IO_CELLS)) mask_reg (
-    .clk(sys_clk), .d({4{!init_done}}), .q(sdram_dqm)
+  sdram_io_reg #(.WIDTH(23), .IO_CELLS(IO_CELLS)) control_reg (
+    .clk(sys_clk), .d(pins_q[55:33]),
+    .q({sdram_cke, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
   );
 
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) data_out_reg (
-    .clk(sys_clk), .d(wr_data), .q(dq_out)
+    .clk(sys_clk), .d(pins_q[31:0]), .q(dq_out)
   );
 
   // one enable flop per pin, so each packs into its own I/O cell
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) tristate_reg (
-    .clk(sys_clk), .d({32{!wr_req}}), .q(dq_tristate)
+    .clk(sys_clk), .d({32{pins_q[32]}}), .q(dq_tristate)
   );
 
   sdram_io_reg #(.WIDTH(32), .INPUT(1), .IO_CELLS(IO_CELLS)) data_in_reg (
