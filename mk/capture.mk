@@ -6,6 +6,7 @@ CAPTURE_SIDE := rtl/gen/regmap_pkg.sv $(CAPTURE_COMMON) rtl/capture/capture_pkg.
 CAPTURE_REGS := rtl/gen/regmap_pkg.sv rtl/capture/capture_pkg.sv rtl/capture/adc_spi.sv rtl/capture/capture_regs.sv
 CAPTURE_LINT := sim/ecp5/lint.vlt rtl/common/lint.vlt rtl/capture/lint.vlt
 CAPTURE_CAP_MHZ ?= 187
+CAPTURE_SEED ?= 1
 CAPTURE_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: capture-lint capture-models-lint capture-timing capture-regs-timing
@@ -35,19 +36,21 @@ capture-timing:
 	  $(CAPTURE_SIDE) rtl/capture/lane_side_timing.sv --top lane_side_timing; \
 	  synth_ecp5 -nowidelut -top lane_side_timing -json $(CAPTURE_BUILD)/timing/side.json; \
 	  tee -o $(CAPTURE_BUILD)/timing/stat.txt stat"
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --json $(CAPTURE_BUILD)/timing/side.json \
+	set -o pipefail; nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed $(CAPTURE_SEED) --json $(CAPTURE_BUILD)/timing/side.json \
 	  --lpf $(CAPTURE_BUILD)/timing/side.lpf --pre-pack $(CAPTURE_BUILD)/timing/clocks.py \
 	  --report $(CAPTURE_BUILD)/timing/report.json 2>&1 | tee $(CAPTURE_BUILD)/timing/pnr.log
 	grep -q "Program finished normally" $(CAPTURE_BUILD)/timing/pnr.log
-	! grep -q "FAIL at" $(CAPTURE_BUILD)/timing/pnr.log
+	awk '/Routing complete/ {routed = 1} routed && /FAIL at/ {failed = 1} END {exit failed || !routed}' \
+	  $(CAPTURE_BUILD)/timing/pnr.log
 
 # out of context the SDIO tristate has no pad to merge into, so it is timed as logic
 capture-regs-timing:
 	@mkdir -p $(CAPTURE_BUILD)/regs
 	yosys -q -l $(CAPTURE_BUILD)/regs/synth.log -p "read_slang $(CAPTURE_REGS) --top capture_regs; \
-	  proc; tribuf -logic; synth_ecp5 -nowidelut -top capture_regs -json $(CAPTURE_BUILD)/regs/regs.json; \
+	  proc; tribuf -formal; synth_ecp5 -nowidelut -top capture_regs -json $(CAPTURE_BUILD)/regs/regs.json; \
 	  tee -o $(CAPTURE_BUILD)/regs/stat.txt stat"
-	nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --seed 1 \
+	set -o pipefail; nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --seed $(CAPTURE_SEED) \
 	  --json $(CAPTURE_BUILD)/regs/regs.json --freq 133 2>&1 | tee $(CAPTURE_BUILD)/regs/pnr.log
 	grep -q "Program finished normally" $(CAPTURE_BUILD)/regs/pnr.log
-	! grep -q "FAIL at" $(CAPTURE_BUILD)/regs/pnr.log
+	awk '/Routing complete/ {routed = 1} routed && /FAIL at/ {failed = 1} END {exit failed || !routed}' \
+	  $(CAPTURE_BUILD)/regs/pnr.log

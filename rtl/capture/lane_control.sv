@@ -80,6 +80,7 @@ module lane_control (
   assign fifo_underflow = underflow_seen & align_done;
   assign fifo_overflow  = overflow_seen & align_done;
   assign aligned        = align_done & trained & reading_sys;
+  assign capturing      = reading_sys;
 
   // commands to the trainer, each training carries a generation so that
   // reports from an earlier training are never taken for its result
@@ -102,77 +103,83 @@ module lane_control (
 
   assign command = received[15:0];
 
-  // reports, one lane at a time, round after round
+  // reports of the training state and of the lane that the window selects;
+  // the selection crosses bit by bit and comes back with the report, so a
+  // report taken while it changed is simply not used
 
   logic [1:0]  cap_generation;
-  logic [4:0]  report_lane;
-  logic        report_done;
-  logic        report_ready;
-  logic [19:0] report;
+  logic [4:0]  cap_select;
+  logic [35:0] report;
   logic        report_valid;
-  logic [19:0] report_data;
+  logic [35:0] report_data;
+  logic [6:0]  selected_taps [32];
+  logic [2:0]  selected_slip [32];
+
+  for (genvar i = 0; i < 5; i++) begin : select_to_cap
+    sync_bit select_bit (.clk(cap_clk), .d(lane_select[i]), .q(cap_select[i]));
+  end
+
+  // the generation changes in the cycle in which the trainer drops done, one
+  // cycle after the command, so no report pairs the new one with the old done
+  logic [1:0] next_generation;
+  logic       command_seen;
 
   always_ff @(posedge cap_clk)
     if (cap_rst) begin
-      cap_generation <= '0;
-      report_lane    <= '0;
-      report_done    <= 1'b0;
+      cap_generation  <= '0;
+      next_generation <= '0;
+      command_seen    <= 1'b0;
     end else begin
-      if (command_valid) begin
-        cap_generation <= received[17:16];
-        report_done    <= 1'b0;
-      end else if (report_ready) begin
-        report_lane <= report_lane == 5'(LANES - 1) ? 5'd0 : report_lane + 1'b1;
-        if (report_lane == 5'(LANES - 1))
-          report_done <= train_done;
-      end
+      command_seen <= command_valid;
+      if (command_valid)
+        next_generation <= received[17:16];
+      if (command_seen)
+        cap_generation <= next_generation;
     end
 
-  logic [10:0] lane_report [32];
-
   always_comb
-    for (int i = 0; i < 32; i++)
-      lane_report[i] = i < LANES ? {taps[7*i +: 7], slips[3*i +: 3], train_ok[i]} : '0;
+    for (int i = 0; i < 32; i++) begin
+      selected_taps[i] = i < LANES ? taps[7*i +: 7] : '0;
+      selected_slip[i] = i < LANES ? slips[3*i +: 3] : '0;
+    end
 
-  assign report = {report_done & train_done, train_aligned, cap_generation, report_lane,
-                   lane_report[report_lane]};
+  assign report = {train_done, train_aligned, cap_generation, train_ok, cap_select,
+                   selected_taps[cap_select], selected_slip[cap_select]};
 
-  toggle_xfer #(.W(20)) to_sys (
+  toggle_xfer #(.W(36)) to_sys (
     .src_clk(cap_clk), .src_rst(cap_rst), .src_valid(1'b1), .src_data(report),
-    .src_ready(report_ready),
+    .src_ready(),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_valid(report_valid), .dst_data(report_data)
   );
 
   // fifo levels from the read side
 
   logic        levels_valid;
-  logic [10:0] levels;
+  logic [9:0]  levels;
 
-  toggle_xfer #(.W(11)) levels_to_sys (
-    .src_clk(proc_clk), .src_rst(proc_rst), .src_valid(1'b1), .src_data({reading, lowest, highest}),
+  toggle_xfer #(.W(10)) levels_to_sys (
+    .src_clk(proc_clk), .src_rst(proc_rst), .src_valid(1'b1), .src_data({lowest, highest}),
     .src_ready(),
     .dst_clk(sys_clk), .dst_rst(sys_rst), .dst_valid(levels_valid), .dst_data(levels)
   );
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
-      capturing <= 1'b0;
       level_min <= '0;
       level_max <= '0;
     end else if (levels_valid) begin
-      capturing <= levels[10];
       level_min <= levels[9:5];
       level_max <= levels[4:0];
     end
 
-  // lane table and alignment state
+  // alignment state and the report of the selected lane
 
-  logic [6:0]       table_delay [LANES];
-  logic [2:0]       table_slip  [LANES];
-  logic             reset_seen;
+  logic       reset_seen;
+  logic [4:0] report_lane;
+  logic [6:0] report_delay;
+  logic [2:0] report_slip;
 
-  wire        report_current = report_data[17:16] == generation;
-  wire [4:0]  report_index   = report_data[15:11];
+  wire report_current = report_data[33:32] == generation;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
@@ -185,10 +192,9 @@ module lane_control (
       trained          <= 1'b0;
       reset_seen       <= 1'b0;
       lane_ok          <= '0;
-      for (int i = 0; i < LANES; i++) begin
-        table_delay[i] <= '0;
-        table_slip[i]  <= '0;
-      end
+      report_lane      <= '1;
+      report_delay     <= '0;
+      report_slip      <= '0;
     end else begin
       if (send_ready && pending_train)
         pending_train <= 1'b0;
@@ -210,15 +216,19 @@ module lane_control (
         align_done       <= 1'b0;
       end
 
+      if (report_valid) begin
+        report_lane  <= report_data[14:10];
+        report_delay <= report_data[9:3];
+        report_slip  <= report_data[2:0];
+      end
+
       if (report_valid && report_current && !align_start) begin
-        table_delay[report_index] <= report_data[10:4];
-        table_slip[report_index]  <= report_data[3:1];
-        lane_ok[report_index]     <= report_data[0];
-        if (!report_data[19]) begin
+        lane_ok <= report_data[31:15];
+        if (!report_data[35]) begin
           align_done <= 1'b0;
-        end else if (report_index == 5'(LANES - 1) && !pending_train && !pending_override) begin
+        end else if (!pending_train && !pending_override) begin
           align_done <= 1'b1;
-          trained    <= report_data[18];
+          trained    <= report_data[34];
           align_busy <= 1'b0;
         end
       end
@@ -230,6 +240,7 @@ module lane_control (
   logic        underflow_last;
   logic        overflow_last;
   logic        done_last;
+  logic        busy_last;
   logic        clear;
   logic [15:0] frame_count;
   logic [15:0] underflow_count;
@@ -247,6 +258,7 @@ module lane_control (
       underflow_last  <= 1'b0;
       overflow_last   <= 1'b0;
       done_last       <= 1'b0;
+      busy_last       <= 1'b0;
       frame_count     <= '0;
       underflow_count <= '0;
       overflow_count  <= '0;
@@ -257,8 +269,9 @@ module lane_control (
       underflow_last <= fifo_underflow;
       overflow_last  <= fifo_overflow;
       done_last      <= align_done;
-      aligned_count  <= bump(aligned_count, align_done & ~done_last & trained);
-      failed_count   <= bump(failed_count, align_done & ~done_last & ~trained);
+      busy_last      <= align_busy;
+      aligned_count  <= bump(aligned_count, align_done & ~done_last & busy_last & trained);
+      failed_count   <= bump(failed_count, align_done & ~done_last & busy_last & ~trained);
       if (clear) begin
         frame_count     <= '0;
         underflow_count <= '0;
@@ -272,16 +285,15 @@ module lane_control (
 
   // register window
 
-  logic [6:0]  lane_delay;
-  logic [2:0]  lane_slip;
   logic [31:0] lane_ok_wide;
   logic        accept;
+  logic        lane_fresh;
 
   assign lane_ok_wide = 32'(lane_ok);
+  assign lane_fresh   = report_lane == lane_select;
 
-  assign lane_delay = lane_select < 5'(LANES) ? table_delay[lane_select] : '0;
-  assign lane_slip  = lane_select < 5'(LANES) ? table_slip[lane_select] : '0;
-  assign accept     = reg_valid & ~reg_ready;
+  // a read of the lane register waits for a report of the selected lane
+  assign accept     = reg_valid & ~reg_ready & (reg_write || reg_addr != LANE || lane_fresh || cap_in_reset);
   assign clear      = accept & reg_write & reg_addr == CONTROL & reg_wdata[CAPTURE_LEFT_CONTROL_CLEAR_LSB];
 
   always_ff @(posedge sys_clk)
@@ -314,7 +326,7 @@ module lane_control (
                           capturing, aligned, align_done, align_busy};
           SELECT:     reg_rdata <= {27'd0, lane_select};
           LANE: begin
-            reg_rdata <= {15'd0, lane_ok_wide[lane_select], 5'd0, lane_slip, 1'b0, lane_delay};
+            reg_rdata <= {15'd0, lane_ok_wide[lane_select], 5'd0, report_slip, 1'b0, report_delay};
             reg_error <= cap_in_reset;
           end
           OVERRIDE:   reg_rdata <= {21'd0, override_slip, 1'b0, override_delay};

@@ -40,7 +40,7 @@ module lane_trainer #(
     CENTER, PLACE, SEARCH, NEXT, FINISH
   } state_t;
 
-  state_t     state;
+  (* fsm_encoding = "one-hot" *) state_t state;
   logic       scanning;
   logic       overriding;
   logic [4:0] lane;
@@ -49,6 +49,7 @@ module lane_trainer #(
   logic [7:0] word_count;
   logic [6:0] step;
   logic [6:0] remaining;
+  logic       placed;
   logic [2:0] tries;
 
   // commands are registered, they come from the transfer with long routes
@@ -118,25 +119,26 @@ module lane_trainer #(
   logic [2:0] slip_value;
   logic       clear_slips;
 
-  // lane settings have a single registered write port each
-  always_ff @(posedge clk)
-    center <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+  // lane settings have a single registered write port each, and are cleared
+  // one cycle after the reset to keep the reset net out of their paths
+  logic clear_all;
+
+  always_ff @(posedge clk) begin
+    clear_all <= rst;
+    center    <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+  end
 
   always_ff @(posedge clk)
-    if (rst) begin
-      for (int i = 0; i < LANES; i++) begin
-        target[i]    <= '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (clear_all)
+        target[i] <= '0;
+      else if (write_target && selected[i])
+        target[i] <= target_value;
+      if (clear_all || clear_slips)
         lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
-      end
-    end else
-      for (int i = 0; i < LANES; i++) begin
-        if (write_target && selected[i])
-          target[i] <= target_value;
-        if (clear_slips)
-          lane_slip[i] <= i == FRAME ? FRAME_SLIP : 3'd0;
-        else if (write_slip && selected[i])
-          lane_slip[i] <= slip_value;
-      end
+      else if (write_slip && selected[i])
+        lane_slip[i] <= slip_value;
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -149,6 +151,7 @@ module lane_trainer #(
       word_count    <= '0;
       step          <= '0;
       remaining     <= '0;
+      placed        <= 1'b1;
       tries         <= '0;
       reference     <= '0;
       previous      <= '0;
@@ -179,17 +182,24 @@ module lane_trainer #(
         selected[i] <= lane == 5'(i);
 
       // a training command restarts from any state, an override waits for idle
-      if (start_train || (start_override && state == IDLE)) begin
+      if (start_train) begin
         done        <= 1'b0;
         delay_move  <= '0;
         delay_loadn <= '1;
-        overriding  <= start_override;
-        scanning    <= start_train;
-        lane        <= start_train ? 5'(FRAME) : command_lane_q;
+        overriding  <= 1'b0;
+        scanning    <= 1'b1;
+        lane        <= 5'(FRAME);
         state       <= START;
       end else begin
         unique case (state)
-          IDLE: ;
+          IDLE:
+            if (start_override) begin
+              done       <= 1'b0;
+              overriding <= 1'b1;
+              scanning   <= 1'b0;
+              lane       <= command_lane_q;
+              state      <= START;
+            end
 
           START: begin
             wait_count <= '0;
@@ -219,6 +229,7 @@ module lane_trainer #(
               delay_loadn <= '1;
               wait_count  <= '0;
               remaining   <= target_value;
+              placed      <= target_value == '0;
               if (scanning) state <= SETTLE;
               else          state <= PLACE;
             end
@@ -290,6 +301,7 @@ module lane_trainer #(
               wait_count <= '0;
               step       <= step + 1'b1;
               remaining  <= remaining - 7'(remaining != '0);
+              placed     <= remaining <= 7'd1;
               if (scanning) state <= SETTLE;
               else          state <= PLACE;
             end
@@ -305,7 +317,7 @@ module lane_trainer #(
           end
 
           PLACE:
-            if (remaining == '0) begin
+            if (placed) begin
               tries <= '0;
               if (overriding) state <= FINISH;
               else            state <= SETTLE;
