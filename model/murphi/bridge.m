@@ -75,6 +75,7 @@ var
   hosts: array [source] of host;
   table: array [entry_index] of entry;
   register: value;
+  last_executed: value;
   reset_pending: boolean;
   resetter: value;
   executed: array [source] of array [op_index] of 0..2;
@@ -226,11 +227,14 @@ begin
     for o: op_index do executed[s][o] := 0; endfor;
     undefine belief[s];
   endfor;
+  -- source 0 starts near the end of the sequence space, so its session wraps
+  hosts[0].seq := seq_space - 2;
   for e: entry_index do
     undefine table[e];
     table[e].used := false;
   endfor;
   register := initial_value();
+  last_executed := initial_value();
   reset_pending := false;
   undefine resetter;
 end;
@@ -423,11 +427,13 @@ begin
   switch op_kind(m.src, m.op)
     case write:
       register := written_by(m.src, m.op);
+      last_executed := register;
     case read:
       data := register;
     case reset_write:
       reset_pending := true;
       resetter := written_by(m.src, m.op);
+      last_executed := resetter;
   endswitch;
   table[e].last_seq := m.seq;
   table[e].last_open := false;
@@ -541,6 +547,9 @@ begin
   reset_pending := false;
   undefine resetter;
 end;
+
+invariant "register holds the last executed write"
+  reset_pending | register = last_executed;
 
 invariant "register holds the believed write or a later one"
   reset_pending | forall s: source do not_older(register, s, belief[s]) end;

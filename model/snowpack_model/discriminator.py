@@ -115,7 +115,7 @@ class CfdResult:
 
 
 def cfd_search(c, cross):
-    """zero is the sample z-1 before the zero crossing; done is the last sample the search needs"""
+    """zero is the sample z-1 before the zero crossing, and done the last sample that the search needs"""
     for z in range(cross + 1, cross + CFD_SEARCH + 1):
         if z >= len(c):
             return CfdResult(cross, None, 0, None)

@@ -338,7 +338,7 @@ class PacketHeader:
 
 
 def packetize(words, boundaries, start_sequence=0, start_position=0):
-    """cut a word stream into full packets; boundaries are the word indices where records start"""
+    """cut a word stream into packets, given the word indices at which records start"""
     starts = sorted(boundaries)
     packets = []
     for index, begin in enumerate(range(0, len(words), PACKET_WORDS)):
@@ -385,7 +385,7 @@ class Request:
 
 
 def decode_request(words):
-    """returns (request, status); status 1 or 2 means rejected whole"""
+    """(request, status), where status 1 or 2 rejects the request whole"""
     if len(words) < 3 or words[0] >> 16 != REGISTER_MAGIC or field_value(words[0], 15, 8) != VERSION:
         return None, 1
     request = Request(sequence=words[2], token=words[1], open_session=bool(words[0] & 1))

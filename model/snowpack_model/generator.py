@@ -7,7 +7,7 @@ from .common import SAMPLE_MAX, SAMPLE_MIN
 
 @dataclass(frozen=True)
 class PulseSource:
-    """synthetic detector signal; times are in samples, amplitudes in ADC units of step height"""
+    """synthetic detector signal, with times in samples and amplitudes in ADC units of step height"""
     count: int
     rate: float = 0.0
     amplitude: object = 1000.0
@@ -64,7 +64,7 @@ def arrivals(source, rng):
 
 
 def generate(source):
-    """quantized, clipped 14-bit codes; the same source and seed always give the same samples"""
+    """quantized and clipped 14-bit codes, the same for the same source and seed"""
     rng = random.Random(source.seed)
     times = arrivals(source, rng)
     amplitudes = [draw_amplitude(source.amplitude, rng) for _ in times]

@@ -33,8 +33,8 @@ def expected_waveform_words(samples, discriminator, waveform, coincidence, arm=0
                             trigger_mask=0xFFFF):
     """event records exactly as the event builder writes them, for admitted events that complete in the run
 
-    samples holds 16 lists of 14-bit codes from the first sample of the run; discriminator and waveform are one
-    settings object or one per channel; arm is the sample with timestamp 0. releases gives, per channel, the
+    samples holds 16 lists of 14-bit codes from the first sample of the run. discriminator and waveform are one
+    settings object or one per channel, and arm is the sample with timestamp 0. releases gives, per channel, the
     sample at which each of its filled buffers is released, in the order the buffers fill (None or a missing
     entry keeps the buffer), or is an object with schedule(sample, records) like DrainReadout.
     """
@@ -71,7 +71,7 @@ def settings_lines(name, settings):
 
 
 def write_vectors(directory, samples, expected, settings, arm=0, releases=None):
-    """text vectors for an RTL testbench; settings maps a group name to a settings object or a list of them"""
+    """text vectors for an RTL testbench, with settings mapping a group name to settings objects"""
     path = pathlib.Path(directory)
     path.mkdir(parents=True, exist_ok=True)
     count = len(samples[0])

@@ -195,7 +195,7 @@ class AdmissionResult:
 
 
 def admit(fires, settings, arm, readout, channels=CHANNELS):
-    """whole-event admission over a list of (sample, readout set); settings is one WaveformSettings per channel"""
+    """whole-event admission of (sample, readout set) pairs, with one WaveformSettings per channel"""
     state = [ChannelBuffers(arm) for _ in range(channels)]
     result = AdmissionResult()
     for n, readout_set in fires:
@@ -225,7 +225,7 @@ class WaveformRun:
 
 def run_waveform(samples, discriminator, waveform, coincidence_settings, arm=0, releases=None,
                  trigger_mask=0xFFFF):
-    """expected waveform events for one run; samples, discriminator and waveform hold one entry per channel"""
+    """expected waveform events of one run, with samples and settings for each channel"""
     channels = len(samples)
     if channels != CHANNELS:
         raise ValueError("the waveform model takes 16 channels")

@@ -9,7 +9,7 @@ import sys
 MODEL = pathlib.Path(__file__).resolve().parents[1]
 WORK = MODEL.parent / "build" / "pymodel" / "mutants"
 
-# each mutant breaks one formula or rule of the model; every test must fail under at least one
+# each mutant breaks one formula or rule, and every test must fail under at least one
 MUTANTS = [
  ("discriminator.py", "moving -= v[n - length]", "moving -= v[n - length + 1] if n - length + 1 < n else 0"),
  ("discriminator.py", "(moving >> shift) - b", "(moving >> shift) - b - 1"),
