@@ -28,6 +28,7 @@ module dma_registers
 );
 
   logic [31:0] read_value, status;
+  logic page_ready;
 
   always_comb begin
     status = '0;
@@ -55,13 +56,14 @@ module dma_registers
   // every register is read-only, so a write ends without effect
   always_ff @(posedge clk)
     if (rst) begin
-      pg_ready <= 1'b0;
+      page_ready <= 1'b0;
       pg_rdata <= '0;
     end else begin
-      pg_ready <= pg_valid && !pg_ready;
+      page_ready <= pg_valid && !page_ready;
       pg_rdata <= read_value;
     end
 
+  assign pg_ready = page_ready && !rst;
   assign pg_error = 1'b0;
 
 endmodule

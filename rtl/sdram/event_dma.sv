@@ -98,6 +98,8 @@ module event_dma #(
   logic write_ready, read_ready, last_was_write;
   logic [1:0] cooldown;
 
+  logic [PRODUCERS-1:0] grant_pulse, refuse_pulse;
+  logic command_valid, stream_head_valid;
   logic [31:0] records_count, grants_count, refusals_count, skips_count;
   logic [31:0] words_written_count, words_read_count, refreshes_count;
   logic [32:0] records_total;
@@ -122,8 +124,8 @@ module event_dma #(
       arb_state <= ARB_IDLE;
       owner <= SELECT'(PRODUCERS - 1);
       request_words <= '0;
-      prod_grant <= '0;
-      prod_refuse <= '0;
+      grant_pulse <= '0;
+      refuse_pulse <= '0;
       granted <= 1'b0;
       grant_start <= '0;
       grant_end <= '0;
@@ -131,8 +133,8 @@ module event_dma #(
       remaining <= '0;
       last_word <= 1'b0;
     end else begin
-      prod_grant <= '0;
-      prod_refuse <= '0;
+      grant_pulse <= '0;
+      refuse_pulse <= '0;
       case (arb_state)
         ARB_IDLE:
           if (prod_req != 0 && !skip_pending) begin
@@ -145,10 +147,10 @@ module event_dma #(
           if (!prod_req[owner])
             arb_state <= ARB_IDLE;
           else if (!fits) begin
-            prod_refuse[owner] <= 1'b1;
+            refuse_pulse[owner] <= 1'b1;
             arb_state <= ARB_SETTLE;
           end else begin
-            prod_grant[owner] <= 1'b1;
+            grant_pulse[owner] <= 1'b1;
             granted <= 1'b1;
             grant_start <= grant_end[RING_LOG2-1:0];
             grant_end <= grant_end + PW'(request_words);
@@ -178,9 +180,9 @@ module event_dma #(
 
   always_comb
     for (int p = 0; p < PRODUCERS; p++)
-      prod_ready[p] = granted && owner == SELECT'(p) && room;
+      prod_ready[p] = granted && owner == SELECT'(p) && room && !sys_rst;
 
-  assign push = granted && prod_valid[owner] && room;
+  assign push = granted && prod_valid[owner] && room && !sys_rst;
 
   // a record closes with its last word or with an abort by its owner
   assign abort = granted && prod_abort[owner] && !(push && last_word);
@@ -286,11 +288,17 @@ module event_dma #(
   dma_fifo #(.WIDTH(32), .DEPTH_LOG2(READ_FIFO_LOG2)) read_fifo (
     .clk(sys_clk), .rst(sys_rst),
     .push(rd_valid), .push_data(rd_data),
-    .pop(stream_pop), .head(stream_data), .head_valid(stream_valid),
+    .pop(stream_pop), .head(stream_data), .head_valid(stream_head_valid),
     .level(read_level)
   );
 
   assign stream_pop = stream_valid && stream_ready;
+
+  // no port takes a transfer in the cycle a reset begins
+  assign stream_valid = stream_head_valid && !sys_rst;
+  assign prod_grant = sys_rst ? '0 : grant_pulse;
+  assign prod_refuse = sys_rst ? '0 : refuse_pulse;
+  assign cmd_valid = command_valid && !sys_rst;
 
   // Burst candidates take two register stages from the pointers. A command waits
   // three cycles after the previous one, so it never sees pointers older than that command.
@@ -322,7 +330,7 @@ module event_dma #(
   // commands, producer writes first while the read FIFO holds a frame, else alternating
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
-      cmd_valid <= 1'b0;
+      command_valid <= 1'b0;
       cmd_write <= 1'b0;
       cmd_addr <= '0;
       cmd_len <= '0;
@@ -342,8 +350,8 @@ module event_dma #(
         skip_issued <= 1'b0;
       end
       read_reserved <= read_reserved - RW'(stream_pop);
-      if (cmd_valid && cmd_ready) begin
-        cmd_valid <= 1'b0;
+      if (command_valid && cmd_ready) begin
+        command_valid <= 1'b0;
         cooldown <= 2'd3;
         if (header_command) begin
           header_phase <= 1'b1;
@@ -354,23 +362,23 @@ module event_dma #(
           read_pointer <= read_pointer + PW'(cmd_len);
           read_reserved <= read_reserved + RW'(cmd_len) - RW'(stream_pop);
         end
-      end else if (!cmd_valid && cooldown == 0) begin
+      end else if (!command_valid && cooldown == 0) begin
         header_command <= 1'b0;
         if (header_ready) begin
-          cmd_valid <= 1'b1;
+          command_valid <= 1'b1;
           cmd_write <= 1'b1;
           cmd_addr <= 24'(skip_start);
           cmd_len <= 8'd1;
           header_command <= 1'b1;
           skip_issued <= 1'b1;
         end else if (write_ready && (!read_ready || frame_buffered || !last_was_write)) begin
-          cmd_valid <= 1'b1;
+          command_valid <= 1'b1;
           cmd_write <= 1'b1;
           cmd_addr <= 24'(issue_pointer[RING_LOG2-1:0]);
           cmd_len <= write_length;
           last_was_write <= 1'b1;
         end else if (read_ready) begin
-          cmd_valid <= 1'b1;
+          command_valid <= 1'b1;
           cmd_write <= 1'b0;
           cmd_addr <= 24'(read_pointer[RING_LOG2-1:0]);
           cmd_len <= read_length;
@@ -395,8 +403,8 @@ module event_dma #(
       refreshes_count <= '0;
     end else begin
       records_count <= records_total[32] ? 32'hFFFF_FFFF : records_total[31:0];
-      grants_count <= saturate(grants_count, prod_grant != 0);
-      refusals_count <= saturate(refusals_count, prod_refuse != 0);
+      grants_count <= saturate(grants_count, grant_pulse != 0);
+      refusals_count <= saturate(refusals_count, refuse_pulse != 0);
       skips_count <= saturate(skips_count, abort);
       words_written_count <= words_written_count + 32'(wr_req);
       words_read_count <= words_read_count + 32'(stream_pop);

@@ -104,8 +104,8 @@ module sdram_ctrl #(
   logic [55:0] pins_d, pins_q;
   logic [31:0] dq_out, dq_tristate, dq_in, dq_captured;
 
-  // command slot
-  assign cmd_ready = init_done && !slot_valid;
+  // no port takes a transfer in the cycle a reset begins
+  assign cmd_ready = init_done && !slot_valid && !sys_rst;
 
   always_ff @(posedge sys_clk)
     if (sys_rst)
@@ -277,7 +277,7 @@ module sdram_ctrl #(
   always_ff @(posedge sys_clk)
     rd_data <= dq_captured;
 
-  assign rd_valid = read_pipe[READ_DELAY-1];
+  assign rd_valid = read_pipe[READ_DELAY-1] && !sys_rst;
 
   // The SDRAM pins lie on both sides of the device, so a plain register stage
   // ahead of the I/O registers keeps the routing to them out of the command logic.
