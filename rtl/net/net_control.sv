@@ -52,7 +52,7 @@ module net_control
 );
 
   typedef enum logic [3:0] {
-    IDLE, PARSE, CLASSIFY, DECIDE, BRIDGE, PREPARE, CHECKSUM, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
+    IDLE, PARSE, SUMS, CLASSIFY, DECIDE, BRIDGE, PREPARE, CHECKSUM, HEADER, COPY, BODY, COMMIT, SENT, GUARD, DROP
   } state_t;
 
   typedef enum logic [1:0] {ARP, ICMP, UDP} kind_t;
@@ -80,6 +80,8 @@ module net_control
   logic [15:0] destination_port;
   logic [15:0] icmp_type_code;
   logic [15:0] icmp_checksum;
+  logic [24:0] payload_high;
+  logic [24:0] payload_low;
   logic [25:0] payload_sum;
   logic [15:0] ip_left;
   logic [15:0] udp_left;
@@ -128,16 +130,18 @@ module net_control
 
   // receive pass
 
-  function automatic logic [25:0] sum_bytes(input logic [25:0] sum, input logic [31:0] word,
-                                            input logic [15:0] left);
+  function automatic logic [31:0] mask_bytes(input logic [31:0] word, input logic [15:0] left);
     logic [31:0] masked;
     masked = word;
     if (left < 16'd4) masked[7:0]   = 8'h00;
     if (left < 16'd3) masked[15:8]  = 8'h00;
     if (left < 16'd2) masked[23:16] = 8'h00;
     if (left < 16'd1) masked[31:24] = 8'h00;
-    return sum + 26'(masked[31:16]) + 26'(masked[15:0]);
+    return masked;
   endfunction
+
+  logic [31:0] masked;
+  assign masked = mask_bytes(data, ip_left);
 
   function automatic logic [15:0] less4(input logic [15:0] left);
     return left > 16'd4 ? left - 16'd4 : 16'd0;
@@ -176,7 +180,8 @@ module net_control
     if (state == IDLE) begin
       arp_ok        <= 1'b1;
       header_sum    <= '0;
-      payload_sum   <= '0;
+      payload_high  <= '0;
+      payload_low   <= '0;
       payload_index <= '0;
       expect_data   <= 1'b0;
       malformed     <= 1'b0;
@@ -252,7 +257,8 @@ module net_control
         header_sum <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
 
       if (index >= 9'd9) begin
-        payload_sum <= sum_bytes(payload_sum, data, ip_left);
+        payload_high <= payload_high + 25'(masked[31:16]);
+        payload_low  <= payload_low + 25'(masked[15:0]);
         ip_left     <= less4(ip_left);
       end
 
@@ -306,9 +312,13 @@ module net_control
   logic arp_request;
   logic header_good;
   logic payload_good;
+  logic icmp_echo;
+  logic udp_request;
+  logic arp_ask;
 
   always_ff @(posedge clk) begin
     header_good  <= fold(26'(header_sum)) == 16'hFFFF;
+    payload_sum  <= 26'(payload_high) + 26'(payload_low);
     payload_good <= fold(payload_sum) == 16'hFFFF;
   end
 
@@ -317,10 +327,18 @@ module net_control
   assign ip_ok = to_us && ethertype == ETHERTYPE_IPV4 && version_length == 8'h45
                  && header_good && !fragment && ip_to_us && ip_left == '0
                  && total_length >= 16'd28;
-  assign icmp_ok = ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800
-                   && payload_good;
-  assign udp_ok  = ip_ok && protocol == PROTOCOL_UDP && destination_port == register_port;
-  assign arp_request = to_us && ethertype == ETHERTYPE_ARP && arp_ok && ip_to_us && index >= 9'd11;
+
+  // the icmp sum is complete one cycle after the classification
+  always_ff @(posedge clk)
+    if (state == CLASSIFY) begin
+      icmp_echo   <= ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800;
+      udp_request <= ip_ok && protocol == PROTOCOL_UDP && destination_port == register_port;
+      arp_ask     <= to_us && ethertype == ETHERTYPE_ARP && arp_ok && ip_to_us && index >= 9'd11;
+    end
+
+  assign icmp_ok     = icmp_echo && payload_good;
+  assign udp_ok      = udp_request;
+  assign arp_request = arp_ask;
 
   // reply header
 
@@ -445,9 +463,12 @@ module net_control
             index <= index + 1'b1;
           if (data_valid && data_last) begin
             frame_received <= 1'b1;
-            state          <= CLASSIFY;
+            state          <= SUMS;
           end
         end
+
+        SUMS:
+          state <= CLASSIFY;
 
         CLASSIFY:
           state <= DECIDE;
@@ -567,7 +588,7 @@ module net_control
           state <= IDLE;
       endcase
 
-      if (!rx_active && (state == PARSE || state == CLASSIFY || state == DECIDE || state == COPY || state == DROP))
+      if (!rx_active && (state == PARSE || state == SUMS || state == CLASSIFY || state == DECIDE || state == COPY || state == DROP))
         state <= IDLE;
     end
 
