@@ -513,7 +513,7 @@ ruleset i: request_slot do
     elsif !old_rule & m.token != table[e].token then
       answer(m, 4, none);
     else
-      distance := (m.seq - table[e].last_seq + seq_space) % seq_space;
+      distance := (m.seq + seq_space - table[e].last_seq) % seq_space;
       if distance = 0 then
         if !table[e].last_open & table[e].last_op = m.op then
           answer(m, 0, table[e].cached);

@@ -37,3 +37,13 @@ def to_unsigned(value, bits):
 def to_signed(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def multiply(a, b):
+    """a * b on 18x18 signed multipliers, splitting a wide operand into a signed high and an unsigned 17-bit low part"""
+    check_signed("multiplier operand", b, 18)
+    if -(1 << 17) <= a < 1 << 17:
+        return a * b
+    high, low = a >> 17, a & 0x1FFFF
+    check_signed("multiplier operand", high, 18)
+    return (high * b << 17) + low * b

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from .common import check_range, check_samples, check_signed
+from .common import check_range, check_samples, check_signed, multiply
 
 SETTLE = 1024
 CFD_SEARCH = 16
@@ -93,7 +93,7 @@ def trigger_out(crosses, mask):
 def cfd_signal(fast, delay, fraction):
     check_range("cfd_delay", delay, 1, 15)
     check_range("cfd_fraction", fraction, 0, 255)
-    return [check_signed("cfd", ((fraction * fast[n]) >> 8) - (fast[n - delay] if n >= delay else 0), 17)
+    return [check_signed("cfd", (multiply(fast[n], fraction) >> 8) - (fast[n - delay] if n >= delay else 0), 17)
             for n in range(len(fast))]
 
 

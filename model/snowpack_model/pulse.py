@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 from itertools import accumulate
 
-from .common import SAMPLE_MAX, SAMPLE_MIN, TIMESTAMP_MASK, check_range, check_signed, delayed
+from .common import SAMPLE_MAX, SAMPLE_MIN, TIMESTAMP_MASK, check_range, check_signed, delayed, multiply
 from .discriminator import CFD_SEARCH, SETTLE, cfd_search, cfd_signal, discriminate
 from .formats import HISTOGRAM_BINS, ListModeEvent
 
@@ -115,7 +115,7 @@ def shape(v, settings):
     e = [a - b for a, b in zip(v, delayed(v, rise))]
     d = [a - b for a, b in zip(e, delayed(e, rise + flat))]
     p = list(accumulate(d))
-    r = [(pn << 8) + pole_zero * dn for pn, dn in zip(p, d)]
+    r = [(pn << 8) + multiply(pole_zero, dn) for pn, dn in zip(p, d)]
     s = list(accumulate(r))
 
     limit = 1 << (TOP_BITS - 1)
@@ -126,7 +126,7 @@ def shape(v, settings):
         clamped.append(not -limit <= t < limit)
         top.append(clamp(t, -limit, limit - 1))
     gain = settings.gain
-    y = [(t * gain) >> 16 for t in top]
+    y = [multiply(t, gain) >> 16 for t in top]
     for name, values, bits in (("e", e, 15), ("d", d, 16), ("p", p, 25), ("r", r, 41), ("s", s, 50), ("y", y, 35)):
         check_width(name, values, bits)
     return ShapingTrace(e, d, p, r, s, top, clamped, y, [0] * len(v))
@@ -153,7 +153,7 @@ def restore(y, above, settings):
                 state = delayed_y << 16
             else:
                 step = clamp(delayed_y - (state >> 16), -STEP_LIMIT, STEP_LIMIT - 1)
-                state += step * weight
+                state += multiply(step, weight)
         if above[n]:
             hold = settings.bl_holdoff
         elif hold > 0:

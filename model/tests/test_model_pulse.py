@@ -218,3 +218,14 @@ def test_widths_hold_at_full_scale():
     assert max(trace.e) == 16383 and max(trace.d) == 16383
     assert max(trace.s) < 1 << 49 and min(trace.s) >= -(1 << 49)
     assert max(trace.y) == ((1 << 33) - 1) * ((1 << 17) - 1) >> 16
+
+
+def test_products_fit_the_multipliers():
+    from snowpack_model.common import multiply
+    for a, b in (((1 << 24) - 1, -32766), ((1 << 24) - 1, 32766), (-(1 << 33), (1 << 17) - 1),
+                 ((1 << 33) - 1, (1 << 17) - 1), (-(1 << 17), 65535), (16383, 255)):
+        assert multiply(a, b) == a * b
+    with pytest.raises(OverflowError):
+        multiply(1 << 35, 3)
+    with pytest.raises(OverflowError):
+        multiply(3, 1 << 17)
