@@ -95,7 +95,7 @@ module event_dma #(
   logic [7:0] write_room, read_room, write_length, read_length;
   logic unissued_any, unread_any, write_full_chunk, read_full_chunk;
   logic flush_due, frame_buffered, header_ready;
-  logic write_ready, read_ready, last_was_write;
+  logic write_ready, read_ready, read_fits, last_was_write;
   logic [1:0] cooldown;
 
   logic [PRODUCERS-1:0] grant_pulse, refuse_pulse;
@@ -320,12 +320,13 @@ module event_dma #(
     read_full_chunk <= unread >= PW'(read_room);
     write_length <= unissued >= PW'(write_room) ? write_room : unissued[7:0];
     read_length <= unread >= PW'(read_room) ? read_room : unread[7:0];
+    read_fits <= RW'(2 ** READ_FIFO_LOG2) - read_reserved
+      >= RW'(unread >= PW'(read_room) ? read_room : unread[7:0]);
   end
 
   // reads wait for a whole burst of room, and for a whole chunk while a frame is buffered
   assign write_ready = unissued_any && (write_full_chunk || flush_due);
-  assign read_ready = unread_any && RW'(2 ** READ_FIFO_LOG2) - read_reserved >= RW'(read_length)
-    && (read_full_chunk || !frame_buffered);
+  assign read_ready = unread_any && read_fits && (read_full_chunk || !frame_buffered);
 
   // commands, producer writes first while the read FIFO holds a frame, else alternating
   always_ff @(posedge sys_clk)
