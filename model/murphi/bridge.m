@@ -241,7 +241,6 @@ end;
 
 -- host
 ruleset s: source do
-
   rule "host opens a session"
     hosts[s].phase = closed & request_room()
   ==>
@@ -329,8 +328,8 @@ ruleset s: source do
   begin
     hosts[s].phase := done;
     undefine hosts[s].token;
+    undefine hosts[s].seq;
   end;
-
 endruleset;
 
 -- host receives a response
@@ -354,7 +353,7 @@ ruleset i: response_slot do
 
     -- a response that matches nothing pending is a late copy and is dropped
     if matches then
-        if m.open then
+      if m.open then
         if !old_rule then hosts[s].token := m.token; endif;
         hosts[s].phase := ready;
       else
