@@ -73,6 +73,8 @@ module net_bridge
   logic        table_open;
   logic        table_execute;
   logic        table_touch;
+  logic        table_open_next;
+  logic        table_touch_next;
   logic        open_request;
   logic        reopen;
   logic        malformed;
@@ -219,9 +221,20 @@ module net_bridge
       decision = 3'd0;
   end
 
-  assign table_open    = state == DECIDE && decision == 3'd0 && open_request && !reopen;
+  assign table_open_next = state == DECIDE && decision == 3'd0 && open_request && !reopen;
   assign table_execute = state == FINISH;
-  assign table_touch   = state == DECIDE && decision == 3'd0 && !open_request;
+  assign table_touch_next = state == DECIDE && decision == 3'd0 && !open_request;
+
+  // the table takes an open or a use one cycle after the decision, while
+  // slot, victim and the new token still hold
+  always_ff @(posedge clk)
+    if (rst) begin
+      table_open  <= 1'b0;
+      table_touch <= 1'b0;
+    end else begin
+      table_open  <= table_open_next;
+      table_touch <= table_touch_next;
+    end
 
   // execution
 
