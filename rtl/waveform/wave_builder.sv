@@ -12,7 +12,7 @@ module wave_builder (
   input  logic [15:0]       record_ready,
   input  logic [15:0][11:0] record_words,
   input  logic [15:0]       record_match,
-  output logic [47:0]       event_timestamp,
+  output logic [15:0]       event_time_low,
   output logic [15:0]       read_advance,
   output logic [15:0]       read_release,
   input  logic [15:0]       channel_valid,
@@ -43,6 +43,7 @@ module wave_builder (
 
   // event in progress
   logic [31:0] event_number;
+  logic [47:0] event_timestamp;
   logic [15:0] event_set;
   logic [15:0] unread;
   logic [15:0] unreleased;
@@ -65,7 +66,8 @@ module wave_builder (
       if (unread[i]) lowest_index = 4'(i);
   end
 
-  assign lowest_unread = 16'(1) << lowest_index;
+  assign lowest_unread  = 16'(1) << lowest_index;
+  assign event_time_low = event_timestamp[15:0];
 
   // read data from the channels, one 8:1 stage per side and a 2:1 stage
   logic        left_valid;

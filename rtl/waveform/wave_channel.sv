@@ -6,7 +6,7 @@ module wave_channel #(
   input  logic               proc_rst,
   input  logic               run,
   input  logic signed [13:0] sample,
-  input  logic [47:0]        timestamp,
+  input  logic [15:0]        timestamp_low,
 
   input  logic               polarity,
   input  logic [1:0]         fast_length,
@@ -41,7 +41,7 @@ module wave_channel #(
   input  logic               sys_rst,
   input  logic               zs_enable,
   input  logic [14:0]        zs_threshold,
-  input  logic [47:0]        event_timestamp,
+  input  logic [15:0]        event_time_low,
   output logic               record_ready,
   output logic [11:0]        record_words,
   output logic               record_match,
@@ -279,7 +279,7 @@ module wave_channel #(
     end
 
   // record state per buffer
-  logic [47:0]        record_time [2];
+  logic [15:0]        record_time [2];
   logic [12:0]        record_length [2];
   logic [12:0]        record_pretrigger [2];
   logic [11:0]        record_start [2];
@@ -291,10 +291,10 @@ module wave_channel #(
   logic signed [7:0]  time_offset [2];
   logic signed [16:0] time_before [2];
   logic signed [16:0] time_after [2];
-  logic [47:0]        trigger_time;
+  logic [15:0]        trigger_time;
   logic               in_window;
 
-  assign trigger_time = timestamp - 48'(TIMESTAMP_LAG);
+  assign trigger_time = timestamp_low - 16'(TIMESTAMP_LAG);
   assign in_window    = next_active && next_age < window;
 
   for (genvar b = 0; b < 2; b++) begin : buffer
@@ -360,7 +360,7 @@ module wave_channel #(
   end
 
   // offer finished records in order, one at a time until released
-  localparam int META = 1 + 12 + 13 + 13 + 48 + 1 + 8 + 17 + 17;
+  localparam int META = 1 + 12 + 13 + 13 + 16 + 1 + 8 + 17 + 17;
 
   logic            queue_valid [2];
   logic            queue_buffer [2];
@@ -475,7 +475,7 @@ module wave_channel #(
   logic [11:0]        meta_start;
   logic [12:0]        meta_length;
   logic [12:0]        meta_pretrigger;
-  logic [47:0]        meta_time;
+  logic [15:0]        meta_time;
   logic               meta_time_valid;
   logic signed [7:0]  meta_offset;
   logic signed [16:0] meta_before;
@@ -672,7 +672,7 @@ module wave_channel #(
   assign record_words = 12'd3 + (suppressed ? 12'd0 : 12'(meta_length[12:1]));
 
   always_ff @(posedge sys_clk)
-    record_match <= meta_time == event_timestamp;
+    record_match <= meta_time == event_time_low;
 
   logic       issue1;
   logic       issue2;

@@ -126,29 +126,59 @@ module wave_coincidence #(
       live2 <= live1;
     end
 
-  // record geometry per channel
-  logic [15:0][12:0] length_limit;
-  logic [15:0][12:0] pretrigger_limit;
+  // record geometry, one channel per cycle in three steps
   logic [15:0][12:0] length_use;
   logic [15:0][12:0] pretrigger_use;
+  logic [15:0][12:0] pretrigger_less;
   logic [15:0][12:0] post_start;
   logic [15:0]       no_post;
   logic [15:0]       one_post;
   logic [15:0]       no_pretrigger;
   logic [15:0]       short_pretrigger;
+  logic [3:0]        geometry_channel;
+  logic [3:0]        channel_a;
+  logic [12:0]       length_a;
+  logic [12:0]       pretrigger_a;
+  logic [3:0]        channel_b;
+  logic [12:0]       length_b;
+  logic [12:0]       pretrigger_b;
+  logic [12:0]       post_b;
 
   always_ff @(posedge proc_clk)
-    for (int i = 0; i < 16; i++) begin
-      length_limit[i]     <= record_length[i];
-      pretrigger_limit[i] <= pretrigger[i] > record_length[i] ? record_length[i] : pretrigger[i];
-      length_use[i]       <= length_limit[i];
-      pretrigger_use[i]   <= pretrigger_limit[i];
-      post_start[i]       <= length_limit[i] - pretrigger_limit[i] - 13'd2;
-      no_post[i]          <= length_limit[i] == pretrigger_limit[i];
-      one_post[i]         <= length_limit[i] - pretrigger_limit[i] == 13'd1;
-      no_pretrigger[i]    <= pretrigger_limit[i] == '0;
-      short_pretrigger[i] <= pretrigger_limit[i] <= 13'd1;
-    end
+    if (proc_rst) geometry_channel <= '0;
+    else          geometry_channel <= geometry_channel + 1'b1;
+
+  always_ff @(posedge proc_clk) begin
+    channel_a    <= geometry_channel;
+    length_a     <= record_length[geometry_channel];
+    pretrigger_a <= pretrigger[geometry_channel];
+    channel_b    <= channel_a;
+    length_b     <= length_a;
+    pretrigger_b <= pretrigger_a > length_a ? length_a : pretrigger_a;
+    post_b       <= pretrigger_a > length_a ? '0 : length_a - pretrigger_a;
+  end
+
+  always_ff @(posedge proc_clk)
+    for (int i = 0; i < 16; i++)
+      if (proc_rst) begin
+        length_use[i]       <= 13'd2;
+        pretrigger_use[i]   <= '0;
+        pretrigger_less[i]  <= '0;
+        post_start[i]       <= '0;
+        no_post[i]          <= 1'b0;
+        one_post[i]         <= 1'b0;
+        no_pretrigger[i]    <= 1'b1;
+        short_pretrigger[i] <= 1'b1;
+      end else if (channel_b == 4'(i)) begin
+        length_use[i]       <= length_b;
+        pretrigger_use[i]   <= pretrigger_b;
+        pretrigger_less[i]  <= pretrigger_b - 13'(pretrigger_b != '0);
+        post_start[i]       <= post_b - 13'd2;
+        no_post[i]          <= post_b == '0;
+        one_post[i]         <= post_b == 13'd1;
+        no_pretrigger[i]    <= pretrigger_b == '0;
+        short_pretrigger[i] <= pretrigger_b <= 13'd1;
+      end
 
   // buffer control and admission
   typedef struct packed {
@@ -287,19 +317,19 @@ module wave_coincidence #(
   for (genvar i = 0; i < 16; i++) begin : control
     control_t   state;
     logic [1:0] freed;
-    logic       enough_after_one;
     (* keep *) step_t kept;
     (* keep *) step_t taken;
     step_t      chosen;
+    logic       enough_after_one;
     logic       take;
 
     assign freed            = release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
-    assign enough_after_one = 14'(state.count) + 14'd1 >= 14'(pretrigger_use[i]);
     assign kept             = advance(state, 1'b0, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign take             = admit && set2[i];
+    assign enough_after_one = state.count >= pretrigger_less[i];
     assign chosen           = take ? taken : kept;
 
     // acceptance of the next sample, registered from both outcomes

@@ -147,7 +147,7 @@ module wave_core (
   wire [15:0][31:0] channel_status;
   logic [1:0]        status_select;
 
-  logic [47:0]       event_timestamp;
+  logic [15:0]       event_time_low;
   wire [15:0]       record_ready;
   wire [15:0][11:0] record_words;
   wire [15:0]       record_match;
@@ -186,7 +186,7 @@ module wave_core (
       .proc_rst           (proc_rst),
       .run                (run && loaded),
       .sample             (samples[14*c +: 14]),
-      .timestamp          (LEFT ? timestamp_l : timestamp_r),
+      .timestamp_low      (LEFT ? timestamp_l[15:0] : timestamp_r[15:0]),
       .polarity           (polarity_p),
       .fast_length        (fast_length_p),
       .bl_shift           (bl_shift_p),
@@ -216,7 +216,7 @@ module wave_core (
       .sys_rst            (channel_sys_rst),
       .zs_enable          (zs_enable[c]),
       .zs_threshold       (zs_threshold[c]),
-      .event_timestamp    (event_timestamp),
+      .event_time_low     (event_time_low),
       .record_ready       (record_ready[c]),
       .record_words       (record_words[c]),
       .record_match       (record_match[c]),
@@ -280,7 +280,7 @@ module wave_core (
     .record_ready    (record_ready),
     .record_words    (record_words),
     .record_match    (record_match),
-    .event_timestamp (event_timestamp),
+    .event_time_low  (event_time_low),
     .read_advance    (read_advance),
     .read_release    (read_release),
     .channel_valid   (channel_valid),
