@@ -44,9 +44,9 @@ lint:
 # synthesis
 SYNTH_SETTINGS = "$(TOP) VARIANT=$(VARIANT_NUMBER) synth_ecp5 -nowidelut" "$$(yosys -V)"
 
-$(ECP5_CELLS): tools/ecp5_cells.sh
+$(ECP5_CELLS): FORCE
 	@mkdir -p $(@D)
-	tools/ecp5_cells.sh $@
+	@tools/ecp5_cells.sh $@
 
 $(OUT)/synth.key: $(ECP5_CELLS) FORCE
 	$(call content_key,$(SYNTH_SETTINGS),$(RTL_FILES) $(ECP5_CELLS))
