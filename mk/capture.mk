@@ -7,6 +7,7 @@ CAPTURE_REGS := rtl/gen/regmap_pkg.sv rtl/capture/capture_pkg.sv rtl/capture/adc
 CAPTURE_LINT := sim/ecp5/lint.vlt rtl/common/lint.vlt rtl/capture/lint.vlt
 CAPTURE_CAP_MHZ ?= 187
 CAPTURE_SEED ?= 1
+CAPTURE_SYS_MHZ ?= 133
 CAPTURE_CELLS = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 .PHONY: capture-lint capture-models-lint capture-timing capture-regs-timing
@@ -50,7 +51,7 @@ capture-regs-timing:
 	  proc; tribuf -formal; synth_ecp5 -nowidelut -top capture_regs -json $(CAPTURE_BUILD)/regs/regs.json; \
 	  tee -o $(CAPTURE_BUILD)/regs/stat.txt stat"
 	set -o pipefail; nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --seed $(CAPTURE_SEED) \
-	  --json $(CAPTURE_BUILD)/regs/regs.json --freq 133 2>&1 | tee $(CAPTURE_BUILD)/regs/pnr.log
+	  --json $(CAPTURE_BUILD)/regs/regs.json --freq $(CAPTURE_SYS_MHZ) 2>&1 | tee $(CAPTURE_BUILD)/regs/pnr.log
 	grep -q "Program finished normally" $(CAPTURE_BUILD)/regs/pnr.log
 	awk '/Routing complete/ {routed = 1} routed && /FAIL at/ {failed = 1} END {exit failed || !routed}' \
 	  $(CAPTURE_BUILD)/regs/pnr.log

@@ -12,6 +12,6 @@ package capture_pkg;
   localparam logic [2:0] FRAME_SLIP = 3'd3;
 
   localparam int FIFO_DEPTH_LOG2 = 4;
-  localparam int FIFO_START = 6;
+  localparam int FIFO_START = 3;
 
 endpackage
