@@ -88,10 +88,10 @@ module net_frame_fifo #(
   logic [N:0]   next_pointer;
 
   // Both full flags are registered and set one word or one frame early, which
-  // covers the write or commit of the cycle in which they are computed.
+  // covers the write or commit of the cycle in which they are computed. The
+  // free count is registered too and lags the writes by one cycle.
   assign used         = wr_pointer - freed;
   assign wr_full      = wr_hold | space_full | slots_full;
-  assign wr_free      = (N+1)'(2**N) - used;
   assign write        = wr_en & ~wr_full & ~(lost & ~wr_start);
   assign next_pointer = wr_pointer + (N+1)'(write);
   assign commit       = wr_commit & ~lost & ~slots_full & ~wr_hold;
@@ -112,12 +112,14 @@ module net_frame_fifo #(
       wr_consumed      <= 1'b0;
       space_full       <= 1'b1;
       slots_full       <= 1'b1;
+      wr_free          <= '0;
       store            <= 1'b0;
     end else begin
       released_sync[0] <= released_gray;
       released_sync[1] <= released_sync[0];
       wr_consumed      <= give_back;
       space_full       <= used >= (N+1)'(2**N - 1);
+      wr_free          <= (N+1)'(2**N) - used;
       slots_full       <= committed + (S+1)'(store) - returned >= (S+1)'(2**S - 1);
 
       // the length of a committed frame is stored, and the frame published,
