@@ -1,10 +1,16 @@
+import argparse
 import pathlib
+import sys
 from dataclasses import asdict, dataclass, field
 
-from .common import CHANNELS, to_unsigned
+from .common import CHANNELS, to_signed, to_unsigned
+from .discriminator import DiscriminatorSettings, trigger_out
 from .formats import encode_histogram
-from .pulse import run_pulse
-from .waveform import run_waveform
+from .pulse import PulseSettings, run_pulse
+from .waveform import CoincidenceSettings, WaveformSettings, run_waveform
+
+GROUPS = {"discriminator": DiscriminatorSettings, "waveform": WaveformSettings,
+          "coincidence": CoincidenceSettings, "pulse": PulseSettings}
 
 
 @dataclass
@@ -44,12 +50,13 @@ def expected_waveform_words(samples, discriminator, waveform, coincidence, arm=0
                     trig=run.trig, above=lane_masks(run.traces, "above"), cross=lane_masks(run.traces, "cross"))
 
 
-def expected_pulse_words(samples, discriminator, pulse, arm=0, histograms=None):
+def expected_pulse_words(samples, discriminator, pulse, arm=0, histograms=None, trigger_mask=0xFFFF):
     """list-mode events in completion order, and the histogram dump of every channel after the run"""
     run = run_pulse(samples, discriminator, pulse, arm, histograms)
     words = [word for record in run.words for word in record]
     dumps = [encode_histogram(channel, bins) for channel, bins in enumerate(run.histograms)]
     return Expected(words=words, records=run.words, pending=len(run.pending),
+                    trig=trigger_out([trace.cross for trace in run.traces], trigger_mask),
                     above=lane_masks(run.traces, "above"), cross=lane_masks(run.traces, "cross"),
                     histograms=dumps)
 
@@ -70,7 +77,7 @@ def settings_lines(name, settings):
     return [f"{name}.{key} = {value}" for key, value in asdict(settings).items()]
 
 
-def write_vectors(directory, samples, expected, settings, arm=0, releases=None):
+def write_vectors(directory, samples, expected, settings, arm=0, releases=None, trigger_mask=0xFFFF):
     """text vectors for an RTL testbench, with settings mapping a group name to settings objects"""
     path = pathlib.Path(directory)
     path.mkdir(parents=True, exist_ok=True)
@@ -100,7 +107,8 @@ def write_vectors(directory, samples, expected, settings, arm=0, releases=None):
                     out.write(f"{word:08x}\n")
     with open(path / "settings.txt", "w") as out:
         out.write(f"# {header}\n")
-        lines = [f"arm = {arm}", f"samples = {count}", f"records = {len(expected.records)}",
+        lines = [f"arm = {arm}", f"trigger_mask = {trigger_mask}", f"samples = {count}",
+                 f"records = {len(expected.records)}",
                  f"lost = {expected.lost}", f"pending = {expected.pending}"]
         for name, item in settings.items():
             lines += settings_lines(name, item)
@@ -113,3 +121,71 @@ def write_vectors(directory, samples, expected, settings, arm=0, releases=None):
                 for index, sample in enumerate(times):
                     out.write(f"{channel} {index} {sample}\n")
     return path
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def read_vectors(directory):
+    """samples, settings, arm, trigger mask and releases of a vector directory"""
+    path = pathlib.Path(directory)
+    samples = [[] for _ in range(CHANNELS)]
+    for value in read_hex(path / "samples.hex"):
+        for channel in range(CHANNELS):
+            samples[channel].append(to_signed(value >> (14 * channel), 14))
+
+    top, groups = {}, {}
+    for line in (path / "settings.txt").read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, value = (part.strip() for part in line.split("=", 1))
+        parts = key.split(".")
+        if len(parts) == 1:
+            top[key] = int(value)
+        elif len(parts) == 2:
+            groups.setdefault(parts[0], {})[parts[1]] = int(value)
+        else:
+            groups.setdefault(parts[0], {}).setdefault(int(parts[1]), {})[parts[2]] = int(value)
+    settings = {}
+    for name, values in groups.items():
+        kind = GROUPS[name]
+        if all(isinstance(key, int) for key in values):
+            settings[name] = [kind(**values[channel]) for channel in sorted(values)]
+        else:
+            settings[name] = kind(**values)
+
+    releases = None
+    if (path / "releases.txt").exists():
+        releases = {}
+        for line in (path / "releases.txt").read_text().splitlines():
+            if line and not line.startswith("#"):
+                channel, index, sample = line.split()
+                releases.setdefault(int(channel), []).append(None if sample == "None" else int(sample))
+    return samples, settings, top.get("arm", 0), top.get("trigger_mask", 0xFFFF), releases
+
+
+def expect(directory):
+    """recompute the expected outputs of a vector directory, for stimulus written or edited by hand"""
+    samples, settings, arm, mask, releases = read_vectors(directory)
+    if "pulse" in settings:
+        expected = expected_pulse_words(samples, settings["discriminator"], settings["pulse"], arm,
+                                        trigger_mask=mask)
+    else:
+        expected = expected_waveform_words(samples, settings["discriminator"], settings["waveform"],
+                                           settings["coincidence"], arm, releases, mask)
+    write_vectors(directory, samples, expected, settings, arm, releases, mask)
+    return expected
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m snowpack_model.testbench")
+    parser.add_argument("directory", help="holds samples.hex, settings.txt and, for waveforms, releases.txt")
+    arguments = parser.parse_args(argv)
+    expected = expect(arguments.directory)
+    print(f"{len(expected.records)} records, {expected.lost} lost, {expected.pending} pending")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -55,3 +55,34 @@ def test_pulse_vectors(tmp_path):
     dumps = read_hex(path / "histograms.hex")
     assert len(dumps) == 16 * 2050
     assert dumps[2 * 2050 + 1] == 2 << 28 and sum(dumps[2 * 2050 + 2:3 * 2050]) == 2
+
+
+def test_expected_outputs_recomputed_from_the_files(tmp_path):
+    from snowpack_model.testbench import expect, main, read_vectors
+    samples = channels(1400, [(0, 1100), (9, 1101), (15, 1300)])
+    samples[4][700] = -8000
+    samples[5][701] = 8191
+    waveform = [WaveformSettings(record_length=16, pretrigger=4)] * 15 + [WaveformSettings(record_length=8, pretrigger=2)]
+    coinc = CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=4)
+    releases = {0: [1200, None], 9: [1300], 15: [1400]}
+    expected = expected_waveform_words(samples, QUIET, waveform, coinc, arm=50, releases=releases,
+                                       trigger_mask=0x0200)
+    path = write_vectors(tmp_path / "wave", samples, expected,
+                         {"discriminator": QUIET, "waveform": waveform, "coincidence": coinc},
+                         arm=50, releases=releases, trigger_mask=0x0200)
+    read = read_vectors(path)
+    assert read == (samples, {"discriminator": QUIET, "waveform": waveform, "coincidence": coinc}, 50, 0x0200,
+                    releases)
+    (path / "expected.hex").write_text("")
+    assert expect(path).words == expected.words
+    assert read_hex(path / "expected.hex") == expected.words
+    assert [line >> 32 for line in read_hex(path / "discriminator.hex")] == [int(t) for t in expected.trig]
+    assert sum(expected.trig) == 1
+
+    pulse = PulseSettings(rise=8, flat=4, pole_zero=0, energy_shift=8, gain=65536, peak=10, pileup=20,
+                          pulse_threshold=100)
+    pulsed = expected_pulse_words(samples, QUIET, pulse)
+    path = write_vectors(tmp_path / "pulse", samples, pulsed, {"discriminator": QUIET, "pulse": pulse})
+    assert expect(path).words == pulsed.words
+    assert [n for n, flag in enumerate(pulsed.trig) if flag] == [1100, 1101, 1300]
+    assert main([str(path)]) == 0
