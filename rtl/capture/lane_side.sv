@@ -92,13 +92,16 @@ module lane_side #(
   logic       gear_slip;
   logic       slip_pending;
   logic [3:0] total;
+  logic [2:0] fill_left;
   logic [2:0] fill_next;
+  logic       slip_now;
 
+  // a slip drops the oldest bit held, and waits while none is held
   always_comb begin
     total     = {1'b0, fill} + 4'd4;
-    fill_next = total >= 4'd7 ? 3'(total - 4'd7) : 3'(total);
-    if (slip_pending && fill_next != 3'd0)
-      fill_next = fill_next - 1'b1;
+    fill_left = total >= 4'd7 ? 3'(total - 4'd7) : 3'(total);
+    slip_now  = slip_pending && fill_left != 3'd0;
+    fill_next = fill_left - 3'(slip_now);
   end
 
   always_ff @(posedge cap_clk)
@@ -117,7 +120,7 @@ module lane_side #(
         default: take <= 4'b0000;
       endcase
       strobe       <= |take;
-      slip_pending <= gear_slip | (slip_pending & fill_next == 3'd0);
+      slip_pending <= gear_slip | (slip_pending & ~slip_now);
     end
 
   // lane words
