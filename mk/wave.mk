@@ -8,7 +8,7 @@ WAVE_RTL := rtl/gen/regmap_pkg.sv \
 	rtl/waveform/wave_registers.sv rtl/waveform/wave_core.sv \
 	rtl/variant/variant_core.sv
 
-WAVE_LINT := rtl/common/lint.vlt rtl/waveform/lint.vlt rtl/variant/lint.vlt
+WAVE_LINT := rtl/common/lint.vlt rtl/waveform/lint.vlt
 
 # one unit alone out of context, with its clocks a third above target
 WAVE_UNITS := wave_channel wave_coincidence wave_builder

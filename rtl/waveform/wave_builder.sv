@@ -133,13 +133,18 @@ module wave_builder (
   logic [2:0] drain;
 
   logic [31:0] header_word;
+  logic [15:0] time_high;
+  logic [31:0] time_low;
+
+  assign time_high = event_timestamp[47:32];
+  assign time_low  = event_timestamp[31:0];
 
   always_comb
     case (header_index)
       2'd0:    header_word = {8'h10, event_words};
       2'd1:    header_word = event_number;
-      2'd2:    header_word = {event_set, event_timestamp[47:32]};
-      default: header_word = event_timestamp[31:0];
+      2'd2:    header_word = {event_set, time_high};
+      default: header_word = time_low;
     endcase
 
   assign prod_valid = (state == HEADER) || (state == RECORDS && !queue_empty);

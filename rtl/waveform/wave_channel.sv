@@ -107,6 +107,7 @@ module wave_channel #(
   logic               zero4;
   logic [3:0]         live_pipe;
   logic [3:0]         crossing_pipe;
+  logic               crossing4;
   logic [3:0]         above_pipe;
   logic signed [13:0] sample_pipe [4];
 
@@ -125,6 +126,8 @@ module wave_channel #(
       for (int i = 1; i < 4; i++)
         sample_pipe[i] <= sample_pipe[i-1];
     end
+
+  assign crossing4 = crossing_pipe[3];
 
   always_ff @(posedge proc_clk) begin
     fast1    <= fast;
@@ -185,7 +188,7 @@ module wave_channel #(
         next_searching = search_left != 5'd1;
       end
     end
-    if (crossing_pipe[3]) begin
+    if (crossing4) begin
       next_active    = 1'b1;
       next_searching = 1'b1;
       next_left      = 5'd16;
