@@ -83,8 +83,9 @@ module net_control
   logic [24:0] payload_high;
   logic [24:0] payload_low;
   logic [25:0] payload_sum;
-  logic [15:0] ip_left;
-  logic [15:0] udp_left;
+  logic        complete;
+  logic        too_big;
+  logic [8:0]  payload_words;
   logic        udp_short;
   logic [8:0]  payload_index;
   logic [31:0] crc;
@@ -130,22 +131,19 @@ module net_control
 
   // receive pass
 
-  function automatic logic [31:0] mask_bytes(input logic [31:0] word, input logic [15:0] left);
-    logic [31:0] masked;
-    masked = word;
-    if (left < 16'd4) masked[7:0]   = 8'h00;
-    if (left < 16'd3) masked[15:8]  = 8'h00;
-    if (left < 16'd2) masked[23:16] = 8'h00;
-    if (left < 16'd1) masked[31:24] = 8'h00;
-    return masked;
-  endfunction
-
+  // bytes of the ip packet in the current word, past its end they count as zero
   logic [31:0] masked;
-  assign masked = mask_bytes(data, ip_left);
 
-  function automatic logic [15:0] less4(input logic [15:0] left);
-    return left > 16'd4 ? left - 16'd4 : 16'd0;
-  endfunction
+  always_comb begin
+    masked = data;
+    if (index > last_index)
+      masked = '0;
+    else if (index == last_index) begin
+      if (last_bytes < 2'd3) masked[7:0]   = 8'h00;
+      if (last_bytes < 2'd2) masked[15:8]  = 8'h00;
+      if (last_bytes < 2'd1) masked[23:16] = 8'h00;
+    end
+  end
 
   always_comb begin
     rx_rd_en = 1'b0;
@@ -189,6 +187,7 @@ module net_control
       results       <= '0;
       operations    <= '0;
       udp_short     <= 1'b0;
+      complete      <= 1'b0;
       request_flags <= '0;
       request_token <= '0;
       request_sequence <= '0;
@@ -216,6 +215,9 @@ module net_control
         9'd4: begin
           version_length <= data[31:24];
           total_length   <= data[15:0];
+          too_big        <= data[15:0] > 16'd1500;
+          last_index     <= 9'((17'(data[15:0]) + 17'd15) >> 2);
+          last_bytes     <= 2'(data[15:0] - 16'd1);
           arp_ok         <= data == 32'h00010800;
         end
         9'd5: begin
@@ -226,7 +228,6 @@ module net_control
         9'd7: peer_ip <= data;
         9'd8: begin
           ip_to_us <= data == ip_address;
-          ip_left  <= total_length - 16'd20;
         end
         9'd9: begin
           peer_port        <= data[31:16];
@@ -235,8 +236,9 @@ module net_control
           icmp_checksum    <= data[15:0];
         end
         9'd10: begin
-          udp_left   <= data[31:16] - 16'd8;
-          udp_short  <= data[31:16] < 16'd8 || data[31:16] > total_length - 16'd20;
+          payload_words <= 9'((data[31:16] - 16'd8) >> 2);
+          udp_short     <= data[31:16] < 16'd8 || data[31:16] > total_length - 16'd20
+                           || data[17:16] != 2'b00;
         end
         default: ;
       endcase
@@ -259,15 +261,14 @@ module net_control
       if (index >= 9'd9) begin
         payload_high <= payload_high + 25'(masked[31:16]);
         payload_low  <= payload_low + 25'(masked[15:0]);
-        ip_left     <= less4(ip_left);
       end
 
+      if (index == last_index)
+        complete <= 1'b1;
+
       // register request
-      if (index >= 9'd11 && udp_left != '0) begin
-        udp_left      <= less4(udp_left);
+      if (index >= 9'd11 && payload_index < payload_words) begin
         payload_index <= payload_index + 1'b1;
-        if (udp_left < 16'd4)
-          malformed <= 1'b1;
         case (payload_index)
           9'd0: begin
             request_flags <= data[7:0];
@@ -325,7 +326,7 @@ module net_control
   assign to_us = unicast || broadcast;
 
   assign ip_ok = to_us && ethertype == ETHERTYPE_IPV4 && version_length == 8'h45
-                 && header_good && !fragment && ip_to_us && ip_left == '0
+                 && header_good && !fragment && ip_to_us && complete && !too_big
                  && total_length >= 16'd28;
 
   // the icmp sum is complete one cycle after the classification
@@ -476,8 +477,6 @@ module net_control
         DECIDE: begin
           index        <= '0;
           // the ip packet ends in word 4 + total_length / 4 of the padded frame
-          last_index   <= 9'((total_length + 16'd15) >> 2);
-          last_bytes   <= 2'(total_length - 16'd1);
           if (arp_request) begin
             kind  <= ARP;
             state <= HEADER;
