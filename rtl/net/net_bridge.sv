@@ -61,7 +61,9 @@ module net_bridge
   logic        entry_cached   [ENTRIES];
   logic [8:0]  entry_words    [ENTRIES];
   logic [1:0]  entry_rank     [ENTRIES];
-  logic [31:0] lfsr;
+  logic [31:0] token_counter;
+  logic [1:0]  used_index;
+  logic [1:0]  used_rank;
 
   // request in progress
 
@@ -142,24 +144,21 @@ module net_bridge
 
   assign distance = request_sequence - entry_last[slot];
 
-  // a new token differs from the one it replaces
-  logic [31:0] fresh;
-  assign fresh = entry_used[victim] && lfsr == entry_token[victim] ? ~lfsr : lfsr;
-
   // replay table updates
 
   always_ff @(posedge clk)
     if (replay_rst) begin
-      lfsr <= 32'h1;
+      token_counter <= 32'h1;
       for (int i = 0; i < ENTRIES; i++) begin
         entry_used[i]   <= 1'b0;
         entry_cached[i] <= 1'b0;
         entry_rank[i]   <= 2'(i);
       end
     end else begin
-      lfsr <= {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-
+      // tokens count from 1 and skip zero, so no token repeats until the
+      // counter wraps, and a power-up starts it again
       if (table_open) begin
+        token_counter <= token_counter == '1 ? 32'h1 : token_counter + 1'b1;
         entry_used[victim]   <= 1'b1;
         entry_ip[victim]     <= request_ip;
         entry_port[victim]   <= request_port;
@@ -182,9 +181,9 @@ module net_bridge
 
       if (table_touch || table_open)
         for (int i = 0; i < ENTRIES; i++)
-          if (2'(i) == (table_open ? victim : slot))
+          if (2'(i) == used_index)
             entry_rank[i] <= 2'd0;
-          else if (entry_rank[i] < entry_rank[table_open ? victim : slot])
+          else if (entry_rank[i] < used_rank)
             entry_rank[i] <= entry_rank[i] + 1'b1;
     end
 
@@ -201,7 +200,7 @@ module net_bridge
       same_number <= distance == '0;
       older       <= distance[31];
       repeat_hit  <= entry_cached[slot] && entry_crc[slot] == request_crc;
-      new_token   <= fresh;
+      new_token   <= token_counter;
     end
 
   always_comb begin
@@ -227,6 +226,12 @@ module net_bridge
 
   // the table takes an open or a use one cycle after the decision, while
   // slot, victim and the new token still hold
+  always_ff @(posedge clk)
+    if (state == DECIDE) begin
+      used_index <= open_request ? victim : slot;
+      used_rank  <= entry_rank[open_request ? victim : slot];
+    end
+
   always_ff @(posedge clk)
     if (rst) begin
       table_open  <= 1'b0;
