@@ -54,8 +54,9 @@ module event_dma #(
   localparam logic [ENDS_LOG2:0] ENDS = (ENDS_LOG2 + 1)'(2 ** ENDS_LOG2);
 
   // Ring pointers carry one wrap bit above the word address. In ring order
-  // read <= commit <= done <= issue <= stage <= grant_end <= read + ring size.
-  logic [PW-1:0] read_pointer;    // next word read from the SDRAM
+  // freed <= read <= commit <= done <= issue <= stage <= grant_end <= freed + ring size.
+  logic [PW-1:0] freed_pointer;   // next word to return from the SDRAM
+  logic [PW-1:0] read_pointer;    // next word to go into a read command
   logic [PW-1:0] commit_pointer;  // end of the last committed record
   logic [PW-1:0] done_pointer;    // next word the controller takes for a write
   logic [PW-1:0] issue_pointer;   // next word to go into a write command
@@ -112,9 +113,16 @@ module event_dma #(
         pick = SELECT'((int'(owner) + step) % PRODUCERS);
   end
 
-  // the free space lags the read pointer by a cycle, which only understates it
+  // Space is freed only by words read out of the SDRAM. The free count lags
+  // by a cycle, which only understates it.
   always_ff @(posedge sys_clk)
-    free_words <= PW'(2 ** RING_LOG2) - (grant_end - read_pointer);
+    if (sys_rst)
+      freed_pointer <= '0;
+    else if (rd_valid)
+      freed_pointer <= freed_pointer + 1'b1;
+
+  always_ff @(posedge sys_clk)
+    free_words <= PW'(2 ** RING_LOG2) - (grant_end - freed_pointer);
 
   assign fits = request_words != 0 && PW'(request_words) <= free_words;
 
@@ -418,8 +426,8 @@ module event_dma #(
   dma_registers registers (
     .clk(sys_clk), .rst(sys_rst),
     .pg_valid, .pg_write, .pg_addr, .pg_wdata, .pg_ready, .pg_error, .pg_rdata,
-    .fill(32'(grant_end - read_pointer)),
-    .unread(32'(commit_pointer - read_pointer)),
+    .fill(32'(grant_end - freed_pointer)),
+    .unread(32'(commit_pointer - freed_pointer)),
     .records(records_count),
     .grants(grants_count),
     .refusals(refusals_count),
@@ -429,7 +437,7 @@ module event_dma #(
     .init_done(sdram_init_done),
     .granted(granted),
     .skip_pending(skip_pending),
-    .empty(grant_end == read_pointer),
+    .empty(grant_end == freed_pointer),
     .refreshes(refreshes_count)
   );
 
