@@ -1,6 +1,7 @@
 SDRAM_BUILD := $(BUILD)/sdram
 SDRAM_CTRL_SOURCES := rtl/sdram/sdram_io_reg.sv rtl/sdram/sdram_ctrl.sv
 SDRAM_DMA_SOURCES := rtl/gen/regmap_pkg.sv rtl/sdram/dma_fifo.sv rtl/sdram/dma_registers.sv rtl/sdram/event_dma.sv
+SDRAM_IO_MODELS := sim/ecp5/OFS1P3DX.v sim/ecp5/IFS1P3DX.v sim/ecp5/BB.v
 SDRAM_MHZ ?= 133
 SDRAM_SEED ?= 1
 
@@ -11,8 +12,11 @@ sdram-lint: $(ECP5_CELLS)
 	@mkdir -p $(SDRAM_BUILD)
 	verilator --lint-only -Wall -Mdir $(SDRAM_BUILD)/lint rtl/sdram/lint.vlt $(SDRAM_CTRL_SOURCES) \
 	  -GIO_CELLS=0 --top-module sdram_ctrl
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Mdir $(SDRAM_BUILD)/lint sim/ecp5/lint.vlt \
+	  rtl/sdram/lint.vlt $(SDRAM_IO_MODELS) $(SDRAM_CTRL_SOURCES) --top-module sdram_ctrl
 	verilator --lint-only -Wall -Mdir $(SDRAM_BUILD)/lint rtl/sdram/lint.vlt $(SDRAM_DMA_SOURCES) --top-module event_dma
 	iverilog -g2012 -o $(SDRAM_BUILD)/lint_ctrl.vvp -P sdram_ctrl.IO_CELLS=0 $(SDRAM_CTRL_SOURCES)
+	iverilog -g2012 -o $(SDRAM_BUILD)/lint_cells.vvp -s sdram_ctrl $(SDRAM_IO_MODELS) $(SDRAM_CTRL_SOURCES)
 	iverilog -g2012 -o $(SDRAM_BUILD)/lint_dma.vvp $(SDRAM_DMA_SOURCES)
 	yosys -q -p "read_slang --empty-blackboxes -v $(ECP5_CELLS) $(SDRAM_CTRL_SOURCES) --top sdram_ctrl; hierarchy -check"
 	yosys -q -p "read_slang $(SDRAM_DMA_SOURCES) --top event_dma; hierarchy -check"
