@@ -133,6 +133,9 @@ module net_control
 
   // bytes of the ip packet in the current word, past its end they count as zero
   logic [31:0] masked;
+  logic [31:0] summand;
+  logic        summand_valid;
+  logic        sums_done;
 
   always_comb begin
     masked = data;
@@ -197,6 +200,13 @@ module net_control
     if (state == PARSE && data_valid && data_last)
       crc <= data;
 
+    summand       <= masked;
+    summand_valid <= state == PARSE && data_valid && !data_last && index >= 9'd9;
+    if (summand_valid) begin
+      payload_high <= payload_high + 25'(summand[31:16]);
+      payload_low  <= payload_low + 25'(summand[15:0]);
+    end
+
     if (state == PARSE && data_valid && !data_last) begin
       case (index)
         9'd0: begin
@@ -258,10 +268,6 @@ module net_control
       if (index >= 9'd4 && index <= 9'd8)
         header_sum <= header_sum + 20'(data[31:16]) + 20'(data[15:0]);
 
-      if (index >= 9'd9) begin
-        payload_high <= payload_high + 25'(masked[31:16]);
-        payload_low  <= payload_low + 25'(masked[15:0]);
-      end
 
       if (index == last_index)
         complete <= 1'b1;
@@ -451,8 +457,9 @@ module net_control
 
       case (state)
         IDLE: begin
-          index   <= '0;
-          fetched <= 1'b0;
+          index     <= '0;
+          fetched   <= 1'b0;
+          sums_done <= 1'b0;
           if (rx_available && rx_active)
             state <= PARSE;
         end
@@ -468,8 +475,12 @@ module net_control
           end
         end
 
-        SUMS:
-          state <= CLASSIFY;
+        // the masked words are summed one cycle after the parse
+        SUMS: begin
+          sums_done <= 1'b1;
+          if (sums_done)
+            state <= CLASSIFY;
+        end
 
         CLASSIFY:
           state <= DECIDE;
