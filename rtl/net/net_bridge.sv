@@ -168,13 +168,16 @@ module net_bridge
         entry_cached[victim] <= 1'b0;
       end
 
-      // the cached response is overwritten from the first result on
-      if (state == REWIND)
-        entry_cached[slot] <= 1'b0;
-
-      if (table_execute) begin
+      // The number is taken when execution starts and the cached response is
+      // valid only when it ends. A retry of a request cut short by a reset
+      // is then refused as stale and never runs twice.
+      if (state == REWIND) begin
         entry_last[slot]   <= request_sequence;
         entry_crc[slot]    <= request_crc;
+        entry_cached[slot] <= 1'b0;
+      end
+
+      if (table_execute) begin
         entry_cached[slot] <= 1'b1;
         entry_words[slot]  <= result - 9'd4;
       end
