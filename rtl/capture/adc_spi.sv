@@ -20,9 +20,9 @@ module adc_spi #(
   output logic [1:0]  csb
 );
 
-  // 16-bit instruction (read flag, two length bits of zero for one byte, 13
-  // address bits) and one data byte, msb first; the converter samples on the
-  // rising edge and drives read data after the falling edge
+  // A transfer is a 16-bit instruction (read flag, two length bits of zero for
+  // one byte, 13 address bits) and one data byte, msb first. The converter
+  // samples on the rising edge and drives read data after the falling edge.
 
   typedef enum logic [2:0] {IDLE, SETUP, HIGH, LOW, DONE} state_t;
 

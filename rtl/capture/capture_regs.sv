@@ -89,7 +89,7 @@ module capture_regs #(
   assign adc_a_csb = csb[0];
   assign adc_b_csb = csb[1];
 
-  // setup sequence: test pattern, align both sides, normal samples
+  // setup sequence
 
   typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, READY, FAILED} state_t;
 

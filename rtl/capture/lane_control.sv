@@ -103,9 +103,9 @@ module lane_control (
 
   assign command = received[15:0];
 
-  // reports of the training state and of the lane that the window selects;
-  // the selection crosses bit by bit and comes back with the report, so a
-  // report taken while it changed is simply not used
+  // Reports carry the training state and the lane that the window selects.
+  // The selection crosses bit by bit and comes back with the report, so a
+  // report taken while it changed is not used.
 
   logic [1:0]  cap_generation;
   logic [4:0]  cap_select;

@@ -8,8 +8,8 @@ module lane_side_timing (
   output logic        trig_out
 );
 
-  // clk25 stands in for sys_clk and clk_sample for proc_clk; the wide ports of
-  // lane_side end in registers and parity so that every path stays timed
+  // clk25 stands in for sys_clk and clk_sample for proc_clk. The wide ports of
+  // lane_side end in registers and parity so that every path stays timed.
 
   logic sys_clk;
   logic proc_clk;

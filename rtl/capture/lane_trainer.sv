@@ -32,8 +32,9 @@ module lane_trainer #(
 
   localparam int FRAME = LANES - 1;
 
-  // one lane at a time: sweep its delay, centre it in the widest eye, then find
-  // its bitslip; the frame lane goes first and sets the gearbox phase
+  // Lanes are trained one at a time. The delay is swept and set to the centre
+  // of the widest eye, then the bitslip is found. The frame lane goes first
+  // and sets the gearbox phase.
 
   typedef enum logic [3:0] {
     IDLE, START, LOAD, SETTLE, OBSERVE, SCAN_RUN, SCAN_BEST, MOVE_HIGH, MOVE_LOW,
@@ -87,10 +88,10 @@ module lane_trainer #(
     for (int g = 0; g < 5; g++) begin
       group_word[g]     <= '0;
       group_expected[g] <= '0;
-      for (int i = 4 * g; i < 4 * g + 4 && i < LANES; i++)
-        if (lane[1:0] == 2'(i % 4)) begin
-          group_word[g]     <= words[7*i +: 7];
-          group_expected[g] <= expected[7*i +: 7];
+      for (int j = 0; j < 4; j++)
+        if (4 * g + j < LANES && lane[1:0] == 2'(j)) begin
+          group_word[g]     <= words[7*(4*g+j) +: 7];
+          group_expected[g] <= expected[7*(4*g+j) +: 7];
         end
     end
     group_strobe <= {5{strobe}};

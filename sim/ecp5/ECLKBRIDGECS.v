@@ -7,7 +7,7 @@ module ECLKBRIDGECS (
     output ECSOUT
 );
 
-  // the select is meant to be static; a change while the clocks run can glitch here
+  // The select is meant to be static. A change while the clocks run can glitch here.
   assign ECSOUT = SEL ? CLK1 : CLK0;
 
 endmodule

@@ -171,7 +171,7 @@ module EHXPLLL #(
   endtask
 
   // dynamic phase step of the output picked by PHASESEL, one eighth of a VCO period
-  // PHASESEL 0 to 2 pick CLKOS to CLKOS3, 3 picks CLKOP; PHASEDIR 0 delays
+  // PHASESEL 0 to 2 pick CLKOS to CLKOS3 and 3 picks CLKOP, PHASEDIR 0 delays
   always @(negedge PHASESTEP) begin : phase_step
     integer index;
     index = {PHASESEL1, PHASESEL0} == 2'd3 ? 0 : {PHASESEL1, PHASESEL0} + 1;

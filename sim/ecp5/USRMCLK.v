@@ -5,8 +5,8 @@ module USRMCLK (
     input USRMCLKTS
 );
 
-  // the dedicated MCLK pin has no port here; a testbench reaches it through
-  // this net by hierarchical reference
+  // The dedicated MCLK pin has no port here. A testbench reaches it through
+  // this net by hierarchical reference.
   wire MCLK = USRMCLKTS ? 1'bz : USRMCLKI;
 
 endmodule
