@@ -49,8 +49,9 @@ module sdram_ctrl #(
   localparam int WR = (T_WR_NS * 1000 + CLOCK_PS - 1) / CLOCK_PS;
   localparam int INIT_CYCLES = (INIT_NS * 1000 + CLOCK_PS - 1) / CLOCK_PS;
 
-  // the read data leave the pins one cycle after the last data edge, so a write
-  // must not drive DQ before CAS latency plus three cycles after a read
+  // The same part is assumed to give tAC 5.4 ns at CAS latency 3, tOH 2.7 ns, tHZ 5.4 ns,
+  // tIS 1.5 ns and tIH 0.8 ns. With tHZ the last read word holds DQ until 5.4 ns after the
+  // edge that follows it, so a write may drive DQ only CAS latency plus three cycles after a read.
   localparam int READ_TO_WRITE = CAS_LATENCY + 3;
 
   // a refresh that falls due just after an activate waits for a full write burst
