@@ -151,6 +151,45 @@ def waveform_loss(triggers=100_000, seed=23):
     return intro, header, rows, summary
 
 
+def throughput(count=1_600_000):
+    rise, flat = 40, 16
+    pole_zero = pole_zero_coefficient(DECAY)
+    shift, gain = energy_gain(rise, pole_zero, 100)
+    discriminator = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=20)
+    settings = PulseSettings(rise=rise, flat=flat, pole_zero=pole_zero, energy_shift=shift, gain=gain,
+                             peak=rise + flat // 2 + 4, pileup=rise + flat + 4, pulse_threshold=10,
+                             bl_holdoff=2 * rise + flat + 32, bl_weight=64, cfd_delay=2, cfd_fraction=128)
+    rows = []
+    for rate in (10e3, 100e3, 250e3):
+        source = PulseSource(count=count, rate=rate / SAMPLE_RATE, amplitude=100.0, rise=RISE, decay=DECAY,
+                             baseline=-500.0, noise=1.0, seed=9)
+        signal = generate(source)
+        pulses = pulse_channel(signal.samples, discriminator, settings)[0]
+        offered = sum(1 for t in signal.times if t >= 4096)
+        clean = sorted(p.event.energy for p in pulses if not p.event.pileup)
+        quartile = (clean[3 * len(clean) // 4] - clean[len(clean) // 4]) / 1.349
+        median = clean[len(clean) // 2]
+        doubled = sum(1 for energy in clean if energy > 1.5 * median)
+        rows.append([f"{rate:,.0f}", offered, len(pulses), f"{100 * (len(pulses) - len(clean)) / len(pulses):.1f}",
+                     len(clean), median, f"{2.3548 * quartile:.0f}", f"{100 * doubled / len(clean):.1f}"])
+    intro = (f"Pulses of 100 ADC units step height at random (Poisson) times, with the {RISE:.0f}-sample rise and "
+             f"{DECAY:.0f}-sample decay of the resolution figure, noise 1 ADC unit rms, {count:,} samples a row. "
+             f"The trapezoid is shorter for high rates: rise {rise}, flat top {flat}, pole-zero {pole_zero}, shift "
+             f"{shift}, gain {gain} (100 energy units per ADC unit), peak {settings.peak}, inspection interval "
+             f"{settings.pileup}, slope threshold {settings.pulse_threshold}, restorer weight {settings.bl_weight} "
+             f"and hold-off {settings.bl_holdoff}. The FWHM of the unflagged peak is taken from its interquartile "
+             "range (2.355 IQR / 1.349), so the tail of unresolved pairs does not enter it.")
+    summary = ("Every detected pulse gives an event, so events fall short of the offered pulses only by pairs that "
+               "the slope filter does not resolve. Those pairs stay unflagged with about twice the energy (last "
+               "column), at the rate that Poisson arrivals put two pulses within the filter's dead time. The "
+               "flagged fraction is the share of pulses with a neighbour within the inspection interval. The median lies "
+               "0.4 % below 10,000 because a 16-sample flat top does not cover the whole rise of these pulses "
+               "(a flat top of 32 gives 9,984 at 10,000 counts/s).")
+    header = ["rate (counts/s)", "pulses", "events", "flagged (%)", "unflagged", "median energy", "peak FWHM",
+              "unflagged above 1.5 x median (%)"]
+    return intro, header, rows, summary
+
+
 def detection(count=400_000):
     discriminator = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=20)
     rows = []
@@ -180,6 +219,7 @@ def detection(count=400_000):
 FIGURES = {
     "resolution": (resolution, "Energy resolution against noise"),
     "pileup": (pileup, "Pile-up flag against pulse separation"),
+    "throughput": (throughput, "List-mode throughput against rate"),
     "waveform": (waveform_loss, "Waveform loss at 800 triggers/s"),
     "detection": (detection, "Pulse detection on preamplifier tails"),
 }
