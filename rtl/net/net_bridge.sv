@@ -46,7 +46,7 @@ module net_bridge
   localparam int ENTRIES = 4;
 
   typedef enum logic [3:0] {
-    IDLE, LOOKUP, COMPARE, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
+    IDLE, MATCH, LOOKUP, COMPARE, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
   } state_t;
 
   // replay table, cleared only at power-up
@@ -116,11 +116,12 @@ module net_bridge
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] free;
 
-  always_comb
-    for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_used[i] && entry_ip[i] == request_ip && entry_port[i] == request_port;
-      free[i]  = !entry_used[i];
-    end
+  always_ff @(posedge clk)
+    if (state == MATCH)
+      for (int i = 0; i < ENTRIES; i++) begin
+        match[i] <= entry_used[i] && entry_ip[i] == request_ip && entry_port[i] == request_port;
+        free[i]  <= !entry_used[i];
+      end
 
   // an open reuses its own source's entry, else a free one, else the least
   // recently used one (rank 3)
@@ -300,7 +301,10 @@ module net_bridge
       case (state)
         IDLE:
           if (request_start)
-            state <= LOOKUP;
+            state <= MATCH;
+
+        MATCH:
+          state <= LOOKUP;
 
         LOOKUP:
           state <= COMPARE;
