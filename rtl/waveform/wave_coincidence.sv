@@ -199,8 +199,9 @@ module wave_coincidence #(
   } step_t;
 
   // One sample of a channel's buffers. Both outcomes of the admission are
-  // formed from registers, and the admission only selects one of them, which
-  // keeps the loop through the 16 channels short.
+  // formed from registers, and the admission only selects one of them. The
+  // acceptance of the next sample is kept apart in both outcomes, so the loop
+  // through the 16 channels starts at a register.
   function automatic step_t advance(input control_t now, input logic take, input logic sample_live,
                                     input logic armed_now, input logic [1:0] freed,
                                     input logic no_post_now, input logic one_post_now,
@@ -317,8 +318,8 @@ module wave_coincidence #(
   for (genvar i = 0; i < 16; i++) begin : control
     control_t   state;
     logic [1:0] freed;
-    (* keep *) step_t kept;
-    (* keep *) step_t taken;
+    step_t      kept;
+    step_t      taken;
     step_t      chosen;
     logic       enough_after_one;
     logic       take;
