@@ -17,7 +17,7 @@ module net_mdio #(
   // plus one period to sample the last read bit on the next rising edge
   localparam int BITS = 65;
 
-  logic [63:0] shift;
+  logic [63:0] frame;
   logic [6:0]  bit_count;
   logic [5:0]  phase;
   logic        read;
@@ -26,6 +26,10 @@ module net_mdio #(
 
   assign rising  = phase == 6'(HALF_PERIOD - 1);
   assign falling = phase == 6'(2 * HALF_PERIOD - 1);
+
+  // the command register holds still while a frame is in progress
+  assign frame = {32'hFFFFFFFF, 2'b01, read ? 2'b10 : 2'b01, command[25:21], command[20:16],
+                  read ? 2'b11 : 2'b10, read ? 16'h0000 : command[15:0]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -42,15 +46,13 @@ module net_mdio #(
         busy        <= 1'b1;
         read        <= command[26];
         bit_count   <= '0;
-        shift       <= {32'hFFFFFFFF, 2'b01, command[26] ? 2'b10 : 2'b01, command[25:21],
-                        command[20:16], command[26] ? 2'b11 : 2'b10, command[26] ? 16'h0000 : command[15:0]};
         mdio_enable <= 1'b1;
         mdio_out    <= 1'b1;
       end
     end else begin
       phase <= falling ? '0 : phase + 1'b1;
       if (phase == '0) begin
-        mdio_out    <= shift[63];
+        mdio_out    <= bit_count < 7'd64 ? frame[6'(7'd63 - bit_count)] : 1'b1;
         mdio_enable <= !(read && bit_count >= 7'd46) && bit_count < 7'd64;
       end
       if (rising) begin
@@ -60,7 +62,6 @@ module net_mdio #(
       end
       if (falling) begin
         mdc       <= 1'b0;
-        shift     <= {shift[62:0], 1'b1};
         bit_count <= bit_count + 1'b1;
         if (bit_count == 7'(BITS - 1)) begin
           busy        <= 1'b0;

@@ -141,9 +141,12 @@ module net_regs
           NET_RESPONSES_RESENT:  pg_rdata <= responses_resent;
           NET_STREAM_PACKETS:    pg_rdata <= stream_packets;
           NET_STREAM_SEQUENCE:   pg_rdata <= stream_sequence;
-          default:
-            if (pg_addr >= NET_REQUESTS_REJECTED && pg_addr < NET_REQUESTS_REJECTED + 9'd5)
-              pg_rdata <= requests_rejected[3'(pg_addr - NET_REQUESTS_REJECTED)];
+          NET_REQUESTS_REJECTED:         pg_rdata <= requests_rejected[0];
+          NET_REQUESTS_REJECTED + 9'd1:  pg_rdata <= requests_rejected[1];
+          NET_REQUESTS_REJECTED + 9'd2:  pg_rdata <= requests_rejected[2];
+          NET_REQUESTS_REJECTED + 9'd3:  pg_rdata <= requests_rejected[3];
+          NET_REQUESTS_REJECTED + 9'd4:  pg_rdata <= requests_rejected[4];
+          default: ;
         endcase
     end
 
