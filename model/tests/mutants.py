@@ -39,6 +39,7 @@ MUTANTS = [
  ("testbench.py", "samples[channel].append(to_signed(value >> (14 * channel), 14))", "samples[channel].append(to_signed(value >> (14 * channel), 13))"),
  ("testbench.py", 'None if sample == "None" else int(sample)', 'int(sample) if sample.isdigit() else 0'),
  ("testbench.py", "trig=trigger_out([trace.cross for trace in run.traces], trigger_mask),", ""),
+ ("testbench.py", 'f"{to_unsigned(int(values[n]), bits):0{(bits + 3) // 4}x}"', 'f"{to_unsigned(int(values[n]), bits):0{bits // 4}x}"'),
  ("waveform.py", "n - loaded[channel] < window", "n - loaded[channel] <= window"),
  ("waveform.py", "            loaded = [None] * CHANNELS\n    return fires", "    return fires"),
  ("waveform.py", "if settings.coinc_mask >> c & 1]", "]"),

@@ -86,3 +86,18 @@ def test_expected_outputs_recomputed_from_the_files(tmp_path):
     assert expect(path).words == pulsed.words
     assert [n for n, flag in enumerate(pulsed.trig) if flag] == [1100, 1101, 1300]
     assert main([str(path)]) == 0
+
+
+def test_channel_trace(tmp_path):
+    from snowpack_model.testbench import write_trace
+    samples = [0] * 1100
+    samples[1050:1053] = [300, -2, -8192]
+    pulse = PulseSettings(rise=8, flat=4, pole_zero=300, energy_shift=2, gain=70000, pulse_threshold=100)
+    path = write_trace(tmp_path / "trace.txt", samples, QUIET, WaveformSettings(), pulse)
+    lines = path.read_text().splitlines()
+    assert lines[0].endswith("y[35] Q[51]") and len(lines) == 1101
+    fields = lines[1 + 1050].split()
+    assert fields[:8] == ["012c", "012c", "0012c", "0000", "012c", "1", "1", "0"]
+    assert fields[8] == "00096"
+    assert lines[1 + 1052].split()[0] == "2000" and lines[1 + 1052].split()[1] == "e000"
+    assert len(fields) == 22 and [len(f) for f in fields[-4:]] == [9, 1, 9, 13]
