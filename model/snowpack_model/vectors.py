@@ -5,7 +5,7 @@ import sys
 from .discriminator import DiscriminatorSettings
 from .generator import PulseSource, generate
 from .pulse import PulseSettings, energy_gain, pole_zero_coefficient
-from .testbench import expected_pulse_words, expected_waveform_words, write_vectors
+from .testbench import expected_pulse_words, expected_waveform_words, write_trace, write_vectors
 from .waveform import CoincidenceSettings, WaveformSettings
 
 
@@ -31,6 +31,7 @@ def case_r2(directory):
     write_vectors(directory, samples, expected,
                   {"discriminator": discriminator, "waveform": waveform, "coincidence": coincidence},
                   0, releases)
+    write_trace(pathlib.Path(directory) / "trace_channel0.txt", samples[0], discriminator, waveform)
     return expected
 
 
@@ -59,6 +60,7 @@ def case_r8(directory):
                           pileup=1024, pulse_threshold=80, bl_holdoff=2100, bl_weight=64)
     expected = expected_pulse_words(samples, discriminator, pulse, 1000)
     write_vectors(directory, samples, expected, {"discriminator": discriminator, "pulse": pulse}, 1000)
+    write_trace(pathlib.Path(directory) / "trace_channel0.txt", samples[0], discriminator, pulse=pulse)
     return expected
 
 
