@@ -1,6 +1,6 @@
 module lane_side #(
   parameter int SIDE = 0,
-  parameter int OBSERVE_WORDS = 64
+  parameter int OBSERVE_WORDS = 32
 ) (
   input  logic         dco,
   input  logic         fco,

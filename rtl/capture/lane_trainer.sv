@@ -1,6 +1,7 @@
 module lane_trainer #(
   parameter int LANES = 17,
-  parameter int OBSERVE_WORDS = 64,
+  parameter int OBSERVE_WORDS = 32,
+  parameter int SCAN_STEP = 2,
   parameter int SETTLE_CYCLES = 16,
   parameter int MIN_EYE = 8
 ) (
@@ -31,6 +32,8 @@ module lane_trainer #(
   import capture_pkg::*;
 
   localparam int FRAME = LANES - 1;
+  localparam int STEP_LOG2 = $clog2(SCAN_STEP);
+  localparam logic [6:0] LAST_STEP = 7'(128 - SCAN_STEP);
 
   // Lanes are trained one at a time. The delay is swept and set to the centre
   // of the widest eye, then the bitslip is found. The frame lane goes first
@@ -126,7 +129,7 @@ module lane_trainer #(
 
   always_ff @(posedge clk) begin
     clear_all <= rst;
-    center    <= best_length == '0 ? '0 : best_end - ((best_length - 7'd1) >> 1);
+    center    <= best_length == '0 ? '0 : best_end - (((best_length - 7'd1) << STEP_LOG2) >> 1);
   end
 
   always_ff @(posedge clk)
@@ -282,8 +285,8 @@ module lane_trainer #(
               best_length <= run_length;
               best_end    <= step;
             end
-            if (step == 7'd127) state <= CENTER;
-            else                state <= MOVE_HIGH;
+            if (step == LAST_STEP) state <= CENTER;
+            else                   state <= MOVE_HIGH;
           end
 
           MOVE_HIGH: begin
@@ -303,15 +306,19 @@ module lane_trainer #(
               step       <= step + 1'b1;
               remaining  <= remaining - 7'(remaining != '0);
               placed     <= remaining <= 7'd1;
-              if (scanning) state <= SETTLE;
-              else          state <= PLACE;
+              if (!scanning)
+                state <= PLACE;
+              else if (step % 7'(SCAN_STEP) != 7'(SCAN_STEP - 1))
+                state <= MOVE_HIGH;
+              else
+                state <= SETTLE;
             end
           end
 
           CENTER: begin
             write_target  <= 1'b1;
             target_value  <= center;
-            lane_ok[lane] <= best_length >= 7'(MIN_EYE);
+            lane_ok[lane] <= best_length >= 7'(MIN_EYE / SCAN_STEP);
             scanning      <= 1'b0;
             wait_count    <= '0;
             state         <= LOAD;
