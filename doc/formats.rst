@@ -227,3 +227,23 @@ A read gives a status word and a data word, a write gives a status word, and a b
    ====== =============================================================
 
 A request that is rejected (status 1 to 5) executes no operation and carries no results.
+
+Sessions and replay
+~~~~~~~~~~~~~~~~~~~
+
+The unit keeps one replay entry per source, a source being the IPv4 address and UDP port of a request. An entry holds the session token, the sequence number of the open that created it, the number and the CRC-32 of the payload of the last executed request, and that request's whole response.
+
+An open request carries no operations and is answered with the entry's token. An open whose sequence number equals the entry's open number returns the same token again and changes nothing in the entry, even after later requests of that session have executed. Any other open creates the entry afresh with a new token, and both its open number and its last number become the open's number. When the table is full, an open from a source without an entry evicts the entry of another source, and that source's next request is refused with status 3.
+
+A request that is not an open is checked in this order. A source without an entry gets status 3, and a token that differs from the entry's token gets status 4. Only then is the distance ``d = (seq - last) mod 2**32`` to the entry's last number computed:
+
+* ``d = 0`` with the CRC-32 of the last executed request resends its cached response and executes nothing;
+* ``d = 0`` with another CRC-32 is refused with status 5;
+* ``0 < d < 2**31`` executes;
+* ``d >= 2**31`` is refused with status 5, exactly half the sequence space included.
+
+An executed request stores its number, its CRC-32 and its response in the entry. A refused request changes no state. Tokens are never zero, and a new token differs from every token that a host, an entry or a datagram can still hold. The replay table and the token generator are outside every soft reset and the unit reset, and restart only at power-up.
+
+A write of the unit reset or of the image select executes and is answered, and the reset or reboot starts only after that response has left the unit. From the execution of such a write until the reset is released, the unit takes no request, and requests that arrive in that time are dropped without a response.
+
+A host matches a response on its open flag, token and sequence number and drops every other response as a late copy. After status 3, 4 or 5, or when its retries run out, the host treats the outcome of the request as unknown and opens a new session. The rules assume that a datagram never outlives 2\ :sup:`31` requests of its source.

@@ -171,7 +171,7 @@ Every producer of records (the event builder, the epoch marker writer, list mode
    ``prod_abort``       1     p->d   one-cycle pulse, abandons the granted record
    ==================== ===== ====== ============================================================
 
-A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM.
+A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``prod_abort`` never withdraws a pending request. A producer that aborts while ``prod_req`` is held keeps it until the answer, and a grant that then arrives is abandoned at once as a skip record of the granted length. An abort with nothing requested or granted is ignored. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM.
 
 Stream port
 -----------
@@ -204,22 +204,22 @@ Variant core
 
 .. table:: ``variant_core`` ports
 
-   ======================== ===== ====== ===========================================================
-   Signal                   Width Dir    Function
-   ======================== ===== ====== ===========================================================
-   ``proc_clk``, ``proc_rst`` 1   in
-   ``run``                  1     in     channels may process samples, see Channel processing
-   ``samples``              224   in     16 samples of 14 bits, channel ``c`` in bits ``14c+13:14c``
-   ``timestamp_l``          48    in     left replica, for channels 0 to 7
-   ``timestamp_r``          48    in     right replica, for channels 8 to 15
-   ``armed_proc``           1     in     acquisition armed, in ``proc_clk``
-   ``cross``                16    out    discriminator ``cross`` per channel
-   ``above``                16    out    discriminator ``above`` per channel
-   ``sys_clk``, ``sys_rst`` 1     in
-   ``vpg_*``                      in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 13 bits
-   ``armed_sys``            1     in     acquisition armed, in ``sys_clk``
-   ``abort``                1     in     supervisor abort of the event in progress
-   ``prod_*``                     in/out one producer port
-   ======================== ===== ====== ===========================================================
+   ============================ ===== ====== =======================================================================
+   Signal                       Width Dir    Function
+   ============================ ===== ====== =======================================================================
+   ``proc_clk``, ``proc_rst``   1     in
+   ``run``                      1     in     channels may process samples, see Channel processing
+   ``samples``                  224   in     16 samples of 14 bits, channel ``c`` in bits ``14c+13:14c``
+   ``timestamp_l``              48    in     left replica, for channels 0 to 7
+   ``timestamp_r``              48    in     right replica, for channels 8 to 15
+   ``armed_proc``               1     in     acquisition armed, in ``proc_clk``
+   ``cross``                    16    out    discriminator ``cross`` per channel
+   ``above``                    16    out    discriminator ``above`` per channel
+   ``sys_clk``, ``sys_rst``     1     in
+   ``vpg_*``                          in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 13 bits
+   ``armed_sys``                1     in     acquisition armed, in ``sys_clk``
+   ``abort``                    1     in     supervisor abort of the event in progress
+   ``prod_*``                         in/out one producer port
+   ============================ ===== ====== =======================================================================
 
 ``cross`` and ``above`` leave ``chan_discriminator`` through the same number of registers in both variants.
