@@ -46,7 +46,7 @@ module net_bridge
   localparam int ENTRIES = 4;
 
   typedef enum logic [3:0] {
-    IDLE, MATCH, LOOKUP, COMPARE, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
+    IDLE, MATCH, LOOKUP, ENTRY, COMPARE, DECIDE, REWIND, SKIP, FETCH, OPERATION, ACCESS, STATUS, HEADER, FINISH, ANSWER
   } state_t;
 
   // replay table, cleared only at power-up
@@ -143,7 +143,23 @@ module net_bridge
         end
     end
 
-  assign distance = request_sequence - entry_last[slot];
+  // the entry's fields are registered before they are compared
+  logic [31:0] slot_last;
+  logic [31:0] slot_open;
+  logic [31:0] slot_token;
+  logic [31:0] slot_crc;
+  logic        slot_cached;
+
+  always_ff @(posedge clk)
+    if (state == ENTRY) begin
+      slot_last   <= entry_last[slot];
+      slot_open   <= entry_open[slot];
+      slot_token  <= entry_token[slot];
+      slot_crc    <= entry_crc[slot];
+      slot_cached <= entry_cached[slot];
+    end
+
+  assign distance = request_sequence - slot_last;
 
   // replay table updates
 
@@ -199,11 +215,11 @@ module net_bridge
     if (state == COMPARE) begin
       malformed   <= request_malformed;
       too_long    <= request_too_long;
-      reopen      <= hit && entry_open[slot] == request_sequence;
-      token_match <= request_token == entry_token[slot];
+      reopen      <= hit && slot_open == request_sequence;
+      token_match <= request_token == slot_token;
       same_number <= distance == '0;
       older       <= distance[31];
-      repeat_hit  <= entry_cached[slot] && entry_crc[slot] == request_crc;
+      repeat_hit  <= slot_cached && slot_crc == request_crc;
       new_token   <= token_counter;
     end
 
@@ -307,6 +323,9 @@ module net_bridge
           state <= LOOKUP;
 
         LOOKUP:
+          state <= ENTRY;
+
+        ENTRY:
           state <= COMPARE;
 
         COMPARE:
@@ -323,7 +342,7 @@ module net_bridge
             rejected[decision - 3'd1] <= 1'b1;
             state <= ANSWER;
           end else if (open_request) begin
-            response_token <= reopen ? entry_token[slot] : new_token;
+            response_token <= reopen ? slot_token : new_token;
             state          <= ANSWER;
           end else if (same_number) begin
             response_cached <= 1'b1;

@@ -226,6 +226,7 @@ module net_control
           version_length <= data[31:24];
           total_length   <= data[15:0];
           too_big        <= data[15:0] > 16'd1500;
+          // the ip packet ends in word (total_length + 15) / 4 of the padded frame
           last_index     <= 9'((17'(data[15:0]) + 17'd15) >> 2);
           last_bytes     <= 2'(data[15:0] - 16'd1);
           arp_ok         <= data == 32'h00010800;
@@ -335,7 +336,7 @@ module net_control
                  && header_good && !fragment && ip_to_us && complete && !too_big
                  && total_length >= 16'd28;
 
-  // the icmp sum is complete one cycle after the classification
+  // the icmp sum is checked one cycle later, in DECIDE
   always_ff @(posedge clk)
     if (state == CLASSIFY) begin
       icmp_echo   <= ip_ok && protocol == PROTOCOL_ICMP && icmp_type_code == 16'h0800;
@@ -487,7 +488,6 @@ module net_control
 
         DECIDE: begin
           index        <= '0;
-          // the ip packet ends in word 4 + total_length / 4 of the padded frame
           if (arp_request) begin
             kind  <= ARP;
             state <= HEADER;

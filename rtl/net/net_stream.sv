@@ -52,6 +52,7 @@ module net_stream
   logic [15:0] total_length;
   logic [15:0] checksum;
   logic [31:0] header_word;
+  logic [31:0] header_held;
 
   logic        accept;
   logic        timed_out;
@@ -120,9 +121,12 @@ module net_stream
         wr_en      = accept;
         wr_discard = !wr_active || (arm_pending && count == '0);
       end
+      // each header word is chosen one cycle before it is written
       HEADER: begin
-        wr_poke = 1'b1;
-        if (index == 5'(FIRST_DATA)) begin
+        wr_poke       = index != '0;
+        wr_poke_index = 10'(index) - 10'd1;
+        wr_poke_data  = {1'b0, 2'd3, header_held};
+        if (index == 5'(FIRST_DATA + 1)) begin
           wr_poke_index = 10'(FIRST_DATA) + 10'(count) - 10'd1;
           wr_poke_data  = {1'b1, 2'd3, last_word};
         end
@@ -201,8 +205,9 @@ module net_stream
         end
 
         HEADER: begin
-          index <= index + 1'b1;
-          if (index == 5'(FIRST_DATA))
+          index       <= index + 1'b1;
+          header_held <= header_word;
+          if (index == 5'(FIRST_DATA + 1))
             state <= COMMIT;
         end
 
