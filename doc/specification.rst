@@ -1,0 +1,322 @@
+Specification
+=============
+
+The unit is a 16-channel, 80 Msps digitizer built around one LFE5U-85F-8BG381. One SystemVerilog source gives two images. The waveform image records triggered waveforms, and the pulse image measures the energy and time of every pulse. The top level ``snowpack_top`` takes the parameter ``VARIANT`` (0 waveform, 1 pulse), which selects the channel logic inside ``variant_core``. Everything outside ``variant_core`` is the shell. The shell has the same netlist, the same I/O cells, the same register pages and the same placement in both images, so work on one image never reopens the other.
+
+A host reaches the unit only through UDP on the gigabit port. Register requests and the event stream share the port. Events are written to a 64 MB SDRAM ring and read out to the port as fast as the link allows.
+
+Units
+-----
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Unit
+     - Image
+     - Function
+   * - ``lane_side`` (2)
+     - shell
+     - DELAYF and IDDRX2F per lane, 4:7 gearbox, lane training and word alignment, frame word and capture FIFO checks, capture FIFO into ``proc_clk``
+   * - ``capture_regs``
+     - shell
+     - page 3, ADC setup over SPI, alignment sequence
+   * - ``net_top``
+     - shell
+     - RGMII MAC, ARP, ICMP echo, register bridge with replay table, stream packetizer, page 4
+   * - ``reg_decoder``
+     - shell
+     - page select, bus timeout and its count
+   * - ``event_dma``, ``sdram_ctrl``
+     - shell
+     - 64 MB event ring with grant, commit and skip records, SDRAM controller, page 5
+   * - ``supervisor``, ``clock_monitor``
+     - shell
+     - clock monitors, clock-loss recovery, arming and epochs, page 1
+   * - ``ident_page``, ``flash_page``
+     - shell
+     - page 0 (identifier, scratch, unit reset, image select), page 2 (flash window)
+   * - ``acquisition_page``, ``timestamp_pair``, ``trigger_out``
+     - shell
+     - page 6, timestamp replicas, trigger-out pin
+   * - ``epoch_writer``
+     - shell
+     - epoch marker records
+   * - ``chan_discriminator`` (16)
+     - both
+     - baseline, fast filter and threshold of every channel
+   * - ``wave_channel`` (16)
+     - waveform
+     - double-buffered ring, CFD, zero suppression
+   * - ``wave_coincidence``
+     - waveform
+     - coincidence and admission of whole events
+   * - ``wave_builder``
+     - waveform
+     - event builder, reads the rings in ``sys_clk``
+   * - pulse channel (16)
+     - pulse
+     - trapezoid, pole-zero correction, restorer, CFD, pile-up (not built yet)
+   * - histograms and list mode
+     - pulse
+     - 2,048-bin histograms, list-mode merge (not built yet)
+
+The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in the interface document (Interface), and the channel arithmetic in Channel processing.
+
+Clocks
+------
+
+The design runs on six logic clocks, each with its own reset synchronizer. Their sources, PLL settings, reset order and crossings are given in the Clock and reset plan.
+
+.. table:: Clock domains
+
+   ================ ========= ===============================================================
+   Clock            Frequency Logic
+   ================ ========= ===============================================================
+   ``cap_l_clk``    140 MHz   left lane capture, a quarter of the 560 Mb/s lane rate
+   ``cap_r_clk``    140 MHz   right lane capture
+   ``proc_clk``     80 MHz    channel logic, timestamps, trigger-out, locked to the sample clock
+   ``eth_rx_clk``   125 MHz   MAC receive, from the PHY
+   ``eth_tx_clk``   125 MHz   MAC transmit
+   ``sys_clk``      100 MHz   registers, bridge, event builder, DMA, SDRAM
+   ================ ========= ===============================================================
+
+The capture clocks, the sample clock and ``proc_clk`` come from one source and differ only in phase. ``sys_clk`` and the Ethernet clocks are independent of it and of each other. Every pair of logic clocks is crossed as asynchronous. The capture clock of a side is made by the divider inside ``lane_side`` and leaves it as a port, so the top level and the capture FIFO get that clock itself.
+
+Data path
+---------
+
+Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a frame clock. Each lane passes DELAYF and IDDRX2F, which give 4 bits per ``cap_clk`` cycle, and a 4:7 gearbox forms 7-bit words. Training sets the delay and the bit slip of every lane from the ADC's test pattern. Two lane words form one 14-bit sample. Each side writes its 8 samples into a 16-word capture FIFO, and ``proc_clk`` reads it from the cycle in which its fill reaches the start level of 3. Every channel then presents one sample per ``proc_clk`` cycle.
+
+While running, each side checks every frame word and the fill of its capture FIFO. A wrong frame word, an underflow or an overflow is handled as a clock loss (see Recovery after a clock loss). A slip of the frame lane, or of all lanes at once, shows as a wrong frame word. A slip of one data lane alone changes no frame word and is not detected.
+
+The channels run only while ``run`` is asserted, which requires both sides aligned, the ADCs back on normal samples and both capture FIFOs read. The first 1,024 samples of a run settle the baseline, and the discriminator reports nothing during that time. Test patterns and misaligned words seen during training therefore never reach the trigger-out pin or the coincidence.
+
+Every channel of both images contains ``chan_discriminator``. Its ``cross`` outputs are masked, ORed and stretched in the shell, and the last register of the trigger-out path sits in the I/O cell. In the waveform image each channel keeps two ring buffers of 4,096 samples. A coincidence of ``M`` channels within ``W`` samples fires an event, which is admitted only when every channel of its readout set can take a whole record. The event builder in ``sys_clk`` reads the finished rings through the second EBR port, one word of two samples per cycle, and writes the event through a producer port of ``event_dma``. In the pulse image each channel writes one 16-byte list-mode event per pulse and fills a 2,048-bin histogram, which is dumped into the stream on command.
+
+``event_dma`` grants space for a whole record before its first word, refuses and counts a record that does not fit, and moves the commit pointer only when the last word of a record is in the SDRAM. An aborted grant is committed as a skip record of the granted length. The stream packetizer reads committed words in ring order and sends them in UDP packets of at most 364 words.
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the specification's rates and from the formats of Data formats. MB means 10\ :sup:`6` bytes.
+
+Network payload
+~~~~~~~~~~~~~~~
+
+A full-size stream frame takes 1,538 bytes on the wire (preamble 8, MAC header 14, IPv4 20, UDP 8, payload 1,472, FCS 4, gap 12). Its payload carries a 16-byte header and 364 data words (1,456 bytes), so the stream carries at most 125 MB/s x 1,456 / 1,538 = 118.3 MB/s of records. The UDP payload itself is limited to 125 MB/s x 1,472 / 1,538 = 119.6 MB/s.
+
+A waveform event with all 16 channels at 4,096 samples has 4 header words and 16 channel records of 3 + 2,048 words, which is 32,820 words or 131,280 bytes.
+
+.. table:: Stream load
+
+   =========================================== ============ ============= ======
+   Case                                        Demand       Capacity      Load
+   =========================================== ============ ============= ======
+   waveform, 800 events/s of 131,280 bytes     105.0 MB/s   118.3 MB/s    89 %
+   pulse, 16 x 250,000 events/s of 16 bytes    64.0 MB/s    118.3 MB/s    54 %
+   =========================================== ============ ============= ======
+
+Register responses and epoch markers take a negligible share. The plan gave 105.3 MB/s for the waveform case. The event format gives 105.0 MB/s, and that figure is used here.
+
+SDRAM bandwidth
+~~~~~~~~~~~~~~~
+
+The 32-bit SDRAM at 100 MHz has a peak of 400 MB/s. The specification gives 280 MB/s at 70 % efficiency, and every budget is held against that figure. The controller closes the row after every burst. A 128-word write burst takes 133 cycles (activate, tRCD, 128 columns, write recovery, precharge and tRP), a read burst 132. One auto refresh of 7 cycles falls due every 646 cycles. Full bursts therefore reach 128 / 133 x (1 - 7 / 646) = 95 %, or 381 MB/s. Short bursts at the ends of records and after a flush lower that figure, so the 70 % of the specification stays the limit.
+
+.. table:: SDRAM load, against 280 MB/s
+
+   ========================================== ============ ======
+   Case                                       Demand       Load
+   ========================================== ============ ======
+   waveform, written and read                 210.0 MB/s   75 %
+   pulse, written and read                    128.0 MB/s   46 %
+   specification, 115 MB/s each way           230.0 MB/s   82 %
+   stream limit, 118.3 MB/s each way          236.7 MB/s   85 %
+   ========================================== ============ ======
+
+Event drain
+~~~~~~~~~~~
+
+The builder reads one word per cycle, so the 32,820 words of a full event leave the rings in 328 us when nothing stalls it. The SDRAM is the slower stage. While the link drains the ring at 118.3 MB/s, reads take 0.296 words per cycle of the 0.952 that full bursts give, and the builder's writes get the remaining 0.656 words per cycle. A full event then drains in 32,820 / 0.656 = 50,020 cycles, 500 us, against 1,250 us between periodic triggers at 800/s (40 % of the period). With the link idle the drain falls to 345 us.
+
+Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. The reference model gives 8.39 % lost (standard error 0.09 %) at 800 random triggers/s with a drain of 470 us, the plan's estimate of 131,280 bytes at 280 MB/s. With the 500 us derived above the loss will be somewhat higher. That run has not been repeated.
+
+Event buffer
+~~~~~~~~~~~~
+
+The ring holds 4 banks x 8,192 rows x 512 columns = 16,777,216 words (64 MiB).
+
+.. table:: Event buffer depth
+
+   ============================== ====================== ==========================================
+   Image                          Events in the ring     Time at full rate with no readout
+   ============================== ====================== ==========================================
+   waveform, 32,820-word events   511                    0.64 s at 800 events/s
+   pulse, 4-word list-mode events 4,194,304              1.05 s at 4,000,000 events/s
+   ============================== ====================== ==========================================
+
+At the rates of the specification the link drains faster than the ring fills, so the ring only absorbs stalls of the host or the network.
+
+Resources
+~~~~~~~~~
+
+The estimates are the specification's, neither padded nor cut. The shell takes 16,500 LUT4, 18 EBR and no multiplier of them.
+
+.. table:: Resource estimates
+
+   ============= ======= ================= ================= =====================
+   Resource      Device  Waveform          Pulse             Per channel
+   ============= ======= ================= ================= =====================
+   LUT4          83,640  44,500 (53 %)     48,800 (58 %)     1,500 or 1,800
+   EBR (DP16KD)  208     154 (74 %)        122 (59 %)        8 or 2, and 4 in the
+                                                             pulse histograms
+   MULT18X18D    156     16 (10 %)         96 (62 %)         1 or 6
+   EHXPLLL       4       2                 2
+   ============= ======= ================= ================= =====================
+
+Each waveform channel holds 2 x 4,096 x 18 bits, which is 8 DP16KD of 1,024 x 18. Each pulse channel holds two delay lines of 1,024 x 18 and a histogram of 2,048 x 32 bits in 4 DP16KD, and list mode merges into 8 more.
+
+I/O per side
+~~~~~~~~~~~~
+
+.. table:: Balls per side
+
+   ====== ======== ===== ========== ============ ============================= ====
+   Side   Banks    Balls ADC        SDRAM        Other                         Free
+   ====== ======== ===== ========== ============ ============================= ====
+   left   7, 6     65    36         28           0                             1
+   right  2, 3     67    36         28           0                             3
+   top    0, 1     60    0          0            28 (RGMII, MDIO, clocks,      32
+                                                 ADC SPI, trigger, reboot,
+                                                 lights)
+   bottom 8        13    0          0            4 (flash)                     9
+   ====== ======== ===== ========== ============ ============================= ====
+
+Each ADC needs 18 pairs (16 lanes, bit clock, frame clock), which is 36 balls. The SDRAM needs 32 DQ, 4 DQM, 13 address, 2 bank address, RAS, CAS, WE, CKE and the clock, 56 balls, since its chip select is tied low on the board. They fit into the 29 + 31 balls that the ADCs leave on the two sides. The pin plan is given in the Pin and bank plan.
+
+Timestamps and latencies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A timestamp counts ``proc_clk`` periods of 12.5 ns in 48 bits. It wraps after 2\ :sup:`48` x 12.5 ns = 3,518,437 s, 40.7 days, and restarts at zero in every epoch.
+
+Register responses and stream packets share the transmit MAC, which chooses only between frames and takes a response first. A response therefore waits at most for one stream frame already on the wire, 1,538 bytes at 8 ns, 12.3 us, and then takes at most 12.3 us for its own frame.
+
+The trigger-out latency is counted from the ADC's analog input to the pin, from the sample at which the fast filter first reaches the threshold.
+
+.. table:: Trigger-out latency
+
+   ================================================= ============ ===============================
+   Stage                                             Samples      Note
+   ================================================= ============ ===============================
+   ADC pipeline                                      16           assumed, the converter is not
+                                                                  chosen
+   pins to channel input, capture FIFO start level 3 11 or 12     depends on the phase at
+                                                                  alignment
+   ``chan_discriminator``, input to ``cross``        6            registers
+   mask and stretch, I/O cell register               3            registers
+   total                                             36 or 37     450 or 462.5 ns
+   ================================================= ============ ===============================
+
+The limit is 500 ns, so the margin is 37.5 ns, three samples. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The 11 samples from the pins and the whole path are not yet measured in a top-level run.
+
+Recorded contradictions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Where two figures disagree, the external one is kept.
+
+* The board places the SDRAM on the bottom side, but the CABGA381 package bonds no user I/O there. The SDRAM takes banks 6 and 3, nearest the bottom edge, as the Pin and bank plan records.
+* The specification gives about 115 MB/s as the UDP payload limit. The frame arithmetic gives 119.6 MB/s of UDP payload and 118.3 MB/s of records. The SDRAM budget is held against 115 MB/s each way at 70 % efficiency, and the stream budget against 118.3 MB/s.
+* The specification gives 70 % SDRAM efficiency. Full bursts of the controller reach 95 %. The budgets use 70 %.
+* The specification asks for 800 triggers/s with 4,096-sample records on all channels. Periodic triggers are sustained without loss. Two buffers per channel cannot reach zero loss under random arrivals at that rate, so that loss is counted and recorded, as given above.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released on its own clock. A reset of ``sys_clk`` holds every other domain too. Capture and processing resets, whether from a soft reset bit or from a lost clock, go through the supervisor, which holds both capture sides and the processing domain together and brings them back in order. The Ethernet domains can be reset alone.
+
+Every crossing holds its far end in reset while its near end is in reset, and both ends leave reset together with empty pointers and equal toggles. A transfer is therefore never invented or delivered twice by a reset, and a transfer in flight when a reset hits is dropped. No port accepts a transfer while the logic behind it is in reset. It answers not-ready, or an error where the protocol has one.
+
+.. list-table:: Reset of one clock domain alone
+   :header-rows: 1
+   :widths: 16 22 20 20 22
+
+   * - Domain
+     - What is reset
+     - What the other domains see
+     - How the crossings behave
+     - What the host sees
+   * - ``sys_clk`` (unit reset, system PLL unlock)
+     - every register page and setting, the supervisor, the event ring and its counts, the SDRAM controller, the bridge's execution state and the stream packetizer. The replay table, the token counter and the PHY reset follow power-up only.
+     - every other domain is held with it
+     - every crossing is held at both ends
+     - the response to the reset write. Requests are answered again about 20 cycles later, and events are buffered again after the SDRAM has initialized (200 us). Settings are at their reset values, the unit is disarmed and the events in the ring are lost. Sessions stay open.
+   * - ``cap_l_clk`` or ``cap_r_clk`` (soft reset bit 0 or 1)
+     - lane training, gearbox and capture FIFO write side of that side
+     - the supervisor counts a loss, holds both sides and ``proc_clk``, aborts the event in progress and disarms
+     - the capture FIFO is held empty, lane handshakes drop their transfer and answer not-ready
+     - loss flag 10 and a loss count, operation status 2 for status reads of the side, a skip record for an aborted event, then realignment and an epoch marker after the bit is cleared
+   * - ``proc_clk`` (soft reset bit 2, or a lost clock)
+     - channel logic, timestamps, trigger-out (held low), capture FIFO read side
+     - as above, through the supervisor
+     - settings copies are loaded again at release, status reads end at once with an error, record handshakes and the list-mode FIFO are held empty
+     - loss flag 9 (or the clock's cause), operation status 2 for status reads of channels and acquisition, setting writes that succeed and are copied at release, a skip record, then an epoch marker
+   * - ``eth_rx_clk`` (soft reset bit 3)
+     - receive MAC and receive frame FIFO
+     - the bridge abandons, without a response, a request whose operation list it is still reading
+     - the receive frame FIFO is held empty and a partial frame is dropped
+     - no register responses. The bit cannot be cleared over the network (see Interface, Resets seen by the host).
+   * - ``eth_tx_clk`` (soft reset bit 4)
+     - transmit MAC and both transmit frame FIFOs
+     - requests still execute, responses and stream packets are discarded
+     - the transmit frame FIFOs are held empty, a frame on the wire is cut
+     - no responses and no stream packets. A frame cut on the wire ends with a bad FCS.
+
+The clock monitors count in their own domain but are held only by the ``sys_clk`` reset, so a domain reset never looks like a stopped clock.
+
+Recovery after a clock loss
+---------------------------
+
+A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` and both capture clocks over windows of 1,024 ``sys_clk`` cycles. A count outside 819 +/- 25 or 1,434 +/- 43 marks the clock as lost, so a stopped clock is seen within two windows, 20.5 us. While the unit runs, the supervisor also takes each side's frame word error, capture FIFO underflow and overflow as a loss. Every loss sets its cause in ``loss_flags`` and ``last_cause`` and increments ``loss_count``.
+
+.. table:: Recovery sequence
+
+   ===== =================================================================================
+   Step  Action
+   ===== =================================================================================
+   1     Hold capture and processing in reset, abort the event in progress (it becomes a
+         skip record) and disarm.
+   2     Wait until the sample PLL is locked and every monitored clock has been in range
+         for 1 ms.
+   3     Release both capture domains, then after 64 cycles the processing domain.
+         Settings are copied from ``sys_clk`` again at this release.
+   4     Request ADC setup and alignment: test pattern on, train both sides, normal samples
+         on. A sequence has three attempts, and the supervisor repeats its request every
+         2\ :sup:`24` cycles (168 ms) until both sides are aligned.
+   5     Run. If the arm bit is set, write an epoch marker whose cause holds every loss
+         since the last marker, then arm. The marker always precedes the events of its
+         epoch.
+   ===== =================================================================================
+
+A loss at any later step returns to step 1. The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
+
+Image select and flash
+----------------------
+
+The configuration flash holds 16 MiB in slots of 2 MiB. An image of the LFE5U-85F packs to about 1.93 MB.
+
+.. table:: Flash layout
+
+   ============ ============ ===================================== =============================
+   Offset       Content      Boot address in the image             Protection while locked
+   ============ ============ ===================================== =============================
+   0x000000     waveform     0x400000                              program and erase refused
+   0x200000     golden       0x400000                              program and erase refused
+                waveform
+   0x400000     pulse        0x000000                              none
+   0xFFF000     jump table   to 0x200000                           program and erase refused
+   ============ ============ ===================================== =============================
+
+Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which differs from the waveform image only in the golden flag of the identifier. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain.
+
+While locked, the flash window refuses every program and erase that overlaps the two waveform images or the jump-table sector, and every program, erase or 4-byte address command other than page program and the 4 KiB, 32 KiB and 64 KiB erases. The pulse slot can be rewritten without unlocking.
