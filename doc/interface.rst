@@ -1,0 +1,229 @@
+Interface
+=========
+
+The host reaches the unit through IPv4 and UDP on the gigabit port. Register requests go to the unit's register port and are answered to the port they came from. Event data leave the unit as stream packets sent to the stream destination, which the host sets in page 4. The unit also answers ARP requests for its own address and ICMP echo requests. The word formats of every request, response, packet and record are given in Data formats, and this chapter gives their rules.
+
+.. table:: Network settings at reset
+
+   ===================== ======================= ==================================
+   Setting               Reset value             Register (page 4)
+   ===================== ======================= ==================================
+   MAC address           02:00:53:50:44:01       ``mac_high``, ``mac_low``
+   IPv4 address          192.168.1.50            ``ip_address``
+   register port         21328 (0x5350)          ``register_port``
+   stream destination    none (all zero)         ``stream_mac_*``, ``stream_ip``
+   stream ports          21316 (0x5344), both    ``stream_ports``
+   ===================== ======================= ==================================
+
+Register map
+------------
+
+The register space is 64 KiB of 32-bit registers, in 32 pages of 2 KiB. The shell region (pages 0 to 7, 0x0000 to 0x3FFF), the variant region (pages 8 to 15, 0x4000 to 0x7FFF) and the channel region (pages 16 to 31, 0x8000 to 0xFFFF) are each aligned to their size, following the register-map conventions of the LiteX SoC builder (classes ``SoCCSRHandler`` for the paged map and ``SoCController`` for the scratch register, reset and bus error count). Pages 0 to 7 hold the same registers at the same addresses in both images.
+
+.. table:: Pages
+
+   ========== ======== ===================================================================
+   Pages      Base     Contents
+   ========== ======== ===================================================================
+   0          0x0000   identifier, variant, build, scratch, bus timeouts, reset, image select
+   1          0x0800   clock monitors, supervisor, loss flags, soft resets, epochs
+   2          0x1000   configuration flash window and its protection
+   3          0x1800   ADC setup, lane alignment of both sides
+   4          0x2000   addresses and ports, stream destination, PHY management, counters
+   5          0x2800   event buffer fill and counts
+   6          0x3000   arming, run state, timestamp, trigger-out
+   7          0x3800   reserved
+   8          0x4000   variant global page (coincidence and builder, or histograms and list
+                       mode)
+   9 to 15    0x4800   reserved variant pages
+   16 to 31   0x8000   one page per channel, channel ``c`` at page ``16 + c``
+   ========== ======== ===================================================================
+
+Access types
+~~~~~~~~~~~~
+
+.. table:: Access types
+
+   ====== ===================================================================================
+   Type   Behavior
+   ====== ===================================================================================
+   rw     reads return the last value written, after the limits that the register states
+   ro     writes are ignored
+   w1p    writing 1 to a bit starts its command once, writing 0 does nothing, reads return
+          zero
+   w1c    writing 1 to a bit clears it, writing 0 does nothing
+   ====== ===================================================================================
+
+Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7, the reserved variant pages 9 to 15 and, in an image whose variant logic is not built, the whole variant region. An access to a mapped address can therefore only time out when a page fails to answer.
+
+Every writable register lives in ``sys_clk``. A setting of another domain is copied into that domain continuously and reaches it within two round trips of the copy handshake, and it is copied again at every release of that domain's reset. A write of a setting always succeeds, even while the domain behind it is held in reset. Status of another domain is read through a handshake into that domain, one read at a time.
+
+Bus timeouts and the peer-in-reset rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every operation ends with an operation status.
+
+.. table:: Operation status
+
+   ====== =========================================================================================
+   Status Meaning
+   ====== =========================================================================================
+   0      done
+   1      bus timeout. No page ended the access within 4,096 ``sys_clk`` cycles (40.96 us). A read
+          returns zero, a write may or may not have taken effect, and ``bus_errors`` (page 0) counts
+          it, saturating at 0xFFFFFFFF.
+   2      peer in reset. A status read of a domain that is held in reset ends at once, returns zero
+          and is not counted as a timeout.
+   ====== =========================================================================================
+
+The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp and mismatch registers of page 6, the admission counts of page 8 and the status registers of the channel pages) and of the capture domains (``left_lane``, ``left_latency`` and their right counterparts in page 3). A read that is waiting when its domain enters reset ends at that moment with status 2. When the sample clock stops, the supervisor holds the processing domain within two monitor windows (2,048 cycles), so a read waiting on the stopped domain ends with status 2 before the timeout.
+
+.. include:: gen/registers.rst
+
+Register protocol
+-----------------
+
+Requests and responses use the formats of Data formats (section Register protocol), and sessions follow its section Sessions and replay. The unit accepts a request in a frame that is addressed to its MAC address or to the broadcast address, carries an IPv4 header of 20 bytes without options, is not a fragment, has a correct header checksum, is addressed to the unit's IPv4 address and register port and has a total length of at most 1,500 bytes. Other frames are dropped and counted in ``rx_dropped``. The UDP checksum of a request is not checked. The replay rules compare the CRC-32 of the UDP payload instead. Responses carry a UDP checksum of zero, the don't-fragment flag and a time to live of 64.
+
+Execution
+~~~~~~~~~
+
+The unit executes one request at a time, in the order in which requests arrive. The operations of a request execute in list order, each ending before the next begins, and no operation of another request runs between them. A burst read reads consecutive word addresses and may cross into the next page. Its single status word holds the first non-zero status of its words, and every word is returned (zero for a word that timed out or met a domain in reset).
+
+A request's results are its status words and data words. A request whose results would exceed 364 words is refused whole with request status 2, so every response fits one 1,472-byte payload. Requests refused with status 1 to 5 execute nothing, carry no results and change no replay state.
+
+.. table:: Result words
+
+   ============ ===============================================
+   Operation    Results
+   ============ ===============================================
+   read         status word, data word
+   write        status word
+   burst of n   status word, n data words
+   ============ ===============================================
+
+Sessions
+~~~~~~~~
+
+The replay table has four entries. An open from a source without an entry takes a free entry, or else the entry of the least recently used source. The sequence number of a request is taken into its entry when execution starts, and its response is cached when execution ends. A request whose execution is cut short (see Resets seen by the host) is therefore never executed twice, and its retry is refused with status 5.
+
+Page 4 counts executed requests, refused requests per status, and responses resent from the cache.
+
+Unit reset
+~~~~~~~~~~
+
+A write of 1 to ``reset`` (page 0) executes, and the reset starts after the response has left the unit. From the execution of that write until the reset is released, requests are dropped without a response. The reset holds every clock domain for about 20 ``sys_clk`` cycles and keeps the replay table, so sessions stay open and a retry of the reset write is answered from the cache without a second reset. Every setting returns to its reset value and the unit is disarmed.
+
+Image select
+~~~~~~~~~~~~
+
+``image_select`` reads the code of the running variant (0 waveform, 1 pulse). The variant register gives the same code and the golden flag, set only in the golden copy of the waveform image.
+
+#. Read ``variant`` to learn the running image.
+#. Write 0x5EB00000 plus the other variant's code (0x5EB00001 to go to the pulse image, 0x5EB00000 to go back) to ``image_select``, alone in its request. Any other value, including the running variant's own code, does nothing.
+#. The response arrives. The unit then pulls PROGRAMN low for 1.27 us and reconfigures. It answers nothing until the new image runs, and every session and the event buffer are lost.
+#. Open a new session, from a new source port, and read ``variant``. A code equal to the request is a successful switch. The waveform code with the golden flag set means that the pulse image failed to load and the unit fell back to the golden image.
+
+The new image starts disarmed with every setting at its reset value. Its token counter restarts with the image, so a source port of the earlier image must not be used again, because a late datagram of that port could carry a token that the new image hands out again.
+
+Resets seen by the host
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
+
+* Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. A request that sets the bit loses the operations that follow in it and gets no response.
+* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. The stream position counts them, so the host sees a gap.
+
+Stream
+------
+
+Stream packets go to the stream destination MAC, IPv4 address and port of page 4. The unit does not resolve the destination by ARP, so the host writes all three before it arms. A packet carries the header of Data formats (section Stream packets) and up to 364 words of records. A packet leaves when it holds 364 words, or when the event buffer has no committed word left and the packet has waited 64 us with at least one word. The packet sequence number and the stream position restart at zero when acquisition is armed.
+
+The stream carries records in ring order. A record can span packets. The host resynchronizes after a lost packet as follows.
+
+#. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded.
+#. Records are parsed again from the first packet whose header gives a record offset other than 0xFFFF, starting at that offset.
+#. A record of unknown type also means lost synchronization and is handled the same way.
+
+Skip records stand for aborted events and are discarded. An epoch marker starts every epoch, and the timestamps of the events after it count from zero. An epoch marker whose cause has a loss bit set also tells the host that a channel-to-channel time calibration across the two sides must be repeated, since the sides can differ by one sample after a realignment.
+
+ARP and ICMP
+------------
+
+The unit answers an ARP request (Ethernet, IPv4, operation 1) for its own IPv4 address, broadcast or unicast, with a reply to the requester's MAC address. It sends no ARP request of its own and keeps no ARP table. Responses go to the source MAC address of their request.
+
+The unit answers an ICMP echo request (type 8, code 0) to its own address with a correct IPv4 and ICMP checksum and a total length of at most 1,500 bytes, with an echo reply that carries the same identifier, sequence number and data. Other ICMP messages are dropped and counted in ``rx_dropped``. ARP and ICMP replies share the transmit path with register responses, ahead of stream packets.
+
+Where requests meet
+-------------------
+
+Requests can meet on one register, on one resource or on one event. The table gives the outcome, or states that the order is free. The pulse image is not built yet, and its rows state the rules that it must meet.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two sources write one register
+     - The requests execute one at a time in arrival order, and the register holds the write executed last. The order between sources is free.
+   * - two sources use one multi-step resource (flash window, ADC SPI access, MDIO, the timestamp latch)
+     - The steps of separate requests interleave in arrival order and there is no lock. A sequence that must not be split (a flash command, an MDIO read and its result, ``timestamp_low`` then ``timestamp_high``) is sent in one request, which no other request interrupts.
+   * - a write and a read of one register in one request
+     - The read returns the written value. A setting reaches its far domain within two copy round trips of the write.
+   * - two settings written in one request during a run
+     - Each register changes in its far domain in one step, but two registers can take effect at different samples. The order is free. A host that needs them together disarms first.
+   * - a setting written while its domain is in reset
+     - The write succeeds with status 0, reads back at once and is copied at the release, before the channels run again.
+   * - a status read while the sample clock is lost
+     - Status 2 at once, not counted as a timeout. A read already waiting when the clock stops ends with status 2 when the supervisor holds the domain, within 2,048 cycles.
+   * - arm written during clock-loss recovery
+     - The write succeeds and ``control.arm`` reads 1 at once. ``state.armed`` stays 0 until the supervisor runs again. It then writes an epoch marker whose cause holds the pending loss bits and the arm bit, and arms after that marker.
+   * - arm cleared and set again quickly
+     - Every rise of ``arm`` seen while running opens a new epoch with its own marker. An epoch whose marker the buffer refuses still takes its epoch number and is counted in ``markers_lost``.
+   * - disarm while an event is being built
+     - No event is admitted after the disarm. An admitted event is written whole.
+   * - clock loss or capture error while an event is being written
+     - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way.
+   * - realign command (page 3) while running
+     - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. A realign command during a setup sequence restarts the sequence.
+   * - soft reset bit set during recovery
+     - Its cause is added, and recovery waits until the bit is cleared.
+   * - a loss flag cleared (w1c) in the cycle of a new loss
+     - The flag stays set.
+   * - a counter clear in the cycle of a count
+     - The order is free. The counter holds 0 or 1 afterwards.
+   * - unit reset while a second source has a request in flight
+     - A request that arrived before the reset write executes before it and is answered. A request that arrives from the execution of the reset write until the release is dropped without a response. Its retry after the reset executes normally, since the replay table is kept, or returns the cached response if it had executed.
+   * - unit reset write retried after its response was lost
+     - The retry returns the cached response and does not reset the unit again.
+   * - unit reset and image select in one request
+     - Both writes execute and are answered. The unit reset then cuts the PROGRAMN pulse to about 20 ns, which is not enough to be sure of a reboot, so the unit resets and may not reboot. Image select is sent alone.
+   * - image select while streaming
+     - The response leaves first. The stream then stops, a packet on the wire may be cut and leave with a bad FCS, and the events still in the buffer are lost. The new image starts disarmed and its stream numbering restarts at its first arm.
+   * - two sources open sessions when the table is full
+     - The opens execute in arrival order. Each takes the entry of the least recently used other source, whose next request gets status 3. With more than four active sources, entries can be evicted before they are used, so a host keeps at most four sources active.
+   * - a copy of an open arrives after writes of its session
+     - Same open number, so the same token is returned and the entry is unchanged. No earlier write runs again.
+   * - a new open from a source with an entry
+     - A new token. Requests with the old token get status 4.
+   * - one sequence number with different content
+     - Status 5, nothing executes.
+   * - register response and stream packet ready together
+     - The response goes first, after at most one stream frame already on the wire (12.3 us).
+   * - epoch marker and event builder request the event buffer together
+     - One grant at a time, and the order is free. A marker still precedes every event of its epoch, because the channels are armed only after it is written.
+   * - builder writes and stream reads at the SDRAM
+     - Writes go first while the read FIFO holds a frame, otherwise the two alternate.
+   * - producer abort while its request is pending
+     - The request is not withdrawn. It is answered, and a grant is abandoned at once as a skip record.
+   * - direct ADC SPI write during the setup sequence
+     - The transfer waits until the sequence leaves the bus.
+   * - MDIO command written while a frame is in progress
+     - The write is ignored.
+   * - flash program or erase while locked
+     - A command that overlaps a protected area never reaches the flash. ``status.refused`` is set and ``refusals`` counts it.
+   * - histogram clear during an update (pulse)
+     - The clear acts at one sample. Every update before it is cleared and every update from it on is counted, none twice.
+   * - histogram dump or single-bin read during updates (pulse)
+     - Each bin is read once and holds its count at some cycle of the dump. Whether an event completing during the dump is included is free.
