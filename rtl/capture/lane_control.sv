@@ -143,8 +143,18 @@ module lane_control (
       selected_slip[i] = i < LANES ? slips[3*i +: 3] : '0;
     end
 
-  assign report = {train_done, train_aligned, cap_generation, train_ok, cap_select,
-                   selected_taps[cap_select], selected_slip[cap_select]};
+  logic [4:0] report_select;
+  logic [6:0] report_taps;
+  logic [2:0] report_slips;
+
+  always_ff @(posedge cap_clk) begin
+    report_select <= cap_select;
+    report_taps   <= selected_taps[cap_select];
+    report_slips  <= selected_slip[cap_select];
+  end
+
+  assign report = {train_done, train_aligned, cap_generation, train_ok, report_select,
+                   report_taps, report_slips};
 
   toggle_xfer #(.W(36)) to_sys (
     .src_clk(cap_clk), .src_rst(cap_rst), .src_valid(1'b1), .src_data(report),
