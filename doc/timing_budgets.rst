@@ -6,7 +6,7 @@ nextpnr times every path inside the device but none through a pin, and it does n
 ADC lanes
 ---------
 
-Each lane runs at 560 Mb/s, so one bit (UI) lasts 1,786 ps. The bit clock (280 MHz, DDR) drives the edge clock of both banks of its side, and every lane is captured by IDDRX2F behind its own DELAYF. Training sweeps the delay over 128 taps and takes the centre of the widest run of taps with a steady word, so the static skew between lanes, between the lanes and the bit clock, and between the two banks of a side is removed. The delay range of 128 x 25 ps = 3.2 ns exceeds one UI, so every lane finds a whole eye, and the bit slip (0 to 6 bits) and the gearbox phase take up whole bits. What remains is the part of the eye that moves.
+Each lane runs at 560 Mb/s, so one bit (UI) lasts 1,786 ps. The bit clock (280 MHz, DDR) drives the edge clock of both banks of its side, and every lane is captured by IDDRX2F behind its own DELAYF. Training sweeps the delay over 128 taps in steps of two and takes the centre of the widest run of taps with a steady word, so the static skew between lanes, between the lanes and the bit clock, and between the two banks of a side is removed. The delay range of 128 x 25 ps = 3.2 ns exceeds one UI, so every lane finds a whole eye, and the bit slip (0 to 6 bits) and the gearbox phase take up whole bits. What remains is the part of the eye that moves.
 
 .. table:: ADC lane eye
 
@@ -18,13 +18,13 @@ Each lane runs at 560 Mb/s, so one bit (UI) lasts 1,786 ps. The bit clock (280 M
    board, crosstalk and intersymbol interference on a pair       100 ps    assumed
    edge clock jitter added by bridge and ECLKSYNCB               50 ps     assumed
    IDDRX2F setup plus hold, x2 receive at the edge clock         640 ps    assumed
-   DELAYF step (about 25 ps), half a step either side            25 ps     assumed
+   sweep step of two taps (about 25 ps each), half either side   50 ps     assumed
    drift after training, voltage and temperature, +/- 100 ps     200 ps    assumed
-   total                                                         1,365 ps
-   margin                                                        421 ps    24 % of UI
+   total                                                         1,390 ps
+   margin                                                        396 ps    22 % of UI
    ============================================================= ========= ===========
 
-The margin is +/- 210 ps about the trained sampling point. Drift beyond it shows as a wrong frame word or, on one data lane, as a wrong sample, which the frame check does not see (see Specification, Data path). A realignment retrains every lane.
+The margin is +/- 198 ps about the trained sampling point. Drift beyond it shows as a wrong frame word or, on one data lane, as a wrong sample, which the frame check does not see (see Specification, Data path). A realignment retrains every lane.
 
 RGMII receive
 -------------
