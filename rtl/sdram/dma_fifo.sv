@@ -1,6 +1,7 @@
 module dma_fifo #(
   parameter int WIDTH = 32,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUTPUT_REGISTER = 0
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -13,39 +14,65 @@ module dma_fifo #(
 );
 
   logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+  logic [WIDTH-1:0] ram_head;
   logic [DEPTH_LOG2-1:0] write_pointer, read_pointer, read_address;
-  logic [DEPTH_LOG2:0] level_next;
-  logic popped, level_zero, level_one, stale;
+  logic [DEPTH_LOG2:0] ram_level, level_next;
+  logic ram_pop, ram_valid, level_zero, level_one, stale;
 
   // The block RAM reads the next head every cycle. A word written to the address
   // being read shows up a cycle late, so the head is held invalid for that cycle.
-  assign popped = pop && head_valid;
-  assign read_address = read_pointer + DEPTH_LOG2'(popped);
-  assign level_next = level + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(popped);
-  assign head_valid = !level_zero && !stale;
+  assign read_address = read_pointer + DEPTH_LOG2'(ram_pop);
+  assign level_next = ram_level + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(ram_pop);
+  assign ram_valid = !level_zero && !stale;
 
   always_ff @(posedge clk)
     if (push)
       memory[write_pointer] <= push_data;
 
   always_ff @(posedge clk)
-    head <= memory[read_address];
+    ram_head <= memory[read_address];
 
   always_ff @(posedge clk)
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      level <= '0;
+      ram_level <= '0;
       level_zero <= 1'b1;
       level_one <= 1'b0;
       stale <= 1'b0;
     end else begin
       write_pointer <= write_pointer + DEPTH_LOG2'(push);
       read_pointer <= read_address;
-      level <= level_next;
+      ram_level <= level_next;
       level_zero <= level_next == 0;
       level_one <= level_next == 1;
-      stale <= push && (popped ? level_one : level_zero);
+      stale <= push && (ram_pop ? level_one : level_zero);
     end
+
+  // the output register hides the clock-to-output time of the block RAM from the reader
+  if (OUTPUT_REGISTER) begin : output_register
+    logic out_valid;
+
+    assign ram_pop = ram_valid && (!out_valid || pop);
+    assign head_valid = out_valid;
+    assign level = ram_level + (DEPTH_LOG2 + 1)'(out_valid);
+
+    always_ff @(posedge clk)
+      if (rst)
+        out_valid <= 1'b0;
+      else if (ram_pop)
+        out_valid <= 1'b1;
+      else if (pop)
+        out_valid <= 1'b0;
+
+    always_ff @(posedge clk)
+      if (ram_pop)
+        head <= ram_head;
+  end else begin : direct
+    assign ram_pop = pop && ram_valid;
+    assign head_valid = ram_valid;
+    assign head = ram_head;
+    assign level = ram_level;
+  end
 
 endmodule

@@ -82,7 +82,8 @@ module event_dma #(
   logic [ENDS_LOG2:0] end_count;
   logic [15:0] tail_records;
   logic [PW-1:0] head_end, head_distance;
-  logic commit, merge, head_reached, commit_hold, committed;
+  logic commit, merge, head_reached, commit_hold, committed, record_closed;
+  logic [PW-1:0] closed_end;
   logic [15:0] committed_records;
 
   logic [31:0] write_head;
@@ -228,9 +229,20 @@ module event_dma #(
   assign merge = end_count == ENDS && !commit;
   assign end_last = end_tail - 1'b1;
 
+  // a closed record joins the queue a cycle later, which only delays its commit
   always_ff @(posedge sys_clk)
-    if (close_record) begin
-      end_address[merge ? end_last : end_tail] <= grant_end;
+    if (sys_rst)
+      record_closed <= 1'b0;
+    else
+      record_closed <= close_record;
+
+  always_ff @(posedge sys_clk)
+    if (close_record)
+      closed_end <= grant_end;
+
+  always_ff @(posedge sys_clk)
+    if (record_closed) begin
+      end_address[merge ? end_last : end_tail] <= closed_end;
       end_records[merge ? end_last : end_tail] <= merge ? tail_records + 1'b1 : 16'd1;
     end
 
@@ -258,7 +270,7 @@ module event_dma #(
       tail_records <= '0;
       commit_pointer <= '0;
     end else begin
-      if (close_record) begin
+      if (record_closed) begin
         tail_records <= merge ? tail_records + 1'b1 : 16'd1;
         if (!merge)
           end_tail <= end_tail + 1'b1;
@@ -267,7 +279,7 @@ module event_dma #(
         commit_pointer <= head_end;
         end_head <= end_head + 1'b1;
       end
-      end_count <= end_count + (ENDS_LOG2 + 1)'(close_record && !merge) - (ENDS_LOG2 + 1)'(commit);
+      end_count <= end_count + (ENDS_LOG2 + 1)'(record_closed && !merge) - (ENDS_LOG2 + 1)'(commit);
     end
 
   // write staging
@@ -293,7 +305,7 @@ module event_dma #(
       idle_count <= idle_count + 1'b1;
 
   // read staging
-  dma_fifo #(.WIDTH(32), .DEPTH_LOG2(READ_FIFO_LOG2)) read_fifo (
+  dma_fifo #(.WIDTH(32), .DEPTH_LOG2(READ_FIFO_LOG2), .OUTPUT_REGISTER(1)) read_fifo (
     .clk(sys_clk), .rst(sys_rst),
     .push(rd_valid), .push_data(rd_data),
     .pop(stream_pop), .head(stream_data), .head_valid(stream_head_valid),
