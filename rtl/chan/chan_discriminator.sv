@@ -31,6 +31,14 @@ module chan_discriminator (
       run0 <= run;
     end
 
+  // The moving sum adds each sample and drops the one L samples back, so a
+  // new length is taken only while no run is going on.
+  logic [1:0] length_code;
+
+  always_ff @(posedge clk)
+    if (rst || !run0)
+      length_code <= fast_length;
+
   // polarity and delay line
   logic signed [15:0] v1;
   logic signed [15:0] taps [1:8];
@@ -61,7 +69,7 @@ module chan_discriminator (
   logic signed [13:0] x2;
 
   always_comb
-    case (fast_length)
+    case (length_code)
       2'd0:    leaving = taps[1];
       2'd1:    leaving = taps[2];
       2'd2:    leaving = taps[4];
@@ -120,8 +128,8 @@ module chan_discriminator (
       count4  <= '0;
       x4      <= '0;
     end else begin
-      mean4   <= 16'(sum3 >>> fast_length);
-      limit4  <= 18'(sum3 >>> fast_length) - 18'(threshold);
+      mean4   <= 16'(sum3 >>> length_code);
+      limit4  <= 18'(sum3 >>> length_code) - 18'(threshold);
       step4   <= 32'(v3) <<< (5'd16 - 5'(bl_shift));
       live4   <= live3;
       if (live4 && settle4)
