@@ -1,0 +1,98 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work started, by readings that had only the requirements and the plan. Each reading worked concrete cases through the plan, recomputed its budgets and reported only faults that it could show with a failing case. A second review of the fixed plan added four cases. The plan was fixed for every finding. The table gives each failing case, its severity, the fix and the test or run that covers it, as the tests stand in tests/, model/tests/, model/murphi/ and tests/cases/.
+
+The budgets that the review recomputed and that held are derived again in Specification, Sizes and margins.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 27 8 29 29
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Image select boots the golden copy. ``ecpmulti`` rewrites every boot address into one chain (0, golden, pulse), so a switch from the waveform image at 0 loads the golden waveform instead of the pulse image. The jump table lies in the last sector, outside the protected images, so erasing that sector removes the fallback.
+     - critical
+     - The flash is assembled by a project script from ``ecppack --bootaddr`` images (waveform and golden point at the pulse slot, pulse at 0) plus the jump table. The golden image sets a flag in the identifier. The flash window protects the jump-table sector with the two waveform images.
+     - Not yet built: the ``ecpunpack`` check of every slot's boot address, and the testbench flash model that follows the boot address on PROGRAMN, with a corrupt pulse image that falls back.
+   * - R2
+     - Record and pretrigger at 4,096 samples. A trigger at sample 0 freezes buffer A, and a trigger at sample 1,000 freezes buffer B, which holds only 1,000 new samples, so its record carries 3,096 samples of B's previous record. About 4 % of events at 800 random triggers/s.
+     - critical
+     - A channel accepts a trigger only when its live buffer holds at least the pretrigger length of samples written since it went live. Otherwise the trigger is lost and counted.
+     - Model: ``test_r2_no_stale_sample``, ``test_pretrigger_counts_only_samples_since_live`` and ``test_second_trigger_at_full_pretrigger_is_lost`` (model/tests). RTL against the model with two pulses 1,000 samples apart at full pretrigger: not yet built.
+   * - R3
+     - A reset of one side of a crossing invents or loses transfers. The processing reset turns a buffer-ready toggle from 1 to 0, and ``sys_clk`` sees a record that does not exist. A register write that timed out leaves the toggle at odd parity and executes after the release with other data.
+     - critical
+     - Every crossing holds its far end in reset while its near end is in reset and releases both with equal toggles and empty pointers. The ``sys_clk`` side answers an error at once while the far end is in reset.
+     - Not yet built: the top-level test that stops the sample clock mid-readout with a toggle at 1 and a register write pending, then checks that no event lies between the abort and the epoch marker and that the first read returns its own register, repeated for every soft reset.
+   * - R4
+     - A grant of 128 KiB is aborted after 40 KiB. The epoch marker is granted and committed next, and the commit pointer then covers the partial event.
+     - critical
+     - An aborted grant is committed as a skip record of the granted length, in order. Its header follows any queued words of the record through the write FIFO, and the commit pointer moves only when a record's last word is in the SDRAM.
+     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. Directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` (tests/cases/protocol) are written but not yet replayed through the RTL. The testbench run that loses the clock mid-event: not yet built.
+   * - R5
+     - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
+     - critical
+     - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. Directed cases ``bridge_reset_retry`` and ``bridge_reset_window`` (tests/cases/protocol) are not yet replayed through the RTL. The testbench host that duplicates, delays and reorders requests from two ports: not yet built.
+   * - R6
+     - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
+     - critical
+     - An event is admitted only when every channel of its readout set can take a whole record, otherwise it is lost whole and counted. The builder reads one word of two samples per cycle and its writes go ahead of stream reads. Loss under random arrivals cannot reach zero with two buffers, so it is computed and recorded beside the periodic figure, which is zero.
+     - Model: ``test_r6_whole_event_admission`` and ``test_periodic_triggers_lose_nothing_with_the_drain_estimate`` (model/tests). Reference model figures, waveform loss at 800 triggers/s: periodic 0 of 100,000, random 8.39 % at a drain of 470 us. The long Verilator run with random coincident triggers that checks whole events and written plus lost equal to offered: not yet built.
+   * - R7
+     - Only the left and right banks have LVDS inputs, so the LVDS sample clock planned for a top bank cannot be placed, and nextpnr rejects a differential input there.
+     - critical
+     - The sample clock enters as a single-ended LVCMOS25 copy on ULC_GPLL1T_IN (A6), which leaves 60 side balls for the 56 SDRAM pins.
+     - The pin plan checker (``make pins-check``, tests/flow/test_pinplan.py) refuses LVDS outside banks 2, 3, 6 and 7 and is seen to fail on broken plans. The first place and route of the full top level with every pin: not yet recorded.
+   * - R8
+     - Rise 1,023 with flat top 80 needs delay lines of 1,023 and 1,103 samples, but one DP16KD holds 1,024 x 18.
+     - major
+     - Rise plus flat top is limited to 1,024 samples (12.8 us). A write beyond it is refused, keeps both values and sets a sticky flag.
+     - Model: ``test_r8_shaping_limit``, ``test_r8_longest_delay_lines`` and ``test_refused_write_keeps_the_previous_setting`` (model/tests). RTL: not yet built, the pulse channel is not built.
+   * - R9
+     - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
+     - major
+     - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples (21 with the later FIFO start). Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
+     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). The test of both images over 20 realignments with swept clock phases and an ADC model with its latency: not yet built.
+   * - R10
+     - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
+     - major
+     - Every setting lives in ``sys_clk`` and is copied into ``proc_clk`` continuously and again at every release of its reset.
+     - Not yet built: the top-level test that sets non-default values, drops the sample clock mid-run and compares the read-back and the model after the resume.
+   * - R11
+     - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
+     - major
+     - The SDRAM clock is forwarded from a PLL output that leads ``sys_clk`` by 2.5 ns, and the interface has a budget (Timing budgets, SDRAM) with read setup 2.7 ns, read hold 2.9 ns and write hold 0.9 ns on assumed figures.
+     - Not yet built: the SDRAM model with tAC and tOH windows, and the routed I/O delays of every seed entered into the budget.
+   * - R12
+     - A burst read of a 2 KiB page returns more than 1,472 bytes.
+     - minor
+     - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
+     - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: not yet built (a 512-word burst and a 367-read list, each giving one error response and no side effect).
+   * - Case 1
+     - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
+     - critical
+     - Each side checks every frame word and its capture FIFO fill while running. A wrong frame word, an underflow or an overflow is handled as a clock loss. It is flagged, the event in progress is aborted, the lanes are realigned and a new epoch starts. A slip of one data lane alone leaves the frame word intact and is not detected, which is a stated limit.
+     - Not yet built: the testbench ADC model with bit slips and a short clock dropout, checking the flag, the skip record and the epoch marker.
+   * - Case 2
+     - A copy of a session-open request, delayed in the network, arrives after the session's writes. Under the rule that an open resets the source's sequence state, the late copies of those writes look new and run a second time. An eviction that forgets a source allows the same.
+     - critical
+     - The unit hands out a token in answer to an open. An open with the entry's open number returns the same token and changes nothing, any other open starts a new token, only requests with the current token execute, and an evicted source gets status 3 and opens again.
+     - ``make model``: ``bridge_old`` fails with ``request executed twice`` on the duplicated open, ``bridge`` holds with one table entry (eviction) and ``bridge_equal`` with two. Directed cases ``bridge_duplicated_open``, ``bridge_open_retry`` and ``bridge_eviction_retry`` (tests/cases/protocol) are not yet replayed through the RTL.
+   * - Case 3
+     - During lane training the ADCs send a test pattern and the delays are swept, so the channels see pattern words and misaligned words. The discriminator reports crossings and trigger-out sends false pulses to chained units.
+     - major
+     - The channels run only after both sides are aligned, the ADCs send normal samples and both capture FIFOs are read. The first 1,024 samples of a run settle the baseline and report nothing, and trigger-out is held low while the channels do not run.
+     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL and top level (trigger-out during training): not yet built.
+   * - Case 4
+     - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
+     - major
+     - A status read of a domain held in reset ends at once with operation status 2 and is not counted. A setting write always succeeds and is copied at the release. Only accesses that no page ends count as bus timeouts.
+     - Not yet built: the top-level test of a status read, a setting write and a read in the first cycle after the release, while the sample clock is lost.
+
+Severity is critical when the case loses or corrupts data or makes the product unusable, major when a requirement is missed in a case that can be reached in operation, and minor when the case gives a clear error instead of a result.
