@@ -47,7 +47,8 @@ Access types
    ====== ===================================================================================
    Type   Behavior
    ====== ===================================================================================
-   rw     reads return the last value written, after the limits that the register states
+   rw     reads return the last value written, after the limits that the register states,
+          unless its description says otherwise (``image_select``)
    ro     writes are ignored
    w1p    writing 1 to a bit starts its command once, writing 0 does nothing, reads return
           zero
@@ -209,6 +210,10 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - A new token. Requests with the old token get status 4.
    * - one sequence number with different content
      - Status 5, nothing executes.
+   * - a request that writes ``ip_address``, ``mac_high``, ``mac_low`` or ``register_port``
+     - The write takes effect at once. The response to that same request already leaves from the new address and port, and requests still waiting in the receive buffer for the old address or port are dropped.
+   * - stream destination written while streaming
+     - Each packet takes the destination when its header is formed. A write that falls between the header checksum and the header words gives one packet with a wrong IPv4 checksum, which the host drops as a lost packet. A host changes the destination while disarmed and after the stream has drained.
    * - register response and stream packet ready together
      - The response goes first, after at most one stream frame already on the wire (12.3 us).
    * - epoch marker and event builder request the event buffer together

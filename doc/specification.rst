@@ -272,6 +272,29 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
      - the transmit frame FIFOs are held empty, a frame on the wire is cut
      - no responses and no stream packets. A frame cut on the wire ends with a bad FCS.
 
+.. list-table:: Ports while the logic behind them is in reset
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Port
+     - Behavior
+   * - register page, status read of a domain in reset
+     - ends at once with ``pg_error``, operation status 2
+   * - register page, setting write
+     - accepted, since every writable register lives in ``sys_clk``, and copied at the release
+   * - register bridge during a ``sys_clk`` reset
+     - takes no request, because the receive frame FIFO is held empty
+   * - producer port of ``event_dma``
+     - no grant, refusal or ``prod_ready`` from the first cycle of a ``sys_clk`` reset
+   * - SDRAM command port
+     - ``cmd_ready`` low from the first cycle of a ``sys_clk`` reset
+   * - stream port
+     - ``stream_ready`` low while the transmit frame FIFO is held
+   * - ``toggle_xfer``, ``settings_copy``, ``status_bridge``
+     - ``src_ready`` low and no ``dst_valid`` while either end is in reset, ``dst_loaded`` low until the first copy after a release, a read ends at once with ``req_error``
+   * - ``async_fifo``, ``async_fifo_ebr``, capture and frame FIFOs
+     - ``wr_full`` and ``rd_empty`` high while either end is held, and both ends restart empty
+
 The clock monitors count in their own domain but are held only by the ``sys_clk`` reset, so a domain reset never looks like a stopped clock.
 
 Recovery after a clock loss
