@@ -90,6 +90,8 @@ module net_bridge
 
   logic [4:0]  skip;
   logic        pending;
+  logic        word_valid;
+  logic [31:0] word;
   logic [1:0]  opcode;
   logic        have_operation;
   logic [15:0] done_operations;
@@ -264,7 +266,13 @@ module net_bridge
   // execution
 
   assign rx_rewind = state == REWIND;
-  assign rx_rd_en  = (state == SKIP && skip != '0) || (state == FETCH && !pending);
+  assign rx_rd_en  = (state == SKIP && skip != '0) || (state == FETCH && !pending && !word_valid);
+
+  // operation words are registered before they are decoded
+  always_ff @(posedge clk) begin
+    word_valid <= pending && state == FETCH && !rst;
+    word       <= rx_rd_data;
+  end
 
   assign rb_valid = state == ACCESS;
   assign rb_write = opcode == 2'd1;
@@ -371,19 +379,19 @@ module net_bridge
 
         // a write fetches its data word after the operation word
         FETCH:
-          if (pending) begin
+          if (word_valid) begin
             if (!have_operation) begin
-              opcode         <= rx_rd_data[31:30];
-              address        <= rx_rd_data[15:2];
-              length         <= rx_rd_data[31:30] == 2'd2 ? rx_rd_data[29:16] : 14'd1;
+              opcode         <= word[31:30];
+              address        <= word[15:2];
+              length         <= word[31:30] == 2'd2 ? word[29:16] : 14'd1;
               have_operation <= 1'b1;
               status         <= 2'd0;
               status_index   <= result;
               result         <= result + 1'b1;
-              if (rx_rd_data[31:30] != 2'd1)
+              if (word[31:30] != 2'd1)
                 state <= ACCESS;
             end else begin
-              rb_wdata <= rx_rd_data;
+              rb_wdata <= word;
               state    <= ACCESS;
             end
           end
