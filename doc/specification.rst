@@ -61,7 +61,12 @@ Units
      - pulse
      - 2,048-bin histograms, list-mode merge (not built yet)
 
-The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in the interface document (Interface), and the channel arithmetic in Channel processing.
+The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in Interface, and the channel arithmetic in Channel processing.
+
+Two images on one shell
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both images contain the same shell and differ only inside ``variant_core``, whose ports are the same in both. The discriminator and the whole trigger-out path belong to both, so the trigger-out latency is the same. Pages 0 to 7 are described once for both images, and the register map generator refuses a shell page that belongs to one image only and writes the map of each image for comparison. The shell is to be placed once in fixed regions next to its pins, with the channels of each side in their own half of the device, and both images are to apply that placement. The placement lock and the check that compares the routed shell placement of the two images are not built yet.
 
 Clocks
 ------
