@@ -55,7 +55,7 @@ Access types
    w1c    writing 1 to a bit clears it, writing 0 does nothing
    ====== ===================================================================================
 
-Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7, the reserved variant pages 9 to 15 and, in an image whose variant logic is not built, the whole variant region. An access to a mapped address can therefore only time out when a page fails to answer.
+Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7 and the reserved variant pages 9 to 15. In the pulse image the whole variant region reads as zero until its channel logic is built. An access to a mapped address can therefore only time out when a page fails to answer.
 
 Every writable register lives in ``sys_clk``. A setting of another domain is copied into that domain continuously and reaches it within two round trips of the copy handshake, and it is copied again at every release of that domain's reset. A write of a setting always succeeds, even while the domain behind it is held in reset. Status of another domain is read through a handshake into that domain, one read at a time.
 
@@ -71,7 +71,7 @@ Every operation ends with an operation status.
    ====== =========================================================================================
    0      done
    1      bus timeout. No page ended the access within 4,096 ``sys_clk`` cycles (40.96 us). A read
-          returns zero, a write may or may not have taken effect, and ``bus_errors`` (page 0) counts
+          returns zero, a write has no effect, and ``bus_errors`` (page 0) counts
           it, saturating at 0xFFFFFFFF.
    2      peer in reset. A status read of a domain that is held in reset ends at once, returns zero
           and is not counted as a timeout.
@@ -122,7 +122,7 @@ Image select
 
 #. Read ``variant`` to learn the running image.
 #. Write 0x5EB00000 plus the other variant's code (0x5EB00001 to go to the pulse image, 0x5EB00000 to go back) to ``image_select``, alone in its request. Any other value, including the running variant's own code, does nothing.
-#. The response arrives. The unit then pulls PROGRAMN low for 1.27 us and reconfigures. It answers nothing until the new image runs, and every session and the event buffer are lost.
+#. The response arrives. The unit then pulls PROGRAMN low for 1.27 us and reconfigures. It answers nothing until the new image runs, and every session and the event buffer are lost. A retry of the write after the reboot finds no session and gets status 3.
 #. Open a new session, from a new source port, and read ``variant``. A code equal to the request is a successful switch. The waveform code with the golden flag set means that the pulse image failed to load and the unit fell back to the golden image.
 
 The new image starts disarmed with every setting at its reset value. Its token counter restarts with the image, so a source port of the earlier image must not be used again, because a late datagram of that port could carry a token that the new image hands out again.
