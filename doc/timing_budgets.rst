@@ -1,7 +1,7 @@
 Timing budgets
 ==============
 
-nextpnr times every path inside the device but none through a pin, and it does not time the capture in the IDDRX2F cells from the edge clock. Each external interface therefore has a budget here. A figure marked *assumed* has no measurement or committed data sheet behind it and must be replaced by the fitted part's data sheet value or by a routed delay. Figures without a mark follow from the clocks, the RTL or the formats. Each routed result of ``make pnr`` and ``make seeds`` is to be entered in these budgets, and none has been yet.
+nextpnr times the paths between registers inside the device. It takes no input or output delays at the pins, and it does not time the capture in the IDDRX2F cells from the edge clock (see Clock and reset plan, Edge clocks). Each external interface therefore has a budget here. A figure marked *assumed* has no measurement or committed data sheet behind it and must be replaced by the fitted part's data sheet value or by a routed delay. Figures without a mark follow from the clocks, the RTL or the formats. Each routed result of ``make pnr`` and ``make seeds`` is to be entered in these budgets, and none has been yet.
 
 ADC lanes
 ---------
@@ -211,3 +211,22 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ============================================================= ============== ===========
 
 The FPGA part is 20 or 21 samples. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. The top-level test that measures this path in both images over repeated realignments is not built yet.
+
+Summary
+-------
+
+.. table:: Smallest margin of each interface
+
+   ==================== =========================== ============== ==============================
+   Interface            Tightest path               Margin         Depends most on
+   ==================== =========================== ============== ==============================
+   ADC lanes            eye after training          396 ps (22 %)  IDDRX2F window, drift
+   RGMII receive        setup and hold              0.3 ns         IDDRX1F window, PHY delay
+   RGMII transmit       skew at the PHY             +/- 0.2 ns     PHY tolerance
+   SDRAM                write hold                  0.9 ns         output delays, clock advance
+   configuration flash  MISO setup                  7.5 ns         USRMCLK delay
+   ADC SPI              read data hold              5.7 ns         converter output hold
+   trigger-out          analog input to pin         33.5 ns        ADC pipeline
+   ==================== =========================== ============== ==============================
+
+Every margin rests on assumed figures. None has been checked against a routed design or a data sheet of the fitted parts.
