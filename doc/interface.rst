@@ -15,6 +15,14 @@ The host reaches the unit through IPv4 and UDP on the gigabit port. Register req
    stream ports          21316 (0x5344), both    ``stream_ports``
    ===================== ======================= ==================================
 
+A typical session runs as follows.
+
+#. Open a session from one UDP source port and keep the token of the response.
+#. Read ``magic``, ``variant`` and ``build`` in page 0, and read ``scratch`` (0x12345678) to check the byte order.
+#. Write the stream destination in page 4 and the settings of the variant and channel pages.
+#. Set ``arm`` in page 6. The stream starts with an epoch marker, followed by events.
+#. Clear ``arm`` to stop. Events already admitted are still written and sent.
+
 Register map
 ------------
 
