@@ -50,7 +50,7 @@ module sdram_ctrl #(
   localparam int INIT_CYCLES = (INIT_NS * 1000 + CLOCK_PS - 1) / CLOCK_PS;
 
   // The same part is assumed to give tAC 5.4 ns at CAS latency 3, tOH 2.7 ns, tHZ 5.4 ns,
-  // tIS 1.5 ns and tIH 0.8 ns. With tHZ the last read word holds DQ until 5.4 ns after the
+  // tIS 1.5 ns, tIH 0.8 ns and tRAS(max) 120 us. With tHZ the last read word holds DQ until 5.4 ns after the
   // edge that follows it, so a write may drive DQ only CAS latency plus three cycles after a read.
   localparam int READ_TO_WRITE = CAS_LATENCY + 3;
 
@@ -78,7 +78,7 @@ module sdram_ctrl #(
   state_t state;
   logic [15:0] wait_count;
   logic [3:0] init_refreshes;
-  logic clock_enable;
+  logic clock_enable, halfway;
 
   logic [4:0] rcd_count, ras_count, rc_count, rp_count, wr_count, turn_count;
   logic [11:0] refresh_timer;
@@ -134,6 +134,9 @@ module sdram_ctrl #(
     issue_mode = 1'b0;
     if (!sys_rst)
       case (state)
+        // A reset can leave a row open. Closing every bank halfway through the wait,
+        // once the 100 us a powered-up device needs are over, keeps it within tRAS(max).
+        POWER_UP: issue_precharge = halfway;
         PRECHARGE_ALL: issue_precharge = 1'b1;
         INIT_REFRESH: begin
           issue_refresh = rp_count == 0 && init_refreshes != 0;
@@ -183,12 +186,14 @@ module sdram_ctrl #(
       clock_enable <= 1'b0;
       init_refreshes <= 4'(INIT_REFRESHES);
       init_done <= 1'b0;
+      halfway <= 1'b0;
     end else
       case (state)
         POWER_UP: begin
-          // CKE rises halfway through the wait, which then ends with NOPs at CKE high
-          if (wait_count == 16'(INIT_CYCLES / 2))
+          // CKE rises a quarter into the wait, which then goes on with NOPs at CKE high
+          if (wait_count == 16'(INIT_CYCLES - INIT_CYCLES / 4))
             clock_enable <= 1'b1;
+          halfway <= wait_count == 16'(INIT_CYCLES / 2);
           if (wait_count == 0)
             state <= PRECHARGE_ALL;
           wait_count <= wait_count - 1'b1;
