@@ -58,7 +58,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
      - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples (21 with the later FIFO start). Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). The test of both images over 20 realignments with swept clock phases and an ADC model with its latency: not yet built.
+     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``cross``. The test of both images over 20 realignments with swept clock phases and an ADC model with its latency: not yet built.
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
@@ -88,7 +88,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - During lane training the ADCs send a test pattern and the delays are swept, so the channels see pattern words and misaligned words. The discriminator reports crossings and trigger-out sends false pulses to chained units.
      - major
      - The channels run only after both sides are aligned, the ADCs send normal samples and both capture FIFOs are read. The first 1,024 samples of a run settle the baseline and report nothing, and trigger-out is held low while the channels do not run.
-     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL and top level (trigger-out during training): not yet built.
+     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL: tests/wave/test_discriminator.py compares ``chan_discriminator`` with the model bit for bit, including large pulses during the 1,024 settling samples, none of which may be reported. Trigger-out at the top level during lane training: not yet built.
    * - Case 4
      - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
      - major
