@@ -231,7 +231,7 @@ A request that is rejected (status 1 to 5) executes no operation and carries no 
 Sessions and replay
 ~~~~~~~~~~~~~~~~~~~
 
-The unit keeps one replay entry per source, a source being the IPv4 address and UDP port of a request. An entry holds the session token, the sequence number of the open that created it, the number and the CRC-32 of the payload of the last executed request, and that request's whole response.
+The unit keeps one replay entry per source, a source being the IPv4 address and UDP port of a request. An entry holds the session token, the sequence number of the open that created it, the number and the CRC-32 of the UDP payload of the last executed request, and that request's whole response.
 
 An open request carries no operations and is answered with the entry's token. An open whose sequence number equals the entry's open number returns the same token again and changes nothing in the entry, even after later requests of that session have executed. Any other open creates the entry afresh with a new token, and both its open number and its last number become the open's number. When the table is full, an open from a source without an entry evicts the entry of another source, and that source's next request is refused with status 3.
 
