@@ -19,7 +19,7 @@ A typical session runs as follows.
 
 #. Open a session from one UDP source port and keep the token of the response.
 #. Read ``magic``, ``variant`` and ``build`` in page 0, and read ``scratch`` (0x12345678) to check the byte order.
-#. Write the stream destination in page 4 and the settings of the variant and channel pages.
+#. Write the stream destination in page 4 and the settings of the variant and channel pages. A new ``fast_length`` takes effect only at the next start of a run, so a host that changes it then writes ``realign`` in page 3.
 #. Set ``arm`` in page 6. The stream starts with an epoch marker, followed by events.
 #. Clear ``arm`` to stop. Events already admitted are still written and sent.
 
@@ -182,6 +182,8 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - The read returns the written value. A setting reaches its far domain within two copy round trips of the write.
    * - two settings written in one request during a run
      - Each register changes in its far domain in one step, but two registers can take effect at different samples. The order is free. A host that needs them together disarms first.
+   * - ``fast_length`` written during a run
+     - The channel keeps its moving-sum length until the run ends. The new value takes effect at the next start of a run, after a realign command, a soft reset of capture or processing, or a clock loss.
    * - a setting written while its domain is in reset
      - The write succeeds with status 0, reads back at once and is copied at the release, before the channels run again.
    * - a status read while the sample clock is lost
