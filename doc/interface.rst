@@ -81,8 +81,8 @@ Every operation ends with an operation status.
    1      bus timeout. No page ended the access within 4,096 ``sys_clk`` cycles (40.96 us). A read
           returns zero, a write has no effect, and ``bus_errors`` (page 0) counts
           it, saturating at 0xFFFFFFFF.
-   2      peer in reset. A status read of a domain that is held in reset ends at once, returns zero
-          and is not counted as a timeout.
+   2      peer in reset. A status read of a domain that is held in reset ends at once and is not
+          counted as a timeout. Its data word carries no value and is ignored.
    ====== =========================================================================================
 
 The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp and mismatch registers of page 6, the admission counts of page 8 and the status registers of the channel pages) and of the capture domains (``left_lane``, ``left_latency`` and their right counterparts in page 3). A read that is waiting when its domain enters reset ends at that moment with status 2. When the sample clock stops, the supervisor holds the processing domain within two monitor windows (2,048 cycles), so a read waiting on the stopped domain ends with status 2 before the timeout.
@@ -97,7 +97,7 @@ Requests and responses use the formats of Data formats (section Register protoco
 Execution
 ~~~~~~~~~
 
-The unit executes one request at a time, in the order in which requests arrive. The operations of a request execute in list order, each ending before the next begins, and no operation of another request runs between them. A burst read reads consecutive word addresses and may cross into the next page. Its single status word holds the first non-zero status of its words, and every word is returned (zero for a word that timed out or met a domain in reset).
+The unit executes one request at a time, in the order in which requests arrive. The operations of a request execute in list order, each ending before the next begins, and no operation of another request runs between them. A burst read reads consecutive word addresses and may cross into the next page. Its single status word holds the first non-zero status of its words, and a data word is returned for every address (zero for a word that timed out, no value for a word that met a domain in reset).
 
 A request's results are its status words and data words. A request whose results would exceed 364 words is refused whole with request status 2, so every response fits one 1,472-byte payload. Requests refused with status 1 to 5 execute nothing, carry no results and change no replay state.
 
