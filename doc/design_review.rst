@@ -95,4 +95,4 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A status read of a domain held in reset ends at once with operation status 2 and is not counted. A setting write always succeeds and is copied at the release. Only accesses that no page ends count as bus timeouts.
      - Not yet built: the top-level test of a status read, a setting write and a read in the first cycle after the release, while the sample clock is lost.
 
-Severity is critical when the case loses or corrupts data or makes the product unusable, major when a requirement is missed in a case that can be reached in operation, and minor when the case gives a clear error instead of a result.
+Severity is critical when the case loses or corrupts data or makes the product unusable, major when a requirement is missed in a case that can be reached in operation, and minor when only an unusual request is affected and the host can avoid it.

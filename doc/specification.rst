@@ -178,9 +178,10 @@ The estimates are the specification's, neither padded nor cut. The shell takes 1
                                                              pulse histograms
    MULT18X18D    156     16 (10 %)         96 (62 %)         1 or 6
    EHXPLLL       4       2                 2
+   user I/O      205     160 (78 %)        160 (78 %)
    ============= ======= ================= ================= =====================
 
-Each waveform channel holds 2 x 4,096 x 18 bits, which is 8 DP16KD of 1,024 x 18. Each pulse channel holds two delay lines of 1,024 x 18 and a histogram of 2,048 x 32 bits in 4 DP16KD, and list mode merges into 8 more.
+The plan's estimate of about 165 user I/O is replaced by the 160 balls of the pin plan. Each waveform channel holds 2 x 4,096 x 18 bits, which is 8 DP16KD of 1,024 x 18. Each pulse channel holds two delay lines of 1,024 x 18 and a histogram of 2,048 x 32 bits in 4 DP16KD, and list mode merges into 8 more.
 
 I/O per side
 ~~~~~~~~~~~~
