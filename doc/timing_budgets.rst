@@ -29,7 +29,7 @@ The margin is +/- 198 ps about the trained sampling point. Drift beyond it shows
 RGMII receive
 -------------
 
-The PHY sends RXD and RX_CTL on both edges of the 125 MHz RXC, 4 ns per half period. It is assumed to add its internal receive delay, so that the clock edge lies inside the data eye at the pins. The unit captures every input with IDDRX1F clocked by RXC through its PCLK ball and the primary clock tree, with no DELAYF.
+The PHY sends RXD and RX_CTL on both edges of the 125 MHz RXC, 4 ns per half period. It is assumed to add its internal receive delay, so that the clock edge lies inside the data eye at the pins. The unit does not set that delay itself. It comes from the PHY's straps or from a host write over MDIO (page 4). The unit captures every input with IDDRX1F clocked by RXC through its PCLK ball and the primary clock tree, with no DELAYF.
 
 .. table:: RGMII receive, per edge
 
