@@ -327,7 +327,7 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          epoch.
    ===== =================================================================================
 
-A loss at any later step returns to step 1. The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
+A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz and the lane training of about 0.7 ms per side, both sides at once. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
 
 Image select and flash
 ----------------------
