@@ -1,0 +1,226 @@
+"""Scenarios for variant_core in its waveform variant, with the model's expected records."""
+import os
+import pathlib
+from dataclasses import dataclass, field, replace
+
+from simlib import SimError, run
+from snowpack_model import CoincidenceSettings, DiscriminatorSettings, WaveformSettings
+from snowpack_model.common import to_unsigned
+from snowpack_model.discriminator import discriminate
+from snowpack_model.formats import WaveformEvent
+from snowpack_model.testbench import expected_waveform_words, write_vectors
+from wavelib import build_core, workdir
+
+GLOBAL = 0x4000
+CHANNEL = 0x8000
+PAGE = 0x800
+
+# a fault planted in the expectation, to see each comparison fail once
+FAULT = os.environ.get("WAVE_FAULT", "")
+
+
+class Readout:
+    """releases of an in-order builder that starts an event when every record of it is full, in samples"""
+
+    def __init__(self, delay, hold=None):
+        self.fixed, self.per_word = delay
+        self.free_at = hold or 0
+
+    def schedule(self, n, records):
+        start = max([self.free_at] + [end for end, words in records.values()]) + self.fixed
+        result = {}
+        for channel in sorted(records):
+            start += self.per_word * records[channel][1]
+            result[channel] = int(start) + 1
+        self.free_at = start
+        return result
+
+
+def setting_writes(discriminator, waveform, coincidence):
+    lines = [f"write {GLOBAL + 0x00:04x} {coincidence.coinc_mask:08x}",
+             f"write {GLOBAL + 0x04:04x} {coincidence.multiplicity:08x}",
+             f"write {GLOBAL + 0x08:04x} {coincidence.window:08x}",
+             f"write {GLOBAL + 0x0C:04x} {coincidence.readout_mask | coincidence.readout_self << 16:08x}"]
+    for channel in range(16):
+        base = CHANNEL + PAGE * channel
+        d, w = discriminator[channel], waveform[channel]
+        lines += [f"write {base + 0x00:04x} {d.polarity:08x}",
+                  f"write {base + 0x04:04x} {d.fast_length:08x}",
+                  f"write {base + 0x08:04x} {d.bl_shift:08x}",
+                  f"write {base + 0x0C:04x} {d.holdoff:08x}",
+                  f"write {base + 0x10:04x} {to_unsigned(d.threshold, 16):08x}",
+                  f"write {base + 0x14:04x} {w.record_length:08x}",
+                  f"write {base + 0x18:04x} {w.pretrigger:08x}",
+                  f"write {base + 0x1C:04x} {w.cfd_fraction << 8 | w.cfd_delay:08x}",
+                  f"write {base + 0x20:04x} {w.zs_enable << 31 | w.zs_threshold:08x}"]
+    return lines
+
+
+def setting_reads(discriminator, waveform, coincidence):
+    return [line.replace("write", "read", 1) for line in setting_writes(discriminator, waveform, coincidence)]
+
+
+def per_channel(item):
+    return list(item) if isinstance(item, (list, tuple)) else [item] * 16
+
+
+@dataclass
+class Run:
+    name: str
+    samples: list
+    discriminator: object
+    waveform: object
+    coincidence: CoincidenceSettings
+    arm: int = 0
+    hold: int = None
+    refuse: tuple = ()
+    delays: tuple = ((1, 0.5), (400, 4.0))
+    expected: object = None
+    directory: pathlib.Path = None
+
+    def __post_init__(self):
+        self.discriminator = per_channel(self.discriminator)
+        self.waveform = per_channel(self.waveform)
+
+    def model(self, delay, planted=""):
+        waveform = self.waveform
+        if planted == "pretrigger":
+            waveform = [replace(w, pretrigger=max(0, w.pretrigger - 2)) for w in waveform]
+        elif planted == "zero_suppression":
+            waveform = [replace(w, zs_enable=1 - w.zs_enable) for w in waveform]
+        elif planted == "cfd":
+            waveform = [replace(w, cfd_fraction=(w.cfd_fraction + 16) % 256) for w in waveform]
+        coincidence = self.coincidence
+        if planted == "window":
+            coincidence = replace(coincidence, window=max(1, coincidence.window - 2))
+        return expected_waveform_words(self.samples, self.discriminator, waveform, coincidence, self.arm,
+                                       Readout(delay, self.hold))
+
+    def prepare(self, folder):
+        results = [self.model(delay) for delay in self.delays]
+        first = results[0]
+        for other in results[1:]:
+            if other.words != first.words or other.lost != first.lost:
+                raise AssertionError(f"{self.name}: the expected events depend on the readout time")
+        if first.pending:
+            raise AssertionError(f"{self.name}: {first.pending} events do not complete inside the run")
+        self.expected = self.model(self.delays[0], FAULT) if FAULT else first
+        self.directory = write_vectors(folder / self.name, self.samples, first,
+                                       {"discriminator": self.discriminator, "waveform": self.waveform,
+                                        "coincidence": self.coincidence}, self.arm)
+        return self.expected
+
+    def crossings(self):
+        return [len(discriminate(self.samples[c], self.discriminator[c]).crosses()) for c in range(16)]
+
+
+@dataclass
+class Scenario:
+    name: str
+    runs: list
+    ready: int = 100
+    proc_reset_between: bool = False
+    train: int = 0
+    extra: list = field(default_factory=list)
+
+
+def script(scenario, folder):
+    lines = [f"ready {scenario.ready}"]
+    base = 0
+    for index, item in enumerate(scenario.runs):
+        item.prepare(folder)
+        if index and scenario.proc_reset_between:
+            lines += ["proc_reset 20", "wait 400"]
+            lines += setting_reads(item.discriminator, item.waveform, item.coincidence)
+        else:
+            lines += setting_writes(item.discriminator, item.waveform, item.coincidence)
+        lines += [f"write {GLOBAL + 0x10:04x} 00000001"]
+        lines += [f"write {CHANNEL + PAGE * c + 0x24:04x} 00000001" for c in range(16)]
+        lines += ["wait 300"]
+        if scenario.train:
+            lines += [f"train {scenario.train}"]
+        for request in item.refuse:
+            lines.append(f"refuse {base + request}")
+        if item.hold is not None:
+            lines.append(f"hold {item.hold}")
+        lines += [f"mark {item.name}", f"play {item.directory} {len(item.samples[0])} {item.arm}", "idle 400000"]
+        admitted = len(item.expected.records)
+        refused = len(item.refuse)
+        lines += [f"read {GLOBAL + 0x14:04x} {admitted:08x}", f"read {GLOBAL + 0x18:04x} {item.expected.lost:08x}"]
+        if not scenario.proc_reset_between:
+            written = sum(len(r.expected.records) - len(r.refuse) for r in scenario.runs[:index + 1])
+            refusals = sum(len(r.refuse) for r in scenario.runs[:index + 1])
+            lines += [f"read {GLOBAL + 0x20:04x} {written:08x}", f"read {GLOBAL + 0x24:04x} {refusals:08x}"]
+        lines += [f"read {CHANNEL + PAGE * c + 0x44:04x} {count:08x}" for c, count in enumerate(item.crossings())]
+        base += admitted
+    lines += scenario.extra
+    path = folder / f"{scenario.name}.txt"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def parse_log(path):
+    records, refused, marks, current = [], [], [], None
+    for line in path.read_text().split("\n"):
+        if not line:
+            continue
+        word = line.split()
+        if word[0] == "grant":
+            current = []
+            records.append((int(word[1]), current))
+        elif word[0] == "refuse":
+            refused.append(int(word[1]))
+        elif word[0] in ("abort", "mark"):
+            marks.append(line)
+        else:
+            current.append(int(word[0], 16))
+    return records, refused, marks
+
+
+def describe(words):
+    try:
+        event, length = WaveformEvent.decode(words)
+        return (f"event {event.number} at {event.timestamp}, set {event.readout_set:04x}, "
+                f"{len(words)} words")
+    except Exception as error:
+        return f"{len(words)} words that do not decode ({error})"
+
+
+def first_difference(got, want):
+    for index, (a, b) in enumerate(zip(got, want)):
+        if a != b:
+            return f"word {index}: {a:08x}, model {b:08x}"
+    return f"lengths {len(got)} and {len(want)}"
+
+
+def run_scenario(scenario, folder=None):
+    folder = folder or workdir(scenario.name)
+    binary = build_core()
+    path = script(scenario, folder)
+    log = folder / f"{scenario.name}_received.txt"
+    try:
+        text = run(binary, [f"script={path}", f"log={log}"], timeout=600)
+        failure = None
+    except SimError as error:
+        text, failure = "", str(error)
+    records, refused, marks = parse_log(log)
+
+    expected = []
+    for item in scenario.runs:
+        skip = set(item.refuse)
+        expected += [words for index, words in enumerate(item.expected.records) if index not in skip]
+    problems = []
+    for index, (size, words) in enumerate(records):
+        if len(words) != size:
+            problems.append(f"record {index}: granted {size} words, received {len(words)}")
+    if len(records) != len(expected):
+        problems.append(f"{len(records)} records written, the model expects {len(expected)}")
+    for index, ((size, words), want) in enumerate(zip(records, expected)):
+        if words != want:
+            problems.append(f"record {index} ({describe(words)}) differs from the model ({describe(want)}) at "
+                            f"{first_difference(words, want)}")
+    if failure:
+        problems.insert(0, failure)
+    if problems:
+        raise AssertionError("\n".join(problems[:16]))
+    return records, refused, text
