@@ -89,6 +89,16 @@ module wave_registers
     return value < low ? low : (value > high ? high : value);
   endfunction
 
+  logic [3:0]  shift_value;
+  logic [12:0] length_value;
+  logic [12:0] pretrigger_value;
+  logic [3:0]  delay_value;
+
+  assign shift_value      = 4'(limit(32'(vpg_wdata[3:0]), 4, 15));
+  assign length_value     = 13'(limit(32'({vpg_wdata[12:1], 1'b0}), 2, 4096));
+  assign pretrigger_value = 13'(limit(32'(vpg_wdata[12:0]), 0, 4096));
+  assign delay_value      = 4'(limit(32'(vpg_wdata[3:0]), 1, 15));
+
   always_ff @(posedge clk)
     if (rst) begin
       coinc_mask    <= WAVE_COINC_MASK_RESET[15:0];
@@ -128,15 +138,15 @@ module wave_registers
         case (offset)
           WAVE_CHANNEL_POLARITY:      polarity[channel]      <= vpg_wdata[0];
           WAVE_CHANNEL_FAST_LENGTH:   fast_length[channel]   <= vpg_wdata[1:0];
-          WAVE_CHANNEL_BL_SHIFT:      bl_shift[channel]      <= 4'(limit(32'(vpg_wdata[3:0]), 4, 15));
+          WAVE_CHANNEL_BL_SHIFT:      bl_shift[channel]      <= shift_value;
           WAVE_CHANNEL_HOLDOFF:       holdoff[channel]       <= vpg_wdata[11:0];
           WAVE_CHANNEL_THRESHOLD:     threshold[channel]     <= vpg_wdata[15:0];
           WAVE_CHANNEL_RECORD_LENGTH:
-            record_length[channel] <= 13'(limit(32'({vpg_wdata[12:1], 1'b0}), 2, 4096));
+            record_length[channel] <= length_value;
           WAVE_CHANNEL_PRETRIGGER:
-            pretrigger[channel]    <= 13'(limit(32'(vpg_wdata[12:0]), 0, 4096));
+            pretrigger[channel]    <= pretrigger_value;
           WAVE_CHANNEL_CFD: begin
-            cfd_delay[channel]    <= 4'(limit(32'(vpg_wdata[3:0]), 1, 15));
+            cfd_delay[channel]    <= delay_value;
             cfd_fraction[channel] <= vpg_wdata[15:8];
           end
           WAVE_CHANNEL_ZERO_SUPPRESSION: begin
@@ -147,6 +157,63 @@ module wave_registers
           default: ;
         endcase
     end
+
+  // Channel settings are read back from copies in distributed RAM, which is far
+  // smaller than a 16-way select of the registers. A copy counts only once it
+  // has been written, until then the reset value is read.
+  localparam int COPIES = 9;
+
+  logic [0:0]             polarity_copy   [16];
+  logic [1:0]             fast_copy       [16];
+  logic [3:0]             shift_copy      [16];
+  logic [11:0]            holdoff_copy    [16];
+  logic [15:0]            threshold_copy  [16];
+  logic [12:0]            length_copy     [16];
+  logic [12:0]            pretrigger_copy [16];
+  logic [11:0]            cfd_copy        [16];
+  logic [15:0]            zs_copy         [16];
+  logic [15:0][COPIES-1:0] written;
+  logic                   channel_write;
+  logic [COPIES-1:0]      copy_select;
+
+  assign channel_write = local_access && vpg_write && channel_page;
+
+  always_comb begin
+    copy_select = '0;
+    case (offset)
+      WAVE_CHANNEL_POLARITY:         copy_select[0] = 1'b1;
+      WAVE_CHANNEL_FAST_LENGTH:      copy_select[1] = 1'b1;
+      WAVE_CHANNEL_BL_SHIFT:         copy_select[2] = 1'b1;
+      WAVE_CHANNEL_HOLDOFF:          copy_select[3] = 1'b1;
+      WAVE_CHANNEL_THRESHOLD:        copy_select[4] = 1'b1;
+      WAVE_CHANNEL_RECORD_LENGTH:    copy_select[5] = 1'b1;
+      WAVE_CHANNEL_PRETRIGGER:       copy_select[6] = 1'b1;
+      WAVE_CHANNEL_CFD:              copy_select[7] = 1'b1;
+      WAVE_CHANNEL_ZERO_SUPPRESSION: copy_select[8] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (channel_write) begin
+      if (copy_select[0]) polarity_copy[channel]   <= vpg_wdata[0];
+      if (copy_select[1]) fast_copy[channel]       <= vpg_wdata[1:0];
+      if (copy_select[2]) shift_copy[channel]      <= shift_value;
+      if (copy_select[3]) holdoff_copy[channel]    <= vpg_wdata[11:0];
+      if (copy_select[4]) threshold_copy[channel]  <= vpg_wdata[15:0];
+      if (copy_select[5]) length_copy[channel]     <= length_value;
+      if (copy_select[6]) pretrigger_copy[channel] <= pretrigger_value;
+      if (copy_select[7]) cfd_copy[channel]        <= {vpg_wdata[15:8], delay_value};
+      if (copy_select[8]) zs_copy[channel]         <= {vpg_wdata[31], vpg_wdata[14:0]};
+    end
+
+  always_ff @(posedge clk)
+    if (rst)                written          <= '0;
+    else if (channel_write) written[channel] <= written[channel] | copy_select;
+
+  logic [COPIES-1:0] known;
+
+  assign known = written[channel];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -171,15 +238,26 @@ module wave_registers
           endcase
         else if (channel_page)
           case (offset)
-            WAVE_CHANNEL_POLARITY:         local_data <= 32'(polarity[channel]);
-            WAVE_CHANNEL_FAST_LENGTH:      local_data <= 32'(fast_length[channel]);
-            WAVE_CHANNEL_BL_SHIFT:         local_data <= 32'(bl_shift[channel]);
-            WAVE_CHANNEL_HOLDOFF:          local_data <= 32'(holdoff[channel]);
-            WAVE_CHANNEL_THRESHOLD:        local_data <= 32'(threshold[channel]);
-            WAVE_CHANNEL_RECORD_LENGTH:    local_data <= 32'(record_length[channel]);
-            WAVE_CHANNEL_PRETRIGGER:       local_data <= 32'(pretrigger[channel]);
-            WAVE_CHANNEL_CFD:              local_data <= {16'd0, cfd_fraction[channel], 4'd0, cfd_delay[channel]};
-            WAVE_CHANNEL_ZERO_SUPPRESSION: local_data <= {zs_enable[channel], 16'd0, zs_threshold[channel]};
+            WAVE_CHANNEL_POLARITY:
+              local_data <= known[0] ? 32'(polarity_copy[channel]) : WAVE_CHANNEL_POLARITY_RESET;
+            WAVE_CHANNEL_FAST_LENGTH:
+              local_data <= known[1] ? 32'(fast_copy[channel]) : WAVE_CHANNEL_FAST_LENGTH_RESET;
+            WAVE_CHANNEL_BL_SHIFT:
+              local_data <= known[2] ? 32'(shift_copy[channel]) : WAVE_CHANNEL_BL_SHIFT_RESET;
+            WAVE_CHANNEL_HOLDOFF:
+              local_data <= known[3] ? 32'(holdoff_copy[channel]) : WAVE_CHANNEL_HOLDOFF_RESET;
+            WAVE_CHANNEL_THRESHOLD:
+              local_data <= known[4] ? 32'(threshold_copy[channel]) : WAVE_CHANNEL_THRESHOLD_RESET;
+            WAVE_CHANNEL_RECORD_LENGTH:
+              local_data <= known[5] ? 32'(length_copy[channel]) : WAVE_CHANNEL_RECORD_LENGTH_RESET;
+            WAVE_CHANNEL_PRETRIGGER:
+              local_data <= known[6] ? 32'(pretrigger_copy[channel]) : WAVE_CHANNEL_PRETRIGGER_RESET;
+            WAVE_CHANNEL_CFD:
+              local_data <= known[7] ? {16'd0, cfd_copy[channel][11:4], 4'd0, cfd_copy[channel][3:0]}
+                                     : WAVE_CHANNEL_CFD_RESET;
+            WAVE_CHANNEL_ZERO_SUPPRESSION:
+              local_data <= known[8] ? {zs_copy[channel][15], 16'd0, zs_copy[channel][14:0]}
+                                     : WAVE_CHANNEL_ZERO_SUPPRESSION_RESET;
             default: ;
           endcase
       end
