@@ -112,8 +112,6 @@ module lane_control (
   logic [35:0] report;
   logic        report_valid;
   logic [35:0] report_data;
-  logic [6:0]  selected_taps [32];
-  logic [2:0]  selected_slip [32];
 
   for (genvar i = 0; i < 5; i++) begin : select_to_cap
     sync_bit select_bit (.clk(cap_clk), .d(lane_select[i]), .q(cap_select[i]));
@@ -137,24 +135,26 @@ module lane_control (
         cap_generation <= next_generation;
     end
 
-  always_comb
-    for (int i = 0; i < 32; i++) begin
-      selected_taps[i] = i < LANES ? taps[7*i +: 7] : '0;
-      selected_slip[i] = i < LANES ? slips[3*i +: 3] : '0;
-    end
-
+  // the lane fields pass two register stages of multiplexer, with the
+  // selection beside them
+  logic [9:0] group_fields [8];
+  logic [4:0] group_select;
   logic [4:0] report_select;
-  logic [6:0] report_taps;
-  logic [2:0] report_slips;
+  logic [9:0] report_fields;
 
   always_ff @(posedge cap_clk) begin
-    report_select <= cap_select;
-    report_taps   <= selected_taps[cap_select];
-    report_slips  <= selected_slip[cap_select];
+    for (int g = 0; g < 8; g++) begin
+      group_fields[g] <= '0;
+      for (int j = 0; j < 4; j++)
+        if (4 * g + j < LANES && cap_select[1:0] == 2'(j))
+          group_fields[g] <= {taps[7*(4*g+j) +: 7], slips[3*(4*g+j) +: 3]};
+    end
+    group_select  <= cap_select;
+    report_fields <= group_fields[group_select[4:2]];
+    report_select <= group_select;
   end
 
-  assign report = {train_done, train_aligned, cap_generation, train_ok, report_select,
-                   report_taps, report_slips};
+  assign report = {train_done, train_aligned, cap_generation, train_ok, report_select, report_fields};
 
   toggle_xfer #(.W(36)) to_sys (
     .src_clk(cap_clk), .src_rst(cap_rst), .src_valid(1'b1), .src_data(report),

@@ -126,9 +126,11 @@ module lane_trainer #(
   // lane settings have a single registered write port each, and are cleared
   // one cycle after the reset to keep the reset net out of their paths
   logic clear_all;
+  logic all_ok;
 
   always_ff @(posedge clk) begin
     clear_all <= rst;
+    all_ok    <= &lane_ok;
     center    <= best_length == '0 ? '0 : best_end - (((best_length - 7'd1) << STEP_LOG2) >> 1);
   end
 
@@ -358,12 +360,16 @@ module lane_trainer #(
             else                       state <= LOAD;
           end
 
+          // all_ok follows lane_ok one cycle late
           FINISH: begin
-            if (overriding)
+            wait_count <= wait_count + 1'b1;
+            if (overriding && wait_count == '0)
               lane_ok <= lane_ok | selected;
-            aligned <= overriding ? &(lane_ok | selected) : &lane_ok;
-            done    <= 1'b1;
-            state   <= IDLE;
+            if (wait_count == 5'd2) begin
+              aligned <= all_ok;
+              done    <= 1'b1;
+              state   <= IDLE;
+            end
           end
 
           default: state <= IDLE;
