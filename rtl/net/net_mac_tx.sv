@@ -25,6 +25,7 @@ module net_mac_tx
   state_t                state;
   logic                  from_control;
   logic [3:0]            step;
+  logic                  sent;
   logic [10:0]           count;
   logic [1:0]            index;
   logic [FIFO_WIDTH-1:0] word;
@@ -63,7 +64,9 @@ module net_mac_tx
       rd_en = 1'b1;
   end
 
-  assign release_frame = state == FCS && step == 4'd3;
+  // A frame is released, and a control frame reported as gone, once its last
+  // FCS byte has passed the output registers and the DDR cells.
+  assign release_frame = state == GAP && step == 4'd4 && sent;
 
   // arbitration happens only here, between frames, with control frames first
   always_ff @(posedge clk)
@@ -74,6 +77,7 @@ module net_mac_tx
       stage_crc    <= 1'b0;
       stage_fcs    <= 1'b0;
       step         <= '0;
+      sent         <= 1'b0;
     end else begin
       stage_valid <= 1'b0;
       stage_crc   <= 1'b0;
@@ -83,6 +87,7 @@ module net_mac_tx
         IDLE: begin
           step  <= '0;
           count <= '0;
+          sent  <= 1'b0;
           if (control_available) begin
             from_control <= 1'b1;
             state        <= PREAMBLE;
@@ -133,6 +138,7 @@ module net_mac_tx
           step        <= step + 1'b1;
           if (step == 4'd3) begin
             step  <= '0;
+            sent  <= 1'b1;
             state <= GAP;
           end
         end
