@@ -88,6 +88,9 @@ module net_control
   logic [8:0]  payload_words;
   logic        udp_short;
   logic [8:0]  payload_index;
+  logic        operation_valid;
+  logic [31:0] operation_word;
+  logic [8:0]  operation_position;
   logic [31:0] crc;
   logic        expect_data;
   logic        malformed;
@@ -274,42 +277,47 @@ module net_control
         complete <= 1'b1;
 
       // register request
-      if (index >= 9'd11 && payload_index < payload_words) begin
+      if (index >= 9'd11 && payload_index < payload_words)
         payload_index <= payload_index + 1'b1;
-        case (payload_index)
-          9'd0: begin
-            request_flags <= data[7:0];
-            if (data[31:8] != {REQUEST_MAGIC, VERSION})
-              malformed <= 1'b1;
-          end
-          9'd1: request_token <= data;
-          9'd2: request_sequence <= data;
-          default:
-            if (expect_data)
-              expect_data <= 1'b0;
-            else begin
-              operations <= operations + 1'b1;
-              if (data[1:0] != 2'b00 || data[31:30] == 2'd3 || (data[31:30] == 2'd2 && data[29:16] == '0))
-                malformed <= 1'b1;
-              if (data[31:30] == 2'd1)
-                expect_data <= 1'b1;
-              if (!too_long) begin
-                case (data[31:30])
-                  2'd0:    results <= results + 16'd2;
-                  2'd1:    results <= results + 16'd1;
-                  default: results <= results + 16'd1 + 16'(data[29:16]);
-                endcase
-              end
-            end
-        endcase
-      end
-
-      if (results > 16'(PAYLOAD_WORDS))
-        too_long <= 1'b1;
     end
 
-    if (state == DECIDE && results > 16'(PAYLOAD_WORDS))
+    // request words are scanned one cycle after the parse
+    operation_valid    <= state == PARSE && data_valid && !data_last && index >= 9'd11
+                          && payload_index < payload_words;
+    operation_word     <= data;
+    operation_position <= payload_index;
+
+    if (operation_valid)
+      case (operation_position)
+        9'd0: begin
+          request_flags <= operation_word[7:0];
+          if (operation_word[31:8] != {REQUEST_MAGIC, VERSION})
+            malformed <= 1'b1;
+        end
+        9'd1: request_token <= operation_word;
+        9'd2: request_sequence <= operation_word;
+        default:
+          if (expect_data)
+            expect_data <= 1'b0;
+          else begin
+            operations <= operations + 1'b1;
+            if (operation_word[1:0] != 2'b00 || operation_word[31:30] == 2'd3
+                || (operation_word[31:30] == 2'd2 && operation_word[29:16] == '0))
+              malformed <= 1'b1;
+            if (operation_word[31:30] == 2'd1)
+              expect_data <= 1'b1;
+            if (!too_long)
+              case (operation_word[31:30])
+                2'd0:    results <= results + 16'd2;
+                2'd1:    results <= results + 16'd1;
+                default: results <= results + 16'd1 + 16'(operation_word[29:16]);
+              endcase
+          end
+      endcase
+
+    if (state != IDLE && results > 16'(PAYLOAD_WORDS))
       too_long <= 1'b1;
+
   end
 
   // classification
