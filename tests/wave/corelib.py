@@ -110,6 +110,9 @@ class Run:
                                         "coincidence": self.coincidence}, self.arm)
         return self.expected
 
+    def expected_events(self):
+        return [WaveformEvent.decode(words)[0] for words in self.expected.records]
+
     def crossings(self):
         return [len(discriminate(self.samples[c], self.discriminator[c]).crosses()) for c in range(16)]
 
@@ -147,10 +150,8 @@ def script(scenario, folder):
         admitted = len(item.expected.records)
         refused = len(item.refuse)
         lines += [f"read {GLOBAL + 0x14:04x} {admitted:08x}", f"read {GLOBAL + 0x18:04x} {item.expected.lost:08x}"]
-        if not scenario.proc_reset_between:
-            written = sum(len(r.expected.records) - len(r.refuse) for r in scenario.runs[:index + 1])
-            refusals = sum(len(r.refuse) for r in scenario.runs[:index + 1])
-            lines += [f"read {GLOBAL + 0x20:04x} {written:08x}", f"read {GLOBAL + 0x24:04x} {refusals:08x}"]
+        lines += [f"read {GLOBAL + 0x20:04x} {admitted - refused:08x}", f"read {GLOBAL + 0x24:04x} {refused:08x}",
+                  f"read {GLOBAL + 0x28:04x} 00000000", f"read {GLOBAL + 0x1C:04x} 00000000"]
         lines += [f"read {CHANNEL + PAGE * c + 0x44:04x} {count:08x}" for c, count in enumerate(item.crossings())]
         base += admitted
     lines += scenario.extra

@@ -14,7 +14,11 @@ def square(count, starts, height=500, width=4, base=0):
     return samples
 
 
-def independent_run(name, seed, rounds, ready):
+RESET_COINCIDENCE = CoincidenceSettings(coinc_mask=0x7FFF, multiplicity=1, window=10, readout_mask=0x5A5A,
+                                        readout_self=1)
+
+
+def independent_run(name, seed, rounds, ready, coincidence=None, pulse_seed=None):
     """every channel triggers alone in turn, each event read out before the next trigger"""
     rng = random.Random(seed)
     lengths = [2, 16, 64, 250, 512, 1024, 2048, 4096]
@@ -30,6 +34,7 @@ def independent_run(name, seed, rounds, ready):
         waveform.append(WaveformSettings(record_length=length, pretrigger=[0, length // 4, length, 1][c % 4],
                                          cfd_delay=1 + (c + seed) % 15, cfd_fraction=[0, 64, 128, 255][c % 4],
                                          zs_enable=int(c % 3 == 0), zs_threshold=(300 if c % 2 else 2000) * (c % 3 == 0)))
+    rng = random.Random(pulse_seed or seed)
     times = [[] for _ in range(16)]
     t = 1800
     for k in range(rounds):
@@ -41,12 +46,122 @@ def independent_run(name, seed, rounds, ready):
     count = t + 500
     samples = [pulses(count, times[c], seed * 100 + c, amplitude=amplitude[c], rise=shape[c][0], decay=shape[c][1],
                       baseline=shape[c][2], noise=0.0, polarity=discriminator[c].polarity) for c in range(16)]
-    return Run(name, samples, discriminator, waveform,
-               CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=10, readout_self=1), arm=700)
+    coincidence = coincidence or CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=10, readout_self=1)
+    return Run(name, samples, discriminator, waveform, coincidence, arm=700)
 
 
 def test_independent_channels():
     # every channel triggers alone, with its own record, pretrigger, cfd and suppression
     run = independent_run("independent", 5, 2, 70)
     records, refused, text = run_scenario(Scenario("independent", [run], ready=70))
+    assert len(records) == 32
+
+
+def test_coincidence_and_readout_sets():
+    count = 26000
+    waveform = WaveformSettings(record_length=64, pretrigger=16, cfd_delay=2, cfd_fraction=128)
+    starts = {c: [] for c in range(16)}
+    # three of the masked channels inside the window
+    for c, n in ((0, 2000), (1, 2003), (2, 2009)):
+        starts[c].append(n)
+    # the first cross leaves the window at its edge, a fourth channel completes the set
+    for c, n in ((3, 7000), (4, 7005), (5, 7010), (6, 7012)):
+        starts[c].append(n)
+    # channels outside the mask neither fire nor take part
+    for c, n in ((8, 12000), (0, 12001), (1, 12002), (9, 12003), (10, 12004)):
+        starts[c].append(n)
+    # every countdown is cleared after a fire
+    for c, n in ((0, 17000), (1, 17001), (2, 17002), (3, 17004), (4, 17005), (5, 17006)):
+        starts[c].append(n)
+    samples = [square(count, starts[c]) for c in range(16)]
+    selfish = Run("coincidence_self", samples, SQUARE, waveform,
+                  CoincidenceSettings(coinc_mask=0x00FF, multiplicity=3, window=10, readout_self=1), arm=500)
+
+    # fixed readout set, crosses before the window give no CFD time
+    starts = {c: [] for c in range(16)}
+    for c, n in ((4, 3000), (12, 3003), (5, 3020), (13, 3025), (7, 9000), (15, 9001), (6, 14000), (14, 14007)):
+        starts[c].append(n)
+    samples = [square(count, starts[c], height=300 + 40 * c) for c in range(16)]
+    fixed = Run("coincidence_fixed", samples, SQUARE, waveform,
+                CoincidenceSettings(coinc_mask=0xF0F0, multiplicity=2, window=6, readout_mask=0x3C3C,
+                                    readout_self=0), arm=800)
+    records, refused, text = run_scenario(Scenario("coincidence", [selfish, fixed], ready=90))
+    sets = [r.readout_set for r in selfish.expected_events()] + [r.readout_set for r in fixed.expected_events()]
+    assert sets == [0x0007, 0x0070, 0x0007, 0x0038, 0x3C3C, 0x3C3C]
+    assert selfish.expected.lost == 0 and fixed.expected.lost == 1
+
+
+def test_r2_pretrigger_needs_new_samples():
+    # two pulses 1,000 samples apart at the largest pretrigger, then triggers on either side of the limit
+    count = 14000
+    samples = quiet(count)
+    samples[0] = pulses(count, [5000.0, 6000.0, 9200.0], 1)
+    discriminator = DiscriminatorSettings(fast_length=2, bl_shift=6, holdoff=32, threshold=150)
+    waveform = WaveformSettings(record_length=4096, pretrigger=4096, cfd_delay=3, cfd_fraction=96)
+    model_case = Run("r2_model", samples, discriminator, waveform, CoincidenceSettings(coinc_mask=1, window=8))
+
+    samples = quiet(count)
+    samples[1] = square(count, [5000, 9095, 9100])
+    samples[2] = square(count, [5000, 9096])
+    limit = Run("r2_limit", samples, SQUARE, waveform, CoincidenceSettings(coinc_mask=0x6, window=1))
+    records, refused, text = run_scenario(Scenario("r2", [model_case, limit], ready=100))
+    assert [(e.timestamp // 100, e.readout_set) for e in model_case.expected_events()] == [(50, 1), (92, 1)]
+    assert model_case.expected.lost == 1
+    assert [(e.timestamp, e.readout_set) for e in limit.expected_events()] == [(5000, 6), (9096, 4), (9100, 2)]
+    assert limit.expected.lost == 1
+    assert all(len(words) == 4 + 3 + 2048 or len(words) == 4 + 2 * (3 + 2048) for size, words in records)
+
+
+def test_r6_busy_channel_loses_the_whole_event():
+    # channel 15 is still taking post-trigger samples when the next two coincidences fire
+    count = 14000
+    samples = [pulses(count, [2000.0 + c, 2600.0 + c, 3200.0 + c, 7000.0 + c], 10 + c) for c in range(16)]
+    discriminator = DiscriminatorSettings(fast_length=1, bl_shift=6, holdoff=32, threshold=150)
+    short = WaveformSettings(record_length=256, pretrigger=64, zs_enable=1, zs_threshold=40)
+    long = WaveformSettings(record_length=4096, pretrigger=64, zs_enable=1, zs_threshold=40)
+    busy = Run("r6_post", samples, discriminator, [short] * 15 + [long],
+               CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=8, window=16, readout_mask=0xFFFF,
+                                   readout_self=0), arm=100)
+
+    # both buffers of every channel wait for the event buffer, which grants nothing until sample 5000
+    count = 24000
+    samples = [pulses(count, [2000.0, 2600.0, 3200.0, 23000.0 - 600], 60 + c, amplitude=500.0 + 50 * c)
+               for c in range(16)]
+    full = Run("r6_full", samples, discriminator, short,
+               CoincidenceSettings(coinc_mask=0x0001, multiplicity=1, window=4, readout_mask=0xFFFF,
+                                   readout_self=0), arm=100, hold=5000)
+    records, refused, text = run_scenario(Scenario("r6", [busy, full], ready=80))
+    assert busy.expected.lost >= 2 and len(busy.expected.records) >= 2
+    assert full.expected.lost == 1 and len(full.expected.records) == 3
+    assert all(e.readout_set == 0xFFFF for e in busy.expected_events() + full.expected_events())
+
+
+def test_refused_events_leave_a_gap_in_the_numbers():
+    run = independent_run("refused", 9, 1, 100)
+    run.refuse = (1, 3, 4)
+    records, refused, text = run_scenario(Scenario("refused", [run], ready=100))
+    numbers = [(words[1]) for size, words in records]
+    admitted = len(run.expected.records)
+    assert admitted >= 12 and numbers == [n for n in range(admitted) if n not in (1, 3, 4)]
+    assert len(refused) == 3
+
+
+def test_r10_settings_survive_a_processing_reset():
+    first = independent_run("r10_before", 11, 1, 100, coincidence=RESET_COINCIDENCE)
+    second = independent_run("r10_after", 11, 1, 100, coincidence=RESET_COINCIDENCE, pulse_seed=12)
+    records, refused, text = run_scenario(Scenario("r10", [first, second], ready=85, proc_reset_between=True))
+    assert len(second.expected.records) == 15
+
+
+def test_nothing_before_the_baseline_settles():
+    # training words with run low, then large pulses inside the first 1,024 samples of the run
+    count = 9000
+    samples = [pulses(count, [100.0 + c, 500.0, 950.0 + 3 * c, 1500.0 + 250 * c, 6000.0 + c], 80 + c,
+                      amplitude=3000.0, decay=20.0) for c in range(16)]
+    discriminator = DiscriminatorSettings(fast_length=0, bl_shift=5, holdoff=16, threshold=200)
+    run = Run("settle", samples, discriminator, WaveformSettings(record_length=32, pretrigger=8),
+              CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=2, readout_self=1), arm=0)
+    records, refused, text = run_scenario(Scenario("settle", [run], ready=100, train=3000))
+    assert all(e.timestamp >= 1024 for e in run.expected_events())
+    assert max(max(channel[:1024]) for channel in samples) > 1500
     assert len(records) == 32

@@ -1,4 +1,6 @@
 """Stimulus, model runs and builds shared by the waveform tests."""
+import contextlib
+import fcntl
 import pathlib
 import random
 
@@ -20,17 +22,32 @@ def wave_sources(folder=None):
             + [rtl / "waveform" / name for name in WAVE] + [rtl / "variant" / "variant_core.sv"])
 
 
+@contextlib.contextmanager
+def build_lock(name):
+    """simlib builds into one folder per content key, so parallel workers take turns"""
+    path = WORK / "locks" / (name.replace("/", "_") + ".lock")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        try:
+            yield
+        finally:
+            fcntl.flock(handle, fcntl.LOCK_UN)
+
+
 def build_discriminator(folder=None):
     rtl = pathlib.Path(folder) if folder else ROOT / "rtl"
     sources = [rtl / "chan" / "chan_discriminator.sv", HERE / "tb_discriminator.sv"]
     name = "test_wave/discriminator" + ("_mutant" if folder else "")
-    return verilator_build(name, "tb_discriminator", sources, flags=["--timescale", "1ns/1ps"])
+    with build_lock(name):
+        return verilator_build(name, "tb_discriminator", sources, flags=["--timescale", "1ns/1ps"])
 
 
 def build_core(folder=None):
     sources = wave_sources(folder) + [HERE / "producer_sink.sv", HERE / "tb_wave_core.sv"]
     name = "test_wave/core" + ("_mutant" if folder else "")
-    return verilator_build(name, "tb_wave_core", sources, flags=["--timescale", "1ns/1ps"])
+    with build_lock(name):
+        return verilator_build(name, "tb_wave_core", sources, flags=["--timescale", "1ns/1ps"])
 
 
 def workdir(name):
