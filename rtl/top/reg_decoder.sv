@@ -35,34 +35,17 @@ module reg_decoder #(
 
   localparam int CW = $clog2(TIMEOUT);
 
-  logic [4:0]    page;
+  // The access is registered on its way to the pages and on its way back, so
+  // the bus spans the die in two flop-to-flop hops. The bridge sees rb_ready
+  // two cycles after the page ends, the timeout still counts from rb_valid.
+  logic          active;
+  logic          shell;
   logic [2:0]    slot;
   logic [CW-1:0] elapsed;
-  logic          expire;
-  logic          shell;
   logic          ended;
   logic          error;
   logic [31:0]   data;
-
-  assign page   = rb_addr[13:9];
-  assign slot   = rb_addr[11:9];
-  assign shell  = page < 5'd8;
-  assign expire = rb_valid && elapsed == CW'(TIMEOUT - 1);
-
-  // page select, dropped in the cycle of a timeout
-  always_comb begin
-    pg_valid = '0;
-    if (rb_valid && shell && !expire)
-      pg_valid[slot] = 1'b1;
-  end
-
-  assign vpg_valid = rb_valid && !shell && !expire;
-  assign pg_write  = rb_write;
-  assign pg_addr   = rb_addr[8:0];
-  assign pg_wdata  = rb_wdata;
-  assign vpg_write = rb_write;
-  assign vpg_addr  = rb_addr;
-  assign vpg_wdata = rb_wdata;
+  logic          expire;
 
   always_comb begin
     if (shell) begin
@@ -76,26 +59,59 @@ module reg_decoder #(
     end
   end
 
-  // a page that ends in the cycle of the timeout wins, since it has already acted
-  logic timeout;
+  assign expire = elapsed == CW'(TIMEOUT - 3);
 
-  assign timeout   = expire && !ended;
-  assign rb_ready  = rb_valid && (expire || ended);
-  assign rb_status = timeout ? 2'd1 : (error ? 2'd2 : 2'd0);
-  assign rb_rdata  = timeout ? 32'h0 : data;
-
-  // timeout and its saturating count
   always_ff @(posedge clk)
     if (rst) begin
+      active     <= 1'b0;
+      shell      <= 1'b1;
+      slot       <= '0;
       elapsed    <= '0;
+      pg_valid   <= '0;
+      pg_write   <= 1'b0;
+      pg_addr    <= '0;
+      pg_wdata   <= '0;
+      vpg_valid  <= 1'b0;
+      vpg_write  <= 1'b0;
+      vpg_addr   <= '0;
+      vpg_wdata  <= '0;
+      rb_ready   <= 1'b0;
+      rb_status  <= '0;
+      rb_rdata   <= '0;
       bus_errors <= '0;
     end else begin
-      if (!rb_valid || rb_ready)
-        elapsed <= '0;
-      else
+      rb_ready <= 1'b0;
+
+      if (!active && rb_valid && !rb_ready) begin
+        // page select from address bits 15 to 11
+        active    <= 1'b1;
+        elapsed   <= '0;
+        shell     <= rb_addr[13:12] == 2'b00;
+        slot      <= rb_addr[11:9];
+        pg_write  <= rb_write;
+        pg_addr   <= rb_addr[8:0];
+        pg_wdata  <= rb_wdata;
+        vpg_write <= rb_write;
+        vpg_addr  <= rb_addr;
+        vpg_wdata <= rb_wdata;
+        if (rb_addr[13:12] == 2'b00)
+          pg_valid[rb_addr[11:9]] <= 1'b1;
+        else
+          vpg_valid <= 1'b1;
+      end else if (active) begin
         elapsed <= elapsed + 1'b1;
-      if (timeout && bus_errors != 32'hFFFF_FFFF)
-        bus_errors <= bus_errors + 1'b1;
+        // a page that ends in the cycle of the timeout wins, since it has already acted
+        if (ended || expire) begin
+          active    <= 1'b0;
+          pg_valid  <= '0;
+          vpg_valid <= 1'b0;
+          rb_ready  <= 1'b1;
+          rb_status <= ended ? (error ? 2'd2 : 2'd0) : 2'd1;
+          rb_rdata  <= ended ? data : 32'h0;
+          if (!ended && bus_errors != 32'hFFFF_FFFF)
+            bus_errors <= bus_errors + 1'b1;
+        end
+      end
     end
 
 endmodule
