@@ -23,7 +23,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Record and pretrigger at 4,096 samples. A trigger at sample 0 freezes buffer A, and a trigger at sample 1,000 freezes buffer B, which holds only 1,000 new samples, so its record carries 3,096 samples of B's previous record. About 4 % of events at 800 random triggers/s.
      - critical
      - A channel accepts a trigger only when its live buffer holds at least the pretrigger length of samples written since it went live. Otherwise the trigger is lost and counted.
-     - Model: ``test_r2_no_stale_sample``, ``test_pretrigger_counts_only_samples_since_live`` and ``test_second_trigger_at_full_pretrigger_is_lost`` (model/tests). RTL against the model with two pulses 1,000 samples apart at full pretrigger: not yet built.
+     - Model: ``test_r2_no_stale_sample``, ``test_pretrigger_counts_only_samples_since_live`` and ``test_second_trigger_at_full_pretrigger_is_lost`` (model/tests). RTL: ``test_r2_pretrigger_needs_new_samples`` (tests/wave) runs ``variant_core`` against the model with two pulses 1,000 samples apart at full pretrigger, every sample compared, and triggers on either side of the limit.
    * - R3
      - A reset of one side of a crossing invents or loses transfers. The processing reset turns a buffer-ready toggle from 1 to 0, and ``sys_clk`` sees a record that does not exist. A register write that timed out leaves the toggle at odd parity and executes after the release with other data.
      - critical
@@ -43,7 +43,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical
      - An event is admitted only when every channel of its readout set can take a whole record, otherwise it is lost whole and counted. The builder reads one word of two samples per cycle and its writes go ahead of stream reads. Loss under random arrivals cannot reach zero with two buffers, so it is computed and recorded beside the periodic figure, which is zero.
-     - Model: ``test_r6_whole_event_admission`` and ``test_periodic_triggers_lose_nothing_with_the_drain_estimate`` (model/tests). Reference model figures, waveform loss at 800 triggers/s: periodic 0 of 100,000, random 8.39 % at a drain of 470 us. The long Verilator run with random coincident triggers that checks whole events and written plus lost equal to offered: not yet built.
+     - Model: ``test_r6_whole_event_admission`` and ``test_periodic_triggers_lose_nothing_with_the_drain_estimate`` (model/tests). Reference model figures, waveform loss at 800 triggers/s: periodic 0 of 100,000, random 8.39 % at a drain of 470 us. RTL: ``test_r6_busy_channel_loses_the_whole_event`` (tests/wave) with a channel still taking post-trigger samples and with every buffer held by the event buffer. The long Verilator run with random coincident triggers that checks whole events and written plus lost equal to offered: not yet built.
    * - R7
      - Only the left and right banks have LVDS inputs, so the LVDS sample clock planned for a top bank cannot be placed, and nextpnr rejects a differential input there.
      - critical
@@ -63,7 +63,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
      - Every setting lives in ``sys_clk`` and is copied into ``proc_clk`` continuously and again at every release of its reset.
-     - Not yet built: the top-level test that sets non-default values, drops the sample clock mid-run and compares the read-back and the model after the resume.
+     - RTL: ``test_r10_settings_survive_a_processing_reset`` (tests/wave) runs ``variant_core`` against the model before and after a processing reset with non-default settings. The top-level test that drops the sample clock mid-run and compares the read-back: not yet built.
    * - R11
      - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
      - major
@@ -88,7 +88,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - During lane training the ADCs send a test pattern and the delays are swept, so the channels see pattern words and misaligned words. The discriminator reports crossings and trigger-out sends false pulses to chained units.
      - major
      - The channels run only after both sides are aligned, the ADCs send normal samples and both capture FIFOs are read. The first 1,024 samples of a run settle the baseline and report nothing, and trigger-out is held low while the channels do not run.
-     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL: tests/wave/test_discriminator.py compares ``chan_discriminator`` with the model bit for bit, including large pulses during the 1,024 settling samples, none of which may be reported. Trigger-out at the top level during lane training: not yet built.
+     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL: tests/wave/test_discriminator.py compares ``chan_discriminator`` with the model bit for bit, including large pulses during the 1,024 settling samples, none of which may be reported. ``test_nothing_before_the_baseline_settles`` (tests/wave) feeds training words with ``run`` low and large pulses inside the first 1,024 samples to ``variant_core`` and finds no event before sample 1,024. Trigger-out at the top level during lane training: not yet built.
    * - Case 4
      - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
      - major
