@@ -62,7 +62,6 @@ module net_stream
 
   assign stream_ready = state == DATA && count != 9'(PAYLOAD_WORDS) && !arm_pending && wr_active;
   assign accept       = stream_ready && stream_valid;
-  assign timed_out    = age >= 14'(WAIT_CYCLES);
 
   // record length by type, an unknown type is taken as a one-word record
   always_comb
@@ -166,14 +165,17 @@ module net_stream
           if (index == 5'(FIRST_DATA - 1)) begin
             count        <= '0;
             age          <= '0;
+            timed_out    <= 1'b0;
             first_offset <= 16'hFFFF;
             state        <= DATA;
           end
         end
 
         DATA: begin
+          // the wait is registered, one cycle on 64 us does not matter
           if (count != '0 && !timed_out)
             age <= age + 1'b1;
+          timed_out <= age >= 14'(WAIT_CYCLES);
           if (accept) begin
             count     <= count + 1'b1;
             last_word <= stream_data;
