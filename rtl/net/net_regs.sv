@@ -86,14 +86,9 @@ module net_regs
         default: ;
       endcase
 
-  // counters
-  function automatic logic [31:0] step(input logic [31:0] value, input logic [1:0] amount,
-                                       input logic zero);
-    return zero ? 32'h0 : value + 32'(amount);
-  endfunction
-
+  // counters, the clear shares the synchronous reset of the flops
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst || clear) begin
       rx_frames         <= '0;
       fcs_errors        <= '0;
       rx_dropped        <= '0;
@@ -103,14 +98,14 @@ module net_regs
       for (int i = 0; i < 5; i++)
         requests_rejected[i] <= '0;
     end else begin
-      rx_frames         <= step(rx_frames, {1'b0, count_rx_frame}, clear);
-      fcs_errors        <= step(fcs_errors, {1'b0, count_fcs_error}, clear);
-      rx_dropped        <= step(rx_dropped, {1'b0, count_dropped[0]} + {1'b0, count_dropped[1]}, clear);
-      requests_executed <= step(requests_executed, {1'b0, count_executed}, clear);
-      responses_resent  <= step(responses_resent, {1'b0, count_resent}, clear);
-      stream_packets    <= step(stream_packets, {1'b0, count_stream_packet}, clear);
+      rx_frames         <= rx_frames + 32'(count_rx_frame);
+      fcs_errors        <= fcs_errors + 32'(count_fcs_error);
+      rx_dropped        <= rx_dropped + {30'h0, &count_dropped, ^count_dropped};
+      requests_executed <= requests_executed + 32'(count_executed);
+      responses_resent  <= responses_resent + 32'(count_resent);
+      stream_packets    <= stream_packets + 32'(count_stream_packet);
       for (int i = 0; i < 5; i++)
-        requests_rejected[i] <= step(requests_rejected[i], {1'b0, count_rejected[i]}, clear);
+        requests_rejected[i] <= requests_rejected[i] + 32'(count_rejected[i]);
     end
 
   // read back
