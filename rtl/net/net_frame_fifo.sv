@@ -187,13 +187,9 @@ module net_frame_fifo #(
   logic [S:0] committed_sync [2];
   logic [S:0] committed_read;
   logic [S:0] released_plus;
-  logic [N-1:0] rd_target;
-  logic [N-1:0] rd_target_plus;
 
   assign committed_read = from_gray(committed_sync[1]);
   assign released_plus  = released + 1'b1;
-  assign rd_target      = rd_mark ? rd_after : rd_end;
-  assign rd_target_plus = rd_mark ? rd_after_plus : rd_end_plus;
 
   // registered, and cleared by a release in the same cycle
   always_ff @(posedge rd_clk)
@@ -218,7 +214,8 @@ module net_frame_fifo #(
       committed_sync[1] <= committed_sync[0];
 
       // the frame ends after the word shown on rd_data when rd_mark is given,
-      // so a reader may fetch ahead of the last word
+      // so a reader may fetch ahead of the last word, and it is released in
+      // a later cycle
       if (rd_en) begin
         rd_after      <= rd_pointer_plus;
         rd_after_plus <= rd_pointer_plus + 1'b1;
@@ -229,10 +226,10 @@ module net_frame_fifo #(
       end
 
       if (rd_release) begin
-        rd_pointer      <= rd_target;
-        rd_pointer_plus <= rd_target_plus;
-        rd_start        <= rd_target;
-        rd_start_plus   <= rd_target_plus;
+        rd_pointer      <= rd_end;
+        rd_pointer_plus <= rd_end_plus;
+        rd_start        <= rd_end;
+        rd_start_plus   <= rd_end_plus;
         released        <= released_plus;
         released_gray   <= to_gray(released_plus);
       end else if (rd_rewind) begin

@@ -8,12 +8,14 @@ module net_mac_tx
   input  logic                  control_available,
   output logic                  control_rd_en,
   input  logic [FIFO_WIDTH-1:0] control_rd_data,
+  output logic                  control_mark,
   output logic                  control_release,
 
   input  logic                  stream_active,
   input  logic                  stream_available,
   output logic                  stream_rd_en,
   input  logic [FIFO_WIDTH-1:0] stream_rd_data,
+  output logic                  stream_mark,
   output logic                  stream_release,
 
   output logic                  tx_valid,
@@ -38,6 +40,7 @@ module net_mac_tx
 
   logic                  rd_en;
   logic                  release_frame;
+  logic                  mark_frame;
   logic [FIFO_WIDTH-1:0] rd_data;
   logic                  active;
   logic [7:0]            data_byte;
@@ -55,6 +58,8 @@ module net_mac_tx
   assign stream_rd_en    = state == IDLE ? ~control_available & stream_available : rd_en & ~from_control;
   assign control_release = release_frame & from_control;
   assign stream_release  = release_frame & ~from_control;
+  assign control_mark    = mark_frame & from_control;
+  assign stream_mark     = mark_frame & ~from_control;
 
   always_comb begin
     rd_en = 1'b0;
@@ -67,6 +72,7 @@ module net_mac_tx
   // A frame is released, and a control frame reported as gone, once its last
   // FCS byte has passed the output registers and the DDR cells.
   assign release_frame = state == GAP && step == 4'd4 && sent;
+  assign mark_frame    = state == FCS && step == 4'd0;
 
   // arbitration happens only here, between frames, with control frames first
   always_ff @(posedge clk)

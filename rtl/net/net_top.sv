@@ -249,11 +249,13 @@ module net_top
   logic                  tx_control_available;
   logic                  tx_control_rd_en;
   logic [FIFO_WIDTH-1:0] tx_control_rd_data;
+  logic                  tx_control_mark;
   logic                  tx_control_release;
   logic                  tx_stream_active;
   logic                  tx_stream_available;
   logic                  tx_stream_rd_en;
   logic [FIFO_WIDTH-1:0] tx_stream_rd_data;
+  logic                  tx_stream_mark;
   logic                  tx_stream_release;
   logic                  tx_valid;
   logic [7:0]            tx_byte;
@@ -266,7 +268,7 @@ module net_top
     .wr_full(), .wr_free(), .wr_consumed(control_consumed), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_control_active),
     .rd_available(tx_control_available), .rd_en(tx_control_rd_en), .rd_data(tx_control_rd_data),
-    .rd_mark(tx_control_release), .rd_rewind(1'b0), .rd_release(tx_control_release)
+    .rd_mark(tx_control_mark), .rd_rewind(1'b0), .rd_release(tx_control_release)
   );
 
   net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(10), .SLOTS_LOG2(2)) stream_fifo (
@@ -277,17 +279,17 @@ module net_top
     .wr_full(stream_full), .wr_free(stream_free), .wr_consumed(), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_stream_active),
     .rd_available(tx_stream_available), .rd_en(tx_stream_rd_en), .rd_data(tx_stream_rd_data),
-    .rd_mark(tx_stream_release), .rd_rewind(1'b0), .rd_release(tx_stream_release)
+    .rd_mark(tx_stream_mark), .rd_rewind(1'b0), .rd_release(tx_stream_release)
   );
 
   net_mac_tx mac_tx (
     .clk(eth_tx_clk), .rst(eth_tx_rst),
     .control_active(tx_control_active), .control_available(tx_control_available),
     .control_rd_en(tx_control_rd_en), .control_rd_data(tx_control_rd_data),
-    .control_release(tx_control_release),
+    .control_mark(tx_control_mark), .control_release(tx_control_release),
     .stream_active(tx_stream_active), .stream_available(tx_stream_available),
     .stream_rd_en(tx_stream_rd_en), .stream_rd_data(tx_stream_rd_data),
-    .stream_release(tx_stream_release),
+    .stream_mark(tx_stream_mark), .stream_release(tx_stream_release),
     .tx_valid(tx_valid), .tx_byte(tx_byte)
   );
 
