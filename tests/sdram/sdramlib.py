@@ -1,6 +1,7 @@
 """Scripts, builds and stream checks for the event buffer tests."""
 import contextlib
 import fcntl
+import os
 import pathlib
 import random
 
@@ -50,6 +51,7 @@ def sources(rtl=None):
 
 
 def build(rtl=None):
+    rtl = rtl or os.environ.get("SHELL_TEST_RTL")
     name = "test_shell/sdram_dma" + ("_copy" if rtl else "")
     with build_lock(name):
         return verilator_build(name, "tb_sdram_dma", sources(rtl), params={"RING_LOG2": RING_LOG2},
