@@ -49,7 +49,6 @@ module wave_builder (
   logic [15:0] unreleased;
   logic [23:0] event_words;
   logic [23:0] words_left;
-  logic [3:0]  size_channel;
   logic [1:0]  header_index;
   logic        abort_pending;
 
@@ -168,7 +167,6 @@ module wave_builder (
       unreleased      <= '0;
       event_words     <= '0;
       words_left      <= '0;
-      size_channel    <= '0;
       header_index    <= '0;
       abort_pending   <= 1'b0;
       reading         <= 1'b0;
@@ -221,22 +219,22 @@ module wave_builder (
           if (stop) begin
             state <= IDLE;
           end else if ((record_ready | ~event_set) == '1) begin
-            state        <= SIZE;
-            size_channel <= '0;
-            event_words  <= 24'd4;
+            state       <= SIZE;
+            event_words <= 24'd4;
           end
 
-        SIZE: begin
-          if (event_set[size_channel])
-            event_words <= event_words + 24'(record_words[size_channel]);
-          size_channel <= size_channel + 1'b1;
+        // sizes of the readout set, lowest channel first
+        SIZE:
           if (stop) begin
             state <= IDLE;
-          end else if (size_channel == 4'd15) begin
+          end else if (unread != '0) begin
+            event_words <= event_words + 24'(record_words[lowest_index]);
+            unread      <= unread & ~lowest_unread;
+          end else begin
+            unread   <= event_set;
             state    <= REQUEST;
             prod_req <= 1'b1;
           end
-        end
 
         REQUEST: begin
           words_left   <= event_words;
@@ -306,7 +304,7 @@ module wave_builder (
   assign finished = (state == HEADER || state == RECORDS) && !stop && last_word;
   assign refusal  = state == REQUEST && !prod_grant && prod_refuse;
   assign abandon  = prod_abort;
-  assign check    = state == SIZE && event_set[size_channel] && !record_match[size_channel];
+  assign check    = state == SIZE && unread != '0 && !record_match[lowest_index];
 
   always_ff @(posedge clk)
     if (rst) begin
