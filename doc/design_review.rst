@@ -28,12 +28,12 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A reset of one side of a crossing invents or loses transfers. The processing reset turns a buffer-ready toggle from 1 to 0, and ``sys_clk`` sees a record that does not exist. A register write that timed out leaves the toggle at odd parity and executes after the release with other data.
      - critical
      - Every crossing holds its far end in reset while its near end is in reset and releases both with equal toggles and empty pointers. The ``sys_clk`` side answers an error at once while the far end is in reset.
-     - Not yet built: the top-level test that stops the sample clock mid-readout with a toggle at 1 and a register write pending, then checks that no event lies between the abort and the epoch marker and that the first read returns its own register, repeated for every soft reset.
+     - ``test_crossings_with_resets_and_drift`` (tests/common) runs ``toggle_xfer``, ``settings_copy``, ``status_bridge`` and both FIFOs under drifting clocks with resets of either side alone, against scoreboards. ``test_reset_mid_traffic_and_first_cycle_after_release`` and ``test_request_in_first_cycle_after_reset`` (tests/sdram) reset the event buffer in mid-traffic. The top-level test that stops the sample clock mid-readout with a toggle at 1 and a register write pending, then checks that no event lies between the abort and the epoch marker and that the first read returns its own register, repeated for every soft reset: not yet built.
    * - R4
      - A grant of 128 KiB is aborted after 40 KiB. The epoch marker is granted and committed next, and the commit pointer then covers the partial event.
      - critical
      - An aborted grant is committed as a skip record of the granted length, in order. Its header follows any queued words of the record through the write FIFO, and the commit pointer moves only when a record's last word is in the SDRAM.
-     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. Directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` (tests/cases/protocol) are written but not yet replayed through the RTL. The testbench run that loses the clock mid-event: not yet built.
+     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. ``test_r4_aborted_events_become_skip_records`` and ``test_protocol_case`` (tests/sdram) replay the directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` through ``event_dma`` with an SDRAM model. Known miss: ``test_abort_while_request_waits_behind_another_grant`` fails as expected, because ``event_dma`` forgets an abort that arrives while the request waits behind another producer's grant. The testbench run that loses the clock mid-event: not yet built.
    * - R5
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
@@ -58,7 +58,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
      - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples (21 with the later FIFO start). Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``cross``. The test of both images over 20 realignments with swept clock phases and an ADC model with its latency: not yet built.
+     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``cross``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. The test of both images over 20 realignments with swept clock phases and an ADC model with its latency, measured at the trigger-out pin: not yet built.
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
@@ -68,7 +68,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
      - major
      - The SDRAM clock is forwarded from a PLL output that leads ``sys_clk`` by 2.5 ns, and the interface has a budget (Timing budgets, SDRAM) with read setup 2.7 ns, read hold 2.9 ns and write hold 0.9 ns on assumed figures.
-     - Not yet built: the SDRAM model with tAC and tOH windows, and the routed I/O delays of every seed entered into the budget.
+     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). Known miss: ``test_read_capture_at_cas_latency`` fails as expected, because ``sdram_ctrl`` takes each read word one cycle after the edge that this budget uses. The routed I/O delays of every seed entered into the budget: not yet done.
    * - R12
      - A burst read of a 2 KiB page returns more than 1,472 bytes.
      - minor
@@ -78,7 +78,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical
      - Each side checks every frame word and its capture FIFO fill while running. A wrong frame word, an underflow or an overflow is handled as a clock loss. It is flagged, the event in progress is aborted, the lanes are realigned and a new epoch starts. A slip of one data lane alone leaves the frame word intact and is not detected, which is a stated limit.
-     - Not yet built: the testbench ADC model with bit slips and a short clock dropout, checking the flag, the skip record and the epoch marker.
+     - ``test_bit_slips_are_flagged_and_realigned`` and ``test_lost_clocks_are_flagged_and_realigned`` (tests/capture) drive the converter model with bit slips and a stopped clock and check that each is flagged and the lanes realign. The top-level check of the skip record and the epoch marker that follow: not yet built.
    * - Case 2
      - A copy of a session-open request, delayed in the network, arrives after the session's writes. Under the rule that an open resets the source's sequence state, the late copies of those writes look new and run a second time. An eviction that forgets a source allows the same.
      - critical
