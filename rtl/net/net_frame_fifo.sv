@@ -1,19 +1,20 @@
 module net_frame_fifo #(
   parameter int WIDTH      = 35,
   parameter int DEPTH_LOG2 = 9,
-  parameter int SLOTS_LOG2 = 4
+  parameter int SLOTS_LOG2 = 4,
+  parameter bit INPUT_REGISTER = 1'b1
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst,
   output logic                  wr_active,
-  input  logic                  wr_en,
-  input  logic                  wr_start,
-  input  logic [WIDTH-1:0]      wr_data,
-  input  logic                  wr_poke,
-  input  logic [DEPTH_LOG2-1:0] wr_poke_index,
-  input  logic [WIDTH-1:0]      wr_poke_data,
-  input  logic                  wr_commit,
-  input  logic                  wr_discard,
+  input  logic                  wr_en_in,
+  input  logic                  wr_start_in,
+  input  logic [WIDTH-1:0]      wr_data_in,
+  input  logic                  wr_poke_in,
+  input  logic [DEPTH_LOG2-1:0] wr_poke_index_in,
+  input  logic [WIDTH-1:0]      wr_poke_data_in,
+  input  logic                  wr_commit_in,
+  input  logic                  wr_discard_in,
   output logic                  wr_full,
   output logic [DEPTH_LOG2:0]   wr_free,
   output logic                  wr_consumed,
@@ -68,6 +69,39 @@ module net_frame_fifo #(
   logic [S:0] released_gray;
 
   // write end
+
+  // The writer's controls can pass one register on their way in, which
+  // delays every effect of a write by one cycle and shortens its path.
+  logic                  wr_en;
+  logic                  wr_start;
+  logic [WIDTH-1:0]      wr_data;
+  logic                  wr_poke;
+  logic [DEPTH_LOG2-1:0] wr_poke_index;
+  logic [WIDTH-1:0]      wr_poke_data;
+  logic                  wr_commit;
+  logic                  wr_discard;
+
+  if (INPUT_REGISTER) begin : input_stage
+    always_ff @(posedge wr_clk) begin
+      wr_en         <= wr_en_in & ~wr_hold;
+      wr_start      <= wr_start_in;
+      wr_data       <= wr_data_in;
+      wr_poke       <= wr_poke_in & ~wr_hold;
+      wr_poke_index <= wr_poke_index_in;
+      wr_poke_data  <= wr_poke_data_in;
+      wr_commit     <= wr_commit_in & ~wr_hold;
+      wr_discard    <= wr_discard_in & ~wr_hold;
+    end
+  end else begin : direct
+    assign wr_en         = wr_en_in;
+    assign wr_start      = wr_start_in;
+    assign wr_data       = wr_data_in;
+    assign wr_poke       = wr_poke_in;
+    assign wr_poke_index = wr_poke_index_in;
+    assign wr_poke_data  = wr_poke_data_in;
+    assign wr_commit     = wr_commit_in;
+    assign wr_discard    = wr_discard_in;
+  end
 
   logic [N:0]   wr_pointer;
   logic [N:0]   frame_start;

@@ -116,11 +116,11 @@ module net_top
   assign rx_rd_en  = control_rx_rd_en | bridge_rx_rd_en;
   assign rx_rewind = control_rx_rewind | bridge_rx_rewind;
 
-  net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(9), .SLOTS_LOG2(4)) rx_fifo (
+  net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(9), .SLOTS_LOG2(4), .INPUT_REGISTER(1'b0)) rx_fifo (
     .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_active(),
-    .wr_en(rx_wr_en), .wr_start(rx_wr_start), .wr_data(rx_wr_data),
-    .wr_poke(1'b0), .wr_poke_index('0), .wr_poke_data('0),
-    .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard),
+    .wr_en_in(rx_wr_en), .wr_start_in(rx_wr_start), .wr_data_in(rx_wr_data),
+    .wr_poke_in(1'b0), .wr_poke_index_in('0), .wr_poke_data_in('0),
+    .wr_commit_in(rx_wr_commit), .wr_discard_in(rx_wr_discard),
     .wr_full(), .wr_free(), .wr_consumed(), .wr_dropped(rx_wr_dropped),
     .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_active(rx_active), .rd_available(rx_available),
     .rd_en(rx_rd_en), .rd_data(rx_rd_data), .rd_mark(rx_mark),
@@ -260,11 +260,11 @@ module net_top
   logic                  tx_valid;
   logic [7:0]            tx_byte;
 
-  net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(9), .SLOTS_LOG2(2)) control_fifo (
+  net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(9), .SLOTS_LOG2(1)) control_fifo (
     .wr_clk(sys_clk), .wr_rst(sys_rst), .wr_active(control_active),
-    .wr_en(control_wr_en), .wr_start(control_wr_start), .wr_data(control_wr_data),
-    .wr_poke(1'b0), .wr_poke_index('0), .wr_poke_data('0),
-    .wr_commit(control_wr_commit), .wr_discard(control_wr_discard),
+    .wr_en_in(control_wr_en), .wr_start_in(control_wr_start), .wr_data_in(control_wr_data),
+    .wr_poke_in(1'b0), .wr_poke_index_in('0), .wr_poke_data_in('0),
+    .wr_commit_in(control_wr_commit), .wr_discard_in(control_wr_discard),
     .wr_full(), .wr_free(), .wr_consumed(control_consumed), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_control_active),
     .rd_available(tx_control_available), .rd_en(tx_control_rd_en), .rd_data(tx_control_rd_data),
@@ -273,9 +273,9 @@ module net_top
 
   net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(10), .SLOTS_LOG2(2)) stream_fifo (
     .wr_clk(sys_clk), .wr_rst(sys_rst), .wr_active(stream_active),
-    .wr_en(stream_wr_en), .wr_start(stream_wr_start), .wr_data(stream_wr_data),
-    .wr_poke(stream_poke), .wr_poke_index(stream_poke_index), .wr_poke_data(stream_poke_data),
-    .wr_commit(stream_commit), .wr_discard(stream_discard),
+    .wr_en_in(stream_wr_en), .wr_start_in(stream_wr_start), .wr_data_in(stream_wr_data),
+    .wr_poke_in(stream_poke), .wr_poke_index_in(stream_poke_index), .wr_poke_data_in(stream_poke_data),
+    .wr_commit_in(stream_commit), .wr_discard_in(stream_discard),
     .wr_full(stream_full), .wr_free(stream_free), .wr_consumed(), .wr_dropped(),
     .rd_clk(eth_tx_clk), .rd_rst(eth_tx_rst), .rd_active(tx_stream_active),
     .rd_available(tx_stream_available), .rd_en(tx_stream_rd_en), .rd_data(tx_stream_rd_data),
