@@ -885,7 +885,7 @@ def follow(root, identifier, path, number, out=None):
 def run_command(check, copy, jobs):
     words = check.split()
     if words[0] == "pytest":
-        return [sys.executable, "-m", "pytest", "-q", "-x", "-p", "no:cacheprovider", "-n", str(jobs)] + words[1:]
+        return [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-n", str(jobs)] + words[1:]
     return ["make", "--no-print-directory"] + words[1:]
 
 
