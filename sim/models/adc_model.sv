@@ -94,6 +94,7 @@ module adc_model #(
   logic        spi_drive = 1'b0;
   logic        spi_out = 1'b0;
   logic [7:0]  spi_answer = '0;
+  logic        spi_read = 1'b0;
   int          spi_transfers = 0;
 
   assign sdio = spi_drive ? spi_out : 1'bz;
@@ -103,15 +104,19 @@ module adc_model #(
       $display("note %s: transfer cut after %0d bits", NAME, spi_bits);
     spi_bits = 0;
     spi_drive = 1'b0;
+    spi_read = 1'b0;
   end
 
   always @(posedge sclk) begin
     if (!csb) begin
       shift_in = {shift_in[22:0], sdio === 1'b1};
       spi_bits++;
-      if (spi_bits == 16 && shift_in[15]) spi_answer = read_register(shift_in[12:0]);
+      if (spi_bits == 16) begin
+        spi_read = shift_in[15];
+        if (spi_read) spi_answer = read_register(shift_in[12:0]);
+      end
       if (spi_bits == 24) spi_transfers++;
-      if (spi_bits == 24 && !shift_in[23]) begin
+      if (spi_bits == 24 && !spi_read) begin
         if (shift_in[22:21] != 2'b00)
           $display("note %s: transfer of %0d bytes, only one is taken", NAME, shift_in[22:21] + 1);
         write_register(shift_in[20:8], shift_in[7:0]);
@@ -120,7 +125,7 @@ module adc_model #(
   end
 
   always @(negedge sclk) begin
-    if (!csb && shift_in[15] && spi_bits >= 16 && spi_bits < 24) begin
+    if (!csb && spi_read && spi_bits >= 16 && spi_bits < 24) begin
       spi_drive = 1'b1;
       spi_out = spi_answer[23 - spi_bits];
     end else begin

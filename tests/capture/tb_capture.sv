@@ -371,6 +371,20 @@ module tb_capture #(
     align("power-up", ready);
     confirm("power-up", 3000);
 
+    // direct converter access: a write to both, then a read of each
+    access(1'b1, 12'h000, 32'h0300_1A5C, value, failed);
+    do access(1'b0, 12'h004, 0, value, failed); while (value[0]);
+    for (int chip = 0; chip < (one_side ? 1 : 2); chip++) begin
+      access(1'b1, 12'h000, 32'h8000_1A00 | (32'h0100_0000 << chip), value, failed);
+      do access(1'b0, 12'h004, 0, value, failed); while (value[0]);
+      if (value[15:8] != 8'h5C) fault($sformatf("converter %0d register 0x1A read 0x%02x", chip, value[15:8]));
+      access(1'b1, 12'h000, 32'h8000_0100 | (32'h0100_0000 << chip), value, failed);
+      do access(1'b0, 12'h004, 0, value, failed); while (value[0]);
+      if (value[15:8] != 8'hA5) fault($sformatf("converter %0d chip identifier 0x%02x", chip, value[15:8]));
+    end
+    if (adc_a.spi_transfers != 10 + 3 || (!one_side && adc_b.spi_transfers != 10 + 3))
+      fault($sformatf("spi transfers %0d and %0d", adc_a.spi_transfers, adc_b.spi_transfers));
+
     if (scenario == "slip") begin
       // a bit dropped on the frame lane, then a bit repeated on every lane
       for (int k = 0; k < 2; k++) begin

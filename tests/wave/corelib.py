@@ -74,6 +74,8 @@ class Run:
     arm: int = 0
     hold: int = None
     refuse: tuple = ()
+    base: int = 0
+    reset_at: int = -1
     delays: tuple = ((1, 0.5), (400, 4.0))
     expected: object = None
     directory: pathlib.Path = None
@@ -105,6 +107,11 @@ class Run:
         if first.pending:
             raise AssertionError(f"{self.name}: {first.pending} events do not complete inside the run")
         self.expected = self.model(self.delays[0], FAULT) if FAULT else first
+        if self.base:
+            for words in self.expected.records:
+                stamp = ((words[2] & 0xFFFF) << 32 | words[3]) + self.base & (1 << 48) - 1
+                words[2] = words[2] & 0xFFFF0000 | stamp >> 32
+                words[3] = stamp & 0xFFFFFFFF
         self.directory = write_vectors(folder / self.name, self.samples, first,
                                        {"discriminator": self.discriminator, "waveform": self.waveform,
                                         "coincidence": self.coincidence}, self.arm)
@@ -146,13 +153,21 @@ def script(scenario, folder):
             lines.append(f"refuse {base + request}")
         if item.hold is not None:
             lines.append(f"hold {item.hold}")
-        lines += [f"mark {item.name}", f"play {item.directory} {len(item.samples[0])} {item.arm}", "idle 400000"]
+        lines += [f"mark {item.name}",
+                  f"play {item.directory} {len(item.samples[0])} {item.arm} {item.base:012x} {item.reset_at}",
+                  "idle 400000"]
         admitted = len(item.expected.records)
         refused = len(item.refuse)
-        lines += [f"read {GLOBAL + 0x14:04x} {admitted:08x}", f"read {GLOBAL + 0x18:04x} {item.expected.lost:08x}"]
-        lines += [f"read {GLOBAL + 0x20:04x} {admitted - refused:08x}", f"read {GLOBAL + 0x24:04x} {refused:08x}",
-                  f"read {GLOBAL + 0x28:04x} 00000000", f"read {GLOBAL + 0x1C:04x} 00000000"]
-        lines += [f"read {CHANNEL + PAGE * c + 0x44:04x} {count:08x}" for c, count in enumerate(item.crossings())]
+        if item.reset_at >= 0:
+            # the processing counts restart with the reset and the event in progress is abandoned
+            lines += ["wait 100", f"read {GLOBAL + 0x14:04x} 00000000", f"read {GLOBAL + 0x18:04x} 00000000",
+                      f"read {GLOBAL + 0x20:04x} 00000000", f"read {GLOBAL + 0x28:04x} 00000001",
+                      f"read {GLOBAL + 0x1C:04x} 00000000"]
+        else:
+            lines += [f"read {GLOBAL + 0x14:04x} {admitted:08x}", f"read {GLOBAL + 0x18:04x} {item.expected.lost:08x}",
+                      f"read {GLOBAL + 0x20:04x} {admitted - refused:08x}", f"read {GLOBAL + 0x24:04x} {refused:08x}",
+                      f"read {GLOBAL + 0x28:04x} 00000000", f"read {GLOBAL + 0x1C:04x} 00000000"]
+            lines += [f"read {CHANNEL + PAGE * c + 0x44:04x} {count:08x}" for c, count in enumerate(item.crossings())]
         base += admitted
     lines += scenario.extra
     path = folder / f"{scenario.name}.txt"
@@ -161,6 +176,7 @@ def script(scenario, folder):
 
 
 def parse_log(path):
+    """granted records in order, each with its words and whether it was abandoned"""
     records, refused, marks, current = [], [], [], None
     for line in path.read_text().split("\n"):
         if not line:
@@ -168,14 +184,28 @@ def parse_log(path):
         word = line.split()
         if word[0] == "grant":
             current = []
-            records.append((int(word[1]), current))
+            records.append(Received(int(word[1]), current, marks[-1] if marks else ""))
         elif word[0] == "refuse":
             refused.append(int(word[1]))
-        elif word[0] in ("abort", "mark"):
-            marks.append(line)
+        elif word[0] == "abort":
+            if records:
+                records[-1].aborted = True
+        elif word[0] == "mark":
+            marks.append(word[1])
         else:
             current.append(int(word[0], 16))
     return records, refused, marks
+
+
+@dataclass
+class Received:
+    size: int
+    words: list
+    run: str
+    aborted: bool = False
+
+    def __iter__(self):
+        return iter((self.size, self.words))
 
 
 def describe(words):
@@ -206,22 +236,41 @@ def run_scenario(scenario, folder=None):
         text, failure = "", str(error)
     records, refused, marks = parse_log(log)
 
-    expected = []
+    problems = []
     for item in scenario.runs:
         skip = set(item.refuse)
-        expected += [words for index, words in enumerate(item.expected.records) if index not in skip]
-    problems = []
-    for index, (size, words) in enumerate(records):
-        if len(words) != size:
-            problems.append(f"record {index}: granted {size} words, received {len(words)}")
-    if len(records) != len(expected):
-        problems.append(f"{len(records)} records written, the model expects {len(expected)}")
-    for index, ((size, words), want) in enumerate(zip(records, expected)):
-        if words != want:
-            problems.append(f"record {index} ({describe(words)}) differs from the model ({describe(want)}) at "
-                            f"{first_difference(words, want)}")
+        want = [words for index, words in enumerate(item.expected.records) if index not in skip]
+        got = [r for r in records if r.run == item.name]
+        if item.reset_at >= 0:
+            # a prefix of the model's records, then one abandoned grant
+            complete = [r for r in got if not r.aborted]
+            abandoned = [r for r in got if r.aborted]
+            if len(abandoned) != 1 or got[-1] is not abandoned[0]:
+                problems.append(f"{item.name}: {len(abandoned)} abandoned records, the reset must abandon one, last")
+            if abandoned and len(abandoned[0].words) >= abandoned[0].size:
+                problems.append(f"{item.name}: the abandoned record has all its words")
+            want = want[:len(complete)]
+            got = complete
+        for index, received in enumerate(got):
+            if len(received.words) != received.size:
+                problems.append(f"{item.name} record {index}: granted {received.size} words, received "
+                                f"{len(received.words)}")
+        if len(got) != len(want):
+            problems.append(f"{item.name}: {len(got)} records written, the model expects {len(want)}")
+        for index, (received, words) in enumerate(zip(got, want)):
+            if received.words != words:
+                problems.append(f"{item.name} record {index} ({describe(received.words)}) differs from the model "
+                                f"({describe(words)}) at {first_difference(received.words, words)}")
     if failure:
         problems.insert(0, failure)
     if problems:
         raise AssertionError("\n".join(problems[:16]))
     return records, refused, text
+
+
+def run_registers(name, lines):
+    """register accesses only, no samples"""
+    folder = workdir(name)
+    path = folder / f"{name}.txt"
+    path.write_text("\n".join(lines + ["wait 10"]) + "\n")
+    return run(build_core(), [f"script={path}", f"log={folder / 'received.txt'}", "registers_only"], timeout=120)

@@ -136,7 +136,8 @@ module tb_wave_core;
   int           cross_checked = 0;
   int           cross_seen = 0;
 
-  task automatic play(input string directory, input int count, input int arm);
+  task automatic play(input string directory, input int count, input int arm, input logic [47:0] base,
+                      input int reset_at);
     if (count > MAX_SAMPLES) fault($sformatf("a run of %0d samples is longer than %0d", count, MAX_SAMPLES));
     $readmemh({directory, "/samples.hex"}, bus);
     $readmemh({directory, "/discriminator.hex"}, lanes);
@@ -152,10 +153,20 @@ module tb_wave_core;
       end
       play_index = k;
       if (hold_until >= 0 && k >= hold_until) hold_until = -1;
+      if (k == reset_at) begin
+        // the processing domain is reset in mid-traffic and the run ends with it
+        run = 1'b0;
+        armed_proc = 1'b0;
+        samples = '0;
+        proc_rst = 1'b1;
+        repeat (20) @(negedge proc_clk);
+        proc_rst = 1'b0;
+        break;
+      end
       run        = k < count;
       samples    = k < count ? bus[k] : '0;
       armed_proc = k < count && k >= arm;
-      timestamp  = 48'(k - arm);
+      timestamp  = base + 48'(k - arm);
     end
     play_index = -1;
   endtask
@@ -191,6 +202,7 @@ module tb_wave_core;
     string script_path, log_path, command, text;
     int script;
     int value, count, arm;
+    logic [47:0] base;
     logic [31:0] address, data, answer;
     logic failed;
 
@@ -228,8 +240,8 @@ module tb_wave_core;
         void'($fscanf(script, "%d", value));
         repeat (value) @(posedge sys_clk);
       end else if (command == "play") begin
-        void'($fscanf(script, "%s %d %d", text, count, arm));
-        play(text, count, arm);
+        void'($fscanf(script, "%s %d %d %h %d", text, count, arm, base, value));
+        play(text, count, arm, base, value);
       end else if (command == "idle") begin
         void'($fscanf(script, "%d", value));
         wait_idle(2000, value);
@@ -263,7 +275,7 @@ module tb_wave_core;
     $fclose(sink.log_file);
     $display("requests %0d, granted %0d, refused %0d, aborted %0d, samples with a cross %0d of %0d",
              requests, granted, refusals, aborts, cross_seen, cross_checked);
-    if (cross_checked == 0) fault("no sample was played");
+    if (cross_checked == 0 && !$test$plusargs("registers_only")) fault("no sample was played");
     if (errors == 0 && sink_errors == 0) $display("TEST PASSED");
     else $display("FAIL %0d errors, %0d producer port errors", errors, sink_errors);
     $finish;

@@ -1,8 +1,8 @@
 import random
 
 from snowpack_model import CoincidenceSettings, DiscriminatorSettings, WaveformSettings
-from corelib import Run, Scenario, run_scenario
-from wavelib import pulses, quiet
+from corelib import Run, Scenario, run_registers, run_scenario
+from wavelib import pulses, quiet, workdir
 
 SQUARE = DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=0, threshold=100)
 
@@ -129,7 +129,7 @@ def test_r6_busy_channel_loses_the_whole_event():
                for c in range(16)]
     full = Run("r6_full", samples, discriminator, short,
                CoincidenceSettings(coinc_mask=0x0001, multiplicity=1, window=4, readout_mask=0xFFFF,
-                                   readout_self=0), arm=100, hold=5000)
+                                   readout_self=0), arm=100, hold=5000, base=(1 << 48) - 2500)
     records, refused, text = run_scenario(Scenario("r6", [busy, full], ready=80))
     assert busy.expected.lost >= 2 and len(busy.expected.records) >= 2
     assert full.expected.lost == 1 and len(full.expected.records) == 3
@@ -165,3 +165,38 @@ def test_nothing_before_the_baseline_settles():
     assert all(e.timestamp >= 1024 for e in run.expected_events())
     assert max(max(channel[:1024]) for channel in samples) > 1500
     assert len(records) == 32
+
+
+def test_processing_reset_in_mid_readout():
+    # a full-size event is abandoned by a processing reset while it is read, the next run is whole
+    count = 9000
+    samples = [square(count, [3000], height=400 + 20 * c) for c in range(16)]
+    big = WaveformSettings(record_length=4096, pretrigger=2048, cfd_delay=4, cfd_fraction=200)
+    cut = Run("reset_cut", samples, SQUARE, big,
+              CoincidenceSettings(coinc_mask=0x0001, multiplicity=1, window=4, readout_mask=0xFFFF, readout_self=0),
+              arm=300, reset_at=6800)
+    assert len(cut.prepare(workdir("reset")).records) == 1
+    after = independent_run("reset_after", 13, 1, 100)
+    records, refused, text = run_scenario(Scenario("reset", [cut, after], ready=100))
+    assert [r.aborted for r in records if r.run == "reset_cut"] == [True]
+    assert len(after.expected.records) >= 12
+
+
+def test_register_limits():
+    # written values outside a setting's range are limited as the register descriptions say
+    script = []
+    channel = 0x8000 + 5 * 0x800
+    for offset, written, kept in ((0x004, 0, 1), (0x004, 17, 16), (0x004, 31, 16), (0x008, 0, 1), (0x008, 200, 128),
+                                  (0x008, 129, 128), (0x00C, 0x1FFFF, 0x1FFFF)):
+        script += [f"write {0x4000 + offset:04x} {written:08x}", f"read {0x4000 + offset:04x} {kept:08x}"]
+    for offset, written, kept in ((0x008, 3, 4), (0x008, 0, 4), (0x008, 15, 15), (0x014, 65, 64), (0x014, 1, 2),
+                                  (0x014, 0, 2), (0x014, 5000, 4096), (0x014, 4097, 4096), (0x018, 5000, 4096),
+                                  (0x018, 300, 300), (0x01C, 0x0000FF00, 0x0000FF01), (0x01C, 0x00001210, 0x00001201),
+                                  (0x020, 0xFFFFFFFF, 0x80007FFF), (0x010, 0xFFFF8000, 0x00008000),
+                                  (0x00C, 0xFFFFFFFF, 0x00000FFF), (0x004, 0xFFFFFFFF, 0x00000003)):
+        script += [f"write {channel + offset:04x} {written:08x}", f"read {channel + offset:04x} {kept:08x}"]
+    other = 0x8000 + 6 * 0x800
+    script += [f"read {other + 0x014:04x} 00000400", f"read {other + 0x018:04x} 00000100",
+               f"read {other + 0x01C:04x} 00004004", f"read {other + 0x008:04x} 0000000a",
+               f"read {other + 0x010:04x} 00007fff", f"read {other + 0x020:04x} 00000000"]
+    run_registers("limits", script)
