@@ -898,6 +898,15 @@ class Outcome:
     line: int = 0
 
 
+@dataclass
+class CheckResult:
+    code: int = None
+    summary: str = ""
+    failing: set = field(default_factory=set)
+    passed: int = 0
+    seconds: float = 0.0
+
+
 def run_check(check, copy, jobs, timeout, log):
     command = run_command(check, copy, jobs)
     env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
@@ -906,20 +915,56 @@ def run_check(check, copy, jobs, timeout, log):
         result = subprocess.run(command, cwd=copy, capture_output=True, text=True, timeout=timeout, env=env)
     except subprocess.TimeoutExpired:
         log.write_text(f"{' '.join(command)}\ntimed out after {timeout} s\n")
-        return None, f"timed out after {timeout} s", time.monotonic() - started
-    log.write_text(" ".join(command) + "\n" + result.stdout + result.stderr)
-    tail = [l for l in (result.stdout + result.stderr).splitlines() if l.strip()]
-    summary = tail[-1] if tail else "no output"
-    if command[2] == "pytest" and result.returncode not in (0, 1):
-        return None, f"pytest exit {result.returncode}: {summary}", time.monotonic() - started
-    return result.returncode, summary, time.monotonic() - started
+        return CheckResult(None, f"timed out after {timeout} s", seconds=time.monotonic() - started)
+    text = result.stdout + result.stderr
+    log.write_text(" ".join(command) + "\n" + text)
+    tail = [l for l in text.splitlines() if l.strip()]
+    outcome = CheckResult(result.returncode, tail[-1] if tail else "no output", seconds=time.monotonic() - started)
+    if command[2] == "pytest":
+        outcome.failing = set(re.findall(r"(?m)^(?:FAILED|ERROR) (\S+)", text))
+        passed = re.search(r"(\d+) passed", outcome.summary)
+        outcome.passed = int(passed.group(1)) if passed else 0
+        if result.returncode not in (0, 1):
+            outcome.code = None
+            outcome.summary = f"pytest exit {result.returncode}: {outcome.summary}"
+    return outcome
 
 
 def baseline(root, check, files, jobs, timeout):
     copy = root / WORK / "baseline" / re.sub(r"[^\w]+", "_", check).strip("_")
     copy_tree(root, copy, files)
-    code, summary, seconds = run_check(check, copy, jobs, timeout, copy / "check.log")
-    return code, summary, seconds
+    return run_check(check, copy, jobs, timeout, copy / "check.log")
+
+
+def usable(check, clean):
+    """a baseline can judge a fault when it ran, and for pytest when some tests passed"""
+    if clean.code is None:
+        return False
+    if check.startswith("pytest"):
+        return clean.passed > 0
+    return clean.code == 0
+
+
+def judge(outcome, check, clean, result):
+    if not usable(check, clean):
+        outcome.result = "check cannot run"
+        outcome.detail = f"without the fault: {clean.summary}"
+    elif result.code is None:
+        outcome.result = "check cannot run"
+        outcome.detail = result.summary
+    elif check.startswith("pytest"):
+        new = sorted(result.failing - clean.failing)
+        known = f", {len(clean.failing)} failing without the fault too" if clean.failing else ""
+        if new:
+            outcome.result = "caught"
+            outcome.detail = f"{result.summary}, new: {' '.join(n.split('::')[-1] for n in new)}{known}"
+        else:
+            outcome.result = "survived"
+            outcome.detail = result.summary + known
+    else:
+        outcome.result = "caught" if result.code else "survived"
+        outcome.detail = result.summary
+    return outcome
 
 
 def plant(root, row, files, jobs, timeout):
@@ -929,28 +974,28 @@ def plant(root, row, files, jobs, timeout):
         copy_tree(root, copy, files)
         line, original = apply(copy, row)
     except PlantError as error:
-        return Outcome(row, "cannot apply", str(error))
+        return Outcome(row, "cannot apply", str(error)), None
     if file_kind(row["file"]) == "rtl":
         built, errors = build_gate(copy, row["file"], copy / "gate.log")
         if not built:
             return Outcome(row, "does not build", f"see {copy / 'gate.log'}; mark the row removed with the reason",
-                           time.monotonic() - started, line)
-    code, summary, seconds = run_check(row["check"], copy, jobs, timeout, copy / "check.log")
-    if code is None:
-        return Outcome(row, "check cannot run", summary, time.monotonic() - started, line)
-    return Outcome(row, "caught" if code else "survived", summary, time.monotonic() - started, line)
+                           time.monotonic() - started, line), None
+    result = run_check(row["check"], copy, jobs, timeout, copy / "check.log")
+    return Outcome(row, "", "", time.monotonic() - started, line), result
 
 
-def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, out=None):
+def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, check=None, out=None):
     out = out or sys.stdout
     rows = read_table(root)
+    if check and not identifiers:
+        raise PlantError("another check can only be tried on rows named by id")
     if not rows:
         raise PlantError(f"{TABLE} has no rows")
     if identifiers:
         unknown = set(identifiers) - {r["id"] for r in rows}
         if unknown:
             raise PlantError(f"not in the table: {', '.join(sorted(unknown))}")
-        rows = [r for r in rows if r["id"] in identifiers]
+        rows = [dict(r, check=check or r["check"]) for r in rows if r["id"] in identifiers]
     active = [r for r in rows if r["status"] == "active"]
     files = tree_files(root)
     (root / WORK).mkdir(parents=True, exist_ok=True)
@@ -961,15 +1006,16 @@ def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, out=None):
         planted = [pool.submit(plant, root, row, files, jobs, timeout) for row in active]
         clean = {}
         for check, future in baselines.items():
-            code, summary, seconds = future.result()
-            clean[check] = (code == 0, summary)
-            state = "passes" if code == 0 else "FAILS" if code else "cannot run"
-            print(f"baseline  {check}: {state} without a fault ({summary}, {seconds:.0f} s)", file=out)
+            clean[check] = future.result()
+            result = clean[check]
+            state = "cannot run" if not usable(check, result) else "passes" if result.code == 0 else \
+                f"usable, {len(result.failing)} failing"
+            print(f"baseline  {check}: {state} without a fault ({result.summary}, {result.seconds:.0f} s)",
+                  file=out)
         for future in planted:
-            outcome = future.result()
-            if outcome.result == "caught" and not clean[outcome.row["check"]][0]:
-                outcome.result = "check cannot run"
-                outcome.detail = "the check fails on the tree without the fault, so a failure proves nothing"
+            outcome, result = future.result()
+            if result is not None:
+                judge(outcome, outcome.row["check"], clean[outcome.row["check"]], result)
             outcomes.append(outcome)
     for row in rows:
         if row["status"] != "active":
@@ -1013,6 +1059,7 @@ def main(argv=None):
     running.add_argument("--parallel", type=int, default=3)
     running.add_argument("--jobs", type=int, default=2)
     running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--check", help="try the named rows against another check, leaving the table as it is")
     commands.add_parser("operators")
     arguments = parser.parse_args(argv)
     root = arguments.root.resolve()
@@ -1022,7 +1069,7 @@ def main(argv=None):
         elif arguments.command == "follow":
             follow(root, arguments.id, arguments.file, arguments.line)
         elif arguments.command == "run":
-            return run(root, arguments.ids, arguments.parallel, arguments.jobs, arguments.timeout)
+            return run(root, arguments.ids, arguments.parallel, arguments.jobs, arguments.timeout, arguments.check)
         else:
             for op in OPERATORS.values():
                 print(f"{op.name:20} {op.files:10} {op.text}")

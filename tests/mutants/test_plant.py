@@ -241,14 +241,28 @@ def test_run_fails_when_a_line_is_gone(tmp_path, verilator, capsys):
     assert "f003  cannot apply" in out and "followed by hand" in out
 
 
-def test_run_fails_when_the_check_fails_without_a_fault(tmp_path, verilator, capsys):
+def test_run_counts_only_new_failures(tmp_path, verilator, capsys):
     root = make_tree(tmp_path)
-    plant.append_rows(root, caught_rows())
+    rows = caught_rows()
+    plant.append_rows(root, rows + [row("f004", "rtl/counter.sv", "end else if (enable) begin", "enable_dropped",
+                                        "end else if (1'b1) begin")])
     check = root / "tests" / "check" / "test_check.py"
     check.write_text(check.read_text() + "\n\ndef test_broken():\n    assert False\n")
     assert plant.run(root, parallel=2, jobs=0) == 1
     out = capsys.readouterr().out
-    assert "baseline  pytest tests/check: FAILS" in out
+    assert "baseline  pytest tests/check: usable, 1 failing without a fault" in out
+    assert "f001  caught" in out and "new: test_counter_text, 1 failing without the fault too" in out
+    assert "f004  survived" in out
+
+
+def test_run_fails_when_the_check_cannot_collect(tmp_path, verilator, capsys):
+    root = make_tree(tmp_path)
+    plant.append_rows(root, caught_rows())
+    check = root / "tests" / "check" / "test_check.py"
+    check.write_text("import missing_module\n" + check.read_text())
+    assert plant.run(root, parallel=2, jobs=0) == 1
+    out = capsys.readouterr().out
+    assert "baseline  pytest tests/check: cannot run without a fault" in out
     assert sum(line.startswith("f00") and "check cannot run" in line for line in out.splitlines()) == 3
 
 
