@@ -50,6 +50,8 @@ module wave_builder (
   logic [23:0] event_words;
   logic [23:0] words_left;
   logic [1:0]  header_index;
+  logic        size_valid;
+  logic [11:0] size_words;
   logic        abort_pending;
 
   // channel being read
@@ -168,6 +170,8 @@ module wave_builder (
       event_words     <= '0;
       words_left      <= '0;
       header_index    <= '0;
+      size_valid      <= 1'b0;
+      size_words      <= '0;
       abort_pending   <= 1'b0;
       reading         <= 1'b0;
       read_channel    <= '0;
@@ -203,6 +207,11 @@ module wave_builder (
       if (transfer)
         words_left <= words_left - 1'b1;
 
+      size_valid <= state == SIZE && unread != '0;
+      size_words <= record_words[lowest_index];
+      if (size_valid)
+        event_words <= event_words + 24'(size_words);
+
       case (state)
         IDLE:
           if (!event_empty && !stop) begin
@@ -223,14 +232,13 @@ module wave_builder (
             event_words <= 24'd4;
           end
 
-        // sizes of the readout set, lowest channel first
+        // sizes of the readout set, lowest channel first, added one cycle later
         SIZE:
           if (stop) begin
             state <= IDLE;
           end else if (unread != '0) begin
-            event_words <= event_words + 24'(record_words[lowest_index]);
-            unread      <= unread & ~lowest_unread;
-          end else begin
+            unread <= unread & ~lowest_unread;
+          end else if (!size_valid) begin
             unread   <= event_set;
             state    <= REQUEST;
             prod_req <= 1'b1;
