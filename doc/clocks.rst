@@ -123,11 +123,14 @@ Every crossing uses one of the common modules (see Units and internal interfaces
 * Gray-coded pointers and counters: each bit within the shorter of the two clock periods, so that the destination never samples two changes of the code at once.
 * Distributed RAM of a FIFO, read asynchronously: within one destination period, because a word is written at least two destination cycles before its pointer is seen.
 * Toggle handshakes (``toggle_xfer``, ``settings_copy``, ``status_bridge``): data and toggle within one destination period, because the data are held from before the toggle until the acknowledge.
-* Levels into ``sync_bit`` and asynchronous reset assertion have no bound.
+* Reset coupling: the reset that a crossing hands to its far end reaches the far ``reset_sync`` within one far clock period, so that both ends are held before either toggle or pointer can move.
+* Levels into ``sync_bit`` and the assertion of a domain reset by the supervisor have no bound.
 
 .. csv-table:: Clock crossings
    :file: ../constraints/crossings.csv
    :header-rows: 1
    :widths: 12, 12, 28, 26, 22
 
-A new crossing is one row in ``constraints/crossings.csv``. nextpnr-ecp5 times cross-domain paths but cannot exempt them (its ``set_false_path`` has no effect), so the bounds are checked on the routed result instead. nextpnr reports the worst routed path of every pair of clock domains, and the summary of ``make pnr`` and ``make seeds`` fails a run when a pair is missing from the table or when that path takes longer than the shorter of the two clock periods. That is the tightest of the bounds above, so a pair that passes meets every bound of its crossings. A pair whose worst path is a ``sync_bit`` level or a reset assertion is held to the same limit, which is stricter than needed.
+A new crossing is one row in ``constraints/crossings.csv``. nextpnr-ecp5 times cross-domain paths but cannot exempt them (its ``set_false_path`` has no effect), so the bounds are checked on the routed result instead. nextpnr reports the worst routed path of every pair of clock domains, and the summary of ``make pnr`` and ``make seeds`` fails a run when a pair is missing from the table or when that path takes longer than the shorter of the two clock periods. That is the tightest of the bounds above, so a pair that passes meets every bound of its crossings. A pair whose worst path is a ``sync_bit`` level is held to the same limit, which is stricter than needed.
+
+In a first full-size place and route of an intermediate state of the waveform image (seed 1), 14 pairs appeared. All were within their limit but one, ``proc_clk`` to ``sys_clk`` at 10.50 ns against 10.00 ns, on the reset coupling from ``proc_rst`` into the ``sys_clk`` end of a settings copy in the acquisition page.

@@ -10,7 +10,8 @@ ESTIMATES := constraints/estimates.csv
 SEED := $(shell cat constraints/seed)
 SEEDS := $(SEED) $(shell echo $$(( $(SEED) + 1 )) $$(( $(SEED) + 2 )) $$(( $(SEED) + 3 )))
 DEVICE_OPTIONS := --85k --package CABGA381 --speed 8
-PNR_OPTIONS := $(DEVICE_OPTIONS) --placer static
+# router1 had 238,000 of 256,000 arcs left after 13 minutes on the full design, router2 finished in 8
+PNR_OPTIONS := $(DEVICE_OPTIONS) --placer static --router router2
 ECP5_CELLS := $(FLOW)/ecp5_cells.v
 
 VARIANT_waveform := 0
