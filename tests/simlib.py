@@ -1,4 +1,6 @@
 """Build and run SystemVerilog testbenches from pytest."""
+import contextlib
+import fcntl
 import hashlib
 import os
 import pathlib
@@ -37,6 +39,17 @@ def _digest(paths, extra):
     return digest.hexdigest()[:16]
 
 
+@contextlib.contextmanager
+def _locked(folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / ".lock", "w") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        try:
+            yield
+        finally:
+            fcntl.flock(handle, fcntl.LOCK_UN)
+
+
 def _require(tool):
     if shutil.which(tool) is None:
         raise SimError(f"{tool} is not installed")
@@ -53,9 +66,13 @@ def verilator_build(name, top, sources, defines=(), params=None, includes=(), fl
     key = _digest(sources, (top, tuple(defines), sorted(params.items()), tuple(includes), tuple(flags)))
     out = BUILD / name / key
     binary = out / f"V{top}"
-    if binary.exists():
-        return binary
-    out.mkdir(parents=True, exist_ok=True)
+    with _locked(out):
+        if (out / "built").exists():
+            return binary
+        return _verilate(out, binary, top, sources, defines, params, includes, flags, timeout)
+
+
+def _verilate(out, binary, top, sources, defines, params, includes, flags, timeout):
     cmd = ["verilator", "--binary", "--timing", "-j", "4", "--top-module", top,
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-MULTIDRIVEN",
            "--Mdir", str(out), "-o", f"V{top}", "-O2", "-CFLAGS", "-O1"]
@@ -67,7 +84,8 @@ def verilator_build(name, top, sources, defines=(), params=None, includes=(), fl
     result = subprocess.run(cmd, cwd=out, capture_output=True, text=True, timeout=timeout)
     if result.returncode != 0 or not binary.exists():
         (out / "build.log").write_text(result.stdout + result.stderr)
-        raise SimError(f"verilator build of {name} failed:\n{result.stderr[-6000:]}")
+        raise SimError(f"verilator build in {out} failed:\n{result.stderr[-6000:]}")
+    (out / "built").write_text("")
     return binary
 
 
@@ -78,9 +96,13 @@ def icarus_build(name, top, sources, defines=(), params=None, includes=(), timeo
     key = _digest(sources, (top, tuple(defines), sorted(params.items()), tuple(includes), "icarus"))
     out = BUILD / name / key
     image = out / f"{top}.vvp"
-    if image.exists():
-        return image
-    out.mkdir(parents=True, exist_ok=True)
+    with _locked(out):
+        if (out / "built").exists():
+            return image
+        return _icarus(out, image, top, sources, defines, params, includes, timeout)
+
+
+def _icarus(out, image, top, sources, defines, params, includes, timeout):
     cmd = ["iverilog", "-g2012", "-s", top, "-o", str(image)]
     cmd += [f"-D{d}" for d in defines]
     cmd += [f"-P{top}.{k}={v}" for k, v in params.items()]
@@ -88,7 +110,8 @@ def icarus_build(name, top, sources, defines=(), params=None, includes=(), timeo
     cmd += [str(s) for s in sources]
     result = subprocess.run(cmd, capture_output=True, text=True, timeout=timeout)
     if result.returncode != 0 or not image.exists():
-        raise SimError(f"iverilog build of {name} failed:\n{result.stderr[-6000:]}")
+        raise SimError(f"iverilog build in {out} failed:\n{result.stderr[-6000:]}")
+    (out / "built").write_text("")
     return image
 
 
