@@ -48,7 +48,7 @@ module adc_model #(
     shadow[8'h04] = 8'h0F;
     shadow[8'h05] = 8'h3F;
     shadow[8'h21] = 8'h30;
-    active = shadow;
+    for (int a = 0; a < 256; a++) active[a] = shadow[a];
     for (int c = 0; c < 8; c++) begin
       test_mode[c] = 4'd0;
       test_shadow[c] = 4'd0;
@@ -64,8 +64,8 @@ module adc_model #(
   function automatic void write_register(input logic [12:0] address, input logic [7:0] data);
     if (address == 13'h0FF) begin
       if (data[0]) begin
-        active = shadow;
-        test_mode = test_shadow;
+        for (int a = 0; a < 256; a++) active[a] = shadow[a];
+        for (int c = 0; c < 8; c++) test_mode[c] = test_shadow[c];
         if (active[8'h21] != 8'h30)
           $display("note %s: serial output control 0x%02x is not modelled, two lanes of 7 bits are kept",
                    NAME, active[8'h21]);
@@ -163,7 +163,7 @@ module adc_model #(
   function automatic logic [13:0] wire_code(input int channel, input longint index);
     logic [15:0] user;
     user = {active[8'h1A], active[8'h19]};
-    unique case (test_mode[channel])
+    case (test_mode[channel])
       4'h0:    return active[8'h14][0] ? 14'(source(channel, index)) : 14'(source(channel, index)) ^ 14'h2000;
       4'h1:    return 14'h2000;
       4'h2:    return 14'h3FFF;
@@ -191,7 +191,6 @@ module adc_model #(
   longint  edges = 0;
   realtime skew_ps [LANE_COUNT + 1];
   longint  offset [LANE_COUNT];
-  bit      stopped_output = 1'b0;
 
   initial begin
     for (int i = 0; i <= LANE_COUNT; i++) skew_ps[i] = 0.0;

@@ -80,7 +80,7 @@ module producer_sink (
     end else begin
       if (prod_req || prod_valid || prod_abort) last_activity <= cycle;
       if (prod_valid && state != DATA) fault("a word without a grant");
-      if (prod_abort && log_file != 0) $fdisplay(log_file, "abort %0d", words_left);
+      if (prod_abort && log_file != 0) $fdisplay(log_file, "abort %0d %0t", words_left, $realtime);
       case (state)
         IDLE:
           if (prod_req && !prod_grant && !prod_refuse) begin
@@ -107,7 +107,7 @@ module producer_sink (
             requests   <= requests + 1;
             words_left <= int'(asked);
             state      <= DATA;
-            if (log_file != 0) $fdisplay(log_file, "grant %0d", asked);
+            if (log_file != 0) $fdisplay(log_file, "grant %0d %0t", asked, $realtime);
           end
         end
         DATA: begin

@@ -200,3 +200,31 @@ def test_register_limits():
                f"read {other + 0x01C:04x} 00004004", f"read {other + 0x008:04x} 0000000a",
                f"read {other + 0x010:04x} 00007fff", f"read {other + 0x020:04x} 00000000"]
     run_registers("limits", script)
+
+
+def test_arming_and_suppression_limits():
+    count = 12000
+    samples = quiet(count)
+    # nothing fires before the arm, and the first buffer holds samples only from the arm on
+    samples[0] = square(count, [1500, 3010, 5000])
+    # one peak-to-peak of 500, kept at a threshold of 500 and suppressed at 501
+    samples[1] = square(count, [7000])
+    samples[2] = square(count, [7000])
+    # a negative pulse and the two ends of the code range
+    samples[3] = square(count, [9000], height=-700, base=-100)
+    samples[4] = square(count, [10000], height=16383, base=-8192)
+    discriminator = [SQUARE] * 3 + [DiscriminatorSettings(polarity=1, fast_length=0, bl_shift=4, holdoff=0,
+                                                          threshold=100)] + [SQUARE] * 12
+    base = WaveformSettings(record_length=32, pretrigger=16, cfd_delay=1, cfd_fraction=255)
+    waveform = [base, WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=500),
+                WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=501),
+                base, WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=16383)] + [base] * 11
+    run = Run("limits_run", samples, discriminator, waveform,
+              CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=3, readout_self=1), arm=3000)
+    records, refused, text = run_scenario(Scenario("arming", [run], ready=100))
+    events = run.expected_events()
+    assert [(e.timestamp, e.readout_set) for e in events] == [(2000, 1), (4000, 6), (6000, 8), (7000, 16)]
+    assert run.expected.lost == 1
+    assert [r.suppressed for r in events[1].records] == [False, True]
+    assert (events[2].records[0].minimum, events[2].records[0].maximum) == (-800, -100)
+    assert (events[3].records[0].minimum, events[3].records[0].maximum) == (-8192, 8191)
