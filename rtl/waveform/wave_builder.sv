@@ -61,13 +61,20 @@ module wave_builder (
   logic [15:0] lowest_unread;
   logic [3:0]  lowest_index;
 
+  // lowest set bit through the carry chain, then its number
+  assign lowest_unread = unread & (~unread + 16'd1);
+
+  logic [11:0] lowest_words;
+
   always_comb begin
     lowest_index = '0;
-    for (int i = 15; i >= 0; i--)
-      if (unread[i]) lowest_index = 4'(i);
+    lowest_words = '0;
+    for (int i = 0; i < 16; i++) begin
+      lowest_index = lowest_index | (lowest_unread[i] ? 4'(i) : 4'd0);
+      lowest_words = lowest_words | (lowest_unread[i] ? record_words[i] : 12'd0);
+    end
   end
 
-  assign lowest_unread  = 16'(1) << lowest_index;
   assign event_time_low = event_timestamp[15:0];
 
   // read data from the channels, one 8:1 stage per side and a 2:1 stage
@@ -200,7 +207,7 @@ module wave_builder (
       end else if (!reading && unread != '0 && (state == HEADER || state == RECORDS)) begin
         reading              <= 1'b1;
         read_channel         <= lowest_index;
-        read_left            <= record_words[lowest_index];
+        read_left            <= lowest_words;
         unread               <= unread & ~lowest_unread;
       end
 
@@ -208,7 +215,7 @@ module wave_builder (
         words_left <= words_left - 1'b1;
 
       size_valid <= state == SIZE && unread != '0;
-      size_words <= record_words[lowest_index];
+      size_words <= lowest_words;
       if (size_valid)
         event_words <= event_words + 24'(size_words);
 
@@ -312,7 +319,9 @@ module wave_builder (
   assign finished = (state == HEADER || state == RECORDS) && !stop && last_word;
   assign refusal  = state == REQUEST && !prod_grant && prod_refuse;
   assign abandon  = prod_abort;
-  assign check    = state == SIZE && unread != '0 && !record_match[lowest_index];
+  always_ff @(posedge clk)
+    if (rst) check <= 1'b0;
+    else     check <= state == SIZE && unread != '0 && (record_match & lowest_unread) == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
