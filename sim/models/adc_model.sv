@@ -197,9 +197,15 @@ module adc_model #(
     for (int i = 0; i < LANE_COUNT; i++) offset[i] = 0;
   end
 
+  // a lost clock ignores the sample clock, and the outputs come back later by phase_ns
+  bit      clock_lost = 1'b0;
+  realtime phase_ns = 0.0;
+
   always @(posedge clk_sample) begin
-    edge_time[edges % RING] = $realtime;
-    edges++;
+    if (!clock_lost) begin
+      edge_time[edges % RING] = $realtime + phase_ns;
+      edges++;
+    end
   end
 
   function automatic realtime frame_start(input longint index);
@@ -278,6 +284,15 @@ module adc_model #(
   function automatic void slip(input int lane, input int bits);
     for (int i = 0; i < LANE_COUNT; i++)
       if (lane < 0 || lane == i) offset[i] += bits;
+  endfunction
+
+  function automatic void lose_clock();
+    clock_lost = 1'b1;
+  endfunction
+
+  function automatic void restore_clock(input real shift_ns);
+    phase_ns += shift_ns;
+    clock_lost = 1'b0;
   endfunction
 
   function automatic void select_pattern(input int value);

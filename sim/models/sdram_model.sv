@@ -68,6 +68,7 @@ module sdram_model #(
   logic [31:0] drive_value = '0;
   logic [3:0]  drive_enable = '0;
   bit          reinitializations_pending = 1'b0;
+  real         missed_time = 0.0;
 
   for (genvar lane = 0; lane < 4; lane++) begin : byte_lane
     assign dq[8*lane +: 8] = drive_enable[lane] ? drive_value[8*lane +: 8] : 'z;
@@ -179,6 +180,16 @@ module sdram_model #(
 
     if (code != 3'b111 && init_state == POWER_UP && now < POWER_UP_NS)
       violation($sformatf("command %b during the power-up wait of %0.0f ns", code, POWER_UP_NS));
+
+    // after a missed refresh only a new initialization may follow
+    if (code != 3'b111 && init_state == LOST && !(code == 3'b010 && a[10])) begin
+      violation($sformatf("refresh deadline missed at %0.3f ns, and command %b followed without a new initialization",
+                          missed_time, code));
+      init_state = READY;
+      refresh_armed = 1'b1;
+      deadline = now + T_REFI_NS;
+      reinitializations_pending = 1'b0;
+    end
 
     case (code)
       3'b111: ;
@@ -391,6 +402,7 @@ module sdram_model #(
     if (refresh_armed && now > deadline + EPSILON) begin
       if (RESET_EXCEPTION) begin
         reinitializations_pending = 1'b1;
+        missed_time = now;
         discard_contents($sformatf("refresh deadline missed by %0.3f ns, taken as a controller reset",
                                    now - deadline));
       end else begin

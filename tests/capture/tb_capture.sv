@@ -11,7 +11,6 @@ module tb_capture #(
   // sample clock, each converter gets its own copy so one can be stopped alone
   logic clk_sample = 1'b0;
   logic sample_on = 1'b1;
-  logic adc_a_on = 1'b1;
   logic adc_b_on = 1'b1;
   real  proc_phase = 3.0;
   logic proc_clk = 1'b0;
@@ -39,7 +38,7 @@ module tb_capture #(
     forever #5.0 sys_clk = !sys_clk;
   end
 
-  wire clk_adc_a = clk_sample & adc_a_on;
+  wire clk_adc_a = clk_sample;
   wire clk_adc_b = clk_sample & adc_b_on;
 
   // converters and their spi
@@ -398,11 +397,11 @@ module tb_capture #(
         confirm(what, 2000);
       end
     end else if (scenario == "clock") begin
-      // the bit clock of converter A stops while the sample clock runs on
-      adc_a_on = 1'b0;
+      // converter A loses its clock while the sample clock runs on, and comes back 4.3 ns later
+      adc_a.lose_clock();
       expect_flag("lost bit clock", 1, 2000);
       repeat (300) @(posedge sys_clk);
-      adc_a_on = 1'b1;
+      adc_a.restore_clock(4.3);
       hold_domains(20);
       align("lost bit clock", ready);
       confirm("lost bit clock", 2000);

@@ -2,9 +2,7 @@ import contextlib
 import fcntl
 import re
 
-import pytest
-
-from simlib import ROOT, SimError, ecp5_models, package_files, run, verilator_build
+from simlib import ROOT, ecp5_models, package_files, run, verilator_build
 
 HERE = ROOT / "tests" / "capture"
 WORK = ROOT / "build" / "test_wave"

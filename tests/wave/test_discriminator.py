@@ -1,9 +1,8 @@
 import random
-import shutil
 
 import pytest
 
-from simlib import ROOT, SimError, run
+from simlib import SimError, run
 from snowpack_model.discriminator import SETTLE, DiscriminatorSettings, discriminate
 from wavelib import build_discriminator, pulses, random_codes, workdir
 
