@@ -38,7 +38,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
      - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
-     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. Directed cases ``bridge_reset_retry`` and ``bridge_reset_window`` (tests/cases/protocol) are not yet replayed through the RTL. The testbench host that duplicates, delays and reorders requests from two ports: not yet built.
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. The top-level run with a host that duplicates, delays and reorders requests: not yet built.
    * - R6
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical
@@ -73,7 +73,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A burst read of a 2 KiB page returns more than 1,472 bytes.
      - minor
      - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
-     - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: not yet built (a 512-word burst and a 367-read list, each giving one error response and no side effect).
+     - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: ``test_r12_oversized_requests_give_one_error`` (tests/net) sends a 512-word burst, a list of 182 reads behind a write and a 364-word burst, each answered once with status 2 and no write, and the largest requests that fit.
    * - Case 1
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical
@@ -83,7 +83,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A copy of a session-open request, delayed in the network, arrives after the session's writes. Under the rule that an open resets the source's sequence state, the late copies of those writes look new and run a second time. An eviction that forgets a source allows the same.
      - critical
      - The unit hands out a token in answer to an open. An open with the entry's open number returns the same token and changes nothing, any other open starts a new token, only requests with the current token execute, and an evicted source gets status 3 and opens again.
-     - ``make model``: ``bridge_old`` fails with ``request executed twice`` on the duplicated open, ``bridge`` holds with one table entry (eviction) and ``bridge_equal`` with two. Directed cases ``bridge_duplicated_open``, ``bridge_open_retry`` and ``bridge_eviction_retry`` (tests/cases/protocol) are not yet replayed through the RTL.
+     - ``make model``: ``bridge_old`` fails with ``request executed twice`` on the duplicated open, ``bridge`` holds with one table entry (eviction) and ``bridge_equal`` with two. ``test_protocol_case`` (tests/net) replays the directed cases ``bridge_duplicated_open``, ``bridge_open_retry`` and ``bridge_eviction_retry`` through the network unit.
    * - Case 3
      - During lane training the ADCs send a test pattern and the delays are swept, so the channels see pattern words and misaligned words. The discriminator reports crossings and trigger-out sends false pulses to chained units.
      - major
@@ -93,6 +93,6 @@ The budgets that the review recomputed and that held are derived again in Specif
      - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
      - major
      - A status read of a domain held in reset ends at once with operation status 2 and is not counted. A setting write always succeeds and is copied at the release. Only accesses that no page ends count as bus timeouts.
-     - Not yet built: the top-level test of a status read, a setting write and a read in the first cycle after the release, while the sample clock is lost.
+     - ``test_unmapped_pages_time_out_and_peer_in_reset`` (tests/net) checks through the network unit that accesses no page ends time out and count once, and that a status read of a page whose far domain is in reset ends with status 2 and is not counted. The top-level test of a status read, a setting write and a read in the first cycle after the release, while the sample clock is lost: not yet built.
 
 Severity is critical when the case loses or corrupts data or makes the product unusable, major when a requirement is missed in a case that can be reached in operation, and minor when only an unusual request is affected and the host can avoid it.
