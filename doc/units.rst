@@ -1,7 +1,7 @@
 Units and internal interfaces
 =============================
 
-The top level ``snowpack_top`` has one parameter, ``VARIANT`` (0 waveform, 1 pulse). It contains the shell and one ``variant_core``. The port list of ``variant_core`` is the same in both variants, so the shell netlist does not depend on the variant.
+The top level ``snowpack_top`` has one parameter, ``VARIANT`` (0 waveform, 1 pulse). It contains the shell and one ``variant_core``. The port list of ``variant_core`` is the same in both variants, so the shell netlist does not depend on the variant. The discriminator output ``cross`` is carried by ports named ``crossing``, because ``cross`` is a SystemVerilog keyword.
 
 Top-level ports
 ---------------
@@ -213,13 +213,13 @@ Variant core
    ``timestamp_l``              48    in     left replica, for channels 0 to 7
    ``timestamp_r``              48    in     right replica, for channels 8 to 15
    ``armed_proc``               1     in     acquisition armed, in ``proc_clk``
-   ``cross``                    16    out    discriminator ``cross`` per channel
+   ``crossing``                 16    out    discriminator ``cross`` per channel
    ``above``                    16    out    discriminator ``above`` per channel
    ``sys_clk``, ``sys_rst``     1     in
-   ``vpg_*``                          in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 13 bits
+   ``vpg_*``                          in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 14 bits, the word address
    ``armed_sys``                1     in     acquisition armed, in ``sys_clk``
    ``abort``                    1     in     supervisor abort of the event in progress
    ``prod_*``                         in/out one producer port
    ============================ ===== ====== =======================================================================
 
-``cross`` and ``above`` leave ``chan_discriminator`` through the same number of registers in both variants.
+``crossing`` and ``above`` leave ``chan_discriminator`` through the same number of registers in both variants.
