@@ -16,8 +16,10 @@ NET_RTL = ["net/net_pkg.sv", "common/reset_sync.sv", "common/sync_bit.sv", "net/
            "net/net_rgmii_rx.sv", "net/net_rgmii_tx.sv", "net/net_mac_rx.sv", "net/net_mac_tx.sv",
            "net/net_stream.sv", "net/net_control.sv", "net/net_bridge.sv", "net/net_regs.sv", "net/net_mdio.sv",
            "net/net_top.sv", "top/reg_decoder.sv"]
-MODELS = [ROOT / "sim" / "ecp5" / "IDDRX1F.v", ROOT / "sim" / "ecp5" / "ODDRX1F.v",
-          ROOT / "sim" / "models" / "rgmii_phy.sv", ROOT / "sim" / "models" / "host_net.sv"]
+def models():
+    folder = pathlib.Path(os.environ.get("SHELL_TEST_MODELS") or ROOT / "sim" / "models")
+    return [ROOT / "sim" / "ecp5" / "IDDRX1F.v", ROOT / "sim" / "ecp5" / "ODDRX1F.v", folder / "rgmii_phy.sv",
+            folder / "host_net.sv"]
 
 MAGIC = 0x53520100
 OPEN = 1
@@ -53,8 +55,9 @@ def build_lock(name):
 
 def build(rtl=None):
     rtl = pathlib.Path(rtl or os.environ.get("SHELL_TEST_RTL") or ROOT / "rtl")
-    name = "test_shell/net" + ("_copy" if rtl != ROOT / "rtl" else "")
-    sources = package_files() + MODELS + [rtl / name for name in NET_RTL] + [HERE / "tb_net.sv"]
+    copy = rtl != ROOT / "rtl" or "SHELL_TEST_MODELS" in os.environ
+    name = "test_shell/net" + ("_copy" if copy else "")
+    sources = package_files() + models() + [rtl / name for name in NET_RTL] + [HERE / "tb_net.sv"]
     with build_lock(name):
         return verilator_build(name, "tb_net", sources, flags=["--timescale", "1ns/1ps"])
 

@@ -198,6 +198,25 @@ def test_replay_rules_with_two_sources():
     assert after["responses_resent"] - before["responses_resent"] in (2, 3)
 
 
+def test_eviction_takes_least_recently_used():
+    script = NetScript()
+    ports = [40011, 40012, 40013, 40014]
+    for number, port in enumerate(ports):
+        script.open(port, 1, f"s{number}")
+    # every source but the second is used again, so the second is the oldest
+    for number in (0, 2, 3):
+        script.request(ports[number], 2, [("read", SCRATCH)], token=f"s{number}")
+    script.open(40015, 1, "s4")
+    second = script.request(ports[1], 2, [("write", RAM, 0x51)], token="s1")
+    others = [script.request(ports[number], 3, [("write", RAM + 4 * number, 0x50 + number)], token=f"s{number}")
+              for number in (0, 2, 3)]
+    newest = script.request(40015, 2, [("read", RAM)], token="s4")
+    log = simulate("eviction", script)
+    assert response(log, second).status == 3
+    assert [response(log, identity).status for identity in others] == [0, 0, 0]
+    assert response(log, newest).status == 0 and read_data(response(log, newest)) == [0x50]
+
+
 def bridge_case(path):
     """script of a bridge case and the checks of its expectations"""
     case = yaml.safe_load(path.read_text())
@@ -391,7 +410,17 @@ def test_ethernet_resets_alone():
     assert len(log["streamed"]) == 4000
     assert read_data(response(log, after_rx)) == [0x3333]
     assert writes(log).count((SCRATCH, 0x3333)) == 1
-    # packets that left are whole and in order; the position shows what the reset lost
-    headers = log["headers"]
-    positions = [headers[i + 3] for i in range(0, len(headers), 4)]
-    assert positions == sorted(positions) and len(positions) >= 3
+    # packets that left are whole and in order, and the position shows the gap that the reset left
+    headers, data = log["headers"], log["data"]
+    packets = [headers[i:i + 4] for i in range(0, len(headers), 4)]
+    assert len(packets) >= 3 and packets[0][3] > 0, "the transmit reset discarded no packet"
+    offset = 0
+    for previous, packet in zip([None] + packets, packets):
+        count = packet[2] & 0xFFFF
+        if previous is not None:
+            assert packet[1] == previous[1] + 1
+            assert packet[3] == previous[3] + (previous[2] & 0xFFFF)
+        assert data[offset:offset + count] == log["streamed"][packet[3]:packet[3] + count]
+        offset += count
+    assert packets[-1][3] + (packets[-1][2] & 0xFFFF) == 4000
+    assert log["host"][2] >= 1, "no frame was cut on the wire"

@@ -43,16 +43,21 @@ def build_lock(name):
             fcntl.flock(handle, fcntl.LOCK_UN)
 
 
+def models():
+    """the behavioral models, or a copy named by SHELL_TEST_MODELS"""
+    return pathlib.Path(os.environ.get("SHELL_TEST_MODELS") or ROOT / "sim" / "models")
+
+
 def sources(rtl=None):
     rtl = pathlib.Path(rtl) if rtl else ROOT / "rtl"
     return (package_files() + [ROOT / "sim" / "ecp5" / name for name in IO_MODELS]
-            + [rtl / name for name in SDRAM_RTL] + [ROOT / "sim" / "models" / "sdram_model.sv",
-                                                    HERE / "tb_sdram_dma.sv"])
+            + [rtl / name for name in SDRAM_RTL] + [models() / "sdram_model.sv", HERE / "tb_sdram_dma.sv"])
 
 
 def build(rtl=None):
     rtl = rtl or os.environ.get("SHELL_TEST_RTL")
-    name = "test_shell/sdram_dma" + ("_copy" if rtl else "")
+    copy = rtl or os.environ.get("SHELL_TEST_MODELS")
+    name = "test_shell/sdram_dma" + ("_copy" if copy else "")
     with build_lock(name):
         return verilator_build(name, "tb_sdram_dma", sources(rtl), params={"RING_LOG2": RING_LOG2},
                                flags=["--timescale", "1ns/1ps"])

@@ -27,9 +27,10 @@ MODEL_RULES = {
 
 
 def model_binary():
-    sources = [ROOT / "sim" / "models" / "sdram_model.sv", HERE / "tb_sdram_model.sv"]
-    with sdramlib.build_lock("test_shell/sdram_model"):
-        return verilator_build("test_shell/sdram_model", "tb_sdram_model", sources, flags=["--timescale", "1ns/1ps"])
+    sources = [sdramlib.models() / "sdram_model.sv", HERE / "tb_sdram_model.sv"]
+    name = "test_shell/sdram_model" + ("" if sdramlib.models() == ROOT / "sim" / "models" else "_copy")
+    with sdramlib.build_lock(name):
+        return verilator_build(name, "tb_sdram_model", sources, flags=["--timescale", "1ns/1ps"])
 
 
 def test_model_read_timing_and_storage():
