@@ -1,8 +1,8 @@
 `timescale 1ns / 1ps
 
 // 16 MiB SPI configuration flash (mode 0, 3-byte addresses) and the configuration
-// engine's choice of image on PROGRAMN. Each slot's BOOTADDR and whether its image
-// loads are parameters, since the model does not parse bitstreams.
+// engine's choice of image on PROGRAMN. Each slot's BOOTADDR is a parameter, since
+// the model does not parse bitstreams; +flash_pulse_fails makes the pulse image fail.
 module flash_model #(
   parameter string NAME = "flash",
   parameter int    SIZE_LOG2 = 24,
@@ -12,7 +12,6 @@ module flash_model #(
   parameter int    WAVEFORM_BOOT = 'h400000,
   parameter int    GOLDEN_BOOT = 'h400000,
   parameter int    PULSE_BOOT = 'h000000,
-  parameter bit    PULSE_LOADS = 1,
   parameter real   PROGRAMN_MIN_NS = 50.0
 ) (
   input  wire  clk,
@@ -108,6 +107,9 @@ module flash_model #(
 
   // configuration engine on PROGRAMN
   int      running = WAVEFORM_BASE;
+  bit      pulse_fails = 1'b0;
+
+  initial pulse_fails = $test$plusargs("flash_pulse_fails");
   int      reboots = 0;
   realtime programn_fall = 0;
 
@@ -125,7 +127,7 @@ module flash_model #(
       $fdisplay(log_file, "reboot short %0d %0d", longint'(programn_fall), longint'(width));
     end else begin
       target = boot_of(running);
-      loaded = target == PULSE_BASE && !PULSE_LOADS ? GOLDEN_BASE : target;
+      loaded = target == PULSE_BASE && pulse_fails ? GOLDEN_BASE : target;
       reboots++;
       $fdisplay(log_file, "reboot %0d %0d %06x %06x %06x", longint'(programn_fall), longint'(width), running,
                 target, loaded);

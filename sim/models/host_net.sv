@@ -46,10 +46,13 @@ module host_net #(
 
   logic [7:0] frame [$];
 
-  function automatic logic [15:0] checksum(input logic [7:0] data [$], input int first, input int count);
+  // the bytes are copied into sum_data first, as Icarus Verilog takes no queue as a function argument
+  logic [7:0] sum_data [$];
+
+  function automatic logic [15:0] checksum(input int first, input int count);
     logic [31:0] sum = 0;
     for (int i = 0; i < count; i += 2)
-      sum += {data[first + i], i + 1 < count ? data[first + i + 1] : 8'h00};
+      sum += {16'h0, sum_data[first + i], i + 1 < count ? sum_data[first + i + 1] : 8'h00};
     while (sum[31:16] != 0)
       sum = sum[15:0] + sum[31:16];
     return ~sum[15:0];
@@ -90,7 +93,8 @@ module host_net #(
     put16(16'h0000);
     put32(HOST_IP);
     put32(destination);
-    sum = checksum(frame, 14, 20);
+    sum_data = frame;
+    sum = checksum(14, 20);
     frame[24] = sum[15:8];
     frame[25] = sum[7:0];
   endtask
@@ -197,7 +201,8 @@ module host_net #(
     put16(sequence_number);
     for (int i = 0; i < length; i++)
       frame.push_back(8'(i * 37 + int'(sequence_number)));
-    sum = checksum(frame, 34, 8 + length);
+    sum_data = frame;
+    sum = checksum(34, 8 + length);
     if (bad_checksum)
       sum = ~sum;
     frame[36] = sum[15:8];
@@ -263,7 +268,8 @@ module host_net #(
     for (int i = 0; i < 20; i++)
       header.push_back(phy.frame_bytes[at + 14 + i]);
     total = get16(at + 16);
-    if (header[0] != 8'h45 || checksum(header, 0, 20) != 16'h0000 || get32(at + 30) != HOST_IP
+    sum_data = header;
+    if (header[0] != 8'h45 || checksum(0, 20) != 16'h0000 || get32(at + 30) != HOST_IP
         || 14 + int'(total) > length || header[8] != 8'd64) begin
       problem($sformatf("IPv4 header %h %h %h %h %h, total length %0d in a frame of %0d", get32(at + 14),
                         get32(at + 18), get32(at + 22), get32(at + 26), get32(at + 30), total, length));
@@ -273,7 +279,8 @@ module host_net #(
       logic [7:0] message [$];
       for (int i = 0; i < int'(total) - 20; i++)
         message.push_back(phy.frame_bytes[at + 34 + i]);
-      if (message[0] != 8'd0 || checksum(message, 0, message.size()) != 16'h0000)
+      sum_data = message;
+      if (message[0] != 8'd0 || checksum(0, message.size()) != 16'h0000)
         problem("ICMP from the unit that is no valid echo reply");
       echo_identifier.push_back({message[4], message[5]});
       echo_sequence.push_back({message[6], message[7]});

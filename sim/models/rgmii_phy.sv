@@ -54,10 +54,14 @@ module rgmii_phy #(
     $display("ERROR rgmii_phy at %0.3f ns: %s", $realtime, text);
   endtask
 
-  function automatic logic [31:0] crc32(input logic [7:0] data [$], input int first, input int count);
+  // Icarus Verilog takes no queue as a function argument, so the bytes are
+  // copied into crc_data first
+  logic [7:0] crc_data [$];
+
+  function automatic logic [31:0] crc32(input int first, input int count);
     logic [31:0] crc = 32'hFFFF_FFFF;
     for (int i = first; i < first + count; i++) begin
-      crc = crc ^ 32'(data[i]);
+      crc = crc ^ 32'(crc_data[i]);
       for (int bit_index = 0; bit_index < 8; bit_index++)
         crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
     end
@@ -71,14 +75,15 @@ module rgmii_phy #(
 
   // one byte per RXC period: low nibble and DV ahead of the rising edge, high nibble
   // and DV xor ER ahead of the falling edge
-  typedef enum logic [1:0] {DATA, DATA_ERROR, IDLE} kind_t;
+  localparam logic [1:0] DATA = 2'd0, DATA_ERROR = 2'd1, IDLE = 2'd2;
   logic [7:0] send_queue [$];
-  kind_t      send_kind [$];
+  logic [1:0] send_kind [$];
 
   task automatic send_frame(input logic [7:0] frame [$], input bit corrupt_fcs = 1'b0, input int error_at = -1,
                             input int gap = 12);
     logic [31:0] fcs;
-    fcs = crc32(frame, 0, frame.size());
+    crc_data = frame;
+    fcs = crc32(0, frame.size());
     if (corrupt_fcs)
       fcs = fcs ^ 32'h0000_0100;
     for (int i = 0; i < 8; i++) begin
@@ -102,7 +107,7 @@ module rgmii_phy #(
 
   always @(negedge eth_rxc) begin
     logic [7:0] value;
-    kind_t      kind;
+    logic [1:0] kind;
     #(HALF - RX_LEAD_NS);
     value = 8'h00;
     kind = IDLE;
@@ -189,7 +194,8 @@ module rgmii_phy #(
     if (good && current.size() - start >= 4) begin
       fcs = {current[current.size() - 1], current[current.size() - 2], current[current.size() - 3],
              current[current.size() - 4]};
-      if (crc32(current, start, current.size() - start - 4) != fcs)
+      crc_data = current;
+      if (crc32(start, current.size() - start - 4) != fcs)
         good = 1'b0;
     end
     if (!good)

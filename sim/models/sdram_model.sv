@@ -32,7 +32,9 @@ module sdram_model #(
   // A missed refresh deadline followed by a complete initialization is taken as a
   // reset of the controller: it is reported with a NOTE line, counted in
   // reinitializations and every stored word is discarded. Off, it is an ERROR.
-  parameter bit  RESET_EXCEPTION = 0
+  parameter bit  RESET_EXCEPTION = 0,
+  // room for this many written words, two to the power
+  parameter int  STORE_LOG2 = 18
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -61,8 +63,27 @@ module sdram_model #(
     if ($value$plusargs("sdram_late_read_cycles=%d", late_read_cycles))
       $display("NOTE sdram_model: read words %0d cycles later than CAS latency gives", late_read_cycles);
 
-  // storage, only words that were written
-  logic [31:0] memory [int unsigned];
+  // Written words only, in a hash table with linear probing, since Icarus
+  // Verilog has no associative arrays.
+  localparam int STORE_SIZE = 2 ** STORE_LOG2;
+  bit          stored [STORE_SIZE];
+  logic [23:0] stored_key [STORE_SIZE];
+  logic [31:0] stored_word [STORE_SIZE];
+  int          stored_count = 0;
+
+  initial
+    for (int i = 0; i < STORE_SIZE; i++)
+      stored[i] = 1'b0;
+
+  function automatic int slot_of(input logic [23:0] key);
+    logic [31:0] hash;
+    int slot;
+    hash = {8'h00, key} * 32'h9E37_79B1;
+    slot = int'(hash >> (32 - STORE_LOG2));
+    while (stored[slot] && stored_key[slot] != key)
+      slot = (slot + 1) % STORE_SIZE;
+    return slot;
+  endfunction
 
   // drive of the read data
   logic [31:0] drive_value = '0;
@@ -135,8 +156,8 @@ module sdram_model #(
     $display("ERROR sdram_model at %0.3f ns: %s", $realtime, text);
   endtask
 
-  function automatic int unsigned word_key(input logic [1:0] bank, input logic [12:0] row, input logic [8:0] column);
-    return {8'd0, bank, row, column};
+  function automatic logic [23:0] word_key(input logic [1:0] bank, input logic [12:0] row, input logic [8:0] column);
+    return {bank, row, column};
   endfunction
 
   // input setup and hold at the pins
@@ -159,7 +180,9 @@ module sdram_model #(
   end
 
   task automatic discard_contents(input string cause);
-    memory.delete();
+    for (int i = 0; i < STORE_SIZE; i++)
+      stored[i] = 1'b0;
+    stored_count = 0;
     for (int b = 0; b < 4; b++)
       open_row[b] = 1'b0;
     init_state = LOST;
@@ -329,35 +352,47 @@ module sdram_model #(
   endtask
 
   task automatic write_column(input real now, input logic [1:0] bank);
-    int unsigned key;
+    logic [23:0] key;
     logic [31:0] word;
+    int slot;
     if (now - dq_changed < T_IS_NS - EPSILON)
       violation($sformatf("write data changed %0.3f ns before the clock edge (tIS %0.1f ns)", now - dq_changed,
                           T_IS_NS));
     if (drive_enable != 4'h0)
       violation("write while the SDRAM still drives read data");
     key = word_key(bank, active_row[bank], a[8:0]);
-    word = memory.exists(key) ? memory[key] : 32'h0;
+    slot = slot_of(key);
+    word = stored[slot] ? stored_word[slot] : 32'h0;
     for (int lane = 0; lane < 4; lane++)
       if (!dqm[lane])
         word[8*lane +: 8] = dq[8*lane +: 8];
     if ($isunknown(dq) && dqm != 4'hF)
       violation($sformatf("write data %h not driven", dq));
-    memory[key] = word;
+    if (!stored[slot]) begin
+      if (stored_count >= STORE_SIZE - 1)
+        violation($sformatf("more than %0d words written, raise STORE_LOG2", STORE_SIZE - 1));
+      else begin
+        stored[slot] = 1'b1;
+        stored_key[slot] = key;
+        stored_count++;
+      end
+    end
+    stored_word[slot] = word;
     write_time[bank] = now;
     write_edge = 1'b1;
     words_written++;
   endtask
 
   task automatic read_column(input real now, input logic [1:0] bank);
-    int unsigned key;
-    int slot;
+    logic [23:0] key;
+    int slot, place;
     key = word_key(bank, active_row[bank], a[8:0]);
+    place = slot_of(key);
     slot = mode_latency - 2 + late_read_cycles;
-    if (!memory.exists(key))
+    if (!stored[place])
       unwritten_reads++;
     read_pending[slot] = 1'b1;
-    read_word[slot] = memory.exists(key) ? memory[key] : 32'hDEAD0000 | key[15:0];
+    read_word[slot] = stored[place] ? stored_word[place] : 32'hDEAD0000 | 32'(key[15:0]);
     words_read++;
   endtask
 
