@@ -97,7 +97,7 @@ While running, each side checks every frame word and the fill of its capture FIF
 
 The channels run only while ``run`` is asserted, which requires both sides aligned, the ADCs back on normal samples and both capture FIFOs read. The first 1,024 samples of a run settle the baseline, and the discriminator reports nothing during that time. Test patterns and misaligned words seen during training therefore never reach the trigger-out pin or the coincidence.
 
-Every channel of both images contains ``chan_discriminator``. Its ``cross`` outputs are masked, ORed and stretched in the shell, and the last register of the trigger-out path sits in the I/O cell. In the waveform image each channel keeps two ring buffers of 4,096 samples. A coincidence of ``M`` channels within ``W`` samples fires an event, which is admitted only when every channel of its readout set can take a whole record. The event builder in ``sys_clk`` reads the finished rings through the second EBR port, one word of two samples per cycle, and writes the event through a producer port of ``event_dma``. In the pulse image each channel writes one 16-byte list-mode event per pulse and fills a 2,048-bin histogram, which is dumped into the stream on command.
+Every channel of both images contains ``chan_discriminator``. Its ``crossing`` outputs (the ``cross`` of Channel processing) are masked, ORed and stretched in the shell, and the last register of the trigger-out path sits in the I/O cell. In the waveform image each channel keeps two ring buffers of 4,096 samples. A coincidence of ``M`` channels within ``W`` samples fires an event, which is admitted only when every channel of its readout set can take a whole record. The event builder in ``sys_clk`` reads the finished rings through the second EBR port, one word of two samples per cycle, and writes the event through a producer port of ``event_dma``. In the pulse image each channel writes one 16-byte list-mode event per pulse and fills a 2,048-bin histogram, which is dumped into the stream on command.
 
 ``event_dma`` grants space for a whole record before its first word, refuses and counts a record that does not fit, and moves the commit pointer only when the last word of a record is in the SDRAM. An aborted grant is committed as a skip record of the granted length. The stream packetizer reads committed words in ring order and sends them in UDP packets of at most 364 words.
 
@@ -219,7 +219,7 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   chosen
    pins to channel input, capture FIFO start level 3 11 or 12     depends on the phase at
                                                                   alignment
-   ``chan_discriminator``, input to ``cross``        6            registers
+   ``chan_discriminator``, input to ``crossing``    6            registers
    mask and stretch, I/O cell register               3            registers
    total                                             36 or 37     450 or 462.5 ns
    ================================================= ============ ===============================

@@ -203,7 +203,7 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ADC pipeline, 16 samples                                      200 ns         assumed
    pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, not
                                                                  150 ns         measured
-   ``chan_discriminator`` from input to ``cross``, 6 registers   75 ns          RTL, tested
+   ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
    mask and stretch, 2 registers, then the I/O cell register     37.5 ns        RTL
    I/O register to pin                                           4 ns           assumed
    total                                                         454 to
