@@ -219,7 +219,7 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   chosen
    pins to channel input, capture FIFO start level 3 11 or 12     depends on the phase at
                                                                   alignment
-   ``chan_discriminator``, input to ``crossing``    6            registers
+   ``chan_discriminator``, input to ``crossing``     6            registers
    mask and stretch, I/O cell register               3            registers
    total                                             36 or 37     450 or 462.5 ns
    ================================================= ============ ===============================
