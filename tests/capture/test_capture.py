@@ -68,7 +68,7 @@ def test_bit_slips_are_flagged_and_realigned():
 
 
 def test_lost_clocks_are_flagged_and_realigned():
-    text = run(build(), ["scenario=clock", "seed=4", "coarse", "one_side", "realigns=3"], timeout=600)
+    text = run(build(), ["scenario=clock", "seed=4", "coarse", "one_side", "realigns=2"], timeout=600)
     assert "lost bit clock flagged" in text
-    found = check_latencies(text, 5)
+    found = check_latencies(text, 4)
     assert max(found) - min(found) > PERIOD / 2

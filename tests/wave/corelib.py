@@ -4,12 +4,37 @@ import pathlib
 from dataclasses import dataclass, field, replace
 
 from simlib import SimError, run
+import snowpack_model.waveform as waveform_model
 from snowpack_model import CoincidenceSettings, DiscriminatorSettings, WaveformSettings
 from snowpack_model.common import to_unsigned
 from snowpack_model.discriminator import discriminate
 from snowpack_model.formats import WaveformEvent
 from snowpack_model.testbench import expected_waveform_words, write_vectors
 from wavelib import build_core, workdir
+
+# the model filters every channel again for each expectation, so each channel's
+# traces are kept, together with the list they were made from
+_discriminate = waveform_model.discriminate
+_traces = {}
+
+
+def _cached_discriminate(samples, settings):
+    key = (id(samples), len(samples), settings)
+    if key not in _traces:
+        _traces[key] = (samples, _discriminate(samples, settings))
+    return _traces[key][1]
+
+
+def _cached_cfd(fast, delay, fraction):
+    key = (id(fast), len(fast), delay, fraction)
+    if key not in _traces:
+        _traces[key] = (fast, _cfd_signal(fast, delay, fraction))
+    return _traces[key][1]
+
+
+_cfd_signal = waveform_model.cfd_signal
+waveform_model.discriminate = _cached_discriminate
+waveform_model.cfd_signal = _cached_cfd
 
 GLOBAL = 0x4000
 CHANNEL = 0x8000
