@@ -1,4 +1,4 @@
-MUTANTS_PARALLEL ?= 3
+MUTANTS_PARALLEL ?= 4
 MUTANTS_JOBS ?= 2
 
 .PHONY: planted planted-tool

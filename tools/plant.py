@@ -1001,22 +1001,33 @@ def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, check=None, out=N
     (root / WORK).mkdir(parents=True, exist_ok=True)
     outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=parallel) as pool:
-        checks = sorted({r["check"] for r in active})
-        baselines = {check: pool.submit(baseline, root, check, files, jobs, timeout) for check in checks}
-        planted = [pool.submit(plant, root, row, files, jobs, timeout) for row in active]
+        # longest first by the last run's times, so the slow checks do not start last
+        timings = root / WORK / "seconds.json"
+        previous = json.loads(timings.read_text()) if timings.exists() else {}
+        tasks = [(previous.get(check, 0), "baseline", check) for check in sorted({r["check"] for r in active})]
+        tasks += [(previous.get(row["check"], 0), "plant", row) for row in active]
+        tasks.sort(key=lambda task: -task[0])
+        baselines, planted = {}, {}
+        for _, kind, item in tasks:
+            if kind == "baseline":
+                baselines[item] = pool.submit(baseline, root, item, files, jobs, timeout)
+            else:
+                planted[item["id"]] = pool.submit(plant, root, item, files, jobs, timeout)
         clean = {}
-        for check, future in baselines.items():
-            clean[check] = future.result()
+        for check in sorted(baselines):
+            clean[check] = baselines[check].result()
             result = clean[check]
+            previous[check] = round(result.seconds)
             state = "cannot run" if not usable(check, result) else "passes" if result.code == 0 else \
                 f"usable, {len(result.failing)} failing"
             print(f"baseline  {check}: {state} without a fault ({result.summary}, {result.seconds:.0f} s)",
                   file=out)
-        for future in planted:
-            outcome, result = future.result()
+        for row in active:
+            outcome, result = planted[row["id"]].result()
             if result is not None:
-                judge(outcome, outcome.row["check"], clean[outcome.row["check"]], result)
+                judge(outcome, row["check"], clean[row["check"]], result)
             outcomes.append(outcome)
+        timings.write_text(json.dumps(previous, indent=1, sort_keys=True) + "\n")
     for row in rows:
         if row["status"] != "active":
             print(f"{row['id']}  {row['status']:16} {row['file']} {row['operator']}: {row['reason']}", file=out)
