@@ -55,8 +55,10 @@ module flash_model #(
     if (byte_count > 0) begin
       commands++;
       if (write_enable && opcode inside {8'h20, 8'h52, 8'hD8} && byte_count == 4) begin
-        int unsigned size = opcode == 8'h20 ? 4096 : opcode == 8'h52 ? 32768 : 65536;
-        int unsigned base = address & ~(size - 1);
+        int unsigned size;
+        int unsigned base;
+        size = opcode == 8'h20 ? 4096 : opcode == 8'h52 ? 32768 : 65536;
+        base = address & ~(size - 1);
         for (int unsigned a = base; a < base + size; a++) if (memory.exists(a)) memory.delete(a);
         erases++;
         $fdisplay(log_file, "flash erase %02x %06x %0d", opcode, base, longint'($realtime));
@@ -122,7 +124,8 @@ module flash_model #(
   always @(posedge programn) begin
     int target;
     int loaded;
-    realtime width = $realtime - programn_fall;
+    realtime width;
+    width = $realtime - programn_fall;
     if (width < PROGRAMN_MIN_NS) begin
       $fdisplay(log_file, "reboot short %0d %0d", longint'(programn_fall), longint'(width));
     end else begin

@@ -218,6 +218,10 @@ module rgmii_host #(
       return;
     end
     if (source_port == unit_port) begin
+      string line;
+      line = $sformatf("arrival %0d %0d %0d", destination_port, longint'($realtime), (udp_length - 8) / 4);
+      for (int i = 0; i < (udp_length - 8) / 4; i++) line = {line, $sformatf(" %08x", word_at(frame, 42 + 4 * i))};
+      $fdisplay(log_file, "%s", line);
       response.port = destination_port;
       response.time_ns = $realtime;
       for (int i = 0; i < (udp_length - 8) / 4; i++) response.words.push_back(word_at(frame, 42 + 4 * i));
@@ -244,8 +248,11 @@ module rgmii_host #(
     $fdisplay(log_file, "%s", line);
   endfunction
 
+  logic [31:0] last_request [logic [15:0]][$];
+
   // one request and its response; flags: 0 bad fcs, 1 no wait, 2 raw payload,
-  // 3 silence expected, 4 session open
+  // 3 silence expected, 4 session open, 5 resend the port's previous request, 6 bad magic,
+  // 7 bad version, 8 wrong token, 9 sequence number one below the last, 10 answer optional
   task automatic request(input string tag, input int flags, input logic [15:0] port,
                          input logic [31:0] operations [$], input realtime timeout,
                          output logic [31:0] result [$]);
@@ -258,19 +265,30 @@ module rgmii_host #(
     response_t response;
     result.delete();
     if (flags[2]) words = operations;
-    else begin
+    else if (flags[5]) begin
+      words = last_request[port];
+      number = words[2];
+      token = words[1];
+    end else begin
       if (!tokens.exists(port)) tokens[port] = 32'h0;
       if (!sequence_numbers.exists(port)) sequence_numbers[port] = 32'h100;
-      sequence_numbers[port] = sequence_numbers[port] + 1;
-      number = sequence_numbers[port];
-      token = flags[4] ? 32'h0 : tokens[port];
-      words = '{{REQUEST_MAGIC, 8'h01, 7'h00, flags[4]}, token, number};
-      words = {words, operations};
+      if (flags[9]) number = sequence_numbers[port] - 1;
+      else begin
+        sequence_numbers[port] = sequence_numbers[port] + 1;
+        number = sequence_numbers[port];
+      end
+      token = flags[4] ? 32'h0 : tokens[port] ^ (flags[8] ? 32'h0000_1000 : 32'h0);
+      words = '{{REQUEST_MAGIC ^ (flags[6] ? 16'h0100 : 16'h0), 8'h01 ^ (flags[7] ? 8'h02 : 8'h00), 7'h00,
+                 flags[4]}, token, number};
+      foreach (operations[i]) words.push_back(operations[i]);
+      if (!flags[9]) last_request[port] = words;
     end
+    // late copies of earlier answers to this port are dropped first
+    for (int i = responses.size() - 1; i >= 0; i--) if (responses[i].port == port) responses.delete(i);
     sent = $realtime;
     send_frame(udp_frame(port, unit_port, words), flags[0]);
     if (flags[1]) begin
-      $fdisplay(log_file, "sent %s %0d", tag, longint'(sent));
+      $fdisplay(log_file, "sent %s %0d %0d %0d", tag, longint'(sent), port, number);
       return;
     end
     limit = $realtime + timeout;
@@ -287,7 +305,7 @@ module rgmii_host #(
       if (!found) #100;
     end
     if (!found) begin
-      if (flags[3]) $fdisplay(log_file, "silence %s %0d", tag, longint'(sent));
+      if (flags[3] || flags[10]) $fdisplay(log_file, "silence %s %0d", tag, longint'(sent));
       else begin
         $display("ERROR host: no response to %s sent at %0t", tag, sent);
         $fdisplay(log_file, "timeout %s %0d", tag, longint'(sent));

@@ -8,7 +8,6 @@ module tb_top #(
   parameter int STABLE_CYCLES = 2000,
   parameter int FILE_SAMPLES = 32768,
   parameter int STIMULUS_MAX = 16384,
-  parameter int PULSE_LOADS = 1,
   parameter int JITTER_PS = 0
 );
 
@@ -132,7 +131,7 @@ module tb_top #(
   assign flash_clock = dut.flash_window.configuration_clock.MCLK;
 `endif
 
-  flash_model #(.PULSE_LOADS(PULSE_LOADS)) flash (
+  flash_model flash (
     .clk (flash_clock), .cs_n (flash_cs_n), .mosi (flash_mosi), .miso (flash_miso), .wp_n (flash_wp_n),
     .programn (programn)
   );
@@ -153,6 +152,8 @@ module tb_top #(
     $fdisplay(log_file, "trig %0d %0d %0d %0d %0d %0d", trig_out, longint'($realtime * 1000.0), adc_left.edges,
               longint'(adc_left.edge_time[(adc_left.edges - 1) % 4096] * 1000.0), adc_right.edges,
               longint'(adc_right.edge_time[(adc_right.edges - 1) % 4096] * 1000.0));
+
+  always @(reboot_n) $fdisplay(log_file, "programn %b %0d", reboot_n, longint'($realtime * 1000.0));
 
   always @(eth_rst_n) $fdisplay(log_file, "phy_reset %0d %0d", eth_rst_n, longint'($realtime));
 

@@ -192,6 +192,7 @@ class RunLog:
     responses: dict = field(default_factory=dict)
     silences: set = field(default_factory=set)
     sent: dict = field(default_factory=dict)
+    arrivals: list = field(default_factory=list)
     polls: dict = field(default_factory=dict)
     injects: list = field(default_factory=list)
     triggers: list = field(default_factory=list)
@@ -230,7 +231,9 @@ def parse_log(text):
         elif kind == "silence":
             log.silences.add(parts[1])
         elif kind == "sent":
-            log.sent[parts[1]] = int(parts[2])
+            log.sent[parts[1]] = (int(parts[2]), int(parts[3]), int(parts[4]))
+        elif kind == "arrival":
+            log.arrivals.append((int(parts[1]), int(parts[2]), [int(w, 16) for w in parts[4:]]))
         elif kind == "poll":
             log.polls[parts[1]] = (parts[2], int(parts[3]), int(parts[5], 16) if parts[2] == "done" else None)
         elif kind == "inject":
@@ -560,3 +563,21 @@ def compare_epoch(group, stimulus, inject, setup, expect_events=True):
                                  f" model {[hex(w) for w in model[:12]]}")
     assert len(got) == len(expected.records), f"{len(got)} events, the model has {len(expected.records)}"
     return zeros, expected, begin
+
+
+# request flags of the testbench host
+BAD_FCS = 1
+NO_WAIT = 2
+RAW = 4
+SILENT = 8
+OPEN = 16
+RESEND = 32
+BAD_MAGIC = 64
+BAD_VERSION = 128
+BAD_TOKEN = 256
+OLD_SEQUENCE = 512
+
+
+def quiet_stimulus():
+    return make_stimulus({}, count=64)
+OPTIONAL = 1024
