@@ -139,21 +139,37 @@ module adc_model #(
   int                 pattern = PATTERN;
   int                 jitter_ps = JITTER_PS;
 
-  initial begin
-    if (SAMPLE_FILE != "") begin
-      from_file = 1'b1;
-      for (int c = 0; c < 8; c++) begin
-        logic [13:0] words [FILE_SAMPLES];
-        $readmemh($sformatf(SAMPLE_FILE, c), words);
-        for (int n = 0; n < FILE_SAMPLES; n++) file_samples[c][n] = words[n];
-      end
+  int                 file_length = FILE_SAMPLES;
+
+  // the channel number replaces %0d in a file name pattern
+  function automatic string channel_file(input string pattern, input int channel);
+    for (int i = 0; i + 2 < pattern.len(); i++)
+      if (pattern.substr(i, i + 2) == "%0d")
+        return {pattern.substr(0, i - 1), $sformatf("%0d", channel), pattern.substr(i + 3, pattern.len() - 1)};
+    return pattern;
+  endfunction
+
+  // one file per channel, count lines of 14-bit codes in hex, count at most FILE_SAMPLES
+  function automatic void load_samples(input string pattern, input int count);
+    logic [13:0] words [FILE_SAMPLES];
+    for (int c = 0; c < 8; c++) begin
+      string name = channel_file(pattern, c);
+      int handle = $fopen(name, "r");
+      if (handle == 0) $display("ERROR %s: cannot read %s", NAME, name);
+      else $fclose(handle);
+      $readmemh(name, words);
+      for (int n = 0; n < FILE_SAMPLES; n++) file_samples[c][n] = words[n];
     end
-  end
+    file_length = count;
+    from_file = 1'b1;
+  endfunction
+
+  initial if (SAMPLE_FILE != "") load_samples(SAMPLE_FILE, FILE_SAMPLES);
 
   // built-in sources, a ramp with a channel offset or a sine
   function automatic logic signed [13:0] source(input int channel, input longint index);
     if (from_file)
-      return file_samples[channel][int'(index % longint'(FILE_SAMPLES))];
+      return file_samples[channel][int'(index % longint'(file_length))];
     if (pattern == 1)
       return 14'($rtoi(6000.0 * $sin(6.283185307 * real'(index) / real'(97 + 13 * channel))));
     return 14'(index + 1237 * channel);

@@ -184,6 +184,7 @@ module tb_capture #(
     int      latency;
     int      checked;
     int      wrong;
+    int      ambiguous;
     realtime offset;
   } side_check_t;
 
@@ -212,17 +213,26 @@ module tb_capture #(
     longint now;
     if (!checking || !valid) return;
     if (!check[side].locked) begin
+      // lock only to a sample that no other sample nearby equals
+      int found = -1;
+      int matches_seen = 0;
       now = on_pins(side);
       for (int lag = 2; lag < 40; lag++)
         if (now - lag >= 0 && agrees(side, bus, now - lag)) begin
-          check[side].locked = 1'b1;
-          check[side].next = now - lag + 1;
-          check[side].offset = $realtime - pin_time(side, now - lag);
-          check[side].latency = int'(check[side].offset / PERIOD);
-          return;
+          found = lag;
+          matches_seen++;
         end
-      fault($sformatf("side %0d: no converter sample matches the output %028x", side, bus));
-      check[side].wrong++;
+      if (matches_seen == 1) begin
+        check[side].locked = 1'b1;
+        check[side].next = now - found + 1;
+        check[side].offset = $realtime - pin_time(side, now - found);
+        check[side].latency = int'(check[side].offset / PERIOD);
+      end else if (matches_seen == 0) begin
+        fault($sformatf("side %0d: no converter sample matches the output %028x", side, bus));
+        check[side].wrong++;
+      end else if (++check[side].ambiguous == 200) begin
+        fault($sformatf("side %0d: the output matches %0d converter samples", side, matches_seen));
+      end
     end else begin
       check[side].checked++;
       if (!agrees(side, bus, check[side].next)) begin
@@ -248,6 +258,7 @@ module tb_capture #(
       check[side].locked = 1'b0;
       check[side].checked = 0;
       check[side].wrong = 0;
+      check[side].ambiguous = 0;
     end
   endfunction
 
@@ -332,6 +343,7 @@ module tb_capture #(
     string scenario;
     int realigns = 4;
     int seed = 1;
+    string text;
     bit coarse;
     bit ready;
     logic [31:0] value;
@@ -362,6 +374,11 @@ module tb_capture #(
     end
     adc_a.set_skew(17, 150.0);
     adc_b.set_skew(17, -200.0);
+
+    if ($value$plusargs("samples_a=%s", text)) begin
+      void'($value$plusargs("sample_count=%d", value));
+      adc_a.load_samples(text, value);
+    end
 
     repeat (20) @(posedge sys_clk);
     sys_rst = 1'b0;
