@@ -24,7 +24,7 @@ FIELDS = ["id", "file", "line", "before", "after", "operator", "site", "mutated"
 STATUSES = {"active", "equivalent", "removed"}
 CONTEXT = 2
 
-# the smallest check expected to catch a fault, by file; the first match wins
+# expected check by file, first match wins
 CHECKS = [
     ("rtl/chan/", "pytest tests/wave/test_discriminator.py"),
     ("rtl/waveform/", "pytest tests/wave/test_wave_core.py"),
@@ -66,7 +66,7 @@ def expected_check(path):
     raise PlantError(f"{path}: no check is known for this file")
 
 
-# masking: comments and strings become spaces, so operators only see code
+# comments and strings are blanked, so operators only see code
 
 def mask_verilog(lines):
     masked = []
@@ -260,7 +260,8 @@ def in_reset_branch(masked, index):
     return False
 
 
-# operators: each gives every mutated form of one line, in a fixed order; a row keeps the index as its site
+# Each operator gives every mutated form of one line in a fixed order,
+# and a row keeps the index of its form as its site.
 
 @dataclass
 class Operator:
@@ -596,7 +597,7 @@ def mutations(path, lines, masked, index, operator):
     return [form for form in forms if form != line]
 
 
-# locating a row's line by its text and context
+# row location by text and context
 
 def context(lines, index):
     before = [l.strip() for l in lines[:index] if l.strip()][-CONTEXT:]
@@ -692,7 +693,7 @@ def rewrite_row(root, row):
     raise PlantError(f"{row['id']}: not found in {TABLE}")
 
 
-# the build gate: a mutated RTL file must still elaborate
+# build gate
 
 def rtl_sources(root):
     sources = sorted(str(p.relative_to(root)) for p in (root / "rtl").rglob("*.sv"))
@@ -717,7 +718,7 @@ def build_gate(root, path, log=None):
     return result.returncode == 0, result.stderr
 
 
-# copies of the tree
+# tree copies
 
 def tree_files(root):
     if (root / ".git").exists() and shutil.which("git"):
@@ -842,7 +843,7 @@ def draw(root, seed, count, scope, files=(), gate=True, out=None):
             copy = gates / row["id"]
             copy_tree(root, copy, [name for name in tree_files(root) if name.startswith(("rtl/", "sim/"))])
             apply(copy, row)
-            built, errors = build_gate(copy, path, copy / "gate.log")
+            built, _ = build_gate(copy, path, copy / "gate.log")
             shutil.rmtree(copy)
             if not built:
                 print(f"skipped {path}:{index + 1} {operator}: the mutant does not build", file=out)
@@ -856,7 +857,7 @@ def draw(root, seed, count, scope, files=(), gate=True, out=None):
     return added
 
 
-# follow a rewritten line
+# following a rewritten line
 
 def follow(root, identifier, path, number, out=None):
     out = out or sys.stdout
@@ -882,7 +883,7 @@ def follow(root, identifier, path, number, out=None):
 
 # run
 
-def run_command(check, copy, jobs):
+def run_command(check, jobs):
     words = check.split()
     if words[0] == "pytest":
         return [sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-n", str(jobs)] + words[1:]
@@ -908,7 +909,7 @@ class CheckResult:
 
 
 def run_check(check, copy, jobs, timeout, log):
-    command = run_command(check, copy, jobs)
+    command = run_command(check, jobs)
     env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
     started = time.monotonic()
     try:
@@ -972,11 +973,11 @@ def plant(root, row, files, jobs, timeout):
     started = time.monotonic()
     try:
         copy_tree(root, copy, files)
-        line, original = apply(copy, row)
+        line, _ = apply(copy, row)
     except PlantError as error:
         return Outcome(row, "cannot apply", str(error)), None
     if file_kind(row["file"]) == "rtl":
-        built, errors = build_gate(copy, row["file"], copy / "gate.log")
+        built, _ = build_gate(copy, row["file"], copy / "gate.log")
         if not built:
             return Outcome(row, "does not build", f"see {copy / 'gate.log'}; mark the row removed with the reason",
                            time.monotonic() - started, line), None

@@ -1,6 +1,5 @@
 import importlib.util
 import shutil
-import textwrap
 from pathlib import Path
 
 import pytest
