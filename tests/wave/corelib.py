@@ -101,6 +101,7 @@ class Run:
     refuse: tuple = ()
     base: int = 0
     reset_at: int = -1
+    writes: list = field(default_factory=list)
     delays: tuple = ((1, 0.5), (400, 4.0))
     expected: object = None
     directory: pathlib.Path = None
@@ -165,10 +166,15 @@ def script(scenario, folder):
     for index, item in enumerate(scenario.runs):
         item.prepare(folder)
         if index and scenario.proc_reset_between:
-            lines += ["proc_reset 20", "wait 400"]
+            # settings that differ from the previous run are written in the first cycle after the reset
+            before = scenario.runs[index - 1]
+            changed = [line for line in setting_writes(item.discriminator, item.waveform, item.coincidence)
+                       if line not in setting_writes(before.discriminator, before.waveform, before.coincidence)]
+            lines += ["proc_reset 20"] + changed + ["wait 400"]
             lines += setting_reads(item.discriminator, item.waveform, item.coincidence)
         else:
             lines += setting_writes(item.discriminator, item.waveform, item.coincidence)
+        lines += item.writes
         lines += [f"write {GLOBAL + 0x10:04x} 00000001"]
         lines += [f"write {CHANNEL + PAGE * c + 0x24:04x} 00000001" for c in range(16)]
         lines += ["wait 300"]

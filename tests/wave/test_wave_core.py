@@ -1,4 +1,5 @@
 import random
+from dataclasses import replace
 
 from snowpack_model import CoincidenceSettings, DiscriminatorSettings, WaveformSettings
 from corelib import Run, Scenario, run_registers, run_scenario
@@ -149,6 +150,10 @@ def test_refused_events_leave_a_gap_in_the_numbers():
 def test_r10_settings_survive_a_processing_reset():
     first = independent_run("r10_before", 11, 1, 100, coincidence=RESET_COINCIDENCE)
     second = independent_run("r10_after", 11, 1, 100, coincidence=RESET_COINCIDENCE, pulse_seed=12)
+    # two thresholds change in the first cycle after the reset
+    for channel in (2, 9):
+        second.discriminator[channel] = replace(second.discriminator[channel],
+                                                threshold=second.discriminator[channel].threshold + 37)
     records, refused, text = run_scenario(Scenario("r10", [first, second], ready=85, proc_reset_between=True))
     assert len(second.expected.records) == 15
 
@@ -219,11 +224,15 @@ def test_arming_and_suppression_limits():
     waveform = [base, WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=500),
                 WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=501),
                 base, WaveformSettings(record_length=32, pretrigger=8, zs_enable=1, zs_threshold=16383)] + [base] * 11
+    # a pretrigger above the record length is used as the record length
+    samples[5] = square(count, [11000])
+    waveform[5] = WaveformSettings(record_length=64, pretrigger=64)
     run = Run("limits_run", samples, discriminator, waveform,
-              CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=3, readout_self=1), arm=3000)
+              CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=3, readout_self=1), arm=3000,
+              writes=[f"write {0x8000 + 5 * 0x800 + 0x18:04x} 00000064", f"read {0x8000 + 5 * 0x800 + 0x18:04x} 00000064"])
     records, refused, text = run_scenario(Scenario("arming", [run], ready=100))
     events = run.expected_events()
-    assert [(e.timestamp, e.readout_set) for e in events] == [(2000, 1), (4000, 6), (6000, 8), (7000, 16)]
+    assert [(e.timestamp, e.readout_set) for e in events] == [(2000, 1), (4000, 6), (6000, 8), (7000, 16), (8000, 32)]
     assert run.expected.lost == 1
     assert [r.suppressed for r in events[1].records] == [False, True]
     assert (events[2].records[0].minimum, events[2].records[0].maximum) == (-800, -100)
