@@ -1,9 +1,5 @@
 `timescale 1ns / 1ps
 
-// A host on the gigabit link, behind its own RGMII PHY model. It builds
-// Ethernet, IPv4 and UDP frames, speaks the register protocol, answers
-// nothing itself, and sorts every frame from the unit into register responses,
-// stream packets, ARP replies and ICMP echo replies.
 module host_net #(
   parameter logic [47:0] HOST_MAC = 48'h02_00_00_00_00_10,
   parameter logic [31:0] HOST_IP = 32'hC0A8_010A,
@@ -136,7 +132,15 @@ module host_net #(
   realtime     response_time [$];
   logic [31:0] response_words [$];
   logic [31:0] reply [$];
-  int          late_copies = 0;
+
+  // responses that no wait_response took, late copies for the host
+  function automatic int late_copies();
+    int count = 0;
+    foreach (response_taken[n])
+      if (!response_taken[n])
+        count++;
+    return count;
+  endfunction
 
   // take the response that matches on open flag, token and sequence number
   task automatic wait_response(input logic [15:0] source_port, input bit open, input logic [31:0] token,
@@ -189,6 +193,24 @@ module host_net #(
     phy.send_frame(frame);
   endtask
 
+  int arp_requests = 0;
+
+  task automatic send_arp_reply(input logic [47:0] requester_mac, input logic [31:0] requester_ip);
+    ethernet_header(requester_mac, 16'h0806);
+    put16(16'h0001);
+    put16(16'h0800);
+    frame.push_back(8'd6);
+    frame.push_back(8'd4);
+    put16(16'h0002);
+    put48(HOST_MAC);
+    put32(HOST_IP);
+    put48(requester_mac);
+    put32(requester_ip);
+    while (frame.size() < 60)
+      frame.push_back(8'h00);
+    phy.send_frame(frame);
+  endtask
+
   task automatic send_echo(input logic [15:0] identifier, input logic [15:0] sequence_number, input int length,
                            input bit bad_checksum = 1'b0);
     logic [15:0] sum;
@@ -216,6 +238,7 @@ module host_net #(
 
   logic [31:0] stream_header [$];
   logic [31:0] stream_data [$];
+  realtime     stream_time [$];
   int          stream_packets = 0;
 
   // sorting of the frames from the unit
@@ -255,8 +278,14 @@ module host_net #(
       problem($sformatf("frame from %h, not from the unit's MAC address", get48(at + 6)));
     ethertype = get16(at + 12);
     if (ethertype == 16'h0806) begin
+      // the host answers a request for its own address, as any host would
+      if (get16(at + 20) == 16'h0001 && get32(at + 38) == HOST_IP) begin
+        arp_requests++;
+        send_arp_reply(get48(at + 22), get32(at + 28));
+        return;
+      end
       if (get16(at + 20) != 16'h0002 || get48(at + 32) != HOST_MAC || get32(at + 38) != HOST_IP)
-        problem("ARP frame from the unit that is no reply to the host");
+        problem("ARP frame from the unit that is neither a request for the host nor a reply to it");
       arp_mac.push_back(get48(at + 22));
       arp_ip.push_back(get32(at + 28));
       return;
@@ -311,6 +340,7 @@ module host_net #(
         stream_header.push_back(get32(at + 42 + 4 * i));
       for (int i = 4; i < (int'(udp_length) - 8) / 4; i++)
         stream_data.push_back(get32(at + 42 + 4 * i));
+      stream_time.push_back($realtime);
       stream_packets++;
     end else begin
       other_frames++;

@@ -1,9 +1,5 @@
 `timescale 1ns / 1ps
 
-// RGMII side of a gigabit PHY. Frames handed to send_frame leave on RXD and
-// RX_CTL with preamble, SFD and FCS. Frames on TXD and TX_CTL are checked and
-// stored without preamble and FCS in frame_bytes, one entry per frame in
-// frame_lengths and frame_good.
 module rgmii_phy #(
   // RXC period, and its offset in parts per million
   parameter real PERIOD_NS = 8.0,

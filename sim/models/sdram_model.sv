@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// Two x16 SDR SDRAM devices side by side, seen as one 32-bit device: 4 banks,
-// 8,192 rows, 512 columns. Every violation prints one line that starts with ERROR.
 module sdram_model #(
   parameter int  CAS_LATENCY = 3,
   // assumed figures of a 2.5 V I/O, -7 class part at CAS latency 3

@@ -1,11 +1,9 @@
 `timescale 1ns / 1ps
 
-// Every crossing of rtl/common between clock a (source, sys side, writer) and
-// clock b (destination, far side, reader), with drifting periods and resets of
-// either side alone in mid-traffic. Scoreboards print ERROR lines.
 module tb_crossings;
 
-  // clocks, periods in ns, b drifts by up to drift_ppm around its base
+  // Clock a drives the source, sys and writer ends, clock b the destination, far
+  // and reader ends. Periods are in ns, and b drifts by up to drift_ppm around its base.
   real period_a = 10.0;
   real period_b = 10.0;
   real drift_ppm = 0.0;

@@ -149,7 +149,8 @@ def simulate(name, script, limit_us=20000, timeout=110):
 
 def parse(path):
     log = {"responses": {}, "dropped": {}, "none": set(), "outcomes": {}, "sent": {}, "bus": [], "arp": [], "noarp": [],
-           "echo": [], "noecho": [], "headers": [], "data": [], "streamed": [], "unit_resets": [], "order": []}
+           "echo": [], "noecho": [], "headers": [], "data": [], "streamed": [], "streamed_cycles": [], "unit_resets": [], "order": [],
+           "answered": {}, "arrivals": []}
     for line in path.read_text().splitlines():
         fields = line.split()
         kind = fields[0]
@@ -184,6 +185,11 @@ def parse(path):
             log["data"].append(int(fields[1], 16))
         elif kind == "streamed":
             log["streamed"].append(int(fields[1], 16))
+            log["streamed_cycles"].append(int(fields[2]))
+        elif kind == "answered":
+            log["answered"].setdefault(int(fields[1]), []).append(int(fields[2]))
+        elif kind == "arrival":
+            log["arrivals"].append(int(fields[1]))
         elif kind == "unitreset":
             log["unit_resets"].append(int(fields[1]))
         elif kind == "host":

@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// net_top with the host model on its RGMII pins, reg_decoder and a small test
-// register file on its register bus, and a record source on its stream port.
-// A script of one command per line drives the host; the log records what came back.
 module tb_net;
 
   // clocks: sys 100 MHz, transmit 125 MHz, receive 125 MHz from the PHY with an offset
@@ -154,7 +151,7 @@ module tb_net;
       stream_valid <= 1'b0;
     end else begin
       if (stream_valid && stream_ready) begin
-        $fdisplay(log_file, "streamed %h", stream_data);
+        $fdisplay(log_file, "streamed %h %0d", stream_data, cycle);
         void'(stream_queue.pop_front());
       end
       if (stream_valid && !stream_ready)
@@ -239,6 +236,7 @@ module tb_net;
       $fdisplay(log_file, "noresponse %0d", id);
     else begin
       log_reply(drop ? "dropped" : "response", id);
+      $fdisplay(log_file, "answered %0d %0d", id, cycle);
       if (slot >= 0 && !drop)
         slots[int'(slot)] = host.reply[1];
     end
@@ -335,10 +333,12 @@ module tb_net;
     repeat (200) @(posedge sys_clk);
     run_script();
     #(20000);
-    $fdisplay(log_file, "host %0d %0d %0d %0d %0d", host.phy.frames_sent, host.phy.frames_received,
-              host.phy.bad_frames, host.late_copies, host.other_frames);
+    $fdisplay(log_file, "host %0d %0d %0d %0d %0d %0d", host.phy.frames_sent, host.phy.frames_received,
+              host.phy.bad_frames, host.late_copies(), host.other_frames, host.arp_requests);
     foreach (host.stream_header[i])
       $fdisplay(log_file, "header %h", host.stream_header[i]);
+    foreach (host.stream_time[i])
+      $fdisplay(log_file, "arrival %0d", longint'(host.stream_time[i] / 10.0));
     foreach (host.stream_data[i])
       $fdisplay(log_file, "data %h", host.stream_data[i]);
     $fdisplay(log_file, "unitresets %0d", unit_resets);

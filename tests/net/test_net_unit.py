@@ -48,6 +48,7 @@ def test_arp_and_icmp_echo():
         assert echo[3:] == [(i * 37 + sequence) & 0xFF for i in range(length)]
     assert log["noecho"] == [3]
     assert counters(log, before)["rx_dropped"] >= 1
+    assert log["host"][5] == 0, "the unit sent an ARP request of its own"
 
 
 def test_bad_fcs_dropped_and_counted():
@@ -364,13 +365,16 @@ def test_stream_packet_headers():
     script.add("records", 20, 50, 0x100)
     script.add("records", 1, 900, 0x200)
     script.add("records", 3, 7, 0x300)
+    # a register request while the stream is busy waits for at most one stream frame
+    script.add("idle", 20)
+    busy = script.request(A, 3, [("read", SCRATCH)], token="a")
     script.add("idle", 150)
     script.add("arm", 0)
     script.add("idle", 5)
     script.add("arm", 1)
     script.add("records", 2, 400, 0x400)
     script.add("idle", 150)
-    sequence = script.request(A, 3, [("read", COUNTERS["stream_sequence"]), ("read", COUNTERS["stream_packets"])],
+    sequence = script.request(A, 4, [("read", COUNTERS["stream_sequence"]), ("read", COUNTERS["stream_packets"])],
                               token="a")
     log = simulate("stream", script)
     first_words, first_starts = [], []
@@ -387,6 +391,12 @@ def test_stream_packet_headers():
     second = check_packets(headers[split:], data[len(first_words):], second_words, second_starts)
     assert [header[2] & 0xFFFF for header in first][:-1] == [364] * (len(first) - 1)
     assert read_data(response(log, sequence))[0] == len(second)
+    # the partial packet at the end of each run leaves 64 us after the last word, in sys_clk cycles
+    for run_packets, end in ((len(first), len(first_words)), (len(first) + len(second), len(log["streamed"]))):
+        waited = log["arrivals"][run_packets - 1] - log["streamed_cycles"][end - 1]
+        assert 6400 <= waited <= 6400 + 2500, f"last packet {waited} cycles after the last word"
+    sent = log["sent"][busy][0]
+    assert log["answered"][busy][0] - sent < 4000, "the response waited more than 40 us behind the stream"
 
 
 def test_ethernet_resets_alone():

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// event_dma and sdram_ctrl on the SDRAM model, driven by a script of three
-// threads: producer 0, producer 1 and control. Lines are "thread command a b".
 module tb_sdram_dma #(
   parameter int RING_LOG2 = 24,
   parameter int FLUSH_IDLE = 32
@@ -83,7 +81,7 @@ module tb_sdram_dma #(
     .words_written(model_written), .words_read(model_read), .unwritten_reads(model_unwritten)
   );
 
-  // script
+  // script lines: thread (producers 0 and 1, control 2), command and two numbers
   typedef struct {
     int    thread;
     string command;

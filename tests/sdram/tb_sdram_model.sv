@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// Drives the SDRAM model directly. +case selects one command sequence, which
-// breaks one rule of the part or (case "good") none.
 module tb_sdram_model;
 
   real period = 10.0;
@@ -111,6 +109,7 @@ module tb_sdram_model;
   endtask
 
   initial begin
+    // each case breaks one rule of the part, "good" none
     if (!$value$plusargs("case=%s", name))
       name = "good";
     @(negedge clk);
