@@ -58,12 +58,15 @@ MUTANTS = {
                                   "tests/net/test_net_unit.py::test_protocol_case[bridge_eviction_retry]"),
     "bridge_half_space_newer": ("net/net_bridge.sv", "older       <= distance[31];",
                                 "older       <= distance[31] && distance != 32'h8000_0000;",
-                                "tests/net/test_net_unit.py::test_replay_rules_with_two_sources"),
+                                "tests/net/test_net_unit.py::test_replay_rules_with_two_sources "
+                                "tests/net/test_net_unit.py::test_replay_rules_random_against_a_model"),
     "bridge_no_token_check": ("net/net_bridge.sv", "else if (!token_match)", "else if (1'b0 && !token_match)",
-                              "tests/net/test_net_unit.py::test_replay_rules_with_two_sources"),
+                              "tests/net/test_net_unit.py::test_replay_rules_with_two_sources "
+                                "tests/net/test_net_unit.py::test_replay_rules_random_against_a_model"),
     "bridge_no_content_check": ("net/net_bridge.sv", "repeat_hit  <= slot_cached && slot_crc == request_crc;",
                                 "repeat_hit  <= slot_cached;",
-                                "tests/net/test_net_unit.py::test_replay_rules_with_two_sources"),
+                                "tests/net/test_net_unit.py::test_replay_rules_with_two_sources "
+                                "tests/net/test_net_unit.py::test_replay_rules_random_against_a_model"),
     "bridge_open_always_new": ("net/net_bridge.sv", "reopen      <= hit && slot_open == request_sequence;",
                                "reopen      <= 1'b0;",
                                "tests/net/test_net_unit.py::test_protocol_case[bridge_duplicated_open] "

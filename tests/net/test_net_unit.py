@@ -434,3 +434,128 @@ def test_ethernet_resets_alone():
         offset += count
     assert packets[-1][3] + (packets[-1][2] & 0xFFFF) == 4000
     assert log["host"][2] >= 1, "no frame was cut on the wire"
+
+
+class ReplayModel:
+    """the replay rules of Data formats, Sessions and replay, for sources that never outnumber the table"""
+
+    def __init__(self):
+        self.entries = {}
+        self.fresh = 0
+
+    def open(self, source, seq):
+        entry = self.entries.get(source)
+        if entry and entry["open"] == seq:
+            return 0, entry["token"], None
+        self.fresh += 1
+        token = f"fresh{self.fresh}"
+        self.entries[source] = {"token": token, "open": seq, "last": seq, "content": None, "answer": None}
+        return 0, token, None
+
+    def request(self, source, token, seq, content, identity):
+        entry = self.entries.get(source)
+        if entry is None:
+            return 3, None
+        if token != entry["token"]:
+            return 4, None
+        distance = (seq - entry["last"]) % 2**32
+        if distance == 0:
+            if entry["content"] == content and entry["answer"] is not None:
+                return 0, entry["answer"]
+            return 5, None
+        if distance >= 2**31:
+            return 5, None
+        entry.update(last=seq, content=content, answer=identity)
+        return 0, "executed"
+
+
+def test_replay_rules_random_against_a_model():
+    import random
+    rng = random.Random(2024)
+    model = ReplayModel()
+    script = NetScript()
+    ports = [40021, 40022, 40023, 40024]
+    state = {port: {"seq": 1000 * (i + 1), "token": None, "opens": [], "sent": []} for i, port in enumerate(ports)}
+    expected = {}
+    slot_of_token = {}
+    value = 0x7000
+    for step in range(160):
+        port = rng.choice(ports)
+        source = state[port]
+        choice = rng.random()
+        if source["token"] is None or choice < 0.08:
+            source["seq"] += 1
+            name = f"p{port}_{len(source['opens'])}"
+            identity = script.request(port, source["seq"], open=True, bind=name)
+            status, token, _ = model.open(port, source["seq"])
+            slot_of_token.setdefault(token, name)
+            source["opens"].append((identity, source["seq"], token))
+            source["token"] = token
+            expected[identity] = ("open", token)
+        elif choice < 0.14 and source["opens"]:
+            identity, seq, _ = rng.choice(source["opens"])
+            status, token, _ = model.open(port, seq)
+            name = slot_of_token.setdefault(token, f"late{identity}_{step}")
+            script.resend(identity, bind=name)
+            expected[(identity, step)] = ("reopen", token)
+            source["token"] = token
+        elif choice < 0.30 and source["sent"]:
+            # a late copy carries the token it was sent with
+            identity, seq, content, token = rng.choice(source["sent"][-4:])
+            script.resend(identity)
+            status, answer = model.request(port, token, seq, content, identity)
+            expected[(identity, step)] = ("resend", status, answer)
+        else:
+            kind = rng.random()
+            if kind < 0.1:
+                seq = (source["seq"] + rng.choice([0, 2**31, 2**31 + 5, 2**32 - 1])) % 2**32
+            elif kind < 0.15:
+                seq = (source["seq"] + 2**31 - 1) % 2**32
+                source["seq"] = seq
+            else:
+                source["seq"] = (source["seq"] + rng.choice([1, 1, 1, 2, 7])) % 2**32
+                seq = source["seq"]
+            value += 1
+            content = value
+            token = source["token"]
+            wrong = rng.random() < 0.05
+            identity = script.request(port, seq, [("write", RAM + 4 * ports.index(port), value)],
+                                      token=0x5A5A5A5A if wrong else slot_of_token[token])
+            status, answer = model.request(port, "wrong" if wrong else token, seq, content, identity)
+            source["sent"].append((identity, seq, content, "wrong" if wrong else token))
+            expected[identity] = ("request", status, answer, value)
+    log = simulate("replay_random", script, limit_us=60000)
+
+    tokens = {}
+    executed_values = []
+    for key, expectation in expected.items():
+        if isinstance(key, tuple):
+            identity, step = key
+            replies = log["responses"][identity]
+            reply = replies[len([k for k in expected if isinstance(k, tuple) and k[0] == identity and k[1] <= step])]
+        else:
+            identity = key
+            reply = log["responses"][identity][0]
+        if expectation[0] in ("open", "reopen"):
+            token = expectation[1]
+            assert reply.status == 0
+            if token in tokens:
+                assert reply.token == tokens[token], f"request {identity}: token {reply.token:08x}"
+            else:
+                assert reply.token != 0 and reply.token not in tokens.values()
+                tokens[token] = reply.token
+        elif expectation[0] == "resend":
+            status, answer = expectation[1], expectation[2]
+            assert reply.status == status, f"resend of {identity}: status {reply.status}, expected {status}"
+            if status == 0:
+                assert reply == log["responses"][answer][0], f"resend of {identity} is not the cached answer"
+        else:
+            status, answer, value = expectation[1], expectation[2], expectation[3]
+            assert reply.status == status, f"request {identity}: status {reply.status}, expected {status}"
+            if answer == "executed":
+                executed_values.append(value)
+            elif status == 0:
+                assert reply == log["responses"][answer][0]
+    written = sorted(data for address, data in writes(log) if RAM <= address < RAM + 16)
+    assert written == sorted(executed_values), "executed writes differ from the model"
+    assert len(executed_values) > 40 and len(tokens) > 4
