@@ -265,7 +265,7 @@ module tb_wave_core;
         hold_until = value;
       end else if (command == "mark") begin
         void'($fscanf(script, "%s", text));
-        $fdisplay(sink.log_file, "mark %s", text);
+        $fdisplay(sink.log_file, "mark %s %0t", text, $realtime);
       end else begin
         fault($sformatf("unknown command %s", command));
         break;
