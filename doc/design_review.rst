@@ -18,7 +18,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Image select boots the golden copy. ``ecpmulti`` rewrites every boot address into one chain (0, golden, pulse), so a switch from the waveform image at 0 loads the golden waveform instead of the pulse image. The jump table lies in the last sector, outside the protected images, so erasing that sector removes the fallback.
      - critical
      - The flash is assembled by a project script from ``ecppack --bootaddr`` images (waveform and golden point at the pulse slot, pulse at 0) plus the jump table. The golden image sets a flag in the identifier. The flash window protects the jump-table sector with the two waveform images.
-     - Not yet built: the ``ecpunpack`` check of every slot's boot address, and the testbench flash model that follows the boot address on PROGRAMN, with a corrupt pulse image that falls back.
+     - ``test_image_select_reboots_after_response`` and ``test_image_select_falls_back_to_golden`` (tests/top) run the top level with a flash model that follows the boot address on PROGRAMN, and a pulse image that fails to load falls back to the golden image. The flash assembly script and the ``ecpunpack`` check of every slot's boot address: not yet built.
    * - R2
      - Record and pretrigger at 4,096 samples. A trigger at sample 0 freezes buffer A, and a trigger at sample 1,000 freezes buffer B, which holds only 1,000 new samples, so its record carries 3,096 samples of B's previous record. About 4 % of events at 800 random triggers/s.
      - critical
@@ -38,7 +38,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
      - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
-     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. The top-level run with a host that duplicates, delays and reorders requests: not yet built.
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. The top-level run with a host that duplicates, delays and reorders requests: not yet built.
    * - R6
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical
