@@ -156,7 +156,7 @@ module tb_net;
       end
       if (stream_valid && !stream_ready)
         ;
-      else if (stream_queue.size() > 0 && random[7:0] < 8'd220) begin
+      else if (stream_queue.size() > 0 && armed && random[7:0] < 8'd220) begin
         stream_valid <= 1'b1;
         stream_data <= stream_queue[0];
       end else

@@ -436,6 +436,38 @@ def test_ethernet_resets_alone():
     assert log["host"][2] >= 1, "no frame was cut on the wire"
 
 
+def test_unit_reset_mid_stream():
+    script = NetScript()
+    script.open(A, 1, "a")
+    stream_setup(script, A, 2, "a")
+    script.add("arm", 1)
+    script.add("records", 30, 100, 0x600)
+    script.add("idle", 12)
+    script.add("cut_frames", 1)
+    reset = script.request(A, 3, [("write", RESET, 1)], token="a")
+    script.add("arm", 0)
+    script.add("wait_reset")
+    script.add("cut_frames", 0)
+    after = script.request(A, 4, [("read", SCRATCH), ("read", 0x2018)], token="a")
+    stream_setup(script, A, 5, "a")
+    script.add("idle", 100)
+    script.add("arm", 1)
+    script.add("idle", 150)
+    log = simulate("unit_reset_stream", script)
+    assert response(log, reset).status == 0 and len(log["unit_resets"]) == 1
+    assert read_data(response(log, after)) == [0x12345678, 0], "settings return to their reset values"
+    headers = log["headers"]
+    packets = [headers[i:i + 4] for i in range(0, len(headers), 4)]
+    restart = [index for index, packet in enumerate(packets) if packet[1] == 0 and packet[3] == 0]
+    assert len(restart) == 2, f"stream numbering restarted {len(restart)} times"
+    before = packets[:restart[1]]
+    assert [packet[1] for packet in before] == list(range(len(before)))
+    assert len(log["streamed"]) == 3000
+    # the words left after the reset go out from position 0 of the new run
+    tail = packets[restart[1]:]
+    assert sum(packet[2] & 0xFFFF for packet in tail) + sum(packet[2] & 0xFFFF for packet in before) <= 3000
+
+
 class ReplayModel:
     """the replay rules of Data formats, Sessions and replay, for sources that never outnumber the table"""
 
