@@ -52,7 +52,8 @@ MUTANTS = {
     # network unit
     "replay_table_in_unit_reset": ("net/net_top.sv", ".replay_rst(power_rst)", ".replay_rst(sys_rst)",
                                    "tests/net/test_net_unit.py::test_protocol_case[bridge_reset_retry] "
-                                   "tests/net/test_net_unit.py::test_protocol_case[bridge_reset_window]"),
+                                   "tests/net/test_net_unit.py::test_protocol_case[bridge_reset_window] "
+                                   "tests/net/test_net_unit.py::test_unit_reset_mid_stream"),
     "bridge_evicts_most_recent": ("net/net_bridge.sv", "if (entry_rank[i] == 2'd3)", "if (entry_rank[i] == 2'd0)",
                                   "tests/net/test_net_unit.py::test_eviction_takes_least_recently_used "
                                   "tests/net/test_net_unit.py::test_protocol_case[bridge_eviction_retry]"),
