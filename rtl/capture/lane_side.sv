@@ -150,6 +150,14 @@ module lane_side #(
 
   // training
 
+  // The trainer takes its reset one cycle late from a copy of its own, so the
+  // domain reset does not have to reach its wide state logic in one cycle.
+  // Its commands come through a transfer that leaves reset later still.
+  logic        trainer_rst;
+
+  (* keep *) always_ff @(posedge cap_clk)
+    trainer_rst <= cap_rst;
+
   logic        command_valid;
   logic [15:0] command;
   logic        train_done;
@@ -158,7 +166,7 @@ module lane_side #(
   logic [LANES*7-1:0] taps;
 
   lane_trainer #(.LANES(LANES), .OBSERVE_WORDS(OBSERVE_WORDS)) trainer (
-    .clk(cap_clk), .rst(cap_rst),
+    .clk(cap_clk), .rst(trainer_rst),
     .words(words), .strobe(strobe), .expected(expected),
     .command_valid(command_valid), .command_override(command[15]), .command_lane(command[14:10]),
     .command_delay(command[9:3]), .command_slip(command[2:0]),

@@ -1,5 +1,6 @@
 module status_bridge #(
-  parameter int AW = 9
+  parameter int AW = 9,
+  parameter int FAR_LATENCY = 1
 ) (
   input  logic          sys_clk,
   input  logic          sys_rst,
@@ -54,10 +55,10 @@ module status_bridge #(
     .dst_data  (answer)
   );
 
-  // far end: strobe, then take the data one cycle later
-  logic           far_hold;
-  logic           sample;
-  logic [TAG-1:0] far_tag;
+  // far end: strobe, then take the data FAR_LATENCY cycles later
+  logic                   far_hold;
+  logic [FAR_LATENCY-1:0] sample;
+  logic [TAG-1:0]         far_tag;
 
   reset_sync far_end_reset (.clk(far_clk), .arst_in(far_rst | sys_rst), .rst_out(far_hold));
 
@@ -66,17 +67,17 @@ module status_bridge #(
       far_addr    <= '0;
       far_strobe  <= 1'b0;
       far_tag     <= '0;
-      sample      <= 1'b0;
+      sample      <= '0;
       reply_valid <= 1'b0;
       reply       <= '0;
     end else begin
       far_strobe <= question_valid;
-      sample     <= far_strobe;
+      sample     <= FAR_LATENCY'({sample, far_strobe});
       if (question_valid) begin
         far_addr <= question[AW-1:0];
         far_tag  <= question[AW+TAG-1:AW];
       end
-      if (sample) begin
+      if (sample[FAR_LATENCY-1]) begin
         reply_valid <= 1'b1;
         reply       <= {far_tag, far_data};
       end else if (reply_ready) begin

@@ -168,6 +168,7 @@ module wave_core (
     logic [7:0]         cfd_fraction_p;
     logic               clear_p;
     logic               loaded;
+    logic [7:0]         window_c;
 
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
@@ -180,6 +181,11 @@ module wave_core (
                     record_length_p[c], pretrigger_p[c], cfd_delay_p, cfd_fraction_p, clear_p}),
       .dst_loaded (loaded)
     );
+
+    // The coincidence window reaches all channels across the die, so each
+    // channel keeps its own copy one cycle behind the global one.
+    (* keep *) always_ff @(posedge proc_clk)
+      window_c <= window_p;
 
     wave_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk           (proc_clk),
@@ -194,7 +200,7 @@ module wave_core (
       .threshold          (threshold_p),
       .cfd_delay          (cfd_delay_p),
       .cfd_fraction       (cfd_fraction_p),
-      .window             (window_p),
+      .window             (window_c),
       .clear              (clear_p),
       .crossing           (crossing[c]),
       .above              (above[c]),
@@ -305,7 +311,7 @@ module wave_core (
   logic        far_strobe;
   logic [31:0] far_data;
 
-  status_bridge #(.AW(7)) status (
+  status_bridge #(.AW(7), .FAR_LATENCY(2)) status (
     .sys_clk    (sys_clk),
     .sys_rst    (sys_rst),
     .req_valid  (status_valid),
@@ -320,9 +326,20 @@ module wave_core (
     .far_data   (far_data)
   );
 
-  // far_data is taken two cycles after far_addr changes, so each source keeps
-  // one register and the final selection is combinational
+  // far_data is taken three cycles after far_addr changes. Each source keeps
+  // one register, each side selects its channel into one more, and the final
+  // selection is combinational.
+  logic [31:0] status_left;
+  logic [31:0] status_right;
+  logic [31:0] status_global;
+
+  always_ff @(posedge proc_clk) begin
+    status_left   <= channel_status[{1'b0, far_addr[4:2]}];
+    status_right  <= channel_status[{1'b1, far_addr[4:2]}];
+    status_global <= global_status;
+  end
+
   assign status_select = far_addr[1:0];
-  assign far_data      = far_addr[6] ? channel_status[far_addr[5:2]] : global_status;
+  assign far_data      = !far_addr[6] ? status_global : (far_addr[5] ? status_right : status_left);
 
 endmodule
