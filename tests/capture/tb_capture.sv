@@ -401,7 +401,10 @@ module tb_capture #(
     if (adc_a.spi_transfers != 10 + 3 || (!one_side && adc_b.spi_transfers != 10 + 3))
       fault($sformatf("spi transfers %0d and %0d", adc_a.spi_transfers, adc_b.spi_transfers));
 
-    if (scenario == "slip") begin
+    if (scenario != "align" && scenario != "slip" && scenario != "clock" && scenario != "faults")
+      fault($sformatf("unknown scenario %s", scenario));
+
+    if (scenario == "slip" || scenario == "faults") begin
       // a bit dropped on the frame lane, then a bit repeated on every lane
       for (int k = 0; k < 2; k++) begin
         int lane = k == 0 ? 16 : -1;
@@ -413,7 +416,9 @@ module tb_capture #(
         align(what, ready);
         confirm(what, 2000);
       end
-    end else if (scenario == "clock") begin
+    end
+
+    if (scenario == "clock" || scenario == "faults") begin
       // converter A loses its clock while the sample clock runs on, and comes back 4.3 ns later
       adc_a.lose_clock();
       expect_flag("lost bit clock", 1, 2000);
@@ -439,8 +444,6 @@ module tb_capture #(
         align(what, ready);
         confirm(what, 1500);
       end
-    end else if (scenario != "align") begin
-      fault($sformatf("unknown scenario %s", scenario));
     end
 
     begin

@@ -78,14 +78,10 @@ def test_alignment_with_skewed_lanes():
     check_latencies(text, 2)
 
 
-def test_bit_slips_are_flagged_and_realigned():
-    text = run(build(), ["scenario=slip", "seed=3", "coarse", "one_side"], timeout=600)
-    assert text.count("flagged after") == 2
-    check_latencies(text, 3)
-
-
-def test_lost_clocks_are_flagged_and_realigned():
-    text = run(build(), ["scenario=clock", "seed=4", "coarse", "one_side", "realigns=2"], timeout=600)
-    assert "lost bit clock flagged" in text
-    found = check_latencies(text, 4)
-    assert max(found) - min(found) > PERIOD / 2
+def test_slips_and_lost_clocks_are_flagged_and_realigned():
+    # a bit dropped on the frame lane, a bit repeated on every lane, converter A losing its clock
+    # and the sample clock stopping, each flagged and followed by a realignment
+    text = run(build(), ["scenario=faults", "seed=4", "coarse", "one_side", "realigns=1"], timeout=600)
+    assert text.count("flagged after") == 3 and "lost bit clock flagged" in text
+    found = check_latencies(text, 5)
+    assert max(found) - min(found) > 1.0
