@@ -86,10 +86,17 @@ def test_coincidence_and_readout_sets():
     fixed = Run("coincidence_fixed", samples, SQUARE, waveform,
                 CoincidenceSettings(coinc_mask=0xF0F0, multiplicity=2, window=6, readout_mask=0x3C3C,
                                     readout_self=0), arm=800)
-    records, refused, text = run_scenario(Scenario("coincidence", [selfish, fixed], ready=90))
+    # every channel inside the widest window, then the first one just outside it
+    starts = {c: [4000 + 8 * c, 12000 + (128 * c + 14) // 15] for c in range(16)}
+    samples = [square(count, starts[c], height=200 + 50 * c) for c in range(16)]
+    wide = Run("coincidence_wide", samples, SQUARE, WaveformSettings(record_length=16, pretrigger=4),
+               CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=16, window=128, readout_self=1), arm=100)
+    records, refused, text = run_scenario(Scenario("coincidence", [selfish, fixed, wide], ready=90))
     sets = [r.readout_set for r in selfish.expected_events()] + [r.readout_set for r in fixed.expected_events()]
     assert sets == [0x0007, 0x0070, 0x0007, 0x0038, 0x3C3C, 0x3C3C]
     assert selfish.expected.lost == 0 and fixed.expected.lost == 1
+    assert [(e.timestamp + 100, e.readout_set) for e in wide.expected_events()] == [(4120, 0xFFFF)]
+    assert starts[15][1] - starts[0][1] == 128
 
 
 def test_r2_pretrigger_needs_new_samples():
