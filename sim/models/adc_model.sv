@@ -1,8 +1,7 @@
 `timescale 1ns / 1ps
 
-// Octal 14-bit converter with two LVDS lanes per channel, a DDR bit clock and a
-// frame lane. Register addresses and reset values follow the assumed layout of
-// the capture page description, so they must be checked against the fitted part.
+// The register addresses and reset values are the assumed ones of the capture
+// page description and must be checked against the fitted part.
 module adc_model #(
   parameter string NAME = "adc",
   parameter string SAMPLE_FILE = "",

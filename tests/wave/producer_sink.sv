@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// Producer port sink. It grants or refuses requests, takes the granted words with
-// a random ready, checks the port rules and writes what it saw to a log file.
 module producer_sink (
   input  logic        clk,
   input  logic        rst,
