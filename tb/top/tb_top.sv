@@ -213,6 +213,15 @@ module tb_top #(
       failures++;
       return;
     end
+    // an earlier stimulus belongs to an epoch that has ended
+    if (restore_pending) begin
+      for (int k = 0; k < stimulus_count; k++)
+        for (int c = 0; c < 8; c++) begin
+          adc_left.file_samples[c][int'((restore_a + k) % FILE_SAMPLES)] = restore_baseline_a[c];
+          adc_right.file_samples[c][int'((restore_b + k) % FILE_SAMPLES)] = restore_baseline_b[c];
+        end
+      restore_pending = 1'b0;
+    end
     for (int c = 0; c < 8; c++) begin
       baseline_a[c] = adc_left.file_samples[c][int'(start_a % FILE_SAMPLES)];
       baseline_b[c] = adc_right.file_samples[c][int'(start_b % FILE_SAMPLES)];

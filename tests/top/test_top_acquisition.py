@@ -1,7 +1,9 @@
-from snowpack_model.formats import TYPE_EPOCH
+import pytest
 
-from toplib import (Script, Session, Setup, address, compare_epoch, decode_stream, epochs, make_stimulus,
-                    read_op, simulate)
+from snowpack_model import WaveformSettings
+
+from toplib import (LATE_READ, Script, Session, Setup, address, burst_op, compare_epoch, decode_stream, epochs,
+                    make_stimulus, read_op, simulate)
 
 PULSES = {0: [2200], 5: [2600, 4700], 9: [3000], 14: [3000], 3: [4200], 11: [5200]}
 
@@ -42,4 +44,63 @@ def test_basic_acquisition():
     stimulus = make_stimulus(PULSES)
     script, session, counts = basic_script(setup)
     log = simulate("basic", script, stimulus)
+    check_acquisition(log, session, setup, stimulus, counts)
+
+
+DRIFT = ("osc_ppm=80", "osc_drift=-40", "sample_ppm=-60", "phy_ppm=100", "phase_a=2.7", "phase_b=9.9")
+
+
+def test_drifting_clocks():
+    """every clock source off its nominal rate, the oscillator drifting, converter phases apart"""
+    setup = Setup()
+    stimulus = make_stimulus(PULSES, seed=17)
+    script, session, counts = basic_script(setup)
+    log = simulate("drift", script, stimulus, plusargs=(LATE_READ,) + DRIFT)
+    check_acquisition(log, session, setup, stimulus, counts)
+
+
+STALL_PULSES = {c: [2100 + 1200 * k + 37 * c for k in range(3)] for c in range(16)}
+
+
+def test_stream_held_back_by_register_traffic():
+    """a slow host floods the unit with page reads whose responses go ahead of the stream"""
+    setup = Setup(waveform=WaveformSettings(record_length=256, pretrigger=64))
+    stimulus = make_stimulus(STALL_PULSES, count=6000, seed=29)
+    script = Script()
+    session = Session(script, setup)
+    session.start()
+    session.arm()
+    script.inject()
+    script.wait_us(40)
+    bursts = [script.request(burst_op(address("net", "mac_high"), 363)) for _ in range(6)]
+    script.gap(2000)
+    bursts += [script.request(burst_op(address("dma", "fill"), 363)) for _ in range(4)]
+    script.gap(12)
+    bursts += [script.request(burst_op(address("ident", "magic"), 363)) for _ in range(6)]
+    script.wait_us(60)
+    script.quiet(120, 800)
+    counts = script.request(read_op(address("wave", "admitted")) + read_op(address("wave", "written"))
+                            + read_op(address("dma", "records")) + read_op(address("dma", "refusals")),
+                            prefix="counts")
+    log = simulate("stalls", script, stimulus)
+    for tag in bursts:
+        response = log.response(tag)
+        assert response.status == 0 and len(response.results) == 364 and response.results[0] == 0
+    starts = [log.response(tag).time - log.response(tag).latency for tag in bursts]
+    packets = [time for time, _ in log.packets]
+    assert any(starts[0] < time < log.response(bursts[-1]).time for time in packets), \
+        "no stream packet was sent between the register responses"
+    assert len(log.packets) >= 10
+    check_acquisition(log, session, setup, stimulus, counts)
+
+
+@pytest.mark.xfail(strict=True, reason="sdram_ctrl takes each read word one sys_clk cycle after the edge at which "
+                                       "CAS latency 3, tAC and the SDRAM timing budget deliver it")
+def test_sdram_read_capture_at_part_timing():
+    """R11: the SDRAM model's tAC and tOH windows at the latest read data of the budget, no added read delay"""
+    setup = Setup()
+    stimulus = make_stimulus(PULSES)
+    script, session, counts = basic_script(setup)
+    log = simulate("sdram_timing", script, stimulus, plusargs=())
+    assert log.sdram[0] == 0
     check_acquisition(log, session, setup, stimulus, counts)

@@ -1,5 +1,7 @@
 import contextlib
+import dataclasses
 import fcntl
+import os
 import pathlib
 import re
 from dataclasses import dataclass, field
@@ -85,18 +87,25 @@ def build(rtl=None, params=None, name="tb_top"):
                                       "--x-assign", "fast", "--x-initial", "fast"], timeout=1800)
 
 
+# bad inputs that every test must be seen to catch: TOP_BREAK=address moves every
+# register access by one word, TOP_BREAK=model compares events with a changed pretrigger
+# and TOP_BREAK=unknown checks the SDRAM address among the four-state controls
+BREAK = os.environ.get("TOP_BREAK", "")
+SHIFT = 4 if BREAK == "address" else 0
+
+
 # command script of the testbench
 
 def read_op(where):
-    return [where & 0xFFFC]
+    return [where + SHIFT & 0xFFFC]
 
 
 def write_op(where, value):
-    return [1 << 30 | where & 0xFFFC, value & 0xFFFFFFFF]
+    return [1 << 30 | where + SHIFT & 0xFFFC, value & 0xFFFFFFFF]
 
 
 def burst_op(where, count):
-    return [2 << 30 | count << 16 | where & 0xFFFC]
+    return [2 << 30 | count << 16 | where + SHIFT & 0xFFFC]
 
 
 class Script:
@@ -134,7 +143,7 @@ class Script:
         return self.request(words, port, prefix="writes")
 
     def poll(self, where, mask, value, timeout_us, port=HOST_PORT):
-        return self._add("poll", self._tag("poll"), port, where, mask, value, timeout_us)
+        return self._add("poll", self._tag("poll"), port, where + SHIFT, mask, value, timeout_us)
 
     def wait_us(self, us):
         return self._add("wait", self._tag("wait"), int(us * 1000))
@@ -340,10 +349,14 @@ class Setup:
     trigger_width: int = 8
 
 
+def per_channel(settings, channel):
+    return settings[channel] if isinstance(settings, (list, tuple)) else settings
+
+
 def channel_writes(setup):
-    d, w = setup.discriminator, setup.waveform
     pairs = []
     for channel in range(16):
+        d, w = per_channel(setup.discriminator, channel), per_channel(setup.waveform, channel)
         pairs += [
             (address("wave_channel", "polarity", channel), d.polarity),
             (address("wave_channel", "fast_length", channel), d.fast_length),
@@ -415,7 +428,8 @@ class Session:
             response = log.response(tag)
             assert response.status == 0 and set(response.results) == {0}, tag
         readback = log.response(self.tags["readback"]).results
-        assert readback == [0, self.setup.discriminator.threshold & 0xFFFF, 0, self.setup.waveform.record_length]
+        assert readback == [0, per_channel(self.setup.discriminator, 5).threshold & 0xFFFF, 0,
+                            per_channel(self.setup.waveform, 12).record_length]
         for tag in ("ready", "armed"):
             assert log.polls[self.tags[tag]][0] == "done", tag
 
@@ -442,6 +456,10 @@ def decode_stream(packets, resync=False):
         data = payload[4:]
         assert header.count == len(data), "packet length differs from its header"
         gap = header.sequence != expected_sequence or header.position != expected_position
+        if gap and header.sequence == 0 and header.position == 0 and header.first_record == 0:
+            # numbering restarts when acquisition is armed again after a loss
+            assert not pending, "a record was cut where the stream numbering restarts"
+            gap = False
         if gap and not resync:
             raise AssertionError(f"packet {header.sequence} at position {header.position}, expected "
                                  f"{expected_sequence} at {expected_position}")
@@ -523,6 +541,9 @@ def locate(event, stimulus, starts):
 
 def expected_epoch(stimulus, starts, zeros, setup, margin=3000):
     """model run of one epoch: timestamp t of side s is converter index t + zeros[s]"""
+    if BREAK == "model":
+        setup = dataclasses.replace(setup, waveform=dataclasses.replace(
+            per_channel(setup.waveform, 0), pretrigger=per_channel(setup.waveform, 0).pretrigger + 2))
     first = min(starts[s] - zeros[s] for s in (0, 1))
     begin = min(0, first - margin)
     end = max(starts[s] - zeros[s] for s in (0, 1)) + len(stimulus.samples[0]) + 200
@@ -536,8 +557,9 @@ def expected_epoch(stimulus, starts, zeros, setup, margin=3000):
                                    releases=DrainReadout(1.0), trigger_mask=setup.trigger_mask), begin
 
 
-def compare_epoch(group, stimulus, inject, setup, expect_events=True):
-    """every event of the epoch against the model, word for word; returns the side offsets"""
+def compare_epoch(group, stimulus, inject, setup, expect_events=True, partial=False):
+    """every event of the epoch against the model, word for word; returns the side offsets.
+    A partial epoch, ended by a reset, must hold a prefix of the model's events."""
     _, start_a, start_b, _ = inject
     starts = {0: start_a, 1: start_b}
     events = group["events"]
@@ -561,8 +583,50 @@ def compare_epoch(group, stimulus, inject, setup, expect_events=True):
         if mine != model:
             raise AssertionError(f"event {index} differs from the model:\n rtl   {[hex(w) for w in mine[:12]]}\n"
                                  f" model {[hex(w) for w in model[:12]]}")
-    assert len(got) == len(expected.records), f"{len(got)} events, the model has {len(expected.records)}"
+    if partial:
+        assert len(got) <= len(expected.records)
+    else:
+        assert len(got) == len(expected.records), f"{len(got)} events, the model has {len(expected.records)}"
     return zeros, expected, begin
+
+
+def trigger_rises(log):
+    """pin rises of trigger-out, zero-width glitches of the log removed"""
+    level = 0
+    changes = []
+    for value, time, *rest in log.triggers:
+        if changes and changes[-1][1] == time:
+            changes.pop()
+        else:
+            changes.append((value, time, rest))
+    rises = []
+    for value, time, rest in changes:
+        if value == 1 and level == 0:
+            rises.append((time, rest))
+        level = value
+    return rises
+
+
+def trigger_latencies(log, expected, begin, zeros, period_ps=12500, after_ps=0, before_ps=None):
+    """time from each crossing sample at the converter input to the trigger-out rise, in ps"""
+    model_rises = []
+    high_until = -1
+    for n, trig in enumerate(expected.trig):
+        if trig and n > high_until:
+            model_rises.append(n)
+        if trig:
+            high_until = n + 8
+    pins = [(t, rest) for t, rest in trigger_rises(log) if t >= after_ps and (before_ps is None or t < before_ps)]
+    assert len(pins) == len(model_rises), f"{len(pins)} trigger-out pulses, the model has {len(model_rises)}"
+    latencies = []
+    for n, (time, rest) in zip(model_rises, pins):
+        channels = [c for c in range(16) if expected.cross[n] >> c & 1]
+        side = channels[0] // 8
+        edges, last = rest[2 * side], rest[2 * side + 1]
+        index = n + begin + zeros[side]
+        latencies.append(time - (last - (edges - 1 - index) * period_ps))
+    return latencies
+
 
 
 # request flags of the testbench host
