@@ -75,15 +75,18 @@ module rgmii_phy #(
   logic [7:0] send_queue [$];
   logic [1:0] send_kind [$];
 
+  // the lead can be changed at run time, to drive edge-aligned data (0) or late data
+  real rx_lead_ns = RX_LEAD_NS;
+
   task automatic send_frame(input logic [7:0] frame [$], input bit corrupt_fcs = 1'b0, input int error_at = -1,
-                            input int gap = 12);
+                            input int gap = 12, input int preamble = 7);
     logic [31:0] fcs;
     crc_data = frame;
     fcs = crc32(0, frame.size());
     if (corrupt_fcs)
       fcs = fcs ^ 32'h0000_0100;
-    for (int i = 0; i < 8; i++) begin
-      send_queue.push_back(i == 7 ? 8'hD5 : 8'h55);
+    for (int i = 0; i <= preamble; i++) begin
+      send_queue.push_back(i == preamble ? 8'hD5 : 8'h55);
       send_kind.push_back(DATA);
     end
     foreach (frame[i]) begin
@@ -101,10 +104,13 @@ module rgmii_phy #(
     frames_sent++;
   endtask
 
+  logic [3:0] high_nibble = 4'h0;
+  bit         high_control = 1'b0;
+
   always @(negedge eth_rxc) begin
     logic [7:0] value;
     logic [1:0] kind;
-    #(HALF - RX_LEAD_NS);
+    #(HALF - rx_lead_ns);
     value = 8'h00;
     kind = IDLE;
     if (send_queue.size() > 0) begin
@@ -113,14 +119,24 @@ module rgmii_phy #(
     end
     eth_rxd = value[3:0];
     eth_rx_ctl = kind != IDLE;
-    #(HALF);
-    eth_rxd = value[7:4];
-    eth_rx_ctl = kind == DATA;
+    high_nibble = value[7:4];
+    high_control = kind == DATA;
+  end
+
+  always @(posedge eth_rxc) begin
+    #(HALF - rx_lead_ns);
+    eth_rxd = high_nibble;
+    eth_rx_ctl = high_control;
   end
 
   // transmit sampling
   realtime tx_changed = 0.0;
-  always @(eth_tx_ctl, eth_txd) tx_changed = $realtime;
+  // a process of its own, since Verilator takes an always block of this shape for combinational logic
+  initial
+    forever begin
+      @(eth_tx_ctl, eth_txd);
+      tx_changed = $realtime;
+    end
 
   logic [7:0] current [$];
   bit         in_frame = 1'b0;

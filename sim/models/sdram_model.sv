@@ -159,14 +159,16 @@ module sdram_model #(
   endfunction
 
   // input setup and hold at the pins
-  always @(cke, ras_n, cas_n, we_n, ba, a, dqm) begin
+  initial forever begin
+    @(cke, ras_n, cas_n, we_n, ba, a, dqm);
     if ($realtime - edge_time < T_IH_NS - EPSILON && edge_count > 0)
       violation($sformatf("command or address changed %0.3f ns after the clock edge (tIH %0.1f ns)",
                           $realtime - edge_time, T_IH_NS));
     pins_changed = $realtime;
   end
 
-  always @(dq) begin
+  initial forever begin
+    @(dq);
     if (drive_enable == 4'h0) begin
       if (write_edge && $realtime - edge_time < T_IH_NS - EPSILON)
         violation($sformatf("write data changed %0.3f ns after the clock edge (tIH %0.1f ns)",

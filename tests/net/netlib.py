@@ -4,8 +4,6 @@ import fcntl
 import os
 import pathlib
 
-import yaml
-
 from simlib import ROOT, SimError, package_files, run, verilator_build
 
 WORK = ROOT / "build" / "test_shell"

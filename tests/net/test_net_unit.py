@@ -1,7 +1,12 @@
+import os
+import random
+import subprocess
+
 import pytest
 import yaml
 
 import netlib
+from simlib import run, verilator_build
 from netlib import (BUS_ERRORS, COUNTERS, HOST_IP, HOST_MAC, MAGIC, PROTOCOL, RAM, RESET, SCRATCH, STATUS,
                     UNIT_IP, UNMAPPED, NetScript, response, simulate, writes)
 
@@ -502,7 +507,6 @@ class ReplayModel:
 
 
 def test_replay_rules_random_against_a_model():
-    import random
     rng = random.Random(2024)
     model = ReplayModel()
     script = NetScript()
@@ -591,3 +595,34 @@ def test_replay_rules_random_against_a_model():
     written = sorted(data for address, data in writes(log) if RAM <= address < RAM + 16)
     assert written == sorted(executed_values), "executed writes differ from the model"
     assert len(executed_values) > 40 and len(tokens) > 4
+
+
+HOST_CHECKS = {
+    "ip_checksum": "IPv4 header",
+    "udp_checksum": "checksum 0001",
+    "wrong_mac": "not to the host",
+    "bad_fcs": "bad FCS",
+    "short": "shorter than 64",
+    "gap": "inter-frame gap",
+    "preamble": "without 7 preamble bytes",
+    "window": "after the TXC edge",
+}
+
+
+def host_binary():
+    sources = netlib.models() + [netlib.HERE / "tb_host_model.sv"]
+    name = "test_shell/host_model" + ("_copy" if "SHELL_TEST_MODELS" in os.environ else "")
+    with netlib.build_lock(name):
+        return verilator_build(name, "tb_host_model", sources, flags=["--timescale", "1ns/1ps"])
+
+
+def test_host_model_frames_and_arp():
+    run(host_binary(), ["case=good"])
+
+
+@pytest.mark.parametrize("case", sorted(HOST_CHECKS))
+def test_host_model_reports_each_bad_frame(case):
+    result = subprocess.run([str(host_binary()), f"+case={case}"], capture_output=True, text=True, timeout=60)
+    errors = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
+    assert any(HOST_CHECKS[case] in line for line in errors), "\n".join(errors) or "no ERROR line"
+    assert "TEST PASSED" not in result.stdout

@@ -195,6 +195,25 @@ module tb_sdram_model;
         #(0.5);
         a = 13'h1FFF;
       end
+      "data_setup", "data_hold": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(3);
+        code = WRITE;
+        dq_enable = 1'b1;
+        dq_out = 32'h1;
+        if (name == "data_setup") begin
+          #(period / 2 - 1.0);
+          dq_out = 32'h2;
+          @(posedge clk);
+        end else begin
+          @(posedge clk);
+          #(0.5);
+          dq_out = 32'h3;
+        end
+        @(negedge clk);
+        code = NOP;
+        dq_enable = 1'b0;
+      end
       "contention": begin
         issue(ACTIVE, 0, 13'd1);
         nops(2);

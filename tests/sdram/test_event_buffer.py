@@ -23,6 +23,8 @@ MODEL_RULES = {
     "setup": "(tIS 1.5 ns)",
     "hold": "(tIH 0.8 ns)",
     "contention": "DQ driven by the controller",
+    "data_setup": "write data changed 1.000 ns before the clock edge",
+    "data_hold": "write data changed 0.500 ns after the clock edge",
 }
 
 
