@@ -1,3 +1,4 @@
+import random
 import subprocess
 
 import pytest
@@ -229,3 +230,32 @@ def test_read_capture_at_cas_latency():
     script.record(0, 300, 7)
     log, _ = simulate("cas_latency", script, late=0)
     check_stream(log, {0: [7], 1: []})
+
+
+@pytest.mark.parametrize("seed", [3, 4, 5])
+def test_random_traffic_with_aborts_and_resets(seed):
+    rng = random.Random(seed)
+    script = Script()
+    tags = {0: [], 1: []}
+    # three runs of traffic, each started after the SDRAM is ready and cut by a reset, but the last
+    for phase in range(3):
+        script.add(2, "init")
+        script.add(2, "ready", rng.choice([20, 50, 90]))
+        script.flag += 1
+        script.add(2, "signal", script.flag)
+        script.add(0, "wait", script.flag)
+        script.add(1, "wait", script.flag)
+        more = sdramlib.random_traffic(script, seed * 10 + phase, 40, (1, rng.choice([100, 800, 2000])),
+                                       aborts=0.2, gaps=(rng.choice([50, 100]), rng.choice([50, 100])),
+                                       tag_base=phase * 0x1000, pause=(0, 600))
+        for producer in (0, 1):
+            tags[producer] += more[producer]
+        if phase < 2:
+            script.add(2, "idle", rng.randint(3000, 15000))
+            script.add(2, "reset", rng.randint(1, 40), PAGE["unread"] + 1)
+            script.add(2, "ready", 100)
+    log, _ = simulate(f"random_{seed}", script, limit=5_000_000)
+    epochs = check_stream(log, tags)
+    check_counts(log, epochs)
+    assert log["resets"] == 2
+    assert all(epoch["grants"] >= 5 for epoch in epochs), [epoch["grants"] for epoch in epochs]
