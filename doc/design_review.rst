@@ -28,12 +28,12 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A reset of one side of a crossing invents or loses transfers. The processing reset turns a buffer-ready toggle from 1 to 0, and ``sys_clk`` sees a record that does not exist. A register write that timed out leaves the toggle at odd parity and executes after the release with other data.
      - critical
      - Every crossing holds its far end in reset while its near end is in reset and releases both with equal toggles and empty pointers. The ``sys_clk`` side answers an error at once while the far end is in reset.
-     - ``test_crossings_with_resets_and_drift`` (tests/common) runs ``toggle_xfer``, ``settings_copy``, ``status_bridge`` and both FIFOs under drifting clocks with resets of either side alone, against scoreboards. ``test_reset_mid_traffic_and_first_cycle_after_release`` and ``test_request_in_first_cycle_after_reset`` (tests/sdram) reset the event buffer in mid-traffic. The top-level test that stops the sample clock mid-readout with a toggle at 1 and a register write pending, then checks that no event lies between the abort and the epoch marker and that the first read returns its own register, repeated for every soft reset: not yet built.
+     - ``test_crossings_with_resets_and_drift`` (tests/common) runs ``toggle_xfer``, ``settings_copy``, ``status_bridge`` and both FIFOs under drifting clocks with resets of either side alone, against scoreboards. ``test_reset_mid_traffic_and_first_cycle_after_release`` and ``test_request_in_first_cycle_after_reset`` (tests/sdram) reset the event buffer in mid-traffic. At the top level, ``test_loss_aborts_the_event_and_resumes`` and ``test_settings_survive_the_loss`` (tests/top) stop the sample clock in mid-readout, check that the event in readout becomes a skip record followed by the new epoch marker and that the first read after recovery returns its own register, and ``test_soft_resets_alone_in_mid_traffic`` resets each domain of page 1 alone in mid-traffic.
    * - R4
      - A grant of 128 KiB is aborted after 40 KiB. The epoch marker is granted and committed next, and the commit pointer then covers the partial event.
      - critical
      - An aborted grant is committed as a skip record of the granted length, in order. Its header follows any queued words of the record through the write FIFO, and the commit pointer moves only when a record's last word is in the SDRAM.
-     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. ``test_r4_aborted_events_become_skip_records`` and ``test_protocol_case`` (tests/sdram) replay the directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` through ``event_dma`` with an SDRAM model. Known miss: ``test_abort_while_request_waits_behind_another_grant`` fails as expected, because ``event_dma`` forgets an abort that arrives while the request waits behind another producer's grant. The testbench run that loses the clock mid-event: not yet built.
+     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. ``test_r4_aborted_events_become_skip_records`` and ``test_protocol_case`` (tests/sdram) replay the directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` through ``event_dma`` with an SDRAM model. Known miss: ``test_abort_while_request_waits_behind_another_grant`` fails as expected, because ``event_dma`` forgets an abort that arrives while the request waits behind another producer's grant. At the top level, ``test_loss_aborts_the_event_and_resumes`` (tests/top) loses the sample clock in mid-event and parses only whole events.
    * - R5
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
@@ -58,17 +58,17 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
      - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples (21 with the later FIFO start). Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. The test of both images over 20 realignments with swept clock phases and an ADC model with its latency, measured at the trigger-out pin: not yet built.
+     - Budget: Timing budgets, Trigger-out (466.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over realignments at swept converter phases, against 500 ns and a spread of one sample. It runs 3 realignments by default. The run over all 20 phases and the same test on the pulse image: not yet done.
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
      - Every setting lives in ``sys_clk`` and is copied into ``proc_clk`` continuously and again at every release of its reset.
-     - RTL: ``test_r10_settings_survive_a_processing_reset`` (tests/wave) runs ``variant_core`` against the model before and after a processing reset with non-default settings. The top-level test that drops the sample clock mid-run and compares the read-back: not yet built.
+     - RTL: ``test_r10_settings_survive_a_processing_reset`` (tests/wave) runs ``variant_core`` against the model before and after a processing reset with non-default settings. At the top level, ``test_settings_survive_the_loss`` (tests/top) writes a threshold while the sample clock is lost and compares the read-back and the events with the model after the resume.
    * - R11
      - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
      - major
      - The SDRAM clock is forwarded from a PLL output that leads ``sys_clk`` by 2.5 ns, and the interface has a budget (Timing budgets, SDRAM) with read setup 2.7 ns, read hold 2.9 ns and write hold 0.9 ns on assumed figures.
-     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). Known miss: ``test_read_capture_at_cas_latency`` fails as expected, because ``sdram_ctrl`` takes each read word one cycle after the edge that this budget uses. The routed I/O delays of every seed entered into the budget: not yet done.
+     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). Known miss: ``test_read_capture_at_cas_latency`` fails as expected, because ``sdram_ctrl`` takes each read word one cycle after the edge that this budget uses, and so does ``test_sdram_read_capture_at_part_timing`` (tests/top). The routed I/O delays of every seed entered into the budget: not yet done.
    * - R12
      - A burst read of a 2 KiB page returns more than 1,472 bytes.
      - minor
@@ -78,7 +78,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical
      - Each side checks every frame word and its capture FIFO fill while running. A wrong frame word, an underflow or an overflow is handled as a clock loss. It is flagged, the event in progress is aborted, the lanes are realigned and a new epoch starts. A slip of one data lane alone leaves the frame word intact and is not detected, which is a stated limit.
-     - ``test_bit_slips_are_flagged_and_realigned`` and ``test_lost_clocks_are_flagged_and_realigned`` (tests/capture) drive the converter model with bit slips and a stopped clock and check that each is flagged and the lanes realign. The top-level check of the skip record and the epoch marker that follow: not yet built.
+     - ``test_bit_slips_are_flagged_and_realigned`` and ``test_lost_clocks_are_flagged_and_realigned`` (tests/capture) drive the converter model with bit slips and a stopped clock and check that each is flagged and the lanes realign. At the top level, ``test_frame_slip_is_flagged_and_realigned`` (tests/top) checks the flag and the realignment after a slip. Known miss: ``test_data_lane_slip_is_flagged_and_realigned`` fails as expected, since a slip of one data lane alone is not detected.
    * - Case 2
      - A copy of a session-open request, delayed in the network, arrives after the session's writes. Under the rule that an open resets the source's sequence state, the late copies of those writes look new and run a second time. An eviction that forgets a source allows the same.
      - critical
@@ -93,6 +93,6 @@ The budgets that the review recomputed and that held are derived again in Specif
      - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
      - major
      - A status read of a domain held in reset ends at once with operation status 2 and is not counted. A setting write always succeeds and is copied at the release. Only accesses that no page ends count as bus timeouts.
-     - ``test_unmapped_pages_time_out_and_peer_in_reset`` (tests/net) checks through the network unit that accesses no page ends time out and count once, and that a status read of a page whose far domain is in reset ends with status 2 and is not counted. The top-level test of a status read, a setting write and a read in the first cycle after the release, while the sample clock is lost: not yet built.
+     - ``test_unmapped_pages_time_out_and_peer_in_reset`` (tests/net) checks through the network unit that accesses no page ends time out and count once, and that a status read of a page whose far domain is in reset ends with status 2 and is not counted. At the top level, ``test_reads_while_the_clock_is_lost`` (tests/top) reads status while the sample clock is lost and finds status 2 at once with the timeout count unchanged.
 
 Severity is critical when the case loses or corrupts data or makes the product unusable, major when a requirement is missed in a case that can be reached in operation, and minor when only an unusual request is affected and the host can avoid it.
