@@ -224,7 +224,7 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
    total                                             36 or 37     450 or 462.5 ns
    ================================================= ============ ===============================
 
-The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 466.5 ns against the limit of 500 ns, a margin of 33.5 ns. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The 11 samples from the pins and the whole path are not yet measured in a top-level run.
+The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 466.5 ns against the limit of 500 ns, a margin of 33.5 ns. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

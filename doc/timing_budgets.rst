@@ -201,8 +201,8 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    Stage                                                         Time           Source
    ============================================================= ============== ===========
    ADC pipeline, 16 samples                                      200 ns         assumed
-   pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, not
-                                                                 150 ns         measured
+   pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, tested
+                                                                 150 ns
    ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
    mask and stretch, 2 registers, then the I/O cell register     37.5 ns        RTL
    I/O register to pin                                           4 ns           assumed
@@ -212,7 +212,7 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    margin                                                        33.5 ns
    ============================================================= ============== ===========
 
-The FPGA part is 20 or 21 samples. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. The top-level test that measures this path in both images over repeated realignments is not built yet.
+The FPGA part is 20 or 21 samples. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread. The pulse image is not built, so its half of the comparison is not done.
 
 Summary
 -------
