@@ -39,6 +39,7 @@ MUTANTS = {
                                       "test_reset_mid_traffic_and_first_cycle_after_release"),
     "dma_skip_type": ("sdram/event_dma.sv", "{8'h01, skip_words}", "{8'h02, skip_words}",
                       "tests/sdram/test_event_buffer.py::test_r4_aborted_events_become_skip_records "
+                      "tests/sdram/test_event_buffer.py::test_random_traffic_with_aborts_and_resets "
                       "tests/sdram/test_event_buffer.py::test_protocol_case"),
     "dma_one_word_too_many": ("sdram/event_dma.sv", "PW'(request_words) <= free_words;",
                               "PW'(request_words) <= free_words + 1;",
@@ -77,6 +78,9 @@ MUTANTS = {
     "control_misaligned_taken": ("net/net_control.sv", "if (operation_word[1:0] != 2'b00 || operation_word",
                                  "if (operation_word", "tests/net/test_net_unit.py::"
                                  "test_malformed_requests_are_rejected_whole"),
+    "phy_window_unchecked": ("sim/models/rgmii_phy.sv", "TX_DELAY_NS - TX_WINDOW_NS && $realtime > 100.0",
+                             "TX_DELAY_NS - TX_WINDOW_NS && $realtime < 0.0",
+                             "tests/net/test_net_unit.py::test_host_model_reports_each_bad_frame"),
     "mac_fcs_ignored": ("net/net_mac_rx.sv", "assign good = crc_good && !errored;", "assign good = !errored;",
                         "tests/net/test_net_unit.py::test_bad_fcs_dropped_and_counted"),
     "icmp_checksum_ignored": ("net/net_control.sv", "payload_good <= fold(payload_sum) == 16'hFFFF;",
