@@ -141,18 +141,18 @@ module adc_model #(
   int                 file_length = FILE_SAMPLES;
 
   // the channel number replaces %0d in a file name pattern
-  function automatic string channel_file(input string pattern, input int channel);
-    for (int i = 0; i + 2 < pattern.len(); i++)
-      if (pattern.substr(i, i + 2) == "%0d")
-        return {pattern.substr(0, i - 1), $sformatf("%0d", channel), pattern.substr(i + 3, pattern.len() - 1)};
-    return pattern;
+  function automatic string channel_file(input string file_pattern, input int channel);
+    for (int i = 0; i + 2 < file_pattern.len(); i++)
+      if (file_pattern.substr(i, i + 2) == "%0d")
+        return {file_pattern.substr(0, i - 1), $sformatf("%0d", channel), file_pattern.substr(i + 3, file_pattern.len() - 1)};
+    return file_pattern;
   endfunction
 
   // one file per channel, count lines of 14-bit codes in hex, count at most FILE_SAMPLES
-  function automatic void load_samples(input string pattern, input int count);
+  function automatic void load_samples(input string file_pattern, input int count);
     logic [13:0] words [FILE_SAMPLES];
     for (int c = 0; c < 8; c++) begin
-      string name = channel_file(pattern, c);
+      string name = channel_file(file_pattern, c);
       int handle = $fopen(name, "r");
       if (handle == 0) $display("ERROR %s: cannot read %s", NAME, name);
       else $fclose(handle);
