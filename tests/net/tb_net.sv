@@ -304,6 +304,8 @@ module tb_net;
         end
         "idle": #(real'(line.field0) * 1000.0);
         "far_reset": far_in_reset = line.field0 != 0;
+        "unit_port": host.unit_port = 16'(line.field0);
+        "unit_ip": host.unit_ip = 32'(line.field0);
         "arm": armed = line.field0 != 0;
         "records": begin
           // count records of a length, each word tagged with its record and index

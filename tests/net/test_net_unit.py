@@ -204,6 +204,34 @@ def test_replay_rules_with_two_sources():
     assert after["responses_resent"] - before["responses_resent"] in (2, 3)
 
 
+def test_address_and_port_change():
+    script = NetScript()
+    script.open(A, 1, "a")
+    first = read_counters(script, A, 2, "a")
+    # the response to the write already leaves from the new port
+    moved = script.request(A, 3, [("write", SCRATCH, 0x4444), ("read", SCRATCH), ("write", 0x200C, 0x5351)],
+                           token="a", mode=1)
+    script.add("unit_port", 0x5351)
+    script.collect(moved)
+    script.add("unit_port", 0x5350)
+    old_port = script.request(A, 4, [("write", SCRATCH, 0x4445)], token="a", timeout_us=60)
+    script.add("unit_port", 0x5351)
+    new_port = script.request(A, 5, [("read", SCRATCH), ("write", 0x2008, UNIT_IP + 1)], token="a", mode=1)
+    script.add("unit_ip", UNIT_IP + 1)
+    script.collect(new_port)
+    script.add("unit_ip", UNIT_IP)
+    old_ip = script.request(A, 6, [("write", SCRATCH, 0x4446)], token="a", timeout_us=60)
+    script.add("unit_ip", UNIT_IP + 1)
+    second = read_counters(script, A, 7, "a")
+    log = simulate("address_change", script)
+    reply = response(log, moved)
+    assert reply.status == 0 and reply.results == [0, 0, 0x4444, 0], "a read after a write in one request"
+    assert old_port in log["none"] and old_ip in log["none"]
+    assert read_data(response(log, new_port))[:1] == [0x4444]
+    assert (SCRATCH, 0x4445) not in writes(log) and (SCRATCH, 0x4446) not in writes(log)
+    assert counters(log, second)["rx_dropped"] >= counters(log, first)["rx_dropped"] + 2
+
+
 def test_eviction_takes_least_recently_used():
     script = NetScript()
     ports = [40011, 40012, 40013, 40014]
