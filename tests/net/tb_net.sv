@@ -305,6 +305,11 @@ module tb_net;
         "idle": #(real'(line.field0) * 1000.0);
         "far_reset": far_in_reset = line.field0 != 0;
         "unit_port": host.unit_port = 16'(line.field0);
+        // the count is preset, since 2**32 timeouts cannot be simulated
+        "preset_bus_errors": begin
+          @(negedge sys_clk);
+          decoder.bus_errors = 32'(line.field0);
+        end
         "unit_ip": host.unit_ip = 32'(line.field0);
         "arm": armed = line.field0 != 0;
         "records": begin

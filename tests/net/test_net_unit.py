@@ -142,6 +142,9 @@ def test_unmapped_pages_time_out_and_peer_in_reset():
                                  ("read", BUS_ERRORS)], token="a")
     script.add("far_reset", 0)
     released = script.request(A, 5, [("read", STATUS)], token="a")
+    script.add("preset_bus_errors", 0xFFFFFFFE)
+    saturated = script.request(A, 6, [("read", UNMAPPED), ("read", UNMAPPED), ("read", BUS_ERRORS)], token="a",
+                               timeout_us=400)
     log = simulate("timeouts", script)
     count = read_data(response(log, first))[0]
     reply = response(log, timeouts)
@@ -154,6 +157,7 @@ def test_unmapped_pages_time_out_and_peer_in_reset():
     assert reply.results[0] == 2 and reply.results[2] == 0 and reply.results[3] == 2
     assert reply.results[6:] == [0, count + 4], "a read of a domain in reset is no timeout"
     assert read_data(response(log, released)) == [0xC0DE0010]
+    assert response(log, saturated).results == [1, 0, 1, 0, 0, 0xFFFFFFFF], "bus_errors saturates"
 
 
 def test_replay_rules_with_two_sources():
