@@ -150,13 +150,15 @@ module lane_side #(
 
   // training
 
-  // The trainer takes its reset one cycle late from a copy of its own, so the
-  // domain reset does not have to reach its wide state logic in one cycle.
-  // Its commands come through a transfer that leaves reset later still.
+  // The trainer has its own copy of the capture reset, asserted with it and
+  // released one cycle later, so the domain reset does not have to reach the
+  // trainer's wide state logic in one cycle. Its commands come through a
+  // transfer that leaves reset later still.
   logic        trainer_rst;
 
-  (* keep *) always_ff @(posedge cap_clk)
-    trainer_rst <= cap_rst;
+  (* keep *) always_ff @(posedge cap_clk or posedge cap_rst)
+    if (cap_rst) trainer_rst <= 1'b1;
+    else         trainer_rst <= 1'b0;
 
   logic        command_valid;
   logic [15:0] command;

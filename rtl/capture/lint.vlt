@@ -20,3 +20,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/capture/capture_pkg.sv"
 
 // the read flag leaves the shift register as the first bit and is not read back
 lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/adc_spi.sv" -match "*shift*"
+
+// the trainer's reset copy is asserted asynchronously by the capture reset
+lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*cap_?_rst*"

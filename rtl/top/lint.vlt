@@ -11,3 +11,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/clocks_page.sv" -match "*'pg_wdata'*
 
 // domain resets also start the asynchronous assert of the resets behind them
 lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*sys_rst*"
+
+// the pages take their own copies of the access from the decoder
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/snowpack_top.sv" -match "*'pg_*"

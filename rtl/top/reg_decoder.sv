@@ -30,6 +30,11 @@ module reg_decoder #(
   input  logic              vpg_error,
   input  logic [31:0]       vpg_rdata,
 
+  // the access again, one registered copy for each of shell pages 0 to 6
+  output logic [6:0]        page_write,
+  output logic [6:0][8:0]   page_addr,
+  output logic [6:0][31:0]  page_wdata,
+
   output logic [31:0]       bus_errors
 );
 
@@ -113,5 +118,29 @@ module reg_decoder #(
         end
       end
     end
+
+  // Every page decodes its own copy. With one shared register the synthesis
+  // shares decode logic between pages, and the access path crosses the die
+  // several times.
+  for (genvar p = 0; p < 7; p++) begin : copy
+    logic        write;
+    logic [8:0]  addr;
+    logic [31:0] wdata;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) begin
+        write <= 1'b0;
+        addr  <= '0;
+        wdata <= '0;
+      end else if (!active && rb_valid && !rb_ready) begin
+        write <= rb_write;
+        addr  <= rb_addr[8:0];
+        wdata <= rb_wdata;
+      end
+
+    assign page_write[p] = write;
+    assign page_addr[p]  = addr;
+    assign page_wdata[p] = wdata;
+  end
 
 endmodule

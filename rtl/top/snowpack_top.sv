@@ -112,9 +112,6 @@ module snowpack_top #(
   logic [1:0]       rb_status;
   logic [31:0]      rb_rdata;
   logic [7:0]       pg_valid;
-  logic             pg_write;
-  logic [8:0]       pg_addr;
-  logic [31:0]      pg_wdata;
   logic [7:0]       pg_ready;
   logic [7:0]       pg_error;
   logic [7:0][31:0] pg_rdata;
@@ -126,6 +123,9 @@ module snowpack_top #(
   logic             vpg_error;
   logic [31:0]      vpg_rdata;
   logic [31:0]      bus_errors;
+  logic [6:0]       page_write;
+  logic [6:0][8:0]  page_addr;
+  logic [6:0][31:0] page_wdata;
 
   reg_decoder decoder (
     .clk        (sys_clk),
@@ -138,9 +138,9 @@ module snowpack_top #(
     .rb_status  (rb_status),
     .rb_rdata   (rb_rdata),
     .pg_valid   (pg_valid),
-    .pg_write   (pg_write),
-    .pg_addr    (pg_addr),
-    .pg_wdata   (pg_wdata),
+    .pg_write   (),
+    .pg_addr    (),
+    .pg_wdata   (),
     .pg_ready   (pg_ready),
     .pg_error   (pg_error),
     .pg_rdata   (pg_rdata),
@@ -151,6 +151,9 @@ module snowpack_top #(
     .vpg_ready  (vpg_ready),
     .vpg_error  (vpg_error),
     .vpg_rdata  (vpg_rdata),
+    .page_write (page_write),
+    .page_addr  (page_addr),
+    .page_wdata (page_wdata),
     .bus_errors (bus_errors)
   );
 
@@ -170,9 +173,9 @@ module snowpack_top #(
     .clk           (sys_clk),
     .rst           (sys_rst),
     .pg_valid      (pg_valid[0]),
-    .pg_write      (pg_write),
-    .pg_addr       (pg_addr),
-    .pg_wdata      (pg_wdata),
+    .pg_write      (page_write[0]),
+    .pg_addr       (page_addr[0]),
+    .pg_wdata      (page_wdata[0]),
     .pg_ready      (pg_ready[0]),
     .pg_error      (pg_error[0]),
     .pg_rdata      (pg_rdata[0]),
@@ -267,9 +270,9 @@ module snowpack_top #(
     .clk           (sys_clk),
     .rst           (sys_rst),
     .pg_valid      (pg_valid[1]),
-    .pg_write      (pg_write),
-    .pg_addr       (pg_addr),
-    .pg_wdata      (pg_wdata),
+    .pg_write      (page_write[1]),
+    .pg_addr       (page_addr[1]),
+    .pg_wdata      (page_wdata[1]),
     .pg_ready      (pg_ready[1]),
     .pg_error      (pg_error[1]),
     .pg_rdata      (pg_rdata[1]),
@@ -299,9 +302,9 @@ module snowpack_top #(
     .clk        (sys_clk),
     .rst        (sys_rst),
     .pg_valid   (pg_valid[2]),
-    .pg_write   (pg_write),
-    .pg_addr    (pg_addr),
-    .pg_wdata   (pg_wdata),
+    .pg_write   (page_write[2]),
+    .pg_addr    (page_addr[2]),
+    .pg_wdata   (page_wdata[2]),
     .pg_ready   (pg_ready[2]),
     .pg_error   (pg_error[2]),
     .pg_rdata   (pg_rdata[2]),
@@ -391,9 +394,9 @@ module snowpack_top #(
     .sys_clk           (sys_clk),
     .sys_rst           (sys_rst),
     .pg_valid          (pg_valid[3]),
-    .pg_write          (pg_write),
-    .pg_addr           (pg_addr),
-    .pg_wdata          (pg_wdata),
+    .pg_write          (page_write[3]),
+    .pg_addr           (page_addr[3]),
+    .pg_wdata          (page_wdata[3]),
     .pg_ready          (pg_ready[3]),
     .pg_error          (pg_error[3]),
     .pg_rdata          (pg_rdata[3]),
@@ -454,9 +457,9 @@ module snowpack_top #(
     .rb_status     (rb_status),
     .rb_rdata      (rb_rdata),
     .pg_valid      (pg_valid[4]),
-    .pg_write      (pg_write),
-    .pg_addr       (pg_addr),
-    .pg_wdata      (pg_wdata),
+    .pg_write      (page_write[4]),
+    .pg_addr       (page_addr[4]),
+    .pg_wdata      (page_wdata[4]),
     .pg_ready      (pg_ready[4]),
     .pg_error      (pg_error[4]),
     .pg_rdata      (pg_rdata[4]),
@@ -515,9 +518,9 @@ module snowpack_top #(
     .sdram_init_done (sdram_init_done),
     .refresh_strobe  (refresh_strobe),
     .pg_valid        (pg_valid[5]),
-    .pg_write        (pg_write),
-    .pg_addr         (pg_addr),
-    .pg_wdata        (pg_wdata),
+    .pg_write        (page_write[5]),
+    .pg_addr         (page_addr[5]),
+    .pg_wdata        (page_wdata[5]),
     .pg_ready        (pg_ready[5]),
     .pg_error        (pg_error[5]),
     .pg_rdata        (pg_rdata[5]),
@@ -593,9 +596,9 @@ module snowpack_top #(
     .sys_clk              (sys_clk),
     .sys_rst              (sys_rst),
     .pg_valid             (pg_valid[6]),
-    .pg_write             (pg_write),
-    .pg_addr              (pg_addr),
-    .pg_wdata             (pg_wdata),
+    .pg_write             (page_write[6]),
+    .pg_addr              (page_addr[6]),
+    .pg_wdata             (page_wdata[6]),
     .pg_ready             (pg_ready[6]),
     .pg_error             (pg_error[6]),
     .pg_rdata             (pg_rdata[6]),

@@ -169,6 +169,7 @@ module wave_core (
     logic               clear_p;
     logic               loaded;
     logic [7:0]         window_c;
+    logic               channel_rst;
 
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
@@ -187,9 +188,16 @@ module wave_core (
     (* keep *) always_ff @(posedge proc_clk)
       window_c <= window_p;
 
+    // Each channel has its own copy of the processing reset, asserted with it
+    // and released one cycle later, so the domain reset reaches one flop per
+    // channel instead of the channel logic.
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) channel_rst <= 1'b1;
+      else          channel_rst <= 1'b0;
+
     wave_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk           (proc_clk),
-      .proc_rst           (proc_rst),
+      .proc_rst           (channel_rst),
       .run                (run && loaded),
       .sample             (samples[14*c +: 14]),
       .timestamp_low      (LEFT ? timestamp_l[15:0] : timestamp_r[15:0]),
@@ -238,9 +246,15 @@ module wave_core (
   logic [95:0] event_data;
   logic [31:0] global_status;
 
+  logic coincidence_rst;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) coincidence_rst <= 1'b1;
+    else          coincidence_rst <= 1'b0;
+
   wave_coincidence coincidence (
     .proc_clk           (proc_clk),
-    .proc_rst           (proc_rst),
+    .proc_rst           (coincidence_rst),
     .armed              (armed_proc && global_loaded),
     .timestamp          (timestamp_l),
     .crossing           (crossing),
