@@ -89,7 +89,7 @@ MUTANTS = {
                             "tests/net/test_net_unit.py::test_stream_packet_headers"),
     "decoder_saturates_early": ("top/reg_decoder.sv", "bus_errors != 32'hFFFF_FFFF", "bus_errors != 32'h0000_0002",
                                 "tests/net/test_net_unit.py::test_unmapped_pages_time_out_and_peer_in_reset"),
-    "decoder_count_wraps": ("top/reg_decoder.sv", "if (timeout && bus_errors != 32'hFFFF_FFFF)", "if (timeout)",
+    "decoder_count_wraps": ("top/reg_decoder.sv", "if (!ended && bus_errors != 32'hFFFF_FFFF)", "if (!ended)",
                             "tests/net/test_net_unit.py::test_unmapped_pages_time_out_and_peer_in_reset"),
     # models
     "model_checks_silent": ("sim/models/sdram_model.sv", "    errors++;\n    $display(\"ERROR sdram_model",
