@@ -113,7 +113,19 @@ module tb_sdram_model;
     if (!$value$plusargs("case=%s", name))
       name = "good";
     @(negedge clk);
-    if (name != "early")
+    if (name == "init_refreshes" || name == "before_init") begin
+      cke = 1'b1;
+      #1097;
+      @(negedge clk);
+      issue(PRECHARGE, 0, 13'h0400);
+      nops(2);
+      if (name == "before_init")
+        issue(ACTIVE, 0, 13'd1);
+      issue(REFRESH);
+      nops(7);
+      issue(MODE, 0, 13'h0030);
+      nops(2);
+    end else if (name != "early")
       initialize(name == "latency" ? 3'd2 : 3'd3);
     case (name)
       "good": begin
@@ -213,6 +225,49 @@ module tb_sdram_model;
         @(negedge clk);
         code = NOP;
         dq_enable = 1'b0;
+      end
+      "trrd": begin
+        issue(ACTIVE, 0, 13'd1);
+        issue(ACTIVE, 1, 13'd1);
+      end
+      "tras_max": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(12010);
+      end
+      "refresh_open": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(8);
+        issue(REFRESH);
+      end
+      "mode_open": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(8);
+        issue(MODE, 0, 13'h0030);
+      end
+      "mode_bits": issue(MODE, 0, 13'h0031);
+      "tmrd": begin
+        nops(5);
+        issue(PRECHARGE, 0, 13'h0400);
+        nops(2);
+        issue(REFRESH);
+        nops(7);
+        issue(REFRESH);
+        nops(7);
+        issue(MODE, 0, 13'h0030);
+        issue(ACTIVE, 0, 13'd1);
+      end
+      "terminate": issue(3'b110);
+      "auto_precharge": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(3);
+        issue(READ, 0, 13'h0400);
+      end
+      "write_during_read": begin
+        issue(ACTIVE, 0, 13'd1);
+        nops(3);
+        issue(READ, 0, 0);
+        nops(2);
+        issue(WRITE, 0, 13'd1);
       end
       "contention": begin
         issue(ACTIVE, 0, 13'd1);

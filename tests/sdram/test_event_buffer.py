@@ -26,6 +26,17 @@ MODEL_RULES = {
     "contention": "DQ driven by the controller",
     "data_setup": "write data changed 1.000 ns before the clock edge",
     "data_hold": "write data changed 0.500 ns after the clock edge",
+    "init_refreshes": "after 1 of 2 initialization refreshes",
+    "before_init": "activate before the initialization was finished",
+    "trrd": "(tRRD 14.0 ns)",
+    "tras_max": "open for more than tRAS(max)",
+    "refresh_open": "refresh while bank 0 has row 1 open",
+    "mode_open": "mode register write while bank 0 is open",
+    "mode_bits": "burst length code 001",
+    "tmrd": "within tMRD",
+    "terminate": "(burst terminate) is not expected",
+    "auto_precharge": "auto precharge is not modeled",
+    "write_during_read": "write while the SDRAM still drives read data",
 }
 
 
