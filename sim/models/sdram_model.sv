@@ -366,7 +366,7 @@ module sdram_model #(
     for (int lane = 0; lane < 4; lane++)
       if (!dqm[lane])
         word[8*lane +: 8] = dq[8*lane +: 8];
-    if ($isunknown(dq) && dqm != 4'hF)
+    if ((^dq) === 1'bx && dqm != 4'hF)
       violation($sformatf("write data %h not driven", dq));
     if (!stored[slot]) begin
       if (stored_count >= STORE_SIZE - 1)
@@ -466,7 +466,8 @@ module sdram_model #(
 
     // commands count only when CKE was high at the edge before
     if (cke_previous && cke !== 1'b0) begin
-      if ($isunknown({ras_n, cas_n, we_n}))
+      // a reduction rather than $isunknown, which Icarus Verilog gets wrong on a concatenation
+      if ((^{ras_n, cas_n, we_n}) === 1'bx)
         violation("command pins unknown with CKE high");
       else
         command(now);

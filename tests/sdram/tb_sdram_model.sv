@@ -113,7 +113,12 @@ module tb_sdram_model;
     if (!$value$plusargs("case=%s", name))
       name = "good";
     @(negedge clk);
-    if (name == "init_refreshes" || name == "before_init") begin
+    if (name == "no_precharge") begin
+      cke = 1'b1;
+      #1097;
+      @(negedge clk);
+      issue(REFRESH);
+    end else if (name == "init_refreshes" || name == "before_init") begin
       cke = 1'b1;
       #1097;
       @(negedge clk);
@@ -127,165 +132,166 @@ module tb_sdram_model;
       nops(2);
     end else if (name != "early")
       initialize(name == "latency" ? 3'd2 : 3'd3);
-    case (name)
-      "good": begin
-        issue(ACTIVE, 0, 13'd77);
-        nops(2);
-        write_word(9'd5, 32'hCAFE_0005);
-        write_word(9'd6, 32'hCAFE_0006);
-        read_word(9'd5, 32'hCAFE_0005);
-        read_word(9'd6, 32'hCAFE_0006);
-        nops(4);
-        issue(PRECHARGE, 0, 0);
-        nops(2);
-        repeat (3) begin
-          issue(REFRESH);
-          nops(700);
-        end
-        issue(ACTIVE, 0, 13'd77);
-        nops(2);
-        read_word(9'd6, 32'hCAFE_0006);
-        nops(4);
-        if (unwritten != 0 || written != 2 || read != 3)
-          fail($sformatf("model counts %0d written, %0d read, %0d unwritten", written, read, unwritten));
-      end
-      "early": begin
-        cke = 1'b1;
-        nops(5);
-        issue(PRECHARGE, 0, 13'h0400);
-      end
-      "trcd": begin
-        issue(ACTIVE, 1, 13'd3);
-        issue(READ, 1, 0);
-      end
-      "trp": begin
-        issue(ACTIVE, 1, 13'd3);
-        nops(5);
-        issue(PRECHARGE, 1, 0);
-        issue(ACTIVE, 1, 13'd4);
-      end
-      "tras": begin
-        issue(ACTIVE, 2, 13'd3);
-        nops(2);
-        issue(PRECHARGE, 2, 0);
-      end
-      "trc": begin
-        issue(ACTIVE, 2, 13'd3, 5);
-        issue(PRECHARGE, 2, 0, 2);
-        issue(ACTIVE, 2, 13'd4);
-      end
-      "trfc": begin
+    // an if chain rather than a case on the name, which Icarus Verilog does not run
+    if (name == "good") begin
+      issue(ACTIVE, 0, 13'd77);
+      nops(2);
+      write_word(9'd5, 32'hCAFE_0005);
+      write_word(9'd6, 32'hCAFE_0006);
+      read_word(9'd5, 32'hCAFE_0005);
+      read_word(9'd6, 32'hCAFE_0006);
+      nops(4);
+      issue(PRECHARGE, 0, 0);
+      nops(2);
+      repeat (3) begin
         issue(REFRESH);
-        nops(2);
-        issue(ACTIVE, 0, 13'd1);
+        nops(700);
       end
-      "twr": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(5);
-        write_word(9'd0, 32'h1);
-        issue(PRECHARGE, 0, 0);
-      end
-      "refresh": nops(800);
-      "closed": issue(READ, 3, 0);
-      "open": begin
-        issue(ACTIVE, 3, 13'd1);
-        nops(8);
-        issue(ACTIVE, 3, 13'd2);
-      end
-      "latency": issue(ACTIVE, 3, 13'd1);
-      "setup": begin
+      issue(ACTIVE, 0, 13'd77);
+      nops(2);
+      read_word(9'd6, 32'hCAFE_0006);
+      nops(4);
+      if (unwritten != 0 || written != 2 || read != 3)
+        fail($sformatf("model counts %0d written, %0d read, %0d unwritten", written, read, unwritten));
+    end else if (name == "early") begin
+      cke = 1'b1;
+      nops(5);
+      issue(PRECHARGE, 0, 13'h0400);
+    end else if (name == "trcd") begin
+      issue(ACTIVE, 1, 13'd3);
+      issue(READ, 1, 0);
+    end else if (name == "trp") begin
+      issue(ACTIVE, 1, 13'd3);
+      nops(5);
+      issue(PRECHARGE, 1, 0);
+      issue(ACTIVE, 1, 13'd4);
+    end else if (name == "tras") begin
+      issue(ACTIVE, 2, 13'd3);
+      nops(2);
+      issue(PRECHARGE, 2, 0);
+    end else if (name == "trc") begin
+      issue(ACTIVE, 2, 13'd3, 5);
+      issue(PRECHARGE, 2, 0, 2);
+      issue(ACTIVE, 2, 13'd4);
+    end else if (name == "trfc") begin
+      issue(REFRESH);
+      nops(2);
+      issue(ACTIVE, 0, 13'd1);
+    end else if (name == "twr") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(5);
+      write_word(9'd0, 32'h1);
+      issue(PRECHARGE, 0, 0);
+    end else if (name == "refresh")
+      nops(800);
+    else if (name == "closed")
+      issue(READ, 3, 0);
+    else if (name == "open") begin
+      issue(ACTIVE, 3, 13'd1);
+      nops(8);
+      issue(ACTIVE, 3, 13'd2);
+    end else if (name == "latency")
+      issue(ACTIVE, 3, 13'd1);
+    else if (name == "setup") begin
+      #(period / 2 - 1.0);
+      code = ACTIVE;
+      @(posedge clk);
+      #(period / 2);
+      code = NOP;
+    end else if (name == "hold") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(3);
+      @(posedge clk);
+      #(0.5);
+      a = 13'h1FFF;
+    end else if (name == "data_setup" || name == "data_hold") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(3);
+      code = WRITE;
+      dq_enable = 1'b1;
+      dq_out = 32'h1;
+      if (name == "data_setup") begin
         #(period / 2 - 1.0);
-        code = ACTIVE;
+        dq_out = 32'h2;
         @(posedge clk);
-        #(period / 2);
-        code = NOP;
-      end
-      "hold": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(3);
+      end else begin
         @(posedge clk);
         #(0.5);
-        a = 13'h1FFF;
+        dq_out = 32'h3;
       end
-      "data_setup", "data_hold": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(3);
-        code = WRITE;
-        dq_enable = 1'b1;
-        dq_out = 32'h1;
-        if (name == "data_setup") begin
-          #(period / 2 - 1.0);
-          dq_out = 32'h2;
-          @(posedge clk);
-        end else begin
-          @(posedge clk);
-          #(0.5);
-          dq_out = 32'h3;
-        end
-        @(negedge clk);
-        code = NOP;
-        dq_enable = 1'b0;
-      end
-      "trrd": begin
-        issue(ACTIVE, 0, 13'd1);
-        issue(ACTIVE, 1, 13'd1);
-      end
-      "tras_max": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(12010);
-      end
-      "refresh_open": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(8);
-        issue(REFRESH);
-      end
-      "mode_open": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(8);
-        issue(MODE, 0, 13'h0030);
-      end
-      "mode_bits": issue(MODE, 0, 13'h0031);
-      "tmrd": begin
-        nops(5);
-        issue(PRECHARGE, 0, 13'h0400);
-        nops(2);
-        issue(REFRESH);
-        nops(7);
-        issue(REFRESH);
-        nops(7);
-        issue(MODE, 0, 13'h0030);
-        issue(ACTIVE, 0, 13'd1);
-      end
-      "terminate": issue(3'b110);
-      "auto_precharge": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(3);
-        issue(READ, 0, 13'h0400);
-      end
-      "write_during_read": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(3);
-        issue(READ, 0, 0);
-        nops(2);
-        issue(WRITE, 0, 13'd1);
-      end
-      "contention": begin
-        issue(ACTIVE, 0, 13'd1);
-        nops(2);
-        code = READ;
-        @(posedge clk);
-        #1;
-        code = NOP;
-        @(posedge clk);
-        @(posedge clk);
-        #(6.0);
-        dq_out = 32'hFFFF_FFFF;
-        dq_enable = 1'b1;
-        #(2.0);
-        dq_enable = 1'b0;
-      end
-      default: fail($sformatf("unknown case %s", name));
-    endcase
+      @(negedge clk);
+      code = NOP;
+      dq_enable = 1'b0;
+    end else if (name == "trrd") begin
+      issue(ACTIVE, 0, 13'd1);
+      issue(ACTIVE, 1, 13'd1);
+    end else if (name == "tras_max") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(12010);
+    end else if (name == "refresh_open") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(8);
+      issue(REFRESH);
+    end else if (name == "mode_open") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(8);
+      issue(MODE, 0, 13'h0030);
+    end else if (name == "mode_bits")
+      issue(MODE, 0, 13'h0031);
+    else if (name == "interleaved")
+      issue(MODE, 0, 13'h0038);
+    else if (name == "unknown_pins")
+      issue(3'bxx1);
+    else if (name == "undriven_write") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(3);
+      issue(WRITE, 0, 13'd1);
+    end else if (name == "reserved")
+      issue(MODE, 0, 13'h0430);
+    else if (name == "mode_again")
+      issue(MODE, 0, 13'h0030);
+    else if (name == "refresh_trc") begin
+      issue(ACTIVE, 0, 13'd1, 5);
+      issue(PRECHARGE, 0, 0, 2);
+      issue(REFRESH);
+    end else if (name == "tmrd") begin
+      nops(5);
+      issue(PRECHARGE, 0, 13'h0400);
+      nops(2);
+      issue(REFRESH);
+      nops(7);
+      issue(REFRESH);
+      nops(7);
+      issue(MODE, 0, 13'h0030);
+      issue(ACTIVE, 0, 13'd1);
+    end else if (name == "terminate")
+      issue(3'b110);
+    else if (name == "auto_precharge") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(3);
+      issue(READ, 0, 13'h0400);
+    end else if (name == "write_during_read") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(3);
+      issue(READ, 0, 0);
+      nops(2);
+      issue(WRITE, 0, 13'd1);
+    end else if (name == "contention") begin
+      issue(ACTIVE, 0, 13'd1);
+      nops(2);
+      code = READ;
+      @(posedge clk);
+      #1;
+      code = NOP;
+      @(posedge clk);
+      @(posedge clk);
+      #(6.0);
+      dq_out = 32'hFFFF_FFFF;
+      dq_enable = 1'b1;
+      #(2.0);
+      dq_enable = 1'b0;
+    end else
+      fail($sformatf("unknown case %s", name));
     nops(10);
     if (failures == 0 && errors == 0 && long_errors == 0)
       $display("TEST PASSED");

@@ -5,7 +5,7 @@ import pytest
 
 import sdramlib
 from sdramlib import ANY, PAGE, PROTOCOL, RECORD, SKIP, Script, check_counts, check_stream, simulate
-from simlib import ROOT, run, verilator_build
+from simlib import ROOT, icarus_build, run, verilator_build
 
 HERE = ROOT / "tests" / "sdram"
 
@@ -37,6 +37,11 @@ MODEL_RULES = {
     "terminate": "(burst terminate) is not expected",
     "auto_precharge": "auto precharge is not modeled",
     "write_during_read": "write while the SDRAM still drives read data",
+    "no_precharge": "refresh before the precharge of every bank",
+    "interleaved": "interleaved burst order",
+    "reserved": "mode register bits 12:7",
+    "mode_again": "outside the initialization sequence",
+    "refresh_trc": "refresh within tRC of an activate",
 }
 
 
@@ -45,6 +50,31 @@ def model_binary():
     name = "test_shell/sdram_model" + ("" if sdramlib.models() == ROOT / "sim" / "models" else "_copy")
     with sdramlib.build_lock(name):
         return verilator_build(name, "tb_sdram_model", sources, flags=["--timescale", "1ns/1ps"])
+
+
+FOUR_STATE_RULES = {
+    "unknown_pins": "command pins unknown with CKE high",
+    "undriven_write": "not driven",
+}
+
+
+def icarus_model():
+    sources = [sdramlib.models() / "sdram_model.sv", HERE / "tb_sdram_model.sv"]
+    name = "test_shell/sdram_model_icarus" + ("" if sdramlib.models() == ROOT / "sim" / "models" else "_copy")
+    with sdramlib.build_lock(name):
+        return icarus_build(name, "tb_sdram_model", sources)
+
+
+def test_model_runs_in_icarus():
+    run(icarus_model(), ["case=good"], icarus=True)
+
+
+@pytest.mark.parametrize("case", sorted(FOUR_STATE_RULES))
+def test_model_reports_unknown_values_in_icarus(case):
+    result = subprocess.run(["vvp", "-n", str(icarus_model()), f"+case={case}"], capture_output=True, text=True,
+                            timeout=60)
+    errors = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
+    assert any(FOUR_STATE_RULES[case] in line for line in errors), "\n".join(errors) or "no ERROR line"
 
 
 def test_model_read_timing_and_storage():
