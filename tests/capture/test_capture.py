@@ -1,5 +1,6 @@
 import contextlib
 import fcntl
+import os
 import re
 
 from simlib import ROOT, ecp5_models, package_files, run, verilator_build
@@ -58,7 +59,7 @@ def check_latencies(text, count):
 
 def write_samples(count):
     """pulses with tails, pile-up and noise from the reference model's generator, one file per channel"""
-    folder = WORK / "capture"
+    folder = WORK / "capture" / str(os.getpid())
     folder.mkdir(parents=True, exist_ok=True)
     for channel in range(8):
         source = PulseSource(count=count, rate=0.004, amplitude=((800.0, 3), (6000.0, 1)), rise=2.0, decay=200.0,

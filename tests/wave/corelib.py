@@ -1,6 +1,7 @@
 """Scenarios for variant_core in its waveform variant, with the model's expected records."""
 import os
 import pathlib
+import shutil
 from dataclasses import dataclass, field, replace
 
 from simlib import SimError, run
@@ -295,7 +296,8 @@ def run_scenario(scenario, folder=None):
     if failure:
         problems.insert(0, failure)
     if problems:
-        raise AssertionError("\n".join(problems[:16]))
+        raise AssertionError("\n".join(problems[:16]) + f"\nvectors and log kept in {folder}")
+    shutil.rmtree(folder, ignore_errors=True)
     return records, refused, text
 
 

@@ -1,6 +1,7 @@
 """Stimulus, model runs and builds shared by the waveform tests."""
 import contextlib
 import fcntl
+import os
 import pathlib
 import random
 
@@ -51,7 +52,8 @@ def build_core(folder=None):
 
 
 def workdir(name):
-    path = WORK / name
+    """one folder per process, so two test sessions never share their vectors"""
+    path = WORK / name / str(os.getpid())
     path.mkdir(parents=True, exist_ok=True)
     return path
 
