@@ -736,13 +736,17 @@ def tree_files(root):
     return names
 
 
-def copy_tree(root, destination, files):
+def copy_tree(root, destination, files, missing_ok=False):
     if destination.exists():
         shutil.rmtree(destination)
     for name in files:
         target = destination / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copy2(root / name, target)
+        try:
+            shutil.copy2(root / name, target)
+        except FileNotFoundError:
+            if not missing_ok:
+                raise
     (destination / "build").mkdir(parents=True, exist_ok=True)
 
 
@@ -931,10 +935,13 @@ def run_check(check, copy, jobs, timeout, log):
     return outcome
 
 
-def baseline(root, check, files, jobs, timeout):
+def baseline(root, source, check, files, jobs, timeout):
     copy = root / WORK / "baseline" / re.sub(r"[^\w]+", "_", check).strip("_")
-    copy_tree(root, copy, files)
-    return run_check(check, copy, jobs, timeout, copy / "check.log")
+    try:
+        copy_tree(source, copy, files)
+        return run_check(check, copy, jobs, timeout, copy / "check.log")
+    except Exception as error:
+        return CheckResult(None, f"{type(error).__name__}: {error}")
 
 
 def usable(check, clean):
@@ -968,20 +975,25 @@ def judge(outcome, check, clean, result):
     return outcome
 
 
-def plant(root, row, files, jobs, timeout):
+def plant(root, source, row, files, jobs, timeout):
     copy = root / WORK / row["id"]
     started = time.monotonic()
     try:
-        copy_tree(root, copy, files)
+        copy_tree(source, copy, files)
         line, _ = apply(copy, row)
     except PlantError as error:
         return Outcome(row, "cannot apply", str(error)), None
-    if file_kind(row["file"]) == "rtl":
-        built, _ = build_gate(copy, row["file"], copy / "gate.log")
-        if not built:
-            return Outcome(row, "does not build", f"see {copy / 'gate.log'}; mark the row removed with the reason",
-                           time.monotonic() - started, line), None
-    result = run_check(row["check"], copy, jobs, timeout, copy / "check.log")
+    except Exception as error:
+        return Outcome(row, "cannot apply", f"{type(error).__name__}: {error}"), None
+    try:
+        if file_kind(row["file"]) == "rtl":
+            built, _ = build_gate(copy, row["file"], copy / "gate.log")
+            if not built:
+                return Outcome(row, "does not build", f"see {copy / 'gate.log'}; mark the row removed with the reason",
+                               time.monotonic() - started, line), None
+        result = run_check(row["check"], copy, jobs, timeout, copy / "check.log")
+    except Exception as error:
+        result = CheckResult(None, f"{type(error).__name__}: {error}")
     return Outcome(row, "", "", time.monotonic() - started, line), result
 
 
@@ -998,8 +1010,11 @@ def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, check=None, out=N
             raise PlantError(f"not in the table: {', '.join(sorted(unknown))}")
         rows = [dict(r, check=check or r["check"]) for r in rows if r["id"] in identifiers]
     active = [r for r in rows if r["status"] == "active"]
-    files = tree_files(root)
-    (root / WORK).mkdir(parents=True, exist_ok=True)
+    # every copy comes from one snapshot, so the tree cannot change between the runs without and with a fault
+    source = root / WORK / "tree"
+    copy_tree(root, source, tree_files(root), missing_ok=True)
+    shutil.rmtree(source / "build")
+    files = tree_files(source)
     outcomes = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=parallel) as pool:
         # longest first by the last run's times, so the slow checks do not start last
@@ -1011,9 +1026,9 @@ def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, check=None, out=N
         baselines, planted = {}, {}
         for _, kind, item in tasks:
             if kind == "baseline":
-                baselines[item] = pool.submit(baseline, root, item, files, jobs, timeout)
+                baselines[item] = pool.submit(baseline, root, source, item, files, jobs, timeout)
             else:
-                planted[item["id"]] = pool.submit(plant, root, item, files, jobs, timeout)
+                planted[item["id"]] = pool.submit(plant, root, source, item, files, jobs, timeout)
         clean = {}
         for check in sorted(baselines):
             clean[check] = baselines[check].result()
