@@ -96,24 +96,31 @@ module host_net #(
   endtask
 
   // a UDP datagram to the unit carrying words, UDP checksum left zero
-  task automatic udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port,
-                           input logic [31:0] words [$]);
+  // the words of the next datagram, as no queue can be a task argument in Icarus Verilog
+  logic [31:0] payload [$];
+
+  task automatic udp_frame(input logic [15:0] source_port, input logic [15:0] destination_port);
     ethernet_header(unit_mac, 16'h0800);
-    ip_header(8'd17, 8 + 4 * words.size(), unit_ip);
+    ip_header(8'd17, 8 + 4 * payload.size(), unit_ip);
     put16(source_port);
     put16(destination_port);
-    put16(16'(8 + 4 * words.size()));
+    put16(16'(8 + 4 * payload.size()));
     put16(16'h0000);
-    foreach (words[i])
-      put32(words[i]);
+    foreach (payload[i])
+      put32(payload[i]);
     // pad to the minimum frame
     while (frame.size() < 60)
       frame.push_back(8'h00);
   endtask
 
-  task automatic send_words(input logic [15:0] source_port, input logic [31:0] words [$], input bit corrupt = 1'b0);
-    udp_frame(source_port, unit_port, words);
-    phy.send_frame(frame, corrupt);
+  task automatic send_words(input logic [15:0] source_port, input bit corrupt = 1'b0);
+    udp_frame(source_port, unit_port);
+    transmit(corrupt);
+  endtask
+
+  task automatic transmit(input bit corrupt = 1'b0, input int gap = 12, input int preamble = 7);
+    phy.outgoing = frame;
+    phy.send_frame(corrupt, -1, gap, preamble);
   endtask
 
   // register protocol
@@ -177,7 +184,7 @@ module host_net #(
   int          echo_length [$];
   logic [7:0]  echo_data [$];
 
-  task automatic send_arp(input logic [31:0] target_ip, input logic [47:0] destination = '1);
+  task automatic send_arp(input logic [31:0] target_ip, input logic [47:0] destination = 48'hFFFF_FFFF_FFFF);
     ethernet_header(destination, 16'h0806);
     put16(16'h0001);
     put16(16'h0800);
@@ -190,7 +197,7 @@ module host_net #(
     put32(target_ip);
     while (frame.size() < 60)
       frame.push_back(8'h00);
-    phy.send_frame(frame);
+    transmit();
   endtask
 
   int arp_requests = 0;
@@ -208,7 +215,7 @@ module host_net #(
     put32(requester_ip);
     while (frame.size() < 60)
       frame.push_back(8'h00);
-    phy.send_frame(frame);
+    transmit();
   endtask
 
   task automatic send_echo(input logic [15:0] identifier, input logic [15:0] sequence_number, input int length,
@@ -231,7 +238,7 @@ module host_net #(
     frame[37] = sum[7:0];
     while (frame.size() < 60)
       frame.push_back(8'h00);
-    phy.send_frame(frame);
+    transmit();
   endtask
 
   // stream packets, header words and data words flat
@@ -260,9 +267,12 @@ module host_net #(
     return {get16(at), get32(at + 2)};
   endfunction
 
+  // queues live outside the task, which Icarus Verilog needs
+  logic [7:0] header [$];
+  logic [7:0] message [$];
+
   task automatic sort_frame(input int at, input int length, input bit good);
     logic [15:0] ethertype, total, udp_length, source_port, destination_port;
-    logic [7:0]  header [$];
     if (!good) begin
       if (phy.tolerate_cut)
         cut_frames++;
@@ -294,6 +304,7 @@ module host_net #(
       problem($sformatf("frame of ethertype %h", ethertype));
       return;
     end
+    header.delete();
     for (int i = 0; i < 20; i++)
       header.push_back(phy.frame_bytes[at + 14 + i]);
     total = get16(at + 16);
@@ -305,7 +316,7 @@ module host_net #(
       return;
     end
     if (header[9] == 8'd1) begin
-      logic [7:0] message [$];
+      message.delete();
       for (int i = 0; i < int'(total) - 20; i++)
         message.push_back(phy.frame_bytes[at + 34 + i]);
       sum_data = message;

@@ -78,19 +78,22 @@ module rgmii_phy #(
   // the lead can be changed at run time, to drive edge-aligned data (0) or late data
   real rx_lead_ns = RX_LEAD_NS;
 
-  task automatic send_frame(input logic [7:0] frame [$], input bit corrupt_fcs = 1'b0, input int error_at = -1,
-                            input int gap = 12, input int preamble = 7);
+  // the bytes of the next frame, since Icarus Verilog takes no queue as a task argument either
+  logic [7:0] outgoing [$];
+
+  task automatic send_frame(input bit corrupt_fcs = 1'b0, input int error_at = -1, input int gap = 12,
+                            input int preamble = 7);
     logic [31:0] fcs;
-    crc_data = frame;
-    fcs = crc32(0, frame.size());
+    crc_data = outgoing;
+    fcs = crc32(0, outgoing.size());
     if (corrupt_fcs)
       fcs = fcs ^ 32'h0000_0100;
     for (int i = 0; i <= preamble; i++) begin
       send_queue.push_back(i == preamble ? 8'hD5 : 8'h55);
       send_kind.push_back(DATA);
     end
-    foreach (frame[i]) begin
-      send_queue.push_back(frame[i]);
+    foreach (outgoing[i]) begin
+      send_queue.push_back(outgoing[i]);
       send_kind.push_back(i == error_at ? DATA_ERROR : DATA);
     end
     for (int i = 0; i < 4; i++) begin

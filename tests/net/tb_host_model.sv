@@ -19,7 +19,6 @@ module tb_host_model;
 
   string name;
   int failures = 0;
-  logic [31:0] words [$];
 
   task automatic fail(input string text);
     failures++;
@@ -28,21 +27,23 @@ module tb_host_model;
 
   // a register response from the stand-in, to the host's port 40001
   task automatic answer(input bit corrupt = 1'b0, input int gap = 12, input int preamble = 7);
-    words.delete();
-    words.push_back(32'h5352_0180);
-    words.push_back(32'h0000_0007);
-    words.push_back(32'h0000_0002);
-    words.push_back(32'h0000_0001);
-    words.push_back(32'h0000_0000);
-    unit.udp_frame(16'h5350, 16'd40001, words);
-    case (name)
-      "ip_checksum": unit.frame[24] = ~unit.frame[24];
-      "udp_checksum": unit.frame[41] = 8'h01;
-      "wrong_mac": unit.frame[5] = 8'h11;
-      "short": while (unit.frame.size() > 40) void'(unit.frame.pop_back());
-      default: ;
-    endcase
-    unit.phy.send_frame(unit.frame, corrupt, -1, gap, preamble);
+    unit.payload.delete();
+    unit.payload.push_back(32'h5352_0180);
+    unit.payload.push_back(32'h0000_0007);
+    unit.payload.push_back(32'h0000_0002);
+    unit.payload.push_back(32'h0000_0001);
+    unit.payload.push_back(32'h0000_0000);
+    unit.udp_frame(16'h5350, 16'd40001);
+    // if chains rather than a case on the name, which Icarus Verilog does not run
+    if (name == "ip_checksum")
+      unit.frame[24] = ~unit.frame[24];
+    else if (name == "udp_checksum")
+      unit.frame[41] = 8'h01;
+    else if (name == "wrong_mac")
+      unit.frame[5] = 8'h11;
+    else if (name == "short")
+      while (unit.frame.size() > 40) void'(unit.frame.pop_back());
+    unit.transmit(corrupt, gap, preamble);
   endtask
 
   initial begin
@@ -61,12 +62,12 @@ module tb_host_model;
     #500;
 
     // a request reaches the stand-in intact
-    words.delete();
-    words.push_back(32'h5352_0100);
-    words.push_back(32'h0000_0007);
-    words.push_back(32'h0000_0002);
-    words.push_back(host.operation(2'd0, 0, 16'h000C));
-    host.send_words(16'd40001, words);
+    host.payload.delete();
+    host.payload.push_back(32'h5352_0100);
+    host.payload.push_back(32'h0000_0007);
+    host.payload.push_back(32'h0000_0002);
+    host.payload.push_back(host.operation(2'd0, 0, 16'h000C));
+    host.send_words(16'd40001);
     #3000;
     if (unit.response_words.size() != 4 || unit.response_words[3] != 32'h0000_000C)
       fail($sformatf("the stand-in received %0d words", unit.response_words.size()));
@@ -77,15 +78,15 @@ module tb_host_model;
     if (host.arp_mac.size() != 1 || host.arp_mac[0] != 48'h02_00_53_50_44_01)
       fail("no ARP reply from the stand-in");
 
-    case (name)
-      "gap": begin
-        answer(1'b0, 2);
-        answer();
-      end
-      "bad_fcs": answer(1'b1);
-      "preamble": answer(1'b0, 12, 5);
-      default: answer();
-    endcase
+    if (name == "gap") begin
+      answer(1'b0, 2);
+      answer();
+    end else if (name == "bad_fcs")
+      answer(1'b1);
+    else if (name == "preamble")
+      answer(1'b0, 12, 5);
+    else
+      answer();
     host.wait_response(16'd40001, 1'b0, 32'h7, 32'h2, 20000.0, found);
     if (!found && name == "good")
       fail("response not matched");

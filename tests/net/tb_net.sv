@@ -220,7 +220,8 @@ module tb_net;
   // send or resend request id, then wait for its answer as the mode says:
   // 0 wait, 1 leave for a later collect, 2 wait and discard, 3 with a bad FCS
   task automatic transmit(input longint id, input longint mode, input longint slot, input longint timeout_us);
-    host.send_words(16'(request_port[int'(id)]), request_words[int'(id)], mode == 3);
+    host.payload = request_words[int'(id)];
+    host.send_words(16'(request_port[int'(id)]), mode == 3);
     $fdisplay(log_file, "sent %0d %0d", id, cycle);
     if (mode == 0 || mode == 2 || mode == 3)
       collect(id, slot, timeout_us, mode == 2);

@@ -6,7 +6,7 @@ import pytest
 import yaml
 
 import netlib
-from simlib import run, verilator_build
+from simlib import icarus_build, run, verilator_build
 from netlib import (BUS_ERRORS, COUNTERS, HOST_IP, HOST_MAC, MAGIC, PROTOCOL, RAM, RESET, SCRATCH, STATUS,
                     UNIT_IP, UNMAPPED, NetScript, response, simulate, writes)
 
@@ -650,6 +650,23 @@ def host_binary():
 
 def test_host_model_frames_and_arp():
     run(host_binary(), ["case=good"])
+
+
+def host_icarus():
+    sources = netlib.models()[2:] + [netlib.HERE / "tb_host_model.sv"]
+    name = "test_shell/host_model_icarus" + ("_copy" if "SHELL_TEST_MODELS" in os.environ else "")
+    with netlib.build_lock(name):
+        return icarus_build(name, "tb_host_model", sources)
+
+
+@pytest.mark.parametrize("case", ["good", "ip_checksum", "window"])
+def test_host_model_in_icarus(case):
+    if case == "good":
+        run(host_icarus(), ["case=good"], icarus=True)
+    else:
+        result = subprocess.run(["vvp", "-n", str(host_icarus()), f"+case={case}"], capture_output=True, text=True,
+                                timeout=60)
+        assert HOST_CHECKS[case] in result.stdout and "TEST PASSED" not in result.stdout
 
 
 @pytest.mark.parametrize("case", sorted(HOST_CHECKS))
