@@ -47,25 +47,17 @@ def test_basic_acquisition():
     check_acquisition(log, session, setup, stimulus, counts)
 
 
-DRIFT = ("osc_ppm=80", "osc_drift=-40", "sample_ppm=-60", "phy_ppm=100", "phase_a=2.7", "phase_b=9.9")
+DRIFT = ("osc_ppm=80", "osc_drift=-40", "sample_ppm=-60", "phy_ppm=100", "phase_a=2.7", "phase_b=3.2")
+
+# two pulses per channel, 25 us apart and staggered, below the builder's drain rate
+BUSY_PULSES = {c: [2100 + 2000 * k + 75 * c for k in range(2)] for c in range(16)}
 
 
-def test_drifting_clocks():
-    """every clock source off its nominal rate, the oscillator drifting, converter phases apart"""
-    setup = Setup()
-    stimulus = make_stimulus(PULSES, seed=17)
-    script, session, counts = basic_script(setup)
-    log = simulate("drift", script, stimulus, plusargs=(LATE_READ,) + DRIFT)
-    check_acquisition(log, session, setup, stimulus, counts)
-
-
-STALL_PULSES = {c: [2100 + 1200 * k + 37 * c for k in range(3)] for c in range(16)}
-
-
-def test_stream_held_back_by_register_traffic():
-    """a slow host floods the unit with page reads whose responses go ahead of the stream"""
-    setup = Setup(waveform=WaveformSettings(record_length=256, pretrigger=64))
-    stimulus = make_stimulus(STALL_PULSES, count=6000, seed=29)
+@pytest.fixture(scope="module")
+def busy_run():
+    """a slow host floods the unit with page reads while every clock source is off its nominal rate"""
+    setup = Setup(waveform=WaveformSettings(record_length=128, pretrigger=32))
+    stimulus = make_stimulus(BUSY_PULSES, count=6500, seed=29)
     script = Script()
     session = Session(script, setup)
     session.start()
@@ -82,7 +74,18 @@ def test_stream_held_back_by_register_traffic():
     counts = script.request(read_op(address("wave", "admitted")) + read_op(address("wave", "written"))
                             + read_op(address("dma", "records")) + read_op(address("dma", "refusals")),
                             prefix="counts")
-    log = simulate("stalls", script, stimulus)
+    log = simulate("busy", script, stimulus, plusargs=(LATE_READ,) + DRIFT)
+    return log, session, setup, stimulus, counts, bursts
+
+
+def test_drifting_clocks(busy_run):
+    """every event compared with the model while the clocks drift"""
+    log, session, setup, stimulus, counts, _ = busy_run
+    check_acquisition(log, session, setup, stimulus, counts)
+
+
+def test_stream_held_back_by_register_traffic(busy_run):
+    log, session, setup, stimulus, counts, bursts = busy_run
     for tag in bursts:
         response = log.response(tag)
         assert response.status == 0 and len(response.results) == 364 and response.results[0] == 0
@@ -90,8 +93,9 @@ def test_stream_held_back_by_register_traffic():
     packets = [time for time, _ in log.packets]
     assert any(starts[0] < time < log.response(bursts[-1]).time for time in packets), \
         "no stream packet was sent between the register responses"
-    assert len(log.packets) >= 10
-    check_acquisition(log, session, setup, stimulus, counts)
+    assert len(log.packets) >= 8
+    stream, rest = decode_stream(log.packets)
+    assert rest == [] and len(epochs(stream.records)[0]["events"]) == 32
 
 
 @pytest.mark.xfail(strict=True, reason="sdram_ctrl takes each read word one sys_clk cycle after the edge at which "

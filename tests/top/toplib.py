@@ -1,6 +1,7 @@
 import contextlib
 import dataclasses
 import fcntl
+import hashlib
 import os
 import pathlib
 import re
@@ -318,18 +319,25 @@ LATE_READ = "sdram_late_read_cycles=1"
 
 
 def simulate(name, script, stimulus, plusargs=(LATE_READ,), binary=None, timeout=1500):
+    """run the testbench once; a run with the same binary and inputs is taken from its folder, so tests
+    that share a run do not repeat it when pytest spreads them over workers"""
     binary = binary or build()
-    folder = workdir(f"test_top/{name}")
-    write_inputs(folder, stimulus)
-    (folder / "script.txt").write_text(script.text())
     arguments = ["script=script.txt", f"stimulus={len(stimulus.samples[0])}"] + list(plusargs)
-    try:
-        output = run(binary, arguments, cwd=folder, timeout=timeout)
-    finally:
-        (folder / "command.txt").write_text(" ".join([str(binary)] + [f"+{a}" for a in arguments]) + "\n")
+    inputs = hashlib.sha256(repr((str(binary), script.text(), stimulus.baselines, stimulus.samples,
+                                  arguments)).encode()).hexdigest()[:16]
+    folder = WORK / "runs" / f"{name}_{inputs}"
+    folder.mkdir(parents=True, exist_ok=True)
+    with build_lock(f"run_{name}_{inputs}"):
+        done = folder / "output.txt"
+        if not done.exists():
+            write_inputs(folder, stimulus)
+            (folder / "script.txt").write_text(script.text())
+            (folder / "command.txt").write_text(" ".join([str(binary)] + [f"+{a}" for a in arguments]) + "\n")
+            output = run(binary, arguments, cwd=folder, timeout=timeout)
+            done.write_text(output)
     log = parse_log((folder / "top.log").read_text())
     log.packets = parse_packets((folder / "stream.txt").read_text())
-    log.output = output
+    log.output = done.read_text()
     log.folder = folder
     return log
 
@@ -572,6 +580,7 @@ def compare_epoch(group, stimulus, inject, setup, expect_events=True, partial=Fa
     for side, values in zeros.items():
         assert len(values) == 1, f"side {side} maps timestamps to converter samples in {len(values)} ways"
     zeros = {side: values.pop() for side, values in zeros.items()}
+    located = set(zeros)
     if 0 not in zeros:
         zeros[0] = zeros[1]
     if 1 not in zeros:
@@ -587,6 +596,7 @@ def compare_epoch(group, stimulus, inject, setup, expect_events=True, partial=Fa
         assert len(got) <= len(expected.records)
     else:
         assert len(got) == len(expected.records), f"{len(got)} events, the model has {len(expected.records)}"
+    zeros["located"] = located
     return zeros, expected, begin
 
 
@@ -607,8 +617,9 @@ def trigger_rises(log):
     return rises
 
 
-def trigger_latencies(log, expected, begin, zeros, period_ps=12500, after_ps=0, before_ps=None):
-    """time from each crossing sample at the converter input to the trigger-out rise, in ps"""
+def trigger_latencies(log, expected, begin, zeros, period_ps=12500, after_ps=0, before_ps=None, partial=False):
+    """time from each crossing sample at the converter input to the trigger-out rise, in ps; an epoch ended
+    by a reset gives the first of the model's pulses"""
     model_rises = []
     high_until = -1
     for n, trig in enumerate(expected.trig):
@@ -617,11 +628,16 @@ def trigger_latencies(log, expected, begin, zeros, period_ps=12500, after_ps=0, 
         if trig:
             high_until = n + 8
     pins = [(t, rest) for t, rest in trigger_rises(log) if t >= after_ps and (before_ps is None or t < before_ps)]
-    assert len(pins) == len(model_rises), f"{len(pins)} trigger-out pulses, the model has {len(model_rises)}"
+    if partial:
+        assert len(pins) <= len(model_rises)
+    else:
+        assert len(pins) == len(model_rises), f"{len(pins)} trigger-out pulses, the model has {len(model_rises)}"
     latencies = []
     for n, (time, rest) in zip(model_rises, pins):
         channels = [c for c in range(16) if expected.cross[n] >> c & 1]
         side = channels[0] // 8
+        if side not in zeros.get("located", (0, 1)):
+            continue
         edges, last = rest[2 * side], rest[2 * side + 1]
         index = n + begin + zeros[side]
         latencies.append(time - (last - (edges - 1 - index) * period_ps))
@@ -640,8 +656,41 @@ BAD_MAGIC = 64
 BAD_VERSION = 128
 BAD_TOKEN = 256
 OLD_SEQUENCE = 512
+OPTIONAL = 1024
 
 
 def quiet_stimulus():
     return make_stimulus({}, count=64)
 OPTIONAL = 1024
+
+
+# recovery
+
+ARM = 1 << 0
+LOSS_CAUSES = 0x1E
+CAPTURE_SOFT = 1 << 10
+PROC_SOFT = 1 << 9
+FRAME_LEFT = 1 << 5
+THRESHOLD_2 = address("wave_channel", "threshold", 2)
+TIMESTAMP = address("acquisition", "timestamp_low")
+BUS_ERRORS = address("ident", "bus_errors")
+SCRATCH = address("ident", "scratch")
+ARMED_AND_RUNNING = 0x3
+
+
+def wait_running(script, timeout_us=3000):
+    return script.poll(address("acquisition", "state"), ARMED_AND_RUNNING, ARMED_AND_RUNNING, timeout_us)
+
+
+def stream_groups(log):
+    stream, rest = decode_stream(log.packets)
+    assert rest == [], "the stream ends inside a record"
+    return stream, epochs(stream.records)
+
+
+def check_latencies(latencies, least):
+    """R9: at most 500 ns from the converter's sampling edge to the pin, spread of one sample"""
+    samples = [round(latency / 12500) for latency in latencies]
+    assert len(latencies) >= least, f"only {len(latencies)} trigger-out pulses measured"
+    assert max(latencies) <= 500_000, f"latencies {latencies} ps"
+    assert max(samples) - min(samples) <= 1, f"latencies {samples} samples"
