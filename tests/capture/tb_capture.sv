@@ -21,8 +21,16 @@ module tb_capture #(
     if (sample_on) clk_sample = !clk_sample;
   end
 
+  // with proc_free set the read clock runs alone at a slightly longer period
+  bit proc_free = 1'b0;
+
+  initial forever begin
+    #6.3;
+    if (proc_free) proc_clk = !proc_clk;
+  end
+
   // the read clock follows the sample clock at a phase, as the sample PLL does
-  always @(clk_sample) begin : follow
+  always @(clk_sample) if (!proc_free) begin : follow
     automatic logic level = clk_sample;
     automatic real wait_ns = proc_phase;
     fork
@@ -407,9 +415,12 @@ module tb_capture #(
     if (scenario == "slip" || scenario == "faults") begin
       // a bit dropped on the frame lane, then a bit repeated on every lane
       for (int k = 0; k < 2; k++) begin
-        int lane = k == 0 ? 16 : -1;
-        int bits = k == 0 ? 1 : -1;
-        string what = k == 0 ? "bit dropped on the frame lane" : "bit repeated on every lane";
+        int lane;
+        int bits;
+        string what;
+        lane = k == 0 ? 16 : -1;
+        bits = k == 0 ? 1 : -1;
+        what = k == 0 ? "bit dropped on the frame lane" : "bit repeated on every lane";
         adc_a.slip(lane, bits);
         expect_flag(what, 0, 2000);
         hold_domains(20);
@@ -444,6 +455,12 @@ module tb_capture #(
         align(what, ready);
         confirm(what, 1500);
       end
+
+      // a read clock 0.8 % slow fills the capture fifo until it overflows and drops samples
+      checking = 1'b0;
+      proc_free = 1'b1;
+      expect_flag("capture fifo overflow", 2, 10000);
+      if (underflow_l || frame_error_l) fault("the overflow raised another flag");
     end
 
     begin

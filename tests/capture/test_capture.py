@@ -81,8 +81,9 @@ def test_alignment_with_skewed_lanes():
 
 def test_slips_and_lost_clocks_are_flagged_and_realigned():
     # a bit dropped on the frame lane, a bit repeated on every lane, converter A losing its clock
-    # and the sample clock stopping, each flagged and followed by a realignment
+    # and the sample clock stopping, each flagged and followed by a realignment, then a slow read clock
     text = run(build(), ["scenario=faults", "seed=4", "coarse", "one_side", "realigns=1"], timeout=600)
-    assert text.count("flagged after") == 3 and "lost bit clock flagged" in text
+    assert text.count("flagged after") == 4 and "lost bit clock flagged" in text
+    assert "capture fifo overflow flagged" in text
     found = check_latencies(text, 5)
     assert max(found) - min(found) > 1.0
