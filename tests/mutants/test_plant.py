@@ -305,6 +305,8 @@ def test_three_caught_with_one_in_the_settings_are_required(tmp_path, verilator,
 def test_committed_table_is_well_formed():
     rows = plant.read_table(ROOT)
     assert len(rows) >= 3
+    # rows leave the table only as removed or equivalent, so the numbers have no gap
+    assert [r["id"] for r in rows] == [f"f{n:03d}" for n in range(1, len(rows) + 1)]
     active = [r for r in rows if r["status"] == "active"]
     assert any(plant.file_kind(r["file"]) != "rtl" for r in active)
     for entry in rows:

@@ -1,0 +1,134 @@
+Planted faults
+==============
+
+``make planted`` plants every active row of the fault table ``tests/mutants/faults.yaml`` in its own copy of the tree (``build/mutants/<id>``), runs the row's check in that copy and requires that the check fails. The same check also runs once in an unchanged copy. A fault counts as caught only when a test that passes without the fault fails with it, so tests that already fail on the tree neither catch nor hide a fault. The step fails when a fault survives, when a row cannot be applied, when a mutated RTL file no longer elaborates, when a check cannot run without the fault (missing file, collection error, no test passing, time-out), and when fewer than three faults are caught or none of them in the constraints or flow settings. It ends with one line of counts::
+
+   planted: 10 rows, 10 run, 4 caught, 6 survived, 0 cannot apply, 0 do not build, 0 check cannot run, 0 equivalent, 0 removed
+
+Drawing
+-------
+
+``tools/plant.py draw`` lists every line of the design files (``rtl/**/*.sv`` without ``rtl/gen``, ``constraints/*`` and ``mk/flow.mk``) that at least one operator changes. With the given seed it picks a line, then an operator among those that apply, then one of the operator's forms on that line. A line already in the table is never drawn again. Each RTL draw is elaborated with Verilator before it is kept, and a fault that does not elaborate is skipped and printed. The rows are appended to the table and never rewritten by a draw.
+
+.. table:: Operators
+
+   ======================= ============================== ==========================================================
+   Operator                Files                          Change
+   ======================= ============================== ==========================================================
+   ``relational_equality`` RTL                            ``==`` and ``!=`` swapped
+   ``relational_order``    RTL                            ``<`` and ``<=``, ``>`` and ``>=`` swapped
+   ``arithmetic``          RTL                            binary ``+`` and ``-`` swapped
+   ``logical``             RTL                            ``&&`` and ``||`` swapped
+   ``constant``            RTL                            a literal one higher, one lower at the top of its width
+   ``bit_select``          RTL                            a constant index or part select moved by one bit
+   ``condition_inverted``  RTL                            an ``if`` condition negated
+   ``stuck_at``            RTL                            a right-hand side replaced by ``'0`` or ``'1``
+   ``reset_value``         RTL                            a constant under reset changed between zero and non-zero
+   ``enable_dropped``      RTL                            an ``if`` in ``always_ff`` other than a reset made true
+   ``lpf_io_type``         LPF                            LVDS to LVCMOS25, LVCMOS25 to LVCMOS33
+   ``lpf_locate``          LPF                            a LOCATE moved to the next ball of its row
+   ``lpf_frequency``       LPF                            a FREQUENCY lowered by a quarter
+   ``lpf_diffresistor``    LPF                            DIFFRESISTOR removed
+   ``pin_standard``        pin plan                       the I/O standard changed, LPF regenerated
+   ``pin_ball``            pin plan                       the ball moved to the next of its row, LPF regenerated
+   ``pin_frequency``       pin plan                       the frequency lowered by a quarter, LPF regenerated
+   ``pin_options``         pin plan                       the I/O options removed, LPF regenerated
+   ``bank_vccio``          bank table                     2.5 V and 3.3 V swapped, LPF regenerated
+   ``clock_dropped``       clock table                    a clock row removed
+   ``clock_target``        clock table                    a clock target lowered by a quarter
+   ``crossing_dropped``    crossing table                 a crossing row removed
+   ``yosys_option``        flow settings                  a ``synth_ecp5`` option removed
+   ``nextpnr_option``      flow settings                  ``--85k``, ``--speed 8``, ``--package CABGA381`` or ``--placer static`` changed
+   ======================= ============================== ==========================================================
+
+Comments and strings are blanked before an RTL operator looks at a line, and declarations are left alone except for the constants of parameters. A nonblocking assignment is never taken for a relation.
+
+A row holds the line's text, two non-blank lines on either side, the operator, the index of its form (the site), the mutated text and the check. The run finds the line by its text alone, and by the context where the text occurs more than once, so a moved line keeps its fault. When the text is gone the run fails with ``the row must be followed by hand``. ``tools/plant.py follow <id> <line>`` then moves the row to the rewritten line and applies the same operator there. A row is marked ``removed`` only when its logic is deleted or it no longer builds, and ``equivalent`` only when the fault is shown to change nothing. Both need a written reason, stay in the table and are not run, and another row is drawn for each.
+
+The check of a row starts as the test folder of the file's area (``make pins-check`` for the LPF). It may be narrowed to the smallest test that catches the fault, or widened when that test fails on the tree. ``tools/plant.py run <id> --check "<check>"`` tries a row against another check without changing the table.
+
+Draws
+-----
+
+.. table:: Draws
+
+   ==== ========================================================================================= ============
+   Seed Command                                                                                   Rows
+   ==== ========================================================================================= ============
+   1    ``draw --seed 1 --count 3 --scope rtl``                                                   f001 to f003
+   2    ``draw --seed 2 --count 2 --scope settings``                                              f004, f005
+   3    ``draw --seed 3 --count 3 --scope rtl --files rtl/waveform rtl/chan rtl/variant``         f006 to f008
+        ``rtl/sdram rtl/capture rtl/common``
+   4    ``draw --seed 4 --count 2 --scope settings --files mk/flow.mk constraints/clocks.csv``    f009, f010
+        ``constraints/crossings.csv``
+   ==== ========================================================================================= ============
+
+The first RTL draw fell in the network unit and the top level, which had no tests at the time, so the third draw was limited to the areas that had them. The fourth was limited to the flow settings and the timing tables, because the second had drawn only from the pin plan and its LPF. Each draw was committed before its rows were run.
+
+Result
+------
+
+.. table:: Rows and the last run
+
+   ==== ================================================================= ======================= ====================================== ========
+   Row  Line                                                              Operator                Check                                  Result
+   ==== ================================================================= ======================= ====================================== ========
+   f001 ``net_control.sv``, ``sums_done <= 1'b0`` in ``IDLE`` to ``1'b1`` ``constant``            ``tests/net``                          survived
+   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top``, shell and smoke         survived
+   f003 ``net_bridge.sv``, ``same_number <= distance == '0`` to ``!=``    ``relational_equality`` ``test_replay_rules_with_two_sources`` caught
+   f004 LPF, ``sdram_dq[14]`` LVCMOS25 to LVCMOS33                        ``lpf_io_type``         ``make pins-check``                    caught
+   f005 pin plan, ``SLEWRATE=FAST`` of ``trig_out`` removed               ``pin_options``         ``tests/flow/test_pinplan.py``         survived
+   f006 ``dma_registers.sv``, ``DMA_REFRESHES`` read as ``'1``            ``stuck_at``            ``tests/sdram``                        survived
+   f007 ``chan_discriminator.sv``, ``fast`` reset to ``'1``               ``reset_value``         ``tests/wave/test_discriminator.py``   caught
+   f008 ``sync_bit.sv``, ``chain <= '1``                                  ``stuck_at``            ``tests/capture/test_capture.py``      caught
+   f009 crossing table, ``cap_l_clk`` to ``sys_clk`` status row removed   ``crossing_dropped``    ``tests/flow/test_flow_report.py``     survived
+   f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_flow_report.py``     survived
+   ==== ================================================================= ======================= ====================================== ========
+
+Each surviving fault marks a property that no CI test looks at yet.
+
+- f001 moves the network unit from ``SUMS`` to ``CLASSIFY`` one cycle early. The payload words are summed one cycle after the parse and the sum is checked two register stages later, in ``DECIDE``. Traced cycle by cycle, the sum is complete in time in either case, so the fault looks equivalent in function and changes only the latency of a response by one cycle. Until that is shown, the row stays active.
+- f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends. The variant core then sees a read of address 0 that no host sent. The shell and smoke tests see nothing at the registers. A check that no page request is asserted after a reset, before the first access, would catch it.
+- f005 keeps a pin plan that the plan checker accepts. No rule or test states which outputs need a fast slew rate, and the pin plan document states it for the SDRAM outputs alone.
+- f006 makes the refresh count of the DMA page read as all ones. The event buffer tests read that register but only require it to be non-zero. Comparing it with the refresh count of the SDRAM model would catch the fault.
+- f009 and f010 change the crossing and clock tables, which only the full-size place-and-route summary reads. No CI test compares the clock targets with the six specified clocks or the crossing list with the synchronizers of the RTL.
+
+Runs
+----
+
+The first run had the five rows of seeds 1 and 2. It caught the LPF fault and no other::
+
+   baseline  pytest tests/net: cannot run without a fault (pytest exit 2: 1 failed, 3 passed in 18.76s, 20 s)
+   baseline  pytest tests/top: cannot run without a fault (pytest exit 4: ERROR: file or directory not found: tests/top, 2 s)
+   f005  survived         constraints/pins.csv:116 pin_options [pytest tests/flow/test_pinplan.py] 23 passed in 0.98s (2 s)
+
+Pytest ran with ``-x``, and under xdist a stop after the first failure ends with exit 2, which the run took for a check that cannot run. The network tests also had one test failing on the tree. The run now leaves out ``-x`` and judges a fault by the tests that pass without it and fail with it. The network rows then ran, and f003 was caught.
+
+The second run, with all ten rows, took 10 min 57 s on the shared machine, most of it in the whole flow test folder (326 s without a fault) that f009 and f010 named. Neither of those tests reads the committed clock or crossing table. Both rows now name the flow report tests, the slowest checks start first by the times of the last run, and four rows run at once.
+
+In the third run the capture alignment test failed without any fault (a lane-to-lane spread of 99 ns against 12.5 ns), so f008, which named that test alone, could not be judged. f008 now names the whole capture test file, and its fault failed every test in it.
+
+The fourth run stopped after 15 min with a Python error, because a top-level test file was deleted from the working tree between the listing of the files and their copy::
+
+   FileNotFoundError: [Errno 2] No such file or directory: '/work/main/tests/top/test_top_recovery.py'
+
+Every copy now comes from one snapshot of the tree, taken when the run starts, so the copies with and without a fault also see the same sources. An error while copying or running a check is reported against its row. The same run spent most of its time in f002, which named every top-level test, and it now names the shell and smoke tests.
+
+.. table:: Run time of ``make planted``
+
+   ====== ===== ================================================= ======
+   Run    Rows  Change                                            Time
+   ====== ===== ================================================= ======
+   first  5     pytest with ``-x``                                24 s
+   second 10    per-test judgement, whole flow folder for f009    10 min 57 s
+   third  10    flow report tests for f009 and f010, 4 at a time  3 min 19 s
+   fourth 10    stopped by a file deleted during the copy         15 min 2 s
+   fifth  10    whole capture file for f008, top shell and smoke  3 min 53 s
+   ====== ===== ================================================= ======
+
+The times depend on the load of the machine, which other test runs shared during every run. The slowest checks are the shell and smoke tests of the top level and the capture tests (2 to 3 min each), and each runs twice, with and without the fault, at the same time.
+
+Not checked
+-----------
+
+``tools/plant.py`` has its own tests (``tests/mutants``), which run each operator on sample lines, follow moved and repeated lines, draw twice with the same seed, and run small trees in which a fault is caught, survives, has lost its line, does not build, or meets a check that cannot collect. The operators were not run on every line of the design, only listed (4,055 lines take at least one). No row has been followed or marked equivalent yet, so ``follow`` has run only in those tests. ``make planted`` is not yet a step of the CI script.
