@@ -8,7 +8,7 @@ Planted faults
 Drawing
 -------
 
-``tools/plant.py draw`` lists every line of the design files (``rtl/**/*.sv`` without ``rtl/gen``, ``constraints/*`` and ``mk/flow.mk``) that at least one operator changes. With the given seed it picks a line, then an operator among those that apply, then one of the operator's forms on that line. A line already in the table is never drawn again. Each RTL draw is elaborated with Verilator before it is kept, and a fault that does not elaborate is skipped and printed. The rows are appended to the table and never rewritten by a draw.
+``tools/plant.py draw`` lists every line of the design files (``rtl/**/*.sv`` without ``rtl/gen``, ``constraints/*`` and ``mk/flow.mk``) that at least one operator changes. With the given seed it picks a line, then an operator among those that apply, then one of the operator's forms on that line. A line already in the table is never drawn again. Each RTL draw is elaborated with Verilator before it is kept, and a fault that does not elaborate is skipped and printed. A line that is not in the committed file is skipped too, so a row never names text that a clean checkout lacks. The rows are appended to the table and never rewritten by a draw.
 
 .. table:: Operators
 

@@ -803,6 +803,14 @@ def sites(root, scope, files, taken):
     return result
 
 
+def committed_lines(root, path):
+    """the file as committed, or None outside a repository"""
+    if not (root / ".git").exists() or shutil.which("git") is None:
+        return None
+    result = subprocess.run(["git", "show", f"HEAD:{path}"], cwd=root, capture_output=True, text=True)
+    return result.stdout.splitlines() if result.returncode == 0 else []
+
+
 def next_id(rows):
     numbers = [int(r["id"][1:]) for r in rows if re.fullmatch(r"f\d+", str(r["id"]))]
     return max(numbers, default=0) + 1
@@ -842,6 +850,10 @@ def draw(root, seed, count, scope, files=(), gate=True, out=None):
             locate(lines, row)
         except PlantError:
             print(f"skipped {path}:{index + 1}: its text and context occur more than once", file=out)
+            continue
+        committed = committed_lines(root, path)
+        if committed is not None and row["line"] not in {line.strip() for line in committed}:
+            print(f"skipped {path}:{index + 1}: the line is not committed", file=out)
             continue
         if gate and file_kind(path) == "rtl":
             copy = gates / row["id"]

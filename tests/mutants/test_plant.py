@@ -1,5 +1,6 @@
 import importlib.util
 import shutil
+import subprocess
 from pathlib import Path
 
 import pytest
@@ -313,3 +314,15 @@ def test_committed_table_is_well_formed():
         assert entry["operator"] in plant.OPERATORS
         assert plant.file_kind(entry["file"]) == plant.OPERATORS[entry["operator"]].files
     assert yaml.safe_load((ROOT / plant.TABLE).read_text()) == rows
+
+
+def test_draw_skips_lines_that_are_not_committed(tmp_path):
+    root = make_tree(tmp_path)
+    git = ["git", "-c", "user.name=test", "-c", "user.email=test@example.com"]
+    subprocess.run(["git", "init", "-q"], cwd=root, check=True)
+    subprocess.run(git + ["add", "."], cwd=root, check=True)
+    subprocess.run(git + ["commit", "-q", "-m", "tree"], cwd=root, check=True)
+    clocks = root / "constraints" / "clocks.csv"
+    clocks.write_text(clocks.read_text().replace(",100,", ",110,").replace(",80,", ",90,"))
+    with pytest.raises(plant.PlantError, match="only 0 of 1 rows"):
+        plant.draw(root, 1, 1, "settings", files=["constraints/clocks.csv"], gate=False)
