@@ -1036,11 +1036,16 @@ def run(root, identifiers=(), parallel=3, jobs=2, timeout=900, check=None, out=N
         tasks += [(previous.get(row["check"], 0), "plant", row) for row in active]
         tasks.sort(key=lambda task: -task[0])
         baselines, planted = {}, {}
+        started = time.monotonic()
         for _, kind, item in tasks:
             if kind == "baseline":
-                baselines[item] = pool.submit(baseline, root, source, item, files, jobs, timeout)
+                future = baselines[item] = pool.submit(baseline, root, source, item, files, jobs, timeout)
             else:
-                planted[item["id"]] = pool.submit(plant, root, source, item, files, jobs, timeout)
+                future = planted[item["id"]] = pool.submit(plant, root, source, item, files, jobs, timeout)
+            name = f"{item} without a fault" if kind == "baseline" else item["id"]
+            future.add_done_callback(lambda _, name=name: out.write(
+                f"finished  {name} after {time.monotonic() - started:.0f} s\n") and out.flush())
+        concurrent.futures.wait(list(baselines.values()) + list(planted.values()))
         clean = {}
         for check in sorted(baselines):
             clean[check] = baselines[check].result()
