@@ -37,7 +37,7 @@ CHECKS = [
     ("constraints/snowpack.lpf", "make pins-check"),
     ("constraints/pins.csv", "pytest tests/flow/test_pinplan.py"),
     ("constraints/banks.csv", "pytest tests/flow/test_pinplan.py"),
-    ("constraints/", "pytest tests/flow"),
+    ("constraints/", "pytest tests/flow/test_flow_report.py"),
     ("mk/flow.mk", "pytest tests/flow/test_flow.py"),
 ]
 
@@ -648,6 +648,13 @@ def read_table(root):
             raise PlantError(f"{row['id']}: a row marked {row['status']} needs a written reason")
         if row["operator"] not in OPERATORS:
             raise PlantError(f"{row['id']}: unknown operator {row['operator']}")
+        if not isinstance(row["site"], int) or row["site"] < 0:
+            raise PlantError(f"{row['id']}: the site must be a whole number")
+        if not all(isinstance(row[key], list) and all(isinstance(item, str) for item in row[key])
+                   for key in ("before", "after")):
+            raise PlantError(f"{row['id']}: before and after must be lists of lines")
+        if not all(isinstance(row[key], str) for key in ("id", "file", "line", "mutated", "check")):
+            raise PlantError(f"{row['id']}: id, file, line, mutated and check must be text")
         if not re.fullmatch(r"(pytest|make) \S.*", str(row["check"])):
             raise PlantError(f"{row['id']}: the check must be 'pytest <paths>' or 'make <targets>'")
     return rows

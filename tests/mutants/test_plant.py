@@ -326,3 +326,15 @@ def test_draw_skips_lines_that_are_not_committed(tmp_path):
     clocks.write_text(clocks.read_text().replace(",100,", ",110,").replace(",80,", ",90,"))
     with pytest.raises(plant.PlantError, match="only 0 of 1 rows"):
         plant.draw(root, 1, 1, "settings", files=["constraints/clocks.csv"], gate=False)
+
+
+@pytest.mark.parametrize("key,value,message", [("site", "0", "whole number"), ("before", "a", "lists of lines"),
+                                               ("operator", "swap", "unknown operator"),
+                                               ("check", "run tests", "'pytest <paths>'")])
+def test_table_rejects_malformed_rows(tmp_path, key, value, message):
+    root = make_tree(tmp_path)
+    bad = caught_rows()[0]
+    bad[key] = value
+    plant.append_rows(root, [bad])
+    with pytest.raises(plant.PlantError, match=message):
+        plant.read_table(root)
