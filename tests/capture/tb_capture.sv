@@ -331,6 +331,16 @@ module tb_capture #(
       fault($sformatf("%s: an error flag is set", what));
   endtask
 
+  // one write through the page to both converters
+  logic [111:0] samples_l_last = '0;
+
+  task automatic spi_write(input logic [12:0] address, input logic [7:0] data);
+    logic [31:0] value;
+    logic failed;
+    access(1'b1, 12'h000, 32'h0300_0000 | {address, data}, value, failed);
+    do access(1'b0, 12'h004, 0, value, failed); while (value[0]);
+  endtask
+
   // waits for a flag of side A and returns whether it came
   task automatic expect_flag(input string what, input int which, input int limit);
     int waited = 0;
@@ -408,6 +418,28 @@ module tb_capture #(
     end
     if (adc_a.spi_transfers != 10 + 3 || (!one_side && adc_b.spi_transfers != 10 + 3))
       fault($sformatf("spi transfers %0d and %0d", adc_a.spi_transfers, adc_b.spi_transfers));
+
+    // checkerboard test pattern on converter A, then normal samples again
+    checking = 1'b0;
+    spi_write(13'h00D, 8'h04);
+    spi_write(13'h0FF, 8'h01);
+    repeat (40) @(posedge proc_clk);
+    for (int k = 0; k < 8; k++) begin
+      @(posedge proc_clk);
+      #0.001;
+      for (int c = 0; c < 8; c++)
+        if (samples_l[14*c +: 14] != samples_l[13:0]
+            || (samples_l[14*c +: 14] != 14'h2AAA && samples_l[14*c +: 14] != 14'h1555))
+          fault($sformatf("checkerboard channel %0d shows %04x", c, samples_l[14*c +: 14]));
+      if (k > 0 && samples_l[13:0] == samples_l_last[13:0]) fault("checkerboard does not alternate");
+      samples_l_last = samples_l;
+    end
+    spi_write(13'h00D, 8'h00);
+    spi_write(13'h0FF, 8'h01);
+    repeat (40) @(posedge proc_clk);
+    restart_checks();
+    checking = 1'b1;
+    confirm("normal samples after a test pattern", 500);
 
     if (scenario != "align" && scenario != "slip" && scenario != "clock" && scenario != "faults")
       fault($sformatf("unknown scenario %s", scenario));

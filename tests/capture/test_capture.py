@@ -76,7 +76,7 @@ def test_alignment_with_skewed_lanes():
     # both sides, lane skew in picoseconds and edge jitter, converter A sends model pulses
     pattern = write_samples(4096)
     text = run(build(), ["scenario=align", "seed=2", f"samples_a={pattern}", "sample_count=4096"], timeout=600)
-    check_latencies(text, 2)
+    check_latencies(text, 4)
 
 
 def test_slips_and_lost_clocks_are_flagged_and_realigned():
@@ -85,5 +85,5 @@ def test_slips_and_lost_clocks_are_flagged_and_realigned():
     text = run(build(), ["scenario=faults", "seed=4", "coarse", "one_side", "realigns=1"], timeout=600)
     assert text.count("flagged after") == 4 and "lost bit clock flagged" in text
     assert "capture fifo overflow flagged" in text
-    found = check_latencies(text, 5)
+    found = check_latencies(text, 6)
     assert max(found) - min(found) > 1.0
