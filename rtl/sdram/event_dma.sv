@@ -70,6 +70,7 @@ module event_dma #(
   logic [PW-1:0] free_words;
   logic [RING_LOG2-1:0] grant_start;
   logic granted, room, push, abort, close_record, fits, last_word;
+  logic [PRODUCERS-1:0] abort_waiting;
 
   logic skip_pending, skip_issued, header_phase, header_command;
   logic [PW-1:0] skip_at, skip_end;
@@ -193,8 +194,18 @@ module event_dma #(
 
   assign push = granted && prod_valid[owner] && room && !sys_rst;
 
+  // An abort never withdraws a pending request. It is held until the answer,
+  // and a grant that then arrives is abandoned in its first cycle.
+  always_ff @(posedge sys_clk)
+    if (sys_rst)
+      abort_waiting <= '0;
+    else
+      for (int p = 0; p < PRODUCERS; p++)
+        abort_waiting[p] <= (abort_waiting[p] || prod_abort[p]) && prod_req[p] && !refuse_pulse[p]
+          && !(granted && owner == SELECT'(p));
+
   // a record closes with its last word or with an abort by its owner
-  assign abort = granted && prod_abort[owner] && !(push && last_word);
+  assign abort = granted && (prod_abort[owner] || abort_waiting[owner]) && !(push && last_word);
   assign close_record = (push && last_word) || abort;
 
   // an aborted span keeps its words, and its first word is rewritten with a skip

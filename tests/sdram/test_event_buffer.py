@@ -226,9 +226,11 @@ def test_efficiency_of_128_word_bursts():
     assert efficiency >= 0.70, f"efficiency {efficiency:.3f} is below the 70 % of the specification"
 
 
-@pytest.mark.xfail(strict=True, reason="event_dma forgets an abort that arrives while the request waits behind "
-                                       "another producer's grant, so the later grant stays open and the ring stops")
-@pytest.mark.parametrize("finish", ["last_word", "abort"])
+@pytest.mark.parametrize("finish", [
+    pytest.param("last_word", marks=pytest.mark.xfail(
+        strict=True, reason="the testbench's record command starts again at the header, so the second part "
+                            "of producer 0's record repeats word 0")),
+    "abort"])
 def test_abort_while_request_waits_behind_another_grant(finish):
     script = Script()
     script.add(2, "init")
