@@ -85,7 +85,7 @@ Result
    f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_flow_report.py``     survived
    ==== ================================================================= ======================= ====================================== ========
 
-Each surviving fault marks a property that no CI test looks at yet.
+The sixth run gave the same results. One shell test of the top level (``test_flash_window``) failed with and without the faults, so it judged nothing. Each surviving fault marks a property that no CI test looks at yet.
 
 - f001 moves the network unit from ``SUMS`` to ``CLASSIFY`` one cycle early. The payload words are summed one cycle after the parse and the sum is checked two register stages later, in ``DECIDE``. Traced cycle by cycle, the sum is complete in time in either case, so the fault looks equivalent in function and changes only the latency of a response by one cycle. Until that is shown, the row stays active.
 - f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends. The variant core then sees a read of address 0 that no host sent. The shell and smoke tests see nothing at the registers. A check that no page request is asserted after a reset, before the first access, would catch it.
@@ -124,6 +124,7 @@ Every copy now comes from one snapshot of the tree, taken when the run starts, s
    third  10    flow report tests for f009 and f010, 4 at a time  3 min 19 s
    fourth 10    stopped by a file deleted during the copy         15 min 2 s
    fifth  10    whole capture file for f008, top shell and smoke  3 min 53 s
+   sixth  10    unchanged rows, progress lines, table checks      3 min 10 s
    ====== ===== ================================================= ======
 
 The times depend on the load of the machine, which other test runs shared during every run. The slowest checks are the shell and smoke tests of the top level and the capture tests (2 to 3 min each), and each runs twice, with and without the fault, at the same time.
