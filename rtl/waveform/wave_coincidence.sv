@@ -380,8 +380,24 @@ module wave_coincidence #(
   logic [31:0] admitted;
   logic [31:0] lost;
   logic        clear_seen;
+  logic        count_admit;
+  logic        count_loss;
+  logic        count_clear;
 
   assign event_time = timestamp - 48'(TIMESTAMP_LAG);
+
+  // the status counters and their clear follow one cycle behind the
+  // admission, off its path
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      count_admit <= 1'b0;
+      count_loss  <= 1'b0;
+      count_clear <= 1'b0;
+    end else begin
+      count_admit <= admit;
+      count_loss  <= fire2 && !admit;
+      count_clear <= clear;
+    end
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
@@ -394,14 +410,14 @@ module wave_coincidence #(
         event_number <= '0;
       else if (admit)
         event_number <= event_number + 1'b1;
-      clear_seen <= clear;
-      if (clear != clear_seen) begin
+      clear_seen <= count_clear;
+      if (count_clear != clear_seen) begin
         admitted <= '0;
         lost     <= '0;
       end else begin
-        if (admit && admitted != 32'hffff_ffff)
+        if (count_admit && admitted != 32'hffff_ffff)
           admitted <= admitted + 1'b1;
-        if (fire2 && !admit && lost != 32'hffff_ffff)
+        if (count_loss && lost != 32'hffff_ffff)
           lost <= lost + 1'b1;
       end
     end

@@ -170,6 +170,7 @@ module wave_core (
     logic               loaded;
     logic [7:0]         window_c;
     logic               channel_rst;
+    logic               channel_sys_copy;
 
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
@@ -194,6 +195,11 @@ module wave_core (
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) channel_rst <= 1'b1;
       else          channel_rst <= 1'b0;
+
+    // the same for the system end of the channel
+    (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
+      if (channel_sys_rst) channel_sys_copy <= 1'b1;
+      else                 channel_sys_copy <= 1'b0;
 
     wave_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk           (proc_clk),
@@ -227,7 +233,7 @@ module wave_core (
       .status_select      (status_select),
       .status_data        (channel_status[c]),
       .sys_clk            (sys_clk),
-      .sys_rst            (channel_sys_rst),
+      .sys_rst            (channel_sys_copy),
       .zs_enable          (zs_enable[c]),
       .zs_threshold       (zs_threshold[c]),
       .event_time_low     (event_time_low),
@@ -288,11 +294,17 @@ module wave_core (
   );
 
   // event builder
+  logic builder_peer_down;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
+    if (channel_sys_rst) builder_peer_down <= 1'b1;
+    else                 builder_peer_down <= 1'b0;
+
   wave_builder builder (
     .clk             (sys_clk),
     .rst             (sys_rst),
     .abort           (abort),
-    .peer_down       (channel_sys_rst),
+    .peer_down       (builder_peer_down),
     .clear           (global_clear),
     .event_empty     (event_empty),
     .event_data      (event_data),

@@ -99,6 +99,42 @@ module wave_registers
   assign pretrigger_value = 13'(limit(32'(vpg_wdata[12:0]), 0, 4096));
   assign delay_value      = 4'(limit(32'(vpg_wdata[3:0]), 1, 15));
 
+  // Writes take effect one cycle after the access. The write is registered
+  // first, with its channel and field decoded one-hot and the limited values
+  // formed, so the enables and data reach the registers of all 16 channels
+  // from flops.
+  logic              write_global;
+  logic [15:0]       write_channel;
+  logic [9:0]        write_field;
+  logic [3:0]        write_number;
+  logic [8:0]        write_offset;
+  logic [31:0]       write_data;
+  logic [3:0]        write_shift;
+  logic [12:0]       write_length;
+  logic [12:0]       write_pretrigger;
+  logic [3:0]        write_delay;
+  logic [9:0]        field_select;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      write_global  <= 1'b0;
+      write_channel <= '0;
+    end else begin
+      write_global  <= local_access && vpg_write && global_page;
+      write_channel <= local_access && vpg_write && channel_page ? 16'd1 << channel : '0;
+    end
+
+  always_ff @(posedge clk) begin
+    write_field      <= field_select;
+    write_number     <= channel;
+    write_offset     <= offset;
+    write_data       <= vpg_wdata;
+    write_shift      <= shift_value;
+    write_length     <= length_value;
+    write_pretrigger <= pretrigger_value;
+    write_delay      <= delay_value;
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       coinc_mask    <= WAVE_COINC_MASK_RESET[15:0];
@@ -121,41 +157,38 @@ module wave_registers
         zs_threshold[i]  <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[14:0];
         channel_clear[i] <= 1'b0;
       end
-    end else if (local_access && vpg_write) begin
-      if (global_page)
-        case (offset)
-          WAVE_COINC_MASK:   coinc_mask   <= vpg_wdata[15:0];
-          WAVE_MULTIPLICITY: multiplicity <= 5'(limit(32'(vpg_wdata[4:0]), 1, 16));
-          WAVE_WINDOW:       window       <= 8'(limit(32'(vpg_wdata[7:0]), 1, 128));
+    end else begin
+      if (write_global)
+        case (write_offset)
+          WAVE_COINC_MASK:   coinc_mask   <= write_data[15:0];
+          WAVE_MULTIPLICITY: multiplicity <= 5'(limit(32'(write_data[4:0]), 1, 16));
+          WAVE_WINDOW:       window       <= 8'(limit(32'(write_data[7:0]), 1, 128));
           WAVE_READOUT: begin
-            readout_mask <= vpg_wdata[15:0];
-            readout_self <= vpg_wdata[16];
+            readout_mask <= write_data[15:0];
+            readout_self <= write_data[16];
           end
-          WAVE_CONTROL:      global_clear <= global_clear ^ vpg_wdata[0];
+          WAVE_CONTROL:      global_clear <= global_clear ^ write_data[0];
           default: ;
         endcase
-      else if (channel_page)
-        case (offset)
-          WAVE_CHANNEL_POLARITY:      polarity[channel]      <= vpg_wdata[0];
-          WAVE_CHANNEL_FAST_LENGTH:   fast_length[channel]   <= vpg_wdata[1:0];
-          WAVE_CHANNEL_BL_SHIFT:      bl_shift[channel]      <= shift_value;
-          WAVE_CHANNEL_HOLDOFF:       holdoff[channel]       <= vpg_wdata[11:0];
-          WAVE_CHANNEL_THRESHOLD:     threshold[channel]     <= vpg_wdata[15:0];
-          WAVE_CHANNEL_RECORD_LENGTH:
-            record_length[channel] <= length_value;
-          WAVE_CHANNEL_PRETRIGGER:
-            pretrigger[channel]    <= pretrigger_value;
-          WAVE_CHANNEL_CFD: begin
-            cfd_delay[channel]    <= delay_value;
-            cfd_fraction[channel] <= vpg_wdata[15:8];
+      for (int i = 0; i < 16; i++)
+        if (write_channel[i]) begin
+          if (write_field[0]) polarity[i]      <= write_data[0];
+          if (write_field[1]) fast_length[i]   <= write_data[1:0];
+          if (write_field[2]) bl_shift[i]      <= write_shift;
+          if (write_field[3]) holdoff[i]       <= write_data[11:0];
+          if (write_field[4]) threshold[i]     <= write_data[15:0];
+          if (write_field[5]) record_length[i] <= write_length;
+          if (write_field[6]) pretrigger[i]    <= write_pretrigger;
+          if (write_field[7]) begin
+            cfd_delay[i]    <= write_delay;
+            cfd_fraction[i] <= write_data[15:8];
           end
-          WAVE_CHANNEL_ZERO_SUPPRESSION: begin
-            zs_enable[channel]    <= vpg_wdata[31];
-            zs_threshold[channel] <= vpg_wdata[14:0];
+          if (write_field[8]) begin
+            zs_enable[i]    <= write_data[31];
+            zs_threshold[i] <= write_data[14:0];
           end
-          WAVE_CHANNEL_CONTROL:       channel_clear[channel] <= channel_clear[channel] ^ vpg_wdata[0];
-          default: ;
-        endcase
+          if (write_field[9]) channel_clear[i] <= channel_clear[i] ^ write_data[0];
+        end
     end
 
   // Channel settings are read back from copies in distributed RAM, which is far
@@ -174,42 +207,43 @@ module wave_registers
   logic [15:0]            zs_copy         [16];
   logic [15:0][COPIES-1:0] written;
   logic                   channel_write;
-  logic [COPIES-1:0]      copy_select;
-
-  assign channel_write = local_access && vpg_write && channel_page;
 
   always_comb begin
-    copy_select = '0;
+    field_select = '0;
     case (offset)
-      WAVE_CHANNEL_POLARITY:         copy_select[0] = 1'b1;
-      WAVE_CHANNEL_FAST_LENGTH:      copy_select[1] = 1'b1;
-      WAVE_CHANNEL_BL_SHIFT:         copy_select[2] = 1'b1;
-      WAVE_CHANNEL_HOLDOFF:          copy_select[3] = 1'b1;
-      WAVE_CHANNEL_THRESHOLD:        copy_select[4] = 1'b1;
-      WAVE_CHANNEL_RECORD_LENGTH:    copy_select[5] = 1'b1;
-      WAVE_CHANNEL_PRETRIGGER:       copy_select[6] = 1'b1;
-      WAVE_CHANNEL_CFD:              copy_select[7] = 1'b1;
-      WAVE_CHANNEL_ZERO_SUPPRESSION: copy_select[8] = 1'b1;
+      WAVE_CHANNEL_POLARITY:         field_select[0] = 1'b1;
+      WAVE_CHANNEL_FAST_LENGTH:      field_select[1] = 1'b1;
+      WAVE_CHANNEL_BL_SHIFT:         field_select[2] = 1'b1;
+      WAVE_CHANNEL_HOLDOFF:          field_select[3] = 1'b1;
+      WAVE_CHANNEL_THRESHOLD:        field_select[4] = 1'b1;
+      WAVE_CHANNEL_RECORD_LENGTH:    field_select[5] = 1'b1;
+      WAVE_CHANNEL_PRETRIGGER:       field_select[6] = 1'b1;
+      WAVE_CHANNEL_CFD:              field_select[7] = 1'b1;
+      WAVE_CHANNEL_ZERO_SUPPRESSION: field_select[8] = 1'b1;
+      WAVE_CHANNEL_CONTROL:          field_select[9] = 1'b1;
       default: ;
     endcase
   end
 
+  // the copies are written from the write stage, in the same cycle as the registers
+  assign channel_write = write_channel != '0;
+
   always_ff @(posedge clk)
     if (channel_write) begin
-      if (copy_select[0]) polarity_copy[channel]   <= vpg_wdata[0];
-      if (copy_select[1]) fast_copy[channel]       <= vpg_wdata[1:0];
-      if (copy_select[2]) shift_copy[channel]      <= shift_value;
-      if (copy_select[3]) holdoff_copy[channel]    <= vpg_wdata[11:0];
-      if (copy_select[4]) threshold_copy[channel]  <= vpg_wdata[15:0];
-      if (copy_select[5]) length_copy[channel]     <= length_value;
-      if (copy_select[6]) pretrigger_copy[channel] <= pretrigger_value;
-      if (copy_select[7]) cfd_copy[channel]        <= {vpg_wdata[15:8], delay_value};
-      if (copy_select[8]) zs_copy[channel]         <= {vpg_wdata[31], vpg_wdata[14:0]};
+      if (write_field[0]) polarity_copy[write_number]   <= write_data[0];
+      if (write_field[1]) fast_copy[write_number]       <= write_data[1:0];
+      if (write_field[2]) shift_copy[write_number]      <= write_shift;
+      if (write_field[3]) holdoff_copy[write_number]    <= write_data[11:0];
+      if (write_field[4]) threshold_copy[write_number]  <= write_data[15:0];
+      if (write_field[5]) length_copy[write_number]     <= write_length;
+      if (write_field[6]) pretrigger_copy[write_number] <= write_pretrigger;
+      if (write_field[7]) cfd_copy[write_number]        <= {write_data[15:8], write_delay};
+      if (write_field[8]) zs_copy[write_number]         <= {write_data[31], write_data[14:0]};
     end
 
   always_ff @(posedge clk)
-    if (rst)                written          <= '0;
-    else if (channel_write) written[channel] <= written[channel] | copy_select;
+    if (rst)                written               <= '0;
+    else if (channel_write) written[write_number] <= written[write_number] | write_field[COPIES-1:0];
 
   logic [COPIES-1:0] known;
 
