@@ -50,6 +50,7 @@ Checks
 * every port with a frequency is an input on a PCLK, GR_PCLK or PLL input ball, and each ADC bit clock is on a PCLK input of bank 7 or 2;
 * each interface stays in its banks (ADC A 7 and 6, ADC B 2 and 3, SDRAM 6 and 3, Ethernet, clocks and control 0 and 1, flash 8), both frame clock lanes sit in the bank of their bit clock, and the two lanes of a channel share one bank;
 * the flash ports are on their configuration functions;
+* every output of the SDRAM, the RGMII transmit side and the trigger output has a fast slew rate;
 * every standard matches the supply of its bank, banks with ADC or SDRAM pins are at 2.5 V and bank 8 is at 3.3 V.
 
 ``make pins-check`` runs the checker and fails when the committed LPF or tables differ from what the plan generates. The tests in ``tests/flow`` feed broken copies of the plan to the checker.

@@ -41,6 +41,7 @@ BIT_CLOCK_BANK = {"adc_a": 7, "adc_b": 2}
 FLASH_FUNCTION = {"flash_cs_n": "CSSPIN", "flash_mosi": "MOSI", "flash_miso": "MISO", "flash_wp_n": "IO2"}
 CLOCK_FUNCTION = re.compile(r"^(PCLKT\d_\d|GR_PCLK\d_\d|[UL][LR]C_GPLL\dT_IN)$")
 COMPLEMENT = {"A": "B", "C": "D"}
+FAST_OUTPUTS = re.compile(r"^(sdram_\w+|eth_tx\w*|trig_out)(\[\d+\])?$")
 
 
 class PlanError(Exception):
@@ -212,6 +213,8 @@ def check(plan, banks, balls, top_ports):
         direction = top_ports.get(port)
         if "OPENDRAIN" in row["options"] and direction == "in":
             fail(row, "open drain on an input")
+        if direction in ("out", "inout") and FAST_OUTPUTS.match(port) and row["options"].get("SLEWRATE") != "FAST":
+            fail(row, "SDRAM, RGMII transmit and trigger outputs need SLEWRATE=FAST")
 
     for row in plan:
         name = row["ball"]

@@ -83,6 +83,9 @@ BROKEN = [
     ("flash function", lambda r: edit(r, "flash_cs_n", ball="T2"), "CSSPIN configuration pin"),
     ("unknown option", lambda r: edit(r, "led[1]", options="PULL=UP"), "unknown option PULL"),
     ("malformed option", lambda r: edit(r, "led[1]", options="FAST"), "not KEY=VALUE"),
+    ("trigger slew", lambda r: edit(r, "trig_out", options=""), "trig_out: SDRAM, RGMII transmit and trigger"),
+    ("transmit slew", lambda r: edit(r, "eth_txd[2]", options="SLEWRATE=SLOW"), "eth_txd[2]: SDRAM, RGMII transmit"),
+    ("sdram data slew", lambda r: edit(r, "sdram_dq[30]", options=""), "sdram_dq[30]: SDRAM, RGMII transmit"),
 ]
 
 
