@@ -37,7 +37,7 @@ CHECKS = [
     ("constraints/snowpack.lpf", "make pins-check"),
     ("constraints/pins.csv", "pytest tests/flow/test_pinplan.py"),
     ("constraints/banks.csv", "pytest tests/flow/test_pinplan.py"),
-    ("constraints/", "pytest tests/flow/test_flow_report.py"),
+    ("constraints/", "pytest tests/flow/test_timing_tables.py"),
     ("mk/flow.mk", "pytest tests/flow/test_flow.py"),
 ]
 
