@@ -54,7 +54,7 @@ module flash_model #(
   always @(posedge cs_n) begin
     if (byte_count > 0) begin
       commands++;
-      if (write_enable && opcode inside {8'h20, 8'h52, 8'hD8} && byte_count == 4) begin
+      if (write_enable && (opcode == 8'h20 || opcode == 8'h52 || opcode == 8'hD8) && byte_count == 4) begin
         int unsigned size;
         int unsigned base;
         size = opcode == 8'h20 ? 4096 : opcode == 8'h52 ? 32768 : 65536;
@@ -73,7 +73,12 @@ module flash_model #(
     miso = 1'b0;
   end
 
+  bit trace = 1'b0;
+
+  initial trace = $test$plusargs("flash_trace");
+
   always @(posedge clk) begin
+    if (trace) $fdisplay(log_file, "flash rise %0d %b %b %0d %0d", longint'($realtime), cs_n, mosi, bit_count, byte_count);
     if (!cs_n) begin
       shift = {shift[6:0], mosi === 1'b1};
       bit_count++;
@@ -85,12 +90,15 @@ module flash_model #(
     end
   end
 
-  always @(negedge clk)
+  always @(negedge clk) begin
+    if (trace) $fdisplay(log_file, "flash fall %0d %b %0d", longint'($realtime), cs_n, bit_count);
     if (!cs_n) miso = out_byte[7 - bit_count];
+  end
 
   function automatic void take_byte(input logic [7:0] value);
     if (byte_count == 0) opcode = value;
-    else if (byte_count <= 3 && opcode inside {8'h03, 8'h0B, 8'h02, 8'h20, 8'h52, 8'hD8})
+    else if (byte_count <= 3 && (opcode == 8'h03 || opcode == 8'h0B || opcode == 8'h02 || opcode == 8'h20
+                                 || opcode == 8'h52 || opcode == 8'hD8))
       address = {address[15:0], value};
     else if (opcode == 8'h02 && write_enable) begin
       int unsigned where = {address[23:8], 8'(address[7:0] + byte_count - 4)};

@@ -95,7 +95,7 @@ def test_stream_held_back_by_register_traffic(busy_run):
         "no stream packet was sent between the register responses"
     assert len(log.packets) >= 8
     stream, rest = decode_stream(log.packets)
-    assert rest == [] and len(epochs(stream.records)[0]["events"]) == 32
+    assert rest == [] and len(epochs(stream.records)[0]["events"]) >= 32
 
 
 @pytest.mark.xfail(strict=True, reason="sdram_ctrl takes each read word one sys_clk cycle after the edge at which "

@@ -8,7 +8,7 @@ from snowpack_model.formats import TYPE_EPOCH, TYPE_SKIP, TYPE_WAVEFORM
 
 from toplib import (ARM, ARMED_AND_RUNNING, BUS_ERRORS, CAPTURE_SOFT, FRAME_LEFT, LOSS_CAUSES, PROC_SOFT,
                     SCRATCH, THRESHOLD_2, TIMESTAMP, Script, Session, Setup, address, compare_epoch, make_stimulus,
-                    read_op, simulate, stream_groups, trigger_latencies, wait_running, write_op, check_latencies)
+                    read_op, simulate, stream_groups, trigger_latencies, wait_running, write_op)
 
 
 SOFT_RESET = address("clocks", "soft_reset")
@@ -18,8 +18,6 @@ RESETS = [
     ("cap_l", 0, address("capture", "left_lane"), CAPTURE_SOFT),
     ("cap_r", 1, address("capture", "right_lane"), CAPTURE_SOFT),
 ]
-# common converter phase in ps, the right converter 0.4 ns behind the left one
-PHASES = [(1000, 1400), (4300, 4700), (7600, 8000), (10900, 11300)]
 TRAFFIC_PULSES = {0: [2200], 1: [2500], 4: [3000], 8: [3400], 10: [3900], 15: [4300], 6: [5000], 12: [5400]}
 
 
@@ -30,15 +28,11 @@ def soft_reset_script():
     tags = {}
     session.start()
     session.arm()
-    s.phase(0, PHASES[0][0])
-    s.phase(1, PHASES[0][1])
-    for index, (name, bit, status, _) in enumerate(RESETS):
+    for name, bit, status, _ in RESETS:
         s.inject()
-        s.wait_us(62)
+        s.wait_us(76)
         tags[name + "_set"] = s.request(write_op(SOFT_RESET, 1 << bit) + read_op(status) + write_op(THRESHOLD_1, 140)
                                         + read_op(THRESHOLD_1) + read_op(BUS_ERRORS))
-        s.phase(0, PHASES[index + 1][0])
-        s.phase(1, PHASES[index + 1][1])
         s.wait_us(10)
         tags[name + "_held"] = s.request(read_op(status) + read_op(address("clocks", "status")))
         s.wait_us(20)
@@ -94,17 +88,3 @@ def test_soft_reset_epochs_match_the_model(soft_reset_run):
 def later_setup(setup):
     return dataclasses.replace(setup, discriminator=[setup.discriminator] + [dataclasses.replace(
         setup.discriminator, threshold=140)] + [setup.discriminator] * 14)
-
-
-def test_trigger_out_latency_over_realignments(soft_reset_run):
-    """R9: four alignments at swept converter phases, from the sampling edge to the pin"""
-    log, session, tags, setup, stimulus = soft_reset_run
-    _, groups = stream_groups(log)
-    latencies = []
-    for index, group in enumerate(groups):
-        settings = setup if index == 0 else later_setup(setup)
-        zeros, expected, begin = compare_epoch(group, stimulus, log.injects[index], settings, partial=index < 3)
-        before = log.injects[index + 1][3] * 1000 if index + 1 < len(groups) else None
-        latencies += trigger_latencies(log, expected, begin, zeros, after_ps=log.injects[index][3] * 1000,
-                                       before_ps=before, partial=index < 3)
-    check_latencies(latencies, 8)

@@ -57,6 +57,17 @@ def shell_script():
     tags["tx_retry"] = s.request([], flags=RESEND)
     tags["tx_after"] = s.request(read_op(SOFT_RESET) + read_op(SCRATCH))
 
+    # configuration flash through the page 2 window, one byte per request so that each
+    # byte has been shifted before the next access
+    control, data = address("flash", "control"), address("flash", "data")
+    tags["flash_id"] = [s.request(ops) for ops in (
+        write_op(control, 0x101), write_op(data, 0x9F), write_op(data, 0), read_op(data), write_op(data, 0),
+        read_op(data), write_op(data, 0), read_op(data), write_op(control, 0x100))]
+    tags["flash_locked"] = [s.request(ops) for ops in (
+        write_op(control, 0x101), write_op(data, 0x06), write_op(control, 0x100), write_op(control, 0x101),
+        write_op(data, 0x20), write_op(data, 0x00), write_op(data, 0x10), write_op(data, 0x00),
+        read_op(address("flash", "status")), write_op(control, 0x100), read_op(address("flash", "refusals")))]
+
     # unit reset with a second source in flight
     tags["second_open"] = s.open(SECOND_PORT)
     tags["before_reset"] = s.request(read_op(SCRATCH) + write_op(address("acquisition", "trigger_width"), 33)
@@ -162,6 +173,17 @@ def test_unit_reset_mid_traffic(shell_run):
     assert results(log, tags["after_reset"]) == (0, 3, [0, 0x12345678, 0, 0, 0, 8])
 
 
+def test_flash_window(shell_run):
+    log, _, tags = shell_run
+    words = sum((log.response(tag).results for tag in tags["flash_id"]), [])
+    assert all(log.response(tag).status == 0 for tag in tags["flash_id"])
+    assert [words[i] & 0xFF for i in (4, 7, 10)] == [0xEF, 0x40, 0x18], "JEDEC identifier through the window"
+    words = sum((log.response(tag).results for tag in tags["flash_locked"]), [])
+    assert words[9] & 0x2, "a locked erase of the waveform image is refused"
+    assert words[-1] == 1
+    assert not any(line[0] == "erase" for line in log.flash)
+
+
 def test_image_select_reboots_after_response(shell_run):
     log, _, tags = shell_run
     assert results(log, tags["own_image"]) == (0, 2, [0, 0, 0])
@@ -205,3 +227,28 @@ def test_unit_reset_retry_answered_from_cache():
     assert log.response(retry).words == first[0], "the retry returns the cached response"
     assert results(log, check) == (0, 1, [0, 0x5555AAAA]), "the retry reset the unit again"
     assert results(log, after) == (0, 1, [0, 0x5555AAAA])
+
+
+@pytest.mark.xfail(strict=True, reason="after a unit reset during which a second source's requests were dropped, "
+                                       "the unit answers no request from about 10 us to about 250 us after the "
+                                       "reset, starting at the second byte written to the flash window")
+def test_requests_answered_after_a_unit_reset_with_a_second_source():
+    s = Script()
+    s.wait_us(15)
+    s.open()
+    s.open(SECOND_PORT)
+    s.request(read_op(SCRATCH) + write_op(address("acquisition", "trigger_width"), 33), port=SECOND_PORT)
+    s.request(write_op(address("ident", "reset"), 1), flags=NO_WAIT)
+    for _ in range(2):
+        s.request(read_op(SCRATCH), port=SECOND_PORT, flags=NO_WAIT)
+    s.wait_us(4)
+    s.request(read_op(SCRATCH), port=SECOND_PORT)
+    control, data = address("flash", "control"), address("flash", "data")
+    tags = [s.request(ops, flags=OPTIONAL, timeout_us=60) for ops in (
+        write_op(control, 0x101), write_op(data, 0x9F), write_op(data, 0), read_op(data), write_op(control, 0x100),
+        read_op(SCRATCH))]
+    log = simulate("reset_then_flash", s, quiet_stimulus())
+    missing = [tag for tag in tags if tag not in log.responses]
+    assert not missing, f"no response to {missing}"
+    assert [log.response(tag).status for tag in tags] == [0] * 6
+    assert log.response(tags[3]).results == [0, 0xEF]

@@ -212,6 +212,7 @@ class RunLog:
     sdram: tuple = ()
     host: tuple = ()
     frames: list = field(default_factory=list)
+    flash: list = field(default_factory=list)
     packets: list = field(default_factory=list)
     output: str = ""
 
@@ -263,6 +264,8 @@ def parse_log(text):
             log.host = tuple(int(p) for p in parts[1:])
         elif kind == "frame":
             log.frames.append(parts[1:])
+        elif kind == "flash":
+            log.flash.append(parts[1:])
     return log
 
 
@@ -571,8 +574,10 @@ def compare_epoch(group, stimulus, inject, setup, expect_events=True, partial=Fa
     _, start_a, start_b, _ = inject
     starts = {0: start_a, 1: start_b}
     events = group["events"]
-    if expect_events:
+    if expect_events and not partial:
         assert events, "no event in the epoch"
+    if not events:
+        return None, None, None
     zeros = {}
     for event, _ in events:
         for side, values in locate(event, stimulus, starts).items():

@@ -11,13 +11,14 @@ from toplib import (ARM, ARMED_AND_RUNNING, BUS_ERRORS, CAPTURE_SOFT, FRAME_LEFT
                     read_op, simulate, stream_groups, trigger_latencies, wait_running, write_op, check_latencies)
 
 
-# common converter phase in ps, stepped by 0.6 ns, the right converter 0.4 ns behind the left one
-PHASES = [(300 + 600 * k, 700 + 600 * k) for k in range(20)]
+# common converter phase in ps on a 0.6 ns grid, taken in an order that spreads the first few over the
+# sample period, the right converter 0.4 ns behind the left one
+PHASES = [(300 + 600 * (7 * k % 20), 700 + 600 * (7 * k % 20)) for k in range(20)]
 R9_PULSES = {0: [2200], 12: [3400], 5: [4600]}
 
 
 def sweep_count():
-    return int(os.environ.get("TOP_REALIGNMENTS", "20"))
+    return int(os.environ.get("TOP_REALIGNMENTS", "3"))
 
 
 def r9_script(count):
@@ -43,8 +44,9 @@ def r9_script(count):
     return s, session, setup
 
 
-def test_trigger_out_latency_over_twenty_realignments():
-    """R9 in full: twenty alignments at swept phases, run by make test-top-full outside CI"""
+def test_trigger_out_latency_over_realignments():
+    """R9: alignments at swept phases (TOP_REALIGNMENTS, 3 in CI, 20 in make test-top-full), from the
+    converter's sampling edge to the pin, at most 500 ns and a spread of one sample"""
     count = sweep_count()
     script, session, setup = r9_script(count)
     stimulus = make_stimulus(R9_PULSES)
