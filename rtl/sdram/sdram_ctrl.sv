@@ -95,7 +95,10 @@ module sdram_ctrl #(
   logic [8:0] column;
   logic [7:0] remaining;
 
-  localparam int READ_DELAY = CAS_LATENCY + 4 + int'(OUTPUT_STAGE);
+  // A read command leaves the I/O register one edge after the output stage and reaches
+  // the SDRAM's next edge. Its word is captured CAS latency edges later and is in rd_data
+  // on the edge after that (see the SDRAM read budget).
+  localparam int READ_DELAY = CAS_LATENCY + 3 + int'(OUTPUT_STAGE);
   logic [READ_DELAY-1:0] read_pipe;
 
   logic issue_activate, issue_column, issue_precharge, issue_refresh, issue_mode;

@@ -23,9 +23,8 @@ RECORD = 0x10
 SKIP = 0x01
 ANY = None
 
-# sdram_ctrl takes read data one cycle after the edge at which CAS latency 3 and
-# the timing budget deliver them, so the event buffer tests run the model one cycle late
-LATE = 1
+# read words leave the SDRAM model at the part's CAS latency
+LATE = 0
 
 # a ring of 4,096 words wraps within a short run
 RING_LOG2 = 12

@@ -266,8 +266,6 @@ def test_protocol_case(path):
     check_counts(log, epochs)
 
 
-@pytest.mark.xfail(strict=True, reason="sdram_ctrl takes each read word one sys_clk cycle after the edge at which "
-                                       "CAS latency 3, tAC and the SDRAM timing budget deliver it")
 def test_read_capture_at_cas_latency():
     script = Script()
     script.record(0, 300, 7)

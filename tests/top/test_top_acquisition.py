@@ -98,8 +98,6 @@ def test_stream_held_back_by_register_traffic(busy_run):
     assert rest == [] and len(epochs(stream.records)[0]["events"]) >= 32
 
 
-@pytest.mark.xfail(strict=True, reason="sdram_ctrl takes each read word one sys_clk cycle after the edge at which "
-                                       "CAS latency 3, tAC and the SDRAM timing budget deliver it")
 def test_sdram_read_capture_at_part_timing():
     """R11: the SDRAM model's tAC and tOH windows at the latest read data of the budget, no added read delay"""
     setup = Setup()

@@ -315,10 +315,8 @@ def write_inputs(folder, stimulus):
         (folder / f"stimulus_{letter}.hex").write_text("\n".join(lines) + "\n")
 
 
-# sdram_ctrl takes read words one cycle later than the part delivers them (a known miss
-# of the event buffer tests), so the SDRAM model delays them by one cycle except in the
-# read capture test
-LATE_READ = "sdram_late_read_cycles=1"
+# read words leave the SDRAM model at the part's CAS latency
+LATE_READ = "sdram_late_read_cycles=0"
 
 
 def simulate(name, script, stimulus, plusargs=(LATE_READ,), binary=None, timeout=1500):
