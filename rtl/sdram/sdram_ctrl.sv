@@ -97,7 +97,7 @@ module sdram_ctrl #(
 
   // A read command leaves the I/O register one edge after the output stage and reaches
   // the SDRAM's next edge. Its word is captured CAS latency edges later and is in rd_data
-  // on the edge after that (see the SDRAM read budget).
+  // on the edge after that (Timing budgets, SDRAM).
   localparam int READ_DELAY = CAS_LATENCY + 3 + int'(OUTPUT_STAGE);
   logic [READ_DELAY-1:0] read_pipe;
 
