@@ -38,7 +38,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
      - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
-     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. The top-level run with a host that duplicates, delays and reorders requests: not yet built.
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. Known miss: ``test_requests_answered_after_a_unit_reset_with_a_second_source`` (tests/top) fails as expected, because after a unit reset that dropped a second source's requests the unit answers nothing for about 10 to 250 us. The top-level run with a host that duplicates, delays and reorders requests: not yet built.
    * - R6
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical
@@ -48,7 +48,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Only the left and right banks have LVDS inputs, so the LVDS sample clock planned for a top bank cannot be placed, and nextpnr rejects a differential input there.
      - critical
      - The sample clock enters as a single-ended LVCMOS25 copy on ULC_GPLL1T_IN (A6), which leaves 60 side balls for the 56 SDRAM pins.
-     - The pin plan checker (``make pins-check``, tests/flow/test_pinplan.py) refuses LVDS outside banks 2, 3, 6 and 7 and is seen to fail on broken plans. The first place and route of the full top level with every pin: not yet recorded.
+     - The pin plan checker (``make pins-check``, tests/flow/test_pinplan.py) refuses LVDS outside banks 2, 3, 6 and 7 and is seen to fail on broken plans. The whole waveform image with every pin of the pin plan has been placed and routed (run record First full-size place and route). Its clocks do not meet their targets yet.
    * - R8
      - Rise 1,023 with flat top 80 needs delay lines of 1,023 and 1,103 samples, but one DP16KD holds 1,024 x 18.
      - major
@@ -68,7 +68,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
      - major
      - The SDRAM clock is forwarded from a PLL output that leads ``sys_clk`` by 2.5 ns, and the interface has a budget (Timing budgets, SDRAM) with read setup 2.7 ns, read hold 2.9 ns and write hold 0.9 ns on assumed figures.
-     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). Known miss: ``test_read_capture_at_cas_latency`` fails as expected, because ``sdram_ctrl`` takes each read word one cycle after the edge that this budget uses, and so does ``test_sdram_read_capture_at_part_timing`` (tests/top). The routed I/O delays of every seed entered into the budget: not yet done.
+     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). ``test_read_capture_at_cas_latency`` (tests/sdram) and ``test_sdram_read_capture_at_part_timing`` (tests/top) run the SDRAM model at the part's latency, and the controller takes each read word at the edge that the budget uses. The routed I/O delays of every seed entered into the budget: not yet done.
    * - R12
      - A burst read of a 2 KiB page returns more than 1,472 bytes.
      - minor

@@ -116,7 +116,7 @@ The SDRAM clock edge at the SDRAM pins lies at -2.5 + 2.0 + 0.2 = -0.3 ns to -2.
    hold margin                                                   0.9 ns
    ============================================================= ========= =================
 
-The budget assumes that each read word is taken at the first ``sys_clk`` edge after its SDRAM edge plus tAC. ``sdram_ctrl`` takes it one cycle later, which the event buffer tests record as a known miss, and the read margins above hold only once that is corrected.
+The budget assumes that each read word is taken at the first ``sys_clk`` edge after its SDRAM edge plus tAC, and ``sdram_ctrl`` takes it there, as the edge-by-edge table below shows.
 
 More advance moves read data earlier and the SDRAM's capture edge away from the outputs that it holds, so each 0.25 ns step moves margin from read hold and write setup to read setup and write hold. The write hold margin of 0.9 ns is the smallest. After a read, the controller drives DQ only CAS latency plus three cycles later, which covers the SDRAM's tHZ of 5.4 ns (assumed).
 
