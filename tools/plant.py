@@ -13,6 +13,7 @@ import sys
 import time
 from dataclasses import dataclass, field
 from pathlib import Path
+from xml.etree import ElementTree
 
 import yaml
 
@@ -927,12 +928,35 @@ class CheckResult:
     code: int = None
     summary: str = ""
     failing: set = field(default_factory=set)
+    broken: set = field(default_factory=set)
     passed: int = 0
     seconds: float = 0.0
 
 
+# A test that ends in one of these broke in its harness or environment. Planted
+# logic cannot cause them, so they never count as a catch.
+ENVIRONMENT = re.compile(r'^(failed on (setup|teardown) with ")?([\w.]*\.)?(OSError|FileNotFoundError|FileExistsError|'
+                         r"PermissionError|IsADirectoryError|NotADirectoryError|BrokenPipeError|ConnectionError|"
+                         r"ImportError|ModuleNotFoundError|SyntaxError|NameError|MemoryError|KeyboardInterrupt)\b")
+
+
+def junit_failures(path):
+    failing, broken = set(), set()
+    for case in ElementTree.parse(path).iter("testcase"):
+        for child in case:
+            if child.tag in ("failure", "error"):
+                name = f"{case.get('classname')}::{case.get('name')}"
+                failing.add(name)
+                if ENVIRONMENT.match(child.get("message") or ""):
+                    broken.add(name)
+    return failing, broken
+
+
 def run_check(check, copy, jobs, timeout, log):
     command = run_command(check, jobs)
+    if command[2] == "pytest":
+        (log.parent / "report.xml").unlink(missing_ok=True)
+        command.insert(3, f"--junitxml={log.parent / 'report.xml'}")
     env = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
     started = time.monotonic()
     try:
@@ -945,7 +969,9 @@ def run_check(check, copy, jobs, timeout, log):
     tail = [l for l in text.splitlines() if l.strip()]
     outcome = CheckResult(result.returncode, tail[-1] if tail else "no output", seconds=time.monotonic() - started)
     if command[2] == "pytest":
-        outcome.failing = set(re.findall(r"(?m)^(?:FAILED|ERROR) (\S+)", text))
+        report = log.parent / "report.xml"
+        if report.exists():
+            outcome.failing, outcome.broken = junit_failures(report)
         passed = re.search(r"(\d+) passed", outcome.summary)
         outcome.passed = int(passed.group(1)) if passed else 0
         if result.returncode not in (0, 1):
@@ -980,11 +1006,16 @@ def judge(outcome, check, clean, result):
         outcome.result = "check cannot run"
         outcome.detail = result.summary
     elif check.startswith("pytest"):
-        new = sorted(result.failing - clean.failing)
+        new = sorted(result.failing - clean.failing - result.broken)
+        broken = sorted(result.broken - clean.failing)
         known = f", {len(clean.failing)} failing without the fault too" if clean.failing else ""
         if new:
             outcome.result = "caught"
             outcome.detail = f"{result.summary}, new: {' '.join(n.split('::')[-1] for n in new)}{known}"
+        elif broken:
+            outcome.result = "check cannot run"
+            outcome.detail = (f"{result.summary}, broken in the harness or environment: "
+                              f"{' '.join(n.split('::')[-1] for n in broken)}")
         else:
             outcome.result = "survived"
             outcome.detail = result.summary + known

@@ -338,3 +338,17 @@ def test_table_rejects_malformed_rows(tmp_path, key, value, message):
     plant.append_rows(root, [bad])
     with pytest.raises(plant.PlantError, match=message):
         plant.read_table(root)
+
+
+def test_harness_errors_are_not_catches(tmp_path, verilator, capsys):
+    root = make_tree(tmp_path)
+    plant.append_rows(root, caught_rows())
+    (root / "tests" / "check" / "test_check.py").write_text(
+        "from pathlib import Path\n\n"
+        "ROOT = Path(__file__).resolve().parents[2]\n\n\n"
+        "def test_build():\n"
+        "    if \"count - 4'd1\" in (ROOT / 'rtl' / 'counter.sv').read_text():\n"
+        "        open(ROOT / 'build' / 'missing' / 'build.log')\n")
+    assert plant.run(root, ["f001"], parallel=2, jobs=0) == 1
+    out = capsys.readouterr().out
+    assert "f001  check cannot run" in out and "broken in the harness or environment: test_build" in out
