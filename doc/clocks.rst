@@ -68,8 +68,8 @@ The system PLL runs its VCO at 500 MHz, the only VCO frequency in the 400 to 800
    ====== ============== ======= ====== ====== =========================================================
    CLKOP  ``sys_clk``    5       2      0      0, feedback, ``CLKFB_DIV`` 4
    CLKOS  ``eth_tx_clk`` 4       2      0      0
-   CLKOS2 SDRAM clock    5       5      6      270 degrees late, which is 2.5 ns early
-   CLKOS3 TXC copy       4       3      0      90 degrees (2 ns), only if the PHY adds no transmit delay
+   CLKOS2 unused
+   CLKOS3 SDRAM clock    5       5      6      270 degrees late, which is 2.5 ns early
    ====== ============== ======= ====== ====== =========================================================
 
 .. table:: Sample PLL (EHXPLLL, upper left, input ``clk_sample`` 80 MHz)
@@ -82,7 +82,7 @@ The system PLL runs its VCO at 500 MHz, the only VCO frequency in the 400 to 800
 
 Both PLLs use ``CLKI_DIV`` 1 and the loop settings that ecppll writes (``ICP_CURRENT`` 12, ``LPF_RESISTOR`` 8, ``MFG_ENABLE_FILTEROPAMP`` 1, ``MFG_GMCREF_SEL`` 2). The phase of an output is ``CPHASE + FPHASE/8`` VCO periods after the feedback output, whose own CPHASE is the base.
 
-The values were computed with ecppll. ``ecppll -i 80 -o 80`` gives the sample PLL directly. For the system PLL, ecppll picks its VCO from the primary output alone (600 MHz for 100 MHz, 625 MHz for 125 MHz), which misses the other frequency, so it was run with a 250 MHz primary to force the 500 MHz VCO (``ecppll -i 25 -o 250 --clkout1 100 --clkout2 125 --phase2 90 --clkout3 100 --phase3 270``, whose outputs 1 to 3 give the rows for ``sys_clk``, the TXC copy and the SDRAM clock), and the phase offsets of that run were moved onto the base CPHASE of a primary divider of 5, which is 2 (``ecppll -i 25 -o 125`` uses that divider). ecppll rounds 3.75 VCO periods to ``FPHASE`` 5. The table uses the exact value 6. In a place and route of a test top with these settings, nextpnr derived 100 MHz for ``sys_clk`` and the SDRAM clock, 125 MHz for ``eth_tx_clk`` and the TXC copy, and 80 MHz for ``proc_clk``.
+The values were computed with ecppll. ``ecppll -i 80 -o 80`` gives the sample PLL directly. For the system PLL, ecppll picks its VCO from the primary output alone (600 MHz for 100 MHz, 625 MHz for 125 MHz), which misses the other frequency, so it was run with a 250 MHz primary to force the 500 MHz VCO (``ecppll -i 25 -o 250 --clkout1 100 --clkout2 125 --phase2 90 --clkout3 100 --phase3 270``, whose outputs 1 and 3 give the rows for ``sys_clk`` and the SDRAM clock, while output 2 was a TXC copy that the design does not use because the PHY adds the transmit delay), and the phase offsets of that run were moved onto the base CPHASE of a primary divider of 5, which is 2 (``ecppll -i 25 -o 125`` uses that divider). ecppll rounds 3.75 VCO periods to ``FPHASE`` 5. The table uses the exact value 6. In a place and route of a test top with these settings, nextpnr derived 100 MHz for ``sys_clk`` and the SDRAM clock, 125 MHz for ``eth_tx_clk`` and the unused TXC copy, and 80 MHz for ``proc_clk``.
 
 The SDRAM advance of 2.5 ns is the starting value. The SDRAM timing budget owns it and may move it in steps of one eighth of a VCO period (0.25 ns). ``eth_tx_clk`` is crossed asynchronously to ``sys_clk``, so its phase has no function.
 
