@@ -58,13 +58,13 @@ An epoch marker is written when acquisition is armed and whenever acquisition re
    ====== ======= ============================================================
    0      31:24   type 0x02
    0      23:0    length, 4
-   1      31:0    epoch number, counting from 0 after power-up
+   1      31:0    epoch number, counting from 0 after power-up or a unit reset
    2      31:16   cause, see below
    2      15:0    zero
-   3      31:0    whole events lost since power-up, saturating
+   3      31:0    events refused by the event buffer since power-up or a unit reset, saturating
    ====== ======= ============================================================
 
-The cause bits are: 0 arm, 1 sample PLL unlock, 2 ``proc_clk`` out of range, 3 ``cap_l_clk`` out of range, 4 ``cap_r_clk`` out of range, 5 left frame word error, 6 right frame word error, 7 left capture FIFO error, 8 right capture FIFO error, 9 processing soft reset, 10 capture soft reset. Several bits can be set in one marker.
+The cause bits are: 0 arm, 1 sample PLL unlock, 2 ``proc_clk`` out of range, 3 ``cap_l_clk`` out of range, 4 ``cap_r_clk`` out of range, 5 left frame word error, 6 right frame word error, 7 left capture FIFO error, 8 right capture FIFO error, 9 processing soft reset, 10 capture soft reset. Several bits can be set in one marker. A marker with no cause bit set follows a realignment that the host requested through page 3 while the unit was running.
 
 Waveform event
 ~~~~~~~~~~~~~~
