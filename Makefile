@@ -3,11 +3,14 @@ PYTHON ?= python3
 BUILD ?= build
 VARIANT ?= waveform
 
-.PHONY: all regmap test
+.PHONY: all regmap regmap-check test
 all: test
 
 regmap:
 	$(PYTHON) tools/regmap.py --sv rtl/gen/regmap_pkg.sv --rst doc/gen/registers.rst
+
+regmap-check:
+	$(PYTHON) tools/regmap.py --sv rtl/gen/regmap_pkg.sv --rst doc/gen/registers.rst --check
 
 test:
 	$(PYTHON) -m pytest -n auto tests model/tests
