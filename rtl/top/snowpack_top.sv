@@ -103,6 +103,17 @@ module snowpack_top #(
   reset_sync cap_l_reset  (.clk(cap_l_clk),  .arst_in(sys_rst | hold_capture | soft_reset[0]), .rst_out(cap_l_rst));
   reset_sync cap_r_reset  (.clk(cap_r_clk),  .arst_in(sys_rst | hold_capture | soft_reset[1]), .rst_out(cap_r_rst));
 
+  // The event buffer, the SDRAM controller, the marker writer and the variant
+  // core each take a copy of the system reset, asserted with it and released
+  // one cycle later, so the reset net does not cross the die into their logic.
+  logic [3:0] sys_rst_copy;
+
+  for (genvar i = 0; i < 4; i++) begin : sys_reset_copy
+    (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
+      if (sys_rst) sys_rst_copy[i] <= 1'b1;
+      else         sys_rst_copy[i] <= 1'b0;
+  end
+
   // register bus
   logic             rb_valid;
   logic             rb_write;
@@ -494,7 +505,7 @@ module snowpack_top #(
 
   event_dma #(.PRODUCERS(2)) event_buffer (
     .sys_clk         (sys_clk),
-    .sys_rst         (sys_rst),
+    .sys_rst         (sys_rst_copy[0]),
     .prod_req        (prod_req),
     .prod_req_words  (prod_req_words),
     .prod_grant      (prod_grant),
@@ -529,7 +540,7 @@ module snowpack_top #(
 
   epoch_writer marker (
     .clk            (sys_clk),
-    .rst            (sys_rst),
+    .rst            (sys_rst_copy[2]),
     .request        (marker_request),
     .cause          (marker_cause),
     .lost_events    (lost_events),
@@ -548,7 +559,7 @@ module snowpack_top #(
 
   sdram_ctrl sdram (
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
+    .sys_rst        (sys_rst_copy[1]),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_write      (cmd_write),
@@ -668,7 +679,7 @@ module snowpack_top #(
     .crossing       (crossing),
     .above          (above),
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
+    .sys_rst        (sys_rst_copy[3]),
     .vpg_valid      (vpg_valid),
     .vpg_write      (vpg_write),
     .vpg_addr       (vpg_addr),
