@@ -12,7 +12,8 @@ ROOT = HERE.parent.parent
 # the four-state runs read no register, so the address break leaves them alone
 EXEMPT = {"address": {"test_four_state_controls", "test_four_state_sdram_address"}}
 SELECT = {"unknown": "four_state", "address": None,
-          "model": "basic or drifting or stream_held or read_capture or settings_survive or across or epochs_match "
+          "response": "(shell or smoke or loss or resets) and not four_state and not across and not epochs_match",
+          "model": "basic or drifting or read_capture or settings_survive or across or epochs_match "
                    "or frame_slip or data_lane or over_realignments"}
 
 

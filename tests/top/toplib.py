@@ -89,8 +89,9 @@ def build(rtl=None, params=None, name="tb_top"):
 
 
 # bad inputs that every test must be seen to catch: TOP_BREAK=address moves every
-# register access by one word, TOP_BREAK=model compares events with a changed pretrigger
-# and TOP_BREAK=unknown checks the SDRAM address among the four-state controls
+# register access by one word, TOP_BREAK=model compares events with a changed pretrigger,
+# TOP_BREAK=response flips bit 0 of every request status and result word that the host logged and
+# TOP_BREAK=unknown checks the SDRAM address among the four-state controls
 BREAK = os.environ.get("TOP_BREAK", "")
 SHIFT = 4 if BREAK == "address" else 0
 
@@ -237,8 +238,10 @@ def parse_log(text):
             continue
         kind = parts[0]
         if kind == "response":
-            log.responses[parts[1]] = Response(parts[1], int(parts[2]), int(parts[3]),
-                                               [int(w, 16) for w in parts[5:]])
+            words = [int(w, 16) for w in parts[5:]]
+            if BREAK == "response":
+                words = words[:3] + [words[3] ^ 0x10000] + [w ^ 1 for w in words[4:]]
+            log.responses[parts[1]] = Response(parts[1], int(parts[2]), int(parts[3]), words)
         elif kind == "silence":
             log.silences.add(parts[1])
         elif kind == "sent":
