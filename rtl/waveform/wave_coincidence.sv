@@ -122,7 +122,7 @@ module wave_coincidence #(
       live2 <= '0;
     end else begin
       fire2 <= fire;
-      set2  <= readout_self ? part : readout_mask;
+      set2  <= set2_next;
       live2 <= live1;
     end
 
@@ -303,7 +303,8 @@ module wave_coincidence #(
     return result;
   endfunction
 
-  logic [15:0] ready;
+  logic [15:0] set2_next;
+  logic [15:0] settled;
   logic [5:0]  fifo_level;
   logic        fifo_room;
   logic        admit;
@@ -313,7 +314,11 @@ module wave_coincidence #(
     if (proc_rst) fifo_room <= 1'b0;
     else          fifo_room <= fifo_level < 6'd30;
 
-  assign admit = fire2 && (ready | ~set2) == '1 && fifo_room;
+  // A channel is settled when it is ready to take the event or outside the
+  // readout set. It is registered from the next values of both, so the
+  // admission reduces registers without a gate in front.
+  assign set2_next = readout_self ? part : readout_mask;
+  assign admit     = fire2 && settled == '1 && fifo_room;
 
   for (genvar i = 0; i < 16; i++) begin : control
     control_t   state;
@@ -343,11 +348,11 @@ module wave_coincidence #(
 
     always_ff @(posedge proc_clk)
       if (proc_rst) begin
-        state    <= '0;
-        ready[i] <= 1'b0;
+        state      <= '0;
+        settled[i] <= 1'b1;
       end else begin
-        state    <= chosen.next;
-        ready[i] <= take ? ready_taken : ready_kept;
+        state      <= chosen.next;
+        settled[i] <= (take ? ready_taken : ready_kept) | ~set2_next[i];
       end
 
     always_ff @(posedge proc_clk)
