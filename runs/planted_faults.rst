@@ -3,7 +3,7 @@ Planted faults
 
 ``make planted`` plants every active row of the fault table ``tests/mutants/faults.yaml`` in its own copy of the tree (``build/mutants/<id>``), runs the row's check in that copy and requires that the check fails. The same check also runs once in an unchanged copy. A fault counts as caught only when a test that passes without the fault fails with it, so tests that already fail on the tree neither catch nor hide a fault. The step fails when a fault survives, when a row cannot be applied, when a mutated RTL file no longer elaborates, when a check cannot run without the fault (missing file, collection error, no test passing, time-out), and when fewer than three faults are caught or none of them in the constraints or flow settings. It ends with one line of counts::
 
-   planted: 10 rows, 10 run, 4 caught, 6 survived, 0 cannot apply, 0 do not build, 0 check cannot run, 0 equivalent, 0 removed
+   planted: 11 rows, 11 run, 8 caught, 2 survived, 0 cannot apply, 0 do not build, 1 check cannot run, 0 equivalent, 0 removed
 
 Drawing
 -------
@@ -68,30 +68,48 @@ The first RTL draw fell in the network unit and the top level, which had no test
 Result
 ------
 
-.. table:: Rows and the last run
+.. table:: Rows and the eighth run
 
-   ==== ================================================================= ======================= ====================================== ========
-   Row  Line                                                              Operator                Check                                  Result
-   ==== ================================================================= ======================= ====================================== ========
-   f001 ``net_control.sv``, ``sums_done <= 1'b0`` in ``IDLE`` to ``1'b1`` ``constant``            ``tests/net``                          survived
-   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top``, shell and smoke         survived
-   f003 ``net_bridge.sv``, ``same_number <= distance == '0`` to ``!=``    ``relational_equality`` ``test_replay_rules_with_two_sources`` caught
-   f004 LPF, ``sdram_dq[14]`` LVCMOS25 to LVCMOS33                        ``lpf_io_type``         ``make pins-check``                    caught
-   f005 pin plan, ``SLEWRATE=FAST`` of ``trig_out`` removed               ``pin_options``         ``tests/flow/test_pinplan.py``         survived
-   f006 ``dma_registers.sv``, ``DMA_REFRESHES`` read as ``'1``            ``stuck_at``            ``tests/sdram``                        survived
-   f007 ``chan_discriminator.sv``, ``fast`` reset to ``'1``               ``reset_value``         ``tests/wave/test_discriminator.py``   caught
-   f008 ``sync_bit.sv``, ``chain <= '1``                                  ``stuck_at``            ``tests/capture/test_capture.py``      caught
-   f009 crossing table, ``cap_l_clk`` to ``sys_clk`` status row removed   ``crossing_dropped``    ``tests/flow/test_flow_report.py``     survived
-   f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_flow_report.py``     survived
-   ==== ================================================================= ======================= ====================================== ========
+   ==== ================================================================= ======================= ======================================= ==========
+   Row  Line                                                              Operator                Check                                   Result
+   ==== ================================================================= ======================= ======================================= ==========
+   f001 ``net_control.sv``, ``sums_done <= 1'b0`` in ``IDLE`` to ``1'b1`` ``constant``            ``tests/net``                           equivalent
+   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top_units/test_reg_decoder.py`` not run
+   f003 ``net_bridge.sv``, ``same_number <= distance == '0`` to ``!=``    ``relational_equality`` ``test_replay_rules_with_two_sources``  caught
+   f004 LPF, ``sdram_dq[14]`` LVCMOS25 to LVCMOS33                        ``lpf_io_type``         ``make pins-check``                     caught
+   f005 pin plan, ``SLEWRATE=FAST`` of ``trig_out`` removed               ``pin_options``         ``tests/flow/test_pinplan.py``          caught
+   f006 ``dma_registers.sv``, ``DMA_REFRESHES`` read as ``'1``            ``stuck_at``            ``tests/sdram/test_dma_page.py``        caught
+   f007 ``chan_discriminator.sv``, ``fast`` reset to ``'1``               ``reset_value``         ``tests/wave/test_discriminator.py``    caught
+   f008 ``sync_bit.sv``, ``chain <= '1``                                  ``stuck_at``            ``tests/capture/test_capture.py``       caught
+   f009 crossing table, ``cap_l_clk`` to ``sys_clk`` status row removed   ``crossing_dropped``    ``tests/flow/test_timing_tables.py``    caught
+   f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_timing_tables.py``    caught
+   f011 ``acquisition_page.sv``, ``pg_ready`` stuck at ``'0``             ``stuck_at``            ``tests/top``                           cannot run
+   ==== ================================================================= ======================= ======================================= ==========
 
-The sixth run gave the same results. One shell test of the top level (``test_flash_window``) failed with and without the faults, so it judged nothing. Each surviving fault marks a property that no CI test looks at yet.
+The eighth run (15 min 6 s on a machine at a load of 27) caught eight faults::
 
-- f001 moves the network unit from ``SUMS`` to ``CLASSIFY`` one cycle early. The payload words are summed one cycle after the parse and the sum is checked two register stages later, in ``DECIDE``. Traced cycle by cycle, the sum is complete in time in either case, so the fault looks equivalent in function and changes only the latency of a response by one cycle. Until that is shown, the row stays active.
-- f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends. The variant core then sees a read of address 0 that no host sent. The shell and smoke tests see nothing at the registers. A check that no page request is asserted after a reset, before the first access, would catch it.
-- f005 keeps a pin plan that the plan checker accepts. No rule or test states which outputs need a fast slew rate, and the pin plan document states it for the SDRAM outputs alone.
-- f006 makes the refresh count of the DMA page read as all ones. The event buffer tests read that register but only require it to be non-zero. Comparing it with the refresh count of the SDRAM model would catch the fault.
-- f009 and f010 change the crossing and clock tables, which only the full-size place-and-route summary reads. No CI test compares the clock targets with the six specified clocks or the crossing list with the synchronizers of the RTL.
+   baseline  pytest tests/top: cannot run without a fault (timed out after 900 s, 900 s)
+   f011  check cannot run rtl/top/acquisition_page.sv:126 stuck_at [pytest tests/top] without the fault: timed out after 900 s (901 s)
+   planted: 11 rows, 11 run, 8 caught, 2 survived, 0 cannot apply, 0 do not build, 1 check cannot run, 0 equivalent, 0 removed
+
+f011, drawn with seed 5 from the network unit and the top level in place of f001, names every top-level test, and these did not finish within the 900 s limit. f001 and f002 survived that run. f001 has since been marked equivalent, because the network unit answers every frame as before, one cycle earlier, and the specification fixes no latency of the unit in cycles (run record Planted fault f001). f002 now names the unit test of the register decoder and was not run again here.
+
+Before the first runs six faults survived, and four of them were closed by new tests, each a gap in the checks:
+
+.. table:: Gaps found and closed
+
+   ==== ====================================================== =================================================================
+   Row  Gap                                                    Test that now catches the fault
+   ==== ====================================================== =================================================================
+   f005 no rule for the slew rate of outputs                   plan checker, fast slew for SDRAM, RGMII transmit and trigger outputs
+   f006 refresh count only required to be non-zero             DMA page counters against the SDRAM model and the traffic
+   f009 crossing table read only after full-size routing       crossing table against the clock and reset plan
+   f010 clock targets read only after full-size routing        clock targets against the six specified clocks
+   ==== ====================================================== =================================================================
+
+f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends, so the variant core sees a read of address 0 that no host sent. The shell, smoke and reset tests of the top level passed with it.
+
+A new failure that ends in a file, import or name error is not taken for a catch. The seventh run counted f002 as caught by six errors of the top-level shell tests, all of them ``FileNotFoundError`` on the Verilator ``build.log`` of the testbench. The run now reads pytest's JUnit report and reports such a row as a check that cannot run. Run again, f002 survived.
 
 Runs
 ----
@@ -116,20 +134,22 @@ Every copy now comes from one snapshot of the tree, taken when the run starts, s
 
 .. table:: Run time of ``make planted``
 
-   ====== ===== ================================================= ======
-   Run    Rows  Change                                            Time
-   ====== ===== ================================================= ======
-   first  5     pytest with ``-x``                                24 s
-   second 10    per-test judgement, whole flow folder for f009    10 min 57 s
-   third  10    flow report tests for f009 and f010, 4 at a time  3 min 19 s
-   fourth 10    stopped by a file deleted during the copy         15 min 2 s
-   fifth  10    whole capture file for f008, top shell and smoke  3 min 53 s
-   sixth  10    unchanged rows, progress lines, table checks      3 min 10 s
-   ====== ===== ================================================= ======
+   ======= ==== ================================================ ===========
+   Run     Rows Change                                           Time
+   ======= ==== ================================================ ===========
+   first   5    pytest with ``-x``                               24 s
+   second  10   per-test judgement, whole flow folder for f009   10 min 57 s
+   third   10   flow report tests for f009 and f010, 4 at a time 3 min 19 s
+   fourth  10   stopped by a file deleted during the copy        15 min 2 s
+   fifth   10   whole capture file for f008, top shell and smoke 3 min 53 s
+   sixth   10   unchanged rows, progress lines, table checks     3 min 10 s
+   seventh 10   new tests for f005, f006, f009 and f010          7 min 33 s
+   eighth  11   f011 with every top-level test, JUnit report     15 min 6 s
+   ======= ==== ================================================ ===========
 
-The times depend on the load of the machine, which other test runs shared during every run. The slowest checks are the shell and smoke tests of the top level and the capture tests (2 to 3 min each), and each runs twice, with and without the fault, at the same time.
+The times depend on the load of the machine, which other test runs shared during every run. The slowest checks are the top-level tests and the capture tests (2 to 6 min each, by the load), and each runs twice, with and without the fault, at the same time.
 
 Not checked
 -----------
 
-``tools/plant.py`` has its own tests (``tests/mutants``), which run each operator on sample lines, follow moved and repeated lines, draw twice with the same seed, and run small trees in which a fault is caught, survives, has lost its line, does not build, or meets a check that cannot collect. The operators were not run on every line of the design, only listed (4,055 lines take at least one). No row has been followed or marked equivalent yet, so ``follow`` has run only in those tests. ``make planted`` is not yet a step of the CI script.
+``tools/plant.py`` has its own tests (``tests/mutants``), which run each operator on sample lines, follow moved and repeated lines, draw twice with the same seed, and run small trees in which a fault is caught, survives, has lost its line, does not build, or meets a check that cannot collect. The operators were not run on every line of the design, only listed (4,055 lines take at least one). No row has been followed yet, so ``follow`` has run only in those tests. f001 is the only row marked equivalent. ``make planted`` is not yet a step of the CI script.
