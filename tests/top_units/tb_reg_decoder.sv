@@ -92,7 +92,7 @@ module tb_reg_decoder;
   logic [7:0] pg_valid_before = '0;
   logic vpg_valid_before = 1'b0;
 
-  // Icarus miscounts \$countones of a concatenation, so the bits are counted here
+  // Icarus miscounts $countones of a concatenation, so the bits are counted here
   function automatic int ones(input logic [8:0] bits);
     int count = 0;
     for (int i = 0; i < 9; i++)
