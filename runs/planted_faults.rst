@@ -74,7 +74,7 @@ Result
    Row  Line                                                              Operator                Check                                   Result
    ==== ================================================================= ======================= ======================================= ==========
    f001 ``net_control.sv``, ``sums_done <= 1'b0`` in ``IDLE`` to ``1'b1`` ``constant``            ``tests/net``                           equivalent
-   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top_units/test_reg_decoder.py`` not run
+   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top_units/test_reg_decoder.py`` caught, alone
    f003 ``net_bridge.sv``, ``same_number <= distance == '0`` to ``!=``    ``relational_equality`` ``test_replay_rules_with_two_sources``  caught
    f004 LPF, ``sdram_dq[14]`` LVCMOS25 to LVCMOS33                        ``lpf_io_type``         ``make pins-check``                     caught
    f005 pin plan, ``SLEWRATE=FAST`` of ``trig_out`` removed               ``pin_options``         ``tests/flow/test_pinplan.py``          caught
@@ -83,7 +83,7 @@ Result
    f008 ``sync_bit.sv``, ``chain <= '1``                                  ``stuck_at``            ``tests/capture/test_capture.py``       caught
    f009 crossing table, ``cap_l_clk`` to ``sys_clk`` status row removed   ``crossing_dropped``    ``tests/flow/test_timing_tables.py``    caught
    f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_timing_tables.py``    caught
-   f011 ``acquisition_page.sv``, ``pg_ready`` stuck at ``'0``             ``stuck_at``            ``tests/top``                           cannot run
+   f011 ``acquisition_page.sv``, ``pg_ready`` stuck at ``'0``             ``stuck_at``            ``test_basic_acquisition``              caught, alone
    ==== ================================================================= ======================= ======================================= ==========
 
 The eighth run (15 min 6 s on a machine at a load of 27) caught eight faults::
@@ -92,22 +92,23 @@ The eighth run (15 min 6 s on a machine at a load of 27) caught eight faults::
    f011  check cannot run rtl/top/acquisition_page.sv:126 stuck_at [pytest tests/top] without the fault: timed out after 900 s (901 s)
    planted: 11 rows, 11 run, 8 caught, 2 survived, 0 cannot apply, 0 do not build, 1 check cannot run, 0 equivalent, 0 removed
 
-f011, drawn with seed 5 from the network unit and the top level in place of f001, names every top-level test, and these did not finish within the 900 s limit. f001 and f002 survived that run. f001 has since been marked equivalent, because the network unit answers every frame as before, one cycle earlier, and the specification fixes no latency of the unit in cycles (run record Planted fault f001). f002 now names the unit test of the register decoder and was not run again here.
+f011, drawn with seed 5 from the network unit and the top level in place of f001, names every top-level test, and these did not finish within the 900 s limit. f001 and f002 survived that run. f001 has since been marked equivalent, because the network unit answers every frame as before, one cycle earlier, and the specification fixes no latency of the unit in cycles (run record Planted fault f001). f002 now names the unit test of the register decoder, and f011 the basic acquisition test of the top level. Each was then run alone and caught (21 s and 284 s), so the table now has nine faults caught, of which four are in the constraints, and one equivalent. The whole table was not run again with these checks.
 
-Before the first runs six faults survived, and four of them were closed by new tests, each a gap in the checks:
+In the first runs six faults survived, and five of them were closed by new tests, each a gap in the checks:
 
 .. table:: Gaps found and closed
 
    ==== ====================================================== =================================================================
    Row  Gap                                                    Test that now catches the fault
    ==== ====================================================== =================================================================
+   f002 no check of the page requests after a reset            register decoder unit test, requests after a reset
    f005 no rule for the slew rate of outputs                   plan checker, fast slew for SDRAM, RGMII transmit and trigger outputs
    f006 refresh count only required to be non-zero             DMA page counters against the SDRAM model and the traffic
    f009 crossing table read only after full-size routing       crossing table against the clock and reset plan
    f010 clock targets read only after full-size routing        clock targets against the six specified clocks
    ==== ====================================================== =================================================================
 
-f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends, so the variant core sees a read of address 0 that no host sent. The shell, smoke and reset tests of the top level passed with it.
+f002 leaves the variant-region request of the register decoder asserted from the release of reset until the first access ends, so the variant core sees a read of address 0 that no host sent. The shell, smoke and reset tests of the top level passed with it. The unit test of the register decoder now catches it (``test_reset_requests_timeout_and_count``).
 
 A new failure that ends in a file, import or name error is not taken for a catch. The seventh run counted f002 as caught by six errors of the top-level shell tests, all of them ``FileNotFoundError`` on the Verilator ``build.log`` of the testbench. The run now reads pytest's JUnit report and reports such a row as a check that cannot run. Run again, f002 survived.
 
