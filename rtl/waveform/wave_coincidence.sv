@@ -113,6 +113,7 @@ module wave_coincidence #(
 
   logic        fire2;
   logic [15:0] set2;
+  logic [15:0] set2_next;
   logic [15:0] live2;
 
   always_ff @(posedge proc_clk)
@@ -303,7 +304,6 @@ module wave_coincidence #(
     return result;
   endfunction
 
-  logic [15:0] set2_next;
   logic [15:0] settled;
   logic [5:0]  fifo_level;
   logic        fifo_room;
