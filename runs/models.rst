@@ -97,4 +97,9 @@ Two of these rules are not reached at the model's size, since two operations per
 Not run
 -------
 
-Response duplication by the network, CRC collisions, malformed requests, burst reads, power cycles and the SDRAM's bursts and refresh are not in the models. The directed tests in ``tests/cases/protocol`` have not been replayed through RTL.
+Response duplication by the network, CRC collisions, malformed requests, burst reads, power cycles and the SDRAM's bursts and refresh are not in the models. The directed tests in ``tests/cases/protocol`` were replayed through the RTL later, by the network and event buffer tests (``test_protocol_case`` in tests/net and tests/sdram).
+
+Order of work
+-------------
+
+The requirements ask for these models before the RTL of the two units. The first RTL of the register bridge's replay table and of the event DMA's pointers was written while the models were still running, and both units were reconciled with the models' decisions when they were complete. The DMA needed one change: it freed ring space when a read command was accepted and now frees it only when the word has been read out of the SDRAM. The bridge needed the token counter in place of a pseudo-random generator and the rule that no request runs between the execution of a reset write and the reset.
