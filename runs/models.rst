@@ -102,4 +102,4 @@ Response duplication by the network, CRC collisions, malformed requests, burst r
 Order of work
 -------------
 
-The requirements ask for these models before the RTL of the two units. The first RTL of the register bridge's replay table and of the event DMA's pointers was written while the models were still running, and both units were reconciled with the models' decisions when they were complete. The DMA needed one change: it freed ring space when a read command was accepted and now frees it only when the word has been read out of the SDRAM. The bridge needed the token counter in place of a pseudo-random generator and the rule that no request runs between the execution of a reset write and the reset.
+The requirements ask for these models before the RTL of the two units. The first RTL of the register bridge's replay table and of the event DMA's pointers was written while the models were still running, and both units were reconciled with the models' decisions when they were complete. The DMA needed one change: it freed ring space when a read command was accepted and now frees it only when the word has been read out of the SDRAM. The bridge took its tokens from a counter instead of a pseudo-random generator.
