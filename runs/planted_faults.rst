@@ -153,4 +153,4 @@ The times depend on the load of the machine, which other test runs shared during
 Not checked
 -----------
 
-``tools/plant.py`` has its own tests (``tests/mutants``), which run each operator on sample lines, follow moved and repeated lines, draw twice with the same seed, and run small trees in which a fault is caught, survives, has lost its line, does not build, or meets a check that cannot collect. The operators were not run on every line of the design, only listed (4,055 lines take at least one). No row has been followed yet, so ``follow`` has run only in those tests. f001 is the only row marked equivalent. ``make planted`` is not yet a step of the CI script.
+``tools/plant.py`` has its own tests (``tests/mutants``), which run each operator on sample lines, follow moved and repeated lines, draw twice with the same seed, and run small trees in which a fault is caught, survives, has lost its line, does not build, or meets a check that cannot collect. The operators were not run on every line of the design, only listed (4,055 lines take at least one). No row has been followed yet, so ``follow`` has run only in those tests. f001 is the only row marked equivalent. ``make planted`` is a step of the CI script, which was not run as a whole here.
