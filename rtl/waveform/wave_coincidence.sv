@@ -305,6 +305,8 @@ module wave_coincidence #(
   endfunction
 
   logic [15:0] settled;
+  logic        count_loss;
+  logic [15:0] lost_set;
   logic [5:0]  fifo_level;
   logic        fifo_room;
   logic        admit;
@@ -375,7 +377,7 @@ module wave_coincidence #(
         cmd_pretrigger[i]     <= pretrigger_use[i];
         cmd_done[i]           <= chosen.done;
         cmd_done_buffer[i]    <= state.live_buffer;
-        cmd_lost[i]           <= fire2 && set2[i] && !admit;
+        cmd_lost[i]           <= count_loss && lost_set[i];
       end
   end
 
@@ -386,22 +388,23 @@ module wave_coincidence #(
   logic [31:0] lost;
   logic        clear_seen;
   logic        count_admit;
-  logic        count_loss;
   logic        count_clear;
 
   assign event_time = timestamp - 48'(TIMESTAMP_LAG);
 
-  // the status counters and their clear follow one cycle behind the
-  // admission, off its path
+  // the status counters and their clear, and the loss reports to the
+  // channels, follow one cycle behind the admission, off its path
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
       count_admit <= 1'b0;
       count_loss  <= 1'b0;
       count_clear <= 1'b0;
+      lost_set    <= '0;
     end else begin
       count_admit <= admit;
       count_loss  <= fire2 && !admit;
       count_clear <= clear;
+      lost_set    <= set2;
     end
 
   always_ff @(posedge proc_clk)
