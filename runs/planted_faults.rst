@@ -3,7 +3,7 @@ Planted faults
 
 ``make planted`` plants every active row of the fault table ``tests/mutants/faults.yaml`` in its own copy of the tree (``build/mutants/<id>``), runs the row's check in that copy and requires that the check fails. The same check also runs once in an unchanged copy. A fault counts as caught only when a test that passes without the fault fails with it, so tests that already fail on the tree neither catch nor hide a fault. The step fails when a fault survives, when a row cannot be applied, when a mutated RTL file no longer elaborates, when a check cannot run without the fault (missing file, collection error, no test passing, time-out), and when fewer than three faults are caught or none of them in the constraints or flow settings. It ends with one line of counts::
 
-   planted: 11 rows, 11 run, 8 caught, 2 survived, 0 cannot apply, 0 do not build, 1 check cannot run, 0 equivalent, 0 removed
+   planted: 11 rows, 10 run, 10 caught, 0 survived, 0 cannot apply, 0 do not build, 0 check cannot run, 1 equivalent, 0 removed
 
 Drawing
 -------
@@ -68,13 +68,13 @@ The first RTL draw fell in the network unit and the top level, which had no test
 Result
 ------
 
-.. table:: Rows and the eighth run
+.. table:: Rows and the tenth run
 
    ==== ================================================================= ======================= ======================================= ==========
    Row  Line                                                              Operator                Check                                   Result
    ==== ================================================================= ======================= ======================================= ==========
    f001 ``net_control.sv``, ``sums_done <= 1'b0`` in ``IDLE`` to ``1'b1`` ``constant``            ``tests/net``                           equivalent
-   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top_units/test_reg_decoder.py`` caught, alone
+   f002 ``reg_decoder.sv``, ``vpg_valid`` reset to ``1'b1``               ``constant``            ``tests/top_units/test_reg_decoder.py`` caught       
    f003 ``net_bridge.sv``, ``same_number <= distance == '0`` to ``!=``    ``relational_equality`` ``test_replay_rules_with_two_sources``  caught
    f004 LPF, ``sdram_dq[14]`` LVCMOS25 to LVCMOS33                        ``lpf_io_type``         ``make pins-check``                     caught
    f005 pin plan, ``SLEWRATE=FAST`` of ``trig_out`` removed               ``pin_options``         ``tests/flow/test_pinplan.py``          caught
@@ -83,7 +83,7 @@ Result
    f008 ``sync_bit.sv``, ``chain <= '1``                                  ``stuck_at``            ``tests/capture/test_capture.py``       caught
    f009 crossing table, ``cap_l_clk`` to ``sys_clk`` status row removed   ``crossing_dropped``    ``tests/flow/test_timing_tables.py``    caught
    f010 clock table, ``sys_clk`` target 100 to 75 MHz                     ``clock_target``        ``tests/flow/test_timing_tables.py``    caught
-   f011 ``acquisition_page.sv``, ``pg_ready`` stuck at ``'0``             ``stuck_at``            ``test_basic_acquisition``              caught, alone
+   f011 ``acquisition_page.sv``, ``pg_ready`` stuck at ``'0``             ``stuck_at``            ``test_basic_acquisition``              caught       
    ==== ================================================================= ======================= ======================================= ==========
 
 The eighth run (15 min 6 s on a machine at a load of 27) caught eight faults::
@@ -92,7 +92,7 @@ The eighth run (15 min 6 s on a machine at a load of 27) caught eight faults::
    f011  check cannot run rtl/top/acquisition_page.sv:126 stuck_at [pytest tests/top] without the fault: timed out after 900 s (901 s)
    planted: 11 rows, 11 run, 8 caught, 2 survived, 0 cannot apply, 0 do not build, 1 check cannot run, 0 equivalent, 0 removed
 
-f011, drawn with seed 5 from the network unit and the top level in place of f001, names every top-level test, and these did not finish within the 900 s limit. f001 and f002 survived that run. f001 has since been marked equivalent, because the network unit answers every frame as before, one cycle earlier, and the specification fixes no latency of the unit in cycles (run record Planted fault f001). f002 now names the unit test of the register decoder, and f011 the basic acquisition test of the top level. Each was then run alone and caught (21 s and 284 s), so the table now has nine faults caught, of which four are in the constraints, and one equivalent. The whole table was not run again with these checks.
+f011, drawn with seed 5 from the network unit and the top level in place of f001, named every top-level test, and these did not finish within the 900 s limit. f001 and f002 survived that run. f001 has since been marked equivalent, because the network unit answers every frame as before, one cycle earlier, and the specification fixes no latency of the unit in cycles (run record Planted fault f001). f002 now names the unit test of the register decoder, and f011 the basic acquisition test of the top level. Each was then run alone and caught (21 s and 284 s). The tenth run, with the whole table, caught all ten active faults in 5 min 20 s, four of them in the constraints, and ``make planted`` passed. The ninth run was stopped from outside after 8 min 50 s and gave no result.
 
 In the first runs six faults survived, and five of them were closed by new tests, each a gap in the checks:
 
@@ -146,6 +146,8 @@ Every copy now comes from one snapshot of the tree, taken when the run starts, s
    sixth   10   unchanged rows, progress lines, table checks     3 min 10 s
    seventh 10   new tests for f005, f006, f009 and f010          7 min 33 s
    eighth  11   f011 with every top-level test, JUnit report     15 min 6 s
+   ninth   11   stopped from outside                             8 min 50 s
+   tenth   11   f001 equivalent, new checks for f002 and f011    5 min 20 s
    ======= ==== ================================================ ===========
 
 The times depend on the load of the machine, which other test runs shared during every run. The slowest checks are the top-level tests and the capture tests (2 to 6 min each, by the load), and each runs twice, with and without the fault, at the same time.
