@@ -161,7 +161,9 @@ module net_control
       rx_rd_en = fetch <= last_index;
   end
 
-  assign rx_mark    = state == PARSE && pending && rx_rd_data[34];
+  // The parse fetches one word past the frame end, which can be a stale last
+  // word of an older frame. Only the first end seen marks the frame.
+  assign rx_mark    = state == PARSE && pending && rx_rd_data[34] && !fetched;
   assign rx_rewind  = state == PREPARE && kind == ICMP;
   assign rx_release = (state == DROP) || (state == COMMIT);
 

@@ -675,3 +675,17 @@ def test_host_model_reports_each_bad_frame(case):
     errors = [line for line in result.stdout.splitlines() if line.startswith("ERROR")]
     assert any(HOST_CHECKS[case] in line for line in errors), "\n".join(errors) or "no ERROR line"
     assert "TEST PASSED" not in result.stdout
+
+
+def test_stale_frame_end_after_a_unit_reset():
+    """the parse reads one word past every frame. The 19-word request before the reset leaves its last word
+    just past the second 18-word request after it, which must not end that request a second time"""
+    script = NetScript()
+    script.open(A, 1, "a")
+    script.request(A, 2, [("read", SCRATCH), ("write", RAM, 0x5A5A)], token="a")
+    reset = script.request(A, 3, [("write", RESET, 1)], token="a")
+    script.add("wait_reset")
+    after = [script.request(A, 4 + i, [("read", RAM)], token="a", timeout_us=50) for i in range(4)]
+    log = simulate("stale_frame_end", script)
+    assert response(log, reset).status == 0 and len(log["unit_resets"]) == 1
+    assert [response(log, identity).status for identity in after] == [0] * 4

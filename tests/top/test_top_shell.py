@@ -229,9 +229,6 @@ def test_unit_reset_retry_answered_from_cache():
     assert results(log, after) == (0, 1, [0, 0x5555AAAA])
 
 
-@pytest.mark.xfail(strict=True, reason="after a unit reset that dropped two requests of a second source (which had "
-                                       "written trigger_width before), the unit answers no request sent from about "
-                                       "13 us to at least 300 us after the reset, whatever page it reads")
 def test_requests_answered_after_a_unit_reset_with_a_second_source():
     s = Script()
     s.wait_us(15)
