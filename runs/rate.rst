@@ -55,7 +55,7 @@ The rates are taken over a window as long as the trigger time of the run, starti
 Runs
 ----
 
-The runs were made by ``make rate``, which runs ``python3 tests/rate/run_rate.py --samples 20000000 --length poisson=40000000 --parallel``, on the RTL of commit 76ed543 with the testbench of commit a89a2e4. Verilator 5.046 built the testbench with ``-O3`` and one thread. Further Poisson runs with other seeds used the same binary (``+mode=2 +seed=N``). A run simulates about 0.23 ms of SDRAM initialization and setup and 0.25 ms between the arming and the first trigger before its triggers, and the drain after them.
+The runs were made with ``python3 tests/rate/run_rate.py --reuse --samples 20000000 --length poisson=40000000 --parallel``, the command of ``make rate`` on a binary built a few minutes earlier by the same script, on the RTL of commit 76ed543 with the testbench of commit a89a2e4. ``make rate`` itself, which builds first, and ``make full`` were not run. Verilator 5.046 built the testbench with ``-O3`` and one thread. Further Poisson runs with other seeds used the same binary (``+mode=2 +seed=N``). A run simulates about 0.23 ms of SDRAM initialization and setup and 0.25 ms between the arming and the first trigger before its triggers, and the drain after them.
 
 Every run passed all its checks. The periodic runs lost no event, and their stream carried 800 events/s, 106.2 MB/s of UDP payload and 105.0 MB/s of records, against the 118.3 MB/s of records that the link can carry.
 
