@@ -88,6 +88,7 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	    --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \
 	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; exit $$status; fi
 	if command -v rsvg-convert > /dev/null; then rsvg-convert -w 2048 $(@D)/placed.svg -o $(@D)/placed.png; fi
+	$(PYTHON) tools/placement_png.py $(@D)/routed.json $(@D)/placement.png --source "$(VARIANT) image, seed $*" > /dev/null
 
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
