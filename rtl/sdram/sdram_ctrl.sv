@@ -222,8 +222,12 @@ module sdram_ctrl #(
         default: state <= POWER_UP;
       endcase
 
+  // bank and column reach the pins with every NOP, so they start known
   always_ff @(posedge sys_clk)
-    if (issue_activate) begin
+    if (sys_rst) begin
+      burst_bank <= '0;
+      column <= '0;
+    end else if (issue_activate) begin
       burst_write <= slot_write;
       burst_bank <= slot_bank;
       column <= slot_column;

@@ -80,8 +80,6 @@ def test_four_state_controls(four_state_run):
     assert not others, others
 
 
-@pytest.mark.xfail(strict=True, reason="sdram_a[8:0] and sdram_ba stay unknown after reset until the controller "
-                                       "issues its first command that drives them")
 def test_four_state_sdram_address(four_state_run):
     text, unknown = four_state_run
     assert "TEST PASSED" in text
