@@ -285,9 +285,9 @@ module tb_sdram_dma #(
           sent = 0;
         end
         "record":
-          // a record of the granted length, tagged in every word, sent up to word a[15:0]
+          // b more words of the granted record, tagged with a[15:0], going on from the last word sent
           if (granted) begin
-            for (longint i = 0; i < line.b; i++) begin
+            for (longint i = sent, last = sent + line.b; i < last; i++) begin
               send(p, i == 0 ? {8'h10, 24'(words)} : {line.a[15:0], i[15:0]}, cut);
               if (cut) begin
                 granted = 1'b0;

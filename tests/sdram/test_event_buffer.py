@@ -227,10 +227,7 @@ def test_efficiency_of_128_word_bursts():
 
 
 @pytest.mark.parametrize("finish", [
-    pytest.param("last_word", marks=pytest.mark.xfail(
-        strict=True, reason="the testbench's record command starts again at the header, so the second part "
-                            "of producer 0's record repeats word 0")),
-    "abort"])
+    "last_word", "abort"])
 def test_abort_while_request_waits_behind_another_grant(finish):
     script = Script()
     script.add(2, "init")
