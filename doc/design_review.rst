@@ -33,7 +33,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - A grant of 128 KiB is aborted after 40 KiB. The epoch marker is granted and committed next, and the commit pointer then covers the partial event.
      - critical
      - An aborted grant is committed as a skip record of the granted length, in order. Its header follows any queued words of the record through the write FIFO, and the commit pointer moves only when a record's last word is in the SDRAM.
-     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. ``test_r4_aborted_events_become_skip_records`` and ``test_protocol_case`` (tests/sdram) replay the directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` through ``event_dma`` with an SDRAM model. ``test_abort_while_request_waits_behind_another_grant`` (tests/sdram) aborts a producer whose request waits behind another grant and finds its grant abandoned as a skip record. Its variant that finishes the other record with a last word is a known miss of the testbench, not of ``event_dma``. At the top level, ``test_loss_aborts_the_event_and_resumes`` (tests/top) loses the sample clock in mid-event and parses only whole events.
+     - ``make model``: ``dma`` holds (2,844,352 states) and ``dma_old`` fails with ``reader met a word never written``. ``test_r4_aborted_events_become_skip_records`` and ``test_protocol_case`` (tests/sdram) replay the directed cases ``dma_abort_then_commit``, ``dma_partial_event``, ``dma_skip_header_order`` and ``dma_commit_on_write`` through ``event_dma`` with an SDRAM model. ``test_abort_while_request_waits_behind_another_grant`` (tests/sdram) aborts a producer whose request waits behind another grant and finds its grant abandoned as a skip record. Both variants, the other record finished by its last word or by an abort, pass. At the top level, ``test_loss_aborts_the_event_and_resumes`` (tests/top) loses the sample clock in mid-event and parses only whole events.
    * - R5
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
