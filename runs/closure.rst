@@ -122,4 +122,4 @@ The remaining sys_clk paths, each seen as the worst in at least one run:
 
 The remaining proc_clk paths are the record geometry of the coincidence (one channel per cycle into 16 places across the unit) and the crossing age search inside a channel.
 
-What was not done: no run of seeds 2 to 4, no run of the pulse image, and no region constraints. nextpnr's static placer does not take the placement regions that the heap placer supports, so a floorplan of the two channel halves needs a change of placer in the flow settings, which these runs did not try.
+What was not done: no run of seeds 2 to 4, no run of the pulse image, and no region constraints. nextpnr can constrain cells to regions from a Python script before placement, but whether the static placer of the flow honours them was not checked, and no floorplan of the two channel halves was tried.
