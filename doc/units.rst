@@ -94,13 +94,14 @@ These modules live in ``rtl/common`` and are used by every unit.
                          following a release of either reset. A write in ``src_clk`` is therefore seen in
                          ``dst_clk`` within two round trips, and every setting is copied again at every
                          release of the far reset.
-   ``status_bridge``     ``#(AW)`` ``sys_clk, sys_rst, req_valid, req_addr[AW] -> req_ready, req_error,
+   ``status_bridge``     ``#(AW, FAR_LATENCY)`` ``sys_clk, sys_rst, req_valid, req_addr[AW] -> req_ready, req_error,
                          rsp_data[32]``; ``far_clk, far_rst -> far_addr[AW], far_strobe``,
                          ``far_data[32]``. One read at a time into another domain. The answer comes with
                          ``req_ready``. While the far end is in reset the read ends at once with
                          ``req_error``. A read abandoned by the bus (``req_valid`` dropped) is finished
                          and its answer discarded, and answers are tagged so a late answer is never taken
-                         for a later read.
+                         for a later read. ``far_data`` is sampled ``FAR_LATENCY`` far cycles (1 or 2)
+                         after ``far_strobe``.
    ``async_fifo``        ``#(W, DEPTH_LOG2)`` Gray-coded pointers, distributed RAM. ``wr_clk, wr_rst,
                          wr_en, wr_data -> wr_full, wr_level``; ``rd_clk, rd_rst, rd_en -> rd_data,
                          rd_empty, rd_level``. Each end is held in reset while the other is.
@@ -126,7 +127,7 @@ The register bridge is the only bus master. The bus runs in ``sys_clk`` and carr
    ``rb_rdata``     32    s->m   read data, with ``rb_ready``
    ================ ===== ====== ===============================================================
 
-The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0.
+The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0. Each shell page takes its access from a registered copy of its own (``page_write``, ``page_addr``, ``page_wdata``), so that synthesis shares no decode logic between pages placed far apart.
 
 .. table:: Page port (decoder to page)
 
