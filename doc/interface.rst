@@ -141,7 +141,7 @@ Resets seen by the host
 The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
 
 * Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. A request that sets the bit loses the operations that follow in it and gets no response.
-* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. The stream position counts them, so the host sees a gap.
+* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. Neither the stream position nor the packet sequence number counts them, so the host sees no gap and finds the loss only by a record that does not parse or by a gap in the event numbers. This is a known limit.
 
 Stream
 ------

@@ -49,7 +49,7 @@ The fast filter and its outputs:
    h[n+1]   = above[n] ? holdoff : (h[n] > 0 ? h[n] - 1 : 0)
    upd[n]   = settle[n] || (!above[n] && h[n] == 0)
 
-The first 1,024 samples of a run settle the baseline. The discriminator reports nothing during that time, so test patterns and misaligned words seen during lane training never reach the trigger-out pin or the coincidence.
+A new ``fast_length`` takes effect at the next start of a run, because a change in mid-run would leave the moving sum wrong. The first 1,024 samples of a run settle the baseline. The discriminator reports nothing during that time, so test patterns and misaligned words seen during lane training never reach the trigger-out pin or the coincidence.
 
 Trigger-out
 -----------
