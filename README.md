@@ -44,15 +44,15 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit af3a5aa (753 s in all), unless a line says otherwise.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit cf23e49 with an empty HOME (853 s in all), unless a line says otherwise.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Lint, pin plan, register map and document checks | pass | | `.ci/run`, af3a5aa |
-| `make test` | pass | 333 passed, 4 known misses (strict xfail) | `.ci/run`, af3a5aa |
-| Planted faults | pass | 10 of 10 active faults caught, 1 equivalent | `.ci/run`, af3a5aa; runs/planted_faults.rst |
-| Synthesis of the waveform image | pass | 50,870 LUT4 (carry cells counted twice, 114 % of the 44,500 estimate), 42,662 FF, 139 EBR, 16 multipliers | `make synth`, af3a5aa |
-| Packing for the device | pass | 124 I/O, every port on its pin | `make pack`, af3a5aa |
+| Lint, pin plan, register map and document checks | pass | | `.ci/run`, cf23e49 |
+| `make test` | pass | 337 passed, 1 known miss (strict xfail: a slip of one data lane alone) | `.ci/run`, cf23e49 |
+| Planted faults | pass | 10 of 10 active faults caught (4 in constraints and flow settings), 1 equivalent | `.ci/run`, cf23e49; runs/planted_faults.rst |
+| Synthesis of the waveform image | pass | 50,729 LUT4 (carry cells counted twice, 114 % of the 44,500 estimate), 42,662 FF, 139 EBR (90 % of 154), 16 multipliers | `make synth`, cf23e49 |
+| Packing for the device | pass | 124 I/O, every port on its pin; 56,262 logic cells (67 %) | `make pack`, cf23e49 |
 | Place and route, waveform image, seed 1, latest routed tree | timing not met | `sys_clk` 74.0 of 100 MHz, `proc_clk` 74.7 of 80, `cap_l_clk` 169.2 and `cap_r_clk` 168.4 of 140, `eth_rx_clk` 166.6 and `eth_tx_clk` 159.9 of 125 | `make pnr`, 867769d; runs/closure.rst |
 | Best routed figure per failing clock | timing not met | `sys_clk` 79.2 MHz (7307ae5), `proc_clk` 82.1 MHz (e061bee, which met 80 in that run only); no run met every clock | `make pnr`; runs/closure.rst |
 | Placed size | | 56,319 LUT4 (127 % of the estimate), 42,527 FF, 139 EBR, 16 multipliers, 124 I/O | `make pnr`, 7307ae5 |
@@ -61,7 +61,7 @@ Figures below name the run and commit they come from. The test results are those
 | Reference model tests and figures | pass | 88 tests; energy, pile-up and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, 800 triggers/s, 16 channels, 4,096 samples | met | periodic coincident and staggered: 0 lost of 200 and 3,200 over 0.25 s, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.39 %); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst |
-| Trigger-out latency (R9) | met in simulation | 432 to 449 ns including an assumed 16-sample ADC pipeline, spread of one sample over three realignments in CI | `make test`, af3a5aa (a 20-realignment run of `make test-top-full` gave the same spread on an earlier tree and is not recorded against a commit) |
+| Trigger-out latency (R9) | met in simulation | 432 to 449 ns including an assumed 16-sample ADC pipeline, spread of one sample over three realignments in CI | `make test`, cf23e49 (a 20-realignment run of `make test-top-full` gave the same spread on an earlier tree and is not recorded against a commit) |
 | Pulse image | not built | | |
 
 ## Known issues
@@ -71,7 +71,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 1. **Timing is not met on the full device.** `sys_clk` reaches at best 79.2 MHz against 100 (7307ae5) and `proc_clk` 82.1 MHz against 80 in one run (e061bee) but 63 to 75 MHz in the others, on seed 1. The capture and Ethernet clocks pass in every run since 7307ae5. No run met every clock, so the other three seeds were not run. The RTL committed after 867769d (the last closure commits, the receive-parse fix and the SDRAM address reset) has not been placed and routed. The remaining worst paths are the waveform page's status-read decision answering the decoder in one cycle, the decoder's collection of every page's answer, the DMA counters reached from its FIFO reset, and in `proc_clk` the coincidence's record-length calculation. Every unit closes alone with margin; the losses are routes across the die between units. The placement picture (`runs/waveform_placement.png`) shows why: no placement region is applied yet, so the channels of the right side spread over the whole die. Records: runs/first_place_and_route.rst, runs/closure.rst.
 2. **Fixed placement regions and the shell placement lock are not built.** The plan places the shell in fixed regions, the left channels on the left half and the right channels on the right half, and locks every shell cell's BEL for both images. None of this exists yet, nor the check that compares shell placement across the two routed images. The shell netlist also still differs between the images in the `VARIANT` and `GOLDEN` parameters of the identification page.
 3. **The pulse image is not built.** Its arithmetic is specified (Channel processing, Pulse channel) and modelled, but its RTL branch of `variant_core` is empty, so histogram, list mode and the 96 multipliers are open, and the pulse image has not been synthesized.
-4. **LUT use is above the specification's estimates.** The waveform image synthesizes to 50,870 LUT4 with carry cells counted twice (114 % of 44,500) at af3a5aa. The waveform variant core alone uses 27,009 LUT4 and 4,844 carry cells against 28,000 LUTs, and the coincidence with the builder about 4,540 LUT4 and 658 carry cells against 4,000. The network unit uses 5,983 of its 6,000. The device is 61 % full, so this does not block the design.
+4. **LUT use is above the specification's estimates.** The waveform image synthesizes to 50,729 LUT4 with carry cells counted twice (114 % of 44,500) at cf23e49. The waveform variant core alone uses 27,009 LUT4 and 4,844 carry cells against 28,000 LUTs, and the coincidence with the builder about 4,540 LUT4 and 658 carry cells against 4,000. The network unit uses 5,983 of its 6,000. The device is 61 % full, so this does not block the design.
 5. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 6. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
 7. **Flash assembly and BOOTADDR check are not built.** The image-select sequence, the golden fallback and the flash protection run in simulation with a flash model that follows BOOTADDR, but the script that assembles the flash from `ecppack --bootaddr` images and the `ecpunpack` check of every slot (R1) do not exist yet.
