@@ -61,7 +61,7 @@ Figures below name the run and commit they come from. The test results are those
 | Reference model tests and figures | pass | 88 tests; energy, pile-up and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, 800 triggers/s, 16 channels, 4,096 samples | met | periodic coincident and staggered: 0 lost of 200 and 3,200 over 0.25 s, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.39 %); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst |
-| Trigger-out latency (R9) | met in simulation | 432 to 449 ns including an assumed 16-sample ADC pipeline, spread of one sample over three realignments in CI | `make test`, cf23e49 (a 20-realignment run of `make test-top-full` gave the same spread on an earlier tree and is not recorded against a commit) |
+| Trigger-out latency (R9) | met in simulation | within 500 ns including an assumed 16-sample ADC pipeline and a spread of at most one sample over three realignments (the test passes at cf23e49); 432 to 449 ns were read from the test's log on an earlier tree, and a 20-realignment run of `make test-top-full` on that tree gave the same spread | `make test`, cf23e49 |
 | Pulse image | not built | | |
 
 ## Known issues
