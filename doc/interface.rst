@@ -43,7 +43,8 @@ The register space is 64 KiB of 32-bit registers, in 32 pages of 2 KiB. The shel
    7          0x3800   reserved
    8          0x4000   variant global page (coincidence and builder, or histograms and list
                        mode)
-   9 to 15    0x4800   reserved variant pages
+   9 to 12    0x4800   histogram window in the pulse image, reserved in the waveform image
+   13 to 15   0x6800   reserved variant pages
    16 to 31   0x8000   one page per channel, channel ``c`` at page ``16 + c``
    ========== ======== ===================================================================
 
@@ -63,7 +64,7 @@ Access types
    w1c    writing 1 to a bit clears it, writing 0 does nothing
    ====== ===================================================================================
 
-Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7 and the reserved variant pages 9 to 15. In the pulse image the whole variant region reads as zero until its channel logic is built. An access to a mapped address can therefore only time out when a page fails to answer.
+Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7 and the reserved variant pages (9 to 15 in the waveform image, 13 to 15 in the pulse image). An access to a mapped address can therefore only time out when a page fails to answer.
 
 Every writable register lives in ``sys_clk``. A setting of another domain is copied into that domain continuously and reaches it within two round trips of the copy handshake, and it is copied again at every release of that domain's reset. A write of a setting always succeeds, even while the domain behind it is held in reset. Status of another domain is read through a handshake into that domain, one read at a time.
 
@@ -85,7 +86,7 @@ Every operation ends with an operation status.
           counted as a timeout. Its data word carries no value and is ignored.
    ====== =========================================================================================
 
-The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp and mismatch registers of page 6, the admission counts of page 8 and the status registers of the channel pages) and of the capture domains (``left_lane``, ``left_latency`` and their right counterparts in page 3). A read that is waiting when its domain enters reset ends at that moment with status 2. When the sample clock stops, the supervisor holds the processing domain within two monitor windows (2,048 cycles), so a read waiting on the stopped domain ends with status 2 before the timeout.
+The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp and mismatch registers of page 6, the admission counts of page 8 and the status registers of the channel pages, and in the pulse image the merge counts of page 8 and the histogram window) and of the capture domains (``left_lane``, ``left_latency`` and their right counterparts in page 3). A read that is waiting when its domain enters reset ends at that moment with status 2. When the sample clock stops, the supervisor holds the processing domain within two monitor windows (2,048 cycles), so a read waiting on the stopped domain ends with status 2 before the timeout.
 
 .. include:: gen/registers.rst
 
@@ -166,7 +167,7 @@ The unit answers an ICMP echo request (type 8, code 0) to its own address with a
 Where requests meet
 -------------------
 
-Requests can meet on one register, on one resource or on one event. The table gives the outcome, or states that the order is free. The pulse image is not built yet, and its rows state the rules that it must meet.
+Requests can meet on one register, on one resource or on one event. The table gives the outcome, or states that the order is free. Rows marked (pulse) apply to the pulse image only.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -239,6 +240,20 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - flash program or erase while locked
      - A command that overlaps a protected area never reaches the flash. ``status.refused`` is set and ``refusals`` counts it.
    * - histogram clear during an update (pulse)
-     - The clear acts at one sample. Every update before it is cleared and every update from it on is counted, none twice.
+     - The clear acts at one sample. Every update before it is cleared and every update from it on is counted, none twice. An update in the cycle of the clear is counted. From that sample on, every read of the channel's bins, by the window or a dump, returns counts from the clear on, although ``histogram_status.clearing`` stays set for at least 2,048 more cycles.
+   * - histogram clear written while a clear of the same channel is in progress (pulse)
+     - The second clear acts when the first has completed, and ``clearing`` stays set until then.
    * - histogram dump or single-bin read during updates (pulse)
      - Each bin is read once and holds its count at some cycle of the dump. Whether an event completing during the dump is included is free.
+   * - window read of a bin in the cycle of an update of that bin (pulse)
+     - The read returns the count without that update, and the update is counted for later reads. Two updates of one bin in consecutive cycles both count.
+   * - histogram dump during list-mode traffic (pulse)
+     - The record is written whole between two list-mode events. Events completed meanwhile wait in the merge FIFO (1,024 events).
+   * - histogram dump and clear of one channel together (pulse)
+     - Bins read before the clear hold their earlier counts and bins read after it hold counts from the clear on.
+   * - processing reset or clock loss with histograms filled (pulse)
+     - Every histogram is cleared at the release of the processing reset, and ``clearing`` is set for all channels from the reset until 2,048 cycles after the release. A dump being written is aborted and committed as a skip record. Dumps still pending are written after the release.
+   * - list-mode events of several channels complete together (pulse)
+     - The merge takes one event per cycle in round-robin order, so events of different channels can be written in an order other than that of completion. Events of one channel keep their order.
+   * - list-mode event refused by the event buffer, or the merge FIFO full (pulse)
+     - The event is lost whole and counted in ``refused`` or ``merge_lost`` of page 8. No part of it is written.

@@ -106,8 +106,11 @@ def load(path):
             raise MapError(f"{where}: {name} reset sets bits outside its fields")
         registers.append({"name": name, "offset": offset, "count": count, "access": access,
                           "reset": reset, "desc": reg["desc"], "fields": fields})
+    same = data.get("same_as")
+    if same is not None and (not isinstance(same, dict) or "page" not in same or "registers" not in same):
+        raise MapError(f"{where}: same_as needs page and registers")
     return {"file": where, "name": data["name"], "pages": pages, "region": region,
-            "variant": variant, "span": span, "desc": data.get("desc", ""),
+            "variant": variant, "span": span, "desc": data.get("desc", ""), "same_as": same,
             "registers": sorted(registers, key=lambda r: r["offset"])}
 
 
@@ -128,6 +131,20 @@ def load_all(folder):
         variants = [d["variant"] for d in descriptions if d["name"] == name]
         if len(variants) > 1 and ("both" in variants or len(set(variants)) != len(variants)):
             raise MapError(f"page name {name} used twice")
+    # registers that a page of one variant shares with a page of the other
+    for desc in descriptions:
+        if desc["same_as"] is None:
+            continue
+        others = [d for d in descriptions if d["name"] == desc["same_as"]["page"]]
+        if len(others) != 1:
+            raise MapError(f"{desc['file']}: same_as names no single page {desc['same_as']['page']!r}")
+        mine = {r["name"]: r for r in desc["registers"]}
+        theirs = {r["name"]: r for r in others[0]["registers"]}
+        for name in desc["same_as"]["registers"]:
+            if name not in mine or name not in theirs:
+                raise MapError(f"{desc['file']}: shared register {name} missing")
+            if mine[name] != theirs[name]:
+                raise MapError(f"{desc['file']}: {name} differs from {others[0]['file']}")
     return descriptions
 
 
@@ -171,7 +188,8 @@ def rst_tables(descriptions):
     for desc in sorted(descriptions, key=lambda d: (d["pages"][0], d["variant"])):
         pages = desc["pages"]
         base = pages[0] * PAGE_BYTES
-        where = f"page {pages[0]}" if len(pages) == 1 else f"pages {pages[0]} to {pages[-1]}"
+        last = pages[-1] + desc["span"] - 1
+        where = f"page {pages[0]}" if last == pages[0] else f"pages {pages[0]} to {last}"
         title = f"{desc['name']} ({where}, base 0x{base:04X}"
         title += ")" if desc["variant"] == "both" else f", {desc['variant']} image)"
         out += [title, "~" * len(title), ""]
