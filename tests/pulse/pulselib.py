@@ -1,0 +1,245 @@
+"""Builds, stimulus and model comparisons shared by the pulse image tests."""
+import contextlib
+import fcntl
+import os
+import pathlib
+import shutil
+from dataclasses import dataclass, field
+
+from simlib import ROOT, SimError, package_files, run, verilator_build
+from snowpack_model.common import to_unsigned
+from snowpack_model.formats import ListModeEvent
+from snowpack_model.generator import PulseSource, generate
+from snowpack_model.pulse_vectors import channel_expectation, event_words, settings_lines
+
+WORK = ROOT / "build" / "test_pulse"
+HERE = pathlib.Path(__file__).resolve().parent
+CROSS_LATENCY = 6
+TAIL = 1000
+
+
+def pulse_sources():
+    """the pulse image and what it may use; a missing channel or core is a build failure"""
+    folder = ROOT / "rtl" / "pulse"
+    files = sorted(folder.glob("*.sv"))
+    for name in ("pulse_channel.sv",):
+        if folder / name not in files:
+            raise SimError(f"missing source {folder / name}")
+    return (package_files() + sorted((ROOT / "rtl" / "common").glob("*.sv"))
+            + [ROOT / "rtl" / "chan" / "chan_discriminator.sv"] + files)
+
+
+@contextlib.contextmanager
+def build_lock(name):
+    path = WORK / "locks" / (name.replace("/", "_") + ".lock")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    with open(path, "w") as handle:
+        fcntl.flock(handle, fcntl.LOCK_EX)
+        try:
+            yield
+        finally:
+            fcntl.flock(handle, fcntl.LOCK_UN)
+
+
+def build_channel():
+    sources = pulse_sources() + [HERE / "tb_pulse_channel.sv"]
+    with build_lock("channel"):
+        return verilator_build("test_pulse/channel", "tb_pulse_channel", sources, flags=["--timescale", "1ns/1ps"])
+
+
+def workdir(name):
+    path = WORK / name / str(os.getpid())
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+def pulses(count, times=(), seed=1, amplitude=1000.0, rise=4.0, decay=4000.0, baseline=-500.0, noise=2.0,
+           polarity=0, rate=0.0, drift=0.0, drift_period=None):
+    source = PulseSource(count=count, times=tuple(float(t) for t in times), rate=rate, amplitude=amplitude,
+                         rise=rise, decay=decay, baseline=baseline, noise=noise, polarity=polarity,
+                         drift_amplitude=drift, drift_period=drift_period or count / 2, seed=seed)
+    return generate(source).samples
+
+
+@dataclass
+class ChannelRun:
+    """one run of the channel, from the first sample with run high, and the ready pattern of its events"""
+    name: str
+    samples: list
+    discriminator: object
+    settings: object
+    arm: int = 0
+    base: int = 0
+    ready: tuple = (100, 0)
+    stall: tuple = None
+    gap: int = 40
+    reset: bool = False
+    expected: object = None
+
+    def prepare(self, folder, channel):
+        self.expected = channel_expectation(self.samples, self.discriminator, self.settings, channel, self.arm,
+                                            self.base)
+        count = len(self.samples)
+        if self.expected.pending:
+            raise AssertionError(f"{self.name}: {self.expected.pending} pulses complete after the run")
+        late = [n for n in self.expected.pcross if n >= count - TAIL]
+        if late:
+            raise AssertionError(f"{self.name}: pulses at {late[:4]} lie in the last {TAIL} samples")
+        path = folder / f"{self.name}.hex"
+        path.write_text("".join(f"{to_unsigned(x, 14):04x}\n" for x in self.samples))
+        lines = [f"set {line}" for line in settings_lines(self.discriminator, self.settings)]
+        lines.append(f"ready {self.ready[0]} {self.ready[1]}")
+        if self.stall:
+            lines.append(f"stall {self.stall[0]} {self.stall[1]}")
+        lines.append(f"play {path} {count} {self.arm} {self.base:012x}")
+        lines.append(f"reset {self.gap}" if self.reset else f"gap {self.gap}")
+        return lines
+
+
+@dataclass
+class ChannelLog:
+    events: list = field(default_factory=list)
+    hist: list = field(default_factory=list)
+    cross: list = field(default_factory=list)
+    above: list = field(default_factory=list)
+    status: dict = field(default_factory=dict)
+
+
+def parse_channel_log(path):
+    runs = []
+    for line in path.read_text().splitlines():
+        word = line.split()
+        if not word:
+            continue
+        if word[0] == "play":
+            runs.append(ChannelLog())
+        elif word[0] == "event":
+            runs[-1].events.append((int(word[1]), int(word[2], 16)))
+        elif word[0] == "hist":
+            runs[-1].hist.append((int(word[1]), int(word[2])))
+        elif word[0] == "cross":
+            runs[-1].cross.append(int(word[1]))
+        elif word[0] == "above":
+            runs[-1].above.append((int(word[1]), int(word[2])))
+        elif word[0] == "status":
+            runs[-1].status[int(word[1])] = int(word[2])
+    return runs
+
+
+FIELDS = ("channel", "timestamp", "energy", "pileup", "saturated", "cfd_valid", "cfd_fraction", "shape")
+
+
+def describe_event(value):
+    event = ListModeEvent.decode(event_words(value))[0]
+    return ", ".join(f"{name} {getattr(event, name)}" for name in FIELDS)
+
+
+def event_difference(got, want):
+    a = ListModeEvent.decode(event_words(got))[0]
+    b = ListModeEvent.decode(event_words(want))[0]
+    fields = [f"{name} {getattr(a, name)} (model {getattr(b, name)})" for name in FIELDS
+              if getattr(a, name) != getattr(b, name)]
+    if got >> 96 >> 24 != 0x20 or want >> 96 >> 24 != 0x20:
+        fields.append(f"word 0 {got >> 96:08x} (model {want >> 96:08x})")
+    if not fields:
+        fields.append(f"reserved bits {got:032x} (model {want:032x})")
+    return "; ".join(fields)
+
+
+def above_changes(above):
+    changes, last = [], False
+    for n, flag in enumerate(above):
+        if flag != last:
+            changes.append((n + CROSS_LATENCY, int(flag)))
+            last = flag
+    return changes
+
+
+def compare_run(item, log, status):
+    """every mismatch of one run against the model, the first of each kind
+
+    status holds the counts the channel must show at the end of the run, which add up from the last reset
+    """
+    expected = item.expected
+    problems = []
+    got = [value for cycle, value in log.events]
+    want = expected.events
+    kept = want
+    if item.stall:
+        # the events that found the queue full are missing as one block and counted
+        lost = len(want) - len(got)
+        start = next((i for i, (a, b) in enumerate(zip(got, want)) if a != b), len(got))
+        kept = want[:start] + want[start + lost:] if lost >= 0 else want
+        if lost <= 0:
+            problems.append(f"{item.name}: the stall lost no event ({len(got)} of {len(want)}); it proves nothing")
+        status[3] += max(0, lost)
+    if len(got) != len(kept):
+        problems.append(f"{item.name}: {len(got)} events, the model gives {len(kept)}")
+    for index, (a, b) in enumerate(zip(got, kept)):
+        if a != b:
+            position = want.index(b)
+            problems.append(f"{item.name}: event {index} of the pulse at sample {expected.crosses[position]} "
+                            f"(complete at {expected.done[position]}) differs: {event_difference(a, b)}")
+            break
+    for (cycle, value) in log.events:
+        if value in want:
+            position = want.index(value)
+            if cycle <= expected.done[position]:
+                problems.append(f"{item.name}: event of the pulse at {expected.crosses[position]} left at cycle "
+                                f"{cycle}, no later than its completion sample {expected.done[position]}")
+                break
+    bins = [b for cycle, b in log.hist]
+    if bins != expected.bins:
+        index = next((i for i, (a, b) in enumerate(zip(bins, expected.bins)) if a != b), min(len(bins), len(expected.bins)))
+        problems.append(f"{item.name}: histogram update {index} of {len(bins)}: "
+                        f"{bins[index] if index < len(bins) else 'none'}, model "
+                        f"{expected.bins[index] if index < len(expected.bins) else 'none'} "
+                        f"of {len(expected.bins)} updates")
+    want_cross = [n + CROSS_LATENCY for n in expected.cross]
+    if log.cross != want_cross:
+        index = next((i for i, (a, b) in enumerate(zip(log.cross, want_cross)) if a != b),
+                     min(len(log.cross), len(want_cross)))
+        problems.append(f"{item.name}: crossing {index} at cycle "
+                        f"{log.cross[index] if index < len(log.cross) else 'none'}, model "
+                        f"{want_cross[index] if index < len(want_cross) else 'none'}")
+    changes = above_changes(expected.above)
+    seen = [change for change in log.above if change[0] < expected.count + CROSS_LATENCY]
+    if seen != changes:
+        index = next((i for i, (a, b) in enumerate(zip(seen, changes)) if a != b), min(len(seen), len(changes)))
+        problems.append(f"{item.name}: above change {index}: "
+                        f"{seen[index] if index < len(seen) else 'none'}, model "
+                        f"{changes[index] if index < len(changes) else 'none'}")
+    for select, name in enumerate(("pulses", "events", "piled-up events", "lost events")):
+        if log.status.get(select) != status[select]:
+            problems.append(f"{item.name}: status {select} ({name}) {log.status.get(select)}, model {status[select]}")
+    return problems
+
+
+def run_channel(name, runs, channel=11):
+    """plays the runs in one simulation and compares each with the model"""
+    folder = workdir(name)
+    lines = []
+    for item in runs:
+        lines += item.prepare(folder, channel)
+    script = folder / "script.txt"
+    script.write_text("\n".join(lines) + "\n")
+    binary = build_channel()
+    log = folder / "log.txt"
+    problems = []
+    try:
+        run(binary, [f"script={script}", f"log={log}"], timeout=600)
+    except SimError as error:
+        problems.append(str(error))
+    logs = parse_channel_log(log) if log.exists() else []
+    if len(logs) != len(runs):
+        problems.append(f"{len(logs)} runs logged of {len(runs)}")
+    status = [0, 0, 0, 0]
+    for item, record in zip(runs, logs):
+        status = [a + b for a, b in zip(status, item.expected.status)]
+        problems += compare_run(item, record, status)
+        if item.reset:
+            status = [0, 0, 0, 0]
+    if problems:
+        raise AssertionError("\n".join(problems[:20]) + f"\nvectors and log kept in {folder}")
+    shutil.rmtree(folder, ignore_errors=True)
+    return logs

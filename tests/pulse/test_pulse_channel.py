@@ -1,0 +1,184 @@
+from dataclasses import replace
+
+from snowpack_model import DiscriminatorSettings, PulseSettings
+from snowpack_model.pulse import energy_gain, pole_zero_coefficient, pulse_channel
+from pulselib import ChannelRun, pulses, run_channel
+
+DECAY = 4000.0
+DISCRIMINATOR = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=200)
+
+
+def shaping(rise=100, flat=20, decay=DECAY, scale=10, **changes):
+    pole_zero = pole_zero_coefficient(decay)
+    shift, gain = energy_gain(rise, pole_zero, scale)
+    settings = PulseSettings(rise=rise, flat=flat, pole_zero=pole_zero, energy_shift=shift, gain=gain,
+                             peak=rise + flat * 7 // 10, pileup=rise + flat, pulse_threshold=100,
+                             bl_holdoff=2 * rise + flat + 32, bl_weight=64, cfd_delay=2, cfd_fraction=128)
+    return replace(settings, **changes)
+
+
+def spaced(start, gaps):
+    times, t = [], start
+    for gap in gaps:
+        times.append(t)
+        t += gap
+    return times, t
+
+
+def test_tails_pileup_and_drift():
+    # pairs on either side of the slope filter's resolution and of the inspection interval
+    settings = shaping()
+    times, t = [], 5000.0
+    for separation in (1, 6, 13, 14, 20, 60, 119, 120, 121, 240):
+        times += [t, t + separation]
+        t += 1500
+    for k in range(6):
+        times += [t + 47.3 * k]
+    t += 2000
+    first = ChannelRun("tails", pulses(int(t) + 1500, times, seed=3, drift=20.0), DISCRIMINATOR, settings, arm=4500)
+
+    # Poisson pulses of three heights on a drifting, noisy baseline, restorer and pile-up at once
+    count = 60000
+    samples = pulses(count - 1500, rate=1 / 900, seed=5, amplitude=((300.0, 3), (1000.0, 2), (3000.0, 1)),
+                     noise=3.0, drift=60.0, drift_period=17000) + [-500] * 1500
+    second = ChannelRun("poisson", samples, DISCRIMINATOR, shaping(bl_weight=512, pileup=200), arm=0)
+
+    # a short decay without pole-zero correction, the other polarity, histogram of piled-up events too
+    negative = replace(DISCRIMINATOR, polarity=1)
+    samples = pulses(26000, [], seed=7, decay=300.0, rate=1 / 700, baseline=400.0, polarity=1, noise=1.5,
+                     amplitude=((600.0, 1), (2500.0, 1)))[:24500] + [400] * 1500
+    third = ChannelRun("short_decay", samples, negative,
+                       shaping(rise=40, flat=8, decay=300.0, scale=4, pole_zero=0, hist_pileup=1), arm=100)
+    logs = run_channel("tails", [first, second, third])
+    assert sum(1 for value in first.expected.events if value >> 96 >> 19 & 1) >= 10
+    assert len(second.expected.events) > 40 and len(third.expected.events) > 20
+    assert len(third.expected.bins) == len(third.expected.events)
+    assert all(len(log.events) > 0 for log in logs)
+
+
+def clipped_pulse(count, start, amplitude, polarity=0, baseline=-500.0):
+    return pulses(count, [start], seed=11, amplitude=amplitude, baseline=baseline, polarity=polarity, noise=1.0)
+
+
+def rail_boundary(samples, discriminator, settings):
+    """peak delays that put the pulse's last rail sample at the first sample of the window, and one past it"""
+    rails = [n for n, x in enumerate(samples) if x in (-8192, 8191)]
+    pulses_found = pulse_channel(samples, discriminator, settings)[0]
+    cross = pulses_found[0].cross
+    last = max(n for n in rails if n < cross + 2000)
+    span = 2 * settings.rise + settings.flat
+    return last + span - 1 - cross, cross
+
+
+def test_full_scale_and_clipped_pulses():
+    count = 16000
+    # clipped at the top of the range, energy kept below the limit, and the window edge on either side
+    samples = clipped_pulse(count, 6000, 10000.0)
+    settings = shaping(scale=1)
+    peak, cross = rail_boundary(samples, DISCRIMINATOR, settings)
+    inside = ChannelRun("rail_in", samples, DISCRIMINATOR, replace(settings, peak=peak, pileup=0))
+    outside = ChannelRun("rail_out", samples, DISCRIMINATOR, replace(settings, peak=peak + 1, pileup=0))
+
+    # the bottom of the range with negative pulses
+    negative = replace(DISCRIMINATOR, polarity=1)
+    samples = clipped_pulse(count, 6000, 9000.0, polarity=1, baseline=400.0)
+    bottom = ChannelRun("rail_bottom", samples, negative, shaping(scale=1))
+
+    # full-scale pulses that stay inside the range, energy above 65,535, and the clamp of t alone
+    samples = pulses(count, [5000, 8000, 11000], seed=12, amplitude=4000.0, baseline=-450.0, noise=0.5)
+    high = ChannelRun("energy_limit", samples, DISCRIMINATOR, shaping(scale=20))
+    clamp = ChannelRun("top_clamp", samples, DISCRIMINATOR, shaping(energy_shift=0, gain=0))
+    run_channel("clipped", [inside, outside, bottom, high, clamp])
+
+    def first(item):
+        return item.expected.events[0] >> 96
+
+    assert first(inside) >> 18 & 1 and not first(outside) >> 18 & 1
+    assert all(value >> 96 >> 18 & 1 for value in bottom.expected.events)
+    assert all(value >> 96 >> 18 & 1 and value >> 48 & 0xFFFF == 0xFFFF for value in high.expected.events)
+    assert all(value >> 96 >> 18 & 1 and value >> 48 & 0xFFFF == 0 for value in clamp.expected.events)
+    assert max(samples) < 8191 and min(samples) > -8192
+
+
+def test_settings_at_their_limits():
+    runs = []
+    # R + G at the limit, and a flat top that fills the delay line
+    for name, rise, flat in (("r944_g80", 944, 80), ("r1_g1023", 1, 1023), ("r1024_g0", 1024, 0),
+                             ("r1_g0", 1, 0)):
+        settings = shaping(rise=rise, flat=flat, scale=4, peak=rise + flat // 2, pileup=min(2047, 2 * rise + flat))
+        times, t = spaced(5000, [2 * rise + flat + 900] * 4)
+        runs.append(ChannelRun(name, pulses(t + 2 * rise + flat + 1500, times, seed=rise), DISCRIMINATOR,
+                               settings, arm=4096))
+    base = shaping()
+    times, t = spaced(4500, [700, 15, 300, 40, 1200, 5, 400, 900])
+    samples = pulses(t + 2500, times, seed=21, noise=3.0, amplitude=((400.0, 1), (1500.0, 1)))
+    variants = {
+        "peak0_pileup_off": dict(peak=0, pileup=0),
+        "pileup1": dict(pileup=1, peak=2047),
+        "pileup2047": dict(pileup=2047),
+        "cfd_short": dict(cfd_delay=1, cfd_fraction=0),
+        "cfd_long": dict(cfd_delay=15, cfd_fraction=255),
+        "restorer_still": dict(bl_weight=0, bl_holdoff=0),
+        "restorer_fast": dict(bl_weight=65535, bl_holdoff=4095),
+        "gain_top": dict(gain=131071, energy_shift=31),
+        "pole_zero_top": dict(pole_zero=(1 << 24) - 1, energy_shift=31, gain=70000),
+        "threshold_low": dict(pulse_threshold=-3, hist_pileup=1, pileup=30),
+    }
+    for name, changes in variants.items():
+        runs.append(ChannelRun(name, samples, DISCRIMINATOR, replace(base, **changes), arm=3000))
+    # noise crosses a negative threshold everywhere but on the flat tail
+    runs[-1].samples = samples[:-1500] + [-500] * 1500
+    for length in (0, 1, 3):
+        discriminator = replace(DISCRIMINATOR, fast_length=length, bl_shift=4 + 3 * length, holdoff=4095 * (length == 3))
+        runs.append(ChannelRun(f"fast_length{length}", samples, discriminator,
+                               replace(base, pulse_threshold=60 + 20 * length), arm=4200))
+    run_channel("limits", runs)
+    counts = {item.name: len(item.expected.events) for item in runs}
+    assert all(counts[name] >= 4 for name in ("r944_g80", "r1_g1023", "r1024_g0", "r1_g0"))
+    assert counts["threshold_low"] > 30 and counts["peak0_pileup_off"] >= 7
+
+
+def test_arm_and_timestamp_wrap():
+    # pulses before the arm produce no event but flag their neighbours, and timestamps wrap at 48 bits
+    times = [4700, 4950, 5060, 5400, 9000, 12000, 12001.5, 15000]
+    samples = pulses(18000, times, seed=31)
+    settings = shaping(pileup=200)
+    first = ChannelRun("arm", samples, DISCRIMINATOR, settings, arm=5000, base=(1 << 48) - 7000)
+    late = ChannelRun("settle", pulses(9000, [600, 2000, 4000, 4094, 4097, 6000], seed=32), DISCRIMINATOR,
+                      settings, arm=0, base=12345)
+    run_channel("arm", [first, late])
+    stamps = [(value >> 64) & (1 << 48) - 1 for value in first.expected.events]
+    assert stamps[0] > (1 << 48) - 7000 and stamps[-1] < 4000
+    assert any(value >> 96 >> 19 & 1 for value in first.expected.events[:1])
+
+
+def test_runs_restart_and_reset():
+    # every state clears while run is low, with other settings for the next run and a reset after it
+    times = [4500, 6000, 6100, 9000]
+    first = ChannelRun("first", pulses(11000, times, seed=41), DISCRIMINATOR, shaping(), arm=0, gap=200)
+    second = ChannelRun("second", pulses(11000, [5000, 5030, 8000], seed=42, amplitude=2000.0),
+                        replace(DISCRIMINATOR, fast_length=1), shaping(rise=60, flat=30, cfd_delay=5), arm=300,
+                        base=1 << 40, reset=True, gap=30)
+    third = ChannelRun("third", pulses(11000, times, seed=41), DISCRIMINATOR, shaping(), arm=0)
+    logs = run_channel("restart", [first, second, third])
+    assert first.expected.events == third.expected.events
+    assert logs[0].events[0][1] == logs[2].events[0][1]
+
+
+def test_queue_under_backpressure():
+    # bursts at the slope filter's closest spacing while the merge serves one channel in sixteen cycles
+    times = []
+    for k in range(5):
+        times += [5000 + 1200 * k + 14 * j for j in range(8)]
+    samples = pulses(13000, times, seed=51, amplitude=300.0)
+    busy = ChannelRun("burst", samples, DISCRIMINATOR, shaping(pileup=20), ready=(0, 16))
+    steps = [5000 + 900 * k + 2 * j for k in range(4) for j in range(4)]
+    fast = replace(DISCRIMINATOR, fast_length=0, bl_shift=4)
+    step_run = ChannelRun("steps", pulses(10500, steps, seed=52, rise=0.0, amplitude=300.0, noise=0.0), fast,
+                          shaping(pileup=0, pulse_threshold=150), ready=(0, 16))
+    random_ready = ChannelRun("random_ready", samples, DISCRIMINATOR, shaping(pileup=20), ready=(30, 0))
+    # ready held low over two bursts: the queue fills and every later event is lost whole
+    stalled = ChannelRun("stall", samples, DISCRIMINATOR, shaping(pileup=20), ready=(100, 0), stall=(6100, 1500))
+    logs = run_channel("queue", [busy, step_run, random_ready, stalled])
+    assert len(busy.expected.events) == 40 and len(step_run.expected.events) == 16
+    assert len(logs[3].events) < len(stalled.expected.events)
