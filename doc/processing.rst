@@ -18,7 +18,7 @@ The discriminator is one module, ``chan_discriminator``, built into every channe
    ``polarity``    1       1 for negative pulses
    ``fast_length`` 2       code ``l`` of the moving sum, ``L = 2**l`` samples
    ``bl_shift``    4       baseline time constant ``k``, 4 to 15
-   ``holdoff``     12      samples after the last ``above`` before the baseline moves
+   ``holdoff``     12      samples after a ``cross`` before the baseline moves again
    ``threshold``   16      signed threshold ``T`` on the fast filter
    =============== ======= ==========================================================
 
@@ -41,13 +41,18 @@ The fast filter and its outputs:
 
 .. code-block:: text
 
-   f[n]     = (S[n] >>> l) - b[n]                      16-bit signed
+   f[n]      = (S[n] >>> l) - b[n]                     16-bit signed
+   R         = T >>> 1
    settle[n] = n < 1024
-   above[n] = !settle[n] && f[n] >= T
-   cross[n] = above[n] && !above[n-1]
-   h[0]     = 0
-   h[n+1]   = above[n] ? holdoff : (h[n] > 0 ? h[n] - 1 : 0)
-   upd[n]   = settle[n] || (!above[n] && h[n] == 0)
+   above[n]  = !settle[n] && (f[n] >= T || (above[n-1] && f[n] >= R))
+   cross[n]  = above[n] && !above[n-1]
+   h[0]      = 0
+   h[n+1]    = cross[n] ? holdoff : (h[n] > 0 ? h[n] - 1 : 0)
+   upd[n]    = settle[n] || (!cross[n] && h[n] == 0)
+
+Once set, ``above`` stays set until the fast filter falls below the re-arm level ``R``, half the threshold rounded down, so a pulse tail that decays through the threshold with noise on it gives one ``cross``. For ``T <= 0`` the level ``R`` is not below ``T`` and ``above`` is the plain comparison ``f[n] >= T``. The rule uses a level rather than a dead time because the time that a tail needs to fall through the threshold grows with the pulse height, while the level scales with ``T`` and needs no setting.
+
+The baseline is held at the ``cross`` sample and for ``holdoff`` samples after it, and then follows the signal again while ``above`` is still set. On a long preamplifier tail the fast filter therefore decays back below ``R`` with the baseline time constant, and a later pulse on the tail gives a ``cross`` of its own. After a pulse of height ``A`` the fast filter needs at most about ``holdoff + 2**k ln(2A/T)`` samples to fall below ``R``, and a pulse within that time gives no ``cross`` of its own. On a tail of decay time ``tau`` the baseline trails the signal by about ``2**k / tau`` of its height, which makes the fast filter undershoot after a large pulse, so ``2**k`` should stay well below the decay time.
 
 A new ``fast_length`` takes effect at the next start of a run, because a change in mid-run would leave the moving sum wrong. The first 1,024 samples of a run settle the baseline. The discriminator reports nothing during that time, so test patterns and misaligned words seen during lane training never reach the trigger-out pin or the coincidence.
 

@@ -42,6 +42,7 @@ def discriminate(samples, settings):
     shift = settings.fast_length
     length = 1 << shift
     k = settings.bl_shift
+    rearm = settings.threshold >> 1
     v = [-x for x in samples] if settings.polarity else list(samples)
 
     trace = DiscriminatorTrace(v, [0] * count, [0] * count, [0] * count,
@@ -58,19 +59,20 @@ def discriminate(samples, settings):
         b = accumulator >> 16
         f = check_signed("fast filter", (moving >> shift) - b, 16)
         settle = n < SETTLE
-        above = not settle and f >= settings.threshold
-        update = settle or (not above and hold == 0)
+        above = not settle and (f >= settings.threshold or previous_above and f >= rearm)
+        cross = above and not previous_above
+        update = settle or (not cross and hold == 0)
 
         trace.moving_sum[n] = moving
         trace.baseline[n] = b
         trace.fast[n] = f
         trace.above[n] = above
-        trace.cross[n] = above and not previous_above
+        trace.cross[n] = cross
         trace.update[n] = update
 
         if update:
             accumulator += ((vn << 16) - accumulator) >> k
-        if above:
+        if cross:
             hold = settings.holdoff
         elif hold > 0:
             hold -= 1

@@ -2,6 +2,7 @@ import pytest
 
 from snowpack_model.discriminator import (DiscriminatorSettings, cfd_search, cfd_signal, discriminate,
                                           trigger_out)
+from snowpack_model.generator import PulseSource, generate
 
 
 def test_fast_filter_on_constant_input():
@@ -42,8 +43,64 @@ def test_above_cross_holdoff_and_update():
     trace = discriminate(samples, DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=3, threshold=100))
     assert [n for n in range(1040) if trace.above[n]] == [1030, 1031, 1032, 1033]
     assert trace.crosses() == [1030]
-    assert [n for n in range(1025, 1040) if not trace.update[n]] == list(range(1030, 1037))
-    assert trace.baseline[1030:1039] == [0] * 8 + [2]
+    assert [n for n in range(1025, 1040) if not trace.update[n]] == list(range(1030, 1034))
+    assert trace.baseline[1030:1040] == [0] * 7 + [2, 3, 5]
+
+
+def test_rearm_below_half_the_threshold():
+    samples = [0] * 1060
+    samples[1030:1041] = [100, 60, 50, 49, 100, 99, 50, 49, 60, 100, 0]
+    trace = discriminate(samples, DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=40, threshold=100))
+    assert trace.fast[1030:1041] == samples[1030:1041]
+    assert [n for n in range(1060) if trace.above[n]] == [1030, 1031, 1032, 1034, 1035, 1036, 1039]
+    assert trace.crosses() == [1030, 1034, 1039]
+
+
+@pytest.mark.parametrize("threshold, level", [(101, 50), (100, 50), (2, 1), (1, 0)])
+def test_rearm_level_is_half_the_threshold_rounded_down(threshold, level):
+    samples = [0] * 1030 + [threshold, level, level - 1, level, 0]
+    trace = discriminate(samples, DiscriminatorSettings(fast_length=0, bl_shift=15, holdoff=100,
+                                                        threshold=threshold))
+    assert trace.fast[1030:] == samples[1030:]
+    assert trace.above[1030:] == [True, True, False, False, False]
+
+
+@pytest.mark.parametrize("threshold", [0, -1, -40])
+def test_no_hysteresis_without_a_positive_threshold(threshold):
+    samples = [0] * 1024 + [(-1) ** n * (n % 50) for n in range(200)]
+    trace = discriminate(samples, DiscriminatorSettings(fast_length=0, bl_shift=15, holdoff=0, threshold=threshold))
+    assert trace.above[1024:] == [f >= threshold for f in trace.fast[1024:]]
+
+
+def test_baseline_holds_from_the_cross_only():
+    samples = [0] * 1100
+    samples[1030:] = [400] * 70
+    trace = discriminate(samples, DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=10, threshold=100))
+    assert trace.crosses() == [1030]
+    assert [n for n in range(1025, 1100) if not trace.update[n]] == list(range(1030, 1041))
+    assert trace.baseline[1041] == 0 and trace.baseline[1042] == 25
+    assert trace.above[1030:1047] == [True] * 17 and not any(trace.above[1080:])
+
+
+def test_one_cross_per_pulse_on_long_tails():
+    times = tuple(2000.5 + 2500 * k for k in range(40))
+    source = PulseSource(count=103_000, times=times, amplitude=((100.0, 3), (1000.0, 1)), rise=4.0,
+                         decay=4000.0, baseline=-500.0, noise=2.0, seed=8)
+    trace = discriminate(generate(source).samples,
+                         DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=20))
+    crosses = trace.crosses()
+    assert len(crosses) == len(times)
+    assert all(0 < cross - time < 12 for cross, time in zip(crosses, times))
+
+
+def test_a_pulse_on_the_tail_of_a_larger_one_is_found():
+    times = (2000.0, 2800.0, 8000.0, 8400.0)
+    source = PulseSource(count=12_000, times=times, amplitude=lambda rng, sizes=iter([1000.0, 100.0] * 2): next(sizes),
+                         rise=4.0, decay=4000.0, baseline=-500.0, noise=2.0, seed=4)
+    trace = discriminate(generate(source).samples,
+                         DiscriminatorSettings(fast_length=2, bl_shift=6, holdoff=64, threshold=20))
+    assert [cross - time < 12 for cross, time in zip(trace.crosses(), times)] == [True] * 4
+    assert len(trace.crosses()) == 4
 
 
 def test_threshold_is_inclusive():

@@ -131,11 +131,12 @@ def test_discriminator_matches_the_formulas_written_out():
         for n in range(len(v)):
             total = sum(v[m] for m in range(n - length + 1, n + 1) if m >= 0)
             fast = (total >> settings.fast_length) - (big >> 16)
-            above = n >= SETTLE and fast >= settings.threshold
-            assert (trace.fast[n], trace.above[n], trace.cross[n]) == (fast, above, above and not above_before)
-            if n < SETTLE or (not above and hold == 0):
+            above = n >= SETTLE and (fast >= settings.threshold or above_before and fast >= settings.threshold // 2)
+            cross = above and not above_before
+            assert (trace.fast[n], trace.above[n], trace.cross[n]) == (fast, above, cross)
+            if n < SETTLE or (not cross and hold == 0):
                 big = big + ((v[n] * 65536 - big) >> settings.bl_shift)
-            hold = settings.holdoff if above else max(hold - 1, 0)
+            hold = settings.holdoff if cross else max(hold - 1, 0)
             above_before = above
 
 

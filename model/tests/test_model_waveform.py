@@ -110,7 +110,8 @@ def test_record_fields_and_cfd():
     samples = [[0] * count for _ in range(16)]
     samples[3] = channel3
     waveform = WaveformSettings(record_length=8, pretrigger=2, cfd_delay=2, cfd_fraction=128)
-    run = run_waveform(samples, QUIET, waveform, CoincidenceSettings(coinc_mask=1 << 3, window=4), arm=1000)
+    held = DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=8, threshold=100)
+    run = run_waveform(samples, held, waveform, CoincidenceSettings(coinc_mask=1 << 3, window=4), arm=1000)
     event = run.events[0]
     record = event.records[0]
     assert event.timestamp == 500 and event.readout_set == 1 << 3

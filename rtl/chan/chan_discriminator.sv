@@ -111,6 +111,7 @@ module chan_discriminator (
   // scaled sum, comparison limit and baseline terms
   logic signed [15:0] mean4;
   logic signed [17:0] limit4;
+  logic signed [17:0] rearm4;
   logic signed [31:0] step4;
   logic               live4;
   logic               settle4;
@@ -123,6 +124,7 @@ module chan_discriminator (
     if (rst || !live3) begin
       mean4   <= '0;
       limit4  <= '0;
+      rearm4  <= '0;
       step4   <= '0;
       live4   <= 1'b0;
       count4  <= '0;
@@ -130,6 +132,7 @@ module chan_discriminator (
     end else begin
       mean4   <= 16'(sum3 >>> length_code);
       limit4  <= 18'(sum3 >>> length_code) - 18'(threshold);
+      rearm4  <= 18'(sum3 >>> length_code) - 18'(threshold >>> 1);
       step4   <= 32'(v3) <<< (5'd16 - 5'(bl_shift));
       live4   <= live3;
       if (live4 && settle4)
@@ -152,6 +155,9 @@ module chan_discriminator (
   logic signed [31:0] level_next;
   logic signed [15:0] level_int;
   logic               hit;
+  logic               keep;
+  logic               above_next;
+  logic               cross_next;
   logic               update;
   logic [11:0]        hold;
   logic               hold_zero;
@@ -166,7 +172,10 @@ module chan_discriminator (
   assign level_next    = partial_sum + partial_carry;
   assign level_int     = level[31:16];
   assign hit           = !settle4 && 18'(level_int) <= limit4;
-  assign update        = settle4 || (!hit && hold_zero);
+  assign keep          = !settle4 && 18'(level_int) <= rearm4;
+  assign above_next    = hit || (above5 && keep);
+  assign cross_next    = hit && !above5;
+  assign update        = settle4 || (!cross_next && hold_zero);
 
   always_ff @(posedge clk)
     if (rst || !live4) begin
@@ -179,7 +188,7 @@ module chan_discriminator (
     if (rst || !live4) begin
       hold      <= '0;
       hold_zero <= 1'b1;
-    end else if (hit) begin
+    end else if (cross_next) begin
       hold      <= holdoff;
       hold_zero <= holdoff == '0;
     end else if (!hold_zero) begin
@@ -197,8 +206,8 @@ module chan_discriminator (
       live       <= 1'b0;
       baseline   <= '0;
     end else begin
-      above5     <= hit;
-      crossing   <= hit && !above5;
+      above5     <= above_next;
+      crossing   <= cross_next;
       fast       <= mean4 - level_int;
       sample_out <= x4;
       live       <= 1'b1;

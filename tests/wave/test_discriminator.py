@@ -1,3 +1,4 @@
+import dataclasses
 import random
 
 import pytest
@@ -31,6 +32,15 @@ def synthetic_runs():
     # big pulses while the baseline settles, none may be reported
     samples = pulses(1600, [100, 400, 900, 1015, 1030], 3, amplitude=4000.0, baseline=0.0)
     runs.append((samples, DiscriminatorSettings(fast_length=0, bl_shift=4, holdoff=0, threshold=50)))
+    # long preamplifier tails with pile-up, where the re-arm level decides every cross
+    for index, decay in enumerate((4000.0, 40000.0)):
+        samples = pulses(12000, [], 21 + index, amplitude=((100.0, 3), (1000.0, 1)), rise=4.0, decay=decay,
+                         baseline=-500.0, noise=2.0, rate=0.0015)
+        runs.append((samples, DiscriminatorSettings(fast_length=2, bl_shift=6 + index, holdoff=64, threshold=20)))
+    # the re-arm band entered from above and from below
+    band = [101, 60, 50, 49, 101, 100, 50, 49, 60, 101, 0, 51, 101, 50, 50, 49, 0]
+    runs.append(([0] * 1030 + band * 4 + [0] * 40, DiscriminatorSettings(fast_length=0, bl_shift=15, holdoff=4,
+                                                                       threshold=101)))
     # ends of the code range and of every setting
     runs.append(([8191] * 1100 + [-8192] * 200 + [8191] * 200,
                  DiscriminatorSettings(polarity=1, fast_length=3, bl_shift=15, holdoff=4095, threshold=-32768)))
@@ -65,7 +75,8 @@ def all_runs():
 
 def test_vectors_cover_the_cases():
     runs = all_runs()
-    crosses = [discriminate(samples, settings).crosses() for samples, settings in runs]
+    traces = [discriminate(samples, settings) for samples, settings in runs]
+    crosses = [trace.crosses() for trace in traces]
     assert sum(1 for found in crosses if found) >= 12
     assert all(n >= SETTLE for found in crosses for n in found)
     early = runs[2][0]
@@ -73,6 +84,8 @@ def test_vectors_cover_the_cases():
     assert {s.fast_length for _, s in runs} == {0, 1, 2, 3}
     assert {s.polarity for _, s in runs} == {0, 1}
     assert min(s.bl_shift for _, s in runs) == 4 and max(s.bl_shift for _, s in runs) == 15
+    held = [sum(1 for n, a in enumerate(t.above) if a and t.fast[n] < s.threshold) for t, (_, s) in zip(traces, runs)]
+    assert all(held[3:6]) and len(crosses[3]) + len(crosses[4]) >= 20 and len(crosses[5]) == 16
 
 
 def test_discriminator_matches_the_model():
@@ -82,16 +95,34 @@ def test_discriminator_matches_the_model():
     assert "first cross after 6 cycles" in text
 
 
-@pytest.mark.parametrize("fault", ["threshold", "latency"])
+def without_rearm(path):
+    """expects the plain comparison f >= T at the first sample held above by the re-arm level"""
+    lines = path.read_text().splitlines()
+    threshold = int(lines[0].split()[-1])
+    for index, line in enumerate(lines[1:], 1):
+        x, f, b, a, c = line.split()
+        if a == "1" and int(f) < threshold:
+            lines[index] = f"{x} {f} {b} 0 {c}"
+            break
+    else:
+        raise AssertionError("no sample in the re-arm band")
+    path.write_text("\n".join(lines) + "\n")
+
+
+@pytest.mark.parametrize("fault", ["threshold", "latency", "rearm"])
 def test_discriminator_check_catches_a_fault(fault):
     binary = build_discriminator()
     runs = synthetic_runs()[:1]
     samples, settings = runs[0]
     plusargs = []
-    if fault == "threshold":
-        wrong = DiscriminatorSettings(polarity=settings.polarity, fast_length=settings.fast_length,
-                                      bl_shift=settings.bl_shift, holdoff=settings.holdoff,
-                                      threshold=settings.threshold + 1)
+    if fault == "rearm":
+        path = write_runs(workdir("discriminator_fault") / "rearm.txt", [synthetic_runs()[3]])
+        without_rearm(path)
+    elif fault == "threshold":
+        # the smallest threshold step that changes the model's output
+        above = discriminate(samples, settings).above
+        wrong = next(w for w in (dataclasses.replace(settings, threshold=settings.threshold + step)
+                                 for step in range(1, 20)) if discriminate(samples, w).above != above)
         path = workdir("discriminator_fault") / "threshold.txt"
         write_runs(path, [(samples, settings)])
         text = path.read_text().splitlines()
