@@ -4,18 +4,32 @@ import fcntl
 import os
 import pathlib
 import shutil
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 from simlib import ROOT, SimError, package_files, run, verilator_build
+from snowpack_model import DiscriminatorSettings, PulseSettings
 from snowpack_model.common import to_unsigned
 from snowpack_model.formats import ListModeEvent
 from snowpack_model.generator import PulseSource, generate
+from snowpack_model.pulse import energy_gain, pole_zero_coefficient
 from snowpack_model.pulse_vectors import channel_expectation, event_words, settings_lines
 
 WORK = ROOT / "build" / "test_pulse"
 HERE = pathlib.Path(__file__).resolve().parent
 CROSS_LATENCY = 6
 TAIL = 1000
+DECAY = 4000.0
+DISCRIMINATOR = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=200)
+
+
+def shaping(rise=100, flat=20, decay=DECAY, scale=10, **changes):
+    """settings for pulses of the given decay, about scale energy units per ADC unit"""
+    pole_zero = pole_zero_coefficient(decay)
+    shift, gain = energy_gain(rise, pole_zero, scale)
+    settings = PulseSettings(rise=rise, flat=flat, pole_zero=pole_zero, energy_shift=shift, gain=gain,
+                             peak=rise + flat * 7 // 10, pileup=rise + flat, pulse_threshold=100,
+                             bl_holdoff=2 * rise + flat + 32, bl_weight=64, cfd_delay=2, cfd_fraction=128)
+    return replace(settings, **changes)
 
 
 def pulse_sources():

@@ -1,21 +1,7 @@
 from dataclasses import replace
 
-from snowpack_model import DiscriminatorSettings, PulseSettings
-from snowpack_model.pulse import energy_gain, pole_zero_coefficient, pulse_channel
-from pulselib import ChannelRun, pulses, run_channel
-
-DECAY = 4000.0
-DISCRIMINATOR = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=200)
-
-
-def shaping(rise=100, flat=20, decay=DECAY, scale=10, **changes):
-    pole_zero = pole_zero_coefficient(decay)
-    shift, gain = energy_gain(rise, pole_zero, scale)
-    settings = PulseSettings(rise=rise, flat=flat, pole_zero=pole_zero, energy_shift=shift, gain=gain,
-                             peak=rise + flat * 7 // 10, pileup=rise + flat, pulse_threshold=100,
-                             bl_holdoff=2 * rise + flat + 32, bl_weight=64, cfd_delay=2, cfd_fraction=128)
-    return replace(settings, **changes)
-
+from snowpack_model.pulse import pulse_channel
+from pulselib import DISCRIMINATOR, ChannelRun, pulses, run_channel, shaping
 
 def spaced(start, gaps):
     times, t = [], start
