@@ -1,0 +1,23 @@
+FLASH_OUT := $(BUILD)/flash
+FLASH_ROUTED := $(BUILD)/flow
+FLASH_SEED ?= $(shell cat constraints/seed)
+FLASH_WAVEFORM ?= $(FLASH_ROUTED)/waveform/seed-$(FLASH_SEED)/snowpack.config
+FLASH_GOLDEN ?= $(FLASH_ROUTED)/golden/seed-$(FLASH_SEED)/snowpack.config
+
+# the pulse image is not built yet, so its slot holds the waveform image packed with boot address 0
+FLASH_PULSE ?= $(FLASH_WAVEFORM)
+
+FLASH_IMAGES = --waveform $(FLASH_WAVEFORM) --golden $(FLASH_GOLDEN) --pulse $(FLASH_PULSE)
+
+.PHONY: flash
+
+$(FLASH_OUT)/snowpack_flash.bin: $(FLASH_WAVEFORM) $(FLASH_GOLDEN) $(FLASH_PULSE) tools/flash_image.py
+	$(PYTHON) tools/flash_image.py assemble $(FLASH_IMAGES) --output $@
+
+flash: $(FLASH_OUT)/snowpack_flash.bin
+	$(PYTHON) tools/flash_image.py check $< $(FLASH_IMAGES) | tee $(FLASH_OUT)/check.txt; exit $${PIPESTATUS[0]}
+
+# nextpnr writes the textual configuration in the place and route run of each image
+$(FLASH_ROUTED)/%/snowpack.config:
+	@echo "$@ is missing: run make pnr VARIANT=$(firstword $(subst /, ,$*)) with nextpnr --textcfg" >&2
+	@exit 1
