@@ -204,9 +204,11 @@ The restorer follows the output ``y`` while no pulse is near, and sees ``y`` 16 
    Q[0]   = 0
    Q[n+1] = !bupd[n]  ? Q[n]
           : n < 4096  ? y[n-16] << 16
-          :             Q[n] + clamp(y[n-16] - (Q[n] >>> 16), -2**17, 2**17 - 1) * w
+          :             Q[n] + clamp(y[n-16] - (Q[n-1] >>> 16), -2**17, 2**17 - 1) * w
 
 The first 4,096 samples of a run load ``Q`` directly, so the restorer starts at the filter's constant output at once. ``clamp(...) * w`` takes one multiplier. The restorer's time constant is ``65536 / w`` samples, and the clamp limits how far a pulse that the slope filter misses can move it.
+
+The step is taken from ``Q[n-1]``, the state one sample older than the one it is added to, with ``Q[-1] = 0``. The step can then be registered ahead of the multiplier, so the one-sample loop holds only the multiplier and the 51-bit add. A step from ``Q[n]`` would put a subtraction, a clamp, the multiplier and the add in one sample, which reaches 70 MHz in the device against the 107 MHz that the processing clock needs with its margin. With the older state the loop follows ``z**2 - z + w/65536``, which is stable for every weight. The step response is monotone up to ``w = 16384`` and overshoots above it (by 25 % at ``w = 32768``). The change moves the energy resolution of the reference model figures by at most 0.03 energy units.
 
 Energy
 ~~~~~~

@@ -139,21 +139,25 @@ def check_width(name, values, bits):
 
 
 def restore(y, above, settings):
-    """base[n] is the restorer state seen at sample n, with 16 fractional bits"""
+    """base[n] is the restorer state seen at sample n, with 16 fractional bits; the step is taken from the state
+    one sample older, base[n-1]"""
     count = len(y)
     base = [0] * count
     state = 0
+    older = 0
     hold = 0
     weight = settings.bl_weight
     for n in range(count):
         base[n] = state
         delayed_y = y[n - LOOKAHEAD] if n >= LOOKAHEAD else 0
+        following = state
         if not above[n] and hold == 0:
             if n < PULSE_SETTLE:
-                state = delayed_y << 16
+                following = delayed_y << 16
             else:
-                step = clamp(delayed_y - (state >> 16), -STEP_LIMIT, STEP_LIMIT - 1)
-                state += multiply(step, weight)
+                step = clamp(delayed_y - (older >> 16), -STEP_LIMIT, STEP_LIMIT - 1)
+                following = state + multiply(step, weight)
+        older, state = state, following
         if above[n]:
             hold = settings.bl_holdoff
         elif hold > 0:

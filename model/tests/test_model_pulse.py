@@ -87,8 +87,17 @@ def test_restorer_settle_follow_and_clamp():
     settings = PulseSettings(bl_weight=32768, bl_holdoff=3)
     base = [q >> 16 for q in restore(y, [False] * len(y), settings)]
     assert base[16] == 0 and base[17] == 1000
-    assert base[4216:4225] == [1000, 1050, 1075, 1087, 1094, 1097, 1098, 1099, 1100]
+    assert base[4216:4226] == [1000, 1050, 1100, 1125, 1125, 1112, 1100, 1094, 1094, 1097]
     assert base[4316] == 1100 and base[4317] == 1100 + 65535
+
+
+def test_restorer_steps_from_the_state_one_sample_older():
+    y = [0] * 4200 + [4000] * 300
+    for weight, peak in ((16384, 4000), (32768, 5000), (65535, 8000)):
+        base = [q >> 16 for q in restore(y, [False] * len(y), PulseSettings(bl_weight=weight))]
+        assert base[4217:4219] == [(4000 * weight) >> 16, (8000 * weight) >> 16]
+        assert max(base) == peak
+    assert base[4216:4224] == [0, 3999, 7999, 8000, 4001, 1, 0, 3999]
 
 
 def test_restorer_holds_after_a_pulse():
