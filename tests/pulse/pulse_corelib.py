@@ -177,9 +177,10 @@ def script(scenario, folder):
         if item.reset_at >= 0:
             # the first accesses after the release: counts restart, settings are kept
             counts = [[0, 0, 0, 0] for _ in range(16)]
-            lines += [f"read {channel_address(3, 'events'):04x} 00000000",
-                      f"read {channel_address(3, 'shaping'):04x} "
-                      f"{setting_values(item.discriminator[3], item.settings[3])['shaping']:08x}"]
+            lines += [f"read {channel_address(3, 'shaping'):04x} "
+                      f"{setting_values(item.discriminator[3], item.settings[3])['shaping']:08x}",
+                      f"read_settling {channel_address(3, 'events'):04x} 00000000", "wait 50",
+                      f"read {channel_address(3, 'events'):04x} 00000000"]
             lines += ["idle 400000"]
             request = None
             continue

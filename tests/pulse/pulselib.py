@@ -186,7 +186,11 @@ def compare_run(item, log, status):
         kept = want[:start] + want[start + lost:] if lost >= 0 else want
         if lost <= 0:
             problems.append(f"{item.name}: the stall lost no event ({len(got)} of {len(want)}); it proves nothing")
-        status[3] += max(0, lost)
+        # events and piled-up events count what the queue kept, lost events count the rest
+        dropped = want[start:start + max(0, lost)]
+        status[1] -= len(dropped)
+        status[2] -= sum(1 for value in dropped if value >> 96 >> 19 & 1)
+        status[3] += len(dropped)
     if len(got) != len(kept):
         problems.append(f"{item.name}: {len(got)} events, the model gives {len(kept)}")
     for index, (a, b) in enumerate(zip(got, kept)):

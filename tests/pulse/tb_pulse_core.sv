@@ -189,6 +189,12 @@ module tb_pulse_core;
         if (failed || answer !== data)
           fault($sformatf("read of 0x%04x gave 0x%08x%s, expected 0x%08x", address, answer,
                           failed ? " with an error" : "", data));
+      end else if (command == "read_settling") begin
+        // a status read at the release may still meet the reset, but never a wrong value
+        void'($fscanf(script, "%h %h", address, data));
+        access(1'b0, address[15:0], 32'd0, answer, failed);
+        if (!failed && answer !== data)
+          fault($sformatf("read of 0x%04x gave 0x%08x, expected 0x%08x", address, answer, data));
       end else if (command == "read_error") begin
         void'($fscanf(script, "%h", address));
         access(1'b0, address[15:0], 32'd0, answer, failed);

@@ -163,8 +163,8 @@ def test_queue_under_backpressure():
     step_run = ChannelRun("steps", pulses(10500, steps, seed=52, rise=0.0, amplitude=300.0, noise=0.0), fast,
                           shaping(pileup=0, pulse_threshold=150), ready=(0, 16))
     random_ready = ChannelRun("random_ready", samples, DISCRIMINATOR, shaping(pileup=20), ready=(30, 0))
-    # ready held low over two bursts: the queue fills and every later event is lost whole
-    stalled = ChannelRun("stall", samples, DISCRIMINATOR, shaping(pileup=20), ready=(100, 0), stall=(6100, 1500))
+    # ready held low over four bursts: the queue fills and every later event is lost whole
+    stalled = ChannelRun("stall", samples, DISCRIMINATOR, shaping(pileup=20), ready=(100, 0), stall=(6100, 4000))
     logs = run_channel("queue", [busy, step_run, random_ready, stalled])
     assert len(busy.expected.events) == 40 and len(step_run.expected.events) == 16
     assert len(logs[3].events) < len(stalled.expected.events)
