@@ -332,20 +332,22 @@ A loss at any later step returns to step 1. When the clocks return, acquisition 
 Image select and flash
 ----------------------
 
-The configuration flash holds 16 MiB in slots of 2 MiB. An image of the LFE5U-85F packs to about 1.93 MB.
+The configuration flash holds 16 MiB. Each image has a slot of 2 MiB, and the fallback jump table sits in the last 256 bytes.
 
 .. table:: Flash layout
 
-   ============ ============ ===================================== =============================
-   Offset       Content      Boot address in the image             Protection while locked
-   ============ ============ ===================================== =============================
-   0x000000     waveform     0x400000                              program and erase refused
-   0x200000     golden       0x400000                              program and erase refused
-                waveform
-   0x400000     pulse        0x000000                              none
-   0xFFF000     jump table   to 0x200000                           program and erase refused
-   ============ ============ ===================================== =============================
+   ===================== ========================= ============ =============================
+   Range                 Content                   Boot address Protection while locked
+   ===================== ========================= ============ =============================
+   0x000000 to 0x1FFFFF  waveform image            0x400000     program and erase refused
+   0x200000 to 0x3FFFFF  golden waveform image     0x400000     program and erase refused
+   0x400000 to 0x5FFFFF  pulse image               0x000000     none
+   0x600000 to 0xFFEFFF  erased                                 none
+   0xFFF000 to 0xFFFFFF  jump table at 0xFFFF00    to 0x200000  program and erase refused
+   ===================== ========================= ============ =============================
 
-Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which differs from the waveform image only in the golden flag of the identifier. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain.
+Each slot starts with 256 bytes of 0xFF, and its bitstream follows at the slot offset plus 0x100. An uncompressed image of the LFE5U-85F is 1,927,725 bytes as written by ``ecppack``, which leaves 169,171 bytes of the slot unused. Every image is packed with multiboot enabled. An image holds only bits 23 to 16 of its boot address, so a slot must start on a 64 KiB boundary. The jump table is the 58-byte record that ``ecpmulti`` writes for a golden image: a write of zero to control register 0 and a jump that reads from 0x200000 with the read command 0x03. The rest of its 4 KiB sector is erased, and the protection covers the whole sector.
+
+Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which differs from the waveform image only in the golden flag of the identifier. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain (0 to the golden image, golden to pulse, pulse to 0). The result has the layout that ``ecpmulti`` gives with a golden image and differs from it only in the boot address of the waveform image.
 
 While locked, the flash window refuses every program and erase that overlaps the two waveform images or the jump-table sector, and every program, erase or 4-byte address command other than page program and the 4 KiB, 32 KiB and 64 KiB erases. The pulse slot can be rewritten without unlocking.
