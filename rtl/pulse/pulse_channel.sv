@@ -1,0 +1,190 @@
+module pulse_channel #(
+  parameter logic [3:0] CHANNEL = 4'd0
+) (
+  input  logic               proc_clk,
+  input  logic               proc_rst,
+  input  logic               run,
+  input  logic signed [13:0] sample,
+  input  logic [47:0]        timestamp,
+  input  logic               armed,
+
+  input  logic               polarity,
+  input  logic [1:0]         fast_length,
+  input  logic [3:0]         bl_shift,
+  input  logic [11:0]        holdoff,
+  input  logic signed [15:0] threshold,
+
+  input  logic [10:0]        rise,
+  input  logic [10:0]        flat,
+  input  logic [23:0]        pole_zero,
+  input  logic [4:0]         energy_shift,
+  input  logic [16:0]        gain,
+  input  logic [10:0]        peak,
+  input  logic [10:0]        pileup,
+  input  logic signed [15:0] pulse_threshold,
+  input  logic [11:0]        bl_holdoff,
+  input  logic [15:0]        bl_weight,
+  input  logic [3:0]         cfd_delay,
+  input  logic [7:0]         cfd_fraction,
+  input  logic               hist_pileup,
+
+  output logic               crossing,
+  output logic               above,
+
+  output logic               event_valid,
+  output logic [127:0]       event_data,
+  input  logic               event_ready,
+
+  output logic               hist_valid,
+  output logic [10:0]        hist_bin,
+
+  input  logic [1:0]         status_select,
+  output logic [31:0]        status_data
+);
+
+  // discriminator, for the trigger-out pin
+  /* verilator lint_off PINCONNECTEMPTY */
+  chan_discriminator discriminator (
+    .clk         (proc_clk),
+    .rst         (proc_rst),
+    .run         (run),
+    .sample      (sample),
+    .polarity    (polarity),
+    .fast_length (fast_length),
+    .bl_shift    (bl_shift),
+    .holdoff     (holdoff),
+    .threshold   (threshold),
+    .crossing    (crossing),
+    .above       (above),
+    .fast        (),
+    .sample_out  (),
+    .live        (),
+    .baseline    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // slope filter, trapezoid and gain
+  logic               live5;
+  logic signed [15:0] slope5;
+  logic               live6;
+  logic               pabove6;
+  logic               pcross6;
+  logic               early6;
+  logic signed [34:0] y21;
+  logic               clip21;
+  logic               rail21;
+
+  pulse_shaper shaper (
+    .clk             (proc_clk),
+    .rst             (proc_rst),
+    .run             (run),
+    .sample          (sample),
+    .polarity        (polarity),
+    .fast_length     (fast_length),
+    .rise            (rise),
+    .flat            (flat),
+    .pole_zero       (pole_zero),
+    .energy_shift    (energy_shift),
+    .gain            (gain),
+    .pulse_threshold (pulse_threshold),
+    .live5           (live5),
+    .slope5          (slope5),
+    .live6           (live6),
+    .pabove6         (pabove6),
+    .pcross6         (pcross6),
+    .early6          (early6),
+    .y21             (y21),
+    .clip21          (clip21),
+    .rail21          (rail21)
+  );
+
+  // baseline restorer and energy
+  logic [15:0] energy23;
+  logic        saturated23;
+
+  pulse_restorer restorer (
+    .clk         (proc_clk),
+    .rst         (proc_rst),
+    .bl_holdoff  (bl_holdoff),
+    .bl_weight   (bl_weight),
+    .live6       (live6),
+    .pabove6     (pabove6),
+    .early6      (early6),
+    .y21         (y21),
+    .clip21      (clip21),
+    .rail21      (rail21),
+    .energy23    (energy23),
+    .saturated23 (saturated23)
+  );
+
+  // constant-fraction timing
+  logic               found27;
+  logic [3:0]         offset27;
+  logic signed [16:0] before27;
+  logic signed [16:0] after27;
+
+  pulse_timing timing (
+    .clk          (proc_clk),
+    .rst          (proc_rst),
+    .cfd_delay    (cfd_delay),
+    .cfd_fraction (cfd_fraction),
+    .live5        (live5),
+    .slope5       (slope5),
+    .found27      (found27),
+    .offset27     (offset27),
+    .before27     (before27),
+    .after27      (after27)
+  );
+
+  // pile-up, event queue and histogram updates
+  logic completed;
+  logic completed_piled;
+  logic lost;
+
+  pulse_events #(.CHANNEL(CHANNEL)) events (
+    .clk             (proc_clk),
+    .rst             (proc_rst),
+    .peak            (peak),
+    .pileup          (pileup),
+    .hist_pileup     (hist_pileup),
+    .armed           (armed),
+    .timestamp       (timestamp),
+    .live6           (live6),
+    .pcross6         (pcross6),
+    .early6          (early6),
+    .energy23        (energy23),
+    .saturated23     (saturated23),
+    .found27         (found27),
+    .offset27        (offset27),
+    .before27        (before27),
+    .after27         (after27),
+    .event_valid     (event_valid),
+    .event_data      (event_data),
+    .event_ready     (event_ready),
+    .hist_valid      (hist_valid),
+    .hist_bin        (hist_bin),
+    .completed       (completed),
+    .completed_piled (completed_piled),
+    .lost            (lost)
+  );
+
+  // status
+  logic [31:0] counts [4];
+  logic [3:0]  increments;
+
+  assign increments = {lost, completed_piled, completed, pcross6};
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      for (int i = 0; i < 4; i++)
+        counts[i] <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++)
+        if (increments[i] && counts[i] != '1)
+          counts[i] <= counts[i] + 1'b1;
+    end
+
+  always_ff @(posedge proc_clk)
+    status_data <= counts[status_select];
+
+endmodule

@@ -1,0 +1,111 @@
+module pulse_restorer (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic [11:0]        bl_holdoff,
+  input  logic [15:0]        bl_weight,
+
+  input  logic               live6,
+  input  logic               pabove6,
+  input  logic               early6,
+  input  logic signed [34:0] y21,
+  input  logic               clip21,
+  input  logic               rail21,
+
+  output logic [15:0]        energy23,
+  output logic               saturated23
+);
+
+  // hold-off after the last pabove
+  logic [11:0] hold;
+  logic        hold_zero;
+  logic        update;
+
+  assign update = !pabove6 && hold_zero;
+
+  always_ff @(posedge clk)
+    if (rst || !live6) begin
+      hold      <= '0;
+      hold_zero <= 1'b1;
+    end else if (pabove6) begin
+      hold      <= bl_holdoff;
+      hold_zero <= bl_holdoff == '0;
+    end else if (!hold_zero) begin
+      hold      <= hold - 1'b1;
+      hold_zero <= hold == 12'd1;
+    end
+
+  // restorer loop
+  //
+  // The step is registered, so the state that the multiplier sees is one
+  // sample older than the one it is added to. This keeps the multiplier and
+  // the 51-bit add alone in the one-sample loop.
+  logic signed [50:0] level;
+  logic signed [34:0] level_int;
+  logic signed [34:0] y22;
+  logic signed [35:0] difference;
+  logic signed [17:0] step;
+  logic signed [34:0] product;
+
+  assign level_int  = 35'(level >>> 16);
+  assign difference = 36'(y21) - 36'(level_int);
+  assign product    = step * $signed({1'b0, bl_weight});
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      y22  <= '0;
+      step <= '0;
+    end else begin
+      y22  <= y21;
+      if (difference > 36'sd131071)
+        step <= 18'sd131071;
+      else if (difference < -36'sd131072)
+        step <= -18'sd131072;
+      else
+        step <= 18'(difference);
+    end
+
+  always_ff @(posedge clk)
+    if (rst || !live6)
+      level <= '0;
+    else if (update)
+      level <= early6 ? 51'(y22) <<< 16 : level + 51'(product);
+
+  // state beside y of the same sample, fifteen cycles later
+  logic [3:0]         slot;
+  logic signed [34:0] history [16];
+  logic signed [34:0] level21;
+
+  always_ff @(posedge clk)
+    if (rst)
+      slot <= '0;
+    else
+      slot <= slot + 1'b1;
+
+  always_ff @(posedge clk)
+    history[slot] <= level_int;
+
+  always_ff @(posedge clk)
+    level21 <= history[slot + 4'd2];
+
+  // energy and saturation
+  logic signed [35:0] height22;
+  logic               clip22;
+  logic               rail22;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      height22    <= '0;
+      clip22      <= 1'b0;
+      rail22      <= 1'b0;
+      energy23    <= '0;
+      saturated23 <= 1'b0;
+    end else begin
+      height22    <= 36'(y21) - 36'(level21);
+      clip22      <= clip21;
+      rail22      <= rail21;
+      energy23    <= height22 < 0 ? 16'd0 : height22 > 36'sd65535 ? 16'hffff : height22[15:0];
+      saturated23 <= height22 > 36'sd65535 || clip22 || rail22;
+    end
+
+endmodule
