@@ -1,0 +1,382 @@
+module pulse_listmode (
+  input  logic               proc_clk,
+  input  logic               proc_rst,
+  input  logic [15:0]        enable,
+  input  logic               merge_clear,
+  input  logic [15:0]        event_valid,
+  input  logic [15:0][127:0] event_data,
+  output logic [15:0]        event_ready,
+  output logic [31:0]        merged,
+  output logic [31:0]        merge_lost,
+
+  output logic [15:0]        dump_start,
+  output logic               dump_allow,
+  input  logic               dump_result_valid,
+  input  logic [31:0]        dump_result_data,
+
+  input  logic               sys_clk,
+  input  logic               sys_rst,
+  input  logic               peer_down,
+  input  logic               abort,
+  input  logic               clear,
+  input  logic [15:0]        dump_request,
+  output logic [15:0]        dump_finished,
+
+  output logic               prod_req,
+  output logic [23:0]        prod_req_words,
+  input  logic               prod_grant,
+  input  logic               prod_refuse,
+  output logic               prod_valid,
+  output logic [31:0]        prod_data,
+  input  logic               prod_ready,
+  output logic               prod_abort,
+
+  output logic [31:0]        written,
+  output logic [31:0]        refused,
+  output logic [31:0]        aborted,
+  output logic [31:0]        dumps,
+  output logic [31:0]        dumps_refused
+);
+
+  localparam logic [23:0] DUMP_WORDS = 24'd2050;
+
+  // merge, round robin from the channel after the last one taken
+  logic [15:0]  grant;
+  logic [15:0]  request;
+  logic [15:0]  after;
+  logic [15:0]  upper;
+  logic [15:0]  next_grant;
+  logic [15:0]  last;
+  logic         take;
+  logic [127:0] taken;
+  logic         fifo_full;
+
+  // A grant is formed from the valids of the cycle before. A valid stays up
+  // until its ready, so a granted channel still offers its event, and the
+  // channel granted in the cycle before is left out because its valid may
+  // belong to the event just taken.
+  assign request = event_valid & enable & ~grant;
+  assign after   = ~((last << 1) - 16'd1);
+  assign upper   = request & after;
+
+  always_comb
+    if (upper != '0) next_grant = upper & (~upper + 1'b1);
+    else             next_grant = request & (~request + 1'b1);
+
+  assign event_ready = grant | ~enable;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      grant <= '0;
+      last  <= 16'h8000;
+      take  <= 1'b0;
+    end else begin
+      grant <= next_grant;
+      take  <= (grant & event_valid) != '0;
+      if (next_grant != '0)
+        last <= next_grant;
+    end
+
+  always_ff @(posedge proc_clk) begin
+    logic [127:0] selected;
+    selected = '0;
+    for (int c = 0; c < 16; c++)
+      selected = selected | (event_data[c] & {128{grant[c]}});
+    taken <= selected;
+  end
+
+  // merge counts
+  logic clear_seen;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      merged     <= '0;
+      merge_lost <= '0;
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= merge_clear;
+      if (merge_clear != clear_seen) begin
+        merged     <= '0;
+        merge_lost <= '0;
+      end else if (take && !fifo_full && merged != '1) begin
+        merged <= merged + 1'b1;
+      end else if (take && fifo_full && merge_lost != '1) begin
+        merge_lost <= merge_lost + 1'b1;
+      end
+    end
+
+  // events cross to sys_clk in block RAM, 1,024 deep
+  logic         event_empty;
+  logic         event_pop;
+  logic [127:0] event_head;
+
+  async_fifo_ebr #(.W(128), .DEPTH_LOG2(10)) events (
+    .wr_clk   (proc_clk),
+    .wr_rst   (proc_rst),
+    .wr_en    (take),
+    .wr_data  (taken),
+    .wr_full  (fifo_full),
+    .wr_level (),
+    .rd_clk   (sys_clk),
+    .rd_rst   (sys_rst),
+    .rd_en    (event_pop),
+    .rd_data  (event_head),
+    .rd_empty (event_empty),
+    .rd_level ()
+  );
+
+  // dump start, from sys_clk to the reader in proc_clk
+  logic       start_valid;
+  logic       start_ready;
+  logic [3:0] start_channel;
+  logic       started;
+  logic [3:0] started_channel;
+
+  toggle_xfer #(.W(4)) start_transfer (
+    .src_clk   (sys_clk),
+    .src_rst   (sys_rst),
+    .src_valid (start_valid),
+    .src_data  (start_channel),
+    .src_ready (start_ready),
+    .dst_clk   (proc_clk),
+    .dst_rst   (proc_rst),
+    .dst_valid (started),
+    .dst_data  (started_channel)
+  );
+
+  // The histogram reads its bins in order while dump_allow is set. Up to about
+  // eight reads are still on their way when it falls, so it falls at 12 words
+  // in a crossing of 32.
+  logic [5:0] dump_level;
+  logic       dump_push_full;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      dump_start <= '0;
+      dump_allow <= 1'b0;
+    end else begin
+      dump_start <= started ? 16'd1 << started_channel : '0;
+      dump_allow <= dump_level < 6'd12;
+    end
+
+  logic        bin_empty;
+  logic        bin_pop;
+  logic [31:0] bin_word;
+
+  async_fifo #(.W(32), .DEPTH_LOG2(5)) dump_words (
+    .wr_clk   (proc_clk),
+    .wr_rst   (proc_rst),
+    .wr_en    (dump_result_valid),
+    .wr_data  (dump_result_data),
+    .wr_full  (dump_push_full),
+    .wr_level (dump_level),
+    .rd_clk   (sys_clk),
+    .rd_rst   (sys_rst),
+    .rd_en    (bin_pop),
+    .rd_data  (bin_word),
+    .rd_empty (bin_empty),
+    .rd_level ()
+  );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge proc_clk)
+    if (!proc_rst && dump_result_valid && dump_push_full)
+      $error("pulse_listmode: dump word lost");
+`endif
+
+  // producer
+  typedef enum logic [2:0] {IDLE, EVENT_REQUEST, EVENT_WORDS, DUMP_REQUEST, DUMP_HEADER, DUMP_BINS,
+                            DUMP_DRAIN} state_t;
+
+  state_t       state;
+  logic [127:0] event_word;
+  logic [1:0]   word_index;
+  logic [10:0]  bins_left;
+  logic [3:0]   dump_channel;
+  logic [3:0]   lowest;
+  logic         stop;
+  logic         abort_pending;
+  logic         finished_event;
+  logic         finished_dump;
+  logic         refusal_event;
+  logic         refusal_dump;
+  logic         transfer;
+  logic         dump_start_now;
+
+  always_comb begin
+    lowest = '0;
+    for (int c = 15; c >= 0; c--)
+      if (dump_request[c])
+        lowest = 4'(c);
+  end
+
+  assign stop      = abort || peer_down;
+  assign dump_start_now = state == IDLE && !stop && dump_request != '0 && start_ready;
+  assign event_pop      = state == IDLE && !stop && !dump_start_now && !event_empty;
+  assign transfer  = prod_valid && prod_ready;
+  assign bin_pop   = !bin_empty && (state == DUMP_DRAIN || (state == DUMP_BINS && prod_ready));
+
+  always_comb begin
+    prod_valid = 1'b0;
+    prod_data  = '0;
+    case (state)
+      EVENT_WORDS: begin
+        prod_valid = 1'b1;
+        case (word_index)
+          2'd0:    prod_data = event_word[127:96];
+          2'd1:    prod_data = event_word[95:64];
+          2'd2:    prod_data = event_word[63:32];
+          default: prod_data = event_word[31:0];
+        endcase
+      end
+      DUMP_HEADER: begin
+        prod_valid = 1'b1;
+        prod_data  = word_index[0] ? {dump_channel, 28'd0} : {8'h21, DUMP_WORDS};
+      end
+      DUMP_BINS: begin
+        prod_valid = !bin_empty;
+        prod_data  = bin_word;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      state          <= IDLE;
+      event_word     <= '0;
+      word_index     <= '0;
+      bins_left      <= '0;
+      dump_channel   <= '0;
+      abort_pending  <= 1'b0;
+      prod_req       <= 1'b0;
+      prod_req_words <= '0;
+      prod_abort     <= 1'b0;
+      start_valid    <= 1'b0;
+      start_channel  <= '0;
+      dump_finished  <= '0;
+    end else begin
+      prod_abort    <= 1'b0;
+      start_valid   <= 1'b0;
+      dump_finished <= '0;
+      if (transfer)
+        word_index <= word_index + 1'b1;
+      if (bin_pop)
+        bins_left <= bins_left - 1'b1;
+
+      case (state)
+        IDLE: begin
+          abort_pending <= 1'b0;
+          word_index    <= '0;
+          if (dump_start_now) begin
+            dump_channel   <= lowest;
+            prod_req       <= 1'b1;
+            prod_req_words <= DUMP_WORDS;
+            state          <= DUMP_REQUEST;
+          end else if (event_pop) begin
+            event_word     <= event_head;
+            prod_req       <= 1'b1;
+            prod_req_words <= 24'd4;
+            state          <= EVENT_REQUEST;
+          end
+        end
+
+        EVENT_REQUEST, DUMP_REQUEST: begin
+          if (stop)
+            abort_pending <= 1'b1;
+          if (prod_grant) begin
+            prod_req <= 1'b0;
+            if (stop || abort_pending) begin
+              prod_abort <= 1'b1;
+              state      <= IDLE;
+              if (state == DUMP_REQUEST)
+                dump_finished[dump_channel] <= 1'b1;
+            end else if (state == EVENT_REQUEST) begin
+              state <= EVENT_WORDS;
+            end else begin
+              start_valid   <= 1'b1;
+              start_channel <= dump_channel;
+              bins_left     <= 11'd2047;
+              state         <= DUMP_HEADER;
+            end
+          end else if (prod_refuse) begin
+            prod_req <= 1'b0;
+            state    <= IDLE;
+            if (state == DUMP_REQUEST)
+              dump_finished[dump_channel] <= 1'b1;
+          end
+        end
+
+        EVENT_WORDS:
+          if (transfer && word_index == 2'd3) begin
+            state <= IDLE;
+          end else if (stop) begin
+            prod_abort <= 1'b1;
+            state      <= IDLE;
+          end
+
+        DUMP_HEADER:
+          if (stop) begin
+            prod_abort <= 1'b1;
+            state      <= DUMP_DRAIN;
+          end else if (transfer && word_index[0]) begin
+            state <= DUMP_BINS;
+          end
+
+        DUMP_BINS:
+          if (transfer && bins_left == '0) begin
+            dump_finished[dump_channel] <= 1'b1;
+            state                       <= IDLE;
+          end else if (stop) begin
+            prod_abort <= 1'b1;
+            state      <= DUMP_DRAIN;
+          end
+
+        // The reader in proc_clk sends every bin of a started dump. After an
+        // abort the rest is read and thrown away, unless the processing reset
+        // has emptied the crossing and stopped the reader.
+        DUMP_DRAIN: begin
+          if (peer_down || (bin_pop && bins_left == '0)) begin
+            dump_finished[dump_channel] <= 1'b1;
+            state                       <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+  // producer counts
+  logic count_clear_seen;
+
+  assign finished_event = state == EVENT_WORDS && transfer && word_index == 2'd3;
+  assign finished_dump  = state == DUMP_BINS && transfer && bins_left == '0;
+  assign refusal_event  = state == EVENT_REQUEST && !prod_grant && prod_refuse;
+  assign refusal_dump   = state == DUMP_REQUEST && !prod_grant && prod_refuse;
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      written          <= '0;
+      refused          <= '0;
+      aborted          <= '0;
+      dumps            <= '0;
+      dumps_refused    <= '0;
+      count_clear_seen <= 1'b0;
+    end else begin
+      count_clear_seen <= clear;
+      if (clear != count_clear_seen) begin
+        written       <= '0;
+        refused       <= '0;
+        aborted       <= '0;
+        dumps         <= '0;
+        dumps_refused <= '0;
+      end else begin
+        if (finished_event && written != '1)     written       <= written + 1'b1;
+        if (refusal_event && refused != '1)      refused       <= refused + 1'b1;
+        if (prod_abort && aborted != '1)         aborted       <= aborted + 1'b1;
+        if (finished_dump && dumps != '1)        dumps         <= dumps + 1'b1;
+        if (refusal_dump && dumps_refused != '1) dumps_refused <= dumps_refused + 1'b1;
+      end
+    end
+
+endmodule
