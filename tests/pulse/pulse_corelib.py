@@ -1,8 +1,7 @@
 """Scenarios for pulse_core through its ports, with the model's events and histograms."""
 import os
 import shutil
-from collections import Counter
-from dataclasses import dataclass, field, replace
+from dataclasses import dataclass, field
 
 import yaml
 
@@ -12,7 +11,7 @@ from snowpack_model.discriminator import trigger_out
 from snowpack_model.formats import HISTOGRAM_BINS, ListModeEvent, decode_histogram
 from snowpack_model.pulse import run_pulse
 from snowpack_model.testbench import Expected, lane_masks, write_vectors
-from pulselib import HERE, build_lock, pulse_sources, workdir
+from pulselib import HERE, RTL, build_lock, pulse_sources, workdir
 
 GLOBAL = 0x4000
 WINDOW = 0x4800
@@ -44,7 +43,7 @@ def channel_address(channel, name):
 
 
 def build_core():
-    folder = ROOT / "rtl" / "pulse"
+    folder = RTL / "pulse"
     if not (folder / "pulse_core.sv").exists():
         raise SimError(f"missing source {folder / 'pulse_core.sv'}")
     sources = pulse_sources() + [ROOT / "tests" / "wave" / "producer_sink.sv", HERE / "tb_pulse_core.sv"]
@@ -197,7 +196,8 @@ def script(scenario, folder):
             for name, value in zip(("pulses", "events", "piled_up", "queue_lost"), counts[c]):
                 lines.append(f"read {channel_address(c, name):04x} {value:08x}")
     if scenario.dump_after:
-        lines += ["mark dump", f"write {global_address('histogram_dump'):04x} 0000ffff", "idle 400000"]
+        lines += ["mark dump", f"write {global_address('histogram_dump'):04x} 0000ffff",
+                  f"poll {global_address('histogram_status'):04x} ffff0000 00000000 20000", "idle 400000"]
     for channel in scenario.window_channels:
         lines += [f"write {global_address('window'):04x} {channel:08x}", f"mark window{channel}",
                   f"read_log {WINDOW:04x} {HISTOGRAM_BINS}"]

@@ -6,7 +6,7 @@ import pathlib
 import shutil
 from dataclasses import dataclass, field, replace
 
-from simlib import ROOT, SimError, package_files, run, verilator_build
+from simlib import ROOT, SimError, run, verilator_build
 from snowpack_model import DiscriminatorSettings, PulseSettings
 from snowpack_model.common import to_unsigned
 from snowpack_model.formats import ListModeEvent
@@ -32,15 +32,18 @@ def shaping(rise=100, flat=20, decay=DECAY, scale=10, **changes):
     return replace(settings, **changes)
 
 
+# another copy of rtl/, such as a checkout of one commit, can stand in for the tree
+RTL = pathlib.Path(os.environ.get("PULSE_RTL", ROOT / "rtl"))
+
+
 def pulse_sources():
-    """the pulse image and what it may use; a missing channel or core is a build failure"""
-    folder = ROOT / "rtl" / "pulse"
+    """the pulse image and what it may use; a missing channel is a build failure"""
+    folder = RTL / "pulse"
     files = sorted(folder.glob("*.sv"))
-    for name in ("pulse_channel.sv",):
-        if folder / name not in files:
-            raise SimError(f"missing source {folder / name}")
-    return (package_files() + sorted((ROOT / "rtl" / "common").glob("*.sv"))
-            + [ROOT / "rtl" / "chan" / "chan_discriminator.sv"] + files)
+    if folder / "pulse_channel.sv" not in files:
+        raise SimError(f"missing source {folder / 'pulse_channel.sv'}")
+    return ([RTL / "gen" / "regmap_pkg.sv"] + sorted((RTL / "common").glob("*.sv"))
+            + [RTL / "chan" / "chan_discriminator.sv"] + files)
 
 
 @contextlib.contextmanager
@@ -160,6 +163,15 @@ def event_difference(got, want):
     return "; ".join(fields)
 
 
+def first_index(got, want):
+    """index of the first entry that differs, or of the first that one list lacks"""
+    return next((i for i, (a, b) in enumerate(zip(got, want)) if a != b), min(len(got), len(want)))
+
+
+def entry(values, index):
+    return values[index] if index < len(values) else "none"
+
+
 def above_changes(above):
     changes, last = [], False
     for n, flag in enumerate(above):
@@ -196,8 +208,13 @@ def compare_run(item, log, status):
     for index, (a, b) in enumerate(zip(got, kept)):
         if a != b:
             position = want.index(b)
-            problems.append(f"{item.name}: event {index} of the pulse at sample {expected.crosses[position]} "
-                            f"(complete at {expected.done[position]}) differs: {event_difference(a, b)}")
+            if a in want[position:]:
+                later = want.index(a, position)
+                problems.append(f"{item.name}: events {index} to {index + later - position - 1} of the pulses at "
+                                f"samples {expected.crosses[position]} to {expected.crosses[later - 1]} are missing")
+            else:
+                problems.append(f"{item.name}: event {index} of the pulse at sample {expected.crosses[position]} "
+                                f"(complete at {expected.done[position]}) differs: {event_difference(a, b)}")
             break
     for (cycle, value) in log.events:
         if value in want:
@@ -208,25 +225,19 @@ def compare_run(item, log, status):
                 break
     bins = [b for cycle, b in log.hist]
     if bins != expected.bins:
-        index = next((i for i, (a, b) in enumerate(zip(bins, expected.bins)) if a != b), min(len(bins), len(expected.bins)))
-        problems.append(f"{item.name}: histogram update {index} of {len(bins)}: "
-                        f"{bins[index] if index < len(bins) else 'none'}, model "
-                        f"{expected.bins[index] if index < len(expected.bins) else 'none'} "
-                        f"of {len(expected.bins)} updates")
+        index = first_index(bins, expected.bins)
+        problems.append(f"{item.name}: histogram update {index} of {len(bins)}: {entry(bins, index)}, model "
+                        f"{entry(expected.bins, index)} of {len(expected.bins)} updates")
     want_cross = [n + CROSS_LATENCY for n in expected.cross]
     if log.cross != want_cross:
-        index = next((i for i, (a, b) in enumerate(zip(log.cross, want_cross)) if a != b),
-                     min(len(log.cross), len(want_cross)))
-        problems.append(f"{item.name}: crossing {index} at cycle "
-                        f"{log.cross[index] if index < len(log.cross) else 'none'}, model "
-                        f"{want_cross[index] if index < len(want_cross) else 'none'}")
+        index = first_index(log.cross, want_cross)
+        problems.append(f"{item.name}: crossing {index} at cycle {entry(log.cross, index)}, model "
+                        f"{entry(want_cross, index)}")
     changes = above_changes(expected.above)
     seen = [change for change in log.above if change[0] < expected.count + CROSS_LATENCY]
     if seen != changes:
-        index = next((i for i, (a, b) in enumerate(zip(seen, changes)) if a != b), min(len(seen), len(changes)))
-        problems.append(f"{item.name}: above change {index}: "
-                        f"{seen[index] if index < len(seen) else 'none'}, model "
-                        f"{changes[index] if index < len(changes) else 'none'}")
+        index = first_index(seen, changes)
+        problems.append(f"{item.name}: above change {index}: {entry(seen, index)}, model {entry(changes, index)}")
     for select, name in enumerate(("pulses", "events", "piled-up events", "lost events")):
         if log.status.get(select) != status[select]:
             problems.append(f"{item.name}: status {select} ({name}) {log.status.get(select)}, model {status[select]}")

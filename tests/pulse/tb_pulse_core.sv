@@ -159,6 +159,7 @@ module tb_pulse_core;
     string script_path, log_path, command, text;
     int script;
     int value, count, arm, start;
+    logic [31:0] mask;
     logic [47:0] base;
     logic [31:0] address, data, answer;
     logic failed;
@@ -214,6 +215,15 @@ module tb_pulse_core;
         access(1'b1, address[15:0], data, answer, failed);
         if (failed) fault($sformatf("write of 0x%04x failed", address));
         $fdisplay(sink.log_file, "written %04x %08x %0d %0d", address[15:0], data, start, play_index);
+      end else if (command == "poll") begin
+        // read until the masked value shows up
+        void'($fscanf(script, "%h %h %h %d", address, mask, data, count));
+        for (start = 0; start < count; start++) begin
+          access(1'b0, address[15:0], 32'd0, answer, failed);
+          if (!failed && (answer & mask) == data) break;
+          repeat (20) @(posedge sys_clk);
+        end
+        if (start == count) fault($sformatf("0x%04x never read 0x%08x under mask 0x%08x", address, data, mask));
       end else if (command == "wait") begin
         void'($fscanf(script, "%d", value));
         repeat (value) @(posedge sys_clk);

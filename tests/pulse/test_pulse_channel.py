@@ -3,6 +3,7 @@ from dataclasses import replace
 from snowpack_model.pulse import pulse_channel
 from pulselib import DISCRIMINATOR, ChannelRun, pulses, run_channel, shaping
 
+
 def spaced(start, gaps):
     times, t = [], start
     for gap in gaps:
@@ -47,7 +48,7 @@ def clipped_pulse(count, start, amplitude, polarity=0, baseline=-500.0):
 
 
 def rail_boundary(samples, discriminator, settings):
-    """peak delays that put the pulse's last rail sample at the first sample of the window, and one past it"""
+    """the peak delay that puts the first pulse's last rail sample at the first sample of its window"""
     rails = [n for n, x in enumerate(samples) if x in (-8192, 8191)]
     pulses_found = pulse_channel(samples, discriminator, settings)[0]
     cross = pulses_found[0].cross
@@ -70,7 +71,7 @@ def test_full_scale_and_clipped_pulses():
     samples = clipped_pulse(count, 6000, 9000.0, polarity=1, baseline=400.0)
     bottom = ChannelRun("rail_bottom", samples, negative, shaping(scale=1))
 
-    # full-scale pulses that stay inside the range, energy above 65,535, and the clamp of t alone
+    # pulses inside the code range whose energy passes 65,535, and the clamp of t alone
     samples = pulses(count, [5000, 8000, 11000], seed=12, amplitude=4000.0, baseline=-450.0, noise=0.5)
     high = ChannelRun("energy_limit", samples, DISCRIMINATOR, shaping(scale=20))
     clamp = ChannelRun("top_clamp", samples, DISCRIMINATOR, shaping(energy_shift=0, gain=0))
@@ -112,10 +113,12 @@ def test_settings_at_their_limits():
     }
     for name, changes in variants.items():
         runs.append(ChannelRun(name, samples, DISCRIMINATOR, replace(base, **changes), arm=3000))
-    # noise crosses a negative threshold everywhere but on the flat tail
+    # noise crosses a negative threshold everywhere but on the flat tail, and a reset follows
     runs[-1].samples = samples[:-1500] + [-500] * 1500
+    runs[-1].reset = True
     for length in (0, 1, 3):
-        discriminator = replace(DISCRIMINATOR, fast_length=length, bl_shift=4 + 3 * length, holdoff=4095 * (length == 3))
+        discriminator = replace(DISCRIMINATOR, fast_length=length, bl_shift=4 + 3 * length,
+                                holdoff=4095 * (length == 3))
         runs.append(ChannelRun(f"fast_length{length}", samples, discriminator,
                                replace(base, pulse_threshold=60 + 20 * length), arm=4200))
     run_channel("limits", runs)
@@ -163,8 +166,10 @@ def test_queue_under_backpressure():
     step_run = ChannelRun("steps", pulses(10500, steps, seed=52, rise=0.0, amplitude=300.0, noise=0.0), fast,
                           shaping(pileup=0, pulse_threshold=150), ready=(0, 16))
     random_ready = ChannelRun("random_ready", samples, DISCRIMINATOR, shaping(pileup=20), ready=(30, 0))
-    # ready held low over four bursts: the queue fills and every later event is lost whole
-    stalled = ChannelRun("stall", samples, DISCRIMINATOR, shaping(pileup=20), ready=(100, 0), stall=(6100, 4000))
+    # ready held low over twelve bursts: the queue fills and every later event is lost whole
+    times = [5000 + 400 * k + 14 * j for k in range(12) for j in range(8)]
+    stalled = ChannelRun("stall", pulses(12000, times, seed=53, amplitude=300.0, decay=300.0), DISCRIMINATOR,
+                         shaping(pileup=20, decay=300.0), ready=(100, 0), stall=(5000, 5000))
     logs = run_channel("queue", [busy, step_run, random_ready, stalled])
     assert len(busy.expected.events) == 40 and len(step_run.expected.events) == 16
-    assert len(logs[3].events) < len(stalled.expected.events)
+    assert len(stalled.expected.events) == 96 and len(logs[3].events) < 96

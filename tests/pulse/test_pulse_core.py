@@ -1,9 +1,9 @@
 import random
 from dataclasses import replace
 
-from snowpack_model.formats import HISTOGRAM_BINS, decode_histogram
-from pulse_corelib import (UPDATE_MARGIN, WINDOW, Run, Scenario, channel_address, check_clear, check_reads, global_address,
-                           run_registers, run_scenario)
+from snowpack_model.formats import decode_histogram
+from pulse_corelib import (UPDATE_MARGIN, WINDOW, Run, Scenario, channel_address, check_clear, check_reads,
+                           global_address, run_registers, run_scenario)
 from pulselib import DISCRIMINATOR, pulses, shaping
 
 
