@@ -32,7 +32,8 @@ module pulse_events #(
   output logic               lost
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 32;
+  localparam int INDEX = $clog2(DEPTH);
   localparam int STAMP_LAG = 26;
 
   // pulse, arm and settling flags beside the timing result
@@ -123,11 +124,11 @@ module pulse_events #(
       now <= now + 1'b1;
 
   // queue of pulses, from push through energy and completion to the output
-  logic [4:0]  write_pointer;
-  logic [4:0]  energy_pointer;
-  logic [4:0]  done_pointer;
-  logic [4:0]  read_pointer;
-  logic [4:0]  occupancy;
+  logic [INDEX:0] write_pointer;
+  logic [INDEX:0] energy_pointer;
+  logic [INDEX:0] done_pointer;
+  logic [INDEX:0] read_pointer;
+  logic [INDEX:0] occupancy;
   logic        full;
   logic        push;
   logic        take_energy;
@@ -143,23 +144,23 @@ module pulse_events #(
   logic [DEPTH-1:0] close_after;
 
   assign occupancy   = write_pointer - read_pointer;
-  assign full        = occupancy == 5'(DEPTH);
+  assign full        = occupancy[INDEX];
   assign push        = wanted27 && !full;
-  assign take_energy = energy_pointer != write_pointer ? energy_due[energy_pointer[3:0]] == now
+  assign take_energy = energy_pointer != write_pointer ? energy_due[energy_pointer[INDEX-1:0]] == now
                                                        : push && peak == '0;
-  assign complete    = done_pointer != energy_pointer && done_due[done_pointer[3:0]] == now;
+  assign complete    = done_pointer != energy_pointer && done_due[done_pointer[INDEX-1:0]] == now;
 
   always_ff @(posedge clk)
     if (push) begin
-      entries[write_pointer[3:0]]    <= {stamp27, found27, before27, after27};
-      energy_due[write_pointer[3:0]] <= now + 12'(peak);
-      done_due[write_pointer[3:0]]   <= now + finish;
+      entries[write_pointer[INDEX-1:0]]    <= {stamp27, found27, before27, after27};
+      energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
+      done_due[write_pointer[INDEX-1:0]]   <= now + finish;
     end
 
   always_ff @(posedge clk)
     if (take_energy) begin
-      energies[energy_pointer[3:0]] <= {energy27, saturated27};
-      energy_bins[energy_pointer[3:0]]     <= energy27[15:5];
+      energies[energy_pointer[INDEX-1:0]] <= {energy27, saturated27};
+      energy_bins[energy_pointer[INDEX-1:0]]     <= energy27[15:5];
     end
 
   // a pulse that ends before it reaches the queue's end is dropped with the run
@@ -185,17 +186,17 @@ module pulse_events #(
       if (cross27)
         last_pushed <= push;
       if (cross27 && close27 && last_pushed)
-        close_after[4'(write_pointer - 1'b1)] <= 1'b1;
+        close_after[INDEX'(write_pointer - 1'b1)] <= 1'b1;
       if (push) begin
-        close_before[write_pointer[3:0]] <= close27;
-        close_after[write_pointer[3:0]]  <= 1'b0;
+        close_before[write_pointer[INDEX-1:0]] <= close27;
+        close_after[write_pointer[INDEX-1:0]]  <= 1'b0;
       end
     end
 
   // histogram and counts at completion
   logic piled;
 
-  assign piled = close_before[done_pointer[3:0]] || close_after[done_pointer[3:0]];
+  assign piled = close_before[done_pointer[INDEX-1:0]] || close_after[done_pointer[INDEX-1:0]];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -206,86 +207,100 @@ module pulse_events #(
       lost            <= 1'b0;
     end else begin
       hist_valid      <= complete && (!piled || hist_pileup);
-      hist_bin        <= energy_bins[done_pointer[3:0]];
+      hist_bin        <= energy_bins[done_pointer[INDEX-1:0]];
       completed       <= complete;
       completed_piled <= complete && piled;
       lost            <= wanted27 && full;
     end
 
-  // output, with the cfd fraction divided one bit per cycle
-  typedef enum logic [1:0] {IDLE, DIVIDE, OFFER} state_t;
-  state_t state;
-
-  logic [47:0] out_stamp;
-  logic        out_found;
-  logic        out_piled;
-  logic        out_saturated;
-  logic [15:0] out_energy;
-  logic [16:0] divisor;
-  logic [17:0] remainder;
-  logic [10:0] quotient;
-  logic [3:0]  steps;
-  logic [9:0]  fraction;
-  logic        fits;
+  // cfd fraction, two quotient bits per cycle
+  //
+  // The quotient is taken to 12 bits, floor(before * 2048 / divisor), and
+  // halved, so six double steps give the 11 bits of the fraction.
+  logic               holding;
+  logic [2:0]         steps;
+  logic [16:0]        divisor;
+  logic [17:0]        remainder;
+  logic [11:0]        quotient;
+  logic [47:0]        held_stamp;
+  logic               held_found;
+  logic               held_piled;
+  logic               held_saturated;
+  logic [15:0]        held_energy;
+  logic               finish_held;
+  logic               load;
 
   logic [47:0]        head_stamp;
   logic               head_found;
   logic signed [16:0] head_before;
   logic signed [16:0] head_after;
 
-  assign {head_stamp, head_found, head_before, head_after} = entries[read_pointer[3:0]];
-  assign fits     = remainder >= {1'b0, divisor};
-  assign fraction = quotient[10] ? 10'd1023 : quotient[9:0];
+  logic               fits_first;
+  logic [17:0]        remainder_first;
+  logic               fits_second;
+  logic [17:0]        remainder_second;
+
+  assign {head_stamp, head_found, head_before, head_after} = entries[read_pointer[INDEX-1:0]];
+
+  assign fits_first       = remainder >= {1'b0, divisor};
+  assign remainder_first  = (fits_first ? remainder - {1'b0, divisor} : remainder) << 1;
+  assign fits_second      = remainder_first >= {1'b0, divisor};
+  assign remainder_second = (fits_second ? remainder_first - {1'b0, divisor} : remainder_first) << 1;
+
+  assign finish_held = holding && steps == '0 && (!event_valid || event_ready);
+  assign load        = (!holding || finish_held) && read_pointer != done_pointer;
 
   always_ff @(posedge clk)
     if (rst) begin
-      state         <= IDLE;
-      read_pointer  <= '0;
-      out_stamp     <= '0;
-      out_found     <= 1'b0;
-      out_piled     <= 1'b0;
-      out_saturated <= 1'b0;
-      out_energy    <= '0;
-      divisor       <= '0;
-      remainder     <= '0;
-      quotient      <= '0;
-      steps         <= '0;
+      holding        <= 1'b0;
+      read_pointer   <= '0;
+      steps          <= '0;
+      divisor        <= '0;
+      remainder      <= '0;
+      quotient       <= '0;
+      held_stamp     <= '0;
+      held_found     <= 1'b0;
+      held_piled     <= 1'b0;
+      held_saturated <= 1'b0;
+      held_energy    <= '0;
     end else begin
-      case (state)
-        IDLE:
-          if (read_pointer != done_pointer) begin
-            read_pointer  <= read_pointer + 1'b1;
-            out_stamp     <= head_stamp;
-            out_found     <= head_found;
-            out_piled     <= close_before[read_pointer[3:0]] || close_after[read_pointer[3:0]];
-            {out_energy, out_saturated} <= energies[read_pointer[3:0]];
-            divisor       <= 17'(head_before - head_after);
-            remainder     <= 18'(head_before);
-            quotient      <= '0;
-            steps         <= 4'd10;
-            state         <= head_found ? DIVIDE : OFFER;
-          end
-
-        DIVIDE: begin
-          quotient  <= {quotient[9:0], fits};
-          remainder <= (fits ? remainder - {1'b0, divisor} : remainder) << 1;
-          steps     <= steps - 1'b1;
-          if (steps == '0)
-            state <= OFFER;
-        end
-
-        OFFER:
-          if (event_ready)
-            state <= IDLE;
-
-        default: state <= IDLE;
-      endcase
+      if (load) begin
+        holding        <= 1'b1;
+        read_pointer   <= read_pointer + 1'b1;
+        steps          <= head_found ? 3'd6 : 3'd0;
+        divisor        <= 17'(head_before - head_after);
+        remainder      <= 18'(head_before);
+        quotient       <= '0;
+        held_stamp     <= head_stamp;
+        held_found     <= head_found;
+        held_piled     <= close_before[read_pointer[INDEX-1:0]] || close_after[read_pointer[INDEX-1:0]];
+        {held_energy, held_saturated} <= energies[read_pointer[INDEX-1:0]];
+      end else if (finish_held) begin
+        holding <= 1'b0;
+      end else if (holding && steps != '0) begin
+        steps     <= steps - 1'b1;
+        quotient  <= {quotient[9:0], fits_first, fits_second};
+        remainder <= remainder_second;
+      end
     end
 
-  assign event_valid = state == OFFER;
-  assign event_data  = {8'h20, CHANNEL, out_piled, out_saturated, out_found, 1'b0, out_stamp[47:32],
-                        out_stamp[31:0],
-                        out_energy, out_found ? fraction : 10'd0, 6'd0,
-                        32'd0};
+  // output register
+  logic [9:0] fraction;
+
+  assign fraction = quotient[11] ? 10'd1023 : quotient[10:1];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      event_valid <= 1'b0;
+      event_data  <= '0;
+    end else if (finish_held) begin
+      event_valid <= 1'b1;
+      event_data  <= {8'h20, CHANNEL, held_piled, held_saturated, held_found, 1'b0, held_stamp[47:32],
+                      held_stamp[31:0],
+                      held_energy, held_found ? fraction : 10'd0, 6'd0,
+                      32'd0};
+    end else if (event_ready) begin
+      event_valid <= 1'b0;
+    end
 
 endmodule
