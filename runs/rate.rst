@@ -79,7 +79,19 @@ In the staggered run every channel triggered 799.75 times a second in the window
    window 500000.0 us: 46851952 payload bytes, 353 events
    TEST PASSED
 
-The four Poisson runs together offered 885 events and lost 72, which is 8.1 % with a standard error of 0.9 %. The reference model gives 8.39 % (standard error 0.09 %) for a drain of 470 us (Reference model figures, Waveform loss at 800 triggers/s). The measured loss agrees with it within its own error. It does not show the somewhat higher loss that Specification, Sizes and margins expects from a drain of 500 us, and a run of this length cannot resolve that difference. The payload rate of a Poisson run follows the number of triggers that its seed drew, so it is not a figure of the design.
+The four Poisson runs together offered 885 events and lost 72, which is 8.1 % with a standard error of 0.9 %. The reference model was rerun with the drain of 500 us that Specification, Sizes and margins derives for a full event while the link is busy, and gives 8.95 % (Reference model figures, Waveform loss at 800 triggers/s). The command was ``PYTHONPATH=model python3 -m snowpack_model.figures --output runs/model_figures.rst``, which also keeps the earlier drain estimate of 470 us as a row of its table.
+
+.. table:: Poisson loss at 800 triggers/s, RTL and model
+
+   ============================ ========== ========== ============== ==================
+   Source                       Drain      Triggers   Loss (%)       Standard error (%)
+   ============================ ========== ========== ============== ==================
+   RTL, four Poisson runs       as built   885        8.1            0.9
+   model, specification drain   500 us     100,000    8.95           0.09
+   model, earlier estimate      470 us     100,000    8.39           0.09
+   ============================ ========== ========== ============== ==================
+
+The measured loss (72 of 885, 8.14 %) lies 0.8 points below the model's 8.95 %, within one standard error of the runs, so it agrees with the model at either drain. The runs cannot tell the two drains apart, because their losses differ by 0.56 points. Resolving that difference at two standard errors would take about 10,000 Poisson triggers, 12.5 s of simulated acquisition, and at the 5.4 to 6.0 s of wall time per simulated millisecond of these runs that is about 20 hours of wall time. Such a run was not made. The drain of the RTL itself was not measured. The payload rate of a Poisson run follows the number of triggers that its seed drew, so it is not a figure of the design.
 
 The runs took 5.4 to 6.0 s of wall time per simulated millisecond, three or four at a time on a shared machine (Verilator reported 200 to 230 us of simulated time per second, 153 MB each). The staggered and coincident runs took 1,200 s of processor time each, the 0.5 s Poisson run 2,245 s.
 

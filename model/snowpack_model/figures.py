@@ -1,4 +1,5 @@
 import argparse
+import bisect
 import math
 import platform
 import random
@@ -6,9 +7,8 @@ import statistics
 import sys
 import time
 
-from .discriminator import DiscriminatorSettings
+from .discriminator import SETTLE, DiscriminatorSettings, discriminate
 from .generator import PulseSource, generate
-from .discriminator import discriminate
 from .pulse import PulseSettings, detect, energy_gain, pole_zero_coefficient, pulse_channel
 from .waveform import DrainReadout, WaveformSettings, admit
 
@@ -19,7 +19,8 @@ AMPLITUDE = 1000.0
 SCALE = 10
 SHAPING_RISE = 200
 SHAPING_FLAT = 40
-DRAIN = 470e-6
+DRAIN = 500e-6
+PLAN_DRAIN = 470e-6
 TRIGGER_RATE = 800.0
 
 
@@ -118,10 +119,10 @@ def pileup(pairs=20, spacing=6000):
 def waveform_loss(triggers=100_000, seed=23):
     record = 4096
     words = 16 * (3 + record // 2) + 4
-    samples_per_word = DRAIN * SAMPLE_RATE / words
     rows = []
     losses = {}
-    for pretrigger, arrival in ((2048, "periodic"), (0, "Poisson"), (2048, "Poisson"), (4096, "Poisson")):
+    for drain, pretrigger, arrival in ((DRAIN, 2048, "periodic"), (DRAIN, 0, "Poisson"), (DRAIN, 2048, "Poisson"),
+                                       (DRAIN, 4096, "Poisson"), (PLAN_DRAIN, 2048, "Poisson")):
         settings = [WaveformSettings(record_length=record, pretrigger=pretrigger)] * 16
         rng = random.Random(seed)
         period = SAMPLE_RATE / TRIGGER_RATE
@@ -129,25 +130,30 @@ def waveform_loss(triggers=100_000, seed=23):
         for _ in range(triggers):
             t += period if arrival == "periodic" else -math.log(1.0 - rng.random()) * period
             fires.append((int(t), 0xFFFF))
-        result = admit(fires, settings, 0, DrainReadout(samples_per_word))
+        result = admit(fires, settings, 0, DrainReadout(drain * SAMPLE_RATE / words))
         lost = len(result.lost) / triggers
         error = math.sqrt(lost * (1 - lost) / triggers)
-        losses[arrival, pretrigger] = (lost, error)
-        rows.append([pretrigger, arrival, triggers, len(result.lost), f"{100 * lost:.2f}", f"{100 * error:.2f}"])
+        losses[drain, arrival, pretrigger] = (lost, error)
+        rows.append([f"{drain * 1e6:.0f}", pretrigger, arrival, triggers, len(result.lost), f"{100 * lost:.2f}",
+                     f"{100 * error:.2f}"])
     intro = ("Triggers at 800/s are fed straight to the admission model, and each fires an event whose readout "
-             "set is all 16 channels, every channel recording 4,096 samples. The readout is modelled as one event at a time, starting when "
-             "the records are full and the previous event is drained, and releasing each channel's buffer once its "
-             "record is read, in ascending channel order. A full 16-channel event (32,820 words) drains in 470 us. "
-             "That drain time is an assumption taken from the drain estimate of the snowpack-dpp architecture "
-             "(section Data path, coincidence and event builder), not a measurement of the event builder.")
-    periodic_lost = round(losses["periodic", 2048][0] * triggers)
-    poisson, error = losses["Poisson", 2048]
+             "set is all 16 channels, every channel recording 4,096 samples. The readout is modelled as one event "
+             "at a time, starting when the records are full and the previous event is drained, and releasing each "
+             "channel's buffer once its record is read, in ascending channel order. A full 16-channel event (32,820 "
+             f"words) drains in {DRAIN * 1e6:.0f} us, the drain that Specification, Sizes and margins (Event drain) "
+             "derives for the SDRAM shared with a busy link. The last row uses the earlier estimate of "
+             f"{PLAN_DRAIN * 1e6:.0f} us, 131,280 bytes at 280 MB/s. Both drain times are derived, not measured on "
+             "the event builder.")
+    periodic_lost = round(losses[DRAIN, "periodic", 2048][0] * triggers)
+    poisson, error = losses[DRAIN, "Poisson", 2048]
+    earlier, _ = losses[PLAN_DRAIN, "Poisson", 2048]
     summary = (f"Periodic triggers lose {periodic_lost} of {triggers} (required: none). Poisson triggers lose "
                f"{100 * poisson:.2f} % with a standard error of {100 * error:.2f} %, with whole events lost and "
-               "counted. The pretrigger length does not change the loss, because a larger pretrigger fills the "
-               "record, and so starts and ends the drain, earlier by the same number of samples that the next "
-               "buffer then needs before it can take a trigger.")
-    header = ["pretrigger", "arrivals", "triggers", "lost", "loss (%)", "standard error (%)"]
+               f"counted, against {100 * earlier:.2f} % with the {PLAN_DRAIN * 1e6:.0f} us drain. The pretrigger "
+               "length does not change the loss, because a larger pretrigger fills the record, and so starts and "
+               "ends the drain, earlier by the same number of samples that the next buffer then needs before it can "
+               "take a trigger.")
+    header = ["drain (us)", "pretrigger", "arrivals", "triggers", "lost", "loss (%)", "standard error (%)"]
     return intro, header, rows, summary
 
 
@@ -190,30 +196,134 @@ def throughput(count=1_600_000):
     return intro, header, rows, summary
 
 
+def discriminate_without_rearm(samples, settings):
+    """cross list of the earlier rule: above is f >= T, and the baseline holds while above and for holdoff after"""
+    length = 1 << settings.fast_length
+    accumulator = samples[0] << 16
+    moving = hold = 0
+    previous_above = False
+    crosses = []
+    for n, vn in enumerate(samples):
+        moving += vn - (samples[n - length] if n >= length else 0)
+        fast = (moving >> settings.fast_length) - (accumulator >> 16)
+        settle = n < SETTLE
+        above = not settle and fast >= settings.threshold
+        if above and not previous_above:
+            crosses.append(n)
+        if settle or (not above and hold == 0):
+            accumulator += ((vn << 16) - accumulator) >> settings.bl_shift
+        hold = settings.holdoff if above else max(0, hold - 1)
+        previous_above = above
+    return crosses
+
+
+REACH = 24
+
+
+def found(times, crosses):
+    """pulses followed by a cross within REACH samples of their start"""
+    marked = set(crosses)
+    return sum(1 for t in times if any(int(t) + d in marked for d in range(REACH)))
+
+
+def stray(times, crosses):
+    """crosses with no pulse start within REACH samples before them"""
+    starts = sorted(int(t) for t in times)
+    count = 0
+    for cross in crosses:
+        index = bisect.bisect_right(starts, cross) - 1
+        if index < 0 or cross - starts[index] >= REACH:
+            count += 1
+    return count
+
+
 def detection(count=400_000):
     discriminator = DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64, threshold=20)
     rows = []
-    for decay, rate in ((40.0, 250e3), (4000.0, 10e3), (4000.0, 250e3)):
+    for decay, rate in ((40.0, 250e3), (400.0, 100e3), (4000.0, 10e3), (4000.0, 50e3), (4000.0, 250e3),
+                        (40000.0, 10e3)):
         source = PulseSource(count=count, rate=rate / SAMPLE_RATE, amplitude=100.0, rise=RISE, decay=decay,
                              baseline=-500.0, noise=2.0, seed=3)
         signal = generate(source)
         trace = discriminate(signal.samples, discriminator)
+        before = discriminate_without_rearm(signal.samples, discriminator)
         slope = detect(trace.moving_sum, discriminator.fast_length, 10)
-        pulses = sum(1 for t in signal.times if t >= 1024)
-        rows.append([f"{decay:.0f}", f"{rate:,.0f}", pulses, len(trace.crosses()), len(slope.crosses())])
+        pulses = [t for t in signal.times if t >= SETTLE]
+        after = trace.crosses()
+        rows.append([f"{decay:,.0f}", f"{rate:,.0f}", len(pulses), len(before), stray(signal.times, before),
+                     found(pulses, before), len(after), stray(signal.times, after), found(pulses, after),
+                     len(slope.crosses())])
     intro = ("Pulses of 100 ADC units at random (Poisson) times, noise 2 ADC units rms, for 400,000 samples. The "
-             "discriminator has a moving sum of 4, baseline shift 8, hold-off 64 and threshold 20. The slope filter "
+             "discriminator has a moving sum of 4, baseline shift 8, hold-off 64 and threshold 20, so its re-arm "
+             "level is 10. The columns before the re-arm give the earlier rule, in which ``above`` was the plain "
+             "comparison with the threshold and the baseline was held while ``above`` was set and for the hold-off "
+             f"after it. A pulse counts as found when a cross follows its start within {REACH} samples, and a cross "
+             f"with no pulse start within {REACH} samples before it is counted as stray. The slope filter "
              "of the pulse channel uses the same moving sum with threshold 10. Only pulses after the 1,024-sample "
              "settling time are counted.")
-    summary = (f"With a short decay both count nearly every pulse. With a 4,000-sample (50 us) preamplifier tail the "
-               f"discriminator, whose fast filter is a level above a held baseline, gives {rows[1][3]} crosses for "
-               f"{rows[1][2]} pulses at 10,000 counts/s, because noise carries the fast filter across the threshold "
-               f"again and again while the tail decays through it, and {rows[2][3]} cross for {rows[2][2]} pulses at 250,000 counts/s, because "
-               "the piled-up tails never fall below the threshold. The discriminator has no hysteresis, and its "
-               "baseline is held while it is above the threshold. The slope filter counts the pulses in both cases, "
-               "less those closer than its dead time. The trigger-out pin follows the discriminator in both images.")
-    header = ["decay (samples)", "rate (counts/s)", "pulses", "discriminator crosses", "slope-filter pulses"]
+    summary = (f"Without the re-arm, noise carried the fast filter across the threshold again and again while a "
+               f"4,000-sample (50 us) tail decayed through it, which gave {rows[2][3]} crosses for {rows[2][2]} pulses "
+               f"at 10,000 counts/s, {rows[2][4]} of them stray. At 250,000 counts/s the piled-up tails never fell "
+               f"below the threshold, so the held baseline gave {rows[4][3]} cross for {rows[4][2]} pulses. With the "
+               f"re-arm and the baseline free after the hold-off, the same inputs give {rows[2][6]} and {rows[4][6]} "
+               f"crosses, and {sum(row[7] for row in rows)} cross in the whole table is stray, the one at the end of "
+               "the settling time on a piled-up tail. Pulses that arrive before the fast filter of the previous one "
+               "has fallen below the re-arm level give no cross, which is the remaining shortfall at high rates. With "
+               f"a {rows[0][0]}-sample decay that costs {rows[0][5] - rows[0][8]} of the {rows[0][2]} pulses against "
+               "the earlier rule, pulses that arrive while the fast filter of the previous one lies between the two "
+               "levels. The "
+               "slope filter counts nearly every pulse, less those closer than its own dead time. The trigger-out "
+               "pin follows the discriminator in both images.")
+    header = ["decay (samples)", "rate (counts/s)", "pulses", "crosses before re-arm", "stray before re-arm",
+              "found before re-arm", "crosses", "stray", "found", "slope-filter pulses"]
     return intro, header, rows, summary
+
+
+def tail_pairs(pairs=10, spacing=20_000):
+    rows = []
+    for separation in (100, 200, 400, 800, 1600, 3200, 6400):
+        rng = random.Random(separation)
+        times = []
+        for k in range(pairs):
+            start = 2000 + spacing * k + rng.random()
+            times += [start, start + separation]
+        heights = [1000.0, 100.0] * pairs
+        source = PulseSource(count=2000 + spacing * pairs, times=tuple(times),
+                             amplitude=lambda _, sizes=iter(heights): next(sizes), rise=RISE, decay=DECAY,
+                             baseline=-500.0, noise=2.0, seed=separation)
+        samples = generate(source).samples
+        row = [separation]
+        before = discriminate_without_rearm(samples, DiscriminatorSettings(fast_length=2, bl_shift=8, holdoff=64,
+                                                                            threshold=20))
+        row += [len(before), found(times[1::2], before)]
+        for shift in (8, 6):
+            crosses = discriminate(samples, DiscriminatorSettings(fast_length=2, bl_shift=shift, holdoff=64,
+                                                                   threshold=20)).crosses()
+            row += [len(crosses), found(times[1::2], crosses)]
+        rows.append(row)
+    intro = (f"Pairs of a pulse of 1000 ADC units and one of 100 after it, {pairs} pairs a row, {spacing:,} samples "
+             f"between pairs, with the {RISE:.0f}-sample rise and {DECAY:.0f}-sample decay of the resolution figure "
+             "and noise 2 ADC units rms. The discriminator settings are those of the detection figure, with "
+             "baseline shift 8 and 6. Each row gives the crosses of all pulses and how many of the smaller pulses "
+             "were found.")
+    missed = sum(row[2] for row in rows)
+    summary = (f"Without the re-arm {missed} of the {pairs * len(rows)} small pulses gave a cross, because the fast "
+               "filter stayed above the threshold over the tail while the baseline was held, and the noise on the "
+               "decaying tail gave many crosses of its own. With the re-arm the large pulse gives one cross, and the "
+               "small pulse is found once the fast filter has fallen below the re-arm level, in every pair from "
+               f"{first_found(rows, 4, pairs)} samples with baseline shift 8 and from {first_found(rows, 6, pairs)} "
+               "samples with baseline shift 6.")
+    header = ["separation (samples)", "crosses before re-arm", "found before re-arm", "crosses (k = 8)",
+              "found (k = 8)", "crosses (k = 6)", "found (k = 6)"]
+    return intro, header, rows, summary
+
+
+def first_found(rows, column, pairs):
+    """smallest separation from which every row finds all small pulses"""
+    for index, row in enumerate(rows):
+        if all(later[column] == pairs for later in rows[index:]):
+            return row[0]
+    return "none"
 
 
 FIGURES = {
@@ -222,6 +332,7 @@ FIGURES = {
     "throughput": (throughput, "List-mode throughput against rate"),
     "waveform": (waveform_loss, "Waveform loss at 800 triggers/s"),
     "detection": (detection, "Pulse detection on preamplifier tails"),
+    "pairs": (tail_pairs, "Pulse on the tail of a larger pulse"),
 }
 
 
