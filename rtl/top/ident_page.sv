@@ -1,12 +1,12 @@
 module ident_page
   import regmap_pkg::*;
-#(
-  parameter int          VARIANT  = 0,
-  parameter bit          GOLDEN   = 1'b0,
-  parameter logic [31:0] BUILD_ID = 32'h0
-) (
+(
   input  logic        clk,
   input  logic        rst,
+
+  input  logic [7:0]  variant_code,
+  input  logic        golden,
+  input  logic [31:0] build_id,
 
   input  logic        pg_valid,
   input  logic        pg_write,
@@ -22,9 +22,7 @@ module ident_page
   output logic        reboot
 );
 
-  localparam logic [7:0]  CODE        = 8'(VARIANT);
-  localparam logic [31:0] SWITCH_KEY  = 32'h5EB0_0000 | 32'(VARIANT == 0 ? 1 : 0);
-
+  logic [31:0] switch_key;
   logic [31:0] variant_word;
   logic [31:0] scratch;
   logic        reset_pending;
@@ -32,11 +30,14 @@ module ident_page
   logic [6:0]  reboot_timer;
   logic        access;
 
+  // the image identity comes from constants of the variant core
   always_comb begin
     variant_word = IDENT_VARIANT_RESET;
-    variant_word[IDENT_VARIANT_CODE_LSB +: IDENT_VARIANT_CODE_WIDTH] = CODE;
-    variant_word[IDENT_VARIANT_GOLDEN_LSB] = GOLDEN;
+    variant_word[IDENT_VARIANT_CODE_LSB +: IDENT_VARIANT_CODE_WIDTH] = variant_code;
+    variant_word[IDENT_VARIANT_GOLDEN_LSB] = golden;
   end
+
+  assign switch_key = 32'h5EB0_0000 | 32'(variant_code == 8'd0);
 
   assign access   = pg_valid && !pg_ready;
   assign pg_error = 1'b0;
@@ -73,10 +74,10 @@ module ident_page
         case (pg_addr)
           IDENT_MAGIC:        pg_rdata <= IDENT_MAGIC_RESET;
           IDENT_VARIANT:      pg_rdata <= variant_word;
-          IDENT_BUILD:        pg_rdata <= BUILD_ID;
+          IDENT_BUILD:        pg_rdata <= build_id;
           IDENT_SCRATCH:      pg_rdata <= scratch;
           IDENT_BUS_ERRORS:   pg_rdata <= bus_errors;
-          IDENT_IMAGE_SELECT: pg_rdata <= 32'(CODE);
+          IDENT_IMAGE_SELECT: pg_rdata <= 32'(variant_code);
           default:            pg_rdata <= '0;
         endcase
 
@@ -85,7 +86,7 @@ module ident_page
             scratch <= pg_wdata;
           if (pg_addr == IDENT_RESET && pg_wdata[IDENT_RESET_UNIT_LSB])
             reset_pending <= 1'b1;
-          if (pg_addr == IDENT_IMAGE_SELECT && pg_wdata == SWITCH_KEY)
+          if (pg_addr == IDENT_IMAGE_SELECT && pg_wdata == switch_key)
             reboot_pending <= 1'b1;
         end
       end

@@ -177,12 +177,18 @@ module snowpack_top #(
   assign pg_rdata[7] = '0;
 
   // page 0
-  logic response_done;
-  logic reboot;
+  logic        response_done;
+  logic        reboot;
+  logic [7:0]  ident_variant;
+  logic        ident_golden;
+  logic [31:0] ident_build;
 
-  ident_page #(.VARIANT(VARIANT), .GOLDEN(GOLDEN), .BUILD_ID(BUILD_ID)) identity (
+  ident_page identity (
     .clk           (sys_clk),
     .rst           (sys_rst),
+    .variant_code  (ident_variant),
+    .golden        (ident_golden),
+    .build_id      (ident_build),
     .pg_valid      (pg_valid[0]),
     .pg_write      (page_write[0]),
     .pg_addr       (page_addr[0]),
@@ -589,7 +595,7 @@ module snowpack_top #(
   logic        run_seen;
   logic        ready_proc;
   logic        armed_seen;
-  logic [2:0]  armed_delay;
+  logic [1:0]  armed_delay;
   logic        armed_proc;
   logic        timestamp_clear;
   logic [47:0] timestamp_l;
@@ -601,6 +607,7 @@ module snowpack_top #(
   logic [9:0]  trigger_width;
   logic        trigger_loaded;
   logic [15:0] crossing;
+  logic [15:0] crossing_seen;
   logic [15:0] above;
 
   acquisition_page acquisition (
@@ -638,14 +645,15 @@ module snowpack_top #(
     if (proc_rst) begin
       run             <= 1'b0;
       armed_delay     <= '0;
+      armed_proc      <= 1'b0;
       mismatch_sticky <= 1'b0;
     end else begin
       run             <= ready_proc & samples_valid_l & samples_valid_r;
-      armed_delay     <= {armed_delay[1:0], armed_seen};
+      armed_delay     <= {armed_delay[0], armed_seen};
+      armed_proc      <= armed_delay[1] & armed_seen;
       mismatch_sticky <= mismatch_sticky | timestamp_mismatch;
     end
 
-  assign armed_proc      = armed_delay[2] & armed_seen;
   assign timestamp_clear = (armed_seen & !armed_delay[0]) | (ready_proc & samples_valid_l & samples_valid_r & !run);
 
   timestamp_pair timestamps (
@@ -657,18 +665,34 @@ module snowpack_top #(
     .mismatch    (timestamp_mismatch)
   );
 
+  // crossings land in a register of their own before the mask
+  always_ff @(posedge proc_clk)
+    if (proc_rst) crossing_seen <= '0;
+    else          crossing_seen <= crossing;
+
   trigger_out trigger (
     .clk      (proc_clk),
     .rst      (proc_rst),
     .run      (run & trigger_loaded),
-    .crossing (crossing),
+    .crossing (crossing_seen),
     .mask     (trigger_mask),
     .width    (trigger_width),
     .pin      (trig_out)
   );
 
-  // channel logic of the variant
-  variant_core #(.VARIANT(VARIANT)) core (
+  // Channel logic of the image. Every port between the shell and the variant
+  // core runs from a register to a register, and the image parameters reach
+  // the core only, so the shell netlist is the same in both images.
+  logic        variant_req;
+  logic [23:0] variant_req_words;
+  logic        variant_grant;
+  logic        variant_refuse;
+  logic        variant_valid;
+  logic [31:0] variant_data;
+  logic        variant_ready;
+  logic        variant_abort;
+
+  variant_core #(.VARIANT(VARIANT), .GOLDEN(GOLDEN), .BUILD_ID(BUILD_ID)) core (
     .proc_clk       (proc_clk),
     .proc_rst       (proc_rst),
     .run            (run),
@@ -689,14 +713,38 @@ module snowpack_top #(
     .vpg_rdata      (vpg_rdata),
     .armed_sys      (armed),
     .abort          (abort),
-    .prod_req       (prod_req[0]),
-    .prod_req_words (prod_req_words[0]),
-    .prod_grant     (prod_grant[0]),
-    .prod_refuse    (prod_refuse[0]),
-    .prod_valid     (prod_valid[0]),
-    .prod_data      (prod_data[0]),
-    .prod_ready     (prod_ready[0]),
-    .prod_abort     (prod_abort[0])
+    .prod_req       (variant_req),
+    .prod_req_words (variant_req_words),
+    .prod_grant     (variant_grant),
+    .prod_refuse    (variant_refuse),
+    .prod_valid     (variant_valid),
+    .prod_data      (variant_data),
+    .prod_ready     (variant_ready),
+    .prod_abort     (variant_abort),
+    .ident_variant  (ident_variant),
+    .ident_golden   (ident_golden),
+    .ident_build    (ident_build)
+  );
+
+  producer_boundary variant_producer (
+    .clk               (sys_clk),
+    .rst               (sys_rst_copy[0]),
+    .variant_req       (variant_req),
+    .variant_req_words (variant_req_words),
+    .variant_grant     (variant_grant),
+    .variant_refuse    (variant_refuse),
+    .variant_valid     (variant_valid),
+    .variant_data      (variant_data),
+    .variant_ready     (variant_ready),
+    .variant_abort     (variant_abort),
+    .prod_req          (prod_req[0]),
+    .prod_req_words    (prod_req_words[0]),
+    .prod_grant        (prod_grant[0]),
+    .prod_refuse       (prod_refuse[0]),
+    .prod_valid        (prod_valid[0]),
+    .prod_data         (prod_data[0]),
+    .prod_ready        (prod_ready[0]),
+    .prod_abort        (prod_abort[0])
   );
 
   // front-panel lights

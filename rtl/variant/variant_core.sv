@@ -1,5 +1,7 @@
 module variant_core #(
-  parameter int VARIANT = 0
+  parameter int          VARIANT  = 0,
+  parameter bit          GOLDEN   = 1'b0,
+  parameter logic [31:0] BUILD_ID = 32'h0
 ) (
   input  logic         proc_clk,
   input  logic         proc_rst,
@@ -30,38 +32,163 @@ module variant_core #(
   output logic         prod_valid,
   output logic [31:0]  prod_data,
   input  logic         prod_ready,
-  output logic         prod_abort
+  output logic         prod_abort,
+
+  output logic [7:0]   ident_variant,
+  output logic         ident_golden,
+  output logic [31:0]  ident_build
 );
 
+  // image identity, read by page 0 of the shell
+  assign ident_variant = 8'(VARIANT);
+  assign ident_golden  = GOLDEN;
+  assign ident_build   = BUILD_ID;
+
+  // local reset copies
+  logic core_proc_rst;
+  logic core_sys_rst;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) core_proc_rst <= 1'b1;
+    else          core_proc_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) core_sys_rst <= 1'b1;
+    else         core_sys_rst <= 1'b0;
+
+  // processing inputs, one register for all of them so they stay aligned
+  logic         core_run;
+  logic [223:0] core_samples;
+  logic [47:0]  core_timestamp_l;
+  logic [47:0]  core_timestamp_r;
+  logic         core_armed_proc;
+
+  always_ff @(posedge proc_clk) begin
+    core_samples     <= samples;
+    core_timestamp_l <= timestamp_l;
+    core_timestamp_r <= timestamp_r;
+  end
+
+  always_ff @(posedge proc_clk)
+    if (core_proc_rst) begin
+      core_run        <= 1'b0;
+      core_armed_proc <= 1'b0;
+    end else begin
+      core_run        <= run;
+      core_armed_proc <= armed_proc;
+    end
+
+  // system inputs
+  logic core_armed_sys;
+  logic core_abort;
+
+  always_ff @(posedge sys_clk)
+    if (core_sys_rst) begin
+      core_armed_sys <= 1'b0;
+      core_abort     <= 1'b0;
+    end else begin
+      core_armed_sys <= armed_sys;
+      core_abort     <= abort;
+    end
+
+  // Register port. The shell holds vpg_valid until it sees vpg_ready, which
+  // comes two cycles after the core's answer, so the core's request is masked
+  // from its answer until vpg_valid has been seen low.
+  logic        page_valid;
+  logic        page_write;
+  logic [13:0] page_addr;
+  logic [31:0] page_wdata;
+  logic        page_answered;
+  logic        core_vpg_valid;
+  logic        core_vpg_ready;
+  logic        core_vpg_error;
+  logic [31:0] core_vpg_rdata;
+
+  always_ff @(posedge sys_clk) begin
+    page_write <= vpg_write;
+    page_addr  <= vpg_addr;
+    page_wdata <= vpg_wdata;
+    vpg_error  <= core_vpg_error;
+    vpg_rdata  <= core_vpg_rdata;
+  end
+
+  always_ff @(posedge sys_clk)
+    if (core_sys_rst) begin
+      page_valid    <= 1'b0;
+      page_answered <= 1'b0;
+      vpg_ready     <= 1'b0;
+    end else begin
+      page_valid    <= vpg_valid;
+      page_answered <= page_valid && (page_answered || (core_vpg_valid && core_vpg_ready));
+      vpg_ready     <= core_vpg_valid && core_vpg_ready;
+    end
+
+  assign core_vpg_valid = page_valid && !page_answered;
+
+  // Producer port. prod_ready is a credit from the shell, so a word is sent
+  // whenever the core moves one. The request falls for one cycle after every
+  // answer, which marks the start of the next request for the shell.
+  logic        core_grant;
+  logic        core_refuse;
+  logic        core_ready;
+  logic        core_req;
+  logic [23:0] core_req_words;
+  logic        core_valid;
+  logic [31:0] core_data;
+  logic        core_prod_abort;
+
+  always_ff @(posedge sys_clk) begin
+    prod_req_words <= core_req_words;
+    prod_data      <= core_data;
+  end
+
+  always_ff @(posedge sys_clk)
+    if (core_sys_rst) begin
+      core_grant  <= 1'b0;
+      core_refuse <= 1'b0;
+      core_ready  <= 1'b0;
+      prod_req    <= 1'b0;
+      prod_valid  <= 1'b0;
+      prod_abort  <= 1'b0;
+    end else begin
+      core_grant  <= prod_grant;
+      core_refuse <= prod_refuse;
+      core_ready  <= prod_ready;
+      prod_req    <= core_req && !core_grant && !core_refuse;
+      prod_valid  <= core_valid && core_ready;
+      prod_abort  <= core_prod_abort;
+    end
+
+  // channel logic of the image
   if (VARIANT == 0) begin : waveform
     wave_core core (
       .proc_clk       (proc_clk),
-      .proc_rst       (proc_rst),
-      .run            (run),
-      .samples        (samples),
-      .timestamp_l    (timestamp_l),
-      .timestamp_r    (timestamp_r),
-      .armed_proc     (armed_proc),
+      .proc_rst       (core_proc_rst),
+      .run            (core_run),
+      .samples        (core_samples),
+      .timestamp_l    (core_timestamp_l),
+      .timestamp_r    (core_timestamp_r),
+      .armed_proc     (core_armed_proc),
       .crossing       (crossing),
       .above          (above),
       .sys_clk        (sys_clk),
-      .sys_rst        (sys_rst),
-      .vpg_valid      (vpg_valid),
-      .vpg_write      (vpg_write),
-      .vpg_addr       (vpg_addr),
-      .vpg_wdata      (vpg_wdata),
-      .vpg_ready      (vpg_ready),
-      .vpg_error      (vpg_error),
-      .vpg_rdata      (vpg_rdata),
-      .abort          (abort),
-      .prod_req       (prod_req),
-      .prod_req_words (prod_req_words),
-      .prod_grant     (prod_grant),
-      .prod_refuse    (prod_refuse),
-      .prod_valid     (prod_valid),
-      .prod_data      (prod_data),
-      .prod_ready     (prod_ready),
-      .prod_abort     (prod_abort)
+      .sys_rst        (core_sys_rst),
+      .vpg_valid      (core_vpg_valid),
+      .vpg_write      (page_write),
+      .vpg_addr       (page_addr),
+      .vpg_wdata      (page_wdata),
+      .vpg_ready      (core_vpg_ready),
+      .vpg_error      (core_vpg_error),
+      .vpg_rdata      (core_vpg_rdata),
+      .abort          (core_abort),
+      .prod_req       (core_req),
+      .prod_req_words (core_req_words),
+      .prod_grant     (core_grant),
+      .prod_refuse    (core_refuse),
+      .prod_valid     (core_valid),
+      .prod_data      (core_data),
+      .prod_ready     (core_ready),
+      .prod_abort     (core_prod_abort)
     );
   end else begin : pulse
     // The pulse channels are not built yet. Every page access ends at once and
@@ -69,24 +196,23 @@ module variant_core #(
     logic answered;
     logic ignored;
 
-    assign ignored = ^{proc_clk, proc_rst, run, samples, timestamp_l, timestamp_r, armed_proc,
-                       vpg_write, vpg_addr, vpg_wdata, armed_sys, abort, prod_grant, prod_refuse,
-                       prod_ready};
+    assign ignored = ^{core_run, core_samples, core_timestamp_l, core_timestamp_r, core_armed_proc, page_write,
+                       page_addr, page_wdata, core_armed_sys, core_abort, core_grant, core_refuse, core_ready};
 
     always_ff @(posedge sys_clk)
-      if (sys_rst) answered <= 1'b0;
-      else         answered <= vpg_valid && !answered;
+      if (core_sys_rst) answered <= 1'b0;
+      else              answered <= core_vpg_valid && !answered;
 
-    assign crossing       = '0;
-    assign above          = '0;
-    assign vpg_ready      = answered;
-    assign vpg_error      = 1'b0;
-    assign vpg_rdata      = '0;
-    assign prod_req       = 1'b0;
-    assign prod_req_words = '0;
-    assign prod_valid     = 1'b0;
-    assign prod_data      = '0;
-    assign prod_abort     = 1'b0;
+    assign crossing        = '0;
+    assign above           = '0;
+    assign core_vpg_ready  = answered;
+    assign core_vpg_error  = 1'b0;
+    assign core_vpg_rdata  = '0;
+    assign core_req        = 1'b0;
+    assign core_req_words  = '0;
+    assign core_valid      = 1'b0;
+    assign core_data       = '0;
+    assign core_prod_abort = 1'b0;
   end
 
 endmodule

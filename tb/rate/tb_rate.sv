@@ -56,10 +56,23 @@ module tb_rate;
   logic [1:0][23:0] prod_req_words;
   logic [1:0][31:0] prod_data;
 
+  logic        variant_req, variant_grant, variant_refuse, variant_valid, variant_ready, variant_abort;
+  logic [23:0] variant_req_words;
+  logic [31:0] variant_data;
+
   variant_core #(.VARIANT(0)) core (
     .proc_clk, .proc_rst, .run, .samples, .timestamp_l(timestamp), .timestamp_r(timestamp), .armed_proc,
     .crossing, .above, .sys_clk, .sys_rst, .vpg_valid, .vpg_write, .vpg_addr, .vpg_wdata, .vpg_ready,
     .vpg_error, .vpg_rdata, .armed_sys(armed), .abort(1'b0),
+    .prod_req(variant_req), .prod_req_words(variant_req_words), .prod_grant(variant_grant),
+    .prod_refuse(variant_refuse), .prod_valid(variant_valid), .prod_data(variant_data),
+    .prod_ready(variant_ready), .prod_abort(variant_abort),
+    .ident_variant(), .ident_golden(), .ident_build()
+  );
+
+  producer_boundary boundary (
+    .clk(sys_clk), .rst(sys_rst), .variant_req, .variant_req_words, .variant_grant, .variant_refuse,
+    .variant_valid, .variant_data, .variant_ready, .variant_abort,
     .prod_req(prod_req[0]), .prod_req_words(prod_req_words[0]), .prod_grant(prod_grant[0]),
     .prod_refuse(prod_refuse[0]), .prod_valid(prod_valid[0]), .prod_data(prod_data[0]),
     .prod_ready(prod_ready[0]), .prod_abort(prod_abort[0])

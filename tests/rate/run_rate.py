@@ -24,7 +24,7 @@ SOURCES = [
     "rtl/net/net_pkg.sv", "rtl/net/net_frame_fifo.sv", "rtl/net/net_rgmii_rx.sv", "rtl/net/net_rgmii_tx.sv",
     "rtl/net/net_mac_rx.sv", "rtl/net/net_mac_tx.sv", "rtl/net/net_stream.sv", "rtl/net/net_control.sv",
     "rtl/net/net_bridge.sv", "rtl/net/net_regs.sv", "rtl/net/net_mdio.sv", "rtl/net/net_top.sv",
-    "rtl/top/epoch_writer.sv",
+    "rtl/top/epoch_writer.sv", "rtl/top/producer_boundary.sv",
     "sim/models/sdram_model.sv", "sim/models/rgmii_phy.sv",
     "tb/rate/tb_rate.sv",
 ]

@@ -40,6 +40,15 @@ module tb_wave_core;
   logic         prod_ready;
   logic         prod_abort;
 
+  logic         variant_req;
+  logic [23:0]  variant_req_words;
+  logic         variant_grant;
+  logic         variant_refuse;
+  logic         variant_valid;
+  logic [31:0]  variant_data;
+  logic         variant_ready;
+  logic         variant_abort;
+
   variant_core #(.VARIANT(0)) dut (
     .proc_clk       (proc_clk),
     .proc_rst       (proc_rst),
@@ -61,14 +70,39 @@ module tb_wave_core;
     .vpg_rdata      (vpg_rdata),
     .armed_sys      (armed_proc),
     .abort          (abort),
-    .prod_req       (prod_req),
-    .prod_req_words (prod_req_words),
-    .prod_grant     (prod_grant),
-    .prod_refuse    (prod_refuse),
-    .prod_valid     (prod_valid),
-    .prod_data      (prod_data),
-    .prod_ready     (prod_ready),
-    .prod_abort     (prod_abort)
+    .prod_req       (variant_req),
+    .prod_req_words (variant_req_words),
+    .prod_grant     (variant_grant),
+    .prod_refuse    (variant_refuse),
+    .prod_valid     (variant_valid),
+    .prod_data      (variant_data),
+    .prod_ready     (variant_ready),
+    .prod_abort     (variant_abort),
+    .ident_variant  (),
+    .ident_golden   (),
+    .ident_build    ()
+  );
+
+  // the shell's end of the producer port, as in the top level
+  producer_boundary boundary (
+    .clk               (sys_clk),
+    .rst               (sys_rst),
+    .variant_req       (variant_req),
+    .variant_req_words (variant_req_words),
+    .variant_grant     (variant_grant),
+    .variant_refuse    (variant_refuse),
+    .variant_valid     (variant_valid),
+    .variant_data      (variant_data),
+    .variant_ready     (variant_ready),
+    .variant_abort     (variant_abort),
+    .prod_req          (prod_req),
+    .prod_req_words    (prod_req_words),
+    .prod_grant        (prod_grant),
+    .prod_refuse       (prod_refuse),
+    .prod_valid        (prod_valid),
+    .prod_data         (prod_data),
+    .prod_ready        (prod_ready),
+    .prod_abort        (prod_abort)
   );
 
   // the sink holds its grants while the playback is below hold_until
@@ -107,6 +141,12 @@ module tb_wave_core;
     if (errors <= 30) $display("ERROR %s", what);
   endfunction
 
+  // The page still sees vpg_valid in the cycle of its answer, so a page that
+  // took that for a new access would answer again after vpg_valid fell.
+  always @(posedge sys_clk)
+    if (!sys_rst && vpg_ready && !vpg_valid)
+      fault("an answer without an access");
+
   // register port
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] answer, output logic failed);
@@ -132,7 +172,7 @@ module tb_wave_core;
 
   logic [223:0] bus [MAX_SAMPLES];
   logic [35:0]  lanes [MAX_SAMPLES];
-  int           latency = 6;
+  int           latency = 7;
   int           cross_checked = 0;
   int           cross_seen = 0;
 

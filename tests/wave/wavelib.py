@@ -20,7 +20,8 @@ def wave_sources(folder=None):
     """RTL of variant_core in its waveform variant, from the tree or from a mutated copy"""
     rtl = pathlib.Path(folder) if folder else ROOT / "rtl"
     return (package_files() + [rtl / "common" / name for name in COMMON] + [rtl / "chan" / "chan_discriminator.sv"]
-            + [rtl / "waveform" / name for name in WAVE] + [rtl / "variant" / "variant_core.sv"])
+            + [rtl / "waveform" / name for name in WAVE] + [rtl / "variant" / "variant_core.sv"]
+            + [rtl / "top" / "producer_boundary.sv"])
 
 
 @contextlib.contextmanager
