@@ -33,7 +33,7 @@ module pulse_core (
   // settings in sys_clk
   logic [15:0]       list_enable;
   logic [15:0]       histogram_clear;
-  logic [15:0]       dump_request;
+  logic [15:0]       dump_command;
   logic              count_clear;
   logic [15:0]       polarity;
   logic [15:0][1:0]  fast_length;
@@ -56,7 +56,7 @@ module pulse_core (
 
   logic [15:0] clear_done_sys;
   logic        settled_sys;
-  logic [15:0] dump_finished;
+  logic [15:0] dump_request;
   logic [31:0] written;
   logic [31:0] refused;
   logic [31:0] aborted;
@@ -86,7 +86,7 @@ module pulse_core (
     .vpg_rdata       (vpg_rdata),
     .list_enable     (list_enable),
     .histogram_clear (histogram_clear),
-    .dump_request    (dump_request),
+    .dump_command    (dump_command),
     .count_clear     (count_clear),
     .polarity        (polarity),
     .fast_length     (fast_length),
@@ -109,7 +109,7 @@ module pulse_core (
     .clear_done      (clear_done_sys),
     .settled         (settled_sys),
     .peer_down       (peer_down),
-    .dump_finished   (dump_finished),
+    .dump_request    (dump_request),
     .written         (written),
     .refused         (refused),
     .aborted         (aborted),
@@ -220,8 +220,12 @@ module pulse_core (
       else          histogram_rst <= 1'b0;
 
     // the side's timestamp replica, one register per channel
+    // The register holds the next sample's timestamp, one more than the
+    // replica's. Only the sample at an epoch clear gets a wrong value, which
+    // no event uses, because a channel is armed from that sample on and takes
+    // an event's timestamp from a sample after the pulse.
     always_ff @(posedge proc_clk)
-      timestamp <= LEFT ? timestamp_l : timestamp_r;
+      timestamp <= (LEFT ? timestamp_l : timestamp_r) + 1'b1;
 
     pulse_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk        (proc_clk),
@@ -313,8 +317,8 @@ module pulse_core (
     .peer_down         (peer_down),
     .abort             (abort),
     .clear             (count_clear),
+    .dump_command      (dump_command),
     .dump_request      (dump_request),
-    .dump_finished     (dump_finished),
     .prod_req          (prod_req),
     .prod_req_words    (prod_req_words),
     .prod_grant        (prod_grant),

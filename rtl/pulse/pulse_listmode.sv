@@ -19,8 +19,8 @@ module pulse_listmode (
   input  logic               peer_down,
   input  logic               abort,
   input  logic               clear,
-  input  logic [15:0]        dump_request,
-  output logic [15:0]        dump_finished,
+  input  logic [15:0]        dump_command,
+  output logic [15:0]        dump_request,
 
   output logic               prod_req,
   output logic [23:0]        prod_req_words,
@@ -254,11 +254,11 @@ module pulse_listmode (
       prod_abort     <= 1'b0;
       start_valid    <= 1'b0;
       start_channel  <= '0;
-      dump_finished  <= '0;
+      dump_request   <= '0;
     end else begin
       prod_abort    <= 1'b0;
       start_valid   <= 1'b0;
-      dump_finished <= '0;
+      dump_request  <= dump_request | dump_command;
       if (transfer)
         word_index <= word_index + 1'b1;
       if (bin_pop)
@@ -290,7 +290,7 @@ module pulse_listmode (
               prod_abort <= 1'b1;
               state      <= IDLE;
               if (state == DUMP_REQUEST)
-                dump_finished[dump_channel] <= 1'b1;
+                dump_request[dump_channel] <= dump_command[dump_channel];
             end else if (state == EVENT_REQUEST) begin
               state <= EVENT_WORDS;
             end else begin
@@ -303,7 +303,7 @@ module pulse_listmode (
             prod_req <= 1'b0;
             state    <= IDLE;
             if (state == DUMP_REQUEST)
-              dump_finished[dump_channel] <= 1'b1;
+              dump_request[dump_channel] <= dump_command[dump_channel];
           end
         end
 
@@ -325,7 +325,7 @@ module pulse_listmode (
 
         DUMP_BINS:
           if (transfer && bins_left == '0) begin
-            dump_finished[dump_channel] <= 1'b1;
+            dump_request[dump_channel] <= dump_command[dump_channel];
             state                       <= IDLE;
           end else if (stop) begin
             prod_abort <= 1'b1;
@@ -337,7 +337,7 @@ module pulse_listmode (
         // has emptied the crossing and stopped the reader.
         DUMP_DRAIN: begin
           if (peer_down || (bin_pop && bins_left == '0)) begin
-            dump_finished[dump_channel] <= 1'b1;
+            dump_request[dump_channel] <= dump_command[dump_channel];
             state                       <= IDLE;
           end
         end

@@ -14,7 +14,7 @@ module pulse_registers
 
   output logic [15:0]       list_enable,
   output logic [15:0]       histogram_clear,
-  output logic [15:0]       dump_request,
+  output logic [15:0]       dump_command,
   output logic              count_clear,
 
   output logic [15:0]       polarity,
@@ -39,7 +39,7 @@ module pulse_registers
   input  logic [15:0]       clear_done,
   input  logic              settled,
   input  logic              peer_down,
-  input  logic [15:0]       dump_finished,
+  input  logic [15:0]       dump_request,
   input  logic [31:0]       written,
   input  logic [31:0]       refused,
   input  logic [31:0]       aborted,
@@ -166,19 +166,15 @@ module pulse_registers
   end
 
   // global page
-  logic [15:0] dump_set;
-
-  assign dump_set = write_global && write_offset == PULSE_HISTOGRAM_DUMP[8:0] ? write_data[15:0] : '0;
+  assign dump_command = write_global && write_offset == PULSE_HISTOGRAM_DUMP[8:0] ? write_data[15:0] : '0;
 
   always_ff @(posedge clk)
     if (rst) begin
       list_enable     <= PULSE_LIST_MODE_RESET[15:0];
       window_channel  <= PULSE_WINDOW_RESET[3:0];
       histogram_clear <= '0;
-      dump_request    <= '0;
       count_clear     <= 1'b0;
     end else begin
-      dump_request <= (dump_request & ~dump_finished) | dump_set;
       if (write_global)
         case (write_offset)
           PULSE_LIST_MODE[8:0]:       list_enable     <= write_data[15:0];
