@@ -1,0 +1,50 @@
+FLOORPLAN := $(BUILD)/floorplan
+REGION_TABLE ?= constraints/regions.csv
+FLOORPLAN_SCRIPT = $(FLOORPLAN)/$(VARIANT)/regions.py
+
+# the pulse image's variant part from the specification's estimates (48,800 less the shell's 16,500 LUT4,
+# 122 less 18 EBR), at the 114 % that the waveform image synthesizes to against its own estimate
+PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 104 --reserve-mult 96 --overrun 1.14
+
+# a lock file, when one is given, is applied after the regions
+SHELL_LOCK ?=
+SHELL_LOCK_SCRIPT = $(FLOORPLAN)/$(VARIANT)/shell_lock.py
+
+PNR_FLOORPLAN_OPTIONS = --pre-place $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),--pre-place $(SHELL_LOCK_SCRIPT))
+PNR_FLOORPLAN_INPUTS = $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
+
+.PHONY: floorplan floorplan-check floorplan-doc
+
+$(FLOORPLAN)/%/regions.py: $(REGION_TABLE) tools/floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/floorplan.py script $(REGION_TABLE) --variant $* -o $@
+
+$(FLOORPLAN)/%/shell_lock.py: $(SHELL_LOCK) tools/shell_lock.py
+	@mkdir -p $(@D)
+	$(PYTHON) tools/shell_lock.py fragment $(SHELL_LOCK) -o $@
+
+floorplan: $(PNR_FLOORPLAN_INPUTS)
+
+# regions on the packed netlist: every pattern takes a cell, every region fits its cells
+floorplan-check:
+	$(MAKE) --no-print-directory synth VARIANT=$(VARIANT)
+	@mkdir -p $(FLOORPLAN)/$(VARIANT)
+	$(PYTHON) tools/floorplan.py script $(REGION_TABLE) --variant $(VARIANT) --mode check \
+	    --summary $(FLOORPLAN)/$(VARIANT)/summary.json -o $(FLOORPLAN)/$(VARIANT)/check.py
+	@nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(OUT)/snowpack.json --lpf $(LPF) --run $(FLOORPLAN)/$(VARIANT)/check.py \
+	    --log $(FLOORPLAN)/$(VARIANT)/check.log > $(FLOORPLAN)/$(VARIANT)/check.txt 2>&1; status=$$?; \
+	grep -E "^floorplan|^ERROR" $(FLOORPLAN)/$(VARIANT)/check.txt; exit $$status
+	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/$(VARIANT)/summary.json $(PULSE_RESERVE) --rst $(FLOORPLAN)/$(VARIANT)/floorplan.rst
+	diff -u doc/gen/floorplan.rst $(FLOORPLAN)/$(VARIANT)/floorplan.rst
+
+# the document's site table needs the device only, so any netlist serves
+floorplan-doc:
+	@mkdir -p $(FLOORPLAN)/sites
+	yosys -q -p "read_slang --top blink tests/cases/flow/blink.sv; synth_ecp5 -top blink -json $(FLOORPLAN)/sites/blink.json"
+	$(PYTHON) tools/floorplan.py script $(REGION_TABLE) --variant waveform --mode sites \
+	    --summary $(FLOORPLAN)/sites/summary.json -o $(FLOORPLAN)/sites/sites.py
+	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(FLOORPLAN)/sites/blink.json --lpf tests/cases/flow/blink.lpf \
+	    --run $(FLOORPLAN)/sites/sites.py --log $(FLOORPLAN)/sites/sites.log > /dev/null
+	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/sites/summary.json $(PULSE_RESERVE) --rst doc/gen/floorplan.rst
+
+FULL_TARGETS += floorplan-check

@@ -1,0 +1,279 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[2]
+TOOLS = ROOT / "tools"
+CASES = ROOT / "tests" / "cases" / "flow"
+sys.path.insert(0, str(TOOLS))
+
+import floorplan  # noqa: E402
+import placement_compare  # noqa: E402
+import shell_lock  # noqa: E402
+
+DEVICE = ["--85k", "--package", "CABGA381", "--speed", "8"]
+HEADER = "region,part,x0,y0,x1,y1,patterns\n"
+
+
+def tool(name, *arguments):
+    return subprocess.run([sys.executable, str(TOOLS / name), *map(str, arguments)],
+                          capture_output=True, text=True, timeout=300)
+
+
+def nextpnr(*arguments):
+    if shutil.which("nextpnr-ecp5") is None:
+        pytest.fail("nextpnr-ecp5 is not installed")
+    return subprocess.run(["nextpnr-ecp5", *DEVICE, *map(str, arguments)], capture_output=True, text=True, timeout=600)
+
+
+def table(tmp_path, text):
+    path = tmp_path / "regions.csv"
+    path.write_text(HEADER + text)
+    return path
+
+
+# region table
+
+def test_project_regions_parse_and_shell_regions_are_disjoint():
+    regions, rules = floorplan.select(floorplan.read_regions(ROOT / "constraints" / "regions.csv"), "waveform")
+    shell = [region for region in regions if region["part"] == "shell"]
+    assert {"capture_left", "capture_right", "network", "event_path", "shell_centre"} <= {r["name"] for r in shell}
+    tiles = {}
+    for region in shell:
+        for x0, y0, x1, y1 in region["rects"]:
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    assert (x, y) not in tiles, f"{region['name']} overlaps {tiles[(x, y)]} at X{x}/Y{y}"
+                    tiles[(x, y)] = region["name"]
+    assert rules[-1] == ("wave_centre", r"core\.")
+    pulse, _ = floorplan.select(floorplan.read_regions(ROOT / "constraints" / "regions.csv"), "pulse")
+    assert all(region["part"] != "waveform" for region in pulse)
+
+
+@pytest.mark.parametrize("row, message", [
+    ("a,shell,1,1,2,2,a\\.\nb,other,1,1,2,2,b\\.\n", "part must be"),
+    ("a,shell,1,1,2,2,a[\n", "pattern"),
+    ("a,shell,5,1,2,2,a\\.\n", "empty or negative"),
+    ("a,shell,,,,,a\\.\n", "has no rectangle"),
+    ("a,shell,1,1,2,2,\n", "needs a pattern"),
+    ("a,shell,1,1,2,2,a\\.\na,waveform,3,3,4,4,\n", "already shell"),
+    ("a,shell,1,1,2,x,a\\.\n", "integers"),
+])
+def test_bad_region_table_is_refused(tmp_path, row, message):
+    with pytest.raises(floorplan.FloorplanError, match=message):
+        floorplan.read_regions(table(tmp_path, row))
+
+
+def test_bad_header_is_refused(tmp_path):
+    path = tmp_path / "regions.csv"
+    path.write_text("name,x0,y0,x1,y1\n")
+    with pytest.raises(floorplan.FloorplanError, match="header"):
+        floorplan.read_regions(path)
+
+
+# resource arithmetic
+
+def summary(shell_ebr, shell_comb=20000):
+    sites = {"TRELLIS_COMB": shell_comb, "TRELLIS_FF": shell_comb, "TRELLIS_RAMW": 0, "DP16KD": shell_ebr, "MULT18X18D": 0}
+    device = {"TRELLIS_COMB": 83640, "TRELLIS_FF": 83640, "TRELLIS_RAMW": 10455, "DP16KD": 208, "MULT18X18D": 156}
+    return {"device": device, "errors": [], "regions": [{"name": "shell", "part": "shell", "rects": [[0, 0, 1, 1]], "sites": sites}]}
+
+
+def test_budget_passes_and_fails_on_ebr():
+    reserve = {"luts": 32300, "ebr": 104, "mult": 96}
+    rows, errors = floorplan.budget(summary(16), reserve, 1.14, 0.70)
+    assert errors == []
+    assert rows[1] == ("EBR", 208, 16, 192, 104, 104 / 192)
+    _, errors = floorplan.budget(summary(110), reserve, 1.14, 0.70)
+    assert errors == ["EBR: the variant needs 104, the sites outside the shell regions hold 98"]
+    _, errors = floorplan.budget(summary(16, shell_comb=40000), reserve, 1.14, 0.70)
+    assert errors and errors[0].startswith("LUT4: the variant needs 36822")
+
+
+def test_budget_refuses_a_failed_region_check(tmp_path):
+    failed = summary(16)
+    failed["errors"] = ["region a: pattern b matches no cell"]
+    (tmp_path / "summary.json").write_text(json.dumps(failed))
+    result = tool("floorplan.py", "budget", tmp_path / "summary.json", "--reserve-luts", 1, "--reserve-ebr", 1,
+                  "--reserve-mult", 1)
+    assert result.returncode == 1
+    assert "matches no cell" in result.stderr
+
+
+# placed netlists
+
+def cell(kind, bel, **connections):
+    return {"type": kind, "attributes": {"NEXTPNR_BEL": bel}, "connections": connections}
+
+
+def placed_cells():
+    return {
+        "left.count_TRELLIS_FF_Q": cell("TRELLIS_FF", "X5/Y5/SLICEA.FF0"),
+        "left.sum_CCU2C_S0$CCU2_COMB0": cell("TRELLIS_COMB", "X6/Y5/SLICEA.K0", FCI=[7]),
+        "$nextpnr_CCU2C_0$CCU2_COMB1": cell("TRELLIS_COMB", "X5/Y6/SLICEB.K1", FCO=[7], FCI=[8]),
+        "$nextpnr_CCU2C_0$CCU2_COMB0": cell("TRELLIS_COMB", "X5/Y6/SLICEB.K0", FCO=[8]),
+        "core.unit.state_TRELLIS_FF_Q": cell("TRELLIS_FF", "X60/Y60/SLICEC.FF1"),
+        "led[0]$tr_io": cell("TRELLIS_IO", "X105/Y0/PIOA"),
+    }
+
+
+def test_verify_finds_a_cell_outside_its_region(tmp_path):
+    path = table(tmp_path, "left,shell,4,4,6,6,left\\.\ncore,waveform,50,50,70,70,core\\.\n")
+    regions = floorplan.select(floorplan.read_regions(path), "waveform")
+    cells = placed_cells()
+    assert floorplan.verify(regions, cells) == (5, [])
+    cells["$nextpnr_CCU2C_0$CCU2_COMB0"]["attributes"]["NEXTPNR_BEL"] = "X9/Y6/SLICEB.K0"
+    checked, outside = floorplan.verify(regions, cells)
+    assert outside == [("$nextpnr_CCU2C_0$CCU2_COMB0", "left", "X9/Y6/SLICEB.K0")]
+
+
+def test_lock_names_feed_cells_by_their_chain_and_leaves_the_variant_out(tmp_path):
+    placement = shell_lock.shell_placement(placed_cells())
+    assert placement == {
+        "left.count_TRELLIS_FF_Q": "X5/Y5/SLICEA.FF0",
+        "left.sum_CCU2C_S0$CCU2_COMB0": "X6/Y5/SLICEA.K0",
+        "$feed_in$left.sum_CCU2C_S0$CCU2_COMB0$COMB1": "X5/Y6/SLICEB.K1",
+        "$feed_in$left.sum_CCU2C_S0$CCU2_COMB0$COMB0": "X5/Y6/SLICEB.K0",
+        "led[0]$tr_io": "X105/Y0/PIOA",
+    }
+    lock = tmp_path / "lock.csv"
+    lock.write_text(shell_lock.write_lock(placement, "a test netlist"))
+    assert lock.read_text().startswith("# generated by tools/shell_lock.py from a test netlist")
+    assert shell_lock.read_lock(lock) == placement
+    lock.write_text(lock.read_text() + "led[0]$tr_io,X107/Y0/PIOA\n")
+    with pytest.raises(shell_lock.LockError, match="locked twice"):
+        shell_lock.read_lock(lock)
+
+
+def test_compare_fails_on_a_moved_or_missing_shell_cell(tmp_path):
+    def write(name, cells):
+        path = tmp_path / name
+        path.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+        return path
+
+    first = write("first.json", placed_cells())
+    same = placed_cells()
+    same["core.unit.state_TRELLIS_FF_Q"]["attributes"]["NEXTPNR_BEL"] = "X61/Y60/SLICEC.FF1"
+    result = tool("placement_compare.py", first, write("same.json", same))
+    assert result.returncode == 0, result.stdout
+    assert "5 on the same BEL, 0 moved" in result.stdout
+
+    moved = placed_cells()
+    moved["left.count_TRELLIS_FF_Q"]["attributes"]["NEXTPNR_BEL"] = "X5/Y5/SLICEB.FF0"
+    del moved["led[0]$tr_io"]
+    result = tool("placement_compare.py", first, write("moved.json", moved))
+    assert result.returncode == 1
+    assert "moved left.count_TRELLIS_FF_Q: X5/Y5/SLICEA.FF0 -> X5/Y5/SLICEB.FF0" in result.stdout
+    assert "only in " in result.stdout and "led[0]$tr_io" in result.stdout
+
+
+# nextpnr on the small design
+
+@pytest.fixture(scope="module")
+def small(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("floorplan")
+    netlist = folder / "regions.json"
+    if shutil.which("yosys") is None:
+        pytest.fail("yosys is not installed")
+    subprocess.run(["yosys", "-q", "-p", f"read_slang --top regions {CASES / 'regions.sv'}; "
+                    f"synth_ecp5 -nowidelut -top regions -json {netlist}"], check=True, timeout=300)
+    return folder, netlist
+
+
+def place(small, name, seed, *scripts):
+    folder, netlist = small
+    options = [item for script in scripts for item in ("--pre-place", script)]
+    result = nextpnr("--placer", "heap", "--seed", seed, "--json", netlist, "--lpf", CASES / "blink.lpf", "--no-route",
+                     *options, "--write", folder / f"{name}.json", "--log", folder / f"{name}.log")
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    return folder / f"{name}.json", result.stdout
+
+
+def test_regions_and_lock_on_a_small_design(small):
+    folder, _ = small
+    script = folder / "regions.py"
+    assert tool("floorplan.py", "script", CASES / "regions.csv", "--variant", "waveform", "-o", script).returncode == 0
+    first, output = place(small, "first", 1, script)
+    assert "floorplan: cells in no region: 2 shell, 0 variant" in output
+    result = tool("floorplan.py", "verify", CASES / "regions.csv", first, "--variant", "waveform")
+    assert result.returncode == 0, result.stdout
+    assert ", 0 outside their region" in result.stdout
+
+    lock = folder / "lock.csv"
+    assert tool("shell_lock.py", "write", first, "-o", lock).returncode == 0
+    fragment = folder / "lock.py"
+    assert tool("shell_lock.py", "fragment", lock, "-o", fragment).returncode == 0
+    second, output = place(small, "second", 2, script, fragment)
+    assert "shell lock: " in output and " 0 errors" in output
+    result = tool("placement_compare.py", first, second)
+    assert result.returncode == 0, result.stdout
+
+    # a lock moved by one cell gives a placement that the compare refuses
+    lines = lock.read_text().splitlines()
+    index = next(i for i, line in enumerate(lines) if line.startswith("left.state_TRELLIS_FF_Q_10,"))
+    lines[index] = "left.state_TRELLIS_FF_Q_10,X8/Y28/SLICEA.FF0"
+    lock.write_text("\n".join(lines) + "\n")
+    assert tool("shell_lock.py", "fragment", lock, "-o", fragment).returncode == 0
+    third, _ = place(small, "third", 2, script, fragment)
+    result = tool("placement_compare.py", first, third)
+    assert result.returncode == 1
+    assert "moved left.state_TRELLIS_FF_Q_10: " in result.stdout and "1 moved" in result.stdout
+
+    picture = folder / "placement.png"
+    result = tool("placement_png.py", first, picture, "--regions", CASES / "regions.csv")
+    assert result.returncode == 0, result.stderr
+    assert picture.read_bytes().startswith(b"\x89PNG")
+
+
+def test_lock_of_a_missing_cell_stops_nextpnr(small):
+    folder, netlist = small
+    lock = folder / "stale.csv"
+    lock.write_text("cell,bel\nleft.gone_TRELLIS_FF_Q,X5/Y5/SLICEA.FF0\n")
+    fragment = folder / "stale.py"
+    assert tool("shell_lock.py", "fragment", lock, "-o", fragment).returncode == 0
+    result = nextpnr("--placer", "heap", "--json", netlist, "--lpf", CASES / "blink.lpf", "--no-route",
+                     "--pre-place", fragment)
+    assert result.returncode != 0
+    assert "locked cell left.gone_TRELLIS_FF_Q is not in the netlist" in result.stdout
+    assert "has no locked BEL" in result.stdout
+
+
+def test_check_mode_fails_on_a_pattern_without_cells(small, tmp_path):
+    _, netlist = small
+    regions = table(tmp_path, "left_unit,shell,4,20,12,30,left\\. nothing\\.\n")
+    script = tmp_path / "check.py"
+    assert tool("floorplan.py", "script", regions, "--variant", "waveform", "--mode", "check", "-o", script).returncode == 0
+    result = nextpnr("--json", netlist, "--lpf", CASES / "blink.lpf", "--run", script)
+    assert result.returncode != 0
+    assert "floorplan: ERROR region left_unit: pattern nothing\\. matches no cell" in result.stdout
+    assert "floorplan: cells in no region: 61 shell, 128 variant" in result.stdout
+    assert "floorplan: shell cell in no region: clear_TRELLIS_FF_Q" in result.stdout
+
+
+def test_check_mode_fails_on_an_overfull_region(small, tmp_path):
+    _, netlist = small
+    regions = table(tmp_path, "left_unit,shell,4,20,6,21,left\\.\n")
+    script = tmp_path / "check.py"
+    assert tool("floorplan.py", "script", regions, "--variant", "waveform", "--mode", "check", "-o", script).returncode == 0
+    result = nextpnr("--json", netlist, "--lpf", CASES / "blink.lpf", "--run", script)
+    assert result.returncode != 0
+    assert "floorplan: ERROR region left_unit: TRELLIS_FF fill 167% above 70%" in result.stdout
+
+
+def test_document_table_is_current(small, tmp_path):
+    _, netlist = small
+    script = tmp_path / "sites.py"
+    table_path = tmp_path / "floorplan.rst"
+    result = tool("floorplan.py", "script", ROOT / "constraints" / "regions.csv", "--variant", "waveform", "--mode", "sites",
+                  "--summary", tmp_path / "summary.json", "-o", script)
+    assert result.returncode == 0
+    result = nextpnr("--json", netlist, "--lpf", CASES / "blink.lpf", "--run", script)
+    assert result.returncode == 0, result.stdout[-2000:]
+    result = tool("floorplan.py", "budget", tmp_path / "summary.json", "--reserve-luts", 32300, "--reserve-ebr", 104,
+                  "--reserve-mult", 96, "--overrun", 1.14, "--rst", table_path)
+    assert result.returncode == 0, result.stdout
+    assert table_path.read_text() == (ROOT / "doc" / "gen" / "floorplan.rst").read_text()

@@ -1,0 +1,418 @@
+#!/usr/bin/env python3
+"""Placement regions of the shell and the variant for nextpnr-ecp5, and their resource arithmetic."""
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+PARTS = ("shell", "waveform", "pulse")
+VARIANT_PREFIX = "core."
+
+
+class FloorplanError(Exception):
+    pass
+
+
+def read_regions(path):
+    regions = {}
+    rules = []
+    with open(path, newline="") as handle:
+        lines = [(number, line) for number, line in enumerate(handle, 1)
+                 if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader([line for _, line in lines])
+    expected = ["region", "part", "x0", "y0", "x1", "y1", "patterns"]
+    if reader.fieldnames != expected:
+        raise FloorplanError(f"{path}: header must be {','.join(expected)}")
+    for (number, _), row in zip(lines[1:], reader):
+        where = f"{path}:{number}"
+        if None in row or any(row[key] is None for key in expected):
+            raise FloorplanError(f"{where}: expected {len(expected)} fields")
+        name, part = row["region"].strip(), row["part"].strip()
+        if not re.fullmatch(r"[a-z][a-z0-9_]*", name):
+            raise FloorplanError(f"{where}: bad region name {name!r}")
+        if part not in PARTS:
+            raise FloorplanError(f"{where}: part must be one of {', '.join(PARTS)}")
+        patterns = row["patterns"].split()
+        for pattern in patterns:
+            try:
+                re.compile(pattern)
+            except re.error as error:
+                raise FloorplanError(f"{where}: pattern {pattern!r}: {error}") from None
+        corners = [row[key].strip() for key in ("x0", "y0", "x1", "y1")]
+        rect = None
+        if any(corners):
+            try:
+                x0, y0, x1, y1 = (int(corner) for corner in corners)
+            except ValueError:
+                raise FloorplanError(f"{where}: corners must be integers") from None
+            if x0 > x1 or y0 > y1 or min(x0, y0) < 0:
+                raise FloorplanError(f"{where}: empty or negative rectangle")
+            rect = [x0, y0, x1, y1]
+        elif not patterns:
+            raise FloorplanError(f"{where}: a row needs a rectangle or a pattern")
+        region = regions.get(name)
+        if region is None:
+            if not patterns:
+                raise FloorplanError(f"{where}: the first row of region {name} needs a pattern")
+            region = regions[name] = {"name": name, "part": part, "rects": [], "patterns": []}
+        elif region["part"] != part:
+            raise FloorplanError(f"{where}: region {name} is already {region['part']}")
+        if rect:
+            region["rects"].append(rect)
+        region["patterns"] += patterns
+        rules += [(name, pattern) for pattern in patterns]
+    if not regions:
+        raise FloorplanError(f"{path}: no region")
+    for region in regions.values():
+        if not region["rects"]:
+            raise FloorplanError(f"{path}: region {region['name']} has no rectangle")
+    return list(regions.values()), rules
+
+
+def select(table, variant):
+    regions, rules = table
+    if variant not in PARTS[1:]:
+        raise FloorplanError("variant must be waveform or pulse")
+    chosen = [region for region in regions if region["part"] in ("shell", variant)]
+    names = {region["name"] for region in chosen}
+    return chosen, [rule for rule in rules if rule[0] in names]
+
+
+# Runs inside nextpnr-ecp5 with ctx, REGIONS, RULES and SETTINGS defined. Packed cells keep
+# their netlist names, except the carry feed cells that the packer adds to every chain
+# ($nextpnr_CCU2C_*), which follow the region of the chain they feed.
+NEXTPNR_CODE = r'''
+import collections
+import json
+import os
+import re
+
+SITE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D")
+PLACED_TYPES = set(SITE_TYPES) | {"ALU54B"}
+
+
+def floorplan():
+    if SETTINGS["mode"] == "check":
+        ctx.pack()
+
+    def inside(rects, x, y):
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rects)
+
+    # sites
+    device = dict.fromkeys(SITE_TYPES, 0)
+    sites = {region["name"]: dict.fromkeys(SITE_TYPES, 0) for region in REGIONS}
+    extra = collections.defaultdict(list)
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in SITE_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        device[kind] += 1
+        for region in REGIONS:
+            if inside(region["rects"], location.x, location.y):
+                sites[region["name"]][kind] += 1
+                if not inside(region["rects"][:1], location.x, location.y):
+                    extra[region["name"]].append(bel)
+    summary = {"device": device, "regions": [], "errors": [], "mode": SETTINGS["mode"]}
+    if SETTINGS["mode"] == "sites":
+        for region in REGIONS:
+            summary["regions"].append(dict(region, sites=sites[region["name"]]))
+        return summary
+
+    # cells
+    prefix = SETTINGS["prefix"]
+    compiled = [(region, pattern, re.compile(pattern)) for region, pattern in RULES]
+    hits = collections.Counter()
+    home = {}
+    unplaced = collections.Counter()
+    feeds = []
+    for name, cell in ctx.cells:
+        if cell.type not in PLACED_TYPES:
+            unplaced[cell.type] += 1
+            continue
+        if name.startswith("$nextpnr_CCU2C"):
+            feeds.append((name, cell))
+            continue
+        local = name[len(prefix):] if prefix and name.startswith(prefix) else name
+        for region, pattern, expression in compiled:
+            if expression.match(local):
+                home[name] = region
+                hits[(region, pattern)] += 1
+                break
+
+    def ports(cell):
+        iterator = iter(cell.ports)
+        while True:
+            try:
+                yield next(iterator)
+            except StopIteration:
+                return
+
+    def neighbours(cell):
+        for port_name, port in ports(cell):
+            if port_name not in ("FCI", "FCO") or port.net is None:
+                continue
+            net = port.net
+            if net.driver.cell is not None:
+                yield net.driver.cell.name
+            users = iter(net.users)
+            while True:
+                try:
+                    yield next(users).cell.name
+                except StopIteration:
+                    break
+
+    for _ in range(3):
+        for name, cell in feeds:
+            if name not in home:
+                for other in neighbours(cell):
+                    if other in home:
+                        home[name] = home[other]
+                        break
+    for name, cell in feeds:
+        if name not in home:
+            home[name] = None
+
+    # regions
+    for region in REGIONS:
+        x0, y0, x1, y1 = region["rects"][0]
+        ctx.createRectangularRegion(region["name"], x0, y0, x1, y1)
+        for bel in extra[region["name"]]:
+            ctx.addBelToRegion(region["name"], bel)
+    cells = {region["name"]: dict.fromkeys(SITE_TYPES, 0) for region in REGIONS}
+    for name, cell in ctx.cells:
+        region = home.get(name)
+        if region is None:
+            continue
+        ctx.constrainCellToRegion(name, region)
+        if cell.type in cells[region]:
+            cells[region][cell.type] += 1
+
+    # report
+    loose = collections.Counter()
+    samples = []
+    for name, cell in ctx.cells:
+        if cell.type in PLACED_TYPES and home.get(name) is None:
+            local = name[len(prefix):] if prefix and name.startswith(prefix) else name
+            part = "variant" if local.startswith(SETTINGS["variant_prefix"]) else "shell"
+            loose[part] += 1
+            if part == "shell":
+                samples.append(name)
+    for region in REGIONS:
+        for pattern in region["patterns"]:
+            if hits[(region["name"], pattern)] == 0:
+                summary["errors"].append(f"region {region['name']}: pattern {pattern} matches no cell")
+        have, need = sites[region["name"]], cells[region["name"]]
+        fill = {}
+        for kind in SITE_TYPES:
+            if need[kind] > have[kind]:
+                summary["errors"].append(f"region {region['name']}: {need[kind]} {kind} cells for {have[kind]} sites")
+            if have[kind]:
+                fill[kind] = round(need[kind] / have[kind], 4)
+        for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+            if fill.get(kind, 0) > SETTINGS["max_fill"]:
+                summary["errors"].append(f"region {region['name']}: {kind} fill {fill[kind]:.0%} above {SETTINGS['max_fill']:.0%}")
+        summary["regions"].append(dict(region, sites=have, cells=need, fill=fill,
+                                       hits={pattern: hits[(region["name"], pattern)] for pattern in region["patterns"]}))
+    samples.sort()
+    summary["unassigned"] = {"shell": loose["shell"], "variant": loose["variant"], "shell_samples": samples[:SETTINGS["samples"]]}
+    summary["not_constrained_types"] = dict(unplaced)
+    return summary
+
+
+def floorplan_main():
+    summary = floorplan()
+    target = os.environ.get("FLOORPLAN_SUMMARY") or SETTINGS.get("summary")
+    if target:
+        with open(target, "w") as handle:
+            json.dump(summary, handle, indent=1)
+    for region in summary["regions"]:
+        fill = region.get("fill", {})
+        print("floorplan: {:16s} {:8s} comb {:6d} of {:6d} ({:4.0%})  ff {:6d} of {:6d}  ebr {:3d} of {:3d}  mult {:3d} of {:3d}".format(
+            region["name"], region["part"], region.get("cells", {}).get("TRELLIS_COMB", 0), region["sites"]["TRELLIS_COMB"],
+            fill.get("TRELLIS_COMB", 0), region.get("cells", {}).get("TRELLIS_FF", 0), region["sites"]["TRELLIS_FF"],
+            region.get("cells", {}).get("DP16KD", 0), region["sites"]["DP16KD"],
+            region.get("cells", {}).get("MULT18X18D", 0), region["sites"]["MULT18X18D"]))
+    if "unassigned" in summary:
+        print("floorplan: cells in no region: {} shell, {} variant".format(summary["unassigned"]["shell"], summary["unassigned"]["variant"]))
+        for name in summary["unassigned"]["shell_samples"]:
+            print("floorplan: shell cell in no region: " + name)
+    for error in summary["errors"]:
+        print("floorplan: ERROR " + error)
+    if summary["errors"]:
+        raise RuntimeError("floorplan: {} errors".format(len(summary["errors"])))
+
+
+floorplan_main()
+'''
+
+
+def script(table, variant, mode="place", prefix="", max_fill=0.70, summary=None, source="", samples=40):
+    settings = {"mode": mode, "prefix": prefix, "max_fill": max_fill, "variant": variant,
+                "variant_prefix": VARIANT_PREFIX, "summary": str(summary) if summary else None, "samples": samples}
+    header = f"# generated by tools/floorplan.py from {source or 'a region table'} for the {variant} image; do not edit\n"
+    regions, rules = table
+    return header + f"REGIONS = {regions!r}\nRULES = {rules!r}\nSETTINGS = {settings!r}\n" + NEXTPNR_CODE
+
+
+def budget(summary, reserve, overrun, max_fill):
+    """Sites left outside the shell regions against the variant part that must fit there."""
+    shell = [region for region in summary["regions"] if region["part"] == "shell"]
+    outside = {kind: summary["device"][kind] - sum(region["sites"][kind] for region in shell)
+               for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")}
+    need = {"TRELLIS_COMB": round(reserve["luts"] * overrun), "DP16KD": reserve["ebr"], "MULT18X18D": reserve["mult"]}
+    rows, errors = [], []
+    for kind, label in (("TRELLIS_COMB", "LUT4"), ("DP16KD", "EBR"), ("MULT18X18D", "MULT18X18D")):
+        limit = outside[kind] * (max_fill if kind == "TRELLIS_COMB" else 1.0)
+        rows.append((label, summary["device"][kind], summary["device"][kind] - outside[kind], outside[kind], need[kind],
+                     need[kind] / outside[kind] if outside[kind] else float("inf")))
+        if need[kind] > limit:
+            errors.append(f"{label}: the variant needs {need[kind]}, the sites outside the shell regions hold "
+                          f"{outside[kind]}" + (f" ({max_fill:.0%} fill: {int(limit)})" if kind == "TRELLIS_COMB" else ""))
+    return rows, errors
+
+
+def rst_table(summary, budget_rows):
+    def rects(region):
+        return ", ".join(f"{x0}-{x1} x {y0}-{y1}" for x0, y0, x1, y1 in region["rects"])
+
+    lines = [".. generated by tools/floorplan.py from constraints/regions.csv and the device; do not edit", "",
+             ".. table:: Regions and their sites", ""]
+    header = ("Region", "Part", "Tiles (x by y)", "LUT4", "FF", "EBR", "MULT18X18D")
+    body = [(region["name"], region["part"], rects(region), f"{region['sites']['TRELLIS_COMB']:,}",
+             f"{region['sites']['TRELLIS_FF']:,}", region["sites"]["DP16KD"], region["sites"]["MULT18X18D"])
+            for region in summary["regions"]]
+    lines += grid(header, body)
+    lines += ["", ".. table:: Sites outside the shell regions against the pulse image's variant part", ""]
+    header = ("Resource", "Device", "In shell regions", "Outside", "Variant part", "Fill outside")
+    body = [(label, f"{device:,}", f"{taken:,}", f"{outside:,}", f"{need:,}", f"{fill:.0%}")
+            for label, device, taken, outside, need, fill in budget_rows]
+    lines += grid(header, body)
+    return "\n".join(lines) + "\n"
+
+
+def load_placed(path):
+    with open(path) as handle:
+        design = json.load(handle)
+    modules = design.get("modules", {})
+    if len(modules) != 1:
+        raise FloorplanError(f"{path}: expected one top module")
+    return next(iter(modules.values())).get("cells", {})
+
+
+def verify(table, cells, prefix=""):
+    """Cells of a placed netlist that lie outside the region their name gives them."""
+    regions, rules = table
+    rects = {region["name"]: region["rects"] for region in regions}
+    compiled = [(region, re.compile(pattern)) for region, pattern in rules]
+    home = {}
+    for name in cells:
+        local = name[len(prefix):] if prefix and name.startswith(prefix) else name
+        for region, expression in compiled:
+            if expression.match(local):
+                home[name] = region
+                break
+
+    # carry feed cells take the region of the chain they feed
+    drivers, users = {}, {}
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if port not in ("FCI", "FCO"):
+                continue
+            for bit in bits:
+                (drivers if port == "FCO" else users).setdefault(bit, []).append(name)
+    for _ in range(3):
+        for name, cell in cells.items():
+            if name.startswith("$nextpnr_CCU2C") and name not in home:
+                for bit in cell.get("connections", {}).get("FCO", []):
+                    for other in users.get(bit, []):
+                        if other in home:
+                            home[name] = home[other]
+    checked, outside = 0, []
+    for name, region in home.items():
+        if cells[name]["type"] not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"):
+            continue
+        bel = cells[name].get("attributes", {}).get("NEXTPNR_BEL", "")
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if not match:
+            raise FloorplanError(f"cell {name} is not placed")
+        x, y = int(match.group(1)), int(match.group(2))
+        checked += 1
+        if not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rects[region]):
+            outside.append((name, region, bel))
+    return checked, outside
+
+
+def grid(header, body):
+    widths = [max(len(str(row[i])) for row in [header] + body) for i in range(len(header))]
+    rule = "   " + " ".join("=" * width for width in widths)
+    out = [rule, "   " + " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    out += ["   " + " ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    return out + [rule]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    make_script = commands.add_parser("script", help="write the nextpnr script that applies the regions")
+    make_script.add_argument("regions", help="region table (CSV)")
+    make_script.add_argument("--variant", required=True)
+    make_script.add_argument("--mode", choices=("place", "check", "sites"), default="place",
+                             help="place: --pre-place script; check: --run script that packs first; sites: sites only")
+    make_script.add_argument("--prefix", default="", help="prefix of every cell name in a linked netlist")
+    make_script.add_argument("--max-fill", type=float, default=0.70)
+    make_script.add_argument("--summary", help="JSON summary written by the script")
+    make_script.add_argument("-o", "--output", required=True)
+
+    check = commands.add_parser("budget", help="check the sites left outside the shell regions")
+    check.add_argument("summary", help="summary written by the script")
+    check.add_argument("--reserve-luts", type=int, required=True)
+    check.add_argument("--reserve-ebr", type=int, required=True)
+    check.add_argument("--reserve-mult", type=int, required=True)
+    check.add_argument("--overrun", type=float, default=1.0, help="LUT4 synthesized over estimated")
+    check.add_argument("--max-fill", type=float, default=0.70)
+    check.add_argument("--rst", help="write the document table here")
+
+    placed = commands.add_parser("verify", help="check that every constrained cell of a placed netlist is in its region")
+    placed.add_argument("regions", help="region table (CSV)")
+    placed.add_argument("placed", help="placed or routed JSON written by nextpnr-ecp5")
+    placed.add_argument("--variant", required=True)
+    placed.add_argument("--prefix", default="")
+    args = parser.parse_args()
+
+    try:
+        if args.command == "script":
+            table = select(read_regions(args.regions), args.variant)
+            Path(args.output).write_text(script(table, args.variant, args.mode, args.prefix, args.max_fill,
+                                                args.summary, source=args.regions))
+            return 0
+        if args.command == "verify":
+            table = select(read_regions(args.regions), args.variant)
+            checked, outside = verify(table, load_placed(args.placed), args.prefix)
+            for name, region, bel in outside[:50]:
+                print(f"floorplan: ERROR {name} at {bel} is outside region {region}")
+            print(f"floorplan: {checked} constrained cells, {len(outside)} outside their region")
+            return 1 if outside or not checked else 0
+        with open(args.summary) as handle:
+            summary = json.load(handle)
+        if summary["errors"]:
+            raise FloorplanError(f"{args.summary}: the region check failed: " + "; ".join(summary["errors"]))
+        reserve = {"luts": args.reserve_luts, "ebr": args.reserve_ebr, "mult": args.reserve_mult}
+        rows, errors = budget(summary, reserve, args.overrun, args.max_fill)
+        for label, device, taken, outside, need, fill in rows:
+            print(f"{label:10s} device {device:6,}  shell regions {taken:6,}  outside {outside:6,}  variant {need:6,}  ({fill:.0%})")
+        if args.rst:
+            Path(args.rst).write_text(rst_table(summary, rows))
+        for error in errors:
+            print(f"floorplan: ERROR {error}")
+        return 1 if errors else 0
+    except (FloorplanError, OSError, json.JSONDecodeError, KeyError) as error:
+        print(f"floorplan: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
