@@ -66,7 +66,7 @@ module pulse_events #(
         energy_pipe[i]    <= energy_pipe[i-1];
         saturated_pipe[i] <= saturated_pipe[i-1];
       end
-      stamp_base <= timestamp - 48'(STAMP_LAG);
+      stamp_base <= timestamp;
     end
 
   logic        live27;
@@ -75,13 +75,15 @@ module pulse_events #(
   logic [15:0] energy27;
   logic        saturated27;
   logic [47:0] stamp27;
+  logic [5:0]  stamp_step;
 
   assign live27      = live_pipe[27];
   assign cross27     = live27 && cross_pipe[27];
   assign wanted27    = cross27 && armed_pipe[27] && !early_pipe[27];
   assign energy27    = energy_pipe[27];
   assign saturated27 = saturated_pipe[27];
-  assign stamp27     = stamp_base + (found27 ? 48'(offset27) : 48'd0);
+  assign stamp_step  = (found27 ? {2'b00, offset27} : 6'd0) - 6'(STAMP_LAG);
+  assign stamp27     = stamp_base + {{42{stamp_step[5]}}, stamp_step};
 
   // distance from the previous pulse
   logic [11:0] gap;
