@@ -1,12 +1,14 @@
 import fcntl
 import hashlib
 import os
+import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
 
 import pytest
+import yaml
 
 ROOT = Path(__file__).resolve().parents[2]
 TOOL = ROOT / "tools" / "flash_image.py"
@@ -231,3 +233,23 @@ def test_packed_input_with_wrong_boot_address_is_refused(images, tmp_path):
                  images["cache"])
     assert result.returncode == 2
     assert "packed with boot address 0x400000, the slot needs ecppack --bootaddr 0x000000" in result.stderr
+
+
+def test_layout_matches_the_register_map_and_flash_model():
+    sys.path.insert(0, str(ROOT / "tools"))
+    import flash_image
+
+    page = yaml.safe_load((ROOT / "regs" / "p02_flash.yaml").read_text())
+    resets = {register["name"]: register.get("reset") for register in page["registers"]}
+    slots = {role: offset for role, offset, _ in flash_image.SLOTS}
+    assert resets["waveform_base"] == slots["waveform"]
+    assert resets["golden_base"] == slots["golden"]
+    assert resets["pulse_base"] == slots["pulse"]
+    assert resets["image_size"] == flash_image.SLOT_SIZE
+    assert resets["jump_table"] == flash_image.JUMP_SECTOR <= flash_image.JUMP_ADDRESS
+
+    model = (ROOT / "sim" / "models" / "flash_model.sv").read_text()
+    boots = {role: boot for role, _, boot in flash_image.SLOTS}
+    for role in BUILDS:
+        for name, value in ((f"{role.upper()}_BASE", slots[role]), (f"{role.upper()}_BOOT", boots[role])):
+            assert re.search(rf"parameter\s+int\s+{name}\s*=\s*'h{value:06x}\b", model, re.IGNORECASE), name
