@@ -18,6 +18,8 @@ Two firmware images, a waveform recorder and a pulse processor, for one 16-chann
                                  variant core
    Clock and reset plan          clocks, PLL settings, reset order, clock crossings
    Pin and bank plan             banks, sides and every pin
+   Floorplan                     placement regions, their sites, the resource arithmetic for the
+                                 pulse image, the shell placement lock
    Timing budgets                one budget per external interface
    Protocol models               Murphi models of the register bridge and the event DMA
    Design review                 findings of the plan's reviews, their fixes and tests
