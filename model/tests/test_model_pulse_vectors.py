@@ -32,6 +32,7 @@ def test_channel_expectation_matches_the_run():
     assert [e.energy for e in events] == [p.event.energy for p in run.pulses]
     assert [e.pileup for e in events] == [True, False]
     assert expected.bins == [events[1].energy >> 5] and expected.status == [3, 2, 1, 0]
+    assert expected.entries == [None, events[1].energy >> 5]
     assert expected.done == [4149, 4229]
     assert sum(expected.histogram) == 1
 

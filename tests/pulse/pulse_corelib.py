@@ -123,7 +123,7 @@ class Run:
             self.events[pulse.channel].append((pulse.done, event.encode()))
             if pulse.histogram_bin is not None:
                 bins = pulse.histogram_bin
-                if FAULT == "histogram" and pulse is self.pulses[0]:
+                if FAULT == "histogram" and pulse.channel in (1, 2, 5, 7):
                     bins = (bins + 1) % HISTOGRAM_BINS
                 self.updates[pulse.channel].append((pulse.done, bins))
         self.crosses = [sum(1 for n in trace.slope.crosses() if n < end) for trace in model.traces]

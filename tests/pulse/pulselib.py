@@ -191,6 +191,7 @@ def compare_run(item, log, status):
     got = [value for cycle, value in log.events]
     want = expected.events
     kept = want
+    want_bins = expected.bins
     if item.stall:
         # the events that found the queue full are missing as one block and counted
         lost = len(want) - len(got)
@@ -200,6 +201,8 @@ def compare_run(item, log, status):
             problems.append(f"{item.name}: the stall lost no event ({len(got)} of {len(want)}); it proves nothing")
         # events and piled-up events count what the queue kept, lost events count the rest
         dropped = want[start:start + max(0, lost)]
+        # a pulse lost at the queue makes no histogram update either
+        want_bins = [b for b in expected.entries[:start] + expected.entries[start + len(dropped):] if b is not None]
         status[1] -= len(dropped)
         status[2] -= sum(1 for value in dropped if value >> 96 >> 19 & 1)
         status[3] += len(dropped)
@@ -224,10 +227,10 @@ def compare_run(item, log, status):
                                 f"{cycle}, no later than its completion sample {expected.done[position]}")
                 break
     bins = [b for cycle, b in log.hist]
-    if bins != expected.bins:
-        index = first_index(bins, expected.bins)
+    if bins != want_bins:
+        index = first_index(bins, want_bins)
         problems.append(f"{item.name}: histogram update {index} of {len(bins)}: {entry(bins, index)}, model "
-                        f"{entry(expected.bins, index)} of {len(expected.bins)} updates")
+                        f"{entry(want_bins, index)} of {len(want_bins)} updates")
     want_cross = [n + CROSS_LATENCY for n in expected.cross]
     if log.cross != want_cross:
         index = first_index(log.cross, want_cross)

@@ -169,7 +169,7 @@ def test_queue_under_backpressure():
     # ready held low over twelve bursts: the queue fills and every later event is lost whole
     times = [5000 + 400 * k + 14 * j for k in range(12) for j in range(8)]
     stalled = ChannelRun("stall", pulses(12000, times, seed=53, amplitude=300.0, decay=300.0), DISCRIMINATOR,
-                         shaping(pileup=20, decay=300.0), ready=(100, 0), stall=(5000, 5000))
+                         shaping(pileup=0, decay=300.0), ready=(100, 0), stall=(5000, 5000))
     logs = run_channel("queue", [busy, step_run, random_ready, stalled])
     assert len(busy.expected.events) == 40 and len(step_run.expected.events) == 16
-    assert len(stalled.expected.events) == 96 and len(logs[3].events) < 96
+    assert len(stalled.expected.events) == 96 and len(logs[3].events) < 96 and len(stalled.expected.bins) == 96
