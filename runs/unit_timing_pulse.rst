@@ -1,7 +1,7 @@
 Unit timing of the pulse channel
 ================================
 
-The pulse channel and each of its submodules were placed and routed alone with ``tools/ooc.sh`` (the channel through ``make ooc TOP=pulse_channel FREQ=107``) on the LFE5U-85F-8BG381 with the static placer and the default seed of nextpnr. The target is 107 MHz, the 80 MHz processing clock with a third of margin. The figures are those of the tree at c6798de. The loops were also timed as small modules that hold only the loop with the widths of the channel, written for these runs and not kept.
+The pulse channel and each of its submodules were placed and routed alone with ``tools/ooc.sh`` (the channel through ``make ooc TOP=pulse_channel FREQ=107``) on the LFE5U-85F-8BG381 with the static placer and the default seed of nextpnr. The target is 107 MHz, the 80 MHz processing clock with a third of margin. The channel and ``pulse_events`` were run on the tree at 1e0919b, and the other submodules on 14af7d3, since when they have not changed. The loops were also timed as small modules that hold only the loop with the widths of the channel, written for these runs and not kept.
 
 Restorer loop
 -------------
@@ -35,21 +35,21 @@ Channel and submodules
    ========================== ============ ====== ==================================================
    Unit                       achieved MHz margin worst path
    ========================== ============ ====== ==================================================
-   ``pulse_channel``          117.1        +9 %   restorer step, multiplier, 51-bit add
+   ``pulse_channel``          116.9        +9 %   restorer step, multiplier, 51-bit add
    ``pulse_restorer``         114.6        +7 %   restorer step, multiplier, 51-bit add
    ``pulse_shaper``           148.6        +39 %  pole-zero product ``M * d``
    ``p`` and ``s`` alone      303.7        +184 % 50-bit carry chain of ``s``
    ``pulse_timing``           171.9        +61 %  CFD product ``F * slope``
-   ``pulse_events``           137.8        +29 %  double step of the fraction divider
+   ``pulse_events``           144.2        +35 %  double step of the fraction divider
    ========================== ============ ====== ==================================================
 
-No run had a hold violation. The channel's worst path is the restorer loop, 5.44 ns of logic and 3.10 ns of routing::
+No run had a hold violation. The channel's worst path is the restorer loop, 5.67 ns of logic and 2.88 ns of routing::
 
-   clk-to-q  0.40  0.40 Source restorer.step_TRELLIS_FF_Q_1.Q
-   routing   1.06  1.46 Net restorer.step[17]
-   logic     3.07  4.52 Source restorer.product_MULT18X18D_P9.P3
-   routing   1.12  5.64 Net restorer.product[3]
-   ...       51-bit add and update select          8.54
+   clk-to-q  0.40  0.40 Source restorer.step_TRELLIS_FF_Q_16.Q
+   routing   1.06  1.46 Net restorer.step[15]
+   logic     3.07  4.53 Source restorer.product_MULT18X18D_P9.P0
+   routing   1.12  5.64 Net restorer.product[0]
+   ...       51-bit add and update select          8.55
 
 Resources
 ---------
@@ -60,14 +60,14 @@ Resources
    Cell               Count  Note
    ================== ====== ================================================
    LUT4               1,921  of which the discriminator 512
-   CCU2C              605    of which the discriminator 100
+   CCU2C              563    of which the discriminator 100
    TRELLIS_FF         2,618
    TRELLIS_DPR16X4    92     event queue 70, CFD 13, restorer delay 9
    DP16KD             2      the two delay lines
    MULT18X18D         6      pole-zero 2, gain 2, CFD 1, restorer 1
    ================== ====== ================================================
 
-Counted as the flow counts them (each CCU2C as two LUT4), one channel takes 3,131 LUT4, 174 % of the 1,800 that the specification's estimate gives one channel (28,800 for 16). The placed channel takes 3,955 logic cells and 92 RAM write cells. The discriminator, shared with the waveform image, accounts for 712 of the 3,131.
+Counted as the flow counts them (each CCU2C as two LUT4), one channel takes 3,047 LUT4, 169 % of the 1,800 that the specification's estimate gives one channel (28,800 for 16). The placed channel takes 3,865 logic cells and 92 RAM write cells. The discriminator, shared with the waveform image, accounts for 712 of the 3,047, the shifter ahead of the clamp of ``t`` for 250 and the event queue's storage for 70 RAM cells. Sixteen channels would take about 48,800 LUT4, the estimate of the whole pulse image.
 
 Not checked
 -----------
