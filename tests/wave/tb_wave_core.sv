@@ -141,17 +141,28 @@ module tb_wave_core;
     if (errors <= 30) $display("ERROR %s", what);
   endfunction
 
-  // The page still sees vpg_valid in the cycle of its answer, so a page that
-  // took that for a new access would answer again after vpg_valid fell.
+  // Every access gets exactly one answer. The page still sees vpg_valid in
+  // the cycle of its answer, and a page that took that for a new access would
+  // answer again after vpg_valid fell.
+  int answers = 0;
+  int accesses = 0;
+
   always @(posedge sys_clk)
-    if (!sys_rst && vpg_ready && !vpg_valid)
-      fault("an answer without an access");
+    if (!sys_rst && vpg_ready)
+      answers++;
+
+  task automatic check_answers;
+    if (answers != accesses)
+      fault($sformatf("%0d answers to %0d accesses", answers, accesses));
+    answers = accesses;
+  endtask
 
   // register port
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] answer, output logic failed);
     int cycles = 0;
     @(posedge sys_clk);
+    check_answers();
     vpg_valid <= 1'b1;
     vpg_write <= write;
     vpg_addr  <= address[15:2];
@@ -163,6 +174,7 @@ module tb_wave_core;
     answer = vpg_rdata;
     failed = vpg_error;
     if (!vpg_ready) fault($sformatf("no answer to an access of 0x%04x", address));
+    accesses++;
     vpg_valid <= 1'b0;
     vpg_write <= 1'b0;
   endtask
@@ -316,6 +328,8 @@ module tb_wave_core;
     $display("requests %0d, granted %0d, refused %0d, aborted %0d, samples with a cross %0d of %0d",
              requests, granted, refusals, aborts, cross_seen, cross_checked);
     if (cross_checked == 0 && !$test$plusargs("registers_only")) fault("no sample was played");
+    repeat (2) @(posedge sys_clk);
+    check_answers();
     if (errors == 0 && sink_errors == 0) $display("TEST PASSED");
     else $display("FAIL %0d errors, %0d producer port errors", errors, sink_errors);
     $finish;
