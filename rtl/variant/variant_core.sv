@@ -191,28 +191,39 @@ module variant_core #(
       .prod_abort     (core_prod_abort)
     );
   end else begin : pulse
-    // The pulse channels are not built yet. Every page access ends at once and
-    // reads zero, and nothing is produced.
-    logic answered;
     logic ignored;
 
-    assign ignored = ^{core_run, core_samples, core_timestamp_l, core_timestamp_r, core_armed_proc, page_write,
-                       page_addr, page_wdata, core_armed_sys, core_abort, core_grant, core_refuse, core_ready};
+    assign ignored = core_armed_sys;
 
-    always_ff @(posedge sys_clk)
-      if (core_sys_rst) answered <= 1'b0;
-      else              answered <= core_vpg_valid && !answered;
-
-    assign crossing        = '0;
-    assign above           = '0;
-    assign core_vpg_ready  = answered;
-    assign core_vpg_error  = 1'b0;
-    assign core_vpg_rdata  = '0;
-    assign core_req        = 1'b0;
-    assign core_req_words  = '0;
-    assign core_valid      = 1'b0;
-    assign core_data       = '0;
-    assign core_prod_abort = 1'b0;
+    pulse_core core (
+      .proc_clk       (proc_clk),
+      .proc_rst       (core_proc_rst),
+      .run            (core_run),
+      .samples        (core_samples),
+      .timestamp_l    (core_timestamp_l),
+      .timestamp_r    (core_timestamp_r),
+      .armed_proc     (core_armed_proc),
+      .crossing       (crossing),
+      .above          (above),
+      .sys_clk        (sys_clk),
+      .sys_rst        (core_sys_rst),
+      .vpg_valid      (core_vpg_valid),
+      .vpg_write      (page_write),
+      .vpg_addr       (page_addr),
+      .vpg_wdata      (page_wdata),
+      .vpg_ready      (core_vpg_ready),
+      .vpg_error      (core_vpg_error),
+      .vpg_rdata      (core_vpg_rdata),
+      .abort          (core_abort),
+      .prod_req       (core_req),
+      .prod_req_words (core_req_words),
+      .prod_grant     (core_grant),
+      .prod_refuse    (core_refuse),
+      .prod_valid     (core_valid),
+      .prod_data      (core_data),
+      .prod_ready     (core_ready),
+      .prod_abort     (core_prod_abort)
+    );
   end
 
 endmodule
