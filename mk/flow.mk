@@ -11,15 +11,17 @@ SEED := $(shell cat constraints/seed)
 SEEDS := $(SEED) $(shell echo $$(( $(SEED) + 1 )) $$(( $(SEED) + 2 )) $$(( $(SEED) + 3 )))
 DEVICE_OPTIONS := --85k --package CABGA381 --speed 8
 # router1 had 238,000 of 256,000 arcs left after 13 minutes on the full design, router2 finished in 8
-PNR_OPTIONS := $(DEVICE_OPTIONS) --placer static --router router2
+PNR_OPTIONS = $(DEVICE_OPTIONS) --placer static --router router2 $(PNR_FLOORPLAN_OPTIONS)
 ECP5_CELLS := $(FLOW)/ecp5_cells.v
 
 VARIANT_waveform := 0
 VARIANT_pulse := 1
 VARIANT_NUMBER = $(or $(VARIANT_$(VARIANT)),$(error VARIANT must be waveform or pulse))
-OUT := $(FLOW)/$(VARIANT)
+GOLDEN ?= 0
+BUILD_ID ?= 00000000
+OUT := $(FLOW)/$(VARIANT)$(if $(filter 1,$(GOLDEN)),-golden)
 
-.PHONY: pins pins-check lint synth pack pnr seeds ooc full flow-clean FORCE
+.PHONY: pins pins-check lint shell variant synth pack pnr seeds shell-check ooc full flow-clean FORCE
 
 # content keys: a stage reruns when the hash of its inputs and settings changes, never for a new date
 define content_key
@@ -42,25 +44,86 @@ pins-check:
 lint:
 	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Mdir $(FLOW)/lint --top-module $(TOP) $(LINT_CONFIGS) $(RTL_FILES) $(SIM_MODELS)
 
-# synthesis
-SYNTH_SETTINGS = "$(TOP) VARIANT=$(VARIANT_NUMBER) synth_ecp5 -nowidelut" "$$(yosys -V)"
+# Synthesis runs in three stages. The shell is synthesized with variant_core as
+# a black box whose instance parameters are removed, the variant core alone
+# with the image parameters, and the two netlists are linked and flattened
+# without further optimization. The shell key holds no variant file, so an edit
+# of the variant core leaves the shell netlist as it is.
+VARIANT_TOP := variant_core
+VARIANT_FOLDERS := rtl/variant rtl/waveform rtl/pulse rtl/chan
+SHARED_FOLDERS := rtl/common rtl/gen
+SHELL_FILES ?= $(filter-out $(addsuffix /%,$(VARIANT_FOLDERS)),$(RTL_FILES))
+VARIANT_FILES ?= $(filter $(addsuffix /%,$(VARIANT_FOLDERS) $(SHARED_FOLDERS)),$(RTL_FILES))
+IMAGE_PARAMETERS = -G VARIANT=$(VARIANT_NUMBER) -G GOLDEN=$(GOLDEN) -G BUILD_ID=32'h$(BUILD_ID)
+VARIANT_PORTS := $(FLOW)/$(VARIANT_TOP)_ports.sv
 
 $(ECP5_CELLS): FORCE
 	@mkdir -p $(@D)
 	@tools/ecp5_cells.sh $@
 
-$(OUT)/synth.key: $(ECP5_CELLS) FORCE
-	$(call content_key,$(SYNTH_SETTINGS),$(RTL_FILES) $(ECP5_CELLS))
+# the black box is the port list of the variant core, rewritten only when it changes
+$(VARIANT_PORTS): FORCE
+	@mkdir -p $(@D)
+	@sed -n '/^module $(VARIANT_TOP)\b/,/^);/p' $(VARIANT_FILES) > $@.new
+	@[ -s $@.new ] || { echo "no module $(VARIANT_TOP) in VARIANT_FILES" >&2; rm $@.new; exit 1; }
+	@echo endmodule >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(OUT)/snowpack.json: $(OUT)/synth.key
-	@echo "yosys: $(TOP) VARIANT=$(VARIANT_NUMBER), $(words $(RTL_FILES)) files, log in $(OUT)/synth.log"
-	@yosys -q -l $(OUT)/synth.log -p "read_slang --top $(TOP) -G VARIANT=$(VARIANT_NUMBER) --empty-blackboxes -v $(ECP5_CELLS) $(RTL_FILES); synth_ecp5 -nowidelut -top $(TOP) -json $@.tmp; tee -q -o $(OUT)/stat.json stat -json" \
-	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/synth.log | head -40; exit 1; }
+SHELL_SETTINGS = "$(TOP) $(IMAGE_PARAMETERS) black box $(VARIANT_TOP) synth_ecp5 -nowidelut" "$$(yosys -V)"
+
+$(OUT)/shell.key: $(ECP5_CELLS) $(VARIANT_PORTS) FORCE
+	$(call content_key,$(SHELL_SETTINGS),$(SHELL_FILES) $(VARIANT_PORTS) $(ECP5_CELLS))
+
+$(OUT)/shell.json: $(OUT)/shell.key
+	@echo "yosys: shell $(TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN), $(words $(SHELL_FILES)) files, log in $(OUT)/shell.log"
+	@yosys -q -l $(OUT)/shell.log -p "read_slang --top $(TOP) $(IMAGE_PARAMETERS) --empty-blackboxes -v $(ECP5_CELLS) $(VARIANT_PORTS) $(SHELL_FILES); \
+	    setparam -unset VARIANT -unset GOLDEN -unset BUILD_ID t:$(VARIANT_TOP); synth_ecp5 -nowidelut -top $(TOP); \
+	    tee -q -o $(OUT)/shell_stat.json stat -json; delete =A:blackbox =A:whitebox; write_json $@.tmp" \
+	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/shell.log | head -40; exit 1; }
 	mv $@.tmp $@
+
+VARIANT_SETTINGS = "$(VARIANT_TOP) $(IMAGE_PARAMETERS) synth_ecp5 -nowidelut" "$$(yosys -V)"
+
+$(OUT)/variant.key: $(ECP5_CELLS) FORCE
+	$(call content_key,$(VARIANT_SETTINGS),$(VARIANT_FILES) $(ECP5_CELLS))
+
+$(OUT)/variant.json: $(OUT)/variant.key
+	@echo "yosys: $(VARIANT_TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN) BUILD_ID=$(BUILD_ID), $(words $(VARIANT_FILES)) files, log in $(OUT)/variant.log"
+	@yosys -q -l $(OUT)/variant.log -p "read_slang --top $(VARIANT_TOP) $(IMAGE_PARAMETERS) --empty-blackboxes -v $(ECP5_CELLS) $(VARIANT_FILES); \
+	    synth_ecp5 -nowidelut -top $(VARIANT_TOP); tee -q -o $(OUT)/variant_stat.json stat -json; write_json $@.tmp" \
+	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/variant.log | head -40; exit 1; }
+	mv $@.tmp $@
+
+# the variant netlist brings the cell library, so the shell netlist carries none
+$(OUT)/link.key: $(OUT)/shell.json $(OUT)/variant.json FORCE
+	$(call content_key,"link $(TOP) $(VARIANT_TOP)" "$$(yosys -V)",$(OUT)/shell.json $(OUT)/variant.json)
+
+$(OUT)/snowpack.json: $(OUT)/link.key
+	@echo "yosys: link $(OUT)/shell.json and $(OUT)/variant.json, log in $(OUT)/link.log"
+	@yosys -q -l $(OUT)/link.log -p "read_json $(OUT)/variant.json; read_json $(OUT)/shell.json; hierarchy -top $(TOP); \
+	    flatten -noscopeinfo; select -assert-none t:$(VARIANT_TOP); tee -q -o $(OUT)/stat.json stat -json; write_json $@.tmp" \
+	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/link.log | head -40; exit 1; }
+	mv $@.tmp $@
+
+shell: $(OUT)/shell.json
+
+variant: $(OUT)/variant.json
 
 synth: $(OUT)/snowpack.json
 	@$(PYTHON) tools/flow_report.py synth --stat $(OUT)/stat.json --estimates $(ESTIMATES) --variant $(VARIANT) \
+	    --part shell=$(OUT)/shell_stat.json --part $(VARIANT_TOP)=$(OUT)/variant_stat.json \
 	    > $(OUT)/utilization.txt; status=$$?; cat $(OUT)/utilization.txt; exit $$status
+
+# The shell netlists of the waveform image, the pulse image and a golden build
+# with another build identifier must be the same, cell for cell.
+CHECK_BUILD_ID := 5eb0c4ec
+
+shell-check:
+	@$(MAKE) --no-print-directory shell VARIANT=waveform GOLDEN=0
+	@$(MAKE) --no-print-directory shell VARIANT=pulse GOLDEN=0
+	@$(MAKE) --no-print-directory shell VARIANT=waveform GOLDEN=1 BUILD_ID=$(CHECK_BUILD_ID)
+	$(PYTHON) tools/netlist_hash.py --top $(TOP) $(FLOW)/waveform/shell.json $(FLOW)/pulse/shell.json \
+	    $(FLOW)/waveform-golden/shell.json
 
 # packing
 $(OUT)/pack.key: $(OUT)/snowpack.json FORCE
@@ -78,8 +141,8 @@ pack: $(OUT)/packed.json
 # place and route, full size; a run that ends with a report is judged by the summary
 .PRECIOUS: $(OUT)/seed-%/pnr.key $(OUT)/seed-%/report.json
 
-$(OUT)/seed-%/pnr.key: $(OUT)/snowpack.json FORCE
-	$(call content_key,"$(PNR_OPTIONS) --seed $*" "$$(nextpnr-ecp5 --version 2>&1)",$< $(LPF))
+$(OUT)/seed-%/pnr.key: $(OUT)/snowpack.json $(PNR_FLOORPLAN_INPUTS) FORCE
+	$(call content_key,"$(PNR_OPTIONS) --seed $*" "$$(nextpnr-ecp5 --version 2>&1)",$< $(LPF) $(PNR_FLOORPLAN_INPUTS))
 
 $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	rm -f $@ $(@D)/report.tmp

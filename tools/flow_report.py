@@ -211,20 +211,24 @@ def full(args):
     return 0 if closed else 1
 
 
-def synth(args):
-    path = Path(args.stat)
+def load_counts(path):
+    path = Path(path)
     try:
         cells = json.loads(path.read_text())["design"]["num_cells_by_type"]
     except (OSError, ValueError, KeyError) as error:
         raise SummaryError(f"{path}: cannot read yosys statistics ({error})")
-    estimates = load_estimates(args.estimates, args.variant)
-    counts = {
+    return {
         "LUT4": cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0),
         "FF": cells.get("TRELLIS_FF", 0),
         "EBR": cells.get("DP16KD", 0),
         "MULT": cells.get("MULT18X18D", 0),
         "PLL": cells.get("EHXPLLL", 0),
     }
+
+
+def synth(args):
+    counts = load_counts(args.stat)
+    estimates = load_estimates(args.estimates, args.variant)
     rows = []
     for label, count in counts.items():
         estimate = estimates.get(label)
@@ -232,6 +236,15 @@ def synth(args):
                      f"{estimate:,}" if estimate else "", f"{count / estimate:.0%}" if estimate else ""))
     print(format_table(["resource", "synthesized", "device", "load", "estimate", "of estimate"], rows))
     print("LUT4 counts each CCU2C as two.")
+    if args.part:
+        parts = []
+        for item in args.part:
+            label, _, path = item.partition("=")
+            if not path:
+                raise SummaryError(f"--part {item}: expected LABEL=STAT")
+            parts.append((label, *load_counts(path).values()))
+        print()
+        print(format_table(["part", *counts], parts))
     return 0
 
 
@@ -242,6 +255,8 @@ def main(argv=None):
     synthesis.add_argument("--stat", required=True, help="output of yosys stat -json")
     synthesis.add_argument("--estimates", required=True)
     synthesis.add_argument("--variant", required=True)
+    synthesis.add_argument("--part", action="append", default=[],
+                           help="LABEL=STAT, statistics of one synthesis stage listed below the total")
     single = commands.add_parser("ooc", help="one out-of-context run")
     single.add_argument("--log", required=True)
     single.add_argument("--report", required=True)

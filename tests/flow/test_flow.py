@@ -9,59 +9,99 @@ CASES = ROOT / "tests" / "cases" / "flow"
 
 
 def make(build, *arguments):
-    command = ["make", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", "TOP=blink",
+    command = ["make", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", "TOP=blink_shell",
                f"LPF={CASES / 'blink.lpf'}", f"CLOCK_TABLE={CASES / 'blink_clocks.csv'}", *arguments]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
 @pytest.fixture
 def source(tmp_path):
-    copy = tmp_path / "blink.sv"
-    shutil.copy(CASES / "blink.sv", copy)
-    return copy
+    """a shell around variant_core and the core, each in its own file"""
+    shell, core = tmp_path / "blink_shell.sv", tmp_path / "blink_variant.sv"
+    shutil.copy(CASES / "blink_shell.sv", shell)
+    shutil.copy(CASES / "blink_variant.sv", core)
+    return shell, core
+
+
+def files(source):
+    return f"SHELL_FILES={source[0]}", f"VARIANT_FILES={source[1]}"
 
 
 def test_synth_reruns_on_content_not_date(tmp_path, source):
-    files = f"RTL_FILES={source}"
-    first = make(tmp_path, "synth", files)
+    shell, core = source
+    first = make(tmp_path, "synth", *files(source))
     assert first.returncode == 0, first.stdout + first.stderr
-    assert "yosys: blink VARIANT=0" in first.stdout
-    assert "LUT4" in first.stdout
+    assert "yosys: shell blink_shell VARIANT=0" in first.stdout
+    assert "yosys: variant_core VARIANT=0" in first.stdout
+    assert "LUT4" in first.stdout and "variant_core" in first.stdout
 
-    source.touch()
-    second = make(tmp_path, "synth", files)
+    shell.touch()
+    core.touch()
+    second = make(tmp_path, "synth", *files(source))
     assert second.returncode == 0
     assert "yosys:" not in second.stdout
 
-    source.write_text(source.read_text().replace("count[23:20]", "count[22:19]"))
-    third = make(tmp_path, "synth", files)
-    assert third.returncode == 0
-    assert "yosys: blink VARIANT=0" in third.stdout
+    # an edit of the core alone leaves the shell netlist as it is
+    core.write_text(core.read_text().replace("held    <= shown;", "held    <= ~shown;"))
+    third = make(tmp_path, "synth", *files(source))
+    assert third.returncode == 0, third.stdout + third.stderr
+    assert "yosys: variant_core VARIANT=0" in third.stdout
+    assert "yosys: shell" not in third.stdout
+    assert "yosys: link" in third.stdout
 
-    pulse = make(tmp_path, "synth", files, "VARIANT=pulse")
-    assert "yosys: blink VARIANT=1" in pulse.stdout
+    shell.write_text(shell.read_text().replace("count[23:20]", "count[22:19]"))
+    fourth = make(tmp_path, "synth", *files(source))
+    assert fourth.returncode == 0
+    assert "yosys: shell blink_shell VARIANT=0" in fourth.stdout
+    assert "yosys: variant_core" not in fourth.stdout
+
+    pulse = make(tmp_path, "synth", *files(source), "VARIANT=pulse")
+    assert "yosys: shell blink_shell VARIANT=1" in pulse.stdout
+    assert "yosys: variant_core VARIANT=1" in pulse.stdout
 
 
 def test_unknown_variant_fails(tmp_path, source):
-    result = make(tmp_path, "synth", f"RTL_FILES={source}", "VARIANT=other")
+    result = make(tmp_path, "synth", *files(source), "VARIANT=other")
     assert result.returncode != 0
     assert "VARIANT must be waveform or pulse" in result.stderr
 
 
 def test_synthesis_error_fails(tmp_path, source):
-    source.write_text(source.read_text().replace("count + 1'b1", "count + missing"))
-    result = make(tmp_path, "synth", f"RTL_FILES={source}")
+    shell, _ = source
+    shell.write_text(shell.read_text().replace("count + 1'b1", "count + missing"))
+    result = make(tmp_path, "synth", *files(source))
     assert result.returncode != 0
     assert "missing" in result.stdout
 
 
+def test_missing_variant_core_fails(tmp_path, source):
+    _, core = source
+    core.write_text(core.read_text().replace("module variant_core", "module other_core"))
+    result = make(tmp_path, "synth", *files(source))
+    assert result.returncode != 0
+    assert "no module variant_core" in result.stderr
+
+
+def test_shell_check_passes_on_a_shell_without_image_parameters(tmp_path, source):
+    result = make(tmp_path, "shell-check", *files(source))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "pass: 3 netlists are the same" in result.stdout
+
+
+def test_shell_check_fails_on_a_shell_that_reads_the_variant(tmp_path, source):
+    shell, _ = source
+    shell.write_text(shell.read_text().replace("shown <= count[23:20];", "shown <= count[23:20] ^ 4'(VARIANT);"))
+    result = make(tmp_path, "shell-check", *files(source))
+    assert result.returncode != 0
+    assert "FAIL: " + str(tmp_path / "flow" / "pulse" / "shell.json") in result.stdout
+
+
 def test_pack_and_place(tmp_path, source):
-    files = f"RTL_FILES={source}"
-    packed = make(tmp_path, "pack", files)
+    packed = make(tmp_path, "pack", *files(source))
     assert packed.returncode == 0, packed.stdout + packed.stderr
     assert "TRELLIS_IO" in packed.stdout
 
-    routed = make(tmp_path, "pnr", files)
+    routed = make(tmp_path, "pnr", *files(source))
     assert routed.returncode == 0, routed.stdout + routed.stderr
     assert "committed seed 1: pass" in routed.stdout
     seed = (ROOT / "constraints" / "seed").read_text().strip()
@@ -72,7 +112,7 @@ def test_pack_fails_on_unconstrained_pin(tmp_path, source):
     lpf = tmp_path / "broken.lpf"
     lpf.write_text("\n".join(line for line in (CASES / "blink.lpf").read_text().splitlines()
                              if '"led[3]"' not in line) + "\n")
-    result = make(tmp_path, "pack", f"RTL_FILES={source}", f"LPF={lpf}")
+    result = make(tmp_path, "pack", *files(source), f"LPF={lpf}")
     assert result.returncode != 0
     assert "led[3]" in result.stdout + result.stderr
 
@@ -80,7 +120,7 @@ def test_pack_fails_on_unconstrained_pin(tmp_path, source):
 def test_pnr_fails_against_wrong_clock_target(tmp_path, source):
     clocks = tmp_path / "clocks.csv"
     clocks.write_text((CASES / "blink_clocks.csv").read_text().replace("clk25,25,", "clk25,50,"))
-    result = make(tmp_path, "pnr", f"RTL_FILES={source}", f"CLOCK_TABLE={clocks}")
+    result = make(tmp_path, "pnr", *files(source), f"CLOCK_TABLE={clocks}")
     assert result.returncode != 0
     assert "constrained at 25.0 MHz, target 50" in result.stdout
 
