@@ -1,7 +1,7 @@
 Specification
 =============
 
-The unit is a 16-channel, 80 Msps digitizer built around one LFE5U-85F-8BG381. One SystemVerilog source gives two images. The waveform image records triggered waveforms, and the pulse image measures the energy and time of every pulse. The top level ``snowpack_top`` takes the parameter ``VARIANT`` (0 waveform, 1 pulse), which selects the channel logic inside ``variant_core``. Everything outside ``variant_core`` is the shell. The shell has the same netlist, the same I/O cells, the same register pages and the same placement in both images, so work on one image never reopens the other.
+The unit is a 16-channel, 80 Msps digitizer built around one LFE5U-85F-8BG381. One SystemVerilog source gives two images. The waveform image records triggered waveforms, and the pulse image measures the energy and time of every pulse. The top level ``snowpack_top`` takes the parameter ``VARIANT`` (0 waveform, 1 pulse) and passes it to ``variant_core`` alone, where it selects the channel logic. Everything outside ``variant_core`` is the shell. The shell has the same netlist, the same I/O cells, the same register pages and the same placement in both images, so work on one image never reopens the other.
 
 A host reaches the unit only through UDP on the gigabit port. Register requests and the event stream share the port. Events are written to a 64 MB SDRAM ring and read out to the port as fast as the link allows.
 
@@ -66,7 +66,7 @@ The internal ports of these units and the common crossing modules are given in U
 Two images on one shell
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both images contain the same shell and differ only inside ``variant_core``, whose ports are the same in both. The discriminator and the whole trigger-out path belong to both, so the trigger-out latency is the same. Pages 0 to 7 are described once for both images, and the register map generator refuses a shell page that belongs to one image only and writes the map of each image for comparison. The shell is to be placed once in fixed regions next to its pins, with the channels of each side in their own half of the device, and both images are to apply that placement. The placement lock and the check that compares the routed shell placement of the two images are not built yet.
+Both images contain the same shell and differ only inside ``variant_core``, whose ports are the same in both. The image parameters ``VARIANT``, ``GOLDEN`` and ``BUILD_ID`` reach ``variant_core`` only, and page 0 reads the variant code, the golden flag and the build identifier from constant outputs of the core. The shell is synthesized out of context with ``variant_core`` as a black box, each core is synthesized on its own, and the two netlists are linked without optimization across the boundary. Every other port of ``variant_core`` runs from a register in one part to a register in the other (Units and internal interfaces, Variant core). ``make shell-check`` builds the shell as for the waveform image, the pulse image and a golden build with another build identifier, and fails unless the three netlists have the same hash of cells, parameters, attributes and connections. The discriminator and the whole trigger-out path belong to both, so the trigger-out latency is the same. Pages 0 to 7 are described once for both images, and the register map generator refuses a shell page that belongs to one image only and writes the map of each image for comparison. The shell is to be placed once in fixed regions next to its pins, with the channels of each side in their own half of the device, and both images are to apply that placement. The placement lock and the check that compares the routed shell placement of the two images are not built yet.
 
 Clocks
 ------
@@ -219,12 +219,14 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   chosen
    pins to channel input, capture FIFO start level 3 11 or 12     depends on the phase at
                                                                   alignment
+   input register of ``variant_core``                1            register at the boundary
    ``chan_discriminator``, input to ``crossing``     6            registers
-   mask and stretch, I/O cell register               3            registers
-   total                                             36 or 37     450 or 462.5 ns
+   boundary register, mask and stretch, I/O cell     4            registers
+   register
+   total                                             38 or 39     475 or 487.5 ns
    ================================================= ============ ===============================
 
-The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 466.5 ns against the limit of 500 ns, a margin of 33.5 ns. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
+The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 491.5 ns against the limit of 500 ns, a margin of 8.5 ns. The two registers at the boundary of ``variant_core`` cost 25 ns of the margin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

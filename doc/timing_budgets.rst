@@ -223,16 +223,18 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ADC pipeline, 16 samples                                      200 ns         assumed
    pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, tested
                                                                  150 ns
+   input register of ``variant_core``, 1 register                12.5 ns        RTL
    ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
-   mask and stretch, 2 registers, then the I/O cell register     37.5 ns        RTL
+   boundary register in the shell, mask and stretch, 3           50 ns          RTL
+   registers, then the I/O cell register
    I/O register to pin                                           4 ns           assumed
-   total                                                         454 to
-                                                                 466.5 ns
+   total                                                         479 to
+                                                                 491.5 ns
    limit                                                         500 ns         specification
-   margin                                                        33.5 ns
+   margin                                                        8.5 ns
    ============================================================= ============== ===========
 
-The FPGA part is 20 or 21 samples. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread. The pulse image is not built, so its half of the comparison is not done.
+The FPGA part is 22 or 23 samples, two of them at the boundary of ``variant_core``. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread. The pulse image is not built, so its half of the comparison is not done.
 
 Summary
 -------
@@ -248,7 +250,7 @@ Summary
    SDRAM                write hold                  0.9 ns         output delays, clock advance
    configuration flash  MISO setup                  7.5 ns         USRMCLK delay
    ADC SPI              read data hold              5.7 ns         converter output hold
-   trigger-out          analog input to pin         33.5 ns        ADC pipeline
+   trigger-out          analog input to pin         8.5 ns         ADC pipeline
    ==================== =========================== ============== ==============================
 
 Every margin rests on assumed figures. None has been checked against a routed design or a data sheet of the fitted parts.

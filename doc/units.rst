@@ -1,7 +1,7 @@
 Units and internal interfaces
 =============================
 
-The top level ``snowpack_top`` has one parameter, ``VARIANT`` (0 waveform, 1 pulse). It contains the shell and one ``variant_core``. The port list of ``variant_core`` is the same in both variants, so the shell netlist does not depend on the variant. The discriminator output ``cross`` is carried by ports named ``crossing``, because ``cross`` is a SystemVerilog keyword.
+The top level ``snowpack_top`` contains the shell and one ``variant_core``. Its image parameters ``VARIANT`` (0 waveform, 1 pulse), ``GOLDEN`` and ``BUILD_ID`` are passed to ``variant_core`` only, and the identification page reads them back from constant outputs of the core. The port list of ``variant_core`` is the same in both variants, so the shell netlist does not depend on the variant. The discriminator output ``cross`` is carried by ports named ``crossing``, because ``cross`` is a SystemVerilog keyword.
 
 Top-level ports
 ---------------
@@ -129,6 +129,8 @@ The register bridge is the only bus master. The bus runs in ``sys_clk`` and carr
 
 The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0. Each shell page takes its access from a registered copy of its own (``page_write``, ``page_addr``, ``page_wdata``), so that synthesis shares no decode logic between pages placed far apart.
 
+The access and its answer each pass through one register on the way. The decoder registers the ready, status and read data of every page separately, with the data forced to zero unless that page ends its request, and merges them by an OR in the next cycle. ``rb_ready`` therefore follows ``pg_ready`` by two cycles. A page's ``pg_valid`` falls in the cycle after that page's own ``pg_ready``. The timeout still ends the access 4,096 cycles after ``rb_valid`` rises, so a page has to end it one cycle before that.
+
 .. table:: Page port (decoder to page)
 
    ================ ===== ====== ===============================================================
@@ -144,6 +146,8 @@ The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends
    ================ ===== ====== ===============================================================
 
 A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``.
+
+A page that answers from a register still sees ``pg_valid`` high in the cycle of its ``pg_ready``, and must not take that as a new access. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, two cycles later for its own registers and one cycle after the status bridge's answer for a status read. It takes no further access until it has seen ``vpg_valid`` low, which is always the case between two accesses.
 
 Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
 
@@ -172,7 +176,7 @@ Every producer of records (the event builder, the epoch marker writer, list mode
    ``prod_abort``       1     p->d   one-cycle pulse, abandons the granted record
    ==================== ===== ====== ============================================================
 
-A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``prod_abort`` never withdraws a pending request. A producer that aborts while ``prod_req`` is held keeps it until the answer, and a grant that then arrives is abandoned at once as a skip record of the granted length. An abort with nothing requested or granted is ignored. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM.
+A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``prod_abort`` never withdraws a pending request. A producer that aborts while ``prod_req`` is held keeps it until the answer, and a grant that then arrives is abandoned at once as a skip record of the granted length. An abort with nothing requested or granted is ignored. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM. The counters, fill and unread words of page 5 follow the events they count by one or two cycles.
 
 Stream port
 -----------
@@ -215,12 +219,46 @@ Variant core
    ``timestamp_r``              48    in     right replica, for channels 8 to 15
    ``armed_proc``               1     in     acquisition armed, in ``proc_clk``
    ``crossing``                 16    out    discriminator ``cross`` per channel
-   ``above``                    16    out    discriminator ``above`` per channel
+   ``above``                    16    out    discriminator ``above`` per channel, not used by the shell
    ``sys_clk``, ``sys_rst``     1     in
    ``vpg_*``                          in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 14 bits, the word address
    ``armed_sys``                1     in     acquisition armed, in ``sys_clk``
    ``abort``                    1     in     supervisor abort of the event in progress
-   ``prod_*``                         in/out one producer port
+   ``prod_*``                         in/out producer port through ``producer_boundary``, see below
+   ``ident_variant``            8     out    constant, ``VARIANT``
+   ``ident_golden``             1     out    constant, ``GOLDEN``
+   ``ident_build``              32    out    constant, ``BUILD_ID``
    ============================ ===== ====== =======================================================================
 
-``crossing`` and ``above`` leave ``chan_discriminator`` through the same number of registers in both variants.
+The shell is synthesized once with ``variant_core`` as a black box and is linked with the netlist of the core of each image. Every port except the clocks and the constant ``ident_*`` outputs therefore runs from a register in one part to a register in the other, so that neither part has a path that ends in the other. The core takes its own copy of each reset, asserted with it and released a cycle later. The registers at the boundary are listed below, and the added cycles are those that the boundary costs over a core connected without registers.
+
+.. table:: Registers at the boundary
+
+   ===================================== ========================================= ========================================= ======
+   Ports                                 Shell side                                Core side                                 Added
+   ===================================== ========================================= ========================================= ======
+   ``run``, ``samples``, ``timestamp_*`` existing registers                        one register for all of them              1
+   ``armed_proc``                        register, rises as before and falls a     one register                              1
+                                         cycle later
+   ``crossing``                          register before the trigger-out mask      output register of ``chan_discriminator`` 1
+   ``vpg_*`` requests                    decoder registers                         one register                              1
+   ``vpg_ready``, ``vpg_error``,         decoder registers                         one register                              1
+   ``vpg_rdata``
+   ``armed_sys``, ``abort``              supervisor registers                      one register                              1
+   ``prod_*`` to the event buffer        ``producer_boundary``, landing register   one register                              3, 4 for
+                                         and queue                                                                           a request
+   ``prod_*`` to the core                ``producer_boundary``, one register       one register                              2
+   ===================================== ========================================= ========================================= ======
+
+``run``, ``samples``, the timestamps and ``armed_proc`` pass the same number of registers, so the core sees them in the same alignment as before. The pulse core must also take ``crossing`` and ``above`` straight from the output registers of ``chan_discriminator``, so that both images keep the same trigger-out latency.
+
+The register port keeps its protocol. The shell holds ``vpg_valid`` until it sees ``vpg_ready`` and then drops it for at least two cycles. The core's registered copy of ``vpg_valid`` stays high for two cycles after the core ends an access, so ``variant_core`` masks the request from the core's ``vpg_ready`` until the copy has been seen low. A page access to the variant region takes two cycles more than before.
+
+The producer port of ``event_dma`` cannot keep its protocol across a register in each direction, because ``prod_ready`` and the one-cycle ``prod_grant`` and ``prod_refuse`` would arrive late. At the boundary it is carried as follows, and ``producer_boundary`` in the shell restores the protocol of the event buffer.
+
+* ``prod_ready`` is a credit. The core may move a word in every cycle in which its registered copy is high, and ``producer_boundary`` stops the credit when more than 8 entries of its 16-entry queue are used, which leaves room for the four words in flight, one request and one abort.
+* ``prod_req`` falls for at least one cycle after every grant or refusal, and a request starts at its rising edge. ``prod_req_words`` is taken at that edge.
+* Requests, words and aborts enter the queue in the order in which the core made them and reach ``event_dma`` in that order, with ``prod_req`` raised after the entry of the request has left the queue. An abort therefore never overtakes a word of its record, and a new request never overtakes the abort of the previous one.
+* ``prod_grant`` and ``prod_refuse`` reach the core two cycles after ``event_dma`` gives them.
+
+Counted from the request, the first word of a record therefore reaches the event buffer nine cycles later than with a direct connection, and the words then flow at one per cycle. A waveform event is requested once for thousands of words, so its rate does not change. A producer of short records, such as list mode, has to request space for several records at once to keep its rate.
