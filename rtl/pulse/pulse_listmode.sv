@@ -202,6 +202,9 @@ module pulse_listmode (
   logic         refusal_dump;
   logic         transfer;
   logic         dump_start_now;
+  logic         bin_valid;
+  logic         bin_take;
+  logic [31:0]  bin_held;
 
   always_comb begin
     lowest = '0;
@@ -214,7 +217,22 @@ module pulse_listmode (
   assign dump_start_now = state == IDLE && !stop && dump_request != '0 && start_ready;
   assign event_pop      = state == IDLE && !stop && !dump_start_now && !event_empty;
   assign transfer  = prod_valid && prod_ready;
-  assign bin_pop   = !bin_empty && (state == DUMP_DRAIN || (state == DUMP_BINS && prod_ready));
+  assign bin_take  = bin_valid && (state == DUMP_DRAIN || (state == DUMP_BINS && prod_ready));
+  assign bin_pop   = !bin_empty && (!bin_valid || bin_take);
+
+  // one word held ahead of the producer keeps the crossing's empty flag off
+  // the producer's state
+  always_ff @(posedge sys_clk)
+    if (sys_rst || peer_down)
+      bin_valid <= 1'b0;
+    else if (bin_pop)
+      bin_valid <= 1'b1;
+    else if (bin_take)
+      bin_valid <= 1'b0;
+
+  always_ff @(posedge sys_clk)
+    if (bin_pop)
+      bin_held <= bin_word;
 
   always_comb begin
     prod_valid = 1'b0;
@@ -234,8 +252,8 @@ module pulse_listmode (
         prod_data  = word_index[0] ? {dump_channel, 28'd0} : {8'h21, DUMP_WORDS};
       end
       DUMP_BINS: begin
-        prod_valid = !bin_empty;
-        prod_data  = bin_word;
+        prod_valid = bin_valid;
+        prod_data  = bin_held;
       end
       default: ;
     endcase
@@ -261,7 +279,7 @@ module pulse_listmode (
       dump_request  <= dump_request | dump_command;
       if (transfer)
         word_index <= word_index + 1'b1;
-      if (bin_pop)
+      if (bin_take)
         bins_left <= bins_left - 1'b1;
 
       case (state)
@@ -336,7 +354,7 @@ module pulse_listmode (
         // abort the rest is read and thrown away, unless the processing reset
         // has emptied the crossing and stopped the reader.
         DUMP_DRAIN: begin
-          if (peer_down || (bin_pop && bins_left == '0)) begin
+          if (peer_down || (bin_take && bins_left == '0)) begin
             dump_request[dump_channel] <= dump_command[dump_channel];
             state                       <= IDLE;
           end

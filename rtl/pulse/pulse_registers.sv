@@ -268,15 +268,22 @@ module pulse_registers
   logic [0:0]  histogram_copy  [16];
   logic [31:0] refusals_copy   [16];
   logic [15:0][COPIES:0] written_copy;
+  logic [COPIES:0] known;
   logic        channel_write;
   logic        refusal_write;
   logic [31:0] refusals_before;
   logic [31:0] refusals_after;
 
-  assign channel_write   = write_channel != '0;
-  assign refusal_write   = channel_write && write_field[6] && write_refused;
-  assign refusals_before = written_copy[write_number][COPIES] ? refusals_copy[write_number] : '0;
-  assign refusals_after  = refusals_before == '1 ? refusals_before : refusals_before + 1'b1;
+  assign channel_write  = write_channel != '0;
+  assign known          = written_copy[channel];
+  assign refusal_write  = channel_write && write_field[6] && write_refused;
+  assign refusals_after = refusals_before == '1 ? refusals_before : refusals_before + 1'b1;
+
+  // The count is read in the cycle of the access and written back in the next.
+  // Accesses are at least two cycles apart, so the read always sees the last
+  // write.
+  always_ff @(posedge clk)
+    refusals_before <= known[COPIES] ? refusals_copy[channel] : '0;
 
   always_ff @(posedge clk)
     if (channel_write) begin
@@ -307,10 +314,6 @@ module pulse_registers
       written_copy[write_number] <= written_copy[write_number]
                                     | {refusal_write, write_field[COPIES-1:7],
                                        write_field[6] && !write_refused, write_field[5:0]};
-
-  logic [COPIES:0] known;
-
-  assign known = written_copy[channel];
 
   // histogram status, a clear counts as running until its completion is seen
   logic [15:0] clearing;
