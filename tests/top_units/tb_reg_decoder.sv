@@ -50,6 +50,12 @@ module tb_reg_decoder;
   int waited [9];
   int answers [9];
 
+  // a page that answers late, after its request fell, this many cycles later
+  int late [8];
+  int late_count [8];
+  logic [7:0] late_valid_before = '0;
+  logic [7:0] late_answered = '0;
+
   function automatic logic [31:0] page_data(input int page, input logic [13:0] addr);
     return {8'(page), 8'hA5, 2'b00, addr};
   endfunction
@@ -58,6 +64,17 @@ module tb_reg_decoder;
     for (int p = 0; p < 8; p++) begin
       pg_ready[p] <= 1'b0;
       pg_error[p] <= 1'b0;
+      if (late_valid_before[p] && !pg_valid[p] && !late_answered[p] && late[p] > 0)
+        late_count[p] = late[p];
+      else if (late_count[p] > 0) begin
+        late_count[p]--;
+        if (late_count[p] == 0) begin
+          pg_ready[p] <= 1'b1;
+          pg_rdata[p] <= 32'hBAD0_0000 + p;
+        end
+      end
+      late_answered[p] = pg_valid[p] ? late_answered[p] || pg_ready[p] : 1'b0;
+      late_valid_before[p] = pg_valid[p];
       if (pg_valid[p] && !pg_ready[p] && delay[p] != SILENT) begin
         if (waited[p] == delay[p]) begin
           pg_ready[p] <= 1'b1;
@@ -210,6 +227,10 @@ module tb_reg_decoder;
     logic [31:0] rdata;
     int cycles, last_answer;
 
+    for (int p = 0; p < 8; p++) begin
+      late[p] = 0;
+      late_count[p] = 0;
+    end
     for (int p = 0; p < 9; p++) begin
       delay[p] = p;
       error_answer[p] = 1'b0;
@@ -244,6 +265,18 @@ module tb_reg_decoder;
     expect_access(1'b0, 14'h2345, 32'h0, 2'd1, "variant timeout");
     if (bus_errors != 3)
       fail($sformatf("bus_errors %0d after three timeouts", bus_errors));
+
+    // an answer after the request fell belongs to no access, even while the next one runs
+    for (int gap = 1; gap <= 6; gap++) begin
+      delay[5] = SILENT;
+      late[5] = gap;
+      expect_access(1'b0, {2'b00, 3'd5, 9'd3}, 32'h0, 2'd1, $sformatf("timeout of a page that answers %0d late", gap));
+      expect_access(1'b0, {2'b00, 3'd7, 9'd4}, 32'h0, 2'd1, $sformatf("timeout behind a late answer %0d", gap));
+    end
+    late[5] = 0;
+    delay[5] = 5;
+    if (bus_errors != 15)
+      fail($sformatf("bus_errors %0d after fifteen timeouts", bus_errors));
 
     // a page that answers at the last moment wins, one cycle later it is too late
     last_answer = -1;
