@@ -16,13 +16,13 @@ module dma_fifo #(
   logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
   logic [WIDTH-1:0] ram_head;
   logic [DEPTH_LOG2-1:0] write_pointer, read_pointer, read_address;
-  logic [DEPTH_LOG2:0] ram_level, level_next;
-  logic ram_pop, ram_valid, level_zero, level_one, stale;
+  logic [DEPTH_LOG2:0] ram_level, level_up, level_down;
+  logic ram_pop, ram_valid, grow, shrink, stale;
+  logic level_zero, level_one, level_two, level_three;
 
   // The block RAM reads the next head every cycle. A word written to the address
   // being read shows up a cycle late, so the head is held invalid for that cycle.
   assign read_address = read_pointer + DEPTH_LOG2'(ram_pop);
-  assign level_next = ram_level + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(ram_pop);
   assign ram_valid = !level_zero && !stale;
 
   always_ff @(posedge clk)
@@ -32,20 +32,41 @@ module dma_fifo #(
   always_ff @(posedge clk)
     ram_head <= memory[read_address];
 
+  // The level and its neighbours are kept in registers, so push and pop only
+  // select the next level and no adder follows them.
+  assign grow = push && !ram_pop;
+  assign shrink = ram_pop && !push;
+  assign level_three = ram_level == (DEPTH_LOG2 + 1)'(3);
+
   always_ff @(posedge clk)
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
       ram_level <= '0;
+      level_up <= (DEPTH_LOG2 + 1)'(1);
+      level_down <= '1;
       level_zero <= 1'b1;
       level_one <= 1'b0;
+      level_two <= 1'b0;
       stale <= 1'b0;
     end else begin
       write_pointer <= write_pointer + DEPTH_LOG2'(push);
       read_pointer <= read_address;
-      ram_level <= level_next;
-      level_zero <= level_next == 0;
-      level_one <= level_next == 1;
+      if (grow) begin
+        ram_level <= level_up;
+        level_up <= level_up + 1'b1;
+        level_down <= ram_level;
+        level_zero <= 1'b0;
+        level_one <= level_zero;
+        level_two <= level_one;
+      end else if (shrink) begin
+        ram_level <= level_down;
+        level_up <= ram_level;
+        level_down <= level_down - 1'b1;
+        level_zero <= level_one;
+        level_one <= level_two;
+        level_two <= level_three;
+      end
       stale <= push && (ram_pop ? level_one : level_zero);
     end
 

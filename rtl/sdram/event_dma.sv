@@ -106,6 +106,9 @@ module event_dma #(
   logic [31:0] records_count, grants_count, refusals_count, skips_count;
   logic [31:0] words_written_count, words_read_count, refreshes_count;
   logic [32:0] records_total;
+  logic skip_seen, write_seen, pop_seen, refresh_seen;
+  logic [PW-1:0] fill_words, unread_words;
+  logic ring_empty;
 
   // round robin from the producer after the last one picked
   always_comb begin
@@ -188,11 +191,14 @@ module event_dma #(
   always_ff @(posedge sys_clk)
     room <= write_level < WW'(2 ** WRITE_FIFO_LOG2 - 2);
 
+  // The ready is held low in the cycle a reset begins. A word pushed in that
+  // cycle is never seen, because every pointer and count resets with it, so
+  // the push itself stays off the reset.
   always_comb
     for (int p = 0; p < PRODUCERS; p++)
       prod_ready[p] = granted && owner == SELECT'(p) && room && !sys_rst;
 
-  assign push = granted && prod_valid[owner] && room && !sys_rst;
+  assign push = granted && prod_valid[owner] && room;
 
   // An abort never withdraws a pending request. It is held until the answer,
   // and a grant that then arrives is abandoned in its first cycle.
@@ -419,10 +425,29 @@ module event_dma #(
       end
     end
 
-  // page 5 counters
+  // page 5 counters, each a cycle behind its event
   function automatic logic [31:0] saturate(input logic [31:0] count, input logic event_seen);
     return count + 32'(event_seen && count != 32'hFFFF_FFFF);
   endfunction
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      skip_seen <= 1'b0;
+      write_seen <= 1'b0;
+      pop_seen <= 1'b0;
+      refresh_seen <= 1'b0;
+    end else begin
+      skip_seen <= abort;
+      write_seen <= wr_req;
+      pop_seen <= stream_pop;
+      refresh_seen <= refresh_strobe;
+    end
+
+  always_ff @(posedge sys_clk) begin
+    fill_words <= grant_end - freed_pointer;
+    unread_words <= commit_pointer - freed_pointer;
+    ring_empty <= grant_end == freed_pointer;
+  end
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
@@ -437,10 +462,10 @@ module event_dma #(
       records_count <= records_total[32] ? 32'hFFFF_FFFF : records_total[31:0];
       grants_count <= saturate(grants_count, grant_pulse != 0);
       refusals_count <= saturate(refusals_count, refuse_pulse != 0);
-      skips_count <= saturate(skips_count, abort);
-      words_written_count <= words_written_count + 32'(wr_req);
-      words_read_count <= words_read_count + 32'(stream_pop);
-      refreshes_count <= refreshes_count + 32'(refresh_strobe);
+      skips_count <= saturate(skips_count, skip_seen);
+      words_written_count <= words_written_count + 32'(write_seen);
+      words_read_count <= words_read_count + 32'(pop_seen);
+      refreshes_count <= refreshes_count + 32'(refresh_seen);
     end
 
   assign records_total = {1'b0, records_count} + 33'(committed ? committed_records : 16'd0);
@@ -449,8 +474,8 @@ module event_dma #(
   dma_registers registers (
     .clk(sys_clk), .rst(sys_rst),
     .pg_valid, .pg_write, .pg_addr, .pg_wdata, .pg_ready, .pg_error, .pg_rdata,
-    .fill(32'(grant_end - freed_pointer)),
-    .unread(32'(commit_pointer - freed_pointer)),
+    .fill(32'(fill_words)),
+    .unread(32'(unread_words)),
     .records(records_count),
     .grants(grants_count),
     .refusals(refusals_count),
@@ -460,7 +485,7 @@ module event_dma #(
     .init_done(sdram_init_done),
     .granted(granted),
     .skip_pending(skip_pending),
-    .empty(grant_end == freed_pointer),
+    .empty(ring_empty),
     .refreshes(refreshes_count)
   );
 
