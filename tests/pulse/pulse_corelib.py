@@ -17,7 +17,7 @@ GLOBAL = 0x4000
 WINDOW = 0x4800
 CHANNEL = 0x8000
 PAGE = 0x800
-TYPE_LIST, TYPE_HISTOGRAM, TYPE_SKIP = 0x20, 0x21, 0x01
+TYPE_LIST = 0x20
 # an update may reach the histogram this many samples after its event completes
 UPDATE_MARGIN = 1000
 
@@ -69,10 +69,6 @@ def setting_writes(discriminator, settings, channels=range(16)):
     return lines
 
 
-def setting_reads(discriminator, settings, channels=range(16)):
-    return [line.replace("write", "read", 1) for line in setting_writes(discriminator, settings, channels)]
-
-
 def per_channel(item):
     return list(item) if isinstance(item, (list, tuple)) else [item] * 16
 
@@ -96,7 +92,7 @@ class Run:
     ready: int = 100
     reset_at: int = -1
     writes: list = field(default_factory=list)
-    during: list = field(default_factory=list)
+    during: object = field(default_factory=list)
     events: list = None
     updates: list = None
     pulses: list = None

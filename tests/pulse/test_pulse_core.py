@@ -59,14 +59,18 @@ def test_list_mode_and_histograms_of_16_channels():
     settings[7] = shaping(pileup=0, decay=400.0)
 
     def during(item):
-        return ["at 5000"] + window_reads(7, [busiest(item, 7)], 60)
+        busy = busiest(item, 7)
+        return ["at 5000"] + window_reads(7, [busy], 60) + window_reads(7, range(busy - 32, busy + 32), 1)
 
     item = Run("mixed", samples, discriminator, settings, arm=2500, base=(1 << 48) - 9000, ready=70, during=during)
 
     def check(log, dumps, problems):
         values = [v for v in log.values if v[0] == "mixed"]
-        problems += check_reads("window during the run", values, item.updates[7], busiest(item, 7))
-        if len(values) != 60:
+        busy = busiest(item, 7)
+        problems += check_reads("window during the run", values[:60], item.updates[7], busy)
+        for index, value in enumerate(values[60:]):
+            problems += check_reads("window during the run", [value], item.updates[7], busy - 32 + index)
+        if len(values) != 124:
             problems.append(f"{len(values)} window reads during the run")
 
     run_scenario(Scenario("mixed", [item], window_channels=(2,)), check=check)
