@@ -156,7 +156,9 @@ module wave_channel #(
   logic [4:0]         search_offset;
   logic signed [16:0] search_before;
   logic signed [16:0] search_after;
-  logic [7:0]         search_age;
+  logic [7:0]         age_ahead;
+  logic               age_inside;
+  logic               window_open;
 
   logic               next_active;
   logic               next_searching;
@@ -166,6 +168,7 @@ module wave_channel #(
   logic signed [16:0] next_before;
   logic signed [16:0] next_after;
   logic [7:0]         next_age;
+  logic [7:0]         age_step;
 
   always_comb begin
     next_active    = search_active;
@@ -175,7 +178,7 @@ module wave_channel #(
     next_offset    = search_offset;
     next_before    = search_before;
     next_after     = search_after;
-    next_age       = search_age + {7'd0, search_age != 8'hff};
+    next_age       = age_ahead;
     if (searching) begin
       if (zero4) begin
         next_searching = 1'b0;
@@ -197,6 +200,16 @@ module wave_channel #(
     end
   end
 
+  // The age one sample on and its comparison with the window are formed a
+  // cycle ahead, so a trigger only selects registered values. The window is
+  // therefore taken one cycle later, like any other setting copy.
+  assign age_step = next_age + {7'd0, next_age != 8'hff};
+
+  always_ff @(posedge proc_clk) begin
+    age_inside  <= age_step < window;
+    window_open <= window != '0;
+  end
+
   always_ff @(posedge proc_clk)
     if (proc_rst || !live_pipe[3]) begin
       search_active <= 1'b0;
@@ -206,7 +219,7 @@ module wave_channel #(
       search_offset <= '0;
       search_before <= '0;
       search_after  <= '0;
-      search_age    <= '0;
+      age_ahead     <= 8'd1;
     end else begin
       search_active <= next_active;
       searching     <= next_searching;
@@ -215,7 +228,7 @@ module wave_channel #(
       search_offset <= next_offset;
       search_before <= next_before;
       search_after  <= next_after;
-      search_age    <= next_age;
+      age_ahead     <= age_step;
     end
 
   // commands from the admission, one register from the coincidence
@@ -298,7 +311,7 @@ module wave_channel #(
   logic               in_window;
 
   assign trigger_time = timestamp_low - 16'(TIMESTAMP_LAG);
-  assign in_window    = next_active && next_age < window;
+  assign in_window    = crossing4 ? window_open : search_active && age_inside;
 
   for (genvar b = 0; b < 2; b++) begin : buffer
     logic        triggered;
