@@ -389,15 +389,15 @@ def run_registers(name, lines):
 
 
 def check_clear(name, bins, updates, start, end):
-    """bins after a clear written from sample start to sample end hold every update from one point on"""
+    """bins after a clear that acts between samples start and end hold every update from one point on"""
     first = next((i for i, (done, b) in enumerate(updates) if done >= start - UPDATE_MARGIN), len(updates))
     last = next((i for i, (done, b) in enumerate(updates) if done >= end + UPDATE_MARGIN), len(updates))
     for split in range(first, last + 1):
         if histogram_of(b for done, b in updates[split:]) == bins:
             return None
     whole = histogram_of(b for done, b in updates)
-    return (f"{name}: {sum(bins)} counts after the clear written at samples {start} to {end}, which is no tail of "
-            f"the {len(updates)} updates from update {first} to {last} (all of them would give {sum(whole)})")
+    return (f"{name}: {sum(bins)} counts after a clear that acts between samples {start} and {end}, which is no "
+            f"tail of the {len(updates)} updates from update {first} to {last} (all of them give {sum(whole)})")
 
 
 def check_reads(name, values, updates, bin_index, floor=None):

@@ -78,38 +78,52 @@ def test_list_mode_and_histograms_of_16_channels():
     assert sum(1 for done, b in item.updates[7] if b == busiest(item, 7)) > 100
 
 
-def test_histogram_clear_during_updates():
-    # two channels cleared while they fill, one bin of each at the rate of an update every 40 samples
-    count = 16000
-    samples, discriminator, settings = mixed_channels(5, count)
+def clear_channels(seed, count):
+    """channels 4 to 6 with an update every 37 to 43 samples, the others mixed"""
+    samples, discriminator, settings = mixed_channels(seed, count)
+    samples[4] = pulses(count, range(4200, count - 1500, 37), 83, amplitude=((400.0, 1), (600.0, 1)), noise=1.0,
+                        decay=300.0)
     samples[5] = pulses(count, range(4200, count - 1500, 40), 81, amplitude=700.0, noise=0.0, decay=300.0)
-    settings[5] = shaping(rise=20, flat=4, pileup=0, decay=300.0)
     samples[6] = pulses(count, range(4200, count - 1500, 43), 82, amplitude=((200.0, 1), (900.0, 1)), noise=1.0,
                         decay=300.0)
+    settings[4] = settings[5] = shaping(rise=20, flat=4, pileup=0, decay=300.0)
     settings[6] = shaping(rise=20, flat=4, pileup=0, decay=300.0, scale=20, pulse_threshold=40)
-    discriminator[5] = discriminator[6] = DISCRIMINATOR
-    mask = 1 << 5 | 1 << 6
+    discriminator[4] = discriminator[5] = discriminator[6] = DISCRIMINATOR
+    return samples, discriminator, settings
+
+
+CLEAR = global_address("histogram_clear")
+STATUS = global_address("histogram_status")
+
+
+def clears(log, writes, reads):
+    written = [w for w in log.writes if w[1] == CLEAR]
+    states = [v for v in log.values if v[1] == STATUS]
+    if len(written) != writes or len(states) != reads:
+        raise AssertionError(f"{len(written)} clears and {len(states)} status reads in the log")
+    return written, states
+
+
+def test_histogram_clear_during_updates():
+    # one bin filling at an update every 40 samples is cleared, and read through the window after the clear
+    count = 16000
+    samples, discriminator, settings = clear_channels(5, count)
 
     def during(item):
-        return (["at 9000", f"write_log {global_address('histogram_clear'):04x} {mask:08x}",
-                 f"read_log {global_address('histogram_status'):04x} 1", "wait 300"]
+        return (["at 9000", f"write_log {CLEAR:04x} 00000020", f"read_log {STATUS:04x} 1", "wait 300"]
                 + window_reads(5, [busiest(item, 5)], 20))
 
     item = Run("clear", samples, discriminator, settings, arm=0, during=during)
 
     def check(log, dumps, problems):
-        written = [w for w in log.writes if w[1] == global_address("histogram_clear")]
-        status = [v for v in log.values if v[1] == global_address("histogram_status")]
-        if len(written) != 1 or len(status) != 1:
-            problems.append("the clear or its status read is missing from the log")
-            return
+        written, states = clears(log, 1, 1)
         mark, address, data, start, end = written[0]
-        if status[0][2] & mask != mask:
-            problems.append(f"histogram_status {status[0][2]:08x} right after the clear, channels 5 and 6 not set")
+        if states[0][2] & 0x20 != 0x20:
+            problems.append(f"histogram_status {states[0][2]:08x} right after the clear of channel 5")
         for words in dumps:
             channel, counts, length = decode_histogram(words)
-            if channel in (5, 6):
-                problem = check_clear(f"channel {channel}", counts, item.updates[channel], start, end)
+            if channel == 5:
+                problem = check_clear("channel 5", counts, item.updates[5], start, end)
                 if problem:
                     problems.append(problem)
         reads = [v for v in log.values if v[1] == WINDOW + 4 * busiest(item, 5)]
@@ -117,8 +131,42 @@ def test_histogram_clear_during_updates():
         settled = [(done, b) for done, b in item.updates[5] if done >= end + UPDATE_MARGIN]
         problems += check_reads("bin read after the clear", reads, since, busiest(item, 5), settled)
 
-    run_scenario(Scenario("clear", [item], cleared=(5, 6)), check=check)
-    assert len(item.updates[5]) > 200 and len(item.updates[6]) > 200
+    run_scenario(Scenario("clear", [item], cleared=(5,)), check=check)
+    assert len(item.updates[5]) > 200
+
+
+def test_histogram_clears_that_meet():
+    # a second clear while the first is in progress (channel 6), and two clears back to back (channel 4): each
+    # second clear acts when the first has completed, 2,048 cycles or more after it, and clearing stays set
+    count = 16000
+    samples, discriminator, settings = clear_channels(5, count)
+
+    def during(item):
+        return ["at 9000", f"write_log {CLEAR:04x} 00000040", f"read_log {STATUS:04x} 1",
+                "at 9500", f"write_log {CLEAR:04x} 00000040", f"read_log {STATUS:04x} 1",
+                "at 12000", f"write_log {CLEAR:04x} 00000010", f"write_log {CLEAR:04x} 00000010",
+                f"read_log {STATUS:04x} 1"]
+
+    item = Run("clears_meet", samples, discriminator, settings, arm=0, during=during)
+
+    def check(log, dumps, problems):
+        written, states = clears(log, 4, 3)
+        for state, mask in zip(states, (0x40, 0x40, 0x10)):
+            if state[2] & mask != mask:
+                problems.append(f"histogram_status {state[2]:08x} at sample {state[4]} after a clear of "
+                                f"{mask:04x}, whose bits must stay set until the clears complete")
+        if written[1][3] - written[0][3] > 2048 - UPDATE_MARGIN:
+            problems.append(f"the second clear was written at sample {written[1][3]}, too late to meet the first")
+        for words in dumps:
+            channel, counts, length = decode_histogram(words)
+            bounds = {6: (written[0][3] + 2048, count), 4: (written[2][3] + 2048, count)}.get(channel)
+            if bounds:
+                problem = check_clear(f"channel {channel}", counts, item.updates[channel], *bounds)
+                if problem:
+                    problems.append(problem)
+
+    run_scenario(Scenario("clears_meet", [item], cleared=(4, 6)), check=check)
+    assert len(item.updates[4]) > 200 and len(item.updates[6]) > 200
 
 
 def test_repeated_bin_at_the_closest_spacing():
