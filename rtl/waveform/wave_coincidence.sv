@@ -127,7 +127,7 @@ module wave_coincidence #(
       live2 <= live1;
     end
 
-  // record geometry, one channel per cycle in three steps
+  // record geometry, one channel per cycle in four steps
   logic [15:0][12:0] length_use;
   logic [15:0][12:0] pretrigger_use;
   logic [15:0][12:0] pretrigger_less;
@@ -144,6 +144,15 @@ module wave_coincidence #(
   logic [12:0]       length_b;
   logic [12:0]       pretrigger_b;
   logic [12:0]       post_b;
+  logic [15:0]       select_c;
+  logic [12:0]       length_c;
+  logic [12:0]       pretrigger_c;
+  logic [12:0]       less_c;
+  logic [12:0]       post_start_c;
+  logic              no_post_c;
+  logic              one_post_c;
+  logic              no_pretrigger_c;
+  logic              short_pretrigger_c;
 
   always_ff @(posedge proc_clk)
     if (proc_rst) geometry_channel <= '0;
@@ -159,6 +168,23 @@ module wave_coincidence #(
     post_b       <= pretrigger_a > length_a ? '0 : length_a - pretrigger_a;
   end
 
+  // Every derived value is formed once in its own register, so the copies beside
+  // the 16 channels' buffer control load flops only, under a one-hot select.
+  always_ff @(posedge proc_clk)
+    if (proc_rst) select_c <= '0;
+    else          select_c <= 16'd1 << channel_b;
+
+  always_ff @(posedge proc_clk) begin
+    length_c           <= length_b;
+    pretrigger_c       <= pretrigger_b;
+    less_c             <= pretrigger_b - 13'(pretrigger_b != '0);
+    post_start_c       <= post_b - 13'd2;
+    no_post_c          <= post_b == '0;
+    one_post_c         <= post_b == 13'd1;
+    no_pretrigger_c    <= pretrigger_b == '0;
+    short_pretrigger_c <= pretrigger_b <= 13'd1;
+  end
+
   always_ff @(posedge proc_clk)
     for (int i = 0; i < 16; i++)
       if (proc_rst) begin
@@ -170,15 +196,15 @@ module wave_coincidence #(
         one_post[i]         <= 1'b0;
         no_pretrigger[i]    <= 1'b1;
         short_pretrigger[i] <= 1'b1;
-      end else if (channel_b == 4'(i)) begin
-        length_use[i]       <= length_b;
-        pretrigger_use[i]   <= pretrigger_b;
-        pretrigger_less[i]  <= pretrigger_b - 13'(pretrigger_b != '0);
-        post_start[i]       <= post_b - 13'd2;
-        no_post[i]          <= post_b == '0;
-        one_post[i]         <= post_b == 13'd1;
-        no_pretrigger[i]    <= pretrigger_b == '0;
-        short_pretrigger[i] <= pretrigger_b <= 13'd1;
+      end else if (select_c[i]) begin
+        length_use[i]       <= length_c;
+        pretrigger_use[i]   <= pretrigger_c;
+        pretrigger_less[i]  <= less_c;
+        post_start[i]       <= post_start_c;
+        no_post[i]          <= no_post_c;
+        one_post[i]         <= one_post_c;
+        no_pretrigger[i]    <= no_pretrigger_c;
+        short_pretrigger[i] <= short_pretrigger_c;
       end
 
   // buffer control and admission
