@@ -1,7 +1,10 @@
+import os
+import random
 from dataclasses import replace
 
 from snowpack_model.pulse import pulse_channel
-from pulselib import DISCRIMINATOR, ChannelRun, pulses, run_channel, shaping
+from snowpack_model.pulse_vectors import channel_expectation
+from pulselib import DISCRIMINATOR, TAIL, ChannelRun, pulses, run_channel, shaping
 
 
 def spaced(start, gaps):
@@ -173,3 +176,57 @@ def test_queue_under_backpressure():
     logs = run_channel("queue", [busy, step_run, random_ready, stalled])
     assert len(busy.expected.events) == 40 and len(step_run.expected.events) == 16
     assert len(stalled.expected.events) == 96 and len(logs[3].events) < 96 and len(stalled.expected.bins) == 96
+
+
+def random_run(rng, index):
+    """settings drawn over their whole ranges and a pulse train that keeps the channel's queue from filling"""
+    rise = rng.choice([1, 2, rng.randint(1, 300), rng.randint(1, 1024)])
+    flat = rng.randint(0, 1024 - rise) if rng.random() < 0.7 else rng.choice([0, 1024 - rise])
+    decay = rng.choice([50.0, 300.0, 4000.0, 30000.0])
+    polarity = rng.randint(0, 1)
+    discriminator = replace(DISCRIMINATOR, polarity=polarity, fast_length=rng.randint(0, 3),
+                            bl_shift=rng.randint(4, 15), holdoff=rng.randint(0, 4095),
+                            threshold=rng.randint(-2000, 2000))
+    settings = shaping(rise=rise, flat=flat, decay=decay, scale=rng.choice([1, 4, 10, 30]),
+                       peak=rng.choice([0, rise + flat // 2, rng.randint(0, 2047)]),
+                       pileup=rng.choice([0, 1, rng.randint(0, 2047)]),
+                       pulse_threshold=rng.choice([rng.randint(20, 400), rng.randint(-32768, 32767)]),
+                       bl_holdoff=rng.randint(0, 4095), bl_weight=rng.choice([0, 65535, rng.randint(0, 65535)]),
+                       cfd_delay=rng.randint(1, 15), cfd_fraction=rng.randint(0, 255),
+                       hist_pileup=rng.randint(0, 1))
+    if rng.random() < 0.3:
+        settings = replace(settings, pole_zero=rng.randint(0, (1 << 24) - 1), energy_shift=rng.randint(0, 31),
+                           gain=rng.randint(0, (1 << 17) - 1))
+    span = max(settings.peak, settings.pileup - 1, 16)
+    count = 4096 + 3 * span + rng.randint(4000, 9000) + 2500
+    spacing = max(60.0, (span + 40) / 8)
+    times, t = [], rng.uniform(3000, 5000)
+    while t < count - 1500 - span:
+        times.append(t)
+        t += rng.expovariate(1 / spacing) + 2
+    samples = pulses(count, times, 1000 + index, amplitude=((rng.uniform(50, 800), 3), (rng.uniform(800, 9000), 1)),
+                     rise=rng.uniform(0.0, 6.0), decay=decay, baseline=rng.uniform(-3000, 3000), polarity=polarity,
+                     noise=rng.choice([0.0, 1.0, 5.0]), drift=rng.uniform(0, 200))
+    return ChannelRun(f"random{index}", samples, discriminator, settings, arm=rng.randint(0, 6000),
+                      base=rng.randint(0, (1 << 48) - 1), ready=rng.choice([(100, 0), (50, 0), (0, 3)]))
+
+
+def quiet_enough(item):
+    """no more pulses in flight than the queue holds, and none in the run's tail"""
+    expected = channel_expectation(item.samples, item.discriminator, item.settings)
+    span = max(item.settings.peak, item.settings.pileup - 1, 16) + 40
+    crosses = expected.pcross
+    crowded = any(crosses[k + 24] - crosses[k] < span for k in range(len(crosses) - 24))
+    return not crowded and not expected.pending and not [n for n in crosses if n >= len(item.samples) - TAIL]
+
+
+def test_random_settings_and_signals():
+    # PULSE_RANDOM_RUNS sets the number of runs, 8 in CI; every run is drawn again until it fits the queue
+    rng = random.Random(int(os.environ.get("PULSE_RANDOM_SEED", "77")))
+    runs = []
+    while len(runs) < int(os.environ.get("PULSE_RANDOM_RUNS", "8")):
+        item = random_run(rng, len(runs))
+        if quiet_enough(item):
+            runs.append(item)
+    run_channel("random", runs)
+    assert sum(len(item.expected.events) for item in runs) > 20
