@@ -32,7 +32,7 @@ module pulse_core (
 
   // settings in sys_clk
   logic [15:0]       list_enable;
-  logic [15:0]       histogram_clear;
+  logic [15:0][3:0]  histogram_clear;
   logic [15:0]       dump_command;
   logic              count_clear;
   logic [15:0]       polarity;
@@ -54,7 +54,7 @@ module pulse_core (
   logic [15:0][15:0] bl_weight;
   logic [15:0]       hist_pileup;
 
-  logic [15:0] clear_done_sys;
+  logic [15:0][3:0] clear_done_sys;
   logic        settled_sys;
   logic [15:0] dump_request;
   logic [31:0] written;
@@ -124,13 +124,13 @@ module pulse_core (
 
   // global settings in proc_clk, and the histogram state back in sys_clk
   logic [15:0] list_enable_p;
-  logic [15:0] histogram_clear_p;
+  logic [15:0][3:0] histogram_clear_p;
   logic        count_clear_p;
   logic        global_loaded;
-  logic [15:0] clear_done;
-  logic [15:0] histogram_settled;
+  logic [15:0][3:0] clear_done;
+  logic [15:0]      histogram_settled;
 
-  settings_copy #(.W(33)) global_settings (
+  settings_copy #(.W(81)) global_settings (
     .src_clk    (sys_clk),
     .src_rst    (sys_rst),
     .src_data   ({list_enable, histogram_clear, count_clear}),
@@ -140,7 +140,7 @@ module pulse_core (
     .dst_loaded (global_loaded)
   );
 
-  settings_copy #(.W(17)) histogram_state (
+  settings_copy #(.W(65)) histogram_state (
     .src_clk    (proc_clk),
     .src_rst    (proc_rst),
     .src_data   ({clear_done, &histogram_settled}),
@@ -264,21 +264,21 @@ module pulse_core (
     );
 
     pulse_histogram histogram (
-      .clk          (proc_clk),
-      .rst          (histogram_rst),
-      .loaded       (global_loaded),
-      .clear_toggle (histogram_clear_p[c]),
-      .clear_done   (clear_done[c]),
-      .settled      (histogram_settled[c]),
-      .update_valid (hist_valid),
-      .update_bin   (hist_bin),
-      .host_valid   (host_read[c]),
-      .host_bin     (host_bin),
-      .dump_start   (dump_start[c]),
-      .dump_allow   (dump_allow),
-      .host_done    (host_done[c]),
-      .dump_done    (dump_done[c]),
-      .read_data    (read_data[c])
+      .clk           (proc_clk),
+      .rst           (histogram_rst),
+      .loaded        (global_loaded),
+      .clear_request (histogram_clear_p[c]),
+      .clear_done    (clear_done[c]),
+      .settled       (histogram_settled[c]),
+      .update_valid  (hist_valid),
+      .update_bin    (hist_bin),
+      .host_valid    (host_read[c]),
+      .host_bin      (host_bin),
+      .dump_start    (dump_start[c]),
+      .dump_allow    (dump_allow),
+      .host_done     (host_done[c]),
+      .dump_done     (dump_done[c]),
+      .read_data     (read_data[c])
     );
   end
 

@@ -3,8 +3,8 @@ module pulse_histogram (
   input  logic        rst,
 
   input  logic        loaded,
-  input  logic        clear_toggle,
-  output logic        clear_done,
+  input  logic [3:0]  clear_request,
+  output logic [3:0]  clear_done,
   output logic        settled,
 
   input  logic        update_valid,
@@ -68,9 +68,12 @@ module pulse_histogram (
   logic [10:0] sweep_bin;
   logic        sweep_issue;
   logic        synced;
-  logic        seen;
+  logic [3:0]  seen;
 
-  assign flip    = synced && !sweeping && loaded && clear_toggle != seen;
+  // Every clear written counts the request up by one, and each count acts as
+  // a clear of its own, so a clear written while another is pending or in
+  // progress acts after that one has completed.
+  assign flip    = synced && !sweeping && loaded && clear_request != seen;
   assign settled = synced;
 
   // After reset the counts are unknown, so the first sweep writes zero without
@@ -84,12 +87,12 @@ module pulse_histogram (
       hard       <= 1'b1;
       sweep_bin  <= '0;
       synced     <= 1'b0;
-      seen       <= 1'b0;
-      clear_done <= 1'b0;
+      seen       <= '0;
+      clear_done <= '0;
     end else begin
       if (flip) begin
         epoch     <= ~epoch;
-        seen      <= clear_toggle;
+        seen      <= seen + 1'b1;
         sweeping  <= 1'b1;
         sweep_bin <= '0;
       end else if (sweep_issue) begin
@@ -103,8 +106,8 @@ module pulse_histogram (
       end
       if (!hard && !synced && loaded) begin
         synced     <= 1'b1;
-        seen       <= clear_toggle;
-        clear_done <= clear_toggle;
+        seen       <= clear_request;
+        clear_done <= clear_request;
       end
     end
 

@@ -13,7 +13,7 @@ module pulse_registers
   output logic [31:0]       vpg_rdata,
 
   output logic [15:0]       list_enable,
-  output logic [15:0]       histogram_clear,
+  output logic [15:0][3:0]  histogram_clear,
   output logic [15:0]       dump_command,
   output logic              count_clear,
 
@@ -36,7 +36,7 @@ module pulse_registers
   output logic [15:0][15:0] bl_weight,
   output logic [15:0]       hist_pileup,
 
-  input  logic [15:0]       clear_done,
+  input  logic [15:0][3:0]  clear_done,
   input  logic              settled,
   input  logic              peer_down,
   input  logic [15:0]       dump_request,
@@ -175,11 +175,13 @@ module pulse_registers
       histogram_clear <= '0;
       count_clear     <= 1'b0;
     end else begin
+      if (write_global && write_offset == PULSE_HISTOGRAM_CLEAR[8:0])
+        for (int c = 0; c < 16; c++)
+          histogram_clear[c] <= histogram_clear[c] + 4'(write_data[c]);
       if (write_global)
         case (write_offset)
           PULSE_LIST_MODE[8:0]:       list_enable     <= write_data[15:0];
           PULSE_WINDOW[8:0]:          window_channel  <= write_data[3:0];
-          PULSE_HISTOGRAM_CLEAR[8:0]: histogram_clear <= histogram_clear ^ write_data[15:0];
           PULSE_CONTROL[8:0]:         count_clear     <= count_clear ^ write_data[0];
           default: ;
         endcase
@@ -318,7 +320,9 @@ module pulse_registers
   // histogram status, a clear counts as running until its completion is seen
   logic [15:0] clearing;
 
-  assign clearing = (histogram_clear ^ clear_done) | {16{!settled || peer_down}};
+  always_comb
+    for (int c = 0; c < 16; c++)
+      clearing[c] = histogram_clear[c] != clear_done[c] || !settled || peer_down;
 
   always_ff @(posedge clk)
     if (rst) begin
