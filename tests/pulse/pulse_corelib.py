@@ -18,6 +18,8 @@ WINDOW = 0x4800
 CHANNEL = 0x8000
 PAGE = 0x800
 TYPE_LIST = 0x20
+TYPE_HISTOGRAM = 0x21
+SAMPLE_PS = 12500
 # an update may reach the histogram this many samples after its event completes
 UPDATE_MARGIN = 1000
 
@@ -91,6 +93,7 @@ class Run:
     refuse: tuple = ()
     ready: int = 100
     reset_at: int = -1
+    dumps: int = 0
     writes: list = field(default_factory=list)
     during: object = field(default_factory=list)
     events: list = None
@@ -208,6 +211,7 @@ class Record:
     size: int
     words: list
     mark: str
+    time: int = 0
     aborted: bool = False
 
 
@@ -217,6 +221,7 @@ class Log:
     refused: list = field(default_factory=list)
     values: list = field(default_factory=list)
     writes: list = field(default_factory=list)
+    mark_times: dict = field(default_factory=dict)
     marks: list = field(default_factory=list)
 
 
@@ -228,7 +233,7 @@ def parse_log(path):
             continue
         if word[0] == "grant":
             current = []
-            log.records.append(Record(int(word[1]), current, mark))
+            log.records.append(Record(int(word[1]), current, mark, int(word[2])))
         elif word[0] == "refuse":
             log.refused.append((int(word[1]), mark))
         elif word[0] == "abort":
@@ -237,6 +242,7 @@ def parse_log(path):
         elif word[0] == "mark":
             mark = word[1]
             log.marks.append(mark)
+            log.mark_times[mark] = int(word[2])
         elif word[0] == "value":
             log.values.append((mark, int(word[1], 16), int(word[2], 16), int(word[3]), int(word[4]), int(word[5])))
         elif word[0] == "written":
@@ -349,14 +355,21 @@ def run_scenario(scenario, histograms=None, check=None):
                 for done, b in item.updates[c]:
                     histograms[c][b] += 1
     for item in scenario.runs:
-        records = [r for r in log.records if r.mark == item.name]
+        # records written after the playback ended still belong to its run
+        records = [r for r in log.records if r.mark in (item.name, f"{item.name}_after")]
         aborted = [r for r in records if r.aborted]
         if aborted and item.reset_at < 0:
             problems.append(f"{item.name}: {len(aborted)} records abandoned")
         for record in records:
             if not record.aborted and len(record.words) != record.size:
                 problems.append(f"{item.name}: granted {record.size} words, received {len(record.words)}")
-        compare_events(item, [r for r in records if not r.aborted], problems)
+        kept = [r for r in records if not r.aborted]
+        histograms_during = [r for r in kept if r.words and r.words[0] >> 24 == TYPE_HISTOGRAM]
+        if len(histograms_during) != item.dumps:
+            problems.append(f"{item.name}: {len(histograms_during)} histogram records during the run, "
+                            f"{item.dumps} expected")
+        during = {id(r) for r in histograms_during}
+        compare_events(item, [r for r in kept if id(r) not in during], problems)
         refused = [size for size, mark in log.refused if mark == item.name]
         if len(refused) != len(item.refuse):
             problems.append(f"{item.name}: {len(refused)} requests refused, the sink refused {len(item.refuse)}")
@@ -416,3 +429,8 @@ def check_reads(name, values, updates, bin_index, floor=None):
             problems.append(f"{name}: bin {bin_index} fell from {previous} to {value} at sample {start}")
         previous = value
     return problems[:4]
+
+
+def sample_at(log, mark, time):
+    """the sample in play at a time of the log, for a run started right after its mark"""
+    return (time - log.mark_times[mark]) // SAMPLE_PS

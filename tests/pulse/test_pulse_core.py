@@ -3,7 +3,7 @@ from dataclasses import replace
 
 from snowpack_model.formats import decode_histogram
 from pulse_corelib import (UPDATE_MARGIN, WINDOW, Run, Scenario, channel_address, check_clear, check_reads,
-                           global_address, run_registers, run_scenario)
+                           global_address, run_registers, run_scenario, sample_at)
 from pulselib import DISCRIMINATOR, pulses, shaping
 
 
@@ -205,6 +205,46 @@ def test_repeated_bin_at_the_closest_spacing():
 
     run_scenario(Scenario("repeated", [item], window_channels=(0,), cleared=(1,)), check=check)
     assert [b for done, b in item.updates[0]] == [2047] * 200 and [b for done, b in item.updates[3]] == [0] * 200
+
+
+def test_full_rate_with_dumps_during_traffic():
+    # every channel at 250,000 pulses/s loses nothing, and a dump of all 16 histograms in mid-traffic writes whole
+    # records between events, each bin holding its count at some cycle of the dump
+    count = 20000
+    rng = random.Random(23)
+    samples, discriminator, settings = [], [], []
+    for c in range(16):
+        times = poisson_times(rng, 3000, count - 1500, 320.0)
+        samples.append(pulses(count, times, 200 + c, amplitude=((500.0, 2), (1500.0, 1)), decay=300.0, noise=1.0,
+                              baseline=-200.0))
+        discriminator.append(DISCRIMINATOR)
+        settings.append(shaping(rise=40, flat=8, decay=300.0, pileup=30, scale=[2, 4][c % 2],
+                                pulse_threshold=60))
+    dump = global_address("histogram_dump")
+    item = Run("rate", samples, discriminator, settings, arm=0, dumps=16,
+               during=["at 12000", f"write_log {dump:04x} 0000ffff"])
+
+    def check(log, dumps, problems):
+        records = [r for r in log.records if r.mark in ("rate", "rate_after") and not r.aborted]
+        written = [w for w in log.writes if w[1] == dump]
+        start = written[0][3] if written else 0
+        for index, record in enumerate(records):
+            if not record.words or record.words[0] >> 24 != 0x21:
+                continue
+            channel, bins, length = decode_histogram(record.words)
+            following = records[index + 1].time if index + 1 < len(records) else None
+            end = sample_at(log, "rate", following) + 2 if following else count
+            for b, value in enumerate(bins):
+                low = sum(1 for done, u in item.updates[channel] if u == b and done < start - UPDATE_MARGIN)
+                high = sum(1 for done, u in item.updates[channel] if u == b and done < end)
+                if not low <= value <= high:
+                    problems.append(f"dump of channel {channel} during samples {start} to {end}: bin {b} holds "
+                                    f"{value}, the model allows {low} to {high}")
+                    break
+
+    run_scenario(Scenario("rate", [item]), check=check)
+    total = sum(len(e) for e in item.events)
+    assert total > 16 * 40 and all(len(u) > 10 for u in item.updates)
 
 
 def test_event_buffer_refusal():
