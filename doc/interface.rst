@@ -90,6 +90,20 @@ The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp a
 
 .. include:: gen/registers.rst
 
+Histograms and list mode
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the pulse image every channel fills a histogram of 2,048 bins of 32 bits and writes one list-mode event per pulse to the stream (Data formats). A host enables list mode per channel in ``list_mode`` of page 8 and arms as usual. Events of one channel reach the stream in the order of their completion, and the events of different channels interleave.
+
+A histogram is read in one of two ways.
+
+* The window (pages 9 to 12) shows the bins of the channel in ``window.channel``. A burst read of up to 363 words fits one response, so the whole histogram takes six requests, and each word is the count of its bin at one cycle during its read. Reads follow the peer-in-reset rule.
+* A write to ``histogram_dump`` queues a histogram record of each channel named, which the unit writes into the stream between two list-mode events. ``histogram_status.dumping`` stays set until the record is written, refused or abandoned.
+
+A write to ``histogram_clear`` clears the named channels, and ``histogram_status.clearing`` reads 1 until the clear has completed, at least 2,048 processing cycles later. Reads made after the write never return counts from before the clear once it has acted, see Where requests meet. Every histogram is also cleared at each release of the processing reset.
+
+The write of ``shaping`` sets rise and flat top together. A refused write leaves both unchanged, sets ``refusal.refused`` and counts in ``refusals``. The host reads ``shaping`` back to see which values are in use.
+
 Register protocol
 -----------------
 
@@ -257,3 +271,9 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - The merge takes one event per cycle in round-robin order, so events of different channels can be written in an order other than that of completion. Events of one channel keep their order.
    * - list-mode event refused by the event buffer, or the merge FIFO full (pulse)
      - The event is lost whole and counted in ``refused`` or ``merge_lost`` of page 8. No part of it is written.
+   * - histogram record refused by the event buffer (pulse)
+     - The record is lost whole and counted in ``dumps_refused``. Its dump is not repeated, and ``dumping`` clears.
+   * - histogram dump written for a channel whose dump is pending (pulse)
+     - One record is written.
+   * - ``window`` written and the window read in one request (pulse)
+     - The read takes the channel written, since every window read carries its channel to the processing domain.

@@ -54,12 +54,15 @@ Units
    * - ``wave_builder``
      - waveform
      - event builder, reads the rings in ``sys_clk``
-   * - pulse channel (16)
+   * - ``pulse_channel`` (16)
      - pulse
-     - trapezoid, pole-zero correction, restorer, CFD, pile-up (not built yet)
-   * - histograms and list mode
+     - trapezoid, pole-zero correction, restorer, CFD, pile-up
+   * - ``pulse_histogram`` (16)
      - pulse
-     - 2,048-bin histograms, list-mode merge (not built yet)
+     - 2,048-bin histograms, window reads and dumps
+   * - ``pulse_listmode``
+     - pulse
+     - list-mode merge, producer of events and histogram records
 
 The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in Interface, and the channel arithmetic in Channel processing.
 

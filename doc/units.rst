@@ -100,8 +100,8 @@ These modules live in ``rtl/common`` and are used by every unit.
                          ``req_ready``. While the far end is in reset the read ends at once with
                          ``req_error``. A read abandoned by the bus (``req_valid`` dropped) is finished
                          and its answer discarded, and answers are tagged so a late answer is never taken
-                         for a later read. ``far_data`` is sampled ``FAR_LATENCY`` far cycles (1 or 2)
-                         after ``far_strobe``.
+                         for a later read. ``far_data`` is sampled ``FAR_LATENCY`` far cycles (1 or 2,
+                         6 in the pulse core) after ``far_strobe``.
    ``async_fifo``        ``#(W, DEPTH_LOG2)`` Gray-coded pointers, distributed RAM. ``wr_clk, wr_rst,
                          wr_en, wr_data -> wr_full, wr_level``; ``rd_clk, rd_rst, rd_en -> rd_data,
                          rd_empty, rd_level``. Each end is held in reset while the other is.
@@ -262,3 +262,85 @@ The producer port of ``event_dma`` cannot keep its protocol across a register in
 * ``prod_grant`` and ``prod_refuse`` reach the core two cycles after ``event_dma`` gives them.
 
 Counted from the request, the first word of a record therefore reaches the event buffer nine cycles later than with a direct connection, and the words then flow at one per cycle. A waveform event is requested once for thousands of words, so its rate does not change. A producer of short records, such as list mode, has to request space for several records at once to keep its rate.
+
+Pulse core
+----------
+
+``pulse_core`` is the variant core of the pulse image and has the port list of ``wave_core``. It contains ``pulse_registers`` in ``sys_clk``, 16 ``pulse_channel`` units with one ``pulse_histogram`` each, and ``pulse_listmode``. The settings of each channel reach ``proc_clk`` through one ``settings_copy`` of 182 bits, and the list-mode enables, the histogram clear counts and the count clear through one more. Each channel and each histogram takes its own copy of the processing reset, released one cycle after it.
+
+A channel reads its side's timestamp (``timestamp_l`` for channels 0 to 7, ``timestamp_r`` for 8 to 15) through one register of its own. The register holds the replica plus one, which is the timestamp of the sample that the channel sees in the same cycle. Only the sample at an epoch clear gets a wrong value. No event uses it, because a channel takes an event's timestamp from a sample after the pulse and is armed from the clear on.
+
+Status of the processing domain is read through one ``status_bridge`` with a 16-bit address and ``FAR_LATENCY`` 6.
+
+.. table:: Status address of the pulse core
+
+   ===================== ==================================================================
+   Address bits          Source
+   ===================== ==================================================================
+   15 set                window read, channel in bits 14:11, bin in bits 10:0
+   15 and 6 clear        ``merged`` (bit 0 clear) or ``merge_lost`` (bit 0 set)
+   15 clear, 6 set       channel counts, channel in bits 5:2, counter in bits 1:0
+   ===================== ==================================================================
+
+The channel of a window read travels with its address, so a read that follows a write of ``window`` in the same request reads the new channel.
+
+Histogram
+~~~~~~~~~
+
+``pulse_histogram`` holds 2,048 words of 33 bits in 4 DP16KD of 2,048 x 9: a 32-bit count and an epoch bit. One item enters its pipeline per cycle. An item reads its bin in its first cycle, the block RAM output is registered in the second, the count is formed in the third and written back in the fourth. A read misses the writes of the three items issued just before it, the last of which lands in the cycle of the read, so the count is taken from the newest of their results with the same bin. Two updates of one bin in consecutive cycles therefore both count, without a stall. A count whose epoch bit differs from the histogram's epoch reads as zero, and an update adds one up to 2\ :sup:`32` - 1.
+
+.. table:: Items, in order of priority
+
+   ============ =================================================================== ======
+   Item         Source                                                              Writes
+   ============ =================================================================== ======
+   window read  ``status_bridge``, one cycle after the strobe                       no
+   update       ``hist_valid`` of the channel, through a queue of eight             yes
+   sweep        one item per bin after a clear                                      yes
+   dump read    bins in order while ``pulse_listmode`` allows                       no
+   ============ =================================================================== ======
+
+A window read takes the issue slot in the cycle it arrives, so its count is ready three cycles later, and an update of that cycle waits in the queue. The queue drains in every cycle without an update. The updates of one channel are at least two samples apart, because ``pcross`` needs a sample without ``pabove`` between two pulses, so the queue holds one update at most. A full queue drops an update, and a simulation check reports it.
+
+A clear flips the epoch in one cycle, the cycle in which the clear acts. Items issued before it count in the old epoch, and the update arriving in that cycle and every later one count in the new. Updates still waiting in the queue arrived before the clear and are dropped. A sweep then issues one item per bin in the free cycles and writes every bin back in the new epoch, which takes at least 2,048 cycles. A further clear of the channel acts only when the sweep has ended, so an old count never matches the epoch again. Each write of a channel's clear bit counts a 4-bit request count up by one in the copied settings, and every count acts as a clear of its own. The histogram returns the count of its last completed clear through ``settings_copy`` to ``sys_clk``, and ``clearing`` is set while the two differ. Clears written back to back therefore act one after the other, and fifteen can be outstanding.
+
+At the release of its reset the epoch is 0 and a first sweep writes zero to every bin without reading it. Bins that it has not reached read as zero. No update can arrive during that sweep, because a channel produces no event in the first 4,096 samples of a run. The histograms are therefore empty after every release of the processing reset.
+
+.. table:: ``pulse_histogram`` ports (``proc_clk``)
+
+   ===================== ===== ====== ===============================================================
+   Signal                Width Dir    Function
+   ===================== ===== ====== ===============================================================
+   ``loaded``            1     in     ``clear_toggle`` is valid
+   ``clear_request``     4     in     request count, one clear per step
+   ``clear_done``        4     out    request count of the last completed clear
+   ``settled``           1     out    the sweep after reset has ended
+   ``update_valid``      1     in     one update of ``update_bin`` (11 bits)
+   ``host_valid``        1     in     window read of ``host_bin`` (11 bits), answered by ``host_done``
+   ``dump_start``        1     in     read every bin in order
+   ``dump_allow``        1     in     dump reads may be issued
+   ``host_done``         1     out    ``read_data`` holds a window read's count
+   ``dump_done``         1     out    ``read_data`` holds the next bin of a dump
+   ``read_data``         32    out
+   ===================== ===== ====== ===============================================================
+
+List mode
+~~~~~~~~~
+
+``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 128 bits (8 DP16KD). An event that finds it full is lost and counted in ``merge_lost``.
+
+In ``sys_clk`` the producer copies an event into a register, requests 4 words and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused``. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once.
+
+Dumps take precedence over events at a record boundary, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and about 103 events at 4,000,000 events/s wait in the merge crossing meanwhile.
+
+.. table:: List-mode capacity
+
+   ======================================= ========================= =================================
+   Stage                                   Capacity                  Load at 16 x 250,000 events/s
+   ======================================= ========================= =================================
+   merge, one event per ``proc_clk`` cycle 80,000,000 events/s       5 %
+   merge, one channel alone                40,000,000 events/s       0.6 %
+   stream, 118.3 MB/s of records           7,390,000 events/s        54 %
+   ======================================= ========================= =================================
+
+The producer is not derived, because every 4-word event passes a request and its grant through the registered producer port. Simulated with that port, the event buffer and the SDRAM controller, and the stream read at the link rate, it carried 6,400,000 events/s without loss and lost events at 8,000,000 (Pulse core unit timing, run record). Lost events are counted where they are lost: ``queue_lost`` of the channel when the merge does not serve it in time, ``merge_lost`` when the crossing is full and ``refused`` when the event buffer has no space.
