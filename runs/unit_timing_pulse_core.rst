@@ -63,4 +63,4 @@ Losses appear in ``merge_lost`` when the crossing fills behind a dump. The limit
 Not checked
 -----------
 
-``pulse_core`` with its 16 channels was not closed alone, only its units. The histogram's and the list mode's own checks were scratch testbenches: the histogram against a reference of every issued item and of every update since the last clear, with five planted faults (no forwarding from the newest or the oldest write, no update queue, no epoch check, no saturation) each caught, and the list-mode rate run above. The pulse core tests of the project (``tests/pulse/test_pulse_core.py``) passed 9 of 9 on eac500b. At fa12699 their test of clears that meet failed, because two clears written back to back toggled the request twice and cleared nothing. The units were not timed again after that change, which widens the clear request from one bit to four per channel.
+``pulse_core`` with its 16 channels was not closed alone, only its units. Its synthesis for ``make ooc TOP=pulse_core FREQ=133 CLOCKS="proc_clk=107"`` on fa12699 gave 42,017 LUT4, 9,996 carry cells, 58,239 FF, 104 DP16KD (32 delay lines, 64 histogram blocks, 8 for the merge crossing) and 96 MULT18X18D. Its place and route was stopped before it ended, for lack of time. The histogram's and the list mode's own checks were scratch testbenches: the histogram against a reference of every issued item and of every update since the last clear, with five planted faults (no forwarding from the newest or the oldest write, no update queue, no epoch check, no saturation) each caught, and the list-mode rate run above. The pulse core tests of the project (``tests/pulse/test_pulse_core.py``) passed 9 of 9 on eac500b. At fa12699 their test of clears that meet failed, because two clears written back to back toggled the request twice and cleared nothing. The units were not timed again after that change, which widens the clear request from one bit to four per channel.
