@@ -94,6 +94,7 @@ class Run:
     ready: int = 100
     reset_at: int = -1
     dumps: int = 0
+    enable: int = 0xFFFF
     writes: list = field(default_factory=list)
     during: object = field(default_factory=list)
     events: list = None
@@ -158,6 +159,7 @@ def script(scenario, folder):
     for index, item in enumerate(scenario.runs):
         item.prepare(folder)
         lines += setting_writes(item.discriminator, item.settings)
+        lines += [f"write {global_address('list_mode'):04x} {item.enable:08x}"]
         lines += item.writes
         lines += [f"write {global_address('control'):04x} 00000001", f"ready {item.ready}", "wait 300"]
         for offset in item.refuse:
@@ -183,7 +185,7 @@ def script(scenario, folder):
             request = None
             continue
         lines += ["idle 400000"]
-        total = sum(len(e) for e in item.events)
+        total = sum(len(e) for c, e in enumerate(item.events) if item.enable >> c & 1)
         request = None if request is None else request + total
         lines += [f"read {global_address('merged'):04x} {total:08x}",
                   f"read {global_address('merge_lost'):04x} 00000000",
@@ -283,7 +285,8 @@ def compare_events(item, records, problems):
         got[record.words[0] >> 20 & 0xF].append(record.words)
     missing = 0
     for c in range(16):
-        want = [words for done, words in item.events[c]]
+        # a disabled channel's events are discarded at the merge
+        want = [words for done, words in item.events[c]] if item.enable >> c & 1 else []
         if item.refuse:
             # a refused event is missing whole, the others keep their order
             position = 0

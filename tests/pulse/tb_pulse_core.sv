@@ -187,9 +187,9 @@ module tb_pulse_core;
       end else if (command == "read") begin
         void'($fscanf(script, "%h %h", address, data));
         access(1'b0, address[15:0], 32'd0, answer, failed);
-        if (failed || answer !== data)
-          fault($sformatf("read of 0x%04x gave 0x%08x%s, expected 0x%08x", address, answer,
-                          failed ? " with an error" : "", data));
+        if (failed) fault($sformatf("read of 0x%04x ended with an error, expected 0x%08x", address, data));
+        else if (answer !== data)
+          fault($sformatf("read of 0x%04x gave 0x%08x, expected 0x%08x", address, answer, data));
       end else if (command == "read_settling") begin
         // a status read at the release may still meet the reset, but never a wrong value
         void'($fscanf(script, "%h %h", address, data));

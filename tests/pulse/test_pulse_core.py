@@ -272,7 +272,8 @@ def test_shaping_refusal_keeps_the_setting():
               f"read {channel_address(4, 'shaping'):04x} 00000400",
               f"read {channel_address(4, 'refusal'):04x} 00000000",
               f"read {channel_address(5, 'shaping'):04x} 03ff0001"]
-    item = Run("shaping", samples, discriminator, settings, arm=0, writes=writes)
+    # list mode off for four channels, whose histograms still fill
+    item = Run("shaping", samples, discriminator, settings, arm=0, writes=writes, enable=0x0F3F)
     run_scenario(Scenario("shaping", [item]))
     assert all(len(item.events[c]) >= 2 for c in (3, 4, 5))
 
