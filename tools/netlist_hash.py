@@ -76,12 +76,21 @@ def digest(entries):
 def differences(first, second, limit=10):
     keyed = [{(entry[0], entry[1]): entry for entry in entries} for entries in (first, second)]
     lines = []
+    counts = [{} for _ in keyed]
+    for count, entries in zip(counts, (first, second)):
+        for entry in entries:
+            if entry[0] == "cell":
+                count[entry[2]] = count.get(entry[2], 0) + 1
+    for kind in sorted(set(counts[0]) | set(counts[1])):
+        if counts[0].get(kind, 0) != counts[1].get(kind, 0):
+            lines.append(f"  {kind}: {counts[0].get(kind, 0)} cells, {counts[1].get(kind, 0)} in the second")
     for key in sorted(set(keyed[0]) | set(keyed[1])):
         if keyed[0].get(key) != keyed[1].get(key):
             where = "only in the first" if key not in keyed[1] else "only in the second" if key not in keyed[0] \
                 else "differs"
             lines.append(f"  {key[0]} {key[1]}: {where}")
-    return lines[:limit] + ([f"  and {len(lines) - limit} more"] if len(lines) > limit else [])
+    shown = limit + sum(1 for line in lines if " cells, " in line)
+    return lines[:shown] + ([f"  and {len(lines) - shown} more"] if len(lines) > shown else [])
 
 
 def main(argv=None):
