@@ -221,8 +221,9 @@ def test_full_rate_with_dumps_during_traffic():
         settings.append(shaping(rise=40, flat=8, decay=300.0, pileup=30, scale=[2, 4][c % 2],
                                 pulse_threshold=60))
     dump = global_address("histogram_dump")
+    # the second write finds every dump pending and adds none
     item = Run("rate", samples, discriminator, settings, arm=0, dumps=16,
-               during=["at 12000", f"write_log {dump:04x} 0000ffff"])
+               during=["at 12000", f"write_log {dump:04x} 0000ffff", f"write {dump:04x} 0000ffff"])
 
     def check(log, dumps, problems):
         records = [r for r in log.records if r.mark in ("rate", "rate_after") and not r.aborted]
@@ -311,4 +312,9 @@ def test_registers_while_the_processing_domain_is_held():
              f"read {global_address('list_mode'):04x} 0000ffff",
              f"write {global_address('list_mode'):04x} ffff1234", f"read {global_address('list_mode'):04x} 00001234",
              f"read {0x6800:04x} 00000000", f"read {0x7ffc:04x} 00000000"]
-    run_registers("held", lines)
+    # a refused histogram record is counted and not repeated
+    lines += ["refuse 0", f"write {global_address('histogram_dump'):04x} 00000004",
+              f"poll {global_address('histogram_status'):04x} ffff0000 00000000 2000", "wait 20000",
+              f"read {global_address('dumps_refused'):04x} 00000001", f"read {global_address('dumps'):04x} 00000000"]
+    log = run_registers("held", lines)
+    assert "requests 1, granted 0, refused 1" in log
