@@ -171,7 +171,7 @@ ooc:
 	    $(or $(FREQ),$(error set FREQ=<MHz>)) "$(CLOCKS)" $(OOC_FILES)
 
 # every full-size result; other areas append their targets to FULL_TARGETS
-FULL_TARGETS += pins-check flow-full
+FULL_TARGETS += pins-check flow-full shell-check
 
 .PHONY: flow-full
 flow-full:
