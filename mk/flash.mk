@@ -7,7 +7,8 @@ FLASH_GOLDEN ?= $(FLASH_ROUTED)/golden/seed-$(FLASH_SEED)/snowpack.config
 # the pulse image is not built yet, so its slot holds the waveform image packed with boot address 0
 FLASH_PULSE ?= $(FLASH_WAVEFORM)
 
-FLASH_IMAGES = --waveform $(FLASH_WAVEFORM) --golden $(FLASH_GOLDEN) --pulse $(FLASH_PULSE)
+# an uncompressed image with its EBR contents is larger than a 2 MiB slot
+FLASH_IMAGES = --waveform $(FLASH_WAVEFORM) --golden $(FLASH_GOLDEN) --pulse $(FLASH_PULSE) --compress
 
 .PHONY: flash
 

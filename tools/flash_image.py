@@ -93,14 +93,15 @@ class Tools:
         except (OSError, subprocess.TimeoutExpired) as error:
             raise FlashError(f"{Path(command[0]).name} failed ({error})")
 
-    def pack(self, config, boot):
+    def pack(self, config, boot, compress):
         data = Path(config).read_bytes()
+        options = ["--compress"] if compress else []
 
         def work():
             with tempfile.TemporaryDirectory() as folder:
                 (Path(folder) / "in.config").write_bytes(data)
-                result = self._run([self.paths["ecppack"], "--bootaddr", f"0x{boot:06X}", "--input", "in.config",
-                                    "--bit", "out.bit"], folder)
+                result = self._run([self.paths["ecppack"], *options, "--bootaddr", f"0x{boot:06X}", "--input",
+                                    "in.config", "--bit", "out.bit"], folder)
                 bit = Path(folder) / "out.bit"
                 if result.returncode != 0 or not bit.is_file():
                     raise FlashError(f"ecppack failed on {config}: {last_line(result.stderr)}")
@@ -108,7 +109,7 @@ class Tools:
 
         if self.cache:
             self.cache.mkdir(parents=True, exist_ok=True)
-        return self._cached("ecppack", ("--bootaddr", boot), data, ["out.bit"], work)[0]
+        return self._cached("ecppack", (*options, "--bootaddr", boot), data, ["out.bit"], work)[0]
 
     def unpack(self, bit, label):
         def work():
@@ -199,15 +200,15 @@ def load_input(path):
     raise FlashError(f"{path}: expected a .config from nextpnr --textcfg or a .bit from ecppack")
 
 
-def expected_image(tools, source, boot):
+def expected_image(tools, source, boot, compress):
     kind, value = source
-    return tools.pack(value, boot) if kind == "config" else value
+    return tools.pack(value, boot, compress) if kind == "config" else value
 
 
-def slot_image(tools, source, boot, label):
+def slot_image(tools, source, boot, label, compress):
     kind, value = source
     if kind == "config":
-        return tools.pack(value, boot)
+        return tools.pack(value, boot, compress)
     # a packed image goes in as it is, so its own boot address must already be the slot's
     config, log = tools.unpack(value, label)
     found = read_unpacked(config, log, label)
@@ -228,9 +229,10 @@ def assemble(arguments):
 
     flash = bytearray(b"\xff" * (JUMP_ADDRESS + JUMP_LENGTH))
     for role, offset, boot in SLOTS:
-        image = slot_image(tools, sources[role], boot, f"{role} input")
+        image = slot_image(tools, sources[role], boot, f"{role} input", arguments.compress)
         if SLOT_PAD + len(image) > SLOT_SIZE:
-            raise FlashError(f"{role} image is {len(image):,} bytes and does not fit its {SLOT_SIZE:,}-byte slot")
+            raise FlashError(f"{role} image is {len(image):,} bytes and does not fit its {SLOT_SIZE:,}-byte slot"
+                             f"{'' if arguments.compress else ' (try --compress)'}")
         flash[offset + SLOT_PAD:offset + SLOT_PAD + len(image)] = image
         print(f"{role:9s} 0x{offset:06X}  {len(image):,} bytes, boot address 0x{boot:06X}")
     flash[JUMP_ADDRESS:] = jump_table(GOLDEN_BASE)
@@ -268,7 +270,7 @@ def check(arguments):
     data = data[:FLASH_SIZE].ljust(FLASH_SIZE, b"\xff")
 
     # images that the builds give for each slot
-    expected = {role: expected_image(tools, references[role], boot) for role, _, boot in SLOTS}
+    expected = {role: expected_image(tools, references[role], boot, arguments.compress) for role, _, boot in SLOTS}
 
     # slots
     rows = []
@@ -345,6 +347,7 @@ def check(arguments):
               f"{'-' if boot is None else f'0x{boot:06X}':9s} {'-' if control is None else f'0x{control:08X}':10s} "
               f"{same}")
     print(f"jump      0x{JUMP_ADDRESS:06X} to 0x{jump_target:06X}")
+    print(f"builds packed {'with' if arguments.compress else 'without'} --compress")
     if golden_lines is not None:
         print(f"golden and waveform slots differ in {golden_lines:,} configuration lines")
     print(f"ecppack and ecpunpack runs: {tools.runs}")
@@ -364,6 +367,7 @@ def main():
         for role, offset, boot in SLOTS:
             command.add_argument(f"--{role}", required=True,
                                  help=f"routed .config, or .bit packed with --bootaddr 0x{boot:06X}")
+        command.add_argument("--compress", action="store_true", help="pack .config images with ecppack --compress")
         command.add_argument("--cache", help="folder that keeps tool results by content")
         if name == "assemble":
             command.add_argument("--output", "-o", required=True)

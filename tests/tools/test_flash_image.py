@@ -129,6 +129,25 @@ def test_ecpmulti_chain_fails(images):
     assert "FAIL: waveform slot 0x000000: boot address 0x200000, expected 0x400000" in result.stdout
 
 
+def test_compressed_images_replace_the_uncompressed_ones(images, tmp_path):
+    compressed = tmp_path / "compressed.bin"
+    assembled = run("assemble", *references(images), "--compress", "--output", compressed, "--cache", images["cache"])
+    assert assembled.returncode == 0, assembled.stdout + assembled.stderr
+    small, full = compressed.read_bytes(), images["flash"].read_bytes()
+    assert len(small) == len(full) and small[JUMP:] == full[JUMP:]
+    for offset in (WAVEFORM, GOLDEN, PULSE):
+        size = len(small[offset:offset + 0x200000].rstrip(b"\xff"))
+        assert small[offset:offset + SLOT_PAD + 2] == b"\xff" * (SLOT_PAD + 1) + b"\x00"
+        assert size < len(full[offset:offset + 0x200000].rstrip(b"\xff")) // 2
+
+    # the uncompressed flash is not what the builds give when they are packed with --compress
+    result = check(images, images["flash"], "--compress")
+    assert result.returncode == 1
+    for role, offset in (("waveform", WAVEFORM), ("golden", GOLDEN), ("pulse", PULSE)):
+        assert f"{role} slot 0x{offset:06X}: the image is not the {role} build" in result.stdout
+    assert "builds packed with --compress" in result.stdout
+
+
 def test_golden_slot_without_golden_flag_fails(images, tmp_path):
     flash = images["flash"].read_bytes()
     waveform_slot = flash[WAVEFORM:WAVEFORM + 0x200000]
