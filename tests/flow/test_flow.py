@@ -8,9 +8,11 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "flow"
 
 
+# the placement regions of the full design do not apply to the small one
 def make(build, *arguments):
     command = ["make", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", "TOP=blink_shell",
-               f"LPF={CASES / 'blink.lpf'}", f"CLOCK_TABLE={CASES / 'blink_clocks.csv'}", *arguments]
+               f"LPF={CASES / 'blink.lpf'}", f"CLOCK_TABLE={CASES / 'blink_clocks.csv'}",
+               "PNR_FLOORPLAN_OPTIONS=", "PNR_FLOORPLAN_INPUTS=", *arguments]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
@@ -151,3 +153,15 @@ def test_ecp5_cell_library(tmp_path):
     assert '(* blackbox *) module IFS1P3DX(input CD, D, SP, SCLK, output Q); parameter GSR = "ENABLED"; endmodule' in text
     assert "module ECLKBRIDGECS" in text and 'parameter DIV = "2.0";' in text
     assert "TRELLIS_FF" not in text.split("module IFS1P3DX", 1)[1].split("endmodule", 1)[0]
+
+
+def test_pnr_takes_the_floorplan_hook(tmp_path, source):
+    script = tmp_path / "regions.py"
+    script.write_text("")
+    result = make(tmp_path, "-n", "pnr", *files(source), f"PNR_FLOORPLAN_OPTIONS=--pre-place {script}",
+                  f"PNR_FLOORPLAN_INPUTS={script}")
+    assert result.returncode == 0, result.stdout + result.stderr
+    commands = [line for line in result.stdout.splitlines() if "nextpnr-ecp5" in line and "--seed" in line]
+    assert commands and all(f"--pre-place {script}" in line for line in commands)
+    keys = [line for line in result.stdout.splitlines() if "sha256sum" in line and "snowpack.json" in line]
+    assert any(str(script) in line for line in keys)
