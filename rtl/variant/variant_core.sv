@@ -91,9 +91,9 @@ module variant_core #(
       core_abort     <= abort;
     end
 
-  // Register port. The shell holds vpg_valid until it sees vpg_ready, which
-  // comes two cycles after the core's answer, so the core's request is masked
-  // from its answer until vpg_valid has been seen low.
+  // Register port. The shell drops vpg_valid only after it has seen vpg_ready,
+  // so the registered copy stays high for two cycles after the core's answer.
+  // The core's request is masked from its answer until the copy is seen low.
   logic        page_valid;
   logic        page_write;
   logic [13:0] page_addr;
