@@ -46,43 +46,141 @@ module wave_registers
   input  logic [31:0]       status_data
 );
 
-  logic [4:0] page;
-  logic [8:0] offset;
-  logic [3:0] channel;
-  logic       global_page;
-  logic       channel_page;
-  logic       status_read;
+  // The access is registered in its first cycle, decoded, and answered from
+  // flops. The decoder drops vpg_valid only after the answer, so the page
+  // stays busy until it has seen vpg_valid low, to avoid taking the same
+  // access twice.
+  logic        busy;
+  logic        take;
+  logic        taken;
+  logic        access_write;
+  logic [8:0]  offset;
+  logic [3:0]  channel;
+  logic        global_page;
+  logic        channel_page;
+  logic        status_read;
+  logic [31:0] access_data;
+  logic        status_pending;
+  logic [9:0]  field;
+  logic [8:0]  global_field;
+  logic        status_answered;
+  logic        status_failed;
+  logic [31:0] status_value;
 
-  assign page         = vpg_addr[13:9];
-  assign offset       = vpg_addr[8:0];
-  assign channel      = page[3:0];
-  assign global_page  = page == 5'(WAVE_PAGE);
-  assign channel_page = page[4];
+  assign take = vpg_valid && !busy;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      busy  <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      busy  <= take || (busy && vpg_valid);
+      taken <= take;
+    end
 
   // status registers of the processing domain go through the bridge
+  logic       status_decode;
+  logic [6:0] status_slot;
+  logic [4:0] access_page;
+  logic       access_channel_page;
+  logic [3:0] access_channel;
+  logic [8:0] access_offset;
+
+  assign access_page         = vpg_addr[13:9];
+  assign access_channel      = vpg_addr[12:9];
+  assign access_channel_page = vpg_addr[13];
+  assign access_offset       = vpg_addr[8:0];
+
   always_comb begin
-    status_read = 1'b0;
-    status_addr = '0;
-    if (global_page && (offset == WAVE_ADMITTED || offset == WAVE_LOST)) begin
-      status_read = 1'b1;
-      status_addr = {1'b0, 4'd0, offset == WAVE_LOST ? 2'd1 : 2'd0};
-    end else if (channel_page && offset >= WAVE_CHANNEL_BASELINE && offset <= WAVE_CHANNEL_LOST_TRIGGERS) begin
-      status_read = 1'b1;
-      status_addr = {1'b1, channel, 2'(offset - WAVE_CHANNEL_BASELINE)};
+    status_decode = 1'b0;
+    status_slot   = '0;
+    if (access_page == 5'(WAVE_PAGE) && (access_offset == WAVE_ADMITTED || access_offset == WAVE_LOST)) begin
+      status_decode = !vpg_write;
+      status_slot   = {1'b0, 4'd0, access_offset == WAVE_LOST ? 2'd1 : 2'd0};
+    end else if (access_channel_page && access_offset >= WAVE_CHANNEL_BASELINE
+                 && access_offset <= WAVE_CHANNEL_LOST_TRIGGERS) begin
+      status_decode = !vpg_write;
+      status_slot   = {1'b1, access_channel, 2'(access_offset - WAVE_CHANNEL_BASELINE)};
     end
   end
 
-  assign status_valid = vpg_valid && !vpg_write && status_read;
+  // register selects, decoded one-hot as the access is taken
+  logic [8:0] global_select;
+  logic [9:0] field_select;
 
-  // local registers answer one cycle after the request
+  always_comb begin
+    global_select = '0;
+    if (access_page == 5'(WAVE_PAGE))
+      case (access_offset)
+        WAVE_COINC_MASK:   global_select[0] = 1'b1;
+        WAVE_MULTIPLICITY: global_select[1] = 1'b1;
+        WAVE_WINDOW:       global_select[2] = 1'b1;
+        WAVE_READOUT:      global_select[3] = 1'b1;
+        WAVE_BUILDER:      global_select[4] = 1'b1;
+        WAVE_WRITTEN:      global_select[5] = 1'b1;
+        WAVE_REFUSED:      global_select[6] = 1'b1;
+        WAVE_ABORTED:      global_select[7] = 1'b1;
+        WAVE_MISMATCHED:   global_select[8] = 1'b1;
+        default: ;
+      endcase
+  end
+
+  always_comb begin
+    field_select = '0;
+    case (access_offset)
+      WAVE_CHANNEL_POLARITY:         field_select[0] = 1'b1;
+      WAVE_CHANNEL_FAST_LENGTH:      field_select[1] = 1'b1;
+      WAVE_CHANNEL_BL_SHIFT:         field_select[2] = 1'b1;
+      WAVE_CHANNEL_HOLDOFF:          field_select[3] = 1'b1;
+      WAVE_CHANNEL_THRESHOLD:        field_select[4] = 1'b1;
+      WAVE_CHANNEL_RECORD_LENGTH:    field_select[5] = 1'b1;
+      WAVE_CHANNEL_PRETRIGGER:       field_select[6] = 1'b1;
+      WAVE_CHANNEL_CFD:              field_select[7] = 1'b1;
+      WAVE_CHANNEL_ZERO_SUPPRESSION: field_select[8] = 1'b1;
+      WAVE_CHANNEL_CONTROL:          field_select[9] = 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk)
+    if (take) begin
+      access_write <= vpg_write;
+      offset       <= access_offset;
+      channel      <= access_channel;
+      global_page  <= access_page == 5'(WAVE_PAGE);
+      channel_page <= access_channel_page;
+      access_data  <= vpg_wdata;
+      status_read  <= status_decode;
+      status_addr  <= status_slot;
+      field        <= field_select;
+      global_field <= global_select;
+    end
+
+  // a read abandoned by a timeout is dropped, and the bridge discards its answer
+  always_ff @(posedge clk)
+    if (rst) begin
+      status_pending  <= 1'b0;
+      status_answered <= 1'b0;
+      status_failed   <= 1'b0;
+      status_value    <= '0;
+    end else begin
+      status_pending  <= take ? status_decode : status_pending && !status_ready && vpg_valid;
+      status_answered <= status_valid && status_ready;
+      status_failed   <= status_valid && status_ready && status_error;
+      status_value    <= status_valid && status_ready ? status_data : '0;
+    end
+
+  assign status_valid = status_pending;
+
+  // local registers answer one cycle after the registered access
   logic        local_ready;
   logic [31:0] local_data;
   logic        local_access;
 
-  assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write);
-  assign vpg_ready    = local_ready || status_ready;
-  assign vpg_error    = status_ready && status_error;
-  assign vpg_rdata    = local_ready ? local_data : status_data;
+  assign local_access = taken && !status_read;
+  assign vpg_ready    = local_ready || status_answered;
+  assign vpg_error    = status_failed;
+  assign vpg_rdata    = local_data | status_value;
 
   function automatic logic [31:0] limit(input logic [31:0] value, input logic [31:0] low,
                                         input logic [31:0] high);
@@ -94,10 +192,10 @@ module wave_registers
   logic [12:0] pretrigger_value;
   logic [3:0]  delay_value;
 
-  assign shift_value      = 4'(limit(32'(vpg_wdata[3:0]), 4, 15));
-  assign length_value     = 13'(limit(32'({vpg_wdata[12:1], 1'b0}), 2, 4096));
-  assign pretrigger_value = 13'(limit(32'(vpg_wdata[12:0]), 0, 4096));
-  assign delay_value      = 4'(limit(32'(vpg_wdata[3:0]), 1, 15));
+  assign shift_value      = 4'(limit(32'(access_data[3:0]), 4, 15));
+  assign length_value     = 13'(limit(32'({access_data[12:1], 1'b0}), 2, 4096));
+  assign pretrigger_value = 13'(limit(32'(access_data[12:0]), 0, 4096));
+  assign delay_value      = 4'(limit(32'(access_data[3:0]), 1, 15));
 
   // Writes take effect one cycle after the access. The write is registered
   // first, with its channel and field decoded one-hot and the limited values
@@ -113,22 +211,21 @@ module wave_registers
   logic [12:0]       write_length;
   logic [12:0]       write_pretrigger;
   logic [3:0]        write_delay;
-  logic [9:0]        field_select;
 
   always_ff @(posedge clk)
     if (rst) begin
       write_global  <= 1'b0;
       write_channel <= '0;
     end else begin
-      write_global  <= local_access && vpg_write && global_page;
-      write_channel <= local_access && vpg_write && channel_page ? 16'd1 << channel : '0;
+      write_global  <= local_access && access_write && global_page;
+      write_channel <= local_access && access_write && channel_page ? 16'd1 << channel : '0;
     end
 
   always_ff @(posedge clk) begin
-    write_field      <= field_select;
+    write_field      <= field;
     write_number     <= channel;
     write_offset     <= offset;
-    write_data       <= vpg_wdata;
+    write_data       <= access_data;
     write_shift      <= shift_value;
     write_length     <= length_value;
     write_pretrigger <= pretrigger_value;
@@ -208,23 +305,6 @@ module wave_registers
   logic [15:0][COPIES-1:0] written;
   logic                   channel_write;
 
-  always_comb begin
-    field_select = '0;
-    case (offset)
-      WAVE_CHANNEL_POLARITY:         field_select[0] = 1'b1;
-      WAVE_CHANNEL_FAST_LENGTH:      field_select[1] = 1'b1;
-      WAVE_CHANNEL_BL_SHIFT:         field_select[2] = 1'b1;
-      WAVE_CHANNEL_HOLDOFF:          field_select[3] = 1'b1;
-      WAVE_CHANNEL_THRESHOLD:        field_select[4] = 1'b1;
-      WAVE_CHANNEL_RECORD_LENGTH:    field_select[5] = 1'b1;
-      WAVE_CHANNEL_PRETRIGGER:       field_select[6] = 1'b1;
-      WAVE_CHANNEL_CFD:              field_select[7] = 1'b1;
-      WAVE_CHANNEL_ZERO_SUPPRESSION: field_select[8] = 1'b1;
-      WAVE_CHANNEL_CONTROL:          field_select[9] = 1'b1;
-      default: ;
-    endcase
-  end
-
   // the copies are written from the write stage, in the same cycle as the registers
   assign channel_write = write_channel != '0;
 
@@ -249,52 +329,50 @@ module wave_registers
 
   assign known = written[channel];
 
+  logic [31:0] global_value;
+  logic [31:0] channel_value;
+
+  assign global_value = {32{global_field[0]}} & 32'(coinc_mask)
+                      | {32{global_field[1]}} & 32'(multiplicity)
+                      | {32{global_field[2]}} & 32'(window)
+                      | {32{global_field[3]}} & {15'd0, readout_self, readout_mask}
+                      | {32{global_field[4]}} & {23'd0, builder_pending, 4'd0, builder_state}
+                      | {32{global_field[5]}} & builder_written
+                      | {32{global_field[6]}} & builder_refused
+                      | {32{global_field[7]}} & builder_aborted
+                      | {32{global_field[8]}} & builder_mismatched;
+
+  logic [8:0][31:0] field_value;
+
+  assign field_value[0] = known[0] ? 32'(polarity_copy[channel]) : WAVE_CHANNEL_POLARITY_RESET;
+  assign field_value[1] = known[1] ? 32'(fast_copy[channel]) : WAVE_CHANNEL_FAST_LENGTH_RESET;
+  assign field_value[2] = known[2] ? 32'(shift_copy[channel]) : WAVE_CHANNEL_BL_SHIFT_RESET;
+  assign field_value[3] = known[3] ? 32'(holdoff_copy[channel]) : WAVE_CHANNEL_HOLDOFF_RESET;
+  assign field_value[4] = known[4] ? 32'(threshold_copy[channel]) : WAVE_CHANNEL_THRESHOLD_RESET;
+  assign field_value[5] = known[5] ? 32'(length_copy[channel]) : WAVE_CHANNEL_RECORD_LENGTH_RESET;
+  assign field_value[6] = known[6] ? 32'(pretrigger_copy[channel]) : WAVE_CHANNEL_PRETRIGGER_RESET;
+  assign field_value[7] = known[7] ? {16'd0, cfd_copy[channel][11:4], 4'd0, cfd_copy[channel][3:0]}
+                                   : WAVE_CHANNEL_CFD_RESET;
+  assign field_value[8] = known[8] ? {zs_copy[channel][15], 16'd0, zs_copy[channel][14:0]}
+                                   : WAVE_CHANNEL_ZERO_SUPPRESSION_RESET;
+
+  assign channel_value = {32{channel_page && field[0]}} & field_value[0]
+                       | {32{channel_page && field[1]}} & field_value[1]
+                       | {32{channel_page && field[2]}} & field_value[2]
+                       | {32{channel_page && field[3]}} & field_value[3]
+                       | {32{channel_page && field[4]}} & field_value[4]
+                       | {32{channel_page && field[5]}} & field_value[5]
+                       | {32{channel_page && field[6]}} & field_value[6]
+                       | {32{channel_page && field[7]}} & field_value[7]
+                       | {32{channel_page && field[8]}} & field_value[8];
+
   always_ff @(posedge clk)
     if (rst) begin
       local_ready <= 1'b0;
       local_data  <= '0;
     end else begin
       local_ready <= local_access;
-      local_data  <= '0;
-      if (local_access && !vpg_write) begin
-        if (global_page)
-          case (offset)
-            WAVE_COINC_MASK:   local_data <= 32'(coinc_mask);
-            WAVE_MULTIPLICITY: local_data <= 32'(multiplicity);
-            WAVE_WINDOW:       local_data <= 32'(window);
-            WAVE_READOUT:      local_data <= {15'd0, readout_self, readout_mask};
-            WAVE_BUILDER:      local_data <= {23'd0, builder_pending, 4'd0, builder_state};
-            WAVE_WRITTEN:      local_data <= builder_written;
-            WAVE_REFUSED:      local_data <= builder_refused;
-            WAVE_ABORTED:      local_data <= builder_aborted;
-            WAVE_MISMATCHED:   local_data <= builder_mismatched;
-            default: ;
-          endcase
-        else if (channel_page)
-          case (offset)
-            WAVE_CHANNEL_POLARITY:
-              local_data <= known[0] ? 32'(polarity_copy[channel]) : WAVE_CHANNEL_POLARITY_RESET;
-            WAVE_CHANNEL_FAST_LENGTH:
-              local_data <= known[1] ? 32'(fast_copy[channel]) : WAVE_CHANNEL_FAST_LENGTH_RESET;
-            WAVE_CHANNEL_BL_SHIFT:
-              local_data <= known[2] ? 32'(shift_copy[channel]) : WAVE_CHANNEL_BL_SHIFT_RESET;
-            WAVE_CHANNEL_HOLDOFF:
-              local_data <= known[3] ? 32'(holdoff_copy[channel]) : WAVE_CHANNEL_HOLDOFF_RESET;
-            WAVE_CHANNEL_THRESHOLD:
-              local_data <= known[4] ? 32'(threshold_copy[channel]) : WAVE_CHANNEL_THRESHOLD_RESET;
-            WAVE_CHANNEL_RECORD_LENGTH:
-              local_data <= known[5] ? 32'(length_copy[channel]) : WAVE_CHANNEL_RECORD_LENGTH_RESET;
-            WAVE_CHANNEL_PRETRIGGER:
-              local_data <= known[6] ? 32'(pretrigger_copy[channel]) : WAVE_CHANNEL_PRETRIGGER_RESET;
-            WAVE_CHANNEL_CFD:
-              local_data <= known[7] ? {16'd0, cfd_copy[channel][11:4], 4'd0, cfd_copy[channel][3:0]}
-                                     : WAVE_CHANNEL_CFD_RESET;
-            WAVE_CHANNEL_ZERO_SUPPRESSION:
-              local_data <= known[8] ? {zs_copy[channel][15], 16'd0, zs_copy[channel][14:0]}
-                                     : WAVE_CHANNEL_ZERO_SUPPRESSION_RESET;
-            default: ;
-          endcase
-      end
+      local_data  <= local_access && !access_write ? global_value | channel_value : '0;
     end
 
 endmodule
