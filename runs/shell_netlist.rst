@@ -20,6 +20,8 @@ Shell check
    waveform, golden, other build      f6e4368521c83f19dea36e6c75b7b138c3eed330c76541cb723ebfc08ab3079a 22,816
    ================================== ================================================================ ======
 
+``make shell-check`` passed again on commit fdc3f11, which holds the reworked register decoder and event buffer and the pulse core, with hash db912f676d7a1e4ba4d3f6315174518a3ee9a95290246b6cd51f50f165c5df09 and 23,045 cells for all three shells, in 306 s.
+
 To see the check fail, a second copy of the tree gave the tolerance of the ``proc_clk`` monitor as ``25 + VARIANT``. ``make shell-check`` in that copy failed with make status 2:
 
 .. code-block:: text
