@@ -79,4 +79,4 @@ Other runs
 
 On the same copy, tests/wave passed (14 tests), and tests/top with tests/top_units passed (28 tests and the strict known miss of the single data-lane slip). tests/wave and tests/top_units also passed on the working tree of the time, with the register decoder and page rework then in progress. A short rate run (``tests/rate/run_rate.py --runs coincident --samples 1000000``) passed with 10 events offered and written, 800 events/s and 106.19 MB/s of UDP payload. ``make lint`` passed on the RTL without the pulse folder, whose files did not parse at the time.
 
-Not run: place and route of the linked netlists, ``make test-top-full``, the full-length rate runs and ``make planted``. The pulse core is still the empty branch of ``variant_core``, so the pulse half of the shell check compares a shell linked with no channel logic. The boundary registers of the shell side of ``vpg_ready``, ``vpg_error`` and ``vpg_rdata`` are those of the register decoder, which in commit ae3c0cc still passes them through its answer selection before its registers.
+Not run: place and route of the linked netlists, ``make test-top-full``, the full-length rate runs and ``make planted``. The pulse core is still the empty branch of ``variant_core``, so the pulse half of the shell check compares a shell linked with no channel logic. The boundary registers of the shell side of ``vpg_ready``, ``vpg_error`` and ``vpg_rdata`` are those of the register decoder, which in commit ae3c0cc still passes them through its answer selection before its registers. The decoder of commit 8060e70 registers every page's answer on its own.
