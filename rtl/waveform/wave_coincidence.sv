@@ -416,7 +416,9 @@ module wave_coincidence #(
   logic        count_admit;
   logic        count_clear;
 
-  assign event_time = timestamp - 48'(TIMESTAMP_LAG);
+  // registered, so the timestamp it is formed from is one sample older
+  always_ff @(posedge proc_clk)
+    event_time <= timestamp - 48'(TIMESTAMP_LAG - 1);
 
   // the status counters and their clear, and the loss reports to the
   // channels, follow one cycle behind the admission, off its path

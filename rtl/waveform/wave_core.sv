@@ -171,6 +171,7 @@ module wave_core (
     logic [7:0]         window_c;
     logic               channel_rst;
     logic               channel_sys_copy;
+    logic [15:0]        timestamp_c;
 
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
@@ -196,17 +197,22 @@ module wave_core (
       if (proc_rst) channel_rst <= 1'b1;
       else          channel_rst <= 1'b0;
 
+    // Each channel reads its side's timestamp replica through one register of
+    // its own, which takes one sample of the channel's timestamp lag.
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp_c <= LEFT ? timestamp_l[15:0] : timestamp_r[15:0];
+
     // the same for the system end of the channel
     (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
       if (channel_sys_rst) channel_sys_copy <= 1'b1;
       else                 channel_sys_copy <= 1'b0;
 
-    wave_channel #(.CHANNEL(4'(c))) unit (
+    wave_channel #(.CHANNEL(4'(c)), .TIMESTAMP_LAG(9)) unit (
       .proc_clk           (proc_clk),
       .proc_rst           (channel_rst),
       .run                (run && loaded),
       .sample             (samples[14*c +: 14]),
-      .timestamp_low      (LEFT ? timestamp_l[15:0] : timestamp_r[15:0]),
+      .timestamp_low      (timestamp_c),
       .polarity           (polarity_p),
       .fast_length        (fast_length_p),
       .bl_shift           (bl_shift_p),

@@ -198,7 +198,8 @@ def script(scenario, folder):
         else:
             lines += [f"read {GLOBAL + 0x14:04x} {admitted:08x}", f"read {GLOBAL + 0x18:04x} {item.expected.lost:08x}",
                       f"read {GLOBAL + 0x20:04x} {admitted - refused:08x}", f"read {GLOBAL + 0x24:04x} {refused:08x}",
-                      f"read {GLOBAL + 0x28:04x} 00000000", f"read {GLOBAL + 0x1C:04x} 00000000"]
+                      f"read {GLOBAL + 0x28:04x} 00000000", f"read {GLOBAL + 0x1C:04x} 00000000",
+                      f"read {GLOBAL + 0x2C:04x} 00000000"]
             lines += [f"read {CHANNEL + PAGE * c + 0x44:04x} {count:08x}" for c, count in enumerate(item.crossings())]
         base += admitted
     lines += scenario.extra
