@@ -70,9 +70,9 @@ module pulse_channel #(
   logic               pabove6;
   logic               pcross6;
   logic               early6;
+  logic               near5;
   logic signed [34:0] y21;
   logic               clip21;
-  logic               rail21;
 
   pulse_shaper shaper (
     .clk             (proc_clk),
@@ -95,12 +95,35 @@ module pulse_channel #(
     .early6          (early6),
     .y21             (y21),
     .clip21          (clip21),
-    .rail21          (rail21)
+    .near5           (near5)
+  );
+
+  // pulse flags and the rail flag, eighteen samples on
+  logic [5:0] armed_pipe;
+  logic       wanted6;
+  logic       live24;
+  logic       cross24;
+  logic       wanted24;
+  logic       rail23;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      armed_pipe <= '0;
+    else
+      armed_pipe <= {armed_pipe[4:0], armed};
+
+  assign wanted6 = pcross6 && armed_pipe[5] && !early6;
+
+  pulse_delay #(.WIDTH(4), .DELAY(18), .CLEAR(1'b1)) flags (
+    .clk (proc_clk),
+    .rst (proc_rst),
+    .d   ({live6, pcross6, wanted6, near5}),
+    .q   ({live24, cross24, wanted24, rail23})
   );
 
   // baseline restorer and energy
-  logic [15:0] energy23;
-  logic        saturated23;
+  logic [15:0] energy24;
+  logic        saturated24;
 
   pulse_restorer restorer (
     .clk         (proc_clk),
@@ -112,16 +135,16 @@ module pulse_channel #(
     .early6      (early6),
     .y21         (y21),
     .clip21      (clip21),
-    .rail21      (rail21),
-    .energy23    (energy23),
-    .saturated23 (saturated23)
+    .rail23      (rail23),
+    .energy24    (energy24),
+    .saturated24 (saturated24)
   );
 
   // constant-fraction timing
-  logic               found27;
-  logic [3:0]         offset27;
-  logic signed [16:0] before27;
-  logic signed [16:0] after27;
+  logic        found24;
+  logic [3:0]  offset24;
+  logic [15:0] before24;
+  logic [15:0] after24;
 
   pulse_timing timing (
     .clk          (proc_clk),
@@ -130,10 +153,10 @@ module pulse_channel #(
     .cfd_fraction (cfd_fraction),
     .live5        (live5),
     .slope5       (slope5),
-    .found27      (found27),
-    .offset27     (offset27),
-    .before27     (before27),
-    .after27      (after27)
+    .found24      (found24),
+    .offset24     (offset24),
+    .before24     (before24),
+    .after24      (after24)
   );
 
   // pile-up, event queue and histogram updates
@@ -147,17 +170,16 @@ module pulse_channel #(
     .peak            (peak),
     .pileup          (pileup),
     .hist_pileup     (hist_pileup),
-    .armed           (armed),
     .timestamp       (timestamp),
-    .live6           (live6),
-    .pcross6         (pcross6),
-    .early6          (early6),
-    .energy23        (energy23),
-    .saturated23     (saturated23),
-    .found27         (found27),
-    .offset27        (offset27),
-    .before27        (before27),
-    .after27         (after27),
+    .live24          (live24),
+    .cross24         (cross24),
+    .wanted24        (wanted24),
+    .energy24        (energy24),
+    .saturated24     (saturated24),
+    .found24         (found24),
+    .offset24        (offset24),
+    .before24        (before24),
+    .after24         (after24),
     .event_valid     (event_valid),
     .event_data      (event_data),
     .event_ready     (event_ready),

@@ -10,10 +10,10 @@ module pulse_restorer (
   input  logic               early6,
   input  logic signed [34:0] y21,
   input  logic               clip21,
-  input  logic               rail21,
+  input  logic               rail23,
 
-  output logic [15:0]        energy23,
-  output logic               saturated23
+  output logic [15:0]        energy24,
+  output logic               saturated24
 );
 
   // hold-off after the last pabove
@@ -44,11 +44,13 @@ module pulse_restorer (
   logic signed [34:0] level_int;
   logic signed [34:0] y22;
   logic signed [35:0] difference;
+  logic               step_fits;
   logic signed [17:0] step;
   logic signed [34:0] product;
 
   assign level_int  = 35'(level >>> 16);
   assign difference = 36'(y21) - 36'(level_int);
+  assign step_fits  = difference[35:17] == '0 || difference[35:17] == '1;
   assign product    = step * $signed({1'b0, bl_weight});
 
   always_ff @(posedge clk)
@@ -57,12 +59,7 @@ module pulse_restorer (
       step <= '0;
     end else begin
       y22  <= y21;
-      if (difference > 36'sd131071)
-        step <= 18'sd131071;
-      else if (difference < -36'sd131072)
-        step <= -18'sd131072;
-      else
-        step <= 18'(difference);
+      step <= step_fits ? difference[17:0] : {difference[35], {17{!difference[35]}}};
     end
 
   always_ff @(posedge clk)
@@ -71,10 +68,10 @@ module pulse_restorer (
     else if (update)
       level <= early6 ? 51'(y22) <<< 16 : level + 51'(product);
 
-  // state beside y of the same sample, fifteen cycles later
+  // state beside y of the same sample, sixteen cycles later
   logic [3:0]         slot;
   logic signed [34:0] history [16];
-  logic signed [34:0] level21;
+  logic signed [34:0] level22;
 
   always_ff @(posedge clk)
     if (rst)
@@ -86,26 +83,29 @@ module pulse_restorer (
     history[slot] <= level_int;
 
   always_ff @(posedge clk)
-    level21 <= history[slot + 4'd2];
+    level22 <= history[slot + 4'd1];
 
   // energy and saturation
-  logic signed [35:0] height22;
+  logic signed [35:0] height23;
   logic               clip22;
-  logic               rail22;
+  logic               clip23;
+  logic               over23;
+
+  assign over23 = !height23[35] && height23[34:16] != '0;
 
   always_ff @(posedge clk)
     if (rst) begin
-      height22    <= '0;
+      height23    <= '0;
       clip22      <= 1'b0;
-      rail22      <= 1'b0;
-      energy23    <= '0;
-      saturated23 <= 1'b0;
+      clip23      <= 1'b0;
+      energy24    <= '0;
+      saturated24 <= 1'b0;
     end else begin
-      height22    <= 36'(y21) - 36'(level21);
+      height23    <= 36'(y22) - 36'(level22);
       clip22      <= clip21;
-      rail22      <= rail21;
-      energy23    <= height22 < 0 ? 16'd0 : height22 > 36'sd65535 ? 16'hffff : height22[15:0];
-      saturated23 <= height22 > 36'sd65535 || clip22 || rail22;
+      clip23      <= clip22;
+      energy24    <= height23[35] ? 16'd0 : over23 ? 16'hffff : height23[15:0];
+      saturated24 <= over23 || clip23 || rail23;
     end
 
 endmodule

@@ -21,7 +21,7 @@ module pulse_shaper (
   output logic               early6,
   output logic signed [34:0] y21,
   output logic               clip21,
-  output logic               rail21
+  output logic               near5
 );
 
   // input
@@ -168,8 +168,10 @@ module pulse_shaper (
     else if (since3 != '1)
       since3 <= since3 + 1'b1;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     near4 <= since3 < span;
+    near5 <= near4;
+  end
 
   // trapezoid input, four samples later so that y meets the restorer's look-ahead
   logic signed [15:0] v_pipe [3:6];
@@ -478,16 +480,5 @@ module pulse_shaper (
       y21    <= (gain_high20 <<< 1) + (gain_low20 >>> 16);
       clip21 <= clip20;
     end
-
-  // rail flag beside y
-  logic [21:5] near_pipe;
-
-  always_ff @(posedge clk)
-    if (rst)
-      near_pipe <= '0;
-    else
-      near_pipe <= {near_pipe[20:5], near4};
-
-  assign rail21 = near_pipe[21];
 
 endmodule

@@ -8,10 +8,10 @@ module pulse_timing (
   input  logic               live5,
   input  logic signed [15:0] slope5,
 
-  output logic               found27,
-  output logic [3:0]         offset27,
-  output logic signed [16:0] before27,
-  output logic signed [16:0] after27
+  output logic               found24,
+  output logic [3:0]         offset24,
+  output logic [15:0]        before24,
+  output logic [15:0]        after24
 );
 
   // delayed slope
@@ -37,90 +37,72 @@ module pulse_timing (
   assign delayed5 = (history_count < 5'(cfd_delay)) ? '0 : slope_history[history_pointer - cfd_delay];
 
   // cfd signal
-  logic signed [15:0] slope6;
+  logic signed [24:0] scaled5;
+  logic signed [16:0] product6;
   logic signed [15:0] delayed6;
   logic               live6;
-  logic signed [24:0] product7;
-  logic signed [15:0] delayed7;
+  logic signed [16:0] cfd7;
   logic               live7;
-  logic signed [16:0] cfd8;
-  logic               live8;
+  logic signed [16:0] cfd_before;
+
+  assign scaled5 = $signed({1'b0, cfd_fraction}) * slope5;
 
   always_ff @(posedge clk)
     if (rst || !live5) begin
-      slope6   <= '0;
+      product6 <= '0;
       delayed6 <= '0;
       live6    <= 1'b0;
     end else begin
-      slope6   <= slope5;
+      product6 <= 17'(scaled5 >>> 8);
       delayed6 <= delayed5;
       live6    <= 1'b1;
     end
 
   always_ff @(posedge clk)
     if (rst || !live6) begin
-      product7 <= '0;
-      delayed7 <= '0;
-      live7    <= 1'b0;
+      cfd7  <= '0;
+      live7 <= 1'b0;
     end else begin
-      product7 <= $signed({1'b0, cfd_fraction}) * slope6;
-      delayed7 <= delayed6;
-      live7    <= 1'b1;
+      cfd7  <= product6 - 17'(delayed6);
+      live7 <= 1'b1;
     end
 
   always_ff @(posedge clk)
-    if (rst || !live7) begin
-      cfd8  <= '0;
-      live8 <= 1'b0;
-    end else begin
-      cfd8  <= 17'(product7 >>> 8) - 17'(delayed7);
-      live8 <= 1'b1;
-    end
+    if (rst || !live7)
+      cfd_before <= '0;
+    else
+      cfd_before <= cfd7;
 
   // zero crossings, c[z-1] > 0 and c[z] <= 0
-  logic signed [16:0] cfd_before;
-  logic               zero9;
-  logic signed [16:0] before9;
-  logic signed [16:0] after9;
-
-  always_ff @(posedge clk)
-    if (rst || !live8) begin
-      cfd_before <= '0;
-      zero9      <= 1'b0;
-      before9    <= '0;
-      after9     <= '0;
-    end else begin
-      cfd_before <= cfd8;
-      zero9      <= cfd_before > 0 && cfd8 <= 0;
-      before9    <= cfd_before;
-      after9     <= cfd8;
-    end
-
-  // the last sixteen crossings and their values
   //
-  // In the cycle that reads the search window of a pulse, window bit o is the
-  // zero crossing at z = u + 1 + o. The value slot of z = u + 1 is written
-  // again at the end of that cycle, so it is read before it is overwritten.
+  // Only the values of a crossing are ever read, and there c[z-1] lies in
+  // 1 to 65,407 and c[z] in -65,407 to 0, so their low 16 bits are kept.
+  logic               zero7;
   logic [16:1]        zero_window;
   logic [3:0]         value_slot;
-  logic [33:0]        values [16];
+  logic [31:0]        values [16];
+
+  assign zero7 = live7 && cfd_before > 0 && cfd7 <= 0;
 
   always_ff @(posedge clk)
     if (rst) begin
       zero_window <= '0;
       value_slot  <= '0;
     end else begin
-      zero_window <= {zero_window[15:1], zero9};
+      zero_window <= {zero_window[15:1], zero7};
       value_slot  <= value_slot + 1'b1;
     end
 
   always_ff @(posedge clk)
-    values[value_slot] <= {before9, after9};
+    values[value_slot] <= {cfd_before[15:0], cfd7[15:0]};
 
   // first crossing of the window
+  //
+  // In the cycle that reads the search window of a pulse, window bit o is the
+  // zero crossing at z = u + 1 + o. The value slot of z = u + 1 is written
+  // again at the end of that cycle, so it is read before it is overwritten.
   logic [15:0] window;
   logic [3:0]  first;
-  logic [33:0] first_values;
 
   always_comb
     for (int o = 0; o < 16; o++)
@@ -133,19 +115,8 @@ module pulse_timing (
         first = 4'(o);
   end
 
-  assign first_values = values[value_slot + first];
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      found27  <= 1'b0;
-      offset27 <= '0;
-      before27 <= '0;
-      after27  <= '0;
-    end else begin
-      found27  <= window != '0;
-      offset27 <= first;
-      before27 <= first_values[33:17];
-      after27  <= first_values[16:0];
-    end
+  assign found24              = window != '0;
+  assign offset24             = first;
+  assign {before24, after24}  = values[value_slot + first];
 
 endmodule
