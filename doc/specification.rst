@@ -351,8 +351,8 @@ The configuration flash holds 16 MiB. Each image has a slot of 2 MiB, and the fa
    0xFFF000 to 0xFFFFFF  jump table at 0xFFFF00    to 0x200000  program and erase refused
    ===================== ========================= ============ =============================
 
-Each slot starts with 256 bytes of 0xFF, and its bitstream follows at the slot offset plus 0x100. An uncompressed image of the LFE5U-85F is 1,927,725 bytes as written by ``ecppack``, which leaves 169,171 bytes of the slot unused. Every image is packed with multiboot enabled. An image holds only bits 23 to 16 of its boot address, so a slot must start on a 64 KiB boundary. The jump table is the 58-byte record that ``ecpmulti`` writes for a golden image: a write of zero to control register 0 and a jump that reads from 0x200000 with the read command 0x03. The rest of its 4 KiB sector is erased, and the protection covers the whole sector.
+Each slot starts with 256 bytes of 0xFF, and its bitstream follows at the slot offset plus 0x100. Every image is packed compressed (``ecppack --compress``) and with multiboot enabled. Uncompressed, an image with its EBR contents is 2,249,927 bytes and does not fit a slot. Compressed, the waveform and golden images of the first assembled flash were 1,562,729 and 1,570,590 bytes, about 75 % of a slot. An image holds only bits 23 to 16 of its boot address, so a slot must start on a 64 KiB boundary. The jump table is the 58-byte record that ``ecpmulti`` writes for a golden image: a write of zero to control register 0 and a jump that reads from 0x200000 with the read command 0x03. The rest of its 4 KiB sector is erased, and the protection covers the whole sector.
 
-Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which differs from the waveform image only in the golden flag of the identifier. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain (0 to the golden image, golden to pulse, pulse to 0). The result has the layout that ``ecpmulti`` gives with a golden image and differs from it only in the boot address of the waveform image.
+Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which is built from the waveform image's source with only the golden flag of the identifier set. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain (0 to the golden image, golden to pulse, pulse to 0). The result has the layout that ``ecpmulti`` gives with a golden image, with the project's boot addresses. ``ecpmulti`` cannot build it in any case, because it rewrites every image uncompressed. The golden image is synthesized, placed and routed on its own with the top-level parameter ``GOLDEN`` set. Its netlist and placement differ throughout from those of the waveform image, so it has timing results of its own.
 
 While locked, the flash window refuses every program and erase that overlaps the two waveform images or the jump-table sector, and every program, erase or 4-byte address command other than page program and the 4 KiB, 32 KiB and 64 KiB erases. The pulse slot can be rewritten without unlocking.
