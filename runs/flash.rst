@@ -1,7 +1,7 @@
 Flash assembly and boot-address check
 =====================================
 
-These runs found the layout that ``ecpmulti`` writes for a golden image, built the project's flash script to the same layout with the project's boot addresses, and checked it on small and full-size images. Tools: Project Trellis 1.4-12-ge821bcb (``ecppack``, ``ecpunpack``, ``ecpmulti``), nextpnr-ecp5 and yosys as installed.
+These runs found the layout that ``ecpmulti`` writes for a golden image, built the project's flash script to the same layout with the project's boot addresses, and checked it on small and full-size images. The full-size images did not fit their slots uncompressed, so the script packs them with ``ecppack --compress``. Tools: Project Trellis 1.4-12-ge821bcb (``ecppack``, ``ecpunpack``, ``ecpmulti``), nextpnr-ecp5 and yosys as installed.
 
 What ecpmulti writes
 --------------------
@@ -62,3 +62,57 @@ tests/tools/test_flash_image.py routes a small design (``tests/cases/flash/flash
    flash check: pass
 
 ``ecpunpack`` takes about 13 s for any LFE5U-85F image, whatever the design's size, and ``ecppack`` about 3 s. The test reads four distinct images back (three slots and the ``ecpmulti`` waveform slot), so its first run took 83 s of CPU (111 s on the loaded machine), above the 60 s aimed for. Tool results are kept by content under build/, and a later run takes about 10 s.
+
+Full-size images
+----------------
+
+The waveform and golden images were synthesized, placed and routed from an export of commit fbb0269 with the flow's commands (``read_slang -G VARIANT=0``, ``synth_ecp5 -nowidelut``, ``nextpnr-ecp5 --placer static --router router2 --seed 1``), with ``-G GOLDEN=1`` for the golden image and ``--textcfg`` added to nextpnr. The flow does not have either option yet. Neither run met timing, which does not matter for the flash. The pulse image is not built, so the pulse slot holds the waveform image packed with boot address 0.
+
+.. table:: Full-size runs
+
+   ========== ========= =============== =========== ============ =================
+   Image      Synthesis Place and route ``sys_clk`` ``proc_clk`` Other four clocks
+   ========== ========= =============== =========== ============ =================
+   waveform   550 s     1,617 s         76.8 MHz    77.0 MHz     pass
+   golden     557 s     1,628 s         68.0 MHz    71.4 MHz     pass
+   ========== ========= =============== =========== ============ =================
+
+The first ``make flash`` packed without compression and stopped:
+
+.. code-block:: text
+
+   error: waveform image is 2,249,927 bytes and does not fit its 2,097,152-byte slot (try --compress)
+
+The 322,202 bytes above the 1,927,725 of an image without EBR contents are the contents of the 139 EBR. ``ecpmulti`` fails the same way (``Addresses must be ordered and smaller than flash size`` after writing the first image), because it rewrites every image uncompressed. With ``--compress``, ``make flash`` (with ``FLASH_WAVEFORM`` and ``FLASH_GOLDEN`` set to the two textual configurations) assembled and checked the flash in 87 s:
+
+.. code-block:: text
+
+   slot      offset         image    margin BOOTADDR  control 0  build
+   waveform  0x000000   1,562,729   534,167 0x400000  0x40100000 yes
+   golden    0x200000   1,570,590   526,306 0x400000  0x40100000 yes
+   pulse     0x400000   1,562,728   534,168 0x000000  0x40100000 yes
+   jump      0xFFFF00 to 0x200000
+   builds packed with --compress
+   golden and waveform slots differ in 1,555,913 configuration lines
+   flash check: pass
+
+The same check on a copy with the waveform image in the golden slot failed on ``the image is not the golden build`` and ``the golden and waveform slots unpack to the same configuration``. On the partial ``ecpmulti`` output it failed on the file length, on the waveform image that runs to the end of its slot (``ecpunpack`` reports a CRC failure at 0x1FFF23), and on the missing images and jump table.
+
+Golden image
+------------
+
+The golden image is its own build of the same source with the top-level parameter ``GOLDEN`` set to 1. The synthesized netlists of the two builds differ in 69,730 of 88,197 cells, and 18,370 cells of the waveform netlist have no cell of the same name in the golden one, because the constant flag changes the logic optimization of the register read path and every generated name after it. Placement and routing then differ everywhere (1,555,913 lines of the unpacked configurations), so the golden image has timing results of its own and must be closed like the waveform image.
+
+The flag cannot be found in an unpacked configuration, because it is folded into a LUT of the register read path. The check therefore ties each slot to the build that made it: every slot must be exactly its build packed at its boot address, and the golden and waveform builds must differ. A golden image that differs from the waveform image only in one LUT would need the flag in a cell that synthesis keeps, such as a LUT4 instance with a ``keep`` attribute in the identification page. Both builds would then share one netlist and one placement, and the check could read the flag from that LUT's ``INIT`` word in both slots. That change to the identification page has not been made.
+
+Flash window
+------------
+
+The window refuses a locked program or erase when its first byte lies below 0x400000 or its last byte at or above 0xFFF000, which covers both waveform images and the jump-table sector. ``test_flash_window`` (tests/top) checks one case, a 4 KiB erase at 0x001000. A throwaway testbench of the flash page with the flash model (not committed) sent 19 commands while locked and unlocked. Locked erases and page programs in the first and last sector of both waveform images, in the jump-table sector, a 64 KiB and a 32 KiB erase that reach the jump-table sector and a chip erase were refused, and nothing reached the flash. Commands in the pulse slot and just below the jump-table sector reached it, and so did everything once unlocked. With the protected limit moved to 0x200000 in a copy of the RTL, the three golden-image cases failed. These cases are not yet in a committed test.
+
+Not checked
+-----------
+
+* No image was loaded into a device, so neither compressed loading with multiboot nor the jump to the golden image has been seen on hardware.
+* The flash model in the testbench follows the boot addresses from its parameters and does not read the images or the jump table.
+* The unpack results of the small design are kept by content, so a second test run reads them from build/ rather than from ``ecpunpack``.
