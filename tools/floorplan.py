@@ -171,9 +171,17 @@ def floorplan():
                     if other in home:
                         home[name] = home[other]
                         break
+
+    # a feed cell in no region belongs to the part of its chain
+    chained = collections.defaultdict(list)
+    for name, cell in feeds:
+        base = name.rpartition("$CCU2_COMB")[0]
+        chained[base] += [other for other in neighbours(cell) if not other.startswith("$nextpnr_CCU2C")]
+    owner = {}
     for name, cell in feeds:
         if name not in home:
             home[name] = None
+            owner[name] = (chained[name.rpartition("$CCU2_COMB")[0]] or [name])[0]
 
     # regions
     for region in REGIONS:
@@ -195,7 +203,8 @@ def floorplan():
     samples = []
     for name, cell in ctx.cells:
         if cell.type in PLACED_TYPES and home.get(name) is None:
-            local = name[len(prefix):] if prefix and name.startswith(prefix) else name
+            named = owner.get(name, name)
+            local = named[len(prefix):] if prefix and named.startswith(prefix) else named
             part = "variant" if local.startswith(SETTINGS["variant_prefix"]) else "shell"
             loose[part] += 1
             if part == "shell":
