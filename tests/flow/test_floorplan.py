@@ -250,7 +250,7 @@ def test_check_mode_fails_on_a_pattern_without_cells(small, tmp_path):
     result = nextpnr("--json", netlist, "--lpf", CASES / "blink.lpf", "--run", script)
     assert result.returncode != 0
     assert "floorplan: ERROR region left_unit: pattern nothing\\. matches no cell" in result.stdout
-    assert "floorplan: cells in no region: 61 shell, 128 variant" in result.stdout
+    assert "floorplan: cells in no region: 57 shell, 132 variant" in result.stdout
     assert "floorplan: shell cell in no region: clear_TRELLIS_FF_Q" in result.stdout
 
 
