@@ -61,7 +61,7 @@ tests/tools/test_flash_image.py routes a small design (``tests/cases/flash/flash
    jump      0xFFFF00 to 0x200000
    flash check: pass
 
-``ecpunpack`` takes about 13 s for any LFE5U-85F image, whatever the design's size, and ``ecppack`` about 3 s. The test reads four distinct images back (three slots and the ``ecpmulti`` waveform slot), so its first run took 83 s of CPU (111 s on the loaded machine), above the 60 s aimed for. Tool results are kept by content under build/, and a later run takes about 10 s.
+``ecpunpack`` takes about 13 s for any LFE5U-85F image, whatever the design's size, and ``ecppack`` about 3 s. The test reads four distinct images back (three slots and the ``ecpmulti`` waveform slot) and packs nine, so its first run took 91 s of CPU on one core (96 s on the loaded machine), above the 60 s aimed for. Tool results are kept by content under build/, and a later run takes about 10 s.
 
 Full-size images
 ----------------
