@@ -18,7 +18,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Image select boots the golden copy. ``ecpmulti`` rewrites every boot address into one chain (0, golden, pulse), so a switch from the waveform image at 0 loads the golden waveform instead of the pulse image. The jump table lies in the last sector, outside the protected images, so erasing that sector removes the fallback.
      - critical
      - The flash is assembled by a project script from ``ecppack --bootaddr`` images (waveform and golden point at the pulse slot, pulse at 0) plus the jump table. The golden image sets a flag in the identifier. The flash window protects the jump-table sector with the two waveform images.
-     - ``test_image_select_reboots_after_response`` and ``test_image_select_falls_back_to_golden`` (tests/top) run the top level with a flash model that follows the boot address on PROGRAMN, and a pulse image that fails to load falls back to the golden image. ``make flash`` assembles the flash with tools/flash_image.py and checks it: each slot read back with ``ecpunpack`` (device, boot address, multiboot), each slot equal to its own build packed at its boot address, the golden and waveform builds different, and the jump table to 0x200000. tests/tools/test_flash_image.py runs the script on a small design routed for the LFE5U-85F. The assembled flash passes, the flash that ``ecpmulti`` assembles from the same images fails on the waveform boot address 0x200000, and a golden slot holding the waveform image fails. ``test_flash_window`` (tests/top) shows one refused erase in the waveform image. Refusals in the golden image and the jump-table sector, and the pulse slot left open, are not yet in a test.
+     - ``test_image_select_reboots_after_response`` and ``test_image_select_falls_back_to_golden`` (tests/top) run the top level with a flash model that follows the boot address on PROGRAMN, and a pulse image that fails to load falls back to the golden image. ``make flash`` assembles the flash with tools/flash_image.py and checks it: each slot read back with ``ecpunpack`` (device, boot address, multiboot), each slot equal to its own build packed at its boot address, the golden and waveform builds different, and the jump table to 0x200000. tests/tools/test_flash_image.py runs the script on a small design routed for the LFE5U-85F. The assembled flash passes, the flash that ``ecpmulti`` assembles from the same images fails on the waveform boot address 0x200000, and a golden slot holding the waveform image fails. On the full-size waveform and golden images (run record Flash assembly and boot-address check), ``make flash`` passes with compressed images, and ``ecpmulti`` cannot assemble them because it writes every image uncompressed. ``test_flash_window`` (tests/top) shows one refused erase in the waveform image. Refusals in the golden image and the jump-table sector, and the pulse slot left open, are not yet in a test.
    * - R2
      - Record and pretrigger at 4,096 samples. A trigger at sample 0 freezes buffer A, and a trigger at sample 1,000 freezes buffer B, which holds only 1,000 new samples, so its record carries 3,096 samples of B's previous record. About 4 % of events at 800 random triggers/s.
      - critical
