@@ -2,7 +2,7 @@ FLASH_OUT := $(BUILD)/flash
 FLASH_ROUTED := $(BUILD)/flow
 FLASH_SEED ?= $(shell cat constraints/seed)
 FLASH_WAVEFORM ?= $(FLASH_ROUTED)/waveform/seed-$(FLASH_SEED)/snowpack.config
-FLASH_GOLDEN ?= $(FLASH_ROUTED)/golden/seed-$(FLASH_SEED)/snowpack.config
+FLASH_GOLDEN ?= $(FLASH_ROUTED)/waveform-golden/seed-$(FLASH_SEED)/snowpack.config
 
 # the pulse image is not built yet, so its slot holds the waveform image packed with boot address 0
 FLASH_PULSE ?= $(FLASH_WAVEFORM)
@@ -20,5 +20,5 @@ flash: $(FLASH_OUT)/snowpack_flash.bin
 
 # nextpnr writes the textual configuration in the place and route run of each image
 $(FLASH_ROUTED)/%/snowpack.config:
-	@echo "$@ is missing: run make pnr VARIANT=$(firstword $(subst /, ,$*)) with nextpnr --textcfg" >&2
+	@echo "$@ is missing: run make pnr for that image (make pnr VARIANT=waveform GOLDEN=1 for the golden image)" >&2
 	@exit 1

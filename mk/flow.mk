@@ -147,7 +147,7 @@ $(OUT)/seed-%/pnr.key: $(OUT)/snowpack.json $(PNR_FLOORPLAN_INPUTS) FORCE
 $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	rm -f $@ $(@D)/report.tmp
 	status=0; nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(OUT)/snowpack.json --lpf $(LPF) \
-	    --write $(@D)/routed.json --report $(@D)/report.tmp --placed-svg $(@D)/placed.svg \
+	    --write $(@D)/routed.json --textcfg $(@D)/snowpack.config --report $(@D)/report.tmp --placed-svg $(@D)/placed.svg \
 	    --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \
 	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; exit $$status; fi
 	if command -v rsvg-convert > /dev/null; then rsvg-convert -w 2048 $(@D)/placed.svg -o $(@D)/placed.png; fi
@@ -177,6 +177,8 @@ FULL_TARGETS += pins-check flow-full shell-check
 flow-full:
 	$(MAKE) synth seeds VARIANT=waveform
 	$(MAKE) synth seeds VARIANT=pulse
+	$(MAKE) synth pnr VARIANT=waveform GOLDEN=1
+	$(MAKE) flash
 
 full:
 	$(MAKE) -k $(FULL_TARGETS)
