@@ -222,14 +222,14 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   chosen
    pins to channel input, capture FIFO start level 3 11 or 12     depends on the phase at
                                                                   alignment
-   input register of ``variant_core``                1            register at the boundary
-   ``chan_discriminator``, input to ``crossing``     6            registers
-   boundary register, mask and stretch, I/O cell     4            registers
-   register
-   total                                             38 or 39     475 or 487.5 ns
+   ``chan_discriminator``, input to ``crossing``     6            registers, the first one lands
+                                                                  the samples in ``variant_core``
+   landing register in the shell, I/O cell register  2            mask, OR and stretch between
+                                                                  them
+   total                                             35 or 36     437.5 or 450 ns
    ================================================= ============ ===============================
 
-The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 491.5 ns against the limit of 500 ns, a margin of 8.5 ns. The two registers at the boundary of ``variant_core`` cost 25 ns of the margin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
+The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings land in the shell in a register whose masked OR drives the I/O register and loads the stretch counter in the same cycle. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,4 +355,4 @@ Each slot starts with 256 bytes of 0xFF, and its bitstream follows at the slot o
 
 Power-up always loads the image at 0, the waveform image. Writing the other variant's code to ``image_select`` pulls PROGRAMN low for 1.27 us after the response has left, and the configuration logic loads the image at the boot address of the running image. If that image fails to load, the configuration logic follows the jump table to the golden image, which is built from the waveform image's source with only the golden flag of the identifier set. The flash is assembled by a project script from images packed with ``ecppack --bootaddr``, because ``ecpmulti`` rewrites every boot address into one chain (0 to the golden image, golden to pulse, pulse to 0). The result has the layout that ``ecpmulti`` gives with a golden image, with the project's boot addresses. ``ecpmulti`` cannot build it in any case, because it rewrites every image uncompressed. The golden image is synthesized, placed and routed on its own with the top-level parameter ``GOLDEN`` set. Its netlist and placement differ throughout from those of the waveform image, so it has timing results of its own.
 
-While locked, the flash window refuses every program and erase that overlaps the two waveform images or the jump-table sector, and every program, erase or 4-byte address command other than page program and the 4 KiB, 32 KiB and 64 KiB erases. The pulse slot can be rewritten without unlocking.
+While locked, the flash window refuses every program and erase that overlaps the two waveform images or the jump-table sector, and every program, erase or 4-byte address command other than page program and the 4 KiB, 32 KiB and 64 KiB erases. Status register writes (0x01, 0x31 and 0x11) are refused too, because their protection bits can lock parts of the flash for good. The pulse slot can be rewritten without unlocking.
