@@ -191,22 +191,12 @@ module pulse_channel #(
   );
 
   // status
-  logic [31:0] counts [4];
-  logic [3:0]  increments;
-
-  assign increments = {lost, completed_piled, completed, pcross6};
-
-  always_ff @(posedge proc_clk)
-    if (proc_rst) begin
-      for (int i = 0; i < 4; i++)
-        counts[i] <= '0;
-    end else begin
-      for (int i = 0; i < 4; i++)
-        if (increments[i] && counts[i] != '1)
-          counts[i] <= counts[i] + 1'b1;
-    end
-
-  always_ff @(posedge proc_clk)
-    status_data <= counts[status_select];
+  pulse_counts counters (
+    .clk        (proc_clk),
+    .rst        (proc_rst),
+    .increments ({lost, completed_piled, completed, pcross6}),
+    .select     (status_select),
+    .count      (status_data)
+  );
 
 endmodule

@@ -174,15 +174,19 @@ module pulse_events #(
   logic [15:0]        load_before;
   logic [15:0]        load_after;
 
+  logic [18:0]        trial_first;
   logic               fits_first;
   logic [17:0]        remainder_first;
+  logic [18:0]        trial_second;
   logic               fits_second;
   logic [17:0]        remainder_second;
 
-  assign fits_first       = remainder >= {1'b0, divisor};
-  assign remainder_first  = (fits_first ? remainder - {1'b0, divisor} : remainder) << 1;
-  assign fits_second      = remainder_first >= {1'b0, divisor};
-  assign remainder_second = (fits_second ? remainder_first - {1'b0, divisor} : remainder_first) << 1;
+  assign trial_first      = {1'b0, remainder} - {2'b00, divisor};
+  assign fits_first       = !trial_first[18];
+  assign remainder_first  = (fits_first ? trial_first[17:0] : remainder) << 1;
+  assign trial_second     = {1'b0, remainder_first} - {2'b00, divisor};
+  assign fits_second      = !trial_second[18];
+  assign remainder_second = (fits_second ? trial_second[17:0] : remainder_first) << 1;
 
   assign finish_held  = holding && steps == '0 && (!event_valid || event_ready);
   assign load_pointer = finish_held ? read_pointer + 1'b1 : read_pointer;

@@ -73,8 +73,6 @@ module pulse_shaper (
   logic signed [18:0] sum4;
   logic               live4;
   logic [12:0]        count4;
-  logic signed [18:0] sums [1:8];
-  logic signed [18:0] sum_leaving;
 
   always_comb
     case (length_code)
@@ -82,14 +80,6 @@ module pulse_shaper (
       2'd1:    leaving = taps[2];
       2'd2:    leaving = taps[4];
       default: leaving = taps[8];
-    endcase
-
-  always_comb
-    case (length_code)
-      2'd0:    sum_leaving = sums[1];
-      2'd1:    sum_leaving = sums[2];
-      2'd2:    sum_leaving = sums[4];
-      default: sum_leaving = sums[8];
     endcase
 
   always_ff @(posedge clk)
@@ -106,17 +96,30 @@ module pulse_shaper (
       sum4   <= '0;
       live4  <= 1'b0;
       count4 <= '0;
-      for (int i = 1; i <= 8; i++)
-        sums[i] <= '0;
     end else begin
       sum4  <= sum4 + 19'(delta3);
       live4 <= 1'b1;
       if (live4 && !count4[12])
         count4 <= count4 + 1'b1;
-      sums[1] <= sum4;
-      for (int i = 2; i <= 8; i++)
-        sums[i] <= sums[i-1];
     end
+
+  // earlier sums, S[n-L], in distributed RAM
+  logic [3:0]         sum_slot;
+  logic signed [18:0] sum_history [16];
+  logic signed [18:0] sum_leaving;
+  logic [3:0]         length;
+
+  assign length      = 4'd1 << length_code;
+  assign sum_leaving = count4 < 13'(length) ? '0 : sum_history[sum_slot - length];
+
+  always_ff @(posedge clk)
+    if (rst)
+      sum_slot <= '0;
+    else
+      sum_slot <= sum_slot + 1'b1;
+
+  always_ff @(posedge clk)
+    sum_history[sum_slot] <= sum4;
 
   // slope filter
   logic settle5;
@@ -173,39 +176,39 @@ module pulse_shaper (
     near5 <= near4;
   end
 
-  // trapezoid input, four samples later so that y meets the restorer's look-ahead
-  logic signed [15:0] v_pipe [3:6];
-  logic [6:3]         live_pipe;
+  // trapezoid input, ten samples later so that y meets the restorer's look-ahead
+  logic signed [15:0] v12;
+  logic [11:6]        live_pipe;
+  logic               live12;
+
+  pulse_delay #(.WIDTH(16), .DELAY(10)) v_delay (
+    .clk (clk),
+    .rst (rst),
+    .d   (v2),
+    .q   (v12)
+  );
 
   always_ff @(posedge clk)
-    if (rst) begin
+    if (rst)
       live_pipe <= '0;
-      for (int i = 3; i <= 6; i++)
-        v_pipe[i] <= '0;
-    end else begin
-      live_pipe <= {live_pipe[5:3], live2};
-      v_pipe[3] <= v2;
-      for (int i = 4; i <= 6; i++)
-        v_pipe[i] <= v_pipe[i-1];
-    end
+    else
+      live_pipe <= {live_pipe[10:6], live6};
+
+  assign live12 = live_pipe[11];
 
   // delay line 1 holds v for R samples
   //
   // The read for a sample is issued one cycle before its own write, so for
   // 2 <= R <= 1024 the two ports never meet on one address in one cycle.
-  // R = 1 would collide and takes v[n-1] from a register instead.
-  logic               live_t6;
-  logic signed [15:0] v6;
-  logic [9:0]         position6;
-  logic [10:0]        filled6;
-  logic [9:0]         read1;
+  // R = 1 would collide and takes v[n-1] from a register instead. Both lines
+  // write at one running position, line 2 two samples behind line 1.
+  logic [9:0]         position12;
+  logic [9:0]         position13;
+  logic [10:0]        filled12;
+  logic               ready12;
   logic               short1;
   logic [10:0]        length2;
   logic               short2;
-
-  assign live_t6 = live_pipe[6];
-  assign v6      = v_pipe[6];
-  assign read1   = position6 - rise[9:0];
 
   always_ff @(posedge clk) begin
     short1  <= rise == 11'd1;
@@ -214,263 +217,199 @@ module pulse_shaper (
   end
 
   always_ff @(posedge clk)
-    if (rst || !live_t6) begin
-      position6 <= '0;
-      filled6   <= '0;
+    if (rst) begin
+      position12 <= '0;
+      position13 <= '0;
     end else begin
-      position6 <= position6 + 1'b1;
-      if (!filled6[10])
-        filled6 <= filled6 + 1'b1;
+      position12 <= position12 + 1'b1;
+      position13 <= position12;
     end
+
+  always_ff @(posedge clk)
+    if (rst || !live12)
+      filled12 <= '0;
+    else if (!filled12[10])
+      filled12 <= filled12 + 1'b1;
+
+  assign ready12 = live12 && filled12 >= rise;
 
   logic signed [15:0] line1 [1024];
-  logic signed [15:0] line1_q7;
-  logic signed [15:0] line1_q8;
-  logic signed [15:0] v7;
-  logic signed [15:0] v8;
-  logic signed [15:0] v9;
-  logic [9:0]         position7;
-  logic               live7;
-  logic               live8;
-  logic               ready7;
-  logic               ready8;
-
-  always_ff @(posedge clk)
-    line1_q7 <= line1[read1];
-
-  always_ff @(posedge clk)
-    if (live7)
-      line1[position7] <= v7;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      v7        <= '0;
-      v8        <= '0;
-      v9        <= '0;
-      position7 <= '0;
-      live7     <= 1'b0;
-      live8     <= 1'b0;
-      ready7    <= 1'b0;
-      ready8    <= 1'b0;
-      line1_q8  <= '0;
-    end else begin
-      v7        <= v6;
-      v8        <= v7;
-      v9        <= v8;
-      position7 <= position6;
-      live7     <= live_t6;
-      live8     <= live7;
-      ready7    <= live_t6 && filled6 >= rise;
-      ready8    <= ready7;
-      line1_q8  <= line1_q7;
-    end
-
-  logic signed [14:0] e9;
-  logic               live9;
-  logic [9:0]         position8;
-  logic [9:0]         position9;
-  logic [10:0]        filled8;
-  logic [10:0]        filled9;
-
-  always_ff @(posedge clk)
-    if (rst || !live8) begin
-      e9    <= '0;
-      live9 <= 1'b0;
-    end else begin
-      e9    <= 15'(v8 - (!ready8 ? 16'sd0 : short1 ? v9 : line1_q8));
-      live9 <= 1'b1;
-    end
-
-  always_ff @(posedge clk) begin
-    position8 <= position7;
-    position9 <= position8;
-  end
-
-  always_ff @(posedge clk)
-    if (rst || !live8) begin
-      filled8 <= '0;
-      filled9 <= '0;
-    end else begin
-      filled8 <= filled8 + {10'd0, !filled8[10]};
-      filled9 <= filled8;
-    end
-
-  // delay line 2 holds e for R + G samples, same read-ahead as delay line 1
-  logic [9:0]         read2;
-  logic signed [14:0] line2 [1024];
-  logic signed [14:0] line2_q10;
-  logic signed [14:0] line2_q11;
-  logic signed [14:0] e10;
-  logic signed [14:0] e11;
-  logic signed [14:0] e12;
-  logic [9:0]         position10;
-  logic               live10;
-  logic               live11;
-  logic               ready10;
-  logic               ready11;
-
-  assign read2 = position9 - length2[9:0];
-
-  always_ff @(posedge clk)
-    line2_q10 <= line2[read2];
-
-  always_ff @(posedge clk)
-    if (live10)
-      line2[position10] <= e10;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      e10        <= '0;
-      e11        <= '0;
-      e12        <= '0;
-      position10 <= '0;
-      live10     <= 1'b0;
-      live11     <= 1'b0;
-      ready10    <= 1'b0;
-      ready11    <= 1'b0;
-      line2_q11  <= '0;
-    end else begin
-      e10        <= e9;
-      e11        <= e10;
-      e12        <= e11;
-      position10 <= position9;
-      live10     <= live9;
-      live11     <= live10;
-      ready10    <= live9 && filled9 >= length2;
-      ready11    <= ready10;
-      line2_q11  <= line2_q10;
-    end
-
-  logic signed [15:0] d12;
-  logic               live12;
-
-  always_ff @(posedge clk)
-    if (rst || !live11) begin
-      d12    <= '0;
-      live12 <= 1'b0;
-    end else begin
-      d12    <= 16'(e11) - (!ready11 ? 16'sd0 : short2 ? 16'(e12) : 16'(line2_q11));
-      live12 <= 1'b1;
-    end
-
-  // first accumulator and pole-zero products
-  logic signed [24:0] p13;
-  logic signed [23:0] zero_high13;
-  logic signed [33:0] zero_low13;
+  logic signed [15:0] line1_q13;
+  logic signed [15:0] v13;
+  logic signed [15:0] v14;
   logic               live13;
 
   always_ff @(posedge clk)
+    if (!ready12)
+      line1_q13 <= '0;
+    else
+      line1_q13 <= line1[position12 - rise[9:0]];
+
+  always_ff @(posedge clk)
+    if (live13)
+      line1[position13] <= v13;
+
+  always_ff @(posedge clk)
     if (rst || !live12) begin
-      p13         <= '0;
-      zero_high13 <= '0;
-      zero_low13  <= '0;
-      live13      <= 1'b0;
+      v13    <= '0;
+      live13 <= 1'b0;
     end else begin
-      p13         <= p13 + 25'(d12);
-      zero_high13 <= 24'(d12 * $signed({1'b0, pole_zero[23:17]}));
-      zero_low13  <= 34'(d12 * $signed({1'b0, pole_zero[16:0]}));
-      live13      <= 1'b1;
+      v13    <= v12;
+      live13 <= 1'b1;
     end
 
-  logic signed [40:0] zero14;
-  logic signed [24:0] p14;
+  always_ff @(posedge clk)
+    v14 <= v13;
+
+  logic signed [14:0] e14;
   logic               live14;
-  logic signed [40:0] r15;
-  logic               live15;
+  logic [14:13]       ready_pipe;
 
   always_ff @(posedge clk)
     if (rst || !live13) begin
-      zero14 <= '0;
-      p14    <= '0;
+      e14    <= '0;
       live14 <= 1'b0;
     end else begin
-      zero14 <= (41'(zero_high13) <<< 17) + 41'(zero_low13);
-      p14    <= p13;
+      e14    <= 15'(v13 - (short1 ? v14 : line1_q13));
       live14 <= 1'b1;
     end
 
+  // line 2 starts R + G samples into the run, found three samples early
   always_ff @(posedge clk)
-    if (rst || !live14) begin
-      r15    <= '0;
+    if (rst)
+      ready_pipe <= '0;
+    else
+      ready_pipe <= {ready_pipe[13], live12 && filled12 >= length2};
+
+  // delay line 2 holds e for R + G samples, same read-ahead as delay line 1
+  logic signed [14:0] line2 [1024];
+  logic signed [14:0] line2_q15;
+  logic signed [14:0] e15;
+  logic signed [14:0] e16;
+  logic               live15;
+
+  always_ff @(posedge clk)
+    if (!ready_pipe[14])
+      line2_q15 <= '0;
+    else
+      line2_q15 <= line2[position12 - length2[9:0]];
+
+  always_ff @(posedge clk)
+    if (live15)
+      line2[position13] <= e15;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      e15    <= '0;
+      e16    <= '0;
       live15 <= 1'b0;
     end else begin
-      r15    <= (41'(p14) <<< 8) + zero14;
-      live15 <= 1'b1;
+      e15    <= e14;
+      e16    <= e15;
+      live15 <= live14;
     end
 
-  // second accumulator
-  logic signed [49:0] s16;
+  logic signed [15:0] d16;
   logic               live16;
 
   always_ff @(posedge clk)
     if (rst || !live15) begin
-      s16    <= '0;
+      d16    <= '0;
       live16 <= 1'b0;
     end else begin
-      s16    <= s16 + 50'(r15);
+      d16    <= 16'(e15) - (short2 ? 16'(e16) : 16'(line2_q15));
       live16 <= 1'b1;
     end
 
-  // shift in two steps, then clamp to 34 bits
-  logic signed [49:0] shifted17;
-  logic signed [49:0] shifted18;
+  // first accumulator and pole-zero products
+  logic signed [24:0] p17;
+  logic signed [23:0] zero_high17;
+  logic signed [33:0] zero_low17;
   logic               live17;
-  logic               live18;
 
   always_ff @(posedge clk)
     if (rst || !live16) begin
-      shifted17 <= '0;
-      live17    <= 1'b0;
+      p17         <= '0;
+      zero_high17 <= '0;
+      zero_low17  <= '0;
+      live17      <= 1'b0;
     end else begin
-      shifted17 <= s16 >>> {energy_shift[4:3], 3'b000};
-      live17    <= 1'b1;
+      p17         <= p17 + 25'(d16);
+      zero_high17 <= 24'(d16 * $signed({1'b0, pole_zero[23:17]}));
+      zero_low17  <= 34'(d16 * $signed({1'b0, pole_zero[16:0]}));
+      live17      <= 1'b1;
     end
+
+  logic signed [40:0] r18;
+  logic               live18;
 
   always_ff @(posedge clk)
     if (rst || !live17) begin
-      shifted18 <= '0;
-      live18    <= 1'b0;
+      r18    <= '0;
+      live18 <= 1'b0;
     end else begin
-      shifted18 <= shifted17 >>> energy_shift[2:0];
-      live18    <= 1'b1;
+      r18    <= (41'(p17) <<< 8) + (41'(zero_high17) <<< 17) + 41'(zero_low17);
+      live18 <= 1'b1;
     end
 
-  logic signed [33:0] t19;
-  logic               clip19;
+  // second accumulator
+  logic signed [49:0] s19;
   logic               live19;
-  logic               fits18;
-
-  assign fits18 = shifted18[49:33] == '0 || shifted18[49:33] == '1;
 
   always_ff @(posedge clk)
     if (rst || !live18) begin
-      t19    <= '0;
-      clip19 <= 1'b0;
+      s19    <= '0;
       live19 <= 1'b0;
     end else begin
-      t19    <= fits18 ? shifted18[33:0] : {shifted18[49], {33{!shifted18[49]}}};
-      clip19 <= !fits18;
+      s19    <= s19 + 50'(r18);
       live19 <= 1'b1;
     end
 
-  // gain products
-  logic signed [34:0] gain_high20;
-  logic signed [34:0] gain_low20;
+  // shift and clamp to 34 bits
+  //
+  // The shift takes its largest step first, so each step forms only the bits
+  // that the later steps use. s >>> q fits in 34 bits when bits 33 + q to 49
+  // of s are equal, which needs no shifted copy of the upper bits. Bit j of
+  // the mask covers the pair of bits 33 + j and 34 + j.
+  logic signed [49:0] shift16;
+  logic signed [49:0] shift8;
+  logic signed [49:0] shift4;
+  logic signed [49:0] shift2;
+  logic signed [33:0] shift1;
+  logic [15:0]        fit_mask;
+  logic               fits19;
+  logic signed [33:0] t20;
   logic               clip20;
   logic               live20;
 
   always_ff @(posedge clk)
+    fit_mask <= energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
+
+  assign shift16 = energy_shift[4] ? s19 >>> 16 : s19;
+  assign shift8  = energy_shift[3] ? shift16 >>> 8 : shift16;
+  assign shift4  = energy_shift[2] ? shift8 >>> 4 : shift8;
+  assign shift2  = energy_shift[1] ? shift4 >>> 2 : shift4;
+  assign shift1  = 34'(energy_shift[0] ? shift2 >>> 1 : shift2);
+
+  assign fits19 = ((s19[49:34] ^ s19[48:33]) & fit_mask) == '0;
+
+  always_ff @(posedge clk)
     if (rst || !live19) begin
-      gain_high20 <= '0;
-      gain_low20  <= '0;
-      clip20      <= 1'b0;
-      live20      <= 1'b0;
+      t20    <= '0;
+      clip20 <= 1'b0;
+      live20 <= 1'b0;
     end else begin
-      gain_high20 <= 35'($signed(t19[33:17]) * $signed({1'b0, gain}));
-      gain_low20  <= 35'($signed({1'b0, t19[16:0]}) * $signed({1'b0, gain}));
-      clip20      <= clip19;
-      live20      <= 1'b1;
+      t20    <= fits19 ? shift1 : {s19[49], {33{!s19[49]}}};
+      clip20 <= !fits19;
+      live20 <= 1'b1;
     end
+
+  // gain, both products added in the cycle they are formed
+  logic signed [34:0] gain_high20;
+  logic signed [34:0] gain_low20;
+
+  assign gain_high20 = 35'($signed(t20[33:17]) * $signed({1'b0, gain}));
+  assign gain_low20  = 35'($signed({1'b0, t20[16:0]}) * $signed({1'b0, gain}));
 
   always_ff @(posedge clk)
     if (rst || !live20) begin
