@@ -1,0 +1,46 @@
+"""Runs the pulse image's top-level tests with a bad input and lists every test that did not fail."""
+import argparse
+import os
+import pathlib
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+
+HERE = pathlib.Path(__file__).resolve().parent
+ROOT = HERE.parent.parent
+
+# tests that compare no model output, and the receive reset run that reads no response
+EXEMPT = {"model": {"test_image_select_between_both_images", "test_receive_reset_stops_requests",
+                    "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records"},
+          "response": {"test_receive_reset_stops_requests"}}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mode", choices=("address", "model", "response"))
+    parser.add_argument("--workers", default="2")
+    arguments = parser.parse_args(argv)
+    report = ROOT / "build" / "test_top" / f"break_pulse_{arguments.mode}.xml"
+    report.parent.mkdir(parents=True, exist_ok=True)
+    command = [sys.executable, "-m", "pytest", "-q", "-n", arguments.workers, "-p", "no:cacheprovider",
+               f"--junitxml={report}", str(HERE)]
+    subprocess.run(command, cwd=ROOT, env=dict(os.environ, TOP_BREAK=arguments.mode))
+    caught, missed = [], []
+    for case in ElementTree.parse(report).getroot().iter("testcase"):
+        name = case.get("name")
+        failed = any(child.tag in ("failure", "error") for child in case)
+        expected_failure = any(child.tag == "skipped" and "xfail" in (child.get("type", "") + child.get(
+            "message", "")) for child in case)
+        if name.split("[")[0] in EXEMPT.get(arguments.mode, ()):
+            continue
+        (caught if failed or expected_failure else missed).append(name)
+    for name in caught:
+        print(f"caught {name}")
+    for name in missed:
+        print(f"MISSED {name}")
+    print(f"{len(caught)} caught, {len(missed)} missed with TOP_BREAK={arguments.mode}")
+    return 1 if missed or not caught else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
