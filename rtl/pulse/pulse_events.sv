@@ -61,20 +61,14 @@ module pulse_events #(
     end
 
   // energy and completion samples
+  //
+  // A pulse is complete once its energy is taken and max(I, 17) samples have
+  // passed, which is sample u + max(K, I - 1, 16).
   logic [11:0] now;
-  logic [11:0] finish;
-  logic [10:0] pileup_last;
+  logic [11:0] window;
 
-  assign pileup_last = pileup == '0 ? '0 : pileup - 1'b1;
-
-  always_ff @(posedge clk) begin
-    if (peak >= pileup_last && peak >= 11'd16)
-      finish <= 12'(peak) + 1'b1;
-    else if (pileup_last >= 11'd16)
-      finish <= 12'(pileup_last) + 1'b1;
-    else
-      finish <= 12'd17;
-  end
+  always_ff @(posedge clk)
+    window <= pileup > 11'd17 ? 12'(pileup) : 12'd17;
 
   always_ff @(posedge clk)
     if (rst)
@@ -92,6 +86,7 @@ module pulse_events #(
   logic             push;
   logic             take_energy;
   logic             complete;
+  logic [11:0]      waited;
 
   logic [49:0]      entries [DEPTH];
   logic [31:0]      values [DEPTH];
@@ -104,14 +99,15 @@ module pulse_events #(
   assign push        = wanted24 && !full;
   assign take_energy = energy_pointer != write_pointer ? energy_due[energy_pointer[INDEX-1:0]] == now
                                                        : push && peak == '0;
-  assign complete    = done_pointer != energy_pointer && done_due[done_pointer[INDEX-1:0]] == now;
+  assign waited      = now - done_due[done_pointer[INDEX-1:0]];
+  assign complete    = done_pointer != energy_pointer && waited < 12'd2048;
 
   always_ff @(posedge clk)
     if (push) begin
       entries[write_pointer[INDEX-1:0]]    <= {stamp24, found24, close24};
       values[write_pointer[INDEX-1:0]]     <= {before24, after24};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
-      done_due[write_pointer[INDEX-1:0]]   <= now + finish;
+      done_due[write_pointer[INDEX-1:0]]   <= now + window;
     end
 
   always_ff @(posedge clk)

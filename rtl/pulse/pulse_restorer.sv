@@ -62,11 +62,27 @@ module pulse_restorer (
       step <= step_fits ? difference[17:0] : {difference[35], {17{!difference[35]}}};
     end
 
+  // the fraction bits load as zero, so they need no load path
+  logic signed [50:0] level_next;
+
+  assign level_next = level + 51'(product);
+
+  logic signed [34:0] level_high;
+  logic [15:0]        level_low;
+
+  assign level = {level_high, level_low};
+
   always_ff @(posedge clk)
     if (rst || !live6)
-      level <= '0;
+      level_high <= '0;
     else if (update)
-      level <= early6 ? 51'(y22) <<< 16 : level + 51'(product);
+      level_high <= early6 ? y22 : level_next[50:16];
+
+  always_ff @(posedge clk)
+    if (rst || !live6 || (update && early6))
+      level_low <= '0;
+    else if (update)
+      level_low <= level_next[15:0];
 
   // state beside y of the same sample, sixteen cycles later
   logic [3:0]         slot;

@@ -156,12 +156,13 @@ module pulse_shaper (
   assign pcross6 = pabove6 && !above_before;
 
   // rail within the last 2R + G samples
+  logic [10:0] length2;
   logic [11:0] span;
   logic [11:0] since3;
   logic        near4;
 
   always_ff @(posedge clk)
-    span <= 12'(rise) + 12'(rise) + 12'(flat);
+    span <= 12'(rise) + 12'(length2);
 
   always_ff @(posedge clk)
     if (rst || !live2)
@@ -207,7 +208,6 @@ module pulse_shaper (
   logic [10:0]        filled12;
   logic               ready12;
   logic               short1;
-  logic [10:0]        length2;
   logic               short2;
 
   always_ff @(posedge clk) begin
