@@ -170,6 +170,7 @@ module tb_flash_page;
 
     if (!$value$plusargs("stimulus=%s", stimulus_path)) stimulus_path = "stimulus.txt";
     void'($value$plusargs("bus_limit=%d", bus_limit));
+    void'($value$plusargs("poll_limit=%d", poll_limit));
     log_file = $fopen("flash_page.log", "w");
     flash.log_file = log_file;
     stimulus = $fopen(stimulus_path, "r");

@@ -635,14 +635,16 @@ def test_checks_fail_on_a_bad_log(flash_run):
     assert coverage_problems(steps, log, Expectation(pulse_base=0, jump_table=1 << 24))
 
 
-def test_testbench_fails_on_a_short_bus_limit():
+@pytest.mark.parametrize("limit, message", [("bus_limit=1", "no answer"), ("poll_limit=1", "window busy")])
+def test_testbench_fails_on_a_short_limit(limit, message):
     steps = Steps()
     steps.reset()
     steps.read(STATUS)
+    steps.command([0x9F, 0, 0, 0], "locked")
     folder = workdir("flash_page_limit")
     (folder / "stimulus.txt").write_text(steps.text())
-    with pytest.raises(SimError, match="no answer"):
-        run(build(), plusargs=(f"stimulus={folder / 'stimulus.txt'}", "bus_limit=1"), cwd=folder, timeout=120)
+    with pytest.raises(SimError, match=message):
+        run(build(), plusargs=(f"stimulus={folder / 'stimulus.txt'}", limit), cwd=folder, timeout=120)
 
 
 def documented_problems(opcodes, name):
