@@ -49,7 +49,8 @@ module flash_page
   function automatic logic always_guarded(input logic [7:0] code);
     case (code)
       8'hC7, 8'h60, 8'h12, 8'h21, 8'hDC, 8'h32, 8'h34, 8'h38, 8'h3E,
-      8'h42, 8'h44, 8'h81, 8'hB7, 8'h01, 8'h31, 8'h11: return 1'b1;
+      8'h42, 8'h44, 8'h81, 8'hB7, 8'h01, 8'h31, 8'h11, 8'h5C, 8'h13, 8'h0C,
+      8'h6C, 8'hEC:               return 1'b1;
       default:                    return 1'b0;
     endcase
   endfunction

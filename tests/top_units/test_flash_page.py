@@ -652,18 +652,13 @@ def documented_problems(opcodes, name):
     return sum((CHECKS[check](steps, log, Expectation()) for check in CHECKS), [])
 
 
-RULE = "every 4-byte address command other than the inspected ones must be refused"
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason=f"the window passes the 4-byte 32 KiB erase 0x5C while locked, although {RULE}")
 def test_four_byte_32k_erase_refused_while_locked():
     problems = documented_problems(FOUR_BYTE_ERASES_PASSED, "flash_page_erase_5c")
     assert not problems, "\n".join(problems[:20])
 
 
-@pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason=f"the window passes the 4-byte reads 0x13, 0x0C, 0x6C and 0xEC while locked, although {RULE}")
 def test_four_byte_reads_refused_while_locked():
     problems = documented_problems(FOUR_BYTE_READS_PASSED, "flash_page_reads_4b")
     assert not problems, "\n".join(problems[:20])
