@@ -607,7 +607,6 @@ module snowpack_top #(
   logic [9:0]  trigger_width;
   logic        trigger_loaded;
   logic [15:0] crossing;
-  logic [15:0] crossing_seen;
   logic [15:0] above;
 
   acquisition_page acquisition (
@@ -665,16 +664,11 @@ module snowpack_top #(
     .mismatch    (timestamp_mismatch)
   );
 
-  // crossings land in a register of their own before the mask
-  always_ff @(posedge proc_clk)
-    if (proc_rst) crossing_seen <= '0;
-    else          crossing_seen <= crossing;
-
   trigger_out trigger (
     .clk      (proc_clk),
     .rst      (proc_rst),
     .run      (run & trigger_loaded),
-    .crossing (crossing_seen),
+    .crossing (crossing),
     .mask     (trigger_mask),
     .width    (trigger_width),
     .pin      (trig_out)
