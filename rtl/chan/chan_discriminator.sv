@@ -18,7 +18,8 @@ module chan_discriminator (
   output logic signed [15:0] baseline
 );
 
-  // input
+  // Input register. It is also the landing register of the samples at the
+  // boundary of variant_core, so nothing may be placed in front of it.
   logic signed [13:0] x0;
   logic               run0;
 

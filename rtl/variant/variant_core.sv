@@ -56,15 +56,16 @@ module variant_core #(
     if (sys_rst) core_sys_rst <= 1'b1;
     else         core_sys_rst <= 1'b0;
 
-  // processing inputs, one register for all of them so they stay aligned
+  // Processing inputs. The samples land in the input register of every
+  // channel's discriminator and not here, to keep that register out of the
+  // trigger-out path. A sample therefore belongs to the run, armed and
+  // timestamp values of the cycle before it.
   logic         core_run;
-  logic [223:0] core_samples;
   logic [47:0]  core_timestamp_l;
   logic [47:0]  core_timestamp_r;
   logic         core_armed_proc;
 
   always_ff @(posedge proc_clk) begin
-    core_samples     <= samples;
     core_timestamp_l <= timestamp_l;
     core_timestamp_r <= timestamp_r;
   end
@@ -165,7 +166,7 @@ module variant_core #(
       .proc_clk       (proc_clk),
       .proc_rst       (core_proc_rst),
       .run            (core_run),
-      .samples        (core_samples),
+      .samples        (samples),
       .timestamp_l    (core_timestamp_l),
       .timestamp_r    (core_timestamp_r),
       .armed_proc     (core_armed_proc),
@@ -199,7 +200,7 @@ module variant_core #(
       .proc_clk       (proc_clk),
       .proc_rst       (core_proc_rst),
       .run            (core_run),
-      .samples        (core_samples),
+      .samples        (samples),
       .timestamp_l    (core_timestamp_l),
       .timestamp_r    (core_timestamp_r),
       .armed_proc     (core_armed_proc),

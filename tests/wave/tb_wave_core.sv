@@ -184,7 +184,7 @@ module tb_wave_core;
 
   logic [223:0] bus [MAX_SAMPLES];
   logic [35:0]  lanes [MAX_SAMPLES];
-  int           latency = 7;
+  int           latency = 6;
   int           cross_checked = 0;
   int           cross_seen = 0;
 
@@ -193,10 +193,12 @@ module tb_wave_core;
     if (count > MAX_SAMPLES) fault($sformatf("a run of %0d samples is longer than %0d", count, MAX_SAMPLES));
     $readmemh({directory, "/samples.hex"}, bus);
     $readmemh({directory, "/discriminator.hex"}, lanes);
-    for (int k = 0; k < count + latency + 2; k++) begin
+    // A sample enters one cycle after its run, armed and timestamp values,
+    // because it lands in the discriminator's input register.
+    for (int k = 0; k < count + latency + 3; k++) begin
       @(negedge proc_clk);
-      if (k >= latency && k - latency < count) begin
-        int n = k - latency;
+      if (k >= latency + 1 && k - latency - 1 < count) begin
+        int n = k - latency - 1;
         cross_checked++;
         if (crossing != 0) cross_seen++;
         if (crossing != lanes[n][15:0] || above != lanes[n][31:16])
@@ -216,7 +218,7 @@ module tb_wave_core;
         break;
       end
       run        = k < count;
-      samples    = k < count ? bus[k] : '0;
+      samples    = k >= 1 && k <= count ? bus[k-1] : '0;
       armed_proc = k < count && k >= arm;
       timestamp  = base + 48'(k - arm);
     end
