@@ -70,7 +70,7 @@ module pulse_channel #(
   logic               pabove6;
   logic               pcross6;
   logic               early6;
-  logic               near5;
+  logic               rail23;
   logic signed [34:0] y21;
   logic               clip21;
 
@@ -95,16 +95,15 @@ module pulse_channel #(
     .early6          (early6),
     .y21             (y21),
     .clip21          (clip21),
-    .near5           (near5)
+    .rail23          (rail23)
   );
 
-  // pulse flags and the rail flag, eighteen samples on
+  // pulse flags, eighteen samples on
   logic [5:0] armed_pipe;
   logic       wanted6;
   logic       live24;
   logic       cross24;
   logic       wanted24;
-  logic       rail23;
 
   always_ff @(posedge proc_clk)
     if (proc_rst)
@@ -114,11 +113,11 @@ module pulse_channel #(
 
   assign wanted6 = pcross6 && armed_pipe[5] && !early6;
 
-  pulse_delay #(.WIDTH(4), .DELAY(18), .CLEAR(1'b1)) flags (
+  pulse_delay #(.WIDTH(3), .DELAY(18), .CLEAR(1'b1)) flags (
     .clk (proc_clk),
     .rst (proc_rst),
-    .d   ({live6, pcross6, wanted6, near5}),
-    .q   ({live24, cross24, wanted24, rail23})
+    .d   ({live6, pcross6, wanted6}),
+    .q   ({live24, cross24, wanted24})
   );
 
   // baseline restorer and energy

@@ -21,7 +21,7 @@ module pulse_shaper (
   output logic               early6,
   output logic signed [34:0] y21,
   output logic               clip21,
-  output logic               near5
+  output logic               rail23
 );
 
   // input
@@ -155,38 +155,18 @@ module pulse_shaper (
 
   assign pcross6 = pabove6 && !above_before;
 
-  // rail within the last 2R + G samples
-  logic [10:0] length2;
-  logic [11:0] span;
-  logic [11:0] since3;
-  logic        near4;
-
-  always_ff @(posedge clk)
-    span <= 12'(rise) + 12'(length2);
-
-  always_ff @(posedge clk)
-    if (rst || !live2)
-      since3 <= '1;
-    else if (rail2)
-      since3 <= '0;
-    else if (since3 != '1)
-      since3 <= since3 + 1'b1;
-
-  always_ff @(posedge clk) begin
-    near4 <= since3 < span;
-    near5 <= near4;
-  end
-
-  // trapezoid input, ten samples later so that y meets the restorer's look-ahead
+  // trapezoid input with its rail flag, ten samples later so that y meets
+  // the restorer's look-ahead
   logic signed [15:0] v12;
+  logic               rail12;
   logic [11:6]        live_pipe;
   logic               live12;
 
-  pulse_delay #(.WIDTH(16), .DELAY(10)) v_delay (
+  pulse_delay #(.WIDTH(17), .DELAY(10)) v_delay (
     .clk (clk),
     .rst (rst),
-    .d   (v2),
-    .q   (v12)
+    .d   ({rail2, v2}),
+    .q   ({rail12, v12})
   );
 
   always_ff @(posedge clk)
@@ -197,129 +177,146 @@ module pulse_shaper (
 
   assign live12 = live_pipe[11];
 
-  // delay line 1 holds v for R samples
+  // delay lines
   //
-  // The read for a sample is issued one cycle before its own write, so for
-  // 2 <= R <= 1024 the two ports never meet on one address in one cycle.
-  // R = 1 would collide and takes v[n-1] from a register instead. Both lines
-  // write at one running position, line 2 two samples behind line 1.
-  logic [9:0]         position12;
-  logic [9:0]         position13;
-  logic [10:0]        filled12;
-  logic               ready12;
-  logic               short1;
-  logic               short2;
+  // Each line is a ring of exactly its delay, R words for v and R + G words
+  // for e, read before it is written at one address, so every delay from 1
+  // to 1,024 samples needs one port and no bypass. A line reads as zero until
+  // it has gone round once. The rail flag travels in the spare bits of both
+  // lines and leaves line 2 after 2R + G samples, which closes the window of
+  // the rail test.
+  logic [10:0] length2;
 
-  always_ff @(posedge clk) begin
-    short1  <= rise == 11'd1;
+  always_ff @(posedge clk)
     length2 <= rise + flat;
-    short2  <= length2 == 11'd1;
-  end
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      position12 <= '0;
-      position13 <= '0;
-    end else begin
-      position12 <= position12 + 1'b1;
-      position13 <= position12;
-    end
-
-  always_ff @(posedge clk)
-    if (rst || !live12)
-      filled12 <= '0;
-    else if (!filled12[10])
-      filled12 <= filled12 + 1'b1;
-
-  assign ready12 = live12 && filled12 >= rise;
-
-  logic signed [15:0] line1 [1024];
-  logic signed [15:0] line1_q13;
+  logic [9:0]         slot1;
+  logic [10:0]        next1;
+  logic               round1;
+  logic [16:0]        line1 [1024];
+  logic [16:0]        line1_q13;
   logic signed [15:0] v13;
-  logic signed [15:0] v14;
+  logic               rail13;
   logic               live13;
+  logic               ready13;
 
-  always_ff @(posedge clk)
-    if (!ready12)
-      line1_q13 <= '0;
-    else
-      line1_q13 <= line1[position12 - rise[9:0]];
-
-  always_ff @(posedge clk)
-    if (live13)
-      line1[position13] <= v13;
+  assign next1 = 11'(slot1) + 1'b1;
 
   always_ff @(posedge clk)
     if (rst || !live12) begin
-      v13    <= '0;
-      live13 <= 1'b0;
+      slot1  <= '0;
+      round1 <= 1'b0;
+    end else if (next1 == rise) begin
+      slot1  <= '0;
+      round1 <= 1'b1;
     end else begin
-      v13    <= v12;
-      live13 <= 1'b1;
+      slot1  <= next1[9:0];
     end
 
+  always_ff @(posedge clk) begin
+    line1_q13 <= line1[slot1];
+    if (live12)
+      line1[slot1] <= {rail12, v12};
+  end
+
   always_ff @(posedge clk)
-    v14 <= v13;
+    if (rst || !live12) begin
+      v13     <= '0;
+      rail13  <= 1'b0;
+      live13  <= 1'b0;
+      ready13 <= 1'b0;
+    end else begin
+      v13     <= v12;
+      rail13  <= rail12;
+      live13  <= 1'b1;
+      ready13 <= round1;
+    end
 
   logic signed [14:0] e14;
+  logic               rail14;
+  logic               rail_late14;
   logic               live14;
-  logic [14:13]       ready_pipe;
 
   always_ff @(posedge clk)
     if (rst || !live13) begin
-      e14    <= '0;
-      live14 <= 1'b0;
+      e14         <= '0;
+      rail14      <= 1'b0;
+      rail_late14 <= 1'b0;
+      live14      <= 1'b0;
     end else begin
-      e14    <= 15'(v13 - (short1 ? v14 : line1_q13));
-      live14 <= 1'b1;
+      e14         <= 15'(v13 - (ready13 ? $signed(line1_q13[15:0]) : 16'sd0));
+      rail14      <= rail13;
+      rail_late14 <= ready13 && line1_q13[16];
+      live14      <= 1'b1;
     end
 
-  // line 2 starts R + G samples into the run, found three samples early
-  always_ff @(posedge clk)
-    if (rst)
-      ready_pipe <= '0;
-    else
-      ready_pipe <= {ready_pipe[13], live12 && filled12 >= length2};
-
-  // delay line 2 holds e for R + G samples, same read-ahead as delay line 1
-  logic signed [14:0] line2 [1024];
-  logic signed [14:0] line2_q15;
+  logic [9:0]         slot2;
+  logic [10:0]        next2;
+  logic               round2;
+  logic [15:0]        line2 [1024];
+  logic [15:0]        line2_q15;
   logic signed [14:0] e15;
-  logic signed [14:0] e16;
+  logic               rail15;
   logic               live15;
+  logic               ready15;
+
+  assign next2 = 11'(slot2) + 1'b1;
 
   always_ff @(posedge clk)
-    if (!ready_pipe[14])
-      line2_q15 <= '0;
-    else
-      line2_q15 <= line2[position12 - length2[9:0]];
-
-  always_ff @(posedge clk)
-    if (live15)
-      line2[position13] <= e15;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      e15    <= '0;
-      e16    <= '0;
-      live15 <= 1'b0;
+    if (rst || !live14) begin
+      slot2  <= '0;
+      round2 <= 1'b0;
+    end else if (next2 == length2) begin
+      slot2  <= '0;
+      round2 <= 1'b1;
     end else begin
-      e15    <= e14;
-      e16    <= e15;
-      live15 <= live14;
+      slot2  <= next2[9:0];
+    end
+
+  always_ff @(posedge clk) begin
+    line2_q15 <= line2[slot2];
+    if (live14)
+      line2[slot2] <= {rail_late14, e14};
+  end
+
+  always_ff @(posedge clk)
+    if (rst || !live14) begin
+      e15     <= '0;
+      rail15  <= 1'b0;
+      live15  <= 1'b0;
+      ready15 <= 1'b0;
+    end else begin
+      e15     <= e14;
+      rail15  <= rail14;
+      live15  <= 1'b1;
+      ready15 <= round2;
     end
 
   logic signed [15:0] d16;
   logic               live16;
+  logic [10:0]        rails16;
 
   always_ff @(posedge clk)
     if (rst || !live15) begin
-      d16    <= '0;
-      live16 <= 1'b0;
+      d16     <= '0;
+      rails16 <= '0;
+      live16  <= 1'b0;
     end else begin
-      d16    <= 16'(e15) - (short2 ? 16'(e16) : 16'(line2_q15));
-      live16 <= 1'b1;
+      d16     <= 16'(e15) - (ready15 ? 16'($signed(line2_q15[14:0])) : 16'sd0);
+      rails16 <= rails16 + 11'(rail15) - 11'(ready15 && line2_q15[15]);
+      live16  <= 1'b1;
     end
+
+  // rail within the last 2R + G samples, beside y at the restorer
+  logic [23:17] near_pipe;
+
+  always_ff @(posedge clk)
+    if (rst)
+      near_pipe <= '0;
+    else
+      near_pipe <= {near_pipe[22:17], rails16 != '0};
+
+  assign rail23 = near_pipe[23];
 
   // first accumulator and pole-zero products
   logic signed [24:0] p17;
