@@ -30,29 +30,9 @@ module pulse_core (
   output logic         prod_abort
 );
 
-  // settings in sys_clk
-  logic [15:0]       list_enable;
-  logic [15:0][3:0]  histogram_clear;
-  logic [15:0]       dump_command;
-  logic              count_clear;
-  logic [15:0]       polarity;
-  logic [15:0][1:0]  fast_length;
-  logic [15:0][3:0]  bl_shift;
-  logic [15:0][11:0] holdoff;
-  logic [15:0][15:0] threshold;
-  logic [15:0][3:0]  cfd_delay;
-  logic [15:0][7:0]  cfd_fraction;
-  logic [15:0][10:0] rise;
-  logic [15:0][10:0] flat;
-  logic [15:0][23:0] pole_zero;
-  logic [15:0][4:0]  energy_shift;
-  logic [15:0][16:0] gain;
-  logic [15:0][10:0] peak;
-  logic [15:0][10:0] pileup;
-  logic [15:0][15:0] pulse_threshold;
-  logic [15:0][11:0] bl_holdoff;
-  logic [15:0][15:0] bl_weight;
-  logic [15:0]       hist_pileup;
+  // commands in sys_clk
+  logic [15:0] dump_command;
+  logic        count_clear;
 
   logic [15:0][3:0] clear_done_sys;
   logic        settled_sys;
@@ -62,6 +42,10 @@ module pulse_core (
   logic [31:0] aborted;
   logic [31:0] dumps;
   logic [31:0] dumps_refused;
+
+  logic         settings_valid;
+  logic [266:0] settings_data;
+  logic         settings_ready;
 
   logic        status_valid;
   logic [15:0] status_addr;
@@ -84,28 +68,11 @@ module pulse_core (
     .vpg_ready       (vpg_ready),
     .vpg_error       (vpg_error),
     .vpg_rdata       (vpg_rdata),
-    .list_enable     (list_enable),
-    .histogram_clear (histogram_clear),
     .dump_command    (dump_command),
     .count_clear     (count_clear),
-    .polarity        (polarity),
-    .fast_length     (fast_length),
-    .bl_shift        (bl_shift),
-    .holdoff         (holdoff),
-    .threshold       (threshold),
-    .cfd_delay       (cfd_delay),
-    .cfd_fraction    (cfd_fraction),
-    .rise            (rise),
-    .flat            (flat),
-    .pole_zero       (pole_zero),
-    .energy_shift    (energy_shift),
-    .gain            (gain),
-    .peak            (peak),
-    .pileup          (pileup),
-    .pulse_threshold (pulse_threshold),
-    .bl_holdoff      (bl_holdoff),
-    .bl_weight       (bl_weight),
-    .hist_pileup     (hist_pileup),
+    .settings_valid  (settings_valid),
+    .settings_data   (settings_data),
+    .settings_ready  (settings_ready),
     .clear_done      (clear_done_sys),
     .settled         (settled_sys),
     .peer_down       (peer_down),
@@ -122,23 +89,52 @@ module pulse_core (
     .status_data     (status_answer)
   );
 
-  // global settings in proc_clk, and the histogram state back in sys_clk
-  logic [15:0] list_enable_p;
-  logic [15:0][3:0] histogram_clear_p;
-  logic        count_clear_p;
-  logic        global_loaded;
+  // Settings reach proc_clk one channel at a time through one handshake, each
+  // copy with the global settings beside it. Every channel keeps its own
+  // registers, loaded when a copy of its channel arrives.
+  logic               copy_arrived;
+  logic [266:0]       copy_data;
+  logic               copy_hold;
+  logic [3:0]         copy_channel;
+  logic [181:0]       copy_settings;
+  logic [15:0]        list_enable_p;
+  logic [15:0][3:0]   histogram_clear_p;
+  logic               count_clear_p;
+  logic               global_loaded;
+  logic [15:0][181:0] settings_p;
+  logic [15:0]        loaded;
+
+  toggle_xfer #(.W(267)) settings_transfer (
+    .src_clk   (sys_clk),
+    .src_rst   (sys_rst),
+    .src_valid (settings_valid),
+    .src_data  (settings_data),
+    .src_ready (settings_ready),
+    .dst_clk   (proc_clk),
+    .dst_rst   (proc_rst),
+    .dst_valid (copy_arrived),
+    .dst_data  (copy_data)
+  );
+
+  // same hold as the far end of the transfer
+  reset_sync settings_reset (.clk(proc_clk), .arst_in(sys_rst | proc_rst), .rst_out(copy_hold));
+
+  assign {copy_channel, copy_settings, list_enable_p, histogram_clear_p, count_clear_p} = copy_data;
+
+  always_ff @(posedge proc_clk)
+    if (copy_hold) begin
+      global_loaded <= 1'b0;
+      loaded        <= '0;
+      settings_p    <= '0;
+    end else if (copy_arrived) begin
+      global_loaded            <= 1'b1;
+      loaded[copy_channel]     <= 1'b1;
+      settings_p[copy_channel] <= copy_settings;
+    end
+
+  // histogram state back in sys_clk
   logic [15:0][3:0] clear_done;
   logic [15:0]      histogram_settled;
-
-  settings_copy #(.W(81)) global_settings (
-    .src_clk    (sys_clk),
-    .src_rst    (sys_rst),
-    .src_data   ({list_enable, histogram_clear, count_clear}),
-    .dst_clk    (proc_clk),
-    .dst_rst    (proc_rst),
-    .dst_data   ({list_enable_p, histogram_clear_p, count_clear_p}),
-    .dst_loaded (global_loaded)
-  );
 
   settings_copy #(.W(65)) histogram_state (
     .src_clk    (proc_clk),
@@ -161,8 +157,18 @@ module pulse_core (
   logic [15:0]        host_done;
   logic [15:0]        dump_start;
   logic               dump_allow;
+  logic               dump_offered;
   logic [15:0]        dump_done;
   logic [15:0][31:0]  read_data;
+  logic [47:0]        next_left;
+  logic [47:0]        next_right;
+
+  // The channel registers hold the next sample's timestamp, one more than the
+  // replica's. Only the sample at an epoch clear gets a wrong value, which no
+  // event uses, because a channel is armed from that sample on and takes an
+  // event's timestamp from a sample after the pulse.
+  assign next_left  = timestamp_l + 1'b1;
+  assign next_right = timestamp_r + 1'b1;
 
   for (genvar c = 0; c < 16; c++) begin : channel
     localparam bit LEFT = c < 8;
@@ -185,28 +191,16 @@ module pulse_core (
     logic [11:0]        bl_holdoff_p;
     logic [15:0]        bl_weight_p;
     logic               hist_pileup_p;
-    logic               loaded;
     logic               channel_rst;
     logic               histogram_rst;
     logic [47:0]        timestamp;
     logic               hist_valid;
     logic [10:0]        hist_bin;
 
-    settings_copy #(.W(182)) settings (
-      .src_clk    (sys_clk),
-      .src_rst    (sys_rst),
-      .src_data   ({polarity[c], fast_length[c], bl_shift[c], holdoff[c], threshold[c],
-                    cfd_delay[c], cfd_fraction[c], rise[c], flat[c], pole_zero[c], energy_shift[c],
-                    gain[c], peak[c], pileup[c], pulse_threshold[c], bl_holdoff[c], bl_weight[c],
-                    hist_pileup[c]}),
-      .dst_clk    (proc_clk),
-      .dst_rst    (proc_rst),
-      .dst_data   ({polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
-                    cfd_delay_p, cfd_fraction_p, rise_p, flat_p, pole_zero_p, energy_shift_p,
-                    gain_p, peak_p, pileup_p, pulse_threshold_p, bl_holdoff_p, bl_weight_p,
-                    hist_pileup_p}),
-      .dst_loaded (loaded)
-    );
+    assign {polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
+            cfd_delay_p, cfd_fraction_p, rise_p, flat_p, pole_zero_p, energy_shift_p,
+            gain_p, peak_p, pileup_p, pulse_threshold_p, bl_holdoff_p, bl_weight_p,
+            hist_pileup_p} = settings_p[c];
 
     // Each channel and each histogram has its own copy of the processing
     // reset, asserted with it and released one cycle later, so the domain
@@ -220,20 +214,16 @@ module pulse_core (
       else          histogram_rst <= 1'b0;
 
     // the side's timestamp replica, one register per channel
-    // The register holds the next sample's timestamp, one more than the
-    // replica's. Only the sample at an epoch clear gets a wrong value, which
-    // no event uses, because a channel is armed from that sample on and takes
-    // an event's timestamp from a sample after the pulse.
     always_ff @(posedge proc_clk)
-      timestamp <= (LEFT ? timestamp_l : timestamp_r) + 1'b1;
+      timestamp <= LEFT ? next_left : next_right;
 
     pulse_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk        (proc_clk),
       .proc_rst        (channel_rst),
-      .run             (run && loaded),
+      .run             (run && loaded[c]),
       .sample          (samples[14*c +: 14]),
       .timestamp       (timestamp),
-      .armed           (armed_proc && loaded),
+      .armed           (armed_proc && loaded[c]),
       .polarity        (polarity_p),
       .fast_length     (fast_length_p),
       .bl_shift        (bl_shift_p),
@@ -275,7 +265,7 @@ module pulse_core (
       .host_valid    (host_read[c]),
       .host_bin      (host_bin),
       .dump_start    (dump_start[c]),
-      .dump_allow    (dump_allow),
+      .dump_allow    (dump_offered),
       .host_done     (host_done[c]),
       .dump_done     (dump_done[c]),
       .read_data     (read_data[c])
@@ -287,16 +277,6 @@ module pulse_core (
   logic [31:0] merge_lost;
   logic        dump_result_valid;
   logic [31:0] dump_result_data;
-
-  // only one histogram dumps at a time
-  always_ff @(posedge proc_clk) begin
-    logic [31:0] selected;
-    selected = '0;
-    for (int c = 0; c < 16; c++)
-      selected = selected | (read_data[c] & {32{dump_done[c]}});
-    dump_result_valid <= dump_done != '0;
-    dump_result_data  <= selected;
-  end
 
   pulse_listmode listmode (
     .proc_clk          (proc_clk),
@@ -355,22 +335,33 @@ module pulse_core (
   );
 
   // A window read reaches its histogram one cycle after the strobe, takes the
-  // issue slot at once and returns three cycles later. Each side keeps its
-  // answer, and the answer leaves through one more register, six cycles
+  // issue slot at once and returns three cycles later. Window reads and dump
+  // words share one read path per side, since no dump read is allowed in a
+  // cycle with a window read and both return after the same number of cycles.
+  // The answer leaves through the side's register and one more, six cycles
   // after the strobe in all.
-  logic [31:0] window_left;
-  logic [31:0] window_right;
+  logic        window_read;
+  logic [31:0] side_left;
+  logic [31:0] side_right;
+  logic [31:0] read_word;
   logic [31:0] status_left;
   logic [31:0] status_right;
   logic [31:0] status_global;
   logic [31:0] answer;
 
   always_ff @(posedge proc_clk)
-    if (proc_rst) host_read <= '0;
-    else          host_read <= far_strobe && far_addr[15] ? 16'd1 << far_addr[14:11] : '0;
+    if (proc_rst) begin
+      host_read   <= '0;
+      window_read <= 1'b0;
+    end else begin
+      host_read   <= far_strobe && far_addr[15] ? 16'd1 << far_addr[14:11] : '0;
+      window_read <= far_strobe && far_addr[15];
+    end
 
   always_ff @(posedge proc_clk)
     host_bin <= far_addr[10:0];
+
+  assign dump_offered = dump_allow && !window_read;
 
   always_ff @(posedge proc_clk) begin
     logic [31:0] left;
@@ -378,14 +369,19 @@ module pulse_core (
     left  = '0;
     right = '0;
     for (int c = 0; c < 8; c++) begin
-      left  = left | (read_data[c] & {32{host_done[c]}});
-      right = right | (read_data[c + 8] & {32{host_done[c + 8]}});
+      left  = left | (read_data[c] & {32{host_done[c] | dump_done[c]}});
+      right = right | (read_data[c + 8] & {32{host_done[c + 8] | dump_done[c + 8]}});
     end
-    if (host_done[7:0] != '0)
-      window_left <= left;
-    if (host_done[15:8] != '0)
-      window_right <= right;
+    side_left  <= left;
+    side_right <= right;
   end
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) dump_result_valid <= 1'b0;
+    else          dump_result_valid <= dump_done != '0;
+
+  assign read_word        = side_left | side_right;
+  assign dump_result_data = read_word;
 
   always_ff @(posedge proc_clk) begin
     status_left   <= channel_status[{1'b0, far_addr[4:2]}];
@@ -395,7 +391,7 @@ module pulse_core (
 
   always_ff @(posedge proc_clk)
     if (far_addr[15])
-      answer <= far_addr[14] ? window_right : window_left;
+      answer <= read_word;
     else if (far_addr[6])
       answer <= far_addr[5] ? status_right : status_left;
     else

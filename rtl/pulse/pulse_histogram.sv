@@ -25,40 +25,29 @@ module pulse_histogram (
   // one cycle, and a count whose epoch differs reads as zero. A sweep then
   // rewrites every bin in the current epoch before the next clear may flip it
   // again, so an old count never comes back.
-  typedef enum logic [2:0] {NONE, UPDATE, SWEEP, HOST, DUMP} kind_t;
-
   logic [32:0] counts [2048];
 
-  // Updates wait in a queue while a host read takes the issue slot. The
-  // queue drains in every cycle without an update, and a channel's updates
-  // are at least two cycles apart, so it holds one update at most.
-  localparam int QUEUE = 8;
-
-  logic [QUEUE-1:0][10:0] queue;
-  logic [3:0]             queued;
-  logic                   queue_pop;
-  logic                   flip;
+  // An update waits one cycle in a register of its own, and one more while a
+  // window read takes the issue slot. A channel's updates are at least two
+  // cycles apart and window reads are many cycles apart, so one register holds
+  // every update.
+  logic        waiting;
+  logic [10:0] waiting_bin;
+  logic        take_update;
+  logic        flip;
 
   always_ff @(posedge clk)
-    if (rst) begin
-      queued <= '0;
-    end else if (flip) begin
-      queued <= 4'(update_valid);
-      queue[0] <= update_bin;
-    end else begin
-      queued <= queued - 4'(queue_pop) + 4'(update_valid && queued - 4'(queue_pop) < 4'(QUEUE));
-      for (int i = 0; i < QUEUE; i++) begin
-        if (queue_pop && i < QUEUE - 1)
-          queue[i] <= queue[i+1];
-        if (update_valid && 4'(i) == queued - 4'(queue_pop))
-          queue[i] <= update_bin;
-      end
-    end
+    if (rst) waiting <= 1'b0;
+    else     waiting <= update_valid || (waiting && !take_update && !flip);
+
+  always_ff @(posedge clk)
+    if (update_valid)
+      waiting_bin <= update_bin;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && !flip && update_valid && queued - 4'(queue_pop) == 4'(QUEUE))
-      $error("pulse_histogram: update lost, queue full");
+    if (!rst && !flip && update_valid && waiting && !take_update)
+      $error("pulse_histogram: update lost, another one is waiting");
 `endif
 
   // clears
@@ -77,9 +66,10 @@ module pulse_histogram (
   assign settled = synced;
 
   // After reset the counts are unknown, so the first sweep writes zero without
-  // reading. No update can arrive meanwhile, since a channel produces no event
-  // in the first 4,096 samples of a run and the sweep ends within 2,048 cycles
-  // plus one cycle for every window read.
+  // reading, and every read until it ends returns zero. No update can arrive
+  // meanwhile, since a channel produces no event in the first 4,096 samples of
+  // a run and the sweep ends within 2,048 cycles plus one cycle for every
+  // window read.
   always_ff @(posedge clk)
     if (rst) begin
       epoch      <= 1'b0;
@@ -129,130 +119,128 @@ module pulse_histogram (
         dumping <= 1'b0;
     end
 
-  // issue: host read, update, sweep, dump
-  kind_t       issue_kind;
+  // issue: window read, update, sweep, dump
   logic [10:0] issue_bin;
-  logic        issue_fresh;
 
-  always_comb begin
-    issue_kind  = NONE;
-    issue_bin   = sweep_bin;
-    queue_pop   = 1'b0;
-    sweep_issue = 1'b0;
-    dump_issue  = 1'b0;
-    if (host_valid) begin
-      issue_kind = HOST;
-      issue_bin  = host_bin;
-    end else if (queued != '0) begin
-      issue_kind = UPDATE;
-      issue_bin  = queue[0];
-      queue_pop  = 1'b1;
-    end else if (sweeping) begin
-      issue_kind  = SWEEP;
-      sweep_issue = 1'b1;
-    end else if (dumping && dump_allow) begin
-      issue_kind = DUMP;
-      issue_bin  = dump_bin;
-      dump_issue = 1'b1;
-    end
-  end
+  assign take_update = waiting && !host_valid;
+  assign sweep_issue = sweeping && !waiting && !host_valid;
+  assign dump_issue  = dumping && dump_allow && !sweeping && !waiting && !host_valid;
 
-  // bins that the clear after reset has not reached read as zero
-  assign issue_fresh = hard && issue_bin >= sweep_bin;
+  always_comb
+    if (host_valid)      issue_bin = host_bin;
+    else if (waiting)    issue_bin = waiting_bin;
+    else if (dump_issue) issue_bin = dump_bin;
+    else                 issue_bin = sweep_bin;
 
   // stage 1, block RAM read
-  kind_t       kind1;
-  logic [10:0] bin1;
+  logic        write1;
+  logic        update1;
+  logic        host1;
+  logic        dump1;
   logic        epoch1;
   logic        fresh1;
+  logic [10:0] bin1;
   logic [32:0] stored1;
 
   always_ff @(posedge clk)
     stored1 <= counts[issue_bin];
 
   always_ff @(posedge clk)
-    if (rst) kind1 <= NONE;
-    else     kind1 <= issue_kind;
+    if (rst) begin
+      write1  <= 1'b0;
+      update1 <= 1'b0;
+      host1   <= 1'b0;
+      dump1   <= 1'b0;
+    end else begin
+      write1  <= take_update || sweep_issue;
+      update1 <= take_update;
+      host1   <= host_valid;
+      dump1   <= dump_issue;
+    end
 
   always_ff @(posedge clk) begin
     bin1   <= issue_bin;
     epoch1 <= epoch;
-    fresh1 <= issue_fresh;
+    fresh1 <= hard;
   end
 
-  // stage 2, read data registered, forwarding matches found
-  kind_t       kind2;
-  logic [10:0] bin2;
-  logic        epoch2;
-  logic        fresh2;
-  logic [32:0] stored2;
-  logic [2:0]  match2;
-
+  // The read of an item misses the writes of the two items issued just before
+  // it, the older of which lands in the same cycle as the read. The newest of
+  // them with the same bin gives the count instead, or zero if it belongs to
+  // the epoch before a clear.
+  logic        write2;
   logic        write3;
+  logic        epoch2;
+  logic        epoch3;
+  logic [10:0] bin2;
   logic [10:0] bin3;
-  logic [32:0] value3;
-  logic        write4;
-  logic [10:0] bin4;
-  logic [32:0] value4;
-  logic [32:0] value5;
+  logic        newer;
+  logic        older;
+  logic        use_older;
 
-  always_ff @(posedge clk)
-    if (rst) kind2 <= NONE;
-    else     kind2 <= kind1;
+  assign newer     = write2 && bin2 == bin1;
+  assign older     = !newer && write3 && bin3 == bin1;
+  assign use_older = older && epoch3 == epoch1;
 
-  // The read of an item misses the writes of the three items issued just
-  // before it, the last of which lands in the same cycle as the read. Their
-  // results are taken from the write stage and its two history registers.
-  always_ff @(posedge clk) begin
-    bin2      <= bin1;
-    epoch2    <= epoch1;
-    fresh2    <= fresh1;
-    stored2   <= stored1;
-    match2[0] <= (kind2 == UPDATE || kind2 == SWEEP) && bin2 == bin1;
-    match2[1] <= write3 && bin3 == bin1;
-    match2[2] <= write4 && bin4 == bin1;
-  end
-
-  // stage 3, count
-  logic [32:0] source;
-  logic [31:0] count;
-  logic [31:0] result;
-
-  always_comb begin
-    source = stored2;
-    if (match2[0])      source = value3;
-    else if (match2[1]) source = value4;
-    else if (match2[2]) source = value5;
-  end
-
-  assign count  = (source[32] == epoch2 && !fresh2) ? source[31:0] : '0;
-  assign result = (kind2 == UPDATE && count != '1) ? count + 1'b1 : count;
+  // stage 2, the count before the item: the older write in flight, or the
+  // block RAM word in the item's epoch
+  logic        update2;
+  logic        host2;
+  logic        dump2;
+  logic        use_newer2;
+  logic [31:0] base2;
+  logic [31:0] value3;
 
   always_ff @(posedge clk)
     if (rst) begin
-      write3    <= 1'b0;
-      write4    <= 1'b0;
-      host_done <= 1'b0;
-      dump_done <= 1'b0;
+      write2  <= 1'b0;
+      update2 <= 1'b0;
+      host2   <= 1'b0;
+      dump2   <= 1'b0;
+      write3  <= 1'b0;
     end else begin
-      write3    <= kind2 == UPDATE || kind2 == SWEEP;
-      write4    <= write3;
-      host_done <= kind2 == HOST;
-      dump_done <= kind2 == DUMP;
+      write2  <= write1;
+      update2 <= update1;
+      host2   <= host1;
+      dump2   <= dump1;
+      write3  <= write2;
     end
 
   always_ff @(posedge clk) begin
-    bin3      <= bin2;
-    value3    <= {epoch2, result};
-    bin4      <= bin3;
-    value4    <= value3;
-    value5    <= value4;
-    read_data <= count;
+    bin2       <= bin1;
+    epoch2     <= epoch1;
+    bin3       <= bin2;
+    epoch3     <= epoch2;
+    use_newer2 <= newer && epoch2 == epoch1;
+    if (!use_older && ((newer && epoch2 != epoch1) || older || fresh1 || stored1[32] != epoch1))
+      base2 <= '0;
+    else
+      base2 <= use_older ? value3 : stored1[31:0];
   end
 
-  // stage 4, write
+  // stage 3, count and write back
+  logic [31:0] source;
+  logic [31:0] result;
+
+  assign source = use_newer2 ? value3 : base2;
+  assign result = source + 32'(update2 && source != '1);
+
   always_ff @(posedge clk)
-    if (write3)
-      counts[bin3] <= value3;
+    if (write2)
+      counts[bin2] <= {epoch2, result};
+
+  always_ff @(posedge clk)
+    value3 <= result;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      host_done <= 1'b0;
+      dump_done <= 1'b0;
+    end else begin
+      host_done <= host2;
+      dump_done <= dump2;
+    end
+
+  assign read_data = value3;
 
 endmodule

@@ -12,29 +12,12 @@ module pulse_registers
   output logic              vpg_error,
   output logic [31:0]       vpg_rdata,
 
-  output logic [15:0]       list_enable,
-  output logic [15:0][3:0]  histogram_clear,
   output logic [15:0]       dump_command,
   output logic              count_clear,
 
-  output logic [15:0]       polarity,
-  output logic [15:0][1:0]  fast_length,
-  output logic [15:0][3:0]  bl_shift,
-  output logic [15:0][11:0] holdoff,
-  output logic [15:0][15:0] threshold,
-  output logic [15:0][3:0]  cfd_delay,
-  output logic [15:0][7:0]  cfd_fraction,
-  output logic [15:0][10:0] rise,
-  output logic [15:0][10:0] flat,
-  output logic [15:0][23:0] pole_zero,
-  output logic [15:0][4:0]  energy_shift,
-  output logic [15:0][16:0] gain,
-  output logic [15:0][10:0] peak,
-  output logic [15:0][10:0] pileup,
-  output logic [15:0][15:0] pulse_threshold,
-  output logic [15:0][11:0] bl_holdoff,
-  output logic [15:0][15:0] bl_weight,
-  output logic [15:0]       hist_pileup,
+  output logic              settings_valid,
+  output logic [266:0]      settings_data,
+  input  logic              settings_ready,
 
   input  logic [15:0][3:0]  clear_done,
   input  logic              settled,
@@ -90,12 +73,36 @@ module pulse_registers
 
   assign status_valid = vpg_valid && !vpg_write && status_read;
 
-  // local registers answer one cycle after the request
+  // Channel settings live in distributed RAM, one entry per channel and field,
+  // which also serves the read back. After reset every entry is written with
+  // its reset value, one per cycle, before the page takes an access.
+  logic       initializing;
+  logic [7:0] init_step;
+  logic [3:0] init_channel;
+  logic [3:0] init_field;
+
+  assign {init_channel, init_field} = init_step;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      initializing <= 1'b1;
+      init_step    <= '0;
+    end else if (initializing) begin
+      init_step <= init_step + 1'b1;
+      if (init_step == 8'hFF)
+        initializing <= 1'b0;
+    end
+
+  // A write of a copied setting waits while another copy is pending, so that
+  // every setting reaches the processing domain within two round trips of the
+  // copy handshake.
   logic        local_ready;
   logic [31:0] local_data;
   logic        local_access;
+  logic        copy_busy;
 
-  assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write);
+  assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write) && !initializing
+                        && !(vpg_write && copy_busy);
   assign vpg_ready    = local_ready || status_ready;
   assign vpg_error    = status_ready && status_error;
   assign vpg_rdata    = local_ready ? local_data : status_data;
@@ -104,12 +111,33 @@ module pulse_registers
     return value < low ? low : value;
   endfunction
 
-  // The write is registered first, with its channel decoded one-hot, so the
-  // enables and data reach the registers of all 16 channels from flops.
+  function automatic logic [26:0] reset_value(input logic [3:0] field);
+    case (field)
+      4'd0:    return PULSE_CHANNEL_POLARITY_RESET[26:0];
+      4'd1:    return PULSE_CHANNEL_FAST_LENGTH_RESET[26:0];
+      4'd2:    return PULSE_CHANNEL_BL_SHIFT_RESET[26:0];
+      4'd3:    return PULSE_CHANNEL_HOLDOFF_RESET[26:0];
+      4'd4:    return PULSE_CHANNEL_THRESHOLD_RESET[26:0];
+      4'd5:    return PULSE_CHANNEL_CFD_RESET[26:0];
+      4'd6:    return PULSE_CHANNEL_SHAPING_RESET[26:0];
+      4'd7:    return PULSE_CHANNEL_POLE_ZERO_RESET[26:0];
+      4'd8:    return PULSE_CHANNEL_ENERGY_SHIFT_RESET[26:0];
+      4'd9:    return PULSE_CHANNEL_GAIN_RESET[26:0];
+      4'd10:   return PULSE_CHANNEL_PEAK_RESET[26:0];
+      4'd11:   return PULSE_CHANNEL_PILEUP_RESET[26:0];
+      4'd12:   return PULSE_CHANNEL_PULSE_THRESHOLD_RESET[26:0];
+      4'd13:   return PULSE_CHANNEL_BL_HOLDOFF_RESET[26:0];
+      4'd14:   return PULSE_CHANNEL_BL_WEIGHT_RESET[26:0];
+      default: return PULSE_CHANNEL_HISTOGRAM_RESET[26:0];
+    endcase
+  endfunction
+
+  // The write is registered first, so the distributed RAM takes its address,
+  // enables and data from flops.
   localparam int FIELDS = 17;
 
   logic              write_global;
-  logic [15:0]       write_channel;
+  logic              write_setting;
   logic [FIELDS-1:0] write_field;
   logic [3:0]        write_number;
   logic [8:0]        write_offset;
@@ -118,27 +146,27 @@ module pulse_registers
   logic [3:0]        write_delay;
   logic              write_refused;
   logic [FIELDS-1:0] field_select;
-  logic              shaping_refused;
+  logic [26:0]       next_data;
 
-  assign shaping_refused = vpg_wdata[10:0] == '0 || 12'(vpg_wdata[10:0]) + 12'(vpg_wdata[26:16]) > 12'd1024;
+  assign next_data = initializing ? reset_value(init_field) : vpg_wdata[26:0];
 
   always_ff @(posedge clk)
     if (rst) begin
       write_global  <= 1'b0;
-      write_channel <= '0;
+      write_setting <= 1'b0;
     end else begin
       write_global  <= local_access && vpg_write && global_page;
-      write_channel <= local_access && vpg_write && channel_page ? 16'd1 << channel : '0;
+      write_setting <= initializing || (local_access && vpg_write && channel_page);
     end
 
   always_ff @(posedge clk) begin
-    write_field   <= field_select;
-    write_number  <= channel;
+    write_field   <= initializing ? FIELDS'(1) << init_field : field_select;
+    write_number  <= initializing ? init_channel : channel;
     write_offset  <= offset;
-    write_data    <= vpg_wdata[26:0];
-    write_shift   <= limit4(vpg_wdata[3:0], 4'd4);
-    write_delay   <= limit4(vpg_wdata[3:0], 4'd1);
-    write_refused <= shaping_refused;
+    write_data    <= next_data;
+    write_shift   <= limit4(next_data[3:0], 4'd4);
+    write_delay   <= limit4(next_data[3:0], 4'd1);
+    write_refused <= next_data[10:0] == '0 || 12'(next_data[10:0]) + 12'(next_data[26:16]) > 12'd1024;
   end
 
   always_comb begin
@@ -166,6 +194,9 @@ module pulse_registers
   end
 
   // global page
+  logic [15:0]      list_enable;
+  logic [15:0][3:0] histogram_clear;
+
   assign dump_command = write_global && write_offset == PULSE_HISTOGRAM_DUMP[8:0] ? write_data[15:0] : '0;
 
   always_ff @(posedge clk)
@@ -188,70 +219,6 @@ module pulse_registers
     end
 
   // channel settings
-  logic [15:0] refusal;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      refusal <= '0;
-      for (int i = 0; i < 16; i++) begin
-        polarity[i]        <= PULSE_CHANNEL_POLARITY_RESET[0];
-        fast_length[i]     <= PULSE_CHANNEL_FAST_LENGTH_RESET[1:0];
-        bl_shift[i]        <= PULSE_CHANNEL_BL_SHIFT_RESET[3:0];
-        holdoff[i]         <= PULSE_CHANNEL_HOLDOFF_RESET[11:0];
-        threshold[i]       <= PULSE_CHANNEL_THRESHOLD_RESET[15:0];
-        cfd_delay[i]       <= PULSE_CHANNEL_CFD_RESET[3:0];
-        cfd_fraction[i]    <= PULSE_CHANNEL_CFD_RESET[15:8];
-        rise[i]            <= PULSE_CHANNEL_SHAPING_RESET[10:0];
-        flat[i]            <= PULSE_CHANNEL_SHAPING_RESET[26:16];
-        pole_zero[i]       <= PULSE_CHANNEL_POLE_ZERO_RESET[23:0];
-        energy_shift[i]    <= PULSE_CHANNEL_ENERGY_SHIFT_RESET[4:0];
-        gain[i]            <= PULSE_CHANNEL_GAIN_RESET[16:0];
-        peak[i]            <= PULSE_CHANNEL_PEAK_RESET[10:0];
-        pileup[i]          <= PULSE_CHANNEL_PILEUP_RESET[10:0];
-        pulse_threshold[i] <= PULSE_CHANNEL_PULSE_THRESHOLD_RESET[15:0];
-        bl_holdoff[i]      <= PULSE_CHANNEL_BL_HOLDOFF_RESET[11:0];
-        bl_weight[i]       <= PULSE_CHANNEL_BL_WEIGHT_RESET[15:0];
-        hist_pileup[i]     <= PULSE_CHANNEL_HISTOGRAM_RESET[0];
-      end
-    end else begin
-      for (int i = 0; i < 16; i++)
-        if (write_channel[i]) begin
-          if (write_field[0])  polarity[i]        <= write_data[0];
-          if (write_field[1])  fast_length[i]     <= write_data[1:0];
-          if (write_field[2])  bl_shift[i]        <= write_shift;
-          if (write_field[3])  holdoff[i]         <= write_data[11:0];
-          if (write_field[4])  threshold[i]       <= write_data[15:0];
-          if (write_field[5]) begin
-            cfd_delay[i]    <= write_delay;
-            cfd_fraction[i] <= write_data[15:8];
-          end
-          if (write_field[6]) begin
-            if (write_refused) begin
-              refusal[i] <= 1'b1;
-            end else begin
-              rise[i] <= write_data[10:0];
-              flat[i] <= write_data[26:16];
-            end
-          end
-          if (write_field[7])  pole_zero[i]       <= write_data[23:0];
-          if (write_field[8])  energy_shift[i]    <= write_data[4:0];
-          if (write_field[9])  gain[i]            <= write_data[16:0];
-          if (write_field[10]) peak[i]            <= write_data[10:0];
-          if (write_field[11]) pileup[i]          <= write_data[10:0];
-          if (write_field[12]) pulse_threshold[i] <= write_data[15:0];
-          if (write_field[13]) bl_holdoff[i]      <= write_data[11:0];
-          if (write_field[14]) bl_weight[i]       <= write_data[15:0];
-          if (write_field[15]) hist_pileup[i]     <= write_data[0];
-          if (write_field[16] && write_data[0]) refusal[i] <= 1'b0;
-        end
-    end
-
-  // Channel settings are read back from copies in distributed RAM, which is far
-  // smaller than a 16-way select of the registers. A copy counts only once it
-  // has been written, until then the reset value is read. The refusal count
-  // lives there too and reads zero until the first refusal.
-  localparam int COPIES = 16;
-
   logic [0:0]  polarity_copy   [16];
   logic [1:0]  fast_copy       [16];
   logic [3:0]  shift_copy      [16];
@@ -268,27 +235,9 @@ module pulse_registers
   logic [11:0] bl_holdoff_copy [16];
   logic [15:0] bl_weight_copy  [16];
   logic [0:0]  histogram_copy  [16];
-  logic [31:0] refusals_copy   [16];
-  logic [15:0][COPIES:0] written_copy;
-  logic [COPIES:0] known;
-  logic        channel_write;
-  logic        refusal_write;
-  logic [31:0] refusals_before;
-  logic [31:0] refusals_after;
-
-  assign channel_write  = write_channel != '0;
-  assign known          = written_copy[channel];
-  assign refusal_write  = channel_write && write_field[6] && write_refused;
-  assign refusals_after = refusals_before == '1 ? refusals_before : refusals_before + 1'b1;
-
-  // The count is read in the cycle of the access and written back in the next.
-  // Accesses are at least two cycles apart, so the read always sees the last
-  // write.
-  always_ff @(posedge clk)
-    refusals_before <= known[COPIES] ? refusals_copy[channel] : '0;
 
   always_ff @(posedge clk)
-    if (channel_write) begin
+    if (write_setting) begin
       if (write_field[0])  polarity_copy[write_number]   <= write_data[0];
       if (write_field[1])  fast_copy[write_number]       <= write_data[1:0];
       if (write_field[2])  shift_copy[write_number]      <= write_shift;
@@ -306,16 +255,90 @@ module pulse_registers
       if (write_field[13]) bl_holdoff_copy[write_number] <= write_data[11:0];
       if (write_field[14]) bl_weight_copy[write_number]  <= write_data[15:0];
       if (write_field[15]) histogram_copy[write_number]  <= write_data[0];
-      if (refusal_write)   refusals_copy[write_number]   <= refusals_after;
     end
 
+  // refusals, zero until the first refusal of the channel
+  logic [31:0] refusals_copy [16];
+  logic [15:0] refusals_known;
+  logic [15:0] refusal;
+  logic        refusal_write;
+  logic [31:0] refusals_before;
+  logic [31:0] refusals_after;
+
+  assign refusal_write  = write_setting && write_field[6] && write_refused;
+  assign refusals_after = refusals_before == '1 ? refusals_before : refusals_before + 1'b1;
+
+  // The count is read in the cycle of the access and written back in the next.
+  // Accesses are at least two cycles apart, so the read always sees the last
+  // write.
   always_ff @(posedge clk)
-    if (rst)
-      written_copy <= '0;
-    else if (channel_write)
-      written_copy[write_number] <= written_copy[write_number]
-                                    | {refusal_write, write_field[COPIES-1:7],
-                                       write_field[6] && !write_refused, write_field[5:0]};
+    refusals_before <= refusals_known[channel] ? refusals_copy[channel] : '0;
+
+  always_ff @(posedge clk)
+    if (refusal_write)
+      refusals_copy[write_number] <= refusals_after;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      refusal        <= '0;
+      refusals_known <= '0;
+    end else if (write_setting) begin
+      if (refusal_write) begin
+        refusal[write_number]        <= 1'b1;
+        refusals_known[write_number] <= 1'b1;
+      end
+      if (write_field[16] && write_data[0])
+        refusal[write_number] <= 1'b0;
+    end
+
+  // Copies to the processing domain. Every copy carries one channel's settings
+  // as they are in the distributed RAM at that cycle, and the global settings.
+  // A write marks its channel, or the global settings, and the lowest marked
+  // channel goes next. Each release of either reset marks all of them.
+  logic [16:0] pending;
+  logic [3:0]  copy_channel;
+  logic [3:0]  read_channel;
+  logic        copy_taken;
+
+  // The channel to copy is found a cycle ahead. The handshake is not ready
+  // again for several cycles after a copy, so the copy never repeats a stale
+  // choice. A read takes the distributed RAM in the cycles of its access, and
+  // the copy waits.
+  always_ff @(posedge clk) begin
+    copy_channel <= '0;
+    for (int c = 15; c >= 0; c--)
+      if (pending[c])
+        copy_channel <= 4'(c);
+  end
+
+  assign copy_busy      = pending != '0 && !peer_down;
+  assign read_channel   = vpg_valid && !vpg_write ? channel : copy_channel;
+  assign settings_valid = pending != '0 && !initializing && !(vpg_valid && !vpg_write);
+  assign copy_taken     = settings_valid && settings_ready;
+
+  assign settings_data = {copy_channel,
+                          polarity_copy[read_channel], fast_copy[read_channel], shift_copy[read_channel],
+                          holdoff_copy[read_channel], threshold_copy[read_channel], cfd_copy[read_channel][3:0],
+                          cfd_copy[read_channel][11:4], shaping_copy[read_channel][10:0],
+                          shaping_copy[read_channel][21:11], pole_zero_copy[read_channel],
+                          energy_copy[read_channel], gain_copy[read_channel], peak_copy[read_channel],
+                          pileup_copy[read_channel], pulse_copy[read_channel], bl_holdoff_copy[read_channel],
+                          bl_weight_copy[read_channel], histogram_copy[read_channel],
+                          list_enable, histogram_clear, count_clear};
+
+  always_ff @(posedge clk)
+    if (rst || peer_down || initializing) begin
+      pending <= '1;
+    end else begin
+      if (copy_taken) begin
+        pending[5'(copy_channel)] <= 1'b0;
+        pending[16]           <= 1'b0;
+      end
+      if (write_setting)
+        pending[5'(write_number)] <= 1'b1;
+      if (write_global)
+        pending[16] <= 1'b1;
+    end
 
   // histogram status, a clear counts as running until its completion is seen
   logic [15:0] clearing;
@@ -347,43 +370,41 @@ module pulse_registers
         else if (channel_page)
           case (offset)
             PULSE_CHANNEL_POLARITY:
-              local_data <= known[0] ? 32'(polarity_copy[channel]) : PULSE_CHANNEL_POLARITY_RESET;
+              local_data <= 32'(polarity_copy[read_channel]);
             PULSE_CHANNEL_FAST_LENGTH:
-              local_data <= known[1] ? 32'(fast_copy[channel]) : PULSE_CHANNEL_FAST_LENGTH_RESET;
+              local_data <= 32'(fast_copy[read_channel]);
             PULSE_CHANNEL_BL_SHIFT:
-              local_data <= known[2] ? 32'(shift_copy[channel]) : PULSE_CHANNEL_BL_SHIFT_RESET;
+              local_data <= 32'(shift_copy[read_channel]);
             PULSE_CHANNEL_HOLDOFF:
-              local_data <= known[3] ? 32'(holdoff_copy[channel]) : PULSE_CHANNEL_HOLDOFF_RESET;
+              local_data <= 32'(holdoff_copy[read_channel]);
             PULSE_CHANNEL_THRESHOLD:
-              local_data <= known[4] ? 32'(threshold_copy[channel]) : PULSE_CHANNEL_THRESHOLD_RESET;
+              local_data <= 32'(threshold_copy[read_channel]);
             PULSE_CHANNEL_CFD:
-              local_data <= known[5] ? {16'd0, cfd_copy[channel][11:4], 4'd0, cfd_copy[channel][3:0]}
-                                     : PULSE_CHANNEL_CFD_RESET;
+              local_data <= {16'd0, cfd_copy[read_channel][11:4], 4'd0, cfd_copy[read_channel][3:0]};
             PULSE_CHANNEL_SHAPING:
-              local_data <= known[6] ? {5'd0, shaping_copy[channel][21:11], 5'd0, shaping_copy[channel][10:0]}
-                                     : PULSE_CHANNEL_SHAPING_RESET;
+              local_data <= {5'd0, shaping_copy[read_channel][21:11], 5'd0, shaping_copy[read_channel][10:0]};
             PULSE_CHANNEL_POLE_ZERO:
-              local_data <= known[7] ? 32'(pole_zero_copy[channel]) : PULSE_CHANNEL_POLE_ZERO_RESET;
+              local_data <= 32'(pole_zero_copy[read_channel]);
             PULSE_CHANNEL_ENERGY_SHIFT:
-              local_data <= known[8] ? 32'(energy_copy[channel]) : PULSE_CHANNEL_ENERGY_SHIFT_RESET;
+              local_data <= 32'(energy_copy[read_channel]);
             PULSE_CHANNEL_GAIN:
-              local_data <= known[9] ? 32'(gain_copy[channel]) : PULSE_CHANNEL_GAIN_RESET;
+              local_data <= 32'(gain_copy[read_channel]);
             PULSE_CHANNEL_PEAK:
-              local_data <= known[10] ? 32'(peak_copy[channel]) : PULSE_CHANNEL_PEAK_RESET;
+              local_data <= 32'(peak_copy[read_channel]);
             PULSE_CHANNEL_PILEUP:
-              local_data <= known[11] ? 32'(pileup_copy[channel]) : PULSE_CHANNEL_PILEUP_RESET;
+              local_data <= 32'(pileup_copy[read_channel]);
             PULSE_CHANNEL_PULSE_THRESHOLD:
-              local_data <= known[12] ? 32'(pulse_copy[channel]) : PULSE_CHANNEL_PULSE_THRESHOLD_RESET;
+              local_data <= 32'(pulse_copy[read_channel]);
             PULSE_CHANNEL_BL_HOLDOFF:
-              local_data <= known[13] ? 32'(bl_holdoff_copy[channel]) : PULSE_CHANNEL_BL_HOLDOFF_RESET;
+              local_data <= 32'(bl_holdoff_copy[read_channel]);
             PULSE_CHANNEL_BL_WEIGHT:
-              local_data <= known[14] ? 32'(bl_weight_copy[channel]) : PULSE_CHANNEL_BL_WEIGHT_RESET;
+              local_data <= 32'(bl_weight_copy[read_channel]);
             PULSE_CHANNEL_HISTOGRAM:
-              local_data <= known[15] ? 32'(histogram_copy[channel]) : PULSE_CHANNEL_HISTOGRAM_RESET;
+              local_data <= 32'(histogram_copy[read_channel]);
             PULSE_CHANNEL_REFUSAL:
               local_data <= 32'(refusal[channel]);
             PULSE_CHANNEL_REFUSALS:
-              local_data <= known[16] ? refusals_copy[channel] : '0;
+              local_data <= refusals_known[channel] ? refusals_copy[channel] : '0;
             default: ;
           endcase
       end
