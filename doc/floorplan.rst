@@ -93,7 +93,8 @@ Checks and targets
    Command                                 What it does
    ======================================= ==========================================================================
    ``make floorplan``                      writes the pre-place script of the image (and of the lock, with
-                                           ``SHELL_LOCK=<file>``), which ``make pnr`` passes to nextpnr
+                                           ``SHELL_LOCK=<file>``), which ``make pnr REGIONS=on`` passes to
+                                           nextpnr (the lock also without ``REGIONS=on``)
    ``make floorplan-check``                packs the synthesized image in nextpnr, applies the regions and fails on an
                                            expression without a cell, a region above 70 % fill or short of EBR or
                                            multiplier sites, a short budget for the pulse image, or a stale table

@@ -6,12 +6,14 @@ FLOORPLAN_SCRIPT = $(FLOORPLAN)/$(VARIANT)/regions.py
 # 122 less 18 EBR), at the 114 % that the waveform image synthesizes to against its own estimate
 PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 104 --reserve-mult 96 --overrun 1.14
 
-# a lock file, when one is given, is applied after the regions
+# The regions stay off in place and route until REGIONS=on. With them the static placer did not
+# finish legalising the full image in 87 minutes, because only its legaliser knows the regions.
+REGIONS ?= off
 SHELL_LOCK ?=
 SHELL_LOCK_SCRIPT = $(FLOORPLAN)/$(VARIANT)/shell_lock.py
 
-PNR_FLOORPLAN_OPTIONS = --pre-place $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),--pre-place $(SHELL_LOCK_SCRIPT))
-PNR_FLOORPLAN_INPUTS = $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
+PNR_FLOORPLAN_INPUTS = $(if $(filter on,$(REGIONS)),$(FLOORPLAN_SCRIPT)) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
+PNR_FLOORPLAN_OPTIONS = $(foreach script,$(PNR_FLOORPLAN_INPUTS),--pre-place $(script))
 
 .PHONY: floorplan floorplan-check floorplan-doc
 
@@ -23,7 +25,7 @@ $(FLOORPLAN)/%/shell_lock.py: $(SHELL_LOCK) tools/shell_lock.py
 	@mkdir -p $(@D)
 	$(PYTHON) tools/shell_lock.py fragment $(SHELL_LOCK) -o $@
 
-floorplan: $(PNR_FLOORPLAN_INPUTS)
+floorplan: $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
 
 # regions on the packed netlist: every pattern takes a cell, every region fits its cells
 floorplan-check:
