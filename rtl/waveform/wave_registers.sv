@@ -172,7 +172,8 @@ module wave_registers
 
   assign status_valid = status_pending;
 
-  // local registers answer one cycle after the registered access
+  // local registers answer two cycles after the registered access
+  logic        local_second;
   logic        local_ready;
   logic [31:0] local_data;
   logic        local_access;
@@ -342,19 +343,44 @@ module wave_registers
                       | {32{global_field[7]}} & builder_aborted
                       | {32{global_field[8]}} & builder_mismatched;
 
+  // The settings are read from their copies into registers first and
+  // selected in the next cycle, because the copies spread with the channel
+  // settings they shadow.
+  logic [0:0]  polarity_read;
+  logic [1:0]  fast_read;
+  logic [3:0]  shift_read;
+  logic [11:0] holdoff_read;
+  logic [15:0] threshold_read;
+  logic [12:0] length_read;
+  logic [12:0] pretrigger_read;
+  logic [11:0] cfd_read;
+  logic [15:0] zs_read;
+
+  always_ff @(posedge clk) begin
+    polarity_read   <= known[0] ? polarity_copy[channel] : WAVE_CHANNEL_POLARITY_RESET[0:0];
+    fast_read       <= known[1] ? fast_copy[channel] : WAVE_CHANNEL_FAST_LENGTH_RESET[1:0];
+    shift_read      <= known[2] ? shift_copy[channel] : WAVE_CHANNEL_BL_SHIFT_RESET[3:0];
+    holdoff_read    <= known[3] ? holdoff_copy[channel] : WAVE_CHANNEL_HOLDOFF_RESET[11:0];
+    threshold_read  <= known[4] ? threshold_copy[channel] : WAVE_CHANNEL_THRESHOLD_RESET[15:0];
+    length_read     <= known[5] ? length_copy[channel] : WAVE_CHANNEL_RECORD_LENGTH_RESET[12:0];
+    pretrigger_read <= known[6] ? pretrigger_copy[channel] : WAVE_CHANNEL_PRETRIGGER_RESET[12:0];
+    cfd_read        <= known[7] ? cfd_copy[channel]
+                                : {WAVE_CHANNEL_CFD_RESET[15:8], WAVE_CHANNEL_CFD_RESET[3:0]};
+    zs_read         <= known[8] ? zs_copy[channel]
+                                : {WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[31], WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[14:0]};
+  end
+
   logic [8:0][31:0] field_value;
 
-  assign field_value[0] = known[0] ? 32'(polarity_copy[channel]) : WAVE_CHANNEL_POLARITY_RESET;
-  assign field_value[1] = known[1] ? 32'(fast_copy[channel]) : WAVE_CHANNEL_FAST_LENGTH_RESET;
-  assign field_value[2] = known[2] ? 32'(shift_copy[channel]) : WAVE_CHANNEL_BL_SHIFT_RESET;
-  assign field_value[3] = known[3] ? 32'(holdoff_copy[channel]) : WAVE_CHANNEL_HOLDOFF_RESET;
-  assign field_value[4] = known[4] ? 32'(threshold_copy[channel]) : WAVE_CHANNEL_THRESHOLD_RESET;
-  assign field_value[5] = known[5] ? 32'(length_copy[channel]) : WAVE_CHANNEL_RECORD_LENGTH_RESET;
-  assign field_value[6] = known[6] ? 32'(pretrigger_copy[channel]) : WAVE_CHANNEL_PRETRIGGER_RESET;
-  assign field_value[7] = known[7] ? {16'd0, cfd_copy[channel][11:4], 4'd0, cfd_copy[channel][3:0]}
-                                   : WAVE_CHANNEL_CFD_RESET;
-  assign field_value[8] = known[8] ? {zs_copy[channel][15], 16'd0, zs_copy[channel][14:0]}
-                                   : WAVE_CHANNEL_ZERO_SUPPRESSION_RESET;
+  assign field_value[0] = 32'(polarity_read);
+  assign field_value[1] = 32'(fast_read);
+  assign field_value[2] = 32'(shift_read);
+  assign field_value[3] = 32'(holdoff_read);
+  assign field_value[4] = 32'(threshold_read);
+  assign field_value[5] = 32'(length_read);
+  assign field_value[6] = 32'(pretrigger_read);
+  assign field_value[7] = {16'd0, cfd_read[11:4], 4'd0, cfd_read[3:0]};
+  assign field_value[8] = {zs_read[15], 16'd0, zs_read[14:0]};
 
   assign channel_value = {32{channel_page && field[0]}} & field_value[0]
                        | {32{channel_page && field[1]}} & field_value[1]
@@ -368,11 +394,13 @@ module wave_registers
 
   always_ff @(posedge clk)
     if (rst) begin
-      local_ready <= 1'b0;
-      local_data  <= '0;
+      local_second <= 1'b0;
+      local_ready  <= 1'b0;
+      local_data   <= '0;
     end else begin
-      local_ready <= local_access;
-      local_data  <= local_access && !access_write ? global_value | channel_value : '0;
+      local_second <= local_access;
+      local_ready  <= local_second;
+      local_data   <= local_second && !access_write ? global_value | channel_value : '0;
     end
 
 endmodule
