@@ -42,7 +42,10 @@ module pulse_channel #(
   output logic [31:0]        status_data
 );
 
-  // discriminator, for the trigger-out pin
+  // discriminator, for the trigger-out pin and the slope filter's scaled sum
+  logic [15:0] fast6;
+  logic [15:0] baseline6;
+
   /* verilator lint_off PINCONNECTEMPTY */
   chan_discriminator discriminator (
     .clk         (proc_clk),
@@ -56,23 +59,23 @@ module pulse_channel #(
     .threshold   (threshold),
     .crossing    (crossing),
     .above       (above),
-    .fast        (),
+    .fast        (fast6),
     .sample_out  (),
     .live        (),
-    .baseline    ()
+    .baseline    (baseline6)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // slope filter, trapezoid and gain
-  logic               live5;
-  logic signed [15:0] slope5;
-  logic               live6;
-  logic               pabove6;
-  logic               pcross6;
-  logic               early6;
-  logic               rail23;
-  logic signed [34:0] y21;
-  logic               clip21;
+  logic               live7;
+  logic signed [15:0] slope7;
+  logic               live8;
+  logic               pabove8;
+  logic               pcross8;
+  logic               early8;
+  logic               rail25;
+  logic signed [34:0] y23;
+  logic               clip23;
 
   pulse_shaper shaper (
     .clk             (proc_clk),
@@ -87,75 +90,77 @@ module pulse_channel #(
     .energy_shift    (energy_shift),
     .gain            (gain),
     .pulse_threshold (pulse_threshold),
-    .live5           (live5),
-    .slope5          (slope5),
-    .live6           (live6),
-    .pabove6         (pabove6),
-    .pcross6         (pcross6),
-    .early6          (early6),
-    .y21             (y21),
-    .clip21          (clip21),
-    .rail23          (rail23)
+    .fast6           (fast6),
+    .baseline6       (baseline6),
+    .live7           (live7),
+    .slope7          (slope7),
+    .live8           (live8),
+    .pabove8         (pabove8),
+    .pcross8         (pcross8),
+    .early8          (early8),
+    .y23             (y23),
+    .clip23          (clip23),
+    .rail25          (rail25)
   );
 
   // pulse flags, eighteen samples on
-  logic [5:0] armed_pipe;
-  logic       wanted6;
-  logic       live24;
-  logic       cross24;
-  logic       wanted24;
+  logic [7:0] armed_pipe;
+  logic       wanted8;
+  logic       live26;
+  logic       cross26;
+  logic       wanted26;
 
   always_ff @(posedge proc_clk)
     if (proc_rst)
       armed_pipe <= '0;
     else
-      armed_pipe <= {armed_pipe[4:0], armed};
+      armed_pipe <= {armed_pipe[6:0], armed};
 
-  assign wanted6 = pcross6 && armed_pipe[5] && !early6;
+  assign wanted8 = pcross8 && armed_pipe[7] && !early8;
 
   pulse_delay #(.WIDTH(3), .DELAY(18), .CLEAR(1'b1)) flags (
     .clk (proc_clk),
     .rst (proc_rst),
-    .d   ({live6, pcross6, wanted6}),
-    .q   ({live24, cross24, wanted24})
+    .d   ({live8, pcross8, wanted8}),
+    .q   ({live26, cross26, wanted26})
   );
 
   // baseline restorer and energy
-  logic [15:0] energy24;
-  logic        saturated24;
+  logic [15:0] energy26;
+  logic        saturated26;
 
   pulse_restorer restorer (
     .clk         (proc_clk),
     .rst         (proc_rst),
     .bl_holdoff  (bl_holdoff),
     .bl_weight   (bl_weight),
-    .live6       (live6),
-    .pabove6     (pabove6),
-    .early6      (early6),
-    .y21         (y21),
-    .clip21      (clip21),
-    .rail23      (rail23),
-    .energy24    (energy24),
-    .saturated24 (saturated24)
+    .live8       (live8),
+    .pabove8     (pabove8),
+    .early8      (early8),
+    .y23         (y23),
+    .clip23      (clip23),
+    .rail25      (rail25),
+    .energy26    (energy26),
+    .saturated26 (saturated26)
   );
 
   // constant-fraction timing
-  logic        found24;
-  logic [3:0]  offset24;
-  logic [15:0] before24;
-  logic [15:0] after24;
+  logic        found26;
+  logic [3:0]  offset26;
+  logic [15:0] before26;
+  logic [15:0] after26;
 
   pulse_timing timing (
     .clk          (proc_clk),
     .rst          (proc_rst),
     .cfd_delay    (cfd_delay),
     .cfd_fraction (cfd_fraction),
-    .live5        (live5),
-    .slope5       (slope5),
-    .found24      (found24),
-    .offset24     (offset24),
-    .before24     (before24),
-    .after24      (after24)
+    .live7        (live7),
+    .slope7       (slope7),
+    .found26      (found26),
+    .offset26     (offset26),
+    .before26     (before26),
+    .after26      (after26)
   );
 
   // pile-up, event queue and histogram updates
@@ -170,15 +175,15 @@ module pulse_channel #(
     .pileup          (pileup),
     .hist_pileup     (hist_pileup),
     .timestamp       (timestamp),
-    .live24          (live24),
-    .cross24         (cross24),
-    .wanted24        (wanted24),
-    .energy24        (energy24),
-    .saturated24     (saturated24),
-    .found24         (found24),
-    .offset24        (offset24),
-    .before24        (before24),
-    .after24         (after24),
+    .live26          (live26),
+    .cross26         (cross26),
+    .wanted26        (wanted26),
+    .energy26        (energy26),
+    .saturated26     (saturated26),
+    .found26         (found26),
+    .offset26        (offset26),
+    .before26        (before26),
+    .after26         (after26),
     .event_valid     (event_valid),
     .event_data      (event_data),
     .event_ready     (event_ready),
@@ -193,7 +198,7 @@ module pulse_channel #(
   pulse_counts counters (
     .clk        (proc_clk),
     .rst        (proc_rst),
-    .increments ({lost, completed_piled, completed, pcross6}),
+    .increments ({lost, completed_piled, completed, pcross8}),
     .select     (status_select),
     .count      (status_data)
   );

@@ -9,15 +9,15 @@ module pulse_events #(
   input  logic               hist_pileup,
 
   input  logic [47:0]        timestamp,
-  input  logic               live24,
-  input  logic               cross24,
-  input  logic               wanted24,
-  input  logic [15:0]        energy24,
-  input  logic               saturated24,
-  input  logic               found24,
-  input  logic [3:0]         offset24,
-  input  logic [15:0]        before24,
-  input  logic [15:0]        after24,
+  input  logic               live26,
+  input  logic               cross26,
+  input  logic               wanted26,
+  input  logic [15:0]        energy26,
+  input  logic               saturated26,
+  input  logic               found26,
+  input  logic [3:0]         offset26,
+  input  logic [15:0]        before26,
+  input  logic [15:0]        after26,
 
   output logic               event_valid,
   output logic [127:0]       event_data,
@@ -33,27 +33,27 @@ module pulse_events #(
 
   localparam int DEPTH = 32;
   localparam int INDEX = $clog2(DEPTH);
-  localparam int STAMP_LAG = 24;
+  localparam int STAMP_LAG = 26;
 
   // timestamp of the event, from the sample now at the channel input
   logic [5:0]  stamp_step;
-  logic [47:0] stamp24;
+  logic [47:0] stamp26;
 
-  assign stamp_step = (found24 ? {2'b00, offset24} : 6'd0) - 6'(STAMP_LAG);
-  assign stamp24    = timestamp + {{42{stamp_step[5]}}, stamp_step};
+  assign stamp_step = (found26 ? {2'b00, offset26} : 6'd0) - 6'(STAMP_LAG);
+  assign stamp26    = timestamp + {{42{stamp_step[5]}}, stamp_step};
 
   // distance from the previous pulse
   logic [11:0] gap;
   logic        seen;
-  logic        close24;
+  logic        close26;
 
-  assign close24 = seen && gap < 12'(pileup);
+  assign close26 = seen && gap < 12'(pileup);
 
   always_ff @(posedge clk)
-    if (rst || !live24) begin
+    if (rst || !live26) begin
       gap  <= '0;
       seen <= 1'b0;
-    end else if (cross24) begin
+    end else if (cross26) begin
       gap  <= 12'd1;
       seen <= 1'b1;
     end else if (gap != '1) begin
@@ -96,7 +96,7 @@ module pulse_events #(
 
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
-  assign push        = wanted24 && !full;
+  assign push        = wanted26 && !full;
   assign take_energy = energy_pointer != write_pointer ? energy_due[energy_pointer[INDEX-1:0]] == now
                                                        : push && peak == '0;
   assign waited      = now - done_due[done_pointer[INDEX-1:0]];
@@ -104,15 +104,15 @@ module pulse_events #(
 
   always_ff @(posedge clk)
     if (push) begin
-      entries[write_pointer[INDEX-1:0]]    <= {stamp24, found24, close24};
-      values[write_pointer[INDEX-1:0]]     <= {before24, after24};
+      entries[write_pointer[INDEX-1:0]]    <= {stamp26, found26, close26};
+      values[write_pointer[INDEX-1:0]]     <= {before26, after26};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
       done_due[write_pointer[INDEX-1:0]]   <= now + window;
     end
 
   always_ff @(posedge clk)
     if (take_energy)
-      energies[energy_pointer[INDEX-1:0]] <= {energy24, saturated24};
+      energies[energy_pointer[INDEX-1:0]] <= {energy26, saturated26};
 
   // a pulse that is not complete when the run ends is dropped
   always_ff @(posedge clk)
@@ -120,7 +120,7 @@ module pulse_events #(
       write_pointer  <= '0;
       energy_pointer <= '0;
       done_pointer   <= '0;
-    end else if (!live24) begin
+    end else if (!live26) begin
       write_pointer  <= done_pointer;
       energy_pointer <= done_pointer;
     end else begin
@@ -141,13 +141,13 @@ module pulse_events #(
   logic             after_open;
 
   always_ff @(posedge clk)
-    if ((cross24 || !live24) && after_open)
-      after[newest] <= live24 && close24;
+    if ((cross26 || !live26) && after_open)
+      after[newest] <= live26 && close26;
 
   always_ff @(posedge clk)
-    if (rst || !live24) begin
+    if (rst || !live26) begin
       after_open <= 1'b0;
-    end else if (cross24) begin
+    end else if (cross26) begin
       after_open <= push;
       if (push)
         newest <= write_pointer[INDEX-1:0];
@@ -258,7 +258,7 @@ module pulse_events #(
       hist_bin        <= head_energy[15:5];
       completed       <= finish_held;
       completed_piled <= finish_held && head_piled;
-      lost            <= wanted24 && full;
+      lost            <= wanted26 && full;
     end
 
 endmodule

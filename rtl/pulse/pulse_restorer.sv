@@ -5,15 +5,15 @@ module pulse_restorer (
   input  logic [11:0]        bl_holdoff,
   input  logic [15:0]        bl_weight,
 
-  input  logic               live6,
-  input  logic               pabove6,
-  input  logic               early6,
-  input  logic signed [34:0] y21,
-  input  logic               clip21,
-  input  logic               rail23,
+  input  logic               live8,
+  input  logic               pabove8,
+  input  logic               early8,
+  input  logic signed [34:0] y23,
+  input  logic               clip23,
+  input  logic               rail25,
 
-  output logic [15:0]        energy24,
-  output logic               saturated24
+  output logic [15:0]        energy26,
+  output logic               saturated26
 );
 
   // hold-off after the last pabove
@@ -21,13 +21,13 @@ module pulse_restorer (
   logic        hold_zero;
   logic        update;
 
-  assign update = !pabove6 && hold_zero;
+  assign update = !pabove8 && hold_zero;
 
   always_ff @(posedge clk)
-    if (rst || !live6) begin
+    if (rst || !live8) begin
       hold      <= '0;
       hold_zero <= 1'b1;
-    end else if (pabove6) begin
+    end else if (pabove8) begin
       hold      <= bl_holdoff;
       hold_zero <= bl_holdoff == '0;
     end else if (!hold_zero) begin
@@ -42,23 +42,23 @@ module pulse_restorer (
   // the 51-bit add alone in the one-sample loop.
   logic signed [50:0] level;
   logic signed [34:0] level_int;
-  logic signed [34:0] y22;
+  logic signed [34:0] y24;
   logic signed [35:0] difference;
   logic               step_fits;
   logic signed [17:0] step;
   logic signed [34:0] product;
 
   assign level_int  = 35'(level >>> 16);
-  assign difference = 36'(y21) - 36'(level_int);
+  assign difference = 36'(y23) - 36'(level_int);
   assign step_fits  = difference[35:17] == '0 || difference[35:17] == '1;
   assign product    = step * $signed({1'b0, bl_weight});
 
   always_ff @(posedge clk)
     if (rst) begin
-      y22  <= '0;
+      y24  <= '0;
       step <= '0;
     end else begin
-      y22  <= y21;
+      y24  <= y23;
       step <= step_fits ? difference[17:0] : {difference[35], {17{!difference[35]}}};
     end
 
@@ -73,13 +73,13 @@ module pulse_restorer (
   assign level = {level_high, level_low};
 
   always_ff @(posedge clk)
-    if (rst || !live6)
+    if (rst || !live8)
       level_high <= '0;
     else if (update)
-      level_high <= early6 ? y22 : level_next[50:16];
+      level_high <= early8 ? y24 : level_next[50:16];
 
   always_ff @(posedge clk)
-    if (rst || !live6 || (update && early6))
+    if (rst || !live8 || (update && early8))
       level_low <= '0;
     else if (update)
       level_low <= level_next[15:0];
@@ -87,7 +87,7 @@ module pulse_restorer (
   // state beside y of the same sample, sixteen cycles later
   logic [3:0]         slot;
   logic signed [34:0] history [16];
-  logic signed [34:0] level22;
+  logic signed [34:0] level24;
 
   always_ff @(posedge clk)
     if (rst)
@@ -99,29 +99,29 @@ module pulse_restorer (
     history[slot] <= level_int;
 
   always_ff @(posedge clk)
-    level22 <= history[slot + 4'd1];
+    level24 <= history[slot + 4'd1];
 
   // energy and saturation
-  logic signed [35:0] height23;
-  logic               clip22;
-  logic               clip23;
-  logic               over23;
+  logic signed [35:0] height25;
+  logic               clip24;
+  logic               clip25;
+  logic               over25;
 
-  assign over23 = !height23[35] && height23[34:16] != '0;
+  assign over25 = !height25[35] && height25[34:16] != '0;
 
   always_ff @(posedge clk)
     if (rst) begin
-      height23    <= '0;
-      clip22      <= 1'b0;
-      clip23      <= 1'b0;
-      energy24    <= '0;
-      saturated24 <= 1'b0;
+      height25    <= '0;
+      clip24      <= 1'b0;
+      clip25      <= 1'b0;
+      energy26    <= '0;
+      saturated26 <= 1'b0;
     end else begin
-      height23    <= 36'(y22) - 36'(level22);
-      clip22      <= clip21;
-      clip23      <= clip22;
-      energy24    <= height23[35] ? 16'd0 : over23 ? 16'hffff : height23[15:0];
-      saturated24 <= over23 || clip23 || rail23;
+      height25    <= 36'(y24) - 36'(level24);
+      clip24      <= clip23;
+      clip25      <= clip24;
+      energy26    <= height25[35] ? 16'd0 : over25 ? 16'hffff : height25[15:0];
+      saturated26 <= over25 || clip25 || rail25;
     end
 
 endmodule

@@ -13,15 +13,18 @@ module pulse_shaper (
   input  logic [16:0]        gain,
   input  logic signed [15:0] pulse_threshold,
 
-  output logic               live5,
-  output logic signed [15:0] slope5,
-  output logic               live6,
-  output logic               pabove6,
-  output logic               pcross6,
-  output logic               early6,
-  output logic signed [34:0] y21,
-  output logic               clip21,
-  output logic               rail23
+  input  logic [15:0]        fast6,
+  input  logic [15:0]        baseline6,
+
+  output logic               live7,
+  output logic signed [15:0] slope7,
+  output logic               live8,
+  output logic               pabove8,
+  output logic               pcross8,
+  output logic               early8,
+  output logic signed [34:0] y23,
+  output logic               clip23,
+  output logic               rail25
 );
 
   // input
@@ -66,20 +69,32 @@ module pulse_shaper (
         taps[i] <= taps[i-1];
     end
 
-  // moving sum
-  logic signed [15:0] leaving;
-  logic signed [16:0] delta3;
+  // slope filter from the discriminator's scaled sum
+  //
+  // The discriminator gives S >>> l as its fast filter plus its baseline.
+  // With the low l bits of S kept here, (S[n] - S[n-L]) >>> l is the
+  // difference of two scaled sums less one when the low bits of S[n] are
+  // below those of S[n-L], and every difference is taken modulo 2**16 like
+  // the slope itself. The first L slopes of a run read words of an earlier
+  // run, which nothing uses, because pabove is held while the baseline
+  // settles and the CFD search starts after it.
+  logic [2:0]         leaving;
+  logic [2:0]         delta3;
   logic               live3;
-  logic signed [18:0] sum4;
+  logic [2:0]         low4;
+  logic [2:0]         low5;
+  logic [2:0]         low6;
   logic               live4;
-  logic [12:0]        count4;
+  logic               live5;
+  logic               live6;
+  logic [12:0]        count6;
 
   always_comb
     case (length_code)
-      2'd0:    leaving = taps[1];
-      2'd1:    leaving = taps[2];
-      2'd2:    leaving = taps[4];
-      default: leaving = taps[8];
+      2'd0:    leaving = taps[1][2:0];
+      2'd1:    leaving = taps[2][2:0];
+      2'd2:    leaving = taps[4][2:0];
+      default: leaving = taps[8][2:0];
     endcase
 
   always_ff @(posedge clk)
@@ -87,95 +102,123 @@ module pulse_shaper (
       delta3 <= '0;
       live3  <= 1'b0;
     end else begin
-      delta3 <= 17'(v2) - 17'(leaving);
+      delta3 <= v2[2:0] - leaving;
       live3  <= 1'b1;
     end
 
   always_ff @(posedge clk)
     if (rst || !live3) begin
-      sum4   <= '0;
-      live4  <= 1'b0;
-      count4 <= '0;
+      low4  <= '0;
+      live4 <= 1'b0;
     end else begin
-      sum4  <= sum4 + 19'(delta3);
+      low4  <= low4 + delta3;
       live4 <= 1'b1;
-      if (live4 && !count4[12])
-        count4 <= count4 + 1'b1;
     end
 
-  // earlier sums, S[n-L], in distributed RAM
-  logic [3:0]         sum_slot;
-  logic signed [18:0] sum_history [16];
-  logic signed [18:0] sum_leaving;
-  logic [3:0]         length;
+  always_ff @(posedge clk)
+    if (rst) begin
+      low5  <= '0;
+      low6  <= '0;
+      live5 <= 1'b0;
+      live6 <= 1'b0;
+    end else begin
+      low5  <= low4;
+      low6  <= low5;
+      live5 <= live4;
+      live6 <= live5;
+    end
 
-  assign length      = 4'd1 << length_code;
-  assign sum_leaving = count4 < 13'(length) ? '0 : sum_history[sum_slot - length];
+  always_ff @(posedge clk)
+    if (rst || !live5)
+      count6 <= '0;
+    else if (live6 && !count6[12])
+      count6 <= count6 + 1'b1;
+
+  // earlier scaled sums and low bits in distributed RAM
+  logic [15:0] mean6;
+  logic [3:0]  mean_slot;
+  logic [18:0] mean_history [16];
+  logic [15:0] mean_leaving;
+  logic [2:0]  low_leaving;
+  logic [2:0]  low_mask;
+  logic        borrow6;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] difference6;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  length;
+
+  assign mean6    = fast6 + baseline6;
+  assign length   = 4'd1 << length_code;
+  assign low_mask = 3'(length - 1'b1);
+  assign {low_leaving, mean_leaving} = mean_history[mean_slot - length];
+  assign borrow6  = (low6 & low_mask) < (low_leaving & low_mask);
+
+  // the borrow enters below bit 0, so one carry chain takes both
+  assign difference6 = {mean6, 1'b0} - {mean_leaving, borrow6};
 
   always_ff @(posedge clk)
     if (rst)
-      sum_slot <= '0;
+      mean_slot <= '0;
     else
-      sum_slot <= sum_slot + 1'b1;
+      mean_slot <= mean_slot + 1'b1;
 
   always_ff @(posedge clk)
-    sum_history[sum_slot] <= sum4;
+    mean_history[mean_slot] <= {low6, mean6};
 
-  // slope filter
-  logic settle5;
-  logic early5;
+  logic settle7;
+  logic early7;
 
   always_ff @(posedge clk)
-    if (rst || !live4) begin
-      slope5  <= '0;
-      live5   <= 1'b0;
-      settle5 <= 1'b1;
-      early5  <= 1'b1;
+    if (rst || !live6) begin
+      slope7  <= '0;
+      live7   <= 1'b0;
+      settle7 <= 1'b1;
+      early7  <= 1'b1;
     end else begin
-      slope5  <= 16'((sum4 - sum_leaving) >>> length_code);
-      live5   <= 1'b1;
-      settle5 <= count4 < 13'd1024;
-      early5  <= !count4[12];
+      slope7  <= difference6[16:1];
+      live7   <= 1'b1;
+      settle7 <= count6 < 13'd1024;
+      early7  <= !count6[12];
     end
 
   logic above_before;
 
   always_ff @(posedge clk)
-    if (rst || !live5) begin
-      pabove6      <= 1'b0;
-      live6        <= 1'b0;
-      early6       <= 1'b1;
+    if (rst || !live7) begin
+      pabove8      <= 1'b0;
+      live8        <= 1'b0;
+      early8       <= 1'b1;
       above_before <= 1'b0;
     end else begin
-      pabove6      <= !settle5 && slope5 >= pulse_threshold;
-      live6        <= 1'b1;
-      early6       <= early5;
-      above_before <= pabove6;
+      pabove8      <= !settle7 && slope7 >= pulse_threshold;
+      live8        <= 1'b1;
+      early8       <= early7;
+      above_before <= pabove8;
     end
 
-  assign pcross6 = pabove6 && !above_before;
+  assign pcross8 = pabove8 && !above_before;
 
-  // trapezoid input with its rail flag, ten samples later so that y meets
+  // trapezoid input with its rail flag, twelve samples later so that y meets
   // the restorer's look-ahead
-  logic signed [15:0] v12;
-  logic               rail12;
-  logic [11:6]        live_pipe;
-  logic               live12;
+  logic signed [15:0] v14;
+  logic               rail14;
+  logic [13:8]        live_pipe;
+  logic               live14;
 
-  pulse_delay #(.WIDTH(17), .DELAY(10)) v_delay (
+  pulse_delay #(.WIDTH(17), .DELAY(12)) v_delay (
     .clk (clk),
     .rst (rst),
     .d   ({rail2, v2}),
-    .q   ({rail12, v12})
+    .q   ({rail14, v14})
   );
 
   always_ff @(posedge clk)
     if (rst)
       live_pipe <= '0;
     else
-      live_pipe <= {live_pipe[10:6], live6};
+      live_pipe <= {live_pipe[12:8], live8};
 
-  assign live12 = live_pipe[11];
+  assign live14 = live_pipe[13];
 
   // delay lines
   //
@@ -194,16 +237,16 @@ module pulse_shaper (
   logic [10:0]        next1;
   logic               round1;
   logic [16:0]        line1 [1024];
-  logic [16:0]        line1_q13;
-  logic signed [15:0] v13;
-  logic               rail13;
-  logic               live13;
-  logic               ready13;
+  logic [16:0]        line1_q15;
+  logic signed [15:0] v15;
+  logic               rail15;
+  logic               live15;
+  logic               ready15;
 
   assign next1 = 11'(slot1) + 1'b1;
 
   always_ff @(posedge clk)
-    if (rst || !live12) begin
+    if (rst || !live14) begin
       slot1  <= '0;
       round1 <= 1'b0;
     end else if (next1 == rise) begin
@@ -214,56 +257,56 @@ module pulse_shaper (
     end
 
   always_ff @(posedge clk) begin
-    line1_q13 <= line1[slot1];
-    if (live12)
-      line1[slot1] <= {rail12, v12};
+    line1_q15 <= line1[slot1];
+    if (live14)
+      line1[slot1] <= {rail14, v14};
   end
 
   always_ff @(posedge clk)
-    if (rst || !live12) begin
-      v13     <= '0;
-      rail13  <= 1'b0;
-      live13  <= 1'b0;
-      ready13 <= 1'b0;
+    if (rst || !live14) begin
+      v15     <= '0;
+      rail15  <= 1'b0;
+      live15  <= 1'b0;
+      ready15 <= 1'b0;
     end else begin
-      v13     <= v12;
-      rail13  <= rail12;
-      live13  <= 1'b1;
-      ready13 <= round1;
+      v15     <= v14;
+      rail15  <= rail14;
+      live15  <= 1'b1;
+      ready15 <= round1;
     end
 
-  logic signed [14:0] e14;
-  logic               rail14;
-  logic               rail_late14;
-  logic               live14;
+  logic signed [14:0] e16;
+  logic               rail16;
+  logic               rail_late16;
+  logic               live16;
 
   always_ff @(posedge clk)
-    if (rst || !live13) begin
-      e14         <= '0;
-      rail14      <= 1'b0;
-      rail_late14 <= 1'b0;
-      live14      <= 1'b0;
+    if (rst || !live15) begin
+      e16         <= '0;
+      rail16      <= 1'b0;
+      rail_late16 <= 1'b0;
+      live16      <= 1'b0;
     end else begin
-      e14         <= 15'(v13 - (ready13 ? $signed(line1_q13[15:0]) : 16'sd0));
-      rail14      <= rail13;
-      rail_late14 <= ready13 && line1_q13[16];
-      live14      <= 1'b1;
+      e16         <= 15'(v15 - (ready15 ? $signed(line1_q15[15:0]) : 16'sd0));
+      rail16      <= rail15;
+      rail_late16 <= ready15 && line1_q15[16];
+      live16      <= 1'b1;
     end
 
   logic [9:0]         slot2;
   logic [10:0]        next2;
   logic               round2;
   logic [15:0]        line2 [1024];
-  logic [15:0]        line2_q15;
-  logic signed [14:0] e15;
-  logic               rail15;
-  logic               live15;
-  logic               ready15;
+  logic [15:0]        line2_q17;
+  logic signed [14:0] e17;
+  logic               rail17;
+  logic               live17;
+  logic               ready17;
 
   assign next2 = 11'(slot2) + 1'b1;
 
   always_ff @(posedge clk)
-    if (rst || !live14) begin
+    if (rst || !live16) begin
       slot2  <= '0;
       round2 <= 1'b0;
     end else if (next2 == length2) begin
@@ -274,92 +317,104 @@ module pulse_shaper (
     end
 
   always_ff @(posedge clk) begin
-    line2_q15 <= line2[slot2];
-    if (live14)
-      line2[slot2] <= {rail_late14, e14};
+    line2_q17 <= line2[slot2];
+    if (live16)
+      line2[slot2] <= {rail_late16, e16};
   end
 
   always_ff @(posedge clk)
-    if (rst || !live14) begin
-      e15     <= '0;
-      rail15  <= 1'b0;
-      live15  <= 1'b0;
-      ready15 <= 1'b0;
+    if (rst || !live16) begin
+      e17     <= '0;
+      rail17  <= 1'b0;
+      live17  <= 1'b0;
+      ready17 <= 1'b0;
     end else begin
-      e15     <= e14;
-      rail15  <= rail14;
-      live15  <= 1'b1;
-      ready15 <= round2;
+      e17     <= e16;
+      rail17  <= rail16;
+      live17  <= 1'b1;
+      ready17 <= round2;
     end
 
-  logic signed [15:0] d16;
-  logic               live16;
-  logic [10:0]        rails16;
+  logic signed [15:0] d18;
+  logic               live18;
+  logic [10:0]        rails18;
+  logic               rail_out17;
+  logic [1:0]         rail_change17;
+
+  assign rail_out17    = ready17 && line2_q17[15];
+  assign rail_change17 = {rail_out17 && !rail17, rail17 != rail_out17};
 
   always_ff @(posedge clk)
-    if (rst || !live15) begin
-      d16     <= '0;
-      rails16 <= '0;
-      live16  <= 1'b0;
+    if (rst || !live17) begin
+      d18     <= '0;
+      rails18 <= '0;
+      live18  <= 1'b0;
     end else begin
-      d16     <= 16'(e15) - (ready15 ? 16'($signed(line2_q15[14:0])) : 16'sd0);
-      rails16 <= rails16 + 11'(rail15) - 11'(ready15 && line2_q15[15]);
-      live16  <= 1'b1;
+      d18     <= 16'(e17) - (ready17 ? 16'($signed(line2_q17[14:0])) : 16'sd0);
+      rails18 <= rails18 + {{9{rail_change17[1]}}, rail_change17};
+      live18  <= 1'b1;
     end
 
   // rail within the last 2R + G samples, beside y at the restorer
-  logic [23:17] near_pipe;
+  logic [25:19] near_pipe;
 
   always_ff @(posedge clk)
     if (rst)
       near_pipe <= '0;
     else
-      near_pipe <= {near_pipe[22:17], rails16 != '0};
+      near_pipe <= {near_pipe[24:19], rails18 != '0};
 
-  assign rail23 = near_pipe[23];
+  assign rail25 = near_pipe[25];
 
   // first accumulator and pole-zero products
-  logic signed [24:0] p17;
-  logic signed [23:0] zero_high17;
-  logic signed [33:0] zero_low17;
-  logic               live17;
-
-  always_ff @(posedge clk)
-    if (rst || !live16) begin
-      p17         <= '0;
-      zero_high17 <= '0;
-      zero_low17  <= '0;
-      live17      <= 1'b0;
-    end else begin
-      p17         <= p17 + 25'(d16);
-      zero_high17 <= 24'(d16 * $signed({1'b0, pole_zero[23:17]}));
-      zero_low17  <= 34'(d16 * $signed({1'b0, pole_zero[16:0]}));
-      live17      <= 1'b1;
-    end
-
-  logic signed [40:0] r18;
-  logic               live18;
-
-  always_ff @(posedge clk)
-    if (rst || !live17) begin
-      r18    <= '0;
-      live18 <= 1'b0;
-    end else begin
-      r18    <= (41'(p17) <<< 8) + (41'(zero_high17) <<< 17) + 41'(zero_low17);
-      live18 <= 1'b1;
-    end
-
-  // second accumulator
-  logic signed [49:0] s19;
+  logic signed [24:0] p19;
+  logic signed [23:0] zero_high19;
+  logic signed [33:0] zero_low19;
   logic               live19;
 
   always_ff @(posedge clk)
     if (rst || !live18) begin
-      s19    <= '0;
-      live19 <= 1'b0;
+      p19         <= '0;
+      zero_high19 <= '0;
+      zero_low19  <= '0;
+      live19      <= 1'b0;
     end else begin
-      s19    <= s19 + 50'(r18);
-      live19 <= 1'b1;
+      p19         <= p19 + 25'(d18);
+      zero_high19 <= 24'(d18 * $signed({1'b0, pole_zero[23:17]}));
+      zero_low19  <= 34'(d18 * $signed({1'b0, pole_zero[16:0]}));
+      live19      <= 1'b1;
+    end
+
+  // the three terms in two carry chains: bits 0 to 7 are those of the low
+  // product, and the high product meets the low one from bit 17
+  logic signed [40:0] r20;
+  logic               live20;
+  logic signed [23:0] zero_upper19;
+  logic [32:0]        r_upper19;
+
+  assign zero_upper19 = zero_high19 + 24'(zero_low19 >>> 17);
+  assign r_upper19    = 33'(p19) + {zero_upper19, zero_low19[16:8]};
+
+  always_ff @(posedge clk)
+    if (rst || !live19) begin
+      r20    <= '0;
+      live20 <= 1'b0;
+    end else begin
+      r20    <= {r_upper19, zero_low19[7:0]};
+      live20 <= 1'b1;
+    end
+
+  // second accumulator
+  logic signed [49:0] s21;
+  logic               live21;
+
+  always_ff @(posedge clk)
+    if (rst || !live20) begin
+      s21    <= '0;
+      live21 <= 1'b0;
+    end else begin
+      s21    <= s21 + 50'(r20);
+      live21 <= 1'b1;
     end
 
   // shift and clamp to 34 bits
@@ -374,47 +429,47 @@ module pulse_shaper (
   logic signed [49:0] shift2;
   logic signed [33:0] shift1;
   logic [15:0]        fit_mask;
-  logic               fits19;
-  logic signed [33:0] t20;
-  logic               clip20;
-  logic               live20;
+  logic               fits21;
+  logic signed [33:0] t22;
+  logic               clip22;
+  logic               live22;
 
   always_ff @(posedge clk)
     fit_mask <= energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
 
-  assign shift16 = energy_shift[4] ? s19 >>> 16 : s19;
+  assign shift16 = energy_shift[4] ? s21 >>> 16 : s21;
   assign shift8  = energy_shift[3] ? shift16 >>> 8 : shift16;
   assign shift4  = energy_shift[2] ? shift8 >>> 4 : shift8;
   assign shift2  = energy_shift[1] ? shift4 >>> 2 : shift4;
   assign shift1  = 34'(energy_shift[0] ? shift2 >>> 1 : shift2);
 
-  assign fits19 = ((s19[49:34] ^ s19[48:33]) & fit_mask) == '0;
+  assign fits21 = ((s21[49:34] ^ s21[48:33]) & fit_mask) == '0;
 
   always_ff @(posedge clk)
-    if (rst || !live19) begin
-      t20    <= '0;
-      clip20 <= 1'b0;
-      live20 <= 1'b0;
+    if (rst || !live21) begin
+      t22    <= '0;
+      clip22 <= 1'b0;
+      live22 <= 1'b0;
     end else begin
-      t20    <= fits19 ? shift1 : {s19[49], {33{!s19[49]}}};
-      clip20 <= !fits19;
-      live20 <= 1'b1;
+      t22    <= fits21 ? shift1 : {s21[49], {33{!s21[49]}}};
+      clip22 <= !fits21;
+      live22 <= 1'b1;
     end
 
   // gain, both products added in the cycle they are formed
-  logic signed [34:0] gain_high20;
-  logic signed [34:0] gain_low20;
+  logic signed [34:0] gain_high22;
+  logic signed [34:0] gain_low22;
 
-  assign gain_high20 = 35'($signed(t20[33:17]) * $signed({1'b0, gain}));
-  assign gain_low20  = 35'($signed({1'b0, t20[16:0]}) * $signed({1'b0, gain}));
+  assign gain_high22 = 35'($signed(t22[33:17]) * $signed({1'b0, gain}));
+  assign gain_low22  = 35'($signed({1'b0, t22[16:0]}) * $signed({1'b0, gain}));
 
   always_ff @(posedge clk)
-    if (rst || !live20) begin
-      y21    <= '0;
-      clip21 <= 1'b0;
+    if (rst || !live22) begin
+      y23    <= '0;
+      clip23 <= 1'b0;
     end else begin
-      y21    <= (gain_high20 <<< 1) + (gain_low20 >>> 16);
-      clip21 <= clip20;
+      y23    <= (gain_high22 <<< 1) + (gain_low22 >>> 16);
+      clip23 <= clip22;
     end
 
 endmodule
