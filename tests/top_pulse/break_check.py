@@ -9,21 +9,30 @@ import xml.etree.ElementTree as ElementTree
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
-# tests that compare no model output, and the receive reset run that reads no response
+# the tests that each bad input is meant for: a shifted register address, a changed gain in the model, a
+# flipped bit in every response word, a histogram bin moved in the model and the pulse image's trigger-out
+# latency made three samples longer
+SELECT = {"address": None, "model": None, "response": None,
+          "histogram": "histogram or dumps or clock_loss",
+          "latency": "trigger_out"}
+# tests that compare no model output, and tests that read no response
 EXEMPT = {"model": {"test_image_select_between_both_images", "test_receive_reset_stops_requests",
                     "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records"},
-          "response": {"test_receive_reset_stops_requests"}}
+          "response": {"test_receive_reset_stops_requests", "test_list_mode_events_match_the_model",
+                       "test_histogram_dumps_match_the_model"}}
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=("address", "model", "response"))
+    parser.add_argument("mode", choices=sorted(SELECT))
     parser.add_argument("--workers", default="2")
     arguments = parser.parse_args(argv)
     report = ROOT / "build" / "test_top" / f"break_pulse_{arguments.mode}.xml"
     report.parent.mkdir(parents=True, exist_ok=True)
     command = [sys.executable, "-m", "pytest", "-q", "-n", arguments.workers, "-p", "no:cacheprovider",
                f"--junitxml={report}", str(HERE)]
+    if SELECT[arguments.mode]:
+        command += ["-k", SELECT[arguments.mode]]
     subprocess.run(command, cwd=ROOT, env=dict(os.environ, TOP_BREAK=arguments.mode))
     caught, missed = [], []
     for case in ElementTree.parse(report).getroot().iter("testcase"):

@@ -352,7 +352,7 @@ def model_epoch(stimulus, injects, zeros, setup):
     t + zeros[s], which holds a stimulus where an inject placed one and the baseline elsewhere. Results are
     kept in the build folder, since several test processes compare the same epochs."""
     key = hashlib.sha256(repr((stimulus.baselines, stimulus.samples, [i[1:3] for i in injects], sorted(zeros.items()),
-                               setup.discriminator, setup.model_pulse(), setup.trigger_mask)).encode()).hexdigest()
+                               setup.discriminator, setup.model_pulse(), setup.trigger_mask, BREAK)).encode()).hexdigest()
     path = MODELS / f"{key[:24]}.pickle"
     if path.exists():
         return pickle.loads(path.read_bytes())
@@ -378,14 +378,18 @@ def run_model(stimulus, injects, zeros, setup):
     events = [[] for _ in range(16)]
     dones = [[] for _ in range(16)]
     updates = [[] for _ in range(16)]
+    histograms = [[0] * HISTOGRAM_BINS for _ in range(16)]
     for pulse in run.pulses:
         events[pulse.channel].append(pulse.event.encode())
         dones[pulse.channel].append(pulse.done + begin)
         if pulse.histogram_bin is not None:
-            updates[pulse.channel].append((pulse.done + begin, pulse.histogram_bin))
+            # a bad input for the break check: every update one bin up in the model
+            bin_index = (pulse.histogram_bin + (BREAK == "histogram")) % HISTOGRAM_BINS
+            updates[pulse.channel].append((pulse.done + begin, bin_index))
+            histograms[pulse.channel][bin_index] += 1
     pcross = [[n + begin for n in trace.slope.crosses()] for trace in run.traces]
     trig = trigger_out([trace.cross for trace in run.traces], setup.trigger_mask)
-    return EpochModel(begin, dict(zeros), events, dones, updates, run.histograms, [len(p) for p in pcross], trig,
+    return EpochModel(begin, dict(zeros), events, dones, updates, histograms, [len(p) for p in pcross], trig,
                       lane_masks(run.traces, "cross"), pcross)
 
 

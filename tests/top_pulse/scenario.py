@@ -37,6 +37,8 @@ GAIN_CHANNEL = 8
 # a reset in mid-traffic falls at this sample of the stimulus, after most of its pulses
 CUT_SAMPLE = 6500
 UNIT_CUT_SAMPLE = 8500
+# requests sent one after another across the unit reset, the first ones dropped
+UNIT_PROBES = 12
 # a packet leaves at the latest 64 us after its first word
 QUIET = 80
 ARM = 1
@@ -52,7 +54,10 @@ RESETS = [("proc", 2, PROC_SOFT), ("cap_l", 0, CAPTURE_SOFT), ("cap_r", 1, CAPTU
 # the reads repeated across the release of a reset, by domain
 STRADDLE = [("proc", channel_address(0, "pulses")), ("proc", FILLED), ("cap_l", address("capture", "left_lane")),
             ("cap_r", address("capture", "right_lane")), ("sys", channel_address(5, "shaping"))]
+# Requests sent without waiting for their responses run back to back in the unit, so the release falls
+# between two reads of one sequence. Four of this size fit the receive buffer.
 STRADDLE_REQUESTS = 4
+STRADDLE_ROUNDS = 18
 STATUS_OF = {"proc": channel_address(0, "pulses"), "cap_l": address("capture", "left_lane"),
              "cap_r": address("capture", "right_lane")}
 REARM_DUMP = 0x0003
@@ -94,7 +99,7 @@ def count_reads():
 
 
 def straddle_reads():
-    return sum((read_op(where) for _, where in STRADDLE), []) * 36
+    return sum((read_op(where) for _, where in STRADDLE), []) * STRADDLE_ROUNDS
 
 
 def stimulus_wait(samples):
@@ -120,8 +125,10 @@ def soft_reset(s, tags, name, bit, phase):
                               + read_op(STATUS_OF["cap_r"]) + read_op(pulse_address("histogram_status"))
                               + read_op(address("clocks", "status")))
     s.wait_us(10)
-    reset["straddle"] = [s.request(write_op(SOFT_RESET, 0) + straddle_reads(), prefix="clear")]
-    reset["straddle"] += [s.request(straddle_reads(), prefix="straddle") for _ in range(STRADDLE_REQUESTS - 1)]
+    reset["straddle"] = [s.request(write_op(SOFT_RESET, 0) + straddle_reads(), flags=NO_WAIT, prefix="clear")]
+    reset["straddle"] += [s.request(straddle_reads(), flags=NO_WAIT, prefix="straddle")
+                          for _ in range(STRADDLE_REQUESTS - 1)]
+    s.wait_us(150)
     reset["resumed"] = wait_running(s)
     return reset
 
@@ -222,7 +229,11 @@ def run_script(count):
     s.inject(MARGIN)
     s.wait_us(stimulus_wait(UNIT_CUT_SAMPLE))
     tags["unit_reset"] = s.request(write_op(address("ident", "reset"), 1), flags=NO_WAIT)
-    tags["unit_during"] = s.request(read_op(SCRATCH), flags=NO_WAIT)
+    tags["unit_probe"] = []
+    for _ in range(UNIT_PROBES):
+        tags["unit_probe"].append(s.request(read_op(SCRATCH) + read_op(channel_address(5, "shaping"))
+                                            + read_op(pulse_address("list_mode")), flags=NO_WAIT, prefix="probe"))
+        s.wait_us(0.5)
     s.wait_us(4)
     tags["unit_after"] = s.request(read_op(SCRATCH) + read_op(channel_address(5, "shaping"))
                                    + read_op(channel_address(12, "gain")) + read_op(pulse_address("list_mode"))

@@ -16,11 +16,14 @@ def straddle_results(log, reset):
     """the status and value of every read across the release, by domain, in execution order"""
     seen = {}
     for index, tag in enumerate(reset["straddle"]):
-        response = log.response(tag)
-        assert response.status == 0, f"{tag}: request status {response.status}"
-        results = response.results[1:] if index == 0 else response.results
+        _, port, number = log.sent[tag]
+        answers = [words for p, time, words in log.arrivals if p == port and words[2] == number]
+        assert len(answers) == 1, f"{tag}: {len(answers)} responses"
+        status, results = answers[0][3] >> 16, answers[0][4:]
+        assert status == 0, f"{tag}: request status {status}"
         if index == 0:
-            assert response.results[0] == 0, "the write that clears the soft reset"
+            assert results[0] == 0, "the write that clears the soft reset"
+            results = results[1:]
         for position in range(0, len(results), 2):
             domain, where = STRADDLE[position // 2 % len(STRADDLE)]
             seen.setdefault(domain, []).append((where, results[position], results[position + 1]))
@@ -132,9 +135,16 @@ def test_unit_reset_in_mid_traffic(run):
     _, port, number = log.sent[tags["unit_reset"]]
     answers = [words for p, time, words in log.arrivals if p == port and words[2] == number]
     assert len(answers) == 1 and answers[0][3:] == [1, 0]
-    _, port, number = log.sent[tags["unit_during"]]
-    assert not [words for p, time, words in log.arrivals if p == port and words[2] == number], \
-        "a request sent during the reset was answered"
+    probes = []
+    for tag in tags["unit_probe"]:
+        _, port, number = log.sent[tag]
+        probes.append([words for p, time, words in log.arrivals if p == port and words[2] == number])
+    dropped = sum(1 for answers in probes if not answers)
+    assert probes[:dropped] == [[]] * dropped and 0 < dropped < len(probes), \
+        f"requests sent across the reset: {['answered' if a else 'dropped' for a in probes]}"
+    for answers in probes[dropped:]:
+        assert len(answers) == 1 and answers[0][3:] == [3, 0, 0x12345678, 0, pulse_reset("shaping"), 0, 0xFFFF], \
+            f"a request after the reset: {[hex(w) for w in answers[0][3:]] if answers else 'no answer'}"
     after = log.response(tags["unit_after"])
     assert after.status == 0
     values = after.results

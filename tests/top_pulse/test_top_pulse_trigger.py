@@ -1,5 +1,5 @@
 import toplib
-from toplib import check_latencies, make_stimulus, stream_groups
+from toplib import BREAK, check_latencies, make_stimulus, stream_groups
 from test_top_trigger import R9_PULSES, r9_script, sweep_count
 
 from pulse_toplib import RTL, compare_epoch, converter_index, trigger_latencies
@@ -49,6 +49,9 @@ def test_trigger_out_latency_of_both_images(run):
     """R9: within 500 ns of the converter's sampling edge in both images, over every alignment of each run at
     swept converter phases, and one spread of at most one sample over both images together"""
     pulse = pulse_latencies(run)
+    if BREAK == "latency":
+        # a bad input for the break check: the pulse image three samples later
+        pulse = [latency + 37_500 for latency in pulse]
     waveform, count = waveform_latencies()
     print("trigger-out latency (ns), pulse image:", sorted(round(x / 1000, 1) for x in pulse))
     print("trigger-out latency (ns), waveform image:", sorted(round(x / 1000, 1) for x in waveform))
