@@ -57,8 +57,8 @@ The budgets that the review recomputed and that held are derived again in Specif
    * - R9
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
-     - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples (21 with the later FIFO start, 23 with the registers at the boundary of ``variant_core``). Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Timing budgets, Trigger-out (491.5 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over four alignments at swept converter phases, against 500 ns and a spread of one sample. ``make test-top-full`` runs it over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built.
+     - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples. It is 19 or 20 samples with the capture FIFO start at 3, because the landing registers of the samples and the crossings at the boundary of ``variant_core`` are the input register of the discriminator and a register whose masked OR drives the I/O register directly. Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
+     - Budget: Specification, Timestamps and latencies (454 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``, and tests/wave/test_wave_core.py the same 6 cycles from the ``samples`` port of ``variant_core``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over three alignments at swept converter phases, against 500 ns and a spread of one sample, and ``test_trigger_out_once_per_tail_pulse`` checks the same limits on long tails. They measured 419.9 to 436.15 ns over 16 pulses on commit 8f34a10. ``make test-top-full`` runs the sweep over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built.
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major

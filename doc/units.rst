@@ -237,10 +237,11 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ===================================== ========================================= ========================================= ======
    Ports                                 Shell side                                Core side                                 Added
    ===================================== ========================================= ========================================= ======
-   ``run``, ``samples``, ``timestamp_*`` existing registers                        one register for all of them              1
+   ``run``, ``timestamp_*``              existing registers                        one register for all of them              1
+   ``samples``                           output registers of ``lane_side``         input register of ``chan_discriminator``  0
    ``armed_proc``                        register, rises as before and falls a     one register                              1
                                          cycle later
-   ``crossing``                          register before the trigger-out mask      output register of ``chan_discriminator`` 1
+   ``crossing``                          landing register of ``trigger_out``       output register of ``chan_discriminator`` 0
    ``vpg_*`` requests                    decoder registers                         one register                              1
    ``vpg_ready``, ``vpg_error``,         decoder registers                         one register                              1
    ``vpg_rdata``
@@ -250,7 +251,11 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ``prod_*`` to the core                ``producer_boundary``, one register       one register                              2
    ===================================== ========================================= ========================================= ======
 
-``run``, ``samples``, the timestamps and ``armed_proc`` pass the same number of registers, so the core sees them in the same alignment as before. The pulse core must also take ``crossing`` and ``above`` straight from the output registers of ``chan_discriminator``, so that both images keep the same trigger-out latency.
+The samples and the crossings are on the trigger-out path, so their landing registers are registers that the path needs anyway. Every channel takes its sample straight from the port into the input register of its ``chan_discriminator``, and no logic may be placed in front of that register in either image. In ``trigger_out`` the mask and the OR act on the landing register of ``crossing`` and drive the I/O register in the same cycle.
+
+``run``, the timestamps and ``armed_proc`` pass one register more than ``samples``. A sample at the port therefore belongs to the values of ``run``, ``armed_proc`` and the timestamps one cycle earlier, and the channels see it together with them. The shell raises ``run`` one cycle after ``samples_valid`` of both sides, so the channels pair each sample with the valid flags of two cycles earlier. The first two samples of a run are dropped, and after a capture FIFO stops, the two samples that follow its last valid one are processed.
+
+The pulse core must also take ``crossing`` and ``above`` straight from the output registers of ``chan_discriminator``, so that both images keep the same trigger-out latency.
 
 The register port keeps its protocol. The shell holds ``vpg_valid`` until it sees ``vpg_ready`` and then drops it for at least two cycles. The core's registered copy of ``vpg_valid`` stays high for two cycles after the core ends an access, so ``variant_core`` masks the request from the core's ``vpg_ready`` until the copy has been seen low. A page access to the variant region takes two cycles more than before.
 
