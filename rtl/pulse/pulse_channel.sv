@@ -42,6 +42,15 @@ module pulse_channel #(
   output logic [31:0]        status_data
 );
 
+  // one position for every ring of distributed RAM, each read at its own distance
+  logic [3:0] slot;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      slot <= '0;
+    else
+      slot <= slot + 1'b1;
+
   // discriminator, for the trigger-out pin and the slope filter's scaled sum
   logic [15:0] fast6;
   logic [15:0] baseline6;
@@ -80,6 +89,7 @@ module pulse_channel #(
   pulse_shaper shaper (
     .clk             (proc_clk),
     .rst             (proc_rst),
+    .slot            (slot),
     .run             (run),
     .sample          (sample),
     .polarity        (polarity),
@@ -119,10 +129,11 @@ module pulse_channel #(
   assign wanted8 = pcross8 && armed_pipe[7] && !early8;
 
   pulse_delay #(.WIDTH(3), .DELAY(18), .CLEAR(1'b1)) flags (
-    .clk (proc_clk),
-    .rst (proc_rst),
-    .d   ({live8, pcross8, wanted8}),
-    .q   ({live26, cross26, wanted26})
+    .clk  (proc_clk),
+    .rst  (proc_rst),
+    .slot (slot),
+    .d    ({live8, pcross8, wanted8}),
+    .q    ({live26, cross26, wanted26})
   );
 
   // baseline restorer and energy
@@ -132,6 +143,7 @@ module pulse_channel #(
   pulse_restorer restorer (
     .clk         (proc_clk),
     .rst         (proc_rst),
+    .slot        (slot),
     .bl_holdoff  (bl_holdoff),
     .bl_weight   (bl_weight),
     .live8       (live8),
@@ -153,6 +165,7 @@ module pulse_channel #(
   pulse_timing timing (
     .clk          (proc_clk),
     .rst          (proc_rst),
+    .slot         (slot),
     .cfd_delay    (cfd_delay),
     .cfd_fraction (cfd_fraction),
     .live7        (live7),
@@ -198,6 +211,7 @@ module pulse_channel #(
   pulse_counts counters (
     .clk        (proc_clk),
     .rst        (proc_rst),
+    .phase      (slot[2:0]),
     .increments ({lost, completed_piled, completed, pcross8}),
     .select     (status_select),
     .count      (status_data)

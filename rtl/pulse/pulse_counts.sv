@@ -1,6 +1,7 @@
 module pulse_counts (
   input  logic        clk,
   input  logic        rst,
+  input  logic [2:0]  phase,
   input  logic [3:0]  increments,
   input  logic [1:0]  select,
   output logic [31:0] count
@@ -8,12 +9,11 @@ module pulse_counts (
 
   // four saturating counts in distributed RAM with one adder
   //
-  // Even cycles add the increments that a count has gathered to it, one count
+  // Even phases add the increments that a count has gathered to it, one count
   // every eight cycles, and odd cycles read the selected count into the
   // output register, so a new selection is answered within three cycles. No
   // increment comes more often than every second cycle, so at most four wait.
-  logic [2:0]  phase;
-  logic [1:0]  slot;
+  logic [1:0]  which;
   logic [31:0] counts [4];
   logic [31:0] current;
   logic [2:0]  pending [4];
@@ -22,16 +22,10 @@ module pulse_counts (
   logic        clearing;
   logic [2:0]  cleared;
 
-  assign slot    = phase[2:1];
-  assign current = counts[phase[0] ? select : slot];
-  assign adding  = pending[slot];
+  assign which   = phase[2:1];
+  assign current = counts[phase[0] ? select : which];
+  assign adding  = pending[which];
   assign sum     = {1'b0, current} + 33'(adding);
-
-  always_ff @(posedge clk)
-    if (rst)
-      phase <= '0;
-    else
-      phase <= phase + 1'b1;
 
   // after a reset every count is written with zero once
   always_ff @(posedge clk)
@@ -45,14 +39,14 @@ module pulse_counts (
 
   always_ff @(posedge clk)
     if (!phase[0])
-      counts[slot] <= clearing ? '0 : sum[32] ? '1 : sum[31:0];
+      counts[which] <= clearing ? '0 : sum[32] ? '1 : sum[31:0];
 
   always_ff @(posedge clk)
     for (int i = 0; i < 4; i++)
       if (rst)
         pending[i] <= '0;
       else
-        pending[i] <= (!phase[0] && slot == 2'(i) ? '0 : pending[i]) + 3'(increments[i]);
+        pending[i] <= (!phase[0] && which == 2'(i) ? '0 : pending[i]) + 3'(increments[i]);
 
   always_ff @(posedge clk)
     if (rst)

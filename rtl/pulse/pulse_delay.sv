@@ -5,6 +5,7 @@ module pulse_delay #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic [3:0]       slot,
   input  logic [WIDTH-1:0] d,
   output logic [WIDTH-1:0] q
 );
@@ -13,16 +14,9 @@ module pulse_delay #(
   localparam int RING  = DELAY - 1 > 16 ? 16 : DELAY - 1;
   localparam int STAGES = DELAY - RING;
 
-  logic [3:0]       slot;
   logic [WIDTH-1:0] ring [16];
   logic [WIDTH-1:0] stages [STAGES];
   logic             primed;
-
-  always_ff @(posedge clk)
-    if (rst)
-      slot <= '0;
-    else
-      slot <= slot + 1'b1;
 
   always_ff @(posedge clk)
     ring[slot] <= d;

@@ -1,6 +1,7 @@
 module pulse_restorer (
   input  logic               clk,
   input  logic               rst,
+  input  logic [3:0]         slot,
 
   input  logic [11:0]        bl_holdoff,
   input  logic [15:0]        bl_weight,
@@ -85,15 +86,8 @@ module pulse_restorer (
       level_low <= level_next[15:0];
 
   // state beside y of the same sample, sixteen cycles later
-  logic [3:0]         slot;
   logic signed [34:0] history [16];
   logic signed [34:0] level24;
-
-  always_ff @(posedge clk)
-    if (rst)
-      slot <= '0;
-    else
-      slot <= slot + 1'b1;
 
   always_ff @(posedge clk)
     history[slot] <= level_int;

@@ -1,6 +1,7 @@
 module pulse_shaper (
   input  logic               clk,
   input  logic               rst,
+  input  logic [3:0]         slot,
   input  logic               run,
   input  logic signed [13:0] sample,
 
@@ -136,7 +137,6 @@ module pulse_shaper (
 
   // earlier scaled sums and low bits in distributed RAM
   logic [15:0] mean6;
-  logic [3:0]  mean_slot;
   logic [18:0] mean_history [16];
   logic [15:0] mean_leaving;
   logic [2:0]  low_leaving;
@@ -150,20 +150,14 @@ module pulse_shaper (
   assign mean6    = fast6 + baseline6;
   assign length   = 4'd1 << length_code;
   assign low_mask = 3'(length - 1'b1);
-  assign {low_leaving, mean_leaving} = mean_history[mean_slot - length];
+  assign {low_leaving, mean_leaving} = mean_history[slot - length];
   assign borrow6  = (low6 & low_mask) < (low_leaving & low_mask);
 
   // the borrow enters below bit 0, so one carry chain takes both
   assign difference6 = {mean6, 1'b0} - {mean_leaving, borrow6};
 
   always_ff @(posedge clk)
-    if (rst)
-      mean_slot <= '0;
-    else
-      mean_slot <= mean_slot + 1'b1;
-
-  always_ff @(posedge clk)
-    mean_history[mean_slot] <= {low6, mean6};
+    mean_history[slot] <= {low6, mean6};
 
   logic settle7;
   logic early7;
@@ -206,10 +200,11 @@ module pulse_shaper (
   logic               live14;
 
   pulse_delay #(.WIDTH(17), .DELAY(12)) v_delay (
-    .clk (clk),
-    .rst (rst),
-    .d   ({rail2, v2}),
-    .q   ({rail14, v14})
+    .clk  (clk),
+    .rst  (rst),
+    .slot (slot),
+    .d    ({rail2, v2}),
+    .q    ({rail14, v14})
   );
 
   always_ff @(posedge clk)

@@ -1,6 +1,7 @@
 module pulse_timing (
   input  logic               clk,
   input  logic               rst,
+  input  logic [3:0]         slot,
 
   input  logic [3:0]         cfd_delay,
   input  logic [7:0]         cfd_fraction,
@@ -19,19 +20,12 @@ module pulse_timing (
   // The first D delayed slopes of a run read words of an earlier run, which
   // nothing uses, because no pulse is found while the baseline settles.
   logic signed [15:0] slope_history [16];
-  logic [3:0]         history_pointer;
   logic signed [15:0] delayed7;
 
   always_ff @(posedge clk)
-    slope_history[history_pointer] <= slope7;
+    slope_history[slot] <= slope7;
 
-  always_ff @(posedge clk)
-    if (rst)
-      history_pointer <= '0;
-    else
-      history_pointer <= history_pointer + 1'b1;
-
-  assign delayed7 = slope_history[history_pointer - cfd_delay];
+  assign delayed7 = slope_history[slot - cfd_delay];
 
   // cfd signal
   logic signed [24:0] scaled7;
@@ -76,7 +70,6 @@ module pulse_timing (
   // 1 to 65,407 and c[z] in -65,407 to 0, so their low 16 bits are kept.
   logic               zero9;
   logic [16:1]        zero_window;
-  logic [3:0]         value_slot;
   logic [31:0]        values [16];
 
   assign zero9 = live9 && cfd_before > 0 && cfd9 <= 0;
@@ -84,36 +77,42 @@ module pulse_timing (
   always_ff @(posedge clk)
     if (rst) begin
       zero_window <= '0;
-      value_slot  <= '0;
     end else begin
       zero_window <= {zero_window[15:1], zero9};
-      value_slot  <= value_slot + 1'b1;
     end
 
   always_ff @(posedge clk)
-    values[value_slot] <= {cfd_before[15:0], cfd9[15:0]};
+    values[slot] <= {cfd_before[15:0], cfd9[15:0]};
 
   // first crossing of the window
   //
   // In the cycle that reads the search window of a pulse, window bit o is the
   // zero crossing at z = u + 1 + o. The value slot of z = u + 1 is written
   // again at the end of that cycle, so it is read before it is overwritten.
+  //
+  // The first crossing is found per group of four and then among the groups,
+  // which keeps the search to a few logic levels.
   logic [15:0] window;
+  logic [3:0]  any;
+  logic [1:0]  place [4];
+  logic [1:0]  group;
   logic [3:0]  first;
 
   always_comb
     for (int o = 0; o < 16; o++)
       window[o] = zero_window[16 - o];
 
-  always_comb begin
-    first = '0;
-    for (int o = 15; o >= 0; o--)
-      if (window[o])
-        first = 4'(o);
-  end
+  always_comb
+    for (int g = 0; g < 4; g++) begin
+      any[g]    = window[4*g +: 4] != '0;
+      place[g] = window[4*g] ? 2'd0 : window[4*g + 1] ? 2'd1 : window[4*g + 2] ? 2'd2 : 2'd3;
+    end
 
-  assign found26              = window != '0;
+  assign group = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
+  assign first = {group, place[group]};
+
+  assign found26              = any != '0;
   assign offset26             = first;
-  assign {before26, after26}  = values[value_slot + first];
+  assign {before26, after26}  = values[slot + first];
 
 endmodule
