@@ -37,11 +37,9 @@ module pulse_core (
   logic [15:0][3:0] clear_done_sys;
   logic        settled_sys;
   logic [15:0] dump_request;
-  logic [31:0] written;
-  logic [31:0] refused;
-  logic [31:0] aborted;
-  logic [31:0] dumps;
-  logic [31:0] dumps_refused;
+  logic        count_read;
+  logic [2:0]  count_select;
+  logic [31:0] count_value;
 
   logic         settings_valid;
   logic [266:0] settings_data;
@@ -77,11 +75,9 @@ module pulse_core (
     .settled         (settled_sys),
     .peer_down       (peer_down),
     .dump_request    (dump_request),
-    .written         (written),
-    .refused         (refused),
-    .aborted         (aborted),
-    .dumps           (dumps),
-    .dumps_refused   (dumps_refused),
+    .count_read      (count_read),
+    .count_select    (count_select),
+    .count_value     (count_value),
     .status_valid    (status_valid),
     .status_addr     (status_addr),
     .status_ready    (status_ready),
@@ -92,45 +88,26 @@ module pulse_core (
   // Settings reach proc_clk one channel at a time through one handshake, each
   // copy with the global settings beside it. Every channel keeps its own
   // registers, loaded when a copy of its channel arrives.
-  logic               copy_arrived;
-  logic [266:0]       copy_data;
-  logic               copy_hold;
-  logic [3:0]         copy_channel;
-  logic [181:0]       copy_settings;
+  logic [15:0][181:0] settings_p;
+  logic [15:0]        loaded;
   logic [15:0]        list_enable_p;
   logic [15:0][3:0]   histogram_clear_p;
   logic               count_clear_p;
   logic               global_loaded;
-  logic [15:0][181:0] settings_p;
-  logic [15:0]        loaded;
 
-  toggle_xfer #(.W(267)) settings_transfer (
-    .src_clk   (sys_clk),
-    .src_rst   (sys_rst),
-    .src_valid (settings_valid),
-    .src_data  (settings_data),
-    .src_ready (settings_ready),
-    .dst_clk   (proc_clk),
-    .dst_rst   (proc_rst),
-    .dst_valid (copy_arrived),
-    .dst_data  (copy_data)
+  pulse_settings settings (
+    .sys_clk          (sys_clk),
+    .sys_rst          (sys_rst),
+    .copy_valid       (settings_valid),
+    .copy_data        (settings_data),
+    .copy_ready       (settings_ready),
+    .proc_clk         (proc_clk),
+    .proc_rst         (proc_rst),
+    .channel_settings (settings_p),
+    .channel_loaded   (loaded),
+    .global_settings  ({list_enable_p, histogram_clear_p, count_clear_p}),
+    .global_loaded    (global_loaded)
   );
-
-  // same hold as the far end of the transfer
-  reset_sync settings_reset (.clk(proc_clk), .arst_in(sys_rst | proc_rst), .rst_out(copy_hold));
-
-  assign {copy_channel, copy_settings, list_enable_p, histogram_clear_p, count_clear_p} = copy_data;
-
-  always_ff @(posedge proc_clk)
-    if (copy_hold) begin
-      global_loaded <= 1'b0;
-      loaded        <= '0;
-      settings_p    <= '0;
-    end else if (copy_arrived) begin
-      global_loaded            <= 1'b1;
-      loaded[copy_channel]     <= 1'b1;
-      settings_p[copy_channel] <= copy_settings;
-    end
 
   // histogram state back in sys_clk
   logic [15:0][3:0] clear_done;
@@ -307,11 +284,9 @@ module pulse_core (
     .prod_data         (prod_data),
     .prod_ready        (prod_ready),
     .prod_abort        (prod_abort),
-    .written           (written),
-    .refused           (refused),
-    .aborted           (aborted),
-    .dumps             (dumps),
-    .dumps_refused     (dumps_refused)
+    .count_read        (count_read),
+    .count_select      (count_select),
+    .count_value       (count_value)
   );
 
   // status of the processing domain: window bins, merge and channel counts
@@ -344,9 +319,7 @@ module pulse_core (
   logic [31:0] side_left;
   logic [31:0] side_right;
   logic [31:0] read_word;
-  logic [31:0] status_left;
-  logic [31:0] status_right;
-  logic [31:0] status_global;
+  logic [31:0] status_word;
   logic [31:0] answer;
 
   always_ff @(posedge proc_clk)
@@ -383,19 +356,25 @@ module pulse_core (
   assign read_word        = side_left | side_right;
   assign dump_result_data = read_word;
 
+  // channel counts through one AND-OR
+  logic [15:0] status_pick;
+
   always_ff @(posedge proc_clk) begin
-    status_left   <= channel_status[{1'b0, far_addr[4:2]}];
-    status_right  <= channel_status[{1'b1, far_addr[4:2]}];
-    status_global <= far_addr[0] ? merge_lost : merged;
+    logic [31:0] picked;
+    picked = '0;
+    for (int c = 0; c < 16; c++)
+      picked = picked | (channel_status[c] & {32{status_pick[c]}});
+    status_pick <= 16'd1 << far_addr[5:2];
+    status_word <= picked;
   end
 
   always_ff @(posedge proc_clk)
     if (far_addr[15])
       answer <= read_word;
     else if (far_addr[6])
-      answer <= far_addr[5] ? status_right : status_left;
+      answer <= status_word;
     else
-      answer <= status_global;
+      answer <= far_addr[0] ? merge_lost : merged;
 
   assign status_select = far_addr[1:0];
   assign far_data      = answer;

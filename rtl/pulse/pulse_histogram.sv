@@ -158,29 +158,31 @@ module pulse_histogram (
       dump1   <= dump_issue;
     end
 
-  always_ff @(posedge clk) begin
-    bin1   <= issue_bin;
-    epoch1 <= epoch;
-    fresh1 <= hard;
-  end
-
   // The read of an item misses the writes of the two items issued just before
   // it, the older of which lands in the same cycle as the read. The newest of
   // them with the same bin gives the count instead, or zero if it belongs to
-  // the epoch before a clear.
+  // the epoch before a clear. The older one is compared at issue, the newer one
+  // a cycle later.
   logic        write2;
-  logic        write3;
   logic        epoch2;
-  logic        epoch3;
   logic [10:0] bin2;
-  logic [10:0] bin3;
+  logic        older1;
+  logic        older_epoch1;
   logic        newer;
   logic        older;
   logic        use_older;
 
+  always_ff @(posedge clk) begin
+    bin1         <= issue_bin;
+    epoch1       <= epoch;
+    fresh1       <= hard;
+    older1       <= write2 && bin2 == issue_bin;
+    older_epoch1 <= epoch2;
+  end
+
   assign newer     = write2 && bin2 == bin1;
-  assign older     = !newer && write3 && bin3 == bin1;
-  assign use_older = older && epoch3 == epoch1;
+  assign older     = !newer && older1;
+  assign use_older = older && older_epoch1 == epoch1;
 
   // stage 2, the count before the item: the older write in flight, or the
   // block RAM word in the item's epoch
@@ -197,20 +199,16 @@ module pulse_histogram (
       update2 <= 1'b0;
       host2   <= 1'b0;
       dump2   <= 1'b0;
-      write3  <= 1'b0;
     end else begin
       write2  <= write1;
       update2 <= update1;
       host2   <= host1;
       dump2   <= dump1;
-      write3  <= write2;
     end
 
   always_ff @(posedge clk) begin
     bin2       <= bin1;
     epoch2     <= epoch1;
-    bin3       <= bin2;
-    epoch3     <= epoch2;
     use_newer2 <= newer && epoch2 == epoch1;
     if (!use_older && ((newer && epoch2 != epoch1) || older || fresh1 || stored1[32] != epoch1))
       base2 <= '0;

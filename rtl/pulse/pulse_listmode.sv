@@ -31,11 +31,9 @@ module pulse_listmode (
   input  logic               prod_ready,
   output logic               prod_abort,
 
-  output logic [31:0]        written,
-  output logic [31:0]        refused,
-  output logic [31:0]        aborted,
-  output logic [31:0]        dumps,
-  output logic [31:0]        dumps_refused
+  input  logic               count_read,
+  input  logic [2:0]         count_select,
+  output logic [31:0]        count_value
 );
 
   localparam logic [23:0] DUMP_WORDS = 24'd2050;
@@ -48,7 +46,7 @@ module pulse_listmode (
   logic [15:0]  next_grant;
   logic [15:0]  last;
   logic         take;
-  logic [127:0] taken;
+  logic [96:0]  taken;
   logic         fifo_full;
 
   // A grant is formed from the valids of the cycle before. A valid stays up
@@ -77,12 +75,20 @@ module pulse_listmode (
         last <= next_grant;
     end
 
+  // Only the fields that vary pass the merge and the crossing, with the channel
+  // taken from the grant. The producer adds the record type and the bits that
+  // the format fixes at zero.
   always_ff @(posedge proc_clk) begin
-    logic [127:0] selected;
+    logic [92:0] selected;
+    logic [3:0]  channel;
     selected = '0;
-    for (int c = 0; c < 16; c++)
-      selected = selected | (event_data[c] & {128{grant[c]}});
-    taken <= selected;
+    channel  = '0;
+    for (int c = 0; c < 16; c++) begin
+      selected = selected | ({event_data[c][115:113], event_data[c][111:38], event_data[c][31:16]}
+                             & {93{grant[c]}});
+      channel  = channel | (4'(c) & {4{grant[c]}});
+    end
+    taken <= {channel, selected};
   end
 
   // merge counts
@@ -108,9 +114,9 @@ module pulse_listmode (
   // events cross to sys_clk in block RAM, 1,024 deep
   logic         event_empty;
   logic         event_pop;
-  logic [127:0] event_head;
+  logic [96:0]  event_head;
 
-  async_fifo_ebr #(.W(128), .DEPTH_LOG2(10)) events (
+  async_fifo_ebr #(.W(97), .DEPTH_LOG2(10)) events (
     .wr_clk   (proc_clk),
     .wr_rst   (proc_rst),
     .wr_en    (take),
@@ -292,7 +298,7 @@ module pulse_listmode (
             prod_req_words <= DUMP_WORDS;
             state          <= DUMP_REQUEST;
           end else if (event_pop) begin
-            event_word     <= event_head;
+            event_word     <= {8'h20, event_head[96:90], 1'b0, event_head[89:16], 6'd0, event_head[15:0], 16'd0};
             prod_req       <= 1'b1;
             prod_req_words <= 24'd4;
             state          <= EVENT_REQUEST;
@@ -364,36 +370,72 @@ module pulse_listmode (
       endcase
     end
 
-  // producer counts
-  logic count_clear_seen;
+  // Producer counts, in distributed RAM with one adder. At most one count
+  // steps in a cycle. Each step waits as a pending bit until no read takes the
+  // RAM, is read into a register and written back a cycle later, and the next
+  // step waits for that write. A count that has not been written since the
+  // last clear reads zero.
+  logic        count_clear_seen;
+  logic        clearing_counts;
+  logic [4:0]  steps;
+  logic [4:0]  stepping;
+  logic [4:0]  counted;
+  logic [2:0]  step_index;
+  logic [2:0]  count_address;
+  logic [31:0] counts [8];
+  logic [31:0] count_word;
+  logic        step_start;
+  logic        step_write;
+  logic [2:0]  write_index;
+  logic [31:0] count_before;
 
   assign finished_event = state == EVENT_WORDS && transfer && word_index == 2'd3;
   assign finished_dump  = state == DUMP_BINS && transfer && bins_left == '0;
   assign refusal_event  = state == EVENT_REQUEST && !prod_grant && prod_refuse;
   assign refusal_dump   = state == DUMP_REQUEST && !prod_grant && prod_refuse;
 
+  assign steps = {refusal_dump, finished_dump, prod_abort, refusal_event, finished_event};
+
+  always_comb begin
+    step_index = '0;
+    for (int i = 4; i >= 0; i--)
+      if (stepping[i])
+        step_index = 3'(i);
+  end
+
+  assign clearing_counts = clear != count_clear_seen;
+  assign step_start      = stepping != '0 && !count_read && !step_write;
+  assign count_address   = count_read ? count_select : step_index;
+  assign count_word      = counted[count_address] ? counts[count_address] : '0;
+  assign count_value     = count_word;
+
+  always_ff @(posedge sys_clk)
+    if (step_start) begin
+      write_index  <= step_index;
+      count_before <= count_word;
+    end
+
+  always_ff @(posedge sys_clk)
+    if (step_write && !clearing_counts)
+      counts[write_index] <= count_before == '1 ? count_before : count_before + 1'b1;
+
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
-      written          <= '0;
-      refused          <= '0;
-      aborted          <= '0;
-      dumps            <= '0;
-      dumps_refused    <= '0;
+      stepping         <= '0;
+      counted          <= '0;
+      step_write       <= 1'b0;
       count_clear_seen <= 1'b0;
     end else begin
       count_clear_seen <= clear;
-      if (clear != count_clear_seen) begin
-        written       <= '0;
-        refused       <= '0;
-        aborted       <= '0;
-        dumps         <= '0;
-        dumps_refused <= '0;
+      if (clearing_counts) begin
+        stepping   <= '0;
+        counted    <= '0;
+        step_write <= 1'b0;
       end else begin
-        if (finished_event && written != '1)     written       <= written + 1'b1;
-        if (refusal_event && refused != '1)      refused       <= refused + 1'b1;
-        if (prod_abort && aborted != '1)         aborted       <= aborted + 1'b1;
-        if (finished_dump && dumps != '1)        dumps         <= dumps + 1'b1;
-        if (refusal_dump && dumps_refused != '1) dumps_refused <= dumps_refused + 1'b1;
+        stepping   <= (stepping & ~(step_start ? 5'd1 << step_index : 5'd0)) | steps;
+        step_write <= step_start;
+        if (step_write)
+          counted[write_index] <= 1'b1;
       end
     end
 

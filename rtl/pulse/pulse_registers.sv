@@ -23,11 +23,9 @@ module pulse_registers
   input  logic              settled,
   input  logic              peer_down,
   input  logic [15:0]       dump_request,
-  input  logic [31:0]       written,
-  input  logic [31:0]       refused,
-  input  logic [31:0]       aborted,
-  input  logic [31:0]       dumps,
-  input  logic [31:0]       dumps_refused,
+  output logic              count_read,
+  output logic [2:0]        count_select,
+  input  logic [31:0]       count_value,
 
   output logic              status_valid,
   output logic [15:0]       status_addr,
@@ -340,6 +338,11 @@ module pulse_registers
         pending[16] <= 1'b1;
     end
 
+  // producer counts of the list mode, read from its distributed RAM
+  assign count_read   = vpg_valid && !vpg_write && global_page && offset >= PULSE_WRITTEN[8:0]
+                        && offset <= PULSE_DUMPS_REFUSED[8:0];
+  assign count_select = 3'(offset - PULSE_WRITTEN[8:0]);
+
   // histogram status, a clear counts as running until its completion is seen
   logic [15:0] clearing;
 
@@ -360,11 +363,8 @@ module pulse_registers
             PULSE_LIST_MODE[8:0]:        local_data <= 32'(list_enable);
             PULSE_WINDOW[8:0]:           local_data <= 32'(window_channel);
             PULSE_HISTOGRAM_STATUS[8:0]: local_data <= {dump_request, clearing};
-            PULSE_WRITTEN[8:0]:          local_data <= written;
-            PULSE_REFUSED[8:0]:          local_data <= refused;
-            PULSE_ABORTED[8:0]:          local_data <= aborted;
-            PULSE_DUMPS[8:0]:            local_data <= dumps;
-            PULSE_DUMPS_REFUSED[8:0]:    local_data <= dumps_refused;
+            PULSE_WRITTEN[8:0], PULSE_REFUSED[8:0], PULSE_ABORTED[8:0], PULSE_DUMPS[8:0],
+            PULSE_DUMPS_REFUSED[8:0]:    local_data <= count_value;
             default: ;
           endcase
         else if (channel_page)
