@@ -66,7 +66,7 @@ Access types
 
 Bits that no field names read as zero and ignore writes. Every page ends every access to its own space. An offset without a register reads as zero and ignores writes, and so do page 7 and the reserved variant pages (9 to 15 in the waveform image, 13 to 15 in the pulse image). An access to a mapped address can therefore only time out when a page fails to answer.
 
-Every writable register lives in ``sys_clk``. A setting of another domain is copied into that domain continuously and reaches it within two round trips of the copy handshake, and it is copied again at every release of that domain's reset. A write of a setting always succeeds, even while the domain behind it is held in reset. Status of another domain is read through a handshake into that domain, one read at a time.
+Every writable register lives in ``sys_clk``. A setting of another domain is copied into that domain after every write and reaches it within two round trips of the copy handshake, and it is copied again at every release of that domain's reset. A write of a setting always succeeds, even while the domain behind it is held in reset. Status of another domain is read through a handshake into that domain, one read at a time.
 
 Bus timeouts and the peer-in-reset rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -271,7 +271,14 @@ Counted from the request, the first word of a record therefore reaches the event
 Pulse core
 ----------
 
-``pulse_core`` is the variant core of the pulse image and has the port list of ``wave_core``. It contains ``pulse_registers`` in ``sys_clk``, 16 ``pulse_channel`` units with one ``pulse_histogram`` each, and ``pulse_listmode``. The settings of each channel reach ``proc_clk`` through one ``settings_copy`` of 182 bits, and the list-mode enables, the histogram clear counts and the count clear through one more. Each channel and each histogram takes its own copy of the processing reset, released one cycle after it.
+``pulse_core`` is the variant core of the pulse image and has the port list of ``wave_core``. It contains ``pulse_registers`` in ``sys_clk``, 16 ``pulse_channel`` units with one ``pulse_histogram`` each, ``pulse_listmode`` and ``pulse_settings``. Each channel and each histogram takes its own copy of the processing reset, released one cycle after it.
+
+Settings
+~~~~~~~~
+
+Every setting is held once in each domain. In ``sys_clk`` the 182 bits of channel settings live in distributed RAM, one entry per channel and register, which also serves the read back. In the 256 cycles after the release of ``sys_rst`` the page writes every entry with its reset value and takes no access. In ``proc_clk`` each channel has its own registers, which ``pulse_settings`` loads. It is the handshake of ``toggle_xfer`` with a held copy of 267 bits, which are the channel number, the 182 bits of one channel as they are in the RAM and the 81 bits of list-mode enables, histogram clear counts and count clear. An arriving copy loads the registers of its channel and the global settings directly from the held copy.
+
+A write marks its channel, or the global settings, as pending, and every release of ``sys_rst`` or ``proc_rst`` marks all of them. While the handshake is free, the lowest pending channel is copied, so a release copies the 16 channels in turn. A read of the page's own registers takes the RAM in the cycles of its access, and the copy waits. A write of any register waits while a copy is pending and the processing domain is out of reset, so every write reaches ``proc_clk`` within two round trips of the handshake. A channel runs and arms only once its own copy has arrived after the last release (``loaded``), and the histograms start once the first copy has arrived.
 
 A channel reads its side's timestamp (``timestamp_l`` for channels 0 to 7, ``timestamp_r`` for 8 to 15) through one register of its own. The register holds the replica plus one, which is the timestamp of the sample that the channel sees in the same cycle. Only the sample at an epoch clear gets a wrong value. No event uses it, because a channel takes an event's timestamp from a sample after the pulse and is armed from the clear on.
 
@@ -292,7 +299,7 @@ The channel of a window read travels with its address, so a read that follows a 
 Histogram
 ~~~~~~~~~
 
-``pulse_histogram`` holds 2,048 words of 33 bits in 4 DP16KD of 2,048 x 9: a 32-bit count and an epoch bit. One item enters its pipeline per cycle. An item reads its bin in its first cycle, the block RAM output is registered in the second, the count is formed in the third and written back in the fourth. A read misses the writes of the three items issued just before it, the last of which lands in the cycle of the read, so the count is taken from the newest of their results with the same bin. Two updates of one bin in consecutive cycles therefore both count, without a stall. A count whose epoch bit differs from the histogram's epoch reads as zero, and an update adds one up to 2\ :sup:`32` - 1.
+``pulse_histogram`` holds 2,048 words of 33 bits in 4 DP16KD of 2,048 x 9: a 32-bit count and an epoch bit. One item enters its pipeline per cycle. An item reads its bin in its first cycle, the block RAM output is registered in the second, and the count is formed in the third and written back at its end. A read misses the writes of the two items issued just before it, the older of which lands in the cycle of the read, so the count is taken from the newer of them with the same bin. The older one is compared at issue and replaces the block RAM word in its register, the newer one is compared a cycle later and chosen in front of the adder. A matching item of the epoch before a clear gives zero. Two updates of one bin in consecutive cycles therefore both count, without a stall. A count whose epoch bit differs from the histogram's epoch reads as zero, and an update adds one up to 2\ :sup:`32` - 1.
 
 .. table:: Items, in order of priority
 
@@ -300,23 +307,23 @@ Histogram
    Item         Source                                                              Writes
    ============ =================================================================== ======
    window read  ``status_bridge``, one cycle after the strobe                       no
-   update       ``hist_valid`` of the channel, through a queue of eight             yes
+   update       ``hist_valid`` of the channel, through one register                 yes
    sweep        one item per bin after a clear                                      yes
    dump read    bins in order while ``pulse_listmode`` allows                       no
    ============ =================================================================== ======
 
-A window read takes the issue slot in the cycle it arrives, so its count is ready three cycles later, and an update of that cycle waits in the queue. The queue drains in every cycle without an update. The updates of one channel are at least two samples apart, because ``pcross`` needs a sample without ``pabove`` between two pulses, so the queue holds one update at most. A full queue drops an update, and a simulation check reports it.
+A window read takes the issue slot in the cycle it arrives, so its count is ready three cycles later. An update waits in its register for one cycle, and for one more while a window read takes the slot. The updates of one channel are at least two samples apart, because ``pcross`` needs a sample without ``pabove`` between two pulses, and window reads are many cycles apart, so the register always has room. An update that would find it taken is lost, and a simulation check reports it.
 
-A clear flips the epoch in one cycle, the cycle in which the clear acts. Items issued before it count in the old epoch, and the update arriving in that cycle and every later one count in the new. Updates still waiting in the queue arrived before the clear and are dropped. A sweep then issues one item per bin in the free cycles and writes every bin back in the new epoch, which takes at least 2,048 cycles. A further clear of the channel acts only when the sweep has ended, so an old count never matches the epoch again. Each write of a channel's clear bit counts a 4-bit request count up by one in the copied settings, and every count acts as a clear of its own. The histogram returns the count of its last completed clear through ``settings_copy`` to ``sys_clk``, and ``clearing`` is set while the two differ. Clears written back to back therefore act one after the other, and fifteen can be outstanding.
+A clear flips the epoch in one cycle, the cycle in which the clear acts. Items issued before it count in the old epoch, and the update arriving in that cycle and every later one count in the new. An update still waiting in its register arrived before the clear and is dropped. A sweep then issues one item per bin in the free cycles and writes every bin back in the new epoch, which takes at least 2,048 cycles. A further clear of the channel acts only when the sweep has ended, so an old count never matches the epoch again. Each write of a channel's clear bit counts a 4-bit request count up by one in the copied settings, and every count acts as a clear of its own. The histogram returns the count of its last completed clear through ``settings_copy`` to ``sys_clk``, and ``clearing`` is set while the two differ. Clears written back to back therefore act one after the other, and fifteen can be outstanding.
 
-At the release of its reset the epoch is 0 and a first sweep writes zero to every bin without reading it. Bins that it has not reached read as zero. No update can arrive during that sweep, because a channel produces no event in the first 4,096 samples of a run. The histograms are therefore empty after every release of the processing reset.
+At the release of its reset the epoch is 0 and a first sweep writes zero to every bin without reading it. Every read until that sweep ends returns zero. No update can arrive during that sweep, because a channel produces no event in the first 4,096 samples of a run. The histograms are therefore empty after every release of the processing reset.
 
 .. table:: ``pulse_histogram`` ports (``proc_clk``)
 
    ===================== ===== ====== ===============================================================
    Signal                Width Dir    Function
    ===================== ===== ====== ===============================================================
-   ``loaded``            1     in     ``clear_toggle`` is valid
+   ``loaded``            1     in     ``clear_request`` is valid
    ``clear_request``     4     in     request count, one clear per step
    ``clear_done``        4     out    request count of the last completed clear
    ``settled``           1     out    the sweep after reset has ended
@@ -332,11 +339,11 @@ At the release of its reset the epoch is 0 and a first sweep writes zero to ever
 List mode
 ~~~~~~~~~
 
-``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 128 bits (8 DP16KD). An event that finds it full is lost and counted in ``merge_lost``.
+``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. Only the fields that vary pass the merge: pile-up, saturation and CFD flags, the timestamp, the energy, the CFD fraction and the pulse-shape field, 93 bits. The channel number is taken from the grant. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 97 bits (6 DP16KD), and the producer adds the record type and the bits that the format fixes at zero. An event that finds the crossing full is lost and counted in ``merge_lost``.
 
 In ``sys_clk`` the producer copies an event into a register, requests 4 words and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused``. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once.
 
-Dumps take precedence over events at a record boundary, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and about 103 events at 4,000,000 events/s wait in the merge crossing meanwhile.
+Dumps take precedence over events at a record boundary, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight, and never in a cycle with a window read. Window reads and dump words of all histograms therefore share one AND-OR per side in ``pulse_core``. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and about 103 events at 4,000,000 events/s wait in the merge crossing meanwhile.
 
 .. table:: List-mode capacity
 
@@ -349,3 +356,5 @@ Dumps take precedence over events at a record boundary, the lowest pending chann
    ======================================= ========================= =================================
 
 The producer is not derived, because every 4-word event passes a request and its grant through the registered producer port. Simulated with that port, the event buffer and the SDRAM controller, and the stream read at the link rate, it carried 6,400,000 events/s without loss and lost events at 8,000,000 (Pulse core unit timing, run record). Lost events are counted where they are lost: ``queue_lost`` of the channel when the merge does not serve it in time, ``merge_lost`` when the crossing is full and ``refused`` when the event buffer has no space.
+
+The five producer counts of page 8 (``written``, ``refused``, ``aborted``, ``dumps`` and ``dumps_refused``) are kept in distributed RAM with one adder, since at most one of them steps in a cycle. A step waits as a pending bit while a read of a count takes the RAM, is read into a register and written back a cycle later, so a read sees every step made four cycles before it or earlier.
