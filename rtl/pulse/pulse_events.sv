@@ -42,23 +42,20 @@ module pulse_events #(
   assign stamp_step = (found26 ? {2'b00, offset26} : 6'd0) - 6'(STAMP_LAG);
   assign stamp26    = timestamp + {{42{stamp_step[5]}}, stamp_step};
 
-  // distance from the previous pulse
+  // distance from the previous pulse, held once it is past every inspection
+  // interval; a run starts as far from any pulse
   logic [11:0] gap;
-  logic        seen;
   logic        close26;
 
-  assign close26 = seen && gap < 12'(pileup);
+  assign close26 = gap < 12'(pileup);
 
   always_ff @(posedge clk)
-    if (rst || !live26) begin
-      gap  <= '0;
-      seen <= 1'b0;
-    end else if (cross26) begin
-      gap  <= 12'd1;
-      seen <= 1'b1;
-    end else if (gap != '1) begin
-      gap  <= gap + 1'b1;
-    end
+    if (rst || !live26)
+      gap <= 12'd2048;
+    else if (cross26)
+      gap <= 12'd1;
+    else if (!gap[11])
+      gap <= gap + 1'b1;
 
   // energy and completion samples
   //
