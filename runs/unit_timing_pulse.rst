@@ -142,6 +142,23 @@ The LUT4 target is missed by 58 (2.5 %). Of the 2,358, the discriminator, which 
 
 The distributed RAM target cannot be met with the queue of 32 places. Each place holds the 48-bit stamp with two flags, the two 16-bit CFD values, the energy with its flag, the two 12-bit due samples and the pile-up flag of the next pulse, 124 bits in all. For 32 places in columns of 4 bits and two cells that is 66 cells, and 24 cells hold 1,536 bits, less than half of the queue alone. The restorer's 16-sample state takes 9 cells and the CFD slope history and values 12. The count rose from 92 to 106 because the flag and input delays, the earlier scaled sums and the status counts moved from flip-flops into 19 cells. Keeping the stamp as 14 bits with a 36-bit reference would save 16 cells and 34 read multiplexers, but by estimate its reconstruction and the guard against epoch changes take about 60 LUT4 more, so it was not made.
 
+The pulse core was also synthesized alone, ``make variant VARIANT=pulse`` in a separate build folder, on the working tree of fb33f40 (7 min 32 s). That tree held uncommitted changes of the core, histogram, list-mode and register files, so the figure is not that of one commit.
+
+.. table:: ``variant_core`` of the pulse image
+
+   =============== ======
+   Cell            Count
+   =============== ======
+   LUT4            29,816
+   CCU2C           8,037
+   TRELLIS_FF      31,373
+   TRELLIS_DPR16X4 1,778
+   DP16KD          102
+   MULT18X18D      96
+   =============== ======
+
+With each CCU2C counted twice the core takes 45,890 LUT4. Sixteen channels take about 37,700 of them, 131 % of the specification's 28,800.
+
 Tried and not kept
 ~~~~~~~~~~~~~~~~~~
 
