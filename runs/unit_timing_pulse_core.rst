@@ -107,9 +107,23 @@ The units were run again on 8d97b61 with the commands above, and ``pulse_setting
 
 The placed LUT4 count includes the logic cells of the distributed RAM. The worst path of ``pulse_histogram`` runs from the block RAM output (4.26 ns clock to output) through the epoch check to the reset of the count register, that of ``pulse_registers`` from the pending copies through ``local_access`` to the read data register. ``pulse_registers`` first reached 105.4 MHz, with the channel to copy decoded from the pending bits in the cycle of the read. It is now found a cycle ahead, and the copy takes the RAM only in cycles without a read on the page.
 
-The histogram was also checked in a scratch testbench that is not kept: a reference of every issued item against every window and dump read over 200,000 cycles, six runs with one and three busy bins preloaded near saturation, unknown block RAM contents at power-up and clears every 1,500 cycles on average. Eight planted faults were each caught in all six runs: no forwarding from the newer or the older write, no epoch check on either, no saturation, no epoch check on the block RAM word, no zero during the first sweep and a dump read issued over a waiting update. The project tests ``python3 -m pytest -n 2 tests/pulse`` passed 25 of 25 on each step with the channel files of HEAD. A sum of 2 planted into the producer count failed all 9 pulse core tests.
+The whole image was synthesized with ``make synth VARIANT=pulse`` on a clean copy of dcd6ec1, which also holds the channel changes committed before it::
+
+   resource  synthesized  device  load  estimate  of estimate
+   LUT4      59931        83640   72%   48,800    123%
+   FF        42092        83640   50%
+   EBR       113          208     54%   122       93%
+   MULT      96           156     62%   96        100%
+
+   part          LUT4   FF     EBR  MULT  PLL
+   shell         13979  10703  11   0     2
+   variant_core  45952  31389  102  96    0
+
+Before, the image took 75,576 LUT4 (90 %) and 68,834 FF (82 %).
+
+The histogram was also checked in a scratch testbench that is not kept: a reference of every issued item against every window and dump read over 200,000 cycles, six runs with one and three busy bins preloaded near saturation, unknown block RAM contents at power-up and clears every 1,500 cycles on average. Eight planted faults were each caught in all six runs: no forwarding from the newer or the older write, no epoch check on either, no saturation, no epoch check on the block RAM word, no zero during the first sweep and a dump read issued over a waiting update. The project tests ``python3 -m pytest -n 2 tests/pulse`` passed 25 of 25 on each step with the channel files of HEAD, and again on the clean copy of dcd6ec1, where ``make lint`` also passed with ``VARIANT`` 0 and 1. A sum of 2 planted into the producer count failed all 9 pulse core tests.
 
 Not checked
 -----------
 
-``pulse_core`` with its 16 channels was not placed and routed. The run of ``pulse_settings`` alone times each clock on its own, so the held copy that crosses to ``proc_clk`` like the data of ``toggle_xfer`` was not bounded in a routed design. The crossing table still names ``settings_copy`` for the channel settings of the pulse image, and the specification still gives 8 DP16KD for the list-mode crossing. The image was not synthesized whole. Before 359da7d the synthesis of ``make ooc TOP=pulse_core FREQ=133 CLOCKS="proc_clk=107"`` on fa12699 gave 42,017 LUT4, 9,996 carry cells, 58,239 FF, 104 DP16KD (32 delay lines, 64 histogram blocks, 8 for the merge crossing) and 96 MULT18X18D, and its place and route was stopped before it ended. The list-mode rate above was not simulated again after the merge was narrowed.
+``pulse_core`` with its 16 channels was not placed and routed. The run of ``pulse_settings`` alone times each clock on its own, so the held copy that crosses to ``proc_clk`` like the data of ``toggle_xfer`` was not bounded in a routed design. The crossing table still names ``settings_copy`` for the channel settings of the pulse image, and the specification still gives 8 DP16KD for the list-mode crossing. Before 359da7d the synthesis of ``make ooc TOP=pulse_core FREQ=133 CLOCKS="proc_clk=107"`` on fa12699 gave 42,017 LUT4, 9,996 carry cells, 58,239 FF, 104 DP16KD (32 delay lines, 64 histogram blocks, 8 for the merge crossing) and 96 MULT18X18D, and its place and route was stopped before it ended. The list-mode rate above was not simulated again after the merge was narrowed.
