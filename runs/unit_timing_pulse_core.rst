@@ -121,7 +121,7 @@ The whole image was synthesized with ``make synth VARIANT=pulse`` on a clean cop
 
 Before, the image took 75,576 LUT4 (90 %) and 68,834 FF (82 %).
 
-The histogram was also checked in a scratch testbench that is not kept: a reference of every issued item against every window and dump read over 200,000 cycles, six runs with one and three busy bins preloaded near saturation, unknown block RAM contents at power-up and clears every 1,500 cycles on average. Eight planted faults were each caught in all six runs: no forwarding from the newer or the older write, no epoch check on either, no saturation, no epoch check on the block RAM word, no zero during the first sweep and a dump read issued over a waiting update. The project tests ``python3 -m pytest -n 2 tests/pulse`` passed 25 of 25 on each step with the channel files of HEAD, and again on the clean copy of dcd6ec1, where ``make lint`` also passed with ``VARIANT`` 0 and 1. A sum of 2 planted into the producer count failed all 9 pulse core tests.
+The histogram was also checked in a scratch testbench that is not kept: a reference of every issued item against every window and dump read over 200,000 cycles, six runs with one and three busy bins preloaded near saturation, unknown block RAM contents at power-up and clears every 1,500 cycles on average. Eight planted faults were each caught in all six runs: no forwarding from the newer or the older write, no epoch check on either, no saturation, no epoch check on the block RAM word, no zero during the first sweep and a dump read issued over a waiting update. The project tests ``python3 -m pytest -n 2 tests/pulse`` passed 25 of 25 on each step with the channel files of HEAD, and again on the clean copy of dcd6ec1, where ``make lint`` also passed, and so did its Verilator command with ``-GVARIANT=1``. A sum of 2 planted into the producer count failed all 9 pulse core tests.
 
 Not checked
 -----------
