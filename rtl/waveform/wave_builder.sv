@@ -134,6 +134,15 @@ module wave_builder (
       credit_used <= credit_used + (DEPTH_LOG2 + 1)'(issue) - (DEPTH_LOG2 + 1)'(take_word);
     end
 
+  // The queue's empty flag comes from a pointer compare in the queue, so it is
+  // registered. It is cleared after every pop, because the pointer that the
+  // pop moves reaches the flag a cycle later.
+  logic event_waiting;
+
+  always_ff @(posedge clk)
+    if (rst) event_waiting <= 1'b0;
+    else     event_waiting <= !event_empty && !event_pop;
+
   // producer port
   logic       transfer;
   logic       last_word;
@@ -158,7 +167,7 @@ module wave_builder (
   assign prod_valid = (state == HEADER) || (state == RECORDS && !queue_empty);
   assign prod_data  = state == HEADER ? header_word : queue[queue_read[DEPTH_LOG2-1:0]];
   assign take_word  = state == RECORDS && !queue_empty && prod_ready;
-  assign event_pop  = state == IDLE && !event_empty && !stop;
+  assign event_pop  = state == IDLE && event_waiting && !stop;
 
 
   assign transfer       = prod_valid && prod_ready;
@@ -221,7 +230,7 @@ module wave_builder (
 
       case (state)
         IDLE:
-          if (!event_empty && !stop) begin
+          if (event_waiting && !stop) begin
             state           <= WAIT;
             event_number    <= event_data[95:64];
             event_set       <= event_data[63:48];

@@ -684,8 +684,15 @@ module wave_channel #(
   assign header[1] = meta_time_valid ? {meta_offset, fraction, 14'd0} : '0;
   assign header[2] = {16'(minimum), 16'(maximum)};
 
+  // The size that the builder adds up is selected from registers only. The
+  // record fields stay unchanged from the offer until the release.
+  logic [11:0] full_words;
+
+  always_ff @(posedge sys_clk)
+    full_words <= 12'd3 + 12'(meta_length[12:1]);
+
   assign record_ready = state == READY;
-  assign record_words = 12'd3 + (suppressed ? 12'd0 : 12'(meta_length[12:1]));
+  assign record_words = suppressed ? 12'd3 : full_words;
 
   always_ff @(posedge sys_clk)
     record_match <= meta_time == event_time_low;

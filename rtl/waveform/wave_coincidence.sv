@@ -351,9 +351,12 @@ module wave_coincidence #(
   for (genvar i = 0; i < 16; i++) begin : control
     control_t   state;
     logic [1:0] freed;
-    step_t      kept;
-    step_t      taken;
     step_t      chosen;
+
+    // Both outcomes are kept as nets, so the admission only selects between
+    // them in the last gate before the state and command registers.
+    (* keep *) step_t kept;
+    (* keep *) step_t taken;
     logic       enough_after_one;
     logic       take;
 
