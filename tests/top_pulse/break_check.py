@@ -19,7 +19,7 @@ SELECT = {"address": None, "model": None, "response": None,
 EXEMPT = {"model": {"test_image_select_between_both_images", "test_receive_reset_stops_requests",
                     "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records"},
           "response": {"test_receive_reset_stops_requests", "test_list_mode_events_match_the_model",
-                       "test_histogram_dumps_match_the_model"}}
+                       "test_histogram_dumps_match_the_model", "test_timestamp_origin_of_every_epoch"}}
 
 
 def main(argv=None):

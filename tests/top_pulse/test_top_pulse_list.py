@@ -20,9 +20,24 @@ def run():
                 injects=scenario.epoch_injects(log, count), setups=scenario.epoch_setups(setup, later, count))
 
 
+# a packet's longest wait before it leaves, in converter samples
+PACKET_WAIT = 5120
+
+
 def epoch_model(run, index):
+    """the model of one epoch before the re-arm test, compared with its events"""
     return compare_epoch(run["groups"][index], run["stimulus"], run["injects"][index], run["setups"][index],
-                         cut=cut_of(run, index))
+                         cut=cut_of(run, index), lost=lost_of(run, index))
+
+
+def lost_of(run, index):
+    """converter samples between which events may be lost with the packet that the transmit reset discards"""
+    if index != run["count"] - 1:
+        return None
+    log, tags = run["log"], run["tags"]
+    inject = run["injects"][index][0]
+    return {side: (converter_index(log, inject, side, log.steps[tags["tx_set"]]) - PACKET_WAIT - 1000,
+                   converter_index(log, inject, side, log.response(tags["tx_retry"]).time)) for side in (0, 1)}
 
 
 def cut_of(run, index):
@@ -69,6 +84,16 @@ def test_list_mode_events_match_the_model(run):
     assert any(e.pileup for e in flags) and any(e.saturated for e in flags) and all(e.cfd_valid for e in flags)
 
 
+def test_timestamp_origin_of_every_epoch(run):
+    """the fitted origin of each epoch's timestamps lies between the request or event that starts the epoch
+    and the read that finds it armed, and both sides agree to one sample"""
+    log, tags = run["log"], run["tags"]
+    for index in range(run["count"]):
+        model = epoch_model(run, index)
+        low, high = tags["windows"][index]
+        check_zero_window(log, run["injects"][index][0], model.zeros, log.steps[low], log.polls[high][1])
+
+
 def test_histogram_window_while_filling(run):
     """bins read through the window during the stimulus, each between the updates old enough to be in and those
     that can be in"""
@@ -85,7 +110,7 @@ def test_histogram_window_while_filling(run):
     wrong = [(b, bins[b], low[b], high[b]) for b in range(362) if not low[b] <= bins[b] <= high[b]]
     assert not wrong, f"bins of channel {FILLING_CHANNEL} outside the model's bounds (bin, read, low, high): {wrong[:8]}"
     final = histogram_until(model, FILLING_CHANNEL, 1 << 60)
-    assert sum(low) < sum(final[:362]), "the read did not fall while the histogram filled"
+    assert sum(low) < sum(final[:362]), "the read did not overlap the filling"
 
 
 def test_histogram_window_after_the_stimulus(run):

@@ -3,13 +3,12 @@ import pytest
 from snowpack_model.formats import HISTOGRAM_BINS, TYPE_EPOCH, TYPE_HISTOGRAM
 
 import scenario
-from pulse_toplib import PACKET_EVENTS, compare_epoch, converter_index, epochs, histogram_of, pulse_reset
+from pulse_toplib import (PACKET_EVENTS, check_zero_window, compare_epoch, converter_index, epochs, histogram_of,
+                          pulse_reset)
 from scenario import REARM_DUMP, RESETS, STRADDLE
-from test_top_pulse_list import cut_of, run
+from test_top_pulse_list import PACKET_WAIT, epoch_model, run
 
 RESET_EPOCHS = {"proc": 1, "cap_l": 2, "cap_r": 3}
-# a packet's longest wait before it leaves, in converter samples
-PACKET_WAIT = 5120
 
 
 def straddle_results(log, reset):
@@ -71,15 +70,13 @@ def test_soft_reset_epochs_match_the_model(run):
     for name, _, cause in RESETS:
         index = RESET_EPOCHS[name]
         group = groups[index]
-        compare_epoch(group, run["stimulus"], run["injects"][index], run["setups"][index], cut=cut_of(run, index))
+        epoch_model(run, index)
         for skip in group["skips"]:
             assert len(skip.words) in (4, HISTOGRAM_BINS + 2), f"{name}: skip record of {len(skip.words)} words"
         if name != "proc":
             assert not group["histograms"], f"{name}: histogram records in a cut epoch without a dump"
         marker = groups[index + 1]["marker"]
         assert marker.cause & cause, f"{name}: epoch cause {marker.cause:#x}"
-        low, high = tags["windows"][index + 1]
-        assert low and high
     totals = [log.value(tags["totals"], i) for i in range(8)]
     count = run["count"]
     loss_count, epoch, skips, errors, aborted, dumps, dumps_refused, last = totals
@@ -98,13 +95,7 @@ def test_transmit_reset_alone_in_mid_traffic(run):
     assert (retry.status, retry.executed, retry.results) == (0, 1, [0])
     after = log.response(tags["tx_after"])
     assert after.status == 0 and after.results[:4] == [0, 0, 0, 0x12345678] and after.results[4] == 0
-    index = run["count"] - 1
-    inject = run["injects"][index][0]
-    low = {side: converter_index(log, inject, side, log.steps[tags["tx_set"]]) - PACKET_WAIT - 1000
-           for side in (0, 1)}
-    high = {side: converter_index(log, inject, side, log.response(tags["tx_retry"]).time) for side in (0, 1)}
-    model = compare_epoch(groups[index], run["stimulus"], run["injects"][index], run["setups"][index],
-                          lost={side: (low[side], high[side]) for side in (0, 1)})
+    model = epoch_model(run, run["count"] - 1)
     assert model.missing <= PACKET_EVENTS
     print(f"events lost with the packet in preparation: {model.missing}")
 
@@ -168,6 +159,8 @@ def test_unit_reset_in_mid_traffic(run):
     cut = {side: converter_index(log, injects[0], side, reset_time) - PACKET_WAIT - 1000 for side in (0, 1)}
     model = compare_epoch(groups[0], run["stimulus"], injects, run["setups"][-1], cut=cut)
     assert groups[0]["events"] and len(groups[0]["events"]) < sum(len(e) for e in model.events)
+    low, high = tags["windows"][run["count"]]
+    check_zero_window(log, injects[0], model.zeros, log.steps[low], log.polls[high][1])
 
 
 def test_receive_reset_stops_requests(run):

@@ -2,9 +2,8 @@ import toplib
 from toplib import BREAK, check_latencies, make_stimulus, stream_groups
 from test_top_trigger import R9_PULSES, r9_script, sweep_count
 
-from pulse_toplib import RTL, compare_epoch, converter_index, trigger_latencies
-from test_top_pulse_list import cut_of, run
-from test_top_pulse_resets import PACKET_WAIT
+from pulse_toplib import RTL, trigger_latencies
+from test_top_pulse_list import cut_of, epoch_model, run
 
 
 def waveform_latencies():
@@ -27,21 +26,12 @@ def waveform_latencies():
 
 def pulse_latencies(run):
     """every alignment of the shared pulse run: the first, the loss, the soft resets and further losses"""
-    log, tags, groups = run["log"], run["tags"], run["groups"]
     latencies = []
-    count = run["count"]
-    for index in range(count):
-        injects = run["injects"][index]
-        lost = None
-        if index == count - 1:
-            inject = injects[0]
-            lost = {side: (converter_index(log, inject, side, log.steps[tags["tx_set"]]) - PACKET_WAIT - 1000,
-                           converter_index(log, inject, side, log.response(tags["tx_retry"]).time))
-                    for side in (0, 1)}
-        cut = cut_of(run, index)
-        model = compare_epoch(groups[index], run["stimulus"], injects, run["setups"][index], cut=cut, lost=lost)
+    for index in range(run["count"]):
+        model = epoch_model(run, index)
         before = run["injects"][index + 1][0][3] * 1000
-        latencies += trigger_latencies(log, model, injects[0], before_ps=before, partial=cut is not None)
+        latencies += trigger_latencies(run["log"], model, run["injects"][index][0], before_ps=before,
+                                       partial=cut_of(run, index) is not None)
     return latencies
 
 
