@@ -48,6 +48,11 @@ Regions hold logic, flip-flop, distributed RAM, block RAM and multiplier cells. 
 
 The shell regions are split at the rows without logic tiles, so that they contain no EBR or multiplier site except the ten EBR of row 22 that the network unit needs for its eight frame buffers, and the six of row 82 for the three EBR of the event DMA. The waveform regions overlap the shell regions and each other, because a region only limits where its own cells go.
 
+Placer support
+--------------
+
+nextpnr 0.11.1 keeps a cell in its region in the strict legaliser of the static and heap placers and in the moves of the SA placer. The static placer of the flow solves without the regions and only its legaliser moves each cell into its region, which on the full image did not finish in 75 minutes. The regions are therefore applied in place and route only on request (``REGIONS=on``). The SA refinement at the end of every placer can swap a cell out of its region at a region edge, so a placement is accepted only after ``tools/floorplan.py verify`` has found every constrained cell inside its region.
+
 Fill
 ----
 
