@@ -29,7 +29,6 @@ PREFIX = 4200
 TAIL = 2500
 DECAY = 2000.0
 WAVEFORM_SLOT = 0x000000
-GOLDEN_SLOT = 0x200000
 PULSE_SLOT = 0x400000
 # an update may reach the histogram this many samples after its event completes, and a sample reaches the
 # channels this many samples after it left the converter's pipeline
@@ -233,8 +232,9 @@ def record_length(word):
 
 
 def decode_stream(packets):
-    """records of the stream and the places where the host had to resynchronize. A packet whose record offset
-    disagrees with the record in progress shows a packet lost without a gap in the numbering."""
+    """records of the stream and the places where the host had to resynchronize. The numbering restarts at
+    every arm without cutting the stream, so a record continues across the restart. A packet whose record
+    offset disagrees with the record in progress shows a packet lost without a gap in the numbering."""
     records, resyncs, pending = [], [], []
     synced = True
     expected = (0, 0)
@@ -242,14 +242,10 @@ def decode_stream(packets):
         header = PacketHeader.decode(payload)
         data = payload[4:]
         assert header.count == len(data), "packet length differs from its header"
-        if (header.sequence, header.position) != expected:
-            if header.sequence == 0 and header.position == 0:
-                reason = "restart"
-            else:
-                reason = "gap"
-            if pending or reason == "gap":
-                resyncs.append((reason, index, len(pending)))
-            pending, synced = [], reason == "restart" and header.first_record == 0
+        restart = header.sequence == 0 and header.position == 0
+        if (header.sequence, header.position) != expected and not restart:
+            resyncs.append(("gap", index, len(pending)))
+            pending, synced = [], False
         expected = (header.sequence + 1, (header.position + header.count) & 0xFFFFFFFF)
         if synced and pending:
             remaining = record_length(pending[0]) - len(pending)
