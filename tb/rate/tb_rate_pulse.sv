@@ -196,29 +196,27 @@ module tb_rate_pulse;
   bit          playing = 1'b0;
   bit          played = 1'b0;
   longint      index = 0;
-  logic [255:0] line_value;
+  logic [255:0] line_value = '0;
   realtime     window_time = -1.0;
 
+  // A sample enters one cycle after its run, armed and timestamp values, because it lands in the
+  // discriminator's input register. After the file the last samples stay on the inputs and give no pulse.
   always @(negedge proc_clk) begin
     if (proc_rst) begin
       run = 1'b0;
       samples = '0;
-    end else if (playing && !played) begin
-      if ($fscanf(samples_file, "%h", line_value) != 1) begin
+    end else if (playing) begin
+      for (int c = 0; c < 16; c++) samples[14*c +: 14] = line_value[16*c +: 14];
+      if (!played && $fscanf(samples_file, "%h", line_value) != 1) begin
         fault($sformatf("sample file ends at line %0d of %0d", index, count));
         played = 1'b1;
       end
-      for (int c = 0; c < 16; c++) samples[14*c +: 14] = line_value[16*c +: 14];
       run = 1'b1;
       armed_proc = index >= arm_at;
       timestamp = armed_proc ? 48'(index - arm_at) : 48'h0;
       if (index == window_from) window_time = $realtime;
       index++;
       if (index == count) played = 1'b1;
-    end else if (played) begin
-      // the last samples stay on the inputs, which gives no new pulse
-      timestamp = 48'(index - arm_at);
-      index++;
     end
   end
 

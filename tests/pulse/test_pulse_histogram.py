@@ -10,8 +10,7 @@ from pulselib import HERE, RTL, build_lock, workdir
 BINS = 2048
 COUNT_MAX = (1 << 32) - 1
 QUEUE = 8
-# An update passes a register before its first chance of issue. The unit description routes updates through a
-# queue and does not give that cycle, so it is taken from the design.
+# an update waits one cycle in its register, and longer while window reads take the slot
 UPDATE_WAIT = 1
 # edges from the one that takes a window read to the one that gives its count, in the read's third cycle
 READ_LATENCY = 2
