@@ -9,7 +9,8 @@ from pulselib import HERE, RTL, build_lock, workdir
 
 BINS = 2048
 COUNT_MAX = (1 << 32) - 1
-QUEUE = 8
+# updates that can wait, in one register
+QUEUE = 1
 # an update waits one cycle in its register, and longer while window reads take the slot
 UPDATE_WAIT = 1
 # edges from the one that takes a window read to the one that gives its count, in the read's third cycle
@@ -180,8 +181,8 @@ class Model:
 
 
 def envelope(rows):
-    """cycles at which an update would find one already waiting in a single register that takes it a cycle
-    after its arrival; stimuli stay clear of them so that every update is kept whether it waits or not"""
+    """cycles at which an update finds the register still taken, where the design loses it; the stimuli stay
+    clear of them"""
     crowded, waiting = [], False
     for row in rows:
         if row.rst:
