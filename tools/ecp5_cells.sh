@@ -14,5 +14,5 @@ done
 {
     cat "$library/cells_bb_ecp5.v"
     sed -E -n 's/^(module [^;]*;( parameter [^;]*;)*).*$/(* blackbox *) \1 endmodule/p' "$library/cells_ff.vh" "$library/cells_io.vh"
-} > "$1.tmp"
-mv "$1.tmp" "$1"
+} > "$1.$$.tmp"
+mv "$1.$$.tmp" "$1"
