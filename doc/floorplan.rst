@@ -89,6 +89,8 @@ Once the shell is placed, ``tools/shell_lock.py write`` reads the routed netlist
 
 ``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only.
 
+With the lock of the full image applied, nextpnr 0.11.1 legalises the rest of the image and then aborts in the SA refinement of the static placer on a bind to an occupied site. Until that is resolved the lock holds on small designs only.
+
 Checks and targets
 ------------------
 

@@ -40,11 +40,14 @@ The run without regions is the routed run of the same netlist (ae3c0cc, static p
                                                                   the run was stopped at 87 min
    run 2                           the five shell regions         the strict legaliser had run 19 min without finishing
                                                                   when the run was stopped to free the machine
+   run 4                           all eight, 10 % of the logic   analytic stage 12 min, then the strict legaliser of
+                                   cells bound weakly inside      56,748 cells ran for 40 min without finishing and the
+                                   their regions                  run was stopped at 52 min
    =============================== ============================== =====================================================
 
 A run of the heap placer with all eight regions was stopped after 40 minutes, still in the first iteration of its analytic placer, which never printed a result.
 
-The cause is the one seen on the small design. The static placer solves the whole netlist without the regions, and about two thirds of the cells (the channel halves and most of the shell) end up far from their regions. Its strict legaliser then walks each of them in from its analytic position. A further run bound 10 % of the plain logic cells of every region (3,735 cells) weakly at random sites inside the region before placement (``--anchors 0.1``), so that the analytic stage pulls the rest of each unit towards its region. The bound cells stay movable in the refinement.
+The cause is the one seen on the small design. The static placer solves the whole netlist without the regions, and most cells (the channel halves and much of the shell) end up far from their regions. Its strict legaliser then walks each of them in from its analytic position. Run 4 bound 10 % of the plain logic cells of every region (3,735 cells) weakly at random sites inside the region before placement (``tools/floorplan.py script --anchors 0.1``), so that the analytic stage would pull the rest of each unit towards its region. It did not shorten the legalisation enough to finish. No run with regions reached routing, so there is no routed figure with regions to set against the 73.7 MHz ``sys_clk`` and 75.5 MHz ``proc_clk`` of the run without them (867769d gave 74.0 and 74.7).
 
 The SA refinement that ends the static and heap placers tests a cell's region for the site it moves to, but not for the cell it swaps out of that site (nextpnr source, ``placer1.cc``, ``try_swap_position``). A cell can therefore leave its region by one or a few tiles at a region edge, as in the SA run above and in a static run of the small design with bound cells, where one LUT of 315 constrained cells ended one tile outside. ``tools/floorplan.py verify`` finds such cells in the routed netlist.
 
@@ -78,4 +81,15 @@ Locks were written and applied with ``tools/shell_lock.py`` and compared with ``
      - 19,611 moved, 6,342 and 6,275 cells in one netlist only
      - fail
 
+A lock of the full image was then applied to a second run of the same netlist (run 3: the lock of the routed run without regions, static placer, seed 2, no regions). The pre-place script bound 25,958 shell cells, found the other 245 (I/O cells, I/O registers, global buffers and clock cells) already at their locked sites and reported no error, and the static placer legalised the remaining 45,257 cells. Its SA refinement then stopped nextpnr at its first iteration with ``Assertion failure: slot == nullptr (ecp5/arch.h:585)``, a bind on an occupied site, after 23.6 minutes. The same lock flow passes on the small design with both placers, so the failure depends on the size or the cell mix of the full image and was not isolated. The proof that a lock taken from one routed run gives the same shell placement in a second full run is therefore open. Binding through the ``BEL`` attribute (``cell.setAttr``), which the placers read themselves, worked on the small design and was not tried on the full image.
+
 The lock of the full image holds 26,203 shell cells, 1,024 of them carry feed cells named by their chain. Between two synthesis runs of different RTL, yosys renames a quarter of the shell's cells (its names follow the nets that the logic drives), so a lock can only be carried from one image to the other once the shell is synthesized out of context and the same shell netlist is linked into both images.
+
+Not done
+--------
+
+* No full run with regions finished, so the routed cost in time, wire and Fmax of the regions is not known. The region table is kept as it is, and ``make pnr`` applies it only with ``REGIONS=on``.
+* The heap placer with regions was stopped at 40 minutes in its first iteration. A heap run of the full image without regions was not made, so it is not known how much of that time the regions cost.
+* The full-image lock run aborted in nextpnr (see above), so the two-run lock proof on the full image was not made. No lock file is committed, because the image does not close timing.
+* ``make floorplan-check`` was run step by step on the synthesized netlist of ae3c0cc (regions, fill, budget and the document table all pass). Its first step, ``make synth``, was not run through the target.
+* The pulse image does not exist yet, so the shell placement of the two images was never compared.
