@@ -161,11 +161,11 @@ The soft reset bits of page 1 hold their domain in reset while set. A capture or
 Stream
 ------
 
-Stream packets go to the stream destination MAC, IPv4 address and port of page 4. The unit does not resolve the destination by ARP, so the host writes all three before it arms. A packet carries the header of Data formats (section Stream packets) and up to 364 words of records. A packet leaves when it holds 364 words, or when the event buffer has no committed word left and the packet has waited 64 us with at least one word. The packet sequence number and the stream position restart at zero when acquisition is armed.
+Stream packets go to the stream destination MAC, IPv4 address and port of page 4. The unit does not resolve the destination by ARP, so the host writes all three before it arms. A packet carries the header of Data formats (section Stream packets) and up to 364 words of records. A packet leaves when it holds 364 words, or when the event buffer has no committed word left and the packet has waited 64 us with at least one word. The packet sequence number and the stream position restart at zero when acquisition is armed. The arm closes the packet in preparation, and the next packet has sequence number and position zero. Records of the earlier epoch still in the event buffer are sent after the arm without a break in their framing. A record in progress at the arm continues in the first packets after it, and these give a record offset of 0xFFFF until a record starts in them.
 
 The stream carries records in ring order. A record can span packets. The host resynchronizes after a lost packet as follows.
 
-#. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded.
+#. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded. A packet with sequence number and position zero follows an arm and does not mark a loss.
 #. Records are parsed again from the first packet whose header gives a record offset other than 0xFFFF, starting at that offset.
 #. A record of unknown type also means lost synchronization and is handled the same way.
 

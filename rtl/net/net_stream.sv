@@ -151,11 +151,11 @@ module net_stream
       case (state)
         IDLE: begin
           index <= '0;
+          // an arm restarts the numbering only, a record in flight keeps its framing
           if (arm_pending) begin
             arm_pending <= arm;
             packet_sequence    <= '0;
             position    <= '0;
-            words_left  <= '0;
           end else if (stream_valid && wr_active && !wr_full && wr_free >= 11'(FRAME_WORDS))
             state <= RESERVE;
         end
