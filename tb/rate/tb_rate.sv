@@ -240,12 +240,17 @@ module tb_rate;
     end
   endfunction
 
+  // a sample enters variant_core one cycle after its timestamp
+  logic [223:0] following = '0;
+
   always @(negedge proc_clk) begin
     if (proc_rst) begin
       run = 1'b0;
       samples = '0;
+      following = '0;
     end else begin
       run = 1'b1;
+      samples = following;
       if (armed_proc) begin
         ts++;
       end else if (armed) begin
@@ -278,7 +283,7 @@ module tb_rate;
           pulse_left[c] = WIDTH;
           injected_pulses[c]++;
         end
-        samples[14*c +: 14] = pulse_left[c] > 0 ? 14'(AMPLITUDE) : 14'(BASELINE);
+        following[14*c +: 14] = pulse_left[c] > 0 ? 14'(AMPLITUDE) : 14'(BASELINE);
         if (pulse_left[c] > 0) pulse_left[c]--;
       end
     end
