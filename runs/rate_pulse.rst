@@ -55,27 +55,31 @@ The rates are taken over a window as long as the arrivals of the run, starting w
 Runs
 ----
 
-The runs were made on the RTL of commit abf71f0, exported with ``git archive`` into ``build/`` with the testbench and runner of this record copied in, so that no uncommitted change of the pulse units entered the build. The commands were::
+The runs were made on trees exported with ``git archive`` into ``build/``, with the testbench and runner of this record copied in, so that no uncommitted change of the pulse units entered the build. The commands were::
 
    python3 tests/rate/run_rate_pulse.py --runs periodic poisson --parallel --jobs 1 --milliseconds 20
    python3 tests/rate/run_rate_pulse.py --reuse --runs periodic poisson --parallel --jobs 1 --milliseconds 100
 
 The first is the command of ``make rate-pulse``. The second reused its binary, built by Verilator 5.046 with ``-O3`` and one thread. Each run simulates about 0.23 ms of SDRAM initialization and setup, the 5,000 samples before the first arrival, the arrivals, the drain and the final dump.
 
+Both commands ran first on the RTL of commit abf71f0. The pulse channel, the histogram and ``variant_core`` changed after it, and ``variant_core`` now takes a sample one cycle after its run, armed and timestamp values, so the testbench was changed to present the samples that way. ``make rate-pulse`` then ran on e50ff83 with the testbench of 0c59731 and gave the same figures as on abf71f0, event for event, since the design's arithmetic is the model's in both.
+
 Every run passed all its checks. No event was lost other than the pulses that the slope filter merges, and every event at the wire equals the model's event of the same pulse.
 
 .. table:: Results
 
-   ======== ========= ========= ======= ======= ========= ===== ======= ======== ======== ======= ========= ======
-   Run      Arrivals  Simulated Offered Written Merged by Lost  Piled-up Events/s Payload  Records Packets   Wall
-            (ms)      (ms)                      pile-up         events   per      (MB/s)   (MB/s)            (s)
-                                                                         channel
-   ======== ========= ========= ======= ======= ========= ===== ======= ======== ======== ======= ========= ======
-   periodic 20        22.14     80,000  80,000  0         0     0        249,606  65.43    64.72   983       157
-   Poisson  20        22.14     80,493  77,196  3,297     0     7,327    240,791  63.15    62.46   952       162
-   periodic 100       102.14    400,000 400,000 0         0     0        249,951  64.86    64.15   4,499     718
-   Poisson  100       102.13    399,541 383,701 15,840    0     36,675   239,770  62.22    61.55   4,320     730
-   ======== ========= ========= ======= ======= ========= ===== ======= ======== ======== ======= ========= ======
+   ======== ======= ========= ========= ======= ======= ========= ===== ======== ======== ======= ======= ======= ====
+   Run      RTL     Arrivals  Simulated Offered Written Merged by Lost  Piled-up Events/s Payload Records Packets Wall
+                    (ms)      (ms)                      pile-up         events   per      (MB/s)  (MB/s)          (s)
+                                                                                 channel
+   ======== ======= ========= ========= ======= ======= ========= ===== ======== ======== ======= ======= ======= ====
+   periodic abf71f0 20        22.14     80,000  80,000  0         0     0        249,606  65.43   64.72   983     157
+   Poisson  abf71f0 20        22.14     80,493  77,196  3,297     0     7,327    240,791  63.15   62.46   952     162
+   periodic abf71f0 100       102.14    400,000 400,000 0         0     0        249,951  64.86   64.15   4,499   718
+   Poisson  abf71f0 100       102.13    399,541 383,701 15,840    0     36,675   239,770  62.22   61.55   4,320   730
+   periodic e50ff83 20        22.14     80,000  80,000  0         0     0        249,606  65.43   64.72   983     185
+   Poisson  e50ff83 20        22.14     80,493  77,196  3,297     0     7,327    240,791  63.15   62.46   952     180
+   ======== ======= ========= ========= ======= ======= ========= ===== ======== ======== ======= ======= ======= ====
 
 Lost counts every cause the design counts: 0 in the channel queues, 0 at the merge, 0 refused by the event buffer and 0 aborted, in every run. The Poisson runs merged 4.1 % and 4.0 % of their arrivals in the slope filter, which a Poisson rate of one per 320 samples gives for a resolving time of about 13 samples. Piled-up events (pulses within the inspection interval of 30 samples of a neighbour) were written with their flag set. The lines of the 20 ms Poisson run read::
 
@@ -90,7 +94,7 @@ The model and the vectors took 300 s for 20 ms (16 channels on one core per run)
 A dump of all 16 histograms during the run
 ------------------------------------------
 
-A 5 ms periodic run with all 16 channels dumped in the middle failed::
+A 5 ms periodic run on abf71f0 with all 16 channels dumped in the middle failed::
 
    python3 tests/rate/run_rate_pulse.py --reuse --runs periodic --jobs 2 --milliseconds 5 --dump-mask ffff
 
@@ -106,16 +110,15 @@ Planted faults
 
 .. table:: Planted faults
 
-   ========= ============================================================== =========================================
-   Fault     Change                                                         Checks that failed
-   ========= ============================================================== =========================================
-   word      one data word of packet 40 dropped by the parser          reserved bits, record type, record offsets
-   channel   one more event of channel 5 counted at the wire            events at the wire against ``events``
-   energy    one bit of the energy of one model event of channel 9      events against the model
-   arrival   one arrival without a pulse added to channel 3             arrival without a ``pcross``, accounting
-   histogram one count added to the model's final histogram of channel  final histogram against the model
-             12
-   ========= ============================================================== =========================================
+   ========= ======================================================== ==========================================
+   Fault     Change                                                   Checks that failed
+   ========= ======================================================== ==========================================
+   word      one data word of packet 40 dropped by the parser         reserved bits, record type, record offsets
+   channel   one more event of channel 5 counted at the wire          events at the wire against ``events``
+   energy    one bit of the energy of one model event of channel 9    events against the model
+   arrival   one arrival without a pulse added to channel 3           arrival without a ``pcross``, accounting
+   histogram one count added to the model's histogram of channel 12   final histogram against the model
+   ========= ======================================================== ==========================================
 
 A test of the suite, ``tests/rate_pulse/test_rate_pulse.py``, runs 1 ms of Poisson pulses with the same checks. It took 36 s with its testbench built and 74 s with the build, and it fails with ``RATE_PULSE_FAULT=energy``.
 
