@@ -61,18 +61,31 @@ module wave_builder (
   logic [15:0] lowest_unread;
   logic [3:0]  lowest_index;
 
-  // lowest set bit through the carry chain, then its number
-  assign lowest_unread = unread & (~unread + 16'd1);
-
+  // Lowest set bit through the carry chain, then its number and size, all
+  // registered. They are a cycle behind unread, so every step that uses them
+  // waits while lowest_fresh is low, which it is for one cycle after each
+  // change of unread.
+  logic [15:0] lowest_next;
+  logic [3:0]  index_next;
+  logic [11:0] words_next;
   logic [11:0] lowest_words;
+  logic        lowest_fresh;
+
+  assign lowest_next = unread & (~unread + 16'd1);
 
   always_comb begin
-    lowest_index = '0;
-    lowest_words = '0;
+    index_next = '0;
+    words_next = '0;
     for (int i = 0; i < 16; i++) begin
-      lowest_index = lowest_index | (lowest_unread[i] ? 4'(i) : 4'd0);
-      lowest_words = lowest_words | (lowest_unread[i] ? record_words[i] : 12'd0);
+      index_next = index_next | (lowest_next[i] ? 4'(i) : 4'd0);
+      words_next = words_next | (lowest_next[i] ? record_words[i] : 12'd0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest_unread <= lowest_next;
+    lowest_index  <= index_next;
+    lowest_words  <= words_next;
   end
 
   assign event_time_low = event_timestamp[15:0];
@@ -190,6 +203,7 @@ module wave_builder (
       size_words      <= '0;
       abort_pending   <= 1'b0;
       reading         <= 1'b0;
+      lowest_fresh    <= 1'b0;
       read_channel    <= '0;
       read_left       <= '0;
       read_advance    <= '0;
@@ -203,6 +217,7 @@ module wave_builder (
       read_release <= '0;
       prod_abort   <= 1'b0;
       flush_queue  <= 1'b0;
+      lowest_fresh <= 1'b1;
 
       // channel reads in ascending order, released after their last word
       if (issue) begin
@@ -213,17 +228,18 @@ module wave_builder (
           read_release[read_channel] <= 1'b1;
           unreleased[read_channel]   <= 1'b0;
         end
-      end else if (!reading && unread != '0 && (state == HEADER || state == RECORDS)) begin
+      end else if (!reading && unread != '0 && lowest_fresh && (state == HEADER || state == RECORDS)) begin
         reading              <= 1'b1;
         read_channel         <= lowest_index;
         read_left            <= lowest_words;
         unread               <= unread & ~lowest_unread;
+        lowest_fresh         <= 1'b0;
       end
 
       if (transfer)
         words_left <= words_left - 1'b1;
 
-      size_valid <= state == SIZE && unread != '0;
+      size_valid <= state == SIZE && unread != '0 && lowest_fresh;
       size_words <= lowest_words;
       if (size_valid)
         event_words <= event_words + 24'(size_words);
@@ -236,6 +252,7 @@ module wave_builder (
             event_set       <= event_data[63:48];
             event_timestamp <= event_data[47:0];
             unread          <= event_data[63:48];
+            lowest_fresh    <= 1'b0;
             unreleased      <= event_data[63:48];
             abort_pending   <= 1'b0;
           end
@@ -253,9 +270,13 @@ module wave_builder (
           if (stop) begin
             state <= IDLE;
           end else if (unread != '0) begin
-            unread <= unread & ~lowest_unread;
+            if (lowest_fresh) begin
+              unread       <= unread & ~lowest_unread;
+              lowest_fresh <= 1'b0;
+            end
           end else if (!size_valid) begin
-            unread   <= event_set;
+            unread       <= event_set;
+            lowest_fresh <= 1'b0;
             state    <= REQUEST;
             prod_req <= 1'b1;
           end
@@ -270,6 +291,7 @@ module wave_builder (
             if (stop || abort_pending) begin
               prod_abort <= 1'b1;
               unread     <= '0;
+              lowest_fresh <= 1'b0;
               drain      <= '1;
               state      <= FLUSH;
             end else begin
@@ -285,6 +307,7 @@ module wave_builder (
           if (stop) begin
             prod_abort <= 1'b1;
             unread     <= '0;
+            lowest_fresh <= 1'b0;
             drain      <= '1;
             state      <= FLUSH;
           end else if (last_word) begin
@@ -311,6 +334,7 @@ module wave_builder (
           read_release <= unreleased;
           unreleased   <= '0;
           unread       <= '0;
+          lowest_fresh <= 1'b0;
           state        <= IDLE;
         end
 
@@ -330,7 +354,7 @@ module wave_builder (
   assign abandon  = prod_abort;
   always_ff @(posedge clk)
     if (rst) check <= 1'b0;
-    else     check <= state == SIZE && unread != '0 && (record_match & lowest_unread) == '0;
+    else     check <= state == SIZE && unread != '0 && lowest_fresh && (record_match & lowest_unread) == '0;
 
   always_ff @(posedge clk)
     if (rst) begin
