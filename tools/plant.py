@@ -30,6 +30,7 @@ CHECKS = [
     ("rtl/chan/", "pytest tests/wave/test_discriminator.py"),
     ("rtl/waveform/", "pytest tests/wave/test_wave_core.py"),
     ("rtl/variant/", "pytest tests/wave/test_wave_core.py"),
+    ("rtl/pulse/", "pytest tests/pulse"),
     ("rtl/sdram/", "pytest tests/sdram"),
     ("rtl/capture/", "pytest tests/capture"),
     ("rtl/common/", "pytest tests/common"),
