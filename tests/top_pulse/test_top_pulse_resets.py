@@ -108,10 +108,6 @@ def final_epoch(run):
     return records[:marker], records[marker:], resyncs, pending
 
 
-@pytest.mark.xfail(strict=True, reason="a re-arm while records of the earlier epoch still stream restarts the "
-                                       "packetizer's record tracking with the numbering, so the first two packets "
-                                       "after it give a record offset of 0 inside a histogram record (0xFFFF and 43 "
-                                       "expected) and the host loses both histogram records in flight")
 def test_rearm_while_dumps_drain(run):
     before, after, resyncs, _ = final_epoch(run)
     assert not resyncs, f"the host lost the records at {resyncs}"
