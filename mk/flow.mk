@@ -64,10 +64,10 @@ $(ECP5_CELLS): FORCE
 # the black box is the port list of the variant core, rewritten only when it changes
 $(VARIANT_PORTS): FORCE
 	@mkdir -p $(@D)
-	@sed -n '/^module $(VARIANT_TOP)\b/,/^);/p' $(VARIANT_FILES) > $@.$$$$.new
-	@[ -s $@.$$$$.new ] || { echo "no module $(VARIANT_TOP) in VARIANT_FILES" >&2; rm $@.$$$$.new; exit 1; }
-	@echo endmodule >> $@.$$$$.new
-	@if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@new=$@.$$$$.new; sed -n '/^module $(VARIANT_TOP)\b/,/^);/p' $(VARIANT_FILES) > $$new; \
+	[ -s $$new ] || { echo "no module $(VARIANT_TOP) in VARIANT_FILES" >&2; rm $$new; exit 1; }; \
+	echo endmodule >> $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 SHELL_SETTINGS = "$(TOP) $(IMAGE_PARAMETERS) black box $(VARIANT_TOP) synth_ecp5 -nowidelut" "$$(yosys -V)"
 

@@ -20,7 +20,7 @@ import yaml
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = Path("tests/mutants/faults.yaml")
 WORK = Path("build/mutants")
-COPIED = ["Makefile", "mk", "rtl", "sim", "tb", "tests", "model", "tools", "constraints", "regs", "doc"]
+COPIED = ["Makefile", "mk", "rtl", "sim", "tb", "tests", "model", "tools", "constraints", "regs", "doc", "runs"]
 FIELDS = ["id", "file", "line", "before", "after", "operator", "site", "mutated", "check", "draw", "status", "reason"]
 STATUSES = {"active", "equivalent", "removed"}
 CONTEXT = 2
