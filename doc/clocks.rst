@@ -122,7 +122,7 @@ Every crossing uses one of the common modules (see Units and internal interfaces
 
 * Gray-coded pointers and counters: each bit within the shorter of the two clock periods, so that the destination never samples two changes of the code at once.
 * Distributed RAM of a FIFO, read asynchronously: within one destination period, because a word is written at least two destination cycles before its pointer is seen.
-* Toggle handshakes (``toggle_xfer``, ``settings_copy``, ``status_bridge``): data and toggle within one destination period, because the data are held from before the toggle until the acknowledge.
+* Toggle handshakes (``toggle_xfer``, ``settings_copy``, ``pulse_settings``, ``status_bridge``): data and toggle within one destination period, because the data are held from before the toggle until the acknowledge.
 * Reset coupling: the reset that a crossing hands to its far end reaches the far ``reset_sync`` within one far clock period, so that both ends are held before either toggle or pointer can move.
 * Levels into ``sync_bit`` and the assertion of a domain reset by the supervisor have no bound.
 

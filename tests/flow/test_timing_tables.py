@@ -22,7 +22,7 @@ CROSSINGS = {
     ("cap_r_clk", "sys_clk", "lane status, frame and FIFO errors", "toggle_xfer and sync_bit"),
     ("sys_clk", "cap_l_clk", "delay taps, bitslip, training commands", "toggle_xfer"),
     ("sys_clk", "cap_r_clk", "delay taps, bitslip, training commands", "toggle_xfer"),
-    ("sys_clk", "proc_clk", "channel and acquisition settings, arm", "settings_copy"),
+    ("sys_clk", "proc_clk", "channel and acquisition settings, arm", "settings_copy, and pulse_settings in the pulse image"),
     ("proc_clk", "sys_clk", "channel status and counters", "status_bridge"),
     ("proc_clk", "sys_clk", "record ready, timestamp, length", "toggle_xfer"),
     ("proc_clk", "sys_clk", "record samples", "EBR second port behind the record handshake"),
