@@ -62,7 +62,7 @@ The runs were made on trees exported with ``git archive`` into ``build/``, with 
 
 The first is the command of ``make rate-pulse``. The second reused its binary, built by Verilator 5.046 with ``-O3`` and one thread. Each run simulates about 0.23 ms of SDRAM initialization and setup, the 5,000 samples before the first arrival, the arrivals, the drain and the final dump.
 
-Both commands ran first on the RTL of commit abf71f0. The pulse channel, the histogram and ``variant_core`` changed after it, and ``variant_core`` now takes a sample one cycle after its run, armed and timestamp values, so the testbench was changed to present the samples that way. ``make rate-pulse`` then ran on e50ff83 with the testbench of 0c59731 and gave the same figures as on abf71f0, event for event, since the design's arithmetic is the model's in both.
+Both commands ran first on the RTL of commit abf71f0. The pulse channel, the histogram and ``variant_core`` changed after it, and ``variant_core`` now takes a sample one cycle after its run, armed and timestamp values, so the testbench was changed to present the samples that way. Both commands then ran on e50ff83 with the testbench of 0c59731. They wrote the same events as on abf71f0, since every event equals the model's in both, and only the window rates of the 100 ms Poisson run moved, in the fourth digit, because its frames left at slightly different times.
 
 Every run passed all its checks. No event was lost other than the pulses that the slope filter merges, and every event at the wire equals the model's event of the same pulse.
 
@@ -79,6 +79,8 @@ Every run passed all its checks. No event was lost other than the pulses that th
    Poisson  abf71f0 100       102.13    399,541 383,701 15,840    0     36,675   239,770  62.22   61.55   4,320   730
    periodic e50ff83 20        22.14     80,000  80,000  0         0     0        249,606  65.43   64.72   983     185
    Poisson  e50ff83 20        22.14     80,493  77,196  3,297     0     7,327    240,791  63.15   62.46   952     180
+   periodic e50ff83 100       102.14    400,000 400,000 0         0     0        249,951  64.86   64.15   4,499   439
+   Poisson  e50ff83 100       102.14    399,541 383,701 15,840    0     36,675   239,713  62.21   61.53   4,320   430
    ======== ======= ========= ========= ======= ======= ========= ===== ======== ======== ======= ======= ======= ====
 
 Lost counts every cause the design counts: 0 in the channel queues, 0 at the merge, 0 refused by the event buffer and 0 aborted, in every run. The Poisson runs merged 4.1 % and 4.0 % of their arrivals in the slope filter, which a Poisson rate of one per 320 samples gives for a resolving time of about 13 samples. Piled-up events (pulses within the inspection interval of 30 samples of a neighbour) were written with their flag set. The lines of the 20 ms Poisson run read::
@@ -89,12 +91,12 @@ Lost counts every cause the design counts: 0 in the channel queues, 0 at the mer
 
 The periodic runs carried 249,606 and 249,951 events/s per channel in their windows, 250,000 events/s less the events whose last word arrived after the window closed. Their records came to 64.72 and 64.15 MB/s against the 64.0 MB/s of events that Specification, Sizes and margins derives, the rest being the two histogram records, which weigh more in the shorter run. The load on the link is 54 % of its 118.3 MB/s. The Poisson payload follows the events that its seeds drew and is not a figure of the design.
 
-The model and the vectors took 300 s for 20 ms (16 channels on one core per run) and 2,050 s for 100 ms, and the simulation 7.1 s of wall time per simulated millisecond, two runs at a time on a shared machine.
+The model and the vectors took 300 to 420 s for 20 ms (16 channels on one core per run) and 2,040 to 2,100 s for 100 ms, and the simulation 4.2 to 8.4 s of wall time per simulated millisecond, two runs at a time on a shared machine.
 
 A dump of all 16 histograms during the run
 ------------------------------------------
 
-A 5 ms periodic run on abf71f0 with all 16 channels dumped in the middle failed::
+A 5 ms periodic run with all 16 channels dumped in the middle failed on abf71f0 and again on e50ff83 (979 lost)::
 
    python3 tests/rate/run_rate_pulse.py --reuse --runs periodic --jobs 2 --milliseconds 5 --dump-mask ffff
 
