@@ -51,6 +51,42 @@ module wave_channel #(
   output logic [31:0]        out_data
 );
 
+  // block resets
+  //
+  // Each block takes its own copy of the channel reset, asserted with it and
+  // released one cycle later. Registers that hold data only until a valid or
+  // live flag takes them have no reset.
+  logic discriminator_rst;
+  logic pipe_rst;
+  logic command_rst;
+  logic ring_rst;
+  logic queue_rst;
+  logic status_rst;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) discriminator_rst <= 1'b1;
+    else          discriminator_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) pipe_rst <= 1'b1;
+    else          pipe_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) command_rst <= 1'b1;
+    else          command_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) ring_rst <= 1'b1;
+    else          ring_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) queue_rst <= 1'b1;
+    else          queue_rst <= 1'b0;
+
+  (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+    if (proc_rst) status_rst <= 1'b1;
+    else          status_rst <= 1'b0;
+
   // discriminator
   logic signed [15:0] fast;
   logic signed [13:0] sample_disc;
@@ -58,7 +94,7 @@ module wave_channel #(
 
   chan_discriminator discriminator (
     .clk         (proc_clk),
-    .rst         (proc_rst),
+    .rst         (discriminator_rst),
     .run         (run),
     .sample      (sample),
     .polarity    (polarity),
@@ -84,15 +120,11 @@ module wave_channel #(
     if (live)
       fast_history[history_pointer] <= fast;
 
-  always_ff @(posedge proc_clk)
-    if (proc_rst || !live) begin
-      history_pointer <= '0;
-      history_count   <= '0;
-    end else begin
-      history_pointer <= history_pointer + 1'b1;
-      if (!history_count[4])
-        history_count <= history_count + 1'b1;
-    end
+  // live is low through every reset, which clears the history
+  always_ff @(posedge proc_clk) begin
+    history_pointer <= (history_pointer + 1'b1) & {4{live}};
+    history_count   <= (history_count + 5'(!history_count[4])) & {5{live}};
+  end
 
   assign fast_delayed = (history_count < 5'(cfd_delay)) ? '0 : fast_history[history_pointer - cfd_delay];
 
@@ -106,26 +138,29 @@ module wave_channel #(
   logic signed [16:0] cfd_prev4;
   logic               zero4;
   logic [3:0]         live_pipe;
+  logic [3:0]         idle_pipe;
   logic [3:0]         crossing_pipe;
   logic               crossing4;
   logic [3:0]         above_pipe;
   logic signed [13:0] sample_pipe [4];
 
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
+    if (pipe_rst) begin
       live_pipe     <= '0;
+      idle_pipe     <= '1;
       crossing_pipe <= '0;
-      above_pipe    <= '0;
-      for (int i = 0; i < 4; i++)
-        sample_pipe[i] <= '0;
     end else begin
-      live_pipe      <= {live_pipe[2:0], live};
-      crossing_pipe  <= {crossing_pipe[2:0], crossing};
-      above_pipe     <= {above_pipe[2:0], above};
-      sample_pipe[0] <= sample_disc;
-      for (int i = 1; i < 4; i++)
-        sample_pipe[i] <= sample_pipe[i-1];
+      live_pipe     <= {live_pipe[2:0], live};
+      idle_pipe     <= {idle_pipe[2:0], !live};
+      crossing_pipe <= {crossing_pipe[2:0], crossing};
     end
+
+  always_ff @(posedge proc_clk) begin
+    above_pipe     <= {above_pipe[2:0], above};
+    sample_pipe[0] <= sample_disc;
+    for (int i = 1; i < 4; i++)
+      sample_pipe[i] <= sample_pipe[i-1];
+  end
 
   assign crossing4 = crossing_pipe[3];
 
@@ -137,8 +172,10 @@ module wave_channel #(
     cfd3     <= 17'(product2 >>> 8) - 17'(delayed2);
   end
 
+  // the clears take the inverted live flag, so no gate sits in front of the
+  // set/reset input
   always_ff @(posedge proc_clk)
-    if (proc_rst || !live_pipe[2]) begin
+    if (idle_pipe[2]) begin
       cfd4      <= '0;
       cfd_prev4 <= '0;
       zero4     <= 1'b0;
@@ -211,7 +248,7 @@ module wave_channel #(
   end
 
   always_ff @(posedge proc_clk)
-    if (proc_rst || !live_pipe[3]) begin
+    if (idle_pipe[3]) begin
       search_active <= 1'b0;
       searching     <= 1'b0;
       search_left   <= '0;
@@ -243,27 +280,25 @@ module wave_channel #(
   logic        lost5;
 
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
-      write5          <= 1'b0;
-      write_buffer5   <= 1'b0;
-      trigger5        <= 1'b0;
-      trigger_buffer5 <= 1'b0;
-      length5         <= '0;
-      pretrigger5     <= '0;
-      done5           <= 1'b0;
-      done_buffer5    <= 1'b0;
-      lost5           <= 1'b0;
+    if (command_rst) begin
+      write5   <= 1'b0;
+      trigger5 <= 1'b0;
+      done5    <= 1'b0;
+      lost5    <= 1'b0;
     end else begin
-      write5          <= cmd_write;
-      write_buffer5   <= cmd_write_buffer;
-      trigger5        <= cmd_trigger;
-      trigger_buffer5 <= cmd_trigger_buffer;
-      length5         <= cmd_length;
-      pretrigger5     <= cmd_pretrigger;
-      done5           <= cmd_done;
-      done_buffer5    <= cmd_done_buffer;
-      lost5           <= cmd_lost;
+      write5   <= cmd_write;
+      trigger5 <= cmd_trigger;
+      done5    <= cmd_done;
+      lost5    <= cmd_lost;
     end
+
+  always_ff @(posedge proc_clk) begin
+    write_buffer5   <= cmd_write_buffer;
+    trigger_buffer5 <= cmd_trigger_buffer;
+    length5         <= cmd_length;
+    pretrigger5     <= cmd_pretrigger;
+    done_buffer5    <= cmd_done_buffer;
+  end
 
   // ring write, even samples in one memory and odd samples in the other
   logic [11:0] write_position [2];
@@ -287,7 +322,7 @@ module wave_channel #(
       ring_odd[write_address] <= ring_entry;
 
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
+    if (ring_rst) begin
       write_position[0] <= '0;
       write_position[1] <= '0;
     end else if (write5) begin
@@ -334,43 +369,48 @@ module wave_channel #(
         record_start[b] <= end_position - length;
     end
 
+    // The stop conditions of a search enter the flag logic, not the reset,
+    // so the reset of the flags stays a register of its own.
+    logic record_rst;
+    logic begin_tracking;
+    logic stop_tracking;
+    logic found_tracking;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) record_rst <= 1'b1;
+      else          record_rst <= 1'b0;
+
+    assign begin_tracking = in_window && !next_found && next_searching;
+    assign found_tracking = tracking[b] && live_pipe[3] && zero4;
+    assign stop_tracking  = tracking[b] && (!live_pipe[3] || zero4 || track_left[b] == 5'd1);
+
     always_ff @(posedge proc_clk)
-      if (proc_rst) begin
-        tracking[b]       <= 1'b0;
-        timed[b]          <= 1'b0;
-        time_valid[b]     <= 1'b0;
-        track_left[b]     <= '0;
-        track_distance[b] <= '0;
-        time_offset[b]    <= '0;
-        time_before[b]    <= '0;
-        time_after[b]     <= '0;
-      end else if (triggered) begin
+      if (record_rst) begin
+        tracking[b]   <= 1'b0;
+        timed[b]      <= 1'b0;
+        time_valid[b] <= 1'b0;
+      end else begin
+        tracking[b]   <= triggered ? begin_tracking : tracking[b] && !stop_tracking;
+        timed[b]      <= triggered ? !begin_tracking : timed[b] || stop_tracking;
+        time_valid[b] <= triggered ? in_window && next_found : time_valid[b] || found_tracking;
+      end
+
+    // search results, taken only with a trigger
+    always_ff @(posedge proc_clk)
+      if (triggered) begin
         track_left[b]     <= next_left;
         track_distance[b] <= '0;
         time_before[b]    <= next_before;
         time_after[b]     <= next_after;
         time_offset[b]    <= 8'(next_offset) - 8'd1 - next_age;
-        tracking[b]       <= in_window && !next_found && next_searching;
-        timed[b]          <= !(in_window && !next_found && next_searching);
-        time_valid[b]     <= in_window && next_found;
       end else if (tracking[b]) begin
         track_distance[b] <= track_distance[b] + 1'b1;
-        if (!live_pipe[3]) begin
-          tracking[b] <= 1'b0;
-          timed[b]    <= 1'b1;
-        end else if (zero4) begin
-          tracking[b]    <= 1'b0;
-          timed[b]       <= 1'b1;
-          time_valid[b]  <= 1'b1;
+        if (found_tracking) begin
           time_offset[b] <= 8'(track_distance[b]);
           time_before[b] <= cfd_prev4;
           time_after[b]  <= cfd4;
-        end else begin
+        end else if (live_pipe[3]) begin
           track_left[b] <= track_left[b] - 1'b1;
-          if (track_left[b] == 5'd1) begin
-            tracking[b] <= 1'b0;
-            timed[b]    <= 1'b1;
-          end
         end
       end
   end
@@ -395,7 +435,7 @@ module wave_channel #(
                         time_before[head], time_after[head]};
 
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
+    if (queue_rst) begin
       queue_valid[0]  <= 1'b0;
       queue_valid[1]  <= 1'b0;
       queue_buffer[0] <= 1'b0;
@@ -429,22 +469,25 @@ module wave_channel #(
   logic [31:0] lost_triggers;
   logic        clear_seen;
 
+  logic        clearing;
+  logic [31:0] crossings_next;
+  logic [31:0] lost_next;
+
+  assign clearing       = clear != clear_seen;
+  assign crossings_next = crossings + 32'(crossing && crossings != 32'hffff_ffff);
+  assign lost_next      = lost_triggers + 32'(lost5 && lost_triggers != 32'hffff_ffff);
+
+  // A clear masks the counts in the data path, so the reset stays the only
+  // term on the set/reset input of the counters.
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
+    if (status_rst) begin
       crossings     <= '0;
       lost_triggers <= '0;
       clear_seen    <= 1'b0;
     end else begin
-      clear_seen <= clear;
-      if (clear != clear_seen) begin
-        crossings     <= '0;
-        lost_triggers <= '0;
-      end else begin
-        if (crossing && crossings != 32'hffff_ffff)
-          crossings <= crossings + 1'b1;
-        if (lost5 && lost_triggers != 32'hffff_ffff)
-          lost_triggers <= lost_triggers + 1'b1;
-      end
+      clear_seen    <= clear;
+      crossings     <= crossings_next & {32{!clearing}};
+      lost_triggers <= lost_next & {32{!clearing}};
     end
 
   always_ff @(posedge proc_clk)
