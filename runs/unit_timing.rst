@@ -63,3 +63,21 @@ Not done
 ``wave_core`` does not close alone. Its ``proc_clk`` paths are the admission, which reaches the buffer control of all 16 channels in one cycle and whose routes vary with the placement, and the discriminator's baseline update, whose enable is decided from the threshold compare of the same cycle (``chan_discriminator`` is unchanged here). Its ``sys_clk`` path is the builder's select of the lowest unread channel's record size from all 16 channels. No full-device run was made of these trees, so the effect on the paths named in Timing closure of the waveform image is not measured.
 
 ``python3 -m pytest tests/top_units tests/sdram tests/wave`` passes on the final tree (97 tests). In ``tests/top``, 28 tests pass, the known miss stays an expected failure, and ``test_stream_held_back_by_register_traffic`` fails with 7 stream packets against at least 8. It fails in the same way on 6809723 with every file changed here returned to its state at ae3c0cc, so it does not come from these changes.
+
+Channel reset fan-out
+---------------------
+
+A full-device run of fbd1b6a (static placer, seed 1) gave ``proc_clk`` 77.9 MHz, with ``channel[13].channel_rst`` reaching ``tracking[0]`` through a gate that merged the reset with the end of the search into the set/reset input, on routes of 6.12 and 4.49 ns. Inside ``wave_channel`` the reset now reaches one kept register per block (discriminator, live and crossing pipeline, commands, ring write position, record queue, status counters and the flags of each buffer), each asserted with the channel reset and released one cycle later. The pipelines of samples and ``above`` bits, the command data and the search results of each buffer have no reset, because a valid, live or trigger flag takes them before they are used. The clears by ``live``, the stop of a search and the clear of the counters are formed in the data path or taken from an inverted live pipeline, so the set/reset input of these registers is a register. The release one cycle later is not seen at the channel's outputs, since ``live`` rises at least six cycles after it.
+
+.. table:: ``wave_channel`` alone on 207ec2c and 69c7f3b, ``make ooc TOP=wave_channel FREQ=107 CLOCKS="proc_clk=107 sys_clk=133"``
+
+   ============================================= ========== =============================
+   Figure                                        Before     After
+   ============================================= ========== =============================
+   sinks of the channel reset                    207        9
+   largest sink count of one reset copy          (none)     65 (status counters)
+   ``proc_clk`` MHz                              126.9      129.1
+   ``sys_clk`` MHz                               164.1      170.4
+   ============================================= ========== =============================
+
+The sink counts are taken from the synthesized netlist (187 set/reset inputs and 20 gate inputs before, 8 and 1 after). The worst ``proc_clk`` path after is the baseline update inside ``chan_discriminator``, whose own resets are still merged with ``run`` and ``live`` into gates, since that file is not changed here. The record queue copy is still merged with the queue logic by synthesis, and the ``sys_clk`` end of the channel was not changed. ``python3 -m pytest -n 2 tests/wave`` gave 16 passed. No full-device run was made of this tree.
