@@ -11,10 +11,14 @@ module lane_word (
   // slip window
   logic [9:0]  history;
   logic [3:0]  delayed;
+  logic [2:0]  slip_setting;
 
+  // The slip comes from the trainer across the side, so it is taken into a
+  // register of the lane first and acts one cycle later.
   always_ff @(posedge clk) begin
+    slip_setting <= slip;
     history <= {history[5:0], nibble};
-    case (slip)
+    case (slip_setting)
       3'd0:    delayed <= history[3:0];
       3'd1:    delayed <= history[4:1];
       3'd2:    delayed <= history[5:2];
