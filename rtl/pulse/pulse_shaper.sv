@@ -422,7 +422,7 @@ module pulse_shaper (
   logic signed [49:0] shift8;
   logic signed [49:0] shift4;
   logic signed [49:0] shift2;
-  logic signed [33:0] shift1;
+  logic signed [32:0] shift1;
   logic [15:0]        fit_mask;
   logic               fits21;
   logic signed [33:0] t22;
@@ -436,20 +436,29 @@ module pulse_shaper (
   assign shift8  = energy_shift[3] ? shift16 >>> 8 : shift16;
   assign shift4  = energy_shift[2] ? shift8 >>> 4 : shift8;
   assign shift2  = energy_shift[1] ? shift4 >>> 2 : shift4;
-  assign shift1  = 34'(energy_shift[0] ? shift2 >>> 1 : shift2);
+  assign shift1  = 33'(energy_shift[0] ? shift2 >>> 1 : shift2);
 
   assign fits21 = ((s21[49:34] ^ s21[48:33]) & fit_mask) == '0;
 
+  // A clamped t is the sign of s over 33 copies of its inverse, so the low
+  // bits are cleared through the register's reset for a negative s and set
+  // through the data for a positive one. The top bit is the sign of s.
   always_ff @(posedge clk)
     if (rst || !live21) begin
-      t22    <= '0;
-      clip22 <= 1'b0;
-      live22 <= 1'b0;
+      t22[33] <= 1'b0;
+      clip22  <= 1'b0;
+      live22  <= 1'b0;
     end else begin
-      t22    <= fits21 ? shift1 : {s21[49], {33{!s21[49]}}};
-      clip22 <= !fits21;
-      live22 <= 1'b1;
+      t22[33] <= s21[49];
+      clip22  <= !fits21;
+      live22  <= 1'b1;
     end
+
+  always_ff @(posedge clk)
+    if (rst || !live21 || (!fits21 && s21[49]))
+      t22[32:0] <= '0;
+    else
+      t22[32:0] <= shift1[32:0] | {33{!fits21}};
 
   // gain, both products added in the cycle they are formed
   logic signed [34:0] gain_high22;
