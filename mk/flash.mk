@@ -4,8 +4,7 @@ FLASH_SEED ?= $(shell cat constraints/seed)
 FLASH_WAVEFORM ?= $(FLASH_ROUTED)/waveform/seed-$(FLASH_SEED)/snowpack.config
 FLASH_GOLDEN ?= $(FLASH_ROUTED)/waveform-golden/seed-$(FLASH_SEED)/snowpack.config
 
-# the pulse image is not built yet, so its slot holds the waveform image packed with boot address 0
-FLASH_PULSE ?= $(FLASH_WAVEFORM)
+FLASH_PULSE ?= $(FLASH_ROUTED)/pulse/seed-$(FLASH_SEED)/snowpack.config
 
 # an uncompressed image with its EBR contents is larger than a 2 MiB slot
 FLASH_IMAGES = --waveform $(FLASH_WAVEFORM) --golden $(FLASH_GOLDEN) --pulse $(FLASH_PULSE) --compress

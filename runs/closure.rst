@@ -123,3 +123,82 @@ The remaining sys_clk paths, each seen as the worst in at least one run:
 The remaining proc_clk paths are the record geometry of the coincidence (one channel per cycle into 16 places across the unit) and the crossing age search inside a channel.
 
 What was not done: no run of seeds 2 to 4, no run of the pulse image, and no region constraints. nextpnr can constrain cells to regions from a Python script before placement, but whether the static placer of the flow honours them was not checked, and no floorplan of the two channel halves was tried.
+
+Registered boundary and unit fixes (fbd1b6a)
+--------------------------------------------
+
+The next tree carried the fixes at the cause of every path named above (Unit timing of the waveform image and the register path): the waveform page registers its access and answers from registers, the decoder registers each page's answer before one OR, the event buffer's push no longer includes the reset and its FIFO levels are registered, the coincidence forms its record geometry a cycle ahead, the crossing age is registered, and every channel reads its side's timestamp through a register of its own. The shell was synthesized once with the variant core as a black box and linked with the core (Shell netlist across images), every port of ``variant_core`` registered on both sides. The run was ``make synth pnr VARIANT=waveform`` on an export of fbd1b6a, without regions::
+
+   cap_l_clk  121.95 MHz (FAIL at 140)   capture_left.trainer.lane_slip[6] -> lane[6].gearbox, 5.28 ns of route
+   proc_clk    77.94 MHz (FAIL at 80)    channel[13].channel_rst -> channel[13].unit.tracking[0] (LSR), 6.12 and 4.49 ns of route
+   sys_clk     73.53 MHz (FAIL at 100)   event_buffer.read_fifo.output_register.out_valid -> pop -> ram_pop
+                                         -> read_address carry -> memory.0.0 (13.60 ns in 35 steps)
+
+None of the paths fixed in the RTL came back. The worst paths are new routes of 3 to 7 ns between registers and logic of the same unit: a channel's reset register reaches logic across the die, the event buffer's read FIFO spreads its pop logic, and the lane trainer of the left side reaches its gearboxes. The linked netlist placed 57,696 LUT4 against 56,262 before, and its half-perimeter wirelength after the analytic placement was 361,000 against 328,000. Hold was met and every crossing stayed within its bound (largest ``proc_clk`` to ``sys_clk``, 8.35 of 10 ns).
+
+.. table:: Seed 1, routed maximum frequency in MHz, trees of the boundary work
+
+   ============ ======= ======== ========= ========= ========== ==========
+   Tree         sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ============ ======= ======== ========= ========= ========== ==========
+   target       100     80       140       140       125        125
+   ae3c0cc      73.7    75.5     134.6     158.2     133.0      145.7
+   fbd1b6a      73.5    77.9     122.0     164.3     156.7      145.1
+   ============ ======= ======== ========= ========= ========== ==========
+
+The ae3c0cc run (the tree of the previous record, flat synthesis) also failed two crossing bounds, both on reset synchronizer inputs: ``proc_clk`` to ``sys_clk`` at 10.93 of 10 ns (a channel's reset register to its record handshake) and ``sys_clk`` to ``cap_l_clk`` at 8.05 of 7.14 ns. They passed at fbd1b6a.
+
+Placement regions and the lock
+------------------------------
+
+The floorplan's regions did not place on the full image with any placer (Placement regions and the shell lock): the static placer's legaliser ran 87 minutes without finishing, and the heap placer did not finish its first iteration in 40 minutes. A run of abf71f0 with the regions through the flow's hook (``--pre-place``, static placer) was stopped after 33 minutes in the legaliser. A heap run with the regions on the fbd1b6a netlist stopped after about 75 minutes::
+
+   ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_565$CCU2_COMB0' of type 'TRELLIS_COMB'
+          after 238489012 attempts, check constraints and utilisation.
+
+A shell lock was written from the routed fbd1b6a run with ``tools/shell_lock.py write`` (26,624 shell cells, I/O cells included) and applied to the same netlist on seed 2, so that the placement check could compare the shell of two routed images whose variant cores were placed differently. The pulse image of a7af934 has the same shell netlist (one hash, 23,091 cells), so the lock applies to it unchanged. Each full run of a lock stopped nextpnr 0.11.1 with an assertion:
+
+.. table:: Shell lock on the full waveform image, static placer, seed 2
+
+   ============================================= ============================= ==================================================
+   Lock applied by                               Cells bound before placement  Result
+   ============================================= ============================= ==================================================
+   ``ctx.bindBel`` on every shell cell (ae3c0cc) 25,958, 245 placed by the LPF ``slot == nullptr`` (arch.h:585) in the SA refinement
+   ``BEL`` attribute (``cell.setAttr``)          26,379, 245 placed by the LPF placed, then ``bel != BelId()`` (arch.cc:282) while
+                                                                               routing the edge clocks
+   ``ctx.bindBel``, carry chains and distributed 20,406                        ``slot == nullptr`` (arch.h:585) in the SA
+   RAM left free                                                               refinement
+   ============================================= ============================= ==================================================
+
+The first row is the run of Placement regions and the shell lock; the other two were made on the fbd1b6a netlist with fragments edited from the one that ``shell_lock.py fragment`` writes. The same fragments bind a small design without fault, so the failures depend on the size or the cell mix of the full image and were not isolated further. A locked pulse run of a7af934 with the ``BEL`` attribute was stopped after 30 minutes in the legaliser. No lock file is committed, and the placement check has not passed on two routed full images.
+
+Reset fan-out, read FIFO and lane slip (0f03902)
+------------------------------------------------
+
+The three worst paths of fbd1b6a were fixed at their cause. Every block of a waveform channel takes its own kept copy of the channel reset, and data registers lose the reset, so the reset net of a channel drives 9 sinks instead of 207 (69c7f3b). The event buffer's read FIFO reads ahead into a register queue of three words from a registered read address (7e6c591). Each capture lane takes its slip setting from the trainer into a register next to its gearbox (0f03902). The run was ``make synth`` and ``make seeds VARIANT=waveform`` on an export of 0f03902, the four seeds side by side, without regions and without a lock. Each seed took 23 to 27 minutes of wall time.
+
+.. table:: Routed maximum frequency in MHz, 0f03902
+
+   ============ ======= ======== ========= ========= ========== ========== ====
+   Seed         sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ============ ======= ======== ========= ========= ========== ========== ====
+   target       100     80       140       140       125        125
+   1            81.7    74.6     129.0     168.2     155.3      173.2      0
+   2            89.7    77.3     146.0     171.1     143.9      168.5      0
+   3            91.4    83.0     143.1     173.0     136.8      170.8      0
+   4            93.8    74.3     111.5     164.8     112.1      166.5      0
+   fbd1b6a, 1   73.5    77.9     122.0     164.3     156.7      145.1      0
+   ============ ======= ======== ========= ========= ========== ========== ====
+
+No seed met every clock. Seed 3 missed only ``sys_clk``. Every crossing of constraints/crossings.csv stayed within its bound on every seed, the largest being ``sys_clk`` to ``proc_clk`` at 8.14 of 10 ns (seed 2). The placed design took 59,623 logic cells and 44,694 flip-flops. The worst paths are again routes of 3 to 5 ns between units, not deep logic::
+
+   sys_clk,  seeds 1 and 2   network.stream.count -> event_buffer.read_fifo.pop -> event_buffer.stream_pop
+                             (5.01 ns from (122,19) to (105,91)) -> read_reserved carry chain
+   sys_clk,  seeds 3 and 4   decoder.copy[4].addr -> write decode -> network.regs.pg_rdata (9.1 ns of route)
+   proc_clk, seeds 1 and 2   coincidence.fire2 -> fifo_room -> admit (5.24 ns) -> control[14].take
+                             -> ready_taken (3.61 ns) -> control[14].chosen -> state
+   proc_clk, seed 4          channel[13].settings.transfer.arrived -> dst_data clock enables (12.88 ns of route)
+   cap_l_clk, seed 1         capture_left.fifo.wr_hold (61,3) -> write (47,33) -> memory WRE (52,60)
+
+The event buffer's pop has to cross the die, because the network unit sits at the top and the SDRAM at the bottom, so the count of reserved FIFO words must take it from a register. The left capture FIFO was placed in the middle of the die, 50 columns from its pins, which only a placement region prevents.
+
