@@ -15,7 +15,6 @@ module pulse_channel #(
   input  logic signed [15:0] threshold,
 
   input  logic [10:0]        rise,
-  input  logic [10:0]        flat,
   input  logic [23:0]        pole_zero,
   input  logic [4:0]         energy_shift,
   input  logic [16:0]        gain,
@@ -27,6 +26,11 @@ module pulse_channel #(
   input  logic [3:0]         cfd_delay,
   input  logic [7:0]         cfd_fraction,
   input  logic               hist_pileup,
+
+  // R + G, max(I, 17) and the fit mask of the shift, formed in pulse_settings
+  input  logic [10:0]        length2,
+  input  logic [10:0]        window,
+  input  logic [15:0]        fit_mask,
 
   output logic               crossing,
   output logic               above,
@@ -95,9 +99,10 @@ module pulse_channel #(
     .polarity        (polarity),
     .fast_length     (fast_length),
     .rise            (rise),
-    .flat            (flat),
+    .length2         (length2),
     .pole_zero       (pole_zero),
     .energy_shift    (energy_shift),
+    .fit_mask        (fit_mask),
     .gain            (gain),
     .pulse_threshold (pulse_threshold),
     .fast6           (fast6),
@@ -186,6 +191,7 @@ module pulse_channel #(
     .rst             (proc_rst),
     .peak            (peak),
     .pileup          (pileup),
+    .window          (window),
     .hist_pileup     (hist_pileup),
     .timestamp       (timestamp),
     .live26          (live26),

@@ -88,7 +88,7 @@ module pulse_core (
   // Settings reach proc_clk one channel at a time through one handshake, each
   // copy with the global settings beside it. Every channel keeps its own
   // registers, loaded when a copy of its channel arrives.
-  logic [15:0][181:0] settings_p;
+  logic [15:0][208:0] settings_p;
   logic [15:0]        loaded;
   logic [15:0]        list_enable_p;
   logic [15:0][3:0]   histogram_clear_p;
@@ -158,7 +158,6 @@ module pulse_core (
     logic [3:0]         cfd_delay_p;
     logic [7:0]         cfd_fraction_p;
     logic [10:0]        rise_p;
-    logic [10:0]        flat_p;
     logic [23:0]        pole_zero_p;
     logic [4:0]         energy_shift_p;
     logic [16:0]        gain_p;
@@ -168,6 +167,9 @@ module pulse_core (
     logic [11:0]        bl_holdoff_p;
     logic [15:0]        bl_weight_p;
     logic               hist_pileup_p;
+    logic [10:0]        length2_p;
+    logic [10:0]        window_p;
+    logic [15:0]        fit_mask_p;
     logic               channel_rst;
     logic               histogram_rst;
     logic [47:0]        timestamp;
@@ -175,9 +177,9 @@ module pulse_core (
     logic [10:0]        hist_bin;
 
     assign {polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
-            cfd_delay_p, cfd_fraction_p, rise_p, flat_p, pole_zero_p, energy_shift_p,
+            cfd_delay_p, cfd_fraction_p, rise_p, pole_zero_p, energy_shift_p,
             gain_p, peak_p, pileup_p, pulse_threshold_p, bl_holdoff_p, bl_weight_p,
-            hist_pileup_p} = settings_p[c];
+            hist_pileup_p, length2_p, window_p, fit_mask_p} = settings_p[c];
 
     // Each channel and each histogram has its own copy of the processing
     // reset, asserted with it and released one cycle later, so the domain
@@ -207,7 +209,6 @@ module pulse_core (
       .holdoff         (holdoff_p),
       .threshold       (threshold_p),
       .rise            (rise_p),
-      .flat            (flat_p),
       .pole_zero       (pole_zero_p),
       .energy_shift    (energy_shift_p),
       .gain            (gain_p),
@@ -219,6 +220,9 @@ module pulse_core (
       .cfd_delay       (cfd_delay_p),
       .cfd_fraction    (cfd_fraction_p),
       .hist_pileup     (hist_pileup_p),
+      .length2         (length2_p),
+      .window          (window_p),
+      .fit_mask        (fit_mask_p),
       .crossing        (crossing[c]),
       .above           (above[c]),
       .event_valid     (event_valid[c]),

@@ -6,6 +6,7 @@ module pulse_events #(
 
   input  logic [10:0]        peak,
   input  logic [10:0]        pileup,
+  input  logic [10:0]        window,
   input  logic               hist_pileup,
 
   input  logic [47:0]        timestamp,
@@ -62,10 +63,6 @@ module pulse_events #(
   // A pulse is complete once its energy is taken and max(I, 17) samples have
   // passed, which is sample u + max(K, I - 1, 16).
   logic [11:0] now;
-  logic [11:0] window;
-
-  always_ff @(posedge clk)
-    window <= pileup > 11'd17 ? 12'(pileup) : 12'd17;
 
   always_ff @(posedge clk)
     if (rst)
@@ -104,7 +101,7 @@ module pulse_events #(
       entries[write_pointer[INDEX-1:0]]    <= {stamp26, found26, close26};
       values[write_pointer[INDEX-1:0]]     <= {before26, after26};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
-      done_due[write_pointer[INDEX-1:0]]   <= now + window;
+      done_due[write_pointer[INDEX-1:0]]   <= now + 12'(window);
     end
 
   always_ff @(posedge clk)

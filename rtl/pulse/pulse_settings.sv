@@ -7,7 +7,7 @@ module pulse_settings (
 
   input  logic               proc_clk,
   input  logic               proc_rst,
-  output logic [15:0][181:0] channel_settings,
+  output logic [15:0][208:0] channel_settings,
   output logic [15:0]        channel_loaded,
   output logic [80:0]        global_settings,
   output logic               global_loaded
@@ -59,22 +59,54 @@ module pulse_settings (
   assign arrived = request_sync[1] != acknowledge;
   assign channel = held[266:263];
 
+  // A channel's copy lands in one register first, and the settings that each
+  // channel would otherwise form for itself are formed from it once. The
+  // channel registers load one cycle later, together with their loaded flag.
+  logic         staged_valid;
+  logic [3:0]   staged_channel;
+  logic [181:0] staged;
+  logic [10:0]  rise;
+  logic [10:0]  flat;
+  logic [4:0]   energy_shift;
+  logic [10:0]  pileup;
+  logic [10:0]  length2;
+  logic [10:0]  window;
+  logic [15:0]  fit_mask;
+
+  assign rise         = staged[134:124];
+  assign flat         = staged[123:113];
+  assign energy_shift = staged[88:84];
+  assign pileup       = staged[55:45];
+  assign length2      = rise + flat;
+  assign window       = pileup > 11'd17 ? pileup : 11'd17;
+  assign fit_mask     = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
+
+  always_ff @(posedge proc_clk)
+    if (arrived) begin
+      staged         <= held[262:81];
+      staged_channel <= channel;
+    end
+
   always_ff @(posedge proc_clk)
     if (proc_hold) begin
       request_sync     <= '0;
       acknowledge      <= 1'b0;
+      staged_valid     <= 1'b0;
       channel_settings <= '0;
       channel_loaded   <= '0;
       global_settings  <= '0;
       global_loaded    <= 1'b0;
     end else begin
       request_sync <= {request_sync[0], request};
+      staged_valid <= arrived;
       if (arrived) begin
-        acknowledge               <= ~acknowledge;
-        channel_settings[channel] <= held[262:81];
-        channel_loaded[channel]   <= 1'b1;
-        global_settings           <= held[80:0];
-        global_loaded             <= 1'b1;
+        acknowledge     <= ~acknowledge;
+        global_settings <= held[80:0];
+        global_loaded   <= 1'b1;
+      end
+      if (staged_valid) begin
+        channel_settings[staged_channel] <= {staged[181:124], staged[112:0], length2, window, fit_mask};
+        channel_loaded[staged_channel]   <= 1'b1;
       end
     end
 

@@ -8,9 +8,10 @@ module pulse_shaper (
   input  logic               polarity,
   input  logic [1:0]         fast_length,
   input  logic [10:0]        rise,
-  input  logic [10:0]        flat,
+  input  logic [10:0]        length2,
   input  logic [23:0]        pole_zero,
   input  logic [4:0]         energy_shift,
+  input  logic [15:0]        fit_mask,
   input  logic [16:0]        gain,
   input  logic signed [15:0] pulse_threshold,
 
@@ -223,11 +224,6 @@ module pulse_shaper (
   // it has gone round once. The rail flag travels in the spare bits of both
   // lines and leaves line 2 after 2R + G samples, which closes the window of
   // the rail test.
-  logic [10:0] length2;
-
-  always_ff @(posedge clk)
-    length2 <= rise + flat;
-
   logic [9:0]         slot1;
   logic [10:0]        next1;
   logic               round1;
@@ -423,14 +419,10 @@ module pulse_shaper (
   logic signed [49:0] shift4;
   logic signed [49:0] shift2;
   logic signed [32:0] shift1;
-  logic [15:0]        fit_mask;
   logic               fits21;
   logic signed [33:0] t22;
   logic               clip22;
   logic               live22;
-
-  always_ff @(posedge clk)
-    fit_mask <= energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
 
   assign shift16 = energy_shift[4] ? s21 >>> 16 : s21;
   assign shift8  = energy_shift[3] ? shift16 >>> 8 : shift16;

@@ -32,6 +32,15 @@ module tb_pulse_channel #(
   logic [7:0]         cfd_fraction = 8'd128;
   logic               hist_pileup = 1'b0;
 
+  // formed by pulse_settings in the core
+  logic [10:0]        length2;
+  logic [10:0]        window;
+  logic [15:0]        fit_mask;
+
+  assign length2  = rise + flat;
+  assign window   = pileup > 11'd17 ? pileup : 11'd17;
+  assign fit_mask = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
+
   logic               crossing;
   logic               above;
   logic               event_valid;
