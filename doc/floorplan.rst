@@ -85,11 +85,17 @@ The waveform variant core alone synthesizes to 131 % of its own estimate (36,607
 Placement lock
 --------------
 
-Once the shell is placed, ``tools/shell_lock.py write`` reads the routed netlist and writes every shell cell with its BEL to a lock file, I/O cells included. Shell cells are all cells outside the ``core`` instance of ``variant_core``. A carry feed cell is written under the name of the chain cell that it feeds (``$feed_in$<cell>$COMB0``), or for the end of a chain the cell that feeds it (``$feed_out$…``), because its own number changes with the rest of the netlist. ``tools/shell_lock.py fragment`` turns the lock file into a pre-place script that binds every listed cell to its BEL. It stops nextpnr when a locked cell is missing from the netlist, when a shell cell has no entry, or when a cell already sits at another site. I/O cells and global buffers keep the site that the LPF and the clock network give them and must agree with the lock.
+Once the shell is placed, ``tools/shell_lock.py write`` reads the routed netlist and writes every shell cell with its BEL to a lock file, I/O cells included. Shell cells are all cells outside the ``core`` instance of ``variant_core``, except the two constant drivers that the packer adds (``$PACKER_GND``, ``$PACKER_VCC``), which belong to neither netlist. A carry feed cell is written under the name of the chain cell that it feeds (``$feed_in$<cell>$COMB0``), or for the end of a chain the cell that feeds it (``$feed_out$…``), because its own number changes with the rest of the netlist.
 
-``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only.
+``tools/shell_lock.py fragment`` turns the lock file into a pre-place script that binds every listed cell to its BEL. I/O cells, I/O registers, PLLs and edge clock cells keep the sites that the packer derives from the LPF and must agree with the lock. The packer places the global buffers in the order of the load counts of their clocks, which differ between the images, so the script moves the global buffers among themselves to their locked sites. The script stops nextpnr when a locked cell is missing from the netlist, when a shell cell has no entry, when a cell already sits at another site, when two cells are locked to one BEL, or when a locked site is not valid for the cells bound around it.
 
-With the lock of the full image applied, nextpnr 0.11.1 legalises the rest of the image and then aborts in the SA refinement of the static placer on a bind to an occupied site. Until that is resolved the lock holds on small designs only.
+Three further rules keep the static placer of nextpnr 0.11.1 from losing or moving locked cells:
+
+* The packer joins a flip-flop and the LUT at its data input into one cluster. Where one of the two is locked and the other is free, the free one is bound next to it. Otherwise the placer either places the whole cluster elsewhere and leaves the locked site bound to a cell that has moved, or never places the free member. A carry chain or distributed RAM cluster that is locked only in part stops nextpnr.
+* The packer pairs each constant driver with the first flip-flop with a constant data input that it finds, and which one that is differs between the images. A locked shell flip-flop that is paired so, and whose LUT site is taken, takes the constant on its M input instead, and the constant driver is bound at the nearest free LUT site.
+* Every free cell is confined to a region of the sites that the lock leaves free, because the placer's strict legaliser rips up a bound cell outside any cluster whatever its strength and binds it again weakly. The lock therefore cannot be combined with ``REGIONS=on``.
+
+``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only, or when a netlist has not been routed (``--placed`` accepts placed netlists).
 
 Checks and targets
 ------------------
@@ -107,8 +113,11 @@ Checks and targets
                                            multiplier sites, a short budget for the pulse image, or a stale table
                                            in this document
    ``make floorplan-doc``                  rewrites the table of region sites in this document
+   ``make placement-check``                places and routes both images on the committed seed and fails when a
+                                           shell cell of the pulse image sits on another BEL than in the waveform
+                                           image
    ``tools/floorplan.py verify``           fails when a cell of a placed netlist lies outside its region
    ``tools/placement_png.py --regions``    draws the region outlines and names over the placement picture
    ======================================= ==========================================================================
 
-The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, and check that the table of region sites in this document is current.
+The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, run the lock rules above with the static placer on a second small design with pairs across the boundary (``tests/cases/flow/lock_pairs.sv``), and check that the table of region sites in this document is current.

@@ -12,10 +12,15 @@ REGIONS ?= off
 SHELL_LOCK ?=
 SHELL_LOCK_SCRIPT = $(FLOORPLAN)/$(VARIANT)/shell_lock.py
 
+# the lock confines every free cell to its own region of free sites
+ifeq ($(REGIONS)$(if $(SHELL_LOCK),lock),onlock)
+$(error REGIONS=on and SHELL_LOCK=$(SHELL_LOCK) both constrain the free cells; set one of them)
+endif
+
 PNR_FLOORPLAN_INPUTS = $(if $(filter on,$(REGIONS)),$(FLOORPLAN_SCRIPT)) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
 PNR_FLOORPLAN_OPTIONS = $(foreach script,$(PNR_FLOORPLAN_INPUTS),--pre-place $(script))
 
-.PHONY: floorplan floorplan-check floorplan-doc
+.PHONY: floorplan floorplan-check floorplan-doc placement-check
 
 $(FLOORPLAN)/%/regions.py: $(REGION_TABLE) tools/floorplan.py
 	@mkdir -p $(@D)
@@ -49,4 +54,11 @@ floorplan-doc:
 	    --run $(FLOORPLAN)/sites/sites.py --log $(FLOORPLAN)/sites/sites.log > /dev/null
 	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/sites/summary.json $(PULSE_RESERVE) --rst doc/gen/floorplan.rst
 
-FULL_TARGETS += floorplan-check
+# shell placement of the two routed images on the committed seed, cell for cell; a run that fails
+# timing still leaves its routed netlist, so the check goes on and judges the placement alone
+placement-check:
+	-$(MAKE) --no-print-directory synth pnr VARIANT=waveform
+	-$(MAKE) --no-print-directory synth pnr VARIANT=pulse
+	$(PYTHON) tools/placement_compare.py $(FLOW)/waveform/seed-$(SEED)/routed.json $(FLOW)/pulse/seed-$(SEED)/routed.json
+
+FULL_TARGETS += floorplan-check placement-check

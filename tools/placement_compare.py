@@ -4,7 +4,7 @@ import argparse
 import json
 import sys
 
-from shell_lock import VARIANT_PREFIX, LockError, load_cells, shell_placement
+from shell_lock import VARIANT_PREFIX, LockError, is_routed, load_module, shell_placement
 
 
 def compare(first, second):
@@ -20,11 +20,16 @@ def main():
     parser.add_argument("--second-prefix", help="prefix in the second netlist, if it differs")
     parser.add_argument("--variant-prefix", default=VARIANT_PREFIX)
     parser.add_argument("--limit", type=int, default=200, help="differences listed of each kind")
+    parser.add_argument("--placed", action="store_true", help="accept netlists that are placed but not routed")
     args = parser.parse_args()
     try:
-        first = shell_placement(load_cells(args.first), args.prefix, args.variant_prefix)
+        modules = [load_module(path) for path in (args.first, args.second)]
+        for path, module in zip((args.first, args.second), modules):
+            if not args.placed and not is_routed(module):
+                raise LockError(f"{path} is not routed")
+        first = shell_placement(modules[0].get("cells", {}), args.prefix, args.variant_prefix)
         second_prefix = args.prefix if args.second_prefix is None else args.second_prefix
-        second = shell_placement(load_cells(args.second), second_prefix, args.variant_prefix)
+        second = shell_placement(modules[1].get("cells", {}), second_prefix, args.variant_prefix)
     except (LockError, OSError, json.JSONDecodeError) as error:
         print(f"placement_compare: {error}", file=sys.stderr)
         return 1

@@ -8,18 +8,30 @@ from pathlib import Path
 VARIANT_PREFIX = "core."
 FEED = "$nextpnr_CCU2C"
 
+# The packer's constant drivers belong to neither netlist and take no place in the lock.
+PACKER_CELLS = ("$PACKER_GND", "$PACKER_VCC")
+
 
 class LockError(Exception):
     pass
 
 
-def load_cells(path):
+def load_module(path):
     with open(path) as handle:
         design = json.load(handle)
     modules = design.get("modules", {})
     if len(modules) != 1:
         raise LockError(f"{path}: expected one top module")
-    return next(iter(modules.values())).get("cells", {})
+    return next(iter(modules.values()))
+
+
+def load_cells(path):
+    return load_module(path).get("cells", {})
+
+
+def is_routed(module):
+    flag = str(module.get("settings", {}).get("route", "0"))
+    return set(flag) <= {"0", "1"} and "1" in flag
 
 
 def feed_keys(cells):
@@ -62,7 +74,7 @@ def is_shell(key, prefix="", variant_prefix=VARIANT_PREFIX):
             key = key[len(head):]
     if prefix and key.startswith(prefix):
         key = key[len(prefix):]
-    return not key.startswith(variant_prefix)
+    return not key.startswith(variant_prefix) and key not in PACKER_CELLS
 
 
 def shell_placement(cells, prefix="", variant_prefix=VARIANT_PREFIX):
@@ -90,7 +102,7 @@ def write_lock(placement, source):
 
 
 def read_lock(path):
-    placement = {}
+    placement, owners = {}, {}
     with open(path) as handle:
         lines = handle.read().splitlines()
     body = [(number, line) for number, line in enumerate(lines, 1) if line and not line.startswith("#")]
@@ -102,7 +114,10 @@ def read_lock(path):
             raise LockError(f"{path}:{number}: expected cell,bel")
         if key in placement:
             raise LockError(f"{path}:{number}: {key} is locked twice")
+        if bel in owners:
+            raise LockError(f"{path}:{number}: {bel} is locked to {owners[bel]} and {key}")
         placement[key] = bel
+        owners[bel] = key
     if not placement:
         raise LockError(f"{path}: no cell")
     return placement
@@ -123,6 +138,23 @@ def shell_lock():
         for name, port in each(cell.ports):
             if name == wanted:
                 return port.net
+        return None
+
+    def value(mapping, wanted):
+        for name, item in each(mapping):
+            if name == wanted:
+                return str(item)
+        return None
+
+    def bind(cell, bel, strength):
+        try:
+            if not ctx.isValidBelForCellType(cell.type, bel):
+                return "cell " + cell.name + " of type " + str(cell.type) + " cannot take " + bel
+            if not ctx.checkBelAvail(bel):
+                return "cell " + cell.name + " cannot take " + bel + ", which is taken"
+            ctx.bindBel(bel, cell, strength)
+        except Exception as error:
+            return "cell " + cell.name + " cannot take " + bel + ": " + str(error)
         return None
 
     cells = {name: cell for name, cell in each(ctx.cells)}
@@ -152,9 +184,10 @@ def shell_lock():
                 key = key[len(head):]
         if SETTINGS["prefix"] and key.startswith(SETTINGS["prefix"]):
             key = key[len(SETTINGS["prefix"]):]
-        return not key.startswith(SETTINGS["variant_prefix"])
+        return not key.startswith(SETTINGS["variant_prefix"]) and key not in SETTINGS["packer_cells"]
 
-    found, bound, errors = set(), 0, []
+    # I/O, PLL and edge clock cells have their sites from the packer, so they are compared
+    found, bound, errors, buffers = set(), 0, [], []
     for name, cell in cells.items():
         key = keys.get(name, name)
         if key not in LOCK:
@@ -163,21 +196,119 @@ def shell_lock():
             continue
         found.add(key)
         bel = LOCK[key]
-
-        # I/O cells carry their site from the LPF as a BEL attribute, which the placer binds itself
-        try:
-            fixed = str(cell.attrs["BEL"])
-        except Exception:
-            fixed = None
+        fixed = value(cell.attrs, "BEL")
         current = str(cell.bel) if cell.bel is not None else fixed
         if current is not None:
-            if current != bel:
+            if current == bel:
+                continue
+            if cell.type in ("DCCA", "DCSC") and cell.bel is not None:
+                buffers.append((cell, bel))
+            else:
                 errors.append("cell " + name + " is already at " + current + ", locked at " + bel)
             continue
-        ctx.bindBel(bel, cell, STRENGTH_USER)
-        bound += 1
+        failure = bind(cell, bel, STRENGTH_USER)
+        if failure is None:
+            bound += 1
+        else:
+            errors.append(failure)
+
+    # The packer places the global buffers in the order of their clock's load count, which differs
+    # between images, so they are moved to their locked sites among themselves.
+    for cell, bel in buffers:
+        ctx.unbindBel(cell.bel)
+    for cell, bel in buffers:
+        failure = bind(cell, bel, STRENGTH_LOCKED)
+        if failure is not None:
+            errors.append(failure)
+
+    # The packer pairs each constant driver with the first flip-flop that it finds with a constant data
+    # input, which differs between images. A locked shell flip-flop paired so, whose LUT site is taken,
+    # takes its constant on the M input instead, and the constant driver is bound at the nearest free site.
+    def constant_input(cell, constant, site):
+        holder = ctx.getBoundBelCell(site)
+        if (value(holder.params, "MODE") or "LOGIC") not in ("LOGIC", "CCU2") or port_net(holder, "M") is not None:
+            return "cell " + cell.name + " cannot take its constant on M next to " + holder.name
+        near = ctx.getBelLocation(cell.bel)
+        best, distance = None, None
+        for bel in each(ctx.getBels()):
+            if ctx.getBelType(bel) != "TRELLIS_COMB" or not ctx.checkBelAvail(bel):
+                continue
+            location = ctx.getBelLocation(bel)
+            length = abs(location.x - near.x) + abs(location.y - near.y)
+            if distance is None or length < distance:
+                best, distance = bel, length
+        if best is None:
+            return "no free site for the constant driver " + constant.name
+        net = port_net(cell, "DI")
+        ctx.disconnectPort(cell.name, "DI")
+        if "M" not in [name for name, _ in each(cell.ports)]:
+            cell.addInput("M")
+        ctx.connectPort(net.name, cell.name, "M")
+        cell.setParam("SD", "0")
+        ctx.bindBel(best, constant, STRENGTH_USER)
+        print("shell lock: " + cell.name + " takes " + net.name + " on M, " + constant.name + " at " + str(best))
+        return None
+
+    # The free half of a LUT and flip-flop pair is bound next to its locked half. The static placer
+    # legalises the pair as one cluster and binds a member that is bound already a second time, which
+    # leaves the locked site held by a cell placed elsewhere.
+    partners, constants = 0, []
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_FF":
+            continue
+        net = port_net(cell, "DI")
+        if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB" or str(net.driver.port) != "F":
+            continue
+        comb = net.driver.cell
+        if (cell.bel is None) == (comb.bel is None):
+            continue
+        if (value(comb.params, "MODE") or "LOGIC") != "LOGIC":
+            errors.append("the " + value(comb.params, "MODE") + " cluster of " + comb.name + " and " + name
+                          + " is locked in part")
+            continue
+        if cell.bel is None:
+            free, site = cell, str(comb.bel).replace(".K", ".FF")
+        else:
+            free, site = comb, str(cell.bel).replace(".FF", ".K")
+        if not ctx.checkBelAvail(site) and comb.name in SETTINGS["packer_cells"] and cell.bel is not None:
+            constants.append((cell, comb, site))
+            continue
+        if not ctx.checkBelAvail(site):
+            errors.append("cell " + free.name + " must join its locked pair at " + site + ", which is taken")
+            continue
+        failure = bind(free, site, STRENGTH_USER)
+        if failure is None:
+            partners += 1
+        else:
+            errors.append(failure)
+    for cell, comb, site in constants:
+        moved = constant_input(cell, comb, site)
+        if moved is not None:
+            errors.append(moved)
+
+    for name, cell in cells.items():
+        if cell.bel is not None and not ctx.isBelLocationValid(str(cell.bel), False):
+            errors.append("the locked site " + str(cell.bel) + " of " + name + " is not valid")
+
+    # Free cells are kept off the locked sites, because the static placer's legaliser rips up a bound
+    # cell outside any cluster whatever its strength and binds it again weakly, so the refinement may move it.
+    region = "shell_lock_free"
+    ctx.createRectangularRegion(region, 0, 0, 0, 0)
+    sites = 0
+    for bel in each(ctx.getBels()):
+        if ctx.checkBelAvail(bel):
+            ctx.addBelToRegion(region, bel)
+            sites += 1
+    confined = 0
+    for name, cell in cells.items():
+        if cell.bel is None and value(cell.attrs, "BEL") is None:
+            ctx.constrainCellToRegion(name, region)
+            confined += 1
+
     stale = ["locked cell " + key + " is not in the netlist" for key in sorted(set(LOCK) - found)]
-    print("shell lock: {} cells bound, {} already placed, {} errors".format(bound, len(found) - bound, len(errors) + len(stale)))
+    print("shell lock: {} cells bound, {} already placed, {} global buffers moved, {} pair partners bound, "
+          "{} free cells on {} free sites, {} errors".format(bound, len(found) - bound - len(buffers), len(buffers),
+                                                             partners, confined, sites, len(errors) + len(stale)))
     for error in stale[:50] + errors[:50]:
         print("shell lock: ERROR " + error)
     errors += stale
@@ -190,7 +321,7 @@ shell_lock()
 
 
 def fragment(placement, source, prefix="", variant_prefix=VARIANT_PREFIX):
-    settings = {"prefix": prefix, "variant_prefix": variant_prefix}
+    settings = {"prefix": prefix, "variant_prefix": variant_prefix, "packer_cells": PACKER_CELLS}
     return (f"# generated by tools/shell_lock.py from {source}; do not edit\n"
             f"LOCK = {placement!r}\nSETTINGS = {settings!r}\n" + NEXTPNR_CODE)
 

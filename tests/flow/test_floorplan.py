@@ -147,12 +147,22 @@ def test_lock_names_feed_cells_by_their_chain_and_leaves_the_variant_out(tmp_pat
     lock.write_text(lock.read_text() + "led[0]$tr_io,X107/Y0/PIOA\n")
     with pytest.raises(shell_lock.LockError, match="locked twice"):
         shell_lock.read_lock(lock)
+    lock.write_text(shell_lock.write_lock(placement, "a test netlist") + "left.other_TRELLIS_FF_Q,X5/Y5/SLICEA.FF0\n")
+    with pytest.raises(shell_lock.LockError, match="X5/Y5/SLICEA.FF0 is locked to left.count_TRELLIS_FF_Q and left.other"):
+        shell_lock.read_lock(lock)
+
+
+def test_packer_constants_are_in_neither_part():
+    cells = placed_cells()
+    cells["$PACKER_GND"] = cell("TRELLIS_COMB", "X40/Y40/SLICEA.K0")
+    assert "$PACKER_GND" not in shell_lock.shell_placement(cells)
+    assert not shell_lock.is_shell("$PACKER_VCC") and shell_lock.is_shell("$PACKER_VCC_other")
 
 
 def test_compare_fails_on_a_moved_or_missing_shell_cell(tmp_path):
     def write(name, cells):
         path = tmp_path / name
-        path.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+        path.write_text(json.dumps({"modules": {"top": {"settings": {"route": "1"}, "cells": cells}}}))
         return path
 
     first = write("first.json", placed_cells())
@@ -210,6 +220,8 @@ def test_regions_and_lock_on_a_small_design(small):
     second, output = place(small, "second", 2, script, fragment)
     assert "shell lock: " in output and " 0 errors" in output
     result = tool("placement_compare.py", first, second)
+    assert result.returncode == 1 and "is not routed" in result.stderr
+    result = tool("placement_compare.py", first, second, "--placed")
     assert result.returncode == 0, result.stdout
 
     # a lock moved by one cell gives a placement that the compare refuses
@@ -219,7 +231,7 @@ def test_regions_and_lock_on_a_small_design(small):
     lock.write_text("\n".join(lines) + "\n")
     assert tool("shell_lock.py", "fragment", lock, "-o", fragment).returncode == 0
     third, _ = place(small, "third", 2, script, fragment)
-    result = tool("placement_compare.py", first, third)
+    result = tool("placement_compare.py", first, third, "--placed")
     assert result.returncode == 1
     assert "moved left.state_TRELLIS_FF_Q_10: " in result.stdout and "1 moved" in result.stdout
 
@@ -240,6 +252,108 @@ def test_lock_of_a_missing_cell_stops_nextpnr(small):
     assert result.returncode != 0
     assert "locked cell left.gone_TRELLIS_FF_Q is not in the netlist" in result.stdout
     assert "has no locked BEL" in result.stdout
+
+
+# A LUT and the flip-flop at its output form one cluster in the packer. The test design has such pairs
+# across the boundary in both directions, a variant carry chain into a shell register (variant 1) and a
+# constant variant output into a shell register (variant 2).
+@pytest.fixture(scope="module")
+def pairs(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("pairs")
+    netlists = {}
+    for variant in (0, 1, 2):
+        netlists[variant] = folder / f"pairs{variant}.json"
+        subprocess.run(["yosys", "-q", "-p", f"read_slang --keep-hierarchy --top lock_pairs -G VARIANT={variant} "
+                        f"{CASES / 'lock_pairs.sv'}; synth_ecp5 -nowidelut -noflatten -top lock_pairs; "
+                        f"flatten -noscopeinfo; write_json {netlists[variant]}"], check=True, timeout=300)
+    result = place_static(folder, netlists[0], "pairs_first", 1)
+    assert result.returncode == 0, result.stdout[-3000:]
+    lock = folder / "pairs.csv"
+    assert tool("shell_lock.py", "write", folder / "pairs_first.json", "-o", lock).returncode == 0
+    return folder, netlists, shell_lock.read_lock(lock)
+
+
+def place_static(folder, netlist, name, seed, *scripts, route=False):
+    options = [item for script in scripts for item in ("--pre-place", script)] + ([] if route else ["--no-route"])
+    return nextpnr("--placer", "static", "--seed", seed, "--json", netlist, "--lpf", CASES / "blink.lpf",
+                   *options, "--write", folder / f"{name}.json", "--log", folder / f"{name}.log")
+
+
+def locked(folder, name, placement):
+    lock = folder / f"{name}.csv"
+    lock.write_text(shell_lock.write_lock(placement, "a test netlist"))
+    fragment = folder / f"{name}.py"
+    assert tool("shell_lock.py", "fragment", lock, "-o", fragment).returncode == 0
+    return fragment
+
+
+def test_lock_binds_the_free_half_of_a_pair(pairs):
+    folder, netlists, placement = pairs
+    assert not any(key.startswith("$PACKER") for key in placement)
+    result = place_static(folder, netlists[0], "pairs_second", 2, locked(folder, "pairs_second", placement))
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    summary = next(line for line in result.stdout.splitlines() if line.startswith("shell lock: "))
+    assert int(summary.split(" pair partners")[0].rsplit(" ", 1)[1]) > 0 and summary.endswith(" 0 errors"), summary
+    result = tool("placement_compare.py", folder / "pairs_first.json", folder / "pairs_second.json", "--placed")
+    assert result.returncode == 0, result.stdout
+
+    # a shell register of a pair moved next to a locked shell LUT leaves its variant LUT no site
+    moved = dict(placement)
+    taken = set(moved.values())
+    site = next(bel.replace(".K", ".FF") for key, bel in sorted(moved.items())
+                if key.startswith("led_LUT4_Z") and bel.replace(".K", ".FF") not in taken)
+    moved["captured_TRELLIS_FF_Q"] = site
+    result = place_static(folder, netlists[0], "pairs_taken", 2, locked(folder, "pairs_taken", moved))
+    assert result.returncode != 0
+    assert f"must join its locked pair at {site.replace('.FF', '.K')}, which is taken" in result.stdout
+
+
+def test_lock_moves_a_global_buffer_to_its_locked_site(pairs):
+    folder, netlists, placement = pairs
+    moved = dict(placement)
+    buffer = next(key for key in moved if key.startswith("$gbuf$"))
+    site = moved[buffer]
+    moved[buffer] = site[:-1] + ("1" if site.endswith("0") else "0")
+    result = place_static(folder, netlists[0], "buffer", 2, locked(folder, "buffer", moved))
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert " 1 global buffers moved, " in result.stdout
+    assert shell_lock.shell_placement(shell_lock.load_cells(folder / "buffer.json"))[buffer] == moved[buffer]
+
+    # a buffer locked onto a site of another kind is refused
+    tile = moved["count_TRELLIS_FF_Q"].rpartition("/")[0]
+    moved[buffer] = next(f"{tile}/SLICE{slice}.{bel}" for slice in "ABCD" for bel in ("FF0", "FF1")
+                         if f"{tile}/SLICE{slice}.{bel}" not in set(moved.values()))
+    result = place_static(folder, netlists[0], "buffer_kind", 2, locked(folder, "buffer_kind", moved))
+    assert result.returncode != 0
+    assert f"shell lock: ERROR cell {buffer} of type DCCA cannot take {moved[buffer]}" in result.stdout
+
+
+def test_lock_refuses_a_carry_chain_locked_in_part(pairs):
+    folder, netlists, placement = pairs
+    result = place_static(folder, netlists[1], "chain", 2, locked(folder, "chain", placement))
+    assert result.returncode != 0
+    assert "shell lock: ERROR the CCU2 cluster of core." in result.stdout and "is locked in part" in result.stdout
+
+
+def test_lock_gives_a_constant_input_of_a_locked_register_to_m(pairs):
+    folder, netlists, placement = pairs
+    result = place_static(folder, netlists[2], "constant", 2, locked(folder, "constant", placement), route=True)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "shell lock: relay_TRELLIS_FF_Q takes $PACKER_VCC_NET on M" in result.stdout
+    assert "ERROR" not in (folder / "constant.log").read_text()
+    cells = shell_lock.load_cells(folder / "constant.json")
+    assert shell_lock.shell_placement(cells) == placement
+    assert cells["relay_TRELLIS_FF_Q"]["connections"]["DI"] == [] and cells["relay_TRELLIS_FF_Q"]["connections"]["M"]
+
+    # a locked register moved into a tile of registers with another reset is refused before placement
+    moved = dict(placement)
+    taken = set(moved.values())
+    tile = moved["count_TRELLIS_FF_Q_2"].rpartition("/")[0]
+    moved["relay_TRELLIS_FF_Q"] = next(f"{tile}/SLICE{slice}.{bel}" for slice in "ABCD" for bel in ("FF0", "FF1")
+                                       if f"{tile}/SLICE{slice}.{bel}" not in taken)
+    result = place_static(folder, netlists[2], "constant_invalid", 2, locked(folder, "constant_invalid", moved))
+    assert result.returncode != 0
+    assert f"the locked site {moved['relay_TRELLIS_FF_Q']} of relay_TRELLIS_FF_Q is not valid" in result.stdout
 
 
 def test_check_mode_fails_on_a_pattern_without_cells(small, tmp_path):
