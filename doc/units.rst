@@ -339,7 +339,7 @@ At the release of its reset the epoch is 0 and a first sweep writes zero to ever
 List mode
 ~~~~~~~~~
 
-``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. Only the fields that vary pass the merge: pile-up, saturation and CFD flags, the timestamp, the energy, the CFD fraction and the pulse-shape field, 93 bits. The channel number is taken from the grant. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 97 bits (6 DP16KD), and the producer adds the record type and the bits that the format fixes at zero. An event that finds the crossing full is lost and counted in ``merge_lost``.
+``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. Only the fields that vary pass the merge: pile-up, saturation and CFD flags, the timestamp, the energy, the CFD fraction, the pulse-shape field and one carry, 94 bits. The channel number is taken from the grant. A channel adds the CFD offset to the low four bits of its timestamp only and sends their carry, so one adder in the producer completes every timestamp: it adds 16 for the carry and takes off the channel's lag of 26 samples. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 98 bits (6 DP16KD), and the producer adds the record type and the bits that the format fixes at zero. An event that finds the crossing full is lost and counted in ``merge_lost``.
 
 In ``sys_clk`` the producer copies an event into a register, requests 4 words and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused``. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once.
 

@@ -34,14 +34,14 @@ module pulse_events #(
 
   localparam int DEPTH = 32;
   localparam int INDEX = $clog2(DEPTH);
-  localparam int STAMP_LAG = 26;
 
-  // timestamp of the event, from the sample now at the channel input
-  logic [5:0]  stamp_step;
-  logic [47:0] stamp26;
+  // Timestamp of the event, the input timestamp less 26 plus the CFD offset.
+  // The offset is added to the low four bits only, and pulse_listmode adds
+  // their carry and the lag of 26 once for all channels, so the event leaves
+  // with the upper bits of the input timestamp and the carry in bit 32.
+  logic [4:0] stamp_low;
 
-  assign stamp_step = (found26 ? {2'b00, offset26} : 6'd0) - 6'(STAMP_LAG);
-  assign stamp26    = timestamp + {{42{stamp_step[5]}}, stamp_step};
+  assign stamp_low = 5'(timestamp[3:0]) + 5'(found26 ? offset26 : 4'd0);
 
   // distance from the previous pulse, held once it is past every inspection
   // interval; a run starts as far from any pulse
@@ -82,7 +82,7 @@ module pulse_events #(
   logic             complete;
   logic [11:0]      waited;
 
-  logic [49:0]      entries [DEPTH];
+  logic [50:0]      entries [DEPTH];
   logic [31:0]      values [DEPTH];
   logic [11:0]      energy_due [DEPTH];
   logic [11:0]      done_due [DEPTH];
@@ -98,7 +98,7 @@ module pulse_events #(
 
   always_ff @(posedge clk)
     if (push) begin
-      entries[write_pointer[INDEX-1:0]]    <= {stamp26, found26, close26};
+      entries[write_pointer[INDEX-1:0]]    <= {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
       values[write_pointer[INDEX-1:0]]     <= {before26, after26};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
       done_due[write_pointer[INDEX-1:0]]   <= now + 12'(window);
@@ -213,6 +213,7 @@ module pulse_events #(
 
   // output register, histogram update and counts
   logic [47:0] head_stamp;
+  logic        head_carry;
   logic        head_found;
   logic        head_close;
   logic        head_piled;
@@ -220,8 +221,8 @@ module pulse_events #(
   logic        head_saturated;
   logic [9:0]  fraction;
 
-  assign {head_stamp, head_found, head_close} = entries[read_pointer[INDEX-1:0]];
-  assign {head_energy, head_saturated}        = energies[read_pointer[INDEX-1:0]];
+  assign {head_stamp, head_carry, head_found, head_close} = entries[read_pointer[INDEX-1:0]];
+  assign {head_energy, head_saturated}                   = energies[read_pointer[INDEX-1:0]];
   assign head_piled = head_close || (after[read_pointer[INDEX-1:0]]
                                      && !(after_open && read_pointer[INDEX-1:0] == newest));
   assign fraction   = quotient[11] ? 10'd1023 : quotient[10:1];
@@ -234,7 +235,7 @@ module pulse_events #(
       event_valid <= 1'b1;
       event_data  <= {8'h20, CHANNEL, head_piled, head_saturated, head_found, 1'b0, head_stamp[47:32],
                       head_stamp[31:0],
-                      head_energy, head_found ? fraction : 10'd0, 6'd0,
+                      head_energy, head_found ? fraction : 10'd0, 5'd0, head_carry,
                       32'd0};
     end else if (event_ready) begin
       event_valid <= 1'b0;

@@ -46,7 +46,7 @@ module pulse_listmode (
   logic [15:0]  next_grant;
   logic [15:0]  last;
   logic         take;
-  logic [96:0]  taken;
+  logic [97:0]  taken;
   logic         fifo_full;
 
   // A grant is formed from the valids of the cycle before. A valid stays up
@@ -76,16 +76,17 @@ module pulse_listmode (
     end
 
   // Only the fields that vary pass the merge and the crossing, with the channel
-  // taken from the grant. The producer adds the record type and the bits that
-  // the format fixes at zero.
+  // taken from the grant and the carry of the timestamp's low bits in bit 32.
+  // The producer completes the timestamp and adds the record type and the bits
+  // that the format fixes at zero.
   always_ff @(posedge proc_clk) begin
-    logic [92:0] selected;
+    logic [93:0] selected;
     logic [3:0]  channel;
     selected = '0;
     channel  = '0;
     for (int c = 0; c < 16; c++) begin
-      selected = selected | ({event_data[c][115:113], event_data[c][111:38], event_data[c][31:16]}
-                             & {93{grant[c]}});
+      selected = selected | ({event_data[c][115:113], event_data[c][111:38], event_data[c][31:16], event_data[c][32]}
+                             & {94{grant[c]}});
       channel  = channel | (4'(c) & {4{grant[c]}});
     end
     taken <= {channel, selected};
@@ -114,9 +115,9 @@ module pulse_listmode (
   // events cross to sys_clk in block RAM, 1,024 deep
   logic         event_empty;
   logic         event_pop;
-  logic [96:0]  event_head;
+  logic [97:0]  event_head;
 
-  async_fifo_ebr #(.W(97), .DEPTH_LOG2(10)) events (
+  async_fifo_ebr #(.W(98), .DEPTH_LOG2(10)) events (
     .wr_clk   (proc_clk),
     .wr_rst   (proc_rst),
     .wr_en    (take),
@@ -196,6 +197,8 @@ module pulse_listmode (
 
   state_t       state;
   logic [127:0] event_word;
+  logic         event_carry;
+  logic [47:0]  event_stamp;
   logic [1:0]   word_index;
   logic [10:0]  bins_left;
   logic [3:0]   dump_channel;
@@ -247,8 +250,8 @@ module pulse_listmode (
       EVENT_WORDS: begin
         prod_valid = 1'b1;
         case (word_index)
-          2'd0:    prod_data = event_word[127:96];
-          2'd1:    prod_data = event_word[95:64];
+          2'd0:    prod_data = {event_word[127:112], event_stamp[47:32]};
+          2'd1:    prod_data = event_stamp[31:0];
           2'd2:    prod_data = event_word[63:32];
           default: prod_data = event_word[31:0];
         endcase
@@ -265,10 +268,16 @@ module pulse_listmode (
     endcase
   end
 
+  // The timestamp is completed in the cycles that wait for the grant: the
+  // carry of its low bits adds 16, and the lag of 26 samples is taken off.
+  always_ff @(posedge sys_clk)
+    event_stamp <= event_word[111:64] + (event_carry ? 48'hffff_ffff_fff6 : 48'hffff_ffff_ffe6);
+
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
       state          <= IDLE;
       event_word     <= '0;
+      event_carry    <= 1'b0;
       word_index     <= '0;
       bins_left      <= '0;
       dump_channel   <= '0;
@@ -298,7 +307,8 @@ module pulse_listmode (
             prod_req_words <= DUMP_WORDS;
             state          <= DUMP_REQUEST;
           end else if (event_pop) begin
-            event_word     <= {8'h20, event_head[96:90], 1'b0, event_head[89:16], 6'd0, event_head[15:0], 16'd0};
+            event_word     <= {8'h20, event_head[97:91], 1'b0, event_head[90:17], 6'd0, event_head[16:1], 16'd0};
+            event_carry    <= event_head[0];
             prod_req       <= 1'b1;
             prod_req_words <= 24'd4;
             state          <= EVENT_REQUEST;

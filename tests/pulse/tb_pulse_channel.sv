@@ -77,6 +77,14 @@ module tb_pulse_channel #(
     return (random % 100) < ready_percent;
   endfunction
 
+  // An event leaves the channel with the carry of its timestamp's low bits in
+  // bit 32, and pulse_listmode completes the timestamp as done here.
+  function automatic logic [127:0] completed_event(input logic [127:0] data);
+    logic [47:0] stamp;
+    stamp = data[111:64] + (data[32] ? 48'd16 : 48'd0) - 48'd26;
+    return {data[127:112], stamp, data[63:33], 1'b0, data[31:0]};
+  endfunction
+
   // outputs seen at the falling edge, before the stimulus of that cycle changes
   logic         held_valid = 1'b0;
   logic [127:0] held_data;
@@ -95,7 +103,8 @@ module tb_pulse_channel #(
     end
     last_above = above;
     event_ready = running ? next_ready(k) : 1'b1;
-    if (event_valid && event_ready && running) $fdisplay(log_file, "event %0d %032x", k, event_data);
+    if (event_valid && event_ready && running)
+      $fdisplay(log_file, "event %0d %032x", k, completed_event(event_data));
     held_valid = event_valid && !event_ready;
     held_data  = event_data;
   endtask
