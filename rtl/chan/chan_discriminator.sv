@@ -118,8 +118,13 @@ module chan_discriminator (
   logic               settle4;
   logic [10:0]        count4;
   logic signed [13:0] x4;
+  logic [3:0]         remaining_shift;
 
   assign settle4 = !count4[10];
+
+  // k is 4 to 15, as the registers limit it, so every shift by k takes its
+  // first four bits as a fixed shift and selects only the rest
+  assign remaining_shift = bl_shift - 4'd4;
 
   always_ff @(posedge clk)
     if (rst || !live3) begin
@@ -134,7 +139,7 @@ module chan_discriminator (
       mean4   <= 16'(sum3 >>> length_code);
       limit4  <= 18'(sum3 >>> length_code) - 18'(threshold);
       rearm4  <= 18'(sum3 >>> length_code) - 18'(threshold >>> 1);
-      step4   <= 32'(v3) <<< (5'd16 - 5'(bl_shift));
+      step4   <= 32'($signed({v3, 12'd0}) >>> remaining_shift);
       live4   <= live3;
       if (live4 && settle4)
         count4 <= count4 + 1'b1;
@@ -164,8 +169,8 @@ module chan_discriminator (
   logic               hold_zero;
   logic               above5;
 
-  assign level_shifted = ~(level >>> bl_shift);
-  assign low_mask      = ~(16'hffff << bl_shift);
+  assign level_shifted = ~32'((level >>> 4) >>> remaining_shift);
+  assign low_mask      = ~(16'hfff0 << remaining_shift);
   assign low_zero      = (level[15:0] & low_mask) == '0;
   assign partial_sum   = level ^ step4 ^ level_shifted;
   assign partial_carry = {(level[30:0] & step4[30:0]) | (level[30:0] & level_shifted[30:0])
