@@ -221,13 +221,27 @@ def shell_lock():
         if failure is not None:
             errors.append(failure)
 
-    # The packer pairs each constant driver with the first flip-flop that it finds with a constant data
-    # input, which differs between images. A locked shell flip-flop paired so, whose LUT site is taken,
-    # takes its constant on the M input instead, and the constant driver is bound at the nearest free site.
-    def constant_input(cell, constant, site):
+    # Which flip-flop the packer joins to the LUT at its data input depends on the order of the cells,
+    # which differs between images, and the flip-flop of such a pair can only take its data from the
+    # LUT next to it. A locked flip-flop that is paired in this image, but not next to its LUT, takes
+    # the data on its M input instead.
+    def data_on_m(cell):
+        site = str(cell.bel).replace(".FF", ".K")
         holder = ctx.getBoundBelCell(site)
-        if (value(holder.params, "MODE") or "LOGIC") not in ("LOGIC", "CCU2") or port_net(holder, "M") is not None:
-            return "cell " + cell.name + " cannot take its constant on M next to " + holder.name
+        if holder is not None and port_net(holder, "M") is not None:
+            return "cell " + cell.name + " cannot take its data on M next to " + holder.name
+        reserved.add(site)
+        net = port_net(cell, "DI")
+        ctx.disconnectPort(cell.name, "DI")
+        if "M" not in [name for name, _ in each(cell.ports)]:
+            cell.addInput("M")
+        ctx.connectPort(net.name, cell.name, "M")
+        cell.setParam("SD", "0")
+        return None
+
+    # A constant driver is paired with the first flip-flop with a constant data input that the packer
+    # finds. When that is a locked flip-flop whose LUT site is taken, the driver goes to the nearest free site.
+    def nearest_site(cell):
         near = ctx.getBelLocation(cell.bel)
         best, distance = None, None
         for bel in each(ctx.getBels()):
@@ -236,23 +250,13 @@ def shell_lock():
             location = ctx.getBelLocation(bel)
             length = abs(location.x - near.x) + abs(location.y - near.y)
             if distance is None or length < distance:
-                best, distance = bel, length
-        if best is None:
-            return "no free site for the constant driver " + constant.name
-        net = port_net(cell, "DI")
-        ctx.disconnectPort(cell.name, "DI")
-        if "M" not in [name for name, _ in each(cell.ports)]:
-            cell.addInput("M")
-        ctx.connectPort(net.name, cell.name, "M")
-        cell.setParam("SD", "0")
-        ctx.bindBel(best, constant, STRENGTH_USER)
-        print("shell lock: " + cell.name + " takes " + net.name + " on M, " + constant.name + " at " + str(best))
-        return None
+                best, distance = str(bel), length
+        return best
 
     # The free half of a LUT and flip-flop pair is bound next to its locked half. The static placer
     # legalises the pair as one cluster and binds a member that is bound already a second time, which
     # leaves the locked site held by a cell placed elsewhere.
-    partners, constants = 0, []
+    partners, moved, late, reserved = 0, [], [], set()
     for name, cell in cells.items():
         if cell.type != "TRELLIS_FF":
             continue
@@ -260,7 +264,11 @@ def shell_lock():
         if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB" or str(net.driver.port) != "F":
             continue
         comb = net.driver.cell
-        if (cell.bel is None) == (comb.bel is None):
+        if cell.bel is not None and comb.bel is not None:
+            if str(comb.bel).replace(".K", ".FF") != str(cell.bel):
+                moved.append(cell)
+            continue
+        if cell.bel is None and comb.bel is None:
             continue
         if (value(comb.params, "MODE") or "LOGIC") != "LOGIC":
             errors.append("the " + value(comb.params, "MODE") + " cluster of " + comb.name + " and " + name
@@ -271,7 +279,7 @@ def shell_lock():
         else:
             free, site = comb, str(cell.bel).replace(".FF", ".K")
         if not ctx.checkBelAvail(site) and comb.name in SETTINGS["packer_cells"] and cell.bel is not None:
-            constants.append((cell, comb, site))
+            late.append((cell, comb))
             continue
         if not ctx.checkBelAvail(site):
             errors.append("cell " + free.name + " must join its locked pair at " + site + ", which is taken")
@@ -281,10 +289,20 @@ def shell_lock():
             partners += 1
         else:
             errors.append(failure)
-    for cell, comb, site in constants:
-        moved = constant_input(cell, comb, site)
-        if moved is not None:
-            errors.append(moved)
+    for cell, constant in late:
+        site = nearest_site(cell)
+        failure = bind(constant, site, STRENGTH_USER) if site is not None else "no free site for " + constant.name
+        if failure is None:
+            moved.append(cell)
+        else:
+            errors.append(failure)
+    for cell in moved:
+        net = port_net(cell, "DI")
+        failure = data_on_m(cell)
+        if failure is None:
+            print("shell lock: " + cell.name + " takes " + net.name + " on M")
+        else:
+            errors.append(failure)
 
     for name, cell in cells.items():
         if cell.bel is not None and not ctx.isBelLocationValid(str(cell.bel), False):
@@ -292,11 +310,12 @@ def shell_lock():
 
     # Free cells are kept off the locked sites, because the static placer's legaliser rips up a bound
     # cell outside any cluster whatever its strength and binds it again weakly, so the refinement may move it.
+    # The LUT site next to a register on M stays empty, since the placer does not know that M is in use.
     region = "shell_lock_free"
     ctx.createRectangularRegion(region, 0, 0, 0, 0)
     sites = 0
     for bel in each(ctx.getBels()):
-        if ctx.checkBelAvail(bel):
+        if ctx.checkBelAvail(bel) and str(bel) not in reserved:
             ctx.addBelToRegion(region, bel)
             sites += 1
     confined = 0
@@ -307,8 +326,9 @@ def shell_lock():
 
     stale = ["locked cell " + key + " is not in the netlist" for key in sorted(set(LOCK) - found)]
     print("shell lock: {} cells bound, {} already placed, {} global buffers moved, {} pair partners bound, "
-          "{} free cells on {} free sites, {} errors".format(bound, len(found) - bound - len(buffers), len(buffers),
-                                                             partners, confined, sites, len(errors) + len(stale)))
+          "{} registers on M, {} free cells on {} free sites, {} errors".format(
+              bound, len(found) - bound - len(buffers), len(buffers), partners, len(moved), confined, sites,
+              len(errors) + len(stale)))
     for error in stale[:50] + errors[:50]:
         print("shell lock: ERROR " + error)
     errors += stale

@@ -308,6 +308,20 @@ def test_lock_binds_the_free_half_of_a_pair(pairs):
     assert f"must join its locked pair at {site.replace('.FF', '.K')}, which is taken" in result.stdout
 
 
+def test_lock_gives_the_data_of_a_register_apart_from_its_lut_to_m(pairs):
+    folder, netlists, placement = pairs
+    moved = dict(placement)
+    tiles = {bel.rpartition("/")[0] for bel in moved.values()}
+    x, y = (int(part[1:]) for part in moved["count_TRELLIS_FF_Q_3"].split("/")[:2])
+    tile = next(f"X{x + dx}/Y{y}" for dx in range(3, 30) if f"X{x + dx}/Y{y}" not in tiles)
+    moved["count_TRELLIS_FF_Q_3"] = f"{tile}/SLICEA.FF0"
+    result = place_static(folder, netlists[0], "apart", 2, locked(folder, "apart", moved), route=True)
+    assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "shell lock: count_TRELLIS_FF_Q_3 takes " in result.stdout and " 1 registers on M, " in result.stdout
+    assert "ERROR" not in (folder / "apart.log").read_text()
+    assert shell_lock.shell_placement(shell_lock.load_cells(folder / "apart.json")) == moved
+
+
 def test_lock_moves_a_global_buffer_to_its_locked_site(pairs):
     folder, netlists, placement = pairs
     moved = dict(placement)
