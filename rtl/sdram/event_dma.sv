@@ -91,7 +91,7 @@ module event_dma #(
   logic write_head_valid;
   logic [WW-1:0] write_level;
   logic [RW-1:0] read_level, read_reserved;
-  logic stream_pop;
+  logic stream_pop, pop_reserved;
   logic [IDLE_WIDTH-1:0] idle_count;
 
   logic [PW-1:0] unissued, unread;
@@ -331,6 +331,12 @@ module event_dma #(
 
   assign stream_pop = stream_valid && stream_ready;
 
+  // The stream port sits at the far side of the die from the command logic, so
+  // a pop returns its reserved place a cycle later. That only understates the room.
+  always_ff @(posedge sys_clk)
+    if (sys_rst) pop_reserved <= 1'b0;
+    else         pop_reserved <= stream_pop;
+
   // no port takes a transfer in the cycle a reset begins
   assign stream_valid = stream_head_valid && !sys_rst;
   assign prod_grant = sys_rst ? '0 : grant_pulse;
@@ -387,7 +393,7 @@ module event_dma #(
         header_phase <= 1'b0;
         skip_issued <= 1'b0;
       end
-      read_reserved <= read_reserved - RW'(stream_pop);
+      read_reserved <= read_reserved - RW'(pop_reserved);
       if (command_valid && cmd_ready) begin
         command_valid <= 1'b0;
         cooldown <= 2'd3;
@@ -398,7 +404,7 @@ module event_dma #(
           issue_pointer <= issue_pointer + PW'(cmd_len);
         else begin
           read_pointer <= read_pointer + PW'(cmd_len);
-          read_reserved <= read_reserved + RW'(cmd_len) - RW'(stream_pop);
+          read_reserved <= read_reserved + RW'(cmd_len) - RW'(pop_reserved);
         end
       end else if (!command_valid && cooldown == 0) begin
         header_command <= 1'b0;
