@@ -331,6 +331,7 @@ module wave_coincidence #(
   endfunction
 
   logic [15:0] settled;
+  logic [15:0] settled_next;
   logic        count_loss;
   logic [15:0] lost_set;
   logic [5:0]  fifo_level;
@@ -347,6 +348,30 @@ module wave_coincidence #(
   // admission reduces registers without a gate in front.
   assign set2_next = readout_self ? part : readout_mask;
   assign admit     = fire2 && settled == '1 && fifo_room;
+
+  // Each channel forms the admission again from kept copies of the registers
+  // behind it, so the admission that selects a channel's next state is formed
+  // beside that channel and no gate at the centre drives all 16.
+  logic [15:0] admit_copy;
+
+  for (genvar i = 0; i < 16; i++) begin : admission
+    logic [15:0] settled_copy;
+    logic        fire_copy;
+    logic        room_copy;
+
+    (* keep *) always_ff @(posedge proc_clk)
+      if (proc_rst) begin
+        settled_copy <= '1;
+        fire_copy    <= 1'b0;
+        room_copy    <= 1'b0;
+      end else begin
+        settled_copy <= settled_next;
+        fire_copy    <= fire;
+        room_copy    <= fifo_level < 6'd30;
+      end
+
+    assign admit_copy[i] = fire_copy && settled_copy == '1 && room_copy;
+  end
 
   for (genvar i = 0; i < 16; i++) begin : control
     control_t   state;
@@ -365,7 +390,7 @@ module wave_coincidence #(
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
-    assign take             = admit && set2[i];
+    assign take             = admit_copy[i] && set2[i];
     assign enough_after_one = state.count >= pretrigger_less[i];
     assign chosen           = take ? taken : kept;
 
@@ -383,8 +408,10 @@ module wave_coincidence #(
         settled[i] <= 1'b1;
       end else begin
         state      <= chosen.next;
-        settled[i] <= (take ? ready_taken : ready_kept) | ~set2_next[i];
+        settled[i] <= settled_next[i];
       end
+
+    assign settled_next[i] = (take ? ready_taken : ready_kept) | ~set2_next[i];
 
     always_ff @(posedge proc_clk)
       if (proc_rst) begin
