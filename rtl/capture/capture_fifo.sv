@@ -4,7 +4,7 @@ module capture_fifo #(
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
-  input  logic                wr_en,
+  input  logic                wr_request,
   input  logic [W-1:0]        wr_data,
   output logic                wr_full,
 
@@ -19,7 +19,8 @@ module capture_fifo #(
   // The write end runs on the capture clock, so its full flag is a register
   // computed from the read pointer of the cycle before. It may report full one
   // entry early, which the start level leaves room for. The read end follows
-  // async_fifo. Either reset holds both ends, as there.
+  // async_fifo. Either reset holds both ends, as there. wr_request is the write
+  // request of the next cycle.
 
   localparam int N = DEPTH_LOG2;
 
@@ -51,6 +52,9 @@ module capture_fifo #(
   logic [N:0] rd_gray_sync [2];
   logic [N:0] rd_seen;
   logic       full_seen;
+  logic       full_next;
+  logic       wr_en;
+  logic       memory_write;
   logic       write;
   logic [N:0] rd_pointer;
   logic [N:0] rd_gray;
@@ -58,8 +62,17 @@ module capture_fifo #(
 
   // write end
 
-  assign wr_full = wr_hold | full_seen;
-  assign write   = wr_en & ~wr_full;
+  assign wr_full   = wr_hold | full_seen;
+  assign write     = wr_en & ~wr_full;
+  assign full_next = (N+1)'(wr_pointer - rd_seen) >= (N+1)'(2**N - 1);
+
+  // The memory's write enable is a register formed from the request a cycle
+  // ahead, so only flops drive the memory. It leaves out the hold, and a word
+  // written while the pointer is held lands where the next write goes first.
+  always_ff @(posedge wr_clk) begin
+    wr_en        <= wr_request;
+    memory_write <= wr_request & (wr_hold | ~full_next);
+  end
 
   always_ff @(posedge wr_clk)
     if (wr_hold) begin
@@ -73,7 +86,7 @@ module capture_fifo #(
       rd_gray_sync[0] <= rd_gray;
       rd_gray_sync[1] <= rd_gray_sync[0];
       rd_seen         <= from_gray(rd_gray_sync[1]);
-      full_seen       <= (N+1)'(wr_pointer - rd_seen) >= (N+1)'(2**N - 1);
+      full_seen       <= full_next;
       if (write) begin
         wr_pointer <= wr_pointer + 1'b1;
         wr_gray    <= to_gray(wr_pointer + 1'b1);
@@ -81,7 +94,7 @@ module capture_fifo #(
     end
 
   always_ff @(posedge wr_clk)
-    if (write)
+    if (memory_write)
       memory[wr_pointer[N-1:0]] <= wr_data;
 
   // read end, first word falls through

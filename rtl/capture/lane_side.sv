@@ -191,6 +191,11 @@ module lane_side #(
 
   sync_bit proc_to_cap (.clk(cap_clk), .d(proc_alive), .q(proc_alive_cap));
 
+  // writing and strobe of the next cycle
+  logic write_request;
+
+  assign write_request = !cap_rst && train_done && train_aligned && take != '0;
+
   for (genvar c = 0; c < 8; c++) begin : channel
     assign write_data[14*c +: 14] = {words[7*(2*c) +: 7], words[7*(2*c+1) +: 7]};
   end
@@ -229,7 +234,7 @@ module lane_side #(
   logic [LEVEL_BITS-1:0] rd_level;
 
   capture_fifo #(.W(112), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) fifo (
-    .wr_clk(cap_clk), .wr_rst(write_hold), .wr_en(writing & strobe), .wr_data(write_data),
+    .wr_clk(cap_clk), .wr_rst(write_hold), .wr_request(write_request), .wr_data(write_data),
     .wr_full(wr_full),
     .rd_clk(proc_clk), .rd_rst(read_hold), .rd_en(reading), .rd_data(read_data),
     .rd_empty(rd_empty), .rd_level(rd_level)
