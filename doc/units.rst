@@ -147,7 +147,7 @@ The access and its answer each pass through one register on the way. The decoder
 
 A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``.
 
-A page that answers from a register still sees ``pg_valid`` high in the cycle of its ``pg_ready``, and must not take that as a new access. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. It takes no further access until it has seen ``vpg_valid`` low, which is always the case between two accesses.
+A page that answers from a register still sees ``pg_valid`` high in the cycle of its ``pg_ready``, and must not take that as a new access. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. It takes no further access until it has seen ``vpg_valid`` low, which is always the case between two accesses. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
 
 Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
 

@@ -47,8 +47,10 @@ module net_regs
   logic [31:0] responses_resent;
   logic [31:0] stream_packets;
 
-  // every access ends in the cycle after it is seen
-  assign access = pg_valid && !pg_ready;
+  logic        answering;
+
+  // every access ends two cycles after it is seen
+  assign access = pg_valid && !answering && !pg_ready;
   assign write  = access && pg_write;
   assign clear  = write && pg_addr == NET_COUNTER_CLEAR && pg_wdata[NET_COUNTER_CLEAR_CLEAR_LSB];
 
@@ -108,41 +110,48 @@ module net_regs
         requests_rejected[i] <= requests_rejected[i] + 32'(count_rejected[i]);
     end
 
-  // read back
+  // read back, from a one-hot select registered in the cycle of the access
+  localparam int READS = 23;
+  localparam logic [8:0] READ_ADDRESS [READS] = '{
+    NET_MAC_HIGH, NET_MAC_LOW, NET_IP_ADDRESS, NET_REGISTER_PORT, NET_STREAM_MAC_HIGH, NET_STREAM_MAC_LOW,
+    NET_STREAM_IP, NET_STREAM_PORTS, NET_MDIO_COMMAND, NET_MDIO_STATUS, NET_PHY_CONTROL, NET_RX_FRAMES,
+    NET_FCS_ERRORS, NET_RX_DROPPED, NET_REQUESTS_EXECUTED, NET_RESPONSES_RESENT, NET_STREAM_PACKETS,
+    NET_STREAM_SEQUENCE, NET_REQUESTS_REJECTED, NET_REQUESTS_REJECTED + 9'd1, NET_REQUESTS_REJECTED + 9'd2,
+    NET_REQUESTS_REJECTED + 9'd3, NET_REQUESTS_REJECTED + 9'd4
+  };
+
+  logic [READS-1:0] read_select;
+  logic [31:0]      read_value [READS];
+  logic [31:0]      read_data;
+
+  assign read_value = '{
+    {16'h0000, mac_address[47:32]}, mac_address[31:0], ip_address, {16'h0000, register_port},
+    {16'h0000, stream_mac[47:32]}, stream_mac[31:0], stream_ip, {stream_source_port, stream_port},
+    {5'h00, mdio_command}, {mdio_busy, 15'h0000, mdio_data}, {31'h0, phy_reset}, rx_frames,
+    fcs_errors, rx_dropped, requests_executed, responses_resent, stream_packets,
+    stream_sequence, requests_rejected[0], requests_rejected[1], requests_rejected[2],
+    requests_rejected[3], requests_rejected[4]
+  };
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < READS; i++)
+      read_data = read_data | (read_select[i] ? read_value[i] : '0);
+  end
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < READS; i++)
+      read_select[i] <= access && !pg_write && pg_addr == READ_ADDRESS[i];
+
   always_ff @(posedge clk)
     if (rst) begin
-      pg_ready <= 1'b0;
-      pg_rdata <= '0;
+      answering <= 1'b0;
+      pg_ready  <= 1'b0;
+      pg_rdata  <= '0;
     end else begin
-      pg_ready <= access;
-      pg_rdata <= '0;
-      if (access && !pg_write)
-        case (pg_addr)
-          NET_MAC_HIGH:        pg_rdata <= {16'h0000, mac_address[47:32]};
-          NET_MAC_LOW:         pg_rdata <= mac_address[31:0];
-          NET_IP_ADDRESS:      pg_rdata <= ip_address;
-          NET_REGISTER_PORT:   pg_rdata <= {16'h0000, register_port};
-          NET_STREAM_MAC_HIGH: pg_rdata <= {16'h0000, stream_mac[47:32]};
-          NET_STREAM_MAC_LOW:  pg_rdata <= stream_mac[31:0];
-          NET_STREAM_IP:       pg_rdata <= stream_ip;
-          NET_STREAM_PORTS:    pg_rdata <= {stream_source_port, stream_port};
-          NET_MDIO_COMMAND:    pg_rdata <= {5'h00, mdio_command};
-          NET_MDIO_STATUS:     pg_rdata <= {mdio_busy, 15'h0000, mdio_data};
-          NET_PHY_CONTROL:     pg_rdata <= {31'h0, phy_reset};
-          NET_RX_FRAMES:       pg_rdata <= rx_frames;
-          NET_FCS_ERRORS:      pg_rdata <= fcs_errors;
-          NET_RX_DROPPED:      pg_rdata <= rx_dropped;
-          NET_REQUESTS_EXECUTED: pg_rdata <= requests_executed;
-          NET_RESPONSES_RESENT:  pg_rdata <= responses_resent;
-          NET_STREAM_PACKETS:    pg_rdata <= stream_packets;
-          NET_STREAM_SEQUENCE:   pg_rdata <= stream_sequence;
-          NET_REQUESTS_REJECTED:         pg_rdata <= requests_rejected[0];
-          NET_REQUESTS_REJECTED + 9'd1:  pg_rdata <= requests_rejected[1];
-          NET_REQUESTS_REJECTED + 9'd2:  pg_rdata <= requests_rejected[2];
-          NET_REQUESTS_REJECTED + 9'd3:  pg_rdata <= requests_rejected[3];
-          NET_REQUESTS_REJECTED + 9'd4:  pg_rdata <= requests_rejected[4];
-          default: ;
-        endcase
+      answering <= access;
+      pg_ready  <= answering;
+      pg_rdata  <= answering ? read_data : '0;
     end
 
   assign pg_error = 1'b0;
