@@ -74,8 +74,18 @@ module lane_side #(
   assign pads = {fco, lanes};
 
   for (genvar i = 0; i < LANES; i++) begin : input_cell
+    // The delay controls come from the trainer across the side, so each lane
+    // takes them into registers of its own first and acts one cycle later.
+    logic loadn_lane;
+    logic move_lane;
+
+    always_ff @(posedge cap_clk) begin
+      loadn_lane <= delay_loadn[i];
+      move_lane  <= delay_move[i];
+    end
+
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-      .A(pads[i]), .LOADN(delay_loadn[i]), .MOVE(delay_move[i]), .DIRECTION(1'b0),
+      .A(pads[i]), .LOADN(loadn_lane), .MOVE(move_lane), .DIRECTION(1'b0),
       .Z(delayed[i]), .CFLAG(delay_flag[i])
     );
     IDDRX2F capture (
@@ -90,6 +100,7 @@ module lane_side #(
   logic [3:0] take;
   logic       strobe;
   logic       gear_slip;
+  logic       gear_slip_late;
   logic       slip_pending;
   logic [3:0] total;
   logic [2:0] fill_left;
@@ -120,8 +131,12 @@ module lane_side #(
         default: take <= 4'b0000;
       endcase
       strobe       <= |take;
-      slip_pending <= gear_slip | (slip_pending & ~slip_now);
+      slip_pending <= gear_slip_late | (slip_pending & ~slip_now);
     end
+
+  // the trainer's slip request lands in a register beside the phase logic
+  always_ff @(posedge cap_clk)
+    gear_slip_late <= gear_slip;
 
   // lane words
 
