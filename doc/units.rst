@@ -282,7 +282,7 @@ A write marks its channel, or the global settings, as pending, and every release
 
 A channel reads its side's timestamp (``timestamp_l`` for channels 0 to 7, ``timestamp_r`` for 8 to 15) through one register of its own. The register holds the replica plus one, which is the timestamp of the sample that the channel sees in the same cycle. Only the sample at an epoch clear gets a wrong value. No event uses it, because a channel takes an event's timestamp from a sample after the pulse and is armed from the clear on.
 
-Status of the processing domain is read through one ``status_bridge`` with a 16-bit address and ``FAR_LATENCY`` 6.
+Status of the processing domain is read through one ``status_bridge`` with a 16-bit address and ``FAR_LATENCY`` 6. The four counts of each channel are kept in ``pulse_counts``, one for every four channels, whose adder visits each of its 16 counts once in 16 cycles and which answers a new selection in the next cycle.
 
 .. table:: Status address of the pulse core
 

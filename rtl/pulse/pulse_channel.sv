@@ -42,8 +42,7 @@ module pulse_channel #(
   output logic               hist_valid,
   output logic [10:0]        hist_bin,
 
-  input  logic [1:0]         status_select,
-  output logic [31:0]        status_data
+  output logic [3:0]         increments
 );
 
   // one position for every ring of distributed RAM, each read at its own distance
@@ -213,14 +212,7 @@ module pulse_channel #(
     .lost            (lost)
   );
 
-  // status
-  pulse_counts counters (
-    .clk        (proc_clk),
-    .rst        (proc_rst),
-    .phase      (slot[2:0]),
-    .increments ({lost, completed_piled, completed, pcross8}),
-    .select     (status_select),
-    .count      (status_data)
-  );
+  // status counts, kept in pulse_core
+  assign increments = {lost, completed_piled, completed, pcross8};
 
 endmodule

@@ -127,8 +127,7 @@ module pulse_core (
   logic [15:0]        event_valid;
   logic [15:0][127:0] event_data;
   logic [15:0]        event_ready;
-  wire  [15:0][31:0]  channel_status;
-  logic [1:0]         status_select;
+  logic [15:0][3:0]   increments;
   logic [15:0]        host_read;
   logic [10:0]        host_bin;
   logic [15:0]        host_done;
@@ -230,8 +229,7 @@ module pulse_core (
       .event_ready     (event_ready[c]),
       .hist_valid      (hist_valid),
       .hist_bin        (hist_bin),
-      .status_select   (status_select),
-      .status_data     (channel_status[c])
+      .increments      (increments[c])
     );
 
     pulse_histogram histogram (
@@ -360,17 +358,28 @@ module pulse_core (
   assign read_word        = side_left | side_right;
   assign dump_result_data = read_word;
 
-  // channel counts through one AND-OR
-  logic [15:0] status_pick;
+  // channel counts, one adder for every four channels, each with its own copy
+  // of the processing reset like the channels
+  logic [3:0][31:0] group_count;
 
-  always_ff @(posedge proc_clk) begin
-    logic [31:0] picked;
-    picked = '0;
-    for (int c = 0; c < 16; c++)
-      picked = picked | (channel_status[c] & {32{status_pick[c]}});
-    status_pick <= 16'd1 << far_addr[5:2];
-    status_word <= picked;
+  for (genvar g = 0; g < 4; g++) begin : counts
+    logic counts_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) counts_rst <= 1'b1;
+      else          counts_rst <= 1'b0;
+
+    pulse_counts #(.CHANNELS(4)) group (
+      .clk        (proc_clk),
+      .rst        (counts_rst),
+      .increments (increments[4*g +: 4]),
+      .select     (far_addr[3:0]),
+      .count      (group_count[g])
+    );
   end
+
+  always_ff @(posedge proc_clk)
+    status_word <= group_count[far_addr[5:4]];
 
   always_ff @(posedge proc_clk)
     if (far_addr[15])
@@ -380,7 +389,6 @@ module pulse_core (
     else
       answer <= far_addr[0] ? merge_lost : merged;
 
-  assign status_select = far_addr[1:0];
-  assign far_data      = answer;
+  assign far_data = answer;
 
 endmodule

@@ -1,57 +1,94 @@
-module pulse_counts (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic [2:0]  phase,
-  input  logic [3:0]  increments,
-  input  logic [1:0]  select,
-  output logic [31:0] count
+module pulse_counts #(
+  parameter int CHANNELS = 4
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic [CHANNELS-1:0][3:0]        increments,
+  input  logic [$clog2(4 * CHANNELS)-1:0] select,
+  output logic [31:0]                     count
 );
 
-  // four saturating counts in distributed RAM with one adder
+  localparam int COUNTS = 4 * CHANNELS;
+  localparam int INDEX = $clog2(COUNTS);
+
+  // Four saturating counts per channel in distributed RAM with one adder.
+  // Every cycle adds the increments that one count has gathered to it, so each
+  // count is visited once in COUNTS cycles. No increment comes more often than
+  // every second cycle, so at most COUNTS / 2 wait. What a count has gathered
+  // is taken into a register one cycle before its visit, which keeps the
+  // select of the waiting numbers off the adder. A second copy of the counts
+  // serves the reads, and a new selection is answered in the next cycle.
   //
-  // Even phases add the increments that a count has gathered to it, one count
-  // every eight cycles, and odd cycles read the selected count into the
-  // output register, so a new selection is answered within three cycles. No
-  // increment comes more often than every second cycle, so at most four wait.
-  logic [1:0]  which;
-  logic [31:0] counts [4];
-  logic [31:0] current;
-  logic [2:0]  pending [4];
-  logic [2:0]  adding;
-  logic [32:0] sum;
-  logic        clearing;
-  logic [2:0]  cleared;
+  // A waiting number is kept as a twisted ring, which steps with one LUT per
+  // bit, and only the taken one is decoded.
+  localparam int RING = (COUNTS / 2 + 2) / 2;
 
-  assign which   = phase[2:1];
-  assign current = counts[phase[0] ? select : which];
-  assign adding  = pending[which];
-  assign sum     = {1'b0, current} + 33'(adding);
+  logic [INDEX-1:0]  which;
+  logic [COUNTS-1:0] take;
+  logic [31:0]       counts [COUNTS];
+  logic [31:0]       copies [COUNTS];
+  logic [RING-1:0]   pending [COUNTS];
+  logic [RING-1:0]   ring;
+  logic [INDEX:0]    adding;
+  logic [31:0]       current;
+  logic [32:0]       sum;
+  logic [31:0]       written;
+  logic              clearing;
 
-  // after a reset every count is written with zero once
+  // the ring fills with ones from the bottom, then empties from the bottom
+  always_comb begin
+    ring = '0;
+    for (int i = 0; i < COUNTS; i++)
+      ring = ring | (pending[i] & {RING{take[i]}});
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
-      clearing <= 1'b1;
-      cleared  <= '0;
-    end else if (clearing && !phase[0]) begin
-      cleared  <= cleared + 1'b1;
-      clearing <= cleared != 3'd3;
+      adding <= '0;
+    end else begin
+      adding <= '0;
+      for (int v = 1; v < 2 * RING; v++)
+        if (ring == (v <= RING ? RING'((1 << v) - 1) : ~RING'((1 << (v - RING)) - 1)))
+          adding <= (INDEX + 1)'(v);
     end
 
+  assign current = counts[which];
+  assign sum     = {1'b0, current} + 33'(adding);
+  assign written = clearing ? '0 : sum[32] ? '1 : sum[31:0];
+
+  // After a reset every count is written with zero once. What a count gathered
+  // before that would be lost, but a channel reports no pulse while it settles.
   always_ff @(posedge clk)
-    if (!phase[0])
-      counts[which] <= clearing ? '0 : sum[32] ? '1 : sum[31:0];
+    if (rst) begin
+      which    <= '0;
+      take     <= COUNTS'(2);
+      clearing <= 1'b1;
+    end else begin
+      which <= which + 1'b1;
+      take  <= {take[COUNTS-2:0], take[COUNTS-1]};
+      if (which == INDEX'(COUNTS - 1))
+        clearing <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    counts[which] <= written;
+    copies[which] <= written;
+  end
 
   always_ff @(posedge clk)
-    for (int i = 0; i < 4; i++)
-      if (rst)
+    for (int i = 0; i < COUNTS; i++)
+      if (rst || (take[i] && !increments[i / 4][i % 4]))
         pending[i] <= '0;
-      else
-        pending[i] <= (!phase[0] && which == 2'(i) ? '0 : pending[i]) + 3'(increments[i]);
+      else if (take[i])
+        pending[i] <= RING'(1);
+      else if (increments[i / 4][i % 4])
+        pending[i] <= {pending[i][RING-2:0], !pending[i][RING-1]};
 
+  // every count reads as zero until it has been written
   always_ff @(posedge clk)
-    if (rst)
+    if (rst || clearing)
       count <= '0;
-    else if (phase[0])
-      count <= current;
+    else
+      count <= copies[select];
 
 endmodule

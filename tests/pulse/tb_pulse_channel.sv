@@ -48,10 +48,20 @@ module tb_pulse_channel #(
   logic               event_ready = 1'b0;
   logic               hist_valid;
   logic [10:0]        hist_bin;
+  logic [3:0]         increments;
   logic [1:0]         status_select = '0;
   logic [31:0]        status_data;
 
   pulse_channel #(.CHANNEL(CHANNEL)) dut (.*);
+
+  // the channel's counts, which pulse_core keeps for four channels at a time
+  pulse_counts #(.CHANNELS(1)) counts (
+    .clk        (proc_clk),
+    .rst        (proc_rst),
+    .increments (increments),
+    .select     (status_select),
+    .count      (status_data)
+  );
 
   int errors = 0;
   int log_file;
