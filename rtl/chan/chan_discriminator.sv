@@ -15,7 +15,8 @@ module chan_discriminator (
   output logic signed [15:0] fast,
   output logic signed [13:0] sample_out,
   output logic               live,
-  output logic signed [15:0] baseline
+  output logic signed [15:0] baseline,
+  output logic signed [15:0] mean
 );
 
   // Input register. It is also the landing register of the samples at the
@@ -211,6 +212,7 @@ module chan_discriminator (
       sample_out <= '0;
       live       <= 1'b0;
       baseline   <= '0;
+      mean       <= '0;
     end else begin
       above5     <= above_next;
       crossing   <= cross_next;
@@ -218,6 +220,7 @@ module chan_discriminator (
       sample_out <= x4;
       live       <= 1'b1;
       baseline   <= level_int;
+      mean       <= mean4;
     end
 
   assign above = above5;

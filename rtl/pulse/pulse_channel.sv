@@ -55,8 +55,7 @@ module pulse_channel #(
       slot <= slot + 1'b1;
 
   // discriminator, for the trigger-out pin and the slope filter's scaled sum
-  logic [15:0] fast6;
-  logic [15:0] baseline6;
+  logic [15:0] mean6;
 
   /* verilator lint_off PINCONNECTEMPTY */
   chan_discriminator discriminator (
@@ -71,10 +70,11 @@ module pulse_channel #(
     .threshold   (threshold),
     .crossing    (crossing),
     .above       (above),
-    .fast        (fast6),
+    .fast        (),
     .sample_out  (),
     .live        (),
-    .baseline    (baseline6)
+    .baseline    (),
+    .mean        (mean6)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -104,8 +104,7 @@ module pulse_channel #(
     .fit_mask        (fit_mask),
     .gain            (gain),
     .pulse_threshold (pulse_threshold),
-    .fast6           (fast6),
-    .baseline6       (baseline6),
+    .mean6           (mean6),
     .live7           (live7),
     .slope7          (slope7),
     .live8           (live8),

@@ -15,8 +15,7 @@ module pulse_shaper (
   input  logic [16:0]        gain,
   input  logic signed [15:0] pulse_threshold,
 
-  input  logic [15:0]        fast6,
-  input  logic [15:0]        baseline6,
+  input  logic [15:0]        mean6,
 
   output logic               live7,
   output logic signed [15:0] slope7,
@@ -73,13 +72,12 @@ module pulse_shaper (
 
   // slope filter from the discriminator's scaled sum
   //
-  // The discriminator gives S >>> l as its fast filter plus its baseline.
-  // With the low l bits of S kept here, (S[n] - S[n-L]) >>> l is the
-  // difference of two scaled sums less one when the low bits of S[n] are
-  // below those of S[n-L], and every difference is taken modulo 2**16 like
-  // the slope itself. The first L slopes of a run read words of an earlier
-  // run, which nothing uses, because pabove is held while the baseline
-  // settles and the CFD search starts after it.
+  // The discriminator gives S >>> l as its scaled sum. With the low l bits of
+  // S kept here, (S[n] - S[n-L]) >>> l is the difference of two scaled sums
+  // less one when the low bits of S[n] are below those of S[n-L], and every
+  // difference is taken modulo 2**16 like the slope itself. The first L slopes
+  // of a run read words of an earlier run, which nothing uses, because pabove
+  // is held while the baseline settles and the CFD search starts after it.
   logic [2:0]         leaving;
   logic [2:0]         delta3;
   logic               live3;
@@ -137,7 +135,6 @@ module pulse_shaper (
       count6 <= count6 + 1'b1;
 
   // earlier scaled sums and low bits in distributed RAM
-  logic [15:0] mean6;
   logic [18:0] mean_history [16];
   logic [15:0] mean_leaving;
   logic [2:0]  low_leaving;
@@ -148,7 +145,6 @@ module pulse_shaper (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  length;
 
-  assign mean6    = fast6 + baseline6;
   assign length   = 4'd1 << length_code;
   assign low_mask = 3'(length - 1'b1);
   assign {low_leaving, mean_leaving} = mean_history[slot - length];

@@ -92,6 +92,7 @@ module wave_channel #(
   logic signed [13:0] sample_disc;
   logic signed [15:0] baseline;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   chan_discriminator discriminator (
     .clk         (proc_clk),
     .rst         (discriminator_rst),
@@ -107,8 +108,10 @@ module wave_channel #(
     .fast        (fast),
     .sample_out  (sample_disc),
     .live        (live),
-    .baseline    (baseline)
+    .baseline    (baseline),
+    .mean        ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // delayed fast filter for the cfd
   logic signed [15:0] fast_history [16];
