@@ -92,10 +92,12 @@ Once the shell is placed, ``tools/shell_lock.py write`` reads the routed netlist
 Three further rules keep the static placer of nextpnr 0.11.1 from losing or moving locked cells:
 
 * The packer joins a flip-flop and the LUT at its data input into one cluster. Where one of the two is locked and the other is free, the free one is bound next to it. Otherwise the placer either places the whole cluster elsewhere and leaves the locked site bound to a cell that has moved, or never places the free member. A carry chain or distributed RAM cluster that is locked only in part stops nextpnr.
-* The packer pairs each constant driver with the first flip-flop with a constant data input that it finds, and which one that is differs between the images. A locked shell flip-flop that is paired so, and whose LUT site is taken, takes the constant on its M input instead, and the constant driver is bound at the nearest free LUT site.
+* Which flip-flop the packer joins to the LUT at its data input depends on the order of the cells, which differs between the images, and each constant driver joins the first flip-flop with a constant data input that the packer finds. A locked flip-flop that is joined to a LUT it is not next to takes its data on the M input instead, and the LUT site beside it stays empty. A constant driver joined to a locked flip-flop whose LUT site is taken is bound at the nearest free LUT site.
 * Every free cell is confined to a region of the sites that the lock leaves free, because the placer's strict legaliser rips up a bound cell outside any cluster whatever its strength and binds it again weakly. The lock therefore cannot be combined with ``REGIONS=on``.
 
 ``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only, or when a netlist has not been routed (``--placed`` accepts placed netlists).
+
+The lock of the shell is ``constraints/shell_lock.csv``, written from the routed waveform image of commit 0f03902 on seed 1 (Shell placement lock on the full images). ``make pnr SHELL_LOCK=constraints/shell_lock.csv`` applies it to either image. It is not applied by default while the shell still changes for timing closure, because every change of the shell netlist makes the lock stale, and nextpnr then stops with the stale and the unlocked cells listed. A new lock is written from a routed run of the waveform image without a lock.
 
 Checks and targets
 ------------------

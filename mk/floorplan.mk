@@ -57,6 +57,7 @@ floorplan-doc:
 # shell placement of the two routed images on the committed seed, cell for cell; a run that fails
 # timing still leaves its routed netlist, so the check goes on and judges the placement alone
 placement-check:
+	@[ -n "$(SHELL_LOCK)" ] || { echo "placement-check: set SHELL_LOCK=<lock file>, the images are not locked" >&2; exit 1; }
 	-$(MAKE) --no-print-directory synth pnr VARIANT=waveform
 	-$(MAKE) --no-print-directory synth pnr VARIANT=pulse
 	$(PYTHON) tools/placement_compare.py $(FLOW)/waveform/seed-$(SEED)/routed.json $(FLOW)/pulse/seed-$(SEED)/routed.json
