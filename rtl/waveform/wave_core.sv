@@ -172,6 +172,8 @@ module wave_core (
     logic               channel_rst;
     logic               channel_sys_copy;
     logic [15:0]        timestamp_c;
+    logic [73:0]        settings_copied;
+    logic [73:0]        settings_landed;
 
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
@@ -180,10 +182,19 @@ module wave_core (
                     record_length[c], pretrigger[c], cfd_delay[c], cfd_fraction[c], channel_clear[c]}),
       .dst_clk    (proc_clk),
       .dst_rst    (proc_rst),
-      .dst_data   ({polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
-                    record_length_p[c], pretrigger_p[c], cfd_delay_p, cfd_fraction_p, clear_p}),
+      .dst_data   (settings_copied),
       .dst_loaded (loaded)
     );
+
+    // The settings go to the channel and to the coincidence, which can be
+    // placed far apart, so the copy lands in registers without an enable. The
+    // enable of the copy then stays beside the transfer. The landing register
+    // is a cycle behind the copy, and loaded rises in the same cycle as it.
+    always_ff @(posedge proc_clk)
+      settings_landed <= settings_copied;
+
+    assign {polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
+            record_length_p[c], pretrigger_p[c], cfd_delay_p, cfd_fraction_p, clear_p} = settings_landed;
 
     // The coincidence window reaches all channels across the die, so each
     // channel keeps its own copy one cycle behind the global one.
