@@ -99,10 +99,29 @@ module pulse_events #(
   always_ff @(posedge clk)
     if (push) begin
       entries[write_pointer[INDEX-1:0]]    <= {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
-      values[write_pointer[INDEX-1:0]]     <= {before26, after26};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
       done_due[write_pointer[INDEX-1:0]]   <= now + 12'(window);
     end
+
+  // The CFD values of a pulse are written a cycle after its push, which keeps
+  // the search of the CFD window off the queue's write. They are read only
+  // once the pulse is complete, at least 17 cycles later.
+  logic             value_write;
+  logic [INDEX-1:0] value_place;
+  logic [31:0]      value_pair;
+
+  always_ff @(posedge clk)
+    if (rst) value_write <= 1'b0;
+    else     value_write <= push;
+
+  always_ff @(posedge clk) begin
+    value_place <= write_pointer[INDEX-1:0];
+    value_pair  <= {before26, after26};
+  end
+
+  always_ff @(posedge clk)
+    if (value_write)
+      values[value_place] <= value_pair;
 
   always_ff @(posedge clk)
     if (take_energy)
