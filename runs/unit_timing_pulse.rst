@@ -170,3 +170,84 @@ Not checked
 -----------
 
 The channel has not been placed inside the full pulse image, so the routes between the channel and the list-mode merge are not timed, and the pulse image has not been placed and routed. Only the default seed was run. The ring of the pulse flags is cleared for its first 16 cycles after a reset, but no test resets the channel for fewer than 16 cycles. The discriminator was not changed, so the LUT4 target of the channel stays missed unless its baseline shifts are made cheaper.
+
+Area of the channel
+-------------------
+
+The pulse image synthesized to 59,940 LUT4 with carry counted twice (``make synth VARIANT=pulse`` on 0f03902) and packed to 75,849 TRELLIS_COMB of 83,640, 90 % (``make pack VARIANT=pulse``). One channel took 2,358 LUT4 against the 1,800 that the specification's estimate gives it. The channel was synthesized alone with yosys ``synth_ecp5 -nowidelut``, flattened and with the hierarchy kept for the submodule figures, and parts of it were replaced by constants or fixed shifts in scratch copies to see where the cells went. On 0f03902 the shift and clamp of ``t`` took 244 LUT4 (42 of them the clamp select), the discriminator's two shifts by ``k`` 253 (the step ``v << (16 - k)`` 123 of them), the 48-bit add of the event timestamp 52 and the four status counts 103.
+
+Each step below kept the arithmetic of Channel processing and passed ``python3 -m pytest -n 4 tests/pulse tests/top_pulse`` (44 tests). The two discriminator steps also passed ``tests/wave`` and ``tests/top`` (44 passed, the two listed misses xfailed). Each step was placed and routed with ``tools/ooc.sh pulse_channel 107``, the command that ``make ooc TOP=pulse_channel FREQ=107`` runs.
+
+* A clamped ``t`` takes its low bits from the register's reset when ``s`` is negative and from the last shift stage when it is positive, so the clamp select is gone.
+* ``R + G``, ``max(I, 17)`` and the mask of the range test of ``t`` are formed once in ``pulse_settings`` and loaded with the channel's settings.
+* A channel adds the CFD offset to the low four bits of its timestamp and sends their carry, and the list-mode producer completes every timestamp with one adder.
+* The discriminator's shifts by ``k`` take four bits as a fixed shift, since the registers limit ``k`` to 4 to 15. Its scaled sum leaves through a register of its own, so the slope filter no longer adds the fast filter and the baseline again.
+* The status counts of four channels share one ``pulse_counts`` in ``pulse_core``, with one adder that visits each of its 16 counts once in 16 cycles.
+* The CFD values of a pulse enter the queue a cycle after its push. This saves nothing and takes the search of the CFD window off the queue's write, which had become the worst path (8.96 ns at 90e1e81).
+
+In the table, the total counts each CCU2C as two LUT4, DPR are TRELLIS_DPR16X4 and TRELLIS_COMB are the logic cells as placed.
+
+.. table:: ``pulse_channel`` alone at each step
+
+   ======= ====================================== ===== ===== ===== ===== === ========= ============
+   Commit  Change                                 LUT4  CCU2C total FF    DPR ooc MHz   TRELLIS_COMB
+   ======= ====================================== ===== ===== ===== ===== === ========= ============
+   0f03902 before                                 1,434 462   2,358 1,452 106 118.1     3,202
+   341e40a clamp of ``t`` through the reset       1,388 462   2,312 1,452 106 117.8     3,154
+   19ad2ad three settings formed once             1,370 451   2,272 1,414 106 116.8     3,108
+   891071e timestamp completed by the producer    1,370 430   2,230 1,415 106 119.1     3,064
+   50a8570 discriminator shifts by ``k - 4``      1,330 428   2,186 1,411 106 120.0     3,016
+   5727bbb status counts of four channels shared  1,260 411   2,082 1,363 98  116.9     2,858
+   90e1e81 scaled sum from the discriminator      1,264 395   2,054 1,347 98  111.6     2,826
+   2a90f30 CFD values written after the push      1,266 395   2,056 1,385 98  119.5     2,824
+   ======= ====================================== ===== ===== ===== ===== === ========= ============
+
+``tools/ooc.sh pulse_channel 107`` on 2a90f30::
+
+   clock     constraint MHz  achieved MHz  margin  result
+   proc_clk  107.0           119.5         +12%    pass
+   hold violations: 0
+   placed: LUT4 2824, FF 1385, EBR 2, MULT 6, PLL 0, IO 0
+
+The worst path is again the restorer loop. With the hierarchy kept, ``pulse_shaper`` fell from 762 to 671 LUT4, ``pulse_events`` from 517 to 460 and ``chan_discriminator`` from 715 to 670, while ``pulse_restorer`` (254) and ``pulse_timing`` (65) did not change. The units that took logic from the channels were synthesized and placed alone as well.
+
+.. table:: Units outside the channel, alone, before (0f03902) and after (2a90f30)
+
+   =============================== ====== ===== ====== ===== =============== ===============
+   Unit                            LUT4   LUT4  FF     FF    ooc MHz         ooc MHz
+                                   before after before after before          after
+   =============================== ====== ===== ====== ===== =============== ===============
+   ``pulse_counts``, four channels 412    188   192    137                   171.9
+   ``pulse_settings``              47     90    3,291  3,910 231.5 and 270.5 228.3 and 210.6
+   ``pulse_listmode``              1,906  1,953 629    679   132.8 and 157.7 133.2 and 161.3
+   ``chan_discriminator``          712    671   478    490
+   ``wave_channel``                2,014  1,973 1,600  1,596 129.1 and 170.4 135.1 and 176.3
+   =============================== ====== ===== ====== ===== =============== ===============
+
+The figures before of ``pulse_counts`` are four of the earlier per-channel counts, 8 TRELLIS_DPR16X4 each, against 16 for the shared one. The timing before of ``pulse_settings`` and ``pulse_listmode`` is that of 8d97b61 (Unit timing of the pulse core), whose files 0f03902 still held. The units with two clocks were run with ``proc_clk=107`` and 133 MHz for ``sys_clk``, and their figures are those of ``proc_clk`` and then ``sys_clk``.
+
+The whole image was synthesized and packed on clean copies of both commits. The shell changed between them by other work (14,050 to 14,014 LUT4).
+
+.. table:: Pulse image, ``make synth VARIANT=pulse`` and ``make pack VARIANT=pulse``
+
+   ============================== =============== ===============
+   Figure                         0f03902         2a90f30
+   ============================== =============== ===============
+   LUT4, CCU2C counted twice      59,940 (72 %)   55,670 (67 %)
+   ``variant_core`` LUT4          45,890          41,656
+   FF                             42,244          42,475
+   TRELLIS_DPR16X4 in the core    1,778           1,714
+   EBR, MULT18X18D                113, 96         113, 96
+   TRELLIS_COMB after packing     75,849 (90 %)   70,849 (84 %)
+   ============================== =============== ===============
+
+Sixteen channels and their shared counts now take 33,648 LUT4, 117 % of the 28,800 that the specification's estimate gives them, against 131 % before. The channel meets the earlier target of 2,300 LUT4 and misses the estimate's 1,800 by 256, or by 303 with its share of the counts.
+
+Four changes were tried and not kept, or kept in another form.
+
+* The clamps of the restorer's step and of the energy through their registers' resets saved nothing, because their data come from a carry chain and the select has no other LUT to merge with.
+* A non-restoring step of the divider, written as a scratch module, needs an add or subtract chosen per step. With yosys that becomes two carry chains and a select, or one chain with 18 XOR gates in front, never the inversion inside CCU2C, so it saves nothing over the restoring step.
+* The first shared ``pulse_counts`` reached 101.4 MHz alone, with the select of the waiting increments in front of the adder. They are now taken into a register a cycle before the visit. The next version failed ``test_processing_reset_in_mid_traffic``, because the first read after a release came within the pass that writes zero and returned a count of the earlier run. A count now reads as zero until that pass ends.
+* Forming the fast filter in the baseline loop and comparing it with ``T`` and ``T >>> 1`` there, in place of the two limits of the stage before, saved a further 58 LUT4 in the pulse channel and 73 in the waveform channel. It puts two carry chains in the path to the baseline update, and ``wave_channel`` alone fell from 135.1 to 116.8 MHz at 107, so it was not made, because ``proc_clk`` of the waveform image closes on the full device with little margin (Timing closure of the waveform image).
+
+The pulse image was not placed and routed, and the waveform image was not synthesized whole after the discriminator changes, so its saving is known from ``wave_channel`` alone (41 LUT4 per channel). Only the default seed was run. Saturation of the shared counts was not simulated, because it needs 2\ :sup:`32` increments. Their other behaviour was compared with a reference count in a scratch testbench (16 counts, random increments no closer than every second cycle, a reset in mid-run) that is not kept. The channel testbench now completes each event's timestamp as the producer does, and with a lag of 25 in place of 26 it failed ``test_tails_pileup_and_drift`` with every event one sample late.
