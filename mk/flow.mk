@@ -165,9 +165,9 @@ seeds:
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 
-# out of context, for one unit
+# out of context, for one unit, in the build folder
 ooc:
-	tools/ooc.sh $(if $(filter command line,$(origin TOP)),$(TOP),$(error set TOP=<module>)) \
+	OUT=$(FLOW)/ooc/$(TOP) tools/ooc.sh $(if $(filter command line,$(origin TOP)),$(TOP),$(error set TOP=<module>)) \
 	    $(or $(FREQ),$(error set FREQ=<MHz>)) "$(CLOCKS)" $(OOC_FILES)
 
 # every full-size result; other areas append their targets to FULL_TARGETS
