@@ -250,4 +250,4 @@ Four changes were tried and not kept, or kept in another form.
 * The first shared ``pulse_counts`` reached 101.4 MHz alone, with the select of the waiting increments in front of the adder. They are now taken into a register a cycle before the visit. The next version failed ``test_processing_reset_in_mid_traffic``, because the first read after a release came within the pass that writes zero and returned a count of the earlier run. A count now reads as zero until that pass ends.
 * Forming the fast filter in the baseline loop and comparing it with ``T`` and ``T >>> 1`` there, in place of the two limits of the stage before, saved a further 58 LUT4 in the pulse channel and 73 in the waveform channel. It puts two carry chains in the path to the baseline update, and ``wave_channel`` alone fell from 135.1 to 116.8 MHz at 107, so it was not made, because ``proc_clk`` of the waveform image closes on the full device with little margin (Timing closure of the waveform image).
 
-The pulse image was not placed and routed, and the waveform image was not synthesized whole after the discriminator changes, so its saving is known from ``wave_channel`` alone (41 LUT4 per channel). Only the default seed was run. Saturation of the shared counts was not simulated, because it needs 2\ :sup:`32` increments. Their other behaviour was compared with a reference count in a scratch testbench (16 counts, random increments no closer than every second cycle, a reset in mid-run) that is not kept. The channel testbench now completes each event's timestamp as the producer does, and with a lag of 25 in place of 26 it failed ``test_tails_pileup_and_drift`` with every event one sample late.
+The discriminator changes also shrink the waveform image. ``make synth VARIANT=waveform`` on 0f03902 gave 53,830 LUT4 with carry counted twice, and on 0f03902 with the ``chan_discriminator`` and ``wave_channel`` files of 2a90f30 it gave 53,086, 744 fewer (46 per channel), with the shell the same. Neither image was placed and routed, and only the default seed was run out of context. Saturation of the shared counts was not simulated, because it needs 2\ :sup:`32` increments. Their other behaviour was compared with a reference count in a scratch testbench (16 counts, random increments no closer than every second cycle, a reset in mid-run) that is not kept. The channel testbench now completes each event's timestamp as the producer does, and with a lag of 25 in place of 26 it failed ``test_tails_pileup_and_drift`` with every event one sample late.
