@@ -112,12 +112,12 @@ module net_regs
 
   // read back, from a one-hot select registered in the cycle of the access
   localparam int READS = 23;
-  localparam logic [8:0] READ_ADDRESS [READS] = '{
+  localparam logic [9*READS-1:0] READ_ADDRESS = {
     NET_MAC_HIGH, NET_MAC_LOW, NET_IP_ADDRESS, NET_REGISTER_PORT, NET_STREAM_MAC_HIGH, NET_STREAM_MAC_LOW,
     NET_STREAM_IP, NET_STREAM_PORTS, NET_MDIO_COMMAND, NET_MDIO_STATUS, NET_PHY_CONTROL, NET_RX_FRAMES,
     NET_FCS_ERRORS, NET_RX_DROPPED, NET_REQUESTS_EXECUTED, NET_RESPONSES_RESENT, NET_STREAM_PACKETS,
-    NET_STREAM_SEQUENCE, NET_REQUESTS_REJECTED, NET_REQUESTS_REJECTED + 9'd1, NET_REQUESTS_REJECTED + 9'd2,
-    NET_REQUESTS_REJECTED + 9'd3, NET_REQUESTS_REJECTED + 9'd4
+    NET_STREAM_SEQUENCE, NET_REQUESTS_REJECTED, 9'(NET_REQUESTS_REJECTED + 9'd1), 9'(NET_REQUESTS_REJECTED + 9'd2),
+    9'(NET_REQUESTS_REJECTED + 9'd3), 9'(NET_REQUESTS_REJECTED + 9'd4)
   };
 
   logic [READS-1:0] read_select;
@@ -141,7 +141,7 @@ module net_regs
 
   always_ff @(posedge clk)
     for (int i = 0; i < READS; i++)
-      read_select[i] <= access && !pg_write && pg_addr == READ_ADDRESS[i];
+      read_select[i] <= access && !pg_write && pg_addr == READ_ADDRESS[9*(READS-1-i) +: 9];
 
   always_ff @(posedge clk)
     if (rst) begin
