@@ -168,9 +168,6 @@ module lane_trainer #(
       run_length    <= '0;
       best_length   <= '0;
       best_end      <= '0;
-      delay_loadn   <= '1;
-      delay_move    <= '0;
-      gear_slip     <= 1'b0;
       done          <= 1'b0;
       aligned       <= 1'b0;
       lane_ok       <= '0;
@@ -180,7 +177,6 @@ module lane_trainer #(
       slip_value    <= '0;
       clear_slips   <= 1'b0;
     end else begin
-      gear_slip    <= 1'b0;
       write_target <= 1'b0;
       write_slip   <= 1'b0;
       clear_slips  <= 1'b0;
@@ -190,8 +186,6 @@ module lane_trainer #(
       // a training command restarts from any state, an override waits for idle
       if (start_train) begin
         done        <= 1'b0;
-        delay_move  <= '0;
-        delay_loadn <= '1;
         overriding  <= 1'b0;
         scanning    <= 1'b1;
         lane        <= 5'(FRAME);
@@ -225,14 +219,12 @@ module lane_trainer #(
           // delay of the lane back to zero taps
           LOAD: begin
             wait_count  <= wait_count + 1'b1;
-            delay_loadn <= wait_count == '0 ? '1 : ~selected;
             step        <= '0;
             run_length  <= '0;
             best_length <= '0;
             best_end    <= '0;
             previous_pass <= 1'b0;
             if (wait_count == 5'd4) begin
-              delay_loadn <= '1;
               wait_count  <= '0;
               remaining   <= target_value;
               placed      <= target_value == '0;
@@ -292,7 +284,6 @@ module lane_trainer #(
           end
 
           MOVE_HIGH: begin
-            delay_move <= selected;
             wait_count <= wait_count + 1'b1;
             if (wait_count == 5'd1) begin
               wait_count <= '0;
@@ -301,7 +292,6 @@ module lane_trainer #(
           end
 
           MOVE_LOW: begin
-            delay_move <= '0;
             wait_count <= wait_count + 1'b1;
             if (wait_count == 5'd1) begin
               wait_count <= '0;
@@ -343,9 +333,7 @@ module lane_trainer #(
               state         <= NEXT;
             end else begin
               tries <= tries + 1'b1;
-              if (lane == 5'(FRAME)) begin
-                gear_slip <= 1'b1;
-              end else begin
+              if (lane != 5'(FRAME)) begin
                 write_slip <= 1'b1;
                 slip_value <= tries + 1'b1;
               end
@@ -376,6 +364,34 @@ module lane_trainer #(
         endcase
       end
     end
+
+  // The delay controls and the gearbox slip are formed from the state as plain
+  // gates and registered without a reset or an enable, so that no register of
+  // them has a control set of its own, which the placer put far from the trainer.
+  // The lane select is applied behind these registers, which the lanes register
+  // again beside their input cells.
+  logic stepping;
+  logic moving;
+  logic loading;
+  logic slipping;
+  logic moving_q;
+  logic loading_q;
+  logic [LANES-1:0] selected_q;
+
+  assign stepping = !rst && !start_train;
+  assign moving   = stepping && state == MOVE_HIGH;
+  assign loading  = stepping && state == LOAD && wait_count != '0 && wait_count != 5'd4;
+  assign slipping = stepping && state == SEARCH && !match && tries != 3'd6 && lane == 5'(FRAME);
+
+  always_ff @(posedge clk) begin
+    moving_q   <= moving;
+    loading_q  <= loading;
+    selected_q <= selected;
+    gear_slip  <= slipping;
+  end
+
+  assign delay_move  = {LANES{moving_q}} & selected_q;
+  assign delay_loadn = ~({LANES{loading_q}} & selected_q);
 
   always_comb
     for (int i = 0; i < LANES; i++) begin
