@@ -349,28 +349,21 @@ module wave_coincidence #(
   assign set2_next = readout_self ? part : readout_mask;
   assign admit     = fire2 && settled == '1 && fifo_room;
 
-  // Each channel forms the admission again from kept copies of the registers
-  // behind it, so the admission that selects a channel's next state is formed
+  // Each channel forms the admission again from kept copies of the settled
+  // flags, so the admission that selects a channel's next state is formed
   // beside that channel and no gate at the centre drives all 16.
   logic [15:0] admit_copy;
 
   for (genvar i = 0; i < 16; i++) begin : admission
     logic [15:0] settled_copy;
-    logic        fire_copy;
-    logic        room_copy;
 
+    // The copies have no reset, so the unit's reset does not reach them. They
+    // differ from settled only in the first cycle after a reset, while fire2
+    // is still low.
     (* keep *) always_ff @(posedge proc_clk)
-      if (proc_rst) begin
-        settled_copy <= '1;
-        fire_copy    <= 1'b0;
-        room_copy    <= 1'b0;
-      end else begin
-        settled_copy <= settled_next;
-        fire_copy    <= fire;
-        room_copy    <= fifo_level < 6'd30;
-      end
+      settled_copy <= settled_next;
 
-    assign admit_copy[i] = fire_copy && settled_copy == '1 && room_copy;
+    assign admit_copy[i] = fire2 && settled_copy == '1 && fifo_room;
   end
 
   for (genvar i = 0; i < 16; i++) begin : control
