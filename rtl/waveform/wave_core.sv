@@ -175,13 +175,15 @@ module wave_core (
     logic [73:0]        settings_copied;
     logic [73:0]        settings_landed;
 
+    // The copy takes the channel's own reset copies, so that synthesis does not
+    // merge the hold registers of the 16 copies into one that reaches them all.
     settings_copy #(.W(74)) settings (
       .src_clk    (sys_clk),
-      .src_rst    (sys_rst),
+      .src_rst    (channel_sys_copy),
       .src_data   ({polarity[c], fast_length[c], bl_shift[c], holdoff[c], threshold[c],
                     record_length[c], pretrigger[c], cfd_delay[c], cfd_fraction[c], channel_clear[c]}),
       .dst_clk    (proc_clk),
-      .dst_rst    (proc_rst),
+      .dst_rst    (channel_rst),
       .dst_data   (settings_copied),
       .dst_loaded (loaded)
     );
