@@ -87,12 +87,12 @@ Placement lock
 
 Once the shell is placed, ``tools/shell_lock.py write`` reads the routed netlist and writes every shell cell with its BEL to a lock file, I/O cells included. Shell cells are all cells outside the ``core`` instance of ``variant_core``, except the two constant drivers that the packer adds (``$PACKER_GND``, ``$PACKER_VCC``), which belong to neither netlist. A carry feed cell is written under the name of the chain cell that it feeds (``$feed_in$<cell>$COMB0``), or for the end of a chain the cell that feeds it (``$feed_out$…``), because its own number changes with the rest of the netlist.
 
-``tools/shell_lock.py fragment`` turns the lock file into a pre-place script that binds every listed cell to its BEL. I/O cells, I/O registers, PLLs and edge clock cells keep the sites that the packer derives from the LPF and must agree with the lock. The packer places the global buffers in the order of the load counts of their clocks, which differ between the images, so the script moves the global buffers among themselves to their locked sites. The script stops nextpnr when a locked cell is missing from the netlist, when a shell cell has no entry, when a cell already sits at another site, when two cells are locked to one BEL, or when a locked site is not valid for the cells bound around it.
+``tools/shell_lock.py fragment`` turns the lock file into a pre-place script that binds every listed cell to its BEL. I/O cells, I/O registers, PLLs and edge clock cells keep the sites that the packer derives from the LPF and must agree with the lock. The packer places the global buffers in the order of the load counts of their clocks, which differ between the images, so the script moves the global buffers among themselves to their locked sites. The script stops nextpnr when a locked cell is missing from the netlist, when a shell cell has no entry, when a cell already sits at another site, when two cells are locked to one BEL, or when a locked site is not valid for the cells bound around it. It writes its summary and its errors to a report of the same name ending in ``.txt`` (``build/floorplan/<image>/shell_lock.txt`` in the flow), because the flow keeps no output of nextpnr but its log.
 
 Three further rules keep the static placer of nextpnr 0.11.1 from losing or moving locked cells:
 
 * The packer joins a flip-flop and the LUT at its data input into one cluster. Where one of the two is locked and the other is free, the free one is bound next to it. Otherwise the placer either places the whole cluster elsewhere and leaves the locked site bound to a cell that has moved, or never places the free member. A carry chain or distributed RAM cluster that is locked only in part stops nextpnr.
-* Which flip-flop the packer joins to the LUT at its data input depends on the order of the cells, which differs between the images, and each constant driver joins the first flip-flop with a constant data input that the packer finds. A locked flip-flop that is joined to a LUT it is not next to takes its data on the M input instead, and the LUT site beside it stays empty. A constant driver joined to a locked flip-flop whose LUT site is taken is bound at the nearest free LUT site.
+* Which flip-flop the packer joins to the LUT at its data input depends on the order of the cells, which differs between the images, and each constant driver joins the first flip-flop with a constant data input that the packer finds. A locked flip-flop that is joined to a LUT it is not next to takes its data on the M input instead, and the LUT site beside it is kept empty if it is free. A constant driver joined to a locked flip-flop whose LUT site is taken is bound at the nearest free LUT site.
 * Every free cell is confined to a region of the sites that the lock leaves free, because the placer's strict legaliser rips up a bound cell outside any cluster whatever its strength and binds it again weakly. The lock therefore cannot be combined with ``REGIONS=on``.
 
 ``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only, or when a netlist has not been routed (``--placed`` accepts placed netlists).

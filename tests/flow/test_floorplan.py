@@ -252,6 +252,8 @@ def test_lock_of_a_missing_cell_stops_nextpnr(small):
     assert result.returncode != 0
     assert "locked cell left.gone_TRELLIS_FF_Q is not in the netlist" in result.stdout
     assert "has no locked BEL" in result.stdout
+    report = (folder / "stale.txt").read_text()
+    assert "shell lock: ERROR locked cell left.gone_TRELLIS_FF_Q is not in the netlist" in report
 
 
 # A LUT and the flip-flop at its output form one cluster in the packer. The test design has such pairs
