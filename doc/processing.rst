@@ -246,15 +246,16 @@ Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`
 
 .. table:: Resources of one pulse channel
 
-   ===================== ======= ==============================================
+   ===================== ======= =========================================================
    Resource              Count   Use
-   ===================== ======= ==============================================
+   ===================== ======= =========================================================
    MULT18X18D            2       pole-zero ``M * d``
    MULT18X18D            2       gain ``t * g``
    MULT18X18D            1       CFD ``F * slope``
    MULT18X18D            1       restorer ``clamp(...) * w``
    DP16KD                1       delay line 1, ``v`` for ``R`` samples (up to 1,024)
    DP16KD                1       delay line 2, ``e`` for ``R + G`` samples (up to 1,024)
-   ===================== ======= ==============================================
+   DP16KD                3       queue of 32 pulses, timestamps, CFD values and energies
+   ===================== ======= =========================================================
 
 A delay of 1,024 samples in a memory of 1,024 words reads each word in the cycle that overwrites it, so both delay lines read before they write.

@@ -82,11 +82,9 @@ module pulse_events #(
   logic             complete;
   logic [11:0]      waited;
 
-  logic [50:0]      entries [DEPTH];
-  logic [31:0]      values [DEPTH];
+  logic [50:0]      entry;
   logic [11:0]      energy_due [DEPTH];
   logic [11:0]      done_due [DEPTH];
-  logic [16:0]      energies [DEPTH];
 
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
@@ -96,12 +94,75 @@ module pulse_events #(
   assign waited      = now - done_due[done_pointer[INDEX-1:0]];
   assign complete    = done_pointer != energy_pointer && waited < 12'd2048;
 
+  assign entry = {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
+
   always_ff @(posedge clk)
     if (push) begin
-      entries[write_pointer[INDEX-1:0]]    <= {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
       done_due[write_pointer[INDEX-1:0]]   <= now + 12'(window);
     end
+
+  // block RAM of the queue
+  //
+  // The upper 36 bits of an entry fill one memory. Its low 15 bits and the
+  // energy share a second one in separate byte lanes, the entry in lanes 0 and
+  // 1 and the energy in lanes 2 and 3, behind its one write port. Both are read
+  // at the head's place and are steady there while the fraction is divided.
+  (* ram_style = "block", no_rw_check *) logic [35:0] stamps [DEPTH];
+  (* ram_style = "block", no_rw_check *) logic [35:0] tails [DEPTH];
+  logic [35:0]      head_upper;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0]      head_lower;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk)
+    if (push)
+      stamps[write_pointer[INDEX-1:0]] <= entry[50:15];
+
+  // A push takes the port, and an energy taken in its cycle waits in a
+  // register. Pushes are at least two cycles apart, so the next cycle is free.
+  // Energies fall due in successive cycles only when the peak delay is lowered
+  // in mid-run, and one is lost only if three do so around two pushes.
+  logic             energy_waiting;
+  logic [16:0]      energy_held;
+  logic [INDEX-1:0] energy_place;
+  logic             energy_write;
+  logic [INDEX-1:0] tail_place;
+  logic [1:0]       tail_lanes;
+  logic [35:0]      tail_word;
+
+  assign energy_write = !push && (energy_waiting || take_energy);
+  assign tail_place   = push ? write_pointer[INDEX-1:0] : energy_waiting ? energy_place : energy_pointer[INDEX-1:0];
+  assign tail_lanes   = {energy_write, push};
+  assign tail_word    = {1'b0, energy_waiting ? energy_held : {energy26, saturated26}, 3'b000, entry[14:0]};
+
+  always_ff @(posedge clk)
+    if (rst)
+      energy_waiting <= 1'b0;
+    else
+      energy_waiting <= ((push || take_energy) && energy_waiting) || (push && take_energy);
+
+  always_ff @(posedge clk)
+    if (take_energy && (push || energy_waiting)) begin
+      energy_held  <= {energy26, saturated26};
+      energy_place <= energy_pointer[INDEX-1:0];
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && push && energy_waiting && take_energy)
+      $error("pulse_events: energy lost, another one is waiting");
+`endif
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 2; lane++)
+      if (tail_lanes[lane])
+        tails[tail_place][18*lane +: 18] <= tail_word[18*lane +: 18];
+
+  always_ff @(posedge clk) begin
+    head_upper <= stamps[read_pointer[INDEX-1:0]];
+    head_lower <= tails[read_pointer[INDEX-1:0]];
+  end
 
   // The CFD values of a pulse are written a cycle after its push, which keeps
   // the search of the CFD window off the queue's write. They are read only
@@ -119,13 +180,11 @@ module pulse_events #(
     value_pair  <= {before26, after26};
   end
 
+  (* ram_style = "block", no_rw_check *) logic [31:0] values [DEPTH];
+
   always_ff @(posedge clk)
     if (value_write)
       values[value_place] <= value_pair;
-
-  always_ff @(posedge clk)
-    if (take_energy)
-      energies[energy_pointer[INDEX-1:0]] <= {energy26, saturated26};
 
   // a pulse that is not complete when the run ends is dropped
   always_ff @(posedge clk)
@@ -201,8 +260,18 @@ module pulse_events #(
   assign load_pointer = finish_held ? read_pointer + 1'b1 : read_pointer;
   assign load         = (!holding || finish_held) && load_pointer != done_pointer;
 
+  // The values are read a cycle ahead of the load. While an event is held the
+  // next load can only take the place after it, otherwise the head's place.
+  logic [INDEX-1:0] value_read_place;
+  logic [31:0]      value_read;
+
+  assign value_read_place = holding ? read_pointer[INDEX-1:0] + 1'b1 : read_pointer[INDEX-1:0];
+
+  always_ff @(posedge clk)
+    value_read <= values[value_read_place];
+
   // c[z] lies in -65,407 to 0, so its low 16 bits are zero only for 0
-  assign {load_before, load_after} = values[load_pointer[INDEX-1:0]];
+  assign {load_before, load_after} = value_read;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -240,8 +309,8 @@ module pulse_events #(
   logic        head_saturated;
   logic [9:0]  fraction;
 
-  assign {head_stamp, head_carry, head_found, head_close} = entries[read_pointer[INDEX-1:0]];
-  assign {head_energy, head_saturated}                   = energies[read_pointer[INDEX-1:0]];
+  assign {head_stamp, head_carry, head_found, head_close} = {head_upper, head_lower[14:0]};
+  assign {head_energy, head_saturated}                   = head_lower[34:18];
   assign head_piled = head_close || (after[read_pointer[INDEX-1:0]]
                                      && !(after_open && read_pointer[INDEX-1:0] == newest));
   assign fraction   = quotient[11] ? 10'd1023 : quotient[10:1];
