@@ -2,9 +2,10 @@ FLOORPLAN := $(BUILD)/floorplan
 REGION_TABLE ?= constraints/regions.csv
 FLOORPLAN_SCRIPT = $(FLOORPLAN)/$(VARIANT)/regions.py
 
-# the pulse image's variant part from the specification's estimates (48,800 less the shell's 16,500 LUT4,
-# 122 less 18 EBR), at the 114 % that the waveform image synthesizes to against its own estimate
-PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 104 --reserve-mult 96 --overrun 1.14
+# the pulse image's variant part from the specification's estimates (48,800 less the shell's 16,500 LUT4),
+# at the 114 % that the waveform image synthesizes to against its own estimate; its EBR as synthesized,
+# 150 with the event queues in block RAM, above the estimates' 122 less 18
+PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 150 --reserve-mult 96 --overrun 1.14
 
 # The regions stay off in place and route until REGIONS=on. With them the static placer did not
 # finish legalising the full image in 87 minutes, because only its legaliser knows the regions.

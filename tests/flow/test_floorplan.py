@@ -403,7 +403,10 @@ def test_document_table_is_current(small, tmp_path):
     assert result.returncode == 0
     result = nextpnr("--json", netlist, "--lpf", CASES / "blink.lpf", "--run", script)
     assert result.returncode == 0, result.stdout[-2000:]
-    result = tool("floorplan.py", "budget", tmp_path / "summary.json", "--reserve-luts", 32300, "--reserve-ebr", 104,
-                  "--reserve-mult", 96, "--overrun", 1.14, "--rst", table_path)
+    # the reserve as the make file passes it
+    reserve = [line.split(":=", 1)[1].split() for line in (ROOT / "mk" / "floorplan.mk").read_text().splitlines()
+               if line.startswith("PULSE_RESERVE :=")]
+    assert len(reserve) == 1, "mk/floorplan.mk sets PULSE_RESERVE once"
+    result = tool("floorplan.py", "budget", tmp_path / "summary.json", *reserve[0], "--rst", table_path)
     assert result.returncode == 0, result.stdout
     assert table_path.read_text() == (ROOT / "doc" / "gen" / "floorplan.rst").read_text()
