@@ -77,6 +77,8 @@ The locked waveform run of seed 2 bound 26,616 cells, found 245 placed by the pa
    moved network.stream.first_offset_TRELLIS_FF_Q_9: X120/Y14/SLICEB.FF0 -> X55/Y40/SLICEA.FF0
    placement_compare: 26861 and 26861 shell cells, 26860 on the same BEL, 1 moved, 0 only in the first, 0 only in the second
 
+The flow itself was run once with the lock, ``make synth pnr VARIANT=waveform SHELL_LOCK=../lock/shell_lock.csv`` in an export of 0f03902 with the tools and the floorplan make file of 92134a8. Its netlist was the same file as that of the reference, and seed 1 placed and routed with every shell cell on its BEL (``placement_compare`` 0 moved against seed 1 unlocked and against locked seed 2). ``make`` ended with ``committed seed 1: FAIL`` on ``sys_clk`` only.
+
 The pulse image took the same lock on seeds 1 and 2. Its pre-place script bound 26,616 cells, found 245 placed by the packer, bound ``$PACKER_GND`` next to ``variant_producer.words_seen_TRELLIS_FF_Q_6``, which is joined to it in this image only, and gave 20 ``network.control_fifo`` registers their data on M. A third run of seed 1 with ``--no-route`` wrote the placed netlist, which is the placement of the routed run of that seed (the same timing estimate after placement to the last digit), and the compare accepted it only with ``--placed``::
 
    placement_compare: .../p1_placed/placed.json is not routed
@@ -107,18 +109,19 @@ The estimates of ``cap_l_clk``, ``cap_r_clk`` and the two Ethernet clocks are th
    target                         100     80       140       140       125        125
    waveform 1, unlocked           81.7    74.6     129.0     168.2     155.3      173.2      0
    waveform 2, unlocked           89.7    77.3     146.0     171.1     143.9      168.5      0
+   waveform 1, locked             87.4    84.2     149.4     149.3     141.5      164.9      0
    waveform 2, locked             84.3    79.0     132.3     150.3     157.0      175.0      0
    waveform 3, unlocked           91.4    83.0     143.1     173.0     136.8      170.8      0
    waveform 3, perturbed lock     87.9    78.3     141.7     161.8     156.6      169.8      0
    ============================== ======= ======== ========= ========= ========== ========== ====
 
-The figures are those of ``tools/flow_report.py full`` on each run's log and report. Every crossing of ``constraints/crossings.csv`` stayed within its bound in the locked runs, the largest being ``proc_clk`` to ``sys_clk`` at 8.00 of 10 ns on locked seed 2. No locked run met every clock, as no unlocked run of this tree did.
+The figures are those of ``tools/flow_report.py full`` on each run's log and report. Every crossing of ``constraints/crossings.csv`` stayed within its bound in the locked runs, the largest being ``proc_clk`` to ``sys_clk`` at 8.00 of 10 ns on locked seed 2. No locked run met every clock, as no unlocked run of this tree did. Against the unlocked run of the same seed, locked seeds 1 and 2 were each faster on three clocks and slower on three. ``cap_r_clk`` was slower in every locked run (149.3 to 161.8 MHz against 164.8 to 173.0 MHz on the four unlocked seeds), although the cells of its domain sat where they sat in the unlocked seed 1, so the difference comes from the routes, not from the placement of that domain.
 
 What failed or was not checked
 ------------------------------
 
 * The pulse image did not route with the lock before the stop, so the two routed images were never compared and the lock was shown on the placed pulse image only.
-* The lock is not the flow's default (Floorplan, section Placement lock), and the locked runs were made by hand with the command that ``make -n pnr SHELL_LOCK=constraints/shell_lock.csv`` prints, not through ``make pnr`` or ``make placement-check``.
+* The lock is not the flow's default (Floorplan, section Placement lock). Only the locked seed 1 went through ``make pnr``, the other locked runs were made by hand with the command that it prints, and ``make placement-check`` was not run.
 * The locked waveform run of seed 2 used a pre-place script written just before 75a263d, which bound each cell without first testing the type and the occupancy of its site. The script of 5ecd6ac, which the perturbed and the pulse runs used, binds the same cells in the waveform image (same summary line, no register on M).
 * The error for a register that cannot take its data on M beside a LUT that uses M was never seen to fail, because neither netlist nor the test designs have such a LUT (``synth_ecp5 -nowidelut``).
 * No full run was made without the region of free sites, so whether the legaliser's rip-up would have moved a locked cell of these images is not known. The source says it can.
