@@ -115,9 +115,9 @@ Checks and targets
                                            multiplier sites, a short budget for the pulse image, or a stale table
                                            in this document
    ``make floorplan-doc``                  rewrites the table of region sites in this document
-   ``make placement-check``                places and routes both images on the committed seed and fails when a
-                                           shell cell of the pulse image sits on another BEL than in the waveform
-                                           image
+   ``make placement-check``                places and routes both images on the committed seed with
+                                           ``SHELL_LOCK=<file>`` and fails without it, or when a shell cell of the
+                                           pulse image sits on another BEL than in the waveform image
    ``tools/floorplan.py verify``           fails when a cell of a placed netlist lies outside its region
    ``tools/placement_png.py --regions``    draws the region outlines and names over the placement picture
    ======================================= ==========================================================================

@@ -77,7 +77,7 @@ The locked waveform run of seed 2 bound 26,616 cells, found 245 placed by the pa
    moved network.stream.first_offset_TRELLIS_FF_Q_9: X120/Y14/SLICEB.FF0 -> X55/Y40/SLICEA.FF0
    placement_compare: 26861 and 26861 shell cells, 26860 on the same BEL, 1 moved, 0 only in the first, 0 only in the second
 
-The flow itself was run once with the lock, ``make synth pnr VARIANT=waveform SHELL_LOCK=../lock/shell_lock.csv`` in an export of 0f03902 with the tools and the floorplan make file of 92134a8. Its netlist was the same file as that of the reference, and seed 1 placed and routed with every shell cell on its BEL (``placement_compare`` 0 moved against seed 1 unlocked and against locked seed 2). ``make`` ended with ``committed seed 1: FAIL`` on ``sys_clk`` only.
+The flow itself was run once with the lock, ``make synth pnr VARIANT=waveform SHELL_LOCK=../lock/shell_lock.csv`` (the file committed as ``constraints/shell_lock.csv``) in an export of 0f03902 with the tools and the floorplan make file of 92134a8. Its netlist was the same file as that of the reference, and seed 1 placed and routed with every shell cell on its BEL (``placement_compare`` 0 moved against seed 1 unlocked and against locked seed 2). ``make`` ended with ``committed seed 1: FAIL`` on ``sys_clk`` only.
 
 The pulse image took the same lock on seeds 1 and 2. Its pre-place script bound 26,616 cells, found 245 placed by the packer, bound ``$PACKER_GND`` next to ``variant_producer.words_seen_TRELLIS_FF_Q_6``, which is joined to it in this image only, and gave 20 ``network.control_fifo`` registers their data on M. A third run of seed 1 with ``--no-route`` wrote the placed netlist, which is the placement of the routed run of that seed (the same timing estimate after placement to the last digit), and the compare accepted it only with ``--placed``::
 
@@ -124,5 +124,5 @@ What failed or was not checked
 * The lock is not the flow's default (Floorplan, section Placement lock). Only the locked seed 1 went through ``make pnr``, the other locked runs were made by hand with the command that it prints, and ``make placement-check`` was not run.
 * The locked waveform run of seed 2 used a pre-place script written just before 75a263d, which bound each cell without first testing the type and the occupancy of its site. The script of 5ecd6ac, which the perturbed and the pulse runs used, binds the same cells in the waveform image (same summary line, no register on M).
 * The error for a register that cannot take its data on M beside a LUT that uses M was never seen to fail, because neither netlist nor the test designs have such a LUT (``synth_ecp5 -nowidelut``).
-* No full run was made without the region of free sites, so whether the legaliser's rip-up would have moved a locked cell of these images is not known. The source says it can.
+* A placement of the waveform image on seed 2 with the lock but without the region of free sites also left all 26,861 shell cells on their BEL, so the legaliser's rip-up of locked cells, which the source allows, was not seen in these images. The region stays, and its cost in time or frequency was not measured.
 * The netlists of ae3c0cc and fbd1b6a were not rebuilt, so the counts of clusters locked in part in the earlier runs are taken from the packed image of 0f03902, whose shell differs.
