@@ -1,0 +1,211 @@
+Routed paths of the waveform image
+==================================
+
+The four seeds of 0f03902 missed ``sys_clk`` on every seed, ``proc_clk`` on three, ``cap_l_clk`` on two and ``eth_rx_clk`` on one (Timing closure of the waveform image, section Reset fan-out, read FIFO and lane slip). Their worst paths are long routes between a register and logic of the same path, not deep logic. Each one was fixed in the RTL where the route starts or ends, so that a wire that must cross the die runs from a register to a register, or the decision that feeds a broadcast is formed from registers beside each of its sinks. No placement region and no shell lock were used.
+
+Paths of 0f03902
+----------------
+
+The run was ``make synth`` and ``make seeds VARIANT=waveform`` on an export of 0f03902, the run of Timing closure of the waveform image. nextpnr prints one critical path per clock. The longer routes behind it were read from the routed netlists with ``tools/route_spans.py``, which gives the distance in tiles from each net's driver to its farthest sink. The grid is 127 by 96 tiles.
+
+.. table:: Worst path per failing clock, 0f03902
+
+   ====== ========== ====== ========================================================================
+   Seed   Clock      MHz    Worst path
+   ====== ========== ====== ========================================================================
+   1      sys_clk    81.7   ``network.stream.count`` -> read FIFO ``head_valid`` -> ``pop`` ->
+                            ``event_buffer.stream_pop`` (5.01 ns, (122,19) to (105,91)) ->
+                            carry chain into ``read_reserved``
+   1      proc_clk   74.6   ``coincidence.fire2`` -> ``fifo_room`` -> ``admit`` (5.24 ns) ->
+                            ``control[14].take`` -> ``ready_taken`` (3.61 ns) -> ``chosen`` -> ``state``
+   1      cap_l_clk  129.0  ``capture_left.fifo.wr_hold`` (61,3) -> 2.89 ns -> ``write`` LUT (47,33)
+                            -> 4.02 ns -> ``memory`` DPRAM WRE (52,60)
+   2      sys_clk    89.7   the same pop into ``read_reserved`` (4.65 ns, (120,16) to (115,93))
+   2      proc_clk   77.3   ``coincidence.fifo_room`` -> ``admit`` (3.62 ns) -> ``control[12]``
+                            (4.47 ns) -> ``state``
+   3      sys_clk    91.4   ``decoder.copy[4].addr`` -> write decode -> ``network.regs.pg_rdata``
+                            (9.11 ns of 10.94 ns in routes)
+   4      sys_clk    93.8   the same page 4 read (9.01 ns of 10.66 ns in routes)
+   4      proc_clk   74.3   ``channel[13].settings.transfer.acknowledge`` -> ``arrived`` (12.34 ns,
+                            (96,77) to (17,87)) -> 74 clock enables of ``dst_data``
+   4      cap_l_clk  111.5  ``capture_left.trainer_rst`` (100,9) -> 4.13 ns -> trainer state logic
+                            -> 2.66 ns -> ``trainer.gear_slip`` reset input (85,2)
+   4      eth_rx_clk 112.1  ``network.mac_rx.state`` -> frame state logic -> ``payload_crc`` enables
+                            (7.09 ns of 8.92 ns in routes)
+   ====== ========== ====== ========================================================================
+
+Seeds 2 and 3 met ``cap_l_clk`` (146.0 and 143.1 MHz) on the same trainer paths as seed 4, into ``delay_move`` and ``gear_slip``. Seed 3 met ``proc_clk`` at 83.0 MHz on the baseline update inside one discriminator (12.04 ns, 9.07 ns of it in routes).
+
+The longest nets driven by logic were the same on all four seeds: the arrival enable of the settings copy of one channel, which loads 74 registers of that channel's settings, spanned more than 90 tiles for 6 to 10 channels on each seed, at most 135, 143, 132 and 139 tiles on seeds 1 to 4. The settings go to both the channel and the coincidence, which the placer puts far apart. Inside the channels, the ring write address and write enable reached block RAM across the die (up to 127 tiles), and on seed 2 a discriminator's clear of its live pipeline spanned 165 tiles. These are the spread of one channel over the die, which only a placement region prevents.
+
+First round of fixes
+--------------------
+
+.. table:: Fixes of the paths of 0f03902, one commit each, with the unit placed and routed alone before (0f03902) and after
+
+   ======= ==================== ============================================== ============ =========== ==========
+   Commit  Unit                 Change                                         Command      Before MHz  After MHz
+   ======= ==================== ============================================== ============ =========== ==========
+   83f5af9 ``event_dma``        the stream pop returns its reserved read FIFO  ooc 133      156.6       158.8
+                                place a cycle later, from a register
+   d63214f ``wave_coincidence`` each channel forms the admission from kept     ooc 107/133  119.0,      104.4,
+                                copies of the settled flags, fire and room                  213.2       234.1
+   10ae873 ``lane_side``        the capture FIFO's memory write enable is a    capture      198.7       194.9
+                                register formed from the request a cycle       timing 187
+                                ahead
+   a861779 ``net_regs``         a read registers a one-hot select, the word    ooc 133      247.1       228.1
+                                is taken a cycle later
+   833d224 ``lane_side``        each lane registers the trainer's delay        capture      194.9       181.4
+                                controls, the gearbox phase its slip request   timing 187
+   d770249 ``wave_core``        each channel's copied settings land in         ooc 107/133  92.4,       91.3,
+                                registers without an enable                                 109.7       110.8
+   ======= ==================== ============================================== ============ =========== ==========
+
+Where a cell holds two figures, they are ``proc_clk`` and ``sys_clk``. ``ooc`` is ``tools/ooc.sh <unit> <MHz>``, the command of ``make ooc``, with ``CLOCKS="proc_clk=107 sys_clk=133"`` for the units with both clocks, each on a ``git archive`` copy of the tree before the fix with the changed files added, and the figure before is that of the tree before the fix. ``capture timing`` is ``make capture-timing``, which places ``lane_side`` alone on the ADC A pins with the capture clock at 187 MHz. A third of margin is 107 MHz for ``proc_clk``, 133 MHz for ``sys_clk`` and 187 MHz for the capture clocks. Out of context a unit is placed compactly, so these figures cannot show the routes across the die that the fixes remove, and a fix that moves logic behind a register often shows a new worst path inside the unit.
+
+The event buffer's pop has to cross the die, because the network unit sits at the top and the SDRAM with the command logic at the bottom. The reservation count now takes the pop from a register, so it frees a place of the read FIFO one cycle late and never early.
+
+The coincidence admission is decided from the settled flags of all 16 channels and selects the next state of each of them in the same cycle, so one central gate had routes into and out of the whole unit. Each channel now keeps its own copies of the 16 settled flags and forms the admission beside its own state registers. The central admission remains for the event queue and the counts, and the admission is the same cycle by cycle.
+
+The capture FIFO's write enable was formed from the FIFO hold, the full flag and the gearbox strobe in front of 28 distributed RAM cells. ``lane_side`` now gives the request of the next cycle, and the FIFO registers the memory's enable from it. The pointers move in the same cycles, so the pins-to-samples latency did not change: the latencies that ``tests/capture`` reads from its testbench were 125.64 to 134.1 ns before and after. A first version that wrote the memory a cycle after the pointer moved failed ``test_slips_and_lost_clocks_are_flagged_and_realigned``: when the bit clock stopped, the last word before it was never written, and the reader took the word 16 places older (side 0, sample 104196, 0x16f4 where the converter sent 0x1704). A version that wrote the memory on every request was dropped without a run, because a full FIFO can hold 16 words and that write would replace the oldest unread one.
+
+The network page decoded the address in the cycle of the access and selected one of 23 registers into ``pg_rdata``, sharing the decode with the write enables of its settings. It now registers a one-hot select and answers two cycles after ``pg_valid`` rises (Units and internal interfaces, section Register bus). Its figure alone fell, because the decode from the ``pg_addr`` port was not timed before. This version used an unpacked array parameter, which Icarus does not read, so the four-state top-level tests did not build until 66acdfa made it a flat vector. The tests run for this commit were all Verilator tests.
+
+The lane trainer's outputs ``delay_move``, ``delay_loadn`` and ``gear_slip`` were registers of its state machine. Each lane now registers its delay controls beside its input cell, and the gearbox phase registers the slip request, each acting a cycle later inside the trainer's 16-cycle settle wait. The settings of a channel left ``settings_copy`` in registers loaded by the arrival of the handshake. They now land in free-running registers a cycle later, in the cycle in which ``loaded`` rises, so only plain registers cross to the channel and the coincidence. Copied settings have no fixed latency, and the extra cycle stays within the two round trips of the interface document, because a copy arrives half a round trip after its snapshot.
+
+Paths of 142fe59
+----------------
+
+The first round was run on an export of 142fe59 with ``make synth VARIANT=waveform``, ``make -k`` of the four seed reports (three at once, the fourth after an out-of-context run had ended, so that no more than four nextpnr jobs ran) and ``make seeds VARIANT=waveform`` for the summary. Every path named above was gone except the trainer's slip register, which the lane registers of 833d224 did not help. ``sys_clk`` rose on seeds 1 to 3 (91.6, 99.1 and 94.0 MHz) and fell on seed 4 (86.2 MHz), and ``cap_l_clk`` passed on seeds 1 and 3. The worst paths were these:
+
+.. table:: Worst path per failing clock, 142fe59
+
+   ====== ========== ====== ========================================================================
+   Seed   Clock      MHz    Worst path
+   ====== ========== ====== ========================================================================
+   1      proc_clk   74.1   ``coincidence_rst`` (9.96 ns of route) -> ``settled_next`` ->
+                            ``admission[8].settled_copy``
+   1      sys_clk    91.6   ``builder.unread`` -> lowest unread channel -> ``words_next`` ->
+                            ``builder.lowest_words`` (10.92 ns, 8.34 ns in routes)
+   2      proc_clk   78.9   ``coincidence.crossing1`` -> coincidence count -> ``fire`` ->
+                            ``admission[7].fire_copy`` (12.68 ns, 9.84 ns in routes)
+   2      sys_clk    99.1   ``coincidence.events.rd_pointer`` (5.83 ns) -> event queue memory ->
+                            ``builder.unreleased``
+   2      cap_l_clk  132.9  ``trainer_rst`` -> trainer state -> 2.62 ns -> ``trainer.gear_slip`` reset
+                            input, the register at (98,9) and its logic at (37,9)
+   3      proc_clk   77.5   discriminator baseline update of channel 15 (12.91 ns, 10.89 ns in routes)
+   3      sys_clk    94.0   ``builder.event_timestamp`` (7.38 ns) -> ``channel[7].unit.record_match``
+   4      proc_clk   78.6   discriminator baseline update of channel 5 (12.72 ns)
+   4      sys_clk    86.2   merged hold of the settings copies (5.51 ns) -> ``channel[4]`` copy's
+                            ``src_ready`` -> 5.52 ns -> 74 ``held`` clock enables
+   4      cap_l_clk  96.0   ``trainer_rst`` -> trainer state -> 5.62 ns -> ``trainer.gear_slip``
+                            reset input at (92,76)
+   ====== ========== ====== ========================================================================
+
+Second round of fixes
+---------------------
+
+.. table:: Fixes of the paths of 142fe59
+
+   ======= ==================== ============================================== ============ =========== ==========
+   Commit  Unit                 Change                                         Command      Before MHz  After MHz
+   ======= ==================== ============================================== ============ =========== ==========
+   3c9b511 ``lane_side``        the trainer's delay controls and gearbox slip  capture      181.4       199.0
+                                are plain registers, the lane select behind    timing 187
+                                them
+   78b6327 ``wave_coincidence`` the settled copies lose their reset, fire and  ooc 107/133  104.4,      113.6,
+                                room come from their central registers                      234.1       251.4
+   abb19ff ``wave_core``        each settings copy takes the channel's own     ooc 107/133  91.3,       100.0,
+                                reset copies                                                110.8       107.4
+   ======= ==================== ============================================== ============ =========== ==========
+
+The trainer's slip register had a reset input of its own, the OR of the trainer reset and its state, and this register, with a control set of its own, was placed 52 to 120 tiles from that OR on every seed of 142fe59. The delay controls had the same form. They are now formed from the state as plain gates and registered without a reset or an enable, and their cycles did not change.
+
+The copies of the settled flags took the coincidence's reset copy, which drives over 2,000 reset inputs over the whole die, and the copies of the fire followed the coincidence count, which is deep logic. The settled copies now have no reset, since a copy differs from its flag only in the first cycle after a reset, while ``fire2`` is still low, and each channel takes the fire and the queue room from their central registers.
+
+The hold registers of the 16 settings copies, whose inputs were all ``sys_rst | proc_rst``, were merged by synthesis into one register with the core's channel reset. Each copy now takes the channel's own kept reset copies, so the synthesized ``wave_core`` keeps 16 source and 16 destination holds where 0f03902 had one.
+
+No latency at a port or a register of the interface document changed. ``python3 -m pytest -n 3 tests/top tests/sdram tests/wave tests/capture tests/net tests/top_units`` on an export of abb19ff gave 166 passed, and the two listed misses (the stream held back by register traffic and the slip of one data lane alone) failed as expected.
+
+Results
+-------
+
+The second round was run in the same way on an export of abb19ff. Every run had 0 hold violations, and every crossing stayed within its bound on every seed. The placed image of abb19ff took 58,925 logic cells and 46,122 flip-flops against 59,623 and 44,694 on 0f03902.
+
+.. table:: Routed maximum frequency in MHz, ``make seeds VARIANT=waveform`` on exports of 0f03902, 142fe59 and abb19ff (F marks a failed clock)
+
+   ======= ==== ======= ======== ========= ========= ========== ========== ====
+   Tree    Seed sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ======= ==== ======= ======== ========= ========= ========== ========== ====
+   target       100     80       140       140       125        125
+   0f03902 1    81.7 F  74.6 F   129.0 F   168.2     155.3      173.2      0
+           2    89.7 F  77.3 F   146.0     171.1     143.9      168.5      0
+           3    91.4 F  83.0     143.1     173.0     136.8      170.8      0
+           4    93.8 F  74.3 F   111.5 F   164.8     112.1 F    166.5      0
+   142fe59 1    91.6 F  74.1 F   145.8     161.9     154.2      154.6      0
+           2    99.1 F  78.9 F   132.9 F   164.5     150.2      155.4      0
+           3    94.0 F  77.5 F   142.5     160.3     146.6      170.6      0
+           4    86.2 F  78.6 F   96.0 F    171.9     154.2      164.2      0
+   abb19ff 1    81.4 F  76.2 F   150.7     162.1     138.9      153.0      0
+           2    87.1 F  76.4 F   169.4     170.5     161.3      156.4      0
+           3    81.9 F  76.6 F   164.0     165.2     168.4      158.1      0
+           4    91.0 F  64.5 F   126.9 F   166.4     161.3      152.0      0
+   ======= ==== ======= ======== ========= ========= ========== ========== ====
+
+.. table:: Largest routed delay of each crossing over the four seeds, in ns, from the same summaries
+
+   ====================== ===== ======= ======= =======
+   Crossing               Bound 0f03902 142fe59 abb19ff
+   ====================== ===== ======= ======= =======
+   cap_l_clk -> proc_clk  7.14  3.63    3.54    3.97
+   cap_l_clk -> sys_clk   7.14  4.61    5.22    4.81
+   cap_r_clk -> proc_clk  7.14  3.16    2.83    3.85
+   cap_r_clk -> sys_clk   7.14  3.97    4.04    3.25
+   eth_rx_clk -> sys_clk  8.00  3.30    3.62    3.34
+   eth_tx_clk -> sys_clk  8.00  3.81    5.30    4.57
+   proc_clk -> cap_l_clk  7.14  3.21    3.40    3.90
+   proc_clk -> cap_r_clk  7.14  2.85    2.82    4.53
+   proc_clk -> sys_clk    10.00 6.43    7.27    7.82
+   sys_clk -> cap_l_clk   7.14  4.49    5.21    5.25
+   sys_clk -> cap_r_clk   7.14  6.38    5.79    4.80
+   sys_clk -> eth_rx_clk  8.00  3.27    3.53    3.76
+   sys_clk -> eth_tx_clk  8.00  5.71    5.02    4.40
+   sys_clk -> proc_clk    10.00 8.14    8.09    7.65
+   ====================== ===== ======= ======= =======
+
+No seed of any tree met every clock, so the committed seed and the three others still fail. ``cap_l_clk`` passed on three seeds of abb19ff (150.7 to 169.4 MHz) against two of 0f03902, and ``eth_rx_clk`` on all four against three. ``sys_clk`` and ``proc_clk`` did not improve: the best ``sys_clk`` was 99.1 MHz (142fe59, seed 2), and ``proc_clk`` passed only on seed 3 of 0f03902. Apart from the stream pop, which returned on seeds 1 and 3 of abb19ff through the network's own word count, and the trainer on seed 4, whose reset register was again placed 75 tiles from its logic, the paths fixed in the RTL did not come back, but each run found new routes of the same kind.
+
+The routed netlists of abb19ff show that the landing registers of the settings copies did not keep the copy together. The arrival enable still spans 106 to 134 tiles on seeds 1 and 4 (``tools/route_spans.py --match settings.transfer.arrived``), because the 74 registers that it loads are placed between the sending registers and the landing registers, which the enable does not pull. ``runs/waveform_placement_paths.png`` beside this record is the routed placement of abb19ff, seed 1, drawn by ``tools/placement_png.py`` with the colours of Placement of the waveform image.
+
+What still fails
+----------------
+
+.. table:: Worst path per failing clock, abb19ff
+
+   ====== ========== ====== ========================================================================
+   Seed   Clock      MHz    Worst path
+   ====== ========== ====== ========================================================================
+   1      sys_clk    81.4   ``network.stream.count`` -> ``stream_ready`` (2.39 ns down the die) ->
+                            ``event_buffer.stream_pop`` at (124,59) -> 3.35 ns back up -> the
+                            network's ``stream.total_length`` (12.29 ns, 9.50 ns in routes)
+   1      proc_clk   76.2   ``channel[10].unit.crossing4`` -> 5.22 ns -> crossing age step ->
+                            5.67 ns -> ``time_offset`` (13.12 ns, 11.75 ns in routes)
+   2      sys_clk    87.1   ``channel[11].settings.transfer.src_hold`` -> ``src_ready`` -> 6.68 ns
+                            -> 74 ``held`` clock enables
+   2      proc_clk   76.4   discriminator baseline update of channel 5 (13.09 ns)
+   3      sys_clk    81.9   the stream pop round trip of seed 1 (12.22 ns)
+   3      proc_clk   76.6   ``acquisition.settings`` (``trigger_mask``) -> 5.16 ns -> trigger OR ->
+                            4.27 ns -> ``trig_out`` I/O register
+   4      sys_clk    91.0   ``capture_right.control.capturing`` -> page 3 decode -> 1.75 ns ->
+                            ``capture_registers.sequence_write`` reset input at (95,9)
+   4      proc_clk   64.5   ``channel[0].unit.outstanding`` at (101,14) -> 7.09 ns -> its enable
+                            logic at (9,81) -> 6.86 ns -> its own enable (15.50 ns)
+   4      cap_l_clk  126.9  ``capture_left.trainer_rst`` at (109,9) -> 4.94 ns -> trainer state
+                            logic -> ``trainer.state`` (7.88 ns)
+   ====== ========== ====== ========================================================================
+
+Two causes remain. The placer spreads a unit over the die, so a waveform channel's own logic spans 100 to 160 tiles, and a register whose enable or reset input is driven by logic (a control set of its own) is often placed far from that logic, as the trainer's slip register was and ``channel[0].unit.outstanding`` is now. Placement regions would remove the first cause, and they did not legalise on the full image (Timing closure of the waveform image, section Placement regions and the lock). The second can be removed unit by unit, by forming such registers' enables and resets in the D logic, as the trainer now does.
+
+The stream port needs a register in each direction at the boundary of the event buffer. The event buffer takes the pop at the top for its output queue and near the SDRAM for its counts, and synthesis shares the pop's gate with the network unit's own word count, so the pop's gate lands in the middle of the die and the network's count takes the pop back from there. The other paths are a channel's crossing age search, the discriminator's baseline update, whose enable is decided from the threshold compare of the same cycle, the trigger mask, which reaches the trigger-out OR from the acquisition page's settings copy at the top right, and the source end of each settings copy, whose ready loads 74 registers.
+
+Not done: the settings copy's source end, the stream port's boundary registers, the trigger mask's local copy and the discriminator were not changed. No unit was given a placement region or a lock. The out-of-context figures were taken once each with the default seed, and they vary with the netlist by up to 20 % (Unit timing of the waveform image and the register path). The four-state top-level tests were not run for a861779, and they did not build with it until 66acdfa.
