@@ -36,7 +36,7 @@ The run was ``make synth`` and ``make seeds VARIANT=waveform`` on an export of 0
 
 Seeds 2 and 3 met ``cap_l_clk`` (146.0 and 143.1 MHz) on the same trainer paths as seed 4, into ``delay_move`` and ``gear_slip``. Seed 3 met ``proc_clk`` at 83.0 MHz on the baseline update inside one discriminator (12.04 ns, 9.07 ns of it in routes).
 
-The longest nets driven by logic were the same on all four seeds: the arrival enable of the settings copy of one channel, which loads 74 registers of that channel's settings, spanned more than 90 tiles for 6 to 10 channels on each seed, at most 135, 143, 132 and 139 tiles on seeds 1 to 4. The settings go to both the channel and the coincidence, which the placer puts far apart. Inside the channels, the ring write address and write enable reached block RAM across the die (up to 127 tiles), and on seed 2 a discriminator's clear of its live pipeline spanned 165 tiles. These are the spread of one channel over the die, which only a placement region prevents.
+The longest nets driven by logic were the same on all four seeds: the arrival enable of the settings copy of one channel, which loads 74 registers of that channel's settings, spanned more than 90 tiles for 6 to 10 channels on each seed, at most 135, 143, 132 and 139 tiles on seeds 1 to 4. The settings go to both the channel and the coincidence, which the placer puts far apart. Inside the channels, the ring write address and write enable reached block RAM across the die (up to 127 tiles), and on seed 2 the reset inputs of 77 registers of one discriminator, driven by a gate of its live flag, spanned 165 tiles. These are the spread of one channel over the die, which only a placement region prevents.
 
 First round of fixes
 --------------------
