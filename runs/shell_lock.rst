@@ -85,7 +85,7 @@ The pulse image took the same lock on seeds 1 and 2. Its pre-place script bound 
    waveform seed 1 against locked pulse seed 1, placed (--placed)
    placement_compare: 26861 and 26861 shell cells, 26861 on the same BEL, 0 moved, 0 only in the first, 0 only in the second
 
-Neither locked pulse run had routed when this record was written. Seed 1 was then at router iteration 9 with 62,599 overused wires and seed 2 at iteration 7 with 56,948, both rising since iteration 5. The unlocked pulse runs of the same tree had been stopped before they routed, with their overuse rising too (seed 1 at iteration 11 with 44,563, seed 3 at iteration 7 with 46,075), so no run of the pulse image of this tree has routed, with or without the lock. At iteration 7 the locked seeds had 54,570 and 56,948 overused wires against 35,778 and 46,075 for the unlocked seeds 1 and 3, so the lock adds to the congestion. The check of the two routed images (``make placement-check``) was therefore not made, and no routed figure of a locked pulse run exists. nextpnr's timing estimate after placement, before routing, is set against the unlocked runs below.
+Neither locked pulse run routed. Both were stopped, seed 1 at router iteration 13 with 86,292 overused wires and seed 2 at iteration 11 with 77,991, because their overuse had risen at every iteration since the fifth. The unlocked pulse runs of the same tree had been stopped before they routed, with their overuse rising too (seed 1 at iteration 11 with 44,563, seed 3 at iteration 7 with 46,075), so no run of the pulse image of this tree has routed, with or without the lock. At iteration 7 the locked seeds had 54,570 and 56,948 overused wires against 35,778 and 46,075 for the unlocked seeds 1 and 3, so the lock adds to the congestion. The check of the two routed images (``make placement-check``) was therefore not made, and no routed figure of a locked pulse run exists. The timing estimate of nextpnr after placement, before routing, is set against the unlocked runs below.
 
 .. table:: Pulse image, maximum frequency in MHz estimated after placement, 0f03902
 
