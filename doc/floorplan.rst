@@ -97,7 +97,7 @@ Three further rules keep the static placer of nextpnr 0.11.1 from losing or movi
 
 ``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only, or when a netlist has not been routed (``--placed`` accepts placed netlists).
 
-The lock of the shell is ``constraints/shell_lock.csv``, written from the routed waveform image of commit 0f03902 on seed 1 (Shell placement lock on the full images). ``make pnr SHELL_LOCK=constraints/shell_lock.csv`` applies it to either image. It is not applied by default while the shell still changes for timing closure, because every change of the shell netlist makes the lock stale, and nextpnr then stops with the stale and the unlocked cells listed. A new lock is written from a routed run of the waveform image without a lock.
+The lock of the shell is ``constraints/shell_lock.csv``, written from the routed waveform image of commit abb19ff on seed 1, the last change of the shell (Shell placement lock on the full images, section Lock of the frozen shell). Every ``make pnr`` and ``make seeds`` of either image applies it, and ``SHELL_LOCK=`` places without it. A change of the shell netlist makes the lock stale, and nextpnr then stops with the stale and the unlocked cells listed. A new lock is written from a routed run of the waveform image made with ``SHELL_LOCK=``.
 
 Checks and targets
 ------------------

@@ -10,7 +10,8 @@ PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 150 --reserve-mult 96 --over
 # The regions stay off in place and route until REGIONS=on. With them the static placer did not
 # finish legalising the full image in 87 minutes, because only its legaliser knows the regions.
 REGIONS ?= off
-SHELL_LOCK ?=
+# the shell is frozen, so every run takes its lock; SHELL_LOCK= places without it, e.g. to write a new lock
+SHELL_LOCK ?= constraints/shell_lock.csv
 SHELL_LOCK_SCRIPT = $(FLOORPLAN)/$(VARIANT)/shell_lock.py
 
 # the lock confines every free cell to its own region of free sites
