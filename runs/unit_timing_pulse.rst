@@ -251,3 +251,74 @@ Four changes were tried and not kept, or kept in another form.
 * Forming the fast filter in the baseline loop and comparing it with ``T`` and ``T >>> 1`` there, in place of the two limits of the stage before, saved a further 58 LUT4 in the pulse channel and 73 in the waveform channel. It puts two carry chains in the path to the baseline update, and ``wave_channel`` alone fell from 135.1 to 116.8 MHz at 107, so it was not made, because ``proc_clk`` of the waveform image closes on the full device with little margin (Timing closure of the waveform image).
 
 The discriminator changes also shrink the waveform image. ``make synth VARIANT=waveform`` on 0f03902 gave 53,830 LUT4 with carry counted twice, and on 0f03902 with the ``chan_discriminator`` and ``wave_channel`` files of 2a90f30 it gave 53,086, 744 fewer (46 per channel), with the shell the same. Neither image was placed and routed, and only the default seed was run out of context. Saturation of the shared counts was not simulated, because it needs 2\ :sup:`32` increments. Their other behaviour was compared with a reference count in a scratch testbench (16 counts, random increments no closer than every second cycle, a reset in mid-run) that is not kept. The channel testbench now completes each event's timestamp as the producer does, and with a lag of 25 in place of 26 it failed ``test_tails_pileup_and_drift`` with every event one sample late.
+
+Event queue in block RAM
+------------------------
+
+The pulse image packed to 70,849 TRELLIS_COMB with 1,714 TRELLIS_DPR16X4 in its core, 98 per channel, and ``pulse_events`` alone took 66 of them for its queue of 32 places. Distributed RAM ties each cluster to fixed slices of one tile, and in the full-size placement of seed 1 the static placer's legaliser raised the HPWL from 543,105 to 899,626.
+
+The timestamps, CFD values and energies of the queue, 100 bits of each place, are now held in three PDPW16KD of 512 x 36 per channel, inferred with the ``ram_style`` and ``no_rw_check`` attributes. One holds the upper 36 bits of the timestamp and one the two CFD values. The third holds the low timestamp bits, their carry and the two flags (15 bits) in byte lanes 0 and 1 and the energy in lanes 2 and 3, behind a single write port. A push takes that port first, and an energy taken in the same cycle waits one cycle in a register, which is enough because pushes are at least two cycles apart. The due samples and the pile-up flags stay in distributed RAM and registers, since they are compared at other places in every cycle.
+
+The CFD values are read one cycle ahead of the divider's load. While an event is held, the next load can only take the place after it, and otherwise the head, so the read address comes from registers alone. The head's timestamp and energy are read while the fraction is divided. Every event therefore leaves the channel in the same cycle as before, at most one every seven cycles. The channel testbench logs of the seven runs of ``test_pulse_channel.py`` (927 events, with their cycles) were identical before and after the change, and in those runs an energy waited for the port 181 times, counted with an instrumented copy of the RTL that is not kept.
+
+.. table:: Before (d9ee15a) and after (ee5d530)
+
+   ========================================= ======= =======
+   Figure                                    before  after
+   ========================================= ======= =======
+   ``pulse_channel`` LUT4                    1,266   1,193
+   ``pulse_channel`` CCU2C                   395     395
+   ``pulse_channel`` TRELLIS_FF              1,385   1,408
+   ``pulse_channel`` TRELLIS_DPR16X4         98      46
+   ``pulse_channel`` DP16KD                  2       5
+   ``pulse_channel`` TRELLIS_COMB placed     2,824   2,443
+   ``pulse_channel`` ooc MHz at 107          119.5   118.5
+   image LUT4, CCU2C counted twice           55,670  54,562
+   image TRELLIS_DPR16X4 in ``variant_core`` 1,714   882
+   image TRELLIS_COMB after packing          70,849  64,743
+   image TRELLIS_RAMW after packing          1,823   991
+   image DP16KD                              113     161
+   seed 1 HPWL before legalise               543,105 541,837
+   seed 1 HPWL after legalise                899,626 651,817
+   seed 1 wirelength after refinement        795,928 598,356
+   seed 1 ``proc_clk`` after placement, MHz  39.7    59.4
+   seed 1 ``sys_clk`` after placement, MHz   67.8    83.7
+   seed 1 fewest overused wires, router2     50,701  19,114
+   ========================================= ======= =======
+
+The channel figures come from ``make ooc TOP=pulse_channel FREQ=107``, those before from 2a90f30 (Area of the channel), whose channel d9ee15a did not change. The image figures come from ``make synth pack VARIANT=pulse`` and the placement figures from ``make pnr VARIANT=pulse`` (seed 1), each on a clean export of d9ee15a and on the same export with the ``pulse_events`` of ee5d530. The worst path of the channel is still the restorer loop::
+
+   clock     constraint MHz  achieved MHz  margin  result
+   proc_clk  107.0           118.5         +11%    pass
+   hold violations: 0
+   placed: LUT4 2443, FF 1408, EBR 5, MULT 6, PLL 0, IO 0
+
+The legaliser now adds 20 % to the wirelength against 66 % before. Neither run routed. In both, router2 reduced the overuse in every iteration down to a minimum and then raised it again. The run before was stopped in its iteration 7 and the run after in its iteration 13::
+
+   before  iter=5 wires=1478706 overused=50701 overuse=53347 archfail=NA
+   before  iter=6 wires=1494720 overused=52758 overuse=55515 archfail=NA
+   after   iter=8 wires=1321129 overused=19114 overuse=19640 archfail=NA
+   after   iter=12 wires=1342975 overused=21268 overuse=21839 archfail=NA
+
+.. table:: Overused wires per iteration of router2, seed 1
+
+   ========= ======= ======
+   Iteration before  after
+   ========= ======= ======
+   1         103,060 86,076
+   2         71,868  54,500
+   3         57,038  36,602
+   4         51,522  27,224
+   5         50,701  22,567
+   6         52,758  20,442
+   7                 19,500
+   8                 19,114
+   9                 19,143
+   10                19,729
+   11                20,311
+   12                21,268
+   ========= ======= ======
+
+The image now takes 161 EBR, 132 % of the specification's estimate of 122, and 150 of them are in the variant core. The floorplan reserved 104 EBR for the variant part, so the reserve is now 150 (357faab). The sites outside the shell regions hold 192 EBR, so the variant part fits outside them at 78 %. ``make floorplan-check VARIANT=pulse`` on d9ee15a and on ff82e97 passed its region check on the packed image (the network region takes 8 of its 10 EBR, the event path 3 of 6) and then failed its last step, the comparison with the document, on both. On ff82e97 the table of sites against the variant part matched the document, and only the region table differed, because the document's region table is generated with the waveform regions and the check of the pulse image writes the shell regions only.
+
+An energy is lost only if three energies fall due in successive cycles around two pushes, which needs the peak delay to change twice in mid-run between three successive pulses. No test changes the peak delay in mid-run. A simulation error reports the loss, and it was seen to fire in a scratch testbench of ``pulse_events`` with pulses two cycles apart at peak delays of 20, 19 and 18 and pushes in the cycles of the first and third energy. With peak delays of 20, 19 and 19 that testbench gave the same events in the same cycles from the old queue and the new one. The testbench is not kept. The image did not route, so no path of it was timed after routing, the block RAM paths included, and only seed 1 was placed.
