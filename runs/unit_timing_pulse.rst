@@ -322,3 +322,5 @@ The legaliser now adds 20 % to the wirelength against 66 % before. Neither run r
 The image now takes 161 EBR, 132 % of the specification's estimate of 122, and 150 of them are in the variant core. The floorplan reserved 104 EBR for the variant part, so the reserve is now 150 (357faab). The sites outside the shell regions hold 192 EBR, so the variant part fits outside them at 78 %. ``make floorplan-check VARIANT=pulse`` on d9ee15a and on ff82e97 passed its region check on the packed image (the network region takes 8 of its 10 EBR, the event path 3 of 6) and then failed its last step, the comparison with the document, on both. On ff82e97 the table of sites against the variant part matched the document, and only the region table differed, because the document's region table is generated with the waveform regions and the check of the pulse image writes the shell regions only.
 
 An energy is lost only if three energies fall due in successive cycles around two pushes, which needs the peak delay to change twice in mid-run between three successive pulses. No test changes the peak delay in mid-run. A simulation error reports the loss, and it was seen to fire in a scratch testbench of ``pulse_events`` with pulses two cycles apart at peak delays of 20, 19 and 18 and pushes in the cycles of the first and third energy. With peak delays of 20, 19 and 19 that testbench gave the same events in the same cycles from the old queue and the new one. The testbench is not kept. The image did not route, so no path of it was timed after routing, the block RAM paths included, and only seed 1 was placed.
+
+The energies then went back to distributed RAM with a write port of their own, 17 bits by 32 places, written in the cycle in which each energy is taken, as before ee5d530, so that no energy can be lost. The second block RAM now holds only the low 15 bits of each place, and the head's energy is read into a register in the same cycle as its timestamp, so events leave in the same cycles. ``python3 -m pytest -n 8 tests/pulse tests/top_pulse`` passed (44) with the change. The channel was not placed alone again, and the image's packed figures with this change are those of the README's status, from the CI run.

@@ -104,64 +104,32 @@ module pulse_events #(
 
   // block RAM of the queue
   //
-  // The upper 36 bits of an entry fill one memory. Its low 15 bits and the
-  // energy share a second one in separate byte lanes, the entry in lanes 0 and
-  // 1 and the energy in lanes 2 and 3, behind its one write port. Both are read
-  // at the head's place and are steady there while the fraction is divided.
+  // The upper 36 bits of an entry fill one memory and its low 15 bits a
+  // second one, both written by the push and read at the head's place, where
+  // they are steady while the fraction is divided. The energy keeps its own
+  // write port in distributed RAM, because energies can fall due in successive
+  // cycles when the peak delay is lowered in mid-run.
   (* ram_style = "block", no_rw_check *) logic [35:0] stamps [DEPTH];
-  (* ram_style = "block", no_rw_check *) logic [35:0] tails [DEPTH];
+  (* ram_style = "block", no_rw_check *) logic [14:0] tails [DEPTH];
+  logic [16:0]      energies [DEPTH];
   logic [35:0]      head_upper;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0]      head_lower;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [14:0]      head_lower;
+  logic [16:0]      head_taken;
 
   always_ff @(posedge clk)
-    if (push)
+    if (push) begin
       stamps[write_pointer[INDEX-1:0]] <= entry[50:15];
-
-  // A push takes the port, and an energy taken in its cycle waits in a
-  // register. Pushes are at least two cycles apart, so the next cycle is free.
-  // Energies fall due in successive cycles only when the peak delay is lowered
-  // in mid-run, and one is lost only if three do so around two pushes.
-  logic             energy_waiting;
-  logic [16:0]      energy_held;
-  logic [INDEX-1:0] energy_place;
-  logic             energy_write;
-  logic [INDEX-1:0] tail_place;
-  logic [1:0]       tail_lanes;
-  logic [35:0]      tail_word;
-
-  assign energy_write = !push && (energy_waiting || take_energy);
-  assign tail_place   = push ? write_pointer[INDEX-1:0] : energy_waiting ? energy_place : energy_pointer[INDEX-1:0];
-  assign tail_lanes   = {energy_write, push};
-  assign tail_word    = {1'b0, energy_waiting ? energy_held : {energy26, saturated26}, 3'b000, entry[14:0]};
-
-  always_ff @(posedge clk)
-    if (rst)
-      energy_waiting <= 1'b0;
-    else
-      energy_waiting <= ((push || take_energy) && energy_waiting) || (push && take_energy);
-
-  always_ff @(posedge clk)
-    if (take_energy && (push || energy_waiting)) begin
-      energy_held  <= {energy26, saturated26};
-      energy_place <= energy_pointer[INDEX-1:0];
+      tails[write_pointer[INDEX-1:0]]  <= entry[14:0];
     end
 
-`ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && push && energy_waiting && take_energy)
-      $error("pulse_events: energy lost, another one is waiting");
-`endif
-
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < 2; lane++)
-      if (tail_lanes[lane])
-        tails[tail_place][18*lane +: 18] <= tail_word[18*lane +: 18];
+    if (take_energy)
+      energies[energy_pointer[INDEX-1:0]] <= {energy26, saturated26};
 
   always_ff @(posedge clk) begin
     head_upper <= stamps[read_pointer[INDEX-1:0]];
     head_lower <= tails[read_pointer[INDEX-1:0]];
+    head_taken <= energies[read_pointer[INDEX-1:0]];
   end
 
   // The CFD values of a pulse are written a cycle after its push, which keeps
@@ -309,8 +277,8 @@ module pulse_events #(
   logic        head_saturated;
   logic [9:0]  fraction;
 
-  assign {head_stamp, head_carry, head_found, head_close} = {head_upper, head_lower[14:0]};
-  assign {head_energy, head_saturated}                   = head_lower[34:18];
+  assign {head_stamp, head_carry, head_found, head_close} = {head_upper, head_lower};
+  assign {head_energy, head_saturated}                   = head_taken;
   assign head_piled = head_close || (after[read_pointer[INDEX-1:0]]
                                      && !(after_open && read_pointer[INDEX-1:0] == newest));
   assign fraction   = quotient[11] ? 10'd1023 : quotient[10:1];
