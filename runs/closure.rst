@@ -202,3 +202,17 @@ No seed met every clock. Seed 3 missed only ``sys_clk``. Every crossing of const
 
 The event buffer's pop has to cross the die, because the network unit sits at the top and the SDRAM at the bottom, so the count of reserved FIFO words must take it from a register. The left capture FIFO was placed in the middle of the die, 50 columns from its pins, which only a placement region prevents.
 
+The next two rounds of fixes at the ends of these routes, and their four-seed runs on 142fe59 and abb19ff, are in Routed paths of the waveform image. The runs with the shell lock are in Shell placement lock on the full images.
+
+.. table:: Best routed figure per clock in MHz, trees after fbd1b6a
+
+   ========= ======= ======== ========= ========= ========== ==========
+   Tree      sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ========= ======= ======== ========= ========= ========== ==========
+   target    100     80       140       140       125        125
+   0f03902   93.8    84.2     149.4     173.0     157.0      175.0
+   142fe59   99.1    78.9     145.8     171.9     154.2      170.6
+   abb19ff   91.0    76.6     169.4     170.5     168.4      158.1
+   ========= ======= ======== ========= ========= ========== ==========
+
+Each figure is the best of the runs of its tree, the four seeds and, for 0f03902 and abb19ff, the locked runs of Shell placement lock on the full images, so one row does not describe one run.

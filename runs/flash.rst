@@ -105,6 +105,8 @@ The golden image is its own build of the same source with the top-level paramete
 
 The flag cannot be found in an unpacked configuration, because it is folded into a LUT of the register read path. The check therefore ties each slot to the build that made it: every slot must be exactly its build packed at its boot address, and the golden and waveform builds must differ. A golden image that differs from the waveform image only in one LUT would need the flag in a cell that synthesis keeps, such as a LUT4 instance with a ``keep`` attribute in the identification page. Both builds would then share one netlist and one placement, and the check could read the flag from that LUT's ``INIT`` word in both slots. That change to the identification page has not been made.
 
+With the shell synthesized once and the identity taken from constants of the variant core (Shell netlist across images), the golden build no longer changes the rest of the netlist. ``make synth pnr VARIANT=waveform GOLDEN=1`` on an export of 0f03902 gave a netlist of the same 92,085 cells as the waveform image, and its textual configuration differed from that of the waveform seed 1 in one line, the LUT initialization ``SLICEB.K0.INIT`` of tile ``R28C80:PLC2`` (bits 0000000000000000 against 0000000010100000). Its routed clock figures were those of the waveform seed 1, to the last digit. The flash check still ties each slot to its build, as above. No flash was assembled from these images, because the pulse slot now takes the routed pulse image, and no pulse image has routed (Place and route of the pulse image).
+
 Flash window
 ------------
 

@@ -1,7 +1,7 @@
 Shell placement lock on the full images
 =======================================
 
-Every run below used commit 0f03902 and nextpnr-ecp5 0.11.1 on the LFE5U-85F-8BG381 with the options of the flow (``--placer static --router router2``) and ``constraints/snowpack.lpf``. The reference is seed 1 of ``make synth seeds VARIANT=waveform`` on an export of 0f03902, whose four seeds are those of Timing closure of the waveform image, section Reset fan-out, read FIFO and lane slip (0f03902). The pulse netlist came from ``make synth seeds VARIANT=pulse`` on the same export, and its shell netlist is the waveform one byte for byte (``tools/netlist_hash.py``, 23,330 cells). The lock was written from the routed seed 1 with ``tools/shell_lock.py write``, and each locked run was nextpnr by hand with those options and the pre-place script of ``tools/shell_lock.py fragment``, the command that ``make -n pnr SHELL_LOCK=constraints/shell_lock.csv`` prints.
+Every run below, up to the last section, used commit 0f03902 and nextpnr-ecp5 0.11.1 on the LFE5U-85F-8BG381 with the options of the flow (``--placer static --router router2``) and ``constraints/snowpack.lpf``. The reference is seed 1 of ``make synth seeds VARIANT=waveform`` on an export of 0f03902, whose four seeds are those of Timing closure of the waveform image, section Reset fan-out, read FIFO and lane slip (0f03902). The pulse netlist came from ``make synth seeds VARIANT=pulse`` on the same export, and its shell netlist is the waveform one byte for byte (``tools/netlist_hash.py``, 23,330 cells). The lock was written from the routed seed 1 with ``tools/shell_lock.py write``, and each locked run was nextpnr by hand with those options and the pre-place script of ``tools/shell_lock.py fragment``, the command that ``make -n pnr SHELL_LOCK=constraints/shell_lock.csv`` prints.
 
 Causes of the crashes
 ---------------------
@@ -121,8 +121,38 @@ What failed or was not checked
 ------------------------------
 
 * The pulse image did not route with the lock before the stop, so the two routed images were never compared and the lock was shown on the placed pulse image only.
-* The lock is not the flow's default (Floorplan, section Placement lock). Only the locked seed 1 went through ``make pnr``, the other locked runs were made by hand with the command that it prints, and ``make placement-check`` was not run.
+* These runs did not use the flow's default lock. Only the locked seed 1 went through ``make pnr``, the other locked runs were made by hand with the command that it prints, and ``make placement-check`` was not run.
 * The locked waveform run of seed 2 used a pre-place script written just before 75a263d, which bound each cell without first testing the type and the occupancy of its site. The script of 5ecd6ac, which the perturbed and the pulse runs used, binds the same cells in the waveform image (same summary line, no register on M).
 * The error for a register that cannot take its data on M beside a LUT that uses M was never seen to fail, because neither netlist nor the test designs have such a LUT (``synth_ecp5 -nowidelut``).
 * A placement of the waveform image on seed 2 with the lock but without the region of free sites also left all 26,861 shell cells on their BEL, so the legaliser's rip-up of locked cells, which the source allows, was not seen in these images. The region stays, and its cost in time or frequency was not measured.
 * The netlists of ae3c0cc and fbd1b6a were not rebuilt, so the counts of clusters locked in part in the earlier runs are taken from the packed image of 0f03902, whose shell differs.
+
+Lock of the frozen shell
+------------------------
+
+The shell changed for timing closure after 0f03902, the last time in abb19ff (Routed paths of the waveform image), so the lock above went stale. ``make synth seeds VARIANT=waveform`` on an export of abb19ff gave the reference, and ``tools/shell_lock.py write`` wrote the lock from its seed 1, 26,911 shell cells, into ``constraints/shell_lock.csv``. The flow now applies it by default. An export of 99b0cab with that lock then ran ``make VARIANT=waveform SHELL_LOCK=constraints/shell_lock.csv build/flow/waveform/seed-2/report.json`` and the same for the pulse image on seed 1. Both synthesized again in the export, and their shell netlists had the hash of the abb19ff shell (36ac8d46..., 23,387 cells), as had the pulse shell of 357faab. The trees differ only in the pulse channel's event queue (ee5d530) and in files outside the RTL.
+
+.. code-block:: text
+
+   waveform seed 2: shell lock: 26666 cells bound, 245 already placed, 0 global buffers moved, 2 pair partners bound,
+                    0 registers on M, 78789 free cells on 152356 free sites, 0 errors
+   pulse seed 1:    shell lock: 26666 cells bound, 245 already placed, 0 global buffers moved, 0 pair partners bound,
+                    11 registers on M, 82037 free cells on 152356 free sites, 0 errors
+   waveform seed 1 against locked waveform seed 2
+   placement_compare: 26911 and 26911 shell cells, 26911 on the same BEL, 0 moved, 0 only in the first, 0 only in the second
+   waveform seed 1 against unlocked waveform seed 2
+   placement_compare: 26911 and 26911 shell cells, 429 on the same BEL, 26482 moved, 0 only in the first, 0 only in the second
+
+.. table:: Routed maximum frequency in MHz, waveform image of abb19ff
+
+   ==================== ======= ======== ========= ========= ========== ========== ====
+   Run                  sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ==================== ======= ======== ========= ========= ========== ========== ====
+   target               100     80       140       140       125        125
+   seed 1, unlocked     81.4    76.2     150.7     162.1     138.9      153.0      0
+   seed 2, unlocked     87.1    76.4     169.4     170.5     161.3      156.4      0
+   seed 2, locked       83.5    65.6     151.9     152.7     140.0      155.9      0
+   ==================== ======= ======== ========= ========= ========== ========== ====
+
+The locked seed 2 placed and routed in 20 minutes on the shared machine, and every crossing stayed within its bound. Its ``proc_clk`` fell to 65.6 MHz, and ``cap_r_clk`` was again lower than in the unlocked runs. The pulse runs bound every shell cell with no error but did not route (Place and route of the pulse image, section Block RAM queues and the lock), and neither wrote its placement, so for this lock the placement check was run between two waveform images only, and the pulse image was not compared even after placement.
+
