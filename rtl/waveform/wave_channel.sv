@@ -348,6 +348,14 @@ module wave_channel #(
   logic [15:0]        trigger_time;
   logic               in_window;
 
+  // The offset of a trigger is formed for both outcomes of crossing4 and
+  // selected last, so the crossing does not enter the subtraction.
+  logic [7:0] offset_crossing;
+  logic [7:0] offset_aged;
+
+  assign offset_crossing = 8'(next_offset) - 8'd1;
+  assign offset_aged     = 8'(next_offset) - 8'd1 - age_ahead;
+
   assign trigger_time = timestamp_low - 16'(TIMESTAMP_LAG);
   assign in_window    = crossing4 ? window_open : search_active && age_inside;
 
@@ -405,7 +413,7 @@ module wave_channel #(
         track_distance[b] <= '0;
         time_before[b]    <= next_before;
         time_after[b]     <= next_after;
-        time_offset[b]    <= 8'(next_offset) - 8'd1 - next_age;
+        time_offset[b]    <= crossing4 ? offset_crossing : offset_aged;
       end else if (tracking[b]) begin
         track_distance[b] <= track_distance[b] + 1'b1;
         if (found_tracking) begin
@@ -424,6 +432,8 @@ module wave_channel #(
   logic            queue_valid [2];
   logic            queue_buffer [2];
   logic            outstanding;
+  logic            offer_pending;
+  logic            offer_take;
   logic            offer_valid;
   logic            offer_ready;
   logic            head;
@@ -432,37 +442,38 @@ module wave_channel #(
   logic            released_buffer;
 
   assign head        = queue_buffer[0];
-  assign offer_valid = queue_valid[0] && timed[head] && !tracking[head] && !outstanding;
+  assign offer_valid = offer_pending;
+  assign offer_take  = offer_pending && offer_ready;
   assign offer_data  = {head, record_start[head], record_length[head], record_pretrigger[head],
                         record_time[head], time_valid[head], time_offset[head],
                         time_before[head], time_after[head]};
 
-  always_ff @(posedge proc_clk)
-    if (queue_rst) begin
-      queue_valid[0]  <= 1'b0;
-      queue_valid[1]  <= 1'b0;
-      queue_buffer[0] <= 1'b0;
-      queue_buffer[1] <= 1'b0;
-      outstanding     <= 1'b0;
-    end else begin
-      if (offer_valid && offer_ready) begin
-        outstanding     <= 1'b1;
-        queue_valid[0]  <= queue_valid[1] || done5;
-        queue_buffer[0] <= queue_valid[1] ? queue_buffer[1] : done_buffer5;
-        queue_valid[1]  <= queue_valid[1] && done5;
-        queue_buffer[1] <= done_buffer5;
-      end else if (done5) begin
-        if (!queue_valid[0]) begin
-          queue_valid[0]  <= 1'b1;
-          queue_buffer[0] <= done_buffer5;
-        end else begin
-          queue_valid[1]  <= 1'b1;
-          queue_buffer[1] <= done_buffer5;
-        end
-      end
-      if (released)
-        outstanding <= 1'b0;
-    end
+  // queue of finished records
+  logic load_head;
+  logic load_second;
+
+  assign load_head   = done5 && !queue_valid[0];
+  assign load_second = done5 && queue_valid[0];
+
+  // The queue, the offer and its outstanding flag are plain gates into
+  // registers without a reset or an enable, since such registers with a
+  // control set of their own were placed across the die from their logic. The
+  // offer is therefore raised a cycle after the head record is complete. A
+  // record stays complete until it is offered, so the registered offer never
+  // outlives its record.
+  always_ff @(posedge proc_clk) begin
+    queue_valid[0]  <= !queue_rst && (offer_take ? queue_valid[1] || done5 : queue_valid[0] || done5);
+    queue_valid[1]  <= !queue_rst && (offer_take ? queue_valid[1] && done5 : queue_valid[1] || load_second);
+    queue_buffer[0] <= !queue_rst && ((offer_take && queue_valid[1] && queue_buffer[1])
+                                      || (((offer_take && !queue_valid[1]) || (!offer_take && load_head))
+                                          && done_buffer5)
+                                      || (!offer_take && !load_head && queue_buffer[0]));
+    queue_buffer[1] <= !queue_rst && (((offer_take || load_second) && done_buffer5)
+                                      || (!offer_take && !load_second && queue_buffer[1]));
+    offer_pending <= !queue_rst && queue_valid[0] && timed[head] && !tracking[head]
+                     && !outstanding && !offer_take;
+    outstanding   <= !queue_rst && !released && (outstanding || offer_take);
+  end
 
   assign release_valid  = released;
   assign release_buffer = released_buffer;

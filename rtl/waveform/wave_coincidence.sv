@@ -378,7 +378,13 @@ module wave_coincidence #(
     logic       enough_after_one;
     logic       take;
 
-    assign freed            = release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
+    // A release comes from the channel's crossing across the die and is taken
+    // into a register here first, so a buffer is freed a cycle later. A late
+    // free only keeps a buffer busy for one more sample.
+    always_ff @(posedge proc_clk)
+      if (proc_rst) freed <= '0;
+      else          freed <= release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
+
     assign kept             = advance(state, 1'b0, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
