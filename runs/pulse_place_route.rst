@@ -43,7 +43,7 @@ The runs of the pulse netlist with the block RAM queues used the export of 357fa
    357faab      1    677,540 87, 53, 36, 27, 22, 19, 17, 17, 17, 18, 18, 19, 21, 22, 24 (stopped)
    357faab      2    702,484 88, 56, 38, 29, 25, 22, 22, 22, 22, 23, 24 (stopped)
    99b0cab lock 1    708,325 90, 55, 37, 27, 21, 18, 16, 15, 15, 15, 16, 17, 18, 19 (stopped)
-   99b0cab lock 2    693,412 89, 53, 34, 24, 19, 16, 14, 13, 13, 13, 13, 14 (running at the time of writing)
+   99b0cab lock 2    693,412 89, 53, 34, 24, 19, 16, 14, 13, 13, 13, 13, 14, 14, 15, 17 (stopped)
    ============ ==== ======= ===============================================================================
 
 The overuse fell to about a third of what it was at 90 % fill, but it still stopped falling after seven to ten iterations. The heat map of iteration 10 of the locked seed 2 puts the overused wires in the lower middle of the die, x 32 to 95 and y 48 to 83, where 18,100 of its 26,150 counts lie. By net, 66 % of the overuse was on nets inside the 16 channels and 27 % on nets of the rest of the pulse core. The single nets with most overuse were the list-mode merge's take and grant signals (``listmode.take``, 163, and ``grant[0]`` to ``grant[15]``, 33 to 53 each), which reach every channel, the channel resets and the settings loads.
