@@ -144,12 +144,17 @@ pack: $(OUT)/packed.json
 $(OUT)/seed-%/pnr.key: $(OUT)/snowpack.json $(PNR_FLOORPLAN_INPUTS) FORCE
 	$(call content_key,"$(PNR_OPTIONS) --seed $*" "$$(nextpnr-ecp5 --version 2>&1)",$< $(LPF) $(PNR_FLOORPLAN_INPUTS))
 
+# router2 has no iteration limit, and on the pulse image its overuse stops falling, so a run ends after
+# PNR_TIMEOUT and fails
+PNR_TIMEOUT ?= 3h
+
 $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	rm -f $@ $(@D)/report.tmp
-	status=0; nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(OUT)/snowpack.json --lpf $(LPF) \
+	status=0; timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(OUT)/snowpack.json --lpf $(LPF) \
 	    --write $(@D)/routed.json --textcfg $(@D)/snowpack.config --report $(@D)/report.tmp --placed-svg $(@D)/placed.svg \
 	    --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \
-	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; exit $$status; fi
+	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; \
+	    [ $$status -ne 124 ] || echo "nextpnr-ecp5 stopped after $(PNR_TIMEOUT), see $(@D)/pnr.log" >&2; exit $$status; fi
 	if command -v rsvg-convert > /dev/null; then rsvg-convert -w 2048 $(@D)/placed.svg -o $(@D)/placed.png; fi
 	$(PYTHON) tools/placement_png.py $(@D)/routed.json $(@D)/placement.png --source "$(VARIANT) image, seed $*" > /dev/null
 
