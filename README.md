@@ -47,7 +47,7 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit e443c96 with an empty HOME (648 s in all), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps. The waveform variant core changed in a8e3b5e after the four-seed run of abb19ff, and the pulse image in c4e6f17 after its last place and route.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit e443c96 with an empty HOME (648 s in all), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps, and the waveform image not since a8e3b5e. The pulse image changed in c4e6f17 after its last place and route.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
@@ -58,10 +58,10 @@ Figures below name the run and commit they come from. The test results are those
 | Synthesis of the waveform image | pass | 53,216 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,289 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,036 LUT4, variant core 39,180 | `make synth`, e443c96 |
 | Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, e443c96 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, e443c96 |
-| Place and route, waveform image, four seeds | timing not met | abb19ff, seeds 1 to 4: `sys_clk` 81.4 to 91.0 of 100 MHz, `proc_clk` 64.5 to 76.6 of 80, `cap_l_clk` 150.7 to 169.4 of 140 on seeds 1 to 3 (126.9 on seed 4), `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, abb19ff; runs/closure_paths.rst |
-| Best routed figure per failing clock | timing not met | `sys_clk` 99.1 MHz (142fe59, seed 2), `proc_clk` 84.2 (0f03902, seed 1 with its lock) and 83.0 (0f03902, seed 3); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
+| Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
+| Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
-| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 8.14 of 10 ns (0f03902, seed 2) | same runs |
+| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
 | Place and route, pulse image | not routed | no run finished routing: router2's overuse stops falling after 5 to 10 iterations on every tree and seed tried (0f03902 to 357faab, with and without the lock) | runs/pulse_place_route.rst |
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 26,911 cells of the routed waveform image of abb19ff, seed 1; locked waveform seed 2: 0 moved (26,482 moved unlocked); pulse image: every shell cell bound before placement, and compared after placement only with the earlier lock of 0f03902 (0 moved); a perturbed lock fails the check | runs/shell_lock.rst |
 | Placement regions | not placed | every region fits its cells on the packed netlist, but neither nextpnr placer legalised the full image with them | runs/floorplan.rst |
@@ -77,10 +77,10 @@ Figures below name the run and commit they come from. The test results are those
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **The waveform image does not meet `sys_clk` and `proc_clk` after place and route.** No routed run has met every clock. On abb19ff, the last tree routed on four seeds, `sys_clk` reaches 81.4 to 91.0 MHz of 100 and `proc_clk` 64.5 to 76.6 of 80 on the four seeds, and `cap_l_clk` misses on seed 4 (126.9 of 140). The best figures were `sys_clk` 99.1 MHz on 142fe59 and `proc_clk` 84.2 on 0f03902 with its lock, each on one seed only. More than three attempts have missed: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), and two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff). The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
+1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
 2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
-4. **The shell lock lowers some clocks.** The locked waveform runs reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
+4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at e443c96, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
