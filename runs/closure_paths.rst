@@ -209,3 +209,97 @@ Two causes remain. The placer spreads a unit over the die, so a waveform channel
 The stream port needs a register in each direction at the boundary of the event buffer. The event buffer takes the pop at the top for its output queue and near the SDRAM for its counts, and synthesis shares the pop's gate with the network unit's own word count, so the pop's gate lands in the middle of the die and the network's count takes the pop back from there. The other paths are a channel's crossing age search, the discriminator's baseline update, whose enable is decided from the threshold compare of the same cycle, the trigger mask, which reaches the trigger-out OR from the acquisition page's settings copy at the top right, and the source end of each settings copy, whose ready loads 74 registers.
 
 Not done: the settings copy's source end, the stream port's boundary registers, the trigger mask's local copy and the discriminator were not changed. No unit was given a placement region or a lock. The out-of-context figures were taken once each with the default seed, and they vary with the netlist by up to 20 % (Unit timing of the waveform image and the register path). The four-state top-level tests were not run for a861779, and they did not build with it until 66acdfa.
+
+proc_clk on the locked shell
+----------------------------
+
+The shell lock of abb19ff fixes every shell cell, so the remaining ``proc_clk`` failures had to be removed inside the waveform core. The five routed runs of abb19ff (the four unlocked seeds above and the locked seed 2 of Shell placement lock on the full images, section Lock of the frozen shell) failed on the paths below. Two of them, the worst two, were the same register.
+
+.. table:: Worst ``proc_clk`` path of the runs of abb19ff
+
+   ============== ====== ========================================================================
+   Run            MHz    Worst path
+   ============== ====== ========================================================================
+   seed 1         76.2   ``channel[10].unit.crossing4`` at (92,45) -> 5.22 ns -> age step ->
+                         5.67 ns -> ``time_offset`` at (81,7) (13.12 ns, 11.75 ns in routes)
+   seed 2         76.4   discriminator baseline update of channel 5 (13.09 ns)
+   seed 3         76.6   ``trigger_mask`` -> 5.16 ns -> trigger OR -> 4.27 ns -> ``trig_out``
+   seed 4         64.5   ``channel[0].unit.outstanding`` at (101,14) -> 7.09 ns -> offer logic
+                         at (9,81) -> 6.86 ns -> its own clock enable (15.50 ns)
+   seed 2 locked  65.6   ``channel[3].unit.outstanding`` at (122,39) -> 6.04 ns -> offer logic
+                         at (10,71) -> 6.90 ns -> its own clock enable (15.25 ns)
+   ============== ====== ========================================================================
+
+The flag ``outstanding`` of a channel's record offer was set by the offer handshake and cleared by the release, and synthesis gave it that handshake as clock enable and a gate of the release and the queue reset as reset input. The clock enable was the same net that loads the held bits of the offer's crossing (99 clock enables in all), so the flag was placed among those bits near the readout, while the offer logic that it feeds stayed with the channel's queue. ``tools/route_spans.py`` on the locked seed 2 shows this net spanning 110 to 147 tiles in channels 3, 4, 7 and 12, and the flag's own output spanning the same distance back. On seed 1 the offset of a trigger was subtracted from the age after the select of ``crossing4``, so ``crossing4`` passed the age logic and a carry chain at (38,91) before it reached the offset registers at (81,7).
+
+Fixes
+~~~~~
+
+.. table:: Fixes of the ``proc_clk`` paths of abb19ff
+
+   ======= ==================== ============================================== ============ =========== ==========
+   Commit  Unit                 Change                                         Command      Before MHz  After MHz
+   ======= ==================== ============================================== ============ =========== ==========
+   a8e3b5e ``wave_channel``     queue, offer and ``outstanding`` are plain     ooc 107/133  100.0,      91.1,
+                                gates into registers without reset or enable,  (wave_core)  107.4       114.5
+                                the offer registered, the trigger offset
+                                selected by ``crossing4`` last
+   a8e3b5e ``wave_coincidence`` each channel's release is registered before    ooc 107/133  113.6,      115.4,
+                                it frees a buffer                                           251.4       230.4
+   ======= ==================== ============================================== ============ =========== ==========
+
+Both figures are ``make ooc TOP=<unit> FREQ=107 CLOCKS="proc_clk=107 sys_clk=133"`` on exports of ff82e97, whose waveform core is that of abb19ff, with and without the change. Out of context ``wave_core`` fell from 100.0 to 91.1 MHz because its worst path moved from the release of channel 5 through the coincidence into a settled copy (10.01 ns) to the discriminator's baseline update of channel 6 (10.97 ns), which the change does not touch. The first version, without the queue and the release registers, gave 95.5 MHz on that same release path (10.47 ns).
+
+The queue, the offer and ``outstanding`` now form their next values as gates, reset included, and synthesis gives their registers neither a clock enable nor a reset input. The offer is registered, so it rises a cycle after the head record is complete, and the offer crossing has no fixed latency. The new queue gives the same next state as the old one for all 256 combinations of its eight inputs, which was checked by an exhaustive table outside the repository. The trigger's time offset is formed for both values of ``crossing4`` and selected last, which is the same value, since the age is zero with a crossing. The coincidence frees a buffer a cycle after its release, which only keeps the buffer busy for one more sample.
+
+``python3 -m pytest -n 4 tests/wave`` passed 16, ``tests/top/test_top_acquisition.py``, ``test_top_resets.py`` and ``test_top_trigger.py`` passed 6 with the listed miss xfailed, and ``make lint`` was clean, all on the tree of a8e3b5e.
+
+Results on the locked shell
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make synth VARIANT=waveform``, ``make -k -j4 VARIANT=waveform build/flow/waveform/seed-{1,2,3,4}/report.json`` and ``make seeds VARIANT=waveform`` ran on an export of a8e3b5e with the default lock. The pre-place report, which the four runs write to one file and which nextpnr's log does not repeat, said:
+
+.. code-block:: text
+
+   shell lock: 26666 cells bound, 245 already placed, 0 global buffers moved, 0 pair partners bound,
+               1 registers on M, 78848 free cells on 152357 free sites, 0 errors
+
+``tools/placement_compare.py`` of each routed seed against the routed seed 1 of abb19ff, the source of the lock, found 26,911 of 26,911 shell cells on the same BEL and 0 moved. Each seed took about 15 minutes with four at once.
+
+.. table:: Routed maximum frequency in MHz, waveform image (F marks a failed clock)
+
+   ================ ==== ======= ======== ========= ========= ========== ========== ====
+   Run              Seed sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ================ ==== ======= ======== ========= ========= ========== ========== ====
+   target                100     80       140       140       125        125
+   abb19ff          1    81.4 F  76.2 F   150.7     162.1     138.9      153.0      0
+   abb19ff          2    87.1 F  76.4 F   169.4     170.5     161.3      156.4      0
+   abb19ff          3    81.9 F  76.6 F   164.0     165.2     168.4      158.1      0
+   abb19ff          4    91.0 F  64.5 F   126.9 F   166.4     161.3      152.0      0
+   abb19ff, locked  2    83.5 F  65.6 F   151.9     152.7     140.0      155.9      0
+   a8e3b5e, locked  1    81.5 F  79.8 F   160.2     171.8     139.6      147.4      0
+   a8e3b5e, locked  2    84.9 F  82.1     153.7     148.3     140.0      159.3      0
+   a8e3b5e, locked  3    86.3 F  83.9     155.3     166.7     140.0      164.5      0
+   a8e3b5e, locked  4    77.3 F  81.2     154.9     169.1     140.0      160.3      0
+   ================ ==== ======= ======== ========= ========= ========== ========== ====
+
+``proc_clk`` passed on seeds 2 to 4 (81.2 to 83.9 MHz) and missed 80 MHz on seed 1 by 0.2 MHz, against 64.5 to 76.6 MHz on every run of abb19ff. Every crossing stayed within its bound, the largest being ``sys_clk -> proc_clk`` at 9.19 ns on seed 3 against 10.00. The placed image took 58,935 LUT4 and 46,170 flip-flops. No net named after ``outstanding`` spans more than 4 tiles on seeds 1 and 4 (``tools/route_spans.py --match unit.outstanding``). ``sys_clk`` did not improve (77.3 to 86.3 MHz), so no seed met every clock, and ``make seeds`` reported the committed seed 1 and all three others as failed.
+
+.. table:: Worst ``proc_clk`` path of a8e3b5e, locked
+
+   ==== ====== ========================================================================
+   Seed MHz    Worst path
+   ==== ====== ========================================================================
+   1    79.8   discriminator baseline update of channel 9: ``level`` -> threshold
+               compare -> ``cross_next`` -> ``update`` -> ``level`` clock enables
+               (12.53 ns, 10.52 ns in routes)
+   2    82.1   ``coincidence.fire2`` -> ``admit`` (4.06 ns) -> event queue write
+               enable in distributed RAM (12.19 ns)
+   3    83.9   ``coincidence.control[15].state`` -> both outcomes -> its own state
+               (11.93 ns)
+   4    81.2   discriminator baseline update of channel 13 (12.32 ns)
+   ==== ====== ========================================================================
+
+The trigger mask path (seed 3 of abb19ff) was the worst path of no seed of a8e3b5e, and it was not changed, since it lies in the shell. The discriminator's baseline update, whose clock enable is decided from the threshold compare of the same cycle, is now the failing path, and it lies in the channel code that the pulse image shares, so it was not changed here either.
+
+Only the tests named above were run. The four-state top-level tests and the other top-level and unit tests were not. Neither ``tests/wave`` nor ``test_top_acquisition.py`` failed when the buffer taken from the second queue place was inverted, and ``tests/wave`` did not fail when the offset of a trigger in the cycle of ``crossing4`` lost its minus one, so those two cases rest on the table and on the arithmetic. Three of the four seeds of abb19ff ran without the lock, so their comparison with a8e3b5e also contains the effect of the lock. Each seed was run once.
