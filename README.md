@@ -47,17 +47,17 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit e443c96 with an empty HOME (648 s in all), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps, and the waveform image not since a8e3b5e. The pulse image changed in c4e6f17 after its last place and route.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 2971654 with an empty HOME (631 s in all; the commits after it change only the README and run records), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps, and the waveform image not since a8e3b5e. The pulse image changed in c4e6f17 after its last place and route.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Lint, pin plan, register map and document checks | pass | | `.ci/run`, e443c96 |
-| `make test` | pass | 486 passed, 2 known misses (strict xfail: a slip of one data lane alone; stream packets held back by register traffic) | `.ci/run`, e443c96 |
-| Planted faults | pass | 13 of 13 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL), 1 equivalent | `.ci/run`, e443c96; runs/planted_faults.rst |
-| Shell netlist across images | pass | waveform, pulse and golden shells one hash, 23,387 cells | `make shell-check` in `.ci/run`, e443c96; runs/shell_netlist.rst |
-| Synthesis of the waveform image | pass | 53,216 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,289 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,036 LUT4, variant core 39,180 | `make synth`, e443c96 |
-| Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, e443c96 |
-| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, e443c96 |
+| Lint, pin plan, register map and document checks | pass | | `.ci/run`, 2971654 |
+| `make test` | pass | 486 passed, 2 known misses (strict xfail: a slip of one data lane alone; stream packets held back by register traffic) | `.ci/run`, 2971654 |
+| Planted faults | pass | 13 of 13 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL), 1 equivalent | `.ci/run`, 2971654; runs/planted_faults.rst |
+| Shell netlist across images | pass | waveform, pulse and golden shells one hash, 23,387 cells | `make shell-check` in `.ci/run`, 2971654; runs/shell_netlist.rst |
+| Synthesis of the waveform image | pass | 53,216 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,289 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,036 LUT4, variant core 39,180 | `make synth`, 2971654 |
+| Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, 2971654 |
+| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
@@ -70,7 +70,7 @@ Figures below name the run and commit they come from. The test results are those
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.95 % with the specification's 500 us drain); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload; Poisson: no loss but the 4.0 % that the slope filter merges; every event equal to the model's | `make rate-pulse` and the 100 ms runs on e50ff83; runs/rate_pulse.rst |
-| Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, 419.9 to 436.2 ns measured with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `make test`, e443c96 |
+| Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, 419.9 to 436.2 ns measured with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `make test`, 2971654 |
 | Discriminator re-arm | met | one trigger-out edge per long-tail pulse at the top level; the model's 882 crosses for 47 pulses become 44 | tests/top/test_top_rearm.py; runs/model_figures.rst |
 
 ## Known issues
@@ -81,7 +81,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
-5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at e443c96, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
+5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
 8. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
