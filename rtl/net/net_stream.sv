@@ -17,6 +17,7 @@ module net_stream
   input  logic                  stream_valid,
   input  logic [31:0]           stream_data,
   output logic                  stream_ready,
+  input  logic                  stream_up,
 
   input  logic                  wr_active,
   input  logic                  wr_full,
@@ -55,6 +56,8 @@ module net_stream
   logic [31:0] header_held;
 
   logic        accept;
+  logic        up_seen;
+  logic        cut;
   logic        timed_out;
   logic [23:0] record_length;
   logic [19:0] header_sum;
@@ -62,6 +65,7 @@ module net_stream
 
   assign stream_ready = state == DATA && count != 9'(PAYLOAD_WORDS) && !arm_pending && wr_active;
   assign accept       = stream_ready && stream_valid;
+  assign cut          = up_seen && !stream_up;
 
   // record length by type, an unknown type is taken as a one-word record
   always_comb
@@ -118,7 +122,7 @@ module net_stream
       end
       DATA: begin
         wr_en      = accept;
-        wr_discard = !wr_active || (arm_pending && count == '0);
+        wr_discard = !wr_active || cut || (arm_pending && count == '0);
       end
       // each header word is chosen one cycle before it is written
       HEADER: begin
@@ -143,8 +147,10 @@ module net_stream
       ident       <= '0;
       words_left  <= '0;
       packet_sent <= 1'b0;
+      up_seen     <= 1'b0;
     end else begin
       packet_sent <= 1'b0;
+      up_seen     <= stream_up;
       if (arm)
         arm_pending <= 1'b1;
 
@@ -186,7 +192,7 @@ module net_stream
             end else
               words_left <= words_left - 1'b1;
           end
-          if (!wr_active || (arm_pending && count == '0))
+          if (!wr_active || cut || (arm_pending && count == '0))
             state <= IDLE;
           else if (count == 9'(PAYLOAD_WORDS) || (count != '0 && (arm_pending || (!stream_valid && timed_out)))) begin
             index      <= '0;
@@ -224,6 +230,10 @@ module net_stream
         default:
           state <= IDLE;
       endcase
+
+      // a cut of the stream link loses the packet in preparation, and the next word starts a record
+      if (cut)
+        words_left <= '0;
     end
 
 endmodule

@@ -41,6 +41,7 @@ module net_top
   input  logic        stream_valid,
   input  logic [31:0] stream_data,
   output logic        stream_ready,
+  input  logic        stream_up,
   input  logic        armed,
 
   output logic        response_done
@@ -236,6 +237,7 @@ module net_top
     .stream_mac(stream_mac), .stream_ip(stream_ip), .stream_port(stream_port),
     .stream_source_port(stream_source_port),
     .stream_valid(stream_valid), .stream_data(stream_data), .stream_ready(stream_ready),
+    .stream_up(stream_up),
     .wr_active(stream_active), .wr_full(stream_full), .wr_free(stream_free),
     .wr_en(stream_wr_en), .wr_start(stream_wr_start), .wr_data(stream_wr_data),
     .wr_poke(stream_poke), .wr_poke_index(stream_poke_index), .wr_poke_data(stream_poke_data),

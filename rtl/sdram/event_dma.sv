@@ -22,6 +22,7 @@ module event_dma #(
   output logic                       stream_valid,
   output logic [31:0]                stream_data,
   input  logic                       stream_ready,
+  input  logic                       stream_up,
 
   output logic                       cmd_valid,
   input  logic                       cmd_ready,
@@ -91,7 +92,9 @@ module event_dma #(
   logic write_head_valid;
   logic [WW-1:0] write_level;
   logic [RW-1:0] read_level, read_reserved;
-  logic stream_pop, pop_reserved;
+  logic stream_pop, stream_drop, pop_reserved;
+  logic stream_cut, record_start, record_last, record_ending, stream_taken;
+  logic [23:0] record_left, head_length, left_next;
   logic [IDLE_WIDTH-1:0] idle_count;
 
   logic [PW-1:0] unissued, unread;
@@ -325,20 +328,49 @@ module event_dma #(
   dma_fifo #(.WIDTH(32), .DEPTH_LOG2(READ_FIFO_LOG2), .OUTPUT_REGISTER(1)) read_fifo (
     .clk(sys_clk), .rst(sys_rst),
     .push(rd_valid), .push_data(rd_data),
-    .pop(stream_pop), .head(stream_data), .head_valid(stream_head_valid),
+    .pop(stream_taken), .head(stream_data), .head_valid(stream_head_valid),
     .level(read_level)
   );
 
   assign stream_pop = stream_valid && stream_ready;
 
-  // The stream port sits at the far side of the die from the command logic, so
-  // a pop returns its reserved place a cycle later. That only understates the room.
+  // A pop returns its reserved place a cycle later, which only understates the room.
   always_ff @(posedge sys_clk)
     if (sys_rst) pop_reserved <= 1'b0;
-    else         pop_reserved <= stream_pop;
+    else         pop_reserved <= stream_taken;
+
+  // record length by type, an unknown type is taken as a one-word record
+  always_comb
+    case (stream_data[31:24])
+      8'h02, 8'h20:        head_length = 24'd4;
+      8'h01, 8'h10, 8'h21: head_length = stream_data[23:0] == '0 ? 24'd1 : stream_data[23:0];
+      default:             head_length = 24'd1;
+    endcase
+
+  // The network unit starts a new record after every cut of the stream link, so
+  // the rest of a record cut by the link is read out of the ring and dropped.
+  assign stream_taken = stream_pop || stream_drop;
+  assign left_next = record_start ? head_length - 1'b1 : record_left - 1'b1;
+  assign record_ending = record_start ? head_length == 24'd1 : record_last;
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      record_left <= '0;
+      record_start <= 1'b1;
+      record_last <= 1'b0;
+      stream_cut <= 1'b0;
+    end else begin
+      if (stream_taken) begin
+        record_left <= left_next;
+        record_start <= record_ending;
+        record_last <= left_next == 24'd1;
+      end
+      stream_cut <= (stream_cut || !stream_up) && !(stream_taken ? record_ending : record_start);
+    end
 
   // no port takes a transfer in the cycle a reset begins
-  assign stream_valid = stream_head_valid && !sys_rst;
+  assign stream_valid = stream_head_valid && !stream_cut && !sys_rst;
+  assign stream_drop = stream_head_valid && stream_cut && !sys_rst;
   assign prod_grant = sys_rst ? '0 : grant_pulse;
   assign prod_refuse = sys_rst ? '0 : refuse_pulse;
   assign cmd_valid = command_valid && !sys_rst;

@@ -445,9 +445,10 @@ module snowpack_top #(
   );
 
   // network, page 4
-  logic        stream_valid;
-  logic [31:0] stream_data;
-  logic        stream_ready;
+  logic        link_valid;
+  logic [31:0] link_data;
+  logic        link_ready;
+  logic        link_up;
 
   net_top network (
     .eth_rxc       (eth_rxc),
@@ -480,14 +481,19 @@ module snowpack_top #(
     .pg_ready      (pg_ready[4]),
     .pg_error      (pg_error[4]),
     .pg_rdata      (pg_rdata[4]),
-    .stream_valid  (stream_valid),
-    .stream_data   (stream_data),
-    .stream_ready  (stream_ready),
+    .stream_valid  (link_valid),
+    .stream_data   (link_data),
+    .stream_ready  (link_ready),
+    .stream_up     (link_up),
     .armed         (armed),
     .response_done (response_done)
   );
 
   // event buffer, page 5, producer 0 is the variant core and producer 1 the epoch marker
+  logic        stream_valid;
+  logic [31:0] stream_data;
+  logic        stream_ready;
+  logic        stream_up;
   logic              cmd_valid;
   logic              cmd_ready;
   logic              cmd_write;
@@ -523,6 +529,7 @@ module snowpack_top #(
     .stream_valid    (stream_valid),
     .stream_data     (stream_data),
     .stream_ready    (stream_ready),
+    .stream_up       (stream_up),
     .cmd_valid       (cmd_valid),
     .cmd_ready       (cmd_ready),
     .cmd_write       (cmd_write),
@@ -542,6 +549,22 @@ module snowpack_top #(
     .pg_error        (pg_error[5]),
     .pg_rdata        (pg_rdata[5]),
     .lost_events     (lost_events)
+  );
+
+  // Two relays on each path give three hops of about 30 tiles between the event
+  // buffer in the lower centre and the network unit at the top.
+  link_credit #(.WIDTH(32), .DEPTH(16), .RELAYS(2)) stream_link (
+    .clk        (sys_clk),
+    .send_rst   (sys_rst_copy[0]),
+    .send_valid (stream_valid),
+    .send_data  (stream_data),
+    .send_ready (stream_ready),
+    .send_up    (stream_up),
+    .recv_rst   (sys_rst),
+    .recv_valid (link_valid),
+    .recv_data  (link_data),
+    .recv_ready (link_ready),
+    .recv_up    (link_up)
   );
 
   epoch_writer marker (

@@ -92,8 +92,8 @@ module tb_rate;
   );
 
   // event buffer
-  logic        stream_valid, stream_ready;
-  logic [31:0] stream_data;
+  logic        stream_valid, stream_ready, stream_up, link_valid, link_ready, link_up;
+  logic [31:0] stream_data, link_data;
   logic        cmd_valid, cmd_ready, cmd_write, wr_req, rd_valid, init_done, refresh_strobe;
   logic [23:0] cmd_addr;
   logic [7:0]  cmd_len;
@@ -107,7 +107,7 @@ module tb_rate;
   event_dma #(.PRODUCERS(2)) dma (
     .sys_clk, .sys_rst,
     .prod_req, .prod_req_words, .prod_grant, .prod_refuse, .prod_valid, .prod_data, .prod_ready, .prod_abort,
-    .stream_valid, .stream_data, .stream_ready,
+    .stream_valid, .stream_data, .stream_ready, .stream_up,
     .cmd_valid, .cmd_ready, .cmd_write, .cmd_addr, .cmd_len, .wr_req, .wr_data, .rd_valid, .rd_data,
     .sdram_init_done(init_done), .refresh_strobe,
     .pg_valid(dma_valid), .pg_write(1'b0), .pg_addr(dma_addr), .pg_wdata(32'h0), .pg_ready(dma_ready),
@@ -159,7 +159,17 @@ module tb_rate;
     .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ready(1'b0), .rb_status(2'd0), .rb_rdata(32'h0),
     .pg_valid(net_valid), .pg_write(net_write), .pg_addr(net_addr), .pg_wdata(net_wdata), .pg_ready(net_ready),
     .pg_error(net_error), .pg_rdata(net_rdata),
-    .stream_valid, .stream_data, .stream_ready, .armed, .response_done
+    .stream_valid(link_valid), .stream_data(link_data), .stream_ready(link_ready), .stream_up(link_up), .armed,
+    .response_done
+  );
+
+  // the stream link as the top level has it
+  link_credit #(.WIDTH(32), .DEPTH(16), .RELAYS(2)) stream_link (
+    .clk(sys_clk),
+    .send_rst(sys_rst), .send_valid(stream_valid), .send_data(stream_data), .send_ready(stream_ready),
+    .send_up(stream_up),
+    .recv_rst(sys_rst), .recv_valid(link_valid), .recv_data(link_data), .recv_ready(link_ready),
+    .recv_up(link_up)
   );
 
   int phy_errors, frames_sent, frames_received, bad_frames;

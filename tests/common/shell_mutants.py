@@ -50,6 +50,10 @@ MUTANTS = {
     "dma_commit_at_fifo": ("sdram/event_dma.sv", "assign head_distance = done_pointer - head_end;",
                            "assign head_distance = stage_pointer - head_end;",
                            "tests/sdram/test_event_buffer.py::test_protocol_case[dma_commit_on_write]"),
+    "dma_cut_not_skipped": ("sdram/event_dma.sv", "stream_cut <= (stream_cut || !stream_up) &&",
+                            "stream_cut <= stream_cut &&", "tests/sdram/test_record_skip.py"),
+    "dma_skip_one_word_short": ("sdram/event_dma.sv", "record_last <= left_next == 24'd1;",
+                                "record_last <= left_next == 24'd2;", "tests/sdram/test_record_skip.py"),
     # network unit
     "replay_table_in_unit_reset": ("net/net_top.sv", ".replay_rst(power_rst)", ".replay_rst(sys_rst)",
                                    "tests/net/test_net_unit.py::test_protocol_case[bridge_reset_retry] "
@@ -87,6 +91,10 @@ MUTANTS = {
                               "payload_good <= 1'b1;", "tests/net/test_net_unit.py::test_arp_and_icmp_echo"),
     "stream_offset_wrong": ("net/net_stream.sv", "first_offset <= 16'(count);", "first_offset <= 16'(count + 1);",
                             "tests/net/test_net_unit.py::test_stream_packet_headers"),
+    "stream_cut_keeps_framing": ("net/net_stream.sv", "      if (cut)\n        words_left <= '0;",
+                                 "      if (1'b0)\n        words_left <= '0;", "tests/net/test_stream_cut.py"),
+    "stream_cut_keeps_packet": ("net/net_stream.sv", "if (!wr_active || cut ||", "if (!wr_active ||",
+                                "tests/net/test_stream_cut.py"),
     "decoder_saturates_early": ("top/reg_decoder.sv", "bus_errors != 32'hFFFF_FFFF", "bus_errors != 32'h0000_0002",
                                 "tests/net/test_net_unit.py::test_unmapped_pages_time_out_and_peer_in_reset"),
     "decoder_count_wraps": ("top/reg_decoder.sv", "if (!ended && bus_errors != 32'hFFFF_FFFF)", "if (!ended)",

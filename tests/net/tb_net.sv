@@ -48,7 +48,7 @@ module tb_net;
     .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ready, .rb_status, .rb_rdata,
     .pg_valid(pg_valid[4]), .pg_write, .pg_addr, .pg_wdata, .pg_ready(pg_ready[4]), .pg_error(pg_error[4]),
     .pg_rdata(pg_rdata[4]),
-    .stream_valid, .stream_data, .stream_ready, .armed, .response_done
+    .stream_valid, .stream_data, .stream_ready, .stream_up(1'b1), .armed, .response_done
   );
 
   host_net #(.PHY_OFFSET_PPM(80.0)) host (

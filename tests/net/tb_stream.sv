@@ -11,6 +11,7 @@ module tb_stream;
   logic        rst = 1'b1;
   logic        arm = 1'b0;
   logic        stream_valid = 1'b0, stream_ready;
+  logic        stream_up = 1'b1;
   logic [31:0] stream_data = '0;
   logic        wr_full = 1'b0;
   logic [10:0] wr_free = 11'd1024;
@@ -25,7 +26,7 @@ module tb_stream;
     .mac_address(48'h0200_5350_4401), .ip_address(32'hC0A8_0132),
     .stream_mac(48'h0200_0000_0010), .stream_ip(32'hC0A8_010A), .stream_port(16'h5344),
     .stream_source_port(16'h5344),
-    .stream_valid, .stream_data, .stream_ready,
+    .stream_valid, .stream_data, .stream_ready, .stream_up,
     .wr_active(!rst), .wr_full, .wr_free,
     .wr_en, .wr_start, .wr_data, .wr_poke, .wr_poke_index, .wr_poke_data, .wr_commit, .wr_discard,
     .packet_sent, .packet_sequence
@@ -36,6 +37,9 @@ module tb_stream;
   longint      arm_at [$];
   longint      arm_delay [$];
   bit          arm_loose [$];
+  longint      cut_at [$];
+  longint      cut_resume [$];
+  longint      cut_length [$];
   int          seed = 1;
   int          log_file;
   int          failures = 0;
@@ -70,6 +74,11 @@ module tb_stream;
           arm_at.push_back(first);
           arm_delay.push_back(second);
           arm_loose.push_back(third != 0);
+        end
+        "cut": begin
+          cut_at.push_back(first);
+          cut_resume.push_back(second);
+          cut_length.push_back(third);
         end
         "seed":  seed = int'(first);
         "":      ;
@@ -132,6 +141,9 @@ module tb_stream;
   longint      accepted = 0;
   longint      arm_wait = 0;
   int          next_arm = 0;
+  longint      head_index = 0;
+  int          next_cut = 0;
+  longint      down_left = 0;
   logic [31:0] random;
 
   always @(posedge clk)
@@ -142,9 +154,28 @@ module tb_stream;
       logic [6:0] draw;
       bit hold;
       taken = accepted + longint'(stream_valid && stream_ready);
-      if (stream_valid && stream_ready)
+      if (stream_valid && stream_ready) begin
         void'(words.pop_front());
+        head_index++;
+      end
       accepted <= taken;
+
+      // a cut of the link drops the words from its index to the resume index, as the event buffer and
+      // the link would, and holds the link down
+      if (down_left > 0) begin
+        down_left--;
+        if (down_left == 0)
+          stream_up <= 1'b1;
+      end else if (next_cut < cut_at.size() && head_index == cut_at[next_cut]) begin
+        $fdisplay(log_file, "cut %0d %0d %0d", cut_at[next_cut], cut_resume[next_cut], cycle);
+        repeat (cut_resume[next_cut] - cut_at[next_cut])
+          void'(words.pop_front());
+        head_index = cut_resume[next_cut];
+        down_left = cut_length[next_cut];
+        stream_up <= 1'b0;
+        stream_valid <= 1'b0;
+        next_cut++;
+      end
       random <= {random[30:0], random[31] ^ random[21] ^ random[1] ^ random[0]};
       draw = random[6:0];
 
@@ -167,7 +198,9 @@ module tb_stream;
       // the fifo sometimes has less room than a whole frame
       wr_free <= random[12:8] == '0 ? 11'd200 : 11'd1024;
 
-      if (stream_valid && !stream_ready)
+      if (down_left > 0 || (next_cut < cut_at.size() && head_index == cut_at[next_cut]))
+        stream_valid <= 1'b0;
+      else if (stream_valid && !stream_ready)
         ;
       else if (words.size() > 0 && draw < 7'd108 && !hold) begin
         stream_valid <= 1'b1;
@@ -184,7 +217,8 @@ module tb_stream;
     quiet = 0;
     while (quiet < 4 * WAIT_CYCLES) begin
       @(posedge clk);
-      quiet = (words.size() == 0 && !stream_valid && !open_frame && next_arm == arm_at.size()) ? quiet + 1 : 0;
+      quiet = (words.size() == 0 && !stream_valid && !open_frame && next_arm == arm_at.size()
+               && next_cut == cut_at.size() && down_left == 0) ? quiet + 1 : 0;
     end
     if (next_arm != arm_at.size())
       fail("not every arm was reached");

@@ -27,8 +27,13 @@ module tb_sdram_dma #(
   logic [1:0]       prod_ready;
   logic [1:0]       prod_abort = '0;
 
-  logic        stream_valid, stream_ready = 1'b0;
+  // the stream link stands down for a cut, and its ready falls with it
+  logic        stream_valid, stream_ready, ready_draw = 1'b0;
+  logic        stream_up = 1'b1;
+  logic        stream_up_seen = 1'b1;
   logic [31:0] stream_data;
+
+  assign stream_ready = ready_draw && stream_up;
 
   logic        dma_cmd_valid, dma_cmd_ready, cmd_valid, cmd_ready, cmd_write;
   logic [23:0] cmd_addr;
@@ -57,7 +62,7 @@ module tb_sdram_dma #(
   event_dma #(.PRODUCERS(2), .RING_LOG2(RING_LOG2), .FLUSH_IDLE(FLUSH_IDLE)) dma (
     .sys_clk, .sys_rst,
     .prod_req, .prod_req_words, .prod_grant, .prod_refuse, .prod_valid, .prod_data, .prod_ready, .prod_abort,
-    .stream_valid, .stream_data, .stream_ready,
+    .stream_valid, .stream_data, .stream_ready, .stream_up,
     .cmd_valid(dma_cmd_valid), .cmd_ready(dma_cmd_ready), .cmd_write, .cmd_addr, .cmd_len,
     .wr_req, .wr_data, .rd_valid, .rd_data,
     .sdram_init_done(init_done), .refresh_strobe,
@@ -145,7 +150,10 @@ module tb_sdram_dma #(
       $fdisplay(log_file, "stream %h %0d", stream_data, cycle);
       last_stream = cycle;
     end
-    stream_ready <= chance() < ready_percent;
+    if (stream_up_seen && !stream_up)
+      $fdisplay(log_file, "cut %0d", cycle);
+    stream_up_seen = stream_up;
+    ready_draw <= chance() < ready_percent;
   end
 
   // producer port rules
@@ -374,6 +382,11 @@ module tb_sdram_dma #(
           // a page read in the first cycle after the release
           if (line.b > 0)
             page_read(9'(line.b - 1), 1'b0);
+        end
+        "cut": begin
+          stream_up = 1'b0;
+          wait_cycles(line.a);
+          stream_up = 1'b1;
         end
         "init": while (!init_done) tick();
         "page": page_read(9'(line.a), 1'b0);
