@@ -94,7 +94,8 @@ module event_dma #(
   logic [RW-1:0] read_level, read_reserved;
   logic stream_pop, stream_drop, pop_reserved;
   logic stream_cut, record_start, record_last, record_ending, stream_taken;
-  logic [23:0] record_left, head_length, left_next;
+  logic fixed_type, sized_type, head_single, head_double;
+  logic [23:0] record_left, head_length;
   logic [IDLE_WIDTH-1:0] idle_count;
 
   logic [PW-1:0] unissued, unread;
@@ -340,18 +341,17 @@ module event_dma #(
     else         pop_reserved <= stream_taken;
 
   // record length by type, an unknown type is taken as a one-word record
-  always_comb
-    case (stream_data[31:24])
-      8'h02, 8'h20:        head_length = 24'd4;
-      8'h01, 8'h10, 8'h21: head_length = stream_data[23:0] == '0 ? 24'd1 : stream_data[23:0];
-      default:             head_length = 24'd1;
-    endcase
+  assign fixed_type = stream_data[31:24] == 8'h02 || stream_data[31:24] == 8'h20;
+  assign sized_type = stream_data[31:24] == 8'h01 || stream_data[31:24] == 8'h10 || stream_data[31:24] == 8'h21;
+  assign head_length = fixed_type ? 24'd4 : sized_type && stream_data[23:0] != '0 ? stream_data[23:0] : 24'd1;
+  assign head_single = !fixed_type && (!sized_type || stream_data[23:1] == '0);
+  assign head_double = sized_type && stream_data[23:0] == 24'd2;
 
   // The network unit starts a new record after every cut of the stream link, so
   // the rest of a record cut by the link is read out of the ring and dropped.
+  // The end of a record is decided from flags, and the word count only loads them.
   assign stream_taken = stream_pop || stream_drop;
-  assign left_next = record_start ? head_length - 1'b1 : record_left - 1'b1;
-  assign record_ending = record_start ? head_length == 24'd1 : record_last;
+  assign record_ending = record_start ? head_single : record_last;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
@@ -361,9 +361,9 @@ module event_dma #(
       stream_cut <= 1'b0;
     end else begin
       if (stream_taken) begin
-        record_left <= left_next;
+        record_left <= record_start ? head_length - 1'b1 : record_left - 1'b1;
         record_start <= record_ending;
-        record_last <= left_next == 24'd1;
+        record_last <= record_start ? head_double : record_left == 24'd2;
       end
       stream_cut <= (stream_cut || !stream_up) && !(stream_taken ? record_ending : record_start);
     end

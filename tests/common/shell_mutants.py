@@ -52,8 +52,8 @@ MUTANTS = {
                            "tests/sdram/test_event_buffer.py::test_protocol_case[dma_commit_on_write]"),
     "dma_cut_not_skipped": ("sdram/event_dma.sv", "stream_cut <= (stream_cut || !stream_up) &&",
                             "stream_cut <= stream_cut &&", "tests/sdram/test_record_skip.py"),
-    "dma_skip_one_word_short": ("sdram/event_dma.sv", "record_last <= left_next == 24'd1;",
-                                "record_last <= left_next == 24'd2;", "tests/sdram/test_record_skip.py"),
+    "dma_skip_one_word_short": ("sdram/event_dma.sv", "head_double : record_left == 24'd2;",
+                                "head_double : record_left == 24'd3;", "tests/sdram/test_record_skip.py"),
     # network unit
     "replay_table_in_unit_reset": ("net/net_top.sv", ".replay_rst(power_rst)", ".replay_rst(sys_rst)",
                                    "tests/net/test_net_unit.py::test_protocol_case[bridge_reset_retry] "
