@@ -115,6 +115,8 @@ After power-up the system PLL locks and ``sys_clk`` and both Ethernet domains le
 
 A lost clock returns the supervisor to step 1, which aborts the event in progress.
 
+The stream link from the event buffer to the network unit runs in ``sys_clk`` alone and is no crossing. Its sending end takes the event buffer's copy of ``sys_rst`` and its receiving end ``sys_rst`` itself, and a reset of either end reaches the other as a flush through the link's relays (Units and internal interfaces, Stream link).
+
 Clock crossings
 ---------------
 

@@ -156,7 +156,7 @@ Resets seen by the host
 The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
 
 * Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. A request that sets the bit loses the operations that follow in it and gets no response.
-* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. Neither the stream position nor the packet sequence number counts them, so the host sees no gap and finds the loss only by a record that does not parse or by a gap in the event numbers. This is a known limit.
+* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. Neither the stream position nor the packet sequence number counts them, so the host sees no gap in the numbering. The record offsets of later packets still point at record starts, so a host that checks them (see Stream) discards a record that lost words with the packet, unless a record start after the loss falls exactly where the record in progress would have ended. Records that the packet held whole are found missing only by a gap in the event numbers. This is a known limit.
 
 Stream
 ------
@@ -166,8 +166,11 @@ Stream packets go to the stream destination MAC, IPv4 address and port of page 4
 The stream carries records in ring order. A record can span packets. The host resynchronizes after a lost packet as follows.
 
 #. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded. A packet with sequence number and position zero follows an arm and does not mark a loss.
+#. A record offset that differs from the end of the record in progress also marks a loss and is handled the same way. The expected offset is the number of words of the record in progress that the packet still carries, or 0xFFFF when that record fills the whole packet.
 #. Records are parsed again from the first packet whose header gives a record offset other than 0xFFFF, starting at that offset.
 #. A record of unknown type also means lost synchronization and is handled the same way.
+
+Every record offset points at a true record start, also after a packet lost inside the unit by a transmit reset or by a cut of the link that carries words from the event buffer to the packetizer. Neither loss leaves a gap in the numbering. After a cut of the link the first packet starts with a record, so a host that follows these steps discards the cut record. The link is cut only by a unit reset, after which the numbering restarts at the next arm (Units and internal interfaces, Stream link).
 
 Skip records stand for aborted events and are discarded. An epoch marker starts every epoch, and the timestamps of the events after it count from zero. An epoch marker whose cause has a loss bit set also tells the host that a channel-to-channel time calibration across the two sides must be repeated, since the sides can differ by one sample after a realignment.
 

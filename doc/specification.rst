@@ -258,7 +258,7 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
      - How the crossings behave
      - What the host sees
    * - ``sys_clk`` (unit reset, system PLL unlock)
-     - every register page and setting, the supervisor, the event ring and its counts, the SDRAM controller, the bridge's execution state and the stream packetizer. The replay table, the token counter and the PHY reset follow power-up only.
+     - every register page and setting, the supervisor, the event ring and its counts, the SDRAM controller, the bridge's execution state, the stream link and the stream packetizer. The replay table, the token counter and the PHY reset follow power-up only.
      - every other domain is held with it
      - every crossing is held at both ends
      - the response to the reset write. Requests are answered again about 20 cycles later, and events are buffered again after the SDRAM has initialized (200 us). Settings are at their reset values, the unit is disarmed and the events in the ring are lost. Sessions stay open.
@@ -299,8 +299,10 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
      - no grant, refusal or ``prod_ready`` from the first cycle of a ``sys_clk`` reset
    * - SDRAM command port
      - ``cmd_ready`` low from the first cycle of a ``sys_clk`` reset
-   * - stream port
-     - ``stream_ready`` low while the transmit frame FIFO is held
+   * - stream link
+     - each end's outputs (``send_ready`` and ``send_up``, or ``recv_valid`` and ``recv_up``) low from the cycle after its own reset begins or the far end's flush reaches it, until the credits are issued again (Units and internal interfaces, Stream link)
+   * - packetizer's stream port
+     - no word taken while the transmit frame FIFO is held
    * - ``toggle_xfer``, ``settings_copy``, ``status_bridge``
      - ``src_ready`` low and no ``dst_valid`` while either end is in reset, ``dst_loaded`` low until the first copy after a release, a read ends at once with ``req_error``
    * - ``async_fifo``, ``async_fifo_ebr``, capture and frame FIFOs

@@ -106,6 +106,8 @@ These modules live in ``rtl/common`` and are used by every unit.
                          wr_en, wr_data -> wr_full, wr_level``; ``rd_clk, rd_rst, rd_en -> rd_data,
                          rd_empty, rd_level``. Each end is held in reset while the other is.
    ``async_fifo_ebr``    The same with block RAM storage.
+   ``link_credit``       ``#(WIDTH, DEPTH, RELAYS)`` One-clock link with relay registers, credit return and
+                         a receiving FIFO of ``DEPTH`` words, see Stream link.
    ===================== ===============================================================================
 
 Register bus
@@ -178,10 +180,51 @@ Every producer of records (the event builder, the epoch marker writer, list mode
 
 A producer sends exactly the number of words it was granted, or aborts. A refused producer counts the loss itself. An aborted grant becomes a skip record of the granted length. ``prod_abort`` never withdraws a pending request. A producer that aborts while ``prod_req`` is held keeps it until the answer, and a grant that then arrives is abandoned at once as a skip record of the granted length. An abort with nothing requested or granted is ignored. ``event_dma`` serves one grant at a time, and the next request is considered after the last word or the abort of the current grant. The commit pointer passes a record only when its last word is in the SDRAM. The counters, fill and unread words of page 5 follow the events they count by one or two cycles.
 
-Stream port
+Stream link
 -----------
 
-``event_dma`` hands committed words in ring order to the stream packetizer with ``stream_valid``, ``stream_data[31:0]`` and ``stream_ready``. The packetizer finds record boundaries from the record headers.
+``event_dma`` hands committed words in ring order to the stream packetizer ``net_stream`` over one ``link_credit`` in ``sys_clk``. The sending end is placed with the event buffer and the receiving end, with its FIFO, with the network unit. The packetizer takes its words from that FIFO, and the event buffer moves a word only while the link's sending end holds a credit, so neither unit decides anything from the other's state in the same cycle. The packetizer finds record boundaries from the record headers.
+
+A word travels forward with a valid bit and a flush bit, and a count of freed FIFO places travels back with a flush bit. Each path runs from an output register at one end through ``RELAYS`` relay registers into the other end. The relays carry ``keep`` and have neither a reset nor an enable. A word sent in cycle ``t`` is at the head of the FIFO in cycle ``t + RELAYS + 2``, and a place freed in cycle ``t`` is counted by the sender in cycle ``t + RELAYS + 2``. A word can therefore move in every cycle when ``DEPTH`` is at least the round trip of ``2 x RELAYS + 4`` cycles.
+
+.. table:: ``link_credit`` ports, all in ``clk``
+
+   ================ ======= ====== ===============================================================
+   Signal           Width   Dir    Function
+   ================ ======= ====== ===============================================================
+   ``send_rst``     1       in     reset of the sending end
+   ``send_valid``   1       in     a word moves when ``send_valid`` and ``send_ready`` are high
+   ``send_data``    WIDTH   in
+   ``send_ready``   1       out    a credit is held, from a register
+   ``send_up``      1       out    low from a reset or flush until the credits return, from a
+                                   register
+   ``recv_rst``     1       in     reset of the receiving end
+   ``recv_valid``   1       out    the FIFO head is valid, from a register
+   ``recv_data``    WIDTH   out    the FIFO head, read from the FIFO at a registered address
+   ``recv_ready``   1       in     the head leaves when ``recv_valid`` and ``recv_ready`` are high
+   ``recv_up``      1       out    low from a reset or flush until the credits are issued again,
+                                   from a register
+   ================ ======= ====== ===============================================================
+
+The event stream uses ``WIDTH`` 32, ``RELAYS`` 2 and ``DEPTH`` 16. The event buffer is placed near the SDRAM pins at the bottom of the die and the network unit near the RGMII pins at the top (Floorplan, Regions), and the routed waveform images placed the stream pop and the packetizer up to 89 tiles apart (Routed paths of the waveform image). Two relays cut that distance into three hops of at most 30 tiles. The round trip is then 8 cycles, and 16 words cover it twice over in one distributed RAM of 16 words.
+
+Resets and cuts
+~~~~~~~~~~~~~~~
+
+The sending end takes the event buffer's copy of the system reset and the receiving end the system reset itself, so a unit reset or power-up resets the link as a whole together with the ring and the packetizer. Each end still handles a reset of the other end alone, by these rules:
+
+* An end in reset sends its flush, and goes on sending it for one round trip after its reset ends.
+* An end is down while it is in reset, sends its flush or sees the far end's flush. The sending end then holds no credit and drops the credits that arrive. The receiving end empties its FIFO, drops arriving words and returns no credit.
+* The receiving end comes up in the first cycle in which none of these holds and returns ``DEPTH`` credits in that cycle. The sending end comes up with no credit, and ``send_up`` and ``send_ready`` rise when the credits arrive.
+
+Every word and credit that an end sent before it saw the far end's flush arrives within one round trip of that flush, while the far end is still down. A word from before a reset is therefore never delivered after the receiving end comes up again, and when both ends are up and idle the sender's credits, the credits and words in flight and the words in the FIFO add up to ``DEPTH``. A word already in the FIFO or in flight when the sending end's reset began can still leave the FIFO before the flush reaches it. No end answers the other's flush, so the link comes up within ``4 x RELAYS + 7`` cycles once both resets have ended.
+
+A fall of ``send_up`` or ``recv_up`` tells an end that words may have been lost. The stream then handles the cut as it handles a packet lost to a transmit reset (Interface, Resets seen by the host):
+
+* ``net_stream`` discards the packet that it is filling, counts none of its words in the stream position or the packet sequence number, and takes the next word as the first word of a record.
+* ``event_dma`` follows the record framing of the words that it reads out of the ring, with the record lengths of Data formats (Record types) and an unknown type taken as one word. After a fall of ``send_up`` inside a record it reads the rest of that record out of the ring and drops it, so the first word that it sends afterwards starts a record. Dropped words free their ring space and are not counted in ``words_read``.
+
+Every packet's record offset therefore stays at a true record start, and a host that checks the offset against the record in progress (Interface, Stream) discards the cut record and parses on from the first packet after the cut, which starts with a record.
 
 SDRAM controller port
 ---------------------

@@ -1,0 +1,60 @@
+Stream link
+===========
+
+On the routed waveform images of abb19ff and a8e3b5e the worst ``sys_clk`` paths ran from the network unit's word count ``network.stream.count`` through ``stream_ready`` down the die into the read FIFO pop of the event buffer and back up into the packetizer (12.22 to 12.29 ns, 9.50 ns of it in routes, Routed paths of the waveform image). The pop was a gate of the network unit's state and of the read FIFO head, and synthesis shared it with the network unit's own count, so one handshake closed combinationally across about 89 tiles.
+
+The stream now runs over ``link_credit`` (Units and internal interfaces, Stream link) with two relays on each path and a FIFO of 16 words at the network end. The event buffer pops only while the link's sending end holds a credit in its own register, and the packetizer takes its words from the FIFO beside it. A cut of the link is handled as a transmit reset handles a packet in preparation, and the event buffer skips the rest of a cut record, so that every record offset stays true.
+
+Out of context
+--------------
+
+The units were placed and routed alone with the static placer and the default seed at 133 MHz, a third above ``sys_clk``, each on a ``git archive`` export of the commit named. ``net_top`` holds the RGMII DDR cells, which ``make ooc`` cannot place out of context (``ODDRX1F 'rgmii_tx.lane[3].ddr' Q output must be connected only to a top level output``), so it was timed with ``make net-timing``, which replaces them with their behavioral models and uses nextpnr's default placer.
+
+.. table:: Out-of-context maximum frequency in MHz
+
+   ================= ========================================================== ======= ======= =====================================================
+   Unit              Command                                                    3973940 91fd3f3 Worst path after
+   ================= ========================================================== ======= ======= =====================================================
+   ``event_dma``     ``make ooc TOP=event_dma FREQ=133``                        158.8   151.9   read room compare into ``read_full_chunk``
+   ``net_top``       ``make net-timing`` (``sys_clk`` 133, Ethernet 167)        142.8   135.3   receive frame FIFO block RAM into ``control.fetched``
+   ``link_credit``   ``PARAMS="RELAYS=2" make ooc TOP=link_credit FREQ=133``    none    182.9   receiving end's hold into ``recv_valid``
+   ================= ========================================================== ======= ======= =====================================================
+
+On the first version, b1e8b8a, ``event_dma`` reached 121.0 MHz, with the read FIFO head through the record length, a 24-bit decrement and a compare into ``record_last`` (8.26 ns). 91fd3f3 decides the end of a record from flags that the decrement only loads. The worst paths of ``net_top`` before and after are the same path of the register bridge, which the link does not touch, and its figure moved by placement alone (7.00 and 7.39 ns). Both Ethernet clocks met 167 MHz on both trees.
+
+.. table:: ``link_credit`` alone, ``WIDTH`` 32, ``DEPTH`` 16, ``RELAYS`` 2
+
+   ===== ===== ================ ====
+   LUT4  CCU2C TRELLIS_DPR16X4  FF
+   ===== ===== ================ ====
+   50    6     8                145
+   ===== ===== ================ ====
+
+The FIFO takes one distributed RAM of 16 words. In the synthesized shell 74 of the 80 relay flip-flops (two stages of 34 bits forward and 6 bits back) remain, because bits 1 to 3 of the credit count are always zero and are removed as constants.
+
+Out of context every unit is placed compactly, so none of these figures can show the route across the die that the link removes. That needs a place and route of the image, which was not run (see below).
+
+Tests
+-----
+
+``make lint`` was clean. On 91fd3f3 ``python3 -m pytest -n 8 tests model/tests``, the suites of ``make test``, passed 495 with the two listed misses xfailed (526 s). On b1e8b8a ``tests/top``, ``tests/top_pulse`` and ``tests/rate_pulse`` passed 48 with the two listed misses xfailed. The short waveform rate runs (``tests/rate/run_rate.py --runs coincident staggered --samples 400000 --parallel`` on the tree of b1e8b8a) wrote every offered event with none partial, at 106.19 and 106.28 MB/s of UDP payload.
+
+The cut handling has unit checks of its own. ``tests/net/test_stream_cut.py`` cuts the packetizer's input inside records, at a record start and twice in a row, and ``tests/sdram/test_record_skip.py`` cuts the event buffer's stream port at random and twice within a few cycles. Each of the four faults below, planted in a copy of the RTL by ``tests/common/shell_mutants.py``, failed its checks.
+
+.. table:: Planted faults of the cut handling
+
+   ============================= ============================================== ===================================
+   Row                           Fault                                          Failed
+   ============================= ============================================== ===================================
+   ``dma_cut_not_skipped``       the event buffer never starts a skip           3 of 4 in test_record_skip.py
+   ``dma_skip_one_word_short``   the skip ends a word early                     3 of 4 in test_record_skip.py
+   ``stream_cut_keeps_framing``  the packetizer keeps its record framing        5 of 5 in test_stream_cut.py
+   ``stream_cut_keeps_packet``   the packetizer keeps the packet being filled   5 of 5 in test_stream_cut.py
+   ============================= ============================================== ===================================
+
+``link_credit`` itself was checked while it was written by a scoreboard testbench outside the repository, for ``RELAYS`` 0 to 3 with ``DEPTH`` at the round trip, random stalls and random resets of either end from 1 to 80 cycles, some of them a cycle apart. It checked order, duplicates, invented words, overflow, that no word sent before a reset of the receiving end or before a flush reached it was delivered after it, the credit sum when idle, one word per cycle and the time to come up (``4 x RELAYS + 7`` cycles at most). The first version answered the far end's flush with a flush of its own. On ``RELAYS`` 1 a reset of the receiving end that met the end of the sender's flush left the two ends passing flushes back and forth, each taking the other's answer for a new flush, and the link stayed down until the next reset. The version committed holds the flush for a round trip after a reset and answers nothing. It failed the scoreboard with the hold shortened by 4 cycles, with the sender ignoring the far flush and with the flush not held after the sender's reset, and passed with the hold shortened by 3, which is its margin. That scoreboard is not kept, because the link's own testbench is written separately from the interface definition.
+
+Not run
+-------
+
+No image was placed and routed. The shell netlist changed, so the committed shell lock of abb19ff is stale, and ``make pnr`` with the default lock stops until a new lock is taken. ``make synth VARIANT=waveform`` on the tree of 91fd3f3 gave 53,364 LUT4 (carry cells counted twice) and 46,463 FF, the shell 14,184 LUT4 and 11,113 FF, against 53,216 LUT4, 46,289 FF and a shell of 14,036 LUT4 at 2971654. The placement regions name no pattern for the link's cells (``stream_link.``), which would fall outside every region. Neither end was reset alone at the top level, since both ends take the system reset.

@@ -12,7 +12,7 @@ The design is described in `doc/` (start at `doc/index.rst`): specification, int
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the design: `common` (clock crossings), `top`, `capture`, `net`, `sdram`, `chan` (shared discriminator), `waveform`, `pulse`, `variant` (the registered boundary of the variant core), `gen` (generated register package) |
+| `rtl/` | the design: `common` (clock crossings and the credit link), `top`, `capture`, `net`, `sdram`, `chan` (shared discriminator), `waveform`, `pulse`, `variant` (the registered boundary of the variant core), `gen` (generated register package) |
 | `regs/` | one description per register page; `tools/regmap.py` generates `rtl/gen/regmap_pkg.sv` and `doc/gen/registers.rst` |
 | `constraints/` | pin plan (`pins.csv`, generated `snowpack.lpf`), clock and crossing tables, placement regions (`regions.csv`), seed |
 | `sim/` | behavioral models: ECP5 primitives (`sim/ecp5`), ADC, SDRAM, RGMII PHY and host, flash (`sim/models`) |
@@ -77,10 +77,10 @@ Figures below name the run and commit they come from. The test results are those
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
+1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). Since 91fd3f3 the event stream runs over a credit link with relay registers, so that handshake no longer closes across the die, but no image with it has been placed and routed (runs/links.rst). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
 2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
-4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
+4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed. The stream link of 91fd3f3 changed the shell, so the committed lock is stale for it and `make pnr` with the default lock stops until a new lock is taken. The placement regions have no pattern for the link's cells (`stream_link.`).
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
