@@ -279,6 +279,46 @@ module tb_top #(
     end
   endtask
 
+  // a pause of the sample clock that runs beside the script
+  task automatic pause_sample_clock(input logic [31:0] nanoseconds);
+    fork
+      begin
+        sample_run = 1'b0;
+        $fdisplay(log_file, "sample_clock 0 %0d", longint'($realtime));
+        #(real'(nanoseconds));
+        sample_run = 1'b1;
+        $fdisplay(log_file, "sample_clock 1 %0d", longint'($realtime));
+      end
+    join_none
+  endtask
+
+  // The supervisor's loss inputs are held at good, so that a pause stays shorter than
+  // its window. The late page answer of the design review needs a window above the bus timeout.
+  task automatic hold_monitors(input bit hold);
+`ifndef NETLIST
+    if (hold) begin
+      force dut.recovery.sample_lock = 1'b1;
+      force dut.recovery.proc_good = 1'b1;
+      force dut.recovery.cap_l_good = 1'b1;
+      force dut.recovery.cap_r_good = 1'b1;
+      force dut.recovery.frame_error_l = 1'b0;
+      force dut.recovery.frame_error_r = 1'b0;
+      force dut.recovery.fifo_error_l = 1'b0;
+      force dut.recovery.fifo_error_r = 1'b0;
+    end else begin
+      release dut.recovery.sample_lock;
+      release dut.recovery.proc_good;
+      release dut.recovery.cap_l_good;
+      release dut.recovery.cap_r_good;
+      release dut.recovery.frame_error_l;
+      release dut.recovery.frame_error_r;
+      release dut.recovery.fifo_error_l;
+      release dut.recovery.fifo_error_r;
+    end
+    $fdisplay(log_file, "hold_monitors %0d %0d", hold, longint'($realtime));
+`endif
+  endtask
+
   initial begin
     string path;
     logic [31:0] a, b, c, d, e;
@@ -339,6 +379,14 @@ module tb_top #(
           a = next_number();
           sample_run = a[0];
           $fdisplay(log_file, "sample_clock %0d %0d", a[0], longint'($realtime));
+        end
+        "pause": begin
+          a = next_number();
+          pause_sample_clock(a);
+        end
+        "hold_monitors": begin
+          a = next_number();
+          hold_monitors(a[0]);
         end
         "phase": begin
           a = next_number();

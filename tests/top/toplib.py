@@ -159,6 +159,12 @@ class Script:
     def sample_clock(self, running):
         return self._add("sample_clock", self._tag("clock"), int(running))
 
+    def pause(self, us):
+        return self._add("pause", self._tag("pause"), int(us * 1000))
+
+    def hold_monitors(self, hold):
+        return self._add("hold_monitors", self._tag("hold"), int(hold))
+
     def phase(self, side, picoseconds):
         return self._add("phase", self._tag("phase"), side, picoseconds)
 
