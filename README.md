@@ -93,3 +93,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 14. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
 15. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
 16. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
+17. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. `test_receive_reset_request_gets_no_response` (tests/top) is a known miss, because the request that sets the receive soft reset is answered, where Interface, Resets seen by the host says it gets no response. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
