@@ -41,7 +41,7 @@ The fast filter and its outputs:
 
 .. code-block:: text
 
-   f[n]      = (S[n] >>> l) - b[n]                     16-bit signed
+   f[n]      = (S[n] >>> l) - b[n-1]                   16-bit signed
    R         = T >>> 1
    settle[n] = n < 1024
    above[n]  = !settle[n] && (f[n] >= T || (above[n-1] && f[n] >= R))
@@ -50,9 +50,13 @@ The fast filter and its outputs:
    h[n+1]    = cross[n] ? holdoff : (h[n] > 0 ? h[n] - 1 : 0)
    upd[n]    = settle[n] || (!cross[n] && h[n] == 0)
 
+The fast filter subtracts the baseline of the sample before, so its compares with ``T`` and ``R`` are registered a cycle ahead of the baseline update. The one-sample loop of the baseline then holds only its own add, and its enable is a gate of registers. The first sample of a run is compared with ``b[-1] = 0``, inside the settling time.
+
 Once set, ``above`` stays set until the fast filter falls below the re-arm level ``R``, half the threshold rounded down, so a pulse tail that decays through the threshold with noise on it gives one ``cross``. For ``T <= 0`` the level ``R`` is not below ``T`` and ``above`` is the plain comparison ``f[n] >= T``. The rule uses a level rather than a dead time because the time that a tail needs to fall through the threshold grows with the pulse height, while the level scales with ``T`` and needs no setting.
 
 The baseline is held at the ``cross`` sample and for ``holdoff`` samples after it, and then follows the signal again while ``above`` is still set. On a long preamplifier tail the fast filter therefore decays back below ``R`` with the baseline time constant, and a later pulse on the tail gives a ``cross`` of its own. After a pulse of height ``A`` the fast filter needs at most about ``holdoff + 2**k ln(2A/T)`` samples to fall below ``R``, and a pulse within that time gives no ``cross`` of its own. On a tail of decay time ``tau`` the baseline trails the signal by about ``2**k / tau`` of its height, which makes the fast filter undershoot after a large pulse, so ``2**k`` should stay well below the decay time.
+
+``chan_discriminator`` is a pipeline of six ``proc_clk`` stages. The ``cross`` of a sample leaves it six cycles after the sample enters its input register, in both images.
 
 A new ``fast_length`` takes effect at the next start of a run, because a change in mid-run would leave the moving sum wrong. The first 1,024 samples of a run settle the baseline. The discriminator reports nothing during that time, so test patterns and misaligned words seen during lane training never reach the trigger-out pin or the coincidence.
 

@@ -51,13 +51,14 @@ def discriminate(samples, settings):
     moving = 0
     hold = 0
     previous_above = False
+    previous_b = 0
     for n in range(count):
         vn = v[n]
         moving += vn
         if n >= length:
             moving -= v[n - length]
         b = accumulator >> 16
-        f = check_signed("fast filter", (moving >> shift) - b, 16)
+        f = check_signed("fast filter", (moving >> shift) - previous_b, 16)
         settle = n < SETTLE
         above = not settle and (f >= settings.threshold or previous_above and f >= rearm)
         cross = above and not previous_above
@@ -77,6 +78,7 @@ def discriminate(samples, settings):
         elif hold > 0:
             hold -= 1
         previous_above = above
+        previous_b = b
     return trace
 
 

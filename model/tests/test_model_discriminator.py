@@ -9,13 +9,13 @@ def test_fast_filter_on_constant_input():
     trace = discriminate([100] * 6, DiscriminatorSettings(fast_length=2, bl_shift=4))
     assert trace.moving_sum == [100, 200, 300, 400, 400, 400]
     assert trace.baseline == [100] * 6
-    assert trace.fast == [-75, -50, -25, 0, 0, 0]
+    assert trace.fast == [25, -50, -25, 0, 0, 0]
 
 
 def test_polarity_negates_the_input():
     trace = discriminate([-100] * 6, DiscriminatorSettings(polarity=1, fast_length=2, bl_shift=4))
     assert trace.v == [100] * 6
-    assert trace.fast == [-75, -50, -25, 0, 0, 0]
+    assert trace.fast == [25, -50, -25, 0, 0, 0]
 
 
 def test_baseline_steps_and_rounding():

@@ -126,11 +126,13 @@ def test_discriminator_matches_the_formulas_written_out():
         length = 1 << settings.fast_length
         v = [-x if settings.polarity else x for x in samples]
         big = v[0] * 65536
+        big_before = 0
         hold = 0
         above_before = False
         for n in range(len(v)):
             total = sum(v[m] for m in range(n - length + 1, n + 1) if m >= 0)
-            fast = (total >> settings.fast_length) - (big >> 16)
+            fast = (total >> settings.fast_length) - (big_before >> 16)
+            big_before = big
             above = n >= SETTLE and (fast >= settings.threshold or above_before and fast >= settings.threshold // 2)
             cross = above and not above_before
             assert (trace.fast[n], trace.above[n], trace.cross[n]) == (fast, above, cross)

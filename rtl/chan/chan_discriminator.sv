@@ -110,16 +110,33 @@ module chan_discriminator (
       x3    <= x2;
     end
 
-  // scaled sum, comparison limit and baseline terms
+  // scaled sum, fast filter, threshold compares and baseline step
+  //
+  // The fast filter takes the baseline of the sample before, so it and both
+  // compares are formed here from the level register, and the baseline loop
+  // sees them only through the registers hit4 and keep4.
+  logic signed [15:0] scaled;
+  logic signed [15:0] fast_next;
+  logic signed [17:0] hit_difference;
+  logic signed [17:0] keep_difference;
   logic signed [15:0] mean4;
-  logic signed [17:0] limit4;
-  logic signed [17:0] rearm4;
+  logic signed [15:0] fast4;
+  logic               hit4;
+  logic               keep4;
   logic signed [31:0] step4;
   logic               live4;
   logic               settle4;
   logic [10:0]        count4;
   logic signed [13:0] x4;
   logic [3:0]         remaining_shift;
+  logic signed [31:0] level;
+  logic signed [15:0] level_int;
+
+  assign level_int       = level[31:16];
+  assign scaled          = 16'(sum3 >>> length_code);
+  assign fast_next       = scaled - level_int;
+  assign hit_difference  = 18'(fast_next) - 18'(threshold);
+  assign keep_difference = 18'(fast_next) - 18'(threshold >>> 1);
 
   assign settle4 = !count4[10];
 
@@ -130,16 +147,18 @@ module chan_discriminator (
   always_ff @(posedge clk)
     if (rst || !live3) begin
       mean4   <= '0;
-      limit4  <= '0;
-      rearm4  <= '0;
+      fast4   <= '0;
+      hit4    <= 1'b0;
+      keep4   <= 1'b0;
       step4   <= '0;
       live4   <= 1'b0;
       count4  <= '0;
       x4      <= '0;
     end else begin
-      mean4   <= 16'(sum3 >>> length_code);
-      limit4  <= 18'(sum3 >>> length_code) - 18'(threshold);
-      rearm4  <= 18'(sum3 >>> length_code) - 18'(threshold >>> 1);
+      mean4   <= scaled;
+      fast4   <= fast_next;
+      hit4    <= hit_difference >= 0;
+      keep4   <= keep_difference >= 0;
       step4   <= 32'($signed({v3, 12'd0}) >>> remaining_shift);
       live4   <= live3;
       if (live4 && settle4)
@@ -152,17 +171,14 @@ module chan_discriminator (
   // B + (((v << 16) - B) >>> k) is formed as B + (v << (16 - k)) + ~(B >>> k) + z,
   // where z is set when the low k bits of B are zero. Both forms are equal for
   // k <= 16, and the second needs one carry chain in the one-sample loop after
-  // a carry-save stage.
-  logic signed [31:0] level;
+  // a carry-save stage. The update enable is a gate of registers only.
   logic [31:0]        level_shifted;
   logic [15:0]        low_mask;
   logic               low_zero;
   logic [31:0]        partial_sum;
   logic [31:0]        partial_carry;
   logic signed [31:0] level_next;
-  logic signed [15:0] level_int;
   logic               hit;
-  logic               keep;
   logic               above_next;
   logic               cross_next;
   logic               update;
@@ -177,10 +193,8 @@ module chan_discriminator (
   assign partial_carry = {(level[30:0] & step4[30:0]) | (level[30:0] & level_shifted[30:0])
                           | (step4[30:0] & level_shifted[30:0]), low_zero};
   assign level_next    = partial_sum + partial_carry;
-  assign level_int     = level[31:16];
-  assign hit           = !settle4 && 18'(level_int) <= limit4;
-  assign keep          = !settle4 && 18'(level_int) <= rearm4;
-  assign above_next    = hit || (above5 && keep);
+  assign hit           = !settle4 && hit4;
+  assign above_next    = hit || (above5 && keep4);
   assign cross_next    = hit && !above5;
   assign update        = settle4 || (!cross_next && hold_zero);
 
@@ -216,7 +230,7 @@ module chan_discriminator (
     end else begin
       above5     <= above_next;
       crossing   <= cross_next;
-      fast       <= mean4 - level_int;
+      fast       <= fast4;
       sample_out <= x4;
       live       <= 1'b1;
       baseline   <= level_int;
