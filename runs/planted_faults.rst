@@ -61,9 +61,17 @@ Draws
         ``rtl/sdram rtl/capture rtl/common``
    4    ``draw --seed 4 --count 2 --scope settings --files mk/flow.mk constraints/clocks.csv``    f009, f010
         ``constraints/crossings.csv``
+   7    ``draw --seed 7 --count 3 --scope rtl --files rtl/chan/chan_discriminator.sv``            f015 to f017
+   8    ``draw --seed 8 --count 1 --scope rtl --files rtl/chan/chan_discriminator.sv``            f018
+   9    ``draw --seed 9 --count 3 --scope rtl --files rtl/chan/chan_discriminator.sv``            f019 to f021
+   10   ``draw --seed 10 --count 1 --scope rtl --files rtl/chan/chan_discriminator.sv``           f022
+   11   ``draw --seed 11 --count 1 --scope rtl --files rtl/chan/chan_discriminator.sv``           f023
+   12   ``draw --seed 12 --count 1 --scope rtl --files rtl/chan/chan_discriminator.sv``           f024
    ==== ========================================================================================= ============
 
 The first RTL draw fell in the network unit and the top level, which had no tests at the time, so the third draw was limited to the areas that had them. The fourth was limited to the flow settings and the timing tables, because the second had drawn only from the pin plan and its LPF. Each draw was committed before its rows were run.
+
+Seeds 7 and 9 drew from the discriminator after its baseline loop was restructured, to place a fault in the new loop. f020 (the reset of ``level`` inverted) and f021 (its update enable dropped) lie in it, and both were caught. f015, f019, f022 and f023 change reset values that never reach a register that is read, and they are marked equivalent with a proof by yosys (run record Planted faults on pipeline resets). Seeds 8, 10, 11 and 12 each drew one row in place of an equivalent one.
 
 Result
 ------
