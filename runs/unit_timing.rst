@@ -81,3 +81,48 @@ A full-device run of fbd1b6a (static placer, seed 1) gave ``proc_clk`` 77.9 MHz,
    ============================================= ========== =============================
 
 The sink counts are taken from the synthesized netlist (187 set/reset inputs and 20 gate inputs before, 8 and 1 after). The worst ``proc_clk`` path after is the baseline update inside ``chan_discriminator``, whose own resets are still merged with ``run`` and ``live`` into gates, since that file is not changed here. The record queue copy is still merged with the queue logic by synthesis, and the ``sys_clk`` end of the channel was not changed. ``python3 -m pytest -n 2 tests/wave`` gave 16 passed. No full-device run was made of this tree.
+
+Recursive loops at 107 MHz
+--------------------------
+
+The discriminator's baseline update was the worst ``proc_clk`` path of ``wave_core`` alone (91.1 MHz) and failed ``proc_clk`` on seed 1 of the full image. Its clock enable was decided in the same cycle from the threshold compare of the level register, so one sample held the compare, ``cross``, the hold test and the enable of 32 registers::
+
+   3973940 chan_discriminator  8.26 ns  level -> threshold compare -> cross_next -> hold_zero gate -> level CE (6.24 ns of routes)
+   3973940 wave_core          10.97 ns  channel[6] discriminator level -> ... -> level CE (7.90 ns of routes)
+
+The fast filter now subtracts the baseline of the sample before (Channel processing, Discriminator). The fast filter and both threshold compares are then formed a stage earlier from the level register and registered, and the enable is a gate of four registers. The loop keeps only the baseline's own shift and add. The model and the specification changed with the RTL, the pipeline stays at six stages, and the hold and re-arm rules are as before. One model figure moved by one pulse (Reference model figures). The old RTL against the new model gave 50,753 mismatches in ``tests/wave/test_discriminator.py``.
+
+The restorer and the trapezoid with pole-zero correction already close alone, so neither was changed. The restorer's worst path is its loop, the multiplier and the 51-bit add. The shaper's worst path is the gain product, and its accumulators ``p`` and ``s`` are shorter.
+
+.. table:: Out-of-context maximum frequency in MHz at 107 (``sys_clk`` at 133), before (3973940) and after (d223724)
+
+   ====================== ======== ====== ===== ==============================================================
+   Unit                   Clock    Before After Worst path after
+   ====================== ======== ====== ===== ==============================================================
+   ``chan_discriminator`` proc_clk 121.1  132.0 baseline shift and add, ``level`` to ``level`` (7.57 ns)
+   ``pulse_restorer``     proc_clk 116.9  116.9 step, multiplier, 51-bit add (8.55 ns)
+   ``pulse_shaper``       proc_clk 133.1  133.1 gain product into ``y`` (7.51 ns)
+   ``pulse_channel``      proc_clk 118.0  118.3 restorer loop (8.45 ns)
+   ``wave_channel``       proc_clk 135.2  135.6 baseline shift and add (7.38 ns)
+   ``wave_channel``       sys_clk  165.7  168.4 record minimum
+   ``wave_core``          proc_clk 91.1   103.1 ``coincidence.control[0].state`` to a settled copy (9.70 ns)
+   ``wave_core``          sys_clk  114.5  106.9 builder's lowest unread channel to ``lowest_words`` (9.35 ns)
+   ====================== ======== ====== ===== ==============================================================
+
+Every figure is ``make ooc TOP=<unit> FREQ=107`` on a ``git archive`` export of the commit, with ``CLOCKS="proc_clk=107 sys_clk=133"`` added for ``wave_channel`` and ``wave_core``, static placer and default seed. The restorer and shaper files are the same in both commits, and their runs gave the same figures. No run had a hold violation.
+
+.. table:: Cells after synthesis and LUT4 as placed, before and after
+
+   ====================== ====== ====== ====== ===== ====== ====== ====== ======
+   Unit                   LUT4   LUT4   CCU2C  CCU2C FF     FF     placed placed
+                          before after  before after before after  before after
+   ====================== ====== ====== ====== ===== ====== ====== ====== ======
+   ``chan_discriminator`` 475    440    98     80    490    472    719    638
+   ``pulse_channel``      1,182  1,146  395    388   1,402  1,368  2,488  2,438
+   ``wave_channel``       1,409  1,373  284    266   1,597  1,563  2,173  2,091
+   ``wave_core``          28,874 28,313 5,221  4,933 35,150 34,606 43,348 42,061
+   ====================== ====== ====== ====== ===== ====== ====== ====== ======
+
+The fast filter and its compares with ``T`` and ``T >>> 1`` now take three carry chains, where the two limits, their compares with the baseline and the fast filter took five, so every unit that contains the discriminator is smaller.
+
+``wave_core`` still fails both clocks alone. Its worst ``proc_clk`` path is now the coincidence's buffer control, 7.51 ns of it in routes, and no discriminator path is longer than 9.70 ns. Its ``sys_clk`` logic did not change, and the builder path that limits it was 8.73 ns before and 9.35 ns after, which is the variation with placement seen earlier in this record. No full-device run was made of d223724, so the effect on seed 1 of the full image is not measured. ``make lint`` was clean, ``python3 -m pytest -n 8 tests model/tests`` gave 486 passed and the 2 listed misses xfailed, and ``make planted`` caught all 19 active faults, among them f020 and f021 in the baseline loop (Planted faults).
