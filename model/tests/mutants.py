@@ -12,7 +12,8 @@ WORK = MODEL.parent / "build" / "pymodel" / "mutants"
 # each mutant breaks one formula or rule, and every test must fail under at least one
 MUTANTS = [
  ("discriminator.py", "moving -= v[n - length]", "moving -= v[n - length + 1] if n - length + 1 < n else 0"),
- ("discriminator.py", "(moving >> shift) - b", "(moving >> shift) - b - 1"),
+ ("discriminator.py", "(moving >> shift) - previous_b", "(moving >> shift) - previous_b - 1"),
+ ("discriminator.py", "(moving >> shift) - previous_b", "(moving >> shift) - b"),
  ("discriminator.py", "settle = n < SETTLE", "settle = n < SETTLE - 1"),
  ("discriminator.py", "f >= settings.threshold", "f > settings.threshold"),
  ("discriminator.py", "update = settle or (not cross and hold == 0)", "update = settle or not cross"),
