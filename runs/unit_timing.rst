@@ -125,4 +125,19 @@ Every figure is ``make ooc TOP=<unit> FREQ=107`` on a ``git archive`` export of 
 
 The fast filter and its compares with ``T`` and ``T >>> 1`` now take three carry chains, where the two limits, their compares with the baseline and the fast filter took five, so every unit that contains the discriminator is smaller.
 
-``wave_core`` still fails both clocks alone. Its worst ``proc_clk`` path is now the coincidence's buffer control, 7.51 ns of it in routes, and no discriminator path is longer than 9.70 ns. Its ``sys_clk`` logic did not change, and the builder path that limits it was 8.73 ns before and 9.35 ns after, which is the variation with placement seen earlier in this record. No full-device run was made of d223724, so the effect on seed 1 of the full image is not measured. ``make lint`` was clean, ``python3 -m pytest -n 8 tests model/tests`` gave 486 passed and the 2 listed misses xfailed, and ``make planted`` caught all 19 active faults, among them f020 and f021 in the baseline loop (Planted faults).
+``wave_core`` still fails both clocks alone. Its worst ``proc_clk`` path is now the coincidence's buffer control, 7.51 ns of it in routes, and no discriminator path is longer than 9.70 ns. Its ``sys_clk`` logic did not change, and the builder path that limits it was 8.73 ns before and 9.35 ns after, which is the variation with placement seen earlier in this record. The waveform image was placed and routed once on seed 1 with the shell lock (``make synth pnr VARIANT=waveform`` on an export of d32d8d2, whose RTL is that of d223724). It synthesized to 52,142 LUT4 with carry counted twice and 45,745 FF, against 53,216 and 46,289 at 2971654. ``proc_clk`` again missed 80 MHz on this seed, now at 79.4 MHz against 79.8, and its worst path no longer lies in the discriminator. It is one route of 12.21 ns from the global settings copy of ``wave_core`` to a register of channel 12, outside the files changed here::
+
+   clock            target MHz  seed 1
+   proc_clk         80          79.4 FAIL
+   sys_clk          100         79.6 FAIL
+   cap_l_clk        140         148.8 pass
+   cap_r_clk        140         164.8 pass
+   eth_rx_clk       125         138.7 pass
+   eth_tx_clk       125         163.4 pass
+   hold violations              0
+
+   proc_clk 12.60 ns  global_settings.transfer.dst_data -> channel[12].window_c (12.21 ns of route)
+
+On a8e3b5e the same seed gave ``proc_clk`` 79.8 MHz on the baseline update and ``sys_clk`` 81.5 MHz (Routed paths of the waveform image). Every crossing stayed within its bound. Only seed 1 was run, so the spread over seeds is not known for this tree.
+
+``make lint`` was clean, ``python3 -m pytest -n 8 tests model/tests`` gave 486 passed and the 2 listed misses xfailed, and ``make planted`` caught all 19 active faults, among them f020 and f021 in the baseline loop (Planted faults).
