@@ -6,6 +6,8 @@ TOP_OOC_UNITS := \
 	async_fifo:187:wr_clk=187,rd_clk=107 \
 	async_fifo_ebr:133:wr_clk=107,rd_clk=133 \
 	reg_decoder:133: \
+	reg_group:133: \
+	reg_page_port:133: \
 	supervisor:133: \
 	clock_monitor:133:sys_clk=133,monitored_clk=187 \
 	epoch_writer:133: \

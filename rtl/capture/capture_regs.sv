@@ -25,44 +25,11 @@ module capture_regs #(
   output logic        left_align_start,
   output logic        right_align_start,
   input  logic        left_aligned,
-  input  logic        right_aligned,
-
-  output logic        left_reg_valid,
-  output logic        left_reg_write,
-  output logic [7:0]  left_reg_addr,
-  output logic [31:0] left_reg_wdata,
-  input  logic        left_reg_ready,
-  input  logic        left_reg_error,
-  input  logic [31:0] left_reg_rdata,
-
-  output logic        right_reg_valid,
-  output logic        right_reg_write,
-  output logic [7:0]  right_reg_addr,
-  output logic [31:0] right_reg_wdata,
-  input  logic        right_reg_ready,
-  input  logic        right_reg_error,
-  input  logic [31:0] right_reg_rdata
+  input  logic        right_aligned
 );
 
   import capture_pkg::*;
   import regmap_pkg::*;
-
-  // side windows
-
-  logic left_window;
-  logic right_window;
-
-  assign left_window  = pg_addr >= CAPTURE_LEFT_STATUS && pg_addr < CAPTURE_RIGHT_STATUS;
-  assign right_window = pg_addr >= CAPTURE_RIGHT_STATUS;
-
-  assign left_reg_valid  = pg_valid & left_window;
-  assign left_reg_write  = pg_write;
-  assign left_reg_addr   = 8'(pg_addr - CAPTURE_LEFT_STATUS);
-  assign left_reg_wdata  = pg_wdata;
-  assign right_reg_valid = pg_valid & right_window;
-  assign right_reg_write = pg_write;
-  assign right_reg_addr  = 8'(pg_addr - CAPTURE_RIGHT_STATUS);
-  assign right_reg_wdata = pg_wdata;
 
   // spi
 
@@ -231,23 +198,18 @@ module capture_regs #(
     end
   end
 
-  // own registers
-
-  logic        own;
+  // own registers, the side windows from offset 0x100 reach their sides on the bus
   logic        accept;
   logic        power_down;
   logic        own_ready;
   logic        own_error;
   logic [31:0] own_rdata;
 
-  // side answers pass straight through, so the decoder drops pg_valid before
-  // the side could take the access a second time
-  assign pg_ready = own_ready | left_reg_ready | right_reg_ready;
-  assign pg_error = left_reg_ready ? left_reg_error : right_reg_ready ? right_reg_error : own_error;
-  assign pg_rdata = left_reg_ready ? left_reg_rdata : right_reg_ready ? right_reg_rdata : own_rdata;
+  assign pg_ready = own_ready;
+  assign pg_error = own_error;
+  assign pg_rdata = own_rdata;
 
-  assign own    = !left_window && !right_window;
-  assign accept = pg_valid & own & ~own_ready;
+  assign accept = pg_valid & ~own_ready;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin

@@ -1,41 +1,42 @@
 module status_bridge #(
   parameter int AW = 9,
-  parameter int FAR_LATENCY = 1
+  parameter int FAR_LATENCY = 1,
+  parameter int TAG_BITS = 4
 ) (
-  input  logic          sys_clk,
-  input  logic          sys_rst,
-  input  logic          req_valid,
-  input  logic [AW-1:0] req_addr,
-  output logic          req_ready,
-  output logic          req_error,
-  output logic [31:0]   rsp_data,
+  input  logic                sys_clk,
+  input  logic                sys_rst,
+  input  logic                req_valid,
+  input  logic [AW-1:0]       req_addr,
+  input  logic [TAG_BITS-1:0] req_tag,
+  output logic                req_ready,
+  output logic                req_error,
+  output logic [31:0]         rsp_data,
+  output logic [TAG_BITS-1:0] rsp_tag,
 
-  input  logic          far_clk,
-  input  logic          far_rst,
-  output logic [AW-1:0] far_addr,
-  output logic          far_strobe,
-  input  logic [31:0]   far_data
+  input  logic                far_clk,
+  input  logic                far_rst,
+  output logic [AW-1:0]       far_addr,
+  output logic                far_strobe,
+  input  logic [31:0]         far_data
 );
 
-  localparam int TAG = 3;
-
   // request and answer channels
-  logic              send_valid;
-  logic              send_ready;
-  logic [TAG-1:0]    tag;
-  logic              question_valid;
-  logic [AW+TAG-1:0] question;
-  logic              reply_valid;
-  logic              reply_ready;
-  logic [32+TAG-1:0] reply;
-  logic              answer_valid;
-  logic [32+TAG-1:0] answer;
+  logic                   send_valid;
+  logic                   send_ready;
+  logic [TAG_BITS-1:0]    sent_tag;
+  logic                   question_valid;
+  logic [AW+TAG_BITS-1:0] question;
+  logic                   reply_valid;
+  logic                   reply_ready;
+  logic [32+TAG_BITS-1:0] reply;
+  logic                   answer_valid;
+  logic [32+TAG_BITS-1:0] answer;
 
-  toggle_xfer #(.W(AW + TAG)) request_channel (
+  toggle_xfer #(.W(AW + TAG_BITS)) request_channel (
     .src_clk   (sys_clk),
     .src_rst   (sys_rst),
     .src_valid (send_valid),
-    .src_data  ({tag + 1'b1, req_addr}),
+    .src_data  ({req_tag, req_addr}),
     .src_ready (send_ready),
     .dst_clk   (far_clk),
     .dst_rst   (far_rst),
@@ -43,7 +44,7 @@ module status_bridge #(
     .dst_data  (question)
   );
 
-  toggle_xfer #(.W(32 + TAG)) answer_channel (
+  toggle_xfer #(.W(32 + TAG_BITS)) answer_channel (
     .src_clk   (far_clk),
     .src_rst   (far_rst),
     .src_valid (reply_valid),
@@ -58,7 +59,7 @@ module status_bridge #(
   // far end: strobe, then take the data FAR_LATENCY cycles later
   logic                   far_hold;
   logic [FAR_LATENCY-1:0] sample;
-  logic [TAG-1:0]         far_tag;
+  logic [TAG_BITS-1:0]    far_tag;
 
   reset_sync far_end_reset (.clk(far_clk), .arst_in(far_rst | sys_rst), .rst_out(far_hold));
 
@@ -75,7 +76,7 @@ module status_bridge #(
       sample     <= FAR_LATENCY'({sample, far_strobe});
       if (question_valid) begin
         far_addr <= question[AW-1:0];
-        far_tag  <= question[AW+TAG-1:AW];
+        far_tag  <= question[AW+TAG_BITS-1:AW];
       end
       if (sample[FAR_LATENCY-1]) begin
         reply_valid <= 1'b1;
@@ -85,25 +86,31 @@ module status_bridge #(
       end
     end
 
-  // system end
+  // System end. The read carries the bus tag of its access across and back.
+  // A read whose access is abandoned by the bus, or replaced by another, is
+  // finished and its answer dropped before the next read is sent.
   logic far_down;
   logic waiting;
   logic abandoned;
+  logic current;
   logic matched;
 
   reset_sync far_reset (.clk(sys_clk), .arst_in(far_rst), .rst_out(far_down));
 
   assign send_valid = ~waiting & req_valid & ~far_down;
-  assign matched    = answer_valid & (answer[32+TAG-1:32] == tag);
+  assign current    = ~abandoned & (req_tag == sent_tag);
+  assign matched    = answer_valid & (answer[32+TAG_BITS-1:32] == sent_tag);
   assign rsp_data   = answer[31:0];
 
   always_comb begin
     req_ready = 1'b0;
     req_error = 1'b0;
-    if (req_valid && far_down && (!waiting || !abandoned)) begin
+    rsp_tag   = answer[32+TAG_BITS-1:32];
+    if (req_valid && far_down && (!waiting || current)) begin
       req_ready = 1'b1;
       req_error = 1'b1;
-    end else if (req_valid && waiting && !abandoned && matched) begin
+      rsp_tag   = req_tag;
+    end else if (req_valid && waiting && current && matched) begin
       req_ready = 1'b1;
     end
   end
@@ -112,12 +119,12 @@ module status_bridge #(
     if (sys_rst) begin
       waiting   <= 1'b0;
       abandoned <= 1'b0;
-      tag       <= '0;
+      sent_tag  <= '0;
     end else if (!waiting) begin
       abandoned <= 1'b0;
       if (send_valid && send_ready) begin
-        waiting <= 1'b1;
-        tag     <= tag + 1'b1;
+        waiting  <= 1'b1;
+        sent_tag <= req_tag;
       end
     end else begin
       if (!req_valid)

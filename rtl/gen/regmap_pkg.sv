@@ -26,6 +26,8 @@ package regmap_pkg;
   localparam int IDENT_RESET_UNIT_WIDTH = 1;
   localparam logic [8:0] IDENT_IMAGE_SELECT = 9'h006;
   localparam logic [31:0] IDENT_IMAGE_SELECT_RESET = 32'h00000000;
+  localparam logic [8:0] IDENT_STALE_ANSWERS = 9'h007;
+  localparam logic [31:0] IDENT_STALE_ANSWERS_RESET = 32'h00000000;
 
   // clocks
   localparam int CLOCKS_PAGE = 1;

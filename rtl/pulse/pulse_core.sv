@@ -15,9 +15,11 @@ module pulse_core (
   input  logic         vpg_write,
   input  logic [13:0]  vpg_addr,
   input  logic [31:0]  vpg_wdata,
+  input  logic [3:0]   vpg_tag,
   output logic         vpg_ready,
   output logic         vpg_error,
   output logic [31:0]  vpg_rdata,
+  output logic [3:0]   vpg_answer_tag,
   input  logic         abort,
 
   output logic         prod_req,
@@ -50,6 +52,8 @@ module pulse_core (
   logic        status_ready;
   logic        status_error;
   logic [31:0] status_answer;
+  logic [3:0]  status_tag;
+  logic [3:0]  status_answer_tag;
 
   // processing side in reset, seen in sys_clk
   logic peer_down;
@@ -63,9 +67,11 @@ module pulse_core (
     .vpg_write       (vpg_write),
     .vpg_addr        (vpg_addr),
     .vpg_wdata       (vpg_wdata),
+    .vpg_tag         (vpg_tag),
     .vpg_ready       (vpg_ready),
     .vpg_error       (vpg_error),
     .vpg_rdata       (vpg_rdata),
+    .vpg_answer_tag  (vpg_answer_tag),
     .dump_command    (dump_command),
     .count_clear     (count_clear),
     .settings_valid  (settings_valid),
@@ -80,9 +86,11 @@ module pulse_core (
     .count_value     (count_value),
     .status_valid    (status_valid),
     .status_addr     (status_addr),
+    .status_tag      (status_tag),
     .status_ready    (status_ready),
     .status_error    (status_error),
-    .status_data     (status_answer)
+    .status_data     (status_answer),
+    .status_answer_tag (status_answer_tag)
   );
 
   // Settings reach proc_clk one channel at a time through one handshake, each
@@ -301,9 +309,11 @@ module pulse_core (
     .sys_rst    (sys_rst),
     .req_valid  (status_valid),
     .req_addr   (status_addr),
+    .req_tag    (status_tag),
     .req_ready  (status_ready),
     .req_error  (status_error),
     .rsp_data   (status_answer),
+    .rsp_tag    (status_answer_tag),
     .far_clk    (proc_clk),
     .far_rst    (proc_rst),
     .far_addr   (far_addr),

@@ -8,9 +8,11 @@ module pulse_registers
   input  logic              vpg_write,
   input  logic [13:0]       vpg_addr,
   input  logic [31:0]       vpg_wdata,
+  input  logic [3:0]        vpg_tag,
   output logic              vpg_ready,
   output logic              vpg_error,
   output logic [31:0]       vpg_rdata,
+  output logic [3:0]        vpg_answer_tag,
 
   output logic [15:0]       dump_command,
   output logic              count_clear,
@@ -29,9 +31,11 @@ module pulse_registers
 
   output logic              status_valid,
   output logic [15:0]       status_addr,
+  output logic [3:0]        status_tag,
   input  logic              status_ready,
   input  logic              status_error,
-  input  logic [31:0]       status_data
+  input  logic [31:0]       status_data,
+  input  logic [3:0]        status_answer_tag
 );
 
   logic [4:0]  page;
@@ -70,6 +74,7 @@ module pulse_registers
   end
 
   assign status_valid = vpg_valid && !vpg_write && status_read;
+  assign status_tag   = vpg_tag;
 
   // Channel settings live in distributed RAM, one entry per channel and field,
   // which also serves the read back. After reset every entry is written with
@@ -96,14 +101,16 @@ module pulse_registers
   // copy handshake.
   logic        local_ready;
   logic [31:0] local_data;
+  logic [3:0]  local_tag;
   logic        local_access;
   logic        copy_busy;
 
   assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write) && !initializing
                         && !(vpg_write && copy_busy);
-  assign vpg_ready    = local_ready || status_ready;
-  assign vpg_error    = status_ready && status_error;
-  assign vpg_rdata    = local_ready ? local_data : status_data;
+  assign vpg_ready      = local_ready || status_ready;
+  assign vpg_error      = status_ready && status_error;
+  assign vpg_rdata      = local_ready ? local_data : status_data;
+  assign vpg_answer_tag = local_ready ? local_tag : status_answer_tag;
 
   function automatic logic [3:0] limit4(input logic [3:0] value, input logic [3:0] low);
     return value < low ? low : value;
@@ -354,9 +361,11 @@ module pulse_registers
     if (rst) begin
       local_ready <= 1'b0;
       local_data  <= '0;
+      local_tag   <= '0;
     end else begin
       local_ready <= local_access;
       local_data  <= '0;
+      local_tag   <= vpg_tag;
       if (local_access && !vpg_write) begin
         if (global_page)
           case (offset)

@@ -8,9 +8,11 @@ module acquisition_page
   input  logic        pg_write,
   input  logic [8:0]  pg_addr,
   input  logic [31:0] pg_wdata,
+  input  logic [3:0]  pg_tag,
   output logic        pg_ready,
   output logic        pg_error,
   output logic [31:0] pg_rdata,
+  output logic [3:0]  pg_answer_tag,
 
   output logic        arm,
   input  logic        armed,
@@ -33,6 +35,7 @@ module acquisition_page
   logic [9:0]  width;
   logic        local_ready;
   logic [31:0] local_data;
+  logic [3:0]  local_tag;
   logic        status_read;
   logic        access;
 
@@ -45,12 +48,14 @@ module acquisition_page
     if (sys_rst) begin
       local_ready <= 1'b0;
       local_data  <= '0;
+      local_tag   <= '0;
       arm         <= ACQUISITION_CONTROL_RESET[ACQUISITION_CONTROL_ARM_LSB];
       mask        <= ACQUISITION_TRIGGER_MASK_RESET[15:0];
       width       <= ACQUISITION_TRIGGER_WIDTH_RESET[9:0];
     end else begin
       local_ready <= access;
       local_data  <= '0;
+      local_tag   <= pg_tag;
       if (access) begin
         case (pg_addr)
           ACQUISITION_CONTROL:       local_data <= {31'h0, arm};
@@ -84,6 +89,7 @@ module acquisition_page
   logic        bridge_ready;
   logic        bridge_error;
   logic [31:0] bridge_data;
+  logic [3:0]  bridge_tag;
   logic [8:0]  far_addr;
   logic        far_strobe;
   logic [31:0] far_data;
@@ -95,9 +101,11 @@ module acquisition_page
     .sys_rst    (sys_rst),
     .req_valid  (pg_valid && status_read),
     .req_addr   (pg_addr),
+    .req_tag    (pg_tag),
     .req_ready  (bridge_ready),
     .req_error  (bridge_error),
     .rsp_data   (bridge_data),
+    .rsp_tag    (bridge_tag),
     .far_clk    (proc_clk),
     .far_rst    (proc_rst),
     .far_addr   (far_addr),
@@ -126,5 +134,6 @@ module acquisition_page
   assign pg_ready = local_ready | bridge_ready;
   assign pg_error = bridge_ready & bridge_error;
   assign pg_rdata = bridge_ready ? bridge_data : local_data;
+  assign pg_answer_tag = bridge_ready ? bridge_tag : local_tag;
 
 endmodule

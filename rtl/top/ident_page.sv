@@ -17,6 +17,7 @@ module ident_page
   output logic [31:0] pg_rdata,
 
   input  logic [31:0] bus_errors,
+  input  logic [31:0] stale_answers,
   input  logic        response_done,
   output logic        unit_reset,
   output logic        reboot
@@ -77,6 +78,7 @@ module ident_page
           IDENT_BUILD:        pg_rdata <= build_id;
           IDENT_SCRATCH:      pg_rdata <= scratch;
           IDENT_BUS_ERRORS:   pg_rdata <= bus_errors;
+          IDENT_STALE_ANSWERS: pg_rdata <= stale_answers;
           IDENT_IMAGE_SELECT: pg_rdata <= 32'(variant_code);
           default:            pg_rdata <= '0;
         endcase

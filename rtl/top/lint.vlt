@@ -11,6 +11,15 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/clocks_page.sv" -match "*'pg_wdata'*
 
 // domain resets also start the asynchronous assert of the resets behind them
 lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*sys_rst*"
+lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*power_rst*"
 
-// the pages take their own copies of the access from the decoder
-lint_off -rule PINCONNECTEMPTY -file "*rtl/top/snowpack_top.sv" -match "*'pg_*"
+// the trigger-out copy of the processing reset also clears the output register
+lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*trigger_rst*"
+
+// pages without a crossing leave the tag to their page stage, and page 7 reads only its request
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/snowpack_top.sv" -match "*'pg_tag'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/snowpack_top.sv" -match "*'pg_*'*"
+
+// a group lands the page bits of the shell region, which a group of one page does not decode
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/reg_group.sv" -match "*'in_addr'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/reg_group.sv" -match "*'addr'*"

@@ -1,132 +1,156 @@
 module reg_decoder #(
-  parameter int TIMEOUT = 4096
+  parameter int TIMEOUT  = 4096,
+  parameter int TAG_BITS = 4
 ) (
-  input  logic              clk,
-  input  logic              rst,
+  input  logic                         clk,
+  input  logic                         rst,
 
-  input  logic              rb_valid,
-  input  logic              rb_write,
-  input  logic [13:0]       rb_addr,
-  input  logic [31:0]       rb_wdata,
-  output logic              rb_ready,
-  output logic [1:0]        rb_status,
-  output logic [31:0]       rb_rdata,
+  input  logic                         rb_valid,
+  input  logic                         rb_write,
+  input  logic [13:0]                  rb_addr,
+  input  logic [31:0]                  rb_wdata,
+  output logic                         rb_ready,
+  output logic [1:0]                   rb_status,
+  output logic [31:0]                  rb_rdata,
 
-  // shell pages 0 to 7
-  output logic [7:0]        pg_valid,
-  output logic              pg_write,
-  output logic [8:0]        pg_addr,
-  output logic [31:0]       pg_wdata,
-  input  logic [7:0]        pg_ready,
-  input  logic [7:0]        pg_error,
-  input  logic [7:0][31:0]  pg_rdata,
+  // one registered copy of the access for each group: centre pages, network,
+  // event buffer, left side, right side, variant region
+  output logic [5:0]                   req_valid,
+  output logic [5:0]                   req_write,
+  output logic [5:0][13:0]             req_addr,
+  output logic [5:0][31:0]             req_wdata,
+  output logic [5:0][TAG_BITS-1:0]     req_tag,
+  input  logic [5:0]                   ans_ready,
+  input  logic [5:0]                   ans_error,
+  input  logic [5:0][31:0]             ans_rdata,
+  input  logic [5:0][TAG_BITS-1:0]     ans_tag,
 
-  // variant region, pages 8 to 31
-  output logic              vpg_valid,
-  output logic              vpg_write,
-  output logic [13:0]       vpg_addr,
-  output logic [31:0]       vpg_wdata,
-  input  logic              vpg_ready,
-  input  logic              vpg_error,
-  input  logic [31:0]       vpg_rdata,
-
-  // the access again, one registered copy for each of shell pages 0 to 6
-  output logic [6:0]        page_write,
-  output logic [6:0][8:0]   page_addr,
-  output logic [6:0][31:0]  page_wdata,
-
-  output logic [31:0]       bus_errors
+  output logic [31:0]                  bus_errors,
+  output logic [31:0]                  stale_answers
 );
 
   localparam int CW = $clog2(TIMEOUT);
-  localparam int PAGES = 9;
+  localparam int GROUPS = 6;
+  localparam int CENTRE = 0;
+  localparam int NETWORK = 1;
+  localparam int BUFFER = 2;
+  localparam int LEFT = 3;
+  localparam int RIGHT = 4;
+  localparam int VARIANT = 5;
 
-  // The access is registered on its way to the pages, and the answer of every
-  // page is registered on its own before the answers are merged, so the bus
-  // spans the die in flop-to-flop hops. A page drops out of its request on its
-  // own ready alone. The bridge sees rb_ready three cycles after the page ends.
-  // The timeout still counts from rb_valid, so a page has to end the access one
-  // cycle before the decoder ends it.
-  logic                   active;
-  logic                   start;
-  logic [CW-1:0]          elapsed;
-  logic                   expire;
-  logic                   expired;
-  logic [PAGES-1:0]       request;
-  logic [PAGES-1:0]       ready;
-  logic [PAGES-1:0]       failed;
-  logic [PAGES-1:0][31:0] rdata;
+  // Every access gets the next tag, and only an answer that returns the tag
+  // of the active access ends it. Any other answer is counted and dropped,
+  // so a page that answers after a timeout never ends a later access. The
+  // timeout still ends an access 4,096 cycles after rb_valid rises.
+  logic                active;
+  logic                start;
+  logic [TAG_BITS-1:0] tag;
+  logic [TAG_BITS-1:0] next_tag;
+  logic [CW-1:0]       elapsed;
+  logic                expire;
+  logic                expired;
+  logic [GROUPS-1:0]   target;
+  logic                ended;
 
-  assign start   = !active && rb_valid && !rb_ready;
-  assign expire  = elapsed == CW'(TIMEOUT - 4);
-  assign request = {vpg_valid, pg_valid};
-  assign ready   = {vpg_ready, pg_ready};
-  assign failed  = {vpg_error, pg_error};
-  assign rdata   = {vpg_rdata, pg_rdata};
+  assign start    = !active && rb_valid && !rb_ready;
+  assign next_tag = tag + 1'b1;
+  assign expire   = elapsed == CW'(TIMEOUT - 4);
 
-  // requests, page select from address bits 15 to 11
-  always_ff @(posedge clk)
-    if (rst) begin
-      pg_valid  <= '0;
-      vpg_valid <= 1'b0;
-    end else if (start) begin
-      pg_valid  <= rb_addr[13:12] == 2'b00 ? 8'd1 << rb_addr[11:9] : 8'd0;
-      vpg_valid <= rb_addr[13:12] != 2'b00;
-    end else begin
-      pg_valid  <= pg_valid & ~pg_ready & ~{8{expire}};
-      vpg_valid <= vpg_valid & !vpg_ready & !expire;
-    end
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      pg_write  <= 1'b0;
-      pg_addr   <= '0;
-      pg_wdata  <= '0;
-      vpg_write <= 1'b0;
-      vpg_addr  <= '0;
-      vpg_wdata <= '0;
-    end else if (start) begin
-      pg_write  <= rb_write;
-      pg_addr   <= rb_addr[8:0];
-      pg_wdata  <= rb_wdata;
-      vpg_write <= rb_write;
-      vpg_addr  <= rb_addr;
-      vpg_wdata <= rb_wdata;
-    end
-
-  // answers, each page on its own, zero unless the page ends its request
-  logic [PAGES-1:0]       answered;
-  logic [PAGES-1:0]       refused;
-  logic [PAGES-1:0][31:0] answer;
-  logic                   ended;
-  logic                   error;
-  logic [31:0]            data;
-
-  always_ff @(posedge clk)
-    if (rst) begin
-      answered <= '0;
-      refused  <= '0;
-      answer   <= '0;
-    end else
-      for (int p = 0; p < PAGES; p++) begin
-        answered[p] <= request[p] && ready[p];
-        refused[p]  <= request[p] && ready[p] && failed[p];
-        answer[p]   <= request[p] && ready[p] ? rdata[p] : '0;
-      end
-
+  // group from address bits 15 to 9, and bit 8 and 7 in page 3
   always_comb begin
-    data = '0;
-    for (int p = 0; p < PAGES; p++)
-      data = data | answer[p];
+    target = '0;
+    if (rb_addr[13:12] != 2'b00)
+      target[VARIANT] = 1'b1;
+    else if (rb_addr[11:9] == 3'd4)
+      target[NETWORK] = 1'b1;
+    else if (rb_addr[11:9] == 3'd5)
+      target[BUFFER] = 1'b1;
+    else if (rb_addr[11:9] == 3'd3 && rb_addr[8])
+      target[rb_addr[7] ? RIGHT : LEFT] = 1'b1;
+    else
+      target[CENTRE] = 1'b1;
   end
 
-  assign ended = answered != '0;
-  assign error = refused != '0;
+  always_ff @(posedge clk)
+    if (rst)
+      req_valid <= 6'd0;
+    else if (start)
+      req_valid <= target;
+    else if (ended || expire)
+      req_valid <= '0;
+
+  // Each group takes its access from a copy of its own, so that the copies
+  // can be placed towards their groups.
+  for (genvar g = 0; g < GROUPS; g++) begin : copy
+    logic                write;
+    logic [13:0]         addr;
+    logic [31:0]         wdata;
+    logic [TAG_BITS-1:0] access_tag;
+
+    (* keep *) always_ff @(posedge clk)
+      if (rst) begin
+        write      <= 1'b0;
+        addr       <= '0;
+        wdata      <= '0;
+        access_tag <= '0;
+      end else if (start) begin
+        write      <= rb_write;
+        addr       <= rb_addr;
+        wdata      <= rb_wdata;
+        access_tag <= next_tag;
+      end
+
+    assign req_write[g] = write;
+    assign req_addr[g]  = addr;
+    assign req_wdata[g] = wdata;
+    assign req_tag[g]   = access_tag;
+  end
+
+  // landing registers of the answers
+  logic [GROUPS-1:0]               landed;
+  logic [GROUPS-1:0]               landed_error;
+  logic [GROUPS-1:0][31:0]         landed_rdata;
+  logic [GROUPS-1:0][TAG_BITS-1:0] landed_tag;
+
+  always_ff @(posedge clk)
+    if (rst) landed <= '0;
+    else     landed <= ans_ready;
+
+  always_ff @(posedge clk) begin
+    landed_error <= ans_error;
+    landed_rdata <= ans_rdata;
+    landed_tag   <= ans_tag;
+  end
+
+  // answers of the active access, the rest dropped
+  logic [GROUPS-1:0] current;
+  logic [GROUPS-1:0] stale;
+  logic              error;
+  logic [31:0]       data;
+  logic [2:0]        dropped;
+
+  always_comb begin
+    data    = '0;
+    error   = 1'b0;
+    dropped = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      current[g] = landed[g] && active && landed_tag[g] == tag;
+      stale[g]   = landed[g] && !current[g];
+      if (current[g]) begin
+        data  = data | landed_rdata[g];
+        error = error | landed_error[g];
+      end
+      dropped = dropped + 3'(stale[g]);
+    end
+  end
+
+  assign ended = current != '0;
 
   // end of the access
   always_ff @(posedge clk)
     if (rst) begin
       active     <= 1'b0;
+      tag        <= '0;
       elapsed    <= '0;
       expired    <= 1'b0;
       rb_ready   <= 1'b0;
@@ -140,6 +164,7 @@ module reg_decoder #(
 
       if (start) begin
         active <= 1'b1;
+        tag    <= next_tag;
       end else if (active && (ended || expired)) begin
         // a page that ends in the cycle of the timeout wins, since it has already acted
         active    <= 1'b0;
@@ -151,28 +176,17 @@ module reg_decoder #(
       end
     end
 
-  // Every page decodes its own copy. With one shared register the synthesis
-  // shares decode logic between pages, and the access path crosses the die
-  // several times.
-  for (genvar p = 0; p < 7; p++) begin : copy
-    logic        write;
-    logic [8:0]  addr;
-    logic [31:0] wdata;
+  // the count of dropped answers lags by one cycle
+  logic [2:0] dropped_step;
 
-    (* keep *) always_ff @(posedge clk)
-      if (rst) begin
-        write <= 1'b0;
-        addr  <= '0;
-        wdata <= '0;
-      end else if (start) begin
-        write <= rb_write;
-        addr  <= rb_addr[8:0];
-        wdata <= rb_wdata;
-      end
-
-    assign page_write[p] = write;
-    assign page_addr[p]  = addr;
-    assign page_wdata[p] = wdata;
-  end
+  always_ff @(posedge clk)
+    if (rst) begin
+      dropped_step  <= '0;
+      stale_answers <= '0;
+    end else begin
+      dropped_step  <= dropped;
+      stale_answers <= {1'b0, stale_answers} + 33'(dropped_step) > 33'hFFFF_FFFF ? 32'hFFFF_FFFF
+                                                                                 : stale_answers + 32'(dropped_step);
+    end
 
 endmodule

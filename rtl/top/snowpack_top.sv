@@ -103,18 +103,71 @@ module snowpack_top #(
   reset_sync cap_l_reset  (.clk(cap_l_clk),  .arst_in(sys_rst | hold_capture | soft_reset[0]), .rst_out(cap_l_rst));
   reset_sync cap_r_reset  (.clk(cap_r_clk),  .arst_in(sys_rst | hold_capture | soft_reset[1]), .rst_out(cap_r_rst));
 
-  // The event buffer, the SDRAM controller, the marker writer and the variant
-  // core each take a copy of the system reset, asserted with it and released
-  // one cycle later, so the reset net does not cross the die into their logic.
-  logic [3:0] sys_rst_copy;
+  // Every unit takes its own copy of its domain's reset, asserted with it and
+  // released one cycle later, so that no reset net runs from a synchronizer
+  // across the die into the logic of a unit.
+  logic decoder_rst;
+  logic centre_rst;
+  logic network_bus_rst;
+  logic buffer_bus_rst;
+  logic left_bus_rst;
+  logic right_bus_rst;
+  logic identity_rst;
+  logic monitor_rst;
+  logic recovery_rst;
+  logic clocks_page_rst;
+  logic flash_rst;
+  logic capture_page_rst;
+  logic left_sys_rst;
+  logic right_sys_rst;
+  logic network_rst;
+  logic network_power_rst;
+  logic buffer_rst;
+  logic sdram_rst;
+  logic marker_rst;
+  logic acquisition_rst;
+  logic core_sys_rst;
+  logic lights_rst;
+  logic left_proc_rst;
+  logic right_proc_rst;
+  logic acquisition_proc_rst;
+  logic run_rst;
+  logic timestamps_rst;
+  logic trigger_rst;
 
-  for (genvar i = 0; i < 4; i++) begin : sys_reset_copy
-    (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
-      if (sys_rst) sys_rst_copy[i] <= 1'b1;
-      else         sys_rst_copy[i] <= 1'b0;
-  end
+  reset_copy decoder_reset      (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(decoder_rst));
+  reset_copy centre_reset       (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(centre_rst));
+  reset_copy network_bus_reset  (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(network_bus_rst));
+  reset_copy buffer_bus_reset   (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(buffer_bus_rst));
+  reset_copy left_bus_reset     (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(left_bus_rst));
+  reset_copy right_bus_reset    (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(right_bus_rst));
+  reset_copy identity_reset     (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(identity_rst));
+  reset_copy monitor_reset      (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(monitor_rst));
+  reset_copy recovery_reset     (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(recovery_rst));
+  reset_copy clocks_page_reset  (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(clocks_page_rst));
+  reset_copy flash_reset        (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(flash_rst));
+  reset_copy capture_page_reset (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(capture_page_rst));
+  reset_copy left_sys_reset     (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(left_sys_rst));
+  reset_copy right_sys_reset    (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(right_sys_rst));
+  reset_copy network_sys_reset  (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(network_rst));
+  reset_copy network_power      (.clk(sys_clk),  .rst_in(power_rst), .rst_out(network_power_rst));
+  reset_copy buffer_reset       (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(buffer_rst));
+  reset_copy sdram_reset        (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(sdram_rst));
+  reset_copy marker_reset       (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(marker_rst));
+  reset_copy acquisition_reset  (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(acquisition_rst));
+  reset_copy core_sys_reset     (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(core_sys_rst));
+  reset_copy lights_reset       (.clk(sys_clk),  .rst_in(sys_rst),   .rst_out(lights_rst));
+  reset_copy left_proc_reset    (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(left_proc_rst));
+  reset_copy right_proc_reset   (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(right_proc_rst));
+  reset_copy acquisition_far    (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(acquisition_proc_rst));
+  reset_copy run_reset          (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(run_rst));
+  reset_copy timestamps_reset   (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(timestamps_rst));
+  reset_copy trigger_reset      (.clk(proc_clk), .rst_in(proc_rst),  .rst_out(trigger_rst));
 
-  // register bus
+  // Register bus. The decoder sends every access to one group through a
+  // register stage of the group, then a register stage of the page, and every
+  // answer returns through the same stages with the tag of its access. The
+  // variant core's boundary registers are the stages of its group.
   logic             rb_valid;
   logic             rb_write;
   logic [13:0]      rb_addr;
@@ -122,59 +175,215 @@ module snowpack_top #(
   logic             rb_ready;
   logic [1:0]       rb_status;
   logic [31:0]      rb_rdata;
-  logic [7:0]       pg_valid;
-  logic [7:0]       pg_ready;
-  logic [7:0]       pg_error;
-  logic [7:0][31:0] pg_rdata;
-  logic             vpg_valid;
-  logic             vpg_write;
-  logic [13:0]      vpg_addr;
-  logic [31:0]      vpg_wdata;
-  logic             vpg_ready;
-  logic             vpg_error;
-  logic [31:0]      vpg_rdata;
+  logic [5:0]       req_valid;
+  logic [5:0]       req_write;
+  logic [5:0][13:0] req_addr;
+  logic [5:0][31:0] req_wdata;
+  logic [5:0][3:0]  req_tag;
+  logic [5:0]       ans_ready;
+  logic [5:0]       ans_error;
+  logic [5:0][31:0] ans_rdata;
+  logic [5:0][3:0]  ans_tag;
   logic [31:0]      bus_errors;
-  logic [6:0]       page_write;
-  logic [6:0][8:0]  page_addr;
-  logic [6:0][31:0] page_wdata;
+  logic [31:0]      stale_answers;
 
   reg_decoder decoder (
-    .clk        (sys_clk),
-    .rst        (sys_rst),
-    .rb_valid   (rb_valid),
-    .rb_write   (rb_write),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_ready   (rb_ready),
-    .rb_status  (rb_status),
-    .rb_rdata   (rb_rdata),
-    .pg_valid   (pg_valid),
-    .pg_write   (),
-    .pg_addr    (),
-    .pg_wdata   (),
-    .pg_ready   (pg_ready),
-    .pg_error   (pg_error),
-    .pg_rdata   (pg_rdata),
-    .vpg_valid  (vpg_valid),
-    .vpg_write  (vpg_write),
-    .vpg_addr   (vpg_addr),
-    .vpg_wdata  (vpg_wdata),
-    .vpg_ready  (vpg_ready),
-    .vpg_error  (vpg_error),
-    .vpg_rdata  (vpg_rdata),
-    .page_write (page_write),
-    .page_addr  (page_addr),
-    .page_wdata (page_wdata),
-    .bus_errors (bus_errors)
+    .clk           (sys_clk),
+    .rst           (decoder_rst),
+    .rb_valid      (rb_valid),
+    .rb_write      (rb_write),
+    .rb_addr       (rb_addr),
+    .rb_wdata      (rb_wdata),
+    .rb_ready      (rb_ready),
+    .rb_status     (rb_status),
+    .rb_rdata      (rb_rdata),
+    .req_valid     (req_valid),
+    .req_write     (req_write),
+    .req_addr      (req_addr),
+    .req_wdata     (req_wdata),
+    .req_tag       (req_tag),
+    .ans_ready     (ans_ready),
+    .ans_error     (ans_error),
+    .ans_rdata     (ans_rdata),
+    .ans_tag       (ans_tag),
+    .bus_errors    (bus_errors),
+    .stale_answers (stale_answers)
   );
+
+  // centre group, in this order: pages 0, 1 and 2, the own registers of page 3, pages 6 and 7
+  logic [5:0]       pg_valid;
+  logic [5:0]       pg_write;
+  logic [5:0][8:0]  pg_addr;
+  logic [5:0][31:0] pg_wdata;
+  logic [5:0][3:0]  pg_tag;
+  logic [5:0]       pg_ready;
+  logic [5:0]       pg_error;
+  logic [5:0][31:0] pg_rdata;
+  logic [5:0][3:0]  pg_answer_tag;
+
+  reg_group #(
+    .PAGES    (6),
+    .NUMBERS  ({3'd7, 3'd6, 3'd3, 3'd2, 3'd1, 3'd0}),
+    .OWN_TAGS (6'b01_0000)
+  ) centre_group (
+    .clk           (sys_clk),
+    .rst           (centre_rst),
+    .in_valid      (req_valid[0]),
+    .in_write      (req_write[0]),
+    .in_addr       (req_addr[0]),
+    .in_wdata      (req_wdata[0]),
+    .in_tag        (req_tag[0]),
+    .out_ready     (ans_ready[0]),
+    .out_error     (ans_error[0]),
+    .out_rdata     (ans_rdata[0]),
+    .out_tag       (ans_tag[0]),
+    .pg_valid      (pg_valid),
+    .pg_write      (pg_write),
+    .pg_addr       (pg_addr),
+    .pg_wdata      (pg_wdata),
+    .pg_tag        (pg_tag),
+    .pg_ready      (pg_ready),
+    .pg_error      (pg_error),
+    .pg_rdata      (pg_rdata),
+    .pg_answer_tag (pg_answer_tag)
+  );
+
+  assign pg_answer_tag[3:0] = '0;
+  assign pg_answer_tag[5]   = '0;
 
   // page 7 is reserved and ended here
   always_ff @(posedge sys_clk)
-    if (sys_rst) pg_ready[7] <= 1'b0;
-    else         pg_ready[7] <= pg_valid[7] && !pg_ready[7];
+    if (centre_rst) pg_ready[5] <= 1'b0;
+    else            pg_ready[5] <= pg_valid[5] && !pg_ready[5];
 
-  assign pg_error[7] = 1'b0;
-  assign pg_rdata[7] = '0;
+  assign pg_error[5] = 1'b0;
+  assign pg_rdata[5] = '0;
+
+  // network group, page 4
+  logic        net_valid;
+  logic        net_write;
+  logic [8:0]  net_addr;
+  logic [31:0] net_wdata;
+  logic        net_ready;
+  logic        net_error;
+  logic [31:0] net_rdata;
+
+  reg_group network_group (
+    .clk           (sys_clk),
+    .rst           (network_bus_rst),
+    .in_valid      (req_valid[1]),
+    .in_write      (req_write[1]),
+    .in_addr       (req_addr[1]),
+    .in_wdata      (req_wdata[1]),
+    .in_tag        (req_tag[1]),
+    .out_ready     (ans_ready[1]),
+    .out_error     (ans_error[1]),
+    .out_rdata     (ans_rdata[1]),
+    .out_tag       (ans_tag[1]),
+    .pg_valid      (net_valid),
+    .pg_write      (net_write),
+    .pg_addr       (net_addr),
+    .pg_wdata      (net_wdata),
+    .pg_tag        (),
+    .pg_ready      (net_ready),
+    .pg_error      (net_error),
+    .pg_rdata      (net_rdata),
+    .pg_answer_tag ('0)
+  );
+
+  // event buffer group, page 5
+  logic        buffer_valid;
+  logic        buffer_write;
+  logic [8:0]  buffer_addr;
+  logic [31:0] buffer_wdata;
+  logic        buffer_ready;
+  logic        buffer_error;
+  logic [31:0] buffer_rdata;
+
+  reg_group buffer_group (
+    .clk           (sys_clk),
+    .rst           (buffer_bus_rst),
+    .in_valid      (req_valid[2]),
+    .in_write      (req_write[2]),
+    .in_addr       (req_addr[2]),
+    .in_wdata      (req_wdata[2]),
+    .in_tag        (req_tag[2]),
+    .out_ready     (ans_ready[2]),
+    .out_error     (ans_error[2]),
+    .out_rdata     (ans_rdata[2]),
+    .out_tag       (ans_tag[2]),
+    .pg_valid      (buffer_valid),
+    .pg_write      (buffer_write),
+    .pg_addr       (buffer_addr),
+    .pg_wdata      (buffer_wdata),
+    .pg_tag        (),
+    .pg_ready      (buffer_ready),
+    .pg_error      (buffer_error),
+    .pg_rdata      (buffer_rdata),
+    .pg_answer_tag ('0)
+  );
+
+  // capture sides, the windows of page 3 from offset 0x100
+  logic        side_valid_l;
+  logic        side_write_l;
+  logic [6:0]  side_addr_l;
+  logic [31:0] side_wdata_l;
+  logic        side_ready_l;
+  logic        side_error_l;
+  logic [31:0] side_rdata_l;
+  logic        side_valid_r;
+  logic        side_write_r;
+  logic [6:0]  side_addr_r;
+  logic [31:0] side_wdata_r;
+  logic        side_ready_r;
+  logic        side_error_r;
+  logic [31:0] side_rdata_r;
+
+  reg_group #(.ADDRESS_BITS(7)) left_group (
+    .clk           (sys_clk),
+    .rst           (left_bus_rst),
+    .in_valid      (req_valid[3]),
+    .in_write      (req_write[3]),
+    .in_addr       (req_addr[3]),
+    .in_wdata      (req_wdata[3]),
+    .in_tag        (req_tag[3]),
+    .out_ready     (ans_ready[3]),
+    .out_error     (ans_error[3]),
+    .out_rdata     (ans_rdata[3]),
+    .out_tag       (ans_tag[3]),
+    .pg_valid      (side_valid_l),
+    .pg_write      (side_write_l),
+    .pg_addr       (side_addr_l),
+    .pg_wdata      (side_wdata_l),
+    .pg_tag        (),
+    .pg_ready      (side_ready_l),
+    .pg_error      (side_error_l),
+    .pg_rdata      (side_rdata_l),
+    .pg_answer_tag ('0)
+  );
+
+  reg_group #(.ADDRESS_BITS(7)) right_group (
+    .clk           (sys_clk),
+    .rst           (right_bus_rst),
+    .in_valid      (req_valid[4]),
+    .in_write      (req_write[4]),
+    .in_addr       (req_addr[4]),
+    .in_wdata      (req_wdata[4]),
+    .in_tag        (req_tag[4]),
+    .out_ready     (ans_ready[4]),
+    .out_error     (ans_error[4]),
+    .out_rdata     (ans_rdata[4]),
+    .out_tag       (ans_tag[4]),
+    .pg_valid      (side_valid_r),
+    .pg_write      (side_write_r),
+    .pg_addr       (side_addr_r),
+    .pg_wdata      (side_wdata_r),
+    .pg_tag        (),
+    .pg_ready      (side_ready_r),
+    .pg_error      (side_error_r),
+    .pg_rdata      (side_rdata_r),
+    .pg_answer_tag ('0)
+  );
 
   // page 0
   logic        response_done;
@@ -185,18 +394,19 @@ module snowpack_top #(
 
   ident_page identity (
     .clk           (sys_clk),
-    .rst           (sys_rst),
+    .rst           (identity_rst),
     .variant_code  (ident_variant),
     .golden        (ident_golden),
     .build_id      (ident_build),
     .pg_valid      (pg_valid[0]),
-    .pg_write      (page_write[0]),
-    .pg_addr       (page_addr[0]),
-    .pg_wdata      (page_wdata[0]),
+    .pg_write      (pg_write[0]),
+    .pg_addr       (pg_addr[0]),
+    .pg_wdata      (pg_wdata[0]),
     .pg_ready      (pg_ready[0]),
     .pg_error      (pg_error[0]),
     .pg_rdata      (pg_rdata[0]),
     .bus_errors    (bus_errors),
+    .stale_answers (stale_answers),
     .response_done (response_done),
     .unit_reset    (unit_reset),
     .reboot        (reboot)
@@ -214,15 +424,15 @@ module snowpack_top #(
   logic        cap_r_good;
 
   clock_monitor #(.EXPECTED(819), .TOLERANCE(25)) proc_monitor (
-    .sys_clk (sys_clk), .sys_rst (sys_rst), .monitored_clk (proc_clk), .count (proc_count), .good (proc_good)
+    .sys_clk (sys_clk), .sys_rst (monitor_rst), .monitored_clk (proc_clk), .count (proc_count), .good (proc_good)
   );
 
   clock_monitor #(.EXPECTED(1434), .TOLERANCE(43)) cap_l_monitor (
-    .sys_clk (sys_clk), .sys_rst (sys_rst), .monitored_clk (cap_l_clk), .count (cap_l_count), .good (cap_l_good)
+    .sys_clk (sys_clk), .sys_rst (monitor_rst), .monitored_clk (cap_l_clk), .count (cap_l_count), .good (cap_l_good)
   );
 
   clock_monitor #(.EXPECTED(1434), .TOLERANCE(43)) cap_r_monitor (
-    .sys_clk (sys_clk), .sys_rst (sys_rst), .monitored_clk (cap_r_clk), .count (cap_r_count), .good (cap_r_good)
+    .sys_clk (sys_clk), .sys_rst (monitor_rst), .monitored_clk (cap_r_clk), .count (cap_r_count), .good (cap_r_good)
   );
 
   logic        frame_error_l;
@@ -249,7 +459,7 @@ module snowpack_top #(
 
   supervisor #(.STABLE_CYCLES(STABLE_CYCLES)) recovery (
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
+    .sys_rst        (recovery_rst),
     .sample_lock    (sample_lock),
     .proc_good      (proc_good),
     .cap_l_good     (cap_l_good),
@@ -285,11 +495,11 @@ module snowpack_top #(
 
   clocks_page clock_registers (
     .clk           (sys_clk),
-    .rst           (sys_rst),
+    .rst           (clocks_page_rst),
     .pg_valid      (pg_valid[1]),
-    .pg_write      (page_write[1]),
-    .pg_addr       (page_addr[1]),
-    .pg_wdata      (page_wdata[1]),
+    .pg_write      (pg_write[1]),
+    .pg_addr       (pg_addr[1]),
+    .pg_wdata      (pg_wdata[1]),
     .pg_ready      (pg_ready[1]),
     .pg_error      (pg_error[1]),
     .pg_rdata      (pg_rdata[1]),
@@ -317,11 +527,11 @@ module snowpack_top #(
   // page 2
   flash_page flash_window (
     .clk        (sys_clk),
-    .rst        (sys_rst),
+    .rst        (flash_rst),
     .pg_valid   (pg_valid[2]),
-    .pg_write   (page_write[2]),
-    .pg_addr    (page_addr[2]),
-    .pg_wdata   (page_wdata[2]),
+    .pg_write   (pg_write[2]),
+    .pg_addr    (pg_addr[2]),
+    .pg_wdata   (pg_wdata[2]),
     .pg_ready   (pg_ready[2]),
     .pg_error   (pg_error[2]),
     .pg_rdata   (pg_rdata[2]),
@@ -336,24 +546,10 @@ module snowpack_top #(
   logic         samples_valid_l;
   logic         align_start_l;
   logic         aligned_l;
-  logic         side_valid_l;
-  logic         side_write_l;
-  logic [7:0]   side_addr_l;
-  logic [31:0]  side_wdata_l;
-  logic         side_ready_l;
-  logic         side_error_l;
-  logic [31:0]  side_rdata_l;
   logic [111:0] samples_r;
   logic         samples_valid_r;
   logic         align_start_r;
   logic         aligned_r;
-  logic         side_valid_r;
-  logic         side_write_r;
-  logic [7:0]   side_addr_r;
-  logic [31:0]  side_wdata_r;
-  logic         side_ready_r;
-  logic         side_error_r;
-  logic [31:0]  side_rdata_r;
 
   lane_side #(.SIDE(0)) capture_left (
     .dco            (adc_a_dco),
@@ -362,9 +558,9 @@ module snowpack_top #(
     .cap_clk        (cap_l_clk),
     .cap_rst        (cap_l_rst),
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
+    .sys_rst        (left_sys_rst),
     .proc_clk       (proc_clk),
-    .proc_rst       (proc_rst),
+    .proc_rst       (left_proc_rst),
     .samples        (samples_l),
     .samples_valid  (samples_valid_l),
     .align_start    (align_start_l),
@@ -374,7 +570,7 @@ module snowpack_top #(
     .fifo_overflow  (fifo_overflow_l),
     .reg_valid      (side_valid_l),
     .reg_write      (side_write_l),
-    .reg_addr       (side_addr_l),
+    .reg_addr       ({1'b0, side_addr_l}),
     .reg_wdata      (side_wdata_l),
     .reg_ready      (side_ready_l),
     .reg_error      (side_error_l),
@@ -388,9 +584,9 @@ module snowpack_top #(
     .cap_clk        (cap_r_clk),
     .cap_rst        (cap_r_rst),
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst),
+    .sys_rst        (right_sys_rst),
     .proc_clk       (proc_clk),
-    .proc_rst       (proc_rst),
+    .proc_rst       (right_proc_rst),
     .samples        (samples_r),
     .samples_valid  (samples_valid_r),
     .align_start    (align_start_r),
@@ -400,7 +596,7 @@ module snowpack_top #(
     .fifo_overflow  (fifo_overflow_r),
     .reg_valid      (side_valid_r),
     .reg_write      (side_write_r),
-    .reg_addr       (side_addr_r),
+    .reg_addr       ({1'b0, side_addr_r}),
     .reg_wdata      (side_wdata_r),
     .reg_ready      (side_ready_r),
     .reg_error      (side_error_r),
@@ -409,11 +605,11 @@ module snowpack_top #(
 
   capture_regs capture_registers (
     .sys_clk           (sys_clk),
-    .sys_rst           (sys_rst),
+    .sys_rst           (capture_page_rst),
     .pg_valid          (pg_valid[3]),
-    .pg_write          (page_write[3]),
-    .pg_addr           (page_addr[3]),
-    .pg_wdata          (page_wdata[3]),
+    .pg_write          (pg_write[3]),
+    .pg_addr           (pg_addr[3]),
+    .pg_wdata          (pg_wdata[3]),
     .pg_ready          (pg_ready[3]),
     .pg_error          (pg_error[3]),
     .pg_rdata          (pg_rdata[3]),
@@ -427,21 +623,7 @@ module snowpack_top #(
     .left_align_start  (align_start_l),
     .left_aligned      (aligned_l),
     .right_align_start (align_start_r),
-    .right_aligned     (aligned_r),
-    .left_reg_valid    (side_valid_l),
-    .left_reg_write    (side_write_l),
-    .left_reg_addr     (side_addr_l),
-    .left_reg_wdata    (side_wdata_l),
-    .left_reg_ready    (side_ready_l),
-    .left_reg_error    (side_error_l),
-    .left_reg_rdata    (side_rdata_l),
-    .right_reg_valid   (side_valid_r),
-    .right_reg_write   (side_write_r),
-    .right_reg_addr    (side_addr_r),
-    .right_reg_wdata   (side_wdata_r),
-    .right_reg_ready   (side_ready_r),
-    .right_reg_error   (side_error_r),
-    .right_reg_rdata   (side_rdata_r)
+    .right_aligned     (aligned_r)
   );
 
   // network, page 4
@@ -464,8 +646,8 @@ module snowpack_top #(
     .eth_tx_clk    (eth_tx_clk),
     .eth_tx_rst    (eth_tx_rst),
     .sys_clk       (sys_clk),
-    .sys_rst       (sys_rst),
-    .power_rst     (power_rst),
+    .sys_rst       (network_rst),
+    .power_rst     (network_power_rst),
     .rb_valid      (rb_valid),
     .rb_write      (rb_write),
     .rb_addr       (rb_addr),
@@ -473,13 +655,13 @@ module snowpack_top #(
     .rb_ready      (rb_ready),
     .rb_status     (rb_status),
     .rb_rdata      (rb_rdata),
-    .pg_valid      (pg_valid[4]),
-    .pg_write      (page_write[4]),
-    .pg_addr       (page_addr[4]),
-    .pg_wdata      (page_wdata[4]),
-    .pg_ready      (pg_ready[4]),
-    .pg_error      (pg_error[4]),
-    .pg_rdata      (pg_rdata[4]),
+    .pg_valid      (net_valid),
+    .pg_write      (net_write),
+    .pg_addr       (net_addr),
+    .pg_wdata      (net_wdata),
+    .pg_ready      (net_ready),
+    .pg_error      (net_error),
+    .pg_rdata      (net_rdata),
     .stream_valid  (stream_valid),
     .stream_data   (stream_data),
     .stream_ready  (stream_ready),
@@ -511,7 +693,7 @@ module snowpack_top #(
 
   event_dma #(.PRODUCERS(2)) event_buffer (
     .sys_clk         (sys_clk),
-    .sys_rst         (sys_rst_copy[0]),
+    .sys_rst         (buffer_rst),
     .prod_req        (prod_req),
     .prod_req_words  (prod_req_words),
     .prod_grant      (prod_grant),
@@ -534,19 +716,19 @@ module snowpack_top #(
     .rd_data         (rd_data),
     .sdram_init_done (sdram_init_done),
     .refresh_strobe  (refresh_strobe),
-    .pg_valid        (pg_valid[5]),
-    .pg_write        (page_write[5]),
-    .pg_addr         (page_addr[5]),
-    .pg_wdata        (page_wdata[5]),
-    .pg_ready        (pg_ready[5]),
-    .pg_error        (pg_error[5]),
-    .pg_rdata        (pg_rdata[5]),
+    .pg_valid        (buffer_valid),
+    .pg_write        (buffer_write),
+    .pg_addr         (buffer_addr),
+    .pg_wdata        (buffer_wdata),
+    .pg_ready        (buffer_ready),
+    .pg_error        (buffer_error),
+    .pg_rdata        (buffer_rdata),
     .lost_events     (lost_events)
   );
 
   epoch_writer marker (
     .clk            (sys_clk),
-    .rst            (sys_rst_copy[2]),
+    .rst            (marker_rst),
     .request        (marker_request),
     .cause          (marker_cause),
     .lost_events    (lost_events),
@@ -565,7 +747,7 @@ module snowpack_top #(
 
   sdram_ctrl sdram (
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst_copy[1]),
+    .sys_rst        (sdram_rst),
     .cmd_valid      (cmd_valid),
     .cmd_ready      (cmd_ready),
     .cmd_write      (cmd_write),
@@ -611,21 +793,23 @@ module snowpack_top #(
 
   acquisition_page acquisition (
     .sys_clk              (sys_clk),
-    .sys_rst              (sys_rst),
-    .pg_valid             (pg_valid[6]),
-    .pg_write             (page_write[6]),
-    .pg_addr              (page_addr[6]),
-    .pg_wdata             (page_wdata[6]),
-    .pg_ready             (pg_ready[6]),
-    .pg_error             (pg_error[6]),
-    .pg_rdata             (pg_rdata[6]),
+    .sys_rst              (acquisition_rst),
+    .pg_valid             (pg_valid[4]),
+    .pg_write             (pg_write[4]),
+    .pg_addr              (pg_addr[4]),
+    .pg_wdata             (pg_wdata[4]),
+    .pg_tag               (pg_tag[4]),
+    .pg_ready             (pg_ready[4]),
+    .pg_error             (pg_error[4]),
+    .pg_rdata             (pg_rdata[4]),
+    .pg_answer_tag        (pg_answer_tag[4]),
     .arm                  (arm),
     .armed                (armed),
     .capture_ready        (capture_ready),
     .run_seen             (run_seen),
     .timestamp_error_seen (mismatch_seen),
     .proc_clk             (proc_clk),
-    .proc_rst             (proc_rst),
+    .proc_rst             (acquisition_proc_rst),
     .timestamp            (timestamp_l),
     .mismatch             (timestamp_mismatch),
     .trigger_mask         (trigger_mask),
@@ -641,7 +825,7 @@ module snowpack_top #(
   // Timestamps restart at every arming and every run start. armed reaches the
   // core three cycles after the clear, when both replicas read zero.
   always_ff @(posedge proc_clk)
-    if (proc_rst) begin
+    if (run_rst) begin
       run             <= 1'b0;
       armed_delay     <= '0;
       armed_proc      <= 1'b0;
@@ -657,7 +841,7 @@ module snowpack_top #(
 
   timestamp_pair timestamps (
     .clk         (proc_clk),
-    .rst         (proc_rst),
+    .rst         (timestamps_rst),
     .clear       (timestamp_clear),
     .timestamp_l (timestamp_l),
     .timestamp_r (timestamp_r),
@@ -666,7 +850,7 @@ module snowpack_top #(
 
   trigger_out trigger (
     .clk      (proc_clk),
-    .rst      (proc_rst),
+    .rst      (trigger_rst),
     .run      (run & trigger_loaded),
     .crossing (crossing),
     .mask     (trigger_mask),
@@ -697,14 +881,16 @@ module snowpack_top #(
     .crossing       (crossing),
     .above          (above),
     .sys_clk        (sys_clk),
-    .sys_rst        (sys_rst_copy[3]),
-    .vpg_valid      (vpg_valid),
-    .vpg_write      (vpg_write),
-    .vpg_addr       (vpg_addr),
-    .vpg_wdata      (vpg_wdata),
-    .vpg_ready      (vpg_ready),
-    .vpg_error      (vpg_error),
-    .vpg_rdata      (vpg_rdata),
+    .sys_rst        (core_sys_rst),
+    .vpg_valid      (req_valid[5]),
+    .vpg_write      (req_write[5]),
+    .vpg_addr       (req_addr[5]),
+    .vpg_wdata      (req_wdata[5]),
+    .vpg_tag        (req_tag[5]),
+    .vpg_ready      (ans_ready[5]),
+    .vpg_error      (ans_error[5]),
+    .vpg_rdata      (ans_rdata[5]),
+    .vpg_answer_tag (ans_tag[5]),
     .armed_sys      (armed),
     .abort          (abort),
     .prod_req       (variant_req),
@@ -722,7 +908,7 @@ module snowpack_top #(
 
   producer_boundary variant_producer (
     .clk               (sys_clk),
-    .rst               (sys_rst_copy[0]),
+    .rst               (buffer_rst),
     .variant_req       (variant_req),
     .variant_req_words (variant_req_words),
     .variant_grant     (variant_grant),
@@ -745,8 +931,8 @@ module snowpack_top #(
   logic [25:0] blink;
 
   always_ff @(posedge sys_clk)
-    if (sys_rst) blink <= '0;
-    else         blink <= blink + 1'b1;
+    if (lights_rst) blink <= '0;
+    else            blink <= blink + 1'b1;
 
   assign led = {loss_flags != '0, running, armed, blink[25]};
 

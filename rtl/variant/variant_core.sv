@@ -19,9 +19,11 @@ module variant_core #(
   input  logic         vpg_write,
   input  logic [13:0]  vpg_addr,
   input  logic [31:0]  vpg_wdata,
+  input  logic [3:0]   vpg_tag,
   output logic         vpg_ready,
   output logic         vpg_error,
   output logic [31:0]  vpg_rdata,
+  output logic [3:0]   vpg_answer_tag,
   input  logic         armed_sys,
   input  logic         abort,
 
@@ -92,39 +94,62 @@ module variant_core #(
       core_abort     <= abort;
     end
 
-  // Register port. The shell drops vpg_valid only after it has seen vpg_ready,
-  // so the registered copy stays high for two cycles after the core's answer.
-  // The core's request is masked from its answer until the copy is seen low.
-  logic        page_valid;
-  logic        page_write;
-  logic [13:0] page_addr;
-  logic [31:0] page_wdata;
-  logic        page_answered;
+  // Register port. The access lands in a register at the boundary and reaches
+  // the core through a page stage of its own. The answer leaves with the tag
+  // that the core returns with it.
+  logic        land_valid;
+  logic        land_write;
+  logic [13:0] land_addr;
+  logic [31:0] land_wdata;
+  logic [3:0]  land_tag;
   logic        core_vpg_valid;
+  logic        core_vpg_write;
+  logic [13:0] core_vpg_addr;
+  logic [31:0] core_vpg_wdata;
+  logic [3:0]  core_vpg_tag;
   logic        core_vpg_ready;
   logic        core_vpg_error;
   logic [31:0] core_vpg_rdata;
+  logic [3:0]  core_answer_tag;
+  logic [3:0]  answer_tag;
 
   always_ff @(posedge sys_clk) begin
-    page_write <= vpg_write;
-    page_addr  <= vpg_addr;
-    page_wdata <= vpg_wdata;
-    vpg_error  <= core_vpg_error;
-    vpg_rdata  <= core_vpg_rdata;
+    land_write     <= vpg_write;
+    land_addr      <= vpg_addr;
+    land_wdata     <= vpg_wdata;
+    vpg_error      <= core_vpg_error;
+    vpg_rdata      <= core_vpg_rdata;
+    vpg_answer_tag <= answer_tag;
   end
 
   always_ff @(posedge sys_clk)
     if (core_sys_rst) begin
-      page_valid    <= 1'b0;
-      page_answered <= 1'b0;
-      vpg_ready     <= 1'b0;
+      land_valid <= 1'b0;
+      land_tag   <= '0;
+      vpg_ready  <= 1'b0;
     end else begin
-      page_valid    <= vpg_valid;
-      page_answered <= page_valid && (page_answered || (core_vpg_valid && core_vpg_ready));
-      vpg_ready     <= core_vpg_valid && core_vpg_ready;
+      land_valid <= vpg_valid;
+      land_tag   <= vpg_tag;
+      vpg_ready  <= core_vpg_ready;
     end
 
-  assign core_vpg_valid = page_valid && !page_answered;
+  reg_page_port #(.ADDRESS_BITS(14), .OWN_TAG(1'b1)) page (
+    .clk           (sys_clk),
+    .rst           (core_sys_rst),
+    .in_valid      (land_valid),
+    .in_write      (land_write),
+    .in_addr       (land_addr),
+    .in_wdata      (land_wdata),
+    .in_tag        (land_tag),
+    .pg_valid      (core_vpg_valid),
+    .pg_write      (core_vpg_write),
+    .pg_addr       (core_vpg_addr),
+    .pg_wdata      (core_vpg_wdata),
+    .pg_tag        (core_vpg_tag),
+    .pg_ready      (core_vpg_ready),
+    .pg_answer_tag (core_answer_tag),
+    .answer_tag    (answer_tag)
+  );
 
   // Producer port. prod_ready is a credit from the shell, so a word is sent
   // whenever the core moves one. The request falls for one cycle after every
@@ -175,12 +200,14 @@ module variant_core #(
       .sys_clk        (sys_clk),
       .sys_rst        (core_sys_rst),
       .vpg_valid      (core_vpg_valid),
-      .vpg_write      (page_write),
-      .vpg_addr       (page_addr),
-      .vpg_wdata      (page_wdata),
+      .vpg_write      (core_vpg_write),
+      .vpg_addr       (core_vpg_addr),
+      .vpg_wdata      (core_vpg_wdata),
+      .vpg_tag        (core_vpg_tag),
       .vpg_ready      (core_vpg_ready),
       .vpg_error      (core_vpg_error),
       .vpg_rdata      (core_vpg_rdata),
+      .vpg_answer_tag (core_answer_tag),
       .abort          (core_abort),
       .prod_req       (core_req),
       .prod_req_words (core_req_words),
@@ -209,12 +236,14 @@ module variant_core #(
       .sys_clk        (sys_clk),
       .sys_rst        (core_sys_rst),
       .vpg_valid      (core_vpg_valid),
-      .vpg_write      (page_write),
-      .vpg_addr       (page_addr),
-      .vpg_wdata      (page_wdata),
+      .vpg_write      (core_vpg_write),
+      .vpg_addr       (core_vpg_addr),
+      .vpg_wdata      (core_vpg_wdata),
+      .vpg_tag        (core_vpg_tag),
       .vpg_ready      (core_vpg_ready),
       .vpg_error      (core_vpg_error),
       .vpg_rdata      (core_vpg_rdata),
+      .vpg_answer_tag (core_answer_tag),
       .abort          (core_abort),
       .prod_req       (core_req),
       .prod_req_words (core_req_words),

@@ -15,9 +15,11 @@ module wave_core (
   input  logic         vpg_write,
   input  logic [13:0]  vpg_addr,
   input  logic [31:0]  vpg_wdata,
+  input  logic [3:0]   vpg_tag,
   output logic         vpg_ready,
   output logic         vpg_error,
   output logic [31:0]  vpg_rdata,
+  output logic [3:0]   vpg_answer_tag,
   input  logic         abort,
 
   output logic         prod_req,
@@ -62,6 +64,8 @@ module wave_core (
   logic        status_ready;
   logic        status_error;
   logic [31:0] status_answer;
+  logic [3:0]  status_tag;
+  logic [3:0]  status_answer_tag;
 
   wave_registers registers (
     .clk                (sys_clk),
@@ -70,9 +74,11 @@ module wave_core (
     .vpg_write          (vpg_write),
     .vpg_addr           (vpg_addr),
     .vpg_wdata          (vpg_wdata),
+    .vpg_tag            (vpg_tag),
     .vpg_ready          (vpg_ready),
     .vpg_error          (vpg_error),
     .vpg_rdata          (vpg_rdata),
+    .vpg_answer_tag     (vpg_answer_tag),
     .coinc_mask         (coinc_mask),
     .multiplicity       (multiplicity),
     .window             (window),
@@ -99,9 +105,11 @@ module wave_core (
     .builder_mismatched (builder_mismatched),
     .status_valid       (status_valid),
     .status_addr        (status_addr),
+    .status_tag         (status_tag),
     .status_ready       (status_ready),
     .status_error       (status_error),
-    .status_data        (status_answer)
+    .status_data        (status_answer),
+    .status_answer_tag  (status_answer_tag)
   );
 
   // settings in proc_clk
@@ -361,9 +369,11 @@ module wave_core (
     .sys_rst    (sys_rst),
     .req_valid  (status_valid),
     .req_addr   (status_addr),
+    .req_tag    (status_tag),
     .req_ready  (status_ready),
     .req_error  (status_error),
     .rsp_data   (status_answer),
+    .rsp_tag    (status_answer_tag),
     .far_clk    (proc_clk),
     .far_rst    (proc_rst),
     .far_addr   (far_addr),

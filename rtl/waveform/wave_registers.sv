@@ -8,9 +8,11 @@ module wave_registers
   input  logic              vpg_write,
   input  logic [13:0]       vpg_addr,
   input  logic [31:0]       vpg_wdata,
+  input  logic [3:0]        vpg_tag,
   output logic              vpg_ready,
   output logic              vpg_error,
   output logic [31:0]       vpg_rdata,
+  output logic [3:0]        vpg_answer_tag,
 
   output logic [15:0]       coinc_mask,
   output logic [4:0]        multiplicity,
@@ -41,9 +43,11 @@ module wave_registers
 
   output logic              status_valid,
   output logic [6:0]        status_addr,
+  output logic [3:0]        status_tag,
   input  logic              status_ready,
   input  logic              status_error,
-  input  logic [31:0]       status_data
+  input  logic [31:0]       status_data,
+  input  logic [3:0]        status_answer_tag
 );
 
   // The access is registered in its first cycle, decoded, and answered from
@@ -66,6 +70,8 @@ module wave_registers
   logic        status_answered;
   logic        status_failed;
   logic [31:0] status_value;
+  logic [3:0]  access_tag;
+  logic [3:0]  status_value_tag;
 
   assign take = vpg_valid && !busy;
 
@@ -150,6 +156,7 @@ module wave_registers
       global_page  <= access_page == 5'(WAVE_PAGE);
       channel_page <= access_channel_page;
       access_data  <= vpg_wdata;
+      access_tag   <= vpg_tag;
       status_read  <= status_decode;
       status_addr  <= status_slot;
       field        <= field_select;
@@ -159,29 +166,34 @@ module wave_registers
   // a read abandoned by a timeout is dropped, and the bridge discards its answer
   always_ff @(posedge clk)
     if (rst) begin
-      status_pending  <= 1'b0;
-      status_answered <= 1'b0;
-      status_failed   <= 1'b0;
-      status_value    <= '0;
+      status_pending   <= 1'b0;
+      status_answered  <= 1'b0;
+      status_failed    <= 1'b0;
+      status_value     <= '0;
+      status_value_tag <= '0;
     end else begin
-      status_pending  <= take ? status_decode : status_pending && !status_ready && vpg_valid;
-      status_answered <= status_valid && status_ready;
-      status_failed   <= status_valid && status_ready && status_error;
-      status_value    <= status_valid && status_ready ? status_data : '0;
+      status_pending   <= take ? status_decode : status_pending && !status_ready && vpg_valid;
+      status_answered  <= status_valid && status_ready;
+      status_failed    <= status_valid && status_ready && status_error;
+      status_value     <= status_valid && status_ready ? status_data : '0;
+      status_value_tag <= status_valid && status_ready ? status_answer_tag : '0;
     end
 
   assign status_valid = status_pending;
+  assign status_tag   = access_tag;
 
   // local registers answer two cycles after the registered access
   logic        local_second;
   logic        local_ready;
   logic [31:0] local_data;
+  logic [3:0]  local_tag;
   logic        local_access;
 
-  assign local_access = taken && !status_read;
-  assign vpg_ready    = local_ready || status_answered;
-  assign vpg_error    = status_failed;
-  assign vpg_rdata    = local_data | status_value;
+  assign local_access   = taken && !status_read;
+  assign vpg_ready      = local_ready || status_answered;
+  assign vpg_error      = status_failed;
+  assign vpg_rdata      = local_data | status_value;
+  assign vpg_answer_tag = local_tag | status_value_tag;
 
   function automatic logic [31:0] limit(input logic [31:0] value, input logic [31:0] low,
                                         input logic [31:0] high);
@@ -397,10 +409,12 @@ module wave_registers
       local_second <= 1'b0;
       local_ready  <= 1'b0;
       local_data   <= '0;
+      local_tag    <= '0;
     end else begin
       local_second <= local_access;
       local_ready  <= local_second;
       local_data   <= local_second && !access_write ? global_value | channel_value : '0;
+      local_tag    <= local_second ? access_tag : '0;
     end
 
 endmodule

@@ -51,8 +51,10 @@ module tb_rate_pulse;
   logic         vpg_write = 1'b0;
   logic [13:0]  vpg_addr = '0;
   logic [31:0]  vpg_wdata = '0;
+  logic [3:0]   vpg_tag = '0;
   logic         vpg_ready, vpg_error;
   logic [31:0]  vpg_rdata;
+  logic [3:0]   vpg_answer_tag;
 
   logic [1:0]       prod_req, prod_grant, prod_refuse, prod_valid, prod_ready, prod_abort;
   logic [1:0][23:0] prod_req_words;
@@ -64,8 +66,8 @@ module tb_rate_pulse;
 
   variant_core #(.VARIANT(1)) core (
     .proc_clk, .proc_rst, .run, .samples, .timestamp_l(timestamp), .timestamp_r(timestamp), .armed_proc,
-    .crossing, .above, .sys_clk, .sys_rst, .vpg_valid, .vpg_write, .vpg_addr, .vpg_wdata, .vpg_ready,
-    .vpg_error, .vpg_rdata, .armed_sys(armed), .abort(1'b0),
+    .crossing, .above, .sys_clk, .sys_rst, .vpg_valid, .vpg_write, .vpg_addr, .vpg_wdata, .vpg_tag, .vpg_ready,
+    .vpg_error, .vpg_rdata, .vpg_answer_tag, .armed_sys(armed), .abort(1'b0),
     .prod_req(variant_req), .prod_req_words(variant_req_words), .prod_grant(variant_grant),
     .prod_refuse(variant_refuse), .prod_valid(variant_valid), .prod_data(variant_data),
     .prod_ready(variant_ready), .prod_abort(variant_abort),
@@ -363,12 +365,14 @@ module tb_rate_pulse;
     vpg_write <= write;
     vpg_addr  <= address[15:2];
     vpg_wdata <= data;
+    vpg_tag   <= vpg_tag + 1'b1;
     do begin
       @(posedge sys_clk);
       cycles++;
     end while (!vpg_ready && cycles < 5000);
     answer = vpg_rdata;
-    if (!vpg_ready || vpg_error) fault($sformatf("access of 0x%04x ended without an answer", address));
+    if (!vpg_ready || vpg_error || vpg_answer_tag != vpg_tag)
+      fault($sformatf("access of 0x%04x ended without its answer", address));
     vpg_valid <= 1'b0;
     vpg_write <= 1'b0;
   endtask

@@ -100,20 +100,33 @@ module tb_capture #(
   logic [7:0]  right_addr;
   logic [31:0] right_wdata, right_rdata;
 
+  // the side windows from offset 0x100 are pages of their own on the bus, routed here by offset
+  logic        left_window, right_window;
+  logic        own_ready, own_error;
+  logic [31:0] own_rdata;
+
+  assign left_window  = pg_addr >= 9'h100 && pg_addr < 9'h180;
+  assign right_window = pg_addr >= 9'h180;
+  assign left_valid   = pg_valid & left_window;
+  assign left_write   = pg_write;
+  assign left_addr    = {1'b0, pg_addr[6:0]};
+  assign left_wdata   = pg_wdata;
+  assign right_valid  = pg_valid & right_window;
+  assign right_write  = pg_write;
+  assign right_addr   = {1'b0, pg_addr[6:0]};
+  assign right_wdata  = pg_wdata;
+  assign pg_ready     = own_ready | left_ready | right_ready;
+  assign pg_error     = left_ready ? left_error : right_ready ? right_error : own_error;
+  assign pg_rdata     = left_ready ? left_rdata : right_ready ? right_rdata : own_rdata;
+
   capture_regs page (
     .sys_clk(sys_clk), .sys_rst(sys_rst),
-    .pg_valid(pg_valid), .pg_write(pg_write), .pg_addr(pg_addr), .pg_wdata(pg_wdata),
-    .pg_ready(pg_ready), .pg_error(pg_error), .pg_rdata(pg_rdata),
+    .pg_valid(pg_valid & !left_window & !right_window), .pg_write(pg_write), .pg_addr(pg_addr),
+    .pg_wdata(pg_wdata), .pg_ready(own_ready), .pg_error(own_error), .pg_rdata(own_rdata),
     .adc_sclk(sclk), .adc_sdio(sdio), .adc_a_csb(csb_a), .adc_b_csb(csb_b), .adc_pdwn(pdwn),
     .align_request(align_request), .capture_ready(capture_ready),
     .left_align_start(left_start), .right_align_start(right_start),
-    .left_aligned(left_aligned), .right_aligned(right_aligned),
-    .left_reg_valid(left_valid), .left_reg_write(left_write), .left_reg_addr(left_addr),
-    .left_reg_wdata(left_wdata), .left_reg_ready(left_ready), .left_reg_error(left_error),
-    .left_reg_rdata(left_rdata),
-    .right_reg_valid(right_valid), .right_reg_write(right_write), .right_reg_addr(right_addr),
-    .right_reg_wdata(right_wdata), .right_reg_ready(right_ready), .right_reg_error(right_error),
-    .right_reg_rdata(right_rdata)
+    .left_aligned(left_aligned), .right_aligned(right_aligned)
   );
 
   logic [111:0] samples_l, samples_r;

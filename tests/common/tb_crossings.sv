@@ -98,9 +98,10 @@ module tb_crossings;
   logic        status_valid = 1'b0, status_ready, status_error, far_strobe;
   logic [8:0]  status_addr = '0, far_addr;
   logic [31:0] status_data, far_data;
+  logic [3:0]  status_tag = '0, status_answer_tag;
   status_bridge #(.AW(9)) status (
-    .sys_clk(clk_a), .sys_rst(rst_a), .req_valid(status_valid), .req_addr(status_addr), .req_ready(status_ready),
-    .req_error(status_error), .rsp_data(status_data),
+    .sys_clk(clk_a), .sys_rst(rst_a), .req_valid(status_valid), .req_addr(status_addr), .req_tag(status_tag),
+    .req_ready(status_ready), .req_error(status_error), .rsp_data(status_data), .rsp_tag(status_answer_tag),
     .far_clk(clk_b), .far_rst(rst_b), .far_addr, .far_strobe, .far_data
   );
 
@@ -270,7 +271,7 @@ module tb_crossings;
 
   // status reads from clock a
 
-  longint reads = 0, read_errors = 0, abandoned = 0;
+  longint reads = 0, read_errors = 0, abandoned = 0, replaced = 0;
   longint read_start = 0;
   bit     read_abandon = 1'b0;
   bit     far_reset_during = 1'b0;
@@ -287,11 +288,14 @@ module tb_crossings;
     if (rst_a) begin
       status_valid <= 1'b1;
       status_addr <= 9'(random_a[31:23]);
+      status_tag <= status_tag + 1'b1;
       read_start = count_a + 1;
       read_abandon = 1'b0;
       far_reset_during = 1'b1;
     end else if (status_valid && status_ready) begin
       reads++;
+      if (status_answer_tag != status_tag)
+        fail($sformatf("status read with tag %0d answered with tag %0d", status_tag, status_answer_tag));
       if (status_error) begin
         read_errors++;
         if (!far_reset_during && !rst_b && count_a - b_reset_seen_by_a > 8 && count_a - a_reset_seen_by_a > 8)
@@ -307,13 +311,24 @@ module tb_crossings;
         far_reset_during = 1'b1;
       if (count_a - read_start > 300)
         fail("status read not ended after 300 cycles");
+      // an abandoned read is dropped, or replaced by the next read without a gap
       if (read_abandon && count_a - read_start == 2) begin
-        status_valid <= 1'b0;
-        abandoned++;
+        if (random_a[20]) begin
+          status_addr <= 9'(random_a[31:23]);
+          status_tag <= status_tag + 1'b1;
+          read_start = count_a + 1;
+          read_abandon = 1'b0;
+          far_reset_during = rst_b || count_a - b_reset_seen_by_a < 8;
+          replaced++;
+        end else begin
+          status_valid <= 1'b0;
+          abandoned++;
+        end
       end
     end else if (random_a[27:25] != 0) begin
       status_valid <= 1'b1;
       status_addr <= 9'(random_a[31:23]);
+      status_tag <= status_tag + 1'b1;
       read_start = count_a + 1;
       read_abandon = random_a[5:0] == 0;
       far_reset_during = rst_b || count_a - b_reset_seen_by_a < 8;
@@ -370,7 +385,7 @@ module tb_crossings;
     $display("toggle delivered %0d dropped %0d", toggle_delivered, toggle_dropped);
     $display("fifo delivered %0d dropped %0d", fifo_delivered, fifo_dropped);
     $display("ebr delivered %0d dropped %0d", ebr_delivered, ebr_dropped);
-    $display("reads %0d errors %0d abandoned %0d", reads, read_errors, abandoned);
+    $display("reads %0d errors %0d abandoned %0d replaced %0d", reads, read_errors, abandoned, replaced);
     $display("settings %0d", next_setting);
     if (failures == 0)
       $display("TEST PASSED");

@@ -47,7 +47,7 @@ def counts(text):
     for name in ("toggle", "fifo", "ebr"):
         match = re.search(rf"^{name} delivered (\d+) dropped (\d+)", text, re.M)
         found[name] = (int(match.group(1)), int(match.group(2)))
-    match = re.search(r"^reads (\d+) errors (\d+) abandoned (\d+)", text, re.M)
+    match = re.search(r"^reads (\d+) errors (\d+) abandoned (\d+) replaced (\d+)", text, re.M)
     found["reads"] = tuple(map(int, match.groups()))
     match = re.search(r"^resets a (\d+) b (\d+)", text, re.M)
     found["resets"] = tuple(map(int, match.groups()))
@@ -65,5 +65,5 @@ def test_crossings_with_resets_and_drift(clocks, tmp_path):
     for name in ("toggle", "fifo", "ebr"):
         delivered, dropped = found[name]
         assert delivered > 10000, f"{name} delivered only {delivered}"
-    reads, errors, abandoned = found["reads"]
-    assert reads > 5000 and errors > 0 and abandoned > 0, found["reads"]
+    reads, errors, abandoned, replaced = found["reads"]
+    assert reads > 5000 and errors > 0 and abandoned > 0 and replaced > 0, found["reads"]

@@ -13,7 +13,7 @@ PROTOCOL = ROOT / "tests" / "cases" / "protocol"
 NET_RTL = ["net/net_pkg.sv", "common/reset_sync.sv", "common/sync_bit.sv", "net/net_frame_fifo.sv",
            "net/net_rgmii_rx.sv", "net/net_rgmii_tx.sv", "net/net_mac_rx.sv", "net/net_mac_tx.sv",
            "net/net_stream.sv", "net/net_control.sv", "net/net_bridge.sv", "net/net_regs.sv", "net/net_mdio.sv",
-           "net/net_top.sv", "top/reg_decoder.sv"]
+           "net/net_top.sv", "top/reg_decoder.sv", "top/reg_group.sv", "common/reg_page_port.sv"]
 def models():
     folder = pathlib.Path(os.environ.get("SHELL_TEST_MODELS") or ROOT / "sim" / "models")
     return [ROOT / "sim" / "ecp5" / "IDDRX1F.v", ROOT / "sim" / "ecp5" / "ODDRX1F.v", folder / "rgmii_phy.sv",

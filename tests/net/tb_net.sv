@@ -28,14 +28,16 @@ module tb_net;
   logic [31:0] rb_wdata, rb_rdata;
   logic [1:0]  rb_status;
 
-  logic [7:0]       pg_valid, pg_ready, pg_error;
-  logic             pg_write;
-  logic [8:0]       pg_addr;
-  logic [31:0]      pg_wdata;
-  logic [7:0][31:0] pg_rdata;
-  logic             vpg_valid, vpg_write;
-  logic [13:0]      vpg_addr;
-  logic [31:0]      vpg_wdata, bus_errors;
+  // leaves of the bus: pages 0 to 7, then the left and right windows of page 3
+  logic [9:0]       pg_valid, pg_ready, pg_error, pg_write;
+  logic [9:0][8:0]  pg_addr;
+  logic [9:0][31:0] pg_wdata;
+  logic [9:0][31:0] pg_rdata;
+  logic [5:0]       req_valid, req_write, ans_ready, ans_error;
+  logic [5:0][13:0] req_addr;
+  logic [5:0][31:0] req_wdata, ans_rdata;
+  logic [5:0][3:0]  req_tag, ans_tag;
+  logic [31:0]      bus_errors, stale_answers;
 
   logic        stream_valid = 1'b0, stream_ready, armed = 1'b0, response_done;
   logic [31:0] stream_data = '0;
@@ -46,8 +48,8 @@ module tb_net;
     .eth_rxc, .eth_rx_ctl, .eth_rxd, .eth_txc, .eth_tx_ctl, .eth_txd, .eth_mdc, .eth_mdio, .eth_rst_n,
     .eth_rx_clk, .eth_rx_rst, .eth_tx_clk, .eth_tx_rst, .sys_clk, .sys_rst, .power_rst,
     .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ready, .rb_status, .rb_rdata,
-    .pg_valid(pg_valid[4]), .pg_write, .pg_addr, .pg_wdata, .pg_ready(pg_ready[4]), .pg_error(pg_error[4]),
-    .pg_rdata(pg_rdata[4]),
+    .pg_valid(pg_valid[4]), .pg_write(pg_write[4]), .pg_addr(pg_addr[4]), .pg_wdata(pg_wdata[4]),
+    .pg_ready(pg_ready[4]), .pg_error(pg_error[4]), .pg_rdata(pg_rdata[4]),
     .stream_valid, .stream_data, .stream_ready, .armed, .response_done
   );
 
@@ -58,10 +60,44 @@ module tb_net;
   reg_decoder decoder (
     .clk(sys_clk), .rst(sys_rst),
     .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_ready, .rb_status, .rb_rdata,
-    .pg_valid, .pg_write, .pg_addr, .pg_wdata, .pg_ready, .pg_error, .pg_rdata,
-    .vpg_valid, .vpg_write, .vpg_addr, .vpg_wdata, .vpg_ready(1'b0), .vpg_error(1'b0), .vpg_rdata(32'h0),
-    .bus_errors
+    .req_valid, .req_write, .req_addr, .req_wdata, .req_tag, .ans_ready, .ans_error, .ans_rdata, .ans_tag,
+    .bus_errors, .stale_answers
   );
+
+  // groups as in the shell: centre pages, network, buffer, left and right windows
+  reg_group #(.PAGES(6), .NUMBERS({3'd7, 3'd6, 3'd3, 3'd2, 3'd1, 3'd0})) centre (
+    .clk(sys_clk), .rst(sys_rst),
+    .in_valid(req_valid[0]), .in_write(req_write[0]), .in_addr(req_addr[0]), .in_wdata(req_wdata[0]),
+    .in_tag(req_tag[0]), .out_ready(ans_ready[0]), .out_error(ans_error[0]), .out_rdata(ans_rdata[0]),
+    .out_tag(ans_tag[0]),
+    .pg_valid({pg_valid[7:6], pg_valid[3:0]}), .pg_write({pg_write[7:6], pg_write[3:0]}),
+    .pg_addr({pg_addr[7:6], pg_addr[3:0]}), .pg_wdata({pg_wdata[7:6], pg_wdata[3:0]}), .pg_tag(),
+    .pg_ready({pg_ready[7:6], pg_ready[3:0]}), .pg_error({pg_error[7:6], pg_error[3:0]}),
+    .pg_rdata({pg_rdata[7:6], pg_rdata[3:0]}), .pg_answer_tag('0)
+  );
+
+  for (genvar g = 1; g < 5; g++) begin : single
+    localparam int LEAF = g + (g < 3 ? 3 : 5);
+    logic [8:0] addr;
+
+    reg_group group (
+      .clk(sys_clk), .rst(sys_rst),
+      .in_valid(req_valid[g]), .in_write(req_write[g]), .in_addr(req_addr[g]), .in_wdata(req_wdata[g]),
+      .in_tag(req_tag[g]), .out_ready(ans_ready[g]), .out_error(ans_error[g]), .out_rdata(ans_rdata[g]),
+      .out_tag(ans_tag[g]),
+      .pg_valid(pg_valid[LEAF]), .pg_write(pg_write[LEAF]), .pg_addr(addr), .pg_wdata(pg_wdata[LEAF]),
+      .pg_tag(), .pg_ready(pg_ready[LEAF]), .pg_error(pg_error[LEAF]), .pg_rdata(pg_rdata[LEAF]),
+      .pg_answer_tag('0)
+    );
+
+    assign pg_addr[LEAF] = addr;
+  end
+
+  // the variant region never answers
+  assign ans_ready[5] = 1'b0;
+  assign ans_error[5] = 1'b0;
+  assign ans_rdata[5] = '0;
+  assign ans_tag[5]   = '0;
 
   // test register file: page 0 identity, scratch and reset, page 1 a RAM,
   // page 6 status of a domain that can be held in reset, the rest reads zero;
@@ -70,12 +106,12 @@ module tb_net;
   logic [31:0] ram [512];
   bit          far_in_reset = 1'b0;
   bit          reset_requested = 1'b0;
-  int          page_delay [8];
+  int          page_delay [10];
   logic [31:0] random = 32'h5EED;
 
   initial foreach (ram[i]) ram[i] = 32'h0;
 
-  for (genvar page = 0; page < 8; page++) begin : pages
+  for (genvar page = 0; page < 10; page++) begin : pages
     if (page != 4) begin : test_page
       always @(posedge sys_clk) begin
         pg_ready[page] <= 1'b0;
@@ -90,22 +126,22 @@ module tb_net;
             pg_ready[page] <= 1'b1;
             pg_rdata[page] <= '0;
             case (page)
-              0: case (pg_addr)
+              0: case (pg_addr[page])
                    9'd0: pg_rdata[page] <= 32'h534E_5044;
                    9'd3: begin
                      pg_rdata[page] <= scratch;
-                     if (pg_write) scratch <= pg_wdata;
+                     if (pg_write[page]) scratch <= pg_wdata[page];
                    end
                    9'd4: pg_rdata[page] <= bus_errors;
-                   9'd5: if (pg_write && pg_wdata[0]) reset_requested <= 1'b1;
+                   9'd5: if (pg_write[page] && pg_wdata[page][0]) reset_requested <= 1'b1;
                    default: ;
                  endcase
               1: begin
-                pg_rdata[page] <= ram[pg_addr];
-                if (pg_write) ram[pg_addr] <= pg_wdata;
+                pg_rdata[page] <= ram[pg_addr[page]];
+                if (pg_write[page]) ram[pg_addr[page]] <= pg_wdata[page];
               end
-              6: if (!pg_write && pg_addr >= 9'h010) begin
-                   pg_rdata[page] <= far_in_reset ? 32'h0 : 32'hC0DE_0000 | 32'(pg_addr);
+              6: if (!pg_write[page] && pg_addr[page] >= 9'h010) begin
+                   pg_rdata[page] <= far_in_reset ? 32'h0 : 32'hC0DE_0000 | 32'(pg_addr[page]);
                    pg_error[page] <= far_in_reset;
                  end
               default: ;

@@ -26,9 +26,11 @@ module tb_pulse_core;
   logic         vpg_write = 1'b0;
   logic [13:0]  vpg_addr = '0;
   logic [31:0]  vpg_wdata = '0;
+  logic [3:0]   vpg_tag = '0;
   logic         vpg_ready;
   logic         vpg_error;
   logic [31:0]  vpg_rdata;
+  logic [3:0]   vpg_answer_tag;
   logic         abort = 1'b0;
 
   logic         prod_req;
@@ -86,6 +88,7 @@ module tb_pulse_core;
     vpg_write <= write;
     vpg_addr  <= address[15:2];
     vpg_wdata <= data;
+    vpg_tag   <= vpg_tag + 1'b1;
     do begin
       @(posedge sys_clk);
       cycles++;
@@ -93,6 +96,8 @@ module tb_pulse_core;
     answer = vpg_rdata;
     failed = vpg_error;
     if (!vpg_ready) fault($sformatf("no answer to an access of 0x%04x", address));
+    if (vpg_ready && vpg_answer_tag != vpg_tag)
+      fault($sformatf("answer with tag %0d to an access of 0x%04x with tag %0d", vpg_answer_tag, address, vpg_tag));
     vpg_valid <= 1'b0;
     vpg_write <= 1'b0;
   endtask

@@ -11,9 +11,11 @@ module tb_wave_page;
   logic              vpg_write = 1'b0;
   logic [13:0]       vpg_addr = '0;
   logic [31:0]       vpg_wdata = '0;
+  logic [3:0]        vpg_tag = '0;
   logic              vpg_ready;
   logic              vpg_error;
   logic [31:0]       vpg_rdata;
+  logic [3:0]        vpg_answer_tag;
 
   logic [15:0]       coinc_mask;
   logic [4:0]        multiplicity;
@@ -39,6 +41,8 @@ module tb_wave_page;
   logic              status_ready = 1'b0;
   logic              status_error = 1'b0;
   logic [31:0]       status_data = '0;
+  logic [3:0]        status_tag;
+  logic [3:0]        status_answer_tag = '0;
 
   wave_registers dut (
     .clk                (clk),
@@ -47,9 +51,11 @@ module tb_wave_page;
     .vpg_write          (vpg_write),
     .vpg_addr           (vpg_addr),
     .vpg_wdata          (vpg_wdata),
+    .vpg_tag            (vpg_tag),
     .vpg_ready          (vpg_ready),
     .vpg_error          (vpg_error),
     .vpg_rdata          (vpg_rdata),
+    .vpg_answer_tag     (vpg_answer_tag),
     .coinc_mask         (coinc_mask),
     .multiplicity       (multiplicity),
     .window             (window),
@@ -76,9 +82,11 @@ module tb_wave_page;
     .builder_mismatched (32'd14),
     .status_valid       (status_valid),
     .status_addr        (status_addr),
+    .status_tag         (status_tag),
     .status_ready       (status_ready),
     .status_error       (status_error),
-    .status_data        (status_data)
+    .status_data        (status_data),
+    .status_answer_tag  (status_answer_tag)
   );
 
   int failures = 0;
@@ -113,6 +121,7 @@ module tb_wave_page;
         status_ready  <= 1'b1;
         status_error  <= status_down;
         status_data   <= {25'h1A5A5A5, status_addr};
+        status_answer_tag <= status_tag;
         status_waited = 0;
       end else
         status_waited++;
@@ -128,7 +137,13 @@ module tb_wave_page;
       answers++;
       if (!vpg_valid)
         fail("an answer while vpg_valid is low");
+      if (vpg_answer_tag != vpg_tag)
+        fail($sformatf("an answer with tag %0d to an access with tag %0d", vpg_answer_tag, vpg_tag));
     end
+
+  always @(posedge clk)
+    if (!rst && status_valid && status_tag != vpg_tag)
+      fail($sformatf("a status request with tag %0d for an access with tag %0d", status_tag, vpg_tag));
 
   // One access as the decoder makes it: vpg_valid stays up for `hold` cycles
   // after the cycle of the answer, then falls for `gap` cycles.
@@ -141,6 +156,7 @@ module tb_wave_page;
     vpg_write = write;
     vpg_addr  = addr;
     vpg_wdata = wdata;
+    vpg_tag   = vpg_tag + 1'b1;
     cycles = 0;
     ended = 1'b0;
     while (!ended && cycles < limit) begin
