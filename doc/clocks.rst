@@ -89,7 +89,7 @@ The SDRAM advance of 2.5 ns is the starting value. The SDRAM timing budget owns 
 Resets
 ------
 
-Every domain has one ``reset_sync``. Its reset is asserted asynchronously and released after three edges of its own clock, so each domain leaves reset cleanly on its own clock even when the source of the reset is another domain.
+Every domain has one ``reset_sync``. Its reset is asserted asynchronously and released after three edges of its own clock, so each domain leaves reset cleanly on its own clock even when the source of the reset is another domain. Every unit takes the reset of its domain through a register of its own,, released one cycle after the synchronizer (Units and internal interfaces, Clocks and resets), so the units of the shell in one domain leave reset in the same cycle.
 
 .. table:: Reset sources
 

@@ -74,6 +74,11 @@ The budgets that the review recomputed and that held are derived again in Specif
      - minor
      - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
      - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: ``test_r12_oversized_requests_give_one_error`` (tests/net) sends a 512-word burst, a list of 182 reads behind a write and a 364-word burst, each answered once with status 2 and no write, and the largest requests that fit.
+   * - R17
+     - A status read of a channel during a 45 us pause of the sample clock times out at 41 us, the decoder goes on to the next read of the request, and the answer that arrives at 45 us is taken as that read's datum, which the replay table then keeps.
+     - major
+     - Every access carries a tag, every answer returns the tag of its access, across the status bridges and the register port of the variant core too, and the decoder ends an access only on an answer with its own tag. Any other answer is dropped and counted in ``stale_answers`` (page 0). The request and the answer each pass a fixed number of registers (Units and internal interfaces, Register bus).
+     - test: tests/top/test_top_late_answer.py. At the unit level, ``test_reset_requests_timeout_and_count`` (tests/top_units) runs the decoder with the group and page stages and a copy of the variant core's port. Pages answer after their timeout with the old tag, while a later access to another page or to the same page runs, and every later access returns its own datum with ``stale_answers`` counting each late answer. With the tag compare removed from the decoder, the test fails on the late answer's datum. ``test_crossings_with_resets_and_drift`` (tests/common) replaces and abandons status reads in flight and checks that every answer carries the tag of its own read.
    * - Case 1
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical

@@ -40,7 +40,7 @@ Regions
 
 Every row of the table gives a region, its part (``shell``, ``waveform`` or ``pulse``), one rectangle of tiles and regular expressions on the cell names. Further rows of the same region add rectangles or expressions. A cell takes the region of the first row, in file order, whose expression matches its name from the start. The expressions name the instance paths of the flattened netlist (``capture_left.``, ``core.waveform.core.channel[3].``). A netlist linked from separate shell and variant netlists can carry a common prefix, which the tools strip first (``--prefix``).
 
-A name is not always the instance of the logic. Yosys names a cell after a net at one of its pins, so logic at a unit's output can carry the name of the top level or of a neighbour. The largest case is about 2,800 cells that combine every channel's record for the builder and are named after a net of channel 0 (``channel[0].unit.meta_time_valid_LUT4_…``). The table sends those to ``wave_centre`` ahead of the channel rule. Cells of the top level itself go to ``shell_centre``.
+A name is not always the instance of the logic. Yosys names a cell after a net at one of its pins, so logic at a unit's output can carry the name of the top level or of a neighbour. The largest case is about 2,800 cells that combine every channel's record for the builder and are named after a net of channel 0 (``channel[0].unit.meta_time_valid_LUT4_…``). The table sends those to ``wave_centre`` ahead of the channel rule. Cells of the top level itself go to ``shell_centre``. The group stages of the register bus (``centre_group``, ``network_group``, ``buffer_group``, ``left_group``, ``right_group``) and the reset copies of the units match no expression and are placed freely between their ends.
 
 Regions hold logic, flip-flop, distributed RAM, block RAM and multiplier cells. I/O cells, I/O registers, PLLs, clock dividers and global buffers stay at the sites that the LPF and the clock network give them. nextpnr adds one carry feed cell to every carry chain during packing and numbers it in packing order (``$nextpnr_CCU2C_12``). A feed cell takes the region of the chain that it feeds.
 

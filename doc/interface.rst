@@ -88,6 +88,8 @@ Every operation ends with an operation status.
 
 The peer-in-reset rule covers every status read of ``proc_clk`` (the timestamp and mismatch registers of page 6, the admission counts of page 8 and the status registers of the channel pages, and in the pulse image the merge counts of page 8 and the histogram window) and of the capture domains (``left_lane``, ``left_latency`` and their right counterparts in page 3). A read that is waiting when its domain enters reset ends at that moment with status 2. When the sample clock stops, the supervisor holds the processing domain within two monitor windows (2,048 cycles), so a read waiting on the stopped domain ends with status 2 before the timeout.
 
+A page can answer after its access has timed out, for example a status read whose far domain stalls for longer than the timeout without being held in reset. Every access carries a tag and every answer returns the tag of the access it answers, so such an answer is recognized as late. It is dropped and counted in ``stale_answers`` (page 0), which saturates at 0xFFFFFFFF. The timed-out operation keeps status 1 and a zero datum, and every later operation returns its own status and datum.
+
 .. include:: gen/registers.rst
 
 Histograms and list mode
@@ -203,6 +205,8 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - The write succeeds with status 0, reads back at once and is copied at the release, before the channels run again.
    * - a status read while the sample clock is lost
      - Status 2 at once, not counted as a timeout. A read already waiting when the clock stops ends with status 2 when the supervisor holds the domain, within 2,048 cycles.
+   * - a status read times out, and its answer arrives while a later operation of the list, or of a later request, is executing
+     - The timed-out read returns status 1 and zero and counts in ``bus_errors``. Its answer is dropped and counts in ``stale_answers``. The later operation returns its own status and datum, so the response, and the copy that the replay table keeps of it, hold no datum of the timed-out read. A later status read of the same domain waits until the late answer has arrived and then reads its own register.
    * - arm written during clock-loss recovery
      - The write succeeds and ``control.arm`` reads 1 at once. ``state.armed`` stays 0 until the supervisor runs again. It then writes an epoch marker whose cause holds the pending loss bits and the arm bit, and arms after that marker.
    * - arm cleared and set again quickly

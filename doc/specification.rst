@@ -24,9 +24,9 @@ Units
    * - ``net_top``
      - shell
      - RGMII MAC, ARP, ICMP echo, register bridge with replay table, stream packetizer, page 4
-   * - ``reg_decoder``
+   * - ``reg_decoder``, ``reg_group`` (5), ``reg_page_port``
      - shell
-     - page select, bus timeout and its count
+     - register bus: group and page select, access tags, register stages towards every page, bus timeout and the counts of timeouts and dropped answers
    * - ``event_dma``, ``sdram_ctrl``
      - shell
      - 64 MB event ring with grant, commit and skip records, SDRAM controller, page 5

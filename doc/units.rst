@@ -71,6 +71,8 @@ Clocks and resets
 
 Every reset is asserted asynchronously and released synchronously to its own clock by ``reset_sync``. A module that receives a reset treats it as synchronous to its clock.
 
+Every unit of the shell takes its reset from a register of its own (``reset_copy``), which is asserted with the domain's reset and released one cycle after it, so that no reset net runs from a synchronizer across the die into the logic of a unit. The units of one domain therefore all leave reset in the same cycle, one cycle after the synchronizer. The variant core takes a copy of each reset in the same way, and each capture side and the network unit have their own synchronizers for their own domains.
+
 Common modules
 --------------
 
@@ -94,14 +96,21 @@ These modules live in ``rtl/common`` and are used by every unit.
                          following a release of either reset. A write in ``src_clk`` is therefore seen in
                          ``dst_clk`` within two round trips, and every setting is copied again at every
                          release of the far reset.
-   ``status_bridge``     ``#(AW, FAR_LATENCY)`` ``sys_clk, sys_rst, req_valid, req_addr[AW] -> req_ready, req_error,
-                         rsp_data[32]``; ``far_clk, far_rst -> far_addr[AW], far_strobe``,
+   ``status_bridge``     ``#(AW, FAR_LATENCY, TAG_BITS)`` ``sys_clk, sys_rst, req_valid, req_addr[AW],
+                         req_tag -> req_ready, req_error, rsp_data[32], rsp_tag``; ``far_clk, far_rst ->
+                         far_addr[AW], far_strobe``,
                          ``far_data[32]``. One read at a time into another domain. The answer comes with
                          ``req_ready``. While the far end is in reset the read ends at once with
                          ``req_error``. A read abandoned by the bus (``req_valid`` dropped) is finished
-                         and its answer discarded, and answers are tagged so a late answer is never taken
-                         for a later read. ``far_data`` is sampled ``FAR_LATENCY`` far cycles (1 or 2,
-                         6 in the pulse core) after ``far_strobe``.
+                         and its answer discarded. Every read carries the bus tag of its access across
+                         (``req_tag``) and returns it with its answer (``rsp_tag``). A read whose tag
+                         changes while it waits is finished like an abandoned one, so a late answer is
+                         never taken for a later read. ``far_data`` is sampled ``FAR_LATENCY`` far cycles
+                         (1 or 2, 6 in the pulse core) after ``far_strobe``.
+   ``reg_page_port``     ``#(ADDRESS_BITS, TAG_BITS, OWN_TAG)`` The page stage of the register bus, see
+                         Register bus.
+   ``reset_copy``        ``clk, rst_in -> rst_out``. A unit's own copy of a reset, asserted with it and
+                         released one cycle later.
    ``async_fifo``        ``#(W, DEPTH_LOG2)`` Gray-coded pointers, distributed RAM. ``wr_clk, wr_rst,
                          wr_en, wr_data -> wr_full, wr_level``; ``rd_clk, rd_rst, rd_en -> rd_data,
                          rd_empty, rd_level``. Each end is held in reset while the other is.
@@ -127,27 +136,53 @@ The register bridge is the only bus master. The bus runs in ``sys_clk`` and carr
    ``rb_rdata``     32    s->m   read data, with ``rb_ready``
    ================ ===== ====== ===============================================================
 
-The decoder ``reg_decoder`` selects the page from address bits 15 to 11 and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0. Each shell page takes its access from a registered copy of its own (``page_write``, ``page_addr``, ``page_wdata``), so that synthesis shares no decode logic between pages placed far apart.
+The decoder ``reg_decoder`` sends every access to one group of pages and ends an access that no page has ended after 4,096 cycles with status 1. It keeps the saturating count of those timeouts for page 0. The access reaches a page through three registers and its answer returns through three, whichever page it is.
 
-The access and its answer each pass through one register on the way. The decoder registers the ready, status and read data of every page separately, with the data forced to zero unless that page ends its request, and merges them by an OR in the next cycle. ``rb_ready`` therefore follows ``pg_ready`` by two cycles. A page's ``pg_valid`` falls in the cycle after that page's own ``pg_ready``. The timeout still ends the access 4,096 cycles after ``rb_valid`` rises, so a page has to end it one cycle before that.
+* Request: the decoder's copy of the access for the group, the group's landing register, and the page stage, a copy of its own for every page.
+* Answer: the page's own output register, the group's register, which merges the answers of its pages by an OR, and the decoder's landing register for the group.
 
-.. table:: Page port (decoder to page)
+The group stages belong to no placement region, so the placer puts each of them between the decoder and its pages, and the long routes of the bus run from register to register. The decoder keeps one copy of the access for every group and every page stage takes its own copy, so that synthesis shares no decode logic between pages placed far apart. These replicated registers carry ``keep``.
 
-   ================ ===== ====== ===============================================================
-   Signal           Width Dir    Function
-   ================ ===== ====== ===============================================================
-   ``pg_valid``     1     d->p   access to this page, held until ``pg_ready`` or a timeout
-   ``pg_write``     1     d->p
-   ``pg_addr``      9     d->p   word offset in the page, bits 10 to 2
-   ``pg_wdata``     32    d->p
-   ``pg_ready``     1     p->d   one-cycle end of the access
-   ``pg_error``     1     p->d   with ``pg_ready``, a status read of a domain in reset
-   ``pg_rdata``     32    p->d   read data, with ``pg_ready``
-   ================ ===== ====== ===============================================================
+.. table:: Groups of the register bus
 
-A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``.
+   ======== ============================================== ============================= ==========================
+   Group    Pages                                          Group stage                   Page stage
+   ======== ============================================== ============================= ==========================
+   centre   0, 1, 2, page 3 below offset 0x100, 6, 7        ``centre_group``              one ``reg_page_port`` each
+   network  4                                              ``network_group``             ``reg_page_port``
+   buffer   5                                              ``buffer_group``              ``reg_page_port``
+   left     page 3 from offset 0x100 (left capture side)   ``left_group``                ``reg_page_port``
+   right    page 3 from offset 0x180 (right capture side)  ``right_group``               ``reg_page_port``
+   variant  8 to 31                                        boundary register of          ``reg_page_port`` in
+                                                           ``variant_core``              ``variant_core``
+   ======== ============================================== ============================= ==========================
 
-A page that answers from a register still sees ``pg_valid`` high in the cycle of its ``pg_ready``, and must not take that as a new access. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. It takes no further access until it has seen ``vpg_valid`` low, which is always the case between two accesses. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
+Counting the first cycle of ``rb_valid`` as cycle 0, ``pg_valid`` is high at the page from cycle 3, and ``rb_ready`` is high three cycles after the page's ``pg_ready``. A page that answers from a register in the cycle after it sees ``pg_valid`` (the identification, clock, flash and capture pages, the reserved page 7) therefore ends every access with ``rb_ready`` in cycle 7, three cycles later than with one register each way. The timeout ends an access with ``rb_ready`` in cycle 4,095, so a page must raise ``pg_ready`` by cycle 4,092, which is 4,089 cycles after its ``pg_valid`` rises. An answer in the cycle of the timeout still ends the access.
+
+Every access carries a tag of 4 bits, which counts up by one with every access and is 1 for the first access after a reset. The tag travels with the access to the page, and every answer returns the tag of the access that it answers. The page stage attaches the tag of its access to the answer of a page that answers only while its ``pg_valid`` is high. A page whose answer can come later returns the tag itself, and it carries the tag across with its request wherever the request crosses a clock domain: the status bridges of the acquisition page, of the waveform core and of the pulse core, and the register port of ``variant_core``.
+
+The decoder ends an access only on an answer that carries the tag of the access and arrives while the access is active, that is, before its timeout. Every other answer is dropped and counted in ``stale_answers`` (page 0), which saturates at 0xFFFFFFFF. An answer that a page gives after the timeout therefore never ends a later access. A tag comes round again after 16 accesses, which take at least 112 cycles. An answer that only passes the registers of the bus reaches the decoder within a few cycles of the timeout, and a status bridge finishes a read whose access has been abandoned, or replaced by an access with another tag, before it sends the next read, so no answer can come round with the tag of a later access.
+
+.. table:: Page port (page stage to page)
+
+   =================== ===== ====== ===============================================================
+   Signal              Width Dir    Function
+   =================== ===== ====== ===============================================================
+   ``pg_valid``        1     s->p   access to this page, held until ``pg_ready`` or a timeout
+   ``pg_write``        1     s->p
+   ``pg_addr``         9     s->p   word offset in the page, bits 10 to 2
+   ``pg_wdata``        32    s->p
+   ``pg_tag``          4     s->p   tag of the access, read by pages that return their own tag
+   ``pg_ready``        1     p->s   one-cycle end of the access
+   ``pg_error``        1     p->s   with ``pg_ready``, a status read of a domain in reset
+   ``pg_rdata``        32    p->s   read data, with ``pg_ready``
+   ``pg_answer_tag``   4     p->s   with ``pg_ready``, the tag of the access answered, from pages
+                                    that return their own tag
+   =================== ===== ====== ===============================================================
+
+A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``, and each capture side gets the offset in its window.
+
+The decoder holds its request until it has seen the answer, three cycles after ``pg_ready``. The page stage drops ``pg_valid`` in the cycle after the page's ``pg_ready`` with the tag of the access and keeps it low for the rest of that access, so a page sees ``pg_valid`` high in the cycle of its ``pg_ready`` only. An answer with another tag leaves ``pg_valid`` as it is. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
 
 Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
 
@@ -242,9 +277,9 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ``armed_proc``                        register, rises as before and falls a     one register                              1
                                          cycle later
    ``crossing``                          landing register of ``trigger_out``       output register of ``chan_discriminator`` 0
-   ``vpg_*`` requests                    decoder registers                         one register                              1
-   ``vpg_ready``, ``vpg_error``,         decoder registers                         one register                              1
-   ``vpg_rdata``
+   ``vpg_*`` requests with ``vpg_tag``   decoder registers                         landing register and page stage           2
+   ``vpg_ready``, ``vpg_error``,         landing registers of the decoder          one register                              1
+   ``vpg_rdata``, ``vpg_answer_tag``
    ``armed_sys``, ``abort``              supervisor registers                      one register                              1
    ``prod_*`` to the event buffer        ``producer_boundary``, landing register   one register                              3, 4 for
                                          and queue                                                                           a request
@@ -257,7 +292,7 @@ The samples and the crossings are on the trigger-out path, so their landing regi
 
 The pulse core must also take ``crossing`` and ``above`` straight from the output registers of ``chan_discriminator``, so that both images keep the same trigger-out latency.
 
-The register port keeps its protocol. The shell holds ``vpg_valid`` until it sees ``vpg_ready`` and then drops it for at least two cycles. The core's registered copy of ``vpg_valid`` stays high for two cycles after the core ends an access, so ``variant_core`` masks the request from the core's ``vpg_ready`` until the copy has been seen low. A page access to the variant region takes two cycles more than before.
+The register port is the variant group of the register bus. The access lands in a boundary register and reaches the core through a page stage of its own, which drops the core's ``vpg_valid`` in the cycle after an answer that carries the tag of the access. The core returns the tag of every answer on ``vpg_answer_tag``. The waveform and pulse pages keep the tag with the access and carry it through their status bridges, so an answer of the processing domain leaves with the tag of the read that asked for it.
 
 The producer port of ``event_dma`` cannot keep its protocol across a register in each direction, because ``prod_ready`` and the one-cycle ``prod_grant`` and ``prod_refuse`` would arrive late. At the boundary it is carried as follows, and ``producer_boundary`` in the shell restores the protocol of the event buffer.
 
