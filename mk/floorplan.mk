@@ -19,10 +19,20 @@ ifeq ($(REGIONS)$(if $(SHELL_LOCK),lock),onlock)
 $(error REGIONS=on and SHELL_LOCK=$(SHELL_LOCK) both constrain the free cells; set one of them)
 endif
 
-PNR_FLOORPLAN_INPUTS = $(if $(filter on,$(REGIONS)),$(FLOORPLAN_SCRIPT)) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
+# every block RAM and multiplier of the variant core on its planned site; SITE_PLAN= places without the plan
+SITE_PLAN ?= constraints/site_plan_$(VARIANT).csv
+SITE_PLAN_SCRIPT = $(FLOORPLAN)/$(VARIANT)/site_plan.py
+SITE_GROUPS := constraints/site_groups.csv
+LANDING := constraints/landing.csv
+SITE_GRID := $(FLOORPLAN)/grid/grid.json
+SITE_PLAN_INPUTS = --grid $(SITE_GRID) --groups $(SITE_GROUPS) --regions $(REGION_TABLE) --lock "$(SHELL_LOCK)"
+
+# the lock binds the shell first, so a planned site that the shell holds is reported by the plan
+PNR_FLOORPLAN_INPUTS = $(if $(filter on,$(REGIONS)),$(FLOORPLAN_SCRIPT)) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT)) \
+    $(if $(SITE_PLAN),$(SITE_PLAN_SCRIPT))
 PNR_FLOORPLAN_OPTIONS = $(foreach script,$(PNR_FLOORPLAN_INPUTS),--pre-place $(script))
 
-.PHONY: floorplan floorplan-check floorplan-doc placement-check
+.PHONY: floorplan floorplan-check floorplan-doc placement-check site-plan site-plan-check site-plan-current
 
 $(FLOORPLAN)/%/regions.py: $(REGION_TABLE) tools/floorplan.py
 	@mkdir -p $(@D)
@@ -32,7 +42,16 @@ $(FLOORPLAN)/%/shell_lock.py: $(SHELL_LOCK) tools/shell_lock.py
 	@mkdir -p $(@D)
 	$(PYTHON) tools/shell_lock.py fragment $(SHELL_LOCK) -o $@
 
-floorplan: $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
+.PRECIOUS: $(FLOORPLAN)/%/site_plan.key
+
+$(FLOORPLAN)/%/site_plan.key: FORCE
+	@[ -f "$(SITE_PLAN)" ] || { echo "no site plan $(SITE_PLAN): make site-plan VARIANT=$* writes it, SITE_PLAN= places without one" >&2; exit 1; }
+	$(call content_key,"site plan $(SITE_PLAN)",$(SITE_PLAN) tools/site_plan.py)
+
+$(FLOORPLAN)/%/site_plan.py: $(FLOORPLAN)/%/site_plan.key
+	$(PYTHON) tools/site_plan.py fragment $(SITE_PLAN) -o $@
+
+floorplan: $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT)) $(if $(SITE_PLAN),$(SITE_PLAN_SCRIPT))
 
 # regions on the packed netlist: every pattern takes a cell, every region fits its cells
 floorplan-check:
@@ -64,4 +83,33 @@ placement-check:
 	-$(MAKE) --no-print-directory synth pnr VARIANT=pulse
 	$(PYTHON) tools/placement_compare.py $(FLOW)/waveform/seed-$(SEED)/routed.json $(FLOW)/pulse/seed-$(SEED)/routed.json
 
-FULL_TARGETS += floorplan-check placement-check
+# site grid of the device from nextpnr, on a small design
+$(SITE_GRID): FORCE
+	@mkdir -p $(@D)
+	@yosys -q -p "read_slang --top blink tests/cases/flow/blink.sv; synth_ecp5 -top blink -json $(@D)/blink.json"
+	@$(PYTHON) tools/site_plan.py grid-script $@ -o $(@D)/grid.py
+	@nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(@D)/blink.json --lpf tests/cases/flow/blink.lpf --run $(@D)/grid.py \
+	    --log $(@D)/grid.log > /dev/null 2>&1 || { grep -E "^ERROR" $(@D)/grid.log; exit 1; }
+
+# the plan of the image from its netlist, and the landing tiles, which need the device only
+site-plan: $(SITE_GRID)
+	$(MAKE) --no-print-directory synth VARIANT=$(VARIANT)
+	$(PYTHON) tools/site_plan.py plan $(SITE_PLAN_INPUTS) --variant $(VARIANT) --netlist $(OUT)/snowpack.json \
+	    --source "make synth VARIANT=$(VARIANT) at $$(git rev-parse --short HEAD)" -o constraints/site_plan_$(VARIANT).csv
+	$(PYTHON) tools/site_plan.py landing $(SITE_PLAN_INPUTS) -o $(LANDING)
+
+# committed plans and landing tiles against the device, the regions, the lock and the eight groups per half
+site-plan-check: $(SITE_GRID)
+	$(PYTHON) tools/site_plan.py check $(SITE_PLAN_INPUTS) --landing $(LANDING) \
+	    $(foreach image,waveform pulse,--plan $(image)=constraints/site_plan_$(image).csv)
+
+# the committed plans are those that the synthesized netlists give
+site-plan-current: $(SITE_GRID)
+	@for image in waveform pulse; do \
+	    $(MAKE) --no-print-directory synth VARIANT=$$image || exit 1; \
+	    $(PYTHON) tools/site_plan.py plan $(SITE_PLAN_INPUTS) --variant $$image --netlist $(FLOW)/$$image/snowpack.json \
+	        --source "check" -o $(FLOORPLAN)/site_plan_$$image.csv || exit 1; \
+	    diff -u -I '^#' constraints/site_plan_$$image.csv $(FLOORPLAN)/site_plan_$$image.csv || exit 1; \
+	done
+
+FULL_TARGETS += floorplan-check placement-check site-plan-check site-plan-current

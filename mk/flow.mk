@@ -156,17 +156,24 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 	if [ -f $(@D)/report.tmp ]; then mv $(@D)/report.tmp $@; else grep -E "^ERROR" $(@D)/pnr.log; \
 	    [ $$status -ne 124 ] || echo "nextpnr-ecp5 stopped after $(PNR_TIMEOUT), see $(@D)/pnr.log" >&2; exit $$status; fi
 	if command -v rsvg-convert > /dev/null; then rsvg-convert -w 2048 $(@D)/placed.svg -o $(@D)/placed.png; fi
-	$(PYTHON) tools/placement_png.py $(@D)/routed.json $(@D)/placement.png --source "$(VARIANT) image, seed $*" > /dev/null
+	$(PYTHON) tools/placement_png.py $(@D)/routed.json $(@D)/placement.png --source "$(VARIANT) image, seed $*" \
+	    $(if $(SITE_PLAN),--site-plan $(SITE_PLAN)) > /dev/null
 
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
+# every planned block on its site after placement
+verify_plan = $(if $(SITE_PLAN),for seed in $(1); do [ ! -f $(OUT)/seed-$$seed/routed.json ] || \
+    $(PYTHON) tools/site_plan.py verify $(OUT)/seed-$$seed/routed.json $(SITE_PLAN) || exit 1; done)
+
 pnr: $(OUT)/seed-$(SEED)/report.json
+	@$(call verify_plan,$(SEED))
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
 # nextpnr places on one core, so the seeds run two at a time
 seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
+	@$(call verify_plan,$(SEEDS))
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 

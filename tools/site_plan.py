@@ -544,7 +544,12 @@ def check(grid, shell, taken, groups, plans, landing=None, ports=None, expected_
     for image, path in plans:
         rules = matchers(groups, image)
         owners, counts = {}, {}
-        for number, cell, bel in read_plan(path):
+        try:
+            planned = read_plan(path)
+        except (PlanError, OSError) as error:
+            errors.append(f"the {image} image has no plan: {error}")
+            continue
+        for number, cell, bel in planned:
             where = f"{path}:{number}"
             site = grid.sites.get(bel)
             if site is None:
@@ -752,6 +757,7 @@ def main():
     plan.add_argument("--variant", required=True, choices=IMAGES)
     plan.add_argument("--netlist", required=True)
     plan.add_argument("--prefix", default="")
+    plan.add_argument("--source", help="run that made the netlist, named in the plan's header")
     plan.add_argument("-o", "--output", required=True)
 
     landing = commands.add_parser("landing", help="write the landing tiles of the variant core's ports")
@@ -813,7 +819,7 @@ def main():
         if args.command == "plan":
             blocks = netlist_blocks(args.netlist, args.prefix)
             planned = make_plan(grid, shell, taken, groups, args.variant, blocks)
-            Path(args.output).write_text(write_plan(planned, args.variant, sources + [f"make synth VARIANT={args.variant}"]))
+            Path(args.output).write_text(write_plan(planned, args.variant, sources + [args.source or args.netlist]))
             print(f"site plan: {len(planned)} cells of the {args.variant} image written to {args.output}")
             return 0
         ports = variant_ports(args.ports)

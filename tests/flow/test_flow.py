@@ -8,11 +8,11 @@ ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases" / "flow"
 
 
-# the placement regions of the full design do not apply to the small one
+# the placement regions, lock and site plan of the full design do not apply to the small one
 def make(build, *arguments):
     command = ["make", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", "TOP=blink_shell",
                f"LPF={CASES / 'blink.lpf'}", f"CLOCK_TABLE={CASES / 'blink_clocks.csv'}",
-               "PNR_FLOORPLAN_OPTIONS=", "PNR_FLOORPLAN_INPUTS=", *arguments]
+               "PNR_FLOORPLAN_OPTIONS=", "PNR_FLOORPLAN_INPUTS=", "SITE_PLAN=", *arguments]
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
