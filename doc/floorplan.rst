@@ -99,6 +99,59 @@ Three further rules keep the static placer of nextpnr 0.11.1 from losing or movi
 
 The lock of the shell is ``constraints/shell_lock.csv``, written from the routed waveform image of commit abb19ff on seed 1, the last change of the shell (Shell placement lock on the full images, section Lock of the frozen shell). Every ``make pnr`` and ``make seeds`` of either image applies it, and ``SHELL_LOCK=`` places without it. A change of the shell netlist makes the lock stale, and nextpnr then stops with the stale and the unlocked cells listed. A new lock is written from a routed run of the waveform image made with ``SHELL_LOCK=``.
 
+Site plan
+---------
+
+Every block RAM and multiplier of the variant core is bound to a site before placement, and the static placer places the slice logic around those blocks and the locked shell. The plan of each image, ``constraints/site_plan_waveform.csv`` and ``constraints/site_plan_pulse.csv``, is written by ``tools/site_plan.py plan`` from the synthesized netlist and the table of units in ``constraints/site_groups.csv``. Cells are found by their instance paths, so the plan survives edits that renumber the cells that yosys names.
+
+.. table:: Units with block RAM or multipliers
+
+   =========== ======== ====== ========== ======================================================
+   Unit        Image    DP16KD MULT18X18D Placed
+   =========== ======== ====== ========== ======================================================
+   channel     waveform 8      1          one group per channel on its own half (two record rings)
+   coincidence waveform 0      0          tile 60 64
+   builder     waveform 0      0          tile 60 64 (the record queue is distributed RAM)
+   page        waveform 0      0          tile 63 50
+   channel     pulse    5      6          one group per channel on its own half (event queue,
+                                          shaper delay lines, shaper, restorer and timing products)
+   histogram   pulse    4      0          in its channel's group
+   merge       pulse    6      0          tile 60 64 (list-mode FIFO)
+   page        pulse    0      0          tile 63 50 (registers and settings)
+   =========== ======== ====== ========== ======================================================
+
+A unit with no block is listed so that a block added to it later stops the plan instead of going unplaced. The central tile lies three columns left of the middle, because the left half keeps more free block RAM than the right one.
+
+Halves and shell sites
+~~~~~~~~~~~~~~~~~~~~~~
+
+Channels 0 to 7 enter on the left edge and 8 to 15 on the right (see Pin and bank plan), and each channel's group lies in its own half, x below 63 or above 63. Column 63 holds three multiplier sites and belongs to neither half. A block site counts as a site of a shell region when it lies in one of the region's rectangles, or when the logic tiles above and below it both lie in shell regions, since a group there would have no slice area of its own beside it.
+
+.. table:: Block sites of each half
+
+   ===== ====== ========== ===========
+   Half  DP16KD MULT18X18D Columns
+   ===== ====== ========== ===========
+   left  108    81         x 4 to 62
+   right 100    72         x 64 to 120
+   ===== ====== ========== ===========
+
+A pulse channel takes 6 multipliers and 9 block RAMs, so each half must hold eight groups, 48 multipliers and 72 block RAMs outside the shell regions. Six multipliers span 11 columns and must lie in one run of free sites along one row, while the block RAMs of a half are counted as a whole. ``tools/site_plan.py check`` refuses regions that leave a half fewer than eight whole groups of either image. On the regions of commit 3973940 the network region encloses row 10 from x 46 to 110, and ``shell_centre`` and ``capture_right`` enclose row 34 from x 52 to 78 and from x 111 to 124. The right half then keeps 43 multipliers outside the shell regions in runs of 4, 15 and 24, which hold six groups, and the check fails.
+
+Groups and landing tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The channels of a half are spread over its block RAM rows. Each of the eight channels in turn goes to the row with the most free sites per channel already placed there, and the channels of one row split its free sites into equal shares from the edge of the die inwards. A channel's anchor is the logic tile above the middle of its share, and the channels take the anchors from the top of the die down in the order in which their lanes enter the side (6, 5, 4, 3, 2, 1, 0, 7 on the left and 14 to 8, then 15, on the right). The anchors depend on the device and the regions only, so both images share them.
+
+The units placed at a tile take the free sites nearest to it first. A channel then takes its blocks of each type from the row of that type nearest to its anchor that still holds them whole, the channels of one row again in shares, each share's sites nearest the anchor first. Sites that a channel still lacks are taken one at a time, each channel of the half in turn taking the free site nearest its anchor. Sites held by the shell regions or by the shell lock are never taken.
+
+``constraints/landing.csv`` gives for each port group of ``variant_core`` the tile at which the variant's boundary registers for those bits land, and the shell's registers at the other end are placed for that distance. A channel's sample bits, crossing and above flags land at its anchor. The register port lands at the page's tile, and the processing inputs (reset, run, armed, both timestamps) and the producer port at the central tile of the builder and the merge. The clocks and the identity constants have no landing tile.
+
+Placement
+~~~~~~~~~
+
+``tools/site_plan.py fragment`` turns a plan into a pre-place script that runs after the shell lock. It binds every planned cell to its site and confines it to a region of that one site, because the static placer's legaliser may rip up a bound cell and bind it again weakly. The script stops nextpnr when a planned cell is missing from the netlist, when a block of the variant core has no planned site, when a site does not take the cell's type, or when a site is taken already, for example by a locked shell cell. It writes its summary and errors to ``build/floorplan/<image>/site_plan.txt``. After routing, ``make pnr`` and ``make seeds`` fail when a planned block lies on any other site (``tools/site_plan.py verify``), and the placement picture outlines each group with its channel number. ``SITE_PLAN=`` places without the plan.
+
 Checks and targets
 ------------------
 
@@ -120,6 +173,16 @@ Checks and targets
                                            pulse image sits on another BEL than in the waveform image
    ``tools/floorplan.py verify``           fails when a cell of a placed netlist lies outside its region
    ``tools/placement_png.py --regions``    draws the region outlines and names over the placement picture
+   ``make site-plan``                      synthesizes the image and writes its site plan and the landing tiles
+   ``make site-plan-check``                fails on a planned site taken twice or by the lock, a site of a shell
+                                           region, a site of the wrong type, a channel's block outside its half,
+                                           a group short of its blocks, a half with fewer than eight whole groups,
+                                           and a landing table that misses a port bit or differs from the present
+                                           regions (needs no netlist)
+   ``make site-plan-current``              regenerates both plans from the synthesized netlists and fails when
+                                           they differ from the committed ones
+   ``tools/site_plan.py spread``           distance in tiles of every placed cell of a channel from the nearest
+                                           block of its group
    ======================================= ==========================================================================
 
-The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, run the lock rules above with the static placer on a second small design with pairs across the boundary (``tests/cases/flow/lock_pairs.sv``), and check that the table of region sites in this document is current.
+The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, run the lock rules above with the static placer on a second small design with pairs across the boundary (``tests/cases/flow/lock_pairs.sv``), and check that the table of region sites in this document is current. ``tests/flow/test_site_plan.py`` runs the site plan check on the bad inputs of ``tests/cases/flow`` and on the regions of commit 3973940 (``site_regions_r16.csv``), and applies a plan in nextpnr to a small design with one block of each type (``site_blocks.sv``).
