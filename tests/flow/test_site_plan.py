@@ -259,3 +259,27 @@ def test_committed_plans_and_landing_pass(grid):
                   "--plan", f"waveform={ROOT / 'constraints' / 'site_plan_waveform.csv'}",
                   "--plan", f"pulse={ROOT / 'constraints' / 'site_plan_pulse.csv'}")
     assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_spread_measures_each_channel_from_its_nearest_block(tmp_path):
+    rows, cells = [], {}
+    for channel in range(16):
+        block = f"core.waveform.core.channel[{channel}].unit.fast1_MULT18X18D_A9"
+        rows.append(f"{block},X{4 + channel}/Y10/MULT18_0")
+        cells[block] = {"type": "MULT18X18D", "attributes": {"NEXTPNR_BEL": f"X{4 + channel}/Y10/MULT18_0"}}
+        for step in (1, 3, 40):
+            cells[f"core.waveform.core.channel[{channel}].unit.logic_{step}"] = {
+                "type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": f"X{4 + channel}/Y{10 + step}/SLICEA.K0"}}
+    planned = tmp_path / "plan.csv"
+    planned.write_text("cell,bel\n" + "\n".join(rows) + "\n")
+    placed = tmp_path / "placed.json"
+    placed.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    spreads = site_plan.spreads(site_plan.placed_cells(placed), site_plan.read_plan(planned),
+                                site_plan.read_groups(GROUPS), "waveform")
+    assert spreads[5] == (5, 4, 3, 40, 40)
+    del cells["core.waveform.core.channel[7].unit.fast1_MULT18X18D_A9"]
+    planned.write_text("cell,bel\n" + "\n".join(row for row in rows if "channel[7]" not in row) + "\n")
+    placed.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    with pytest.raises(site_plan.PlanError, match="channel 7 has no planned block"):
+        site_plan.spreads(site_plan.placed_cells(placed), site_plan.read_plan(planned), site_plan.read_groups(GROUPS),
+                          "waveform")
