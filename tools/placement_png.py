@@ -48,7 +48,7 @@ FONT = {
 def group_of(name):
     for index, (prefix, _) in enumerate(GROUPS):
         if prefix.endswith("]]"):
-            if re.match(re.escape(prefix[:-5]) + r"\[[0-7]\]", name):
+            if re.match(re.escape(prefix[:-6]) + r"\[[0-7]\]", name):
                 return index
         elif name.startswith(prefix):
             return index

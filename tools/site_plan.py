@@ -224,23 +224,45 @@ def channel_needs(groups, image):
 
 # anchors and capacity
 
-def channel_anchors(grid, shell):
-    """Tile of every channel group: the channels of a half share its block RAM rows outside the shell regions,
-    each row in proportion to its free sites, and each channel takes the logic row beside its share."""
+def central_sites(grid, shell, groups, taken=()):
+    """Sites nearest to the tile of every unit placed beside its logic, in either image."""
+    reserved = {}
+    for image in IMAGES:
+        used = set(taken)
+        for row in groups:
+            if row["image"] != image or row["tile"] is None or not row["count"]:
+                continue
+            pool = sorted((site for site in grid.of_kind(row["type"])
+                           if site[0] not in used and not shell.holds(site[1], site[2])),
+                          key=lambda site: (distance(site[1], site[2], row["tile"]), site[1], site[2]))
+            if len(pool) < row["count"]:
+                raise PlanError(f"{row['unit']}: {row['count']} {row['type']} cells for {len(pool)} free sites")
+            for site in pool[:row["count"]]:
+                used.add(site[0])
+                reserved[site[0]] = site
+    return reserved
+
+
+def channel_anchors(grid, shell, groups):
+    """Tile of every channel group. The channels of a half share its block RAM rows outside the shell regions
+    and the central units, each row taking whole groups while it can, and each channel takes the logic row
+    beside the middle of its share."""
     anchors = {}
+    reserved = central_sites(grid, shell, groups)
+    need = max(channel_needs(groups, image)["DP16KD"] for image in IMAGES) or 1
     for side in SIDES:
         rows = {}
         for row in grid.rows["DP16KD"]:
-            columns = sorted((x for _, x, y in grid.of_kind("DP16KD")
-                              if y == row and grid.half(x) == side and not shell.holds(x, y)),
-                             reverse=(side == "right"))
+            columns = sorted((x for bel, x, y in grid.of_kind("DP16KD") if y == row and grid.half(x) == side
+                              and not shell.holds(x, y) and bel not in reserved), reverse=(side == "right"))
             if columns:
                 rows[row] = columns
         if not rows:
             raise PlanError(f"the {side} half has no DP16KD site outside the shell regions")
         counts = dict.fromkeys(rows, 0)
         for _ in range(GROUPS_PER_HALF):
-            row = max(rows, key=lambda row: (len(rows[row]) / (counts[row] + 1), -row))
+            whole = [row for row in rows if (counts[row] + 1) * need <= len(rows[row])] or list(rows)
+            row = max(whole, key=lambda row: (len(rows[row]) / (counts[row] + 1), -row))
             counts[row] += 1
         places = []
         for row, columns in rows.items():
@@ -354,13 +376,14 @@ def distance(x, y, tile):
     return abs(x - tile[0]) + abs(y - tile[1])
 
 
-def homes(rows, pool, anchors, need):
-    """Row of every channel: the nearest to its anchor that still holds its sites in whole groups."""
+def homes(rows, pool, anchors, need, whole):
+    """Row of every channel: the nearest to its anchor, or with whole set the nearest that still holds
+    all its sites. The anchors were spread over the block RAM rows already."""
     room = {row: sum(1 for site in pool if site[2] == row) for row in rows}
     home = {}
     for channel in sorted(anchors, key=lambda channel: (anchors[channel][1], anchors[channel][0])):
         order = sorted(rows, key=lambda row: (abs(row - anchors[channel][1]), row))
-        home[channel] = next((row for row in order if room[row] >= need[channel]), order[0])
+        home[channel] = next((row for row in order if room[row] >= need[channel] or not whole), order[0])
         room[home[channel]] -= need[channel]
     return home
 
@@ -369,7 +392,7 @@ def make_plan(grid, shell, taken, groups, image, blocks):
     found, errors = members(groups, image, blocks)
     if errors:
         raise PlanError("\n".join(errors))
-    anchors = channel_anchors(grid, shell)
+    anchors = channel_anchors(grid, shell, groups)
     free = {kind: [(bel, x, y) for bel, x, y in grid.of_kind(kind) if bel not in taken and not shell.holds(x, y)]
             for kind in BLOCK_TYPES}
     plan = {}
@@ -401,7 +424,8 @@ def make_plan(grid, shell, taken, groups, image, blocks):
                                if other == channel and other_kind == kind for item in items] for channel in channels}
             pool = [site for site in free[kind] if grid.half(site[1]) == side]
             need = {channel: len(cells[channel]) for channel in channels}
-            home = homes(grid.rows[kind], pool, {channel: anchors[channel] for channel in channels}, need)
+            home = homes(grid.rows[kind], pool, {channel: anchors[channel] for channel in channels}, need,
+                         whole=(kind == "MULT18X18D"))
             chosen = {channel: [] for channel in channels}
             for row in grid.rows[kind]:
                 sharing = sorted((channel for channel in channels if home[channel] == row and need[channel]),
@@ -487,7 +511,7 @@ def unit_tiles(groups, units):
 
 
 def make_landing(grid, shell, groups, ports):
-    anchors = channel_anchors(grid, shell)
+    anchors = channel_anchors(grid, shell, groups)
     widths = dict(ports)
     group_of = {port: group for group, names in LANDING for port in names}
     rows = []
@@ -730,11 +754,13 @@ def spreads(placed, plan, groups, image):
         prefix = f"{VARIANT_PREFIX}{image}.core.channel[{channel}]."
         if not blocks.get(channel):
             raise PlanError(f"channel {channel} has no planned block")
-        spans = [min(abs(x - bx) + abs(y - by) for bx, by in blocks[channel])
-                 for name, (_, _, x, y) in placed.items() if name.startswith(prefix)]
-        if not spans:
+        tiles = [(x, y) for name, (_, _, x, y) in placed.items() if name.startswith(prefix)]
+        if not tiles:
             raise PlanError(f"channel {channel} has no placed cell")
-        rows.append((channel, len(spans), percentile(spans, 0.5), percentile(spans, 0.9), max(spans)))
+        spans = [min(abs(x - bx) + abs(y - by) for bx, by in blocks[channel]) for x, y in tiles]
+        middle = (percentile([x for x, _ in tiles], 0.5), percentile([y for _, y in tiles], 0.5))
+        extent = percentile([distance(x, y, middle) for x, y in tiles], 0.9)
+        rows.append((channel, len(spans), percentile(spans, 0.5), percentile(spans, 0.9), max(spans), extent))
     return rows
 
 
@@ -783,7 +809,7 @@ def main():
 
     spread = commands.add_parser("spread", help="distance in tiles of each channel's cells from its blocks")
     spread.add_argument("placed")
-    spread.add_argument("plan")
+    spread.add_argument("plan", nargs="?", help="the blocks of the placed netlist if not given")
     spread.add_argument("--variant", required=True, choices=IMAGES)
     spread.add_argument("--groups", default="constraints/site_groups.csv")
 
@@ -806,10 +832,21 @@ def main():
             print(f"site plan: {len(planned)} planned cells, {len(planned) - len(moved)} on their site, {len(moved)} moved")
             return 1 if moved else 0
         if args.command == "spread":
-            rows = spreads(placed_cells(args.placed), read_plan(args.plan), read_groups(args.groups), args.variant)
-            print("channel  cells  median  p90  max   (tiles from the nearest block of the group)")
-            for channel, count, median, high, most in rows:
-                print(f"{channel:7d}  {count:5d}  {median:6d}  {high:3d}  {most:3d}")
+            cells = placed_cells(args.placed)
+            planned = read_plan(args.plan) if args.plan else [
+                (0, name, bel) for name, (kind, bel, _, _) in cells.items()
+                if kind in BLOCK_TYPES and name.startswith(VARIANT_PREFIX)]
+            rows = spreads(cells, planned, read_groups(args.groups), args.variant)
+            print("channel  cells  median  p90  max  spread")
+            for channel, count, median, high, most, extent in rows:
+                print(f"{channel:7d}  {count:5d}  {median:6d}  {high:3d}  {most:3d}  {extent:6d}")
+            medians = sorted(row[2] for row in rows)
+            extents = sorted(row[5] for row in rows)
+            print(f"all      {sum(row[1] for row in rows):5d}  {medians[len(medians) // 2]:6d}  "
+                  f"{max(row[3] for row in rows):3d}  {max(row[4] for row in rows):3d}  {extents[len(extents) // 2]:6d}")
+            print("tiles from the nearest block of the channel's group (median, 90th percentile, largest), and the "
+                  "90th percentile from the channel's median tile (spread); the last row gives the medians of the "
+                  "medians and spreads and the largest of the others")
             return 0
         grid = Grid(args.grid)
         shell = Shell(args.regions)

@@ -251,8 +251,6 @@ def test_fragment_stops_on_an_unplanned_block_or_a_wrong_site(blocks):
 
 # the committed plans
 
-@pytest.mark.xfail(strict=True, reason="R16: on the present regions the right half keeps 6 whole channel groups of the "
-                   "pulse image, so the pulse image has no plan and the check fails")
 def test_committed_plans_and_landing_pass(grid):
     result = tool("check", "--grid", grid, "--lock", ROOT / "constraints" / "shell_lock.csv",
                   "--landing", ROOT / "constraints" / "landing.csv",
@@ -276,7 +274,7 @@ def test_spread_measures_each_channel_from_its_nearest_block(tmp_path):
     placed.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
     spreads = site_plan.spreads(site_plan.placed_cells(placed), site_plan.read_plan(planned),
                                 site_plan.read_groups(GROUPS), "waveform")
-    assert spreads[5] == (5, 4, 3, 40, 40)
+    assert spreads[5] == (5, 4, 3, 40, 40, 37)
     del cells["core.waveform.core.channel[7].unit.fast1_MULT18X18D_A9"]
     planned.write_text("cell,bel\n" + "\n".join(row for row in rows if "channel[7]" not in row) + "\n")
     placed.write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
