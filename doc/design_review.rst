@@ -78,7 +78,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The right half has 72 MULT18X18D sites and the left half 81. With the network region around the DSP row at y 10 and shell regions on both sides of row 34, the right half keeps 43 multipliers outside the shell regions, in runs that hold six whole groups of six, against eight pulse channels.
      - major
      - Each half keeps at least eight whole channel groups (six MULT18X18D in one run of a row, and the channel's block RAM) outside the shell regions. The network region is drawn around the DSP row, and the site plan check refuses regions that leave fewer groups.
-     - ``test_r16_regions_leave_the_right_half_six_pulse_groups`` (tests/flow) runs ``tools/site_plan.py check`` on the regions of commit 3973940 (``tests/cases/flow/site_regions_r16.csv``) and finds six pulse groups in the right half. ``make site-plan-check`` on the committed regions fails for the same reason until the network region is redrawn (known miss ``test_committed_plans_and_landing_pass``).
+     - ``test_r16_regions_leave_the_right_half_six_pulse_groups`` (tests/flow) runs ``tools/site_plan.py check`` on the regions of commit 3973940 (``tests/cases/flow/site_regions_r16.csv``) and finds six pulse groups in the right half. On the committed regions, with the network region at x 30 to 95, the right half keeps eight groups and ``make site-plan-check`` passes (``test_committed_plans_and_landing_pass``).
    * - Case 1
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical

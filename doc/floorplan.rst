@@ -136,14 +136,16 @@ Channels 0 to 7 enter on the left edge and 8 to 15 on the right (see Pin and ban
    right 100    72         x 64 to 120
    ===== ====== ========== ===========
 
-A pulse channel takes 6 multipliers and 9 block RAMs, so each half must hold eight groups, 48 multipliers and 72 block RAMs outside the shell regions. Six multipliers span 11 columns and must lie in one run of free sites along one row, while the block RAMs of a half are counted as a whole. ``tools/site_plan.py check`` refuses regions that leave a half fewer than eight whole groups of either image. On the regions of commit 3973940 the network region encloses row 10 from x 46 to 110, and ``shell_centre`` and ``capture_right`` enclose row 34 from x 52 to 78 and from x 111 to 124. The right half then keeps 43 multipliers outside the shell regions in runs of 4, 15 and 24, which hold six groups, and the check fails.
+A pulse channel takes 6 multipliers and 9 block RAMs, so each half must hold eight groups, 48 multipliers and 72 block RAMs outside the shell regions. Six multipliers span 11 columns and must lie in one run of free sites along one row, while the block RAMs of a half are counted as a whole. ``tools/site_plan.py check`` refuses regions that leave a half fewer than eight whole groups of either image. On the regions of commit 3973940 the network region encloses row 10 from x 46 to 110, and ``shell_centre`` and ``capture_right`` enclose row 34 from x 52 to 78 and from x 111 to 124. The right half then keeps 43 multipliers outside the shell regions in runs of 4, 15 and 24, which hold six groups, and the check fails. The present regions place the network at x 30 to 95. The right half then keeps 56 multipliers and 78 block RAMs, eight whole pulse groups, and the left half 57 and 88, nine groups.
+
+The present shell lock was written before these regions, and four of its block RAMs lie outside them (x 105 to 109 on row 22 and x 87 on row 82). The plans leave those sites free, so the right half of the pulse image keeps one block RAM to spare once the merge has taken its sites.
 
 Groups and landing tiles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The channels of a half are spread over its block RAM rows. Each of the eight channels in turn goes to the row with the most free sites per channel already placed there, and the channels of one row split its free sites into equal shares from the edge of the die inwards. A channel's anchor is the logic tile above the middle of its share, and the channels take the anchors from the top of the die down in the order in which their lanes enter the side (6, 5, 4, 3, 2, 1, 0, 7 on the left and 14 to 8, then 15, on the right). The anchors depend on the device and the regions only, so both images share them.
+The channels of a half are spread over its block RAM rows, on the sites that the shell regions and the units placed at a tile leave. Each of the eight channels in turn goes to the row with the most free sites per channel already placed there, among the rows that can still take a whole group of nine block RAMs (the pulse channel's), and among all rows once none can. The channels of one row split its free sites into equal shares from the edge of the die inwards. A channel's anchor is the logic tile above the middle of its share, and the channels take the anchors from the top of the die down in the order in which their lanes enter the side (6, 5, 4, 3, 2, 1, 0, 7 on the left and 14 to 8, then 15, on the right). The anchors depend on the device, the regions and the table only, so both images share them.
 
-The units placed at a tile take the free sites nearest to it first. A channel then takes its blocks of each type from the row of that type nearest to its anchor that still holds them whole, the channels of one row again in shares, each share's sites nearest the anchor first. Sites that a channel still lacks are taken one at a time, each channel of the half in turn taking the free site nearest its anchor. Sites held by the shell regions or by the shell lock are never taken.
+The units placed at a tile take the free sites nearest to it first. A channel then takes its block RAMs from the row beside its anchor and its multipliers from the nearest row that still holds them whole, the channels of one row again in shares, each share's sites nearest the anchor first. Sites that a channel still lacks are taken one at a time, each channel of the half in turn taking the free site nearest its anchor. Sites held by the shell regions or by the shell lock are never taken.
 
 ``constraints/landing.csv`` gives for each port group of ``variant_core`` the tile at which the variant's boundary registers for those bits land, and the shell's registers at the other end are placed for that distance. A channel's sample bits, crossing and above flags land at its anchor. The register port lands at the page's tile, and the processing inputs (reset, run, armed, both timestamps) and the producer port at the central tile of the builder and the merge. The clocks and the identity constants have no landing tile.
 
