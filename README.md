@@ -60,10 +60,12 @@ Figures below name the run and commit they come from. The test results are those
 | Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, 2971654 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
+| Place and route, waveform image with the site plan | timing not met | 9f26ef4, lock and site plan, seeds 1 and 2: `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; the other clocks met on both; hold 0 | `make pnr`, 9f26ef4 and e0ea07e; runs/site_plan.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
-| Place and route, pulse image | not routed | no run finished routing: router2's overuse stops falling after 5 to 10 iterations on every tree and seed tried (0f03902 to 357faab, with and without the lock) | runs/pulse_place_route.rst |
+| Place and route, pulse image | routed with the site plan, timing not met | 9f26ef4, seed 1, lock and site plan: `sys_clk` 78.0 of 100 MHz, `proc_clk` 64.9 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met; hold 0, every crossing within its bound; router2 reached 0 overused wires at iteration 109. Without the plan the same netlist's overuse rose again after iteration 9, as on every earlier tree (0f03902 to 357faab) | `make synth pnr VARIANT=pulse`, 9f26ef4; runs/site_plan.rst, runs/pulse_place_route.rst |
+| Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors on the present regions (right half eight whole pulse groups, left nine); waveform plan 144 blocks, pulse plan 246; every block on its planned site after routing in every run with the plan; the check fails on the regions of 3973940 (six pulse groups in the right half) and on each bad input of tests/cases/flow | `make site-plan-check`, tests/flow/test_site_plan.py; runs/site_plan.rst |
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 26,911 cells of the routed waveform image of abb19ff, seed 1; locked waveform seed 2: 0 moved (26,482 moved unlocked); pulse image: every shell cell bound before placement, and compared after placement only with the earlier lock of 0f03902 (0 moved); a perturbed lock fails the check | runs/shell_lock.rst |
 | Placement regions | not placed | every region fits its cells on the packed netlist, but neither nextpnr placer legalised the full image with them | runs/floorplan.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design and on full-size images | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; the full-size flash of fbb0269 held a waveform image in the pulse slot, and the golden image of 0f03902 differs from the waveform image in one LUT | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
@@ -79,7 +81,7 @@ Figures below name the run and commit they come from. The test results are those
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
 1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
-2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
+2. **The pulse image misses `sys_clk` and `proc_clk`.** It routed once, on seed 1 of 9f26ef4 with the shell lock and the site plan, at `sys_clk` 78.0 and `proc_clk` 64.9 MHz (runs/site_plan.rst). Without the plan, router2's count of overused wires falls for 5 to 10 iterations and then rises again, on every tree and seed tried and on the same netlist (runs/pulse_place_route.rst, runs/shell_lock.rst, runs/site_plan.rst). Its worst `proc_clk` path is a channel's event queue control, whose slice logic lies 30 to 40 tiles apart, and `sys_clk` fails on the shell's stream count as in the waveform image. Only one pulse seed has been routed, the shell placement check has not compared two routed images, and `make flash` has not been run with the routed pulse image (the full-size flash of fbb0269 held a waveform image in the pulse slot, runs/flash.rst).
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
@@ -94,3 +96,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 14. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
 15. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
 16. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
+17. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
