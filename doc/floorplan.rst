@@ -136,7 +136,7 @@ Channels 0 to 7 enter on the left edge and 8 to 15 on the right (see Pin and ban
    right 100    72         x 64 to 120
    ===== ====== ========== ===========
 
-A pulse channel takes 6 multipliers and 9 block RAMs, so each half must hold eight groups, 48 multipliers and 72 block RAMs outside the shell regions. Six multipliers span 11 columns and must lie in one run of free sites along one row, while the block RAMs of a half are counted as a whole. ``tools/site_plan.py check`` refuses regions that leave a half fewer than eight whole groups of either image. On the regions of commit 3973940 the network region encloses row 10 from x 46 to 110, and ``shell_centre`` and ``capture_right`` enclose row 34 from x 52 to 78 and from x 111 to 124. The right half then keeps 43 multipliers outside the shell regions in runs of 4, 15 and 24, which hold six groups, and the check fails. The present regions place the network at x 30 to 95. The right half then keeps 56 multipliers and 78 block RAMs, eight whole pulse groups, and the left half 57 and 88, nine groups.
+A pulse channel takes 6 multipliers and 9 block RAMs, so each half must hold eight groups, 48 multipliers and 72 block RAMs outside the shell regions. Six multipliers span 11 columns and must lie in one run of free sites along one row, while the block RAMs of a half are counted as a whole. ``tools/site_plan.py check`` refuses regions that leave a half fewer than eight whole groups of either image. On the regions of commit 3973940 the network region encloses row 10 from x 46 to 110, and ``shell_centre`` and ``capture_right`` enclose row 34 from x 52 to 78 and from x 111 to 124. The right half then keeps 43 multipliers outside the shell regions in runs of 4, 15 and 24, which hold six groups, and the check fails. The present regions place the network at x 30 to 95. The right half then keeps 56 multipliers and 78 block RAMs, eight whole pulse groups, and the left half 54 and 88, nine groups.
 
 The present shell lock was written before these regions, and four of its block RAMs lie outside them (x 105 to 109 on row 22 and x 87 on row 82). The plans leave those sites free, so the right half of the pulse image keeps one block RAM to spare once the merge has taken its sites.
 
