@@ -95,18 +95,6 @@ class Grid:
         return sorted(((bel, x, y) for bel, (other, x, y) in self.sites.items() if other == kind),
                       key=lambda site: (site[2], site[1]))
 
-    def bands(self):
-        """Each multiplier row with the block RAM row below it, and the logic row halfway between."""
-        bands = []
-        for row in self.rows["MULT18X18D"]:
-            below = [other for other in self.rows["DP16KD"] if other > row]
-            pair = below[0] if below else self.rows["DP16KD"][-1]
-            middle = (row + pair) // 2
-            if not any(y == middle for _, y in self.logic):
-                raise PlanError(f"row {middle} between rows {row} and {pair} holds no logic")
-            bands.append((row, pair, middle))
-        return bands
-
 
 class Shell:
     def __init__(self, path):
@@ -224,11 +212,11 @@ def channel_needs(groups, image):
 
 # anchors and capacity
 
-def central_sites(grid, shell, groups, taken=()):
+def central_sites(grid, shell, groups):
     """Sites nearest to the tile of every unit placed beside its logic, in either image."""
     reserved = {}
     for image in IMAGES:
-        used = set(taken)
+        used = set()
         for row in groups:
             if row["image"] != image or row["tile"] is None or not row["count"]:
                 continue
@@ -768,7 +756,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    def inputs(command, netlist=False):
+    def inputs(command):
         command.add_argument("--groups", default="constraints/site_groups.csv")
         command.add_argument("--regions", default="constraints/regions.csv")
         command.add_argument("--grid", required=True, help="site grid written by the grid script")

@@ -56,7 +56,6 @@ def test_grid_has_the_block_rows_of_the_device(grid):
     sites = site_plan.Grid(grid)
     assert sites.rows == {"MULT18X18D": [10, 34, 58], "DP16KD": [22, 46, 70, 82]}
     assert len(sites.sites) == 208 + 156 and sites.centre == 63
-    assert sites.bands() == [(10, 22, 16), (34, 46, 40), (58, 70, 64)]
 
 
 def test_enclosed_sites_belong_to_the_shell():
