@@ -1,7 +1,7 @@
 Site plan of the variant's block RAMs and multipliers
 =====================================================
 
-Every run below used nextpnr-ecp5 0.11.1 with the options of the flow (``--placer static --router router2``, seed 1 unless named), ``constraints/snowpack.lpf`` and the default shell lock (``constraints/shell_lock.csv``, waveform image of abb19ff). The netlists were those of ``make synth VARIANT=waveform`` and ``make synth VARIANT=pulse`` on da2e58d, whose RTL is that of 3973940. The waveform netlist is that of a8e3b5e, since the variant has not changed since, and the runs with the lock alone reproduce the figures of its seed 1 (Routed paths of the waveform image). The plans and pictures are those of Floorplan, section Site plan.
+Every run below used nextpnr-ecp5 0.11.1 with the options of the flow (``--placer static --router router2``, seed 1 unless named), ``constraints/snowpack.lpf`` and the default shell lock (``constraints/shell_lock.csv``, waveform image of abb19ff). The netlists were those of ``make synth VARIANT=waveform`` and ``make synth VARIANT=pulse`` on da2e58d, whose RTL is that of 3973940. The waveform netlist is that of a8e3b5e, since the variant has not changed since, and the runs with the lock alone reproduce the figures of its seed 1 (Routed paths of the waveform image). The plans are those of Floorplan, section Site plan, and the pictures ``runs/site_plan_waveform.png`` and ``runs/site_plan_pulse.png`` show W3 and P3 with the present regions and the outline of every group.
 
 Runs
 ----
@@ -22,6 +22,9 @@ Runs
    P2         pulse plan of 9f26ef4, same regions and lock  ``make synth pnr VARIANT=pulse PNR_TIMEOUT=90m`` on 9f26ef4
    P0         none                                          as W0 with the pulse netlist, stopped by hand at router
                                                             iteration 15
+   W3         waveform plan of 5217077 on the regions of    ``make pnr VARIANT=waveform`` on 92272a0
+              wip/shellplace (1b44241) and the lock
+   P3         pulse plan of 5217077, same regions and lock  ``make pnr VARIANT=pulse PNR_TIMEOUT=90m`` on 92272a0
    ========== ============================================= ============================================================
 
 Every run with a plan bound every block before placement and found every block on its site after routing::
@@ -47,9 +50,11 @@ Timing
    W2      81.8    80.6     144.5     164.8     141.2      152.4      0    pass
    W2, 2   85.2    71.2     152.4     170.2     139.7      135.3      0    pass
    P2      78.0    64.9     160.5     171.2     138.5      145.9      0    pass
+   W3      83.9    77.2     155.0     173.6     138.5      148.3      0    pass
+   P3      84.7    67.0     134.1     161.7     143.2      140.7      0    pass
    ======= ======= ======== ========= ========= ========== ========== ==== =========
 
-The figures are those of ``tools/flow_report.py full`` on each run's log and report. Each run placed and routed in 15 to 24 minutes on the shared machine. No run met every clock. With the plan ``proc_clk`` was met in W1 and W2 and missed on seed 2 (71.2 MHz, against 82.1 on seed 2 of a8e3b5e with the lock alone), and ``sys_clk`` failed in every run on the same shell path as before the plan, from ``network.stream.count`` to ``network.stream.total_length`` or ``timed_out`` (8.95 to 10.70 ns of route), which lies in the frozen shell.
+The figures are those of ``tools/flow_report.py full`` on each run's log and report. Each run placed and routed in 15 to 24 minutes on the shared machine. No run met every clock. With the plan ``proc_clk`` was met in W1 and W2 and missed on seed 2 of W2 (71.2 MHz, against 82.1 on seed 2 of a8e3b5e with the lock alone) and in W3 (77.2 MHz). ``sys_clk`` failed in every waveform run and in P2 on the same shell path as before the plan, from ``network.stream.count`` to ``network.stream.total_length`` or ``timed_out`` (8.95 to 10.70 ns of route), which lies in the frozen shell. In P3 it failed on the register port, from the landing register ``core.page_addr`` at (50,30) to ``pulse.core.registers.local_data`` at (55,51), and ``cap_l_clk`` failed on a path of the locked capture from (110,17) to (41,11).
 
 .. table:: Worst path of proc_clk
 
@@ -63,6 +68,9 @@ The figures are those of ``tools/flow_report.py full`` on each run's log and rep
                    channel 0's group, and back to ``coincidence.settled`` at (46,66)
    P2    12.82     ``channel[13].unit.events.read_pointer`` at (114,51), through the load logic at
                    (85 to 89, 52) and back to (113,51), to ``events.steps`` at (124,48)
+   W3    10.93     ``coincidence.armed_pipe`` at (31,59) to ``coincidence.admission[6].settled_copy``
+                   at (50,72)
+   P3    12.81     ``listmode.grant`` at (33,77) to ``channel[6].unit.events.quotient`` at (47,68)
    ===== ========= ==================================================================================
 
 The pulse image routed for the first time. The static placer ended at an HPWL of 564,991, and router2's overuse fell at every iteration but a few near the end and reached 0 at iteration 109::
@@ -90,6 +98,7 @@ The first row is the best locked run before this one (Place and route of the pul
    ===== ======= ==============================================================================================
    P0    702,197 89, 55, 36, 26, 21, 17, 16, 15, 15.0, 15.1, 15.8, 17.0, 18.0, 19.8, 22.3 (stopped)
    P2    564,991 82, 46, 26, 15, 9.7, 6.4, 4.4, 3.1, 2.2, 1.6, 1.2, 0.9, 0.7, 0.5, 0.4
+   P3    564,926 82, 46, 26, 16, 9.6, 6.4, 4.4, 3.0, 2.2, 1.5, 1.1, 0.9, 0.7, 0.5, 0.4 (0 at iteration 83)
    ===== ======= ==============================================================================================
 
 The coincidence of the waveform image keeps one control block per channel whose next state depends on its central pipeline (``armed_pipe``, ``settled``) in the same cycle. With the channel groups spread over both halves, the placer pulls each control block toward its channel, and on seed 2 the path runs from the centre to channel 0's group and back (7.68 ns of its 12.21 ns of route). The plan spreads the channels as intended, so such a path needs registers at the boundary of the coincidence (Architecture, Links between units) and is not fixed by the plan.
@@ -110,6 +119,8 @@ Channel spread
    W2    11                           43                      109                     34 (61, channel 8)
    W2, 2 12                           43                      102                     34 (62, channel 8)
    P2    6                            42                      92                      29 (62, channel 14)
+   W3    12                           43                      104                     35 (61, channel 8)
+   P3    6                            43                      92                      29 (60, channel 14)
    ===== ============================ ======================= ======================= =====================
 
 The static placer without a plan already puts each waveform channel's block RAMs near most of its logic, so the median distance does not change in W1. What the plan changes is the spread of a channel, since its blocks no longer move with its logic. The median spread of the 16 waveform channels falls from 47 tiles in W0 to 34 in W2, and the widest channel from 68 to 61. In P2 the farthest channels are those whose blocks are split across rows: channel 14 keeps 6 of its 9 block RAMs on row 22 and the rest on rows 70 and 82, because the lock holds x 105 to 109 on row 22, and its spread is 62.
@@ -120,4 +131,5 @@ What failed or was not checked
 * ``sys_clk`` fails in every run on a path of the frozen shell, which the plan does not reach.
 * The lock was written from an unlocked run before the present regions, so its shell cells lie outside them (picture ``runs/site_plan_waveform.png`` shows the regions over that placement), and four of its block RAMs take sites that the regions leave to the variant. The landing tiles of ``constraints/landing.csv`` were not used by any run here, since the shell has not been placed with them yet.
 * W2 was run on two seeds and every other run on one. W1 and W2 differ in the regions and the plan at once, and their difference in ``cap_l_clk`` (158.3 against 144.5 MHz) comes from the routes of the shell, whose placement is the same.
-* P2 is the only routed pulse image, so the shell placement check between two routed images (``make placement-check``) was not run.
+* P2 and P3 are the only routed pulse images, both on seed 1, and the shell placement check between two routed images (``make placement-check``) was not run.
+* The plans of W3 and P3 differ from those of W2 and P2 by two waveform and 24 pulse multipliers, moved along row 58 out of the grown shell centre. Although the plans differ in those multipliers only, the two pairs of runs differ by 3.4 MHz in ``proc_clk`` of the waveform image and by 6.7 MHz in ``sys_clk`` of the pulse image, so one seed does not measure a plan to better than a few MHz.

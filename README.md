@@ -60,11 +60,11 @@ Figures below name the run and commit they come from. The test results are those
 | Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, 2971654 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
-| Place and route, waveform image with the site plan | timing not met | 9f26ef4, lock and site plan, seeds 1 and 2: `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; the other clocks met on both; hold 0 | `make pnr`, 9f26ef4 and e0ea07e; runs/site_plan.rst |
+| Place and route, waveform image with the site plan | timing not met | lock and site plan: 9f26ef4 seeds 1 and 2 `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; 92272a0 (the committed plan) seed 1 `sys_clk` 83.9, `proc_clk` 77.2; the other clocks met in every run; hold 0 | `make pnr`, 9f26ef4, e0ea07e and 92272a0; runs/site_plan.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
-| Place and route, pulse image | routed with the site plan, timing not met | 9f26ef4, seed 1, lock and site plan: `sys_clk` 78.0 of 100 MHz, `proc_clk` 64.9 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met; hold 0, every crossing within its bound; router2 reached 0 overused wires at iteration 109. Without the plan the same netlist's overuse rose again after iteration 9, as on every earlier tree (0f03902 to 357faab) | `make synth pnr VARIANT=pulse`, 9f26ef4; runs/site_plan.rst, runs/pulse_place_route.rst |
+| Place and route, pulse image | routed with the site plan, timing not met | seed 1, lock and site plan: 9f26ef4 `sys_clk` 78.0 of 100 MHz, `proc_clk` 64.9 of 80, the other clocks met, router2 at 0 overused wires at iteration 109; 92272a0 (the committed plan) `sys_clk` 84.7, `proc_clk` 67.0, `cap_l_clk` 134.1 of 140, the other clocks met, 0 overused at iteration 83; hold 0 and every crossing within its bound in both. Without the plan the same netlist's overuse rose again after iteration 9, as on every earlier tree (0f03902 to 357faab) | `make synth pnr VARIANT=pulse`, 9f26ef4 and 92272a0; runs/site_plan.rst, runs/pulse_place_route.rst |
 | Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors on the present regions (right half eight whole pulse groups, left nine); waveform plan 144 blocks, pulse plan 246; every block on its planned site after routing in every run with the plan; the check fails on the regions of 3973940 (six pulse groups in the right half) and on each bad input of tests/cases/flow | `make site-plan-check`, tests/flow/test_site_plan.py; runs/site_plan.rst |
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 26,911 cells of the routed waveform image of abb19ff, seed 1; locked waveform seed 2: 0 moved (26,482 moved unlocked); pulse image: every shell cell bound before placement, and compared after placement only with the earlier lock of 0f03902 (0 moved); a perturbed lock fails the check | runs/shell_lock.rst |
 | Placement regions | not placed | every region fits its cells on the packed netlist, but neither nextpnr placer legalised the full image with them | runs/floorplan.rst |
@@ -81,7 +81,7 @@ Figures below name the run and commit they come from. The test results are those
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
 1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
-2. **The pulse image misses `sys_clk` and `proc_clk`.** It routed once, on seed 1 of 9f26ef4 with the shell lock and the site plan, at `sys_clk` 78.0 and `proc_clk` 64.9 MHz (runs/site_plan.rst). Without the plan, router2's count of overused wires falls for 5 to 10 iterations and then rises again, on every tree and seed tried and on the same netlist (runs/pulse_place_route.rst, runs/shell_lock.rst, runs/site_plan.rst). Its worst `proc_clk` path is a channel's event queue control, whose slice logic lies 30 to 40 tiles apart, and `sys_clk` fails on the shell's stream count as in the waveform image. Only one pulse seed has been routed, the shell placement check has not compared two routed images, and `make flash` has not been run with the routed pulse image (the full-size flash of fbb0269 held a waveform image in the pulse slot, runs/flash.rst).
+2. **The pulse image misses `sys_clk` and `proc_clk`.** It routed only with the site plan, on seed 1 of 9f26ef4 (`sys_clk` 78.0, `proc_clk` 64.9 MHz) and of 92272a0 (84.7 and 67.0, and `cap_l_clk` 134.1), both with the shell lock (runs/site_plan.rst). Without the plan, router2's count of overused wires falls for 5 to 10 iterations and then rises again, on every tree and seed tried and on the same netlist (runs/pulse_place_route.rst, runs/shell_lock.rst, runs/site_plan.rst). Its worst `proc_clk` paths are a channel's event queue control, whose slice logic lies 30 to 40 tiles apart, and the list-mode grant into a channel's event queue (12.8 ns of route each), and `sys_clk` fails on the shell's stream count as in the waveform image or on the register port into the pulse registers. Only one pulse seed has been routed, the shell placement check has not compared two routed images, and `make flash` has not been run with the routed pulse image (the full-size flash of fbb0269 held a waveform image in the pulse slot, runs/flash.rst).
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
