@@ -74,6 +74,11 @@ The budgets that the review recomputed and that held are derived again in Specif
      - minor
      - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
      - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: ``test_r12_oversized_requests_give_one_error`` (tests/net) sends a 512-word burst, a list of 182 reads behind a write and a 364-word burst, each answered once with status 2 and no write, and the largest requests that fit.
+   * - R16
+     - The right half has 72 MULT18X18D sites and the left half 81. With the network region around the DSP row at y 10 and shell regions on both sides of row 34, the right half keeps 43 multipliers outside the shell regions, in runs that hold six whole groups of six, against eight pulse channels.
+     - major
+     - Each half keeps at least eight whole channel groups (six MULT18X18D in one run of a row, and the channel's block RAM) outside the shell regions. The network region is drawn around the DSP row, and the site plan check refuses regions that leave fewer groups.
+     - ``test_r16_regions_leave_the_right_half_six_pulse_groups`` (tests/flow) runs ``tools/site_plan.py check`` on the regions of commit 3973940 (``tests/cases/flow/site_regions_r16.csv``) and finds six pulse groups in the right half. On the committed regions, with the network region at x 30 to 95, the right half keeps eight groups and ``make site-plan-check`` passes (``test_committed_plans_and_landing_pass``).
    * - R17
      - A status read of a channel during a 45 us pause of the sample clock times out at 41 us, the decoder goes on to the next read of the request, and the answer that arrives at 45 us is taken as that read's datum, which the replay table then keeps.
      - major
