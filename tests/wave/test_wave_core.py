@@ -2,6 +2,7 @@ import random
 from dataclasses import replace
 
 from snowpack_model import CoincidenceSettings, DiscriminatorSettings, WaveformSettings
+from snowpack_model.discriminator import cfd_search, cfd_signal, discriminate
 from corelib import Run, Scenario, run_registers, run_scenario
 from wavelib import pulses, quiet, workdir
 
@@ -244,3 +245,37 @@ def test_arming_and_suppression_limits():
     assert [r.suppressed for r in events[1].records] == [False, True]
     assert (events[2].records[0].minimum, events[2].records[0].maximum) == (-800, -100)
     assert (events[3].records[0].minimum, events[3].records[0].maximum) == (-8192, 8191)
+
+
+def test_second_record_waits_behind_a_searching_head():
+    # each channel's second record is full while the time search of its first still runs, so it waits in the
+    # second place of the record queue and must be offered from its own buffer
+    count = 9000
+    starts, waveform = {}, []
+    for c in range(16):
+        first = 2000 + 400 * c
+        gap = 5 + c % 6
+        starts[c] = [first, first + gap]
+        length = 2 if c % 2 else 4
+        waveform.append(WaveformSettings(record_length=length, pretrigger=c % 2, cfd_delay=2,
+                                         cfd_fraction=0 if c < 12 else 128))
+    samples = [square(count, starts[c][:1], height=300 + 30 * c) for c in range(16)]
+    for c in range(16):
+        second = starts[c][1]
+        samples[c][second:second + 4] = [700 + 20 * c] * 4
+    # the holdoff keeps the baseline from following the pulse, so the cfd of a zero fraction never turns
+    # and the search runs its full 16 samples
+    held = replace(SQUARE, holdoff=64)
+    run = Run("queue_second", samples, held, waveform,
+              CoincidenceSettings(coinc_mask=0xFFFF, multiplicity=1, window=1, readout_self=1), arm=500)
+    records, refused, text = run_scenario(Scenario("queue", [run], ready=100))
+    events = run.expected_events()
+    assert len(events) == 32 and run.expected.lost == 0
+    waiting = 0
+    for c in range(16):
+        first, second = [e for e in events if e.readout_set == 1 << c]
+        trace = discriminate(samples[c], held)
+        search = cfd_search(cfd_signal(trace.fast, 2, waveform[c].cfd_fraction), first.timestamp + 500)
+        second_full = second.timestamp + 500 + waveform[c].record_length - waveform[c].pretrigger
+        waiting += search.done > second_full
+    assert waiting >= 12, f"{waiting} channels use the second place"
