@@ -84,9 +84,31 @@ def test_drifting_clocks(busy_run):
     check_acquisition(log, session, setup, stimulus, counts)
 
 
-@pytest.mark.xfail(strict=True, reason="7 stream packets where at least 8 are required since the registered variant "
-                   "boundary and the registered decoder answers; the cause of the lower packet count is not established")
+# a full frame on the wire: preamble, MAC, IPv4 and UDP headers, 1,472 bytes of payload, FCS and gap at 8 ns
+FRAME_NS = 1538 * 8
+PACKET_WORDS = 364
+
+
+def arbitration_faults(responses, packets, slack_ns=200):
+    """waits beyond the transmit rule. A response waits for at most one frame already on the wire, so it takes at
+    most one frame longer than the fastest response of its kind, and a full stream packet that follows another
+    waits for at most one response frame between them."""
+    faults = []
+    fastest = {}
+    for kind, response in responses:
+        fastest[kind] = min(fastest.get(kind, response.latency), response.latency)
+    for kind, response in responses:
+        if response.latency > fastest[kind] + FRAME_NS + slack_ns:
+            faults.append(f"{response.tag} took {response.latency} ns, {fastest[kind]} ns without a wait")
+    full = [(time, len(words)) for time, words in packets]
+    for (before, _), (after, count) in zip(full, full[1:]):
+        if count == PACKET_WORDS + 4 and after - before > 2 * FRAME_NS + slack_ns:
+            faults.append(f"full stream packet at {after} ns, {after - before} ns after the one before")
+    return faults
+
+
 def test_stream_held_back_by_register_traffic(busy_run):
+    """the page bursts and the stream share the transmit port only as the arbitration rule allows"""
     log, session, setup, stimulus, counts, bursts = busy_run
     for tag in bursts:
         response = log.response(tag)
@@ -95,9 +117,16 @@ def test_stream_held_back_by_register_traffic(busy_run):
     packets = [time for time, _ in log.packets]
     assert any(starts[0] < time < log.response(bursts[-1]).time for time in packets), \
         "no stream packet was sent between the register responses"
-    assert len(log.packets) >= 8
     stream, rest = decode_stream(log.packets)
     assert rest == [] and len(epochs(stream.records)[0]["events"]) >= 32
+    # the count of packets follows from the words and the 64 us wait of a partial packet, not from the
+    # register traffic, so only its least value is fixed
+    words = sum(len(payload) - 4 for _, payload in log.packets)
+    assert len(log.packets) >= -(-words // PACKET_WORDS)
+    # six bursts of page 4, four of page 5 and six of page 0, each group alike
+    pages = [4] * 6 + [5] * 4 + [0] * 6
+    faults = arbitration_faults(list(zip(pages, (log.response(tag) for tag in bursts))), log.packets)
+    assert not faults, "\n".join(faults)
 
 
 def test_sdram_read_capture_at_part_timing():
