@@ -322,6 +322,32 @@ module rgmii_host #(
     result = response.words;
   endtask
 
+  // requests built in order and sent later, in any order and any number of times, without waiting
+  logic [31:0] kept [string][$];
+  logic [15:0] kept_port [string];
+
+  task automatic keep(input string tag, input logic [15:0] port, input logic [31:0] operations [$]);
+    logic [31:0] words [$];
+    if (!tokens.exists(port)) tokens[port] = 32'h0;
+    if (!sequence_numbers.exists(port)) sequence_numbers[port] = 32'h100;
+    sequence_numbers[port] = sequence_numbers[port] + 1;
+    words = '{{REQUEST_MAGIC, 8'h01, 8'h00}, tokens[port], sequence_numbers[port]};
+    foreach (operations[i]) words.push_back(operations[i]);
+    kept[tag] = words;
+    kept_port[tag] = port;
+    $fdisplay(log_file, "kept %s %0d %0d", tag, port, sequence_numbers[port]);
+  endtask
+
+  task automatic send_kept(input string tag);
+    if (!kept.exists(tag)) begin
+      $display("ERROR host: no kept request %s", tag);
+      errors++;
+      return;
+    end
+    $fdisplay(log_file, "sent %s %0d %0d %0d", tag, longint'($realtime), kept_port[tag], kept[tag][2]);
+    send_frame(udp_frame(kept_port[tag], unit_port, kept[tag]), 1'b0);
+  endtask
+
   // late copies are dropped, as a host does
   function automatic int drop_stale();
     int count = responses.size();

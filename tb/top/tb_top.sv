@@ -354,6 +354,14 @@ module tb_top #(
           for (int i = 0; i < int'(d); i++) numbers.push_back(next_number());
           host.request(tag, a, b[15:0], numbers, real'(c), result);
         end
+        "keep": begin
+          a = next_number();
+          d = next_number();
+          numbers.delete();
+          for (int i = 0; i < int'(d); i++) numbers.push_back(next_number());
+          host.keep(tag, a[15:0], numbers);
+        end
+        "send": host.send_kept(tag);
         "poll": begin
           a = next_number();
           b = next_number();

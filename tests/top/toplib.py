@@ -132,6 +132,14 @@ class Script:
     def request(self, words, port=HOST_PORT, flags=0, timeout_us=200, prefix="req"):
         return self._add("req", self._tag(prefix), flags, port, int(timeout_us * 1000), len(words), *words)
 
+    def keep(self, words, port=HOST_PORT, prefix="kept"):
+        """a request numbered now in its port's session and sent later by send"""
+        return self._add("keep", self._tag(prefix), port, len(words), *words)
+
+    def send(self, tag):
+        self.lines.append(f"send {tag}")
+        return tag
+
     def read(self, where, port=HOST_PORT):
         return self.request(read_op(where), port, prefix="read")
 
