@@ -177,10 +177,13 @@ class SlopeTrace:
 
 
 def detect(moving_sum, fast_length, threshold):
+    """threshold is one value, or one value per sample"""
     length = 1 << fast_length
     slope = [check_signed("slope", (a - b) >> fast_length, 16)
              for a, b in zip(moving_sum, delayed(moving_sum, length))]
-    above = [n >= SETTLE and k >= threshold for n, k in enumerate(slope)]
+    if isinstance(threshold, int):
+        threshold = [threshold] * len(slope)
+    above = [n >= SETTLE and k >= threshold[n] for n, k in enumerate(slope)]
     cross = [flag and not (n and above[n - 1]) for n, flag in enumerate(above)]
     return SlopeTrace(slope, above, cross)
 
@@ -205,14 +208,33 @@ class PulseRun:
     shaping: list = field(default_factory=list)
 
 
-def pulse_channel(samples, discriminator, settings, channel=0, arm=0):
+# settings that the model can change in mid-run, each at one sample
+RUNNING_CHANGES = ("peak", "pulse_threshold")
+
+
+def in_force(settings, changes, count):
+    """the settings of every sample, from the run's settings and (sample, settings) pairs in sample order"""
+    result = [settings] * count
+    for start, changed in sorted(changes, key=lambda change: change[0]):
+        fixed = [name for name in PulseSettings.__dataclass_fields__
+                 if name not in RUNNING_CHANGES and getattr(changed, name) != getattr(settings, name)]
+        if fixed:
+            raise ValueError(f"the model changes only {', '.join(RUNNING_CHANGES)} in mid-run, not {fixed[0]}")
+        result[start:] = [changed] * (count - start)
+    return result
+
+
+def pulse_channel(samples, discriminator, settings, channel=0, arm=0, changes=()):
+    """changes are (sample, settings) pairs: the settings take effect at that sample of the run, the peak delay
+    for every pulse whose pcross lies at or after it"""
     trace = discriminate(samples, discriminator)
-    slope = detect(trace.moving_sum, discriminator.fast_length, settings.pulse_threshold)
+    count = len(samples)
+    force = in_force(settings, changes, count)
+    slope = detect(trace.moving_sum, discriminator.fast_length, [f.pulse_threshold for f in force])
     shaping = shape(trace.v, settings)
     shaping.base = restore(shaping.y, slope.above, settings)
     crosses = slope.crosses()
     c = cfd_signal(slope.slope, settings.cfd_delay, settings.cfd_fraction)
-    count = len(samples)
     span = 2 * settings.rise + settings.flat
     rail = [x in (SAMPLE_MIN, SAMPLE_MAX) for x in samples]
     last_rail = list(accumulate((n if flag else -1 for n, flag in enumerate(rail)), max))
@@ -221,8 +243,9 @@ def pulse_channel(samples, discriminator, settings, channel=0, arm=0):
     for index, s in enumerate(crosses):
         if s < arm or s < PULSE_SETTLE:
             continue
-        t = s + settings.peak
-        done = s + max(settings.peak, settings.pileup - 1, CFD_SEARCH)
+        peak = force[s].peak
+        t = s + peak
+        done = s + max(peak, settings.pileup - 1, CFD_SEARCH)
         if done >= count:
             pending.append(s)
             continue

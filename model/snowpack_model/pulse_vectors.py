@@ -51,12 +51,13 @@ class ChannelExpectation:
         return [len(self.pcross), len(self.events), piled, 0]
 
 
-def channel_expectation(samples, discriminator, settings, channel=0, arm=0, base=0, histogram=None):
+def channel_expectation(samples, discriminator, settings, channel=0, arm=0, base=0, histogram=None, changes=()):
     """events, histogram updates and discriminator outputs of one channel for one run
 
-    arm is the first sample with armed set, and the sample at arm carries timestamp base.
+    arm is the first sample with armed set, and the sample at arm carries timestamp base. changes are
+    (sample, settings) pairs that take effect in mid-run.
     """
-    pulses, pending, trace, shaping = pulse_channel(samples, discriminator, settings, channel, arm)
+    pulses, pending, trace, shaping = pulse_channel(samples, discriminator, settings, channel, arm, changes)
     bins = list(histogram) if histogram else [0] * HISTOGRAM_BINS
     result = ChannelExpectation(channel, len(samples), arm, base, pending=len(pending))
     for pulse in pulses:

@@ -91,11 +91,20 @@ class ChannelRun:
     stall: tuple = None
     gap: int = 40
     reset: bool = False
+    changes: tuple = ()
     expected: object = None
+
+    def in_force(self, shift=0):
+        """(sample, settings) pairs of the changes, each taken to act shift samples from where it is driven"""
+        result, settings = [], self.settings
+        for sample, name, value in self.changes:
+            settings = replace(settings, **{name: value})
+            result.append((sample + shift, settings))
+        return result
 
     def prepare(self, folder, channel):
         self.expected = channel_expectation(self.samples, self.discriminator, self.settings, channel, self.arm,
-                                            self.base)
+                                            self.base, changes=self.in_force())
         count = len(self.samples)
         if self.expected.pending:
             raise AssertionError(f"{self.name}: {self.expected.pending} pulses complete after the run")
@@ -105,6 +114,7 @@ class ChannelRun:
         path = folder / f"{self.name}.hex"
         path.write_text("".join(f"{to_unsigned(x, 14):04x}\n" for x in self.samples))
         lines = [f"set {line}" for line in settings_lines(self.discriminator, self.settings)]
+        lines += [f"change {sample} {name} {value}" for sample, name, value in self.changes]
         lines.append(f"ready {self.ready[0]} {self.ready[1]}")
         if self.stall:
             lines.append(f"stall {self.stall[0]} {self.stall[1]}")

@@ -119,6 +119,11 @@ module tb_pulse_channel #(
     held_data  = event_data;
   endtask
 
+  // settings changed in mid-run, each with the sample of the next run that it is driven with
+  int     change_at [$];
+  string  change_name [$];
+  longint change_value [$];
+
   task automatic play(input string path, input int count, input int arm, input logic [47:0] base);
     int file;
     int code;
@@ -145,6 +150,10 @@ module tb_pulse_channel #(
         sample    = 14'(code);
         armed     = k >= arm;
         timestamp = base + 48'(k - arm);
+        while (change_at.size() != 0 && change_at[0] == k) begin
+          set(change_name.pop_front(), change_value.pop_front());
+          void'(change_at.pop_front());
+        end
       end else begin
         run       = 1'b0;
         sample    = '0;
@@ -154,6 +163,13 @@ module tb_pulse_channel #(
     end
     $fclose(file);
     stall_start = -1;
+    if (change_at.size() != 0) begin
+      fault($sformatf("%0d settings changes were not reached, the first at sample %0d", change_at.size(),
+                      change_at[0]));
+      change_at.delete();
+      change_name.delete();
+      change_value.delete();
+    end
   endtask
 
   task automatic idle(input int cycles, input bit reset);
@@ -224,6 +240,13 @@ module tb_pulse_channel #(
         void'($fscanf(script, "%d", value));
         idle(value, 1'b1);
         idle(4, 1'b0);
+      end else if (command == "change") begin
+        void'($fscanf(script, "%d %s %d", value, text, number));
+        if (change_at.size() != 0 && value <= change_at[$])
+          fault($sformatf("settings change at sample %0d after one at %0d", value, change_at[$]));
+        change_at.push_back(value);
+        change_name.push_back(text);
+        change_value.push_back(number);
       end else if (command == "ready") begin
         void'($fscanf(script, "%d %d", ready_percent, ready_period));
       end else if (command == "stall") begin

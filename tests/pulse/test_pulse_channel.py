@@ -2,6 +2,8 @@ import os
 import random
 from dataclasses import replace
 
+import pytest
+
 from snowpack_model.pulse import pulse_channel
 from snowpack_model.pulse_vectors import channel_expectation
 from pulselib import DISCRIMINATOR, TAIL, ChannelRun, pulses, run_channel, shaping
@@ -230,3 +232,44 @@ def test_random_settings_and_signals():
             runs.append(item)
     run_channel("random", runs)
     assert sum(len(item.expected.events) for item in runs) > 20
+
+
+def acting_anywhere_near(run, reach=100):
+    """the model's events are the same wherever within reach of its driven sample each change acts, so the test
+    does not rest on the channel's pipeline depth"""
+    outcomes = set()
+    for shift in range(-reach, reach + 1, 25):
+        expected = channel_expectation(run.samples, run.discriminator, run.settings, 11, run.arm, run.base,
+                                       changes=run.in_force(shift))
+        outcomes.add((tuple(expected.events), tuple(expected.bins), tuple(expected.pcross)))
+    return len(outcomes) == 1
+
+
+def test_settings_changed_in_mid_run():
+    # the peak delay raised and lowered and the slope threshold raised above the smaller pulses and back, each
+    # half way between two pulses
+    settings = shaping()
+    times = [5000.0 + 1500 * k for k in range(16)]
+    samples = pulses(31000, times, seed=13, amplitude=((300.0, 1), (600.0, 1)))
+    changes = ((10250, "peak", 160), (13250, "pulse_threshold", 250), (16250, "peak", 70),
+               (22250, "pulse_threshold", 100))
+    run = ChannelRun("mid_run", samples, DISCRIMINATOR, settings, arm=4500, changes=changes)
+    steady = channel_expectation(samples, DISCRIMINATOR, settings, 11, 4500)
+    assert acting_anywhere_near(run)
+    run_channel("mid_run", [run])
+    assert len(run.expected.events) < len(steady.events) == 16
+    assert run.expected.events[:4] == steady.events[:4] and run.expected.events[4] != steady.events[4]
+
+
+@pytest.mark.xfail(strict=True, reason="the channel takes energies in queue order, so a pulse whose energy sample "
+                   "falls before that of the pulse ahead of it, after the peak delay was lowered, waits for the "
+                   "12-bit sample count to come round")
+def test_peak_delay_lowered_with_a_pulse_in_flight():
+    # the second pulse's energy sample, u2 + 100, comes before the first one's, u1 + 400
+    settings = shaping(peak=400)
+    samples = pulses(9000, [5000.0, 5220.0], seed=17, amplitude=800.0)
+    run = ChannelRun("in_flight", samples, DISCRIMINATOR, settings, arm=4500, changes=((5110, "peak", 100),))
+    assert acting_anywhere_near(run)
+    first, second = channel_expectation(samples, DISCRIMINATOR, settings, 11, 4500, changes=run.in_force()).crosses
+    assert second + 100 < first + 400
+    run_channel("in_flight", [run])
