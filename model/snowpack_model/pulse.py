@@ -265,7 +265,9 @@ def pulse_channel(samples, discriminator, settings, channel=0, arm=0, changes=()
     return pulses, pending, trace, shaping
 
 
-def run_pulse(samples, discriminator, settings, arm=0, histograms=None):
+def run_pulse(samples, discriminator, settings, arm=0, histograms=None, changes=None):
+    """changes maps a channel to its (sample, settings) pairs, as pulse_channel takes them"""
+    changes = changes or {}
     channels = len(samples)
     if not isinstance(discriminator, (list, tuple)):
         discriminator = [discriminator] * channels
@@ -275,7 +277,7 @@ def run_pulse(samples, discriminator, settings, arm=0, histograms=None):
     run = PulseRun([], [], histograms, [])
     for channel in range(channels):
         pulses, pending, trace, shaping = pulse_channel(samples[channel], discriminator[channel],
-                                                        settings[channel], channel, arm)
+                                                        settings[channel], channel, arm, changes.get(channel, ()))
         run.pulses += pulses
         run.pending += [(channel, s) for s in pending]
         run.traces.append(trace)

@@ -88,6 +88,8 @@ class PulseSetup:
     list_mode: int = 0xFFFF
     trigger_mask: int = 0xFFFF
     trigger_width: int = 8
+    # settings written in mid-run: (channel, converter sample at which it acts, setting, value)
+    changes: tuple = ()
 
     def model_pulse(self):
         # a bad input for the break check: every gain one percent high in the model
@@ -348,7 +350,8 @@ def model_epoch(stimulus, injects, zeros, setup):
     t + zeros[s], which holds a stimulus where an inject placed one and the baseline elsewhere. Results are
     kept in the build folder, since several test processes compare the same epochs."""
     key = hashlib.sha256(repr((stimulus.baselines, stimulus.samples, [i[1:3] for i in injects], sorted(zeros.items()),
-                               setup.discriminator, setup.model_pulse(), setup.trigger_mask, BREAK)).encode()).hexdigest()
+                               setup.discriminator, setup.model_pulse(), setup.trigger_mask, setup.changes,
+                               BREAK)).encode()).hexdigest()
     path = MODELS / f"{key[:24]}.pickle"
     if path.exists():
         return pickle.loads(path.read_bytes())
@@ -369,7 +372,12 @@ def run_model(stimulus, injects, zeros, setup):
     for channel in range(16):
         side = channel // 8
         samples.append([code_of(placements[side], channel, t + zeros[side]) for t in range(begin, end)])
-    run = run_pulse(samples, setup.discriminator, setup.model_pulse(), arm=-begin)
+    changes = {}
+    for channel, index, name, value in sorted(setup.changes, key=lambda change: change[1]):
+        before = changes[channel][-1][1] if channel in changes else setup.model_pulse()[channel]
+        start = round(index) - zeros[channel // 8] - begin
+        changes.setdefault(channel, []).append((start, replace(before, **{name: value})))
+    run = run_pulse(samples, setup.discriminator, setup.model_pulse(), arm=-begin, changes=changes)
     assert not run.pending, f"{len(run.pending)} pulses complete after the model's run"
     events = [[] for _ in range(16)]
     dones = [[] for _ in range(16)]
