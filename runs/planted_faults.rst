@@ -72,7 +72,10 @@ Draws
 
 The first RTL draw fell in the network unit and the top level, which had no tests at the time, so the third draw was limited to the areas that had them. The fourth was limited to the flow settings and the timing tables, because the second had drawn only from the pin plan and its LPF. Each draw was committed before its rows were run.
 
-Seed 13 drew from the waveform channel after tests were added for two cases of its record queue and trigger offset. The draw picks lines by seed, so its rows fell elsewhere in the file: f025 holds ``crossing4`` at ``'1`` and f026 the pretrigger of a record at ``'0``. ``tools/plant.py run f025 f026`` caught both with ``tests/wave/test_wave_core.py`` (2 and 10 of 11 tests failed, 26 s and 23 s). The two cases themselves were planted by hand in scratch copies and are not rows, since a row must be drawn.
+Seed 13 drew from the waveform channel after tests were added for two cases of its record queue and trigger offset. The draw picks lines by seed, so its rows fell elsewhere in the file: f025 holds ``crossing4`` at ``'1`` and f026 the pretrigger of a record at ``'0``. ``tools/plant.py run f025 f026`` caught both with ``tests/wave/test_wave_core.py`` (2 and 10 of 11 tests failed, 26 s and 23 s). The two cases themselves were planted by hand in scratch copies and are not rows, since a row must be drawn. ``make planted MUTANTS_PARALLEL=4 MUTANTS_JOBS=2`` on 5333e41 then ran the whole table in 463 s and passed::
+
+   planted: 26 rows, 21 run, 21 caught, 0 survived, 0 cannot apply, 0 do not build, 0 check cannot run, 5 equivalent, 0 removed
+
 
 Seeds 7 and 9 drew from the discriminator after its baseline loop was restructured, to place a fault in the new loop. f020 (the reset of ``level`` inverted) and f021 (its update enable dropped) lie in it, and both were caught. f015, f019, f022 and f023 change reset values that never reach a register that is read, and they are marked equivalent with a proof by yosys (run record Planted faults on pipeline resets). Seeds 8, 10, 11 and 12 each drew one row in place of an equivalent one.
 

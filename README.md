@@ -53,7 +53,9 @@ Figures below name the run and commit they come from. The test results are those
 |---|---|---|---|
 | Lint, pin plan, register map and document checks | pass | | `.ci/run`, 2971654 |
 | `make test` | pass | 486 passed, 2 known misses (strict xfail: a slip of one data lane alone; stream packets held back by register traffic) | `.ci/run`, 2971654 |
+| Test suites with 8 workers | pass | 512 passed, 3 known misses (strict xfail: a slip of one data lane alone; the request that sets the receive soft reset is answered; a peak delay lowered with a pulse in flight) | `python3 -m pytest -n 8 tests model/tests`, 5333e41 |
 | Planted faults | pass | 13 of 13 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL), 1 equivalent | `.ci/run`, 2971654; runs/planted_faults.rst |
+| Planted faults, whole table | pass | 21 of 21 active faults caught, 5 equivalent | `make planted MUTANTS_PARALLEL=4 MUTANTS_JOBS=2`, 5333e41 |
 | Shell netlist across images | pass | waveform, pulse and golden shells one hash, 23,387 cells | `make shell-check` in `.ci/run`, 2971654; runs/shell_netlist.rst |
 | Synthesis of the waveform image | pass | 53,216 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,289 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,036 LUT4, variant core 39,180 | `make synth`, 2971654 |
 | Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, 2971654 |
