@@ -59,6 +59,8 @@ Figures below name the run and commit they come from. The test results are those
 | Shell netlist across images | pass | waveform, pulse and golden shells one hash, 24,491 cells (23,387 at 2971654) | `make shell-check`, 9ab183d; runs/shell_netlist.rst |
 | Synthesis of the waveform image | pass | 53,726 LUT4 (carry cells counted twice, 121 % of the 44,500 estimate), 47,121 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,421 LUT4 and 11,678 FF, variant core 39,305 LUT4 (53,216 LUT4 and 46,289 FF at 2971654, shell 14,036) | `make synth`, 9ab183d |
 | Synthesis of the pulse image | pass | 54,698 LUT4 (112 % of the 48,800 estimate), 43,522 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,277 LUT4 (54,385 LUT4 and 42,717 FF at 2971654) | `make synth VARIANT=pulse`, 9ab183d |
+| Test suites with 8 workers | pass | 512 passed, 3 known misses (strict xfail: a slip of one data lane alone; the request that sets the receive soft reset is answered; a peak delay lowered with a pulse in flight) | `python3 -m pytest -n 8 tests model/tests`, 5333e41 |
+| Planted faults, whole table | pass | 21 of 21 active faults caught, 5 equivalent | `make planted MUTANTS_PARALLEL=4 MUTANTS_JOBS=2`, 5333e41 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
 | Place and route, waveform image with the site plan | timing not met | lock and site plan: 9f26ef4 seeds 1 and 2 `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; 92272a0 (the committed plan) seed 1 `sys_clk` 83.9, `proc_clk` 77.2; the other clocks met in every run; hold 0 | `make pnr`, 9f26ef4, e0ea07e and 92272a0; runs/site_plan.rst |
@@ -87,16 +89,16 @@ Each item stays here until it is resolved. Targets are those of the requirements
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed. The shell of 9ab183d differs from the lock's source, so the committed lock is stale until it is written again from a routed image of the new shell. The placement regions have no pattern for the stream link's cells (`stream_link.`).
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,726 LUT4 (121 % of 44,500) and the pulse image to 54,698 (112 % of 48,800) at 9ab183d, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
-7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
-8. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
-9. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-10. **Release items not run yet:** RTL line coverage (90 % target), the smoke test on the synthesized netlist (no cell models may be copied; the hook exists), and the top-level host that duplicates, delays and reorders requests (R5 is covered by the network unit tests and the Murphi model). No image has been loaded into a device.
-11. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
-12. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
-13. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
-14. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
-15. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
-16. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
-17. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. `test_receive_reset_request_gets_no_response` (tests/top) is a known miss, because the request that sets the receive soft reset is answered, where Interface, Resets seen by the host says it gets no response. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
+7. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
+8. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
+9. **Release items not run yet:** RTL line coverage (90 % target) and the smoke test on the synthesized netlist (no cell models may be copied; the hook exists). No image has been loaded into a device.
+10. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
+11. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
+12. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
+13. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
+14. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
+15. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
+16. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. `test_receive_reset_request_gets_no_response` (tests/top) is a known miss, because the request that sets the receive soft reset is answered, where Interface, Resets seen by the host says it gets no response. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
+17. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
 18. **Two pulse top-level tests are known misses since 9ab183d.** `test_stream_of_whole_records` and `test_soft_reset_epochs_match_the_model` (tests/top_pulse) share one run, whose scenario steps converter B's phase by 3.3 ns while the first lane training is running. With the timing of the tagged register bus and the reset copies, that training ended on the right side with a frame error, so the unit counted a loss and realigned before the first arm, which is the specified recovery, and epoch 0 carried the frame cause. With the phases set before the training, both tests passed on a tree of this change that differed from 9ab183d only in the register stage of the count of dropped answers and the `keep` of the page stage's tag, neither of which moves an access by a cycle. A lane training can therefore end with an alignment that fails the frame check when the converter's phase steps during it.
 19. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
