@@ -3,7 +3,8 @@ module lane_trainer #(
   parameter int OBSERVE_WORDS = 32,
   parameter int SCAN_STEP = 2,
   parameter int SETTLE_CYCLES = 16,
-  parameter int MIN_EYE = 8
+  parameter int MIN_EYE = 8,
+  parameter int RETRAINS = 2
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -37,11 +38,13 @@ module lane_trainer #(
 
   // Lanes are trained one at a time. The delay is swept and set to the centre
   // of the widest eye, then the bitslip is found. The frame lane goes first
-  // and sets the gearbox phase.
+  // and sets the gearbox phase. At the end every lane is checked at once, and
+  // a failed check trains the side again, because a lane trained earlier can
+  // have moved since.
 
   typedef enum logic [3:0] {
     IDLE, START, LOAD, SETTLE, OBSERVE, SCAN_RUN, SCAN_BEST, MOVE_HIGH, MOVE_LOW,
-    CENTER, PLACE, SEARCH, NEXT, FINISH
+    CENTER, PLACE, SEARCH, NEXT, CHECK, CHECKED, FINISH
   } state_t;
 
   (* fsm_encoding = "one-hot" *) state_t state;
@@ -55,6 +58,8 @@ module lane_trainer #(
   logic [6:0] remaining;
   logic       placed;
   logic [2:0] tries;
+  logic [1:0] retries;
+  logic [LANES-1:0] failing;
 
   // commands are registered, they come from the transfer with long routes
   logic       start_train;
@@ -101,6 +106,16 @@ module lane_trainer #(
     lane_word     <= group_word[lane[4:2]];
     lane_expected <= group_expected[lane[4:2]];
     lane_strobe   <= group_strobe[lane[4:2]];
+  end
+
+  // every lane against its expected word, for the final check
+  logic [LANES-1:0] lane_right;
+  logic             check_strobe;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++)
+      lane_right[i] <= words[7*i +: 7] == expected[7*i +: 7];
+    check_strobe <= strobe;
   end
 
   // eye tracking
@@ -159,6 +174,8 @@ module lane_trainer #(
       remaining     <= '0;
       placed        <= 1'b1;
       tries         <= '0;
+      retries       <= '0;
+      failing       <= '0;
       reference     <= '0;
       previous      <= '0;
       first         <= 1'b0;
@@ -186,6 +203,7 @@ module lane_trainer #(
       // a training command restarts from any state, an override waits for idle
       if (start_train) begin
         done        <= 1'b0;
+        retries     <= '0;
         overriding  <= 1'b0;
         scanning    <= 1'b1;
         lane        <= 5'(FRAME);
@@ -344,8 +362,35 @@ module lane_trainer #(
             wait_count <= '0;
             scanning   <= 1'b1;
             lane       <= lane == 5'(FRAME) ? 5'd0 : lane + 1'b1;
-            if (lane == 5'(FRAME - 1)) state <= FINISH;
+            word_count <= '0;
+            failing    <= '0;
+            if (lane == 5'(FRAME - 1)) state <= CHECK;
             else                       state <= LOAD;
+          end
+
+          // every lane shows its word over one observation after a settling wait
+          CHECK:
+            if (wait_count != 5'(SETTLE_CYCLES - 1)) begin
+              wait_count <= wait_count + 1'b1;
+            end else if (check_strobe) begin
+              word_count <= word_count + 1'b1;
+              failing    <= failing | ~lane_right;
+              if (word_count == 8'(OBSERVE_WORDS - 1))
+                state <= CHECKED;
+            end
+
+          CHECKED: begin
+            wait_count <= '0;
+            if (failing == '0) begin
+              state <= FINISH;
+            end else if (retries != 2'(RETRAINS)) begin
+              retries <= retries + 1'b1;
+              lane    <= 5'(FRAME);
+              state   <= START;
+            end else begin
+              lane_ok <= lane_ok & ~failing;
+              state   <= FINISH;
+            end
           end
 
           // all_ok follows lane_ok one cycle late

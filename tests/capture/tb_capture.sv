@@ -46,7 +46,14 @@ module tb_capture #(
     forever #5.0 sys_clk = !sys_clk;
   end
 
-  wire clk_adc_a = clk_sample;
+  // with +phase converter A's clock runs behind the sample clock at phase_a, which can be stepped
+  bit   phase_on = 1'b0;
+  real  phase_a = 4.0;
+  logic clk_adc_a_late = 1'b0;
+
+  always @(clk_sample) clk_adc_a_late <= #(phase_a) clk_sample;
+
+  wire clk_adc_a = phase_on ? clk_adc_a_late : clk_sample;
   wire clk_adc_b = clk_sample & adc_b_on;
 
   // converters and their spi
@@ -383,6 +390,7 @@ module tb_capture #(
     if (!$value$plusargs("scenario=%s", scenario)) scenario = "align";
     coarse = $test$plusargs("coarse");
     one_side = $test$plusargs("one_side");
+    phase_on = $test$plusargs("phase");
     adc_b_on = !one_side;
     if (coarse) begin
       adc_a.jitter_ps = 0;
@@ -454,7 +462,8 @@ module tb_capture #(
     checking = 1'b1;
     confirm("normal samples after a test pattern", 500);
 
-    if (scenario != "align" && scenario != "slip" && scenario != "clock" && scenario != "faults")
+    if (scenario != "align" && scenario != "slip" && scenario != "clock" && scenario != "faults"
+        && scenario != "phase")
       fault($sformatf("unknown scenario %s", scenario));
 
     if (scenario == "slip" || scenario == "faults") begin
@@ -506,6 +515,32 @@ module tb_capture #(
       proc_free = 1'b1;
       expect_flag("capture fifo overflow", 2, 10000);
       if (underflow_l || frame_error_l) fault("the overflow raised another flag");
+    end
+
+    if (scenario == "phase") begin
+      // Converter A's clock steps by 3.3 ns while the trainer works on one lane at one tap. A
+      // step to an earlier phase drops bits, as a slip of every lane does, and a step back
+      // only stretches one bit. A side that reports aligned must deliver its frame word and
+      // exact samples whichever lanes were trained before the step.
+      int  step_lanes [7] = '{16, 16, 0, 3, 7, 10, 15};
+      int  step_taps [7]  = '{80, 0, 0, 0, 40, 0, 100};
+      real step_to [7]    = '{0.7, 4.0, 0.7, 4.0, 0.7, 4.0, 0.7};
+      foreach (step_lanes[k]) begin
+        string what;
+        what = $sformatf("phase step to %0.1f ns while lane %0d trains at tap %0d", step_to[k], step_lanes[k],
+                         step_taps[k]);
+        fork
+          begin
+            wait (!left.trainer.done);
+            wait (left.trainer.lane == 5'(step_lanes[k]) && left.trainer.step >= 7'(step_taps[k]));
+            phase_a = step_to[k];
+          end
+        join_none
+        align(what, ready);
+        access(1'b0, 12'h424, 0, value, failed);
+        $display("%s: trainings %0d aligned, %0d failed", what, field(value, 0, 16), field(value, 16, 16));
+        confirm(what, 1500);
+      end
     end
 
     begin

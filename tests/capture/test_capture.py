@@ -87,3 +87,13 @@ def test_slips_and_lost_clocks_are_flagged_and_realigned():
     assert "capture fifo overflow flagged" in text
     found = check_latencies(text, 6)
     assert max(found) - min(found) > 1.0
+
+
+def test_phase_step_during_training_never_leaves_a_wrong_alignment():
+    # converter A's clock steps while the frame lane, the first, a middle or the last data lane trains;
+    # a side that reports aligned passes the frame check and delivers exact samples
+    text = run(build(), ["scenario=phase", "seed=4", "coarse", "one_side", "phase"], timeout=900)
+    steps = re.findall(r"^aligned after phase step to ([0-9.]+) ns while lane (\d+)", text, re.M)
+    assert len(steps) == 7, steps
+    assert {lane for phase, lane in steps if phase == "0.7"} == {"16", "0", "7", "15"}
+    assert len(latencies(text)) == 9

@@ -60,10 +60,6 @@ def histogram_until(model, channel, index):
     return bins
 
 
-@pytest.mark.xfail(strict=True, reason="the scenario steps converter B's phase by 3.3 ns while the first lane "
-                   "training runs; with the register bus of three stages each way (3 cycles more per access) and the "
-                   "reset copies of the units, that training ends with a right-side frame error, so the unit counts a "
-                   "loss and realigns before the first arm. With the phases set before the training the test passes")
 def test_stream_of_whole_records(run):
     """every packet follows its predecessor and every record of the epochs before the re-arm parses"""
     run["session"].check_start(run["log"])

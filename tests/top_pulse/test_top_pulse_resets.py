@@ -63,10 +63,6 @@ def test_soft_reset_alone_in_mid_traffic(run, name):
     assert log.polls[reset["resumed"]][0] == "done", f"{name}: no run after the reset"
 
 
-@pytest.mark.xfail(strict=True, reason="the scenario steps converter B's phase by 3.3 ns while the first lane "
-                   "training runs; with the register bus of three stages each way (3 cycles more per access) and the "
-                   "reset copies of the units, that training ends with a right-side frame error, so the unit counts a "
-                   "loss and realigns before the first arm. With the phases set before the training the test passes")
 def test_soft_reset_epochs_match_the_model(run):
     """the cut epochs hold whole events that the model gives, a prefix per channel, and the epoch that follows
     each reset has its cause"""

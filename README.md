@@ -100,5 +100,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 15. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
 16. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. `test_receive_reset_request_gets_no_response` (tests/top) is a known miss, because the request that sets the receive soft reset is answered, where Interface, Resets seen by the host says it gets no response. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
 17. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
-18. **Two pulse top-level tests are known misses since 9ab183d.** `test_stream_of_whole_records` and `test_soft_reset_epochs_match_the_model` (tests/top_pulse) share one run, whose scenario steps converter B's phase by 3.3 ns while the first lane training is running. With the timing of the tagged register bus and the reset copies, that training ended on the right side with a frame error, so the unit counted a loss and realigned before the first arm, which is the specified recovery, and epoch 0 carried the frame cause. With the phases set before the training, both tests passed on a tree of this change that differed from 9ab183d only in the register stage of the count of dropped answers and the `keep` of the page stage's tag, neither of which moves an access by a cycle. A lane training can therefore end with an alignment that fails the frame check when the converter's phase steps during it.
-19. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
+18. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
