@@ -38,7 +38,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
      - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
-     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. ``test_requests_answered_after_a_unit_reset_with_a_second_source`` (tests/top) checks that every request is answered after a unit reset that dropped a second source's requests, and ``test_stale_frame_end_after_a_unit_reset`` (tests/net) places a stale frame end from before the reset right behind a new request. ``test_replay_rules_with_reordering_hosts`` (tests/top) sends duplicated, delayed and reordered requests of two source ports through the top level, the unit reset write with the other port's request right behind it and copies of the reset write among them, and checks every response against the replay rules applied in arrival order.
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. ``test_requests_answered_after_a_unit_reset_with_a_second_source`` (tests/top) checks that every request is answered after a unit reset that dropped a second source's requests, and ``test_stale_frame_end_after_a_unit_reset`` (tests/net) places a stale frame end from before the reset right behind a new request. ``test_replay_rules_with_reordering_hosts`` (tests/top) sends duplicated, delayed and reordered requests of two source ports through the top level, the unit reset write with the other port's request right behind it and copies of the reset write among them, and checks every response against the replay rules applied in arrival order. ``test_receive_reset_request_is_answered_whole`` and ``test_receive_reset_stops_requests`` (tests/top) set the receive soft reset with operations behind the write, and find the request answered with every result and the next request unanswered.
    * - R6
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical

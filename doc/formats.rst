@@ -244,6 +244,6 @@ A request that is not an open is checked in this order. A source without an entr
 
 An executed request stores its number, its CRC-32 and its response in the entry. A refused request changes no state. Tokens are never zero, and a new token differs from every token that a host, an entry or a datagram can still hold. The replay table and the token generator are outside every soft reset and the unit reset, and restart only at power-up.
 
-A write of the unit reset or of the image select executes and is answered, and the reset or reboot starts only after that response has left the unit. From the execution of such a write until the reset is released, the unit takes no request, and requests that arrive in that time are dropped without a response.
+A write of the unit reset, of the image select or of the receive soft reset (``eth_rx`` in page 1) executes and is answered, and the reset, the reboot or the stop of the receive path starts only after that response has left the unit. From the execution of such a write until the reset is released, the unit takes no request, and requests that arrive in that time are dropped without a response.
 
 A host matches a response on its open flag, token and sequence number and drops every other response as a late copy. After status 3, 4 or 5, or when its retries run out, the host treats the outcome of the request as unknown and opens a new session. The rules assume that a datagram never outlives 2\ :sup:`31` requests of its source.

@@ -157,7 +157,7 @@ Resets seen by the host
 
 The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
 
-* Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. A request that sets the bit loses the operations that follow in it and gets no response.
+* Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. As with a unit reset, the request that sets the bit executes whole and is answered, and the receive path stops only after that response has left the unit. Every later request gets no response.
 * Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. Neither the stream position nor the packet sequence number counts them, so the host sees no gap in the numbering. The record offsets of later packets still point at record starts, so a host that checks them (see Stream) discards a record that lost words with the packet, unless a record start after the loss falls exactly where the record in progress would have ended. Records that the packet held whole are found missing only by a gap in the event numbers. This is a known limit.
 
 Stream

@@ -274,9 +274,9 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
      - loss flag 9 (or the clock's cause), operation status 2 for status reads of channels and acquisition, setting writes that succeed and are copied at release, a skip record, then an epoch marker
    * - ``eth_rx_clk`` (soft reset bit 3)
      - receive MAC and receive frame FIFO
-     - the bridge abandons, without a response, a request whose operation list it is still reading
+     - the reset is held off while a request is being answered, so the request that sets the bit runs whole, and from the cycle after its response has left no request is taken
      - the receive frame FIFO is held empty and a partial frame is dropped
-     - no register responses. The bit cannot be cleared over the network (see Interface, Resets seen by the host).
+     - the response to the request that set the bit, then no register responses. The bit cannot be cleared over the network (see Interface, Resets seen by the host).
    * - ``eth_tx_clk`` (soft reset bit 4)
      - transmit MAC and both transmit frame FIFOs
      - requests still execute, responses and stream packets are discarded

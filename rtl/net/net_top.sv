@@ -94,14 +94,27 @@ module net_top
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_byte(rx_byte)
   );
 
+  // The receive reset is held off while a request is answered, so a request
+  // that sets it runs whole and its response leaves first. The hold-off is
+  // crossed as a level and the reset is formed in a register of eth_rx_clk.
+  logic answering;
+  logic answering_rx;
+  logic receive_rst;
+
+  sync_bit answering_to_rx (.clk(eth_rx_clk), .d(answering), .q(answering_rx));
+
+  always_ff @(posedge eth_rx_clk)
+    receive_rst <= eth_rx_rst & ~answering_rx;
+
   net_mac_rx mac_rx (
-    .clk(eth_rx_clk), .rst(eth_rx_rst),
+    .clk(eth_rx_clk), .rst(receive_rst),
     .rx_valid(rx_valid), .rx_error(rx_error), .rx_byte(rx_byte),
     .wr_en(rx_wr_en), .wr_start(rx_wr_start), .wr_data(rx_wr_data),
     .wr_commit(rx_wr_commit), .wr_discard(rx_wr_discard), .wr_dropped(rx_wr_dropped),
     .bad_toggle(bad_toggle), .drop_toggle(drop_toggle)
   );
 
+  logic                  fifo_active;
   logic                  rx_active;
   logic                  rx_available;
   logic                  rx_rd_en;
@@ -118,12 +131,12 @@ module net_top
   assign rx_rewind = control_rx_rewind | bridge_rx_rewind;
 
   net_frame_fifo #(.WIDTH(FIFO_WIDTH), .DEPTH_LOG2(9), .SLOTS_LOG2(4), .INPUT_REGISTER(1'b0)) rx_fifo (
-    .wr_clk(eth_rx_clk), .wr_rst(eth_rx_rst), .wr_active(),
+    .wr_clk(eth_rx_clk), .wr_rst(receive_rst), .wr_active(),
     .wr_en_in(rx_wr_en), .wr_start_in(rx_wr_start), .wr_data_in(rx_wr_data),
     .wr_poke_in(1'b0), .wr_poke_index_in('0), .wr_poke_data_in('0),
     .wr_commit_in(rx_wr_commit), .wr_discard_in(rx_wr_discard),
     .wr_full(), .wr_free(), .wr_consumed(), .wr_dropped(rx_wr_dropped),
-    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_active(rx_active), .rd_available(rx_available),
+    .rd_clk(sys_clk), .rd_rst(sys_rst), .rd_active(fifo_active), .rd_available(rx_available),
     .rd_en(rx_rd_en), .rd_data(rx_rd_data), .rd_mark(rx_mark),
     .rd_rewind(rx_rewind), .rd_release(rx_release)
   );
@@ -209,6 +222,27 @@ module net_top
     .rb_ready(rb_ready), .rb_status(rb_status), .rb_rdata(rb_rdata),
     .executed(executed), .resent(resent), .rejected(rejected)
   );
+
+  // once a request's response has left, a pending receive reset stops the
+  // protocol logic at once, before the held fifo is seen here
+  logic receive_due;
+  logic receive_stop;
+
+  sync_bit receive_to_sys (.clk(sys_clk), .d(eth_rx_rst), .q(receive_due));
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      answering    <= 1'b0;
+      receive_stop <= 1'b0;
+    end else begin
+      if (request_start)
+        answering <= 1'b1;
+      else if (response_done || (response_valid && response_abandon))
+        answering <= 1'b0;
+      receive_stop <= receive_due & ~answering;
+    end
+
+  assign rx_active = fifo_active & ~receive_stop;
 
   // sequence and position restart when acquisition is armed
   logic armed_seen;

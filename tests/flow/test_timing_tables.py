@@ -36,6 +36,8 @@ CROSSINGS = {
     ("proc_clk", "cap_l_clk", "reset coupling of the sample FIFO and handshakes", "reset_sync of the far end"),
     ("proc_clk", "cap_r_clk", "reset coupling of the sample FIFO and handshakes", "reset_sync of the far end"),
     ("sys_clk", "eth_rx_clk", "reset coupling of the receive frame FIFO", "reset_sync of the far end"),
+    ("sys_clk", "eth_rx_clk", "receive reset held off while a request is answered", "sync_bit"),
+    ("eth_rx_clk", "sys_clk", "receive reset level for the protocol logic", "sync_bit"),
     ("eth_tx_clk", "sys_clk", "reset coupling of the transmit frame FIFO", "reset_sync of the far end"),
     ("pins", "sys_clk", "PLL lock", "sync_bit"),
 }

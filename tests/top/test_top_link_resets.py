@@ -3,7 +3,7 @@ import pytest
 from snowpack_model import CoincidenceSettings, WaveformSettings
 from snowpack_model.formats import PACKET_WORDS, PacketHeader, TYPE_EPOCH, TYPE_SKIP, TYPE_WAVEFORM, WaveformEvent
 
-from toplib import (ARM, OPTIONAL, RESEND, Script, Session, Setup, address, expected_epoch, locate,
+from toplib import (ARM, OPTIONAL, RESEND, SILENT, Script, Session, Setup, address, expected_epoch, locate,
                     make_stimulus, read_op, simulate, write_op)
 
 
@@ -53,8 +53,10 @@ def link_reset_script():
     tags["rearm"] = s.write(CONTROL, ARM)
     s.inject()
     s.wait_us(150)
-    tags["rx_set"] = s.request(write_op(SOFT_RESET, ETH_RX), flags=OPTIONAL, timeout_us=100, prefix="rx_set")
+    tags["rx_set"] = s.request(write_op(SOFT_RESET, ETH_RX) + read_op(SOFT_RESET), flags=OPTIONAL, timeout_us=100,
+                               prefix="rx_set")
     s.quiet(150, 2500)
+    tags["rx_after"] = s.request(read_op(SOFT_RESET), flags=SILENT, timeout_us=30, prefix="rx_after")
     return s, session, tags, setup
 
 
@@ -235,8 +237,11 @@ def test_stream_whole_after_receive_reset(link_run):
     assert any(time > rx_time for _, time in groups[1]["events"]), "no event after the receive reset"
 
 
-@pytest.mark.xfail(strict=True, reason="the request that sets the receive soft reset is answered, where the "
-                                       "interface says it gets no response")
-def test_receive_reset_request_gets_no_response(link_run):
+def test_receive_reset_request_is_answered_whole(link_run):
+    """the receive reset takes effect after the response of its request has left, so the read behind the write
+    runs and the next request gets no response"""
     log, _, tags, _, _ = link_run
-    assert tags["rx_set"] in log.silences, "the request that set the receive reset was answered"
+    assert tags["rx_set"] not in log.silences, "the request that set the receive reset got no response"
+    response = log.response(tags["rx_set"])
+    assert (response.status, response.executed, response.results) == (0, 2, [0, 0, ETH_RX])
+    assert tags["rx_after"] in log.silences

@@ -252,14 +252,16 @@ def test_requests_answered_after_a_unit_reset_with_a_second_source():
 
 
 def test_receive_reset_stops_requests():
-    """the receive reset alone: its own request loses the rest of its operations and no request is taken after"""
+    """the receive reset alone: its own request runs whole and is answered, and no request is taken after it"""
     s = Script()
     s.wait_us(15)
     s.open()
     before = s.request(read_op(SOFT_RESET))
-    cut = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001), flags=SILENT, timeout_us=30)
+    cut = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001) + read_op(SCRATCH), flags=OPTIONAL,
+                    timeout_us=30)
     after = [s.request(read_op(SCRATCH), flags=SILENT, timeout_us=30) for _ in range(2)]
     log = simulate("receive_reset", s, quiet_stimulus())
     assert results(log, before) == (0, 1, [0, 0])
-    assert cut in log.silences
+    assert cut not in log.silences, "the request that set the receive reset got no response"
+    assert results(log, cut) == (0, 3, [0, 0, 0, 0xDEAD0001])
     assert all(tag in log.silences for tag in after)

@@ -5,7 +5,7 @@ from snowpack_model import DiscriminatorSettings
 from snowpack_model.formats import PacketHeader
 
 import toplib
-from toplib import NO_WAIT, RESEND, SILENT, Script, address, read_op, wait_running, write_op
+from toplib import NO_WAIT, OPTIONAL, RESEND, SILENT, Script, address, read_op, wait_running, write_op
 from test_top_trigger import PHASES
 from pulse_toplib import (MARGIN, PulseSetup, Session, channel_address, decode_stream, pulse_address,
                           pulse_stimulus, shaping, simulate, window_requests)
@@ -244,9 +244,9 @@ def run_script(count):
     tags["unit_bins"] = s.request(read_op(FILLED) + read_op(channel_address(0, "pulses"))
                                   + read_op(pulse_address("histogram_status")))
 
-    # the receive reset alone: its own request loses the rest and nothing is taken after it
-    tags["rx_set"] = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001), flags=SILENT,
-                               timeout_us=30)
+    # the receive reset alone: its own request runs whole and is answered, and nothing is taken after it
+    tags["rx_set"] = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001) + read_op(SCRATCH),
+                               flags=OPTIONAL, timeout_us=30)
     tags["rx_after"] = [s.request(read_op(SCRATCH), flags=SILENT, timeout_us=30) for _ in range(2)]
     return s, session, tags, setup, later
 

@@ -160,6 +160,9 @@ def test_unit_reset_in_mid_traffic(run):
 
 
 def test_receive_reset_stops_requests(run):
+    """the request that sets the receive reset runs whole and is answered, and no request is taken after it"""
     log, tags = run["log"], run["tags"]
-    assert tags["rx_set"] in log.silences
+    assert tags["rx_set"] not in log.silences, "the request that set the receive reset got no response"
+    response = log.response(tags["rx_set"])
+    assert (response.status, response.executed, response.results) == (0, 3, [0, 0, 0, 0xDEAD0001])
     assert all(tag in log.silences for tag in tags["rx_after"])

@@ -98,6 +98,6 @@ Each item stays here until it is resolved. Targets are those of the requirements
 13. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
 14. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
 15. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
-16. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. `test_receive_reset_request_gets_no_response` (tests/top) is a known miss, because the request that sets the receive soft reset is answered, where Interface, Resets seen by the host says it gets no response. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
+16. **Link and late-answer tests.** `tests/common/test_link_credit.py` fails until `rtl/common/link_credit.sv` exists. A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
 17. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
 18. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
