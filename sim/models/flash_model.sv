@@ -22,8 +22,9 @@ module flash_model #(
   input  wire  programn
 );
 
-  // memory, erased words are not stored
-  logic [7:0] memory [int unsigned];
+  // memory, kept inverted so that the array starts erased without a fill; a plain array
+  // because Icarus Verilog takes no associative array with an integer key
+  bit   [7:0] inverted [1 << SIZE_LOG2];
   bit         write_enable = 1'b0;
   int         programs = 0;
   int         erases = 0;
@@ -32,7 +33,7 @@ module flash_model #(
 
   function automatic logic [7:0] read_byte(input int unsigned address);
     address = address & ((1 << SIZE_LOG2) - 1);
-    return memory.exists(address) ? memory[address] : 8'hFF;
+    return ~inverted[address];
   endfunction
 
   // spi engine
@@ -59,7 +60,7 @@ module flash_model #(
         int unsigned base;
         size = opcode == 8'h20 ? 4096 : opcode == 8'h52 ? 32768 : 65536;
         base = address & ~(size - 1);
-        for (int unsigned a = base; a < base + size; a++) if (memory.exists(a)) memory.delete(a);
+        for (int unsigned a = base; a < base + size; a++) inverted[a] = 8'h00;
         erases++;
         $fdisplay(log_file, "flash erase %02x %06x %0d", opcode, base, longint'($realtime));
         write_enable = 1'b0;
@@ -102,7 +103,7 @@ module flash_model #(
       address = {address[15:0], value};
     else if (opcode == 8'h02 && write_enable) begin
       int unsigned where = {address[23:8], 8'(address[7:0] + byte_count - 4)};
-      memory[where] = read_byte(where) & value;
+      inverted[where] = ~(read_byte(where) & value);
     end
 
     // next byte out

@@ -72,7 +72,14 @@ module tb_top #(
   pullup (eth_mdio);
   pullup (reboot_n);
 
-  snowpack_top #(.VARIANT(VARIANT), .BUILD_ID(32'h600D_B11D), .STABLE_CYCLES(STABLE_CYCLES)) dut (
+  // a synthesized netlist has its parameters fixed
+`ifdef NETLIST
+  `define TOP_PARAMETERS
+`else
+  `define TOP_PARAMETERS #(.VARIANT(VARIANT), .BUILD_ID(32'h600D_B11D), .STABLE_CYCLES(STABLE_CYCLES))
+`endif
+
+  snowpack_top `TOP_PARAMETERS dut (
     .clk_sample (clk_sample), .clk25 (clk25),
     .adc_a_dco (adc_a_dco), .adc_a_fco (adc_a_fco), .adc_a_data (adc_a_data),
     .adc_b_dco (adc_b_dco), .adc_b_fco (adc_b_fco), .adc_b_data (adc_b_data),
@@ -147,9 +154,9 @@ module tb_top #(
     flash.log_file = log_file;
   end
 
-  // trigger-out and the sample edges of each converter
+  // trigger-out and the sample edges of each converter; unknown levels are left to the four-state check
   always @(trig_out)
-    $fdisplay(log_file, "trig %0d %0d %0d %0d %0d %0d", trig_out, longint'($realtime * 1000.0), adc_left.edges,
+    if (trig_out === 1'b0 || trig_out === 1'b1) $fdisplay(log_file, "trig %0d %0d %0d %0d %0d %0d", trig_out, longint'($realtime * 1000.0), adc_left.edges,
               longint'(adc_left.edge_time[(adc_left.edges - 1) % 4096] * 1000.0), adc_right.edges,
               longint'(adc_right.edge_time[(adc_right.edges - 1) % 4096] * 1000.0));
 
@@ -234,17 +241,17 @@ module tb_top #(
     $fdisplay(log_file, "inject %s %0d %0d %0d", tag, start_a, start_b, longint'($realtime));
     restore_a = start_a;
     restore_b = start_b;
-    restore_baseline_a = baseline_a;
-    restore_baseline_b = baseline_b;
+    for (int c = 0; c < 8; c++) begin
+      restore_baseline_a[c] = baseline_a[c];
+      restore_baseline_b[c] = baseline_b[c];
+    end
     restore_pending = 1'b1;
   endtask
 
   // script
-  int          script;
-  string       command;
-  string       tag;
-  logic [31:0] numbers [$];
-  logic [31:0] result [$];
+  int    script;
+  string command;
+  string tag;
 
   function automatic logic [31:0] next_number();
     logic [31:0] value;
@@ -260,17 +267,19 @@ module tb_top #(
                       input logic [31:0] mask, input logic [31:0] value, input realtime timeout);
     realtime limit = $realtime + timeout;
     int reads = 0;
-    logic [31:0] words [$];
     forever begin
-      host.request({name, "_poll"}, 0, port, '{{2'b00, 14'd0, address}}, 200000.0, words);
+      host.operations.delete();
+      host.operations.push_back({2'b00, 14'd0, address});
+      host.request({name, "_poll"}, 0, port, 200000.0);
       reads++;
-      if (words.size() >= 6 && words[3] == 32'h1 && words[4] == 32'h0 && (words[5] & mask) == value) begin
-        $fdisplay(log_file, "poll %s done %0d %0d %08x", name, longint'($realtime), reads, words[5]);
+      if (host.result.size() >= 6 && host.result[3] == 32'h1 && host.result[4] == 32'h0
+          && (host.result[5] & mask) == value) begin
+        $fdisplay(log_file, "poll %s done %0d %0d %08x", name, longint'($realtime), reads, host.result[5]);
         return;
       end
       if ($realtime > limit) begin
         $display("ERROR tb: poll %s of %04x timed out, last %08x", name, address,
-                 words.size() >= 6 ? words[5] : 32'hx);
+                 host.result.size() >= 6 ? host.result[5] : 32'hx);
         $fdisplay(log_file, "poll %s timeout %0d", name, longint'($realtime));
         failures++;
         return;
@@ -296,81 +305,69 @@ module tb_top #(
       end
       void'($fscanf(script, "%s", tag));
       $fdisplay(log_file, "step %s %s %0d", command, tag, longint'($realtime));
-      case (command)
-        "wait": begin
-          a = next_number();
-          #(real'(a));
-        end
-        "open": begin
-          a = next_number();
-          host.request(tag, 32'h10, a[15:0], '{}, 200000.0, result);
-        end
-        "req": begin
-          a = next_number();
-          b = next_number();
-          c = next_number();
-          d = next_number();
-          numbers.delete();
-          for (int i = 0; i < int'(d); i++) numbers.push_back(next_number());
-          host.request(tag, a, b[15:0], numbers, real'(c), result);
-        end
-        "poll": begin
-          a = next_number();
-          b = next_number();
-          c = next_number();
-          d = next_number();
-          e = next_number();
-          poll(tag, a[15:0], b[15:0], c, d, real'(e) * 1000.0);
-        end
-        "quiet": begin
-          a = next_number();
-          b = next_number();
-          begin
-            realtime limit;
-            limit = $realtime + real'(b) * 1000.0;
-            while ($realtime - host.last_stream < real'(a) * 1000.0 && $realtime < limit) #1000;
-            if ($realtime >= limit) begin
-              $display("ERROR tb: the stream did not go quiet");
-              failures++;
-            end
-          end
-        end
-        "sample_clock": begin
-          a = next_number();
-          sample_run = a[0];
-          $fdisplay(log_file, "sample_clock %0d %0d", a[0], longint'($realtime));
-        end
-        "phase": begin
-          a = next_number();
-          b = next_number();
-          if (a == 0) phase_a = real'(b) / 1000.0;
-          else phase_b = real'(b) / 1000.0;
-        end
-        "gap": begin
-          a = next_number();
-          host.frame_gap = int'(a);
-        end
-        "inject": begin
-          a = next_number();
-          inject(tag, longint'(a));
-        end
-        "slip": begin
-          a = next_number();
-          b = next_number();
-          c = next_number();
-          if (a == 0) adc_left.slip(int'(signed'(b)), int'(signed'(c)));
-          else adc_right.slip(int'(signed'(b)), int'(signed'(c)));
-          $fdisplay(log_file, "slip %0d %0d %0d %0d", a, int'(signed'(b)), int'(signed'(c)), longint'($realtime));
-        end
-        "drop": begin
-          $fdisplay(log_file, "dropped %0d", host.drop_stale());
-        end
-        "end": break;
-        default: begin
-          $display("ERROR tb: unknown script command %s", command);
+      // an if chain on the command name, because Icarus Verilog runs no case on a string
+      if (command == "wait") begin
+        a = next_number();
+        #(real'(a));
+      end else if (command == "open") begin
+        a = next_number();
+        host.operations.delete();
+        host.request(tag, 32'h10, a[15:0], 200000.0);
+      end else if (command == "req") begin
+        a = next_number();
+        b = next_number();
+        c = next_number();
+        d = next_number();
+        host.operations.delete();
+        for (int i = 0; i < int'(d); i++) host.operations.push_back(next_number());
+        host.request(tag, a, b[15:0], real'(c));
+      end else if (command == "poll") begin
+        a = next_number();
+        b = next_number();
+        c = next_number();
+        d = next_number();
+        e = next_number();
+        poll(tag, a[15:0], b[15:0], c, d, real'(e) * 1000.0);
+      end else if (command == "quiet") begin
+        realtime limit;
+        a = next_number();
+        b = next_number();
+        limit = $realtime + real'(b) * 1000.0;
+        while ($realtime - host.last_stream < real'(a) * 1000.0 && $realtime < limit) #1000;
+        if ($realtime >= limit) begin
+          $display("ERROR tb: the stream did not go quiet");
           failures++;
         end
-      endcase
+      end else if (command == "sample_clock") begin
+        a = next_number();
+        sample_run = a[0];
+        $fdisplay(log_file, "sample_clock %0d %0d", a[0], longint'($realtime));
+      end else if (command == "phase") begin
+        a = next_number();
+        b = next_number();
+        if (a == 0) phase_a = real'(b) / 1000.0;
+        else phase_b = real'(b) / 1000.0;
+      end else if (command == "gap") begin
+        a = next_number();
+        host.frame_gap = int'(a);
+      end else if (command == "inject") begin
+        a = next_number();
+        inject(tag, longint'(a));
+      end else if (command == "slip") begin
+        a = next_number();
+        b = next_number();
+        c = next_number();
+        if (a == 0) adc_left.slip(int'(signed'(b)), int'(signed'(c)));
+        else adc_right.slip(int'(signed'(b)), int'(signed'(c)));
+        $fdisplay(log_file, "slip %0d %0d %0d %0d", a, int'(signed'(b)), int'(signed'(c)), longint'($realtime));
+      end else if (command == "drop") begin
+        $fdisplay(log_file, "dropped %0d", host.drop_stale());
+      end else if (command == "end") begin
+        break;
+      end else begin
+        $display("ERROR tb: unknown script command %s", command);
+        failures++;
+      end
     end
     conclude();
   end
