@@ -5,6 +5,7 @@ import hashlib
 import os
 import pathlib
 import re
+import shutil
 from dataclasses import dataclass, field
 
 import yaml
@@ -79,21 +80,72 @@ def testbench_sources():
     return [TB / "rgmii_host.sv", TB / "tb_top.sv"]
 
 
+# TOP_COVERAGE=<folder> builds every top-level testbench with line coverage, and each run leaves its
+# data in that folder
+COVERAGE = os.environ.get("TOP_COVERAGE", "")
+
+
+def verilator_flags():
+    flags = ["--timescale", "1ns/1ps", "-O3", "-CFLAGS", "-O2", "--x-assign", "fast", "--x-initial", "fast"]
+    return flags + ["--coverage-line"] if COVERAGE else flags
+
+
+def build_name(name):
+    return f"{name}_coverage" if COVERAGE else name
+
+
 def build(rtl=None, params=None, name="tb_top"):
     sources = rtl_sources(rtl) + ecp5_models() + model_sources() + testbench_sources()
+    name = build_name(name)
     label = f"test_top/{name}"
     with build_lock(name):
-        return verilator_build(label, "tb_top", sources, params=params or {},
-                               flags=["--timescale", "1ns/1ps", "-O3", "-CFLAGS", "-O2",
-                                      "--x-assign", "fast", "--x-initial", "fast"], timeout=1800)
+        return verilator_build(label, "tb_top", sources, params=params or {}, flags=verilator_flags(),
+                               timeout=1800)
 
 
 # bad inputs that every test must be seen to catch: TOP_BREAK=address moves every
 # register access by one word, TOP_BREAK=model compares events with a changed pretrigger,
 # TOP_BREAK=response flips bit 0 of every request status and result word that the host logged and
-# TOP_BREAK=unknown checks the SDRAM address among the four-state controls
+# TOP_BREAK=unknown runs the four-state simulation on a copy of rtl/ whose flash chip select has no reset
 BREAK = os.environ.get("TOP_BREAK", "")
 SHIFT = 4 if BREAK == "address" else 0
+UNRESET = (pathlib.Path("top") / "flash_page.sv",
+           "      select     <= FLASH_CONTROL_RESET[FLASH_CONTROL_SELECT_LSB];\n")
+
+
+def four_state_rtl():
+    """rtl/, or for TOP_BREAK=unknown a copy in the build folder with one register left without reset"""
+    if BREAK != "unknown":
+        return ROOT / "rtl"
+    copy = WORK / "unreset_rtl" / str(os.getpid())
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(ROOT / "rtl", copy)
+    path, line = UNRESET
+    text = (copy / path).read_text()
+    if text.count(line) != 1:
+        raise SimError(f"the reset of {path} to remove is not found once")
+    (copy / path).write_text(text.replace(line, ""))
+    return copy
+
+
+def four_state_build(variant, name):
+    """the top-level testbench in Icarus Verilog, with the monitor of unknown control levels"""
+    sources = (rtl_sources(four_state_rtl()) + ecp5_models() + model_sources() + testbench_sources()
+               + [TB / "tb_top_xcheck.sv"])
+    with build_lock(name):
+        return icarus_build(f"test_top/{name}", "tb_top_xcheck", sources, params={"VARIANT": variant})
+
+
+def unknown_controls(log):
+    """control signals seen at an unknown level after the reset, with their first times"""
+    summary = re.search(r"^xcheck (\d+) signals, (\d+) unknown values", log.output, re.MULTILINE)
+    if not summary:
+        raise AssertionError("the four-state monitor gave no summary")
+    unknown = {}
+    for name, value, time in re.findall(r"^unknown (\S+) (\S+) (\S+)$", log.output, re.MULTILINE):
+        unknown.setdefault(name, []).append((value, time))
+    return int(summary.group(1)), int(summary.group(2)), unknown
 
 
 # command script of the testbench
@@ -322,7 +374,17 @@ def write_inputs(folder, stimulus):
 LATE_READ = "sdram_late_read_cycles=0"
 
 
-def simulate(name, script, stimulus, plusargs=(LATE_READ,), binary=None, timeout=1500):
+def copy_coverage(folder, binary):
+    data = folder / "coverage.dat"
+    if not data.exists():
+        raise SimError(f"no coverage data in {folder}")
+    image = "pulse" if pathlib.Path(binary).name == "Vtb_top_pulse" else "waveform"
+    target = pathlib.Path(COVERAGE) / image
+    target.mkdir(parents=True, exist_ok=True)
+    (target / f"{folder.name}.dat").write_bytes(data.read_bytes())
+
+
+def simulate(name, script, stimulus, plusargs=(LATE_READ,), binary=None, timeout=1500, icarus=False):
     """run the testbench once; a run with the same binary and inputs is taken from its folder, so tests
     that share a run do not repeat it when pytest spreads them over workers"""
     binary = binary or build()
@@ -337,8 +399,10 @@ def simulate(name, script, stimulus, plusargs=(LATE_READ,), binary=None, timeout
             write_inputs(folder, stimulus)
             (folder / "script.txt").write_text(script.text())
             (folder / "command.txt").write_text(" ".join([str(binary)] + [f"+{a}" for a in arguments]) + "\n")
-            output = run(binary, arguments, cwd=folder, timeout=timeout)
+            output = run(binary, arguments, cwd=folder, timeout=timeout, icarus=icarus)
             done.write_text(output)
+        if COVERAGE and not icarus:
+            copy_coverage(folder, binary)
     log = parse_log((folder / "top.log").read_text())
     log.packets = parse_packets((folder / "stream.txt").read_text())
     log.output = done.read_text()

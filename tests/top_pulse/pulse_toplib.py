@@ -58,10 +58,10 @@ WINDOW = pulse_address("window_bins")
 
 def build():
     sources = rtl_sources(RTL) + ecp5_models() + model_sources() + testbench_sources() + [TB / "tb_top_pulse.sv"]
-    with build_lock("tb_top_pulse"):
-        return verilator_build("test_top/tb_top_pulse", "tb_top_pulse", sources,
-                               flags=["--timescale", "1ns/1ps", "-O3", "-CFLAGS", "-O2",
-                                      "--x-assign", "fast", "--x-initial", "fast"], timeout=1800)
+    name = toplib.build_name("tb_top_pulse")
+    with build_lock(name):
+        return verilator_build(f"test_top/{name}", "tb_top_pulse", sources, flags=toplib.verilator_flags(),
+                               timeout=1800)
 
 
 def simulate(name, script, stimulus, plusargs=(), timeout=1800):
