@@ -263,3 +263,30 @@ def test_receive_reset_stops_requests():
     assert results(log, before) == (0, 1, [0, 0])
     assert cut in log.silences
     assert all(tag in log.silences for tag in after)
+
+
+MDIO_COMMAND = address("net", "mdio_command")
+MDIO_STATUS = address("net", "mdio_status")
+MDIO_BUSY = 1 << 31
+
+
+def test_mdio_frames():
+    """a read frame and a write frame of the management port; with no PHY answering, the pull-up reads all ones"""
+    s = Script()
+    s.wait_us(15)
+    s.open()
+    read_start = s.write(MDIO_COMMAND, 1 << 26 | 1 << 21 | 2 << 16)
+    read_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
+    read_result = s.read(MDIO_STATUS)
+    write_start = s.write(MDIO_COMMAND, 1 << 21 | 4 << 16 | 0x01E1)
+    busy = s.read(MDIO_STATUS)
+    write_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
+    write_result = s.read(MDIO_STATUS)
+    log = simulate("mdio", s, quiet_stimulus())
+    for tag in (read_start, write_start):
+        assert log.response(tag).status == 0 and log.response(tag).results == [0], tag
+    for tag in (read_done, write_done):
+        assert log.polls[tag][0] == "done", tag
+    assert log.value(read_result) == 0xFFFF
+    assert log.value(busy) & MDIO_BUSY
+    assert log.value(write_result) == 0xFFFF
