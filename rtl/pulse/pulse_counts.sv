@@ -28,6 +28,10 @@ module pulse_counts #(
   logic [31:0]       counts [COUNTS];
   logic [31:0]       copies [COUNTS];
   logic [RING-1:0]   pending [COUNTS];
+  logic [COUNTS-1:0] increment_bits;
+
+  // a flat copy, because Icarus Verilog takes no loop variable as the index of a packed row
+  assign increment_bits = increments;
   logic [RING-1:0]   ring;
   logic [INDEX:0]    adding;
   logic [31:0]       current;
@@ -77,11 +81,11 @@ module pulse_counts #(
 
   always_ff @(posedge clk)
     for (int i = 0; i < COUNTS; i++)
-      if (rst || (take[i] && !increments[i / 4][i % 4]))
+      if (rst || (take[i] && !increment_bits[i]))
         pending[i] <= '0;
       else if (take[i])
         pending[i] <= RING'(1);
-      else if (increments[i / 4][i % 4])
+      else if (increment_bits[i])
         pending[i] <= {pending[i][RING-2:0], !pending[i][RING-1]};
 
   // every count reads as zero until it has been written

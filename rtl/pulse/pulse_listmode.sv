@@ -80,13 +80,15 @@ module pulse_listmode (
   // The producer completes the timestamp and adds the record type and the bits
   // that the format fixes at zero.
   always_ff @(posedge proc_clk) begin
-    logic [93:0] selected;
-    logic [3:0]  channel;
+    logic [93:0]  selected;
+    logic [3:0]   channel;
+    logic [127:0] word;
     selected = '0;
     channel  = '0;
+    // each row is copied first, because Icarus Verilog takes no loop variable as the index of a packed row
     for (int c = 0; c < 16; c++) begin
-      selected = selected | ({event_data[c][115:113], event_data[c][111:38], event_data[c][31:16], event_data[c][32]}
-                             & {94{grant[c]}});
+      word     = event_data[c];
+      selected = selected | ({word[115:113], word[111:38], word[31:16], word[32]} & {94{grant[c]}});
       channel  = channel | (4'(c) & {4{grant[c]}});
     end
     taken <= {channel, selected};
