@@ -2,6 +2,8 @@ COVERAGE_DIR := $(BUILD)/coverage
 
 .PHONY: coverage
 
+FULL_TARGETS += coverage
+
 # every top-level test of both images with Verilator line coverage, then the table per unit
 coverage:
 	rm -rf $(COVERAGE_DIR)/data

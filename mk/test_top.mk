@@ -12,4 +12,3 @@ test-top-break:
 	$(PYTHON) tests/top/break_check.py address
 	$(PYTHON) tests/top/break_check.py model
 	$(PYTHON) tests/top/break_check.py response
-	$(PYTHON) tests/top/break_check.py unknown

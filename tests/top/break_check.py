@@ -9,10 +9,10 @@ import xml.etree.ElementTree as ElementTree
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
-# the four-state runs read no register, so the address break leaves them alone
-EXEMPT = {"address": {"test_four_state_controls", "test_four_state_sdram_address"}}
-SELECT = {"unknown": "four_state", "address": None,
-          "response": "(shell or smoke or loss or resets) and not four_state and not across and not epochs_match",
+# the four-state runs are outside this folder's default collection, and make four-state-break plants their fault
+EXEMPT = {}
+SELECT = {"address": None,
+          "response": "(shell or smoke or loss or resets) and not across and not epochs_match",
           "model": "basic or drifting or read_capture or settings_survive or across or epochs_match "
                    "or frame_slip or data_lane or over_realignments"}
 
