@@ -1,7 +1,7 @@
 NETLIST_CELLS_DIR = $(shell yosys-config --datdir)
 NETLIST_OUT = $(FLOW)/$(VARIANT)
 
-.PHONY: netlist netlist-smoke netlist-smoke-images four-state four-state-break
+.PHONY: netlist netlist-smoke netlist-smoke-break netlist-smoke-images four-state four-state-break
 
 FULL_TARGETS += netlist-smoke-images four-state
 
@@ -24,6 +24,12 @@ netlist-smoke: $(NETLIST_OUT)/netlist.v
 	TOP_NETLIST=$(abspath $(NETLIST_OUT)/netlist.v) TOP_NETLIST_VARIANT=$(VARIANT_NUMBER) \
 	TOP_NETLIST_CELLS=$(NETLIST_CELLS_DIR)/ecp5/cells_sim.v:$(NETLIST_CELLS_DIR)/simcells.v \
 	    $(PYTHON) -m pytest -q -n 2 -p no:cacheprovider $(NETLIST_TESTS_$(VARIANT))
+
+# a netlist with one LUT of the identification page's read path inverted must fail the identifier test
+netlist-smoke-break: $(NETLIST_OUT)/netlist.v
+	! TOP_BREAK=netlist TOP_NETLIST=$(abspath $(NETLIST_OUT)/netlist.v) TOP_NETLIST_VARIANT=$(VARIANT_NUMBER) \
+	TOP_NETLIST_CELLS=$(NETLIST_CELLS_DIR)/ecp5/cells_sim.v:$(NETLIST_CELLS_DIR)/simcells.v \
+	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_top_smoke.py::test_smoke
 
 netlist-smoke-images:
 	$(MAKE) netlist-smoke VARIANT=waveform

@@ -15,3 +15,6 @@ lint_off -rule WIDTHEXPAND -file "*sim/ecp5/*"
 
 // the PLL model computes edge times in processes that also keep clock state
 lint_off -rule BLKSEQ -file "*sim/ecp5/EHXPLLL.v"
+
+// the block RAM model writes its array at once, so both ports see one order within an edge
+lint_off -rule BLKSEQ -file "*sim/ecp5/DP16KD.v"

@@ -490,7 +490,7 @@ class Session:
         self.tags["arm"] = s.write(address("acquisition", "control"), 1)
         self.tags["armed"] = s.poll(address("acquisition", "state"), 0x3, 0x3, 200)
 
-    def check_start(self, log, variant=0):
+    def check_start(self, log, variant=0, build=0x600DB11D):
         ident = log.response(self.tags["ident"])
         assert ident.status == 0
         assert ident.results[0::2] == [0] * 4
@@ -498,7 +498,7 @@ class Session:
         assert magic == reset_value("ident", "magic")
         assert code & 0xFF == variant and not code >> 8 & 1
         assert code >> 16 == reset_value("ident", "variant") >> 16
-        assert build_id == 0x600DB11D
+        assert build_id == build
         assert scratch == reset_value("ident", "scratch")
         for tag in [self.tags["globals"]] + self.tags["channels"]:
             response = log.response(tag)
