@@ -41,13 +41,18 @@ It runs every pytest suite in `tests/` and `model/tests` in parallel (pytest, py
 | `make model` | the Murphi models of the register bridge and the event DMA (rumur, outside CI, about 6 minutes) |
 | `make rate`, `make rate-pulse` | long Verilator runs of the event path at 800 triggers/s, and of the list-mode path at 250,000 counts/s per channel (outside CI) |
 | `make planted` | plants every fault of `tests/mutants/faults.yaml` in a copy and requires that its check catches it |
+| `make coverage` | every test of `tests/top` and `tests/top_pulse` with Verilator line coverage, and a table of the RTL lines hit per file and image in `build/coverage/table.rst`; fails under 90 % of an image or when a file of an image has no data (outside CI, about 10 minutes) |
+| `make netlist-smoke VARIANT=waveform` (or `pulse`) | writes the synthesized netlist as Verilog and runs the smoke tests of `tests/top/test_top_smoke.py` on it with the cell models installed with yosys, read in place (outside CI) |
+| `make netlist-smoke-break VARIANT=waveform` | the identifier test on a copy of the netlist with one LUT of the identifier read path inverted, which must fail |
+| `make four-state` | the top-level testbench of both images in Icarus Verilog with a session, an arm and one pulse per side; no pin and no listed handshake between units may be unknown from 1 us after the system reset (outside CI, 6 to 11 minutes per image) |
+| `make four-state-break` | the four-state run on a copy of `rtl/` whose flash chip select has no reset, which must fail |
 | `make full` | every full-size result from committed files, outside CI |
 
 Build products go to `build/`, which is never committed. Stages rebuild when the content of their inputs changes.
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 2971654 with an empty HOME (631 s in all; the commits after it change only the README and run records), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps, and the waveform image not since a8e3b5e. The pulse image changed in c4e6f17 after its last place and route.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 2971654 with an empty HOME (631 s in all; the commits after it change only the README and run records), unless a line says otherwise. The shell has not changed since abb19ff, whose shell netlist hash it keeps, and the waveform image not since a8e3b5e. The pulse image changed in c4e6f17 after its last place and route, and in f94e6b3, where two loops of the pulse counts and the list-mode merge were rewritten for Icarus and proved equal to the old text (54,396 LUT4 after synthesis, runs/four_state.rst).
 
 | Item | State | Figure | Source |
 |---|---|---|---|
@@ -72,6 +77,9 @@ Figures below name the run and commit they come from. The test results are those
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload; Poisson: no loss but the 4.0 % that the slope filter merges; every event equal to the model's | `make rate-pulse` and the 100 ms runs on e50ff83; runs/rate_pulse.rst |
 | Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, 419.9 to 436.2 ns measured with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `make test`, 2971654 |
 | Discriminator re-arm | met | one trigger-out edge per long-tail pulse at the top level; the model's 882 crosses for 47 pulses become 44 | tests/top/test_top_rearm.py; runs/model_figures.rst |
+| Line coverage of the top-level testbench | met | waveform 93.1 % (3,769 of 4,047 RTL lines), pulse 90.7 % (3,797 of 4,188) | `make coverage`, e8f0b12; runs/coverage.rst |
+| Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (1,871 us simulated in 247 s); pulse: identifier test | `make netlist-smoke`, e8f0b12; runs/netlist_smoke.rst |
+| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and 67 unit handshakes after the reset, waveform (373 s) and pulse (520 s), each with a session, the arm and one pulse per side | `make four-state`, 7452d6c and e8f0b12; runs/four_state.rst |
 
 ## Known issues
 
@@ -84,12 +92,13 @@ Each item stays here until it is resolved. Targets are those of the requirements
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
-8. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
+8. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 9. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-10. **Release items not run yet:** RTL line coverage (90 % target), the smoke test on the synthesized netlist (no cell models may be copied; the hook exists), and the top-level host that duplicates, delays and reorders requests (R5 is covered by the network unit tests and the Murphi model). No image has been loaded into a device.
+10. **Release items not run yet:** the top-level host that duplicates, delays and reorders requests (R5 is covered by the network unit tests and the Murphi model). No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs.
 11. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
 12. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 13. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
 14. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
 15. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
 16. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
+17. **Lines no top-level test reaches:** the pulse image is 0.7 points above the 90 % line target, and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet. Only the MDIO frames got one (runs/coverage.rst).
