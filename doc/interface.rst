@@ -98,9 +98,9 @@ In the pulse image every channel fills a histogram of 2,048 bins of 32 bits and 
 A histogram is read in one of two ways.
 
 * The window (pages 9 to 12) shows the bins of the channel in ``window.channel``. A burst read of up to 363 words fits one response, so the whole histogram takes six requests, and each word is the count of its bin at one cycle during its read. Reads follow the peer-in-reset rule.
-* A write to ``histogram_dump`` queues a histogram record of each channel named, which the unit writes into the stream between two list-mode events. ``histogram_status.dumping`` stays set until the record is written, refused or abandoned.
+* A write to ``histogram_dump`` queues a histogram record of each channel named, which the unit writes into the stream between two list-mode events. List-mode events go first: a record starts only when no event waits in the list-mode FIFO. ``histogram_status.dumping`` stays set until the record is written, refused or abandoned.
 
-A write to ``histogram_clear`` clears the named channels, and ``histogram_status.clearing`` reads 1 until the clear has completed, at least 2,048 processing cycles later. Reads made after the write never return counts from before the clear once it has acted, see Where requests meet. Every histogram is also cleared at each release of the processing reset.
+A write to ``histogram_clear`` clears the named channels, and ``histogram_status.clearing`` reads 1 until the clear has completed, at least 2,048 processing cycles later. Reads made after the write never return counts from before the clear once it has acted, see Where requests meet. Histograms are cleared by this command and at configuration only. A processing reset, a lost sample clock and a unit reset keep every count.
 
 The write of ``shaping`` sets rise and flat top together. A refused write leaves both unchanged, sets ``refusal.refused`` and counts in ``refusals``. The host reads ``shaping`` back to see which values are in use.
 
@@ -262,15 +262,17 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - window read of a bin in the cycle of an update of that bin (pulse)
      - The read returns the count without that update, and the update is counted for later reads. Two updates of one bin in consecutive cycles both count.
    * - histogram dump during list-mode traffic (pulse)
-     - The record is written whole between two list-mode events. Events completed meanwhile wait in the merge FIFO (1,024 events).
+     - The record is written whole between two list-mode events, and only when no event waits in the list-mode FIFO. Events completed meanwhile wait in that FIFO (512 events), so at 16 x 250,000 events/s a dump of all 16 channels costs no event.
    * - histogram dump and clear of one channel together (pulse)
      - Bins read before the clear hold their earlier counts and bins read after it hold counts from the clear on.
    * - processing reset or clock loss with histograms filled (pulse)
-     - Every histogram is cleared at the release of the processing reset, and ``clearing`` is set for all channels from the reset until 2,048 cycles after the release. A dump being written is aborted and committed as a skip record. Dumps still pending are written after the release.
+     - Every count is kept. Updates of events cut by the reset are lost with their events. A clear in progress completes after the release, and a clear written while the domain is held acts after the release. ``clearing`` is set for all channels from the reset until the histograms have taken their settings after the release. A dump being written is aborted and committed as a skip record. Dumps still pending are written after the release.
    * - list-mode events of several channels complete together (pulse)
-     - The merge takes one event per cycle in round-robin order, so events of different channels can be written in an order other than that of completion. Events of one channel keep their order.
-   * - list-mode event refused by the event buffer, or the merge FIFO full (pulse)
-     - The event is lost whole and counted in ``refused`` or ``merge_lost`` of page 8. No part of it is written.
+     - Each side takes its channels' events in round-robin order and the two sides alternate, so events of different channels can be written in an order other than that of completion. Events of one channel keep their order.
+   * - list-mode FIFO full (pulse)
+     - The merge waits and the events wait in the channels' queues. An event that finds its channel's queue full is lost and counted in ``queue_lost`` of the channel.
+   * - list-mode event refused by the event buffer, or cut by a reset (pulse)
+     - The event is lost whole and counted in ``refused`` of page 8, or in ``merge_lost`` when a reset of the ``sys_clk`` side cuts it on its way into the list-mode FIFO. No part of it is written.
    * - histogram record refused by the event buffer (pulse)
      - The record is lost whole and counted in ``dumps_refused``. Its dump is not repeated, and ``dumping`` clears.
    * - histogram dump written for a channel whose dump is pending (pulse)

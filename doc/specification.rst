@@ -60,9 +60,12 @@ Units
    * - ``pulse_histogram`` (16)
      - pulse
      - 2,048-bin histograms, window reads and dumps
+   * - ``pulse_side_merge`` (2)
+     - pulse
+     - 8:1 merge of whole list-mode events beside the channels of one side
    * - ``pulse_listmode``
      - pulse
-     - list-mode merge, producer of events and histogram records
+     - 2:1 merge, list-mode FIFO, producer of events and histogram records
 
 The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in Interface, and the channel arithmetic in Channel processing.
 
@@ -270,7 +273,7 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
    * - ``proc_clk`` (soft reset bit 2, or a lost clock)
      - channel logic, timestamps, trigger-out (held low), capture FIFO read side
      - as above, through the supervisor
-     - settings copies are loaded again at release, status reads end at once with an error, record handshakes and the list-mode FIFO are held empty
+     - settings copies are loaded again at release, histograms keep their counts, status reads end at once with an error, record handshakes and the list-mode FIFO are held empty
      - loss flag 9 (or the clock's cause), operation status 2 for status reads of channels and acquisition, setting writes that succeed and are copied at release, a skip record, then an epoch marker
    * - ``eth_rx_clk`` (soft reset bit 3)
      - receive MAC and receive frame FIFO

@@ -271,7 +271,7 @@ Counted from the request, the first word of a record therefore reaches the event
 Pulse core
 ----------
 
-``pulse_core`` is the variant core of the pulse image and has the port list of ``wave_core``. It contains ``pulse_registers`` in ``sys_clk``, 16 ``pulse_channel`` units with one ``pulse_histogram`` each, ``pulse_listmode`` and ``pulse_settings``. Each channel and each histogram takes its own copy of the processing reset, released one cycle after it.
+``pulse_core`` is the variant core of the pulse image and has the port list of ``wave_core``. It contains ``pulse_registers`` in ``sys_clk``, 16 ``pulse_channel`` units with one ``pulse_histogram`` each, one ``pulse_side_merge`` for each side, ``pulse_listmode`` and ``pulse_settings``. Each channel, each histogram and each side merge takes its own copy of the processing reset, released one cycle after it.
 
 Settings
 ~~~~~~~~
@@ -316,17 +316,19 @@ A window read takes the issue slot in the cycle it arrives, so its count is read
 
 A clear flips the epoch in one cycle, the cycle in which the clear acts. Items issued before it count in the old epoch, and the update arriving in that cycle and every later one count in the new. An update still waiting in its register arrived before the clear and is dropped. A sweep then issues one item per bin in the free cycles and writes every bin back in the new epoch, which takes at least 2,048 cycles. A further clear of the channel acts only when the sweep has ended, so an old count never matches the epoch again. Each write of a channel's clear bit counts a 4-bit request count up by one in the copied settings, and every count acts as a clear of its own. The histogram returns the count of its last completed clear through ``settings_copy`` to ``sys_clk``, and ``clearing`` is set while the two differ. Clears written back to back therefore act one after the other, and fifteen can be outstanding.
 
-At the release of its reset the epoch is 0 and a first sweep writes zero to every bin without reading it. Every read until that sweep ends returns zero. No update can arrive during that sweep, because a channel produces no event in the first 4,096 samples of a run. The histograms are therefore empty after every release of the processing reset.
+The counts, the epoch, the sweep and the writes in the pipeline take no reset. They start from their configuration values (every bin zero in epoch 0), so a histogram is cleared by command and at configuration only, and its counts outlive a processing reset, a lost sample clock and a unit reset. The processing reset ends a dump and the window reads in flight and holds the clears until the histogram has taken the settings again after the release (``settled``). A clear in progress at the reset completes after it, and a clear written while the domain is held acts after the release. A unit reset (``unit_rst``, ``sys_rst`` synchronized into ``proc_clk``) also restarts the count of completed clears, because the request count in ``sys_clk`` restarts with it.
 
 .. table:: ``pulse_histogram`` ports (``proc_clk``)
 
    ===================== ===== ====== ===============================================================
    Signal                Width Dir    Function
    ===================== ===== ====== ===============================================================
+   ``rst``               1     in     processing reset, ends dumps and window reads
+   ``unit_rst``          1     in     unit reset, restarts the count of completed clears
    ``loaded``            1     in     ``clear_request`` is valid
    ``clear_request``     4     in     request count, one clear per step
    ``clear_done``        4     out    request count of the last completed clear
-   ``settled``           1     out    the sweep after reset has ended
+   ``settled``           1     out    the settings have been taken since the last release
    ``update_valid``      1     in     one update of ``update_bin`` (11 bits)
    ``host_valid``        1     in     window read of ``host_bin`` (11 bits), answered by ``host_done``
    ``dump_start``        1     in     read every bin in order
@@ -339,22 +341,39 @@ At the release of its reset the epoch is 0 and a first sweep writes zero to ever
 List mode
 ~~~~~~~~~
 
-``pulse_listmode`` merges the channels' events in ``proc_clk`` in round-robin order, starting after the channel taken last. A grant is formed from the valids of the cycle before. The channel granted in the cycle before is left out, because its valid may belong to the event just taken, so the merge takes one event per cycle in all and one event in two cycles from a channel alone. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and discarded. Only the fields that vary pass the merge: pile-up, saturation and CFD flags, the timestamp, the energy, the CFD fraction, the pulse-shape field and one carry, 94 bits. The channel number is taken from the grant. A channel adds the CFD offset to the low four bits of its timestamp only and sends their carry, so one adder in the producer completes every timestamp: it adds 16 for the carry and takes off the channel's lag of 26 samples. The merged events cross to ``sys_clk`` in ``async_fifo_ebr`` of 1,024 x 98 bits (6 DP16KD), and the producer adds the record type and the bits that the format fixes at zero. An event that finds the crossing full is lost and counted in ``merge_lost``.
+List-mode events reach the event buffer through two levels of merge in ``proc_clk`` and one FIFO that crosses to ``sys_clk``. Every link between two levels is driven from a register and taken into a register, and back-pressure travels as a flag registered at both ends, so no handshake closes across a level. The take of a channel and the word lines of its channels never leave a side.
 
-In ``sys_clk`` the producer copies an event into a register, requests 4 words and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused``. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once.
+.. table:: List-mode links
 
-Dumps take precedence over events at a record boundary, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight, and never in a cycle with a window read. Window reads and dump words of all histograms therefore share one AND-OR per side in ``pulse_core``. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and about 103 events at 4,000,000 events/s wait in the merge crossing meanwhile.
+   ================================ ======================================== ==================================
+   Link                             Forward                                  Return
+   ================================ ======================================== ==================================
+   channel to side merge            ``offer``, ``word_valid``, ``word`` (32) ``take``, one cycle per event
+   side merge to ``pulse_listmode`` ``out_valid``, ``out_word`` (32)         ``full``, registered in both units
+   ``pulse_listmode`` to producer   list-mode FIFO, 2,048 x 32 in 4 DP16KD   FIFO level
+   ================================ ======================================== ==================================
+
+A channel holds its next event in a register beside its queue and raises ``offer``. Two cycles after a ``take`` it sends four words in successive cycles, and it drives its word lines to zero otherwise. The first word carries the pile-up, saturation and CFD flags and timestamp bits 47 to 32, with the carry of the timestamp's low bits in bit 16, which the format keeps at zero. The second holds timestamp bits 31 to 0, the third the energy and the CFD fraction, and the fourth the pulse-shape field, which is zero. Only the channel's low four timestamp bits carry the CFD offset, so one adder in the producer completes every timestamp: it adds 16 for the carry and takes off the channel's lag of 26 samples.
+
+``pulse_side_merge`` serves the eight channels of one side in round-robin order, starting after the channel taken last, and takes one event at a time. It raises the ``take`` of one channel for one cycle, ORs the word lines of its channels into a register and passes the four words on, with the record type and the channel number added to the first. It takes the next event only after the last word of the one before has arrived, by which time the offers it sees are those of the channels after their take. An event thus takes seven cycles, and events of one side never interleave. Events of a channel whose bit of ``list_mode.enable`` is clear are taken and dropped. A side takes no event while the ``full`` flag of its queue is set.
+
+``pulse_listmode`` takes each side's words into a register and a queue of 16 words in distributed RAM. ``full`` is set while a queue holds 8 words or more, and the side sees it two cycles later. A queue at 7 words can therefore still receive the four words of an event on its way and the four of an event taken in those two cycles, 15 words in all. The 2:1 merge serves a side once its queue holds a whole event, alternating when both do, and moves the four words into the list-mode FIFO in four successive cycles. It starts an event only while the FIFO has room for all four words, and otherwise the queues fill, the sides stop and the events wait in the channels' queues. An event written whole counts in ``merged``. A reset of the ``sys_clk`` side empties the FIFO and holds its write side full, and an event whose words meet that hold is cut: its remaining words are dropped and it counts in ``merge_lost``. The words already written were removed by the same hold, so the FIFO never holds part of an event.
+
+In ``sys_clk`` the producer requests 4 words for the event at the FIFO's head, reads its four words while the request waits for the grant and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused`` and its words are read and dropped. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once. A processing reset empties the FIFO, so the producer forgets the words it still owed.
+
+A dump yields to list mode. At a record boundary the producer starts an event whenever the FIFO holds a word, and a dump only when the FIFO is empty, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight, and never in a cycle with a window read. Window reads and dump words of all histograms therefore share one AND-OR per side in ``pulse_core``. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and at 4,000,000 events/s about 103 events arrive meanwhile, which the FIFO of 512 events holds. Between two records the producer drains them faster than they arrive, so the FIFO empties and the next dump starts. Above the producer's capacity the FIFO need not empty, and a dump then waits.
 
 .. table:: List-mode capacity
 
    ======================================= ========================= =================================
    Stage                                   Capacity                  Load at 16 x 250,000 events/s
    ======================================= ========================= =================================
-   merge, one event per ``proc_clk`` cycle 80,000,000 events/s       5 %
-   merge, one channel alone                40,000,000 events/s       0.6 %
+   side merge, one event in 7 cycles       11,430,000 events/s       18 %
+   2:1 merge, one word per cycle           20,000,000 events/s       20 %
+   list-mode FIFO during one dump          512 events                about 103 events
    stream, 118.3 MB/s of records           7,390,000 events/s        54 %
    ======================================= ========================= =================================
 
-The producer is not derived, because every 4-word event passes a request and its grant through the registered producer port. Simulated with that port, the event buffer and the SDRAM controller, and the stream read at the link rate, it carried 6,400,000 events/s without loss and lost events at 8,000,000 (Pulse core unit timing, run record). Lost events are counted where they are lost: ``queue_lost`` of the channel when the merge does not serve it in time, ``merge_lost`` when the crossing is full and ``refused`` when the event buffer has no space.
+The producer is not derived, because every 4-word event passes a request and its grant through the registered producer port. Simulated with that port, the event buffer and the SDRAM controller, and the stream read at the link rate, the earlier producer carried 6,400,000 events/s without loss and lost events at 8,000,000 (Pulse core unit timing, run record). Lost events are counted where they are lost: ``queue_lost`` of the channel when its queue is full, ``merge_lost`` when a reset of the ``sys_clk`` side cuts an event and ``refused`` when the event buffer has no space.
 
 The five producer counts of page 8 (``written``, ``refused``, ``aborted``, ``dumps`` and ``dumps_refused``) are kept in distributed RAM with one adder, since at most one of them steps in a cycle. A step waits as a pending bit while a read of a count takes the RAM, is read into a register and written back a cycle later, so a read sees every step made four cycles before it or earlier.

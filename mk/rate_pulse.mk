@@ -4,9 +4,11 @@ RATE_PULSE_FLAGS ?= --milliseconds 20 --parallel --jobs 1
 
 FULL_TARGETS += rate-pulse
 
-# 20 ms of periodic and Poisson pulses at 16 x 250,000 counts/s, two cores
+# 20 ms of periodic and Poisson pulses at 16 x 250,000 counts/s, two cores, then 5 ms of each with all 16
+# histograms dumped in the middle
 rate-pulse:
 	$(PYTHON) tests/rate/run_rate_pulse.py $(RATE_PULSE_FLAGS)
+	$(PYTHON) tests/rate/run_rate_pulse.py --reuse --milliseconds 5 --parallel --jobs 1 --dump-mask ffff
 
 # every planted fault must fail the short runs
 rate-pulse-break:

@@ -1,6 +1,4 @@
-module pulse_channel #(
-  parameter logic [3:0] CHANNEL = 4'd0
-) (
+module pulse_channel (
   input  logic               proc_clk,
   input  logic               proc_rst,
   input  logic               run,
@@ -35,9 +33,10 @@ module pulse_channel #(
   output logic               crossing,
   output logic               above,
 
-  output logic               event_valid,
-  output logic [127:0]       event_data,
-  input  logic               event_ready,
+  output logic               offer,
+  input  logic               take,
+  output logic               word_valid,
+  output logic [31:0]        word,
 
   output logic               hist_valid,
   output logic [10:0]        hist_bin,
@@ -184,7 +183,7 @@ module pulse_channel #(
   logic completed_piled;
   logic lost;
 
-  pulse_events #(.CHANNEL(CHANNEL)) events (
+  pulse_events events (
     .clk             (proc_clk),
     .rst             (proc_rst),
     .peak            (peak),
@@ -201,9 +200,10 @@ module pulse_channel #(
     .offset26        (offset26),
     .before26        (before26),
     .after26         (after26),
-    .event_valid     (event_valid),
-    .event_data      (event_data),
-    .event_ready     (event_ready),
+    .offer           (offer),
+    .take            (take),
+    .word_valid      (word_valid),
+    .word            (word),
     .hist_valid      (hist_valid),
     .hist_bin        (hist_bin),
     .completed       (completed),

@@ -56,6 +56,11 @@ module pulse_core (
 
   reset_sync peer_reset (.clk(sys_clk), .arst_in(sys_rst | proc_rst), .rst_out(peer_down));
 
+  // unit reset seen in proc_clk, which restarts the histograms' clear counts
+  logic unit_rst;
+
+  reset_sync unit_reset (.clk(proc_clk), .arst_in(sys_rst), .rst_out(unit_rst));
+
   pulse_registers registers (
     .clk             (sys_clk),
     .rst             (sys_rst),
@@ -124,9 +129,10 @@ module pulse_core (
   );
 
   // channels and their histograms
-  logic [15:0]        event_valid;
-  logic [15:0][127:0] event_data;
-  logic [15:0]        event_ready;
+  logic [15:0]        offer;
+  logic [15:0]        take;
+  logic [15:0]        word_valid;
+  logic [15:0][31:0]  word;
   logic [15:0][3:0]   increments;
   logic [15:0]        host_read;
   logic [10:0]        host_bin;
@@ -171,6 +177,7 @@ module pulse_core (
     logic [15:0]        fit_mask_p;
     logic               channel_rst;
     logic               histogram_rst;
+    logic               histogram_unit_rst;
     logic [47:0]        timestamp;
     logic               hist_valid;
     logic [10:0]        hist_bin;
@@ -191,11 +198,15 @@ module pulse_core (
       if (proc_rst) histogram_rst <= 1'b1;
       else          histogram_rst <= 1'b0;
 
+    (* keep *) always_ff @(posedge proc_clk or posedge unit_rst)
+      if (unit_rst) histogram_unit_rst <= 1'b1;
+      else          histogram_unit_rst <= 1'b0;
+
     // the side's timestamp replica, one register per channel
     always_ff @(posedge proc_clk)
       timestamp <= LEFT ? next_left : next_right;
 
-    pulse_channel #(.CHANNEL(4'(c))) unit (
+    pulse_channel unit (
       .proc_clk        (proc_clk),
       .proc_rst        (channel_rst),
       .run             (run && loaded[c]),
@@ -224,9 +235,10 @@ module pulse_core (
       .fit_mask        (fit_mask_p),
       .crossing        (crossing[c]),
       .above           (above[c]),
-      .event_valid     (event_valid[c]),
-      .event_data      (event_data[c]),
-      .event_ready     (event_ready[c]),
+      .offer           (offer[c]),
+      .take            (take[c]),
+      .word_valid      (word_valid[c]),
+      .word            (word[c]),
       .hist_valid      (hist_valid),
       .hist_bin        (hist_bin),
       .increments      (increments[c])
@@ -235,6 +247,7 @@ module pulse_core (
     pulse_histogram histogram (
       .clk           (proc_clk),
       .rst           (histogram_rst),
+      .unit_rst      (histogram_unit_rst),
       .loaded        (global_loaded),
       .clear_request (histogram_clear_p[c]),
       .clear_done    (clear_done[c]),
@@ -251,6 +264,32 @@ module pulse_core (
     );
   end
 
+  // list mode, one merge per side beside its channels
+  logic [1:0]       side_valid;
+  logic [1:0][31:0] side_word;
+  logic [1:0]       side_full;
+
+  for (genvar s = 0; s < 2; s++) begin : side
+    logic merge_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) merge_rst <= 1'b1;
+      else          merge_rst <= 1'b0;
+
+    pulse_side_merge #(.SIDE(s == 1)) merge (
+      .clk        (proc_clk),
+      .rst        (merge_rst),
+      .enable     (list_enable_p[8*s +: 8]),
+      .offer      (offer[8*s +: 8]),
+      .take       (take[8*s +: 8]),
+      .word_valid (word_valid[8*s +: 8]),
+      .word       (word[8*s +: 8]),
+      .full       (side_full[s]),
+      .out_valid  (side_valid[s]),
+      .out_word   (side_word[s])
+    );
+  end
+
   // list mode and histogram dumps
   logic [31:0] merged;
   logic [31:0] merge_lost;
@@ -260,11 +299,10 @@ module pulse_core (
   pulse_listmode listmode (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
-    .enable            (list_enable_p),
     .merge_clear       (count_clear_p),
-    .event_valid       (event_valid),
-    .event_data        (event_data),
-    .event_ready       (event_ready),
+    .side_valid        (side_valid),
+    .side_word         (side_word),
+    .side_full         (side_full),
     .merged            (merged),
     .merge_lost        (merge_lost),
     .dump_start        (dump_start),

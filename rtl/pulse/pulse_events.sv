@@ -1,6 +1,4 @@
-module pulse_events #(
-  parameter logic [3:0] CHANNEL = 4'd0
-) (
+module pulse_events (
   input  logic               clk,
   input  logic               rst,
 
@@ -20,9 +18,10 @@ module pulse_events #(
   input  logic [15:0]        before26,
   input  logic [15:0]        after26,
 
-  output logic               event_valid,
-  output logic [127:0]       event_data,
-  input  logic               event_ready,
+  output logic               offer,
+  input  logic               take,
+  output logic               word_valid,
+  output logic [31:0]        word,
 
   output logic               hist_valid,
   output logic [10:0]        hist_bin,
@@ -205,6 +204,7 @@ module pulse_events #(
   logic [17:0]        remainder;
   logic [11:0]        quotient;
   logic               finish_held;
+  logic               free;
   logic [INDEX:0]     load_pointer;
   logic               load;
   logic [15:0]        load_before;
@@ -224,7 +224,7 @@ module pulse_events #(
   assign fits_second      = !trial_second[18];
   assign remainder_second = (fits_second ? trial_second[17:0] : remainder_first) << 1;
 
-  assign finish_held  = holding && steps == '0 && (!event_valid || event_ready);
+  assign finish_held  = holding && steps == '0 && free;
   assign load_pointer = finish_held ? read_pointer + 1'b1 : read_pointer;
   assign load         = (!holding || finish_held) && load_pointer != done_pointer;
 
@@ -283,18 +283,38 @@ module pulse_events #(
                                      && !(after_open && read_pointer[INDEX-1:0] == newest));
   assign fraction   = quotient[11] ? 10'd1023 : quotient[10:1];
 
+  // The held event leaves as four words after a take, the type and channel
+  // added by the side merge and the fourth word zero. The carry of the
+  // timestamp's low bits rides in bit 16 of the first word, which the format
+  // keeps at zero, and the producer completes the timestamp with it.
+  logic [95:0] held;
+  logic        taking;
+  logic [2:0]  phase;
+
+  assign free = !offer && !taking && phase[1:0] == '0;
+
+  always_ff @(posedge clk)
+    if (finish_held)
+      held <= {12'd0, head_piled, head_saturated, head_found, head_carry, head_stamp,
+               head_energy, head_found ? fraction : 10'd0, 6'd0};
+
   always_ff @(posedge clk)
     if (rst) begin
-      event_valid <= 1'b0;
-      event_data  <= '0;
-    end else if (finish_held) begin
-      event_valid <= 1'b1;
-      event_data  <= {8'h20, CHANNEL, head_piled, head_saturated, head_found, 1'b0, head_stamp[47:32],
-                      head_stamp[31:0],
-                      head_energy, head_found ? fraction : 10'd0, 5'd0, head_carry,
-                      32'd0};
-    end else if (event_ready) begin
-      event_valid <= 1'b0;
+      offer      <= 1'b0;
+      taking     <= 1'b0;
+      phase      <= '0;
+      word_valid <= 1'b0;
+      word       <= '0;
+    end else begin
+      taking     <= take && offer;
+      phase      <= {phase[1:0], taking};
+      word_valid <= taking || phase != '0;
+      word       <= ({32{taking}} & held[95:64]) | ({32{phase[0]}} & held[63:32])
+                    | ({32{phase[1]}} & held[31:0]);
+      if (finish_held)
+        offer <= 1'b1;
+      else if (taking)
+        offer <= 1'b0;
     end
 
   always_ff @(posedge clk)

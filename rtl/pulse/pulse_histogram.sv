@@ -1,6 +1,7 @@
 module pulse_histogram (
   input  logic        clk,
   input  logic        rst,
+  input  logic        unit_rst,
 
   input  logic        loaded,
   input  logic [3:0]  clear_request,
@@ -25,20 +26,25 @@ module pulse_histogram (
   // one cycle, and a count whose epoch differs reads as zero. A sweep then
   // rewrites every bin in the current epoch before the next clear may flip it
   // again, so an old count never comes back.
-  logic [32:0] counts [2048];
+  //
+  // The counts, the epoch, a sweep and the writes in flight take no reset and
+  // start from their configuration values, so a spectrum outlives a lost
+  // sample clock. The processing reset only ends dumps and window reads and
+  // holds the clears until the settings are copied again. A unit reset also
+  // restarts the count of clears, as it does in sys_clk.
+  logic [32:0] counts [2048] = '{default: '0};
 
   // An update waits one cycle in a register of its own, and one more while a
   // window read takes the issue slot. A channel's updates are at least two
   // cycles apart and window reads are many cycles apart, so one register holds
   // every update.
-  logic        waiting;
+  logic        waiting = 1'b0;
   logic [10:0] waiting_bin;
   logic        take_update;
   logic        flip;
 
   always_ff @(posedge clk)
-    if (rst) waiting <= 1'b0;
-    else     waiting <= update_valid || (waiting && !take_update && !flip);
+    waiting <= update_valid || (waiting && !take_update && !flip);
 
   always_ff @(posedge clk)
     if (update_valid)
@@ -46,60 +52,50 @@ module pulse_histogram (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && !flip && update_valid && waiting && !take_update)
+    if (!flip && update_valid && waiting && !take_update)
       $error("pulse_histogram: update lost, another one is waiting");
 `endif
 
   // clears
-  logic        epoch;
-  logic        sweeping;
-  logic        hard;
-  logic [10:0] sweep_bin;
+  logic        epoch = 1'b0;
+  logic        sweeping = 1'b0;
+  logic [10:0] sweep_bin = '0;
   logic        sweep_issue;
   logic        synced;
   logic [3:0]  seen;
 
   // Every clear written counts the request up by one, and each count acts as
   // a clear of its own, so a clear written while another is pending or in
-  // progress acts after that one has completed.
+  // progress acts after that one has completed. A clear written while the
+  // processing domain is held acts after the release.
   assign flip    = synced && !sweeping && loaded && clear_request != seen;
   assign settled = synced;
 
-  // After reset the counts are unknown, so the first sweep writes zero without
-  // reading, and every read until it ends returns zero. No update can arrive
-  // meanwhile, since a channel produces no event in the first 4,096 samples of
-  // a run and the sweep ends within 2,048 cycles plus one cycle for every
-  // window read.
   always_ff @(posedge clk)
-    if (rst) begin
-      epoch      <= 1'b0;
-      sweeping   <= 1'b1;
-      hard       <= 1'b1;
-      sweep_bin  <= '0;
-      synced     <= 1'b0;
+    if (flip) begin
+      epoch     <= ~epoch;
+      sweeping  <= 1'b1;
+      sweep_bin <= '0;
+    end else if (sweep_issue) begin
+      sweep_bin <= sweep_bin + 1'b1;
+      if (sweep_bin == 11'd2047)
+        sweeping <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (unit_rst) begin
       seen       <= '0;
       clear_done <= '0;
     end else begin
-      if (flip) begin
-        epoch     <= ~epoch;
-        seen      <= seen + 1'b1;
-        sweeping  <= 1'b1;
-        sweep_bin <= '0;
-      end else if (sweep_issue) begin
-        sweep_bin <= sweep_bin + 1'b1;
-        if (sweep_bin == 11'd2047) begin
-          sweeping <= 1'b0;
-          hard     <= 1'b0;
-          if (synced)
-            clear_done <= seen;
-        end
-      end
-      if (!hard && !synced && loaded) begin
-        synced     <= 1'b1;
-        seen       <= clear_request;
-        clear_done <= clear_request;
-      end
+      if (flip)
+        seen <= seen + 1'b1;
+      if (sweep_issue && sweep_bin == 11'd2047)
+        clear_done <= seen;
     end
+
+  always_ff @(posedge clk)
+    if (rst) synced <= 1'b0;
+    else     synced <= synced || loaded;
 
   // dump, every bin in order while the crossing has room
   logic        dumping;
@@ -133,29 +129,29 @@ module pulse_histogram (
     else                 issue_bin = sweep_bin;
 
   // stage 1, block RAM read
-  logic        write1;
-  logic        update1;
+  logic        write1 = 1'b0;
+  logic        update1 = 1'b0;
   logic        host1;
   logic        dump1;
   logic        epoch1;
-  logic        fresh1;
   logic [10:0] bin1;
   logic [32:0] stored1;
 
   always_ff @(posedge clk)
     stored1 <= counts[issue_bin];
 
+  always_ff @(posedge clk) begin
+    write1  <= take_update || sweep_issue;
+    update1 <= take_update;
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
-      write1  <= 1'b0;
-      update1 <= 1'b0;
-      host1   <= 1'b0;
-      dump1   <= 1'b0;
+      host1 <= 1'b0;
+      dump1 <= 1'b0;
     end else begin
-      write1  <= take_update || sweep_issue;
-      update1 <= take_update;
-      host1   <= host_valid;
-      dump1   <= dump_issue;
+      host1 <= host_valid;
+      dump1 <= dump_issue;
     end
 
   // The read of an item misses the writes of the two items issued just before
@@ -163,7 +159,7 @@ module pulse_histogram (
   // them with the same bin gives the count instead, or zero if it belongs to
   // the epoch before a clear. The older one is compared at issue, the newer one
   // a cycle later.
-  logic        write2;
+  logic        write2 = 1'b0;
   logic        epoch2;
   logic [10:0] bin2;
   logic        older1;
@@ -175,7 +171,6 @@ module pulse_histogram (
   always_ff @(posedge clk) begin
     bin1         <= issue_bin;
     epoch1       <= epoch;
-    fresh1       <= hard;
     older1       <= write2 && bin2 == issue_bin;
     older_epoch1 <= epoch2;
   end
@@ -186,31 +181,32 @@ module pulse_histogram (
 
   // stage 2, the count before the item: the older write in flight, or the
   // block RAM word in the item's epoch
-  logic        update2;
+  logic        update2 = 1'b0;
   logic        host2;
   logic        dump2;
   logic        use_newer2;
   logic [31:0] base2;
   logic [31:0] value3;
 
+  always_ff @(posedge clk) begin
+    write2  <= write1;
+    update2 <= update1;
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
-      write2  <= 1'b0;
-      update2 <= 1'b0;
-      host2   <= 1'b0;
-      dump2   <= 1'b0;
+      host2 <= 1'b0;
+      dump2 <= 1'b0;
     end else begin
-      write2  <= write1;
-      update2 <= update1;
-      host2   <= host1;
-      dump2   <= dump1;
+      host2 <= host1;
+      dump2 <= dump1;
     end
 
   always_ff @(posedge clk) begin
     bin2       <= bin1;
     epoch2     <= epoch1;
     use_newer2 <= newer && epoch2 == epoch1;
-    if (!use_older && ((newer && epoch2 != epoch1) || older || fresh1 || stored1[32] != epoch1))
+    if (!use_older && ((newer && epoch2 != epoch1) || older || stored1[32] != epoch1))
       base2 <= '0;
     else
       base2 <= use_older ? value3 : stored1[31:0];

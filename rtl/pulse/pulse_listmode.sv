@@ -1,11 +1,12 @@
-module pulse_listmode (
+module pulse_listmode #(
+  parameter int EVENT_LOG2 = 11
+) (
   input  logic               proc_clk,
   input  logic               proc_rst,
-  input  logic [15:0]        enable,
   input  logic               merge_clear,
-  input  logic [15:0]        event_valid,
-  input  logic [15:0][127:0] event_data,
-  output logic [15:0]        event_ready,
+  input  logic [1:0]         side_valid,
+  input  logic [1:0][31:0]   side_word,
+  output logic [1:0]         side_full,
   output logic [31:0]        merged,
   output logic [31:0]        merge_lost,
 
@@ -38,62 +39,98 @@ module pulse_listmode (
 
   localparam logic [23:0] DUMP_WORDS = 24'd2050;
 
-  // merge, round robin from the channel after the last one taken
-  logic [15:0]  grant;
-  logic [15:0]  request;
-  logic [15:0]  after;
-  logic [15:0]  upper;
-  logic [15:0]  next_grant;
-  logic [15:0]  last;
-  logic         take;
-  logic [97:0]  taken;
-  logic         fifo_full;
+  // Words of each side land in a register and then in a queue of 16 words.
+  // The side stops taking events while its full flag is set, which it sees
+  // two cycles late, so with one event on its way and one taken in that time
+  // the queue must have room for eight words when the flag falls.
+  logic [1:0]       landed;
+  logic [1:0][31:0] landed_word;
+  logic [1:0][4:0]  queued;
+  logic [1:0][3:0]  queue_write;
+  logic [1:0][3:0]  queue_read;
+  logic [1:0]       queue_pop;
+  logic [1:0][31:0] queue_head;
 
-  // A grant is formed from the valids of the cycle before. A valid stays up
-  // until its ready, so a granted channel still offers its event, and the
-  // channel granted in the cycle before is left out because its valid may
-  // belong to the event just taken.
-  assign request = event_valid & enable & ~grant;
-  assign after   = ~((last << 1) - 16'd1);
-  assign upper   = request & after;
+  for (genvar s = 0; s < 2; s++) begin : side
+    logic [31:0] queue [16];
 
-  always_comb
-    if (upper != '0) next_grant = upper & (~upper + 1'b1);
-    else             next_grant = request & (~request + 1'b1);
+    always_ff @(posedge proc_clk)
+      if (proc_rst) landed[s] <= 1'b0;
+      else          landed[s] <= side_valid[s];
 
-  assign event_ready = grant | ~enable;
+    always_ff @(posedge proc_clk)
+      landed_word[s] <= side_word[s];
+
+    always_ff @(posedge proc_clk)
+      if (landed[s])
+        queue[queue_write[s]] <= landed_word[s];
+
+    assign queue_head[s] = queue[queue_read[s]];
+
+    always_ff @(posedge proc_clk)
+      if (proc_rst) begin
+        queue_write[s] <= '0;
+        queue_read[s]  <= '0;
+        queued[s]      <= '0;
+        side_full[s]   <= 1'b1;
+      end else begin
+        if (landed[s])
+          queue_write[s] <= queue_write[s] + 1'b1;
+        if (queue_pop[s])
+          queue_read[s] <= queue_read[s] + 1'b1;
+        queued[s]    <= queued[s] + 5'(landed[s]) - 5'(queue_pop[s]);
+        side_full[s] <= queued[s] >= 5'd8;
+      end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge proc_clk)
+      if (!proc_rst && landed[s] && queued[s] == 5'd16 && !queue_pop[s])
+        $error("pulse_listmode: side %0d queue overrun", s);
+`endif
+  end
+
+  // 2:1 merge of whole events into the crossing. A side is served once its
+  // queue holds a whole event, which its four words follow in successive
+  // cycles, and only while the crossing has room for all four.
+  logic                event_full;
+  logic [EVENT_LOG2:0] event_level;
+  logic                moving;
+  logic                source;
+  logic                cut;
+  logic [1:0]          moved;
+  logic                push;
+  logic [1:0]          ready;
+  logic                room;
+
+  assign ready = {queued[1] >= 5'd4, queued[0] >= 5'd4};
+  assign room  = !event_full && event_level <= EVENT_LOG2'(2 ** EVENT_LOG2 - 4);
+  assign queue_pop = moving ? (source ? 2'b10 : 2'b01) : 2'b00;
+  assign push      = moving && !cut && !event_full;
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
-      grant <= '0;
-      last  <= 16'h8000;
-      take  <= 1'b0;
-    end else begin
-      grant <= next_grant;
-      take  <= (grant & event_valid) != '0;
-      if (next_grant != '0)
-        last <= next_grant;
+      moving <= 1'b0;
+      source <= 1'b0;
+      cut    <= 1'b0;
+      moved  <= '0;
+    end else if (moving) begin
+      moved <= moved + 1'b1;
+      if (event_full)
+        cut <= 1'b1;
+      if (moved == 2'd3) begin
+        moving <= 1'b0;
+        cut    <= 1'b0;
+      end
+    end else if (ready != '0 && room) begin
+      moving <= 1'b1;
+      source <= ready == 2'b11 ? !source : ready[1];
     end
-
-  // Only the fields that vary pass the merge and the crossing, with the channel
-  // taken from the grant and the carry of the timestamp's low bits in bit 32.
-  // The producer completes the timestamp and adds the record type and the bits
-  // that the format fixes at zero.
-  always_ff @(posedge proc_clk) begin
-    logic [93:0] selected;
-    logic [3:0]  channel;
-    selected = '0;
-    channel  = '0;
-    for (int c = 0; c < 16; c++) begin
-      selected = selected | ({event_data[c][115:113], event_data[c][111:38], event_data[c][31:16], event_data[c][32]}
-                             & {94{grant[c]}});
-      channel  = channel | (4'(c) & {4{grant[c]}});
-    end
-    taken <= {channel, selected};
-  end
 
   // merge counts
   logic clear_seen;
+  logic finished;
+
+  assign finished = moving && moved == 2'd3;
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
@@ -105,25 +142,25 @@ module pulse_listmode (
       if (merge_clear != clear_seen) begin
         merged     <= '0;
         merge_lost <= '0;
-      end else if (take && !fifo_full && merged != '1) begin
+      end else if (finished && !cut && !event_full && merged != '1) begin
         merged <= merged + 1'b1;
-      end else if (take && fifo_full && merge_lost != '1) begin
+      end else if (finished && (cut || event_full) && merge_lost != '1) begin
         merge_lost <= merge_lost + 1'b1;
       end
     end
 
-  // events cross to sys_clk in block RAM, 1,024 deep
+  // events cross to sys_clk in block RAM, 512 events of four words
   logic         event_empty;
   logic         event_pop;
-  logic [97:0]  event_head;
+  logic [31:0]  event_head;
 
-  async_fifo_ebr #(.W(98), .DEPTH_LOG2(10)) events (
+  async_fifo_ebr #(.W(32), .DEPTH_LOG2(EVENT_LOG2)) events (
     .wr_clk   (proc_clk),
     .wr_rst   (proc_rst),
-    .wr_en    (take),
-    .wr_data  (taken),
-    .wr_full  (fifo_full),
-    .wr_level (),
+    .wr_en    (push),
+    .wr_data  (queue_head[source]),
+    .wr_full  (event_full),
+    .wr_level (event_level),
     .rd_clk   (sys_clk),
     .rd_rst   (sys_rst),
     .rd_en    (event_pop),
@@ -196,9 +233,12 @@ module pulse_listmode (
                             DUMP_DRAIN} state_t;
 
   state_t       state;
-  logic [127:0] event_word;
-  logic         event_carry;
+  logic [31:0]  event_word [4];
+  logic [1:0]   loaded;
+  logic [1:0]   owed;
+  logic         whole;
   logic [47:0]  event_stamp;
+  logic         event_start;
   logic [1:0]   word_index;
   logic [10:0]  bins_left;
   logic [3:0]   dump_channel;
@@ -222,9 +262,13 @@ module pulse_listmode (
         lowest = 4'(c);
   end
 
-  assign stop      = abort || peer_down;
-  assign dump_start_now = state == IDLE && !stop && dump_request != '0 && start_ready;
-  assign event_pop      = state == IDLE && !stop && !dump_start_now && !event_empty;
+  // List mode goes first: a dump starts only at a record boundary with no
+  // event word waiting in the crossing.
+  assign stop           = abort || peer_down;
+  assign event_start    = state == IDLE && !stop && owed == '0 && !event_empty;
+  assign dump_start_now = state == IDLE && !stop && owed == '0 && event_empty && dump_request != '0
+                          && start_ready;
+  assign event_pop      = event_start || (owed != '0 && !event_empty && !peer_down);
   assign transfer  = prod_valid && prod_ready;
   assign bin_take  = bin_valid && (state == DUMP_DRAIN || (state == DUMP_BINS && prod_ready));
   assign bin_pop   = !bin_empty && (!bin_valid || bin_take);
@@ -248,12 +292,12 @@ module pulse_listmode (
     prod_data  = '0;
     case (state)
       EVENT_WORDS: begin
-        prod_valid = 1'b1;
+        prod_valid = whole && !stop;
         case (word_index)
-          2'd0:    prod_data = {event_word[127:112], event_stamp[47:32]};
+          2'd0:    prod_data = {event_word[0][31:17], 1'b0, event_stamp[47:32]};
           2'd1:    prod_data = event_stamp[31:0];
-          2'd2:    prod_data = event_word[63:32];
-          default: prod_data = event_word[31:0];
+          2'd2:    prod_data = event_word[2];
+          default: prod_data = event_word[3];
         endcase
       end
       DUMP_HEADER: begin
@@ -268,16 +312,38 @@ module pulse_listmode (
     endcase
   end
 
-  // The timestamp is completed in the cycles that wait for the grant: the
-  // carry of its low bits adds 16, and the lag of 26 samples is taken off.
+  // The four words of an event are read while its request waits for the
+  // grant, and the rest of a refused event is read and dropped. A processing
+  // reset empties the crossing, so the count of words still owed is dropped
+  // with it.
   always_ff @(posedge sys_clk)
-    event_stamp <= event_word[111:64] + (event_carry ? 48'hffff_ffff_fff6 : 48'hffff_ffff_ffe6);
+    if (event_pop)
+      event_word[event_start ? 2'd0 : loaded] <= event_head;
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst || peer_down) begin
+      loaded <= '0;
+      owed   <= '0;
+      whole  <= 1'b0;
+    end else if (event_start) begin
+      loaded <= 2'd1;
+      owed   <= 2'd3;
+      whole  <= 1'b0;
+    end else if (event_pop) begin
+      loaded <= loaded + 1'b1;
+      owed   <= owed - 1'b1;
+      whole  <= owed == 2'd1;
+    end
+
+  // The timestamp is completed while the last words are read: the carry of
+  // its low bits adds 16, and the lag of 26 samples is taken off.
+  always_ff @(posedge sys_clk)
+    event_stamp <= {event_word[0][15:0], event_word[1]}
+                   + (event_word[0][16] ? 48'hffff_ffff_fff6 : 48'hffff_ffff_ffe6);
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
       state          <= IDLE;
-      event_word     <= '0;
-      event_carry    <= 1'b0;
       word_index     <= '0;
       bins_left      <= '0;
       dump_channel   <= '0;
@@ -306,9 +372,7 @@ module pulse_listmode (
             prod_req       <= 1'b1;
             prod_req_words <= DUMP_WORDS;
             state          <= DUMP_REQUEST;
-          end else if (event_pop) begin
-            event_word     <= {8'h20, event_head[97:91], 1'b0, event_head[90:17], 6'd0, event_head[16:1], 16'd0};
-            event_carry    <= event_head[0];
+          end else if (event_start) begin
             prod_req       <= 1'b1;
             prod_req_words <= 24'd4;
             state          <= EVENT_REQUEST;

@@ -472,6 +472,9 @@ module tb_rate_pulse;
     longint pulses [16], produced [16], piled [16], queue_lost [16];
     longint dma_refusals, dma_skips, dma_words_read, stream_packets_sent;
     longint dump_sample = -1;
+    // from the dump command to histogram_status without a dump, polled every 2 us
+    real    dump_start_ns = 0.0;
+    real    dump_ns = 0.0;
     longint window_bytes, window_events, total_pulses, total_produced, total_queue_lost, piled_total;
     realtime window_length;
 
@@ -523,7 +526,10 @@ module tb_rate_pulse;
       wait (index >= dump_at);
       $display("dump of histograms %04x at sample %0d", dump_mask, index);
       dump_sample = index;
+      dump_start_ns = $realtime;
       dump(dump_mask);
+      dump_ns = $realtime - dump_start_ns;
+      $display("dump of histograms %04x took %0.1f us", dump_mask, dump_ns / 1000.0);
     end
     wait (played);
     $display("playback ended at %0.1f us", $realtime / 1000.0);
@@ -630,6 +636,7 @@ module tb_rate_pulse;
     $fdisplay(result, "aborted %0d", aborted);
     $fdisplay(result, "dumps %0d", dumps);
     $fdisplay(result, "dump_sample %0d", dump_sample);
+    $fdisplay(result, "dump_ns %0.1f", dump_ns);
     $fdisplay(result, "events_at_wire %0d", list_events);
     $fdisplay(result, "histograms_at_wire %0d", histograms);
     $fdisplay(result, "skips %0d", skips);

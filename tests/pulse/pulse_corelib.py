@@ -318,21 +318,27 @@ def compare_events(item, records, problems):
         problems.append(f"{item.name}: {missing} events missing, {len(item.refuse)} requests refused")
 
 
-def check_histograms(scenario, histograms, dumps, problems):
+def outside(bins, low, high):
+    """the first bin outside its bounds, or None"""
+    return next((i for i, (b, a, z) in enumerate(zip(bins, low, high)) if not a <= b <= z), None)
+
+
+def check_histograms(scenario, low, high, dumps, problems):
     if len(dumps) != 16:
         problems.append(f"{len(dumps)} histogram records after the dump command, 16 expected")
     for words in dumps:
         try:
             channel, bins, length = decode_histogram(words)
-        except Exception as error:
+        except ValueError as error:
             problems.append(f"histogram record that does not decode: {error}")
             continue
         if words[1] & 0x0FFFFFFF:
             problems.append(f"histogram record of channel {channel}: word 1 is {words[1]:08x}")
-        if bins != histograms[channel] and channel not in scenario.cleared:
-            index = first_difference(bins, histograms[channel])
+        index = outside(bins, low[channel], high[channel])
+        if index is not None and channel not in scenario.cleared:
             problems.append(f"histogram of channel {channel}: bin {index} holds {bins[index]}, model "
-                            f"{histograms[channel][index]} ({sum(bins)} counts, model {sum(histograms[channel])})")
+                            f"{low[channel][index]} to {high[channel][index]} ({sum(bins)} counts, model "
+                            f"{sum(low[channel])} to {sum(high[channel])})")
 
 
 def run_scenario(scenario, histograms=None, check=None):
@@ -348,15 +354,24 @@ def run_scenario(scenario, histograms=None, check=None):
         problems.append(str(error))
     log = parse_log(log_path) if log_path.exists() else Log()
 
+    # A processing reset keeps the histograms. Updates of pulses that complete shortly before it may be cut
+    # with their events, so they bound the counts from above only.
     if histograms is None:
         histograms = [[0] * HISTOGRAM_BINS for _ in range(16)]
         for item in scenario.runs:
-            if item.reset_at >= 0:
-                histograms = [[0] * HISTOGRAM_BINS for _ in range(16)]
-                continue
             for c in range(16):
                 for done, b in item.updates[c]:
-                    histograms[c][b] += 1
+                    if item.reset_at < 0 or done < item.reset_at - UPDATE_MARGIN or FAULT == "reset_clears":
+                        histograms[c][b] += 1
+            if FAULT == "reset_clears" and item.reset_at >= 0:
+                histograms = [[0] * HISTOGRAM_BINS for _ in range(16)]
+    high = [list(h) for h in histograms]
+    for item in scenario.runs:
+        if item.reset_at >= 0:
+            for c in range(16):
+                for done, b in item.updates[c]:
+                    if done >= item.reset_at - UPDATE_MARGIN:
+                        high[c][b] += 1
     for item in scenario.runs:
         # records written after the playback ended still belong to its run
         records = [r for r in log.records if r.mark in (item.name, f"{item.name}_after")]
@@ -378,16 +393,16 @@ def run_scenario(scenario, histograms=None, check=None):
             problems.append(f"{item.name}: {len(refused)} requests refused, the sink refused {len(item.refuse)}")
     dumps = [r.words for r in log.records if r.mark == "dump" and not r.aborted]
     if scenario.dump_after:
-        check_histograms(scenario, histograms, dumps, problems)
+        check_histograms(scenario, histograms, high, dumps, problems)
     for channel in scenario.window_channels:
         values = [v for v in log.values if v[0] == f"window{channel}"]
         bins = [v[2] for v in values]
         if [v[1] for v in values] != [WINDOW + 4 * b for b in range(HISTOGRAM_BINS)] or any(v[3] for v in values):
             problems.append(f"window of channel {channel}: {len(values)} reads, or reads that failed")
-        elif bins != histograms[channel] and channel not in scenario.cleared:
-            index = first_difference(bins, histograms[channel])
+        elif outside(bins, histograms[channel], high[channel]) is not None and channel not in scenario.cleared:
+            index = outside(bins, histograms[channel], high[channel])
             problems.append(f"window of channel {channel}: bin {index} reads {bins[index]}, model "
-                            f"{histograms[channel][index]}")
+                            f"{histograms[channel][index]} to {high[channel][index]}")
     if check:
         check(log, dumps, problems)
     if problems:

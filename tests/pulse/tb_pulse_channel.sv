@@ -43,16 +43,17 @@ module tb_pulse_channel #(
 
   logic               crossing;
   logic               above;
-  logic               event_valid;
-  logic [127:0]       event_data;
-  logic               event_ready = 1'b0;
+  logic               offer;
+  logic               take = 1'b0;
+  logic               word_valid;
+  logic [31:0]        word;
   logic               hist_valid;
   logic [10:0]        hist_bin;
   logic [3:0]         increments;
   logic [1:0]         status_select = '0;
   logic [31:0]        status_data;
 
-  pulse_channel #(.CHANNEL(CHANNEL)) dut (.*);
+  pulse_channel dut (.*);
 
   // the channel's counts, which pulse_core keeps for four channels at a time
   pulse_counts #(.CHANNELS(1)) counts (
@@ -87,36 +88,68 @@ module tb_pulse_channel #(
     return (random % 100) < ready_percent;
   endfunction
 
-  // An event leaves the channel with the carry of its timestamp's low bits in
-  // bit 32, and pulse_listmode completes the timestamp as done here.
-  function automatic logic [127:0] completed_event(input logic [127:0] data);
+  // An event leaves the channel as four words with the carry of its
+  // timestamp's low bits in bit 16 of the first. The side merge adds the type
+  // and channel, and pulse_listmode completes the timestamp as done here.
+  function automatic logic [127:0] completed_event(input logic [31:0] first, input logic [31:0] second,
+                                                   input logic [31:0] third, input logic [31:0] fourth);
     logic [47:0] stamp;
-    stamp = data[111:64] + (data[32] ? 48'd16 : 48'd0) - 48'd26;
-    return {data[127:112], stamp, data[63:33], 1'b0, data[31:0]};
+    stamp = {first[15:0], second} + (first[16] ? 48'd16 : 48'd0) - 48'd26;
+    return {8'h20, CHANNEL, first[19:17], 1'b0, stamp, third, fourth};
   endfunction
 
-  // outputs seen at the falling edge, before the stimulus of that cycle changes
-  logic         held_valid = 1'b0;
-  logic [127:0] held_data;
-  logic         last_above = 1'b0;
+  // the side merge's part: one take per offer, and the four words that follow
+  // it in successive cycles, two cycles later
+  logic        offer_open = 1'b0;
+  int          taken_at = -1;
+  int          words_seen = 0;
+  logic [31:0] words [4];
+  logic        last_above = 1'b0;
 
   task automatic observe(input int k, input bit running, input bit quiet);
-    if (held_valid && (!event_valid || event_data !== held_data))
-      fault($sformatf("cycle %0d: event withdrawn or changed while waiting for ready", k));
-    if (quiet && (event_valid || hist_valid || crossing || above))
-      fault($sformatf("cycle %0d: output active with run low (event %0b, update %0b, cross %0b, above %0b)", k,
-                      event_valid, hist_valid, crossing, above));
+    if (offer_open && !offer)
+      fault($sformatf("cycle %0d: offer withdrawn before its take", k));
+    if (!word_valid && word != '0)
+      fault($sformatf("cycle %0d: word %08x without word_valid", k, word));
+    if (quiet && (offer || word_valid || hist_valid || crossing || above))
+      fault($sformatf("cycle %0d: output active with run low (offer %0b, word %0b, update %0b, cross %0b, above %0b)",
+                      k, offer, word_valid, hist_valid, crossing, above));
     if (running) begin
       if (hist_valid) $fdisplay(log_file, "hist %0d %0d", k, hist_bin);
       if (crossing) $fdisplay(log_file, "cross %0d", k);
       if (above !== last_above) $fdisplay(log_file, "above %0d %0d", k, above);
     end
     last_above = above;
-    event_ready = running ? next_ready(k) : 1'b1;
-    if (event_valid && event_ready && running)
-      $fdisplay(log_file, "event %0d %032x", k, completed_event(event_data));
-    held_valid = event_valid && !event_ready;
-    held_data  = event_data;
+
+    if (word_valid) begin
+      if (taken_at < 0 || k != taken_at + 2 + words_seen)
+        fault($sformatf("cycle %0d: word %0d of an event taken at cycle %0d", k, words_seen, taken_at));
+      else begin
+        words[words_seen] = word;
+        words_seen++;
+        if (words_seen == 4) begin
+          if (running)
+            $fdisplay(log_file, "event %0d %032x", k, completed_event(words[0], words[1], words[2], words[3]));
+          taken_at = -1;
+          words_seen = 0;
+        end
+      end
+    end else if (taken_at >= 0 && k > taken_at + 2 + words_seen) begin
+      fault($sformatf("cycle %0d: %0d words of the event taken at cycle %0d", k, words_seen, taken_at));
+      taken_at = -1;
+      words_seen = 0;
+    end
+
+    // a take waits for the last word of the event before and for the offer
+    // that follows it
+    take = 1'b0;
+    if (offer && taken_at < 0 && (running ? next_ready(k) : 1'b1)) begin
+      take = 1'b1;
+      taken_at = k;
+      offer_open = 1'b0;
+    end else begin
+      offer_open = offer && taken_at < 0;
+    end
   endtask
 
   task automatic play(input string path, input int count, input int arm, input logic [47:0] base);

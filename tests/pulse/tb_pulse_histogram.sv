@@ -6,6 +6,7 @@ module tb_pulse_histogram;
   always #6.25 clk = !clk;
 
   logic        rst = 1'b1;
+  logic        unit_rst = 1'b1;
   logic        loaded = 1'b0;
   logic [3:0]  clear_request = '0;
   logic [3:0]  clear_done;
@@ -70,17 +71,20 @@ module tb_pulse_histogram;
         host_valid = 1'b0;
         dump_start = 1'b0;
       end else if (command == "reset") begin
-        void'($fscanf(stimulus, "%d", repeats));
+        // a processing reset keeps the clear request count, a unit reset restarts it
+        void'($fscanf(stimulus, "%d %d", repeats, value));
         rst = 1'b1;
+        unit_rst = value[0];
         loaded = 1'b0;
-        clear_request = '0;
+        if (unit_rst) clear_request = '0;
         update_valid = 1'b0;
         host_valid = 1'b0;
         dump_start = 1'b0;
         for (int i = 0; i < repeats; i++) step();
         rst = 1'b0;
+        unit_rst = 1'b0;
       end else if (command == "settle") begin
-        // idle until the sweep after reset has ended
+        // idle until the histogram has taken the settings after the release
         void'($fscanf(stimulus, "%d", limit));
         step();
         loaded = 1'b1;

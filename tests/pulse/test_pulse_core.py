@@ -281,7 +281,7 @@ def test_shaping_refusal_keeps_the_setting():
 
 def test_processing_reset_in_mid_traffic():
     # the reset cuts a busy run, the first accesses after it see counts at zero and the settings kept,
-    # histograms restart, and the next run is whole
+    # histograms keep their counts, and the next run is whole
     count = 16000
     samples, discriminator, settings = mixed_channels(17, count)
     cut = Run("cut", samples, discriminator, settings, arm=0, ready=60, reset_at=11000)
@@ -295,7 +295,8 @@ def test_processing_reset_in_mid_traffic():
 
 
 def test_registers_while_the_processing_domain_is_held():
-    # settings write and read back at once, status reads end with an error, and the release clears histograms
+    # settings write and read back at once, status reads end with an error, and the histograms settle after the
+    # release without a sweep
     shaping_7 = channel_address(7, "shaping")
     lines = ["proc_hold", "wait 50",
              f"write {shaping_7:04x} 00100080", f"read {shaping_7:04x} 00100080",
@@ -305,8 +306,7 @@ def test_registers_while_the_processing_domain_is_held():
              f"write {channel_address(7, 'peak'):04x} 00000055", f"read {shaping_7:04x} 00100080",
              f"read_settling {channel_address(7, 'pulses'):04x} 00000000", "wait 50",
              f"read {channel_address(7, 'pulses'):04x} 00000000", f"read {channel_address(7, 'peak'):04x} 00000055",
-             f"read {global_address('histogram_status'):04x} 0000ffff",
-             "wait 6000",
+             "wait 200",
              f"read {global_address('histogram_status'):04x} 00000000",
              f"read {WINDOW + 4 * 100:04x} 00000000",
              f"read {global_address('list_mode'):04x} 0000ffff",

@@ -18,6 +18,8 @@ READ_LATENCY = 2
 SWEEP = BINS
 # cycles that the end of a sweep may take to reach clear_done
 DONE_SLACK = 8
+# cycles from the first load after a release to settled
+SETTLE = 0
 
 # a fault planted in the reference model, to see each check fail once
 FAULT = os.environ.get("HISTOGRAM_FAULT", "")
@@ -55,10 +57,11 @@ class Stimulus:
         self.clear_request = (self.clear_request + steps) % 16
         self.cycle(update=update, host=host)
 
-    def reset(self, cycles=20):
-        self.clear_request = 0
-        self.lines.append(f"reset {cycles}")
-        self.lines.append("settle 10000")
+    def reset(self, cycles=20, unit=False):
+        if unit:
+            self.clear_request = 0
+        self.lines.append(f"reset {cycles} {int(unit)}")
+        self.lines.append("settle 100")
 
     def preload(self, bin_index, count):
         self.lines.append(f"preload {bin_index} {count}")
@@ -69,7 +72,7 @@ class Stimulus:
 
 def start():
     stimulus = Stimulus()
-    stimulus.reset()
+    stimulus.reset(unit=True)
     stimulus.idle(10)
     return stimulus
 
@@ -152,11 +155,9 @@ class Model:
             for bin_index, count in preloads.get(t, []):
                 # placed ahead of edge t, seen by every item from t on
                 self.history.setdefault(bin_index, []).append((t - 0.5, count))
-            if row.rst:
+            # a reset clears nothing, and an update waiting at a reset is still counted
+            if FAULT == "reset_clears" and row.rst:
                 self.wipes.append(t)
-                waiting = []
-                self.free.append(False)
-                continue
             if t in acts:
                 self.wipes.append(t)
                 waiting = []
@@ -185,9 +186,6 @@ def envelope(rows):
     clear of them"""
     crowded, waiting = [], False
     for row in rows:
-        if row.rst:
-            waiting = False
-            continue
         taken = waiting and not row.host_valid
         if row.update_valid and waiting and not taken:
             crowded.append(row.cycle)
@@ -306,14 +304,15 @@ def check_trace(rows, preloads):
                 problems.append(f"a dump read answered at cycle {cycle} was issued while dump_allow was low")
                 break
 
-    # settling after each release of the reset
+    # settled rises a cycle after the first load that follows each release, since no sweep follows a reset
     releases = [row.cycle for previous, row in zip(rows, rows[1:]) if previous.rst and not row.rst]
     for release in releases:
+        load = next((row.cycle for row in rows[release:] if row.loaded), None)
         rise = next((row.cycle for row in rows[release:] if row.settled), None)
-        minimum = SWEEP + (SWEEP if FAULT == "settle" else 0)
-        if rise is None or rise - release < minimum:
-            problems.append(f"settled rose at cycle {rise}, {minimum} cycles or more after the release at {release}"
-                            " expected")
+        latest = SETTLE + (0 if FAULT != "settle" else -1)
+        if load is None or rise is None or not 0 <= rise - load <= latest:
+            problems.append(f"settled rose at cycle {rise} after the release at {release} and the load at {load}, "
+                            f"within {latest} cycles of the load expected")
 
     requested, completed = clear_steps(rows)
     expected_done = len(requested) - (1 if FAULT == "clear_done" else 0)
@@ -327,7 +326,9 @@ def check_trace(rows, preloads):
     first_model = Model(rows, preloads, []).play()
     ranges = []
     for index, (request, done) in enumerate(zip(requested, completed)):
+        # a clear waits for the settings after a release, so it acts only in a settled cycle with loaded set
         low = max(request, completed[index - 1] - 2 if index else 0)
+        low = next((t for t in range(low, len(rows)) if rows[t].settled and rows[t].loaded), low)
         high = free_bound(first_model.free, done + 1, SWEEP + (1 if FAULT == "sweep" else 0))
         ranges.append(range(low, high + 1))
         if high < low:
@@ -611,3 +612,39 @@ def test_random_traffic():
     stimulus.idle(2200)
     rows = run_stimulus("random", stimulus)
     assert sum(row.host_valid for row in rows) > 1000
+
+
+def test_counts_kept_across_resets():
+    # counts outlive a processing reset and a unit reset, and a clear written while the domain is held acts
+    # after the release
+    stimulus = start()
+    bins = [5, 700, 2047]
+    for k in range(300):
+        stimulus.cycle(update=bins[k % 3])
+        stimulus.idle(1)
+    stimulus.idle(10)
+    stimulus.reset(9)
+    for b in bins:
+        stimulus.cycle(host=b)
+        stimulus.idle(3)
+    stimulus.cycle(update=700)
+    stimulus.idle(2)
+    stimulus.reset(5, unit=True)
+    for b in bins:
+        stimulus.cycle(host=b)
+        stimulus.idle(3)
+    stimulus.loaded = 0
+    stimulus.clear()
+    stimulus.reset(12)
+    stimulus.loaded = 1
+    stimulus.idle(2)
+    for b in bins:
+        stimulus.cycle(host=b)
+        stimulus.idle(3)
+    stimulus.idle(2100)
+    stimulus.cycle(host=700)
+    stimulus.idle(3)
+    rows = run_stimulus("resets", stimulus)
+    reads, problems = host_reads(rows)
+    values = [reads[t] for t in sorted(reads)]
+    assert values == [100, 100, 100, 100, 101, 100, 0, 0, 0, 0], values

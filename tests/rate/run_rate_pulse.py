@@ -287,6 +287,9 @@ def summary(run):
                      f"records {(f['window_bytes'] * 364 / 368) / window_s / 1e6:.2f} MB/s")
         lines.append(f"  packets {f['packets']}, data words {f['data_words']}, histogram records "
                      f"{f['histograms_at_wire']}")
+        if f.get("dump_sample", -1) >= 0:
+            lines.append(f"  dump during the run at sample {f['dump_sample']}, {f['dump_ns'] / 1000:.1f} us from the "
+                         f"command to the last record")
     lines += [f"  {problem}" for problem in run["problems"]]
     return "\n".join(lines)
 

@@ -11,10 +11,11 @@ ROOT = HERE.parent.parent
 
 # the tests that each bad input is meant for: a shifted register address, a changed gain in the model, a
 # flipped bit in every response word, a histogram bin moved in the model and the pulse image's trigger-out
-# latency made three samples longer
+# latency made three samples longer, and histograms expected empty after every reset
 SELECT = {"address": None, "model": None, "response": None,
           "histogram": "histogram or dumps or clock_loss",
-          "latency": "trigger_out"}
+          "latency": "trigger_out",
+          "reset_clears": "histogram_kept or dumps_match or settings_survive or soft_reset_alone or unit_reset"}
 # tests that compare no model output, and tests that read no response
 EXEMPT = {"model": {"test_image_select_between_both_images", "test_receive_reset_stops_requests",
                     "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records"},

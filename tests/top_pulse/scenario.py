@@ -176,6 +176,8 @@ def run_script(count):
                               + read_op(channel_address(GAIN_CHANNEL, "gain"))
                               + read_op(channel_address(5, "shaping")) + read_op(channel_address(0, "pulses"))
                               + read_op(FILLED))
+    tags["window_after_loss"] = window_requests(s, FILLING_CHANNEL)
+    s.request(write_op(pulse_address("window"), READ_CHANNEL))
 
     # epoch 1 with those settings and its counts from the release on
     s.inject(MARGIN)
@@ -241,8 +243,8 @@ def run_script(count):
                                    + read_op(address("dma", "fill")) + read_op(pulse_address("written"))
                                    + read_op(BUS_ERRORS) + read_op(FILLED) + read_op(channel_address(0, "pulses")))
     tags["unit_proc"] = s.poll(FILLED, 0, 0, 200)
-    tags["unit_bins"] = s.request(read_op(FILLED) + read_op(channel_address(0, "pulses"))
-                                  + read_op(pulse_address("histogram_status")))
+    tags["unit_bins"] = s.request(write_op(pulse_address("window"), READ_CHANNEL) + read_op(FILLED)
+                                  + read_op(channel_address(0, "pulses")) + read_op(pulse_address("histogram_status")))
 
     # the receive reset alone: its own request loses the rest and nothing is taken after it
     tags["rx_set"] = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001), flags=SILENT,

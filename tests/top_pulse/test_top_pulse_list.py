@@ -5,8 +5,9 @@ from snowpack_model.formats import HISTOGRAM_BINS, ListModeEvent, TYPE_HISTOGRAM
 import scenario
 from pulse_toplib import (compare_epoch, converter_index, check_zero_window, epochs, first_difference,
                           histogram_bounds, histogram_of, window_bins)
-from scenario import (BUSY, BUSY_MASK, FILLING_CHANNEL, GAIN_CHANNEL, LOSS_CAUSES, LOSS_DUMP, READ_CHANNEL,
-                      THRESHOLD_CHANNEL)
+from scenario import (BUSY, BUSY_MASK, FILLED_BIN, FILLING_CHANNEL, GAIN_CHANNEL, LOSS_CAUSES, LOSS_DUMP,
+                      READ_CHANNEL, THRESHOLD_CHANNEL)
+from toplib import BREAK
 
 
 @pytest.fixture(scope="module")
@@ -139,9 +140,14 @@ def test_counts_match_the_model(run):
                                                                    f"queue_lost"
 
 
-def check_aborted_dumps(group, model, mask):
+def added(*histograms):
+    return [sum(counts) for counts in zip(*histograms)]
+
+
+def check_aborted_dumps(group, model, mask, before=None):
     """after the epoch's events, the dumps written whole equal the model, one dump is a skip record of its granted
-    length, and the dumps still pending were written after the release from cleared histograms"""
+    length, and the dumps still pending were written after the release from the histograms that the reset kept,
+    which hold the counts of the epochs before too"""
     kinds = group["order"]
     events = kinds.count(TYPE_LIST)
     assert kinds[:events] == [TYPE_LIST] * events, "a dump was written before the events of the stimulus"
@@ -157,7 +163,9 @@ def check_aborted_dumps(group, model, mask):
         f"dumps of channels {order} around the aborted dump {aborted_at}, of {channels}"
     assert aborted_at >= 1, "no dump was written whole before the reset"
     for position, (channel, bins) in enumerate(dumped):
-        want = model.histograms[channel] if position < aborted_at else [0] * HISTOGRAM_BINS
+        want = added(model.histograms[channel], *([before[channel]] if before else []))
+        if BREAK == "reset_clears" and position >= aborted_at:
+            want = [0] * HISTOGRAM_BINS
         index = first_difference(bins, want)
         assert bins == want, f"dump of channel {channel} ({'before' if position < aborted_at else 'after'} the " \
                              f"abort): bin {index} rtl {bins[index:index + 1]}, model {want[index:index + 1]} " \
@@ -178,7 +186,7 @@ def test_clock_loss_aborts_the_dump_and_resumes(run):
     during = log.response(tags["during"]).results
     assert during[0::2] == [2, 2, 0, 0, 0, 0], "status reads of the processing domain during the loss"
     status, flags, threshold, errors = during[5], during[7], during[9], during[11]
-    assert status & 0xFFFF == 0xFFFF, f"histogram_status {status:08x}: every channel clearing while held"
+    assert status & 0xFFFF == 0xFFFF, f"histogram_status {status:08x}: every channel reads as clearing while held"
     assert flags & LOSS_CAUSES, f"loss_flags {flags:08x}"
     assert threshold == run["later"].pulse[THRESHOLD_CHANNEL].pulse_threshold and errors == 0
     assert log.polls[tags["resumed"]][0] == "done"
@@ -189,8 +197,9 @@ def test_settings_survive_the_loss(run):
     gives event by event, and its counts start from the release"""
     log, tags, later = run["log"], run["tags"], run["later"]
     first = log.response(tags["first"]).results
+    kept = 0 if BREAK == "reset_clears" else epoch_model(run, 0).histograms[READ_CHANNEL][FILLED_BIN]
     assert first == [0, later.pulse[THRESHOLD_CHANNEL].pulse_threshold, 0, later.pulse[GAIN_CHANNEL].gain,
-                     0, later.pulse[5].flat << 16 | later.pulse[5].rise, 0, 0, 0, 0]
+                     0, later.pulse[5].flat << 16 | later.pulse[5].rise, 0, 0, 0, kept]
     model = epoch_model(run, 1)
     assert model.events[GAIN_CHANNEL], "no event of the channel whose gain changed"
     values = [log.value(tags["counts_after"], i) for i in range(7 + 4 * len(BUSY))]
@@ -203,8 +212,25 @@ def test_settings_survive_the_loss(run):
                                                                    f"queue_lost from the release"
 
 
+def test_histogram_kept_across_the_clock_loss(run):
+    """every bin of one channel read through the window after the clock loss and the recovery holds the counts of
+    the epoch before the loss, and the first read after the release already does"""
+    log, tags = run["log"], run["tags"]
+    bins, statuses = window_bins(log, tags["window_after_loss"])
+    assert statuses == [0] * 7, f"window reads after the recovery ended with {statuses}"
+    want = epoch_model(run, 0).histograms[FILLING_CHANNEL]
+    if BREAK == "reset_clears":
+        want = [0] * HISTOGRAM_BINS
+    index = first_difference(bins, want)
+    assert sum(want) >= 3 or BREAK == "reset_clears", \
+        f"the epoch before the loss filled {sum(want)} counts, too few to show a loss"
+    assert bins == want, f"bin {index} of channel {FILLING_CHANNEL} after the loss: rtl {bins[index:index + 1]}, " \
+                         f"model before the loss {want[index:index + 1]} ({sum(bins)} counts, model {sum(want)})"
+
+
 def test_histogram_dumps_match_the_model(run):
     """the dump of every busy channel after the stimulus of the epoch that followed the loss, cut by the
-    processing reset"""
+    processing reset, holding the counts of both epochs"""
     model = epoch_model(run, 1)
-    check_aborted_dumps(run["groups"][1], model, BUSY_MASK)
+    before = epoch_model(run, 0).histograms
+    check_aborted_dumps(run["groups"][1], model, BUSY_MASK, before)

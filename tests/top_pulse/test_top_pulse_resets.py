@@ -5,10 +5,20 @@ from snowpack_model.formats import HISTOGRAM_BINS, TYPE_EPOCH, TYPE_HISTOGRAM
 import scenario
 from pulse_toplib import (PACKET_EVENTS, check_zero_window, compare_epoch, converter_index, epochs, histogram_of,
                           pulse_reset)
-from scenario import REARM_DUMP, RESETS, STRADDLE
+from scenario import FILLED, FILLED_BIN, READ_CHANNEL, REARM_DUMP, RESETS, STRADDLE
 from test_top_pulse_list import PACKET_WAIT, epoch_model, run
+from toplib import BREAK
 
 RESET_EPOCHS = {"proc": 1, "cap_l": 2, "cap_r": 3}
+
+
+def kept_bin(run):
+    """the count of the window's bin after the epochs before the soft resets, which no reset clears"""
+    if BREAK == "reset_clears":
+        return 0
+    if "kept_bin" not in run:
+        run["kept_bin"] = sum(epoch_model(run, index).histograms[READ_CHANNEL][FILLED_BIN] for index in (0, 1))
+    return run["kept_bin"]
 
 
 def straddle_results(log, reset):
@@ -58,8 +68,15 @@ def test_soft_reset_alone_in_mid_traffic(run, name):
                                              f"({released} of {len(statuses)} in reset)"
         if domain == "proc":
             values = [(where, value) for where, status, value in reads[released:]]
-            assert all(value == 0 for _, value in values), \
-                f"{name}: counts and bins read after the release {[(hex(w), v) for w, v in values if v][:4]}"
+            counts = [value for where, value in values if where != FILLED]
+            bins = {value for where, value in values if where == FILLED}
+            assert all(value == 0 for value in counts), f"{name}: counts read after the release {counts[:4]}"
+            assert len(bins) == 1 and min(bins) >= kept_bin(run) and (kept_bin(run) > 0 or bins == {0}), \
+                f"{name}: bin {FILLED_BIN} of channel {READ_CHANNEL} read {sorted(bins)} after the release, the " \
+                f"histogram keeps at least {kept_bin(run)}"
+            if name == "proc":
+                assert bins == {kept_bin(run)}, f"{name}: bin {FILLED_BIN} read {sorted(bins)}, the model " \
+                                                f"{kept_bin(run)} before the reset"
     assert log.polls[reset["resumed"]][0] == "done", f"{name}: no run after the reset"
 
 
@@ -138,10 +155,16 @@ def test_unit_reset_in_mid_traffic(run):
     assert values[0:18:2] == [0] * 9
     assert values[1:18:2] == [0x12345678, pulse_reset("shaping"), pulse_reset("gain"), 0xFFFF, 0, 0, 0, 0, 0], \
         "scratch, shaping, gain, list_mode, control, state, fill, written, bus_errors"
-    for status, value in zip(values[18::2], values[19::2]):
-        assert status == 2 or (status, value) == (0, 0), "a processing read right after the unit reset"
+    # the window register restarts at channel 0, whose bin is not modeled here
+    assert values[18] == 2 or values[18] == 0, "the window read right after the unit reset"
+    assert values[20] == 2 or values[20:22] == [0, 0], "a count read right after the unit reset"
     assert log.polls[tags["unit_proc"]][0] == "done"
-    assert log.response(tags["unit_bins"]).results[:4] == [0, 0, 0, 0], "the bin and the count after the release"
+    bins = log.response(tags["unit_bins"]).results
+    kept = kept_bin(run)
+    # a write answers with its status alone
+    assert bins[:2] == [0, 0] and bins[3:5] == [0, 0], "the window write, the bin's status and the count"
+    assert bins[2] >= kept and (kept > 0 or bins[2] == 0), \
+        f"bin {FILLED_BIN} of channel {READ_CHANNEL} after the unit reset reads {bins[2]}, at least {kept} kept"
 
     reset_time = log.steps[tags["unit_reset"]]
     late = [time for time, _ in log.packets if time > reset_time + 20000]
