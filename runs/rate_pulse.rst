@@ -60,7 +60,7 @@ The runs were made on trees exported with ``git archive`` into ``build/``, with 
    python3 tests/rate/run_rate_pulse.py --runs periodic poisson --parallel --jobs 1 --milliseconds 20
    python3 tests/rate/run_rate_pulse.py --reuse --runs periodic poisson --parallel --jobs 1 --milliseconds 100
 
-The first is the command of ``make rate-pulse``. The second reused its binary, built by Verilator 5.046 with ``-O3`` and one thread. Each run simulates about 0.23 ms of SDRAM initialization and setup, the 5,000 samples before the first arrival, the arrivals, the drain and the final dump.
+The first is the first command of ``make rate-pulse``. The second reused its binary, built by Verilator 5.046 with ``-O3`` and one thread. Each run simulates about 0.23 ms of SDRAM initialization and setup, the 5,000 samples before the first arrival, the arrivals, the drain and the final dump.
 
 Both commands ran first on the RTL of commit abf71f0. The pulse channel, the histogram and ``variant_core`` changed after it, and ``variant_core`` now takes a sample one cycle after its run, armed and timestamp values, so the testbench was changed to present the samples that way. Both commands then ran on e50ff83 with the testbench of 0c59731. They wrote the same events as on abf71f0, since every event equals the model's in both, and only the window rates of the 100 ms Poisson run moved, in the fourth digit, because its frames left at slightly different times.
 
@@ -103,7 +103,31 @@ A 5 ms periodic run with all 16 channels dumped in the middle failed on abf71f0 
    offered 20000, written 19022, merged by pile-up 0, lost 978 (queue 0, merge 978, refused 0, aborted 0)
    ERROR at 7133315.0 ns: events lost: 0 in the channel queues, 978 at the merge, 0 refused, 0 aborted
 
-The 16 histogram records of one dump command are written one after the other, because a pending dump takes precedence over events at every record boundary. At 16 x 250,000 events/s the merge crossing of 1,024 events fills in 256 us, and the 16 records take at least 16 x 25.6 us = 410 us, so about 600 events or more must be lost. The run lost 978 (4.9 % of the 5 ms run), every one counted in ``merge_lost``, which puts the 16 records at about 500 us. The interface specification counts this loss (merge FIFO full) but states only that events completed during a dump wait in the merge FIFO, and Units and internal interfaces, List mode derives the wait for one channel's dump alone (about 103 events). The design is unchanged, and the runs above dump two channels during the run. A host that dumps every channel at full rate loses about 1,000 events per command.
+The 16 histogram records of one dump command were written one after the other, because a pending dump took precedence over events at every record boundary. At 16 x 250,000 events/s the merge crossing of 1,024 events filled in 256 us, and the 16 records take at least 16 x 25.6 us = 410 us, so events were lost at the merge.
+
+A dump now yields to list mode (Units and internal interfaces, List mode). The producer starts a histogram record only at a record boundary with no event word in the list-mode FIFO, so the events that arrive during one record (about 103) are written before the next record starts. The FIFO holds 512 events, and a full FIFO stops the merges instead of losing an event. ``make rate-pulse`` now also runs this case for both arrival patterns, with the dump time measured from the command to the dump bits of ``histogram_status`` falling, polled every 2 us::
+
+   python3 tests/rate/run_rate_pulse.py --reuse --milliseconds 5 --parallel --jobs 1 --dump-mask ffff
+
+   periodic: passed in 27 s wall
+     offered 20000, written 20000, merged by pile-up 0, lost 0 (queue 0, merge 0, refused 0, aborted 0)
+     dump during the run at sample 203500, 914.0 us from the command to the last record
+   poisson: passed in 27 s wall
+     offered 20083, written 19306, merged by pile-up 777, lost 0 (queue 0, merge 0, refused 0, aborted 0)
+     dump during the run at sample 203500, 865.0 us from the command to the last record
+
+.. table:: A dump of all 16 histograms in the middle of a 5 ms run
+
+   ======== ======= ======= ======= ========= ==== ========= ====
+   Run      RTL     Offered Written Merged by Lost Lost at   Dump
+                                    pile-up        the merge (us)
+   ======== ======= ======= ======= ========= ==== ========= ====
+   periodic e50ff83 20,000  19,022  0         978  978
+   periodic be290a3 20,000  20,000  0         0    0         914
+   Poisson  be290a3 20,083  19,306  777       0    0         865
+   ======== ======= ======= ======= ========= ==== ========= ====
+
+The 16 records took 914 and 865 us, 57 and 54 us each against 25.6 us of bins, because the events in between take the producer and each record waits until the FIFO is empty. Both runs passed every check of the record, the dump during the run included. These runs were made on the working tree of be290a3 with nothing uncommitted in the pulse units, the testbench or the runner. The 20 ms runs of ``make rate-pulse`` on the same tree wrote the same events with the same window rates as on e50ff83 (periodic 80,000 of 80,000, Poisson 77,196 with 3,297 merged by pile-up, 249,606 and 240,791 events/s per channel), and their dumps of channels 0 and 1 took 85.7 and 83.7 us. The 100 ms runs were not repeated.
 
 Planted faults
 --------------

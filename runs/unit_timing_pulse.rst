@@ -324,3 +324,48 @@ The image now takes 161 EBR, 132 % of the specification's estimate of 122, and 1
 An energy is lost only if three energies fall due in successive cycles around two pushes, which needs the peak delay to change twice in mid-run between three successive pulses. No test changes the peak delay in mid-run. A simulation error reports the loss, and it was seen to fire in a scratch testbench of ``pulse_events`` with pulses two cycles apart at peak delays of 20, 19 and 18 and pushes in the cycles of the first and third energy. With peak delays of 20, 19 and 19 that testbench gave the same events in the same cycles from the old queue and the new one. The testbench is not kept. The image did not route, so no path of it was timed after routing, the block RAM paths included, and only seed 1 was placed.
 
 The energies then went back to distributed RAM with a write port of their own, 17 bits by 32 places, written in the cycle in which each energy is taken, as before ee5d530, so that no energy can be lost. The second block RAM now holds only the low 15 bits of each place, and the head's energy is read into a register in the same cycle as its timestamp, so events leave in the same cycles. ``python3 -m pytest -n 8 tests/pulse tests/top_pulse`` passed (44) with the change. The channel was not placed alone again, and the image's packed figures with this change are those of the README's status, from the CI run.
+
+List mode in two levels
+-----------------------
+
+In the image the central merge's grant and take reached all 16 channels, and the router's heat map named them among the most overused nets (Place and route of the pulse image). The merge now has two levels (Units and internal interfaces, List mode): each channel sends its event as four words after a take of its own, an 8:1 ``pulse_side_merge`` beside each side's channels takes whole events, and ``pulse_listmode`` merges the two sides 2:1 into a list-mode FIFO of 32-bit words. Every link between the levels is registered at both ends. The FIFO takes 4 DP16KD instead of 6, because it holds 512 events of four 32-bit words where it held 1,024 events of 98 bits.
+
+The histogram read-modify-write already closed alone at 107 MHz. It now keeps its counts through the processing reset, which removes the first sweep, the ``hard`` flag and its term in the count select. Its worst path runs from the block RAM output (4.26 ns) through the compare of the older write into the reset of the count register (6.87 ns).
+
+The units were placed alone with ``make ooc`` on an export of 3973940 (before) and on a copy of the working tree that was committed unchanged as be290a3 (after). The units with two clocks ran with ``CLOCKS="proc_clk=107 sys_clk=133"``, and their figures are ``proc_clk`` and then ``sys_clk``.
+
+.. table:: Units alone at 107 MHz, before (3973940) and after (be290a3)
+
+   ==================== ============ ============ ====== ===== ====== ===== ====== =====
+   Unit                 MHz          MHz          LUT4   LUT4  FF     FF    EBR    EBR
+                        before       after        before after before after before after
+   ==================== ============ ============ ====== ===== ====== ===== ====== =====
+   ``pulse_histogram``  140.6        145.6        282    288   195    193   4      4
+   ``pulse_listmode``   133.2, 161.3 167.3, 178.5 2,163  1,215 679    700   6      4
+   ``pulse_side_merge``              127.8               196          97           0
+   ``pulse_channel``    118.0        117.6        2,488  2,541 1,402  1,438 5      5
+   ==================== ============ ============ ====== ===== ====== ===== ====== =====
+
+LUT4 are the placed logic cells of each run. Every run passed with no hold violation. ``make ooc TOP=pulse_histogram FREQ=107`` on be290a3::
+
+   clock  constraint MHz  achieved MHz  margin  result
+   clk    107.0           145.6         +36%    pass
+   hold violations: 0
+   placed: LUT4 288, FF 193, EBR 4, MULT 0, PLL 0, IO 0
+
+The side merge's worst path is its round-robin choice, from the register of the channel taken last through the masked subtraction to the take (7.82 ns). That of ``pulse_listmode`` in ``proc_clk`` is the FIFO level against the room for four words. The channel's worst path is still the restorer loop. A channel now keeps the 96 bits of its next event and a 32-bit word register, against the 128-bit event register before.
+
+.. table:: Pulse image, ``make synth VARIANT=pulse`` and ``make pack VARIANT=pulse``, before (3973940) and after (be290a3)
+
+   ============================== ======== ========
+   Figure                         before   after
+   ============================== ======== ========
+   LUT4, CCU2C counted twice      54,385   54,516
+   ``variant_core`` LUT4          40,349   40,480
+   FF                             42,717   43,529
+   DP16KD                         161      159
+   TRELLIS_COMB after packing     65,536   65,767
+   TRELLIS_RAMW after packing     1,151    1,167
+   ============================== ======== ========
+
+The image grew by 231 logic cells (0.3 % of the device) and 812 flip-flops, most of them the word registers of the channels and the landing registers of the merges. The distributed RAM grew by the two side queues of 16 words (16 RAMW). The merge units were timed alone and not inside the placed image.

@@ -32,7 +32,14 @@ module pulse_histogram (
   // sample clock. The processing reset only ends dumps and window reads and
   // holds the clears until the settings are copied again. A unit reset also
   // restarts the count of clears, as it does in sys_clk.
-  logic [32:0] counts [2048] = '{default: '0};
+  logic [32:0] counts [2048];
+
+`ifndef SYNTHESIS
+  // block RAM is zero after configuration
+  initial
+    for (int i = 0; i < 2048; i++)
+      counts[i] = '0;
+`endif
 
   // An update waits one cycle in a register of its own, and one more while a
   // window read takes the issue slot. A channel's updates are at least two
