@@ -369,7 +369,7 @@ A dump yields to list mode. At a record boundary the producer starts an event wh
    Stage                                   Capacity                  Load at 16 x 250,000 events/s
    ======================================= ========================= =================================
    side merge, one event in 7 cycles       11,430,000 events/s       18 %
-   2:1 merge, one word per cycle           20,000,000 events/s       20 %
+   2:1 merge, one event in 5 cycles        16,000,000 events/s       25 %
    list-mode FIFO during one dump          512 events                about 103 events
    stream, 118.3 MB/s of records           7,390,000 events/s        54 %
    ======================================= ========================= =================================

@@ -346,7 +346,7 @@ The units were placed alone with ``make ooc`` on an export of 3973940 (before) a
    ``pulse_channel``    118.0        117.6        2,488  2,541 1,402  1,438 5      5
    ==================== ============ ============ ====== ===== ====== ===== ====== =====
 
-LUT4 are the placed logic cells of each run. Every run passed with no hold violation. ``make ooc TOP=pulse_histogram FREQ=107`` on be290a3::
+LUT4 are the placed logic cells of each run. Every run passed with no hold violation. The histogram's configuration values were then written as an initial loop outside synthesis (ca9bf55), for Icarus, and ``pulse_histogram`` alone on that tree reached 144.3 MHz with 280 LUT4 and 193 FF. ``make ooc TOP=pulse_histogram FREQ=107`` on be290a3::
 
    clock  constraint MHz  achieved MHz  margin  result
    clk    107.0           145.6         +36%    pass

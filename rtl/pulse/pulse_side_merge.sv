@@ -89,6 +89,20 @@ module pulse_side_merge #(
       end
     end
 
+`ifndef SYNTHESIS
+  // a take that no channel answers would hold the side for good
+  int waited;
+
+  always_ff @(posedge clk)
+    if (rst || !busy || arrived) begin
+      waited <= 0;
+    end else begin
+      waited <= waited + 1;
+      if (waited == 8)
+        $error("pulse_side_merge: side %0d took an event and no word arrived", SIDE);
+    end
+`endif
+
   // Events of a channel with list mode off are taken and dropped here. The
   // first word gets the record type and the channel number.
   always_ff @(posedge clk)
