@@ -50,9 +50,45 @@ The overuse fell to about a third of what it was at 90 % fill, but it still stop
 
 The energies of the queue went back to distributed RAM after these runs (c4e6f17), about 160 RAMW more, and that netlist was not placed.
 
+Two-level list-mode merge
+-------------------------
+
+The list-mode merge's take and grant led the heat map above, so the merge was rebuilt in two levels with its take and word lines kept inside each side (be290a3, Units and internal interfaces, List mode). The image of be290a3 (``make synth pack VARIANT=pulse``, 65,767 logic cells, 78 %, 1,167 RAMW, 159 DP16KD) was placed and routed once on seed 1 with the lock on a copy of that tree, with the flow's options and ``--router2-heatmap``::
+
+   make pnr VARIANT=pulse PNR_TIMEOUT=100m PNR_OPTIONS='$(DEVICE_OPTIONS) --placer static --router router2 \
+       $(PNR_FLOORPLAN_OPTIONS) --router2-heatmap build/flow/pulse/heat/iter'
+
+   shell lock: 26666 cells bound, 245 already placed, 0 global buffers moved, 1 pair partners bound, ...
+   Info: HPWL after legalise: 691066.000000 (delta: 126818.187500)
+   Info:     iter=11 wires=1354853 overused=10130 overuse=10224 archfail=NA
+   Info:     iter=29 wires=1479806 overused=44569 overuse=45721 archfail=NA
+   nextpnr-ecp5 stopped after 100m, see build/flow/pulse/seed-1/pnr.log
+
+Router2 stalled again. The overused wires fell to 10,130 in iteration 11, fewer than in any earlier run (13,000 on the locked seed 2 of 99b0cab), and then rose in every iteration until the time-out ended the run in iteration 29 (make status 2, nextpnr status 124). Overused wires per iteration, in thousands: 88, 54, 34, 24, 18, 15, 13, 11, 11, 10, 10, 10, 10, 11, 12, 13, 14, 15, 17, 19, 21, 23, 25, 28, 32, 35, 39, 42, 45. After placement the timing estimate gave ``proc_clk`` 55.6 and ``sys_clk`` 79.6 MHz.
+
+The heat map of iteration 11, the minimum, holds 20,354 counts by tile and 20,636 by net. By tile, 11,838 lie in x 32 to 95 and y 48 to 83, the lower middle as before, and most of them in x 64 to 95, y 48 to 79.
+
+.. table:: Overuse by net in iteration 11, seed 1, be290a3 with the lock
+
+   ================================================= ====== =====
+   Nets                                              Counts Share
+   ================================================= ====== =====
+   inside the 16 channels (histograms apart)         12,806 62 %
+   settings distribution (``pulse_settings``)        3,215  16 %
+   shell                                             1,732  8 %
+   rest of the pulse core                            1,338  6 %
+   histograms                                        829    4 %
+   ``pulse_listmode``                                502    2 %
+   boundary of the variant core                      208    1 %
+   side merges                                       6      0 %
+   ================================================= ====== =====
+
+The side merges hold 6 counts and no take or word line of a channel appears among the most overused nets, where ``listmode.take`` alone had 163 before. The single net with most overuse (93) is named ``listmode.cut_LUT4_A_1_D[1]``, but the netlist shows it as the output of one ``reset_sync`` of the processing reset (in ``histogram_state``). It drives the resets of 3,635 flip-flops, so yosys must have merged the identical synchronizers of several units into it. Its loads are mostly the channel settings registers that ``pulse_settings`` loads. The copies of the processing reset inside the channels (``channel_rst``, 278 counts in all) and the settings loads (``channel_loaded`` terms 283, ``staged`` 1,060) follow. The next step is therefore the settings and reset distribution: a registered fan-out tree per side or group of channels, a registered reset tree per channel, and a ``keep`` on each unit's synchronizer so that synthesis cannot merge them.
+
 What failed or was not checked
 ------------------------------
 
 * No pulse image routed, so the image has no clock figures, no hold figure, no crossing figures and no placement picture, and the shell placement check and the flash assembly with the real pulse image could not run.
 * Only seeds 1 and 2 of the last trees were run, not the four seeds of the flow.
 * The heat map was read for one run and one iteration. Whether the channels or the list-mode merge should move first was not decided by a run.
+* The run of be290a3 was one seed with the lock. Its heat map was read for iteration 11 only, and the settings and reset distribution that it names were not changed here.
