@@ -93,6 +93,19 @@ module tb_crossings;
     .dst_clk(clk_b), .dst_rst(rst_b), .dst_data(setting_copy), .dst_loaded(setting_loaded)
   );
 
+  // settings_tree, each copy a fixed pattern apart from the first
+
+  logic [3:0][31:0] tree_source, tree_copy;
+  logic [3:0]       tree_loaded;
+  settings_tree #(.W(32), .COPIES(4)) tree (
+    .src_clk(clk_a), .src_rst(rst_a), .src_data(tree_source),
+    .dst_clk(clk_b), .dst_rst(rst_b), .dst_data(tree_copy), .dst_loaded(tree_loaded)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : tree_pattern
+    assign tree_source[k] = setting ^ (32'(k) << 28);
+  end
+
   // status_bridge
 
   logic        status_valid = 1'b0, status_ready, status_error, far_strobe;
@@ -141,7 +154,7 @@ module tb_crossings;
 
   // a reset is asserted between edges, so logic counts as held from the second edge
   // that sees it, and the far end from the fourth, past its synchronizer
-  logic rst_a_held = 1'b0, rst_b_held = 1'b0;
+  logic rst_a_held = 1'b0, rst_b_held = 1'b0, rst_b_held2 = 1'b0;
   int   b_reset_run_a = 0, a_reset_run_b = 0;
 
   always @(posedge clk_a) begin
@@ -154,6 +167,7 @@ module tb_crossings;
     if (rst_a) a_reset_seen_by_b <= count_b;
     if (rst_b) b_reset_seen_by_b <= count_b;
     rst_b_held <= rst_b;
+    rst_b_held2 <= rst_b_held;
     a_reset_run_b <= rst_a ? a_reset_run_b + 1 : 0;
   end
 
@@ -233,6 +247,9 @@ module tb_crossings;
   // sinks in clock b
 
   longint last_copy = 0;
+  longint last_tree = 0;
+  longint tree_changes = 0;
+  logic [31:0] tree_previous = '0;
   longint stable_since = 0;
   logic [31:0] setting_seen_by_b = '0;
 
@@ -263,6 +280,30 @@ module tb_crossings;
     if (count_b - stable_since > 200 && (!setting_loaded || setting_copy != setting))
       fail($sformatf("settings_copy still shows %0d (loaded %0d) with %0d written long ago", setting_copy,
                      setting_loaded, setting));
+
+    // the tree's flag falls two cycles later than the hold, through its own register
+    if (rst_b && rst_b_held && rst_b_held2 && tree_loaded != '0)
+      fail("settings_tree is loaded during its own reset");
+    if (a_reset_run_b >= 4 && tree_loaded != '0)
+      fail("settings_tree is loaded while the writer is held in reset");
+
+    // every copy of the tree changes in the same cycle, to values that the source held, and settles
+    if (tree_loaded != '0 && tree_loaded != '1)
+      fail($sformatf("settings_tree copies loaded %b", tree_loaded));
+    if (tree_loaded[0]) begin
+      for (int k = 1; k < 4; k++)
+        if (tree_copy[k] != (tree_copy[0] ^ (32'(k) << 28)))
+          fail($sformatf("settings_tree copy %0d shows %h while copy 0 shows %h", k, tree_copy[k], tree_copy[0]));
+      if (longint'(tree_copy[0]) < last_tree || longint'(tree_copy[0]) > next_setting)
+        fail($sformatf("settings_tree shows %0d after %0d, the source is at %0d", tree_copy[0], last_tree,
+                       next_setting));
+      last_tree = longint'(tree_copy[0]);
+      tree_changes += longint'(tree_copy[0] != tree_previous);
+      tree_previous = tree_copy[0];
+    end
+    if (count_b - stable_since > 200 && (tree_loaded != '1 || tree_copy[0] != setting))
+      fail($sformatf("settings_tree still shows %0d (loaded %b) with %0d written long ago", tree_copy[0],
+                     tree_loaded, setting));
 
     fifo_read <= random_b[6:0] < 7'(read_percent) || rst_b;
     ebr_read <= random_b[13:7] < 7'(read_percent) || rst_b;
@@ -372,6 +413,7 @@ module tb_crossings;
     $display("ebr delivered %0d dropped %0d", ebr_delivered, ebr_dropped);
     $display("reads %0d errors %0d abandoned %0d", reads, read_errors, abandoned);
     $display("settings %0d", next_setting);
+    $display("tree changes %0d", tree_changes);
     if (failures == 0)
       $display("TEST PASSED");
     else

@@ -9,8 +9,8 @@ import pytest
 from simlib import ROOT, run, verilator_build
 
 HERE = ROOT / "tests" / "common"
-COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "status_bridge.sv", "async_fifo.sv",
-          "async_fifo_ebr.sv"]
+COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "settings_tree.sv", "status_bridge.sv",
+          "async_fifo.sv", "async_fifo_ebr.sv"]
 
 # clock a is the source and sys side, b the destination and far side
 CLOCKS = {
@@ -51,6 +51,7 @@ def counts(text):
     found["reads"] = tuple(map(int, match.groups()))
     match = re.search(r"^resets a (\d+) b (\d+)", text, re.M)
     found["resets"] = tuple(map(int, match.groups()))
+    found["tree"] = int(re.search(r"^tree changes (\d+)", text, re.M).group(1))
     return found
 
 
@@ -65,5 +66,6 @@ def test_crossings_with_resets_and_drift(clocks, tmp_path):
     for name in ("toggle", "fifo", "ebr"):
         delivered, dropped = found[name]
         assert delivered > 10000, f"{name} delivered only {delivered}"
+    assert found["tree"] > 100, f"settings_tree changed only {found['tree']} times"
     reads, errors, abandoned = found["reads"]
     assert reads > 5000 and errors > 0 and abandoned > 0, found["reads"]
