@@ -2,7 +2,7 @@ WAVE_BUILD := $(BUILD)/wave
 
 WAVE_RTL := rtl/gen/regmap_pkg.sv \
 	rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/toggle_xfer.sv \
-	rtl/common/settings_copy.sv rtl/common/status_bridge.sv rtl/common/async_fifo.sv \
+	rtl/common/settings_copy.sv rtl/common/settings_tree.sv rtl/common/status_bridge.sv rtl/common/async_fifo.sv \
 	rtl/chan/chan_discriminator.sv \
 	rtl/waveform/wave_channel.sv rtl/waveform/wave_coincidence.sv rtl/waveform/wave_builder.sv \
 	rtl/waveform/wave_registers.sv rtl/waveform/wave_core.sv \

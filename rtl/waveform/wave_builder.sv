@@ -12,7 +12,7 @@ module wave_builder (
   input  logic [15:0]       record_ready,
   input  logic [15:0][11:0] record_words,
   input  logic [15:0]       record_match,
-  output logic [15:0]       event_time_low,
+  output logic [1:0][15:0]  event_time_low,
   output logic [15:0]       read_advance,
   output logic [15:0]       read_release,
   input  logic [15:0]       channel_valid,
@@ -54,6 +54,10 @@ module wave_builder (
   logic [11:0] size_words;
   logic        abort_pending;
 
+  // The channels compare their record time with the event time two cycles
+  // after it changes, so the sizes are taken from the second cycle of WAIT on.
+  logic        match_settled;
+
   // channel being read
   logic        reading;
   logic [3:0]  read_channel;
@@ -88,7 +92,20 @@ module wave_builder (
     lowest_words  <= words_next;
   end
 
-  assign event_time_low = event_timestamp[15:0];
+  // Read commands and the event time reach the channels through one register
+  // per side, the same tree that the read data return through.
+  logic [15:0] advance;
+  logic [15:0] releasing;
+
+  always_ff @(posedge clk) begin
+    read_advance <= advance;
+    read_release <= releasing;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : time_side
+    (* keep *) always_ff @(posedge clk)
+      event_time_low[side] <= event_timestamp[15:0];
+  end
 
   // read data from the channels, one 8:1 stage per side and a 2:1 stage
   logic        left_valid;
@@ -160,7 +177,7 @@ module wave_builder (
   logic       transfer;
   logic       last_word;
   logic       stop;
-  logic [2:0] drain;
+  logic [3:0] drain;
 
   logic [31:0] header_word;
   logic [15:0] time_high;
@@ -206,26 +223,28 @@ module wave_builder (
       lowest_fresh    <= 1'b0;
       read_channel    <= '0;
       read_left       <= '0;
-      read_advance    <= '0;
-      read_release    <= '0;
+      advance         <= '0;
+      releasing       <= '0;
+      match_settled   <= 1'b0;
       prod_req        <= 1'b0;
       prod_abort      <= 1'b0;
       drain           <= '0;
       flush_queue     <= 1'b0;
     end else begin
-      read_advance <= '0;
-      read_release <= '0;
+      advance       <= '0;
+      releasing     <= '0;
+      match_settled <= state == WAIT;
       prod_abort   <= 1'b0;
       flush_queue  <= 1'b0;
       lowest_fresh <= 1'b1;
 
       // channel reads in ascending order, released after their last word
       if (issue) begin
-        read_advance[read_channel] <= 1'b1;
+        advance[read_channel] <= 1'b1;
         read_left                  <= read_left - 1'b1;
         if (read_left == 12'd1) begin
           reading                    <= 1'b0;
-          read_release[read_channel] <= 1'b1;
+          releasing[read_channel] <= 1'b1;
           unreleased[read_channel]   <= 1'b0;
         end
       end else if (!reading && unread != '0 && lowest_fresh && (state == HEADER || state == RECORDS)) begin
@@ -260,7 +279,7 @@ module wave_builder (
         WAIT:
           if (stop) begin
             state <= IDLE;
-          end else if ((record_ready | ~event_set) == '1) begin
+          end else if ((record_ready | ~event_set) == '1 && match_settled) begin
             state       <= SIZE;
             event_words <= 24'd4;
           end
@@ -321,9 +340,9 @@ module wave_builder (
         // reads already issued land in the queue and are thrown away
         FLUSH: begin
           reading <= 1'b0;
-          drain   <= drain - 3'(drain != '0);
+          drain   <= drain - 4'(drain != '0);
           if (drain == '0) begin
-            read_release <= unreleased;
+            releasing    <= unreleased;
             unreleased   <= '0;
             flush_queue  <= 1'b1;
             state        <= IDLE;
@@ -331,7 +350,7 @@ module wave_builder (
         end
 
         DROP: begin
-          read_release <= unreleased;
+          releasing    <= unreleased;
           unreleased   <= '0;
           unread       <= '0;
           lowest_fresh <= 1'b0;

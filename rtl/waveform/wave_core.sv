@@ -147,7 +147,7 @@ module wave_core (
   wire [15:0][31:0] channel_status;
   logic [1:0]        status_select;
 
-  logic [15:0]       event_time_low;
+  logic [1:0][15:0]  event_time_low;
   wire [15:0]       record_ready;
   wire [15:0][11:0] record_words;
   wire [15:0]       record_match;
@@ -156,9 +156,49 @@ module wave_core (
   wire [15:0]       channel_valid;
   wire [15:0][31:0] channel_data;
 
-  for (genvar c = 0; c < 16; c++) begin : channel
-    localparam bit LEFT = c < 8;
+  // Each group of four channels takes its settings through one crossing, whose
+  // copies load in the same cycle, and its timestamp through one register.
+  logic [15:0][73:0] channel_settings;
+  logic [15:0]       channel_loaded;
+  logic [3:0][15:0]  timestamp_group;
 
+  for (genvar g = 0; g < 4; g++) begin : group
+    localparam bit LEFT = g < 2;
+
+    logic                 group_sys_rst;
+    logic                 group_rst;
+    logic [3:0][73:0]     shadow;
+
+    (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
+      if (channel_sys_rst) group_sys_rst <= 1'b1;
+      else                 group_sys_rst <= 1'b0;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) group_rst <= 1'b1;
+      else          group_rst <= 1'b0;
+
+    for (genvar k = 0; k < 4; k++) begin : member
+      localparam int C = 4 * g + k;
+
+      assign shadow[k] = {polarity[C], fast_length[C], bl_shift[C], holdoff[C], threshold[C],
+                          record_length[C], pretrigger[C], cfd_delay[C], cfd_fraction[C], channel_clear[C]};
+    end
+
+    settings_tree #(.W(74), .COPIES(4)) settings (
+      .src_clk    (sys_clk),
+      .src_rst    (group_sys_rst),
+      .src_data   (shadow),
+      .dst_clk    (proc_clk),
+      .dst_rst    (group_rst),
+      .dst_data   (channel_settings[4*g +: 4]),
+      .dst_loaded (channel_loaded[4*g +: 4])
+    );
+
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp_group[g] <= LEFT ? timestamp_l[15:0] : timestamp_r[15:0];
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : channel
     logic               polarity_p;
     logic [1:0]         fast_length_p;
     logic [3:0]         bl_shift_p;
@@ -167,63 +207,33 @@ module wave_core (
     logic [3:0]         cfd_delay_p;
     logic [7:0]         cfd_fraction_p;
     logic               clear_p;
-    logic               loaded;
     logic [7:0]         window_c;
     logic               channel_rst;
     logic               channel_sys_copy;
     logic [15:0]        timestamp_c;
-    logic [73:0]        settings_copied;
-    logic [73:0]        settings_landed;
-
-    // The copy takes the channel's own reset copies, so that synthesis does not
-    // merge the hold registers of the 16 copies into one that reaches them all.
-    settings_copy #(.W(74)) settings (
-      .src_clk    (sys_clk),
-      .src_rst    (channel_sys_copy),
-      .src_data   ({polarity[c], fast_length[c], bl_shift[c], holdoff[c], threshold[c],
-                    record_length[c], pretrigger[c], cfd_delay[c], cfd_fraction[c], channel_clear[c]}),
-      .dst_clk    (proc_clk),
-      .dst_rst    (channel_rst),
-      .dst_data   (settings_copied),
-      .dst_loaded (loaded)
-    );
-
-    // The settings go to the channel and to the coincidence, which can be
-    // placed far apart, so the copy lands in registers without an enable. The
-    // enable of the copy then stays beside the transfer. The landing register
-    // is a cycle behind the copy, and loaded rises in the same cycle as it.
-    always_ff @(posedge proc_clk)
-      settings_landed <= settings_copied;
 
     assign {polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
-            record_length_p[c], pretrigger_p[c], cfd_delay_p, cfd_fraction_p, clear_p} = settings_landed;
+            record_length_p[c], pretrigger_p[c], cfd_delay_p, cfd_fraction_p, clear_p} = channel_settings[c];
 
-    // The coincidence window reaches all channels across the die, so each
-    // channel keeps its own copy one cycle behind the global one.
+    // the coincidence window, one cycle behind the global copy
     (* keep *) always_ff @(posedge proc_clk)
       window_c <= window_p;
 
-    // Each channel has its own copy of the processing reset, asserted with it
-    // and released one cycle later, so the domain reset reaches one flop per
-    // channel instead of the channel logic.
     (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
       if (proc_rst) channel_rst <= 1'b1;
       else          channel_rst <= 1'b0;
 
-    // Each channel reads its side's timestamp replica through one register of
-    // its own, which takes one sample of the channel's timestamp lag.
     (* keep *) always_ff @(posedge proc_clk)
-      timestamp_c <= LEFT ? timestamp_l[15:0] : timestamp_r[15:0];
+      timestamp_c <= timestamp_group[c / 4];
 
-    // the same for the system end of the channel
     (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
       if (channel_sys_rst) channel_sys_copy <= 1'b1;
       else                 channel_sys_copy <= 1'b0;
 
-    wave_channel #(.CHANNEL(4'(c)), .TIMESTAMP_LAG(9)) unit (
+    wave_channel #(.CHANNEL(4'(c)), .TIMESTAMP_LAG(8)) unit (
       .proc_clk           (proc_clk),
       .proc_rst           (channel_rst),
-      .run                (run && loaded),
+      .run                (run && channel_loaded[c]),
       .sample             (samples[14*c +: 14]),
       .timestamp_low      (timestamp_c),
       .polarity           (polarity_p),
@@ -255,7 +265,7 @@ module wave_core (
       .sys_rst            (channel_sys_copy),
       .zs_enable          (zs_enable[c]),
       .zs_threshold       (zs_threshold[c]),
-      .event_time_low     (event_time_low),
+      .event_time_low     (event_time_low[c / 8]),
       .record_ready       (record_ready[c]),
       .record_words       (record_words[c]),
       .record_match       (record_match[c]),

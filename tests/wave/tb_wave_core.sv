@@ -141,6 +141,24 @@ module tb_wave_core;
     if (errors <= 30) $display("ERROR %s", what);
   endfunction
 
+  // Each group of four channels sees one timestamp, and its settings copies
+  // load in the same cycle.
+  for (genvar g = 0; g < 4; g++) begin : group_check
+    always @(posedge proc_clk) begin
+      for (int k = 1; k < 4; k++) begin
+        if (dut.waveform.core.channel_loaded[4*g+k] != dut.waveform.core.channel_loaded[4*g])
+          fault($sformatf("channel %0d loaded %b, channel %0d loaded %b", 4*g+k,
+                          dut.waveform.core.channel_loaded[4*g+k], 4*g, dut.waveform.core.channel_loaded[4*g]));
+      end
+      if (dut.waveform.core.channel[4*g+1].timestamp_c != dut.waveform.core.channel[4*g].timestamp_c
+          || dut.waveform.core.channel[4*g+2].timestamp_c != dut.waveform.core.channel[4*g].timestamp_c
+          || dut.waveform.core.channel[4*g+3].timestamp_c != dut.waveform.core.channel[4*g].timestamp_c)
+        fault($sformatf("timestamps of group %0d differ: %h %h %h %h", g,
+                        dut.waveform.core.channel[4*g].timestamp_c, dut.waveform.core.channel[4*g+1].timestamp_c,
+                        dut.waveform.core.channel[4*g+2].timestamp_c, dut.waveform.core.channel[4*g+3].timestamp_c));
+    end
+  end
+
   // Every access gets exactly one answer. The page still sees vpg_valid in
   // the cycle of its answer, and a page that took that for a new access would
   // answer again after vpg_valid fell.

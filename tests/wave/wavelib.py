@@ -11,7 +11,7 @@ from snowpack_model.generator import PulseSource, generate
 WORK = ROOT / "build" / "test_wave"
 HERE = pathlib.Path(__file__).resolve().parent
 
-COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "status_bridge.sv",
+COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "settings_tree.sv", "status_bridge.sv",
           "async_fifo.sv"]
 WAVE = ["wave_channel.sv", "wave_coincidence.sv", "wave_builder.sv", "wave_registers.sv", "wave_core.sv"]
 
