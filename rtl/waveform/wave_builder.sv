@@ -77,13 +77,26 @@ module wave_builder (
 
   assign lowest_next = unread & (~unread + 16'd1);
 
-  always_comb begin
-    index_next = '0;
-    words_next = '0;
-    for (int i = 0; i < 16; i++) begin
-      index_next = index_next | (lowest_next[i] ? 4'(i) : 4'd0);
-      words_next = words_next | (lowest_next[i] ? record_words[i] : 12'd0);
+  // Each bit is an OR over the 16 channels, written as a reduction, because
+  // the running OR of a loop was mapped as a chain of 8 LUTs.
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : size_bit
+    logic [15:0] column;
+
+    for (genvar i = 0; i < 16; i++) begin : source
+      assign column[i] = record_words[i][bit_index];
     end
+
+    assign words_next[bit_index] = |(lowest_next & column);
+  end
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : index_bit
+    logic [15:0] column;
+
+    for (genvar i = 0; i < 16; i++) begin : source
+      assign column[i] = 1'((i >> bit_index) & 1);
+    end
+
+    assign index_next[bit_index] = |(lowest_next & column);
   end
 
   always_ff @(posedge clk) begin
