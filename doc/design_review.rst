@@ -74,6 +74,11 @@ The budgets that the review recomputed and that held are derived again in Specif
      - minor
      - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
      - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: ``test_r12_oversized_requests_give_one_error`` (tests/net) sends a 512-word burst, a list of 182 reads behind a write and a 364-word burst, each answered once with status 2 and no write, and the largest requests that fit.
+   * - R13
+     - The relay rule of the links, applied to trigger-out, puts about five relays and a landing stage on the route from a right-side channel to the pin at the top left, and 16 assumed ADC samples plus 26 in the FPGA give 525 ns.
+     - critical
+     - Trigger-out is outside the relay rule. The crossings enter one OR register per side, which applies its own copy of the mask, and one LUT then drives the I/O register, so both sides and both images pass the same 8 registers from the channel input to the pin (Timing budgets, Trigger-out). The pin moves to the top centre if a routed run shows that the far side's route does not fit one ``proc_clk`` cycle.
+     - ``test_trigger_out_latency_over_realignments`` (tests/top) and ``test_trigger_out_latency_of_both_images`` (tests/top_pulse) after the change, against 500 ns and a spread of one sample. The route of the far side in a routed image: not yet run.
    * - Case 1
      - A bit slip on one side, or a short dropout of its bit clock, moves the word boundary of the lanes. The frame clock was checked only during training, so the eight channels of that side would deliver wrong samples with no flag until the next realignment.
      - critical

@@ -223,18 +223,22 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ADC pipeline, 16 samples                                      200 ns         assumed
    pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, tested
                                                                  150 ns
-   input register of ``variant_core``, 1 register                12.5 ns        RTL
-   ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
-   boundary register in the shell, mask and stretch, 3           50 ns          RTL
-   registers, then the I/O cell register
+   ``chan_discriminator`` input register to ``crossing``,        75 ns          RTL, tested
+   6 registers
+   OR register of the side in ``trigger_out``, with the mask,    12.5 ns        RTL
+   1 register
+   one LUT (``run``, both sides, stretch) into the I/O cell      12.5 ns        RTL
+   register, 1 register
    I/O register to pin                                           4 ns           assumed
-   total                                                         479 to
-                                                                 491.5 ns
+   total                                                         441.5 to
+                                                                 454 ns
    limit                                                         500 ns         specification
-   margin                                                        8.5 ns
+   margin                                                        46 ns
    ============================================================= ============== ===========
 
-The FPGA part is 22 or 23 samples, two of them at the boundary of ``variant_core``. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread. The pulse image is not built, so its half of the comparison is not done.
+The FPGA part is 19 or 20 samples: 11 or 12 to the channel input and 8 registers from there to the pin, none of them relays. The samples enter the discriminator's input register straight from the boundary of ``variant_core``, and the crossings enter the side's OR register straight from the discriminator, so the boundary adds no register to this path. Both sides pass the same 8 registers, and both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. The top-level tests of both images check this path over realignments at swept converter phases against 500 ns and one sample of spread (the test figures are in the README).
+
+A side's OR register and the pin lie up to about 160 tiles apart, and that route must fit one ``proc_clk`` cycle with the LUT in front of the I/O register. If a routed run shows that it does not, the pin moves to the top centre, so that both sides reach it over about half the die. No routed run of this path has been made yet.
 
 Summary
 -------
@@ -250,7 +254,7 @@ Summary
    SDRAM                write hold                  0.9 ns         output delays, clock advance
    configuration flash  MISO setup                  7.5 ns         USRMCLK delay
    ADC SPI              read data hold              5.7 ns         converter output hold
-   trigger-out          analog input to pin         8.5 ns         ADC pipeline
+   trigger-out          analog input to pin         46 ns          ADC pipeline
    ==================== =========================== ============== ==============================
 
 Every margin rests on assumed figures. None has been checked against a routed design or a data sheet of the fitted parts.

@@ -667,7 +667,8 @@ module snowpack_top #(
   trigger_out trigger (
     .clk      (proc_clk),
     .rst      (proc_rst),
-    .run      (run & trigger_loaded),
+    .run      (run),
+    .loaded   (trigger_loaded),
     .crossing (crossing),
     .mask     (trigger_mask),
     .width    (trigger_width),
