@@ -136,19 +136,20 @@ module pulse_core (
   logic               dump_offered;
   logic [15:0]        dump_done;
   logic [15:0][31:0]  read_data;
-  logic [47:0]        next_left;
-  logic [47:0]        next_right;
+  logic [3:0][47:0]   timestamp_group;
 
-  // The channel registers hold the next sample's timestamp, one more than the
-  // replica's. Only the sample at an epoch clear gets a wrong value, which no
-  // event uses, because a channel is armed from that sample on and takes an
-  // event's timestamp from a sample after the pulse.
-  assign next_left  = timestamp_l + 1'b1;
-  assign next_right = timestamp_r + 1'b1;
+  // A group of four channels reads its side's replica through one register,
+  // and each channel through one more. The group register holds the replica
+  // plus two, so the channel sees the timestamp of its own sample. Only the two
+  // samples after an epoch clear get wrong values, which no event uses,
+  // because a channel is armed from the clear on and takes an event's
+  // timestamp from a sample after the pulse.
+  for (genvar g = 0; g < 4; g++) begin : group
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp_group[g] <= (g < 2 ? timestamp_l : timestamp_r) + 48'd2;
+  end
 
   for (genvar c = 0; c < 16; c++) begin : channel
-    localparam bit LEFT = c < 8;
-
     logic               polarity_p;
     logic [1:0]         fast_length_p;
     logic [3:0]         bl_shift_p;
@@ -191,9 +192,8 @@ module pulse_core (
       if (proc_rst) histogram_rst <= 1'b1;
       else          histogram_rst <= 1'b0;
 
-    // the side's timestamp replica, one register per channel
-    always_ff @(posedge proc_clk)
-      timestamp <= LEFT ? next_left : next_right;
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp <= timestamp_group[c / 4];
 
     pulse_channel #(.CHANNEL(4'(c))) unit (
       .proc_clk        (proc_clk),

@@ -54,60 +54,78 @@ module pulse_settings (
   // proc_clk end, the held copy is stable from its request to its acknowledge
   logic [1:0] request_sync;
   logic       arrived;
-  logic [3:0] channel;
+  logic       take;
+  logic       taken;
 
   assign arrived = request_sync[1] != acknowledge;
-  assign channel = held[266:263];
-
-  // A channel's copy lands in one register first, and the settings that each
-  // channel would otherwise form for itself are formed from it once. The
-  // channel registers load one cycle later, together with their loaded flag.
-  logic         staged_valid;
-  logic [3:0]   staged_channel;
-  logic [181:0] staged;
-  logic [10:0]  rise;
-  logic [10:0]  flat;
-  logic [4:0]   energy_shift;
-  logic [10:0]  pileup;
-  logic [10:0]  length2;
-  logic [10:0]  window;
-  logic [15:0]  fit_mask;
-
-  assign rise         = staged[134:124];
-  assign flat         = staged[123:113];
-  assign energy_shift = staged[88:84];
-  assign pileup       = staged[55:45];
-  assign length2      = rise + flat;
-  assign window       = pileup > 11'd17 ? pileup : 11'd17;
-  assign fit_mask     = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
-
-  always_ff @(posedge proc_clk)
-    if (arrived) begin
-      staged         <= held[262:81];
-      staged_channel <= channel;
-    end
 
   always_ff @(posedge proc_clk)
     if (proc_hold) begin
-      request_sync     <= '0;
-      acknowledge      <= 1'b0;
-      staged_valid     <= 1'b0;
-      channel_settings <= '0;
-      channel_loaded   <= '0;
-      global_settings  <= '0;
-      global_loaded    <= 1'b0;
+      request_sync    <= '0;
+      acknowledge     <= 1'b0;
+      take            <= 1'b0;
+      taken           <= 1'b0;
+      global_settings <= '0;
+      global_loaded   <= 1'b0;
     end else begin
       request_sync <= {request_sync[0], request};
-      staged_valid <= arrived;
-      if (arrived) begin
-        acknowledge     <= ~acknowledge;
+      take         <= arrived && !take && !taken;
+      taken        <= take;
+      acknowledge  <= acknowledge ^ taken;
+      if (taken) begin
         global_settings <= held[80:0];
         global_loaded   <= 1'b1;
       end
-      if (staged_valid) begin
-        channel_settings[staged_channel] <= {staged[181:124], staged[112:0], length2, window, fit_mask};
-        channel_loaded[staged_channel]   <= 1'b1;
-      end
     end
+
+  // Each group of four channels stages the copy in registers of its own,
+  // loaded by a flag of its own, and forms there the settings that each
+  // channel would otherwise form for itself. The channel registers load one
+  // cycle later, from their group, and only their loaded flag has a reset.
+  for (genvar g = 0; g < 4; g++) begin : group
+    (* keep *) logic load;
+    (* keep *) logic hold;
+    logic         staged_valid;
+    logic [1:0]   staged_channel;
+    logic [181:0] staged;
+    logic [10:0]  rise;
+    logic [10:0]  flat;
+    logic [4:0]   energy_shift;
+    logic [10:0]  pileup;
+    logic [10:0]  length2;
+    logic [10:0]  window;
+    logic [15:0]  fit_mask;
+
+    assign rise         = staged[134:124];
+    assign flat         = staged[123:113];
+    assign energy_shift = staged[88:84];
+    assign pileup       = staged[55:45];
+    assign length2      = rise + flat;
+    assign window       = pileup > 11'd17 ? pileup : 11'd17;
+    assign fit_mask     = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
+
+    always_ff @(posedge proc_clk) begin
+      load         <= take;
+      hold         <= proc_hold;
+      staged_valid <= load && held[266:265] == 2'(g);
+    end
+
+    always_ff @(posedge proc_clk)
+      if (load) begin
+        staged         <= held[262:81];
+        staged_channel <= held[264:263];
+      end
+
+    for (genvar k = 0; k < 4; k++) begin : member
+      localparam int C = 4 * g + k;
+
+      always_ff @(posedge proc_clk)
+        if (staged_valid && staged_channel == 2'(k))
+          channel_settings[C] <= {staged[181:124], staged[112:0], length2, window, fit_mask};
+
+      always_ff @(posedge proc_clk)
+        channel_loaded[C] <= !hold && (channel_loaded[C] || (staged_valid && staged_channel == 2'(k)));
+    end
+  end
 
 endmodule
