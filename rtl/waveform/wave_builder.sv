@@ -65,20 +65,25 @@ module wave_builder (
   logic [15:0] lowest_unread;
   logic [3:0]  lowest_index;
 
-  // Lowest set bit through the carry chain, then its number and size, all
-  // registered. They are a cycle behind unread, so every step that uses them
-  // waits while lowest_fresh is low, which it is for one cycle after each
-  // change of unread.
+  // Lowest set bit through the carry chain and its number, registered, then
+  // its size from the registered bit. The size is two cycles behind unread,
+  // so every step that uses them waits while lowest_fresh is low, which it is
+  // for two cycles after each change of unread.
   logic [15:0] lowest_next;
   logic [3:0]  index_next;
   logic [11:0] words_next;
   logic [11:0] lowest_words;
+  logic        index_fresh;
+  logic        index_settled;
   logic        lowest_fresh;
+
+  assign lowest_fresh = index_fresh && index_settled;
 
   assign lowest_next = unread & (~unread + 16'd1);
 
   // Each bit is an OR over the 16 channels, written as a reduction, because
-  // the running OR of a loop was mapped as a chain of 8 LUTs.
+  // the running OR of a loop was mapped as a chain of 8 LUTs after the carry
+  // chain.
   for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : size_bit
     logic [15:0] column;
 
@@ -86,7 +91,7 @@ module wave_builder (
       assign column[i] = record_words[i][bit_index];
     end
 
-    assign words_next[bit_index] = |(lowest_next & column);
+    assign words_next[bit_index] = |(lowest_unread & column);
   end
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : index_bit
@@ -103,6 +108,7 @@ module wave_builder (
     lowest_unread <= lowest_next;
     lowest_index  <= index_next;
     lowest_words  <= words_next;
+    index_settled <= !rst && index_fresh;
   end
 
   // Read commands and the event time reach the channels through one register
@@ -233,7 +239,7 @@ module wave_builder (
       size_words      <= '0;
       abort_pending   <= 1'b0;
       reading         <= 1'b0;
-      lowest_fresh    <= 1'b0;
+      index_fresh     <= 1'b0;
       read_channel    <= '0;
       read_left       <= '0;
       advance         <= '0;
@@ -249,7 +255,7 @@ module wave_builder (
       match_settled <= state == WAIT;
       prod_abort   <= 1'b0;
       flush_queue  <= 1'b0;
-      lowest_fresh <= 1'b1;
+      index_fresh <= 1'b1;
 
       // channel reads in ascending order, released after their last word
       if (issue) begin
@@ -265,7 +271,7 @@ module wave_builder (
         read_channel         <= lowest_index;
         read_left            <= lowest_words;
         unread               <= unread & ~lowest_unread;
-        lowest_fresh         <= 1'b0;
+        index_fresh          <= 1'b0;
       end
 
       if (transfer)
@@ -284,7 +290,7 @@ module wave_builder (
             event_set       <= event_data[63:48];
             event_timestamp <= event_data[47:0];
             unread          <= event_data[63:48];
-            lowest_fresh    <= 1'b0;
+            index_fresh     <= 1'b0;
             unreleased      <= event_data[63:48];
             abort_pending   <= 1'b0;
           end
@@ -304,11 +310,11 @@ module wave_builder (
           end else if (unread != '0) begin
             if (lowest_fresh) begin
               unread       <= unread & ~lowest_unread;
-              lowest_fresh <= 1'b0;
+              index_fresh  <= 1'b0;
             end
           end else if (!size_valid) begin
             unread       <= event_set;
-            lowest_fresh <= 1'b0;
+            index_fresh  <= 1'b0;
             state    <= REQUEST;
             prod_req <= 1'b1;
           end
@@ -323,7 +329,7 @@ module wave_builder (
             if (stop || abort_pending) begin
               prod_abort <= 1'b1;
               unread     <= '0;
-              lowest_fresh <= 1'b0;
+              index_fresh  <= 1'b0;
               drain      <= '1;
               state      <= FLUSH;
             end else begin
@@ -339,7 +345,7 @@ module wave_builder (
           if (stop) begin
             prod_abort <= 1'b1;
             unread     <= '0;
-            lowest_fresh <= 1'b0;
+            index_fresh  <= 1'b0;
             drain      <= '1;
             state      <= FLUSH;
           end else if (last_word) begin
@@ -366,7 +372,7 @@ module wave_builder (
           releasing    <= unreleased;
           unreleased   <= '0;
           unread       <= '0;
-          lowest_fresh <= 1'b0;
+          index_fresh  <= 1'b0;
           state        <= IDLE;
         end
 
