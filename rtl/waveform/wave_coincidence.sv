@@ -134,6 +134,7 @@ module wave_coincidence #(
   logic [15:0][12:0] post_start;
   logic [15:0]       no_post;
   logic [15:0]       one_post;
+  logic [15:0]       post_start_last;
   logic [15:0]       no_pretrigger;
   logic [15:0]       short_pretrigger;
   logic [3:0]        geometry_channel;
@@ -151,6 +152,7 @@ module wave_coincidence #(
   logic [12:0]       post_start_c;
   logic              no_post_c;
   logic              one_post_c;
+  logic              post_start_last_c;
   logic              no_pretrigger_c;
   logic              short_pretrigger_c;
 
@@ -181,6 +183,7 @@ module wave_coincidence #(
     post_start_c       <= post_b - 13'd2;
     no_post_c          <= post_b == '0;
     one_post_c         <= post_b == 13'd1;
+    post_start_last_c  <= post_b == 13'd2;
     no_pretrigger_c    <= pretrigger_b == '0;
     short_pretrigger_c <= pretrigger_b <= 13'd1;
   end
@@ -194,6 +197,7 @@ module wave_coincidence #(
         post_start[i]       <= '0;
         no_post[i]          <= 1'b0;
         one_post[i]         <= 1'b0;
+        post_start_last[i]  <= 1'b1;
         no_pretrigger[i]    <= 1'b1;
         short_pretrigger[i] <= 1'b1;
       end else if (select_c[i]) begin
@@ -203,6 +207,7 @@ module wave_coincidence #(
         post_start[i]       <= post_start_c;
         no_post[i]          <= no_post_c;
         one_post[i]         <= one_post_c;
+        post_start_last[i]  <= post_start_last_c;
         no_pretrigger[i]    <= no_pretrigger_c;
         short_pretrigger[i] <= short_pretrigger_c;
       end
@@ -214,6 +219,9 @@ module wave_coincidence #(
     logic [1:0]  busy;
     logic        post;
     logic [12:0] post_left;
+    // post_left is zero, kept as a bit of its own to keep its compare out of
+    // the admission path
+    logic        post_last;
     logic [12:0] count;
     logic        enough;
   } control_t;
@@ -232,6 +240,7 @@ module wave_coincidence #(
   function automatic step_t advance(input control_t now, input logic take, input logic sample_live,
                                     input logic armed_now, input logic [1:0] freed,
                                     input logic no_post_now, input logic one_post_now,
+                                    input logic post_start_last_now,
                                     input logic [12:0] post_start_now, input logic no_pretrigger_now,
                                     input logic short_pretrigger_now, input logic enough_after_one);
     step_t      result;
@@ -261,7 +270,8 @@ module wave_coincidence #(
     end else if (now.post) begin
       result.write          = 1'b1;
       result.next.post_left = now.post_left - 1'b1;
-      if (now.post_left == '0) begin
+      result.next.post_last = now.post_left == 13'd1;
+      if (now.post_last) begin
         result.done                       = 1'b1;
         result.next.busy = result.next.busy | mine;
         result.next.post                  = 1'b0;
@@ -301,6 +311,7 @@ module wave_coincidence #(
         result.write          = 1'b1;
         result.next.post      = 1'b1;
         result.next.post_left = post_start_now;
+        result.next.post_last = post_start_last_now;
       end else begin
         result.write = 1'b1;
         if (!now.count[12])
@@ -386,8 +397,10 @@ module wave_coincidence #(
       else          freed <= release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
 
     assign kept             = advance(state, 1'b0, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+                                      post_start_last[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+                                      post_start_last[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign take             = admit_copy[i] && set2[i];
     assign enough_after_one = state.count >= pretrigger_less[i];
