@@ -224,12 +224,12 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   alignment
    ``chan_discriminator``, input to ``crossing``     6            registers, the first one lands
                                                                   the samples in ``variant_core``
-   landing register in the shell, I/O cell register  2            mask, OR and stretch between
-                                                                  them
+   OR register of the side in the shell, I/O cell    2            mask and OR in front of the
+   register                                                       first, one LUT between them
    total                                             35 or 36     437.5 or 450 ns
    ================================================= ============ ===============================
 
-The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings land in the shell in a register whose masked OR drives the I/O register and loads the stretch counter in the same cycle. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
+The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

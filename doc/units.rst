@@ -94,6 +94,13 @@ These modules live in ``rtl/common`` and are used by every unit.
                          following a release of either reset. A write in ``src_clk`` is therefore seen in
                          ``dst_clk`` within two round trips, and every setting is copied again at every
                          release of the far reset.
+   ``settings_tree``     ``#(W, COPIES)`` ``src_clk, src_rst, src_data[COPIES][W]``; ``dst_clk, dst_rst ->
+                         dst_data[COPIES][W], dst_loaded[COPIES]``. A ``settings_copy`` for a group of
+                         units. One handshake copies a snapshot of all copies, and every copy loads in the
+                         same cycle from a load flag of its own, registered from the arrival and kept apart
+                         in synthesis. The copies have no reset. ``dst_loaded`` falls two cycles after the
+                         hold asserts, one register later than in ``settings_copy``, and the round trip is
+                         three cycles longer.
    ``status_bridge``     ``#(AW, FAR_LATENCY)`` ``sys_clk, sys_rst, req_valid, req_addr[AW] -> req_ready, req_error,
                          rsp_data[32]``; ``far_clk, far_rst -> far_addr[AW], far_strobe``,
                          ``far_data[32]``. One read at a time into another domain. The answer comes with
@@ -149,7 +156,7 @@ A page ends every access to its own space, including offsets without a register,
 
 A page that answers from a register still sees ``pg_valid`` high in the cycle of its ``pg_ready``, and must not take that as a new access. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. It takes no further access until it has seen ``vpg_valid`` low, which is always the case between two accesses. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
 
-Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
+Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``, ``settings_tree`` or, in the pulse image, ``pulse_settings``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
 
 Register descriptions
 ---------------------
@@ -241,7 +248,8 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ``samples``                           output registers of ``lane_side``         input register of ``chan_discriminator``  0
    ``armed_proc``                        register, rises as before and falls a     one register                              1
                                          cycle later
-   ``crossing``                          landing register of ``trigger_out``       output register of ``chan_discriminator`` 0
+   ``crossing``                          OR register of each side in               output register of ``chan_discriminator`` 0
+                                         ``trigger_out``
    ``vpg_*`` requests                    decoder registers                         one register                              1
    ``vpg_ready``, ``vpg_error``,         decoder registers                         one register                              1
    ``vpg_rdata``
@@ -251,7 +259,7 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ``prod_*`` to the core                ``producer_boundary``, one register       one register                              2
    ===================================== ========================================= ========================================= ======
 
-The samples and the crossings are on the trigger-out path, so their landing registers are registers that the path needs anyway. Every channel takes its sample straight from the port into the input register of its ``chan_discriminator``, and no logic may be placed in front of that register in either image. In ``trigger_out`` the mask and the OR act on the landing register of ``crossing`` and drive the I/O register in the same cycle.
+The samples and the crossings are on the trigger-out path, so their landing registers are registers that the path needs anyway. Every channel takes its sample straight from the port into the input register of its ``chan_discriminator``, and no logic may be placed in front of that register in either image. In ``trigger_out`` the crossings of each side land in one OR register of that side, which also applies the mask (see Links inside the core).
 
 ``run``, the timestamps and ``armed_proc`` pass one register more than ``samples``. A sample at the port therefore belongs to the values of ``run``, ``armed_proc`` and the timestamps one cycle earlier, and the channels see it together with them. The shell raises ``run`` one cycle after ``samples_valid`` of both sides, so the channels pair each sample with the valid flags of two cycles earlier. The first two samples of a run are dropped, and after a capture FIFO stops, the two samples that follow its last valid one are processed.
 
@@ -268,6 +276,39 @@ The producer port of ``event_dma`` cannot keep its protocol across a register in
 
 Counted from the request, the first word of a record therefore reaches the event buffer nine cycles later than with a direct connection, and the words then flow at one per cycle. A waveform event is requested once for thousands of words, so its rate does not change. A producer of short records, such as list mode, has to request space for several records at once to keep its rate.
 
+Links inside the core
+---------------------
+
+Settings, timestamps, resets and the record read reach the 16 channels through registered trees, so that a wire that crosses the die runs from a register to a register and every register with an enable or a reset takes it from a register beside it. Registers that are copies of one value carry ``keep``, so that synthesis does not merge them.
+
+.. table:: Links to the channels
+
+   ======================== ========================================================== ===============================
+   Link                     Tree                                                       Cycles
+   ======================== ========================================================== ===============================
+   channel settings         ``sys_clk`` shadows in the page, one ``settings_tree``     not fixed, within two round
+   (waveform)               per group of four channels, whose four copies are the      trips of the handshake
+                            channels' own registers
+   channel settings         one ``pulse_settings`` handshake, one channel at a time,   not fixed, within two round
+   (pulse)                  a register of each group of four, the channel registers    trips of the handshake
+   global settings          one ``settings_copy`` to the coincidence, and the window   not fixed, the channels one
+   (waveform)               through one register of each channel                       cycle behind the coincidence
+   timestamps               boundary register of ``variant_core``, one register of     3 from the shell's replica
+                            each group of four, one register of each channel
+   processing reset         boundary copy in ``variant_core``, one copy per channel    asserted at once, released 3
+                            and per group, one copy per block inside the channel       cycles after ``proc_rst``
+   record read commands     ``read_advance``, ``read_release`` and the event time      2 from the builder's decision
+   (waveform)               from builder registers, one more register for each side
+   record read data         channel output register, an 8:1 OR register per side,      3 from the channel's register
+   (waveform)               a 2:1 OR register, then the builder's queue
+   ======================== ========================================================== ===============================
+
+The groups are channels 0 to 3 and 4 to 7 on the left and 8 to 11 and 12 to 15 on the right. A setting written in mid-run reaches the four channels of a group in the same cycle. Two groups, and the channel settings and the global settings, can take the same write at different samples, which the interface document allows for two registers. The waveform channel's own record time subtracts 8 samples from its timestamp register, which lags the replica by two cycles, and the builder's record check sees a new event time two cycles after it changes, so the builder takes the record sizes from the second cycle of waiting for the records on.
+
+Inside a channel the block resets are registered copies of the channel's copy, and registers that hold data until a valid or live flag takes them have no reset. The settings copies have no reset either, since a channel runs and arms only while its ``loaded`` flag is set.
+
+Trigger-out is outside the relay rule, because its budget is counted in samples. ``trigger_out`` in the shell takes the 16 crossings straight from the output registers of the discriminators into one OR register per side, which applies that side's own registered copy of the mask. One LUT then forms the pin level from ``run``, the two side registers and the stretch flag, and drives the I/O register. Both sides therefore have the same depth, two registers from ``crossing`` to the pin, in both images. The stages are counted in Timing budgets, section Trigger-out.
+
 Pulse core
 ----------
 
@@ -276,11 +317,11 @@ Pulse core
 Settings
 ~~~~~~~~
 
-Every setting is held once in each domain. In ``sys_clk`` the 182 bits of channel settings live in distributed RAM, one entry per channel and register, which also serves the read back. In the 256 cycles after the release of ``sys_rst`` the page writes every entry with its reset value and takes no access. In ``proc_clk`` each channel has its own registers, which ``pulse_settings`` loads. It is the handshake of ``toggle_xfer`` with a held copy of 267 bits, which are the channel number, the 182 bits of one channel as they are in the RAM and the 81 bits of list-mode enables, histogram clear counts and count clear. An arriving copy loads the global settings directly from the held copy. The channel's part lands in one register, and in the next cycle the registers of that channel load from it together with three values that every channel would otherwise form for itself: ``R + G`` for the second delay line, ``max(I, 17)`` for the completion of a pulse and the mask of the range test that precedes the clamp of ``t``.
+Every setting is held once in each domain. In ``sys_clk`` the 182 bits of channel settings live in distributed RAM, one entry per channel and register, which also serves the read back. In the 256 cycles after the release of ``sys_rst`` the page writes every entry with its reset value and takes no access. In ``proc_clk`` each channel has its own registers, which ``pulse_settings`` loads. It is the handshake of ``toggle_xfer`` with a held copy of 267 bits, which are the channel number, the 182 bits of one channel as they are in the RAM and the 81 bits of list-mode enables, histogram clear counts and count clear. A cycle after a copy arrives, the global settings load from the held copy. In the same cycle the channel's part lands in one register of each group of four channels, loaded by a flag of that group, and in the next cycle the registers of that channel load from its group's register together with three values that every channel would otherwise form for itself: ``R + G`` for the second delay line, ``max(I, 17)`` for the completion of a pulse and the mask of the range test that precedes the clamp of ``t``. The channel registers have no reset. Only their ``loaded`` flags are cleared by a reset of either end.
 
 A write marks its channel, or the global settings, as pending, and every release of ``sys_rst`` or ``proc_rst`` marks all of them. While the handshake is free, the lowest pending channel is copied, so a release copies the 16 channels in turn. A read of the page's own registers takes the RAM in the cycles of its access, and the copy waits. A write of any register waits while a copy is pending and the processing domain is out of reset, so every write reaches ``proc_clk`` within two round trips of the handshake. A channel runs and arms only once its own copy has arrived after the last release (``loaded``), and the histograms start once the first copy has arrived.
 
-A channel reads its side's timestamp (``timestamp_l`` for channels 0 to 7, ``timestamp_r`` for 8 to 15) through one register of its own. The register holds the replica plus one, which is the timestamp of the sample that the channel sees in the same cycle. Only the sample at an epoch clear gets a wrong value. No event uses it, because a channel takes an event's timestamp from a sample after the pulse and is armed from the clear on.
+A channel reads its side's timestamp (``timestamp_l`` for channels 0 to 7, ``timestamp_r`` for 8 to 15) through the register of its group of four channels and one register of its own. The group register holds the replica plus two, so the channel's register holds the timestamp of the sample that the channel sees in the same cycle. Only the two samples after an epoch clear get wrong values. No event uses them, because a channel takes an event's timestamp from a sample after the pulse and is armed from the clear on.
 
 Status of the processing domain is read through one ``status_bridge`` with a 16-bit address and ``FAR_LATENCY`` 6. The four counts of each channel are kept in ``pulse_counts``, one for every four channels, whose adder visits each of its 16 counts once in 16 cycles and which answers a new selection in the next cycle.
 
