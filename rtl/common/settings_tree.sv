@@ -52,9 +52,9 @@ module settings_tree #(
   logic [COPIES-1:0][W-1:0] held;
 
   for (genvar k = 0; k < COPIES; k++) begin : source
-    (* keep *) logic capture;
+    logic capture;
 
-    always_ff @(posedge src_clk)
+    (* keep *) always_ff @(posedge src_clk)
       capture <= ready;
 
     always_ff @(posedge src_clk)
@@ -86,13 +86,14 @@ module settings_tree #(
   // Every copy loads in the same cycle, from a load flag and a hold of its
   // own, which are placed beside it. The data registers have no reset.
   for (genvar k = 0; k < COPIES; k++) begin : copy
-    (* keep *) logic load;
-    (* keep *) logic hold;
+    logic load;
+    logic hold;
 
-    always_ff @(posedge dst_clk) begin
+    (* keep *) always_ff @(posedge dst_clk)
       load <= take;
+
+    (* keep *) always_ff @(posedge dst_clk)
       hold <= dst_hold;
-    end
 
     always_ff @(posedge dst_clk)
       if (load)

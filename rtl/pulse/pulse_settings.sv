@@ -83,8 +83,8 @@ module pulse_settings (
   // channel would otherwise form for itself. The channel registers load one
   // cycle later, from their group, and only their loaded flag has a reset.
   for (genvar g = 0; g < 4; g++) begin : group
-    (* keep *) logic load;
-    (* keep *) logic hold;
+    logic         load;
+    logic         hold;
     logic         staged_valid;
     logic [1:0]   staged_channel;
     logic [181:0] staged;
@@ -104,11 +104,14 @@ module pulse_settings (
     assign window       = pileup > 11'd17 ? pileup : 11'd17;
     assign fit_mask     = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
 
-    always_ff @(posedge proc_clk) begin
-      load         <= take;
-      hold         <= proc_hold;
+    (* keep *) always_ff @(posedge proc_clk)
+      load <= take;
+
+    (* keep *) always_ff @(posedge proc_clk)
+      hold <= proc_hold;
+
+    always_ff @(posedge proc_clk)
       staged_valid <= load && held[266:265] == 2'(g);
-    end
 
     always_ff @(posedge proc_clk)
       if (load) begin

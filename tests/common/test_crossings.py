@@ -3,6 +3,7 @@ import fcntl
 import os
 import pathlib
 import re
+import subprocess
 
 import pytest
 
@@ -69,3 +70,16 @@ def test_crossings_with_resets_and_drift(clocks, tmp_path):
     assert found["tree"] > 100, f"settings_tree changed only {found['tree']} times"
     reads, errors, abandoned = found["reads"]
     assert reads > 5000 and errors > 0 and abandoned > 0, found["reads"]
+
+
+def test_settings_tree_keeps_one_flag_per_copy():
+    """synthesis keeps the capture, load and hold flags of every copy apart, so no enable net loads two copies"""
+    rtl = pathlib.Path(os.environ.get("SHELL_TEST_RTL") or ROOT / "rtl")
+    script = (f"read_slang -G W=8 -G COPIES=4 {rtl / 'common' / 'reset_sync.sv'} {rtl / 'common' / 'settings_tree.sv'}"
+              " --top settings_tree; synth_ecp5 -nowidelut -top settings_tree; select -list t:TRELLIS_FF")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    for flag in ("source[{}].capture", "copy[{}].load", "copy[{}].hold"):
+        missing = [k for k in range(4) if not re.search(rf"^settings_tree/{re.escape(flag.format(k))}_TRELLIS_FF",
+                                                         result.stdout, re.M)]
+        assert not missing, f"{flag.format('k')} merged away for copies {missing}"
