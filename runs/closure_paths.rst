@@ -303,3 +303,84 @@ Results on the locked shell
 The trigger mask path (seed 3 of abb19ff) was the worst path of no seed of a8e3b5e, and it was not changed, since it lies in the shell. The discriminator's baseline update, whose clock enable is decided from the threshold compare of the same cycle, is now the failing path, and it lies in the channel code that the pulse image shares, so it was not changed here either.
 
 Only the tests named above were run. The four-state top-level tests and the other top-level and unit tests were not. Neither ``tests/wave`` nor ``test_top_acquisition.py`` failed when the buffer taken from the second queue place was inverted, and ``tests/wave`` did not fail when the offset of a trigger in the cycle of ``crossing4`` lost its minus one, so those two cases rest on the table and on the arithmetic. Three of the four seeds of abb19ff ran without the lock, so their comparison with a8e3b5e also contains the effect of the lock. Each seed was run once.
+
+Links to the channels and the margin of the waveform core
+---------------------------------------------------------
+
+The settings, timestamps and record read of the waveform core were rebuilt as the registered trees of Units and internal interfaces, section Links inside the core, and trigger-out as one OR register per side and one LUT before the I/O register. The landing registers of d770249 had not shortened the settings nets, because the 74 registers that the arrival enable loads were still placed between the source and the landing registers. They are gone. A group of four channels now crosses its settings once, through ``settings_tree``, and the four copies of the crossing are the channels' own registers, each loaded in the same cycle by a registered load flag of its own. The source snapshot is taken by registered capture flags, one per copy, instead of the handshake's ready, which was the failing ``sys_clk`` path of seed 2 of abb19ff.
+
+Every out-of-context figure below is ``tools/ooc.sh <unit> <MHz> <clocks>``, the command of ``make ooc``, on a ``git archive`` export of the commit named, with ``proc_clk=107 sys_clk=133`` for the units with both clocks. The figure before is that of 3973940, whose waveform core is the one of a8e3b5e. Each was run once with the default seed.
+
+.. table:: Units alone before (3973940) and after, MHz in ``proc_clk`` and ``sys_clk``
+
+   ======================= ====================== ================ =================== ====================================
+   Unit                    Command                Before           After               Commit after
+   ======================= ====================== ================ =================== ====================================
+   ``wave_core``           ``wave_core 107``      91.1, 114.5      98.3, 114.0         links (wave files of 7986656)
+   ``wave_core``           ``wave_core 107``                       101.0, 138.9        a7529da
+   ``wave_channel``        ``wave_channel 107``   135.2, 165.7     unchanged file      
+   ``trigger_out``         ``trigger_out 107``,   231.6, 27 FF,    224.7, 31 FF,       ebfc292
+                           ``IO_CELLS=0``         61 LUT4          75 LUT4
+   settings of 16 channels one ``settings_copy``  470.8, 526.9,    605.3, 358.8,       7986656
+                           ``W=74`` against one   164 FF per       616 FF per group
+                           ``settings_tree``      channel          of four
+                           ``W=74 COPIES=4``
+   ``wave_coincidence``    ``wave_coincidence     115.4, 230.4     113.3, 229.0        50d3ce4
+                           107``
+   ``wave_builder``        ``wave_builder 133``   162.3            155.6               21fd19d
+   ======================= ====================== ================ =================== ====================================
+
+The settings of the 16 channels took 16 copies of 164 flip-flops and 1,184 landing registers, 3,808 in all, and take four trees of 616, 2,464 in all. ``wave_core`` synthesized to 34,088 flip-flops against 35,150 (28,777 LUT4 against 28,874), and the image of a7529da to 45,232 against 46,289 of 2971654. The tree's source end closes at 358.8 MHz against 526.9, because its capture flags load 296 registers, which is still far above 133. ``trigger_out`` has four more registers, the two side registers standing in the place of the 16 landing registers, the stretch flag and the enable, and its mask copies.
+
+.. table:: Worst path of ``wave_core`` alone
+
+   ============================= ========= ======= ========================================================================
+   Tree                          Clock     MHz     Worst path
+   ============================= ========= ======= ========================================================================
+   3973940                       proc_clk  91.1    discriminator baseline update of channel 6 (10.97 ns)
+   3973940                       sys_clk   114.5   ``builder.unread`` -> lowest-bit carry chain -> 7 LUTs of the size
+                                                   select -> ``builder.lowest_words`` (8.73 ns, 6.03 ns in routes)
+   links                         proc_clk  98.3    discriminator baseline update of channel 10 (10.17 ns)
+   links                         sys_clk   114.0   the same size select (8.77 ns)
+   21fd19d, baseline loop cut    proc_clk  98.6    ``coincidence.control[15].state`` (``post_left``) -> next-state logic
+                                                   -> ``settled_next`` -> ``admission[3].settled_copy`` (10.15 ns,
+                                                   7.95 ns in routes)
+   21fd19d, baseline loop cut    sys_clk   111.1   the size select, still a chain of 6 LUTs after the carry chain (9.00 ns)
+   a7529da                       proc_clk  101.0   discriminator baseline update of channel 8 (9.90 ns)
+   a7529da                       sys_clk   138.9   ``abort`` register -> ``builder.unread`` (7.21 ns), met
+   50d3ce4, baseline loop cut    proc_clk  99.5    ``coincidence.armed_pipe`` -> next-state logic -> ``settled_next``
+                                                   -> ``admission[3].settled_copy`` (10.05 ns, 7.86 ns in routes)
+   50d3ce4, baseline loop cut    sys_clk   139.1   ``channel[9].unit.record_ready`` -> ``builder.state`` clock enable
+                                                   (7.18 ns), met
+   ============================= ========= ======= ========================================================================
+
+The runs marked "baseline loop cut" are diagnostic runs on scratch copies, in which the discriminator's baseline level enters its threshold compare through one more register. That breaks the arithmetic and was never simulated. It only removes the worst ``proc_clk`` path, which is restructured elsewhere, so that the next one shows. The size select of the event builder was a running OR in a loop, which synthesis mapped as a chain behind the lowest-bit carry chain. Written as a reduction (21fd19d) it was still mapped as a chain inside ``wave_core``, so a7529da selects the size from the registered one-hot bit a cycle later, and the builder waits two cycles instead of one after each change of its unread set. ``sys_clk`` then met 133 MHz with 4 % to spare. The coincidence path started at the 13-bit compare of a channel's remaining post-trigger count, which 50d3ce4 keeps as a bit of the buffer state. That gained only 0.9 MHz, because the same next-state logic is reached from the armed flag as well. The settled flag of a channel is formed from the whole next state of its buffer control in both outcomes of the admission and then loads the 16 admission copies, so it needs a cycle of lookahead in the specification and the model together, or fewer copies, to reach 107 MHz. It remains the worst ``proc_clk`` path of ``wave_core`` after the discriminator's baseline loop.
+
+Routed image of a7529da
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change of ``trigger_out`` changes the shell netlist, so the shell lock no longer fits it. The lock names 76 cells of ``trigger_out``, among them the 16 landing registers that no longer exist, and 6,152 of its 26,911 cell names are absent from the routed netlist below, a count that includes names that nextpnr forms anew in every run. ``make synth pnr VARIANT=waveform SHELL_LOCK=`` therefore ran on an export of a7529da without the lock, on the committed seed 1 only.
+
+.. code-block:: text
+
+   clock            target MHz  seed 1
+   cap_l_clk        140         139.7 FAIL
+   cap_r_clk        140         166.9 pass
+   proc_clk         80          84.3 pass
+   eth_rx_clk       125         153.0 pass
+   eth_tx_clk       125         166.0 pass
+   sys_clk          100         84.5 FAIL
+   hold violations              0
+
+Every crossing stayed within its bound, the largest being ``proc_clk -> sys_clk`` at 6.01 of 10 ns. The image took 58,959 LUT4 and 45,113 flip-flops placed. The worst ``sys_clk`` path is one net, ``registers.write_data[12]`` of the waveform page, with 11.45 ns of route from (78,64) to a ``zs_threshold`` register of a channel at (56,73). The zero-suppression settings stay in ``sys_clk`` beside the channels' readout and take the page's write data straight, which this change did not touch. ``cap_l_clk`` missed by 0.3 MHz, as unlocked runs of earlier trees did.
+
+The placer put both side registers of ``trigger_out`` and its pin LUT side by side at (83,53) and (84,53), and the LUT's output runs 119 tiles to the I/O register of the pin at (18,0). nextpnr times the data inputs of the I/O logic against their clock (0.1 ns setup), and ``proc_clk`` met at 84.3 MHz, so the far route fits one 80 MHz cycle in this run, and the pin was not moved. The side registers are not placed beside their channels, so the crossings of the left channels travel up to about 70 tiles into their side register, which met its cycle too.
+
+The settings enable nets of this run are the reason for 28a37cb. ``tools/route_spans.py --match .settings.`` found one load flag per group, driving all 292 clock enables of its four copies over 90 to 123 tiles, and one capture flag per group over 73 to 122 tiles, because ``keep`` on the nets of the flags had let synthesis merge them. With ``keep`` on their always blocks, synthesis keeps four of each, which tests/common now checks. No routed run of 28a37cb was made, so whether the placer then keeps each copy near its channel is not known. The copies' registers are pulled both to the source at the page and to the channel, as the copies of d770249 were, and only placement regions or a site plan of the channels would tie them to their channel.
+
+Tests and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tests/wave, tests/common, tests/pulse, tests/top_pulse and the trigger, acquisition and reset tests of tests/top passed on the trees named in the commits, and ``python3 -m pytest -n 8 tests model/tests``, the suites of ``make test`` on 8 workers, passed 487 with the 2 listed misses xfailed on 28a37cb in 659 s. The R9 test of the waveform image measured 419.75 to 432.65 ns over 9 pulses in three alignments, 34 or 35 samples from the converter's sampling edge (``test_trigger_out_latency_over_realignments`` on the tree of 37ee529 and on an earlier tree without 21fd19d, with the same figures, read back from their run folders). The four copies of a settings tree failed the new check of tests/common when one copy loaded a cycle late, and tb_wave_core failed when one channel of a group took the replica directly. The record time lag was first set to 10 instead of 8 and was caught only by the builder's ``mismatched`` count, because the record header carries no timestamp of its own.
+
+Not run: a routed run with the lock, which needs a new lock of the changed shell, the seeds other than 1, an out-of-context run of ``wave_core`` on 50d3ce4 and 28a37cb without the diagnostic cut, ``make planted`` and the rate runs, which the builder's extra cycles per event and per record could change slightly. The pulse image was not placed. Whether a setting written in mid-run reaches the four channels of a group in the same cycle is checked on ``settings_tree`` and on the loaded flags in tb_wave_core, not with a setting written during a run of ``wave_core``.
