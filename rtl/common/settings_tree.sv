@@ -2,14 +2,14 @@ module settings_tree #(
   parameter int W      = 32,
   parameter int COPIES = 4
 ) (
-  input  logic                   src_clk,
-  input  logic                   src_rst,
+  input  logic                     src_clk,
+  input  logic                     src_rst,
   input  logic [COPIES-1:0][W-1:0] src_data,
 
-  input  logic                   dst_clk,
-  input  logic                   dst_rst,
+  input  logic                     dst_clk,
+  input  logic                     dst_rst,
   output logic [COPIES-1:0][W-1:0] dst_data,
-  output logic [COPIES-1:0]      dst_loaded
+  output logic [COPIES-1:0]        dst_loaded
 );
 
   // Either reset holds both ends, as in toggle_xfer. The path from either

@@ -165,9 +165,9 @@ module wave_core (
   for (genvar g = 0; g < 4; g++) begin : group
     localparam bit LEFT = g < 2;
 
-    logic                 group_sys_rst;
-    logic                 group_rst;
-    logic [3:0][73:0]     shadow;
+    logic             group_sys_rst;
+    logic             group_rst;
+    logic [3:0][73:0] shadow;
 
     (* keep *) always_ff @(posedge sys_clk or posedge channel_sys_rst)
       if (channel_sys_rst) group_sys_rst <= 1'b1;
