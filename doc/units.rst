@@ -303,7 +303,7 @@ Settings, timestamps, resets and the record read reach the 16 channels through r
    (waveform)               a 2:1 OR register, then the builder's queue
    ======================== ========================================================== ===============================
 
-The groups are channels 0 to 3 and 4 to 7 on the left and 8 to 11 and 12 to 15 on the right. A setting written in mid-run reaches the four channels of a group in the same cycle. Two groups, and the channel settings and the global settings, can take the same write at different samples, which the interface document allows for two registers. The waveform channel's own record time subtracts 8 samples from its timestamp register, which lags the replica by two cycles, and the builder's record check sees a new event time two cycles after it changes, so the builder takes the record sizes from the second cycle of waiting for the records on.
+The groups are channels 0 to 3 and 4 to 7 on the left and 8 to 11 and 12 to 15 on the right. A setting written in mid-run reaches the four channels of a group in the same cycle. The groups and the global settings are copied by handshakes of their own, so two registers of different groups written in one request can take effect at different samples, which the interface document allows. The waveform channel's own record time subtracts 8 samples from its timestamp register, which lags the replica by two cycles, and the builder's record check sees a new event time two cycles after it changes, so the builder takes the record sizes from the second cycle of waiting for the records on.
 
 Inside a channel the block resets are registered copies of the channel's copy, and registers that hold data until a valid or live flag takes them have no reset. The settings copies have no reset either, since a channel runs and arms only while its ``loaded`` flag is set.
 
