@@ -388,6 +388,13 @@ module wave_coincidence #(
     (* keep *) step_t taken;
     logic       enough_after_one;
     logic       take;
+    logic [1:0] armed_near;
+
+    // Each channel shifts the last two stages of the armed pipe into registers
+    // of its own, so the central pipe does not enter its next-state logic.
+    (* keep *) always_ff @(posedge proc_clk)
+      if (proc_rst) armed_near <= '0;
+      else          armed_near <= armed_pipe[6:5];
 
     // A release comes from the channel's crossing across the die and is taken
     // into a register here first, so a buffer is freed a cycle later. A late
@@ -396,10 +403,10 @@ module wave_coincidence #(
       if (proc_rst) freed <= '0;
       else          freed <= release_valid[i] ? (release_buffer[i] ? 2'b10 : 2'b01) : 2'b00;
 
-    assign kept             = advance(state, 1'b0, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+    assign kept             = advance(state, 1'b0, live2[i], armed_near[1], freed, no_post[i], one_post[i],
                                       post_start_last[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
-    assign taken            = advance(state, 1'b1, live2[i], armed_pipe[7], freed, no_post[i], one_post[i],
+    assign taken            = advance(state, 1'b1, live2[i], armed_near[1], freed, no_post[i], one_post[i],
                                       post_start_last[i],
                                       post_start[i], no_pretrigger[i], short_pretrigger[i], enough_after_one);
     assign take             = admit_copy[i] && set2[i];
@@ -410,8 +417,8 @@ module wave_coincidence #(
     (* keep *) logic ready_kept;
     (* keep *) logic ready_taken;
 
-    assign ready_kept  = live1[i] && kept.next.has_live && !kept.next.post && armed_pipe[6] && kept.next.enough;
-    assign ready_taken = live1[i] && taken.next.has_live && !taken.next.post && armed_pipe[6]
+    assign ready_kept  = live1[i] && kept.next.has_live && !kept.next.post && armed_near[0] && kept.next.enough;
+    assign ready_taken = live1[i] && taken.next.has_live && !taken.next.post && armed_near[0]
                          && taken.next.enough;
 
     always_ff @(posedge proc_clk)
