@@ -327,10 +327,13 @@ Every out-of-context figure below is ``tools/ooc.sh <unit> <MHz> <clocks>``, the
                            ``W=74 COPIES=4``
    ``wave_coincidence``    ``wave_coincidence     115.4, 230.4     113.3, 229.0        50d3ce4
                            107``
+   ``pulse_settings``      ``pulse_settings 107`` 228.3, 210.6,    280.5, 216.5,       28a37cb
+                                                  3,910 FF,        4,473 FF,
+                                                  100 LUT4         253 LUT4
    ``wave_builder``        ``wave_builder 133``   162.3            155.6               21fd19d
    ======================= ====================== ================ =================== ====================================
 
-The settings of the 16 channels took 16 copies of 164 flip-flops and 1,184 landing registers, 3,808 in all, and take four trees of 616, 2,464 in all. ``wave_core`` synthesized to 34,088 flip-flops against 35,150 (28,777 LUT4 against 28,874), and the image of a7529da to 45,232 against 46,289 of 2971654. The tree's source end closes at 358.8 MHz against 526.9, because its capture flags load 296 registers, which is still far above 133. ``trigger_out`` has four more registers, the two side registers standing in the place of the 16 landing registers, the stretch flag and the enable, and its mask copies.
+The settings of the 16 channels took 16 copies of 164 flip-flops and 1,184 landing registers, 3,808 in all, and take four trees of 616, 2,464 in all. ``wave_core`` synthesized to 34,088 flip-flops against 35,150 (28,777 LUT4 against 28,874), and the image of a7529da to 45,232 against 46,289 of 2971654. The tree's source end closes at 358.8 MHz against 526.9, because its capture flags load 296 registers, which is still far above 133. ``pulse_settings`` grew by 563 flip-flops and 153 LUT4, because each group stages a copy of its own and forms the derived values of its channels itself, which adds to the area of the pulse image that does not route. ``trigger_out`` has four more registers, the two side registers standing in the place of the 16 landing registers, the stretch flag and the enable, and its mask copies.
 
 .. table:: Worst path of ``wave_core`` alone
 
@@ -352,9 +355,18 @@ The settings of the 16 channels took 16 copies of 164 flip-flops and 1,184 landi
                                                    -> ``admission[3].settled_copy`` (10.05 ns, 7.86 ns in routes)
    50d3ce4, baseline loop cut    sys_clk   139.1   ``channel[9].unit.record_ready`` -> ``builder.state`` clock enable
                                                    (7.18 ns), met
+   1cfced9                       proc_clk  100.3   ``coincidence.armed_pipe[7]`` -> 2.27 ns -> next-state logic of channel 4
+                                                   -> ``settled_next`` -> ``admission[15].settled_copy`` (9.97 ns)
+   1cfced9                       sys_clk   129.4   ``registers.channel`` -> read select -> 1.80 ns -> reset input of
+                                                   ``registers.length_read`` (7.73 ns)
+   4153c18                       proc_clk  96.5    ``control[13].armed_near`` -> next-state logic -> ``ready_taken`` ->
+                                                   ``settled_next[13]`` -> 2.97 ns -> ``admission[7].settled_copy``
+                                                   (10.37 ns, 8.35 ns in routes)
+   4153c18                       sys_clk   138.0   ``builder.words_left`` -> producer handshake -> ``builder.state``
+                                                   clock enable (7.25 ns), met
    ============================= ========= ======= ========================================================================
 
-The runs marked "baseline loop cut" are diagnostic runs on scratch copies, in which the discriminator's baseline level enters its threshold compare through one more register. That breaks the arithmetic and was never simulated. It only removes the worst ``proc_clk`` path, which is restructured elsewhere, so that the next one shows. The size select of the event builder was a running OR in a loop, which synthesis mapped as a chain behind the lowest-bit carry chain. Written as a reduction (21fd19d) it was still mapped as a chain inside ``wave_core``, so a7529da selects the size from the registered one-hot bit a cycle later, and the builder waits two cycles instead of one after each change of its unread set. ``sys_clk`` then met 133 MHz with 4 % to spare. The coincidence path started at the 13-bit compare of a channel's remaining post-trigger count, which 50d3ce4 keeps as a bit of the buffer state. That gained only 0.9 MHz, because the same next-state logic is reached from the armed flag as well. The settled flag of a channel is formed from the whole next state of its buffer control in both outcomes of the admission and then loads the 16 admission copies, so it needs a cycle of lookahead in the specification and the model together, or fewer copies, to reach 107 MHz. It remains the worst ``proc_clk`` path of ``wave_core`` after the discriminator's baseline loop.
+The runs marked "baseline loop cut" are diagnostic runs on scratch copies, in which the discriminator's baseline level enters its threshold compare through one more register. That breaks the arithmetic and was never simulated. It only removes the worst ``proc_clk`` path, which is restructured elsewhere, so that the next one shows. The size select of the event builder was a running OR in a loop, which synthesis mapped as a chain behind the lowest-bit carry chain. Written as a reduction (21fd19d) it was still mapped as a chain inside ``wave_core``, so a7529da selects the size from the registered one-hot bit a cycle later, and the builder waits two cycles instead of one after each change of its unread set. ``sys_clk`` then met 133 MHz with 4 % to spare. The coincidence path started at the 13-bit compare of a channel's remaining post-trigger count, which 50d3ce4 keeps as a bit of the buffer state. That gained only 0.9 MHz, because the same next-state logic is reached from the armed flag as well. The settled flag of a channel is formed from the whole next state of its buffer control in both outcomes of the admission and then loads the 16 admission copies, so it needs a cycle of lookahead in the specification and the model together, or fewer copies, to reach 107 MHz. It remains the worst ``proc_clk`` path of ``wave_core`` after the discriminator's baseline loop, and on 1cfced9 it was the worst of all (100.3 MHz). 4153c18 gives each channel its own copy of the last two stages of the armed pipe, whose central register started that path with 2.27 ns of route. Out of context the path then started beside the channel but ended 2.97 ns away in a settled copy, and ``proc_clk`` fell to 96.5 MHz, so the fan-out of every channel's settled flag to the 16 admission copies, which the placer spreads with the channels, is what remains to be removed.
 
 Routed image of a7529da
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,11 +388,41 @@ Every crossing stayed within its bound, the largest being ``proc_clk -> sys_clk`
 
 The placer put both side registers of ``trigger_out`` and its pin LUT side by side at (83,53) and (84,53), and the LUT's output runs 119 tiles to the I/O register of the pin at (18,0). nextpnr times the data inputs of the I/O logic against their clock (0.1 ns setup), and ``proc_clk`` met at 84.3 MHz, so the far route fits one 80 MHz cycle in this run, and the pin was not moved. The side registers are not placed beside their channels, so the crossings of the left channels travel up to about 70 tiles into their side register, which met its cycle too.
 
-The settings enable nets of this run are the reason for 28a37cb. ``tools/route_spans.py --match .settings.`` found one load flag per group, driving all 292 clock enables of its four copies over 90 to 123 tiles, and one capture flag per group over 73 to 122 tiles, because ``keep`` on the nets of the flags had let synthesis merge them. With ``keep`` on their always blocks, synthesis keeps four of each, which tests/common now checks. No routed run of 28a37cb was made, so whether the placer then keeps each copy near its channel is not known. The copies' registers are pulled both to the source at the page and to the channel, as the copies of d770249 were, and only placement regions or a site plan of the channels would tie them to their channel.
+The settings enable nets of this run are the reason for 28a37cb. ``tools/route_spans.py --match .settings.`` found one load flag per group, driving all 292 clock enables of its four copies over 90 to 123 tiles, and one capture flag per group over 73 to 122 tiles, because ``keep`` on the nets of the flags had let synthesis merge them. With ``keep`` on their always blocks, synthesis keeps four of each, which tests/common now checks. The run of 1cfced9 below shows that the placer still spreads each copy between the page, its channel and the coincidence, as it spread the copies of d770249, so the tree shortened the enable nets from 292 clock enables to 74 but not their span. Only placement regions or a site plan of the channels would tie the copies to their channel.
+
+The same run on an export of 1cfced9, with the flags kept apart, took ``make synth pnr VARIANT=waveform SHELL_LOCK=`` again on seed 1.
+
+.. code-block:: text
+
+   clock            target MHz  seed 1
+   cap_l_clk        140         136.8 FAIL
+   cap_r_clk        140         165.0 pass
+   proc_clk         80          78.5 FAIL
+   eth_rx_clk       125         145.8 pass
+   eth_tx_clk       125         166.5 pass
+   sys_clk          100         97.9 FAIL
+   hold violations              0
+
+Every crossing stayed within its bound, the largest ``sys_clk -> proc_clk`` at 7.27 of 10 ns. Each group now has four load and four capture flags of 73 or 74 clock enables each, and their nets span 25 to 112 tiles (median 84 of 32), because the copies of a right-side group also feed the coincidence's record geometry at the left. The worst ``proc_clk`` path is the coincidence's: ``armed_pipe[7]`` at (25,75) -> 2.60 ns -> next-state logic of channel 13 -> ``settled_next[13]`` -> 2.52 ns -> a settled copy at (16,74), 12.74 ns with 10.54 ns in routes. The worst ``sys_clk`` path runs from a lane select of the right capture through the capture page's decode into the reset input of ``reg_error`` (9.92 ns, in the shell), and ``cap_l_clk`` failed on one route of the left trainer's delay taps (6.92 ns from (75,7) to (11,75)). The shell is not locked in these runs, so its paths move from run to run.
+
+The run of 4153c18, the same command on seed 1, met ``proc_clk`` again.
+
+.. code-block:: text
+
+   clock            target MHz  seed 1
+   cap_l_clk        140         136.5 FAIL
+   cap_r_clk        140         165.8 pass
+   proc_clk         80          81.1 pass
+   eth_rx_clk       125         146.4 pass
+   eth_tx_clk       125         162.8 pass
+   sys_clk          100         93.0 FAIL
+   hold violations              0
+
+Every crossing stayed within its bound (``sys_clk -> proc_clk`` 6.78 of 10 ns). The worst ``proc_clk`` path now runs from the global settings copy's ``coinc_mask`` into the coincidence's countdowns (12.33 ns, 11.04 ns in routes), and the worst ``sys_clk`` path is again one net of the waveform page's write data, ``write_data[9]``, with 10.36 ns of route from (82,62) to (24,33). Trigger-out's pin LUT lay 112 tiles from the pin and met its cycle. Each seed was run once, and the three runs differ by more than the changes between them would explain, so they show where the long routes lie rather than what each change gained.
 
 Tests and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 tests/wave, tests/common, tests/pulse, tests/top_pulse and the trigger, acquisition and reset tests of tests/top passed on the trees named in the commits, and ``python3 -m pytest -n 8 tests model/tests``, the suites of ``make test`` on 8 workers, passed 487 with the 2 listed misses xfailed on 28a37cb in 659 s. The R9 test of the waveform image measured 419.75 to 432.65 ns over 9 pulses in three alignments, 34 or 35 samples from the converter's sampling edge (``test_trigger_out_latency_over_realignments`` on the tree of 37ee529 and on an earlier tree without 21fd19d, with the same figures, read back from their run folders). The four copies of a settings tree failed the new check of tests/common when one copy loaded a cycle late, and tb_wave_core failed when one channel of a group took the replica directly. The record time lag was first set to 10 instead of 8 and was caught only by the builder's ``mismatched`` count, because the record header carries no timestamp of its own.
 
-Not run: a routed run with the lock, which needs a new lock of the changed shell, the seeds other than 1, an out-of-context run of ``wave_core`` on 50d3ce4 and 28a37cb without the diagnostic cut, ``make planted`` and the rate runs, which the builder's extra cycles per event and per record could change slightly. The pulse image was not placed. Whether a setting written in mid-run reaches the four channels of a group in the same cycle is checked on ``settings_tree`` and on the loaded flags in tb_wave_core, not with a setting written during a run of ``wave_core``.
+Not run: a routed run with the lock, which needs a new lock of the changed shell, seeds other than 1, an out-of-context run of ``wave_core`` on 50d3ce4 without the diagnostic cut, ``make planted`` and the rate runs, which the builder's extra cycles per event and per record could change slightly. The pulse image was not placed. Whether a setting written in mid-run reaches the four channels of a group in the same cycle is checked on ``settings_tree`` and on the loaded flags in tb_wave_core, not with a setting written during a run of ``wave_core``.

@@ -59,7 +59,7 @@ Figures below name the run and commit they come from. The test results are those
 | Synthesis of the pulse image | pass | 54,385 LUT4 (111 % of the 48,800 estimate), 42,717 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,349 LUT4 | `make synth VARIANT=pulse`, 2971654 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
-| Place and route, waveform image, seed 1 without the lock | timing not met | a7529da: `sys_clk` 84.5 of 100 MHz, `cap_l_clk` 139.7 of 140; `proc_clk` 84.3, `cap_r_clk` 166.9, `eth_rx_clk` 153.0 and `eth_tx_clk` 166.0 met; the far route of trigger-out fits its cycle | `make synth pnr VARIANT=waveform SHELL_LOCK=`, a7529da; runs/closure_paths.rst |
+| Place and route, waveform image, seed 1 without the lock | timing not met | 4153c18: `sys_clk` 93.0 of 100 MHz, `cap_l_clk` 136.5 of 140; `proc_clk` 81.1, `cap_r_clk` 165.8, `eth_rx_clk` 146.4 and `eth_tx_clk` 162.8 met (a7529da: `sys_clk` 84.5, `proc_clk` 84.3; 1cfced9: `sys_clk` 97.9, `proc_clk` 78.5); the far route of trigger-out fits its cycle in all three | `make synth pnr VARIANT=waveform SHELL_LOCK=`, 4153c18; runs/closure_paths.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
@@ -78,7 +78,7 @@ Figures below name the run and commit they come from. The test results are those
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 101.0 MHz in `proc_clk` and 138.9 in `sys_clk` at a7529da (91.1 and 114.5 at a8e3b5e), so `sys_clk` has its third of margin (133) and `proc_clk` misses 107 on the discriminator's baseline update. With that loop cut in a scratch copy, the next `proc_clk` path is the coincidence's next-state logic into the settled flags and their 16 admission copies (98.6 MHz on 21fd19d, 99.5 on 50d3ce4), which needs a cycle of lookahead in the specification and the model to reach 107. The settings now cross once per group of four channels and the landing registers of d770249 are gone (3,808 to 2,464 flip-flops of settings), but the copies' registers are still pulled between the page and the channel, so their enable nets spanned 90 to 123 tiles in the unlocked run of a7529da. The worst `sys_clk` path of that run is the waveform page's write data into the zero-suppression settings beside a channel (11.45 ns of route).
+1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 96.5 MHz in `proc_clk` and 138.0 in `sys_clk` at 4153c18 (101.0 and 138.9 at a7529da, 91.1 and 114.5 at a8e3b5e), so `sys_clk` has its third of margin (133) and `proc_clk` misses 107. Its worst `proc_clk` paths are the discriminator's baseline update and the coincidence's next-state logic into the settled flags, which load 16 admission copies spread with the channels (96.5 to 100.3 MHz on 1cfced9 and 4153c18); the second needs a cycle of lookahead in the specification and the model, or fewer copies. The settings now cross once per group of four channels and the landing registers of d770249 are gone (3,808 to 2,464 flip-flops of settings), but the copies' registers are still pulled between the page, the channel and the coincidence, so their enable nets of 74 loads spanned 25 to 112 tiles in the unlocked run of 1cfced9. The worst `sys_clk` path of the unlocked runs of a7529da and 4153c18 is one net of the waveform page's write data into the settings beside the channels (10.4 to 11.5 ns of route), in a file that was not changed here.
 2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
 3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed. The trigger-out OR per side (ebfc292) changed the shell, so the committed lock is stale: it names 16 landing registers of `trigger_out` that no longer exist. A run with the default lock should therefore stop, which was not tried, and a new lock has to be taken from a routed run of the new shell; the run of a7529da was made with `SHELL_LOCK=`.
