@@ -423,6 +423,6 @@ Every crossing stayed within its bound (``sys_clk -> proc_clk`` 6.78 of 10 ns). 
 Tests and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-tests/wave, tests/common, tests/pulse, tests/top_pulse and the trigger, acquisition and reset tests of tests/top passed on the trees named in the commits, and ``python3 -m pytest -n 8 tests model/tests``, the suites of ``make test`` on 8 workers, passed 487 with the 2 listed misses xfailed on 28a37cb in 659 s. The R9 test of the waveform image measured 419.75 to 432.65 ns over 9 pulses in three alignments, 34 or 35 samples from the converter's sampling edge (``test_trigger_out_latency_over_realignments`` on the tree of 37ee529 and on an earlier tree without 21fd19d, with the same figures, read back from their run folders). The four copies of a settings tree failed the new check of tests/common when one copy loaded a cycle late, and tb_wave_core failed when one channel of a group took the replica directly. The record time lag was first set to 10 instead of 8 and was caught only by the builder's ``mismatched`` count, because the record header carries no timestamp of its own.
+tests/wave, tests/common, tests/pulse, tests/top_pulse and the trigger, acquisition and reset tests of tests/top passed on the trees named in the commits, and ``python3 -m pytest -n 8 tests model/tests``, the suites of ``make test`` on 8 workers, passed 487 with the 2 listed misses xfailed on 28a37cb in 659 s, and again on 4153c18 in 320 s. The R9 test of the waveform image measured 419.75 to 432.65 ns over 9 pulses in three alignments, 34 or 35 samples from the converter's sampling edge (``test_trigger_out_latency_over_realignments`` on the tree of 37ee529 and on an earlier tree without 21fd19d, with the same figures, read back from their run folders). The four copies of a settings tree failed the new check of tests/common when one copy loaded a cycle late, and tb_wave_core failed when one channel of a group took the replica directly. The record time lag was first set to 10 instead of 8 and was caught only by the builder's ``mismatched`` count, because the record header carries no timestamp of its own.
 
 Not run: a routed run with the lock, which needs a new lock of the changed shell, seeds other than 1, an out-of-context run of ``wave_core`` on 50d3ce4 without the diagnostic cut, ``make planted`` and the rate runs, which the builder's extra cycles per event and per record could change slightly. The pulse image was not placed. Whether a setting written in mid-run reaches the four channels of a group in the same cycle is checked on ``settings_tree`` and on the loaded flags in tb_wave_core, not with a setting written during a run of ``wave_core``.
