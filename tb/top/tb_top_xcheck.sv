@@ -26,7 +26,7 @@ module tb_top_xcheck #(
     bench.dut.pg_valid[5], bench.dut.pg_valid[4], bench.dut.pg_valid[3], bench.dut.pg_valid[2],
     bench.dut.pg_valid[1], bench.dut.pg_valid[0], bench.dut.pg_ready[7], bench.dut.pg_ready[6],
     bench.dut.pg_ready[5], bench.dut.pg_ready[4], bench.dut.pg_ready[3], bench.dut.pg_ready[2],
-    bench.dut.pg_ready[1], bench.dut.pg_ready[0], bench.dut.vpg_valid, bench.dut.vpg_ready,
+    bench.dut.pg_ready[1], bench.dut.pg_ready[0], bench.dut.req_valid[5], bench.dut.ans_ready[5],
     bench.dut.side_valid_l, bench.dut.side_ready_l, bench.dut.side_valid_r, bench.dut.side_ready_r,
     bench.dut.align_request, bench.dut.align_start_l, bench.dut.align_start_r, bench.dut.aligned_l,
     bench.dut.aligned_r, bench.dut.capture_ready, bench.dut.samples_valid_l, bench.dut.samples_valid_r,

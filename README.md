@@ -68,6 +68,7 @@ Figures below name the run and commit they come from. The test results are those
 | Planted faults, whole table | pass | 21 of 21 active faults caught, 5 equivalent | `make planted MUTANTS_PARALLEL=4 MUTANTS_JOBS=2`, 5333e41 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %, 2971654), pulse 65,767 (78 %, be290a3) | `make pack`, 2971654 and be290a3 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
+| Place and route, waveform image, seed 1 without the lock | timing not met | 4153c18: `sys_clk` 93.0 of 100 MHz, `cap_l_clk` 136.5 of 140; `proc_clk` 81.1, `cap_r_clk` 165.8, `eth_rx_clk` 146.4 and `eth_tx_clk` 162.8 met (a7529da: `sys_clk` 84.5, `proc_clk` 84.3; 1cfced9: `sys_clk` 97.9, `proc_clk` 78.5); the far route of trigger-out fits its cycle in all three | `make synth pnr VARIANT=waveform SHELL_LOCK=`, 4153c18; runs/closure_paths.rst |
 | Place and route, waveform image with the site plan | timing not met | lock and site plan: 9f26ef4 seeds 1 and 2 `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; 92272a0 (the committed plan) seed 1 `sys_clk` 83.9, `proc_clk` 77.2; the other clocks met in every run; hold 0 | `make pnr`, 9f26ef4, e0ea07e and 92272a0; runs/site_plan.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
 | Hold | met | 0 violations in every routed run | same runs |
@@ -81,7 +82,7 @@ Figures below name the run and commit they come from. The test results are those
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.95 % with the specification's 500 us drain); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload; Poisson: no loss but the 4.0 % that the slope filter merges; every event equal to the model's; a dump of all 16 histograms in mid-run loses no event (914 us periodic, 865 us Poisson) | `make rate-pulse` on be290a3 and the 100 ms runs on e50ff83; runs/rate_pulse.rst |
-| Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, 419.9 to 436.2 ns measured with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `make test`, 2971654 |
+| Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, one OR register per side and one LUT before the I/O register; 419.75 to 432.65 ns over 9 pulses measured with an assumed 16-sample ADC pipeline (419.9 to 436.2 before), both images within one sample of each other over realignments | tests/top and tests/top_pulse, 37ee529; runs/closure_paths.rst |
 | Discriminator re-arm | met | one trigger-out edge per long-tail pulse at the top level; the model's 882 crosses for 47 pulses become 44 | tests/top/test_top_rearm.py; runs/model_figures.rst |
 | Line coverage of the top-level testbench | met | waveform 93.1 % (3,769 of 4,047 RTL lines), pulse 90.7 % (3,797 of 4,188) | `make coverage`, e8f0b12; runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (1,871 us simulated in 247 s); pulse: identifier test | `make netlist-smoke`, e8f0b12; runs/netlist_smoke.rst |
