@@ -105,7 +105,11 @@ module sdram_ctrl #(
   logic [2:0] command_d;
   logic [1:0] bank_d;
   logic [12:0] address_d;
-  logic [55:0] pins_d, pins_q;
+  logic [28:0] left_d;
+  logic [27:0] right_d;
+  logic [28:0] left_stage;
+  logic [27:0] right_stage;
+  logic [15:0] left_read, right_read;
   logic [31:0] dq_out, dq_tristate, dq_in, dq_captured;
 
   // no port takes a transfer in the cycle a reset begins
@@ -287,35 +291,48 @@ module sdram_ctrl #(
     else
       read_pipe <= {read_pipe[READ_DELAY-2:0], issue_column && !burst_write};
 
-  always_ff @(posedge sys_clk)
-    rd_data <= dq_captured;
-
   assign rd_valid = read_pipe[READ_DELAY-1] && !sys_rst;
 
-  // The SDRAM pins lie on both sides of the device, so a plain register stage
-  // ahead of the I/O registers keeps the routing to them out of the command logic.
-  assign pins_d = {clock_enable && !sys_rst, command_d, bank_d, address_d, {4{!init_done}}, !wr_req, wr_data};
+  // Side stages. The pins lie on both lower sides of the device, bank 6 on the left
+  // with DQ 15:0, DQM 1:0 and A 9:0 and bank 3 on the right with the rest, so each
+  // side has its own output stage and read register, placed beside its pins. The
+  // enable and mask copies carry keep, so that synthesis does not merge them.
+  assign left_d = {address_d[9:0], {2{!init_done}}, !wr_req, wr_data[15:0]};
+  assign right_d = {clock_enable && !sys_rst, command_d, bank_d, address_d[12:10], {2{!init_done}}, !wr_req,
+                    wr_data[31:16]};
 
   if (OUTPUT_STAGE) begin : stage
-    always_ff @(posedge sys_clk)
-      pins_q <= pins_d;
+    (* keep *) always_ff @(posedge sys_clk)
+      left_stage <= left_d;
+
+    (* keep *) always_ff @(posedge sys_clk)
+      right_stage <= right_d;
   end else begin : no_stage
-    assign pins_q = pins_d;
+    assign left_stage = left_d;
+    assign right_stage = right_d;
   end
+
+  always_ff @(posedge sys_clk) begin
+    left_read <= dq_captured[15:0];
+    right_read <= dq_captured[31:16];
+  end
+
+  assign rd_data = {right_read, left_read};
 
   // I/O registers
   sdram_io_reg #(.WIDTH(23), .IO_CELLS(IO_CELLS)) control_reg (
-    .clk(sys_clk), .d(pins_q[55:33]),
+    .clk(sys_clk),
+    .d({right_stage[27:19], left_stage[28:19], right_stage[18:17], left_stage[18:17]}),
     .q({sdram_cke, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm})
   );
 
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) data_out_reg (
-    .clk(sys_clk), .d(pins_q[31:0]), .q(dq_out)
+    .clk(sys_clk), .d({right_stage[15:0], left_stage[15:0]}), .q(dq_out)
   );
 
   // one enable flop per pin, so each packs into its own I/O cell
   sdram_io_reg #(.WIDTH(32), .IO_CELLS(IO_CELLS)) tristate_reg (
-    .clk(sys_clk), .d({32{pins_q[32]}}), .q(dq_tristate)
+    .clk(sys_clk), .d({{16{right_stage[16]}}, {16{left_stage[16]}}}), .q(dq_tristate)
   );
 
   sdram_io_reg #(.WIDTH(32), .INPUT(1), .IO_CELLS(IO_CELLS)) data_in_reg (
