@@ -4,8 +4,9 @@ FLOORPLAN_SCRIPT = $(FLOORPLAN)/$(VARIANT)/regions.py
 
 # the pulse image's variant part from the specification's estimates (48,800 less the shell's 16,500 LUT4),
 # at the 114 % that the waveform image synthesizes to against its own estimate; its EBR as synthesized,
-# 150 with the event queues in block RAM, above the estimates' 122 less 18
-PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 150 --reserve-mult 96 --overrun 1.14
+# 150 with the event queues in block RAM, above the estimates' 122 less 18; eight whole channel groups
+# per half, each six multipliers with the five block RAMs of a pulse channel
+PULSE_RESERVE := --reserve-luts 32300 --reserve-ebr 150 --reserve-mult 96 --overrun 1.14 --groups 8 --group-mult 6 --group-ebr 5 --beside 3
 
 # The regions stay off in place and route until REGIONS=on. With them the static placer did not
 # finish legalising the full image in 87 minutes, because only its legaliser knows the regions.
@@ -28,10 +29,6 @@ $(FLOORPLAN)/%/regions.py: $(REGION_TABLE) tools/floorplan.py
 	@mkdir -p $(@D)
 	$(PYTHON) tools/floorplan.py script $(REGION_TABLE) --variant $* -o $@
 
-$(FLOORPLAN)/%/shell_lock.py: $(SHELL_LOCK) tools/shell_lock.py
-	@mkdir -p $(@D)
-	$(PYTHON) tools/shell_lock.py fragment $(SHELL_LOCK) -o $@
-
 floorplan: $(FLOORPLAN_SCRIPT) $(if $(SHELL_LOCK),$(SHELL_LOCK_SCRIPT))
 
 # regions on the packed netlist: every pattern takes a cell, every region fits its cells
@@ -43,10 +40,14 @@ floorplan-check:
 	@nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(OUT)/snowpack.json --lpf $(LPF) --run $(FLOORPLAN)/$(VARIANT)/check.py \
 	    --log $(FLOORPLAN)/$(VARIANT)/check.log > $(FLOORPLAN)/$(VARIANT)/check.txt 2>&1; status=$$?; \
 	grep -E "^floorplan|^ERROR" $(FLOORPLAN)/$(VARIANT)/check.txt; exit $$status
-	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/$(VARIANT)/summary.json $(PULSE_RESERVE) --rst $(FLOORPLAN)/$(VARIANT)/floorplan.rst
-	diff -u doc/gen/floorplan.rst $(FLOORPLAN)/$(VARIANT)/floorplan.rst
+	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/$(VARIANT)/summary.json $(PULSE_RESERVE)
+	@$(MAKE) --no-print-directory floorplan-doc FLOORPLAN_DOC=$(FLOORPLAN)/sites/floorplan.rst
+	diff -u doc/gen/floorplan.rst $(FLOORPLAN)/sites/floorplan.rst
 
-# the document's site table needs the device only, so any netlist serves
+# The document's site table needs the device only, so any netlist serves. It lists the regions of both
+# parts of the table, so every image compares it with the same file.
+FLOORPLAN_DOC ?= doc/gen/floorplan.rst
+
 floorplan-doc:
 	@mkdir -p $(FLOORPLAN)/sites
 	yosys -q -p "read_slang --top blink tests/cases/flow/blink.sv; synth_ecp5 -top blink -json $(FLOORPLAN)/sites/blink.json"
@@ -54,7 +55,7 @@ floorplan-doc:
 	    --summary $(FLOORPLAN)/sites/summary.json -o $(FLOORPLAN)/sites/sites.py
 	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(FLOORPLAN)/sites/blink.json --lpf tests/cases/flow/blink.lpf \
 	    --run $(FLOORPLAN)/sites/sites.py --log $(FLOORPLAN)/sites/sites.log > /dev/null
-	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/sites/summary.json $(PULSE_RESERVE) --rst doc/gen/floorplan.rst
+	$(PYTHON) tools/floorplan.py budget $(FLOORPLAN)/sites/summary.json $(PULSE_RESERVE) --rst $(FLOORPLAN_DOC)
 
 # shell placement of the two routed images on the committed seed, cell for cell; a run that fails
 # timing still leaves its routed netlist, so the check goes on and judges the placement alone

@@ -72,9 +72,10 @@ def read_regions(path):
 
 
 def select(table, variant):
+    """The shell regions with those of one image, or the shell regions alone for variant shell."""
     regions, rules = table
-    if variant not in PARTS[1:]:
-        raise FloorplanError("variant must be waveform or pulse")
+    if variant not in PARTS:
+        raise FloorplanError("variant must be waveform, pulse or shell")
     chosen = [region for region in regions if region["part"] in ("shell", variant)]
     names = {region["name"] for region in chosen}
     return chosen, [rule for rule in rules if rule[0] in names]
@@ -106,19 +107,22 @@ def floorplan():
     sites = {region["name"]: dict.fromkeys(SITE_TYPES, 0) for region in REGIONS}
     extra = collections.defaultdict(list)
     region_bels = collections.defaultdict(list)
+    site_list = {"DP16KD": [], "MULT18X18D": []}
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
         if kind not in SITE_TYPES:
             continue
         location = ctx.getBelLocation(bel)
         device[kind] += 1
+        if kind in site_list:
+            site_list[kind].append([location.x, location.y])
         for region in REGIONS:
             if inside(region["rects"], location.x, location.y):
                 sites[region["name"]][kind] += 1
                 region_bels[region["name"]].append(bel)
                 if not inside(region["rects"][:1], location.x, location.y):
                     extra[region["name"]].append(bel)
-    summary = {"device": device, "regions": [], "errors": [], "mode": SETTINGS["mode"]}
+    summary = {"device": device, "regions": [], "errors": [], "mode": SETTINGS["mode"], "site_list": site_list}
     if SETTINGS["mode"] == "sites":
         for region in REGIONS:
             summary["regions"].append(dict(region, sites=sites[region["name"]]))
@@ -185,6 +189,34 @@ def floorplan():
         if name not in home:
             home[name] = None
             owner[name] = (chained[name.rpartition("$CCU2_COMB")[0]] or [name])[0]
+
+    # The packer joins a flip-flop to the LUT at its data input, and a pair must lie in one region.
+    # A plain LUT whose data loads all lie in one other region takes that region.
+    followed = 0
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_COMB" or name.startswith("$nextpnr_CCU2C"):
+            continue
+        nets = {port_name: port.net for port_name, port in ports(cell)}
+        if "FCI" in nets or "FCO" in nets or "WAD0" in nets:
+            continue
+        net = nets.get("F")
+        if net is None:
+            continue
+        loads = set()
+        users = iter(net.users)
+        while True:
+            try:
+                user = next(users)
+            except StopIteration:
+                break
+            if user.cell is not None and user.cell.type == "TRELLIS_FF" and str(user.port) == "DI":
+                loads.add(home.get(user.cell.name))
+        if len(loads) == 1 and None not in loads and loads != {home.get(name)}:
+            home[name] = loads.pop()
+            followed += 1
+    summary["followed"] = followed
+    summary["home"] = {name: region for name, region in home.items() if region is not None}
+    print("floorplan: {} LUTs take the region of the flip-flops at their output".format(followed))
 
     # regions
     for region in REGIONS:
@@ -310,7 +342,54 @@ def budget(summary, reserve, overrun, max_fill):
     return rows, errors
 
 
-def rst_table(summary, budget_rows):
+def channel_groups(summary, mult=6, ebr=5, beside=3, halves=((2, 62), (64, 124))):
+    """Whole channel groups of each half outside the shell regions.
+
+    The multiplier sites of each DSP row and half are taken in runs of `mult` from the outer edge.
+    A run is a whole group when none of its sites, none of the tiles within `beside` rows of its DSP
+    row over its columns, and at least `ebr` block RAM sites of the next EBR row below over the same
+    columns lie in a shell region. Each EBR row serves the DSP row above it, so no site is counted twice.
+    """
+    rects = [rect for region in summary["regions"] if region["part"] == "shell" for rect in region["rects"]]
+
+    def taken(x, y):
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rects)
+
+    sites = summary.get("site_list")
+    if not sites or not sites.get("MULT18X18D") or not sites.get("DP16KD"):
+        raise FloorplanError("the summary has no list of multiplier and block RAM sites")
+    dsp_rows = sorted({y for _, y in sites["MULT18X18D"]})
+    ebr_rows = sorted({y for _, y in sites["DP16KD"]})
+    result = []
+    for number, (low, high) in enumerate(halves):
+        whole, total, lost = 0, 0, []
+        for row in dsp_rows:
+            columns = sorted(x for x, y in sites["MULT18X18D"] if y == row and low <= x <= high)
+            if number == 1:
+                columns.reverse()
+            below = [y for y in ebr_rows if y > row]
+            for start in range(0, len(columns) - mult + 1, mult):
+                run = sorted(columns[start:start + mult])
+                first, last = run[0], run[-1]
+                total += 1
+                reasons = []
+                if any(taken(x, row) for x in run):
+                    reasons.append("multipliers")
+                if any(taken(x, y) for x in range(first, last + 1) for y in range(row - beside, row + beside + 1)):
+                    reasons.append("slices")
+                free = [x for x, y in sites["DP16KD"] if below and y == below[0] and first <= x <= last and not taken(x, y)]
+                if len(free) < ebr:
+                    reasons.append(f"{len(free)} EBR")
+                if reasons:
+                    lost.append(f"x {first}-{last} y {row} ({', '.join(reasons)})")
+                else:
+                    whole += 1
+        result.append({"half": ("left", "right")[number], "columns": [low, high], "whole": whole, "total": total,
+                       "lost": lost})
+    return result
+
+
+def rst_table(summary, budget_rows, groups=None):
     def rects(region):
         return ", ".join(f"{x0}-{x1} x {y0}-{y1}" for x0, y0, x1, y1 in region["rects"])
 
@@ -326,6 +405,12 @@ def rst_table(summary, budget_rows):
     body = [(label, f"{device:,}", f"{taken:,}", f"{outside:,}", f"{need:,}", f"{fill:.0%}")
             for label, device, taken, outside, need, fill in budget_rows]
     lines += grid(header, body)
+    if groups:
+        lines += ["", ".. table:: Whole channel groups outside the shell regions", ""]
+        header = ("Half", "Columns (x)", "Groups", "Whole", "Lost to the shell regions")
+        body = [(group["half"], f"{group['columns'][0]}-{group['columns'][1]}", group["total"], group["whole"],
+                 "; ".join(group["lost"]) or "none") for group in groups]
+        lines += grid(header, body)
     return "\n".join(lines) + "\n"
 
 
@@ -338,13 +423,22 @@ def load_placed(path):
     return next(iter(modules.values())).get("cells", {})
 
 
-def verify(table, cells, prefix=""):
-    """Cells of a placed netlist that lie outside the region their name gives them."""
+def verify(table, cells, prefix="", homes=None):
+    """Cells of a placed netlist that lie outside the region their name gives them, or the region that
+    the region script gave them (homes)."""
     regions, rules = table
     rects = {region["name"]: region["rects"] for region in regions}
     compiled = [(region, re.compile(pattern)) for region, pattern in rules]
     home = {}
-    for name in cells:
+    if homes is not None:
+        unknown = sorted(set(homes.values()) - set(rects))
+        if unknown:
+            raise FloorplanError(f"the region script used regions that the table does not have: {', '.join(unknown)}")
+        missing = sorted(set(homes) - set(cells))
+        if missing:
+            raise FloorplanError(f"{len(missing)} cells of the region script are not in the netlist, such as {missing[0]}")
+        home = dict(homes)
+    for name in cells if homes is None else ():
         local = name[len(prefix):] if prefix and name.startswith(prefix) else name
         for region, expression in compiled:
             if expression.match(local):
@@ -359,7 +453,7 @@ def verify(table, cells, prefix=""):
                 continue
             for bit in bits:
                 (drivers if port == "FCO" else users).setdefault(bit, []).append(name)
-    for _ in range(3):
+    for _ in range(3 if homes is None else 0):
         for name, cell in cells.items():
             if name.startswith("$nextpnr_CCU2C") and name not in home:
                 for bit in cell.get("connections", {}).get("FCO", []):
@@ -412,6 +506,10 @@ def main():
     check.add_argument("--reserve-mult", type=int, required=True)
     check.add_argument("--overrun", type=float, default=1.0, help="LUT4 synthesized over estimated")
     check.add_argument("--max-fill", type=float, default=0.70)
+    check.add_argument("--groups", type=int, default=0, help="whole channel groups each half must keep")
+    check.add_argument("--group-mult", type=int, default=6, help="multipliers of one channel group")
+    check.add_argument("--group-ebr", type=int, default=5, help="block RAMs of one channel group")
+    check.add_argument("--beside", type=int, default=3, help="rows of slices beside a group's multipliers")
     check.add_argument("--rst", help="write the document table here")
 
     placed = commands.add_parser("verify", help="check that every constrained cell of a placed netlist is in its region")
@@ -419,6 +517,7 @@ def main():
     placed.add_argument("placed", help="placed or routed JSON written by nextpnr-ecp5")
     placed.add_argument("--variant", required=True)
     placed.add_argument("--prefix", default="")
+    placed.add_argument("--homes", help="summary of the region script; its regions per cell are checked instead")
     args = parser.parse_args()
 
     try:
@@ -429,7 +528,11 @@ def main():
             return 0
         if args.command == "verify":
             table = select(read_regions(args.regions), args.variant)
-            checked, outside = verify(table, load_placed(args.placed), args.prefix)
+            homes = None
+            if args.homes:
+                with open(args.homes) as handle:
+                    homes = json.load(handle)["home"]
+            checked, outside = verify(table, load_placed(args.placed), args.prefix, homes)
             for name, region, bel in outside[:50]:
                 print(f"floorplan: ERROR {name} at {bel} is outside region {region}")
             print(f"floorplan: {checked} constrained cells, {len(outside)} outside their region")
@@ -442,8 +545,18 @@ def main():
         rows, errors = budget(summary, reserve, args.overrun, args.max_fill)
         for label, device, taken, outside, need, fill in rows:
             print(f"{label:10s} device {device:6,}  shell regions {taken:6,}  outside {outside:6,}  variant {need:6,}  ({fill:.0%})")
+        groups = None
+        if args.groups:
+            groups = channel_groups(summary, args.group_mult, args.group_ebr, args.beside)
+            for group in groups:
+                print(f"channel groups, {group['half']} half: {group['whole']} of {group['total']} whole")
+                for lost in group["lost"]:
+                    print(f"  lost: {lost}")
+                if group["whole"] < args.groups:
+                    errors.append(f"the {group['half']} half keeps {group['whole']} whole channel groups outside the "
+                                  f"shell regions, fewer than {args.groups}")
         if args.rst:
-            Path(args.rst).write_text(rst_table(summary, rows))
+            Path(args.rst).write_text(rst_table(summary, rows, groups))
         for error in errors:
             print(f"floorplan: ERROR {error}")
         return 1 if errors else 0

@@ -48,7 +48,7 @@ def load_run(log_path, report_path):
             raise SummaryError(f"{report_path}: cannot read the path {source} -> {destination}")
         crossings[(edge_clock(source), edge_clock(destination))] = (delay, endpoints)
     return {"fmax": fmax, "utilization": utilization, "hold": holds[-1] if holds else 0, "errors": errors,
-            "crossings": crossings}
+            "crossings": crossings, "report": str(report_path)}
 
 
 def edge_clock(domain):
@@ -112,6 +112,51 @@ def load_crossings(path):
 def resolve(clocks, net):
     names = [clock for clock, _, pattern in clocks if pattern.search(clock_name(net))]
     return names[0] if len(names) == 1 else None
+
+
+def region_fill(path):
+    """Packed cells against sites of every region, from the summary that the region script writes."""
+    path = Path(path)
+    try:
+        summary = json.loads(path.read_text())
+        rows = []
+        for region in summary["regions"]:
+            cells, sites = region["cells"], region["sites"]
+            row = [region["name"]]
+            for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD"):
+                fill = f" ({cells[kind] / sites[kind]:.0%})" if sites[kind] else ""
+                row.append(f"{cells[kind]:,} of {sites[kind]:,}{fill}")
+            rows.append(row)
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise SummaryError(f"{path}: cannot read the region summary ({error})")
+    if not rows:
+        raise SummaryError(f"{path}: no region")
+    return rows, summary.get("errors", [])
+
+
+def variant_in_shell_regions(routed_path, table, prefix="core."):
+    """Variant cells on slice sites inside the shell regions of a routed image, per region."""
+    sys.path.insert(0, str(Path(__file__).resolve().parent))
+    import floorplan
+
+    regions = [region for region in floorplan.read_regions(table)[0] if region["part"] == "shell"]
+    try:
+        module = next(iter(json.loads(Path(routed_path).read_text())["modules"].values()))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        raise SummaryError(f"{routed_path}: cannot read the routed netlist ({error})")
+    counts = {region["name"]: 0 for region in regions}
+    for name, cell in module.get("cells", {}).items():
+        if not name.startswith(prefix) or cell.get("type") not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+            continue
+        match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if not match:
+            raise SummaryError(f"{routed_path}: variant cell {name} is not placed")
+        x, y = int(match.group(1)), int(match.group(2))
+        for region in regions:
+            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in region["rects"]):
+                counts[region["name"]] += 1
+                break
+    return counts
 
 
 def full(args):
@@ -201,6 +246,31 @@ def full(args):
                       f"{estimate:,}" if estimate else "", f"{used / estimate:.0%}" if estimate else ""))
     print(format_table(["resource", "used", "device", "load", "estimate", "of estimate"], usage))
 
+    if args.elapsed:
+        try:
+            seconds = int(Path(args.elapsed).read_text().split()[0])
+        except (OSError, ValueError, IndexError) as error:
+            raise SummaryError(f"{args.elapsed}: cannot read the run time ({error})")
+        print()
+        print(f"place and route: {seconds} s ({seconds / 60:.1f} min)")
+
+    if args.regions:
+        fill_rows, errors = region_fill(args.regions)
+        print()
+        print(format_table(["region", "LUT4 cells of sites", "FF cells of sites", "EBR cells of sites"], fill_rows))
+        for error in errors:
+            problems.append(f"region check: {error}")
+            verdicts[runs[0][0]] = False
+
+    if args.shell_regions:
+        print()
+        print("variant cells on slice sites inside the shell regions")
+        rows = []
+        for seed, run in runs:
+            counts = variant_in_shell_regions(Path(run["report"]).parent / "routed.json", args.shell_regions)
+            rows.append([f"seed {seed}"] + [f"{count:,}" for count in counts.values()] + [f"{sum(counts.values()):,}"])
+        print(format_table(["run", *counts, "all"], rows))
+
     for problem in problems:
         print(f"problem: {problem}")
     committed = runs[0][0]
@@ -267,6 +337,10 @@ def main(argv=None):
     several.add_argument("--variant", required=True)
     several.add_argument("--crossings", help="table of listed crossings; each worst cross-domain path must stay "
                                             "within the shorter of the two clock periods")
+    several.add_argument("--regions", help="region summary of the run's pre-place script; its fill is listed")
+    several.add_argument("--elapsed", help="file with the run time in seconds")
+    several.add_argument("--shell-regions", help="region table; the variant cells inside the shell regions of each "
+                                                 "run's routed.json are counted")
     several.add_argument("run", nargs="+", help="SEED:LOG:REPORT, committed seed first")
     args = parser.parse_args(argv)
     try:

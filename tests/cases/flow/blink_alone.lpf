@@ -1,0 +1,1 @@
+FREQUENCY PORT "clk25" 28.75 MHZ;
