@@ -139,3 +139,42 @@ def test_crossing_with_unknown_clock(tmp_path, capsys):
     code, out = full(tmp_path, capsys, runs, crossings="")
     assert code == 1
     assert "has a clock outside the clock table" in out
+
+
+def test_run_time_and_region_fill_are_listed_and_their_files_required(tmp_path, capsys):
+    runs = ["1:" + write_run(tmp_path / "1", GOOD)]
+    (tmp_path / "elapsed").write_text("754\n")
+    summary = {"errors": [], "regions": [{"name": "network", "cells": {"TRELLIS_COMB": 620, "TRELLIS_FF": 350, "DP16KD": 8},
+                                          "sites": {"TRELLIS_COMB": 1000, "TRELLIS_FF": 1000, "DP16KD": 10}}]}
+    (tmp_path / "regions.json").write_text(json.dumps(summary))
+    code, out = full(tmp_path, capsys, ["--elapsed", str(tmp_path / "elapsed"), "--regions", str(tmp_path / "regions.json"),
+                                        *runs])
+    assert code == 0, out
+    assert "place and route: 754 s (12.6 min)" in out
+    assert "network  620 of 1,000 (62%)" in out
+
+    for option, name in (("--elapsed", "missing"), ("--regions", "missing.json")):
+        code, out = full(tmp_path, capsys, [option, str(tmp_path / name), *runs])
+        assert code == 2
+
+    summary["errors"] = ["region network: 1200 TRELLIS_COMB cells for 1000 sites"]
+    (tmp_path / "regions.json").write_text(json.dumps(summary))
+    code, out = full(tmp_path, capsys, ["--regions", str(tmp_path / "regions.json"), *runs])
+    assert code == 1 and "problem: region check: region network" in out
+
+
+def test_variant_cells_inside_shell_regions_are_counted(tmp_path, capsys):
+    runs = ["1:" + write_run(tmp_path / "1", GOOD)]
+    cells = {"core.unit.a": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X5/Y5/SLICEA.FF0"}},
+             "core.unit.b": {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X50/Y50/SLICEA.K0"}},
+             "shell.c": {"type": "TRELLIS_FF", "attributes": {"NEXTPNR_BEL": "X5/Y6/SLICEA.FF0"}}}
+    (tmp_path / "1" / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    (tmp_path / "regions.csv").write_text("region,part,x0,y0,x1,y1,patterns\nleft,shell,2,2,10,10,shell\\.\n"
+                                          "wave,waveform,2,2,60,60,core\\.\n")
+    code, out = full(tmp_path, capsys, ["--shell-regions", str(tmp_path / "regions.csv"), *runs])
+    assert code == 0, out
+    assert "seed 1  1     1" in out
+    cells["core.unit.b"]["attributes"] = {}
+    (tmp_path / "1" / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells}}}))
+    code, out = full(tmp_path, capsys, ["--shell-regions", str(tmp_path / "regions.csv"), *runs])
+    assert code == 2
