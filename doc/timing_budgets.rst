@@ -120,22 +120,23 @@ The budget assumes that each read word is taken at the first ``sys_clk`` edge af
 
 More advance moves read data earlier and the SDRAM's capture edge away from the outputs that it holds, so each 0.25 ns step moves margin from read hold and write setup to read setup and write hold. The write hold margin of 0.9 ns is the smallest. After a read, the controller drives DQ only CAS latency plus three cycles later, which covers the SDRAM's tHZ of 5.4 ns (assumed).
 
-The read latency of ``sdram_ctrl`` follows from these figures edge by edge. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage, and the times are the latest and earliest cases above. The word reaches ``rd_data`` with ``rd_valid`` at edge 6, so ``READ_DELAY`` is CAS latency plus 3 plus the output stage, 7 cycles.
+The read latency of ``sdram_ctrl`` follows from these figures edge by edge. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage beside the command logic, and the times are the latest and earliest cases above. The side stage beside the pins adds one edge to every command and write word alike. The word reaches ``rd_data`` with ``rd_valid`` at edge 7, so ``READ_DELAY`` is CAS latency plus 3 plus the two output stages, 8 cycles.
 
 .. table:: SDRAM read, edge by edge
 
    ==== ======= ==========================================================================
    Edge Time    Step
    ==== ======= ==========================================================================
-   0    0 ns    read command into the output stage
-   1    10 ns   command leaves the I/O register, at the SDRAM pins from 12.2 to 13.0 ns
-   2    20 ns   SDRAM registers the command at 19.7 to 20.5 ns, at least 6.7 ns after it
+   0    0 ns    read command into the output stage beside the command logic
+   1    10 ns   command into the side stage beside the pins
+   2    20 ns   command leaves the I/O register, at the SDRAM pins from 22.2 to 23.0 ns
+   3    30 ns   SDRAM registers the command at 29.7 to 30.5 ns, at least 6.7 ns after it
                 arrived
-   4    40 ns   SDRAM edge at 39.7 to 40.5 ns, word at the input register by 47.0 ns (tAC)
-   5    50 ns   SDRAM edge CAS latency after the command, word held at the input register
-                until 53.2 ns or later (tOH), IFS1P3DX captures it
-   6    60 ns   word in ``rd_data``, ``rd_valid`` high
-   7    70 ns   ``event_dma`` takes the word
+   5    50 ns   SDRAM edge at 49.7 to 50.5 ns, word at the input register by 57.0 ns (tAC)
+   6    60 ns   SDRAM edge CAS latency after the command, word held at the input register
+                until 63.2 ns or later (tOH), IFS1P3DX captures it
+   7    70 ns   word in ``rd_data`` (the read register of its side), ``rd_valid`` high
+   8    80 ns   ``event_dma`` takes the word
    ==== ======= ==========================================================================
 
 One more cycle of delay would take the word captured at edge 6, which is the next word of a burst, or nothing that the SDRAM drives after the last word of a burst.

@@ -36,6 +36,15 @@ module lane_side #(
 
   localparam int LEVEL_BITS = FIFO_DEPTH_LOG2 + 1;
 
+  // The side takes its own copy of the system reset, asserted with it and released
+  // a cycle later. The copy lies in the side's region, so the resets of its clock
+  // crossings start beside them and not at the far end of the die.
+  logic side_sys_rst;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
+    if (sys_rst) side_sys_rst <= 1'b1;
+    else         side_sys_rst <= 1'b0;
+
   // edge clock and capture clock
 
   logic bridge_clk;
@@ -52,7 +61,7 @@ module lane_side #(
   logic [4:0] start_count;
 
   always_ff @(posedge sys_clk)
-    if (sys_rst) begin
+    if (side_sys_rst) begin
       start_count <= '0;
       clock_stop  <= 1'b1;
       divider_rst <= 1'b1;
@@ -305,7 +314,7 @@ module lane_side #(
   // control and status in sys_clk
 
   lane_control control (
-    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .sys_clk(sys_clk), .sys_rst(side_sys_rst),
     .align_start(align_start), .aligned(aligned), .frame_error(frame_error),
     .fifo_underflow(fifo_underflow), .fifo_overflow(fifo_overflow),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),

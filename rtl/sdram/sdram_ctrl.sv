@@ -95,18 +95,18 @@ module sdram_ctrl #(
   logic [8:0] column;
   logic [7:0] remaining;
 
-  // A read command leaves the I/O register one edge after the output stage and reaches
+  // A read command leaves the I/O register one edge after the side stage and reaches
   // the SDRAM's next edge. Its word is captured CAS latency edges later and is in rd_data
   // on the edge after that (Timing budgets, SDRAM).
-  localparam int READ_DELAY = CAS_LATENCY + 3 + int'(OUTPUT_STAGE);
+  localparam int READ_DELAY = CAS_LATENCY + 3 + 2 * int'(OUTPUT_STAGE);
   logic [READ_DELAY-1:0] read_pipe;
 
   logic issue_activate, issue_column, issue_precharge, issue_refresh, issue_mode;
   logic [2:0] command_d;
   logic [1:0] bank_d;
   logic [12:0] address_d;
-  logic [28:0] left_d;
-  logic [27:0] right_d;
+  logic [28:0] left_d, left_q;
+  logic [27:0] right_d, right_q;
   logic [28:0] left_stage;
   logic [27:0] right_stage;
   logic [15:0] left_read, right_read;
@@ -293,21 +293,30 @@ module sdram_ctrl #(
 
   assign rd_valid = read_pipe[READ_DELAY-1] && !sys_rst;
 
-  // Side stages. The pins lie on both lower sides of the device, bank 6 on the left
-  // with DQ 15:0, DQM 1:0 and A 9:0 and bank 3 on the right with the rest, so each
-  // side has its own output stage and read register, placed beside its pins. The
-  // enable and mask copies carry keep, so that synthesis does not merge them.
+  // Output stages. The pins lie on both lower sides of the device, bank 6 on the left
+  // with DQ 15:0, DQM 1:0 and A 9:0 and bank 3 on the right with the rest. The command
+  // logic ends in a stage beside it, and a plain copy of that stage per side, placed
+  // beside the side's pins, takes the route across the die. The enable and mask copies
+  // carry keep, so that synthesis does not merge them.
   assign left_d = {address_d[9:0], {2{!init_done}}, !wr_req, wr_data[15:0]};
   assign right_d = {clock_enable && !sys_rst, command_d, bank_d, address_d[12:10], {2{!init_done}}, !wr_req,
                     wr_data[31:16]};
 
   if (OUTPUT_STAGE) begin : stage
     (* keep *) always_ff @(posedge sys_clk)
-      left_stage <= left_d;
+      left_q <= left_d;
 
     (* keep *) always_ff @(posedge sys_clk)
-      right_stage <= right_d;
+      right_q <= right_d;
+
+    (* keep *) always_ff @(posedge sys_clk)
+      left_stage <= left_q;
+
+    (* keep *) always_ff @(posedge sys_clk)
+      right_stage <= right_q;
   end else begin : no_stage
+    assign left_q = left_d;
+    assign right_q = right_d;
     assign left_stage = left_d;
     assign right_stage = right_d;
   end
