@@ -34,10 +34,12 @@ $(SHELL_PLACE)/linked.json: $(SHELL_PLACE)/link.key
 LANDING ?= $(or $(wildcard constraints/landing.csv),$(SHELL_PLACE)/landing.csv)
 LANDING_LEFT := 22,10 22,34 36,34 49,34 9,58 22,58 36,58 49,58
 LANDING_RIGHT := 101,10 74,34 87,34 101,34 74,58 87,58 101,58 114,58
-LANDING_CENTRE := 62,62
+LANDING_CENTRE := 62,66
 
-$(SHELL_PLACE)/landing.csv: $(VARIANT_PORTS) tools/stub_core.py
-	@mkdir -p $(@D)
+$(SHELL_PLACE)/landing.key: FORCE
+	$(call content_key,"$(LANDING_LEFT)" "$(LANDING_RIGHT)" "$(LANDING_CENTRE)",tools/stub_core.py)
+
+$(SHELL_PLACE)/landing.csv: $(VARIANT_PORTS) $(SHELL_PLACE)/landing.key
 	$(PYTHON) tools/stub_core.py landing $(VARIANT_PORTS) --left "$(LANDING_LEFT)" --right "$(LANDING_RIGHT)" \
 	    --centre $(LANDING_CENTRE) -o $@
 
@@ -86,10 +88,17 @@ $(FLOORPLAN)/%/shell_lock.py: $(SHELL_LOCK) tools/shell_lock.py $(OUT)/shell.jso
 	@mkdir -p $(@D)
 	$(PYTHON) tools/shell_lock.py fragment $(SHELL_LOCK) --shell $(OUT)/shell.json --top $(TOP) -o $@
 
-# the lock is written only from a shell-alone run that met every target
-shell-lock: shell-place
+# The lock is written from the routed shell-alone run once every cell lies in its region, with the run's
+# clocks in its header, and the command fails after writing it when a clock missed its target.
+shell-lock:
+	@status=0; $(MAKE) --no-print-directory shell-place || status=$$?; \
+	grep -q ", 0 outside their region" $(SHELL_PLACE)/verify.txt 2> /dev/null || \
+	    { echo "shell-lock: no routed shell-alone run with every cell in its region" >&2; exit 1; }; \
+	sed -n '1,/^result/p' $(SHELL_PLACE)/summary.txt > $(SHELL_PLACE)/lock_notes.txt; \
 	$(PYTHON) tools/shell_lock.py write $(SHELL_PLACE)/routed.json --shell $(SHELL_NETLIST) --top $(TOP) \
-	    --source "the shell placed alone (make shell-place), seed $(SEED)" \
-	    -o $(or $(SHELL_LOCK),$(error set SHELL_LOCK=<lock file>))
+	    --source "the shell placed alone (make shell-place), seed $(SEED)" --notes $(SHELL_PLACE)/lock_notes.txt \
+	    -o $(or $(SHELL_LOCK),$(error set SHELL_LOCK=<lock file>)) || exit 1; \
+	[ $$status -eq 0 ] || echo "shell-lock: the lock is written, but the shell-alone run missed a target" >&2; \
+	exit $$status
 
 FULL_TARGETS += shell-place

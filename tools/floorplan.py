@@ -149,6 +149,12 @@ def floorplan():
                 hits[(region, pattern)] += 1
                 break
 
+    def value(mapping, wanted):
+        for key, item in mapping:
+            if key == wanted:
+                return str(item)
+        return None
+
     def ports(cell):
         iterator = iter(cell.ports)
         while True:
@@ -214,9 +220,25 @@ def floorplan():
         if len(loads) == 1 and None not in loads and loads != {home.get(name)}:
             home[name] = loads.pop()
             followed += 1
+
+    # A flip-flop fed by a carry or RAM LUT joins the cluster of the chain or RAM, so it takes their region.
+    # No placer legalises a cluster whose cells lie in two regions, and the heap placer retries it without end.
+    joined = 0
+    for name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF" or name not in home:
+            continue
+        net = {port_name: port.net for port_name, port in ports(cell)}.get("DI")
+        if net is None or net.driver.cell is None or net.driver.cell.type != "TRELLIS_COMB":
+            continue
+        driver = net.driver.cell
+        if value(driver.params, "MODE") in ("CCU2", "DPRAM") and home.get(driver.name) != home[name]:
+            home[name] = home.get(driver.name)
+            joined += 1
     summary["followed"] = followed
+    summary["joined"] = joined
     summary["home"] = {name: region for name, region in home.items() if region is not None}
     print("floorplan: {} LUTs take the region of the flip-flops at their output".format(followed))
+    print("floorplan: {} flip-flops take the region of the carry chain or RAM at their input".format(joined))
 
     # regions
     for region in REGIONS:

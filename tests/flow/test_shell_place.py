@@ -191,3 +191,17 @@ def test_a_lock_of_another_shell_netlist_is_refused(alone):
     result = tool("shell_lock.py", "fragment", unhashed, "--shell", folder / "flow" / "waveform" / "shell.json",
                   "-o", folder / "unhashed.py")
     assert result.returncode == 1 and "names no shell netlist hash" in result.stderr
+
+
+def test_a_missed_target_fails_the_lock_command_after_writing_the_lock(alone, tmp_path):
+    folder, files, _, result = alone
+    assert result.returncode == 0
+    lpf, clocks, lock = tmp_path / "fast.lpf", tmp_path / "fast.csv", tmp_path / "lock.csv"
+    lpf.write_text('FREQUENCY PORT "clk25" 500 MHZ;\n')
+    clocks.write_text((CASES / "blink_alone_clocks.csv").read_text().replace("clk25,28.75,", "clk25,500,"))
+    missed = make(folder, "shell-lock", f"SHELL_LOCK={lock}", f"SHELL_LPF={lpf}", f"SHELL_CLOCK_TABLE={clocks}", *files)
+    assert missed.returncode != 0
+    assert "the lock is written, but the shell-alone run missed a target" in missed.stderr
+    header = [line for line in lock.read_text().splitlines() if line.startswith("#")]
+    assert any(line.startswith("# clk25") and line.endswith("FAIL") for line in header), header
+    assert "# result                       FAIL" in header
