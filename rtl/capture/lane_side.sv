@@ -36,9 +36,12 @@ module lane_side #(
 
   localparam int LEVEL_BITS = FIFO_DEPTH_LOG2 + 1;
 
-  // The side takes its own copy of the system reset, asserted with it and released
-  // a cycle later. The copy lies in the side's region, so the resets of its clock
-  // crossings start beside them and not at the far end of the die.
+  // The control unit takes its own copy of the system reset, asserted with it and
+  // released a cycle later. The copy lies in the side's region, so the resets of its
+  // clock crossings start beside them and not at the far end of the die. The clock
+  // start below keeps the system reset itself, because a later release moves the
+  // word phase of the capture and with it the trigger-out latency by a fraction of
+  // a sample.
   logic side_sys_rst;
 
   (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
@@ -61,7 +64,7 @@ module lane_side #(
   logic [4:0] start_count;
 
   always_ff @(posedge sys_clk)
-    if (side_sys_rst) begin
+    if (sys_rst) begin
       start_count <= '0;
       clock_stop  <= 1'b1;
       divider_rst <= 1'b1;
