@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The shell is placed in five fixed regions next to its pins, and the channel logic of each converter is placed in its own half of the device. Both images take the shell regions from the same table, ``constraints/regions.csv``, and apply them in nextpnr before placement. The shell regions keep clear of the EBR and multiplier rows except where the shell needs block RAM, so the pulse image finds its multipliers and block RAM outside them.
+The shell is placed once on its own, in seven fixed regions next to its pins, and its placement is then locked and applied by both images. The shell netlist is linked with a stub core whose port registers sit at the landing sites of the variant's site plan, placed with the heap placer, which keeps every cell in its region, and timed about 15 % above the image's clocks. The regions come from ``constraints/regions.csv``. They keep clear of the EBR and multiplier rows except where the shell needs block RAM, and each half of the device keeps at least eight whole channel groups outside them, so the pulse image finds its multipliers, block RAM and the slices beside them.
 
 Device grid
 -----------
@@ -17,7 +17,7 @@ nextpnr-ecp5 addresses the LFE5U-85F as a grid of 127 by 96 tiles, with x counte
    22, 46, 70, 82 52            DP16KD (208 in all)
    ============== ============= ============================
 
-The pins of the pin plan lie on the tile ring (see Pin and bank plan). The ADC lanes of each side enter at x 0 or x 126 between y 11 and y 47, the SDRAM pins between y 50 and y 56 and between y 83 and y 92 on both sides, the RGMII pins at y 0 between x 71 and x 85, and the flash at the bottom edge near x 10.
+The pins of the pin plan lie on the tile ring (see Pin and bank plan). The ADC lanes of each side enter at x 0 or x 126 between y 11 and y 47. The SDRAM pins lie on both lower sides: bank 6 at x 0 holds A 9:0 and DQM 1:0 at y 50 to 56 and DQ 15:0 at y 83 to 92, and bank 3 at x 126 holds the rest of the address, bank, command, clock and mask pins at y 50 to 56 and DQ 31:16 at y 83 to 92. The RGMII pins lie at y 0 between x 71 and x 85, the trigger output at x 18 and y 0, and the flash at the bottom edge near x 10.
 
 Regions
 -------
@@ -30,7 +30,11 @@ Regions
    capture_left   lane capture of ADC A (``capture_left``) and its reset
    capture_right  lane capture of ADC B (``capture_right``) and its reset
    network        MAC, UDP and register bridge (``network``), the Ethernet resets
-   event_path     SDRAM controller, event DMA and epoch marker writer
+   sdram_left     the SDRAM output stage and read register of bank 6 (``sdram.left_stage``,
+                  ``sdram.left_read``)
+   sdram_right    the same for bank 3 (``sdram.right_stage``, ``sdram.right_read``)
+   event_path     SDRAM controller, event DMA, epoch marker writer and the producer boundary
+                  of the variant core (``variant_producer``)
    shell_centre   decoder, pages 0 to 6, supervisor, clock monitors, timestamps, trigger output,
                   the domain resets and every cell of the top level itself
    wave_left      waveform channels 0 to 7 and the left status select
@@ -44,43 +48,84 @@ A name is not always the instance of the logic. Yosys names a cell after a net a
 
 Regions hold logic, flip-flop, distributed RAM, block RAM and multiplier cells. I/O cells, I/O registers, PLLs, clock dividers and global buffers stay at the sites that the LPF and the clock network give them. nextpnr adds one carry feed cell to every carry chain during packing and numbers it in packing order (``$nextpnr_CCU2C_12``). A feed cell takes the region of the chain that it feeds.
 
+The packer joins a flip-flop and the LUT at its data input into one cluster, and a flip-flop fed by a carry or RAM LUT into the cluster of the chain or RAM. No placer legalises a cluster whose cells lie in two regions, and the heap placer then retries it without end, so the region script settles every such pair before placement. A plain LUT whose flip-flop loads all lie in one other region takes that region, and a flip-flop fed by a carry chain or RAM takes the region of the chain or RAM. On the shell with the stub core of commit 1b44241, 12 LUTs move so and no flip-flop. The script writes the region of every cell to its summary, and ``tools/floorplan.py verify --homes`` checks the placed netlist against it.
+
 .. include:: gen/floorplan.rst
 
-The shell regions are split at the rows without logic tiles, so that they contain no EBR or multiplier site except the ten EBR of row 22 that the network unit needs for its eight frame buffers, and the six of row 82 for the three EBR of the event DMA. The waveform regions overlap the shell regions and each other, because a region only limits where its own cells go.
+The shell regions are split at the rows without logic tiles, so that they contain no EBR or multiplier site except the ten EBR of row 22 that the network unit needs for its eight frame buffers, and the three of row 82 for the three EBR of the event DMA. The waveform regions overlap the shell regions and each other, because a region only limits where its own cells go, and they are applied only with ``REGIONS=on``.
+
+The regions are laid out around the channel groups. Each side's capture stays beside its ADC banks and takes the outer group of its half in rows 10 and 34. The network region spans the top centre from x 30 to 95, above and below the DSP row at y 10, and leaves the right half's group at x 96 to 106 whole. The decoder and the pages take the centre strip x 55 to 68 from y 23 to 63, which holds only the four spare multipliers of each DSP row that belong to no group. The event path takes the lower centre below row 70, where there is no DSP row, and the two SDRAM stage regions take the two outer columns of each side, outside every group.
 
 Placer support
 --------------
 
-nextpnr 0.11.1 keeps a cell in its region in the strict legaliser of the static and heap placers and in the moves of the SA placer. The static placer of the flow solves without the regions and only its legaliser moves each cell into its region, which on the full image did not finish in 75 minutes. The regions are therefore applied in place and route only on request (``REGIONS=on``). The SA refinement at the end of every placer can swap a cell out of its region at a region edge, so a placement is accepted only after ``tools/floorplan.py verify`` has found every constrained cell inside its region.
+nextpnr 0.11.1 keeps a cell in its region in the strict legaliser of the static and heap placers and in the moves of the SA placer. The heap placer also bounds each region's cells by the bounding box of the region's sites while it solves, and it places and routes the shell with the stub core in its regions in 5 to 13 minutes on the shared machine. The static placer of the images solves without the regions and only its legaliser moves each cell into its region, which on the full image did not finish in 75 minutes. The images therefore take the shell's placement from the lock and apply the regions only on request (``REGIONS=on``). The SA refinement at the end of every placer can swap a cell out of its region at a region edge, so a placement is accepted only after ``tools/floorplan.py verify`` has found every constrained cell inside its region.
+
+A region whose flip-flop sites are filled to about two thirds by registers of many control sets does not legalise with the heap placer. Each such register that finds no compatible site rips up another weak one, and on an earlier centre region of 406 tiles (64 % of its flip-flop sites) five registers of the centre pages were ripped up and placed again more than 3,000 times each in two minutes without end. The centre region was made larger until the run finished.
 
 Fill
 ----
 
-Every region must hold its packed cells at a fill of at most 70 % of its LUT4 and of its flip-flop sites, which leaves the placer room to legalize carry chains and control sets. The fill is counted from the packed netlist, carry cells included. The waveform image of commit ae3c0cc fills its regions as follows:
+Every region must hold its packed cells at a fill of at most 70 % of its LUT4 and of its flip-flop sites, which leaves the placer room to legalize carry chains and control sets. The fill is counted from the packed netlist, carry cells included, after the region script has settled the pairs. The shell with the stub core fills its regions as follows (``make shell-place`` on commit 1b44241, run 5 of the record Shell placed alone):
 
-.. table:: Packed cells of the waveform image in each region
+.. table:: Packed cells of the shell in each region
 
-   ============= ========== ========= ======= === ====
-   Region        LUT4 cells LUT4 fill FF fill EBR MULT
-   ============= ========== ========= ======= === ====
-   capture_left  2,191      59 %      44 %    0   0
-   capture_right 2,262      61 %      44 %    0   0
-   network       6,390      65 %      36 %    8   0
-   event_path    2,601      59 %      34 %    3   0
-   shell_centre  2,305      49 %      38 %    0   0
-   wave_centre   9,888      60 %      29 %    0   0
-   wave_left     15,314     37 %      33 %    64  8
-   wave_right    15,309     37 %      33 %    64  8
-   ============= ========== ========= ======= === ====
+   ============= ========== ========= ======= ===
+   Region        LUT4 cells LUT4 fill FF fill EBR
+   ============= ========== ========= ======= ===
+   capture_left  2,212      60 %      46 %    0
+   capture_right 2,234      60 %      46 %    0
+   network       6,409      64 %      35 %    8
+   sdram_left    0          0 %       13 %    0
+   sdram_right   0          0 %       12 %    0
+   event_path    2,674      58 %      38 %    3
+   shell_centre  2,219      52 %      49 %    0
+   ============= ========== ========= ======= ===
 
-Two cells, the packer's constant drivers ``$PACKER_GND`` and ``$PACKER_VCC``, are in no region.
+The two SDRAM stage regions hold registers only, and they are nearly empty because they only have to lie beside their pins. Every shell cell is in a region, the packer's constant drivers included, which take the region of the flip-flop that they feed.
 
 Sites for the pulse image
 -------------------------
 
 The pulse image places its variant part outside the shell regions. By the specification's estimates that part is the pulse total less the shell, 48,800 less 16,500 LUT4 and 96 multipliers, so 32,300 LUT4 and 96 MULT18X18D. Its EBR are taken as synthesized, 150, because each channel's event queue takes three block RAMs (Unit timing of the pulse channel, Event queue in block RAM), where the estimates give 122 less 18, or 104. The waveform image synthesizes to 114 % of its LUT4 estimate (50,729 of 44,500), and the pulse part is taken at the same ratio, 36,822 LUT4. The second table above sets it against the sites outside the shell regions. The LUT4 must fit at no more than 70 % of those sites, and the EBR and multipliers must fit in them outright.
 
+A channel group is six multipliers of one DSP row in one half, taken in runs of six from the outer edge, together with five block RAM sites of the next EBR row below over the same columns and the slice tiles within three rows of the DSP row over those columns. Six multipliers and five block RAMs are what one pulse channel uses (Unit timing of the pulse channel). A group is whole when none of these sites lies in a shell region, and each EBR row serves only the DSP row above it, so no site counts for two groups. The left half spans x 2 to 62 and the right half x 64 to 124. Each holds twelve groups, and ``tools/floorplan.py budget --groups 8`` fails when a half keeps fewer than eight whole. The third table above lists the groups that the shell regions take. With the earlier network region over x 46 to 110 on both sides of row 10 the right half kept six.
+
 The waveform variant core alone synthesizes to 131 % of its own estimate (36,607 LUT4 with carry cells counted twice, against 28,000 at commit ae3c0cc), while the shell stays at 86 % of its own (14,122 of 16,500). At the variant core's ratio the pulse part would be 42,200 LUT4, 74 % of the sites outside the shell regions. It would then also take free sites inside the shell regions, which stay open to the variant.
+
+Shell placed alone
+------------------
+
+``make shell-place`` synthesizes the shell as ``make shell`` does, writes a stub core with the port list of ``variant_core`` (``tools/stub_core.py core``) and links the two. The stub has one register per port bit and nothing else. An input ends in a register named ``<port>_landing[<bit>].register``, and an output comes from a register named ``<port>_launch[<bit>].register`` that feeds itself. The registers are ``FD1S3AX`` primitives with ``keep``, because yosys removes an inferred register whose output is unused or whose input is its own output. Each port takes the clock input that is listed last above it in the port list of ``variant_core``.
+
+The stub's registers are bound before placement at the landing sites of the site plan, a table ``constraints/landing.csv`` with the columns ``port``, ``bits``, ``x`` and ``y``. Every bit of every port but the clocks must land exactly once, and each row's registers take the free flip-flop sites nearest its tile. Until the site plan provides the table, the flow writes a provisional one into the build folder by the same rule: the ports of the processing clock whose width is a multiple of 16 split into one slice per channel, channels 0 to 7 on the left half and 8 to 15 on the right, each at a group of its half, a port named for one side (``timestamp_l``, ``timestamp_r``) at the middle of that side's groups, and every other port at x 62, y 66 in the centre.
+
+.. table:: Provisional landing points
+
+   ================= ================================================================================
+   Ports             Tiles (x, y)
+   ================= ================================================================================
+   channels 0 to 7   (22, 10), (22, 34), (36, 34), (49, 34), (9, 58), (22, 58), (36, 58), (49, 58)
+   channels 8 to 15  (101, 10), (74, 34), (87, 34), (101, 34), (74, 58), (87, 58), (101, 58),
+                     (114, 58)
+   timestamps        left (31, 43), right (92, 43)
+   every other port  (62, 66)
+   ================= ================================================================================
+
+The run uses the heap placer on the committed seed with six threads, the shell regions and the LPF, whose frequencies ``constraints/shell_alone.lpf`` replaces by those about 15 % above the image's. Every clock is judged against ``constraints/shell_clocks.csv`` by ``tools/flow_report.py full``, which also lists the region fill and the run time, and ``tools/floorplan.py verify`` then checks that every cell lies in its region. A missed target or a cell outside its region fails the command.
+
+.. table:: Shell-alone clock targets
+
+   ============== ========== =========================================================
+   Clock          Target MHz Frequency that sets it
+   ============== ========== =========================================================
+   ``sys_clk``    115        ``clk25`` at 28.75 MHz through the system PLL
+   ``eth_tx_clk`` 144        the same PLL, 143.75 MHz
+   ``eth_rx_clk`` 144        ``eth_rxc``
+   ``proc_clk``   92         ``clk_sample`` through the sample PLL
+   ``cap_l_clk``  161        ``adc_a_dco`` at 322 MHz, divided by two
+   ``cap_r_clk``  161        ``adc_b_dco`` at 322 MHz, divided by two
+   ============== ========== =========================================================
 
 Placement lock
 --------------
@@ -97,7 +142,7 @@ Three further rules keep the static placer of nextpnr 0.11.1 from losing or movi
 
 ``tools/placement_compare.py`` reads two routed netlists and fails when any shell cell sits on another BEL or exists in one of them only, or when a netlist has not been routed (``--placed`` accepts placed netlists).
 
-The lock of the shell is ``constraints/shell_lock.csv``, written from the routed waveform image of commit abb19ff on seed 1, the last change of the shell (Shell placement lock on the full images, section Lock of the frozen shell). Every ``make pnr`` and ``make seeds`` of either image applies it, and ``SHELL_LOCK=`` places without it. A change of the shell netlist makes the lock stale, and nextpnr then stops with the stale and the unlocked cells listed. A new lock is written from a routed run of the waveform image made with ``SHELL_LOCK=``.
+The lock of the shell is ``constraints/shell_lock.csv``. ``make shell-lock`` writes it from the routed shell-alone run, with the hash of the shell netlist (``tools/netlist_hash.py``) and the run's clock results in its header. The command fails after writing the lock when a clock missed its target, and it writes none when a cell lies outside its region. Every ``make pnr`` and ``make seeds`` of either image applies the lock, and ``SHELL_LOCK=`` places without it. Before nextpnr starts, ``tools/shell_lock.py fragment --shell`` compares the lock's hash with that of the image's shell netlist and refuses a lock of another netlist, or one without a hash, with a message that names both hashes. The stub's cells are variant cells and take no place in the lock. The lock source and its figures are recorded in Shell placed alone.
 
 Checks and targets
 ------------------
@@ -112,9 +157,13 @@ Checks and targets
                                            nextpnr (the lock also without ``REGIONS=on``)
    ``make floorplan-check``                packs the synthesized image in nextpnr, applies the regions and fails on an
                                            expression without a cell, a region above 70 % fill or short of EBR or
-                                           multiplier sites, a short budget for the pulse image, or a stale table
-                                           in this document
+                                           multiplier sites, a short budget for the pulse image, a half with fewer
+                                           than eight whole channel groups, or a stale table in this document
    ``make floorplan-doc``                  rewrites the table of region sites in this document
+   ``make shell-place``                    places and routes the shell with the stub core alone in its regions and
+                                           fails on a missed shell-alone target or a cell outside its region
+   ``make shell-lock``                     runs ``make shell-place`` and writes ``constraints/shell_lock.csv``
+                                           (or ``SHELL_LOCK=<file>``) from it
    ``make placement-check``                places and routes both images on the committed seed with
                                            ``SHELL_LOCK=<file>`` and fails without it, or when a shell cell of the
                                            pulse image sits on another BEL than in the waveform image
@@ -122,4 +171,4 @@ Checks and targets
    ``tools/placement_png.py --regions``    draws the region outlines and names over the placement picture
    ======================================= ==========================================================================
 
-The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, run the lock rules above with the static placer on a second small design with pairs across the boundary (``tests/cases/flow/lock_pairs.sv``), and check that the table of region sites in this document is current.
+The tests in ``tests/flow`` run the regions, the lock and the compare on a small design with the heap placer, run the lock rules above with the static placer on a second small design with pairs across the boundary (``tests/cases/flow/lock_pairs.sv``), and check that the table of region sites in this document is current. ``tests/flow/test_shell_place.py`` runs ``make shell-lock`` on the small design ``tests/cases/flow/blink_shell.sv``, applies its lock and sees it refused after a one-line change of that shell, and checks the stub, the landing table and the channel group count.

@@ -160,15 +160,18 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
+# variant cells may take free sites inside the shell regions, and the summary counts them
+SHELL_REGION_COUNT = $(if $(REGION_TABLE),--shell-regions $(REGION_TABLE))
+
 pnr: $(OUT)/seed-$(SEED)/report.json
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
+	    $(SHELL_REGION_COUNT) $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
 # nextpnr places on one core, so the seeds run two at a time
 seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
+	    $(SHELL_REGION_COUNT) $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 
 # out of context, for one unit, in the build folder
 ooc:

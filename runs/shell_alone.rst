@@ -1,0 +1,129 @@
+Shell placed alone
+==================
+
+The shell netlist was linked with the stub core of ``tools/stub_core.py``, its stub registers bound at the provisional landing points (Floorplan, section Shell placed alone), and placed and routed by ``make shell-place``: nextpnr-ecp5 0.11.1, heap placer on 6 threads, router2, seed 1, the shell regions and the frequencies of ``constraints/shell_alone.lpf``. Every figure below is from ``tools/flow_report.py full`` on the run's log and report, as ``make shell-place`` prints it. The machine was shared with other place and route jobs, so the run times vary with its load.
+
+Runs
+----
+
+The first two runs did not finish placement. Run 1 was stopped after 7 minutes in the first iteration of the heap placer's analytic stage, and run 2 after 8 minutes in its second iteration. A run with the landing sites but without the regions placed in 3 minutes, so the regions were the cause.
+
+Run 1 failed on a cluster across two regions. Nine registers ``network.stream.total_length_TRELLIS_FF_Q_*`` of the network region are fed by a carry chain that yosys named after the event buffer (``event_buffer.read_fifo.pop_CCU2C_*``), and the packer joins a register fed by a carry LUT to the chain's cluster. The heap placer's legaliser tries to place a cluster whose cells lie in two regions again and again, with a limit of 94,263,315 attempts per cell. The region script now gives such a register the region of its chain or RAM (9 registers in run 1), and gives a plain LUT whose register loads all lie in one other region that region (67 LUTs in run 1, 12 and no register in run 5). The same kind of cluster may explain the full-image runs with regions that did not legalise (Placement regions and the shell lock), which were not run again.
+
+Run 2 failed on control sets. A log with ``--debug`` showed the legaliser placing five registers of the centre region (``sys_rst_copy_TRELLIS_FF_Q``, ``capture_registers.sequence_write_TRELLIS_FF_Q``, ``capture_registers.realign_TRELLIS_FF_Q``, ``capture_registers.user_running_TRELLIS_FF_Q``, ``acquisition.status.abandoned_TRELLIS_FF_Q``) more than 3,000 times each in two minutes, each ripping up another. The centre region then held 406 tiles with 64 % of its flip-flop sites filled by registers of three clocks and many enables and resets. It was made larger (532 tiles, 52 % of its LUT4 and 49 % of its flip-flop sites), and every later run finished.
+
+.. table:: Shell-alone runs, maximum frequency in MHz
+
+   ============================== ======= ======== ========= ========= ========== ========== ========
+   Run                            sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Time
+   ============================== ======= ======== ========= ========= ========== ========== ========
+   target                         115     92       161       161       144        144
+   3: one SDRAM stage per side    56.3    102.0    167.9     182.6     157.2      162.9      5.3 min
+   4: two SDRAM stages            73.0    97.5     157.5     149.0     130.0      164.2      8.4 min
+   5: a reset copy per side       65.3    96.2     193.6     158.9     152.0      152.0      13.2 min
+   ============================== ======= ======== ========= ========= ========== ========== ========
+
+Run 5 is the tree of commit 1b44241 (shell RTL of b7768e7), and ``constraints/shell_lock.csv`` is written from it (``make shell-lock``, 27,011 shell cells, shell netlist ``e135a1eb…``). Hold was met in every run, and ``tools/floorplan.py verify --homes`` found every one of the 26,767 constrained cells of run 5 in its region. In run 5 every crossing of ``constraints/crossings.csv`` stayed within its bound at the raised targets, the largest being ``proc_clk`` to ``sys_clk`` at 5.68 of 8.70 ns.
+
+.. table:: Packed cells in each region, run 5
+
+   ============= ========== =========
+   Region        LUT4 cells FF cells
+   ============= ========== =========
+   capture_left  2,212      1,708
+   capture_right 2,234      1,708
+   network       6,409      3,561
+   sdram_left    0          45
+   sdram_right   0          44
+   event_path    2,674      1,749
+   shell_centre  2,219      2,084
+   ============= ========== =========
+
+Causes and fixes
+----------------
+
+Run 3 had one register stage per SDRAM side, fed by the command logic. Synthesis shared the command decode of both sides through the stages' reset inputs, and the region script had placed that decode beside the pins, so the worst ``sys_clk`` path crossed the die three times::
+
+   routing  2.86   4.61 sdram.right_stage_TRELLIS_FF_Q_26_DI_LUT4_Z_C_LUT4_Z        [123, 83]
+   routing  5.10  11.86 sdram.left_stage_TRELLIS_FF_Q_17_LSR_LUT4_Z                  [3, 56]
+   routing  4.78  17.47 sdram.right_stage_TRELLIS_FF_Q_25                            [123, 55]
+
+The command logic now ends in a stage beside it, and each side stage is a plain copy of that stage beside its pins (b7768e7). The same run's ``sys_clk`` to ``cap_r_clk`` crossing ran 6.80 ns against 6.21, from the system reset register in the centre to the reset synchronizer of a toggle crossing in ``capture_right``. Each capture side now takes its own copy of the system reset.
+
+From run 4 on, the worst ``sys_clk`` paths lie in the links between units that are being rebuilt in other changes, and they were not changed here. Run 4 failed on the event stream between the network unit and the event buffer, whose ready and pop close combinationally across the die (``rtl/net/net_stream.sv`` and the stream side of ``rtl/sdram/event_dma.sv``)::
+
+   clk-to-q 0.40   0.40 network.stream.count_TRELLIS_FF_Q_4                          [76, 20]
+   routing  4.17   4.57 event_buffer.stream_ready_LUT4_Z_C_LUT4_Z_D_LUT4_Z_D_LUT4_Z [76, 73]
+   routing  3.13  10.82 network.stream.timed_out_LUT4_B_D_LUT4_D                     [77, 20]
+   setup    0.29  13.70 network.stream.first_offset_TRELLIS_FF_Q_3                   [77, 18]
+
+Run 5 failed on the register bus to the capture sides. The page-3 request of the decoder reaches both sides' control units combinationally through ``capture_regs``, and synthesis shares address decoding between the two sides, so the path runs from the centre to the left side, to the right side and back::
+
+   clk-to-q 0.40   0.40 decoder.copy[3].addr_TRELLIS_FF_Q_5                          [63, 30]
+   routing  2.75   3.14 capture_left.control.capturing_LUT4_B_D_LUT4_Z_D_LUT4_Z     [15, 30]
+   routing  4.81   8.13 capture_right.control.accept_LUT4_D_Z_LUT4_Z_C_LUT4_C_Z_LUT4_Z [111, 31]
+   routing  5.23  13.54 capture_left.control.reg_rdata_TRELLIS_FF_Q_7_DI_LUT4_Z_D_LUT4_Z_D_LUT4_Z [14, 31]
+
+A register of each side's request in ``capture_regs`` was tried. It broke the read of the right side's latency register in ``tests/capture`` (the start level and fill read as 0) and was taken out, because the request tree of the register bus and its handshake with the decoder (``rtl/top/reg_decoder.sv``) are being rebuilt in another change. A diagnostic run of a scratch copy whose stream link was cut by registers (not committed, 9.0 min) reached 66.3 MHz in ``sys_clk`` with this path as its worst, so no third ``sys_clk`` path is known yet.
+
+``cap_r_clk`` missed by 2.1 MHz in run 5 on the capture FIFO's full flag (``capture_right.fifo.wr_pointer`` through a carry chain to ``memory_write``, 6.29 ns), and ``cap_l_clk`` by 3.5 MHz in run 4 and in the diagnostic run on the lane trainer. Both clocks met their targets in run 3 and in one side each in runs 4 and 5, so these paths were not changed.
+
+Against the earlier lock
+------------------------
+
+The earlier lock came from the routed waveform image of abb19ff, seed 1, timed at the image's clocks (Shell placement lock on the full images, section Lock of the frozen shell). The new one comes from run 5, timed 15 % higher.
+
+.. table:: Source runs of the two locks, maximum frequency in MHz
+
+   ===================================== ======= ======== ========= ========= ========== ==========
+   Run                                   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ===================================== ======= ======== ========= ========= ========== ==========
+   abb19ff waveform image, seed 1        81.4    76.2     150.7     162.1     138.9      153.0
+   its targets                           100     80       140       140       125        125
+   shell alone, run 5                    65.3    96.2     193.6     158.9     152.0      152.0
+   its targets                           115     92       161       161       144        144
+   ===================================== ======= ======== ========= ========= ========== ==========
+
+What failed or was not checked
+------------------------------
+
+* ``sys_clk`` misses its 115 MHz target on the links above, and ``cap_r_clk`` misses 161 MHz in run 5, so the lock is provisional and ``make shell-lock`` ends with a failure after writing it.
+* The landing points are provisional, written by the rule of the site plan in the build folder, because the site plan's ``constraints/landing.csv`` does not exist yet.
+* Each configuration was run once on seed 1. Runs 3 to 5 differ by up to 34 MHz on the same clock with small changes elsewhere, so one run per change does not separate a fix from the seed.
+* The lock was applied to one full waveform image only (section Lock on the full image), and the pulse image was not placed with it.
+
+Lock on the full image
+----------------------
+
+The lock of run 5 was applied to the waveform image of the same tree with ``make synth pnr VARIANT=waveform`` (static placer, seed 1, the default lock). Its pre-place script bound every shell cell, and the image placed and routed in 14.6 minutes::
+
+   shell lock: 26766 cells bound, 242 already placed, 3 global buffers moved, 1 pair partners bound,
+   11 registers on M, 78848 free cells on 152255 free sites, 0 errors
+   placement_compare: 27011 and 27011 shell cells, 27011 on the same BEL, 0 moved, 0 only in the first,
+   0 only in the second
+
+The compare set the shell-alone run against the routed image. 5,696 variant cells took free sites inside the shell regions: 1,444 in the network region, 1,343 in the event path, 873 in the centre, 687 and 458 in the right and left capture regions, and 478 and 413 in the left and right SDRAM stage regions (``tools/flow_report.py full --shell-regions``).
+
+.. table:: Waveform image, routed maximum frequency in MHz
+
+   ===================================== ======= ======== ========= ========= ========== ========== ====
+   Run                                   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ===================================== ======= ======== ========= ========= ========== ========== ====
+   target                                100     80       140       140       125        125
+   a8e3b5e, earlier lock, seeds 1 to 4   77.3 to 79.8 to  met       met       met        met        0
+                                         86.3    83.9
+   shell alone lock of run 5, seed 1     63.4    74.0     156.3     169.3     168.5      140.6      0
+   ===================================== ======= ======== ========= ========= ========== ========== ====
+
+Every crossing stayed within its bound, the largest being ``proc_clk`` to ``sys_clk`` and back at 7.22 of 10 ns. The worst ``sys_clk`` path is the register bus path of run 5 through both capture sides (15.77 ns), whose cells are all locked, so only its routes differ. The worst ``proc_clk`` path lies in the variant core, from ``core.waveform.core.coincidence.armed_pipe`` at (54, 56) to the coincidence control of channel 14 at (86, 91), 3.95 ns of route in its first step. The image is therefore slower than with the earlier lock on both failing clocks. The lock was written again after the next change of the shell (below), and that lock was not applied to a full image.
+
+Refusal of a stale lock
+-----------------------
+
+A scratch copy of the RTL with one changed line in ``rtl/capture/lane_side.sv`` (the divider released at ``start_count`` 11 instead of 10) was synthesized in a scratch build folder, and ``make floorplan`` with that shell stopped before nextpnr, with status 2::
+
+   shell lock: constraints/shell_lock.csv belongs to the shell netlist e135a1eba4f3e65c..., but
+   build/stale/flow/waveform/shell.json is 34f5afad2154f272...; the shell has changed since the lock
+   was written, so write it again with make shell-lock
+
+``tests/flow/test_shell_place.py`` keeps the same refusal on the small design.

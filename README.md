@@ -37,6 +37,8 @@ It runs every pytest suite in `tests/` and `model/tests` in parallel (pytest, py
 | `make pack` | `nextpnr-ecp5 --pack-only` with the LPF |
 | `make pnr`, `make seeds` | full place and route (router2, static placer) on the committed seed, or on it and three others, with the clock, hold and crossing summary; a run that has not ended after `PNR_TIMEOUT` (3 h) fails; the shell lock `constraints/shell_lock.csv` is applied by default (`SHELL_LOCK=` places without it, `REGIONS=on SHELL_LOCK=` applies the placement regions instead) |
 | `make flash` | assembles the configuration flash from the routed images packed with `ecppack --bootaddr` and checks every slot with `ecpunpack` (outside CI) |
+| `make shell-place` | places and routes the shell alone with a stub core in the shell regions (heap placer, 6 threads), its stub registers at the landing sites, timed about 15 % above the image's clocks, and reports every clock, the region fill and the run time (outside CI) |
+| `make shell-lock` | runs `make shell-place` and writes `constraints/shell_lock.csv` from it with the shell netlist hash; fails after writing when a target was missed (outside CI) |
 | `make placement-check` | places and routes both images with the lock on the committed seed and compares the BEL of every shell cell (outside CI) |
 | `make model` | the Murphi models of the register bridge and the event DMA (rumur, outside CI, about 6 minutes) |
 | `make rate`, `make rate-pulse` | long Verilator runs of the event path at 800 triggers/s, and of the list-mode path at 250,000 counts/s per channel (outside CI) |
@@ -63,8 +65,9 @@ Figures below name the run and commit they come from. The test results are those
 | Hold | met | 0 violations in every routed run | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
 | Place and route, pulse image | not routed | no run finished routing: router2's overuse stops falling after 5 to 10 iterations on every tree and seed tried (0f03902 to 357faab, with and without the lock) | runs/pulse_place_route.rst |
-| Shell placement lock | applied by default | `constraints/shell_lock.csv`, 26,911 cells of the routed waveform image of abb19ff, seed 1; locked waveform seed 2: 0 moved (26,482 moved unlocked); pulse image: every shell cell bound before placement, and compared after placement only with the earlier lock of 0f03902 (0 moved); a perturbed lock fails the check | runs/shell_lock.rst |
-| Placement regions | not placed | every region fits its cells on the packed netlist, but neither nextpnr placer legalised the full image with them | runs/floorplan.rst |
+| Shell placed alone in its regions | timing not met | 1b44241: placed and routed in 13.2 min, every cell in its region; `sys_clk` 65.3 of 115, `cap_r_clk` 158.9 of 161; `proc_clk` 96.2 of 92, `cap_l_clk` 193.6 of 161, `eth_rx_clk` and `eth_tx_clk` 152.0 of 144; hold 0, every crossing within its bound | `make shell-place`, 1b44241; runs/shell_alone.rst |
+| Shell placement lock | provisional, applied by default | `constraints/shell_lock.csv`, 27,011 cells of the shell-alone run of 1b44241, shell netlist `e135a1eb…`; a lock of another shell netlist is refused (seen after a one-line change) | `make shell-lock`, 1b44241; runs/shell_alone.rst |
+| Placement regions | shell placed | seven shell regions, 52 to 64 % of their LUT4 sites in use; 8 whole channel groups per half outside them; the full images take the shell's placement from the lock | `make floorplan-check` for both images; runs/shell_alone.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design and on full-size images | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; the full-size flash of fbb0269 held a waveform image in the pulse slot, and the golden image of 0f03902 differs from the waveform image in one LUT | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
@@ -79,17 +82,17 @@ Each item stays here until it is resolved. Targets are those of the requirements
 
 1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
 2. **The pulse image does not route.** On every tree and seed tried, router2's count of overused wires falls for 5 to 10 iterations and then rises again, with and without the shell lock, so no routed pulse image and no clock figure of it exist (runs/pulse_place_route.rst, runs/shell_lock.rst). The area work and the event queues in block RAM took the packed image from 75,849 logic cells (90 %) with 1,887 distributed RAM write ports on 0f03902 to 64,743 (77 %) with 991 on 357faab (c4e6f17 then moved the queue's energies back to distributed RAM, not placed), which lowered the overuse but did not let it converge. The pulse image therefore has no placement picture, the shell placement check has compared its placed netlist only, and `make flash`, which now takes the routed pulse image for its pulse slot, cannot assemble the flash (the full-size flash of fbb0269 held a waveform image there, runs/flash.rst). The router's heat map of one locked run puts the remaining overuse in the lower middle of the die, two thirds of it on nets inside the channels and a quarter on the rest of the pulse core, led by the list-mode merge's grant and take signals, which reach every channel.
-3. **Placement regions do not place on the full image.** The regions of `constraints/regions.csv` fit their cells with room on the packed netlist, and every nextpnr placer honours them on a small design, but on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped with no legal position for a carry cell after about 75 minutes (runs/floorplan.rst, runs/closure.rst). The regions therefore stay off, and the lock and the regions cannot be applied together.
-4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
-5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
-6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
-7. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
-8. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
-9. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-10. **Release items not run yet:** RTL line coverage (90 % target), the smoke test on the synthesized netlist (no cell models may be copied; the hook exists), and the top-level host that duplicates, delays and reorders requests (R5 is covered by the network unit tests and the Murphi model). No image has been loaded into a device.
-11. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
-12. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
-13. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
-14. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
-15. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
-16. **`make floorplan-check VARIANT=pulse` fails** at its last step, because the document's region table is generated with the waveform regions while the pulse check writes the shell regions only. Its region check and EBR budget pass.
+3. **Placement regions are applied to the shell alone.** The heap placer places the shell with the stub core in its regions in 5 to 13 minutes, after the region script settles every packer cluster across two regions, which the heap placer otherwise retries without end (runs/shell_alone.rst). The full images take the shell's placement from the lock. With regions on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped after about 75 minutes (runs/floorplan.rst); those runs were made before the cluster fix and were not repeated, so `REGIONS=on` stays off by default.
+4. **The shell alone misses `sys_clk` and `cap_r_clk` at 15 % above the image's clocks, so the lock is provisional.** Run 5 of runs/shell_alone.rst (1b44241) reached `sys_clk` 65.3 of 115 MHz on the register bus path from the decoder's page-3 request through both capture sides' decoding, and run 4 73.0 MHz on the event stream's ready and pop across the die; both links are being rebuilt in other changes (`rtl/top/reg_decoder.sv`, `rtl/net/net_stream.sv`, the stream side of `rtl/sdram/event_dma.sv`), and a side register tried in `capture_regs` broke a register read of `tests/capture`. `cap_r_clk` missed by 2.1 MHz on the capture FIFO's full flag, having met 161 MHz in run 3. The final lock must be written again with `make shell-lock` once those changes land, and the landing points are provisional until the site plan's `constraints/landing.csv` exists.
+5. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
+6. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
+7. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
+8. **Stream packets held back by register traffic:** with the registered variant core, `test_stream_held_back_by_register_traffic` (tests/top) sees 7 stream packets where it requires at least 8. The cause has not been established, so the test stays a known miss.
+9. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
+10. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
+11. **Release items not run yet:** RTL line coverage (90 % target), the smoke test on the synthesized netlist (no cell models may be copied; the hook exists), and the top-level host that duplicates, delays and reorders requests (R5 is covered by the network unit tests and the Murphi model). No image has been loaded into a device.
+12. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
+13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
+14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
+15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
+16. **Test gaps found while changing the RTL:** neither tests/wave nor `test_top_acquisition.py` fails when the buffer of the second place of a channel's record queue is inverted, so that case of a8e3b5e rests on an exhaustive comparison of the queue's next state over its 256 input combinations, made outside the tests, and tests/wave passes with the one subtracted from the trigger's time offset in the `crossing4` case left out (runs/closure_paths.rst). No test changes a pulse setting such as the peak delay in mid-run, because the reference model applies settings per run.
