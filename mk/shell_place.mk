@@ -29,9 +29,9 @@ $(SHELL_PLACE)/linked.json: $(SHELL_PLACE)/link.key
 	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(SHELL_PLACE)/link.log | head -40; exit 1; }
 	mv $@.tmp $@
 
-# The landing sites come from the site plan. Without its table the stub's registers land by the same
-# rule at provisional points: a channel's ports on its own group of its half, the rest near the centre.
-LANDING ?= $(or $(wildcard constraints/landing.csv),$(SHELL_PLACE)/landing.csv)
+# The landing sites come from the site plan (LANDING, constraints/landing.csv). LANDING=$(SHELL_PLACE)/landing.csv
+# lands the stub's registers by the same rule at provisional points instead: a channel's ports on a group of
+# its half, the rest near the centre.
 LANDING_LEFT := 22,10 22,34 36,34 49,34 9,58 22,58 36,58 49,58
 LANDING_RIGHT := 101,10 74,34 87,34 101,34 74,58 87,58 101,58 114,58
 LANDING_CENTRE := 62,66
@@ -43,8 +43,12 @@ $(SHELL_PLACE)/landing.csv: $(VARIANT_PORTS) $(SHELL_PLACE)/landing.key
 	$(PYTHON) tools/stub_core.py landing $(VARIANT_PORTS) --left "$(LANDING_LEFT)" --right "$(LANDING_RIGHT)" \
 	    --centre $(LANDING_CENTRE) -o $@
 
+# The site plan lands no register for the image identity, which is constant in every image, so the
+# stub's identity registers take the landing point of the register port.
+LANDING_UNLISTED := 63,50
+
 $(SHELL_PLACE)/landing.py: $(VARIANT_PORTS) $(LANDING) tools/stub_core.py
-	$(PYTHON) tools/stub_core.py script $(VARIANT_PORTS) $(LANDING) -o $@
+	$(PYTHON) tools/stub_core.py script $(VARIANT_PORTS) $(LANDING) --unlisted $(LANDING_UNLISTED) -o $@
 
 $(SHELL_PLACE)/regions.py: $(REGION_TABLE) tools/floorplan.py
 	@mkdir -p $(@D)

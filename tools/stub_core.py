@@ -85,8 +85,10 @@ def register_name(port, bit):
     return f"{port['name']}_{suffix}[{bit}].register"
 
 
-def read_landing(path, ports):
-    """Rows of port,bits,x,y. Every bit of every port but the clocks must land exactly once."""
+def read_landing(path, ports, unlisted=None):
+    """Rows of port,bits,x,y, the bits a range in either order (0:13, 13:0) or one bit. Every bit of every
+    port but the clocks must land exactly once; a port that the table leaves out entirely lands at the
+    point unlisted, if one is given."""
     by_name = {port["name"]: port for port in ports if port["clock"]}
     with open(path, newline="") as handle:
         lines = [(number, line) for number, line in enumerate(handle, 1) if line.strip() and not line.startswith("#")]
@@ -101,11 +103,12 @@ def read_landing(path, ports):
         port = by_name.get(row["port"].strip())
         if port is None:
             raise StubError(f"{where}: {row['port']} is not a port of variant_core")
-        match = re.fullmatch(r"(\d+):(\d+)", row["bits"].strip())
+        match = re.fullmatch(r"(\d+)(?::(\d+))?", row["bits"].strip())
         if not match:
-            raise StubError(f"{where}: bits must be a range such as 0:111")
-        first, last = int(match.group(1)), int(match.group(2))
-        if first > last or last >= port["width"]:
+            raise StubError(f"{where}: bits must be a range such as 0:111 or one bit")
+        ends = (int(match.group(1)), int(match.group(2) if match.group(2) is not None else match.group(1)))
+        first, last = min(ends), max(ends)
+        if last >= port["width"]:
             raise StubError(f"{where}: bits {first}:{last} outside {port['name']}[{port['width'] - 1}:0]")
         try:
             x, y = int(row["x"]), int(row["y"])
@@ -119,6 +122,14 @@ def read_landing(path, ports):
             cells.append(register_name(port, bit))
         rows.append({"port": port["name"], "first": first, "last": last, "x": x, "y": y, "clock": port["clock"],
                      "cells": cells})
+    listed = {name for name, _ in landed}
+    if unlisted is not None:
+        for port in by_name.values():
+            if port["name"] not in listed:
+                rows.append({"port": port["name"], "first": 0, "last": port["width"] - 1, "x": unlisted[0],
+                             "y": unlisted[1], "clock": port["clock"],
+                             "cells": [register_name(port, bit) for bit in range(port["width"])]})
+                landed.update({(port["name"], bit): "unlisted" for bit in range(port["width"])})
     missing = [f"{port['name']}[{bit}]" for port in by_name.values() for bit in range(port["width"])
                if (port["name"], bit) not in landed]
     if missing:
@@ -249,6 +260,7 @@ def main():
     bind.add_argument("ports", help="file with the module header of variant_core")
     bind.add_argument("landing", help="landing table, port,bits,x,y")
     bind.add_argument("--prefix", default="core.", help="instance path of the stub in the linked netlist")
+    bind.add_argument("--unlisted", help="x,y where the ports that the table leaves out land")
     bind.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
     try:
@@ -260,7 +272,7 @@ def main():
             text = ("# provisional landing sites written by tools/stub_core.py\nport,bits,x,y\n"
                     + "".join(f"{name},{first}:{last},{x},{y}\n" for name, first, last, x, y in rows))
         else:
-            rows = read_landing(args.landing, ports)
+            rows = read_landing(args.landing, ports, points(args.unlisted)[0] if args.unlisted else None)
             report = str(Path(args.output).resolve().with_suffix(".txt"))
             text = script(rows, args.landing, args.prefix, report)
         output = Path(args.output)

@@ -68,8 +68,9 @@ PORTS = "module variant_core (\n  input logic clk,\n  input logic [7:0] data,\n 
     ("data,0:7,5,5\nflag,0:1,6,6\ndata,3:3,7,7\n", "data[3] lands already"),
     ("data,0:8,5,5\nflag,0:1,6,6\n", "outside data[7:0]"),
     ("data,0:7,5,5\nflag,0:1,6,6\nclk,0:0,1,1\n", "clk is not a port"),
-    ("data,7:0,5,5\nflag,0:1,6,6\n", "outside"),
+    ("data,0:7,5,5\nflag,1:2,6,6\n", "outside flag[1:0]"),
     ("data,0-7,5,5\nflag,0:1,6,6\n", "a range such as"),
+    ("data,0:7,5,5\nflag,0:1,x,6\n", "must be integers"),
 ])
 def test_bad_landing_table_is_refused(tmp_path, rows, message):
     core = tmp_path / "core.sv"
@@ -205,3 +206,26 @@ def test_a_missed_target_fails_the_lock_command_after_writing_the_lock(alone, tm
     header = [line for line in lock.read_text().splitlines() if line.startswith("#")]
     assert any(line.startswith("# clk25") and line.endswith("FAIL") for line in header), header
     assert "# result                       FAIL" in header
+
+
+def test_landing_table_of_the_site_plan_reads_with_high_bits_first_and_unlisted_ports(tmp_path):
+    core = tmp_path / "core.sv"
+    core.write_text(PORTS)
+    landing = tmp_path / "landing.csv"
+    landing.write_text("# written by the site plan\nport,bits,x,y\ndata,7:4,5,5\ndata,3:0,9,9\n")
+    ports = stub_core.read_ports(core)[0]
+    with pytest.raises(stub_core.StubError, match=re.escape("no landing site for flag[0], flag[1]")):
+        stub_core.read_landing(landing, ports)
+    rows = stub_core.read_landing(landing, ports, unlisted=(60, 50))
+    assert [(row["port"], row["first"], row["last"], row["x"]) for row in rows] == \
+        [("data", 4, 7, 5), ("data", 0, 3, 9), ("flag", 0, 1, 60)]
+    landing.write_text("port,bits,x,y\ndata,7:4,5,5\nflag,1,6,6\n")
+    with pytest.raises(stub_core.StubError, match=re.escape("no landing site for data[0]")):
+        stub_core.read_landing(landing, ports, unlisted=(60, 50))
+
+
+def test_project_landing_table_covers_every_port_but_the_identity():
+    ports, _ = stub_core.read_ports(ROOT / "rtl" / "variant" / "variant_core.sv")
+    rows = stub_core.read_landing(ROOT / "constraints" / "landing.csv", ports, unlisted=(63, 50))
+    unlisted = {row["port"] for row in rows if (row["x"], row["y"]) == (63, 50) and row["port"].startswith("ident_")}
+    assert unlisted == {"ident_variant", "ident_golden", "ident_build"}
