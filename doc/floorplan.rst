@@ -48,7 +48,7 @@ A name is not always the instance of the logic. Yosys names a cell after a net a
 
 Regions hold logic, flip-flop, distributed RAM, block RAM and multiplier cells. I/O cells, I/O registers, PLLs, clock dividers and global buffers stay at the sites that the LPF and the clock network give them. nextpnr adds one carry feed cell to every carry chain during packing and numbers it in packing order (``$nextpnr_CCU2C_12``). A feed cell takes the region of the chain that it feeds.
 
-The packer joins a flip-flop and the LUT at its data input into one cluster, and a flip-flop fed by a carry or RAM LUT into the cluster of the chain or RAM. No placer legalises a cluster whose cells lie in two regions, and the heap placer then retries it without end, so the region script settles every such pair before placement. A plain LUT whose flip-flop loads all lie in one other region takes that region, and a flip-flop fed by a carry chain or RAM takes the region of the chain or RAM. On the shell with the stub core of commit 1b44241, 12 LUTs move so and no flip-flop. The script writes the region of every cell to its summary, and ``tools/floorplan.py verify --homes`` checks the placed netlist against it.
+The packer joins a flip-flop and the LUT at its data input into one cluster, and a flip-flop fed by a carry or RAM LUT into the cluster of the chain or RAM. No placer legalises a cluster whose cells lie in two regions, and the heap placer then retries it without end, so the region script settles every such pair before placement. A plain LUT whose flip-flop loads all lie in one other region takes that region, and a flip-flop fed by a carry chain or RAM takes the region of the chain or RAM. On the shell with the stub core of commit 8a006e8, 12 LUTs move so and no flip-flop. The script writes the region of every cell to its summary, and ``tools/floorplan.py verify --homes`` checks the placed netlist against it.
 
 .. include:: gen/floorplan.rst
 
@@ -66,7 +66,7 @@ A region whose flip-flop sites are filled to about two thirds by registers of ma
 Fill
 ----
 
-Every region must hold its packed cells at a fill of at most 70 % of its LUT4 and of its flip-flop sites, which leaves the placer room to legalize carry chains and control sets. The fill is counted from the packed netlist, carry cells included, after the region script has settled the pairs. The shell with the stub core fills its regions as follows (``make shell-place`` on commit 1b44241, run 5 of the record Shell placed alone):
+Every region must hold its packed cells at a fill of at most 70 % of its LUT4 and of its flip-flop sites, which leaves the placer room to legalize carry chains and control sets. The fill is counted from the packed netlist, carry cells included, after the region script has settled the pairs. The shell with the stub core fills its regions as follows (``make shell-place`` on commit 8a006e8, run 7 of the record Shell placed alone):
 
 .. table:: Packed cells of the shell in each region
 
@@ -75,7 +75,7 @@ Every region must hold its packed cells at a fill of at most 70 % of its LUT4 an
    ============= ========== ========= ======= ===
    capture_left  2,212      60 %      46 %    0
    capture_right 2,234      60 %      46 %    0
-   network       6,409      64 %      35 %    8
+   network       6,409      64 %      36 %    8
    sdram_left    0          0 %       13 %    0
    sdram_right   0          0 %       12 %    0
    event_path    2,674      58 %      38 %    3

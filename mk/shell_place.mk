@@ -63,7 +63,7 @@ $(SHELL_PLACE)/pnr.key: $(SHELL_PNR_INPUTS) FORCE
 	$(call content_key,"$(SHELL_PNR_OPTIONS)" "$$(nextpnr-ecp5 --version 2>&1)",$(SHELL_PNR_INPUTS))
 
 $(SHELL_PLACE)/report.json: $(SHELL_PLACE)/pnr.key
-	rm -f $@ $(@D)/report.tmp $(@D)/regions.json $(@D)/landing.txt
+	rm -f $@ $(@D)/report.tmp $(@D)/regions.json $(@D)/landing.txt $(@D)/routed.json $(@D)/summary.txt $(@D)/verify.txt
 	start=$$(date +%s); status=0; timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(SHELL_PNR_OPTIONS) --json $(SHELL_PLACE)/linked.json \
 	    --lpf $(LPF) --lpf $(SHELL_LPF) --pre-place $(SHELL_PLACE)/regions.py --pre-place $(SHELL_PLACE)/landing.py \
 	    --write $(@D)/routed.json --report $(@D)/report.tmp --log $(@D)/pnr.log > /dev/null 2>&1 || status=$$?; \

@@ -1,7 +1,7 @@
 Shell placed alone
 ==================
 
-The shell netlist was linked with the stub core of ``tools/stub_core.py``, its stub registers bound at the provisional landing points (Floorplan, section Shell placed alone), and placed and routed by ``make shell-place``: nextpnr-ecp5 0.11.1, heap placer on 6 threads, router2, seed 1, the shell regions and the frequencies of ``constraints/shell_alone.lpf``. Every figure below is from ``tools/flow_report.py full`` on the run's log and report, as ``make shell-place`` prints it. The machine was shared with other place and route jobs, so the run times vary with its load.
+The shell netlist was linked with the stub core of ``tools/stub_core.py``, its stub registers bound at the provisional landing points in runs 1 to 6 and at the site plan's landing tiles (``constraints/landing.csv``) in run 7 (Floorplan, section Shell placed alone), and placed and routed by ``make shell-place``: nextpnr-ecp5 0.11.1, heap placer on 6 threads, router2, seed 1, the shell regions and the frequencies of ``constraints/shell_alone.lpf``. Every figure below is from ``tools/flow_report.py full`` on the run's log and report, as ``make shell-place`` prints it. The machine was shared with other place and route jobs, so the run times vary with its load.
 
 Runs
 ----
@@ -21,11 +21,13 @@ Run 2 failed on control sets. A log with ``--debug`` showed the legaliser placin
    3: one SDRAM stage per side    56.3    102.0    167.9     182.6     157.2      162.9      5.3 min
    4: two SDRAM stages            73.0    97.5     157.5     149.0     130.0      164.2      8.4 min
    5: a reset copy per side       65.3    96.2     193.6     158.9     152.0      152.0      13.2 min
+   6: clock start on sys_rst      64.7    99.2     173.6     176.4     167.4      162.7      5.4 min
+   7: site plan's landing tiles   62.1    100.2    154.4     160.0     158.0      162.3      5.7 min
    ============================== ======= ======== ========= ========= ========== ========== ========
 
-Run 5 is the tree of commit 1b44241 (shell RTL of b7768e7), and ``constraints/shell_lock.csv`` is written from it (``make shell-lock``, 27,011 shell cells, shell netlist ``e135a1eb…``). Hold was met in every run, and ``tools/floorplan.py verify --homes`` found every one of the 26,767 constrained cells of run 5 in its region. In run 5 every crossing of ``constraints/crossings.csv`` stayed within its bound at the raised targets, the largest being ``proc_clk`` to ``sys_clk`` at 5.68 of 8.70 ns.
+Runs 5 and 6 are the trees of commits 1b44241 and 84b5da6 with the provisional landing points, and run 7 the tree of 8a006e8, the same shell with the site plan's landing tiles. ``constraints/shell_lock.csv`` is written from run 7 (``make shell-lock``, 27,011 shell cells, shell netlist ``b4442f7c…``). Hold was met in every run, and ``tools/floorplan.py verify --homes`` found every one of the 26,767 constrained cells of runs 5 to 7 in its region. In runs 5 and 7 every crossing of ``constraints/crossings.csv`` stayed within its bound at the raised targets, the largest being ``proc_clk`` to ``sys_clk`` at 5.68 and 5.66 of 8.70 ns. In run 6 the assertion of the system reset into the reset synchronizer of ``cap_l_clk`` (``cap_l_reset``, in the capture region) took 6.44 ns against 6.21, a path that the capture side's reset copy does not serve.
 
-.. table:: Packed cells in each region, run 5
+.. table:: Packed cells in each region, runs 5 to 7
 
    ============= ========== =========
    Region        LUT4 cells FF cells
@@ -66,12 +68,12 @@ Run 5 failed on the register bus to the capture sides. The page-3 request of the
 
 A register of each side's request in ``capture_regs`` was tried. It broke the read of the right side's latency register in ``tests/capture`` (the start level and fill read as 0) and was taken out, because the request tree of the register bus and its handshake with the decoder (``rtl/top/reg_decoder.sv``) are being rebuilt in another change. A diagnostic run of a scratch copy whose stream link was cut by registers (not committed, 9.0 min) reached 66.3 MHz in ``sys_clk`` with this path as its worst, so no third ``sys_clk`` path is known yet.
 
-``cap_r_clk`` missed by 2.1 MHz in run 5 on the capture FIFO's full flag (``capture_right.fifo.wr_pointer`` through a carry chain to ``memory_write``, 6.29 ns), and ``cap_l_clk`` by 3.5 MHz in run 4 and in the diagnostic run on the lane trainer. Both clocks met their targets in run 3 and in one side each in runs 4 and 5, so these paths were not changed.
+Runs 6 and 7 failed on the same register bus path (64.7 and 62.1 MHz). ``cap_r_clk`` missed by 2.1 MHz in run 5 and by 1.0 MHz in run 7, and ``cap_l_clk`` by 6.6 MHz in run 7, each on its capture FIFO's full flag (``capture_left.fifo.wr_pointer`` through a carry chain to ``memory_write``, 6.48 ns in run 7), and ``cap_l_clk`` by 3.5 MHz in run 4 and in the diagnostic run on the lane trainer. Both capture clocks met their targets in runs 3 and 6, so the full flag of ``rtl/capture/capture_fifo.sv`` was not changed, and it is the next path to take out of the carry chain.
 
 Against the earlier lock
 ------------------------
 
-The earlier lock came from the routed waveform image of abb19ff, seed 1, timed at the image's clocks (Shell placement lock on the full images, section Lock of the frozen shell). The new one comes from run 5, timed 15 % higher.
+The earlier lock came from the routed waveform image of abb19ff, seed 1, timed at the image's clocks (Shell placement lock on the full images, section Lock of the frozen shell). The new one comes from run 7, timed 15 % higher.
 
 .. table:: Source runs of the two locks, maximum frequency in MHz
 
@@ -80,22 +82,22 @@ The earlier lock came from the routed waveform image of abb19ff, seed 1, timed a
    ===================================== ======= ======== ========= ========= ========== ==========
    abb19ff waveform image, seed 1        81.4    76.2     150.7     162.1     138.9      153.0
    its targets                           100     80       140       140       125        125
-   shell alone, run 5                    65.3    96.2     193.6     158.9     152.0      152.0
+   shell alone, run 7                    62.1    100.2    154.4     160.0     158.0      162.3
    its targets                           115     92       161       161       144        144
    ===================================== ======= ======== ========= ========= ========== ==========
 
 What failed or was not checked
 ------------------------------
 
-* ``sys_clk`` misses its 115 MHz target on the links above, and ``cap_r_clk`` misses 161 MHz in run 5, so the lock is provisional and ``make shell-lock`` ends with a failure after writing it.
-* The landing points are provisional, written by the rule of the site plan in the build folder, because the site plan's ``constraints/landing.csv`` does not exist yet.
+* ``sys_clk`` misses its 115 MHz target on the links above, and both capture clocks miss 161 MHz in run 7, so the lock is provisional and ``make shell-lock`` ends with a failure after writing it.
+* Runs 1 to 6 used the provisional landing points. Only run 7 used the site plan's tiles, and the site plan's table names no tile for the identity ports, whose stub registers landed at the register port's tile.
 * Each configuration was run once on seed 1. Runs 3 to 5 differ by up to 34 MHz on the same clock with small changes elsewhere, so one run per change does not separate a fix from the seed.
 * The lock was applied to one full waveform image only (section Lock on the full image), and the pulse image was not placed with it.
 
 Lock on the full image
 ----------------------
 
-The lock of run 5 was applied to the waveform image of the same tree with ``make synth pnr VARIANT=waveform`` (static placer, seed 1, the default lock). Its pre-place script bound every shell cell, and the image placed and routed in 14.6 minutes::
+The lock of run 5 was applied to the waveform image of the same tree (1b44241 with the shell RTL of b7768e7) with ``make synth pnr VARIANT=waveform`` (static placer, seed 1, the default lock). Its pre-place script bound every shell cell, and the image placed and routed in 14.6 minutes::
 
    shell lock: 26766 cells bound, 242 already placed, 3 global buffers moved, 1 pair partners bound,
    11 registers on M, 78848 free cells on 152255 free sites, 0 errors
@@ -115,12 +117,14 @@ The compare set the shell-alone run against the routed image. 5,696 variant cell
    shell alone lock of run 5, seed 1     63.4    74.0     156.3     169.3     168.5      140.6      0
    ===================================== ======= ======== ========= ========= ========== ========== ====
 
-Every crossing stayed within its bound, the largest being ``proc_clk`` to ``sys_clk`` and back at 7.22 of 10 ns. The worst ``sys_clk`` path is the register bus path of run 5 through both capture sides (15.77 ns), whose cells are all locked, so only its routes differ. The worst ``proc_clk`` path lies in the variant core, from ``core.waveform.core.coincidence.armed_pipe`` at (54, 56) to the coincidence control of channel 14 at (86, 91), 3.95 ns of route in its first step. The image is therefore slower than with the earlier lock on both failing clocks. The lock was written again after the next change of the shell (below), and that lock was not applied to a full image.
+Every crossing stayed within its bound, the largest being ``proc_clk`` to ``sys_clk`` and back at 7.22 of 10 ns. The worst ``sys_clk`` path is the register bus path of run 5 through both capture sides (15.77 ns), whose cells are all locked, so only its routes differ. The worst ``proc_clk`` path lies in the variant core, from ``core.waveform.core.coincidence.armed_pipe`` at (54, 56) to the coincidence control of channel 14 at (86, 91), 3.95 ns of route in its first step. The image is therefore slower than with the earlier lock on both failing clocks.
+
+The lock of run 7 was applied to the waveform image with the site plan in the same way (section below).
 
 Refusal of a stale lock
 -----------------------
 
-A scratch copy of the RTL with one changed line in ``rtl/capture/lane_side.sv`` (the divider released at ``start_count`` 11 instead of 10) was synthesized in a scratch build folder, and ``make floorplan`` with that shell stopped before nextpnr, with status 2::
+A scratch copy of the RTL with one changed line in ``rtl/capture/lane_side.sv`` (the divider released at ``start_count`` 11 instead of 10) was synthesized in a scratch build folder, and ``make floorplan`` with that shell and the lock of run 5, then committed, stopped before nextpnr with status 2::
 
    shell lock: constraints/shell_lock.csv belongs to the shell netlist e135a1eba4f3e65c..., but
    build/stale/flow/waveform/shell.json is 34f5afad2154f272...; the shell has changed since the lock

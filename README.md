@@ -68,8 +68,8 @@ Figures below name the run and commit they come from. The test results are those
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in every routed run; largest `sys_clk` to `proc_clk`, 9.19 of 10 ns (a8e3b5e, seed 3) | same runs |
 | Place and route, pulse image | routed with the site plan, timing not met | 9f26ef4, seed 1, lock and site plan: `sys_clk` 78.0 of 100 MHz, `proc_clk` 64.9 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met; hold 0, every crossing within its bound; router2 reached 0 overused wires at iteration 109. Without the plan the same netlist's overuse rose again after iteration 9, as on every earlier tree (0f03902 to 357faab) | `make synth pnr VARIANT=pulse`, 9f26ef4; runs/site_plan.rst, runs/pulse_place_route.rst |
 | Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors on the present regions (right half eight whole pulse groups, left nine); waveform plan 144 blocks, pulse plan 246; every block on its planned site after routing in every run with the plan; the check fails on the regions of 3973940 (six pulse groups in the right half) and on each bad input of tests/cases/flow | `make site-plan-check`, tests/flow/test_site_plan.py; runs/site_plan.rst |
-| Shell placed alone in its regions | timing not met | 1b44241: placed and routed in 13.2 min, every cell in its region; `sys_clk` 65.3 of 115, `cap_r_clk` 158.9 of 161; `proc_clk` 96.2 of 92, `cap_l_clk` 193.6 of 161, `eth_rx_clk` and `eth_tx_clk` 152.0 of 144; hold 0, every crossing within its bound | `make shell-place`, 1b44241; runs/shell_alone.rst |
-| Shell placement lock | provisional, applied by default | `constraints/shell_lock.csv`, 27,011 cells of the shell-alone run of 1b44241, shell netlist `e135a1eb…`; a lock of another shell netlist is refused (seen after a one-line change) | `make shell-lock`, 1b44241; runs/shell_alone.rst |
+| Shell placed alone in its regions | timing not met | 8a006e8, the site plan's landing tiles: placed and routed in 5.7 min, every cell in its region; `sys_clk` 62.1 of 115, `cap_l_clk` 154.4 and `cap_r_clk` 160.0 of 161; `proc_clk` 100.2 of 92, `eth_rx_clk` 158.0 and `eth_tx_clk` 162.3 of 144; hold 0, every crossing within its bound | `make shell-place`, 8a006e8; runs/shell_alone.rst |
+| Shell placement lock | provisional, applied by default | `constraints/shell_lock.csv`, 27,011 cells of the shell-alone run of 8a006e8, shell netlist `b4442f7c…`; a lock of another shell netlist is refused (seen after a one-line change of the shell) | `make shell-lock`, 8a006e8; runs/shell_alone.rst |
 | Placement regions | shell placed | seven shell regions, 52 to 64 % of their LUT4 sites in use; 8 whole channel groups per half outside them; the full images take the shell's placement from the lock | `make floorplan-check` for both images; runs/shell_alone.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design and on full-size images | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; the full-size flash of fbb0269 held a waveform image in the pulse slot, and the golden image of 0f03902 differs from the waveform image in one LUT | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
@@ -86,7 +86,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 1. **The waveform image does not meet `sys_clk` after place and route.** No routed run has met every clock. On a8e3b5e with the shell lock every other clock is met on seeds 2 to 4, but `sys_clk` reaches only 77.3 to 86.3 MHz of 100 on the four seeds, and `proc_clk` 79.8 of 80 on seed 1, on the discriminator's baseline update. The best `sys_clk` was 99.1 MHz, on one unlocked seed of 142fe59. The worst `sys_clk` paths of a8e3b5e run from the network unit's stream count and the event buffer's read FIFO reset through 9 to 10 ns of route, in the frozen shell, and on seed 4 from the source end of a channel's settings copy (12.25 ns of route). More than three attempts have missed `sys_clk`: the fixes at the cause of every path of the flat netlist, the registered variant boundary with the unit fixes (fbd1b6a), the placement regions (not legalised, item 3), the channel reset fan-out, read FIFO and lane slip (0f03902), two rounds of nine fixes at the ends of the long routes (142fe59, abb19ff), and the shell lock with the variant-only fixes of a8e3b5e, which met `proc_clk` on three seeds. The worst paths are routes of 3 to 12 ns between the parts of one path, because without regions the static placer spreads one channel over 100 to 160 tiles and places registers with a control set of their own far from their logic (runs/closure.rst, runs/closure_paths.rst, runs/waveform_placement.png). Out of context `wave_core` reaches 91.1 MHz in `proc_clk` and 114.5 in `sys_clk` at a8e3b5e (100.0 and 107.4 at abb19ff), short of the 107 and 133 that a third of margin asks, its worst path the discriminator's baseline update. The landing registers of the channel settings (d770249) did not shorten the settings nets and add about 1,170 flip-flops, and they are still in the tree.
 2. **The pulse image misses `sys_clk` and `proc_clk`.** It routed once, on seed 1 of 9f26ef4 with the shell lock and the site plan, at `sys_clk` 78.0 and `proc_clk` 64.9 MHz (runs/site_plan.rst). Without the plan, router2's count of overused wires falls for 5 to 10 iterations and then rises again, on every tree and seed tried and on the same netlist (runs/pulse_place_route.rst, runs/shell_lock.rst, runs/site_plan.rst). Its worst `proc_clk` path is a channel's event queue control, whose slice logic lies 30 to 40 tiles apart, and `sys_clk` fails on the shell's stream count as in the waveform image. Only one pulse seed has been routed, the shell placement check has not compared two routed images, and `make flash` has not been run with the routed pulse image (the full-size flash of fbb0269 held a waveform image in the pulse slot, runs/flash.rst).
 3. **Placement regions are applied to the shell alone.** The heap placer places the shell with the stub core in its regions in 5 to 13 minutes, after the region script settles every packer cluster across two regions, which the heap placer otherwise retries without end (runs/shell_alone.rst). The full images take the shell's placement from the lock. With regions on the full image the static placer's legaliser ran 87 minutes without finishing and the heap placer stopped after about 75 minutes (runs/floorplan.rst); those runs were made before the cluster fix and were not repeated, so `REGIONS=on` stays off by default.
-4. **The shell alone misses `sys_clk` and `cap_r_clk` at 15 % above the image's clocks, so the lock is provisional.** Run 5 of runs/shell_alone.rst (1b44241) reached `sys_clk` 65.3 of 115 MHz on the register bus path from the decoder's page-3 request through both capture sides' decoding, and run 4 73.0 MHz on the event stream's ready and pop across the die; both links are being rebuilt in other changes (`rtl/top/reg_decoder.sv`, `rtl/net/net_stream.sv`, the stream side of `rtl/sdram/event_dma.sv`), and a side register tried in `capture_regs` broke a register read of `tests/capture`. `cap_r_clk` missed by 2.1 MHz on the capture FIFO's full flag, having met 161 MHz in run 3. The final lock must be written again with `make shell-lock` once those changes land, and the landing points are provisional until the site plan's `constraints/landing.csv` exists.
+4. **The shell alone misses `sys_clk` and both capture clocks at 15 % above the image's clocks, so the lock is provisional.** Run 7 of runs/shell_alone.rst (8a006e8) reached `sys_clk` 62.1 of 115 MHz, as runs 5 and 6 did, on the register bus path from the decoder's page-3 request through both capture sides' decoding, and run 4 73.0 MHz on the event stream's ready and pop across the die; both links are being rebuilt in other changes (`rtl/top/reg_decoder.sv`, `rtl/net/net_stream.sv`, the stream side of `rtl/sdram/event_dma.sv`), and a side register tried in `capture_regs` broke a register read of `tests/capture`. `cap_l_clk` (154.4) and `cap_r_clk` (160.0) missed 161 MHz on the capture FIFO's full flag, having met it in runs 3 and 6. The final lock must be written again with `make shell-lock` once those changes land.
 5. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed.
 6. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,216 LUT4 (120 % of 44,500) and the pulse image to 54,385 (111 % of 48,800) at 2971654, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 7. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
