@@ -92,7 +92,8 @@ What failed or was not checked
 * ``sys_clk`` misses its 115 MHz target on the links above, and both capture clocks miss 161 MHz in run 7, so the lock is provisional and ``make shell-lock`` ends with a failure after writing it.
 * Runs 1 to 6 used the provisional landing points. Only run 7 used the site plan's tiles, and the site plan's table names no tile for the identity ports, whose stub registers landed at the register port's tile.
 * Each configuration was run once on seed 1. Runs 3 to 5 differ by up to 34 MHz on the same clock with small changes elsewhere, so one run per change does not separate a fix from the seed.
-* The lock was applied to one full waveform image only (section Lock on the full image), and the pulse image was not placed with it.
+* Each lock was applied to one full waveform image on seed 1 only (section Lock on the full image), ``make seeds`` was not run, and the pulse image was not placed with either lock.
+* The full images with the regions (``REGIONS=on``) were not run again after the fix of the clusters across two regions.
 
 Lock on the full image
 ----------------------
@@ -119,7 +120,15 @@ The compare set the shell-alone run against the routed image. 5,696 variant cell
 
 Every crossing stayed within its bound, the largest being ``proc_clk`` to ``sys_clk`` and back at 7.22 of 10 ns. The worst ``sys_clk`` path is the register bus path of run 5 through both capture sides (15.77 ns), whose cells are all locked, so only its routes differ. The worst ``proc_clk`` path lies in the variant core, from ``core.waveform.core.coincidence.armed_pipe`` at (54, 56) to the coincidence control of channel 14 at (86, 91), 3.95 ns of route in its first step. The image is therefore slower than with the earlier lock on both failing clocks.
 
-The lock of run 7 was applied to the waveform image with the site plan in the same way (section below).
+The lock of run 7 was then applied to the waveform image of commit e456bc3 with ``make synth pnr VARIANT=waveform``, which also applies the site plan. The image placed and routed in 13.8 minutes, with every shell cell on its shell-alone BEL and every planned block on its site::
+
+   shell lock: 26766 cells bound, 242 already placed, 3 global buffers moved, 1 pair partners bound,
+   11 registers on M, 78848 free cells on 152254 free sites, 0 errors
+   site plan: 144 planned cells, 144 on their site, 0 moved
+   placement_compare: 27011 and 27011 shell cells, 27011 on the same BEL, 0 moved, 0 only in the first,
+   0 only in the second
+
+It reached ``sys_clk`` 63.2 and ``proc_clk`` 78.8 MHz, and every other clock met its target (``cap_l_clk`` 168.0, ``cap_r_clk`` 159.7, ``eth_rx_clk`` 164.1, ``eth_tx_clk`` 158.5). Hold was met and every crossing stayed within its bound, the largest ``proc_clk`` to ``sys_clk`` at 5.66 of 10 ns. 6,648 variant cells took free sites inside the shell regions (1,786 in the network region, 1,639 in the event path, 836 and 786 in the capture regions, 738 in the centre, 431 and 432 in the SDRAM stage regions). The worst ``sys_clk`` path is again the register bus path through both capture sides, and the worst ``proc_clk`` path runs in the variant core from ``core.waveform.core.coincidence.armed_pipe`` at (77, 74) to the coincidence control of channel 6 at (46, 44).
 
 Refusal of a stale lock
 -----------------------

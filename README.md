@@ -69,7 +69,7 @@ Figures below name the run and commit they come from. The test results are those
 | Place and route, pulse image | routed with the site plan, timing not met | 9f26ef4, seed 1, lock and site plan: `sys_clk` 78.0 of 100 MHz, `proc_clk` 64.9 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met; hold 0, every crossing within its bound; router2 reached 0 overused wires at iteration 109. Without the plan the same netlist's overuse rose again after iteration 9, as on every earlier tree (0f03902 to 357faab) | `make synth pnr VARIANT=pulse`, 9f26ef4; runs/site_plan.rst, runs/pulse_place_route.rst |
 | Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors on the present regions (right half eight whole pulse groups, left nine); waveform plan 144 blocks, pulse plan 246; every block on its planned site after routing in every run with the plan; the check fails on the regions of 3973940 (six pulse groups in the right half) and on each bad input of tests/cases/flow | `make site-plan-check`, tests/flow/test_site_plan.py; runs/site_plan.rst |
 | Shell placed alone in its regions | timing not met | 8a006e8, the site plan's landing tiles: placed and routed in 5.7 min, every cell in its region; `sys_clk` 62.1 of 115, `cap_l_clk` 154.4 and `cap_r_clk` 160.0 of 161; `proc_clk` 100.2 of 92, `eth_rx_clk` 158.0 and `eth_tx_clk` 162.3 of 144; hold 0, every crossing within its bound | `make shell-place`, 8a006e8; runs/shell_alone.rst |
-| Shell placement lock | provisional, applied by default | `constraints/shell_lock.csv`, 27,011 cells of the shell-alone run of 8a006e8, shell netlist `b4442f7c…`; a lock of another shell netlist is refused (seen after a one-line change of the shell) | `make shell-lock`, 8a006e8; runs/shell_alone.rst |
+| Shell placement lock | provisional, applied by default | `constraints/shell_lock.csv`, 27,011 cells of the shell-alone run of 8a006e8, shell netlist `b4442f7c…`; waveform image of e456bc3 with it and the site plan, seed 1: 27,011 of 27,011 shell cells on their shell-alone BEL, 6,648 variant cells inside shell regions, `sys_clk` 63.2 and `proc_clk` 78.8 MHz, the other clocks met; a lock of another shell netlist is refused (seen after a one-line change of the shell) | `make shell-lock`, 8a006e8; `make synth pnr`, e456bc3; runs/shell_alone.rst |
 | Placement regions | shell placed | seven shell regions, 52 to 64 % of their LUT4 sites in use; 8 whole channel groups per half outside them; the full images take the shell's placement from the lock | `make floorplan-check` for both images; runs/shell_alone.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design and on full-size images | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; the full-size flash of fbb0269 held a waveform image in the pulse slot, and the golden image of 0f03902 differs from the waveform image in one LUT | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
