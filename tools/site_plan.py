@@ -27,8 +27,8 @@ LANE_ORDER = {"left": (6, 5, 4, 3, 2, 1, 0, 7), "right": (14, 13, 12, 11, 10, 9,
 # port groups of variant_core and the unit beside which their registers land
 LANDING = (
     ("channel", ("samples", "crossing", "above")),
-    ("page", ("sys_rst", "vpg_valid", "vpg_write", "vpg_addr", "vpg_wdata", "vpg_ready", "vpg_error", "vpg_rdata",
-              "armed_sys", "abort")),
+    ("page", ("sys_rst", "vpg_valid", "vpg_write", "vpg_addr", "vpg_wdata", "vpg_tag", "vpg_ready", "vpg_error",
+              "vpg_rdata", "vpg_answer_tag", "armed_sys", "abort")),
     ("stream", ("proc_rst", "run", "armed_proc", "timestamp_l", "timestamp_r", "prod_req", "prod_req_words",
                 "prod_grant", "prod_refuse", "prod_valid", "prod_data", "prod_ready", "prod_abort")),
 )

@@ -56,6 +56,19 @@ module capture_regs #(
   assign adc_a_csb = csb[0];
   assign adc_b_csb = csb[1];
 
+  // aligned flags of the sides, landed beside the sequence
+  logic left_done;
+  logic right_done;
+
+  (* keep *) always_ff @(posedge sys_clk)
+    if (sys_rst) begin
+      left_done  <= 1'b0;
+      right_done <= 1'b0;
+    end else begin
+      left_done  <= left_aligned;
+      right_done <= right_aligned;
+    end
+
   // setup sequence
 
   typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, READY, FAILED} state_t;
@@ -131,7 +144,7 @@ module capture_regs #(
               if (step == 4'(SETUP_STEPS - 1))
                 state <= PAUSE;
               else if (step == 4'(STEPS - 1)) begin
-                if (left_aligned && right_aligned)
+                if (left_done && right_done)
                   done_count <= done_count + 16'(done_count != 16'hFFFF);
                 state <= READY;
               end
@@ -149,7 +162,7 @@ module capture_regs #(
             end
 
           ALIGN:
-            if (timer > ALIGN_TIMEOUT_LOG2'(16) && left_aligned && right_aligned) begin
+            if (timer > ALIGN_TIMEOUT_LOG2'(16) && left_done && right_done) begin
               state <= WRITE;
             end else if (&timer) begin
               if (attempt == 2'd2) begin
@@ -164,7 +177,7 @@ module capture_regs #(
             end
 
           READY:
-            capture_ready <= left_aligned & right_aligned;
+            capture_ready <= left_done & right_done;
 
           default: state <= IDLE;
         endcase
@@ -254,7 +267,7 @@ module capture_regs #(
             CAPTURE_ADC_SPI_STATUS:  own_rdata <= {16'd0, user_result, 7'd0, user_pending | user_running};
             CAPTURE_ADC_CONTROL:     own_rdata <= {31'd0, power_down};
             CAPTURE_ALIGN_STATUS:
-              own_rdata <= {22'd0, attempt, 3'd0, failed, right_aligned, left_aligned, capture_ready,
+              own_rdata <= {22'd0, attempt, 3'd0, failed, right_done, left_done, capture_ready,
                            state != IDLE && state != READY && state != FAILED};
             CAPTURE_ALIGN_COUNT:     own_rdata <= {failed_count, done_count};
             default:                 own_rdata <= '0;

@@ -79,8 +79,13 @@ module lane_control (
   assign frame_error    = frame_seen & align_done;
   assign fifo_underflow = underflow_seen & align_done;
   assign fifo_overflow  = overflow_seen & align_done;
-  assign aligned        = align_done & trained & reading_sys;
   assign capturing      = reading_sys;
+
+  // The flag is registered here and again at the page, because the page's
+  // sequence sits in the centre of the die and the side at its edge.
+  always_ff @(posedge sys_clk)
+    if (sys_rst) aligned <= 1'b0;
+    else         aligned <= align_done & trained & reading_sys;
 
   // commands to the trainer, each training carries a generation so that
   // reports from an earlier training are never taken for its result
