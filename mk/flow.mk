@@ -18,7 +18,14 @@ VARIANT_waveform := 0
 VARIANT_pulse := 1
 VARIANT_NUMBER = $(or $(VARIANT_$(VARIANT)),$(error VARIANT must be waveform or pulse))
 GOLDEN ?= 0
-BUILD_ID ?= 00000000
+
+# page 0 reads the first 8 hex digits of the commit, so a tree outside git must be given BUILD_ID
+ifeq ($(origin BUILD_ID),undefined)
+BUILD_ID := $(shell git rev-parse --verify --quiet HEAD 2> /dev/null | cut -c1-8)
+endif
+BUILD_ID_HEX = $(if $(BUILD_ID),$(if $(shell echo '$(BUILD_ID)' | grep -Ex '[0-9a-fA-F]{8}'),$(BUILD_ID),\
+    $(error BUILD_ID=$(BUILD_ID) is not 8 hex digits)),\
+    $(error no BUILD_ID: git rev-parse HEAD found no commit here, so give BUILD_ID=<8 hex digits> on the command line))
 OUT := $(FLOW)/$(VARIANT)$(if $(filter 1,$(GOLDEN)),-golden)
 
 .PHONY: pins pins-check lint shell variant synth pack pnr seeds shell-check ooc full flow-clean FORCE
@@ -54,7 +61,7 @@ VARIANT_FOLDERS := rtl/variant rtl/waveform rtl/pulse rtl/chan
 SHARED_FOLDERS := rtl/common rtl/gen
 SHELL_FILES ?= $(filter-out $(addsuffix /%,$(VARIANT_FOLDERS)),$(RTL_FILES))
 VARIANT_FILES ?= $(filter $(addsuffix /%,$(VARIANT_FOLDERS) $(SHARED_FOLDERS)),$(RTL_FILES))
-IMAGE_PARAMETERS = -G VARIANT=$(VARIANT_NUMBER) -G GOLDEN=$(GOLDEN) -G BUILD_ID=32'h$(BUILD_ID)
+IMAGE_PARAMETERS = -G VARIANT=$(VARIANT_NUMBER) -G GOLDEN=$(GOLDEN) -G BUILD_ID=32'h$(BUILD_ID_HEX)
 VARIANT_PORTS := $(FLOW)/$(VARIANT_TOP)_ports.sv
 
 $(ECP5_CELLS): FORCE
@@ -88,7 +95,7 @@ $(OUT)/variant.key: $(ECP5_CELLS) FORCE
 	$(call content_key,$(VARIANT_SETTINGS),$(VARIANT_FILES) $(ECP5_CELLS))
 
 $(OUT)/variant.json: $(OUT)/variant.key
-	@echo "yosys: $(VARIANT_TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN) BUILD_ID=$(BUILD_ID), $(words $(VARIANT_FILES)) files, log in $(OUT)/variant.log"
+	@echo "yosys: $(VARIANT_TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN) BUILD_ID=$(BUILD_ID_HEX), $(words $(VARIANT_FILES)) files, log in $(OUT)/variant.log"
 	@yosys -q -l $(OUT)/variant.log -p "read_slang --top $(VARIANT_TOP) $(IMAGE_PARAMETERS) --empty-blackboxes -v $(ECP5_CELLS) $(VARIANT_FILES); \
 	    synth_ecp5 -nowidelut -top $(VARIANT_TOP); tee -q -o $(OUT)/variant_stat.json stat -json; write_json $@.tmp" \
 	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/variant.log | head -40; exit 1; }

@@ -7,7 +7,7 @@ package regmap_pkg;
   localparam logic [8:0] IDENT_MAGIC = 9'h000;
   localparam logic [31:0] IDENT_MAGIC_RESET = 32'h534e5044;
   localparam logic [8:0] IDENT_VARIANT = 9'h001;
-  localparam logic [31:0] IDENT_VARIANT_RESET = 32'h00010000;
+  localparam logic [31:0] IDENT_VARIANT_RESET = 32'h01000000;
   localparam int IDENT_VARIANT_CODE_LSB = 0;
   localparam int IDENT_VARIANT_CODE_WIDTH = 8;
   localparam int IDENT_VARIANT_GOLDEN_LSB = 8;

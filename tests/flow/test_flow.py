@@ -1,3 +1,4 @@
+import os
 import shutil
 import subprocess
 from pathlib import Path
@@ -9,11 +10,11 @@ CASES = ROOT / "tests" / "cases" / "flow"
 
 
 # the placement regions, lock and site plan of the full design do not apply to the small one
-def make(build, *arguments):
+def make(build, *arguments, env=None):
     command = ["make", "--no-print-directory", "-C", str(ROOT), f"BUILD={build}", "TOP=blink_shell",
                f"LPF={CASES / 'blink.lpf'}", f"CLOCK_TABLE={CASES / 'blink_clocks.csv'}",
                "PNR_FLOORPLAN_OPTIONS=", "PNR_FLOORPLAN_INPUTS=", "SITE_PLAN=", *arguments]
-    return subprocess.run(command, capture_output=True, text=True, timeout=600)
+    return subprocess.run(command, capture_output=True, text=True, timeout=600, env=env)
 
 
 @pytest.fixture
@@ -82,6 +83,39 @@ def test_missing_variant_core_fails(tmp_path, source):
     result = make(tmp_path, "synth", *files(source))
     assert result.returncode != 0
     assert "no module variant_core" in result.stderr
+
+
+def image_parameters(result):
+    return {line.split("-G BUILD_ID=", 1)[1].split()[0] for line in result.stdout.splitlines() if "-G BUILD_ID=" in line}
+
+
+# a tree outside git is stood for by a GIT_DIR that does not exist
+OUTSIDE_GIT = dict(os.environ, GIT_DIR="/nonexistent")
+
+
+def test_build_id_is_the_commit(tmp_path, source):
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True, check=True)
+    result = make(tmp_path, "-n", "synth", *files(source))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert image_parameters(result) == {"32'h" + commit.stdout.strip()[:8]}
+
+
+def test_build_outside_git_needs_a_build_id(tmp_path, source):
+    result = make(tmp_path, "synth", *files(source), env=OUTSIDE_GIT)
+    assert result.returncode != 0
+    assert "no BUILD_ID: git rev-parse HEAD found no commit here" in result.stderr
+    assert "yosys:" not in result.stdout
+
+    given = make(tmp_path, "-n", "synth", *files(source), "BUILD_ID=0badc0de", env=OUTSIDE_GIT)
+    assert given.returncode == 0, given.stdout + given.stderr
+    assert image_parameters(given) == {"32'h0badc0de"}
+
+
+@pytest.mark.parametrize("value", ["", "12345", "0badc0de1", "nothex00"])
+def test_malformed_build_id_fails(tmp_path, source, value):
+    result = make(tmp_path, "synth", *files(source), f"BUILD_ID={value}")
+    assert result.returncode != 0
+    assert "BUILD_ID" in result.stderr and "yosys:" not in result.stdout
 
 
 def test_shell_check_passes_on_a_shell_without_image_parameters(tmp_path, source):

@@ -1,8 +1,8 @@
 import pytest
 
-from toplib import (BAD_FCS, BAD_MAGIC, BAD_TOKEN, BAD_VERSION, HOST_PORT, NO_WAIT, OLD_SEQUENCE, OPEN, OPTIONAL, RESEND,
-                    SILENT, Script, Session, Setup, address, burst_op, quiet_stimulus, read_op, reset_value,
-                    simulate, write_op)
+from toplib import (BAD_FCS, BAD_MAGIC, BAD_TOKEN, BAD_VERSION, HOST_PORT, NO_WAIT, OLD_SEQUENCE, OPEN, OPTIONAL,
+                    RELEASE_VERSION, RESEND, SILENT, Script, Session, Setup, address, burst_op, quiet_stimulus, read_op,
+                    reset_value, simulate, write_op)
 
 SECOND_PORT = 0x4002
 STRANGER_PORT = 0x4100
@@ -104,7 +104,7 @@ def test_identifier_and_scratch(shell_run):
     ident = log.response(session.tags["ident"])
     assert ident.status == 0 and ident.results[0::2] == [0] * 4
     assert ident.results[1] == reset_value("ident", "magic")
-    assert ident.results[3] & 0x1FF == 0 and ident.results[3] >> 16 == reset_value("ident", "variant") >> 16
+    assert ident.results[3] == RELEASE_VERSION << 16, f"variant {ident.results[3]:08x}"
     assert ident.results[5] == 0x600DB11D
     assert ident.results[7] == 0x12345678
 

@@ -23,6 +23,8 @@ WORK = ROOT / "build" / "test_top"
 FILE_SAMPLES = 32768
 SAMPLE_NS = 12.5
 HOST_PORT = 0x4001
+# version 1.0, major in bits 31:24 of the variant register
+RELEASE_VERSION = 0x0100
 
 
 # register map from the page descriptions
@@ -447,7 +449,7 @@ class Session:
         magic, code, build_id, scratch = ident.results[1::2]
         assert magic == reset_value("ident", "magic")
         assert code & 0xFF == variant and not code >> 8 & 1
-        assert code >> 16 == reset_value("ident", "variant") >> 16
+        assert code >> 16 == RELEASE_VERSION, f"variant {code:08x}"
         assert build_id == 0x600DB11D
         assert scratch == reset_value("ident", "scratch")
         for tag in [self.tags["globals"]] + self.tags["channels"]:

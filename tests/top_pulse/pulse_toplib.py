@@ -157,7 +157,7 @@ class Session:
         magic, code, build_id, scratch = ident.results[1::2]
         assert magic == reset_value("ident", "magic")
         assert code & 0xFF == 1 and not code >> 8 & 1, f"variant {code:08x} is not the pulse image"
-        assert code >> 16 == reset_value("ident", "variant") >> 16
+        assert code >> 16 == toplib.RELEASE_VERSION, f"variant {code:08x}"
         assert build_id == 0x600DB11D
         assert scratch == reset_value("ident", "scratch")
         for tag in [self.tags["globals"]] + self.tags["channels"]:

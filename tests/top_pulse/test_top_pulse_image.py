@@ -20,7 +20,7 @@ def test_image_select_between_both_images():
     ident = log.response(tags["ident"])
     assert ident.status == 0 and ident.results[0::2] == [0, 0, 0]
     variant, image, magic = ident.results[1::2]
-    assert variant & 0x1FF == 1 and variant >> 16 == reset_value("ident", "variant") >> 16, f"variant {variant:08x}"
+    assert variant == toplib.RELEASE_VERSION << 16 | 1, f"variant {variant:08x}"
     assert image == 1 and magic == reset_value("ident", "magic")
     own = log.response(tags["own"])
     assert (own.status, own.results) == (0, [0, 0, 1]), "the running image's own code does nothing"
