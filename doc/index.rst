@@ -8,6 +8,8 @@ Two firmware images, a waveform recorder and a pulse processor, for one 16-chann
    ============================= ===================================================================
    Document                      Contents
    ============================= ===================================================================
+   User guide                    bring-up, identification, the register protocol with a worked
+                                 session, build, flash and recovery, and the limits a host observes
    Specification                 units, clocks, data path, sizes and margins, resets, recovery,
                                  image select and flash layout
    Interface                     register map, register protocol, stream, ARP and ICMP, image
