@@ -10,6 +10,7 @@ Two firmware images, a waveform recorder and a pulse processor, for one 16-chann
    ============================= ===================================================================
    User guide                    bring-up, identification, the register protocol with a worked
                                  session, build, flash and recovery, and the limits a host observes
+   Release notes                 release 1.0, its images, measured figures and known issues
    Specification                 units, clocks, data path, sizes and margins, resets, recovery,
                                  image select and flash layout
    Interface                     register map, register protocol, stream, ARP and ICMP, image

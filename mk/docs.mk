@@ -1,6 +1,6 @@
 DOCS_BUILD := $(BUILD)/docs
 DOCS := $(sort $(wildcard doc/*.rst doc/gen/*.rst))
-DOCS_REQUIRED := doc/index.rst doc/user_guide.rst
+DOCS_REQUIRED := doc/index.rst doc/user_guide.rst doc/release_notes.rst
 
 .PHONY: docs-check docs
 

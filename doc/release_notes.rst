@@ -1,0 +1,140 @@
+Release notes
+=============
+
+Release 1.0 is the first release of the two images for the 16-channel, 80 Msps digitizer on the LFE5U-85F-8BG381. Both images are built from one SystemVerilog source on one shell, which holds the lane capture, the network port with its register bridge and stream, the SDRAM event buffer, the register pages 0 to 7, the clocks, the flash window and the ADC setup. Release 1.0 reads 0x0100 in bits 31:16 of ``variant`` (page 0), and ``build`` holds the first 32 bits of the commit that an image was built from (User guide, Identification).
+
+Images
+------
+
+.. table:: Images of release 1.0
+
+   ================ ========================== ============ ==============================================================
+   Image            Build                      ``variant``  Function
+   ================ ========================== ============ ==============================================================
+   waveform         ``VARIANT=waveform``       0x01000000   Per-channel trigger with a double-buffered pretrigger ring of
+                                                            up to 4,096 samples, CFD time, zero suppression, coincidence
+                                                            of ``M`` channels within ``W`` samples and timestamped events
+                                                            of whole records. Loaded at power-up.
+   pulse            ``VARIANT=pulse``          0x01000001   Baseline restorer, trapezoidal energy filter with pole-zero
+                                                            correction, CFD time and pile-up flag per channel, 16-byte
+                                                            list-mode events and a 2,048-bin histogram per channel, read
+                                                            through a window or dumped into the stream.
+   golden waveform  ``VARIANT=waveform``       0x01000100   The waveform image with the golden flag, loaded when the
+                    ``GOLDEN=1``                            image that an image select boots fails to load.
+   ================ ========================== ============ ==============================================================
+
+Both images stream their records over UDP and trigger the trigger-out pin from the same discriminator. The host protocol, the formats and the limits are described in the User guide, Interface and Data formats.
+
+Measured figures
+----------------
+
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The shell changed in 9ab183d (register bus with tags and fixed stages, reset copies for every unit) after the place and route runs, and release 1.0 changes a constant of the shell's identification page for its version. No figure below was made on the release tree.
+
+.. table:: Tests and checks
+
+   ================================ ================================================ ==========================================
+   Item                             Result                                           Run
+   ================================ ================================================ ==========================================
+   test suites                      512 passed, 3 known misses (strict xfail)        ``python3 -m pytest -n 8 tests
+                                                                                     model/tests``, 5333e41
+   planted faults, whole table      21 of 21 active faults caught, 5 equivalent      ``make planted MUTANTS_PARALLEL=4
+                                                                                     MUTANTS_JOBS=2``, 5333e41
+   lint, pin plan, register map,    pass                                             ``.ci/run``, 2971654
+   documents
+   shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check``, 9ab183d
+                                    shells, 24,491 cells                             (Shell netlist across images)
+   protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
+                                    the old rules fail as intended                   runs)
+   packing                          124 I/O, every port on its pin, waveform 58,935  ``make pack``, 2971654
+                                    logic cells (70 %), pulse 65,536 (78 %)
+   flash assembly and boot address  pass on the small design and on full-size        tests/tools/test_flash_image.py, and the
+                                    images, the pulse slot of the full-size flash    full-size flash of fbb0269 (Flash
+                                    holding a waveform image                         assembly and boot-address check)
+   ================================ ================================================ ==========================================
+
+.. table:: Rates and latency
+
+   ========================================= ====================================================== =====================================
+   Item                                      Result                                                 Run
+   ========================================= ====================================================== =====================================
+   waveform, 800 triggers/s, 16 channels,    periodic 0 lost and 106.2 MB/s of UDP payload, Poisson ``tests/rate/run_rate.py`` on the RTL
+   4,096 samples                             8.1 % lost, written plus lost equal to offered         of 76ed543 (Sustained rate)
+   pulse, 250,000 counts/s on 16 channels,   periodic 400,000 of 400,000 written in 100 ms and      ``make rate-pulse`` and the 100 ms
+   list mode                                 64.9 MB/s of UDP payload, Poisson no loss but the      runs on e50ff83 (Sustained rate of
+                                             4.0 % that the slope filter merges                     the pulse image)
+   trigger-out latency                       19 or 20 samples in the FPGA, 419.9 to 436.2 ns with   tests/top and tests/top_pulse in
+                                             an assumed 16-sample ADC pipeline, both images within  ``make test``, 2971654
+                                             one sample of each other over realignments
+   register bus with tags                    ``rb_ready`` in cycle 7 after ``rb_valid`` for a page  tests/top_units and tests/common,
+                                             that answers in the cycle after ``pg_valid``,          9ab183d
+                                             ``reg_decoder`` alone 198.1 MHz
+   discriminator re-arm                      one trigger-out edge per long-tail pulse, the model's  tests/top/test_top_rearm.py
+                                             882 crosses for 47 pulses become 44                    (Reference model figures), no
+                                                                                                    commit named
+   ========================================= ====================================================== =====================================
+
+.. table:: Synthesis, carry cells counted twice
+
+   ========= ======================= ======== ================ =========== ==========================
+   Image     LUT4                    FF       EBR              Multipliers Run
+   ========= ======================= ======== ================ =========== ==========================
+   waveform  53,726 (121 % of the    47,121   139 (90 % of     16          ``make synth``, 9ab183d
+             44,500 estimate)                 154)
+   pulse     54,698 (112 % of the    43,522   161 (132 % of    96          ``make synth VARIANT=pulse``,
+             48,800 estimate)                 122)                         9ab183d
+   ========= ======================= ======== ================ =========== ==========================
+
+The place and route figures are those of the README as of commit 92272a0, the commit of the committed site plan, and they are replaced at the release run. Every run used the shell lock, router2 and the static placer. Hold had 0 violations in every routed run, and every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 9.19 of 10 ns (a8e3b5e, seed 3).
+
+.. table:: Place and route, as of commit 92272a0, routed maximum frequency in MHz
+
+   ======== ========== ==================== ======= ======== =============================== ==================================
+   Image    Site plan  Commit and seed      sys_clk proc_clk Other clocks                    Run
+   ======== ========== ==================== ======= ======== =============================== ==================================
+   target                                   100     80       140, 140, 125, 125
+   waveform no         a8e3b5e, seed 1      81.5    79.8     met                             ``make seeds``
+   waveform no         a8e3b5e, seed 2      84.9    82.1     met                             ``make seeds``
+   waveform no         a8e3b5e, seed 3      86.3    83.9     met                             ``make seeds``
+   waveform no         a8e3b5e, seed 4      77.3    81.2     met                             ``make seeds``
+   waveform yes        9f26ef4, seed 1      81.8    80.6     met                             ``make pnr``
+   waveform yes        e0ea07e, seed 2      85.2    71.2     met                             ``make pnr SEED=2``
+   waveform yes        92272a0, seed 1      83.9    77.2     met                             ``make pnr``
+   pulse    yes        9f26ef4, seed 1      78.0    64.9     met                             ``make synth pnr VARIANT=pulse
+                                                                                             PNR_TIMEOUT=90m``
+   pulse    yes        92272a0, seed 1      84.7    67.0     ``cap_l_clk`` 134.1, the others ``make pnr VARIANT=pulse
+                                                             met                             PNR_TIMEOUT=90m``
+   ======== ========== ==================== ======= ======== =============================== ==================================
+
+The seed 2 run of e0ea07e used the plan and flow of 9f26ef4. The other clocks are ``cap_l_clk``, ``cap_r_clk``, ``eth_rx_clk`` and ``eth_tx_clk``. The runs of a8e3b5e are recorded in Routed paths of the waveform image and those with the site plan in Site plan of the variant's block RAMs and multipliers. The best ``sys_clk`` of any run was 99.1 MHz (142fe59, seed 2, without the lock, Routed paths of the waveform image), and no run met every clock.
+
+Known issues
+------------
+
+The README's list of known issues holds every open item with its cause and figures, and each item stays there until it is resolved. Release 1.0 goes out with them.
+
+.. table:: Known issues by area
+
+   ============================================ ============== ===============================================================
+   Area                                         README items   State
+   ============================================ ============== ===============================================================
+   timing closure of both images                1, 2, 3, 4, 19 Neither image meets every clock after place and route. The
+                                                               waveform image misses ``sys_clk`` and the pulse image
+                                                               ``sys_clk`` and ``proc_clk``, on more than three attempts.
+   resources                                    5              LUT use is above the specification's estimates in both
+                                                               images, and the pulse image uses 161 EBR against 122.
+   release items not run                        7, 9           RTL line coverage, the smoke test on the synthesized netlist
+                                                               and the four-state run of the whole top level are missing,
+                                                               and no image has been loaded into a device.
+   assumed figures and arguments                8, 11, 12, 13, Interface timing rests on assumed part figures, the protocol
+                                                14             models leave out some cases, two planted faults are
+                                                               equivalent by reading the code, and the waveform Poisson
+                                                               loss is not resolved against the drain.
+   behaviour stated as limits                   6, 10, 17      Listed in the User guide, Limits, with what a host does.
+   known test misses                            16, 18         Strict xfail tests with their reasons.
+   flow                                         15             ``make floorplan-check VARIANT=pulse`` fails at its last step.
+   ============================================ ============== ===============================================================
+
+Not run for these notes
+-----------------------
+
+These notes were written from the README and the run records. No full synthesis, place and route, rate run or flash assembly was run for them. The version constant was checked with the shell alone: ``make shell-check`` on the tree of the version change (a6c558d) gave one hash for the three shells, 24,774 cells, and ``make shell VARIANT=waveform`` on an export of the commit before it (1c7ab12) gave 24,783 cells with about 18,900 cells that differ by name or content (``tools/netlist_hash.py``). The shell lock, already stale for the shell of 9ab183d (README, known issue 4), therefore also differs from the shell of this release. ``make flash`` has not been run with a routed pulse image.

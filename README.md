@@ -6,7 +6,7 @@ Both images are built at full size and tested against the bit-exact reference mo
 
 ## Documents
 
-The design is described in `doc/` (start at `doc/index.rst`): specification, interface (registers and protocols), data formats, channel processing, units and internal interfaces, clock and reset plan, pin and bank plan, floorplan, timing budgets, protocol models and the design review table. Run records are in `runs/`.
+The design is described in `doc/` (start at `doc/index.rst`): user guide, release notes, specification, interface (registers and protocols), data formats, channel processing, units and internal interfaces, clock and reset plan, pin and bank plan, floorplan, timing budgets, protocol models and the design review table. Run records are in `runs/`.
 
 ## Layout
 
@@ -44,7 +44,7 @@ It runs every pytest suite in `tests/` and `model/tests` in parallel (pytest, py
 | `make planted` | plants every fault of `tests/mutants/faults.yaml` in a copy and requires that its check catches it |
 | `make full` | every full-size result from committed files, outside CI |
 
-Build products go to `build/`, which is never committed. Stages rebuild when the content of their inputs changes.
+Build products go to `build/`, which is never committed. Stages rebuild when the content of their inputs changes. Page 0's `build` register carries the first 8 hex digits of the checked-out commit, so every new commit synthesizes the shell and the variant core again, and a tree outside git must be given `BUILD_ID=<8 hex digits>`.
 
 ## Status
 
