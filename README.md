@@ -42,6 +42,11 @@ It runs every pytest suite in `tests/` and `model/tests` in parallel (pytest, py
 | `make model` | the Murphi models of the register bridge and the event DMA (rumur, outside CI, about 6 minutes) |
 | `make rate`, `make rate-pulse` | long Verilator runs of the event path at 800 triggers/s, and of the list-mode path at 250,000 counts/s per channel (outside CI) |
 | `make planted` | plants every fault of `tests/mutants/faults.yaml` in a copy and requires that its check catches it |
+| `make coverage` | every test of `tests/top` and `tests/top_pulse` with Verilator line coverage, and a table of the RTL lines hit per file and image in `build/coverage/table.rst`; fails under 90 % of an image or when a file of an image has no data (outside CI, about 10 minutes) |
+| `make netlist-smoke VARIANT=waveform` (or `pulse`) | writes the synthesized netlist as Verilog and runs the smoke tests of `tests/top/test_top_smoke.py` on it with the cell models installed with yosys, read in place (outside CI) |
+| `make netlist-smoke-break VARIANT=waveform` | the identifier test on a copy of the netlist with one LUT of the identifier read path inverted, which must fail |
+| `make four-state` | the top-level testbench of both images in Icarus Verilog with a session, an arm and one pulse per side; no pin and no listed handshake between units may be unknown from 1 us after the system reset (outside CI, 6 to 11 minutes per image) |
+| `make four-state-break` | the four-state run on a copy of `rtl/` whose flash chip select has no reset, which must fail |
 | `make full` | every full-size result from committed files, outside CI |
 
 Build products go to `build/`, which is never committed. Stages rebuild when the content of their inputs changes. Page 0's `build` register carries the first 8 hex digits of the checked-out commit, so every new commit synthesizes the shell and the variant core again, and a tree outside git must be given `BUILD_ID=<8 hex digits>`.
@@ -58,10 +63,10 @@ Figures below name the run and commit they come from. The test results are those
 | Planted faults | pass | 13 of 13 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL), 1 equivalent | `.ci/run`, 2971654; runs/planted_faults.rst |
 | Shell netlist across images | pass | waveform, pulse and golden shells one hash, 24,491 cells (23,387 at 2971654) | `make shell-check`, 9ab183d; runs/shell_netlist.rst |
 | Synthesis of the waveform image | pass | 53,726 LUT4 (carry cells counted twice, 121 % of the 44,500 estimate), 47,121 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,421 LUT4 and 11,678 FF, variant core 39,305 LUT4 (53,216 LUT4 and 46,289 FF at 2971654, shell 14,036) | `make synth`, 9ab183d |
-| Synthesis of the pulse image | pass | 54,698 LUT4 (112 % of the 48,800 estimate), 43,522 FF, 161 EBR (132 % of 122), 96 multipliers; variant core 40,277 LUT4 (54,385 LUT4 and 42,717 FF at 2971654) | `make synth VARIANT=pulse`, 9ab183d |
+| Synthesis of the pulse image | pass | 54,516 LUT4 (112 % of the 48,800 estimate), 43,529 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 40,480 LUT4 | `make synth VARIANT=pulse`, be290a3; runs/unit_timing_pulse.rst |
 | Test suites with 8 workers | pass | 512 passed, 3 known misses (strict xfail: a slip of one data lane alone; the request that sets the receive soft reset is answered; a peak delay lowered with a pulse in flight) | `python3 -m pytest -n 8 tests model/tests`, 5333e41 |
 | Planted faults, whole table | pass | 21 of 21 active faults caught, 5 equivalent | `make planted MUTANTS_PARALLEL=4 MUTANTS_JOBS=2`, 5333e41 |
-| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %), pulse 65,536 (78 %) | `make pack`, 2971654 |
+| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,935 logic cells (70 %, 2971654), pulse 65,767 (78 %, be290a3) | `make pack`, 2971654 and be290a3 |
 | Place and route, waveform image, four seeds with the shell lock | timing not met | a8e3b5e, seeds 1 to 4: `sys_clk` 81.5, 84.9, 86.3 and 77.3 of 100 MHz; `proc_clk` 79.8, 82.1, 83.9 and 81.2 of 80 (met on seeds 2 to 4); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make seeds`, a8e3b5e; runs/closure_paths.rst |
 | Place and route, waveform image with the site plan | timing not met | lock and site plan: 9f26ef4 seeds 1 and 2 `sys_clk` 81.8 and 85.2 MHz, `proc_clk` 80.6 (met) and 71.2; 92272a0 (the committed plan) seed 1 `sys_clk` 83.9, `proc_clk` 77.2; the other clocks met in every run; hold 0 | `make pnr`, 9f26ef4, e0ea07e and 92272a0; runs/site_plan.rst |
 | Best routed figure of `sys_clk` | not met | 99.1 MHz (142fe59, seed 2, unlocked); no run met every clock | runs/closure.rst, runs/closure_paths.rst, runs/shell_lock.rst |
@@ -75,9 +80,12 @@ Figures below name the run and commit they come from. The test results are those
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.95 % with the specification's 500 us drain); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst |
-| Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload; Poisson: no loss but the 4.0 % that the slope filter merges; every event equal to the model's | `make rate-pulse` and the 100 ms runs on e50ff83; runs/rate_pulse.rst |
+| Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload; Poisson: no loss but the 4.0 % that the slope filter merges; every event equal to the model's; a dump of all 16 histograms in mid-run loses no event (914 us periodic, 865 us Poisson) | `make rate-pulse` on be290a3 and the 100 ms runs on e50ff83; runs/rate_pulse.rst |
 | Trigger-out latency (R9) | met in simulation | 19 or 20 samples in the FPGA, 419.9 to 436.2 ns measured with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `make test`, 2971654 |
 | Discriminator re-arm | met | one trigger-out edge per long-tail pulse at the top level; the model's 882 crosses for 47 pulses become 44 | tests/top/test_top_rearm.py; runs/model_figures.rst |
+| Line coverage of the top-level testbench | met | waveform 93.1 % (3,769 of 4,047 RTL lines), pulse 90.7 % (3,797 of 4,188) | `make coverage`, e8f0b12; runs/coverage.rst |
+| Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (1,871 us simulated in 247 s); pulse: identifier test | `make netlist-smoke`, e8f0b12; runs/netlist_smoke.rst |
+| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and 67 unit handshakes after the reset, waveform (373 s) and pulse (520 s), each with a session, the arm and one pulse per side | `make four-state`, 7452d6c and e8f0b12; runs/four_state.rst |
 
 ## Known issues
 
@@ -89,10 +97,10 @@ Each item stays here until it is resolved. Targets are those of the requirements
 4. **The shell lock can lower some clocks.** The locked waveform runs of 0f03902 and abb19ff reached `cap_r_clk` 149 to 153 MHz against 162 to 173 unlocked, and locked seed 2 of abb19ff `proc_clk` 65.6 MHz against 76.4 unlocked (runs/shell_lock.rst). The locked runs of a8e3b5e met `cap_r_clk` at 148.3 to 171.8 MHz. A change of the shell netlist makes the lock stale, because one changed constant renamed 5,155 of 22,816 shell cells (runs/shell_netlist.rst); nextpnr then stops with the stale cells listed. The shell of 9ab183d differs from the lock's source, so the committed lock is stale until it is written again from a routed image of the new shell. The placement regions have no pattern for the stream link's cells (`stream_link.`).
 5. **LUT use is above the specification's estimates.** The waveform image synthesizes to 53,726 LUT4 (121 % of 44,500) and the pulse image to 54,698 (112 % of 48,800) at 9ab183d, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 161 block RAMs against the estimate's 122, because each channel's event queue takes three.
 6. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
-7. **Four-state run:** the full top-level testbench does not compile in Icarus, so the four-state run drives idle inputs into the top level.
+7. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 8. **Interface timing rests on assumed figures.** Every budget of the timing budgets document marks its part figures as assumed, and no routed I/O delay has been entered yet. The smallest margins are RGMII receive (0.3 ns, no input delay) and SDRAM write hold (0.9 ns). The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-9. **Release items not run yet:** RTL line coverage (90 % target) and the smoke test on the synthesized netlist (no cell models may be copied; the hook exists). No image has been loaded into a device.
-10. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a dump of all 16 histograms at 250,000 counts/s per channel loses about 1,000 list-mode events, counted in `merge_lost` (runs/rate_pulse.rst); every histogram is cleared at the release of the processing reset, so a lost sample clock clears the histograms.
+9. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs.
+10. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 11. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 12. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
 13. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
@@ -102,3 +110,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 17. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
 18. **Two pulse top-level tests are known misses since 9ab183d.** `test_stream_of_whole_records` and `test_soft_reset_epochs_match_the_model` (tests/top_pulse) share one run, whose scenario steps converter B's phase by 3.3 ns while the first lane training is running. With the timing of the tagged register bus and the reset copies, that training ended on the right side with a frame error, so the unit counted a loss and realigned before the first arm, which is the specified recovery, and epoch 0 carried the frame cause. With the phases set before the training, both tests passed on a tree of this change that differed from 9ab183d only in the register stage of the count of dropped answers and the `keep` of the page stage's tag, neither of which moves an access by a cycle. A lane training can therefore end with an alignment that fails the frame check when the converter's phase steps during it.
 19. **The shell lock predates the present regions.** `constraints/regions.csv` now holds the regions drawn for R16 (network at x 30 to 95, event path in the lower centre), but the lock is still that of abb19ff, placed without regions, so the shell does not lie in its regions yet and four of its block RAMs take sites that the regions leave to the variant. The site plans avoid those sites, so pulse channel 14 keeps only 6 of its 9 block RAMs in its row. Pulse channels 6, 11, 12 and 13 also lose one block RAM each to another row, because their rows hold fewer sites than three whole groups. The landing tiles of `constraints/landing.csv` have not yet been used to place the shell. With the channel groups spread over both halves, the waveform coincidence's per-channel control moves toward its channel, and on seed 2 its path from the central pipeline and back failed `proc_clk` at 71.2 MHz (runs/site_plan.rst).
+20. **Lines no top-level test reaches:** the pulse image is 0.7 points above the 90 % line target, and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet. Only the MDIO frames got one (runs/coverage.rst).
