@@ -28,7 +28,7 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The shell changed in 9ab183d (register bus with tags and fixed stages, reset copies for every unit) after the place and route runs, and release 1.0 changes a constant of the shell's identification page for its version. No figure below was made on the release tree.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The shell changed in 9ab183d (register bus with tags and fixed stages, reset copies for every unit) after the place and route runs, the pulse image took its two-level list-mode merge in be290a3 after its last routed run, and release 1.0 changes a constant of the shell's identification page for its version. No figure below was made on the release tree.
 
 .. table:: Tests and checks
 
@@ -45,11 +45,18 @@ Every figure below is copied from the README's status table or from the run reco
                                     shells, 24,491 cells                             (Shell netlist across images)
    protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
                                     the old rules fail as intended                   runs)
-   packing                          124 I/O, every port on its pin, waveform 58,935  ``make pack``, 2971654
-                                    logic cells (70 %), pulse 65,536 (78 %)
+   packing                          124 I/O, every port on its pin, waveform 58,935  ``make pack``, 2971654 (waveform) and
+                                    logic cells (70 %), pulse 65,767 (78 %)          be290a3 (pulse)
    flash assembly and boot address  pass on the small design and on full-size        tests/tools/test_flash_image.py, and the
                                     images, the pulse slot of the full-size flash    full-size flash of fbb0269 (Flash
                                     holding a waveform image                         assembly and boot-address check)
+   line coverage of the top-level   waveform 93.1 % (3,769 of 4,047 RTL lines),      ``make coverage``, e8f0b12
+   testbench                        pulse 90.7 % (3,797 of 4,188)
+   smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, e8f0b12
+   netlist                          arm and 2 events equal to the model, pulse
+                                    identifier test
+   four-state run (Icarus)          0 unknown values on 47 pins and 67 unit          ``make four-state``, 7452d6c and e8f0b12
+                                    handshakes after the reset, both images
    ================================ ================================================ ==========================================
 
 .. table:: Rates and latency
@@ -59,9 +66,11 @@ Every figure below is copied from the README's status table or from the run reco
    ========================================= ====================================================== =====================================
    waveform, 800 triggers/s, 16 channels,    periodic 0 lost and 106.2 MB/s of UDP payload, Poisson ``tests/rate/run_rate.py`` on the RTL
    4,096 samples                             8.1 % lost, written plus lost equal to offered         of 76ed543 (Sustained rate)
-   pulse, 250,000 counts/s on 16 channels,   periodic 400,000 of 400,000 written in 100 ms and      ``make rate-pulse`` and the 100 ms
-   list mode                                 64.9 MB/s of UDP payload, Poisson no loss but the      runs on e50ff83 (Sustained rate of
-                                             4.0 % that the slope filter merges                     the pulse image)
+   pulse, 250,000 counts/s on 16 channels,   periodic 400,000 of 400,000 written in 100 ms and      the 100 ms runs on e50ff83 and
+   list mode                                 64.9 MB/s of UDP payload, Poisson no loss but the      ``make rate-pulse`` on be290a3
+                                             4.0 % that the slope filter merges, a dump of all 16   (Sustained rate of the pulse image)
+                                             histograms in mid-run without a lost event (914 us
+                                             periodic, 865 us Poisson)
    trigger-out latency                       19 or 20 samples in the FPGA, 419.9 to 436.2 ns with   tests/top and tests/top_pulse in
                                              an assumed 16-sample ADC pipeline, both images within  ``make test``, 2971654
                                              one sample of each other over realignments
@@ -80,8 +89,8 @@ Every figure below is copied from the README's status table or from the run reco
    ========= ======================= ======== ================ =========== ==========================
    waveform  53,726 (121 % of the    47,121   139 (90 % of     16          ``make synth``, 9ab183d
              44,500 estimate)                 154)
-   pulse     54,698 (112 % of the    43,522   161 (132 % of    96          ``make synth VARIANT=pulse``,
-             48,800 estimate)                 122)                         9ab183d
+   pulse     54,516 (112 % of the    43,529   159 (130 % of    96          ``make synth VARIANT=pulse``,
+             48,800 estimate)                 122)                         be290a3
    ========= ======================= ======== ================ =========== ==========================
 
 The place and route figures are those of the README as of commit 92272a0, the commit of the committed site plan, and they are replaced at the release run. Every run used the shell lock, router2 and the static placer. Hold had 0 violations in every routed run, and every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 9.19 of 10 ns (a8e3b5e, seed 3).
@@ -121,10 +130,12 @@ The README's list of known issues holds every open item with its cause and figur
                                                                waveform image misses ``sys_clk`` and the pulse image
                                                                ``sys_clk`` and ``proc_clk``, on more than three attempts.
    resources                                    5              LUT use is above the specification's estimates in both
-                                                               images, and the pulse image uses 161 EBR against 122.
-   release items not run                        7, 9           RTL line coverage, the smoke test on the synthesized netlist
-                                                               and the four-state run of the whole top level are missing,
-                                                               and no image has been loaded into a device.
+                                                               images, and the pulse image uses more EBR than the
+                                                               estimate's 122.
+   limits of the release checks                 7, 9, 20       No image has been loaded into a device, the netlist event
+                                                               test runs on the waveform netlist only, the four-state run
+                                                               samples its controls once a nanosecond, and some reachable
+                                                               lines have no top-level test.
    assumed figures and arguments                8, 11, 12, 13, Interface timing rests on assumed part figures, the protocol
                                                 14             models leave out some cases, two planted faults are
                                                                equivalent by reading the code, and the waveform Poisson

@@ -330,10 +330,9 @@ The limits below concern a host. The README's list of known issues gives every o
    A slip of one data lane alone is not detected (known issue 6) A realign command in page 3 ends an undetected slip.
    The first two samples of a run are dropped, and two stale     No action. The channels start with the third sample of a run.
    samples follow a stopped capture FIFO (known issue 10)
-   Every histogram is cleared at the release of the processing   It dumps or reads the histograms before a soft reset of processing.
-   reset, also after a lost sample clock                         A clock loss clears them.
-   A dump of all 16 histograms at 250,000 counts/s per channel   It reads ``merge_lost`` in page 8, which counts the lost events.
-   loses about 1,000 list-mode events (known issue 10)
+   A histogram dump starts only when no list-mode event waits,   It reads the histogram through the window when
+   so above the producer's capacity a dump can wait without end  ``histogram_status.dumping`` stays set.
+   (known issue 10)
    A flash clock divider of 0 breaks the flash timing budget     It keeps ``control.divider`` at 1 or more (1 at reset, 25 MHz).
    Random triggers at 800/s lose whole events (8.1 % in the      It reads ``lost`` in page 8.
    waveform rate run, known issue 13)
