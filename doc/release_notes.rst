@@ -149,3 +149,5 @@ Not run for these notes
 -----------------------
 
 These notes were written from the README and the run records. No full synthesis, place and route, rate run or flash assembly was run for them. The version constant was checked with the shell alone: ``make shell-check`` on the tree of the version change (a6c558d) gave one hash for the three shells, 24,774 cells, and ``make shell VARIANT=waveform`` on an export of the commit before it (1c7ab12) gave 24,783 cells with about 18,900 cells that differ by name or content (``tools/netlist_hash.py``). The shell lock, already stale for the shell of 9ab183d (README, known issue 4), therefore also differs from the shell of this release. ``make flash`` has not been run with a routed pulse image.
+
+The test suites were run on the merge of this release's documents with main (68ac902, ``python3 -m pytest -n 8 tests model/tests``, 659 s): 546 passed, 5 known misses, and 3 tests of tests/flow/test_site_plan.py failed. ``make site-plan-check`` stops on the same tree with ``site plan: port vpg_tag of variant_core has no landing group``, and the three tests fail the same way on exports of main (90f35d4) and of 1c7ab12, although the README's status gives the site plan check as passing.
