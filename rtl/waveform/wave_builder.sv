@@ -12,7 +12,7 @@ module wave_builder (
   input  logic [15:0]       record_ready,
   input  logic [15:0][11:0] record_words,
   input  logic [15:0]       record_match,
-  output logic [15:0]       event_time_low,
+  output logic [1:0][15:0]  event_time_low,
   output logic [15:0]       read_advance,
   output logic [15:0]       read_release,
   input  logic [15:0]       channel_valid,
@@ -54,6 +54,10 @@ module wave_builder (
   logic [11:0] size_words;
   logic        abort_pending;
 
+  // The channels compare their record time with the event time two cycles
+  // after it changes, so the sizes are taken from the second cycle of WAIT on.
+  logic        match_settled;
+
   // channel being read
   logic        reading;
   logic [3:0]  read_channel;
@@ -61,34 +65,66 @@ module wave_builder (
   logic [15:0] lowest_unread;
   logic [3:0]  lowest_index;
 
-  // Lowest set bit through the carry chain, then its number and size, all
-  // registered. They are a cycle behind unread, so every step that uses them
-  // waits while lowest_fresh is low, which it is for one cycle after each
-  // change of unread.
+  // Lowest set bit through the carry chain and its number, registered, then
+  // its size from the registered bit. The size is two cycles behind unread,
+  // so every step that uses them waits while lowest_fresh is low, which it is
+  // for two cycles after each change of unread.
   logic [15:0] lowest_next;
   logic [3:0]  index_next;
   logic [11:0] words_next;
   logic [11:0] lowest_words;
+  logic        index_fresh;
+  logic        index_settled;
   logic        lowest_fresh;
+
+  assign lowest_fresh = index_fresh && index_settled;
 
   assign lowest_next = unread & (~unread + 16'd1);
 
-  always_comb begin
-    index_next = '0;
-    words_next = '0;
-    for (int i = 0; i < 16; i++) begin
-      index_next = index_next | (lowest_next[i] ? 4'(i) : 4'd0);
-      words_next = words_next | (lowest_next[i] ? record_words[i] : 12'd0);
+  // Each bit is an OR over the 16 channels, written as a reduction, because
+  // the running OR of a loop was mapped as a chain of 8 LUTs after the carry
+  // chain.
+  for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : size_bit
+    logic [15:0] column;
+
+    for (genvar i = 0; i < 16; i++) begin : source
+      assign column[i] = record_words[i][bit_index];
     end
+
+    assign words_next[bit_index] = |(lowest_unread & column);
+  end
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : index_bit
+    logic [15:0] column;
+
+    for (genvar i = 0; i < 16; i++) begin : source
+      assign column[i] = 1'((i >> bit_index) & 1);
+    end
+
+    assign index_next[bit_index] = |(lowest_next & column);
   end
 
   always_ff @(posedge clk) begin
     lowest_unread <= lowest_next;
     lowest_index  <= index_next;
     lowest_words  <= words_next;
+    index_settled <= !rst && index_fresh;
   end
 
-  assign event_time_low = event_timestamp[15:0];
+  // Read commands and the event time reach the channels through one register
+  // per side, the same tree that the read data return through.
+  logic [15:0] advance;
+  logic [15:0] releasing;
+
+  always_ff @(posedge clk) begin
+    read_advance <= advance;
+    read_release <= releasing;
+  end
+
+  for (genvar side = 0; side < 2; side++) begin : time_side
+    (* keep *) always_ff @(posedge clk)
+      event_time_low[side] <= event_timestamp[15:0];
+  end
 
   // read data from the channels, one 8:1 stage per side and a 2:1 stage
   logic        left_valid;
@@ -160,7 +196,7 @@ module wave_builder (
   logic       transfer;
   logic       last_word;
   logic       stop;
-  logic [2:0] drain;
+  logic [3:0] drain;
 
   logic [31:0] header_word;
   logic [15:0] time_high;
@@ -203,29 +239,31 @@ module wave_builder (
       size_words      <= '0;
       abort_pending   <= 1'b0;
       reading         <= 1'b0;
-      lowest_fresh    <= 1'b0;
+      index_fresh     <= 1'b0;
       read_channel    <= '0;
       read_left       <= '0;
-      read_advance    <= '0;
-      read_release    <= '0;
+      advance         <= '0;
+      releasing       <= '0;
+      match_settled   <= 1'b0;
       prod_req        <= 1'b0;
       prod_abort      <= 1'b0;
       drain           <= '0;
       flush_queue     <= 1'b0;
     end else begin
-      read_advance <= '0;
-      read_release <= '0;
+      advance       <= '0;
+      releasing     <= '0;
+      match_settled <= state == WAIT;
       prod_abort   <= 1'b0;
       flush_queue  <= 1'b0;
-      lowest_fresh <= 1'b1;
+      index_fresh <= 1'b1;
 
       // channel reads in ascending order, released after their last word
       if (issue) begin
-        read_advance[read_channel] <= 1'b1;
+        advance[read_channel] <= 1'b1;
         read_left                  <= read_left - 1'b1;
         if (read_left == 12'd1) begin
           reading                    <= 1'b0;
-          read_release[read_channel] <= 1'b1;
+          releasing[read_channel] <= 1'b1;
           unreleased[read_channel]   <= 1'b0;
         end
       end else if (!reading && unread != '0 && lowest_fresh && (state == HEADER || state == RECORDS)) begin
@@ -233,7 +271,7 @@ module wave_builder (
         read_channel         <= lowest_index;
         read_left            <= lowest_words;
         unread               <= unread & ~lowest_unread;
-        lowest_fresh         <= 1'b0;
+        index_fresh          <= 1'b0;
       end
 
       if (transfer)
@@ -252,7 +290,7 @@ module wave_builder (
             event_set       <= event_data[63:48];
             event_timestamp <= event_data[47:0];
             unread          <= event_data[63:48];
-            lowest_fresh    <= 1'b0;
+            index_fresh     <= 1'b0;
             unreleased      <= event_data[63:48];
             abort_pending   <= 1'b0;
           end
@@ -260,7 +298,7 @@ module wave_builder (
         WAIT:
           if (stop) begin
             state <= IDLE;
-          end else if ((record_ready | ~event_set) == '1) begin
+          end else if ((record_ready | ~event_set) == '1 && match_settled) begin
             state       <= SIZE;
             event_words <= 24'd4;
           end
@@ -272,11 +310,11 @@ module wave_builder (
           end else if (unread != '0) begin
             if (lowest_fresh) begin
               unread       <= unread & ~lowest_unread;
-              lowest_fresh <= 1'b0;
+              index_fresh  <= 1'b0;
             end
           end else if (!size_valid) begin
             unread       <= event_set;
-            lowest_fresh <= 1'b0;
+            index_fresh  <= 1'b0;
             state    <= REQUEST;
             prod_req <= 1'b1;
           end
@@ -291,7 +329,7 @@ module wave_builder (
             if (stop || abort_pending) begin
               prod_abort <= 1'b1;
               unread     <= '0;
-              lowest_fresh <= 1'b0;
+              index_fresh  <= 1'b0;
               drain      <= '1;
               state      <= FLUSH;
             end else begin
@@ -307,7 +345,7 @@ module wave_builder (
           if (stop) begin
             prod_abort <= 1'b1;
             unread     <= '0;
-            lowest_fresh <= 1'b0;
+            index_fresh  <= 1'b0;
             drain      <= '1;
             state      <= FLUSH;
           end else if (last_word) begin
@@ -321,9 +359,9 @@ module wave_builder (
         // reads already issued land in the queue and are thrown away
         FLUSH: begin
           reading <= 1'b0;
-          drain   <= drain - 3'(drain != '0);
+          drain   <= drain - 4'(drain != '0);
           if (drain == '0) begin
-            read_release <= unreleased;
+            releasing    <= unreleased;
             unreleased   <= '0;
             flush_queue  <= 1'b1;
             state        <= IDLE;
@@ -331,10 +369,10 @@ module wave_builder (
         end
 
         DROP: begin
-          read_release <= unreleased;
+          releasing    <= unreleased;
           unreleased   <= '0;
           unread       <= '0;
-          lowest_fresh <= 1'b0;
+          index_fresh  <= 1'b0;
           state        <= IDLE;
         end
 
