@@ -93,9 +93,9 @@ Every figure below is copied from the README's status table or from the run reco
              48,800 estimate)                 122)                         be290a3
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route figures are those of the README as of commit 92272a0, the commit of the committed site plan, and they are replaced at the release run. Every run used the shell lock, router2 and the static placer. Hold had 0 violations in every routed run, and every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 9.19 of 10 ns (a8e3b5e, seed 3).
+The place and route figures are those of the README as of commit e456bc3, and they are replaced at the release run. Every run used a shell lock, router2 and the static placer. The runs up to 92272a0 used the lock of abb19ff, and the run of e456bc3 the present lock of the shell placed alone (8a006e8), which is provisional (README, known issue 4). Hold had 0 violations in every routed run, and every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 9.19 of 10 ns (a8e3b5e, seed 3).
 
-.. table:: Place and route, as of commit 92272a0, routed maximum frequency in MHz
+.. table:: Place and route, as of commit e456bc3, routed maximum frequency in MHz
 
    ======== ========== ==================== ======= ======== =============================== ==================================
    Image    Site plan  Commit and seed      sys_clk proc_clk Other clocks                    Run
@@ -112,9 +112,10 @@ The place and route figures are those of the README as of commit 92272a0, the co
                                                                                              PNR_TIMEOUT=90m``
    pulse    yes        92272a0, seed 1      84.7    67.0     ``cap_l_clk`` 134.1, the others ``make pnr VARIANT=pulse
                                                              met                             PNR_TIMEOUT=90m``
+   waveform yes        e456bc3, seed 1      63.2    78.8     met                             ``make synth pnr``
    ======== ========== ==================== ======= ======== =============================== ==================================
 
-The seed 2 run of e0ea07e used the plan and flow of 9f26ef4. The other clocks are ``cap_l_clk``, ``cap_r_clk``, ``eth_rx_clk`` and ``eth_tx_clk``. The runs of a8e3b5e are recorded in Routed paths of the waveform image and those with the site plan in Site plan of the variant's block RAMs and multipliers. The best ``sys_clk`` of any run was 99.1 MHz (142fe59, seed 2, without the lock, Routed paths of the waveform image), and no run met every clock.
+The seed 2 run of e0ea07e used the plan and flow of 9f26ef4. The other clocks are ``cap_l_clk``, ``cap_r_clk``, ``eth_rx_clk`` and ``eth_tx_clk``. The runs of a8e3b5e are recorded in Routed paths of the waveform image, those of 9f26ef4 to 92272a0 in Site plan of the variant's block RAMs and multipliers, and that of e456bc3 in Shell placed alone. The best ``sys_clk`` of any run was 99.1 MHz (142fe59, seed 2, without the lock, Routed paths of the waveform image), and no run met every clock.
 
 Known issues
 ------------
@@ -126,28 +127,29 @@ The README's list of known issues holds every open item with its cause and figur
    ============================================ ============== ===============================================================
    Area                                         README items   State
    ============================================ ============== ===============================================================
-   timing closure of both images                1, 2, 3, 4, 19 Neither image meets every clock after place and route. The
+   timing closure of both images                1 to 5         Neither image meets every clock after place and route. The
                                                                waveform image misses ``sys_clk`` and the pulse image
-                                                               ``sys_clk`` and ``proc_clk``, on more than three attempts.
-   resources                                    5              LUT use is above the specification's estimates in both
+                                                               ``sys_clk`` and ``proc_clk``, on more than three attempts,
+                                                               and the shell lock is provisional.
+   resources                                    6              LUT use is above the specification's estimates in both
                                                                images, and the pulse image uses more EBR than the
                                                                estimate's 122.
-   limits of the release checks                 7, 9, 20       No image has been loaded into a device, the netlist event
+   limits of the release checks                 8, 10, 19      No image has been loaded into a device, the netlist event
                                                                test runs on the waveform netlist only, the four-state run
                                                                samples its controls once a nanosecond, and some reachable
                                                                lines have no top-level test.
-   assumed figures and arguments                8, 11, 12, 13, Interface timing rests on assumed part figures, the protocol
-                                                14             models leave out some cases, two planted faults are
-                                                               equivalent by reading the code, and the waveform Poisson
-                                                               loss is not resolved against the drain.
-   behaviour stated as limits                   6, 10, 17      Listed in the User guide, Limits, with what a host does.
+   assumed figures and arguments                9, 12, 13, 14, Interface timing rests on assumed part figures, the protocol
+                                                15             models leave out some cases, planted fault f001 and the
+                                                               offset of the ``crossing4`` case rest on arguments made
+                                                               by reading the code, and the waveform Poisson loss is not
+                                                               resolved against the drain.
+   behaviour stated as limits                   7, 11, 17      Listed in the User guide, Limits, with what a host does.
    known test misses                            16, 18         Strict xfail tests with their reasons.
-   flow                                         15             ``make floorplan-check VARIANT=pulse`` fails at its last step.
    ============================================ ============== ===============================================================
 
 Not run for these notes
 -----------------------
 
-These notes were written from the README and the run records. No full synthesis, place and route, rate run or flash assembly was run for them. The version constant was checked with the shell alone: ``make shell-check`` on the tree of the version change (a6c558d) gave one hash for the three shells, 24,774 cells, and ``make shell VARIANT=waveform`` on an export of the commit before it (1c7ab12) gave 24,783 cells with about 18,900 cells that differ by name or content (``tools/netlist_hash.py``). The shell lock, already stale for the shell of 9ab183d (README, known issue 4), therefore also differs from the shell of this release. ``make flash`` has not been run with a routed pulse image.
+These notes were written from the README and the run records. No full synthesis, place and route, rate run or flash assembly was run for them. The version constant was checked with the shell alone: ``make shell-check`` on the tree of the version change (a6c558d) gave one hash for the three shells, 24,774 cells, and ``make shell VARIANT=waveform`` on an export of the commit before it (1c7ab12) gave 24,783 cells with about 18,900 cells that differ by name or content (``tools/netlist_hash.py``). The committed shell lock names the shell netlist ``b4442f7c…`` of 8a006e8, while ``make shell VARIANT=waveform`` on the merge of these notes with that lock (fd287c9) gave the shell netlist ``d53e0109…`` of 24,833 cells. ``make pnr`` therefore refuses the committed lock on the release tree until ``make shell-place`` and ``make shell-lock`` write it again from the release shell. ``make flash`` has not been run with a routed pulse image.
 
 The test suites were run on the merge of this release's documents with main (68ac902, ``python3 -m pytest -n 8 tests model/tests``, 659 s): 546 passed, 5 known misses, and 3 tests of tests/flow/test_site_plan.py failed. ``make site-plan-check`` stops on the same tree with ``site plan: port vpg_tag of variant_core has no landing group``, and the three tests fail the same way on exports of main (90f35d4) and of 1c7ab12, although the README's status gives the site plan check as passing.

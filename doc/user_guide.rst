@@ -310,7 +310,7 @@ The limits below concern a host. The README's list of known issues gives every o
    Limit                                                         What the host does
    ============================================================= ===================================================================
    No image has met every clock after place and route, and no    It treats release 1.0 as tested in simulation only (Release
-   image has been loaded into a device (known issues 1, 2, 9)    notes).
+   image has been loaded into a device (known issues 1, 2, 10)    notes).
    A soft reset of ``eth_rx`` cannot be cleared over the network It sets ``eth_rx`` only when a power-up or reboot can follow.
    (Interface, Resets seen by the host)
    A unit reset and an image select in one request shorten the   It sends the image select alone.
@@ -327,13 +327,13 @@ The limits below concern a host. The README's list of known issues gives every o
    numbering
    The two sides can differ by one sample after a realignment    It repeats a cross-side time calibration after every epoch marker
                                                                  with a loss cause.
-   A slip of one data lane alone is not detected (known issue 6) A realign command in page 3 ends an undetected slip.
+   A slip of one data lane alone is not detected (known issue 7) A realign command in page 3 ends an undetected slip.
    The first two samples of a run are dropped, and two stale     No action. The channels start with the third sample of a run.
-   samples follow a stopped capture FIFO (known issue 10)
+   samples follow a stopped capture FIFO (known issue 11)
    A histogram dump starts only when no list-mode event waits,   It reads the histogram through the window when
    so above the producer's capacity a dump can wait without end  ``histogram_status.dumping`` stays set.
-   (known issue 10)
+   (known issue 11)
    A flash clock divider of 0 breaks the flash timing budget     It keeps ``control.divider`` at 1 or more (1 at reset, 25 MHz).
    Random triggers at 800/s lose whole events (8.1 % in the      It reads ``lost`` in page 8.
-   waveform rate run, known issue 13)
+   waveform rate run, known issue 14)
    ============================================================= ===================================================================
