@@ -21,7 +21,7 @@ NETLIST_TESTS_waveform := tests/top/test_top_smoke.py
 NETLIST_TESTS_pulse := tests/top/test_top_smoke.py::test_smoke
 
 netlist-smoke: $(NETLIST_OUT)/netlist.v
-	TOP_NETLIST=$(abspath $(NETLIST_OUT)/netlist.v) TOP_NETLIST_VARIANT=$(VARIANT_NUMBER) \
+	TOP_NETLIST=$(abspath $(NETLIST_OUT)/netlist.v) TOP_NETLIST_VARIANT=$(VARIANT_NUMBER) TOP_NETLIST_BUILD=$(BUILD_ID_HEX) \
 	TOP_NETLIST_CELLS=$(NETLIST_CELLS_DIR)/ecp5/cells_sim.v:$(NETLIST_CELLS_DIR)/simcells.v \
 	    $(PYTHON) -m pytest -q -n 2 -p no:cacheprovider $(NETLIST_TESTS_$(VARIANT))
 

@@ -2,13 +2,21 @@ import os
 import pathlib
 
 from simlib import ecp5_models
-from toplib import (BREAK, Script, Session, Setup, address, build_lock, compare_epoch, decode_stream, epochs,
-                    make_stimulus, quiet_stimulus, read_op, reset_value, simulate, write_op)
+from toplib import (BREAK, RELEASE_VERSION, Script, Session, Setup, address, build_lock, compare_epoch,
+                    decode_stream, epochs, make_stimulus, quiet_stimulus, read_op, reset_value, simulate, write_op)
 
-# TOP_NETLIST runs the tests on a synthesized netlist of the image TOP_NETLIST_VARIANT, built with the
-# default parameters of snowpack_top
+# TOP_NETLIST runs the tests on a synthesized netlist of the image TOP_NETLIST_VARIANT, whose build
+# identifier is TOP_NETLIST_BUILD (8 hex digits)
 NETLIST = os.environ.get("TOP_NETLIST")
 VARIANT = int(os.environ.get("TOP_NETLIST_VARIANT", "0"))
+
+
+def expected_build():
+    if not NETLIST:
+        return 0x600DB11D
+    if not os.environ.get("TOP_NETLIST_BUILD"):
+        raise AssertionError("TOP_NETLIST needs TOP_NETLIST_BUILD, the build identifier of the netlist")
+    return int(os.environ["TOP_NETLIST_BUILD"], 16)
 
 
 def smoke_script():
@@ -28,7 +36,7 @@ def check_smoke(log, tags):
     ident = log.response(tags["ident"])
     assert ident.status == 0 and ident.results == [0, reset_value("ident", "magic"), 0, ident.results[3], 0,
                                                    0x12345678, 0, 0]
-    assert ident.results[3] & 0xFF == VARIANT
+    assert ident.results[3] & 0xFF == VARIANT and ident.results[3] >> 16 == RELEASE_VERSION
     scratch = log.response(tags["scratch"])
     assert scratch.status == 0 and scratch.results[:5] == [0, 0, 0xA5C30F96, 0, 0]
     status = scratch.results[6]
@@ -57,6 +65,7 @@ def test_smoke_event():
     """waveform image: a session with settings read back, the arm and the events of one pulse on each side,
     checked against the model as in test_basic_acquisition"""
     setup = Setup()
+    build = expected_build()
     stimulus = make_stimulus(SMOKE_PULSES, count=700)
     script = Script()
     session = Session(script, setup)
@@ -67,7 +76,7 @@ def test_smoke_event():
     counts = script.request(read_op(address("wave", "admitted")) + read_op(address("dma", "records")),
                             prefix="counts")
     log = simulate("smoke_event", script, stimulus, binary=binary(), timeout=3600)
-    session.check_start(log, build=0 if NETLIST else 0x600DB11D)
+    session.check_start(log, build=build)
     stream, rest = decode_stream(log.packets)
     assert rest == [], "the stream ends inside a record"
     groups = epochs(stream.records)
