@@ -120,22 +120,23 @@ The budget assumes that each read word is taken at the first ``sys_clk`` edge af
 
 More advance moves read data earlier and the SDRAM's capture edge away from the outputs that it holds, so each 0.25 ns step moves margin from read hold and write setup to read setup and write hold. The write hold margin of 0.9 ns is the smallest. After a read, the controller drives DQ only CAS latency plus three cycles later, which covers the SDRAM's tHZ of 5.4 ns (assumed).
 
-The read latency of ``sdram_ctrl`` follows from these figures edge by edge. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage, and the times are the latest and earliest cases above. The word reaches ``rd_data`` with ``rd_valid`` at edge 6, so ``READ_DELAY`` is CAS latency plus 3 plus the output stage, 7 cycles.
+The read latency of ``sdram_ctrl`` follows from these figures edge by edge. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage beside the command logic, and the times are the latest and earliest cases above. The side stage beside the pins adds one edge to every command and write word alike. The word reaches ``rd_data`` with ``rd_valid`` at edge 7, so ``READ_DELAY`` is CAS latency plus 3 plus the two output stages, 8 cycles.
 
 .. table:: SDRAM read, edge by edge
 
    ==== ======= ==========================================================================
    Edge Time    Step
    ==== ======= ==========================================================================
-   0    0 ns    read command into the output stage
-   1    10 ns   command leaves the I/O register, at the SDRAM pins from 12.2 to 13.0 ns
-   2    20 ns   SDRAM registers the command at 19.7 to 20.5 ns, at least 6.7 ns after it
+   0    0 ns    read command into the output stage beside the command logic
+   1    10 ns   command into the side stage beside the pins
+   2    20 ns   command leaves the I/O register, at the SDRAM pins from 22.2 to 23.0 ns
+   3    30 ns   SDRAM registers the command at 29.7 to 30.5 ns, at least 6.7 ns after it
                 arrived
-   4    40 ns   SDRAM edge at 39.7 to 40.5 ns, word at the input register by 47.0 ns (tAC)
-   5    50 ns   SDRAM edge CAS latency after the command, word held at the input register
-                until 53.2 ns or later (tOH), IFS1P3DX captures it
-   6    60 ns   word in ``rd_data``, ``rd_valid`` high
-   7    70 ns   ``event_dma`` takes the word
+   5    50 ns   SDRAM edge at 49.7 to 50.5 ns, word at the input register by 57.0 ns (tAC)
+   6    60 ns   SDRAM edge CAS latency after the command, word held at the input register
+                until 63.2 ns or later (tOH), IFS1P3DX captures it
+   7    70 ns   word in ``rd_data`` (the read register of its side), ``rd_valid`` high
+   8    80 ns   ``event_dma`` takes the word
    ==== ======= ==========================================================================
 
 One more cycle of delay would take the word captured at edge 6, which is the next word of a burst, or nothing that the SDRAM drives after the last word of a burst.
@@ -223,18 +224,22 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ADC pipeline, 16 samples                                      200 ns         assumed
    pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, tested
                                                                  150 ns
-   input register of ``variant_core``, 1 register                12.5 ns        RTL
-   ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
-   boundary register in the shell, mask and stretch, 3           50 ns          RTL
-   registers, then the I/O cell register
+   ``chan_discriminator`` input register to ``crossing``,        75 ns          RTL, tested
+   6 registers
+   OR register of the side in ``trigger_out``, with the mask,    12.5 ns        RTL
+   1 register
+   one LUT (``run``, both sides, stretch) into the I/O cell      12.5 ns        RTL
+   register, 1 register
    I/O register to pin                                           4 ns           assumed
-   total                                                         479 to
-                                                                 491.5 ns
+   total                                                         441.5 to
+                                                                 454 ns
    limit                                                         500 ns         specification
-   margin                                                        8.5 ns
+   margin                                                        46 ns
    ============================================================= ============== ===========
 
-The FPGA part is 22 or 23 samples, two of them at the boundary of ``variant_core``. Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread. The pulse image is not built, so its half of the comparison is not done.
+The FPGA part is 19 or 20 samples: 11 or 12 to the channel input and 8 registers from there to the pin, none of them relays. The samples enter the discriminator's input register straight from the boundary of ``variant_core``, and the crossings enter the side's OR register straight from the discriminator, so the boundary adds no register to this path. Both sides pass the same 8 registers, and both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. The top-level tests of both images check this path over realignments at swept converter phases against 500 ns and one sample of spread (the test figures are in the README).
+
+A side's OR register and the pin lie up to about 160 tiles apart, and that route must fit one ``proc_clk`` cycle with the LUT in front of the I/O register. If a routed run shows that it does not, the pin moves to the top centre, so that both sides reach it over about half the die. No routed run of this path has been made yet.
 
 Summary
 -------
@@ -250,7 +255,7 @@ Summary
    SDRAM                write hold                  0.9 ns         output delays, clock advance
    configuration flash  MISO setup                  7.5 ns         USRMCLK delay
    ADC SPI              read data hold              5.7 ns         converter output hold
-   trigger-out          analog input to pin         8.5 ns         ADC pipeline
+   trigger-out          analog input to pin         46 ns          ADC pipeline
    ==================== =========================== ============== ==============================
 
 Every margin rests on assumed figures. None has been checked against a routed design or a data sheet of the fitted parts.

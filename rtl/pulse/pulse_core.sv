@@ -60,6 +60,11 @@ module pulse_core (
 
   reset_sync peer_reset (.clk(sys_clk), .arst_in(sys_rst | proc_rst), .rst_out(peer_down));
 
+  // unit reset seen in proc_clk, which restarts the histograms' clear counts
+  logic unit_rst;
+
+  reset_sync unit_reset (.clk(proc_clk), .arst_in(sys_rst), .rst_out(unit_rst));
+
   pulse_registers registers (
     .clk             (sys_clk),
     .rst             (sys_rst),
@@ -132,9 +137,10 @@ module pulse_core (
   );
 
   // channels and their histograms
-  logic [15:0]        event_valid;
-  logic [15:0][127:0] event_data;
-  logic [15:0]        event_ready;
+  logic [15:0]        offer;
+  logic [15:0]        take;
+  logic [15:0]        word_valid;
+  logic [15:0][31:0]  word;
   logic [15:0][3:0]   increments;
   logic [15:0]        host_read;
   logic [10:0]        host_bin;
@@ -144,19 +150,20 @@ module pulse_core (
   logic               dump_offered;
   logic [15:0]        dump_done;
   logic [15:0][31:0]  read_data;
-  logic [47:0]        next_left;
-  logic [47:0]        next_right;
+  logic [3:0][47:0]   timestamp_group;
 
-  // The channel registers hold the next sample's timestamp, one more than the
-  // replica's. Only the sample at an epoch clear gets a wrong value, which no
-  // event uses, because a channel is armed from that sample on and takes an
-  // event's timestamp from a sample after the pulse.
-  assign next_left  = timestamp_l + 1'b1;
-  assign next_right = timestamp_r + 1'b1;
+  // A group of four channels reads its side's replica through one register,
+  // and each channel through one more. The group register holds the replica
+  // plus two, so the channel sees the timestamp of its own sample. Only the two
+  // samples after an epoch clear get wrong values, which no event uses,
+  // because a channel is armed from the clear on and takes an event's
+  // timestamp from a sample after the pulse.
+  for (genvar g = 0; g < 4; g++) begin : group
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp_group[g] <= (g < 2 ? timestamp_l : timestamp_r) + 48'd2;
+  end
 
   for (genvar c = 0; c < 16; c++) begin : channel
-    localparam bit LEFT = c < 8;
-
     logic               polarity_p;
     logic [1:0]         fast_length_p;
     logic [3:0]         bl_shift_p;
@@ -179,6 +186,7 @@ module pulse_core (
     logic [15:0]        fit_mask_p;
     logic               channel_rst;
     logic               histogram_rst;
+    logic               histogram_unit_rst;
     logic [47:0]        timestamp;
     logic               hist_valid;
     logic [10:0]        hist_bin;
@@ -199,11 +207,14 @@ module pulse_core (
       if (proc_rst) histogram_rst <= 1'b1;
       else          histogram_rst <= 1'b0;
 
-    // the side's timestamp replica, one register per channel
-    always_ff @(posedge proc_clk)
-      timestamp <= LEFT ? next_left : next_right;
+    (* keep *) always_ff @(posedge proc_clk or posedge unit_rst)
+      if (unit_rst) histogram_unit_rst <= 1'b1;
+      else          histogram_unit_rst <= 1'b0;
 
-    pulse_channel #(.CHANNEL(4'(c))) unit (
+    (* keep *) always_ff @(posedge proc_clk)
+      timestamp <= timestamp_group[c / 4];
+
+    pulse_channel unit (
       .proc_clk        (proc_clk),
       .proc_rst        (channel_rst),
       .run             (run && loaded[c]),
@@ -232,9 +243,10 @@ module pulse_core (
       .fit_mask        (fit_mask_p),
       .crossing        (crossing[c]),
       .above           (above[c]),
-      .event_valid     (event_valid[c]),
-      .event_data      (event_data[c]),
-      .event_ready     (event_ready[c]),
+      .offer           (offer[c]),
+      .take            (take[c]),
+      .word_valid      (word_valid[c]),
+      .word            (word[c]),
       .hist_valid      (hist_valid),
       .hist_bin        (hist_bin),
       .increments      (increments[c])
@@ -243,6 +255,7 @@ module pulse_core (
     pulse_histogram histogram (
       .clk           (proc_clk),
       .rst           (histogram_rst),
+      .unit_rst      (histogram_unit_rst),
       .loaded        (global_loaded),
       .clear_request (histogram_clear_p[c]),
       .clear_done    (clear_done[c]),
@@ -259,6 +272,32 @@ module pulse_core (
     );
   end
 
+  // list mode, one merge per side beside its channels
+  logic [1:0]       side_valid;
+  logic [1:0][31:0] side_word;
+  logic [1:0]       side_full;
+
+  for (genvar s = 0; s < 2; s++) begin : side
+    logic merge_rst;
+
+    (* keep *) always_ff @(posedge proc_clk or posedge proc_rst)
+      if (proc_rst) merge_rst <= 1'b1;
+      else          merge_rst <= 1'b0;
+
+    pulse_side_merge #(.SIDE(s == 1)) merge (
+      .clk        (proc_clk),
+      .rst        (merge_rst),
+      .enable     (list_enable_p[8*s +: 8]),
+      .offer      (offer[8*s +: 8]),
+      .take       (take[8*s +: 8]),
+      .word_valid (word_valid[8*s +: 8]),
+      .word       (word[8*s +: 8]),
+      .full       (side_full[s]),
+      .out_valid  (side_valid[s]),
+      .out_word   (side_word[s])
+    );
+  end
+
   // list mode and histogram dumps
   logic [31:0] merged;
   logic [31:0] merge_lost;
@@ -268,11 +307,10 @@ module pulse_core (
   pulse_listmode listmode (
     .proc_clk          (proc_clk),
     .proc_rst          (proc_rst),
-    .enable            (list_enable_p),
     .merge_clear       (count_clear_p),
-    .event_valid       (event_valid),
-    .event_data        (event_data),
-    .event_ready       (event_ready),
+    .side_valid        (side_valid),
+    .side_word         (side_word),
+    .side_full         (side_full),
     .merged            (merged),
     .merge_lost        (merge_lost),
     .dump_start        (dump_start),

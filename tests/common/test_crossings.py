@@ -3,14 +3,15 @@ import fcntl
 import os
 import pathlib
 import re
+import subprocess
 
 import pytest
 
 from simlib import ROOT, run, verilator_build
 
 HERE = ROOT / "tests" / "common"
-COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "status_bridge.sv", "async_fifo.sv",
-          "async_fifo_ebr.sv"]
+COMMON = ["reset_sync.sv", "sync_bit.sv", "toggle_xfer.sv", "settings_copy.sv", "settings_tree.sv", "status_bridge.sv",
+          "async_fifo.sv", "async_fifo_ebr.sv"]
 
 # clock a is the source and sys side, b the destination and far side
 CLOCKS = {
@@ -51,6 +52,7 @@ def counts(text):
     found["reads"] = tuple(map(int, match.groups()))
     match = re.search(r"^resets a (\d+) b (\d+)", text, re.M)
     found["resets"] = tuple(map(int, match.groups()))
+    found["tree"] = int(re.search(r"^tree changes (\d+)", text, re.M).group(1))
     return found
 
 
@@ -65,5 +67,19 @@ def test_crossings_with_resets_and_drift(clocks, tmp_path):
     for name in ("toggle", "fifo", "ebr"):
         delivered, dropped = found[name]
         assert delivered > 10000, f"{name} delivered only {delivered}"
+    assert found["tree"] > 100, f"settings_tree changed only {found['tree']} times"
     reads, errors, abandoned, replaced = found["reads"]
     assert reads > 5000 and errors > 0 and abandoned > 0 and replaced > 0, found["reads"]
+
+
+def test_settings_tree_keeps_one_flag_per_copy():
+    """synthesis keeps the capture, load and hold flags of every copy apart, so no enable net loads two copies"""
+    rtl = pathlib.Path(os.environ.get("SHELL_TEST_RTL") or ROOT / "rtl")
+    script = (f"read_slang -G W=8 -G COPIES=4 {rtl / 'common' / 'reset_sync.sv'} {rtl / 'common' / 'settings_tree.sv'}"
+              " --top settings_tree; synth_ecp5 -nowidelut -top settings_tree; select -list t:TRELLIS_FF")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True, timeout=300)
+    assert result.returncode == 0, result.stdout[-2000:] + result.stderr[-2000:]
+    for flag in ("source[{}].capture", "copy[{}].load", "copy[{}].hold"):
+        missing = [k for k in range(4) if not re.search(rf"^settings_tree/{re.escape(flag.format(k))}_TRELLIS_FF",
+                                                         result.stdout, re.M)]
+        assert not missing, f"{flag.format('k')} merged away for copies {missing}"
