@@ -75,17 +75,23 @@ module lane_control (
   sync_bit underflow_to_sys (.clk(sys_clk), .d(underflow_proc),  .q(underflow_seen));
   sync_bit reading_to_sys   (.clk(sys_clk), .d(reading),         .q(reading_sys));
 
-  // flags left over from before a training are hidden until it is done
-  assign frame_error    = frame_seen & align_done;
-  assign fifo_underflow = underflow_seen & align_done;
-  assign fifo_overflow  = overflow_seen & align_done;
   assign capturing      = reading_sys;
 
-  // The flag is registered here and again at the page, because the page's
-  // sequence sits in the centre of the die and the side at its edge.
+  // Flags left over from before a training are hidden until it is done. The
+  // flags are registered here and again beside the page and the supervisor,
+  // because those sit in the centre of the die and the side at its edge.
   always_ff @(posedge sys_clk)
-    if (sys_rst) aligned <= 1'b0;
-    else         aligned <= align_done & trained & reading_sys;
+    if (sys_rst) begin
+      aligned        <= 1'b0;
+      frame_error    <= 1'b0;
+      fifo_underflow <= 1'b0;
+      fifo_overflow  <= 1'b0;
+    end else begin
+      aligned        <= align_done & trained & reading_sys;
+      frame_error    <= frame_seen & align_done;
+      fifo_underflow <= underflow_seen & align_done;
+      fifo_overflow  <= overflow_seen & align_done;
+    end
 
   // commands to the trainer, each training carries a generation so that
   // reports from an earlier training are never taken for its result

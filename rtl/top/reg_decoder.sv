@@ -110,16 +110,27 @@ module reg_decoder #(
   logic [GROUPS-1:0]               landed;
   logic [GROUPS-1:0]               landed_error;
   logic [GROUPS-1:0][31:0]         landed_rdata;
-  logic [GROUPS-1:0][TAG_BITS-1:0] landed_tag;
+
+  // The tag is compared as the answer lands. An answer that lands in the
+  // cycle of a start is compared with the new access's tag.
+  logic [GROUPS-1:0]   landed_match;
+  logic [TAG_BITS-1:0] expected;
+
+  assign expected = start ? next_tag : tag;
 
   always_ff @(posedge clk)
-    if (rst) landed <= '0;
-    else     landed <= ans_ready;
+    if (rst) begin
+      landed       <= '0;
+      landed_match <= '0;
+    end else begin
+      landed <= ans_ready;
+      for (int g = 0; g < GROUPS; g++)
+        landed_match[g] <= ans_ready[g] && ans_tag[g] == expected;
+    end
 
   always_ff @(posedge clk) begin
     landed_error <= ans_error;
     landed_rdata <= ans_rdata;
-    landed_tag   <= ans_tag;
   end
 
   // answers of the active access, the rest dropped
@@ -134,7 +145,7 @@ module reg_decoder #(
     error   = 1'b0;
     dropped = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      current[g] = landed[g] && active && landed_tag[g] == tag;
+      current[g] = landed_match[g] && active;
       stale[g]   = landed[g] && !current[g];
       if (current[g]) begin
         data  = data | landed_rdata[g];
@@ -145,6 +156,14 @@ module reg_decoder #(
   end
 
   assign ended = current != '0;
+
+  // The count saturates on a flag that lags it by one cycle, which is exact
+  // because accesses are more than a cycle apart.
+  logic errors_full;
+
+  always_ff @(posedge clk)
+    if (rst) errors_full <= 1'b0;
+    else     errors_full <= bus_errors == 32'hFFFF_FFFF;
 
   // end of the access
   always_ff @(posedge clk)
@@ -171,7 +190,7 @@ module reg_decoder #(
         rb_ready  <= 1'b1;
         rb_status <= ended ? (error ? 2'd2 : 2'd0) : 2'd1;
         rb_rdata  <= data;
-        if (!ended && bus_errors != 32'hFFFF_FFFF)
+        if (!ended && !errors_full)
           bus_errors <= bus_errors + 1'b1;
       end
     end

@@ -457,6 +457,14 @@ module snowpack_top #(
   logic [15:0] last_cause;
   logic [31:0] loss_count;
 
+  // the sides' error flags land beside the supervisor
+  logic [5:0] side_errors;
+
+  (* keep *) always_ff @(posedge sys_clk)
+    if (recovery_rst) side_errors <= '0;
+    else              side_errors <= {fifo_overflow_r, fifo_underflow_r, frame_error_r,
+                                      fifo_overflow_l, fifo_underflow_l, frame_error_l};
+
   supervisor #(.STABLE_CYCLES(STABLE_CYCLES)) recovery (
     .sys_clk        (sys_clk),
     .sys_rst        (recovery_rst),
@@ -464,10 +472,10 @@ module snowpack_top #(
     .proc_good      (proc_good),
     .cap_l_good     (cap_l_good),
     .cap_r_good     (cap_r_good),
-    .frame_error_l  (frame_error_l),
-    .frame_error_r  (frame_error_r),
-    .fifo_error_l   (fifo_underflow_l | fifo_overflow_l),
-    .fifo_error_r   (fifo_underflow_r | fifo_overflow_r),
+    .frame_error_l  (side_errors[0]),
+    .frame_error_r  (side_errors[3]),
+    .fifo_error_l   (side_errors[1] | side_errors[2]),
+    .fifo_error_r   (side_errors[4] | side_errors[5]),
     .capture_ready  (capture_ready),
     .proc_soft      (soft_reset[2]),
     .capture_soft   (soft_reset[0] | soft_reset[1]),
