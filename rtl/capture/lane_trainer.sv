@@ -60,6 +60,7 @@ module lane_trainer #(
   logic [2:0] tries;
   logic [1:0] retries;
   logic [LANES-1:0] failing;
+  logic             failed_check;
 
   // commands are registered, they come from the transfer with long routes
   logic       start_train;
@@ -176,6 +177,7 @@ module lane_trainer #(
       tries         <= '0;
       retries       <= '0;
       failing       <= '0;
+      failed_check  <= 1'b0;
       reference     <= '0;
       previous      <= '0;
       first         <= 1'b0;
@@ -362,8 +364,9 @@ module lane_trainer #(
             wait_count <= '0;
             scanning   <= 1'b1;
             lane       <= lane == 5'(FRAME) ? 5'd0 : lane + 1'b1;
-            word_count <= '0;
-            failing    <= '0;
+            word_count   <= '0;
+            failing      <= '0;
+            failed_check <= 1'b0;
             if (lane == 5'(FRAME - 1)) state <= CHECK;
             else                       state <= LOAD;
           end
@@ -373,15 +376,16 @@ module lane_trainer #(
             if (wait_count != 5'(SETTLE_CYCLES - 1)) begin
               wait_count <= wait_count + 1'b1;
             end else if (check_strobe) begin
-              word_count <= word_count + 1'b1;
-              failing    <= failing | ~lane_right;
+              word_count   <= word_count + 1'b1;
+              failing      <= failing | ~lane_right;
+              failed_check <= failed_check | lane_right != '1;
               if (word_count == 8'(OBSERVE_WORDS - 1))
                 state <= CHECKED;
             end
 
           CHECKED: begin
             wait_count <= '0;
-            if (failing == '0) begin
+            if (!failed_check) begin
               state <= FINISH;
             end else if (retries != 2'(RETRAINS)) begin
               retries <= retries + 1'b1;
