@@ -79,6 +79,16 @@ The budgets that the review recomputed and that held are derived again in Specif
      - critical
      - Trigger-out is outside the relay rule. The crossings enter one OR register per side, which applies its own copy of the mask, and one LUT then drives the I/O register, so both sides and both images pass the same 8 registers from the channel input to the pin (Timing budgets, Trigger-out). The pin moves to the top centre if a routed run shows that the far side's route does not fit one ``proc_clk`` cycle.
      - ``test_trigger_out_latency_over_realignments`` (tests/top) and ``test_trigger_out_latency_of_both_images`` (tests/top_pulse) after the change, against 500 ns and a spread of one sample. The route of the far side in a routed image: not yet run.
+   * - R14
+     - A transmit reset during streaming empties the network's FIFO while the sender still counts its words as in use. A second reset with the FIFO full leaves no credits, and words still in the relays land as an event tail with no head.
+     - critical
+     - The event stream runs over a credit link that resets as a whole. Each end sends a flush through its relays while it is in reset and for one round trip after, the sender's credits restart at zero, and the receiver issues them again once both ends are up. A cut record is skipped to its end by the event buffer, and the packetizer drops the packet it was filling (Units and internal interfaces, Stream link).
+     - ``tests/common/test_link_credit.py`` resets each end alone in mid-traffic with credits and words in flight, 300 pairs of resets in a row per case, at 0, 1 and 3 relays, and checks order, duplicates, invented words and the credit sum when idle. ``tests/top/test_top_link_resets.py`` resets the transmit domain twice in a row while streaming and checks every parsed event against the model and the packets' offsets and sequence numbers. ``tests/net/test_stream_cut.py`` and ``tests/sdram/test_record_skip.py`` cut each end alone.
+   * - R15
+     - The shell holds ``proc_clk`` logic, and with free stub registers its boundary registers are placed beside the shell and locked there, so the shell-alone run neither times ``proc_clk`` nor the real distances to the variant.
+     - major
+     - ``proc_clk`` at 92 MHz joins the shell-alone targets, the stub core's port registers are bound at the landing tiles of the site plan (``constraints/landing.csv``), and relays on links between shell and variant belong to the variant.
+     - ``make shell-place`` reports every shell clock against its raised target (runs/shell_alone.rst, section Runs of the merged tree).
    * - R16
      - The right half has 72 MULT18X18D sites and the left half 81. With the network region around the DSP row at y 10 and shell regions on both sides of row 34, the right half keeps 43 multipliers outside the shell regions, in runs that hold six whole groups of six, against eight pulse channels.
      - major
