@@ -3,7 +3,7 @@ NET_SOURCES := rtl/gen/regmap_pkg.sv rtl/net/net_pkg.sv rtl/common/reset_sync.sv
   rtl/net/net_frame_fifo.sv rtl/net/net_rgmii_rx.sv rtl/net/net_rgmii_tx.sv rtl/net/net_mac_rx.sv \
   rtl/net/net_mac_tx.sv rtl/net/net_stream.sv rtl/net/net_control.sv \
   rtl/net/net_bridge.sv rtl/net/net_regs.sv rtl/net/net_mdio.sv rtl/net/net_top.sv
-NET_DDR_MODELS := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
+NET_DDR_MODELS := sim/ecp5/DELAYG.v sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v
 NET_SYS_MHZ ?= 133
 NET_ETH_MHZ ?= 167
 NET_SEED ?= 1

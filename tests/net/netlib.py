@@ -16,7 +16,7 @@ NET_RTL = ["net/net_pkg.sv", "common/reset_sync.sv", "common/sync_bit.sv", "net/
            "net/net_top.sv", "top/reg_decoder.sv", "top/reg_group.sv", "common/reg_page_port.sv"]
 def models():
     folder = pathlib.Path(os.environ.get("SHELL_TEST_MODELS") or ROOT / "sim" / "models")
-    return [ROOT / "sim" / "ecp5" / "IDDRX1F.v", ROOT / "sim" / "ecp5" / "ODDRX1F.v", folder / "rgmii_phy.sv",
+    return [ROOT / "sim" / "ecp5" / "DELAYG.v", ROOT / "sim" / "ecp5" / "IDDRX1F.v", ROOT / "sim" / "ecp5" / "ODDRX1F.v", folder / "rgmii_phy.sv",
             folder / "host_net.sv"]
 
 MAGIC = 0x53520100

@@ -19,7 +19,7 @@ SOURCES = [
     "rtl/chan/chan_discriminator.sv",
     "rtl/waveform/wave_channel.sv", "rtl/waveform/wave_coincidence.sv", "rtl/waveform/wave_builder.sv",
     "rtl/waveform/wave_registers.sv", "rtl/waveform/wave_core.sv", "rtl/variant/variant_core.sv",
-    "sim/ecp5/OFS1P3DX.v", "sim/ecp5/IFS1P3DX.v", "sim/ecp5/BB.v", "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v",
+    "sim/ecp5/OFS1P3DX.v", "sim/ecp5/IFS1P3DX.v", "sim/ecp5/BB.v", "sim/ecp5/DELAYG.v", "sim/ecp5/IDDRX1F.v", "sim/ecp5/ODDRX1F.v",
     "rtl/sdram/dma_fifo.sv", "rtl/sdram/dma_registers.sv", "rtl/sdram/event_dma.sv", "rtl/sdram/sdram_io_reg.sv",
     "rtl/sdram/sdram_ctrl.sv",
     "rtl/net/net_pkg.sv", "rtl/net/net_frame_fifo.sv", "rtl/net/net_rgmii_rx.sv", "rtl/net/net_rgmii_tx.sv",
