@@ -14,17 +14,22 @@ module DELAYG #(
 
 `ifdef VERILATOR
   // an intra-assignment delay holds the whole process in Verilator and drops
-  // the edges that arrive meanwhile, so each edge gets a process of its own
-  always @(A) begin : transport
-    automatic reg value = A;
-    automatic realtime wait_ns = TAP_NS * DEL_VALUE;
-    fork
-      begin
-        #(wait_ns);
-        delayed = value;
-      end
-    join_none
-  end
+  // the edges that arrive meanwhile, so each edge gets a process of its own;
+  // the loop waits on A itself, because Verilator takes an always block that
+  // reads only A for combinational logic and never lets it settle
+  initial
+    forever begin : transport
+      reg value;
+      @(A);
+      value = A;
+      fork
+        begin
+          automatic reg held = value;
+          #(TAP_NS * DEL_VALUE);
+          delayed = held;
+        end
+      join_none
+    end
 `else
   always @(A) delayed <= #(TAP_NS * DEL_VALUE) A;
 `endif
