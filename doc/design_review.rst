@@ -58,7 +58,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
      - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples. It is 19 or 20 samples with the capture FIFO start at 3, because the landing registers of the samples and the crossings at the boundary of ``variant_core`` are the input register of the discriminator and a register whose masked OR drives the I/O register directly. Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Specification, Timestamps and latencies (454 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``, and tests/wave/test_wave_core.py the same 6 cycles from the ``samples`` port of ``variant_core``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over three alignments at swept converter phases, against 500 ns and a spread of one sample, and ``test_trigger_out_once_per_tail_pulse`` checks the same limits on long tails. They measured 419.9 to 436.15 ns over 16 pulses on commit 8f34a10. ``make test-top-full`` runs the sweep over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built.
+     - Budget: Specification, Timestamps and latencies (454 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``, and tests/wave/test_wave_core.py the same 6 cycles from the ``samples`` port of ``variant_core``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over three alignments at swept converter phases, against 500 ns and a spread of one sample, and ``test_trigger_out_once_per_tail_pulse`` checks the same limits on long tails. They measured 419.9 to 436.15 ns over 16 pulses on commit 8f34a10. ``make test-top-full`` runs the sweep over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built. The routed path from the sample PLL's output to the pin is 3.02 to 3.06 ns in both images of 9913906, seed 1, which leaves 9.44 ns of the 500 ns with the assumed ADC pipeline (Timing budgets, Trigger-out).
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
@@ -68,7 +68,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Read capture without a phase-shifted clock: clock out 2.79 ns, tAC 5.4 ns, board 0.4 ns, input 1.2 ns, 9.78 of 10 ns.
      - major
      - The SDRAM clock is forwarded from a PLL output that leads ``sys_clk`` by 2.5 ns, and the interface has a budget (Timing budgets, SDRAM) with read setup 2.7 ns, read hold 2.9 ns and write hold 0.9 ns on assumed figures.
-     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). ``test_read_capture_at_cas_latency`` (tests/sdram) and ``test_sdram_read_capture_at_part_timing`` (tests/top) run the SDRAM model at the part's latency, and the controller takes each read word at the edge that the budget uses. The routed I/O delays of every seed entered into the budget: not yet done.
+     - The SDRAM model checks tAC and tOH windows and every command timing (``test_model_read_timing_and_storage``, ``test_model_reports_each_broken_rule``, tests/sdram). ``test_read_capture_at_cas_latency`` (tests/sdram) and ``test_sdram_read_capture_at_part_timing`` (tests/top) run the SDRAM model at the part's latency, and the controller takes each read word at the edge that the budget uses. The routed I/O delays of seed 1 of both images of 9913906 are in the budget (``make io-budget``): read setup 2.85 ns, read hold 3.79 ns, write hold 1.95 ns, with every pip of the clock trees at nextpnr's default delay. Other seeds: not yet read.
    * - R12
      - A burst read of a 2 KiB page returns more than 1,472 bytes.
      - minor
