@@ -11,7 +11,7 @@ The figures of a budget come from three sources, which the tables name:
 
 The database has no timing class for the pips of the primary clock tree, the edge clocks and the short wires between a pad and its I/O logic, and nextpnr gives each of them 50 ps. A routed figure says how many of its pips carry that default ("routed, 11 pips at 50 ps"). Such a figure follows the routing but not the silicon, so it counts as assumed, and the budgets are only as good as it is. The DELAYG and DELAYF tap step (25 ps) is assumed too.
 
-The generated tables are in ``doc/gen/io_budget.rst``, which ``make io-budget`` writes from the routed images of ``make pnr`` (``IO_BUDGET_RUN`` names their commit). The tool fails when a path that a budget needs is missing from a routed image or cannot be traced, when a part figure or a database cell is missing, and when a port of the pin table has no I/O cell. The tables below are those of the waveform and pulse images of 9913906, seed 1, placed without the shell lock, which the shell of that tree no longer matches (``make synth pnr SHELL_LOCK=``, then ``make io-budget IO_BUDGET_RUN=9913906``).
+The generated tables are in ``doc/gen/io_budget.rst``, which ``make io-budget`` writes from the routed images of ``make pnr`` (``IO_BUDGET_RUN`` names their commit). The tool fails when a path that a budget needs is missing from a routed image or cannot be traced, when a part figure or a database cell is missing, when a port of the pin table has no I/O cell, and when the RGMII receive delay of a routed image differs from the ``rgmii_rx_taps`` of the parts table. The tables below are those of the waveform and pulse images of 9913906, seed 1, placed without the shell lock, which the shell of that tree no longer matches (``make synth pnr SHELL_LOCK=``, then ``make io-budget IO_BUDGET_RUN=9913906``).
 
 ADC lanes
 ---------

@@ -274,6 +274,10 @@ def rgmii_rx(budget, pins):
         data.append(hull(arrivals))
         clocks.append(hull(budget.insertion(image, budget.io_cell(image, port)[0] + "$IOL", "CLK")[0]
                            for port in data_ports))
+    expected = int(budget.part("rgmii_rx_taps")["max"])
+    if taps != {expected}:
+        raise BudgetError(f"RGMII receive input delay is {sorted(taps)} taps in the routed images, "
+                          f"the parts table gives {expected}")
     setup, hold = budget.setup_hold("IOLOGIC:MODE=IDDRX1F", "DI")
     phy_setup, phy_hold = budget.part_span("rgmii_rx_setup"), budget.part_span("rgmii_rx_hold")
     board, duty = budget.part_span("rgmii_board"), budget.part_span("rgmii_duty")

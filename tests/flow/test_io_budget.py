@@ -146,10 +146,24 @@ def test_a_full_budget_fails_on_a_small_design(routed):
     assert "io-budget:" in result.stderr
 
 
+def parts_with_taps(folder, taps):
+    parts = folder / "parts.csv"
+    lines = (ROOT / "constraints" / "io_parts.csv").read_text().splitlines()
+    parts.write_text("\n".join(f"rgmii_rx_taps,{taps},{taps},RTL,test" if line.startswith("rgmii_rx_taps") else line
+                               for line in lines) + "\n")
+    return parts
+
+
+def test_an_input_delay_other_than_the_table_fails(routed, tmp_path):
+    result = table(routed, parts=parts_with_taps(tmp_path, 16))
+    assert result.returncode != 0
+    assert "input delay is [18] taps" in result.stderr
+
+
 def test_without_the_input_delay_the_hold_margin_shrinks(tmp_path, routed):
     plain = route(tmp_path, 0)
     with_delay = margins(table(routed).stdout)
-    without = table(plain)
+    without = table(plain, parts=parts_with_taps(tmp_path, 0))
     assert without.returncode == 0, without.stderr
     assert "0 taps" in without.stdout
     rows = margins(without.stdout)
