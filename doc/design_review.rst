@@ -38,7 +38,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - Replay keyed on the last sequence number alone. A second client or a new run reuses number 1 and its write is answered from the cache without executing. A delayed copy of request 41 arriving after 42 runs again. A reset written by a register clears the sequence state, so every retry resets the unit again.
      - critical
      - Replay state per source (IP address and port) in serial-number arithmetic, a content match by CRC-32 for the cached response, stale status for older numbers, session tokens, replay state outside every reset, and a requested reset only after its response has left (Data formats, Sessions and replay).
-     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. ``test_requests_answered_after_a_unit_reset_with_a_second_source`` (tests/top) checks that every request is answered after a unit reset that dropped a second source's requests, and ``test_stale_frame_end_after_a_unit_reset`` (tests/net) places a stale frame end from before the reset right behind a new request. ``test_replay_rules_with_reordering_hosts`` (tests/top) sends duplicated, delayed and reordered requests of two source ports through the top level, the unit reset write with the other port's request right behind it and copies of the reset write among them, and checks every response against the replay rules applied in arrival order.
+     - ``make model``: ``bridge`` (one table entry) and ``bridge_equal`` (two) hold, ``bridge_old`` fails with ``request executed twice``. ``test_replay_rules_with_two_sources`` and ``test_protocol_case`` (tests/net) run the replay rules from two sources and every bridge case of tests/cases/protocol, ``bridge_reset_retry`` and ``bridge_reset_window`` among them, through the network unit. ``test_unit_reset_mid_traffic`` and ``test_unit_reset_retry_answered_from_cache`` (tests/top) reset the unit with a second source in flight and retry the reset write. ``test_requests_answered_after_a_unit_reset_with_a_second_source`` (tests/top) checks that every request is answered after a unit reset that dropped a second source's requests, and ``test_stale_frame_end_after_a_unit_reset`` (tests/net) places a stale frame end from before the reset right behind a new request. ``test_replay_rules_with_reordering_hosts`` (tests/top) sends duplicated, delayed and reordered requests of two source ports through the top level, the unit reset write with the other port's request right behind it and copies of the reset write among them, and checks every response against the replay rules applied in arrival order. ``test_receive_reset_request_is_answered_whole`` and ``test_receive_reset_stops_requests`` (tests/top) set the receive soft reset with operations behind the write, and find the request answered with every result and the next request unanswered.
    * - R6
      - Triggers on all 16 channels at 0, 0.30 and 0.60 ms. At 0.60 ms channels 11 to 15 still hold both buffers and event 3 is written with 11 records. A random run at 800/s gave 18 % partial events.
      - critical
@@ -58,7 +58,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - The plan counted only the FPGA and claimed 200 ns. With the ADC pipeline and the fast filter the total nears 500 ns. A measured offset between the sides that no circuit can measure was claimed, and the asynchronous FIFO start makes the latency L or L+1.
      - major
      - The budget starts at the ADC's analog input with the ADC latency marked as assumed, and the FPGA part is limited to 20 samples. It is 19 or 20 samples with the capture FIFO start at 3, because the landing registers of the samples and the crossings at the boundary of ``variant_core`` are the input register of the discriminator and a register whose masked OR drives the I/O register directly. Each capture FIFO starts at a fixed fill. The one-sample spread between the sides is a stated limit, with the sample PLL's phase shift as the remedy.
-     - Budget: Specification, Timestamps and latencies (454 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``, and tests/wave/test_wave_core.py the same 6 cycles from the ``samples`` port of ``variant_core``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over three alignments at swept converter phases, against 500 ns and a spread of one sample, and ``test_trigger_out_once_per_tail_pulse`` checks the same limits on long tails. They measured 419.9 to 436.15 ns over 16 pulses on commit 8f34a10. ``make test-top-full`` runs the sweep over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built. The routed path from the sample PLL's output to the pin is 3.02 to 3.06 ns in both images of 9913906, seed 1, which leaves 9.44 ns of the 500 ns with the assumed ADC pipeline (Timing budgets, Trigger-out).
+     - Budget: Specification, Timestamps and latencies (454 ns at most, assumed ADC pipeline). tests/wave/test_discriminator.py checks the 6-cycle latency from the channel input to ``crossing``, and tests/wave/test_wave_core.py the same 6 cycles from the ``samples`` port of ``variant_core``. The lane capture tests (tests/capture) check that the pins-to-samples latency stays within 11 sample periods and spreads by at most one period across realignments at different read clock phases. ``test_trigger_out_latency_over_realignments`` (tests/top) measures the waveform image from the converter model's sampling edge to the pin over three alignments at swept converter phases, against 500 ns and a spread of one sample, and ``test_trigger_out_once_per_tail_pulse`` checks the same limits on long tails. They measured 419.9 to 436.15 ns over 16 pulses on commit 8f34a10. ``make test-top-full`` runs the sweep over 20 realignments outside CI, and no result of that run is recorded yet. The same test on the pulse image: not yet built. The routed path from the sample PLL's output to the pin is 3.02 to 3.06 ns in both images of 9913906, seed 1, which leaves 46.94 ns of the 500 ns with the assumed ADC pipeline and the 19 or 20 samples of the present RTL (Timing budgets, Trigger-out).
    * - R10
      - The supervisor resets ``proc_clk`` after a lost sample clock, and thresholds and shaping settings held there return to their reset values when acquisition resumes.
      - major
@@ -74,6 +74,11 @@ The budgets that the review recomputed and that held are derived again in Specif
      - minor
      - A request whose results would exceed 364 words is refused whole with request status 2 and executes nothing.
      - Model: ``test_too_long_request`` (model/tests) at 363 and 364 burst words and at 183 and 182 reads. RTL: ``test_r12_oversized_requests_give_one_error`` (tests/net) sends a 512-word burst, a list of 182 reads behind a write and a 364-word burst, each answered once with status 2 and no write, and the largest requests that fit.
+   * - R13
+     - The relay rule of the links, applied to trigger-out, puts about five relays and a landing stage on the route from a right-side channel to the pin at the top left, and 16 assumed ADC samples plus 26 in the FPGA give 525 ns.
+     - critical
+     - Trigger-out is outside the relay rule. The crossings enter one OR register per side, which applies its own copy of the mask, and one LUT then drives the I/O register, so both sides and both images pass the same 8 registers from the channel input to the pin (Timing budgets, Trigger-out). The pin moves to the top centre if a routed run shows that the far side's route does not fit one ``proc_clk`` cycle.
+     - ``test_trigger_out_latency_over_realignments`` (tests/top) and ``test_trigger_out_latency_of_both_images`` (tests/top_pulse) after the change, against 500 ns and a spread of one sample. The route of the far side in a routed image: not yet run.
    * - R16
      - The right half has 72 MULT18X18D sites and the left half 81. With the network region around the DSP row at y 10 and shell regions on both sides of row 34, the right half keeps 43 multipliers outside the shell regions, in runs that hold six whole groups of six, against eight pulse channels.
      - major

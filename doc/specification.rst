@@ -60,9 +60,12 @@ Units
    * - ``pulse_histogram`` (16)
      - pulse
      - 2,048-bin histograms, window reads and dumps
+   * - ``pulse_side_merge`` (2)
+     - pulse
+     - 8:1 merge of whole list-mode events beside the channels of one side
    * - ``pulse_listmode``
      - pulse
-     - list-mode merge, producer of events and histogram records
+     - 2:1 merge, list-mode FIFO, producer of events and histogram records
 
 The internal ports of these units and the common crossing modules are given in Units and internal interfaces. What the host sees is given in Interface, and the channel arithmetic in Channel processing.
 
@@ -94,7 +97,7 @@ The capture clocks, the sample clock and ``proc_clk`` come from one source and d
 Data path
 ---------
 
-Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a frame clock. Each lane passes DELAYF and IDDRX2F, which give 4 bits per ``cap_clk`` cycle, and a 4:7 gearbox forms 7-bit words. Training sets the delay and the bit slip of every lane from the ADC's test pattern. Two lane words form one 14-bit sample. Each side writes its 8 samples into a 16-word capture FIFO, and ``proc_clk`` reads it from the cycle in which its fill reaches the start level of 3. Every channel then presents one sample per ``proc_clk`` cycle.
+Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a frame clock. Each lane passes DELAYF and IDDRX2F, which give 4 bits per ``cap_clk`` cycle, and a 4:7 gearbox forms 7-bit words. Training sets the delay and the bit slip of every lane from the ADC's test pattern. It ends with a check of all 17 lanes at once over 32 words, and the side is reported aligned only if every lane showed its expected word in each of them. A lane trained early can have moved by then, for example when a step of the converter's clock phase drops bits, which acts as a slip of every lane. A failed check therefore trains the whole side again, at most twice. After a third failed check the side ends its training with the failing lanes marked untrained, and the setup sequence makes its next attempt after its timeout. Two lane words form one 14-bit sample. Each side writes its 8 samples into a 16-word capture FIFO, and ``proc_clk`` reads it from the cycle in which its fill reaches the start level of 3. Every channel then presents one sample per ``proc_clk`` cycle.
 
 While running, each side checks every frame word and the fill of its capture FIFO. A wrong frame word, an underflow or an overflow is handled as a clock loss (see Recovery after a clock loss). A slip of the frame lane, or of all lanes at once, shows as a wrong frame word. A slip of one data lane alone changes no frame word and is not detected.
 
@@ -224,12 +227,12 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   alignment
    ``chan_discriminator``, input to ``crossing``     6            registers, the first one lands
                                                                   the samples in ``variant_core``
-   landing register in the shell, I/O cell register  2            mask, OR and stretch between
-                                                                  them
+   OR register of the side in the shell, I/O cell    2            mask and OR in front of the
+   register                                                       first, one LUT between them
    total                                             35 or 36     437.5 or 450 ns
    ================================================= ============ ===============================
 
-The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings land in the shell in a register whose masked OR drives the I/O register and loads the stretch counter in the same cycle. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
+The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,13 +273,13 @@ Every crossing holds its far end in reset while its near end is in reset, and bo
    * - ``proc_clk`` (soft reset bit 2, or a lost clock)
      - channel logic, timestamps, trigger-out (held low), capture FIFO read side
      - as above, through the supervisor
-     - settings copies are loaded again at release, status reads end at once with an error, record handshakes and the list-mode FIFO are held empty
+     - settings copies are loaded again at release, histograms keep their counts, status reads end at once with an error, record handshakes and the list-mode FIFO are held empty
      - loss flag 9 (or the clock's cause), operation status 2 for status reads of channels and acquisition, setting writes that succeed and are copied at release, a skip record, then an epoch marker
    * - ``eth_rx_clk`` (soft reset bit 3)
      - receive MAC and receive frame FIFO
-     - the bridge abandons, without a response, a request whose operation list it is still reading
+     - the reset is held off while a request is being answered, so the request that sets the bit runs whole, and from the cycle after its response has left no request is taken
      - the receive frame FIFO is held empty and a partial frame is dropped
-     - no register responses. The bit cannot be cleared over the network (see Interface, Resets seen by the host).
+     - the response to the request that set the bit, then no register responses. The bit cannot be cleared over the network (see Interface, Resets seen by the host).
    * - ``eth_tx_clk`` (soft reset bit 4)
      - transmit MAC and both transmit frame FIFOs
      - requests still execute, responses and stream packets are discarded
@@ -334,7 +337,7 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          epoch.
    ===== =================================================================================
 
-A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz and the lane training of about 0.7 ms per side, both sides at once. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
+A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz and the lane training of about 0.7 ms per side, both sides at once, with another 0.7 ms for each retraining after a failed check. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
 
 Image select and flash
 ----------------------

@@ -11,7 +11,7 @@ The figures of a budget come from three sources, which the tables name:
 
 The database has no timing class for the pips of the primary clock tree, the edge clocks and the short wires between a pad and its I/O logic, and nextpnr gives each of them 50 ps. A routed figure says how many of its pips carry that default ("routed, 11 pips at 50 ps"). Such a figure follows the routing but not the silicon, so it counts as assumed, and the budgets are only as good as it is. The DELAYG and DELAYF tap step (25 ps) is assumed too.
 
-The generated tables are in ``doc/gen/io_budget.rst``, which ``make io-budget`` writes from the routed images of ``make pnr`` (``IO_BUDGET_RUN`` names their commit). The tool fails when a path that a budget needs is missing from a routed image or cannot be traced, when a part figure or a database cell is missing, when a port of the pin table has no I/O cell, and when the RGMII receive delay of a routed image differs from the ``rgmii_rx_taps`` of the parts table. The tables below are those of the waveform and pulse images of 9913906, seed 1, placed without the shell lock, which the shell of that tree no longer matches (``make synth pnr SHELL_LOCK=``, then ``make io-budget IO_BUDGET_RUN=9913906``).
+The generated tables are in ``doc/gen/io_budget.rst``, which ``make io-budget`` writes from the routed images of ``make pnr`` (``IO_BUDGET_RUN`` names their commit). The tool fails when a path that a budget needs is missing from a routed image or cannot be traced, when a part figure or a database cell is missing, when a port of the pin table has no I/O cell, and when the RGMII receive delay of a routed image differs from the ``rgmii_rx_taps`` of the parts table. The tables below are those of the waveform and pulse images of 9913906, seed 1, placed without the shell lock, which the shell of that tree no longer matched (``make synth pnr SHELL_LOCK=``, then ``make io-budget IO_BUDGET_RUN=9913906``). That tree predates the present shell lock, the side stage of the SDRAM outputs and the OR registers of trigger-out. Neither change adds or moves an I/O cell, but the routes to the I/O cells of a new run will differ.
 
 ADC lanes
 ---------
@@ -65,25 +65,26 @@ The SDRAM clock edge at the SDRAM pins is -2.5 ns plus its own path and the boar
 
 The routed paths replace the assumed 2.0 to 2.8 ns from register to pin and from the PLL to the SDRAM clock pin. With the clock advance of 2.5 ns the write hold margin is 1.95 ns (0.9 ns on the assumed figures), and the read capture with the advanced clock (Design review, R11) keeps 2.85 ns of setup and 3.79 ns of hold. More advance moves read data earlier and the SDRAM's capture edge away from the outputs that it holds, so each 0.25 ns step moves margin from read hold and write setup to read setup and write hold. After a read, the controller drives DQ only CAS latency plus three cycles later, which covers the SDRAM's tHZ of 5.4 ns (assumed).
 
-The read latency of ``sdram_ctrl`` follows from the same edges. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage. The word reaches ``rd_data`` with ``rd_valid`` at edge 6, so ``READ_DELAY`` is CAS latency plus 3 plus the output stage, 7 cycles.
+The read latency of ``sdram_ctrl`` follows from the same edges. Edges are the ``sys_clk`` edges at the I/O registers, counted from the edge that loads a read command into the output stage beside the command logic. The side stage beside the pins adds one edge to every command and write word alike. The word reaches ``rd_data`` with ``rd_valid`` at edge 7, so ``READ_DELAY`` is CAS latency plus 3 plus the two output stages, 8 cycles.
 
 .. table:: SDRAM read, edge by edge
 
    ==== ======= ==========================================================================
    Edge Time    Step
    ==== ======= ==========================================================================
-   0    0 ns    read command into the output stage
-   1    10 ns   command leaves the I/O register, at the SDRAM pins by 13.5 ns
-   2    20 ns   SDRAM registers the command at 20.7 to 20.8 ns, at least 7.2 ns after it
+   0    0 ns    read command into the output stage beside the command logic
+   1    10 ns   command into the side stage beside the pins
+   2    20 ns   command leaves the I/O register, at the SDRAM pins by 23.5 ns
+   3    30 ns   SDRAM registers the command at 30.7 to 30.8 ns, at least 7.2 ns after it
                 arrived
-   4    40 ns   SDRAM edge at 40.7 to 40.8 ns, word at the input register by 47.3 ns (tAC)
-   5    50 ns   SDRAM edge CAS latency after the command, word held at the input register
-                until 54.5 ns or later (tOH), IFS1P3DX captures it
-   6    60 ns   word in ``rd_data``, ``rd_valid`` high
-   7    70 ns   ``event_dma`` takes the word
+   5    50 ns   SDRAM edge at 50.7 to 50.8 ns, word at the input register by 57.3 ns (tAC)
+   6    60 ns   SDRAM edge CAS latency after the command, word held at the input register
+                until 64.5 ns or later (tOH), IFS1P3DX captures it
+   7    70 ns   word in ``rd_data`` (the read register of its side), ``rd_valid`` high
+   8    80 ns   ``event_dma`` takes the word
    ==== ======= ==========================================================================
 
-One more cycle of delay would take the word captured at edge 6, which is the next word of a burst, or nothing that the SDRAM drives after the last word of a burst.
+One more cycle of delay would take the word captured at edge 7, which is the next word of a burst, or nothing that the SDRAM drives after the last word of a burst.
 
 Configuration flash
 -------------------
@@ -119,19 +120,23 @@ The trigger-out budget starts at the ADC's analog input and ends at the pin. It 
    ============================================================= ============== ===========
    pins to channel input, 11 or 12 samples at start level 3      137.5 to       RTL, tested
                                                                  150 ns
-   input register of ``variant_core``, 1 register                12.5 ns        RTL
-   ``chan_discriminator`` input to ``crossing``, 6 registers     75 ns          RTL, tested
-   boundary register in the shell, mask and stretch, 3           50 ns          RTL
-   registers, then the I/O cell register
+   ``chan_discriminator`` input register to ``crossing``,        75 ns          RTL, tested
+   6 registers
+   OR register of the side in ``trigger_out``, with the mask,    12.5 ns        RTL
+   1 register
+   one LUT (``run``, both sides, stretch) into the I/O cell      12.5 ns        RTL
+   register, 1 register
    ============================================================= ============== ===========
 
-The FPGA part is 22 or 23 samples, two of them at the boundary of ``variant_core``. The ADC pipeline (16 samples, 200 ns) is assumed. The I/O register is an ODDRX1F on ``proc_clk``, and its routed path from the sample PLL's output to the pin replaces the assumed 4 ns.
+The FPGA part is 19 or 20 samples: 11 or 12 to the channel input and 8 registers from there to the pin, none of them relays. The samples enter the discriminator's input register straight from the boundary of ``variant_core``, and the crossings enter the side's OR register straight from the discriminator, so the boundary adds no register to this path. The ADC pipeline (16 samples, 200 ns) is assumed. The I/O register is an ODDRX1F on ``proc_clk``, and its routed path from the sample PLL's output to the pin replaces the assumed 4 ns. The routed images predate the side OR registers, but that path from the PLL through the ODDRX1F to the pin is the same.
 
 .. include:: gen/io_budget.rst
    :start-after: .. trigger table
    :end-before: .. summary table
 
-Both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. A top-level test checks this path in the waveform image over realignments at swept converter phases against 500 ns and one sample of spread (Design review, R9).
+Both sides pass the same 8 registers, and both images build the same discriminator and the same shell path, so their latencies differ only by the one sample of the capture start, which can change at every realignment. The top-level tests of both images check this path over realignments at swept converter phases against 500 ns and one sample of spread (Design review, R9).
+
+A side's OR register and the pin lie up to about 160 tiles apart, and that route must fit one ``proc_clk`` cycle with the LUT in front of the I/O register. If a routed run shows that it does not, the pin moves to the top centre, so that both sides reach it over about half the die. No routed run of this path with the OR registers has been made yet.
 
 Summary
 -------

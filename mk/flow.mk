@@ -18,7 +18,14 @@ VARIANT_waveform := 0
 VARIANT_pulse := 1
 VARIANT_NUMBER = $(or $(VARIANT_$(VARIANT)),$(error VARIANT must be waveform or pulse))
 GOLDEN ?= 0
-BUILD_ID ?= 00000000
+
+# page 0 reads the first 8 hex digits of the commit, so a tree outside git must be given BUILD_ID
+ifeq ($(origin BUILD_ID),undefined)
+BUILD_ID := $(shell git rev-parse --verify --quiet HEAD 2> /dev/null | cut -c1-8)
+endif
+BUILD_ID_HEX = $(if $(BUILD_ID),$(if $(shell echo '$(BUILD_ID)' | grep -Ex '[0-9a-fA-F]{8}'),$(BUILD_ID),\
+    $(error BUILD_ID=$(BUILD_ID) is not 8 hex digits)),\
+    $(error no BUILD_ID: git rev-parse HEAD found no commit here, so give BUILD_ID=<8 hex digits> on the command line))
 OUT := $(FLOW)/$(VARIANT)$(if $(filter 1,$(GOLDEN)),-golden)
 
 .PHONY: pins pins-check lint shell variant synth pack pnr seeds shell-check ooc full flow-clean FORCE
@@ -54,7 +61,7 @@ VARIANT_FOLDERS := rtl/variant rtl/waveform rtl/pulse rtl/chan
 SHARED_FOLDERS := rtl/common rtl/gen
 SHELL_FILES ?= $(filter-out $(addsuffix /%,$(VARIANT_FOLDERS)),$(RTL_FILES))
 VARIANT_FILES ?= $(filter $(addsuffix /%,$(VARIANT_FOLDERS) $(SHARED_FOLDERS)),$(RTL_FILES))
-IMAGE_PARAMETERS = -G VARIANT=$(VARIANT_NUMBER) -G GOLDEN=$(GOLDEN) -G BUILD_ID=32'h$(BUILD_ID)
+IMAGE_PARAMETERS = -G VARIANT=$(VARIANT_NUMBER) -G GOLDEN=$(GOLDEN) -G BUILD_ID=32'h$(BUILD_ID_HEX)
 VARIANT_PORTS := $(FLOW)/$(VARIANT_TOP)_ports.sv
 
 $(ECP5_CELLS): FORCE
@@ -88,7 +95,7 @@ $(OUT)/variant.key: $(ECP5_CELLS) FORCE
 	$(call content_key,$(VARIANT_SETTINGS),$(VARIANT_FILES) $(ECP5_CELLS))
 
 $(OUT)/variant.json: $(OUT)/variant.key
-	@echo "yosys: $(VARIANT_TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN) BUILD_ID=$(BUILD_ID), $(words $(VARIANT_FILES)) files, log in $(OUT)/variant.log"
+	@echo "yosys: $(VARIANT_TOP) VARIANT=$(VARIANT_NUMBER) GOLDEN=$(GOLDEN) BUILD_ID=$(BUILD_ID_HEX), $(words $(VARIANT_FILES)) files, log in $(OUT)/variant.log"
 	@yosys -q -l $(OUT)/variant.log -p "read_slang --top $(VARIANT_TOP) $(IMAGE_PARAMETERS) --empty-blackboxes -v $(ECP5_CELLS) $(VARIANT_FILES); \
 	    synth_ecp5 -nowidelut -top $(VARIANT_TOP); tee -q -o $(OUT)/variant_stat.json stat -json; write_json $@.tmp" \
 	    > /dev/null 2>&1 || { grep -E -A3 "error|ERROR" $(OUT)/variant.log | head -40; exit 1; }
@@ -161,6 +168,9 @@ $(OUT)/seed-%/report.json: $(OUT)/seed-%/pnr.key
 
 run_list = $(foreach seed,$(1),$(seed):$(OUT)/seed-$(seed)/pnr.log:$(OUT)/seed-$(seed)/report.json)
 
+# variant cells may take free sites inside the shell regions, and the summary counts them
+SHELL_REGION_COUNT = $(if $(REGION_TABLE),--shell-regions $(REGION_TABLE))
+
 # every planned block on its site after placement
 verify_plan = $(if $(SITE_PLAN),for seed in $(1); do [ ! -f $(OUT)/seed-$$seed/routed.json ] || \
     $(PYTHON) tools/site_plan.py verify $(OUT)/seed-$$seed/routed.json $(SITE_PLAN) || exit 1; done)
@@ -168,14 +178,14 @@ verify_plan = $(if $(SITE_PLAN),for seed in $(1); do [ ! -f $(OUT)/seed-$$seed/r
 pnr: $(OUT)/seed-$(SEED)/report.json
 	@$(call verify_plan,$(SEED))
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
+	    $(SHELL_REGION_COUNT) $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
 # nextpnr places on one core, so the seeds run two at a time
 seeds:
 	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
 	@$(call verify_plan,$(SEEDS))
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
-	    $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
+	    $(SHELL_REGION_COUNT) $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
 
 # out of context, for one unit, in the build folder
 ooc:

@@ -33,6 +33,8 @@ Clock figures are in MHz against 100, 80, 140, 140, 125 and 125. Every block of 
    trigger-out          8.5 ns                  9.44 ns               analog input to pin
    ==================== ======================= ===================== =============================
 
+The trigger-out row counts the 22 or 23 samples of that tree. With the 19 or 20 samples of the side OR registers, merged after these runs, the same routed path leaves 46.94 ns.
+
 The ADC lanes gain from the database's IDDRX2F setup and hold (0.38 ns together, against 0.64 ns assumed). RGMII receive without the input delay would have had 0.20 ns of hold margin at the rising edge and 0.10 ns at the falling edge, because RXC reaches its IDDRX1F over 11 pips and the data over 2. The flash loses most, because the routed paths from the flash window's registers to the configuration corner add 4 to 5 ns at both ends of the MISO loop, on top of the assumed USRMCLK delay.
 
 Not checked: every pip of the primary tree, the edge clocks and the pad wires carries nextpnr's default of 50 ps, so the clock insertions are those of the routing but not of the silicon. The flash chip select and the ADC SPI input pass a LUT and keep assumed figures. The IDDRX1F figures of the database hold for the rising edge only, and the falling edge of RXC carries an assumed 0.1 ns. No seed other than 1 was routed, and no image was loaded into a device.

@@ -1,8 +1,8 @@
 import pytest
 
-from toplib import (BAD_FCS, BAD_MAGIC, BAD_TOKEN, BAD_VERSION, HOST_PORT, NO_WAIT, OLD_SEQUENCE, OPEN, OPTIONAL, RESEND,
-                    SILENT, Script, Session, Setup, address, burst_op, quiet_stimulus, read_op, reset_value,
-                    simulate, write_op)
+from toplib import (BAD_FCS, BAD_MAGIC, BAD_TOKEN, BAD_VERSION, HOST_PORT, NO_WAIT, OLD_SEQUENCE, OPEN, OPTIONAL,
+                    RELEASE_VERSION, RESEND, SILENT, Script, Session, Setup, address, burst_op, quiet_stimulus, read_op,
+                    reset_value, simulate, write_op)
 
 SECOND_PORT = 0x4002
 STRANGER_PORT = 0x4100
@@ -104,7 +104,7 @@ def test_identifier_and_scratch(shell_run):
     ident = log.response(session.tags["ident"])
     assert ident.status == 0 and ident.results[0::2] == [0] * 4
     assert ident.results[1] == reset_value("ident", "magic")
-    assert ident.results[3] & 0x1FF == 0 and ident.results[3] >> 16 == reset_value("ident", "variant") >> 16
+    assert ident.results[3] == RELEASE_VERSION << 16, f"variant {ident.results[3]:08x}"
     assert ident.results[5] == 0x600DB11D
     assert ident.results[7] == 0x12345678
 
@@ -252,14 +252,43 @@ def test_requests_answered_after_a_unit_reset_with_a_second_source():
 
 
 def test_receive_reset_stops_requests():
-    """the receive reset alone: its own request loses the rest of its operations and no request is taken after"""
+    """the receive reset alone: its own request runs whole and is answered, and no request is taken after it"""
     s = Script()
     s.wait_us(15)
     s.open()
     before = s.request(read_op(SOFT_RESET))
-    cut = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001), flags=SILENT, timeout_us=30)
+    cut = s.request(write_op(SOFT_RESET, 0x08) + write_op(SCRATCH, 0xDEAD0001) + read_op(SCRATCH), flags=OPTIONAL,
+                    timeout_us=30)
     after = [s.request(read_op(SCRATCH), flags=SILENT, timeout_us=30) for _ in range(2)]
     log = simulate("receive_reset", s, quiet_stimulus())
     assert results(log, before) == (0, 1, [0, 0])
-    assert cut in log.silences
+    assert cut not in log.silences, "the request that set the receive reset got no response"
+    assert results(log, cut) == (0, 3, [0, 0, 0, 0xDEAD0001])
     assert all(tag in log.silences for tag in after)
+
+
+MDIO_COMMAND = address("net", "mdio_command")
+MDIO_STATUS = address("net", "mdio_status")
+MDIO_BUSY = 1 << 31
+
+
+def test_mdio_frames():
+    """a read frame and a write frame of the management port; with no PHY answering, the pull-up reads all ones"""
+    s = Script()
+    s.wait_us(15)
+    s.open()
+    read_start = s.write(MDIO_COMMAND, 1 << 26 | 1 << 21 | 2 << 16)
+    read_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
+    read_result = s.read(MDIO_STATUS)
+    write_start = s.write(MDIO_COMMAND, 1 << 21 | 4 << 16 | 0x01E1)
+    busy = s.read(MDIO_STATUS)
+    write_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
+    write_result = s.read(MDIO_STATUS)
+    log = simulate("mdio", s, quiet_stimulus())
+    for tag in (read_start, write_start):
+        assert log.response(tag).status == 0 and log.response(tag).results == [0], tag
+    for tag in (read_done, write_done):
+        assert log.polls[tag][0] == "done", tag
+    assert log.value(read_result) == 0xFFFF
+    assert log.value(busy) & MDIO_BUSY
+    assert log.value(write_result) == 0xFFFF

@@ -58,10 +58,10 @@ WINDOW = pulse_address("window_bins")
 
 def build():
     sources = rtl_sources(RTL) + ecp5_models() + model_sources() + testbench_sources() + [TB / "tb_top_pulse.sv"]
-    with build_lock("tb_top_pulse"):
-        return verilator_build("test_top/tb_top_pulse", "tb_top_pulse", sources,
-                               flags=["--timescale", "1ns/1ps", "-O3", "-CFLAGS", "-O2",
-                                      "--x-assign", "fast", "--x-initial", "fast"], timeout=1800)
+    name = toplib.build_name("tb_top_pulse")
+    with build_lock(name):
+        return verilator_build(f"test_top/{name}", "tb_top_pulse", sources, flags=toplib.verilator_flags(),
+                               timeout=1800)
 
 
 def simulate(name, script, stimulus, plusargs=(), timeout=1800):
@@ -157,7 +157,7 @@ class Session:
         magic, code, build_id, scratch = ident.results[1::2]
         assert magic == reset_value("ident", "magic")
         assert code & 0xFF == 1 and not code >> 8 & 1, f"variant {code:08x} is not the pulse image"
-        assert code >> 16 == reset_value("ident", "variant") >> 16
+        assert code >> 16 == toplib.RELEASE_VERSION, f"variant {code:08x}"
         assert build_id == 0x600DB11D
         assert scratch == reset_value("ident", "scratch")
         for tag in [self.tags["globals"]] + self.tags["channels"]:
