@@ -140,3 +140,29 @@ A scratch copy of the RTL with one changed line in ``rtl/capture/lane_side.sv`` 
    was written, so write it again with make shell-lock
 
 ``tests/flow/test_shell_place.py`` keeps the same refusal on the small design.
+
+Runs of the merged tree
+-----------------------
+
+The links of the plan (the stream's credit link, the register bus with tags and fixed stages, a reset copy for every unit, the trigger-out OR per side) changed the shell after run 7, so the shell was placed alone again on the merged tree with ``make shell-place`` (heap placer on 4 to 6 threads, router2, the shell-alone targets). Runs that stalled in the heap placer's legaliser were stopped by hand after 6 to 15 minutes without a new iteration.
+
+.. table:: Shell-alone runs of the merged tree, maximum frequency in MHz
+
+   ======================================== ======= ======== ========= ========= ========== ========== ========
+   Run                                      sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Result
+   ======================================== ======= ======== ========= ========= ========== ========== ========
+   target                                   115     92       161       161       144        144
+   8: 3475d20, centre x 55 to 68            stalled in the legaliser at iteration 14
+   9: 3475d20, centre x 52 to 71            73.0    125.7    174.2     181.8     143.3      145.4      6.2 min
+   10: aligned flags registered (a)         98.9    115.7    161.8     163.6     149.2      152.6      3.2 min
+   11: error flags landed (b)               101.2   133.4    160.9     161.1     139.3      149.2
+   12: decoder tags compared on landing     stalled with the centre at x 55 to 72, seeds 1 and 2
+   13: b6e1a72, centre split (c)            113.8   116.4    140.5     135.4     150.9      149.1
+   14: 84727cd, seed 2                      109.4   128.7    171.3     179.4     162.2      153.8
+   ======================================== ======= ======== ========= ========= ========== ========== ========
+
+(a) The capture page's sequence took each side's aligned flag through logic in the centre and back to the side (13.70 ns, 11.87 of it in routes, run 9). The flag is now a register at the side and lands in a register beside the sequence.
+
+(b) The next worst path ran 8.46 ns of route from a side's FIFO overflow flag through the supervisor's cause logic to its timer (run 10). The frame and FIFO flags are now registers at the side and land in registers beside the supervisor.
+
+(c) Run 11's worst path was the decoder's tag compare: eight LUT levels from the access tag to the timeout count's enable. The decoder now compares an answer's tag as it lands and saturates the count on a flag that lags it by a cycle. The centre region of x 52 to 71 keeps only seven pulse groups in the left half, so the site plan check refused it, and x 55 to 72 stalled twice in the legaliser. The region now spans x 52 to 71 in its upper two rectangles and x 55 to 72 in its lower two, and both halves keep eight groups. Run 13 missed both capture clocks on the lane trainer's new final check, whose 17 failing bits decided the end of the check; the result is now one register (84727cd).
