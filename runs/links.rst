@@ -55,7 +55,7 @@ The cut handling has unit checks of its own. ``tests/net/test_stream_cut.py`` cu
    ``stream_cut_keeps_packet``   the packetizer keeps the packet being filled   5 of 5 in test_stream_cut.py
    ============================= ============================================== ===================================
 
-``link_credit`` itself was checked while it was written by a scoreboard testbench outside the repository, for ``RELAYS`` 0 to 3 with ``DEPTH`` at the round trip, random stalls and random resets of either end from 1 to 80 cycles, some of them a cycle apart. It checked order, duplicates, invented words, overflow, that no word sent before a reset of the receiving end or before a flush reached it was delivered after it, the credit sum when idle, one word per cycle and the time to come up (``4 x RELAYS + 7`` cycles at most). The first version answered the far end's flush with a flush of its own. On ``RELAYS`` 1 a reset of the receiving end that met the end of the sender's flush left the two ends passing flushes back and forth, each taking the other's answer for a new flush, and the link stayed down until the next reset. The version committed holds the flush for a round trip after a reset and answers nothing. It failed the scoreboard with the hold shortened by 4 cycles, with the sender ignoring the far flush and with the flush not held after the sender's reset, and passed with the hold shortened by 3, which is its margin. That scoreboard is not kept, because the link's own testbench is written separately from the interface definition.
+``link_credit`` itself was checked while it was written by a scoreboard testbench outside the repository, for ``RELAYS`` 0 to 3 with ``DEPTH`` at the round trip, random stalls and random resets of either end from 1 to 80 cycles, some of them a cycle apart. It checked order, duplicates, invented words, overflow, that no word sent before a reset of the receiving end or before a flush reached it was delivered after it, the credit sum when idle, one word per cycle and the time to come up (``4 x RELAYS + 7`` cycles at most). The first version answered the far end's flush with a flush of its own. On ``RELAYS`` 1 a reset of the receiving end that met the end of the sender's flush left the two ends passing flushes back and forth, each taking the other's answer for a new flush, and the link stayed down until the next reset. The version committed holds the flush for a round trip after a reset and answers nothing. It failed the scoreboard with the hold shortened by 4 cycles, with the sender ignoring the far flush and with the flush not held after the sender's reset, and passed with the hold shortened by 3, which is its margin. That scoreboard is not kept. The link's own testbench, ``tests/common/test_link_credit.py``, was written separately from the interface definition and passed on the committed link in its six cases (RELAYS 0, 1 and 3, DEPTH at the round trip and at 16, 300 pairs of resets each), together with the top-level resets of ``tests/top/test_top_link_resets.py``.
 
 Not run
 ~~~~~~~

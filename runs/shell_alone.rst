@@ -152,13 +152,15 @@ The links of the plan (the stream's credit link, the register bus with tags and 
    Run                                      sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Result
    ======================================== ======= ======== ========= ========= ========== ========== ========
    target                                   115     92       161       161       144        144
-   8: 3475d20, centre x 55 to 68            stalled in the legaliser at iteration 14
+   8: 3475d20, centre x 55 to 68                                                                       stalled
    9: 3475d20, centre x 52 to 71            73.0    125.7    174.2     181.8     143.3      145.4      6.2 min
    10: aligned flags registered (a)         98.9    115.7    161.8     163.6     149.2      152.6      3.2 min
-   11: error flags landed (b)               101.2   133.4    160.9     161.1     139.3      149.2
-   12: decoder tags compared on landing     stalled with the centre at x 55 to 72, seeds 1 and 2
-   13: b6e1a72, centre split (c)            113.8   116.4    140.5     135.4     150.9      149.1
-   14: 84727cd, seed 2                      109.4   128.7    171.3     179.4     162.2      153.8
+   11: error flags landed (b)               101.2   133.4    160.9     161.1     139.3      149.2      routed
+   12: tag compare on landing, x 55-72                                                                 stalled
+   13: b6e1a72, centre split (c)            113.8   116.4    140.5     135.4     150.9      149.1      routed
+   14: 84727cd, seed 2                      109.4   128.7    171.3     179.4     162.2      153.8      routed
+   15: 84727cd, seeds 1 and 3                                                                          stalled
+   16 to 26: 99fb634, seeds 1 to 5 (d)                                                                 stalled
    ======================================== ======= ======== ========= ========= ========== ========== ========
 
 (a) The capture page's sequence took each side's aligned flag through logic in the centre and back to the side (13.70 ns, 11.87 of it in routes, run 9). The flag is now a register at the side and lands in a register beside the sequence.
@@ -166,3 +168,13 @@ The links of the plan (the stream's credit link, the register bus with tags and 
 (b) The next worst path ran 8.46 ns of route from a side's FIFO overflow flag through the supervisor's cause logic to its timer (run 10). The frame and FIFO flags are now registers at the side and land in registers beside the supervisor.
 
 (c) Run 11's worst path was the decoder's tag compare: eight LUT levels from the access tag to the timeout count's enable. The decoder now compares an answer's tag as it lands and saturates the count on a flag that lags it by a cycle. The centre region of x 52 to 71 keeps only seven pulse groups in the left half, so the site plan check refused it, and x 55 to 72 stalled twice in the legaliser. The region now spans x 52 to 71 in its upper two rectangles and x 55 to 72 in its lower two, and both halves keep eight groups. Run 13 missed both capture clocks on the lane trainer's new final check, whose 17 failing bits decided the end of the check; the result is now one register (84727cd).
+
+(d) The merge of the interface budgets (99fb634) put an 18-tap input delay on every RGMII receive input, which changed the shell netlist again, so the lock of run 14 could not be used. Eleven runs of that shell stalled: seeds 1, 2 and 3, seeds 1 and 2 with ``--placer-heap-no-ctrl-set``, seed 1 with that option and ``--parallel-refine``, seed 1 with ``--placer-heap-beta`` 0.6, 0.7 and 0.8, and seeds 4 and 5. All but one stopped in the strict legaliser after iteration 9 to 13, with the same figures for the same seed whatever the option; seed 3 stopped in the refinement after its iteration 10. Each was stopped by hand after 6 to 15 minutes without a new line in its log. A run with ``--debug`` (seed 1, stopped after 7 minutes) shows the legaliser placing five flip-flops of the right capture region 12,049 to 12,920 times each after iteration 10: ``capture_right.control.override_valid``, ``capture_right.trainer_rst``, ``capture_right.control.levels_to_sys.dst_reset.chain[1]``, ``capture_right.side_sys_rst`` and ``capture_right.control.reg_error``, each with a clock, enable or reset of its own. Neither capture region can grow: with the right one from x 110, or with one more rectangle below row 46 on either side, the site plan check finds only seven whole pulse groups in the right half.
+
+What failed or was not checked on the merged tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No shell-alone run of the final shell (99fb634 and later) legalised, so ``constraints/shell_lock.csv`` is not written from a shell-alone run of it (README, Known issues).
+* ``sys_clk`` missed its 115 MHz target in every run that routed; the best was run 14 at 109.4 MHz.
+* Runs 10 and 13 left 6 and 8 constrained cells one tile outside their regions (``tools/floorplan.py verify``), which ``make shell-lock`` refuses. The cells sit in slices next to the region's edge (x 72 and 73 beside the centre, x 110 beside the right capture region), and the cause was not found.
+* Each configuration that routed was run on one seed only.
