@@ -216,3 +216,44 @@ The next two rounds of fixes at the ends of these routes, and their four-seed ru
    ========= ======= ======== ========= ========= ========== ==========
 
 Each figure is the best of the runs of its tree, the four seeds and, for 0f03902 and abb19ff, the locked runs of Shell placement lock on the full images, so one row does not describe one run.
+
+Both images with the links and the site plan (458ffa9)
+------------------------------------------------------
+
+The tree of 458ffa9 carries the links of the plan (the event stream over a credit link, the tagged register bus with fixed stages, reset copies per unit, settings crossed once per group of four channels, timestamps through group registers, one trigger-out OR register per side, the two-level list-mode merge), the discriminator's restructured baseline loop, and the site plan of both images. No shell-alone run of its shell legalised (Shell placed alone, section Runs of the merged tree), so both images were placed without the shell lock: ``make pnr SHELL_LOCK=`` on seeds 1 to 4, static placer, router2, the site plan applied, eight runs side by side. Every block was on its planned site after routing.
+
+.. table:: Routed maximum frequency in MHz, 458ffa9
+
+   ================= ======= ======== ========= ========= ========== ========== ====
+   Image, seed       sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ================= ======= ======== ========= ========= ========== ========== ====
+   target            100     80       140       140       125        125
+   waveform, 1       94.8    83.7     176.9     169.6     163.2      170.7      0
+   waveform, 2       95.7    80.1     147.0     162.0     166.9      160.5      0
+   waveform, 3       91.3    82.6     141.9     173.0     183.0      153.2      0
+   waveform, 4       90.3    81.3     154.3     173.3     170.9      159.5      0
+   pulse, 1          91.5    84.7     164.4     152.9     165.6      169.1      0
+   pulse, 2          92.3    79.3     159.8     164.3     187.7      148.9      0
+   pulse, 3          84.9    85.4     137.1     164.4     178.6      169.8      0
+   pulse, 4          81.1    88.0     145.4     167.5     159.3      164.9      0
+   ================= ======= ======== ========= ========= ========== ========== ====
+
+Every crossing of constraints/crossings.csv stayed within its bound in all eight runs, the largest being ``proc_clk`` to ``sys_clk`` at 6.46 of 10 ns (waveform, seed 3). Against the locked waveform runs of a8e3b5e (``sys_clk`` 77.3 to 86.3, ``proc_clk`` 79.8 to 83.9 MHz) ``sys_clk`` gained 4 to 13 MHz and ``proc_clk`` is met on every seed. The pulse image, which had routed only twice before (``proc_clk`` 64.9 and 67.0 MHz, Site plan), routed on all four seeds and met ``proc_clk`` on three.
+
+Only ``sys_clk`` fails on every run, and ``cap_l_clk`` on pulse seed 3 and ``proc_clk`` on pulse seed 2. The worst ``sys_clk`` paths are all in the shell, and each starts at a shell register that the unlocked placer put far from the logic it drives::
+
+   waveform, 1  sdram_reset.rst_out (56,27) -> sdram_rst (3.97 ns) -> SDRAM burst logic (72,64) -> (64,83)
+   waveform, 2  buffer_reset.rst_out (86,19) -> buffer_rst (4.43 ns) -> variant_producer entries (60,62)
+                -> event_buffer abort and close_record -> event_buffer.granted enable
+   waveform, 4  buffer_reset.rst_out (108,29) -> buffer_rst (4.28 ns) -> event_buffer.abort (72,68)
+                -> skip_pending (63,16) (3.45 ns)
+   waveform, 3  core.waveform.core.registers.write_data[1] (58,42) -> (33,24), 10.56 ns of route
+   pulse, 1     capture_right.control.select_to_cap (73,41) -> aligned logic (103,41) -> (68,40)
+                -> override_valid reset (90,29)
+   pulse, 4     capture_right.control.select_to_cap (73,43) -> (99,42) -> (67,41) -> reg_error reset (113,86)
+
+The reset copies of the event buffer and the SDRAM controller, and the right capture side's control, belong to shell regions that only the shell-alone placement applies; placed freely they lie 40 to 90 tiles from the logic that reads them synchronously. The waveform page's write data of seed 3 is the one variant path. The next step is therefore the shell lock of the plan, which needs a shell-alone run of this shell that legalises, and the reset copies used as synchronous resets in logic (``buffer_rst`` into the producer boundary's queue read, ``sdram_rst`` into the burst logic) taken out of that logic.
+
+The lock now committed (constraints/shell_lock.csv, 28,859 cells) was written from waveform seed 1 of this tree so that ``make pnr`` and ``make seeds`` run with the present shell. It keeps the placement of that run, whose shell paths fail ``sys_clk``, and it was not applied to any run. The site plans and landing tiles were written again around its block RAMs (d8cce71), so they differ from the plans of the runs above in the sites of 26 blocks of the waveform image and 36 of the pulse image; those runs used the plans of 458ffa9.
+
+What was not run: the shell placement check between two routed images (both images were placed without the lock, so their shells differ), ``make flash`` with these images, and any run with the committed lock.
