@@ -44,3 +44,8 @@ With ``TOP_BREAK=unknown`` the runs take a copy of ``rtl/`` in which the chip se
 The first version of the monitor reacted to every change and reported ``prod_valid[0]`` and ``prod_abort[0]`` of the variant producer port unknown once, at 796,620 ns, just after the first event. ``producer_boundary`` alone in Icarus showed no unknown level at a clock edge, so the monitor was changed to sample each nanosecond, and the report did not recur. The cause of that zero-length value was not traced further.
 
 The run stays outside CI because one image takes 6 to 11 minutes.
+
+Run on the tree with the register tree
+--------------------------------------
+
+The register bus with tags renamed the page strobes of ``snowpack_top``: the centre group keeps ``pg_valid`` and ``pg_ready`` for six pages, the network and event buffer pages have ``net_valid`` and ``buffer_valid`` with their ready signals, and the variant core's port is ``req_valid[5]`` and ``ans_ready[5]``. The monitor first failed on the merged tree, with the old names reading as unknown from 3,671 ns (a bit select beyond ``pg_valid[5:0]``). With the names updated, ``make four-state`` on 458ffa9 passed both images (4 passed in 729 s), the same 114 controls sampled.
