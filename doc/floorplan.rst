@@ -144,6 +144,8 @@ Three further rules keep the static placer of nextpnr 0.11.1 from losing or movi
 
 The lock of the shell is ``constraints/shell_lock.csv``. ``make shell-lock`` writes it from the routed shell-alone run, with the hash of the shell netlist (``tools/netlist_hash.py``) and the run's clock results in its header. The command fails after writing the lock when a clock missed its target, and it writes none when a cell lies outside its region. Every ``make pnr`` and ``make seeds`` of either image applies the lock, and ``SHELL_LOCK=`` places without it. Before nextpnr starts, ``tools/shell_lock.py fragment --shell`` compares the lock's hash with that of the image's shell netlist and refuses a lock of another netlist, or one without a hash, with a message that names both hashes. The stub's cells are variant cells and take no place in the lock. The lock source and its figures are recorded in Shell placed alone.
 
+The committed lock does not come from a shell-alone run. No shell-alone run of the present shell legalised, so the lock was written with ``tools/shell_lock.py write`` from the routed waveform image of seed 1, placed without a lock, and its shell cells lie where that run put them rather than in their regions (Timing closure of the waveform image, section Both images with the links and the site plan).
+
 Site plan
 ---------
 

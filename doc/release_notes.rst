@@ -28,34 +28,31 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The shell changed in 9ab183d (register bus with tags and fixed stages, reset copies for every unit) after the place and route runs, the pulse image took its two-level list-mode merge in be290a3 after its last routed run, and release 1.0 changes a constant of the shell's identification page for its version. No figure below was made on the release tree.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 458ffa9, and the place and route runs are of the same commit.
 
 .. table:: Tests and checks
 
    ================================ ================================================ ==========================================
    Item                             Result                                           Run
    ================================ ================================================ ==========================================
-   test suites                      512 passed, 3 known misses (strict xfail)        ``python3 -m pytest -n 8 tests
-                                                                                     model/tests``, 5333e41
-   planted faults, whole table      21 of 21 active faults caught, 5 equivalent      ``make planted MUTANTS_PARALLEL=4
-                                                                                     MUTANTS_JOBS=2``, 5333e41
-   lint, pin plan, register map,    pass                                             ``.ci/run``, 2971654
-   documents
-   shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check``, 9ab183d
-                                    shells, 24,491 cells                             (Shell netlist across images)
+   test suites                      583 passed, 4 known misses (strict xfail)        ``.ci/run``, 458ffa9
+   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, 458ffa9
+   lint, pin plan, register map,    pass                                             ``.ci/run``, 458ffa9
+   documents, site plan
+   shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check`` in ``.ci/run``,
+                                    shells                                           458ffa9
    protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
                                     the old rules fail as intended                   runs)
-   packing                          124 I/O, every port on its pin, waveform 58,935  ``make pack``, 2971654 (waveform) and
-                                    logic cells (70 %), pulse 65,767 (78 %)          be290a3 (pulse)
-   flash assembly and boot address  pass on the small design and on full-size        tests/tools/test_flash_image.py, and the
-                                    images, the pulse slot of the full-size flash    full-size flash of fbb0269 (Flash
-                                    holding a waveform image                         assembly and boot-address check)
+   packing                          124 I/O, every port on its pin, waveform 58,529  ``make pack`` in ``.ci/run``, 458ffa9
+                                    logic cells (69 %), pulse 65,714 (78 %)
+   flash assembly and boot address  pass on the small design; not run with routed    tests/tools/test_flash_image.py (Flash
+                                    images of the release tree                       assembly and boot-address check)
    line coverage of the top-level   waveform 93.1 % (3,769 of 4,047 RTL lines),      ``make coverage``, e8f0b12
    testbench                        pulse 90.7 % (3,797 of 4,188)
    smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, e8f0b12
    netlist                          arm and 2 events equal to the model, pulse
                                     identifier test
-   four-state run (Icarus)          0 unknown values on 47 pins and 67 unit          ``make four-state``, 7452d6c and e8f0b12
+   four-state run (Icarus)          0 unknown values on 47 pins and 67 unit          ``make four-state``, 458ffa9
                                     handshakes after the reset, both images
    ================================ ================================================ ==========================================
 
@@ -93,29 +90,25 @@ Every figure below is copied from the README's status table or from the run reco
              48,800 estimate)                 122)                         be290a3
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route figures are those of the README as of commit e456bc3, and they are replaced at the release run. Every run used a shell lock, router2 and the static placer. The runs up to 92272a0 used the lock of abb19ff, and the run of e456bc3 the present lock of the shell placed alone (8a006e8), which is provisional (README, known issue 4). Hold had 0 violations in every routed run, and every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 9.19 of 10 ns (a8e3b5e, seed 3).
+The place and route runs are ``make pnr SHELL_LOCK=`` on seeds 1 to 4 of 458ffa9, with router2, the static placer and the site plan, and without the shell lock, because no shell-alone run of that shell legalised (README, known issue 3). Hold had 0 violations in every run, and every clock crossing stayed within its bound, the largest ``proc_clk`` to ``sys_clk`` at 6.46 of 10 ns (Timing closure of the waveform image, section Both images with the links and the site plan).
 
-.. table:: Place and route, as of commit e456bc3, routed maximum frequency in MHz
+.. table:: Place and route of 458ffa9, routed maximum frequency in MHz
 
-   ======== ========== ==================== ======= ======== =============================== ==================================
-   Image    Site plan  Commit and seed      sys_clk proc_clk Other clocks                    Run
-   ======== ========== ==================== ======= ======== =============================== ==================================
-   target                                   100     80       140, 140, 125, 125
-   waveform no         a8e3b5e, seed 1      81.5    79.8     met                             ``make seeds``
-   waveform no         a8e3b5e, seed 2      84.9    82.1     met                             ``make seeds``
-   waveform no         a8e3b5e, seed 3      86.3    83.9     met                             ``make seeds``
-   waveform no         a8e3b5e, seed 4      77.3    81.2     met                             ``make seeds``
-   waveform yes        9f26ef4, seed 1      81.8    80.6     met                             ``make pnr``
-   waveform yes        e0ea07e, seed 2      85.2    71.2     met                             ``make pnr SEED=2``
-   waveform yes        92272a0, seed 1      83.9    77.2     met                             ``make pnr``
-   pulse    yes        9f26ef4, seed 1      78.0    64.9     met                             ``make synth pnr VARIANT=pulse
-                                                                                             PNR_TIMEOUT=90m``
-   pulse    yes        92272a0, seed 1      84.7    67.0     ``cap_l_clk`` 134.1, the others ``make pnr VARIANT=pulse
-                                                             met                             PNR_TIMEOUT=90m``
-   waveform yes        e456bc3, seed 1      63.2    78.8     met                             ``make synth pnr``
-   ======== ========== ==================== ======= ======== =============================== ==================================
+   ======== ====== ======= ======== ========= ========= ========== ==========
+   Image    Seed   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ======== ====== ======= ======== ========= ========= ========== ==========
+   target          100     80       140       140       125        125
+   waveform 1      94.8    83.7     176.9     169.6     163.2      170.7
+   waveform 2      95.7    80.1     147.0     162.0     166.9      160.5
+   waveform 3      91.3    82.6     141.9     173.0     183.0      153.2
+   waveform 4      90.3    81.3     154.3     173.3     170.9      159.5
+   pulse    1      91.5    84.7     164.4     152.9     165.6      169.1
+   pulse    2      92.3    79.3     159.8     164.3     187.7      148.9
+   pulse    3      84.9    85.4     137.1     164.4     178.6      169.8
+   pulse    4      81.1    88.0     145.4     167.5     159.3      164.9
+   ======== ====== ======= ======== ========= ========= ========== ==========
 
-The seed 2 run of e0ea07e used the plan and flow of 9f26ef4. The other clocks are ``cap_l_clk``, ``cap_r_clk``, ``eth_rx_clk`` and ``eth_tx_clk``. The runs of a8e3b5e are recorded in Routed paths of the waveform image, those of 9f26ef4 to 92272a0 in Site plan of the variant's block RAMs and multipliers, and that of e456bc3 in Shell placed alone. The best ``sys_clk`` of any run was 99.1 MHz (142fe59, seed 2, without the lock, Routed paths of the waveform image), and no run met every clock.
+No run met every clock. ``sys_clk`` is not met in either image, and its best figure of any run is 99.1 MHz (142fe59, seed 2, Routed paths of the waveform image).
 
 Known issues
 ------------
@@ -127,29 +120,26 @@ The README's list of known issues holds every open item with its cause and figur
    ============================================ ============== ===============================================================
    Area                                         README items   State
    ============================================ ============== ===============================================================
-   timing closure of both images                1 to 5         Neither image meets every clock after place and route. The
-                                                               waveform image misses ``sys_clk`` and the pulse image
-                                                               ``sys_clk`` and ``proc_clk``, on more than three attempts,
-                                                               and the shell lock is provisional.
-   resources                                    6              LUT use is above the specification's estimates in both
+   timing closure of both images                1 to 6         Neither image meets ``sys_clk`` after place and route, the
+                                                               shell lock does not come from the shell placed alone, and
+                                                               ``wave_core`` misses its third of margin alone.
+   resources                                    7              LUT use is above the specification's estimates in both
                                                                images, and the pulse image uses more EBR than the
                                                                estimate's 122.
-   limits of the release checks                 8, 10, 19      No image has been loaded into a device, the netlist event
+   limits of the release checks                 9, 11, 19      No image has been loaded into a device, the netlist event
                                                                test runs on the waveform netlist only, the four-state run
                                                                samples its controls once a nanosecond, and some reachable
                                                                lines have no top-level test.
-   assumed figures and arguments                9, 12, 13, 14, Interface timing rests on assumed part figures, the protocol
-                                                15             models leave out some cases, planted fault f001 and the
-                                                               offset of the ``crossing4`` case rest on arguments made
-                                                               by reading the code, and the waveform Poisson loss is not
-                                                               resolved against the drain.
-   behaviour stated as limits                   7, 11, 17      Listed in the User guide, Limits, with what a host does.
-   known test misses                            16, 18         Strict xfail tests with their reasons.
+   assumed figures and arguments                10, 13, 14,    Interface timing rests partly on assumed part figures, the
+                                                15, 16, 20     protocol models leave out some cases, planted fault f001,
+                                                               the offset of the ``crossing4`` case and the unreachable
+                                                               abandon rest on arguments made by reading the code, and the
+                                                               waveform Poisson loss is not resolved against the drain.
+   behaviour stated as limits                   8, 12, 18      Listed in the User guide, Limits, with what a host does.
+   known test misses                            5, 17, 18      Strict xfail tests with their reasons.
    ============================================ ============== ===============================================================
 
 Not run for these notes
 -----------------------
 
-These notes were written from the README and the run records. No full synthesis, place and route, rate run or flash assembly was run for them. The version constant was checked with the shell alone: ``make shell-check`` on the tree of the version change (a6c558d) gave one hash for the three shells, 24,774 cells, and ``make shell VARIANT=waveform`` on an export of the commit before it (1c7ab12) gave 24,783 cells with about 18,900 cells that differ by name or content (``tools/netlist_hash.py``). The committed shell lock names the shell netlist ``b4442f7c…`` of 8a006e8, while ``make shell VARIANT=waveform`` on the merge of these notes with that lock (fd287c9) gave the shell netlist ``d53e0109…`` of 24,833 cells. ``make pnr`` therefore refuses the committed lock on the release tree until ``make shell-place`` and ``make shell-lock`` write it again from the release shell. ``make flash`` has not been run with a routed pulse image.
-
-The test suites were run on the merge of this release's documents with main (68ac902, ``python3 -m pytest -n 8 tests model/tests``, 659 s): 546 passed, 5 known misses, and 3 tests of tests/flow/test_site_plan.py failed. ``make site-plan-check`` stops on the same tree with ``site plan: port vpg_tag of variant_core has no landing group``, and the three tests fail the same way on exports of main (90f35d4) and of 1c7ab12, although the README's status gives the site plan check as passing.
+The release run (``make full`` from a clean clone of the release commit) was not made, because timing closure is open. ``make flash`` and ``make placement-check`` were not run with routed images of the release tree, and the line coverage and the netlist smoke test were not run again on it. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of 458ffa9.
