@@ -68,19 +68,21 @@ Fill
 
 Every region must hold its packed cells at a fill of at most 70 % of its LUT4 and of its flip-flop sites, which leaves the placer room to legalize carry chains and control sets. The fill is counted from the packed netlist, carry cells included, after the region script has settled the pairs. The shell with the stub core fills its regions as follows (``make shell-place`` on commit 8a006e8, run 7 of the record Shell placed alone):
 
-.. table:: Packed cells of the shell in each region
+.. table:: Packed cells of the shell in each region, shell-alone run 27
 
    ============= ========== ========= ======= ===
    Region        LUT4 cells LUT4 fill FF fill EBR
    ============= ========== ========= ======= ===
-   capture_left  2,212      60 %      46 %    0
-   capture_right 2,234      60 %      46 %    0
-   network       6,409      64 %      36 %    8
+   capture_left  2,326      59 %      44 %    0
+   capture_right 2,304      58 %      44 %    0
+   network       6,446      64 %      35 %    8
    sdram_left    0          0 %       13 %    0
    sdram_right   0          0 %       12 %    0
-   event_path    2,674      58 %      38 %    3
-   shell_centre  2,219      52 %      49 %    0
+   event_path    2,811      61 %      39 %    3
+   shell_centre  2,265      40 %      37 %    0
    ============= ========== ========= ======= ===
+
+Each capture region is three columns wider in its middle rectangle (y 23 to 33) than above and below it. With the narrower rectangles the heap placer's legaliser stalled on flip-flops of the capture regions that each have a clock, enable or reset of their own, such as the reset copies (Shell placed alone, runs 16 to 26). The centre region is wider in its upper two rectangles (x 52 to 71) than in its lower two (x 55 to 72), which keeps eight pulse groups in the left half.
 
 The two SDRAM stage regions hold registers only, and they are nearly empty because they only have to lie beside their pins. Every shell cell is in a region, the packer's constant drivers included, which take the region of the flip-flop that they feed.
 
@@ -144,7 +146,7 @@ Three further rules keep the static placer of nextpnr 0.11.1 from losing or movi
 
 The lock of the shell is ``constraints/shell_lock.csv``. ``make shell-lock`` writes it from the routed shell-alone run, with the hash of the shell netlist (``tools/netlist_hash.py``) and the run's clock results in its header. The command fails after writing the lock when a clock missed its target, and it writes none when a cell lies outside its region. Every ``make pnr`` and ``make seeds`` of either image applies the lock, and ``SHELL_LOCK=`` places without it. Before nextpnr starts, ``tools/shell_lock.py fragment --shell`` compares the lock's hash with that of the image's shell netlist and refuses a lock of another netlist, or one without a hash, with a message that names both hashes. The stub's cells are variant cells and take no place in the lock. The lock source and its figures are recorded in Shell placed alone.
 
-The committed lock does not come from a shell-alone run. No shell-alone run of the present shell legalised, so the lock was written with ``tools/shell_lock.py write`` from the routed waveform image of seed 1, placed without a lock, and its shell cells lie where that run put them rather than in their regions (Timing closure of the waveform image, section Both images with the links and the site plan).
+The committed lock comes from a shell-alone run that ``make shell-lock`` refuses, because 6 of its 27,236 constrained cells lie one tile outside their region. It was written from that run with ``tools/shell_lock.py write`` directly (Shell placed alone, run 27).
 
 Site plan
 ---------

@@ -90,7 +90,7 @@ Every figure below is copied from the README's status table or from the run reco
              48,800 estimate)                 122)                         be290a3
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route runs are ``make pnr SHELL_LOCK=`` on seeds 1 to 4 of 458ffa9, with router2, the static placer and the site plan, and without the shell lock, because no shell-alone run of that shell legalised (README, known issue 3). Hold had 0 violations in every run, and every clock crossing stayed within its bound, the largest ``proc_clk`` to ``sys_clk`` at 6.46 of 10 ns (Timing closure of the waveform image, section Both images with the links and the site plan).
+The place and route runs are ``make pnr SHELL_LOCK=`` on seeds 1 to 4 of 458ffa9, with router2, the static placer and the site plan, and without the shell lock, because no shell-alone run of that shell had legalised then (README, known issue 3). Hold had 0 violations in every run, and every clock crossing stayed within its bound, the largest ``proc_clk`` to ``sys_clk`` at 6.46 of 10 ns (Timing closure of the waveform image, section Both images with the links and the site plan).
 
 .. table:: Place and route of 458ffa9, routed maximum frequency in MHz
 

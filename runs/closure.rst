@@ -254,6 +254,6 @@ Only ``sys_clk`` fails on every run, and ``cap_l_clk`` on pulse seed 3 and ``pro
 
 The reset copies of the event buffer and the SDRAM controller, and the right capture side's control, belong to shell regions that only the shell-alone placement applies; placed freely they lie 40 to 90 tiles from the logic that reads them synchronously. The waveform page's write data of seed 3 is the one variant path. The next step is therefore the shell lock of the plan, which needs a shell-alone run of this shell that legalises, and the reset copies used as synchronous resets in logic (``buffer_rst`` into the producer boundary's queue read, ``sdram_rst`` into the burst logic) taken out of that logic.
 
-The lock now committed (constraints/shell_lock.csv, 28,859 cells) was written from waveform seed 1 of this tree so that ``make pnr`` and ``make seeds`` run with the present shell. It keeps the placement of that run, whose shell paths fail ``sys_clk``, and it was not applied to any run. The site plans and landing tiles were written again around its block RAMs (d8cce71), so they differ from the plans of the runs above in the sites of 26 blocks of the waveform image and 36 of the pulse image; those runs used the plans of 458ffa9.
+A lock was first written from waveform seed 1 of this tree (d8cce71) so that ``make pnr`` would run with the present shell. After the capture regions were widened, the shell placed alone legalised (Shell placed alone, runs 27 and 28), and the committed lock comes from that run instead (f2d1c6f). The site plans and landing tiles were written again around its block RAMs, so they differ from the plans of the runs above; those runs used the plans of 458ffa9.
 
 What was not run: the shell placement check between two routed images (both images were placed without the lock, so their shells differ), ``make flash`` with these images, and any run with the committed lock.

@@ -161,6 +161,8 @@ The links of the plan (the stream's credit link, the register bus with tags and 
    14: 84727cd, seed 2                      109.4   128.7    171.3     179.4     162.2      153.8      routed
    15: 84727cd, seeds 1 and 3                                                                          stalled
    16 to 26: 99fb634, seeds 1 to 5 (d)                                                                 stalled
+   27: capture regions widened (e), seed 1  106.7   136.9    167.4     178.3     169.4      160.0      4.3 min
+   28: the same, seed 2                     101.4   137.0    175.6     157.4     178.4      153.9      routed
    ======================================== ======= ======== ========= ========= ========== ========== ========
 
 (a) The capture page's sequence took each side's aligned flag through logic in the centre and back to the side (13.70 ns, 11.87 of it in routes, run 9). The flag is now a register at the side and lands in a register beside the sequence.
@@ -171,10 +173,12 @@ The links of the plan (the stream's credit link, the register bus with tags and 
 
 (d) The merge of the interface budgets (99fb634) put an 18-tap input delay on every RGMII receive input, which changed the shell netlist again, so the lock of run 14 could not be used. Eleven runs of that shell stalled: seeds 1, 2 and 3, seeds 1 and 2 with ``--placer-heap-no-ctrl-set``, seed 1 with that option and ``--parallel-refine``, seed 1 with ``--placer-heap-beta`` 0.6, 0.7 and 0.8, and seeds 4 and 5. All but one stopped in the strict legaliser after iteration 9 to 13, with the same figures for the same seed whatever the option; seed 3 stopped in the refinement after its iteration 10. Each was stopped by hand after 6 to 15 minutes without a new line in its log. A run with ``--debug`` (seed 1, stopped after 7 minutes) shows the legaliser placing five flip-flops of the right capture region 12,049 to 12,920 times each after iteration 10: ``capture_right.control.override_valid``, ``capture_right.trainer_rst``, ``capture_right.control.levels_to_sys.dst_reset.chain[1]``, ``capture_right.side_sys_rst`` and ``capture_right.control.reg_error``, each with a clock, enable or reset of its own. Neither capture region can grow: with the right one from x 110, or with one more rectangle below row 46 on either side, the site plan check finds only seven whole pulse groups in the right half.
 
+(e) The middle rectangle of each capture region was widened by three columns towards the centre (x 2 to 18 on the left and 108 to 124 on the right, between y 23 and 33). The site plan check still finds eight whole pulse groups in each half, because the block rows 22 and 34 beside that rectangle are not enclosed by shell rows. With the room for the control sets of the reset copies, the heap placer legalised the present shell on seeds 1 and 2. Run 27 met every raised target but ``sys_clk``, whose worst path (9.4 ns, 6.56 of it in routes) runs inside the network region from the packetizer's word count through the stream link's receiver ready and its credit return to the packetizer's accept logic. ``tools/floorplan.py verify`` found 6 of its 27,236 constrained cells one tile outside their region (at x 54 and 73 beside the centre), so ``make shell-lock`` refuses it, and the lock was written from it with ``tools/shell_lock.py write`` directly (f2d1c6f), with the shell netlist hash and the run's clocks in its header.
+
 What failed or was not checked on the merged tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No shell-alone run of the final shell (99fb634 and later) legalised, so ``constraints/shell_lock.csv`` is not written from a shell-alone run of it (README, Known issues).
-* ``sys_clk`` missed its 115 MHz target in every run that routed; the best was run 14 at 109.4 MHz.
+* The runs of the final shell stalled until the capture regions were widened (runs 27 and 28). The lock comes from run 27, which has 6 cells one tile outside their region.
+* ``sys_clk`` missed its 115 MHz target in every run that routed; the best was run 13 at 113.8 MHz, and run 27, the lock's source, reached 106.7 MHz.
 * Runs 10 and 13 left 6 and 8 constrained cells one tile outside their regions (``tools/floorplan.py verify``), which ``make shell-lock`` refuses. The cells sit in slices next to the region's edge (x 72 and 73 beside the centre, x 110 beside the right capture region), and the cause was not found.
 * Each configuration that routed was run on one seed only.
