@@ -256,4 +256,24 @@ The reset copies of the event buffer and the SDRAM controller, and the right cap
 
 A lock was first written from waveform seed 1 of this tree (d8cce71) so that ``make pnr`` would run with the present shell. After the capture regions were widened, the shell placed alone legalised (Shell placed alone, runs 27 and 28), and the committed lock comes from that run instead (f2d1c6f). The site plans and landing tiles were written again around its block RAMs, so they differ from the plans of the runs above; those runs used the plans of 458ffa9.
 
-What was not run: the shell placement check between two routed images (both images were placed without the lock, so their shells differ), ``make flash`` with these images, and any run with the committed lock.
+With the lock of the shell placed alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both images of f2d1c6f were then placed with that lock and the site plan (``make synth pnr``, seed 1 of each, and seed 2 of the waveform image). Every shell cell was bound, and the shell placement check found the two routed images identical::
+
+   placement_compare: 28859 and 28859 shell cells, 28859 on the same BEL, 0 moved, 0 only in the first,
+   0 only in the second
+
+.. table:: Routed maximum frequency in MHz, f2d1c6f with the lock of the shell placed alone
+
+   ================= ======= ======== ========= ========= ========== ========== ====
+   Image, seed       sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk Hold
+   ================= ======= ======== ========= ========= ========== ========== ====
+   target            100     80       140       140       125        125
+   waveform, 1       89.9    81.4     165.2     182.1     166.4      160.2      0
+   pulse, 1          85.8    80.1     175.9     156.7     170.7      124.7      0
+   ================= ======= ======== ========= ========= ========== ========== ====
+
+Every crossing stayed within its bound in both runs. Each image placed and routed in about 14 minutes, against 25 to 60 minutes without the lock. ``proc_clk`` is met in both; ``eth_tx_clk`` of the pulse image missed by 0.3 MHz. The worst ``sys_clk`` path of each image now lies in the variant core, not the shell: in the waveform image one bit of the waveform page's write data at (61, 50) reaches the coincidence's multiplicity register at (30, 9) over 10.73 ns of route, and in the pulse image the variant port's request at (74, 48) reaches the pulse page's read select and its copies of the refusal counts (9.83 ns of route in five hops). Both are settings or status registers that the static placer put far from the page that writes or reads them, which the settings tree of the plan (one register stage per group) does not yet cover for the global page registers.
+
+What was not run: seeds 2 to 4 of the pulse image and seeds 3 and 4 of the waveform image with the lock.

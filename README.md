@@ -55,7 +55,7 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 458ffa9 with an empty HOME (1,092 s in all), unless a line says otherwise. `.ci/run` passed again on clean clones of f3b430b (1,163 s) and f2d1c6f (1,067 s, the lock of the shell placed alone, its regions, site plans and landing tiles); the commits after f2d1c6f change only the README, the documents and run records. The place and route runs of both images are of 458ffa9, on the committed seed and three others, with the site plan and without the shell lock (see Known issues 1 to 4).
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 458ffa9 with an empty HOME (1,092 s in all), unless a line says otherwise. `.ci/run` passed again on clean clones of f3b430b (1,163 s) and f2d1c6f (1,067 s, the lock of the shell placed alone, its regions, site plans and landing tiles); the commits after f2d1c6f change only the README, the documents, run records and the placement pictures. The place and route runs of both images are of 458ffa9, on the committed seed and three others, with the site plan and without the shell lock (see Known issues 1 to 4).
 
 | Item | State | Figure | Source |
 |---|---|---|---|
@@ -75,6 +75,8 @@ Figures below name the run and commit they come from. The test results are those
 | Hold | met | 0 violations in all eight runs | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in all eight runs; largest `proc_clk` to `sys_clk`, 6.46 of 10 ns (waveform, seed 3) | same runs |
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,859 cells of shell-alone run 27 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | f2d1c6f; runs/shell_alone.rst |
+| Place and route with the lock of the shell placed alone | timing not met | f2d1c6f, seed 1: waveform `sys_clk` 89.9, `proc_clk` 81.4 MHz; pulse `sys_clk` 85.8, `proc_clk` 80.1, `eth_tx_clk` 124.7 of 125; every other clock met, hold 0, every crossing within its bound; worst `sys_clk` paths in the variant cores' page registers; about 14 minutes per image | `make synth pnr`, f2d1c6f; runs/closure.rst |
+| Shell placement across the two images | pass | 28,859 of 28,859 shell cells on the same BEL in the routed waveform and pulse images of f2d1c6f, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; `make flash` with routed images of the present tree was not run | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
 | Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.38 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=9913906` on the images of `make synth pnr SHELL_LOCK=`, 9913906; runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
@@ -91,9 +93,9 @@ Figures below name the run and commit they come from. The test results are those
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **Neither image meets `sys_clk` after place and route.** On 458ffa9, with the links, the site plan and no lock, the waveform image met every clock but `sys_clk` on all four seeds, which reached 90.3 to 95.7 MHz of 100, and the pulse image reached 81.1 to 92.3 MHz (runs/closure.rst, section Both images with the links and the site plan). Every worst `sys_clk` path but one starts at a shell register that the unlocked placer put 40 to 90 tiles from the logic it drives: the reset copies of the event buffer and the SDRAM controller, read as synchronous resets inside their logic, and the right capture side's control. Those registers belong to shell regions that only the shell-alone placement applies, and no shell-alone run of this shell had legalised when these runs were made (item 3). The best routed `sys_clk` of any tree is 99.1 MHz (142fe59, seed 2, unlocked). The attempts before this structure are listed in runs/closure.rst and runs/closure_paths.rst; the links and the site plan raised `sys_clk` by 4 to 13 MHz over the locked runs of a8e3b5e and met `proc_clk` on every seed. `sys_clk` is therefore open, with the reset copies taken out of the logic as the next step.
-2. **The pulse image misses `sys_clk`, and `proc_clk` or `cap_l_clk` on one seed each.** It routed on all four seeds of 458ffa9 with the site plan and without the lock: `proc_clk` 84.7, 79.3, 85.4 and 88.0 of 80 MHz, `sys_clk` 81.1 to 92.3, `cap_l_clk` 137.1 of 140 on seed 3 (runs/closure.rst). The two-level list-mode merge took the list-mode nets out of the router's congestion (runs/unit_timing_pulse.rst, runs/pulse_place_route.rst), and without the site plan router2's overuse still stops falling. The shell placement check and `make flash` have not been run with routed images of this tree.
-3. **The shell lock comes from a shell-alone run with six cells outside their regions.** After the last shell changes, eleven shell-alone runs stalled in the heap placer's legaliser on flip-flops of the right capture region with control sets of their own (runs/shell_alone.rst, runs 16 to 26). With the middle rectangle of each capture region three columns wider, seeds 1 and 2 legalised, and the lock was written from seed 1 (run 27) with `tools/shell_lock.py write`, because `make shell-lock` refuses a run with 6 of 27,236 constrained cells one tile outside their region; the cause of those six was not found. The runs of both images of 458ffa9 in the table above were made before this lock, without one.
+1. **Neither image meets `sys_clk` after place and route.** On 458ffa9, with the links, the site plan and no lock, the waveform image met every clock but `sys_clk` on all four seeds, which reached 90.3 to 95.7 MHz of 100, and the pulse image reached 81.1 to 92.3 MHz (runs/closure.rst, section Both images with the links and the site plan). Every worst `sys_clk` path but one starts at a shell register that the unlocked placer put 40 to 90 tiles from the logic it drives: the reset copies of the event buffer and the SDRAM controller, read as synchronous resets inside their logic, and the right capture side's control. Those registers belong to shell regions that only the shell-alone placement applies, and no shell-alone run of this shell had legalised when these runs were made (item 3). The best routed `sys_clk` of any tree is 99.1 MHz (142fe59, seed 2, unlocked). The attempts before this structure are listed in runs/closure.rst and runs/closure_paths.rst; the links and the site plan raised `sys_clk` by 4 to 13 MHz over the locked runs of a8e3b5e and met `proc_clk` on every seed. With the lock of the shell placed alone (f2d1c6f, seed 1) the shell paths leave the worst list, and `sys_clk` reaches 89.9 MHz in the waveform image and 85.8 in the pulse image on variant paths: the waveform page's write data to the coincidence's multiplicity register (10.73 ns of route) and the variant port's request to the pulse page's read select (9.83 ns of route), registers that the static placer put far from their page. `sys_clk` is therefore open, with the global page registers of the variant cores given the group stages of the settings tree, and the reset copies taken out of the shell's logic, as the next steps.
+2. **The pulse image misses `sys_clk`, and `proc_clk`, `cap_l_clk` or `eth_tx_clk` on one run each.** It routed on all four seeds of 458ffa9 with the site plan and without the lock: `proc_clk` 84.7, 79.3, 85.4 and 88.0 of 80 MHz, `sys_clk` 81.1 to 92.3, `cap_l_clk` 137.1 of 140 on seed 3 (runs/closure.rst). With the lock of the shell placed alone (f2d1c6f, seed 1) it met `proc_clk` at 80.1 and missed `eth_tx_clk` by 0.3 MHz (124.7) and `sys_clk` at 85.8 MHz. The two-level list-mode merge took the list-mode nets out of the router's congestion (runs/unit_timing_pulse.rst, runs/pulse_place_route.rst), and without the site plan router2's overuse still stops falling. 
+3. **The shell lock comes from a shell-alone run with six cells outside their regions.** After the last shell changes, eleven shell-alone runs stalled in the heap placer's legaliser on flip-flops of the right capture region with control sets of their own (runs/shell_alone.rst, runs 16 to 26). With the middle rectangle of each capture region three columns wider, seeds 1 and 2 legalised, and the lock was written from seed 1 (run 27) with `tools/shell_lock.py write`, because `make shell-lock` refuses a run with 6 of 27,236 constrained cells one tile outside their region; the cause of those six was not found. The four-seed runs of 458ffa9 in the table above were made before this lock, without one; seed 1 of each image of f2d1c6f was placed with it, and the two routed shells are identical.
 4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run reached 106.7 of 115 MHz, with every other raised target met, on the stream link's receiver ready inside the network region (9.4 ns, from the packetizer's word count through the receiver's ready and credit return to the packetizer's accept logic). The best shell-alone run of the merged tree reached 113.8 MHz (b6e1a72, run 13), from 62.1 on the tree of the earlier lock (runs/shell_alone.rst).
 5. **Two estimates of the channel groups disagree.** `tools/floorplan.py` counts whole channel groups in fixed runs of six multipliers from the outer edge and finds 7 and 6 on the committed regions, whose centre region reaches x 72, while the site plan's check, which places every group, finds eight in each half. `test_project_regions_keep_eight_groups_per_half_and_the_earlier_ones_did_not` (tests/flow/test_shell_place.py) and `test_document_table_is_current` (tests/flow/test_floorplan.py) are strict xfails for that reason, and doc/gen/floorplan.rst still holds the table of the earlier regions.
 6. **`wave_core` misses its third of margin out of context.** It reaches 96.5 MHz in `proc_clk` against 107 (91.1 at 3973940) and 138.0 in `sys_clk` against 133 at 4153c18. The worst path takes each channel's settled flag into the 16 admission copies of the coincidence, and fixing it needs a cycle of look-ahead in the specification and the model together (runs/closure_paths.rst). `pulse_channel` reaches 118.3 and its restorer 116.9 MHz, which meet 107.
@@ -101,7 +103,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 8. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 9. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 9913906 (seed 1, site plan, no lock, before the merge of the shell-alone placement and the present lock) and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.38 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. No seed other than 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make flash` and `make placement-check` were not run on routed images of the present tree, and `make full` was not run from a clean clone.
+11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` as one target and `make flash` were not run on the present tree (the shell placement of the two routed images of f2d1c6f was compared with `tools/placement_compare.py`), and `make full` was not run from a clean clone.
 12. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
