@@ -271,9 +271,10 @@ Both images of f2d1c6f were then placed with that lock and the site plan (``make
    ================= ======= ======== ========= ========= ========== ========== ====
    target            100     80       140       140       125        125
    waveform, 1       89.9    81.4     165.2     182.1     166.4      160.2      0
+   waveform, 2       104.4   79.1     171.4     178.1     179.0      142.8      0
    pulse, 1          85.8    80.1     175.9     156.7     170.7      124.7      0
    ================= ======= ======== ========= ========= ========== ========== ====
 
-Every crossing stayed within its bound in both runs. Each image placed and routed in about 14 minutes, against 25 to 60 minutes without the lock. ``proc_clk`` is met in both; ``eth_tx_clk`` of the pulse image missed by 0.3 MHz. The worst ``sys_clk`` path of each image now lies in the variant core, not the shell: in the waveform image one bit of the waveform page's write data at (61, 50) reaches the coincidence's multiplicity register at (30, 9) over 10.73 ns of route, and in the pulse image the variant port's request at (74, 48) reaches the pulse page's read select and its copies of the refusal counts (9.83 ns of route in five hops). Both are settings or status registers that the static placer put far from the page that writes or reads them, which the settings tree of the plan (one register stage per group) does not yet cover for the global page registers.
+Every crossing stayed within its bound in the three runs, the largest ``proc_clk`` to ``sys_clk`` at 7.11 of 10 ns (waveform, seed 2). Each image placed and routed in about 14 minutes, against 25 to 60 minutes without the lock. Waveform seed 2 is the first run of any tree to meet ``sys_clk`` (104.4 MHz); it missed ``proc_clk`` by 0.9 MHz on the coincidence's admission, from channel 14's control at (91, 25) through ``settled_next[14]`` to the central admission at (47, 50), 4.82 ns of route in one hop (the path that keeps ``wave_core`` below its third of margin alone). ``proc_clk`` is met on seed 1 of both images; ``eth_tx_clk`` of the pulse image missed by 0.3 MHz. The worst ``sys_clk`` path of each image now lies in the variant core, not the shell: in the waveform image one bit of the waveform page's write data at (61, 50) reaches the coincidence's multiplicity register at (30, 9) over 10.73 ns of route, and in the pulse image the variant port's request at (74, 48) reaches the pulse page's read select and its copies of the refusal counts (9.83 ns of route in five hops). Both are settings or status registers that the static placer put far from the page that writes or reads them, which the settings tree of the plan (one register stage per group) does not yet cover for the global page registers.
 
-What was not run: seeds 2 to 4 of the pulse image and seeds 3 and 4 of the waveform image with the lock.
+What was not run: seeds 2 to 4 of the pulse image and seeds 3 and 4 of the waveform image with the lock. A second commit moved ``build`` before they could start, and their synthesis was stopped.

@@ -2,7 +2,7 @@
 
 Firmware for a 16-channel, 80 Msps digitizer on an LFE5U-85F-8BG381 (speed grade 8, CABGA381). One SystemVerilog source builds two images on a common shell: a waveform recorder (`VARIANT=0`) and a pulse processor (`VARIANT=1`). The shell holds lane capture, the MAC, UDP and register bridge, the SDRAM event buffer, registers, clocks, flash and ADC setup. The host reaches the unit only through 32-bit registers and an event stream in UDP on the gigabit port.
 
-Both images are built at full size and tested against the bit-exact reference model. The shell is synthesized once with the variant core as a black box, and both images link the same shell netlist. Both images place and route, and each meets every clock but `sys_clk` on at least three of four seeds; `sys_clk` is not met yet (see Known issues).
+Both images are built at full size and tested against the bit-exact reference model. The shell is synthesized once with the variant core as a black box, and both images link the same shell netlist. Both images place and route with the shell placed alone and locked, and the two routed shells are identical. No run meets every clock yet: the best waveform run met `sys_clk` and missed `proc_clk` by 0.9 MHz (see Known issues).
 
 ## Documents
 
@@ -75,7 +75,7 @@ Figures below name the run and commit they come from. The test results are those
 | Hold | met | 0 violations in all eight runs | same runs |
 | Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in all eight runs; largest `proc_clk` to `sys_clk`, 6.46 of 10 ns (waveform, seed 3) | same runs |
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,859 cells of shell-alone run 27 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | f2d1c6f; runs/shell_alone.rst |
-| Place and route with the lock of the shell placed alone | timing not met | f2d1c6f, seed 1: waveform `sys_clk` 89.9, `proc_clk` 81.4 MHz; pulse `sys_clk` 85.8, `proc_clk` 80.1, `eth_tx_clk` 124.7 of 125; every other clock met, hold 0, every crossing within its bound; worst `sys_clk` paths in the variant cores' page registers; about 14 minutes per image | `make synth pnr`, f2d1c6f; runs/closure.rst |
+| Place and route with the lock of the shell placed alone | timing not met | f2d1c6f: waveform seed 1 `sys_clk` 89.9, `proc_clk` 81.4 MHz; waveform seed 2 `sys_clk` 104.4 (met, the first run to meet it), `proc_clk` 79.1; pulse seed 1 `sys_clk` 85.8, `proc_clk` 80.1, `eth_tx_clk` 124.7 of 125; every other clock met, hold 0, every crossing within its bound; about 14 minutes per image; seeds 3 and 4 and pulse seeds 2 to 4 not run | `make synth pnr`, f2d1c6f; runs/closure.rst |
 | Shell placement across the two images | pass | 28,859 of 28,859 shell cells on the same BEL in the routed waveform and pulse images of f2d1c6f, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
 | Flash assembly and boot-address check (R1) | pass on the small design | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; `make flash` with routed images of the present tree was not run | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
 | Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.38 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=9913906` on the images of `make synth pnr SHELL_LOCK=`, 9913906; runs/io_budget.rst |
@@ -93,7 +93,7 @@ Figures below name the run and commit they come from. The test results are those
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **Neither image meets `sys_clk` after place and route.** On 458ffa9, with the links, the site plan and no lock, the waveform image met every clock but `sys_clk` on all four seeds, which reached 90.3 to 95.7 MHz of 100, and the pulse image reached 81.1 to 92.3 MHz (runs/closure.rst, section Both images with the links and the site plan). Every worst `sys_clk` path but one starts at a shell register that the unlocked placer put 40 to 90 tiles from the logic it drives: the reset copies of the event buffer and the SDRAM controller, read as synchronous resets inside their logic, and the right capture side's control. Those registers belong to shell regions that only the shell-alone placement applies, and no shell-alone run of this shell had legalised when these runs were made (item 3). The best routed `sys_clk` of any tree is 99.1 MHz (142fe59, seed 2, unlocked). The attempts before this structure are listed in runs/closure.rst and runs/closure_paths.rst; the links and the site plan raised `sys_clk` by 4 to 13 MHz over the locked runs of a8e3b5e and met `proc_clk` on every seed. With the lock of the shell placed alone (f2d1c6f, seed 1) the shell paths leave the worst list, and `sys_clk` reaches 89.9 MHz in the waveform image and 85.8 in the pulse image on variant paths: the waveform page's write data to the coincidence's multiplicity register (10.73 ns of route) and the variant port's request to the pulse page's read select (9.83 ns of route), registers that the static placer put far from their page. `sys_clk` is therefore open, with the global page registers of the variant cores given the group stages of the settings tree, and the reset copies taken out of the shell's logic, as the next steps.
+1. **No run meets every clock after place and route.** On 458ffa9, with the links, the site plan and no lock, the waveform image met every clock but `sys_clk` on all four seeds, which reached 90.3 to 95.7 MHz of 100, and the pulse image reached 81.1 to 92.3 MHz (runs/closure.rst, section Both images with the links and the site plan). Every worst `sys_clk` path but one starts at a shell register that the unlocked placer put 40 to 90 tiles from the logic it drives: the reset copies of the event buffer and the SDRAM controller, read as synchronous resets inside their logic, and the right capture side's control. Those registers belong to shell regions that only the shell-alone placement applies, and no shell-alone run of this shell had legalised when these runs were made (item 3). The best routed `sys_clk` of any tree is 99.1 MHz (142fe59, seed 2, unlocked). The attempts before this structure are listed in runs/closure.rst and runs/closure_paths.rst; the links and the site plan raised `sys_clk` by 4 to 13 MHz over the locked runs of a8e3b5e and met `proc_clk` on every seed. With the lock of the shell placed alone (f2d1c6f) the shell paths leave the worst list. Waveform seed 2 met `sys_clk` at 104.4 MHz and missed `proc_clk` by 0.9 MHz on the coincidence's admission (item 6), so no run has met every clock yet. Seed 1 reached `sys_clk` 89.9 MHz in the waveform image and 85.8 in the pulse image on variant paths: the waveform page's write data to the coincidence's multiplicity register (10.73 ns of route) and the variant port's request to the pulse page's read select (9.83 ns of route), registers that the static placer put far from their page. `sys_clk` is therefore open, with the global page registers of the variant cores given the group stages of the settings tree, and the reset copies taken out of the shell's logic, as the next steps.
 2. **The pulse image misses `sys_clk`, and `proc_clk`, `cap_l_clk` or `eth_tx_clk` on one run each.** It routed on all four seeds of 458ffa9 with the site plan and without the lock: `proc_clk` 84.7, 79.3, 85.4 and 88.0 of 80 MHz, `sys_clk` 81.1 to 92.3, `cap_l_clk` 137.1 of 140 on seed 3 (runs/closure.rst). With the lock of the shell placed alone (f2d1c6f, seed 1) it met `proc_clk` at 80.1 and missed `eth_tx_clk` by 0.3 MHz (124.7) and `sys_clk` at 85.8 MHz. The two-level list-mode merge took the list-mode nets out of the router's congestion (runs/unit_timing_pulse.rst, runs/pulse_place_route.rst), and without the site plan router2's overuse still stops falling. 
 3. **The shell lock comes from a shell-alone run with six cells outside their regions.** After the last shell changes, eleven shell-alone runs stalled in the heap placer's legaliser on flip-flops of the right capture region with control sets of their own (runs/shell_alone.rst, runs 16 to 26). With the middle rectangle of each capture region three columns wider, seeds 1 and 2 legalised, and the lock was written from seed 1 (run 27) with `tools/shell_lock.py write`, because `make shell-lock` refuses a run with 6 of 27,236 constrained cells one tile outside their region; the cause of those six was not found. The four-seed runs of 458ffa9 in the table above were made before this lock, without one; seed 1 of each image of f2d1c6f was placed with it, and the two routed shells are identical.
 4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run reached 106.7 of 115 MHz, with every other raised target met, on the stream link's receiver ready inside the network region (9.4 ns, from the packetizer's word count through the receiver's ready and credit return to the packetizer's accept logic). The best shell-alone run of the merged tree reached 113.8 MHz (b6e1a72, run 13), from 62.1 on the tree of the earlier lock (runs/shell_alone.rst).
