@@ -118,3 +118,19 @@ Not checked
 * No image was loaded into a device, so neither compressed loading with multiboot nor the jump to the golden image has been seen on hardware.
 * The flash model in the testbench follows the boot addresses from its parameters and does not read the images or the jump table.
 * The unpack results of the small design are kept by content, so a second test run reads them from build/ rather than from ``ecpunpack``.
+
+Flash of f2d1c6f
+----------------
+
+``make flash`` took the routed waveform, golden and pulse images of f2d1c6f, seed 1, each placed with the lock of the shell placed alone (the golden image with ``make synth pnr VARIANT=waveform GOLDEN=1``, which failed its timing summary as the waveform image does but wrote its configuration). The pulse slot holds a pulse image for the first time::
+
+   slot      offset         image    margin BOOTADDR  control 0  build
+   waveform  0x000000   1,586,524   510,372 0x400000  0x40100000 yes
+   golden    0x200000   1,586,525   510,371 0x400000  0x40100000 yes
+   pulse     0x400000   1,725,668   371,228 0x000000  0x40100000 yes
+   jump      0xFFFF00 to 0x200000
+   golden and waveform slots differ in 40 configuration lines
+   ecppack and ecpunpack runs: 6
+   flash check: pass
+
+The golden image was synthesized at a later commit than the waveform image, so its ``build`` register differs as well as its golden flag, and the two were placed separately; the 40 lines are those differences after placement.

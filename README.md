@@ -77,7 +77,7 @@ Figures below name the run and commit they come from. The test results are those
 | Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,859 cells of shell-alone run 27 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | f2d1c6f; runs/shell_alone.rst |
 | Place and route with the lock of the shell placed alone | timing not met | f2d1c6f: waveform seed 1 `sys_clk` 89.9, `proc_clk` 81.4 MHz; waveform seed 2 `sys_clk` 104.4 (met, the first run to meet it), `proc_clk` 79.1; pulse seed 1 `sys_clk` 85.8, `proc_clk` 80.1, `eth_tx_clk` 124.7 of 125; every other clock met, hold 0, every crossing within its bound; about 14 minutes per image; seeds 3 and 4 and pulse seeds 2 to 4 not run | `make synth pnr`, f2d1c6f; runs/closure.rst |
 | Shell placement across the two images | pass | 28,859 of 28,859 shell cells on the same BEL in the routed waveform and pulse images of f2d1c6f, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
-| Flash assembly and boot-address check (R1) | pass on the small design | slots, boot addresses, golden flag and jump table checked with `ecpunpack`; the check fails on an `ecpmulti` chain; `make flash` with routed images of the present tree was not run | tests/tools/test_flash_image.py in `make test`; runs/flash.rst |
+| Flash assembly and boot-address check (R1) | pass | `make flash` with the routed waveform, golden and pulse images of f2d1c6f (seed 1, the shell lock): waveform at 0x000000 and golden at 0x200000 boot to 0x400000, the pulse image at 0x400000 boots to 0x000000, jump table at 0xFFFF00 to 0x200000, every slot read back with `ecpunpack` (6 runs), golden and waveform slots differ in 40 configuration lines; the check fails on an `ecpmulti` chain | `make flash`, f2d1c6f; tests/tools/test_flash_image.py; runs/flash.rst |
 | Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.38 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=9913906` on the images of `make synth pnr SHELL_LOCK=`, 9913906; runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
@@ -103,7 +103,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 8. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 9. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 9913906 (seed 1, site plan, no lock, before the merge of the shell-alone placement and the present lock) and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.38 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. No seed other than 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` as one target and `make flash` were not run on the present tree (the shell placement of the two routed images of f2d1c6f was compared with `tools/placement_compare.py`), and `make full` was not run from a clean clone.
+11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` was not run as one target (the shell placement of the two routed images of f2d1c6f was compared with `tools/placement_compare.py`), and `make full` was not run from a clean clone.
 12. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
