@@ -113,6 +113,7 @@ module net_frame_fifo #(
   logic         slots_full;
   logic         space_full;
   logic         write;
+  logic         refused;
   logic         commit;
   logic         give_back;
   logic         store;
@@ -123,13 +124,16 @@ module net_frame_fifo #(
 
   // Both full flags are registered and set one word or one frame early, which
   // covers the write or commit of the cycle in which they are computed. The
-  // free count is registered too and lags the writes by one cycle.
+  // free count is registered too and lags the writes by one cycle. A word
+  // refused in the cycle of its frame's commit is seen only there, because
+  // lost is set one edge later, so that commit is taken as a drop.
   assign used         = wr_pointer - freed;
   assign wr_full      = wr_hold | space_full | slots_full;
   assign write        = wr_en & ~wr_full & ~(lost & ~wr_start);
   assign next_pointer = wr_pointer + (N+1)'(write);
-  assign commit       = wr_commit & ~lost & ~slots_full & ~wr_hold;
-  assign wr_dropped   = wr_commit & ~wr_hold & (lost | slots_full);
+  assign refused      = wr_en & wr_full;
+  assign commit       = wr_commit & ~lost & ~refused & ~slots_full & ~wr_hold;
+  assign wr_dropped   = wr_commit & ~wr_hold & (lost | refused | slots_full);
   assign give_back    = returned != from_gray(released_sync[1]);
 
   always_ff @(posedge wr_clk)
@@ -169,7 +173,7 @@ module net_frame_fifo #(
       // a write into a full fifo loses the rest of its frame
       if (wr_en & wr_start)
         lost <= 1'b0;
-      if (wr_en & wr_full)
+      if (refused)
         lost <= 1'b1;
 
       if (commit) begin
