@@ -13,12 +13,9 @@ module net_mdio #(
   input  logic        mdio_in
 );
 
-  // 32 preamble bits, start, opcode, addresses, turnaround and 16 data bits,
-  // plus one period to sample the last read bit on the next rising edge
-  localparam int BITS = 65;
-
+  // 32 preamble bits, start, opcode, addresses, turnaround and 16 data bits
   logic [63:0] frame;
-  logic [6:0]  bit_count;
+  logic [5:0]  bit_count;
   logic [5:0]  phase;
   logic        read;
   logic        rising;
@@ -52,18 +49,21 @@ module net_mdio #(
     end else begin
       phase <= falling ? '0 : phase + 1'b1;
       if (phase == '0) begin
-        mdio_out    <= bit_count < 7'd64 ? frame[6'(7'd63 - bit_count)] : 1'b1;
-        mdio_enable <= !(read && bit_count >= 7'd46) && bit_count < 7'd64;
+        mdio_out    <= frame[6'd63 - bit_count];
+        mdio_enable <= !(read && bit_count >= 6'd46);
       end
+
+      // the PHY drives each read bit after the rising edge before, so D15 is
+      // taken at the rising edge of bit 48 and D0 at that of bit 63
       if (rising) begin
         mdc <= 1'b1;
-        if (read && bit_count >= 7'd49)
+        if (read && bit_count >= 6'd48)
           data <= {data[14:0], mdio_in};
       end
       if (falling) begin
         mdc       <= 1'b0;
         bit_count <= bit_count + 1'b1;
-        if (bit_count == 7'(BITS - 1)) begin
+        if (bit_count == 6'd63) begin
           busy        <= 1'b0;
           mdio_enable <= 1'b0;
         end
