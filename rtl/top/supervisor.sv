@@ -54,7 +54,10 @@ module supervisor #(
   logic [15:0] clock_cause;
   logic [15:0] stream_cause;
   logic [15:0] cause;
+  logic [15:0] cause_seen;
+  logic [15:0] cause_new;
   logic        clocks_ok;
+  logic        clocks_good;
 
   sync_bit lock_sync (.clk(sys_clk), .d(sample_lock), .q(lock_seen));
 
@@ -73,12 +76,16 @@ module supervisor #(
     stream_cause[8] = fifo_error_r;
   end
 
-  assign cause     = clock_cause | (state == RUNNING ? stream_cause : 16'h0);
-  assign clocks_ok = clock_cause == '0;
-  assign running   = state == RUNNING;
+  assign cause       = clock_cause | (state == RUNNING ? stream_cause : 16'h0);
+  assign cause_new   = cause & ~cause_seen;
+  assign clocks_ok   = clock_cause == '0;
+  assign clocks_good = clock_cause[4:1] == '0;
+  assign running     = state == RUNNING;
 
   // sequence
   logic [$clog2(STABLE_CYCLES+1)-1:0] stable_timer;
+  logic [$clog2(STABLE_CYCLES+1)-1:0] wait_timer;
+  logic                               waited;
   logic [$clog2(ALIGN_RETRY)-1:0]     timer;
   logic [15:0]                        pending;
   logic                               arm_seen;
@@ -88,12 +95,15 @@ module supervisor #(
   logic                               lost;
 
   assign stable = stable_timer == ($bits(stable_timer))'(STABLE_CYCLES);
+  assign waited = wait_timer == ($bits(wait_timer))'(STABLE_CYCLES);
   assign lost   = state >= RELEASE_CAPTURE && cause != '0;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
       state          <= WAIT_STABLE;
       stable_timer   <= '0;
+      wait_timer     <= '0;
+      cause_seen     <= '1;
       timer          <= '0;
       hold_capture   <= 1'b1;
       hold_proc      <= 1'b1;
@@ -114,12 +124,19 @@ module supervisor #(
       align_request  <= 1'b0;
       marker_request <= 1'b0;
       loss_flags     <= loss_flags & ~flags_clear;
+      cause_seen     <= cause;
+
+      // stable tells the clocks alone, while the wait also covers the soft resets
+      if (!clocks_good)
+        stable_timer <= '0;
+      else if (!stable)
+        stable_timer <= stable_timer + 1'b1;
 
       if (clocks_ok && state == WAIT_STABLE) begin
-        if (!stable)
-          stable_timer <= stable_timer + 1'b1;
+        if (!waited)
+          wait_timer <= wait_timer + 1'b1;
       end else begin
-        stable_timer <= '0;
+        wait_timer <= '0;
       end
 
       // a rising arm opens a new epoch
@@ -144,11 +161,20 @@ module supervisor #(
         if (loss_count != 32'hFFFF_FFFF)
           loss_count <= loss_count + 1'b1;
       end else begin
+        // a cause that appears during the hold or the wait is one more loss
+        if (state < RELEASE_CAPTURE && cause_new != '0) begin
+          pending    <= pending | cause;
+          loss_flags <= (loss_flags & ~flags_clear) | cause;
+          last_cause <= last_cause | cause;
+          if (loss_count != 32'hFFFF_FFFF)
+            loss_count <= loss_count + 1'b1;
+        end
+
         case (state)
           HOLD: state <= WAIT_STABLE;
 
           WAIT_STABLE: begin
-            if (stable) begin
+            if (waited) begin
               state        <= RELEASE_CAPTURE;
               hold_capture <= 1'b0;
               timer        <= '0;
