@@ -96,6 +96,8 @@ Every domain has one ``reset_sync``. Its reset is asserted asynchronously and re
    ============== ===================================================================
    Reset          Asserted while
    ============== ===================================================================
+   power-up       from configuration until the system PLL first locks (replay table,
+                  token counter and PHY reset timer)
    ``sys_rst``    the system PLL is not locked, or a unit reset is in progress
    ``eth_tx_rst`` ``sys_rst``, or its soft reset bit
    ``eth_rx_rst`` ``sys_rst``, or its soft reset bit

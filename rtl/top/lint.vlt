@@ -13,6 +13,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/clocks_page.sv" -match "*'pg_wdata'*
 lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*sys_rst*"
 lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*power_rst*"
 
+// the power-up reset takes its set from configuration alone
+lint_off -rule PROCASSINIT -file "*rtl/top/snowpack_top.sv" -match "*'power_rst'*"
+
 // the trigger-out copy of the processing reset also clears the output register
 lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*trigger_rst*"
 

@@ -72,7 +72,7 @@ module snowpack_top #(
   );
 
   // resets
-  logic       power_rst;
+  logic       lock_rst;
   logic       sys_rst;
   logic       eth_tx_rst;
   logic       eth_rx_rst;
@@ -86,17 +86,26 @@ module snowpack_top #(
   logic       hold_capture;
   logic       hold_proc;
 
-  reset_sync power_reset (.clk(sys_clk), .arst_in(!system_lock), .rst_out(power_rst));
+  reset_sync lock_reset (.clk(sys_clk), .arst_in(!system_lock), .rst_out(lock_rst));
 
-  // a unit reset resets its own request, so it is stretched in the power-up domain
+  // The power-up reset is set by configuration alone and ends at the first
+  // lock, so a later unlock of the system PLL is a unit reset and keeps the
+  // sessions and the PHY out of reset.
+  logic power_rst = 1'b1;
+
   always_ff @(posedge sys_clk)
-    if (power_rst)       unit_timer <= '0;
+    if (!lock_rst)
+      power_rst <= 1'b0;
+
+  // a unit reset resets its own request, so it is stretched in the lock domain
+  always_ff @(posedge sys_clk)
+    if (lock_rst)        unit_timer <= '0;
     else if (unit_reset) unit_timer <= '1;
     else if (unit_hold)  unit_timer <= unit_timer - 1'b1;
 
   assign unit_hold = unit_timer != '0;
 
-  reset_sync sys_reset    (.clk(sys_clk),    .arst_in(power_rst | unit_hold),                  .rst_out(sys_rst));
+  reset_sync sys_reset    (.clk(sys_clk),    .arst_in(lock_rst | unit_hold),                   .rst_out(sys_rst));
   reset_sync eth_tx_reset (.clk(eth_tx_clk), .arst_in(sys_rst | soft_reset[4]),                .rst_out(eth_tx_rst));
   reset_sync eth_rx_reset (.clk(eth_rx_clk), .arst_in(sys_rst | soft_reset[3]),                .rst_out(eth_rx_rst));
   reset_sync proc_reset   (.clk(proc_clk),   .arst_in(sys_rst | hold_proc | soft_reset[2]),    .rst_out(proc_rst));
