@@ -55,7 +55,7 @@ The system PLL leaves one output free for a TXC shifted by 90 degrees (2 ns), sh
 SDRAM
 -----
 
-The SDRAM runs at 100 MHz (10 ns). Its clock is forwarded through an ODDRX1F from the system PLL's CLKOS3, which leads ``sys_clk`` (CLKOP) by 2.5 ns (10 steps of one eighth of the 2 ns VCO period, adjustable in steps of 0.25 ns). Outputs leave from IOLOGIC registers (OFS1P3DX) and read data are captured in IOLOGIC registers (IFS1P3DX), both on ``sys_clk``. Each clock reaches its I/O logic through its own global buffer and the primary tree. Times are counted from the ``sys_clk`` edge at the PLL output, and each path adds its routed clock insertion, the register's clock to output of the database, its route and its pad. The SDRAM figures are those of a 2.5 V I/O, -7 class SDR SDRAM at CAS latency 3, which the controller also assumes (tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns, 0.2 ns of board each way, all assumed).
+The SDRAM runs at 100 MHz (10 ns). Its clock is forwarded through an ODDRX1F from the system PLL's CLKOS3, which leads ``sys_clk`` (CLKOP) by 2.5 ns (10 steps of one eighth of the 2 ns VCO period, adjustable in steps of 0.25 ns). Outputs leave from IOLOGIC registers (OFS1P3DX) and read data are captured in IOLOGIC registers (IFS1P3DX), both on ``sys_clk``. Each clock reaches its I/O logic through its own global buffer and the primary tree. Times are counted from the ``sys_clk`` edge at the PLL output, and each path adds its routed clock insertion, the register's clock to output of the database, its route and its pad. The SDRAM figures are those of a 2.5 V I/O, -7 class SDR SDRAM at CAS latency 3, which the controller also assumes (tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns, 0.2 ns of board each way, all assumed). The controller counts the command timings of that part in 10 ns cycles: tRCD 2, tRP 2, tRAS 5, tRC 7, tRFC 7, tWR 2 and tMRD 2. It keeps one row open at a time, so activates are at least tRC apart, which covers tRRD. A refresh falls due every 645 cycles and waits at most 136 more for the burst in progress, so refreshes are at most 7.81 us apart. After a reset the controller waits 200 us with NOPs (CKE high from 50 us, one precharge of every bank at 100 us), then precharges every bank and gives 8 refreshes and the mode register write.
 
 The SDRAM clock edge at the SDRAM pins is -2.5 ns plus its own path and the board. Commands, address and write data reach the SDRAM pins at the output path plus the board. Read data reach the input register at the SDRAM clock edge plus tAC (or tOH for the earliest change of the next word), the board, the pad and the route. The read word is taken at the first ``sys_clk`` edge after its SDRAM edge plus tAC, at 10 ns plus the insertion of ``sys_clk`` at the input register.
 
@@ -102,7 +102,7 @@ MISO setup is the tightest path, because the register that drives MCLK and the M
 ADC SPI
 -------
 
-The ADC setup unit drives SCLK at ``sys_clk`` / 8 (12.5 MHz, 40 ns per half period), idle low. SDIO changes with the falling edge and the converter samples it on the rising edge. In a read, the converter drives SDIO after each falling edge, and the unit samples it in the register edge that drives the next falling edge, 80 ns later. SCLK and SDIO leave from fabric registers with LVCMOS25 outputs in bank 0, and their routed paths are in the table. SDIO reaches its register through a LUT, so its input path keeps the assumed figures (1 to 3 ns, with 0.5 ns of setup and 0.3 ns of hold). The converter is assumed to need 2 ns of setup and of hold and to drive SDIO 2 to 10 ns after the falling clock.
+The ADC setup unit drives SCLK at ``sys_clk`` / 8 (12.5 MHz, 40 ns per half period), idle low. SDIO changes with the falling edge and the converter samples it on the rising edge. In a read, the converter drives D7 after the falling edge of clock 16 and D0 after that of clock 23, and the unit samples each bit in the register edge that drives the next falling edge, 80 ns later. SCLK and SDIO leave from fabric registers with LVCMOS25 outputs in bank 0, and their routed paths are in the table. SDIO reaches its register through a LUT, so its input path keeps the assumed figures (1 to 3 ns, with 0.5 ns of setup and 0.3 ns of hold). The converter is assumed to need 2 ns of setup and of hold and to drive SDIO 2 to 10 ns after the falling clock.
 
 .. include:: gen/io_budget.rst
    :start-after: .. adc_spi table
