@@ -109,14 +109,14 @@ The write of ``shaping`` sets rise and flat top together. A refused write leaves
 Register protocol
 -----------------
 
-Requests and responses use the formats of Data formats (section Register protocol), and sessions follow its section Sessions and replay. The unit accepts a request in a frame that is addressed to its MAC address or to the broadcast address, carries an IPv4 header of 20 bytes without options, is not a fragment, has a correct header checksum, is addressed to the unit's IPv4 address and register port and has a total length of at most 1,500 bytes. Other frames are dropped and counted in ``rx_dropped``. The UDP checksum of a request is not checked. The replay rules compare the CRC-32 of the UDP payload instead. Responses carry a UDP checksum of zero, the don't-fragment flag and a time to live of 64.
+Requests and responses use the formats of Data formats (section Register protocol), and sessions follow its section Sessions and replay. The unit accepts a request in a frame that is addressed to its MAC address or to the broadcast address, carries an IPv4 header of 20 bytes without options, is not a fragment, has a correct header checksum, is addressed to the unit's IPv4 address and register port and has a total length of at most 1,500 bytes. Other frames are dropped and counted in ``rx_dropped``, and so is a frame that finds the receive buffer full. The buffer holds at most 15 frames in 512 words of 4 bytes, and each frame takes the words of its bytes and one word more for its trailer. The UDP checksum of a request is not checked. The replay rules compare the CRC-32 of the UDP payload instead. Responses carry a UDP checksum of zero, the don't-fragment flag and a time to live of 64.
 
 Execution
 ~~~~~~~~~
 
 The unit executes one request at a time, in the order in which requests arrive. The operations of a request execute in list order, each ending before the next begins, and no operation of another request runs between them. A burst read reads consecutive word addresses and may cross into the next page. Its single status word holds the first non-zero status of its words, and a data word is returned for every address (zero for a word that timed out, no value for a word that met a domain in reset).
 
-A request's results are its status words and data words. A request whose results would exceed 364 words is refused whole with request status 2, so every response fits one 1,472-byte payload. Requests refused with status 1 to 5 execute nothing, carry no results and change no replay state.
+A request's results are its status words and data words. A request whose results would exceed 364 words is refused whole with request status 2, so every response fits one 1,472-byte payload. Requests refused with status 1 to 5 execute nothing, carry no results and change no replay state. A request with no operations executes with status 0 and a count of 0, and counts in ``requests_executed``.
 
 .. table:: Result words
 
@@ -158,21 +158,21 @@ Resets seen by the host
 The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
 
 * Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. As with a unit reset, the request that sets the bit executes whole and is answered, and the receive path stops only after that response has left the unit. Every later request gets no response.
-* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A stream packet in preparation is discarded, and its words are lost to the host. Neither the stream position nor the packet sequence number counts them, so the host sees no gap in the numbering. The record offsets of later packets still point at record starts, so a host that checks them (see Stream) discards a record that lost words with the packet, unless a record start after the loss falls exactly where the record in progress would have ended. Records that the packet held whole are found missing only by a gap in the event numbers. This is a known limit.
+* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A packet takes its sequence number and position when it is committed to the transmit buffer, so the packets that the reset flushes from the buffer and a frame that it cuts on the wire keep their numbers, and the host sees a gap and resynchronizes as Stream describes. Only the packet still taking words is discarded without a number, and the record offsets of later packets still point at record starts.
 
 Stream
 ------
 
-Stream packets go to the stream destination MAC, IPv4 address and port of page 4. The unit does not resolve the destination by ARP, so the host writes all three before it arms. A packet carries the header of Data formats (section Stream packets) and up to 364 words of records. A packet leaves when it holds 364 words, or when the event buffer has no committed word left and the packet has waited 64 us with at least one word. The packet sequence number and the stream position restart at zero when acquisition is armed. The arm closes the packet in preparation, and the next packet has sequence number and position zero. Records of the earlier epoch still in the event buffer are sent after the arm without a break in their framing. A record in progress at the arm continues in the first packets after it, and these give a record offset of 0xFFFF until a record starts in them.
+Stream packets go to the stream destination MAC, IPv4 address and port of page 4. The unit does not resolve the destination by ARP, so the host writes all three before it arms. A packet carries the header of Data formats (section Stream packets) and up to 364 words of records. A packet leaves when it holds 364 words, or when the event buffer has no committed word left and the packet has waited 64 us with at least one word. The packet sequence number and the stream position restart at zero at every epoch marker, when the unit arms after writing it. The host's arm, a recovery and a requested realignment each write one. The restart closes the packet in preparation, and the next packet has sequence number and position zero. Records of the earlier epoch still in the event buffer are sent after the restart without a break in their framing. A record in progress at the restart continues in the first packets after it, and these give a record offset of 0xFFFF until a record starts in them.
 
 The stream carries records in ring order. A record can span packets. The host resynchronizes after a lost packet as follows.
 
-#. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded. A packet with sequence number and position zero follows an arm and does not mark a loss.
+#. A gap in the packet sequence number or in the stream position marks a loss. The record in progress is discarded. A packet with sequence number and position zero follows an epoch marker and does not mark a loss.
 #. A record offset that differs from the end of the record in progress also marks a loss and is handled the same way. The expected offset is the number of words of the record in progress that the packet still carries, or 0xFFFF when that record fills the whole packet.
 #. Records are parsed again from the first packet whose header gives a record offset other than 0xFFFF, starting at that offset.
 #. A record of unknown type also means lost synchronization and is handled the same way.
 
-Every record offset points at a true record start, also after a packet lost inside the unit by a transmit reset or by a cut of the link that carries words from the event buffer to the packetizer. Neither loss leaves a gap in the numbering. After a cut of the link the first packet starts with a record, so a host that follows these steps discards the cut record. The link is cut only by a unit reset, after which the numbering restarts at the next arm (Units and internal interfaces, Stream link).
+Every record offset points at a true record start, also after a packet lost inside the unit by a transmit reset or by a cut of the link that carries words from the event buffer to the packetizer. A packet lost that way before it has a number leaves no gap in the numbering. After a cut of the link the first packet starts with a record, so a host that follows these steps discards the cut record. The link is cut only by a unit reset, after which the numbering restarts at the next arm (Units and internal interfaces, Stream link).
 
 Skip records stand for aborted events and are discarded. An epoch marker starts every epoch, and the timestamps of the events after it count from zero. An epoch marker whose cause has a loss bit set also tells the host that a channel-to-channel time calibration across the two sides must be repeated, since the sides can differ by one sample after a realignment.
 
@@ -217,7 +217,7 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - disarm while an event is being built
      - No event is admitted after the disarm. An admitted event is written whole.
    * - clock loss or capture error while an event is being written
-     - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way.
+     - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way. An admitted event that has not yet requested its space is dropped and counts in ``admitted`` only.
    * - realign command (page 3) while running
      - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. A realign command during a setup sequence restarts the sequence.
    * - soft reset bit set during recovery

@@ -246,12 +246,13 @@ A ``pcross`` at ``u`` produces an event when the unit is armed at ``u`` and ``u 
 
 Every event with the pile-up flag clear, and every event when ``hist_pileup`` is set, increments bin ``energy >> 5`` of the channel's histogram. A bin holds at 2\ :sup:`32` - 1. Histograms are cleared by command and at configuration only, so a lost sample clock does not clear a spectrum. A pulse whose event is cut by a reset of the processing domain may be missing from the histogram.
 
-Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`` until its event moves to the output register. A complete event at the head of the queue has its CFD fraction divided in six cycles and then moves to the output register, so at most one event leaves every seven cycles. The histogram update and the channel's event counts are made when the event moves to the output register. A pulse that finds the 32 places taken produces neither an event nor a histogram update and is counted as lost, but it still enters the pile-up test of its neighbours. When ``run`` falls, pulses whose events are not complete are dropped, and complete events still leave the channel.
+Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`` until its event moves to the output register. A complete event at the head of the queue has its CFD fraction divided in six cycles and then moves to the output register. The side merge takes at most one event every eight cycles, so a queue empties at that rate at most. The histogram update and the channel's event counts are made when the event moves to the output register. A pulse that finds the 32 places taken produces neither an event nor a histogram update and is counted as lost, but it still enters the pile-up test of its neighbours. When ``run`` falls, pulses whose events are not complete are dropped, and complete events still leave the channel.
 
 Settings changed in a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A setting written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
+A record takes the record length and pretrigger in force at its trigger.
 
 .. table:: Resources of one pulse channel
 

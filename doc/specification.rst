@@ -149,9 +149,11 @@ The 32-bit SDRAM at 100 MHz has a peak of 400 MB/s. The specification gives 280 
 Event drain
 ~~~~~~~~~~~
 
-The builder reads one word per cycle, so the 32,820 words of a full event leave the rings in 328 us when nothing stalls it. The SDRAM is the slower stage. While the link drains the ring at 118.3 MB/s, reads take 0.296 words per cycle of the 0.952 that full bursts give, and the builder's writes get the remaining 0.656 words per cycle. A full event then drains in 32,820 / 0.656 = 50,020 cycles, 500 us, against 1,250 us between periodic triggers at 800/s (40 % of the period). With the link idle the drain falls to 345 us.
+The builder reads one word per cycle, so the 32,820 words of a full event leave the rings in 328 us when nothing stalls it. The SDRAM is the slower stage. Full bursts give 0.952 words per cycle, so with the link idle the writes take 345 us. While the link drains the ring at 118.3 MB/s, reads take 0.296 words per cycle, and the builder's writes get the remaining 0.656 words per cycle, so the writes take 32,820 / 0.656 = 50,020 cycles, 500 us.
 
-Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. The reference model gives 8.39 % lost (standard error 0.09 %) at 800 random triggers/s with a drain of 470 us, the plan's estimate of 131,280 bytes at 280 MB/s. With the 500 us derived above the loss will be somewhat higher. That run has not been repeated.
+Measured at the pins with one trigger of a full event (16 channels of 4,096 samples) and the builder's state polled through page 8, the drain ends 364.9 to 366.2 us after the event's last sample with the link idle, and 504.1 to 517.4 us while the link streams the event before, over pretriggers of 0, 2,048 and 4,096 samples (``python3 tests/top/measure_figures.py drain``, commit d26a9c1). The polls were 4.4 us apart with the link idle and 13.0 us apart while it streamed, and each figure is the poll that first found the builder idle. The drain is about 20 us longer than the SDRAM arithmetic, because the builder starts writing late: with the link idle the polls first found it writing records 25.5 to 26.8 us after the event's last sample. The longest drain is 41 % of the 1,250 us between periodic triggers at 800/s.
+
+Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. At 800 random triggers/s the link streams nearly all the time, and the reference model gives 9.29 % lost (standard error 0.09 %, 100,000 triggers) with the longest measured drain of 517 us (``python3 tests/top/measure_figures.py loss --drain-us 517``, commit d26a9c1).
 
 Event buffer
 ~~~~~~~~~~~~
@@ -229,10 +231,10 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   the samples in ``variant_core``
    OR register of the side in the shell, I/O cell    2            mask and OR in front of the
    register                                                       first, one LUT between them
-   total                                             35 or 36     437.5 or 450 ns
+   total, measured at the pin                        33.6 to 34.6 419.5 to 432.9 ns
    ================================================= ============ ===============================
 
-The FPGA part is 19 or 20 samples. The I/O register adds its delay to the pin, assumed at 4 ns, so the path takes at most 454 ns against the limit of 500 ns, a margin of 46 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and a top-level test holds the whole path of the waveform image within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9). Their measured figures are not recorded here.
+The FPGA part is 19 or 20 samples. The stage counts are whole clock periods, and their sum of 35 or 36 samples is about one and a half samples above the measured total. The total was measured in both images from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin, with the converter model's pipeline of 16 samples, over three alignments at swept converter phases each (``test_trigger_out_latency_of_both_images`` in tests/top_pulse, commit d26a9c1): 419.5 to 432.9 ns in the pulse image (125 pulses) and 421.7 to 432.9 ns in the waveform image (9 pulses). The I/O register's delay to the pin is not in the simulation, and Timing budgets gives the routed output path, so the path stays well within the limit of 500 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and the top-level tests hold the whole path of both images within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9).
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

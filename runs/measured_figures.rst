@@ -1,0 +1,38 @@
+Figures of the documents measured at the pins
+=============================================
+
+These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the tree of d26a9c1, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
+
+Event drain
+-----------
+
+``python3 tests/top/measure_figures.py drain`` arms the waveform image with record length 4,096, coincidence mask 0x0001, multiplicity 1 and readout set 0xFFFF, so one pulse on channel 0 fires one event of 16 records. It injects the pulse twice: once with the link idle, and once about 100 us after the first event has drained, while the link streams that event. After each pulse it polls ``builder`` of page 8, first for the record state (5) and then for idle with no event pending. The event's last sample is placed at the trigger-out rise minus 425 ns plus ``R - P - 1`` samples.
+
+.. table:: Drain of a full event, from its last sample to the first poll that found the builder idle
+
+   ========== ================== ========================= ========================== ====================
+   Pretrigger Link idle          First seen writing (idle) While the link streams      Poll spacing
+   ========== ================== ========================= ========================== ====================
+   0          366.2 us           26.8 us                   504.1 us                   4.35 / 13.04 us
+   2,048      365.5 us           26.2 us                   517.3 us                   4.35 / 13.04 us
+   4,096      364.9 us           25.5 us                   517.4 us                   4.35 / 13.04 us
+   ========== ================== ========================= ========================== ====================
+
+Each figure is the arrival of the first response that showed the builder idle, so the drain ended up to one poll spacing earlier. With the link idle the writes after the builder's late start take about 340 us, which is the 0.952 words per cycle of full bursts (about 133 cycles per 128-word burst). The time that the builder spends before it writes was measured only through these polls, and its cause in ``wave_builder`` was not traced.
+
+``python3 tests/top/measure_figures.py loss --drain-us 517`` runs the admission model of the reference model as its Waveform loss figure does (100,000 triggers at 800/s, pretrigger 2,048, seed 23): periodic 0 lost, Poisson 9,295 lost, 9.29 % (standard error 0.09 %). The same computation gave 8.95 % at 500 us, the figure of the model's record, so the script repeats it.
+
+Side merge
+----------
+
+``python3 tests/pulse/measure_side_merge.py`` runs the list-mode testbench with an event offered on every channel in every cycle for 2,000 cycles, side 1 with list mode off so that its events are taken and dropped. All 15,999 intervals between takes of side 1 were 8 cycles. Side 0 showed 14,700 intervals of 8 cycles and 1,299 of 17 or 18 cycles, in which the producer port of the testbench held the list-mode FIFO full. One event in 8 cycles of 12.5 ns is 10,000,000 events/s per side. The channel sources of this testbench model the offer and word timing of ``pulse_events``, and the loss of bursts on the real channel (queue of 32 places) was not run.
+
+Trigger-out latency
+-------------------
+
+``python3 -m pytest tests/top_pulse/test_top_pulse_trigger.py -s`` (three alignments at swept converter phases in each image, the converter model's pipeline 16 samples) printed the latency from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin: pulse image 419.5 to 432.9 ns over 125 pulses, waveform image 421.7 to 432.9 ns over 9 pulses. The I/O cell models add no delay. The run took 19.6 minutes including both builds.
+
+Transmit reset
+--------------
+
+``python3 tests/top/measure_figures.py transmit-reset`` streams one full event (32,820 words after a 4-word epoch marker), sets ``soft_reset.eth_tx`` 20 us after the event has drained, clears it 40 us later and retries the clear. The host received packet 0 (position 0, the marker alone), packet 1 (position 4), then packets 4 to 91 (packet 4 at position 1,096). Packets 2 and 3 were lost with their numbers, one frame reached the host with a bad FCS, and the last packet ended at position 32,824, so no word was discarded without a number. The link was the bottleneck, so the packetizer held no packet in preparation when the reset came, and the discard of such a packet without a number was not seen in this run.

@@ -81,9 +81,9 @@ Figures below name the run and commit they come from. The test results are those
 | Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.38 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=9913906` on the images of `make synth pnr SHELL_LOCK=`, 9913906; runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
-| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 8.95 % with the specification's 500 us drain); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s |
+| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.29 % with the longest drain measured at the pins, 517 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, d26a9c1, runs/measured_figures.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
-| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register, 419.75 to 432.65 ns with an assumed 16-sample ADC pipeline, both images within one sample of each other over realignments | tests/top and tests/top_pulse in `.ci/run`, 458ffa9; runs/closure_paths.rst |
+| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 419.5 to 432.9 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), d26a9c1; runs/measured_figures.rst |
 | Line coverage of the top-level testbench | met | waveform 93.1 % (3,769 of 4,047 RTL lines), pulse 90.7 % (3,797 of 4,188) | `make coverage`, e8f0b12, not run again on 458ffa9; runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model; pulse: identifier test | `make netlist-smoke`, e8f0b12, not run again on 458ffa9; runs/netlist_smoke.rst |
 | Four-state run (Icarus) | pass | 0 unknown values on 47 pins and 67 unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state`, 458ffa9 (4 passed, 729 s); runs/four_state.rst |
@@ -104,10 +104,10 @@ Each item stays here until it is resolved. Targets are those of the requirements
 9. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 9913906 (seed 1, site plan, no lock, before the merge of the shell-alone placement and the present lock) and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.38 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. No seed other than 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
 11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` was not run as one target (the shell placement of the two routed images of f2d1c6f was compared with `tools/placement_compare.py`), and `make full` was not run from a clean clone.
-12. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet cut by a transmit reset is lost without moving the stream position; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
+12. **Behaviour the documents state as limits:** the receive soft reset cannot be cleared over the network (only a power-up or reboot ends it); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet still taking words at a transmit reset is lost without a number, while the packets that the reset flushes or cuts keep theirs and leave a gap; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
-15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 8.95 % with the specification's 500 us drain and 8.39 % with 470 us. Telling the two apart would take about 20 hours of simulation, and the RTL's own drain was not measured (runs/rate.rst).
+15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 9.29 % (standard error 0.09 %) with 517 us, the longest drain of a full event measured at the pins while the link streams (504.1 to 517.4 us, polls 13 us apart, d26a9c1). Telling the two apart would take about 20 hours of simulation (runs/rate.rst, runs/measured_figures.rst).
 16. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
 17. **The late-answer test holds the supervisor.** A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
 18. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
