@@ -158,7 +158,7 @@ Resets seen by the host
 The soft reset bits of page 1 hold their domain in reset while set. A capture or processing bit goes through the supervisor, which counts a loss and recovers when the bit is cleared (see Specification, Recovery after a clock loss). The two Ethernet bits act alone.
 
 * Setting ``eth_rx`` stops the receive path, so the unit cannot receive the write that would clear it. Only a power-up, or a reboot through PROGRAMN, ends it. As with a unit reset, the request that sets the bit executes whole and is answered, and the receive path stops only after that response has left the unit. Every later request gets no response.
-* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A packet takes its sequence number and position when it is committed to the transmit buffer, so the packets that the reset flushes from the buffer and a frame that it cuts on the wire keep their numbers, and the host sees a gap and resynchronizes as Stream describes. Only the packet still taking words is discarded without a number, and the record offsets of later packets still point at record starts.
+* Setting ``eth_tx`` discards every response and stream packet. Requests still execute, so a request that clears the bit takes effect, and its retry then returns the cached response. A packet takes its sequence number and position when it is committed to the transmit buffer, so the packets that the reset flushes from the buffer and a frame that it cuts on the wire keep their numbers, and the host sees a gap and resynchronizes as Stream describes. Only the packet still taking words is discarded without a number. It leaves no gap, and the record offsets of later packets still point at record starts, so a record that it held whole is found missing only by a gap in the event numbers.
 
 Stream
 ------

@@ -35,4 +35,6 @@ Trigger-out latency
 Transmit reset
 --------------
 
-``python3 tests/top/measure_figures.py transmit-reset`` streams one full event (32,820 words after a 4-word epoch marker), sets ``soft_reset.eth_tx`` 20 us after the event has drained, clears it 40 us later and retries the clear. The host received packet 0 (position 0, the marker alone), packet 1 (position 4), then packets 4 to 91 (packet 4 at position 1,096). Packets 2 and 3 were lost with their numbers, one frame reached the host with a bad FCS, and the last packet ended at position 32,824, so no word was discarded without a number. The link was the bottleneck, so the packetizer held no packet in preparation when the reset came, and the discard of such a packet without a number was not seen in this run.
+``python3 tests/top/measure_figures.py transmit-reset`` streams one full event (32,820 words after a 4-word epoch marker), sets ``soft_reset.eth_tx`` 20 us after the event has drained, clears it 40 us later and retries the clear. The host received packet 0 (position 0, the marker alone), packet 1 (position 4), then packets 4 to 91 (packet 4 at position 1,096). Packets 2 and 3 were lost with their numbers, one frame reached the host with a bad FCS, and the last packet ended at position 32,824, so no word was discarded without a number. The link was the bottleneck, so the packetizer held no packet in preparation when the reset came.
+
+``python3 tests/top/measure_figures.py transmit-reset --record-length 32 --again`` makes the same cut with events of 308 words, which wait 64 us in the packet in preparation, and injects a second event after the clear. The first event was discarded with its packet: the host received packet 0 (position 0, the marker) and then packet 1 at position 4 with the second event, its record offset 0 and no bad frame. That event carries event number 1, so only the missing event 0 shows the loss.

@@ -76,9 +76,10 @@ def drain(arguments):
                   f"folder {log.folder}")
 
 
-def transmit_reset_script(hold_us, delay_us):
+def transmit_reset_script(hold_us, delay_us, record_length, again):
     s = Script()
     setup = full_event_setup(64)
+    setup.waveform = WaveformSettings(record_length=record_length, pretrigger=min(64, record_length))
     session = Session(s, setup)
     session.start()
     session.arm()
@@ -94,14 +95,20 @@ def transmit_reset_script(hold_us, delay_us):
     tags["clear"] = s.request(write_op(address("clocks", "soft_reset"), 0), flags=OPTIONAL, timeout_us=8,
                               prefix="tx_clear")
     tags["retry"] = s.request([], flags=RESEND, prefix="retry")
+    if again:
+        s.wait_us(20)
+        s.inject()
+        s.wait_us(300)
     s.quiet(150, 3000)
     return s, session, tags
 
 
 def transmit_reset(arguments):
     stimulus = make_stimulus({0: [PULSE]}, count=PULSE + 4200)
-    script, session, tags = transmit_reset_script(arguments.hold_us, arguments.delay_us)
-    log = simulate(f"transmit_reset_{arguments.hold_us}_{arguments.delay_us}", script, stimulus, timeout=7200)
+    script, session, tags = transmit_reset_script(arguments.hold_us, arguments.delay_us, arguments.record_length,
+                                                  arguments.again)
+    name = f"transmit_reset_{arguments.hold_us}_{arguments.delay_us}_{arguments.record_length}"
+    log = simulate(name, script, stimulus, timeout=7200)
     session.check_start(log)
     print(f"set at {log.steps[tags['set']] / 1000:.1f} us, clear at {log.steps[tags['clear']] / 1000:.1f} us, "
           f"retry {log.responses[tags['retry']].words if tags['retry'] in log.responses else 'none'}")
@@ -139,6 +146,8 @@ drain_command.set_defaults(run=drain)
 reset_command = commands.add_parser("transmit-reset")
 reset_command.add_argument("--hold-us", type=float, default=40)
 reset_command.add_argument("--delay-us", type=float, default=20)
+reset_command.add_argument("--record-length", type=int, default=4096)
+reset_command.add_argument("--again", action="store_true", help="a second event after the reset")
 reset_command.set_defaults(run=transmit_reset)
 loss_command = commands.add_parser("loss")
 loss_command.add_argument("--drain-us", type=float, required=True)
