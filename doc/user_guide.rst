@@ -323,8 +323,8 @@ The limits below concern a host. The README's list of known issues gives every o
    ``fast_length`` takes effect at the next start of a run       It writes ``realign`` in page 3 after a change.
    A stream destination written while streaming can give one     It changes the destination while disarmed and after the stream has
    packet a wrong IPv4 checksum                                  drained.
-   A packet still taking words at a transmit reset is lost       It checks the record offsets of every packet (Interface, Stream).
-   without a number (Interface, Resets seen by the host)
+   A packet still taking words at a transmit reset is lost       It checks the record offsets of every packet (Interface, Stream)
+   without a number (Interface, Resets seen by the host)         and the event numbers.
    The two sides can differ by one sample after a realignment    It repeats a cross-side time calibration after every epoch marker
                                                                  with a loss cause.
    A slip of one data lane alone is not detected (known issue 7) A realign command in page 3 ends an undetected slip.
