@@ -47,6 +47,20 @@ def drain_script(pretrigger):
     return s, session, tags, setup
 
 
+def poll_window(log, tag):
+    """a state began after the read of the last poll that missed it, which followed its send, and before the read
+    of the first that found it, which followed its send by less than the shortest round trip"""
+    responses = []
+    for line in log.text.splitlines():
+        parts = line.split()
+        if parts[0] == "response" and parts[1].endswith("_poll"):
+            responses.append((parts[1][:-5], int(parts[2]), int(parts[3])))
+    shortest = min(latency for _, _, latency in responses)
+    own = [(time, latency) for name, time, latency in responses if name == tag]
+    (busy_time, busy_latency), (idle_time, idle_latency) = own[-2], own[-1]
+    return busy_time - busy_latency, idle_time - idle_latency + shortest
+
+
 def poll_reads(log, tag):
     for line in log.text.splitlines():
         parts = line.split()
@@ -70,6 +84,11 @@ def drain(arguments):
             state, done_ns, reads = poll_reads(log, tags[name + "_done"])
             start_ns = log.steps[tags[name + "_done"]]
             step_ns = (done_ns - start_ns) / max(reads, 1)
+            early_ns, late_ns = poll_window(log, tags[name + "_done"])
+            first_ns, seen_ns = poll_window(log, tags[name + "_busy"])
+            print(f"pretrigger {pretrigger} {name}: drain ended {(early_ns - last_ns) / 1000:.1f} to "
+                  f"{(late_ns - last_ns) / 1000:.1f} us after the last sample, records written from "
+                  f"{(first_ns - last_ns) / 1000:.1f} to {(seen_ns - last_ns) / 1000:.1f} us on")
             print(f"pretrigger {pretrigger} {name}: drain ends {(done_ns - last_ns) / 1000:.1f} us after the "
                   f"last sample ({state}, {reads} polls, {step_ns / 1000:.2f} us apart), "
                   f"builder busy from {(log.polls[tags[name + '_busy']][1] - last_ns) / 1000:.1f} us, "
