@@ -151,9 +151,9 @@ Event drain
 
 The builder reads one word per cycle, so the 32,820 words of a full event leave the rings in 328 us when nothing stalls it. The SDRAM is the slower stage. Full bursts give 0.952 words per cycle, so with the link idle the writes take 345 us. While the link drains the ring at 118.3 MB/s, reads take 0.296 words per cycle, and the builder's writes get the remaining 0.656 words per cycle, so the writes take 32,820 / 0.656 = 50,020 cycles, 500 us.
 
-Measured at the pins with one trigger of a full event (16 channels of 4,096 samples) and the builder's state polled through page 8, the drain ends 364.9 to 366.2 us after the event's last sample with the link idle, and 504.1 to 517.4 us while the link streams the event before, over pretriggers of 0, 2,048 and 4,096 samples (``python3 tests/top/measure_figures.py drain``, commit d26a9c1). The polls were 4.4 us apart with the link idle and 13.0 us apart while it streamed, and each figure is the poll that first found the builder idle. The drain is about 20 us longer than the SDRAM arithmetic, because the builder starts writing late: with the link idle the polls first found it writing records 25.5 to 26.8 us after the event's last sample. The longest drain is 41 % of the 1,250 us between periodic triggers at 800/s.
+Measured at the pins with one trigger of a full event (16 channels of 4,096 samples) and the builder's state polled through page 8, the drain ends 358.1 to 366.1 us after the event's last sample with the link idle, and 479.9 to 508.7 us while the link streams the event before, over pretriggers of 0, 2,048 and 4,096 samples (``python3 tests/top/measure_figures.py drain``, commit d7b906c). Each range runs from the read of the last poll that found the builder busy to that of the first that found it idle, and the polls were 4.4 us apart with the link idle and 13.0 us apart while it streamed. The builder starts writing records 18.8 to 26.8 us after the event's last sample, and with the link idle the drain is that wait plus the 345 us of full bursts. The longest drain is 41 % of the 1,250 us between periodic triggers at 800/s.
 
-Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. At 800 random triggers/s the link streams nearly all the time, and the reference model gives 9.29 % lost (standard error 0.09 %, 100,000 triggers) with the longest measured drain of 517 us (``python3 tests/top/measure_figures.py loss --drain-us 517``, commit d26a9c1).
+Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. At 800 random triggers/s the link streams nearly all the time, and the reference model gives 9.12 % lost (standard error 0.09 %, 100,000 triggers) with the longest measured drain of 509 us (``python3 tests/top/measure_figures.py loss --drain-us 509``, commit d7b906c).
 
 Event buffer
 ~~~~~~~~~~~~

@@ -1,26 +1,26 @@
 Figures of the documents measured at the pins
 =============================================
 
-These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the tree of d26a9c1, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
+These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the trees of d26a9c1 and d7b906c, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
 
 Event drain
 -----------
 
-``python3 tests/top/measure_figures.py drain`` arms the waveform image with record length 4,096, coincidence mask 0x0001, multiplicity 1 and readout set 0xFFFF, so one pulse on channel 0 fires one event of 16 records. It injects the pulse twice: once with the link idle, and once about 100 us after the first event has drained, while the link streams that event. After each pulse it polls ``builder`` of page 8, first for the record state (5) and then for idle with no event pending. The event's last sample is placed at the trigger-out rise minus 425 ns plus ``R - P - 1`` samples.
+``python3 tests/top/measure_figures.py drain`` arms the waveform image with record length 4,096, coincidence mask 0x0001, multiplicity 1 and readout set 0xFFFF, so one pulse on channel 0 fires one event of 16 records. It injects the pulse twice: once with the link idle, and once about 100 us after the first event has drained, while the link streams that event. After each pulse it polls ``builder`` of page 8, first for the record state (5) and then for idle with no event pending. The event's last sample is placed at the trigger-out rise minus 425 ns plus ``R - P - 1`` samples. A state change is bracketed by the send time of the last poll that missed it and the send time of the first that found it plus the shortest round trip of the run (2.3 us), since every read falls between the send and the arrival of its request.
 
-.. table:: Drain of a full event, from its last sample to the first poll that found the builder idle
+.. table:: Full event, times after its last sample
 
-   ========== ================== ========================= ========================== ====================
-   Pretrigger Link idle          First seen writing (idle) While the link streams      Poll spacing
-   ========== ================== ========================= ========================== ====================
-   0          366.2 us           26.8 us                   504.1 us                   4.35 / 13.04 us
-   2,048      365.5 us           26.2 us                   517.3 us                   4.35 / 13.04 us
-   4,096      364.9 us           25.5 us                   517.4 us                   4.35 / 13.04 us
-   ========== ================== ========================= ========================== ====================
+   ========== ======================= ======================= ==========================
+   Pretrigger Records written from    Drain ended, link idle  Drain ended, link streams
+   ========== ======================= ======================= ==========================
+   0          20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
+   2,048      19.4 to 26.1 us         358.8 to 365.5 us       493.1 to 508.5 us
+   4,096      18.8 to 25.5 us         358.1 to 364.8 us       493.4 to 508.7 us
+   ========== ======================= ======================= ==========================
 
-Each figure is the arrival of the first response that showed the builder idle, so the drain ended up to one poll spacing earlier. With the link idle the writes after the builder's late start take about 340 us, which is the 0.952 words per cycle of full bursts (about 133 cycles per 128-word burst). The time that the builder spends before it writes was measured only through these polls, and its cause in ``wave_builder`` was not traced.
+The records-written column is that of the idle case. The polls were 4.35 us apart with the link idle and 13.04 us apart while it streamed, because each response then waits behind a stream frame. A first version of the script took the arrival of the first response that found the builder idle (364.9 to 366.2 us idle, 504.1 to 517.4 us streaming), which is late by the response's wait. With the link idle the writes take about 340 us after the late start, the 0.952 words per cycle of full bursts (about 133 cycles per 128-word burst). The wait of about 20 us before the first write matches one pass over a record (2,048 cycles), but its cause in ``wave_builder`` was not traced. While the link streams, the measured drain is shorter than the 20 us plus the 500 us that the Specification's arithmetic gives, and that difference was not traced either.
 
-``python3 tests/top/measure_figures.py loss --drain-us 517`` runs the admission model of the reference model as its Waveform loss figure does (100,000 triggers at 800/s, pretrigger 2,048, seed 23): periodic 0 lost, Poisson 9,295 lost, 9.29 % (standard error 0.09 %). The same computation gave 8.95 % at 500 us, the figure of the model's record, so the script repeats it.
+``python3 tests/top/measure_figures.py loss --drain-us 509`` runs the admission model of the reference model as its Waveform loss figure does (100,000 triggers at 800/s, pretrigger 2,048, seed 23): periodic 0 lost, Poisson 9,125 lost, 9.12 % (standard error 0.09 %). The same computation gives 8.95 % at 500 us, the figure of the model's record, and 8.55 % (8,553 lost) at 480 us, the shortest drain measured while the link streams.
 
 Side merge
 ----------
