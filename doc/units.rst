@@ -474,7 +474,7 @@ List-mode events reach the event buffer through two levels of merge in ``proc_cl
 
 A channel holds its next event in a register beside its queue and raises ``offer``. Two cycles after a ``take`` it sends four words in successive cycles, and it drives its word lines to zero otherwise. The first word carries the pile-up, saturation and CFD flags and timestamp bits 47 to 32, with the carry of the timestamp's low bits in bit 16, which the format keeps at zero. The second holds timestamp bits 31 to 0, the third the energy and the CFD fraction, and the fourth the pulse-shape field, which is zero. Only the channel's low four timestamp bits carry the CFD offset, so one adder in the producer completes every timestamp: it adds 16 for the carry and takes off the channel's lag of 26 samples.
 
-``pulse_side_merge`` serves the eight channels of one side in round-robin order, starting after the channel taken last, and takes one event at a time. It raises the ``take`` of one channel for one cycle, ORs the word lines of its channels into a register and passes the four words on, with the record type and the channel number added to the first. It takes the next event only after the last word of the one before has arrived, by which time the offers it sees are those of the channels after their take. An event thus takes eight cycles, and events of one side never interleave. With every channel offering in every cycle, 15,999 successive takes of a side were eight cycles apart (``python3 tests/pulse/measure_side_merge.py``, commit d26a9c1). Events of a channel whose bit of ``list_mode.enable`` is clear are taken and dropped. A side takes no event while the ``full`` flag of its queue is set.
+``pulse_side_merge`` serves the eight channels of one side in round-robin order, starting after the channel taken last, and takes one event at a time. It raises the ``take`` of one channel for one cycle, ORs the word lines of its channels into a register and passes the four words on, with the record type and the channel number added to the first. It takes the next event only after the last word of the one before has arrived, by which time the offers it sees are those of the channels after their take. An event thus takes eight cycles, and events of one side never interleave. With every channel offering in every cycle, 15,999 successive takes of a side were eight cycles apart, and bursts on the pulse core from an empty queue lost what a queue of 32 places emptied once in eight cycles per busy channel gives: 46 and 21 of 200 pulses 5 and 6 samples apart on one channel, none of 150 pulses 8 apart, and 25 and 26 of 150 pulses 10 apart on each of two channels, where seven cycles would give 28, 0, 0 and 13 (``python3 tests/pulse/measure_side_merge.py --bursts``, commit 54e0489). Events of a channel whose bit of ``list_mode.enable`` is clear are taken and dropped. A side takes no event while the ``full`` flag of its queue is set.
 
 ``pulse_listmode`` takes each side's words into a register and a queue of 16 words in distributed RAM. ``full`` is set while a queue holds 8 words or more, and the side sees it two cycles later. A queue at 7 words can therefore still receive the four words of an event on its way and the four of an event taken in those two cycles, 15 words in all. The 2:1 merge serves a side once its queue holds a whole event, alternating when both do, and moves the four words into the list-mode FIFO in four successive cycles. It starts an event only while the FIFO has room for all four words, and otherwise the queues fill, the sides stop and the events wait in the channels' queues. An event written whole counts in ``merged``. A reset of the ``sys_clk`` side empties the FIFO and holds its write side full, and an event whose words meet that hold is cut: its remaining words are dropped and it counts in ``merge_lost``. The words already written were removed by the same hold, so the FIFO never holds part of an event.
 

@@ -25,7 +25,22 @@ The records-written column is that of the idle case. The polls were 4.35 us apar
 Side merge
 ----------
 
-``python3 tests/pulse/measure_side_merge.py`` runs the list-mode testbench with an event offered on every channel in every cycle for 2,000 cycles, side 1 with list mode off so that its events are taken and dropped. All 15,999 intervals between takes of side 1 were 8 cycles. Side 0 showed 14,700 intervals of 8 cycles and 1,299 of 17 or 18 cycles, in which the producer port of the testbench held the list-mode FIFO full. One event in 8 cycles of 12.5 ns is 10,000,000 events/s per side. The channel sources of this testbench model the offer and word timing of ``pulse_events``, and the loss of bursts on the real channel (queue of 32 places) was not run.
+``python3 tests/pulse/measure_side_merge.py`` runs the list-mode testbench with an event offered on every channel in every cycle for 2,000 cycles, side 1 with list mode off so that its events are taken and dropped. All 15,999 intervals between takes of side 1 were 8 cycles. Side 0 showed 14,700 intervals of 8 cycles and 1,299 of 17 or 18 cycles, in which the producer port of the testbench held the list-mode FIFO full. One event in 8 cycles of 12.5 ns is 10,000,000 events/s per side. The channel sources of this testbench model the offer and word timing of ``pulse_events``.
+
+``python3 tests/pulse/measure_side_merge.py --bursts`` (commit 54e0489) plays bursts of step pulses (amplitude 40, no rise, no noise, fast length 1 sample, pulse threshold 20, rise 4 and flat top 2) on the pulse core testbench, which holds the 16 real channels, both side merges and the list-mode FIFO, with the event buffer always ready. The prediction takes each pulse's ``pcross`` and completion sample from the reference model and a queue of 32 places that a pulse holds from its ``pcross`` until its event leaves, at the earliest 6 cycles after completion and one round of the side after the event before.
+
+.. table:: Queue losses of bursts from an empty queue
+
+   ================================= ============== ================================ ================================
+   Burst                             ``queue_lost`` Predicted, one event in 7 cycles Predicted, one event in 8 cycles
+   ================================= ============== ================================ ================================
+   200 pulses 5 apart, one channel   46             28                               46
+   200 pulses 6 apart, one channel   21             0                                21
+   150 pulses 8 apart, one channel   0              0                                0
+   150 pulses 10 apart, two channels 25 and 26      13 and 13                        26 and 26
+   ================================= ============== ================================ ================================
+
+The reference model has no queue, so its event comparison fails on these bursts, and the script reads only the counts. The bursts were not run at the pins of the top-level testbench.
 
 Trigger-out latency
 -------------------
