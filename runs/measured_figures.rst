@@ -1,7 +1,7 @@
 Figures of the documents measured at the pins
 =============================================
 
-These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the trees of d26a9c1 and d7b906c, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
+These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the trees of d26a9c1 to 54e0489, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
 
 Event drain
 -----------
