@@ -171,9 +171,11 @@ REARM_CHANNELS = (0, 5, 9, 14)
 REARM_MARGIN = 2048
 REARM_PERIOD = 1500
 # four bursts of one pulse per channel; the request goes out just after the third burst, while its events
-# are still being read, and the fourth falls in the new epoch
-REARM_PULSES = {c: [2200 + REARM_PERIOD * k + 40 * i for k in range(4)] for i, c in enumerate(REARM_CHANNELS)}
-REARM_WAIT_US = (REARM_MARGIN + 2200 + 2 * REARM_PERIOD + 120) * 0.0125 + 2.0
+# are still being read, and the fourth falls in the new epoch, late enough for the marker to wait for the
+# third burst's events
+REARM_BURSTS = [2200 + REARM_PERIOD * k for k in range(3)] + [2200 + 6 * REARM_PERIOD]
+REARM_PULSES = {c: [t + 40 * i for t in REARM_BURSTS] for i, c in enumerate(REARM_CHANNELS)}
+REARM_WAIT_US = (REARM_MARGIN + REARM_BURSTS[2] + 120) * 0.0125 + 2.0
 REARM_RECORD = WaveformSettings(record_length=512, pretrigger=64)
 # a sample reaches the channels within this many samples of leaving the converter
 INPUT_SAMPLES = 64
@@ -183,7 +185,7 @@ def test_events_admitted_before_a_disarm_precede_the_next_marker():
     """arm cleared and set again in one request: every event admitted before the disarm is written before the
     marker of the new epoch, and the events after a marker count their numbers and timestamps from zero"""
     setup = Setup(waveform=REARM_RECORD, coincidence=SELF_READOUT)
-    stimulus = make_stimulus(REARM_PULSES, count=7800)
+    stimulus = make_stimulus(REARM_PULSES, count=REARM_BURSTS[-1] + 800)
     s = Script()
     session = Session(s, setup)
     session.start()

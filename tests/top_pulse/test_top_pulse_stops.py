@@ -2,7 +2,7 @@ from dataclasses import replace
 
 from snowpack_model import DiscriminatorSettings
 
-from toplib import Script, address, read_op, wait_running, write_op
+from toplib import Script, Stimulus, address, read_op, wait_running, write_op
 from pulse_toplib import (INPUT_LATENCY, MARGIN, PulseSetup, Session, channel_address, compare_epoch,
                           compare_events, converter_index, describe, events_by_channel, fit_zeros, pulse_stimulus,
                           run_model, shaping, simulate, stream_groups, timestamp_of)
@@ -176,8 +176,8 @@ def test_peak_delay_lowered_with_pulses_in_flight():
 # disarm and arm in one request with pulses in flight
 
 REARM_CHANNELS = (0, 5, 9, 14)
-REARM_BURSTS = (1000, 2500, 4000)
-REARM_COUNT = 5000
+REARM_BURSTS = (1000, 2500, 5000)
+REARM_COUNT = 6000
 # the request leaves after the second burst's crossings have reached the channels
 REARM_SENT = REARM_BURSTS[1] + 10 * len(REARM_CHANNELS) + INPUT_LATENCY + 30
 REARM_PULSES = {c: [(t + 10 * i, 900) for t in REARM_BURSTS] for i, c in enumerate(REARM_CHANNELS)}
@@ -234,3 +234,40 @@ def test_events_of_pulses_before_a_disarm_precede_the_next_marker():
     late = [describe(words) for words in groups[1]["events"] if tuple(words) in old]
     assert not late, f"events of epoch 0 after the marker of epoch 1: {late}"
     assert len(groups[1]["events"]) == len(REARM_CHANNELS)
+
+
+# fast_length raised while running
+
+QUIET_CODE = -4954
+RAISED_CHANNELS = range(4)
+
+
+def test_fast_length_raised_in_a_run_gives_no_pulse_at_the_stop():
+    """every channel quiet at a constant code far below zero, fast_length of four channels raised from 0 to 3
+    while running, then a realign command: the slope filter keeps its length until the run ends, so no
+    channel counts a pulse"""
+    discriminator = [DiscriminatorSettings(threshold=200, fast_length=0) for _ in range(16)]
+    setup = PulseSetup(discriminator, [shaping(100, 20, 4) for _ in range(16)])
+    stimulus = Stimulus([QUIET_CODE] * 16, [[QUIET_CODE] * 64 for _ in range(16)])
+    s = Script()
+    session = Session(s, setup)
+    session.start()
+    session.arm()
+    s.wait_us(20)
+    raised = s.writes([(channel_address(c, "fast_length"), 3) for c in RAISED_CHANNELS])
+    s.wait_us(50)
+    realign = s.write(REALIGN, 1)
+    resumed = wait_running(s)
+    s.wait_us(80)
+    s.quiet(QUIET, 800)
+    totals = s.request(sum((read_op(channel_address(c, name)) for c in range(5) for name in ("pulses", "events")),
+                           []), prefix="counts")
+    log = simulate("fast_length_stop", s, stimulus)
+    session.check_start(log)
+    assert log.response(raised).results == [0] * len(RAISED_CHANNELS)
+    assert log.response(realign).results == [0] and log.polls[resumed][0] == "done"
+    counts = [log.value(totals, i) for i in range(10)]
+    assert counts == [0] * 10, f"pulses and events of channels 0 to 4 on a quiet input: {counts}"
+    _, groups = stream_groups(log)
+    assert [g["marker"].epoch for g in groups] == [0, 1]
+    assert not [words for g in groups for words in g["events"]]
