@@ -329,8 +329,8 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          skip record) and disarm.
    2     Wait until the sample PLL is locked and every monitored clock has been in range
          for 1 ms. A cause that appears during steps 1 and 2 is added to ``loss_flags``,
-         ``last_cause`` and the next marker's cause, counts once in ``loss_count`` and
-         restarts this wait.
+         ``last_cause`` and the next marker's cause and restarts this wait. It belongs
+         to the loss in progress and does not count again in ``loss_count``.
    3     Release both capture domains, then after 64 cycles the processing domain.
          Settings are copied from ``sys_clk`` again at this release.
    4     Request ADC setup and alignment: test pattern on, train both sides, normal samples

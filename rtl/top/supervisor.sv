@@ -161,13 +161,11 @@ module supervisor #(
         if (loss_count != 32'hFFFF_FFFF)
           loss_count <= loss_count + 1'b1;
       end else begin
-        // a cause that appears during the hold or the wait is one more loss
+        // a cause that appears during the hold or the wait joins the loss in progress
         if (state < RELEASE_CAPTURE && cause_new != '0) begin
           pending    <= pending | cause;
           loss_flags <= (loss_flags & ~flags_clear) | cause;
           last_cause <= last_cause | cause;
-          if (loss_count != 32'hFFFF_FFFF)
-            loss_count <= loss_count + 1'b1;
         end
 
         case (state)

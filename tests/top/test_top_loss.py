@@ -92,9 +92,8 @@ def test_loss_aborts_the_event_and_resumes(loss_run):
     first, second = groups
     assert (first["marker"].epoch, first["marker"].cause) == (0, ARM)
     assert second["marker"].epoch == 1 and second["marker"].cause & LOSS_CAUSES
-    # the sample PLL's unlock, then the monitored clocks that stop with it during the hold
     loss_count, epoch, skips, errors = (log.value(tags["counts"], i) for i in range(4))
-    assert (loss_count, epoch, skips, errors) == (2, 2, 1, 0)
+    assert (loss_count, epoch, skips, errors) == (1, 2, 1, 0)
 
 
 def test_reads_while_the_clock_is_lost(loss_run):

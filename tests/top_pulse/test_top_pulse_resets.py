@@ -97,10 +97,7 @@ def test_soft_reset_epochs_match_the_model(run):
     totals = [log.value(tags["totals"], i) for i in range(8)]
     count = run["count"]
     loss_count, epoch, skips, errors, aborted, dumps, dumps_refused, last = totals
-    # the sample clock stopped for 50 us counts its unlock and then the clocks that stop with it during the
-    # hold, and each further stop of 20 us counts those clocks too when the monitors see them in time
-    assert count <= loss_count <= 2 * count - 5, f"loss_count {loss_count} for {count} epochs"
-    assert (epoch, errors, dumps_refused) == (count, 0, 0)
+    assert (loss_count, epoch, errors, dumps_refused) == (count - 1, count, 0, 0)
     assert skips == aborted and skips >= 1, f"{skips} skip records, {aborted} aborted by the pulse producer"
     histograms = sum(len(g["histograms"]) for g in groups)
     assert dumps == histograms, f"{dumps} dumps counted, {histograms} in the stream"
