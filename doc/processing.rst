@@ -58,7 +58,7 @@ The baseline is held at the ``cross`` sample and for ``holdoff`` samples after i
 
 ``chan_discriminator`` is a pipeline of six ``proc_clk`` stages. The ``cross`` of a sample leaves it six cycles after the sample enters its input register, in both images.
 
-A new ``fast_length`` takes effect at the next start of a run, because a change in mid-run would leave the moving sum wrong. The first 1,024 samples of a run settle the baseline. The discriminator reports nothing during that time, so test patterns and misaligned words seen during lane training never reach the trigger-out pin or the coincidence.
+A new ``fast_length`` takes effect at the next start of a run, because a change in mid-run would leave the moving sum wrong. A run starts on normal samples only after lane training has ended (Specification, Data path), so test patterns and misaligned words never reach the trigger-out pin or the coincidence. The first 1,024 samples of a run settle the baseline, and the discriminator reports nothing during that time.
 
 Trigger-out
 -----------

@@ -101,7 +101,7 @@ Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a f
 
 While running, each side checks every frame word and the fill of its capture FIFO. A wrong frame word, an underflow or an overflow is handled as a clock loss (see Recovery after a clock loss). A slip of the frame lane, or of all lanes at once, shows as a wrong frame word. A slip of one data lane alone changes no frame word and is not detected.
 
-The channels run only while ``run`` is asserted, which requires both sides aligned, the ADCs back on normal samples and both capture FIFOs read. The first 1,024 samples of a run settle the baseline, and the discriminator reports nothing during that time. Test patterns and misaligned words seen during training therefore never reach the trigger-out pin or the coincidence.
+The channels run only while ``run`` is asserted, which requires both sides aligned, the ADCs back on normal samples and both capture FIFOs read. The setup sequence sets ``capture_ready``, on which ``run`` waits, 1,000 ``sys_clk`` cycles (10 us) after the transfer that turns the test pattern off, when the last pattern word has left the converter, the gearbox and the capture FIFO. The first sample that a channel processes in a run is therefore a normal sample, and test patterns and misaligned words seen during training never reach the trigger-out pin or the coincidence. The first 1,024 samples of a run settle the baseline, and the discriminator reports nothing during that time.
 
 Every channel of both images contains ``chan_discriminator``. Its ``crossing`` outputs (the ``cross`` of Channel processing) are masked, ORed and stretched in the shell, and the last register of the trigger-out path sits in the I/O cell. In the waveform image each channel keeps two ring buffers of 4,096 samples. A coincidence of ``M`` channels within ``W`` samples fires an event, which is admitted only when every channel of its readout set can take a whole record. The event builder in ``sys_clk`` reads the finished rings through the second EBR port, one word of two samples per cycle, and writes the event through a producer port of ``event_dma``. In the pulse image each channel writes one 16-byte list-mode event per pulse and fills a 2,048-bin histogram, which is dumped into the stream on command.
 
@@ -337,7 +337,7 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          epoch.
    ===== =================================================================================
 
-A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz and the lane training of about 0.7 ms per side, both sides at once, with another 0.7 ms for each retraining after a failed check. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
+A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz with the two waits of 10 us for the test pattern, and the lane training of about 0.7 ms per side, both sides at once, with another 0.7 ms for each retraining after a failed check. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.
 
 Image select and flash
 ----------------------

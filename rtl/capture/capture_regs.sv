@@ -71,7 +71,7 @@ module capture_regs #(
 
   // setup sequence
 
-  typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, READY, FAILED} state_t;
+  typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, FLUSH, READY, FAILED} state_t;
 
   localparam int SETUP_STEPS = 8;
   localparam int STEPS = 10;
@@ -143,11 +143,8 @@ module capture_regs #(
               step  <= step + 1'b1;
               if (step == 4'(SETUP_STEPS - 1))
                 state <= PAUSE;
-              else if (step == 4'(STEPS - 1)) begin
-                if (left_done && right_done)
-                  done_count <= done_count + 16'(done_count != 16'hFFFF);
-                state <= READY;
-              end
+              else if (step == 4'(STEPS - 1))
+                state <= FLUSH;
               else
                 state <= WRITE;
             end
@@ -174,6 +171,14 @@ module capture_regs #(
                 step    <= '0;
                 state   <= WRITE;
               end
+            end
+
+          // pattern words still in the converter, the gearbox and the fifo
+          FLUSH:
+            if (timer == ALIGN_TIMEOUT_LOG2'(PATTERN_WAIT)) begin
+              if (left_done && right_done)
+                done_count <= done_count + 16'(done_count != 16'hFFFF);
+              state <= READY;
             end
 
           READY:
