@@ -324,7 +324,8 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
    Step  Action
    ===== =================================================================================
    1     Hold capture and processing in reset, abort the event in progress (it becomes a
-         skip record) and disarm.
+         skip record) and disarm. ``capture_ready`` and ``run`` read 0 from here until
+         step 4 has aligned both sides with normal samples.
    2     Wait until the sample PLL is locked and every monitored clock has been in range
          for 1 ms.
    3     Release both capture domains, then after 64 cycles the processing domain.

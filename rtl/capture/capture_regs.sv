@@ -20,6 +20,7 @@ module capture_regs #(
   output logic        adc_b_csb,
   output logic        adc_pdwn,
 
+  input  logic        capture_hold,
   input  logic        align_request,
   output logic        capture_ready,
   output logic        left_align_start,
@@ -123,7 +124,12 @@ module capture_regs #(
       right_align_start <= 1'b0;
       timer             <= timer + 1'b1;
 
-      if (align_request || realign) begin
+      // A held capture domain ends the sequence and clears the ready flag at
+      // once, because the sides report nothing while their clocks are stopped.
+      if (capture_hold) begin
+        capture_ready <= 1'b0;
+        state         <= IDLE;
+      end else if (align_request || realign) begin
         step          <= '0;
         attempt       <= '0;
         failed        <= 1'b0;

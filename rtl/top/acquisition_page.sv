@@ -59,7 +59,7 @@ module acquisition_page
       if (access) begin
         case (pg_addr)
           ACQUISITION_CONTROL:       local_data <= {31'h0, arm};
-          ACQUISITION_STATE:         local_data <= {28'h0, timestamp_error_seen, capture_ready, run_seen, armed};
+          ACQUISITION_STATE:         local_data <= {28'h0, timestamp_error_seen, capture_ready, run_seen & capture_ready, armed};
           ACQUISITION_TRIGGER_MASK:  local_data <= {16'h0, mask};
           ACQUISITION_TRIGGER_WIDTH: local_data <= {22'h0, width};
           default:                   local_data <= '0;

@@ -626,6 +626,7 @@ module snowpack_top #(
     .adc_a_csb         (adc_a_csb),
     .adc_b_csb         (adc_b_csb),
     .adc_pdwn          (adc_pdwn),
+    .capture_hold      (hold_capture),
     .align_request     (align_request),
     .capture_ready     (capture_ready),
     .left_align_start  (align_start_l),

@@ -131,7 +131,7 @@ module tb_capture #(
     .pg_valid(pg_valid & !left_window & !right_window), .pg_write(pg_write), .pg_addr(pg_addr),
     .pg_wdata(pg_wdata), .pg_ready(own_ready), .pg_error(own_error), .pg_rdata(own_rdata),
     .adc_sclk(sclk), .adc_sdio(sdio), .adc_a_csb(csb_a), .adc_b_csb(csb_b), .adc_pdwn(pdwn),
-    .align_request(align_request), .capture_ready(capture_ready),
+    .capture_hold(capture_hold), .align_request(align_request), .capture_ready(capture_ready),
     .left_align_start(left_start), .right_align_start(right_start),
     .left_aligned(left_aligned), .right_aligned(right_aligned)
   );
