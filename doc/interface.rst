@@ -220,6 +220,8 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way.
    * - realign command (page 3) while running
      - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. A realign command during a setup sequence restarts the sequence.
+   * - lane override (page 3) while running
+     - The lane takes the delay and bitslip of the override and reads ``ok``. The side stays aligned and the run and its epoch go on. The samples of the lane's channel are wrong while its delay is stepped to the new value.
    * - soft reset bit set during recovery
      - Its cause is added, and recovery waits until the bit is cleared.
    * - a loss flag cleared (w1c) in the cycle of a new loss

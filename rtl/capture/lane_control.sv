@@ -128,7 +128,7 @@ module lane_control (
     sync_bit select_bit (.clk(cap_clk), .d(lane_select[i]), .q(cap_select[i]));
   end
 
-  // the generation changes in the cycle in which the trainer drops done, one
+  // the generation changes in the cycle in which a training drops done, one
   // cycle after the command, so no report pairs the new one with the old done
   logic [1:0] next_generation;
   logic       command_seen;
@@ -234,7 +234,6 @@ module lane_control (
         pending_override <= 1'b1;
         override_fields  <= {lane_select, override_delay, override_slip};
         generation       <= generation + 1'b1;
-        align_done       <= 1'b0;
       end
 
       if (report_valid) begin

@@ -202,7 +202,8 @@ module lane_trainer #(
       for (int i = 0; i < LANES; i++)
         selected[i] <= lane == 5'(i);
 
-      // a training command restarts from any state, an override waits for idle
+      // A training command restarts from any state, an override waits for idle.
+      // An override keeps done, so the side stays aligned and captures on.
       if (start_train) begin
         done        <= 1'b0;
         retries     <= '0;
@@ -214,7 +215,6 @@ module lane_trainer #(
         unique case (state)
           IDLE:
             if (start_override) begin
-              done       <= 1'b0;
               overriding <= 1'b1;
               scanning   <= 1'b0;
               lane       <= command_lane_q;
