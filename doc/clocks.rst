@@ -108,7 +108,7 @@ After power-up the system PLL locks and ``sys_clk`` and both Ethernet domains le
 
 1. Hold capture and processing while the sample PLL is unlocked or a clock monitor reports a frequency out of range.
 2. Wait until the sample PLL has been locked and all monitored clocks in range for 1 ms.
-3. Restart each edge-clock chain: stop ECLKSYNCB, reset CLKDIVF, release CLKDIVF, start ECLKSYNCB. The IDDRX2F of the side share the CLKDIVF reset, so the divided clock and the word boundary of every lane start together.
+3. Restart each edge-clock chain: stop ECLKSYNCB, reset CLKDIVF, release CLKDIVF, start ECLKSYNCB. The IDDRX2F of the side share the CLKDIVF reset, so the divided clock and the word boundary of every lane start together. The chain runs on while the supervisor holds capture, because the clock monitor counts its clock, and it restarts at every release of the hold. The capture logic of the side stays in reset until ECLKSYNCB has started.
 4. Release ``cap_l_rst`` and ``cap_r_rst``.
 5. Release ``proc_rst``. Settings are copied from ``sys_clk`` again on this release.
 6. Run ADC setup and lane alignment, then resume acquisition if the unit was armed, with an epoch marker in the stream.

@@ -328,8 +328,9 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          step 4 has aligned both sides with normal samples.
    2     Wait until the sample PLL is locked and every monitored clock has been in range
          for 1 ms.
-   3     Release both capture domains, then after 64 cycles the processing domain.
-         Settings are copied from ``sys_clk`` again at this release.
+   3     Restart the edge-clock chain of each side and release both capture domains,
+         then after 64 cycles the processing domain. Settings are copied from
+         ``sys_clk`` again at this release.
    4     Request ADC setup and alignment: test pattern on, train both sides, normal samples
          on. A sequence has three attempts, and the supervisor repeats its request every
          2\ :sup:`24` cycles (168 ms) until both sides are aligned.

@@ -11,6 +11,7 @@ module lane_side #(
 
   input  logic         sys_clk,
   input  logic         sys_rst,
+  input  logic         capture_hold,
 
   input  logic         proc_clk,
   input  logic         proc_rst,
@@ -38,10 +39,7 @@ module lane_side #(
 
   // The control unit takes its own copy of the system reset, asserted with it and
   // released a cycle later. The copy lies in the side's region, so the resets of its
-  // clock crossings start beside them and not at the far end of the die. The clock
-  // start below keeps the system reset itself, because a later release moves the
-  // word phase of the capture and with it the trigger-out latency by a fraction of
-  // a sample.
+  // clock crossings start beside them and not at the far end of the die.
   logic side_sys_rst;
 
   (* keep *) always_ff @(posedge sys_clk or posedge sys_rst)
@@ -59,20 +57,45 @@ module lane_side #(
   ECLKSYNCB edge_sync (.ECLKI(bridge_clk), .STOP(clock_stop), .ECLKO(eclk));
   CLKDIVF #(.DIV("2.0")) divider (.CLKI(eclk), .RST(divider_rst), .ALIGNWD(1'b0), .CDIVX(cap_clk));
 
-  // after a system reset the divider is released first and the edge clock
-  // restarted after it, so every IDDRX2F starts on the same word phase
+  // The chain starts after a system reset and restarts at every release of the
+  // capture hold: the edge clock stops, the divider and every IDDRX2F are reset,
+  // the divider is released and the edge clock starts again, so every IDDRX2F
+  // starts on the same word phase. The chain keeps running while held, because
+  // the supervisor's monitor counts the capture clock. The capture domain stays
+  // in reset until the edge clock has started again.
   logic [4:0] start_count;
+  logic       hold_seen;
+  logic       hold_last;
+  logic       restarting;
+  logic       capture_rst;
 
   always_ff @(posedge sys_clk)
     if (sys_rst) begin
       start_count <= '0;
       clock_stop  <= 1'b1;
       divider_rst <= 1'b1;
+      hold_seen   <= 1'b1;
+      hold_last   <= 1'b1;
+      restarting  <= 1'b1;
     end else begin
-      if (start_count != 5'd31) start_count <= start_count + 1'b1;
+      hold_seen <= capture_hold;
+      hold_last <= hold_seen;
+
+      if (hold_last && !hold_seen) begin
+        start_count <= '0;
+        clock_stop  <= 1'b1;
+      end else if (start_count != 5'd31) begin
+        start_count <= start_count + 1'b1;
+      end
+      if (start_count == 5'd2)  divider_rst <= 1'b1;
       if (start_count == 5'd10) divider_rst <= 1'b0;
       if (start_count == 5'd20) clock_stop <= 1'b0;
+
+      if (hold_seen)                restarting <= 1'b1;
+      else if (start_count == 5'd20) restarting <= 1'b0;
     end
+
+  reset_sync restart_reset (.clk(cap_clk), .arst_in(cap_rst | restarting), .rst_out(capture_rst));
 
   // input cells, lane 16 is the frame clock
 
@@ -128,7 +151,7 @@ module lane_side #(
   end
 
   always_ff @(posedge cap_clk)
-    if (cap_rst) begin
+    if (capture_rst) begin
       fill         <= '0;
       take         <= '0;
       strobe       <= 1'b0;
@@ -183,8 +206,8 @@ module lane_side #(
   // transfer that leaves reset later still.
   logic        trainer_rst;
 
-  (* keep *) always_ff @(posedge cap_clk or posedge cap_rst)
-    if (cap_rst) trainer_rst <= 1'b1;
+  (* keep *) always_ff @(posedge cap_clk or posedge capture_rst)
+    if (capture_rst) trainer_rst <= 1'b1;
     else         trainer_rst <= 1'b0;
 
   logic        command_valid;
@@ -221,7 +244,7 @@ module lane_side #(
   // writing and strobe of the next cycle
   logic write_request;
 
-  assign write_request = !cap_rst && train_done && train_aligned && take != '0;
+  assign write_request = !capture_rst && train_done && train_aligned && take != '0;
 
   for (genvar c = 0; c < 8; c++) begin : channel
     assign write_data[14*c +: 14] = {words[7*(2*c) +: 7], words[7*(2*c+1) +: 7]};
@@ -231,7 +254,7 @@ module lane_side #(
   // still is six cycles later, because the fifo is held full while the reader
   // starts and is filled at once by a reset of the reader, both seen late here
   always_ff @(posedge cap_clk)
-    if (cap_rst) begin
+    if (capture_rst) begin
       writing         <= 1'b0;
       write_hold      <= 1'b1;
       reader_age      <= '0;
@@ -322,7 +345,7 @@ module lane_side #(
     .fifo_underflow(fifo_underflow), .fifo_overflow(fifo_overflow),
     .reg_valid(reg_valid), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ready(reg_ready), .reg_error(reg_error), .reg_rdata(reg_rdata),
-    .cap_clk(cap_clk), .cap_rst(cap_rst), .command_valid(command_valid), .command(command),
+    .cap_clk(cap_clk), .cap_rst(capture_rst), .command_valid(command_valid), .command(command),
     .train_done(train_done), .train_aligned(train_aligned), .train_ok(train_ok), .taps(taps),
     .slips(slips), .frame_error_cap(frame_error_cap), .overflow_cap(overflow_cap),
     .proc_clk(proc_clk), .proc_rst(proc_rst), .reading(reading), .lowest(lowest),

@@ -58,6 +58,7 @@ module lane_side_timing (
   lane_side side (
     .dco(adc_a_dco), .fco(adc_a_fco), .lanes(adc_a_data),
     .cap_clk(cap_clk), .cap_rst(cap_rst), .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .capture_hold(pattern[27]),
     .proc_clk(proc_clk), .proc_rst(proc_rst), .samples(samples), .samples_valid(samples_valid),
     .align_start(align_start), .aligned(aligned), .frame_error(frame_error),
     .fifo_underflow(fifo_underflow), .fifo_overflow(fifo_overflow),

@@ -22,4 +22,4 @@ lint_off -rule UNUSEDPARAM -file "*rtl/capture/capture_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/capture/adc_spi.sv" -match "*shift*"
 
 // the trainer's reset copy is asserted asynchronously by the capture reset
-lint_off -rule SYNCASYNCNET -file "*rtl/top/snowpack_top.sv" -match "*cap_?_rst*"
+lint_off -rule SYNCASYNCNET -file "*rtl/capture/lane_side.sv" -match "*capture_rst*"

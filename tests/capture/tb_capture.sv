@@ -144,7 +144,7 @@ module tb_capture #(
 
   lane_side #(.SIDE(0), .OBSERVE_WORDS(OBSERVE_WORDS)) left (
     .dco(dco_a), .fco(fco_a), .lanes(lanes_a), .cap_clk(cap_l_clk), .cap_rst(cap_l_rst),
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .proc_clk(proc_clk), .proc_rst(proc_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .capture_hold(capture_hold), .proc_clk(proc_clk), .proc_rst(proc_rst),
     .samples(samples_l), .samples_valid(valid_l),
     .align_start(left_start), .aligned(left_aligned), .frame_error(frame_error_l),
     .fifo_underflow(underflow_l), .fifo_overflow(overflow_l),
@@ -156,7 +156,7 @@ module tb_capture #(
 
   lane_side #(.SIDE(1), .OBSERVE_WORDS(OBSERVE_WORDS)) right (
     .dco(dco_b), .fco(fco_b), .lanes(lanes_b), .cap_clk(cap_r_clk), .cap_rst(cap_r_rst),
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .proc_clk(proc_clk), .proc_rst(proc_rst),
+    .sys_clk(sys_clk), .sys_rst(sys_rst), .capture_hold(capture_hold), .proc_clk(proc_clk), .proc_rst(proc_rst),
     .samples(samples_r), .samples_valid(valid_r),
     .align_start(right_start), .aligned(right_aligned_side), .frame_error(frame_error_r),
     .fifo_underflow(underflow_r), .fifo_overflow(overflow_r),
