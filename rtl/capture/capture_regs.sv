@@ -20,6 +20,7 @@ module capture_regs #(
   output logic        adc_b_csb,
   output logic        adc_pdwn,
 
+  input  logic        capture_hold,
   input  logic        align_request,
   output logic        capture_ready,
   output logic        left_align_start,
@@ -71,7 +72,7 @@ module capture_regs #(
 
   // setup sequence
 
-  typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, READY, FAILED} state_t;
+  typedef enum logic [2:0] {IDLE, WRITE, WAIT_WRITE, PAUSE, ALIGN, FLUSH, READY, FAILED} state_t;
 
   localparam int SETUP_STEPS = 8;
   localparam int STEPS = 10;
@@ -123,7 +124,12 @@ module capture_regs #(
       right_align_start <= 1'b0;
       timer             <= timer + 1'b1;
 
-      if (align_request || realign) begin
+      // A held capture domain ends the sequence and clears the ready flag at
+      // once, because the sides report nothing while their clocks are stopped.
+      if (capture_hold) begin
+        capture_ready <= 1'b0;
+        state         <= IDLE;
+      end else if (align_request || realign) begin
         step          <= '0;
         attempt       <= '0;
         failed        <= 1'b0;
@@ -143,11 +149,8 @@ module capture_regs #(
               step  <= step + 1'b1;
               if (step == 4'(SETUP_STEPS - 1))
                 state <= PAUSE;
-              else if (step == 4'(STEPS - 1)) begin
-                if (left_done && right_done)
-                  done_count <= done_count + 16'(done_count != 16'hFFFF);
-                state <= READY;
-              end
+              else if (step == 4'(STEPS - 1))
+                state <= FLUSH;
               else
                 state <= WRITE;
             end
@@ -174,6 +177,14 @@ module capture_regs #(
                 step    <= '0;
                 state   <= WRITE;
               end
+            end
+
+          // pattern words still in the converter, the gearbox and the fifo
+          FLUSH:
+            if (timer == ALIGN_TIMEOUT_LOG2'(PATTERN_WAIT)) begin
+              if (left_done && right_done)
+                done_count <= done_count + 16'(done_count != 16'hFFFF);
+              state <= READY;
             end
 
           READY:
