@@ -174,12 +174,21 @@ module adc_model #(
     return 14'(index + 1237 * channel);
   endfunction
 
+  // Every sample keeps the output settings that were active at its sampling edge,
+  // so a transfer reaches the pins with the sample taken after it, PIPELINE
+  // sample periods later, and the samples already in the pipeline keep the old mode.
+  logic [3:0]  mode_taken [RING][8];
+  logic        twos_taken [RING];
+  logic [15:0] user_taken [RING];
+
   // code on the wire for a channel, test patterns are sent as they are
   function automatic logic [13:0] wire_code(input int channel, input longint index);
+    int          slot;
     logic [15:0] user;
-    user = {active[8'h1A], active[8'h19]};
-    case (test_mode[channel])
-      4'h0:    return active[8'h14][0] ? 14'(source(channel, index)) : 14'(source(channel, index)) ^ 14'h2000;
+    slot = int'(index % longint'(RING));
+    user = user_taken[slot];
+    case (mode_taken[slot][channel])
+      4'h0:    return twos_taken[slot] ? 14'(source(channel, index)) : 14'(source(channel, index)) ^ 14'h2000;
       4'h1:    return 14'h2000;
       4'h2:    return 14'h3FFF;
       4'h3:    return 14'h0000;
@@ -219,6 +228,9 @@ module adc_model #(
   always @(posedge clk_sample) begin
     if (!clock_lost) begin
       edge_time[edges % RING] = $realtime + phase_ns;
+      for (int c = 0; c < 8; c++) mode_taken[edges % RING][c] = test_mode[c];
+      twos_taken[edges % RING] = active[8'h14][0];
+      user_taken[edges % RING] = {active[8'h1A], active[8'h19]};
       edges++;
     end
   end

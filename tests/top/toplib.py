@@ -97,7 +97,7 @@ def build_name(name):
 
 
 def build(rtl=None, params=None, name="tb_top"):
-    sources = rtl_sources(rtl) + ecp5_models() + model_sources() + testbench_sources()
+    sources = rtl_sources(rtl) + ecp5_models() + model_sources() + testbench_sources() + [TB / "tb_probes.sv"]
     name = build_name(name)
     label = f"test_top/{name}"
     with build_lock(name):

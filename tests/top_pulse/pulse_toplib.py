@@ -57,7 +57,7 @@ WINDOW = pulse_address("window_bins")
 
 
 def build():
-    sources = rtl_sources(RTL) + ecp5_models() + model_sources() + testbench_sources() + [TB / "tb_top_pulse.sv"]
+    sources = rtl_sources(RTL) + ecp5_models() + model_sources() + testbench_sources() + [toplib.TB / "tb_probes.sv", TB / "tb_top_pulse.sv"]
     name = toplib.build_name("tb_top_pulse")
     with build_lock(name):
         return verilator_build(f"test_top/{name}", "tb_top_pulse", sources, flags=toplib.verilator_flags(),
