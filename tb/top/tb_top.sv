@@ -128,6 +128,8 @@ module tb_top #(
     .txd (eth_txd), .phy_rst_n (eth_rst_n)
   );
 
+  mdio_phy phy_management (.mdc (eth_mdc), .mdio (eth_mdio));
+
   // flash clock through the USRMCLK model
   wire programn = reboot_n !== 1'b0;
   wire flash_clock;
@@ -152,6 +154,7 @@ module tb_top #(
     host.log_file = log_file;
     host.stream_file = $fopen("stream.txt", "w");
     flash.log_file = log_file;
+    phy_management.log_file = log_file;
   end
 
   // trigger-out and the sample edges of each converter; unknown levels are left to the four-state check
@@ -435,8 +438,8 @@ module tb_top #(
     $fflush(log_file);
     $fflush(host.stream_file);
     if (sdram_errors != 0) $display("ERROR tb: %0d SDRAM timing errors", sdram_errors);
-    if (failures + host.errors + sdram_errors == 0) $display("TEST PASSED");
-    else $display("FAIL tb: %0d failures", failures + host.errors + sdram_errors);
+    if (failures + host.errors + sdram_errors + phy_management.errors == 0) $display("TEST PASSED");
+    else $display("FAIL tb: %0d failures", failures + host.errors + sdram_errors + phy_management.errors);
     $finish;
   endtask
 

@@ -2,7 +2,7 @@ import pytest
 
 from toplib import (BAD_FCS, BAD_MAGIC, BAD_TOKEN, BAD_VERSION, HOST_PORT, NO_WAIT, OLD_SEQUENCE, OPEN, OPTIONAL,
                     RELEASE_VERSION, RESEND, SILENT, Script, Session, Setup, address, burst_op, quiet_stimulus, read_op,
-                    reset_value, simulate, write_op)
+                    reset_value, simulate, write_op, LATE_READ)
 
 SECOND_PORT = 0x4002
 STRANGER_PORT = 0x4100
@@ -272,23 +272,43 @@ MDIO_STATUS = address("net", "mdio_status")
 MDIO_BUSY = 1 << 31
 
 
-def test_mdio_frames():
-    """a read frame and a write frame of the management port; with no PHY answering, the pull-up reads all ones"""
+def mdio_frames(log):
+    frames = []
+    for line in log.text.splitlines():
+        parts = line.split()
+        if parts and parts[0] == "mdio":
+            frames.append((parts[1], int(parts[2]), int(parts[3]), int(parts[4], 16)))
+    return frames
+
+
+def mdc_bursts(log):
+    return [int(line.split()[1]) for line in log.text.splitlines() if line.startswith("mdc_burst ")]
+
+
+@pytest.mark.parametrize("delay", [0, 100, 300])
+def test_mdio_frames(delay):
+    """clause 22 frames of 64 MDC periods; a read takes D15 to D0 at the rising edges of bits 48 to 63, with the
+    PHY's data 0 to 300 ns after the edge before, and an address with no PHY reads the pull-up"""
     s = Script()
     s.wait_us(15)
     s.open()
-    read_start = s.write(MDIO_COMMAND, 1 << 26 | 1 << 21 | 2 << 16)
-    read_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
-    read_result = s.read(MDIO_STATUS)
-    write_start = s.write(MDIO_COMMAND, 1 << 21 | 4 << 16 | 0x01E1)
-    busy = s.read(MDIO_STATUS)
-    write_done = s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
-    write_result = s.read(MDIO_STATUS)
-    log = simulate("mdio", s, quiet_stimulus())
-    for tag in (read_start, write_start):
+    starts = []
+    reads = []
+    for command in (1 << 26 | 1 << 21 | 2 << 16, 1 << 21 | 4 << 16 | 0x05E1, 1 << 26 | 1 << 21 | 4 << 16,
+                    1 << 26 | 5 << 21 | 2 << 16):
+        starts.append(s.write(MDIO_COMMAND, command))
+        if command >> 26 == 0:
+            reads.append(s.read(MDIO_STATUS))
+        s.poll(MDIO_STATUS, MDIO_BUSY, 0, 100)
+        reads.append(s.read(MDIO_STATUS))
+    log = simulate(f"mdio_{delay}", s, quiet_stimulus(), plusargs=(LATE_READ, f"mdio_delay={delay}"))
+    for tag in starts:
         assert log.response(tag).status == 0 and log.response(tag).results == [0], tag
-    for tag in (read_done, write_done):
-        assert log.polls[tag][0] == "done", tag
-    assert log.value(read_result) == 0xFFFF
-    assert log.value(busy) & MDIO_BUSY
-    assert log.value(write_result) == 0xFFFF
+    read_id, busy, after_write, read_back, absent = (log.value(tag) for tag in reads)
+    assert busy & MDIO_BUSY
+    assert read_id == 0x0141, f"PHY 1 register 2 read as {read_id:#06x}"
+    assert read_back == 0x05E1, f"PHY 1 register 4 read back as {read_back:#06x}"
+    assert absent == 0xFFFF
+    assert mdio_frames(log) == [("read", 1, 2, 0x0141), ("write", 1, 4, 0x05E1), ("read", 1, 4, 0x05E1),
+                                ("read", 5, 2, 0xFFFF)]
+    assert mdc_bursts(log) == [64] * 4, f"MDC pulses per frame {mdc_bursts(log)}"

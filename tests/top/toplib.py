@@ -75,7 +75,8 @@ def rtl_sources(rtl=None):
 
 
 def model_sources():
-    return [ROOT / "sim" / "models" / name for name in ("adc_model.sv", "sdram_model.sv", "flash_model.sv")]
+    return [ROOT / "sim" / "models" / name for name in ("adc_model.sv", "sdram_model.sv", "flash_model.sv",
+                                                               "mdio_phy.sv")]
 
 
 def testbench_sources():
