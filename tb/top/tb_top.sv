@@ -19,6 +19,7 @@ module tb_top #(
   real  phase_a = 1.0;
   real  phase_b = 4.0;
   bit   sample_run = 1'b1;
+  bit   osc_run = 1'b1;
   logic clk25 = 1'b0;
   logic clk_sample = 1'b0;
   logic adc_a_clock = 1'b0;
@@ -36,7 +37,7 @@ module tb_top #(
   // the oscillator drifts by osc_drift ppm per millisecond
   initial begin
     #0.3;
-    forever #(20.0 * (1.0 + (osc_ppm + osc_drift * $realtime / 1.0e6) * 1.0e-6)) clk25 = !clk25;
+    forever #(20.0 * (1.0 + (osc_ppm + osc_drift * $realtime / 1.0e6) * 1.0e-6)) clk25 = osc_run ? !clk25 : 1'b0;
   end
 
   initial begin
@@ -304,6 +305,19 @@ module tb_top #(
     join_none
   endtask
 
+  // a stop of the 25 MHz oscillator, which takes the system PLL out of lock
+  task automatic pause_oscillator(input logic [31:0] nanoseconds);
+    fork
+      begin
+        osc_run = 1'b0;
+        $fdisplay(log_file, "oscillator 0 %0d", longint'($realtime));
+        #(real'(nanoseconds));
+        osc_run = 1'b1;
+        $fdisplay(log_file, "oscillator 1 %0d", longint'($realtime));
+      end
+    join_none
+  endtask
+
   // The supervisor's loss inputs are held at good, so that a pause stays shorter than
   // its window. The late page answer of the design review needs a window above the bus timeout.
   task automatic hold_monitors(input bit hold);
@@ -396,6 +410,12 @@ module tb_top #(
       end else if (command == "pause") begin
         a = next_number();
         pause_sample_clock(a);
+      end else if (command == "until") begin
+        a = next_number();
+        if (real'(a) * 1000.0 > $realtime) #(real'(a) * 1000.0 - $realtime);
+      end else if (command == "osc_pause") begin
+        a = next_number();
+        pause_oscillator(a);
       end else if (command == "hold_monitors") begin
         a = next_number();
         hold_monitors(a[0]);
