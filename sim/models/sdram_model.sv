@@ -27,8 +27,8 @@ module sdram_model #(
   // Read words come this many cycles later than CAS latency gives. It stands in for a
   // reader built for a longer latency and is 0 for the timing of the part.
   parameter int  LATE_READ_CYCLES = 0,
-  // A missed refresh deadline followed by a complete initialization is taken as a
-  // reset of the controller: it is reported with a NOTE line, counted in
+  // A missed refresh deadline followed by a complete initialization, or a mode register
+  // write with every bank idle, is taken as a reset of the controller: it is reported with a NOTE line, counted in
   // reinitializations and every stored word is discarded. Off, it is an ERROR.
   parameter bit  RESET_EXCEPTION = 0,
   // room for this many written words, two to the power
@@ -343,6 +343,16 @@ module sdram_model #(
           init_state = READY;
           refresh_armed = 1'b1;
           deadline = now + T_REFI_NS;
+        end else if (RESET_EXCEPTION && !(open_row[0] || open_row[1] || open_row[2] || open_row[3])) begin
+          // A controller reset within the refresh credit misses no deadline, so it shows only as a
+          // second initialization.
+          for (int i = 0; i < STORE_SIZE; i++)
+            stored[i] = 1'b0;
+          stored_count = 0;
+          reinitializations++;
+          deadline = now + T_REFI_NS;
+          $display("NOTE sdram_model at %0.3f ns: mode register written again with every bank idle, %s", now,
+                   "taken as a reset of the controller, contents discarded");
         end else
           violation("mode register written outside the initialization sequence");
       end
