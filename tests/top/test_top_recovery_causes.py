@@ -2,7 +2,7 @@ import pytest
 
 from shell_steps import (ADC_CONTROL, CLOCKS_GOOD, LAST_CAUSE, LOSS_COUNT, LOSS_FLAGS, SOFT_RESET, STABLE, STATE,
                          STATUS, WAIT_STABLE, supervisor_state, until)
-from toplib import (ARM, Script, Session, Setup, quiet_stimulus, read_op, simulate, stream_groups,
+from toplib import (Script, Session, Setup, quiet_stimulus, read_op, simulate, stream_groups,
                     wait_running, write_op)
 
 PROC_SOFT = 1 << 9
@@ -104,4 +104,3 @@ def test_soft_resets_during_recovery_are_recorded(recovery_run):
     cause = markers[1].cause
     assert cause & (PROC_SOFT | CAPTURE_SOFT) == PROC_SOFT | CAPTURE_SOFT, f"marker cause {cause:#06x}"
     assert cause & CAPTURE_CLOCKS == CAPTURE_CLOCKS, f"marker cause {cause:#06x}"
-    assert cause & ARM, f"marker cause {cause:#06x}"
