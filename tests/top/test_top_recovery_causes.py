@@ -76,12 +76,12 @@ def test_capture_clocks_lost_during_the_hold_are_recorded(recovery_run):
     assert supervisor_state(status) <= 1, f"status {status:#05x}: the supervisor does not hold"
     assert flags & CAPTURE_CLOCKS == CAPTURE_CLOCKS, f"loss_flags {flags:#05x}"
     assert last & CAPTURE_CLOCKS == CAPTURE_CLOCKS, f"last_cause {last:#05x}"
-    assert 2 <= count <= 10, f"loss_count {count}"
+    assert count == 1, f"loss_count {count}: the clocks lost during the hold belong to the loss in progress"
 
 
 def test_soft_resets_during_recovery_are_recorded(recovery_run):
     """a soft reset set while the supervisor holds or waits adds its cause to loss_flags, last_cause and the next
-    marker, counts once in loss_count, and recovery waits until it is cleared"""
+    marker without counting again in loss_count, and recovery waits until it is cleared"""
     log, _, tags = recovery_run
     count_before = values(log, tags["powered_down"])[3]
     capture_set = log.response(tags["capture_set"]).results
@@ -96,7 +96,7 @@ def test_soft_resets_during_recovery_are_recorded(recovery_run):
     flags, last, count = values(log, tags["after"])
     assert flags & (PROC_SOFT | CAPTURE_SOFT) == PROC_SOFT | CAPTURE_SOFT, f"loss_flags {flags:#05x}"
     assert last & (PROC_SOFT | CAPTURE_SOFT) == PROC_SOFT | CAPTURE_SOFT, f"last_cause {last:#05x}"
-    assert 2 <= count - count_before <= 10, f"loss_count from {count_before} to {count} over two soft resets"
+    assert count == count_before, f"loss_count from {count_before} to {count} over two soft resets in one recovery"
 
     _, groups = stream_groups(log)
     markers = [group["marker"] for group in groups]
