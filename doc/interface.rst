@@ -219,7 +219,7 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - clock loss or capture error while an event is being written
      - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way.
    * - realign command (page 3) while running
-     - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. A realign command during a setup sequence restarts the sequence.
+     - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. An event with a record cut short by the stop is committed as a skip record of its granted length and counted in ``aborted`` of page 8, as after a clock loss. A realign command during a setup sequence restarts the sequence.
    * - soft reset bit set during recovery
      - Its cause is added, and recovery waits until the bit is cleared.
    * - a loss flag cleared (w1c) in the cycle of a new loss

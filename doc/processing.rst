@@ -86,7 +86,7 @@ Waveform channel
    ``zs_threshold``  15      minimum peak-to-peak of a kept record
    ================= ======= ==========================================================
 
-Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. The first buffer goes live at the sample with timestamp 0. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. The other buffer becomes live at sample ``n - P + R``, the first sample after the record, if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
+Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. The first buffer goes live at the sample with timestamp 0. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. A record cut short by the end of the run is offered as cut, and its event is written as a skip record. The other buffer becomes live at sample ``n - P + R``, the first sample after the record, if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
 
 A channel can accept a trigger at sample ``n`` only when a buffer is live, it is not receiving post-trigger samples, and it has received at least ``P`` samples before ``n`` since it went live. A record therefore never contains a sample of an earlier record.
 

@@ -12,6 +12,7 @@ module wave_builder (
   input  logic [15:0]       record_ready,
   input  logic [15:0][11:0] record_words,
   input  logic [15:0]       record_match,
+  input  logic [15:0]       record_cut,
   output logic [1:0][15:0]  event_time_low,
   output logic [15:0]       read_advance,
   output logic [15:0]       read_release,
@@ -53,6 +54,7 @@ module wave_builder (
   logic        size_valid;
   logic [11:0] size_words;
   logic        abort_pending;
+  logic        cut_seen;
 
   // The channels compare their record time with the event time two cycles
   // after it changes, so the sizes are taken from the second cycle of WAIT on.
@@ -222,6 +224,13 @@ module wave_builder (
   assign transfer       = prod_valid && prod_ready;
   assign last_word      = transfer && words_left == 24'd1;
   assign stop           = abort || peer_down;
+
+  // An event with a record cut by a stop of the run is granted and abandoned
+  // as a skip record, since part of that record's window was never written.
+  // The flag settles in WAIT, where every record of the set is ready.
+  always_ff @(posedge clk)
+    cut_seen <= (record_cut & record_ready & event_set) != '0;
+
   assign prod_req_words = event_words;
 
   always_ff @(posedge clk)
@@ -322,11 +331,11 @@ module wave_builder (
         REQUEST: begin
           words_left   <= event_words;
           header_index <= '0;
-          if (stop)
+          if (stop || cut_seen)
             abort_pending <= 1'b1;
           if (prod_grant) begin
             prod_req <= 1'b0;
-            if (stop || abort_pending) begin
+            if (stop || abort_pending || cut_seen) begin
               prod_abort <= 1'b1;
               unread     <= '0;
               index_fresh  <= 1'b0;

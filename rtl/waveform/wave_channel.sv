@@ -30,6 +30,7 @@ module wave_channel #(
   input  logic [12:0]        cmd_pretrigger,
   input  logic               cmd_done,
   input  logic               cmd_done_buffer,
+  input  logic               cmd_cut,
   input  logic               cmd_lost,
   output logic               release_valid,
   output logic               release_buffer,
@@ -45,6 +46,7 @@ module wave_channel #(
   output logic               record_ready,
   output logic [11:0]        record_words,
   output logic               record_match,
+  output logic               record_cut,
   input  logic               read_advance,
   input  logic               read_release,
   output logic               out_valid,
@@ -280,6 +282,7 @@ module wave_channel #(
   logic [12:0] pretrigger5;
   logic        done5;
   logic        done_buffer5;
+  logic        cut5;
   logic        lost5;
 
   always_ff @(posedge proc_clk)
@@ -301,6 +304,7 @@ module wave_channel #(
     length5         <= cmd_length;
     pretrigger5     <= cmd_pretrigger;
     done_buffer5    <= cmd_done_buffer;
+    cut5            <= cmd_cut;
   end
 
   // ring write, even samples in one memory and odd samples in the other
@@ -337,6 +341,7 @@ module wave_channel #(
   logic [12:0]        record_length [2];
   logic [12:0]        record_pretrigger [2];
   logic [11:0]        record_start [2];
+  logic               record_stopped [2];
   logic               tracking [2];
   logic               timed [2];
   logic               time_valid [2];
@@ -376,8 +381,10 @@ module wave_channel #(
         record_length[b]     <= length5;
         record_pretrigger[b] <= pretrigger5;
       end
-      if (finished)
-        record_start[b] <= end_position - length;
+      if (finished) begin
+        record_start[b]   <= end_position - length;
+        record_stopped[b] <= cut5;
+      end
     end
 
     // The stop conditions of a search enter the flag logic, not the reset,
@@ -427,7 +434,7 @@ module wave_channel #(
   end
 
   // offer finished records in order, one at a time until released
-  localparam int META = 1 + 12 + 13 + 13 + 16 + 1 + 8 + 17 + 17;
+  localparam int META = 1 + 1 + 12 + 13 + 13 + 16 + 1 + 8 + 17 + 17;
 
   logic            queue_valid [2];
   logic            queue_buffer [2];
@@ -444,7 +451,7 @@ module wave_channel #(
   assign head        = queue_buffer[0];
   assign offer_valid = offer_pending;
   assign offer_take  = offer_pending && offer_ready;
-  assign offer_data  = {head, record_start[head], record_length[head], record_pretrigger[head],
+  assign offer_data  = {head, record_stopped[head], record_start[head], record_length[head], record_pretrigger[head],
                         record_time[head], time_valid[head], time_offset[head],
                         time_before[head], time_after[head]};
 
@@ -545,6 +552,7 @@ module wave_channel #(
 
   // record fields in sys_clk
   logic               meta_buffer;
+  logic               meta_cut;
   logic [11:0]        meta_start;
   logic [12:0]        meta_length;
   logic [12:0]        meta_pretrigger;
@@ -554,7 +562,7 @@ module wave_channel #(
   logic signed [16:0] meta_before;
   logic signed [16:0] meta_after;
 
-  assign {meta_buffer, meta_start, meta_length, meta_pretrigger, meta_time, meta_time_valid,
+  assign {meta_buffer, meta_cut, meta_start, meta_length, meta_pretrigger, meta_time, meta_time_valid,
           meta_offset, meta_before, meta_after} = meta;
 
   // sys side state
@@ -750,6 +758,7 @@ module wave_channel #(
 
   assign record_ready = state == READY;
   assign record_words = suppressed ? 12'd3 : full_words;
+  assign record_cut   = meta_cut;
 
   always_ff @(posedge sys_clk)
     record_match <= meta_time == event_time_low;

@@ -25,6 +25,7 @@ module wave_coincidence #(
   output logic [15:0][12:0] cmd_pretrigger,
   output logic [15:0]       cmd_done,
   output logic [15:0]       cmd_done_buffer,
+  output logic [15:0]       cmd_cut,
   output logic [15:0]       cmd_lost,
   input  logic [15:0]       release_valid,
   input  logic [15:0]       release_buffer,
@@ -231,6 +232,7 @@ module wave_coincidence #(
     logic     write;
     logic     write_buffer;
     logic     done;
+    logic     cut;
   } step_t;
 
   // One sample of a channel's buffers. Both outcomes of the admission are
@@ -253,11 +255,13 @@ module wave_coincidence #(
     result.write             = 1'b0;
     result.write_buffer      = now.live_buffer;
     result.done              = 1'b0;
+    result.cut               = 1'b0;
 
     if (!sample_live) begin
-      // a record cut short by a stop is offered as it is
+      // a record cut short by a stop is offered marked as cut
       if (now.post) begin
         result.done                           = 1'b1;
+        result.cut                            = 1'b1;
         result.next.busy     = result.next.busy | mine;
         result.next.post                      = 1'b0;
         if ((result.next.busy & other) == '0)
@@ -442,6 +446,7 @@ module wave_coincidence #(
         cmd_pretrigger[i]     <= '0;
         cmd_done[i]           <= 1'b0;
         cmd_done_buffer[i]    <= 1'b0;
+        cmd_cut[i]            <= 1'b0;
         cmd_lost[i]           <= 1'b0;
       end else begin
         cmd_write[i]          <= chosen.write;
@@ -452,6 +457,7 @@ module wave_coincidence #(
         cmd_pretrigger[i]     <= pretrigger_use[i];
         cmd_done[i]           <= chosen.done;
         cmd_done_buffer[i]    <= state.live_buffer;
+        cmd_cut[i]            <= chosen.cut;
         cmd_lost[i]           <= count_loss && lost_set[i];
       end
   end

@@ -147,6 +147,7 @@ module wave_core (
   logic [15:0][12:0] cmd_pretrigger;
   logic [15:0]       cmd_done;
   logic [15:0]       cmd_done_buffer;
+  logic [15:0]       cmd_cut;
   logic [15:0]       cmd_lost;
   wire [15:0]       release_valid;
   wire [15:0]       release_buffer;
@@ -159,6 +160,7 @@ module wave_core (
   wire [15:0]       record_ready;
   wire [15:0][11:0] record_words;
   wire [15:0]       record_match;
+  wire [15:0]       record_cut;
   logic [15:0]       read_advance;
   logic [15:0]       read_release;
   wire [15:0]       channel_valid;
@@ -264,6 +266,7 @@ module wave_core (
       .cmd_pretrigger     (cmd_pretrigger[c]),
       .cmd_done           (cmd_done[c]),
       .cmd_done_buffer    (cmd_done_buffer[c]),
+      .cmd_cut            (cmd_cut[c]),
       .cmd_lost           (cmd_lost[c]),
       .release_valid      (release_valid[c]),
       .release_buffer     (release_buffer[c]),
@@ -277,6 +280,7 @@ module wave_core (
       .record_ready       (record_ready[c]),
       .record_words       (record_words[c]),
       .record_match       (record_match[c]),
+      .record_cut         (record_cut[c]),
       .read_advance       (read_advance[c]),
       .read_release       (read_release[c]),
       .out_valid          (channel_valid[c]),
@@ -318,6 +322,7 @@ module wave_core (
     .cmd_pretrigger     (cmd_pretrigger),
     .cmd_done           (cmd_done),
     .cmd_done_buffer    (cmd_done_buffer),
+    .cmd_cut            (cmd_cut),
     .cmd_lost           (cmd_lost),
     .release_valid      (release_valid),
     .release_buffer     (release_buffer),
@@ -349,6 +354,7 @@ module wave_core (
     .record_ready    (record_ready),
     .record_words    (record_words),
     .record_match    (record_match),
+    .record_cut      (record_cut),
     .event_time_low  (event_time_low),
     .read_advance    (read_advance),
     .read_release    (read_release),
