@@ -213,9 +213,9 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - arm written during clock-loss recovery
      - The write succeeds and ``control.arm`` reads 1 at once. ``state.armed`` stays 0 until the supervisor runs again. It then writes an epoch marker whose cause holds the pending loss bits and the arm bit, and arms after that marker.
    * - arm cleared and set again quickly
-     - Every rise of ``arm`` seen while running opens a new epoch with its own marker. An epoch whose marker the buffer refuses still takes its epoch number and is counted in ``markers_lost``.
+     - Every rise of ``arm`` seen while running opens a new epoch with its own marker. The marker waits until every event admitted before the disarm has been written. An epoch whose marker the buffer refuses still takes its epoch number and is counted in ``markers_lost``.
    * - disarm while an event is being built
-     - No event is admitted after the disarm. An admitted event is written whole.
+     - No event is admitted after the disarm. An admitted event is written whole, and ahead of the marker of the next epoch.
    * - clock loss or capture error while an event is being written
      - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way.
    * - realign command (page 3) while running
@@ -249,7 +249,7 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - register response and stream packet ready together
      - The response goes first, after at most one stream frame already on the wire (12.3 us).
    * - epoch marker and event builder request the event buffer together
-     - One grant at a time, and the order is free. A marker still precedes every event of its epoch, because the channels are armed only after it is written.
+     - One grant at a time, and the order is free. A marker still precedes every event of its epoch, because the channels are armed only after it is written. It also follows every event of the epoch before, because it is requested only once the variant core has written them. A histogram record carries no timestamp, and one requested before the arm can fall on either side of the marker.
    * - builder writes and stream reads at the SDRAM
      - Writes go first while the read FIFO holds a frame, otherwise the two alternate.
    * - producer abort while its request is pending

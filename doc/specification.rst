@@ -334,7 +334,7 @@ A supervisor in ``sys_clk`` watches the sample PLL lock and counts ``proc_clk`` 
          2\ :sup:`24` cycles (168 ms) until both sides are aligned.
    5     Run. If the arm bit is set, write an epoch marker whose cause holds every loss
          since the last marker, then arm. The marker always precedes the events of its
-         epoch.
+         epoch and follows every event admitted before the disarm.
    ===== =================================================================================
 
 A loss at any later step returns to step 1. When the clocks return, acquisition resumes after about 1.8 ms: the 1 ms stability wait, two releases of 64 cycles, the ADC setup transfers at 12.5 MHz and the lane training of about 0.7 ms per side, both sides at once, with another 0.7 ms for each retraining after a failed check. The training time is estimated from the sweep (64 delay points of 32 words for each of the 17 lanes of a side) and has not been measured. The first 1,024 samples of the new run then settle the baseline (12.8 us). The timestamps restart at zero with the new epoch. The two sides can differ by one sample after a realignment, and the epoch marker tells the host that a time calibration across the sides must be repeated.

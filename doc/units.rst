@@ -309,6 +309,7 @@ Variant core
    ``vpg_*``                          in/out page port for the variant region 0x4000 to 0xFFFF, ``vpg_addr`` 14 bits, the word address
    ``armed_sys``                1     in     acquisition armed, in ``sys_clk``
    ``abort``                    1     in     supervisor abort of the event in progress
+   ``drained``                  1     out    every event admitted while armed is written, at the earliest 64 cycles after ``armed_sys`` falls
    ``prod_*``                         in/out producer port through ``producer_boundary``, see below
    ``ident_variant``            8     out    constant, ``VARIANT``
    ``ident_golden``             1     out    constant, ``GOLDEN``
@@ -332,6 +333,7 @@ The shell is synthesized once with ``variant_core`` as a black box and is linked
    ``vpg_ready``, ``vpg_error``,         landing registers of the decoder          one register                              1
    ``vpg_rdata``, ``vpg_answer_tag``
    ``armed_sys``, ``abort``              supervisor registers                      one register                              1
+   ``drained``                           register beside the supervisor            one register                              1
    ``prod_*`` to the event buffer        ``producer_boundary``, landing register   one register                              3, 4 for
                                          and queue                                                                           a request
    ``prod_*`` to the core                ``producer_boundary``, one register       one register                              2
@@ -379,6 +381,8 @@ Settings, timestamps, resets and the record read reach the 16 channels through r
    (waveform)               from builder registers, one more register for each side
    record read data         channel output register, an 8:1 OR register per side,      3 from the channel's register
    (waveform)               a 2:1 OR register, then the builder's queue
+   drained flags (pulse)    channel register, an AND register of each group of four,   3 from the channel's register
+                            an AND register at ``pulse_listmode``
    ======================== ========================================================== ===============================
 
 The groups are channels 0 to 3 and 4 to 7 on the left and 8 to 11 and 12 to 15 on the right. A setting written in mid-run reaches the four channels of a group in the same cycle. The groups and the global settings are copied by handshakes of their own, so two registers of different groups written in one request can take effect at different samples, which the interface document allows. The waveform channel's own record time subtracts 8 samples from its timestamp register, which lags the replica by two cycles, and the builder's record check sees a new event time two cycles after it changes, so the builder takes the record sizes from the second cycle of waiting for the records on.
@@ -479,6 +483,8 @@ A channel holds its next event in a register beside its queue and raises ``offer
 ``pulse_listmode`` takes each side's words into a register and a queue of 16 words in distributed RAM. ``full`` is set while a queue holds 8 words or more, and the side sees it two cycles later. A queue at 7 words can therefore still receive the four words of an event on its way and the four of an event taken in those two cycles, 15 words in all. The 2:1 merge serves a side once its queue holds a whole event, alternating when both do, and moves the four words into the list-mode FIFO in four successive cycles. It starts an event only while the FIFO has room for all four words, and otherwise the queues fill, the sides stop and the events wait in the channels' queues. An event written whole counts in ``merged``. A reset of the ``sys_clk`` side empties the FIFO and holds its write side full, and an event whose words meet that hold is cut: its remaining words are dropped and it counts in ``merge_lost``. The words already written were removed by the same hold, so the FIFO never holds part of an event.
 
 In ``sys_clk`` the producer requests 4 words for the event at the FIFO's head, reads its four words while the request waits for the grant and writes them after the grant, so neither a processing reset nor the crossing can change a granted event. A refused event is counted in ``refused`` and its words are read and dropped. An abort or a processing reset ends a granted record with ``prod_abort``. A request that meets one is held until its answer, and a grant is then abandoned at once. A processing reset empties the FIFO, so the producer forgets the words it still owed.
+
+``drained`` of the pulse core is set when no channel holds a pulse wanted while armed, the side queues and the list-mode FIFO have stayed empty for 32 ``proc_clk`` cycles (longer than an event takes from a channel into its side queue), and the producer is idle. A dump in progress therefore holds it, and a dump still waiting does not.
 
 A dump yields to list mode. At a record boundary the producer starts an event whenever the FIFO holds a word, and a dump only when the FIFO is empty, the lowest pending channel first. The producer requests 2,050 words. After the grant it starts the channel's histogram through a ``toggle_xfer`` and writes the two header words and the 2,048 bins, which cross in an ``async_fifo`` of 32 words. The histogram reads while the crossing holds fewer than 12 words, which leaves room for the reads still in flight, and never in a cycle with a window read. Window reads and dump words of all histograms therefore share one AND-OR per side in ``pulse_core``. An aborted dump reads the rest of its bins and discards them, unless the processing reset has emptied the crossing. A dump takes at least 2,048 ``proc_clk`` cycles (25.6 us), and at 4,000,000 events/s about 103 events arrive meanwhile, which the FIFO of 512 events holds. Between two records the producer drains them faster than they arrive, so the FIFO empties and the next dump starts. Above the producer's capacity the FIFO need not empty, and a dump then waits.
 

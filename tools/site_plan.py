@@ -28,7 +28,7 @@ LANE_ORDER = {"left": (6, 5, 4, 3, 2, 1, 0, 7), "right": (14, 13, 12, 11, 10, 9,
 LANDING = (
     ("channel", ("samples", "crossing", "above")),
     ("page", ("sys_rst", "vpg_valid", "vpg_write", "vpg_addr", "vpg_wdata", "vpg_tag", "vpg_ready", "vpg_error",
-              "vpg_rdata", "vpg_answer_tag", "armed_sys", "abort")),
+              "vpg_rdata", "vpg_answer_tag", "armed_sys", "abort", "drained")),
     ("stream", ("proc_rst", "run", "armed_proc", "timestamp_l", "timestamp_r", "prod_req", "prod_req_words",
                 "prod_grant", "prod_refuse", "prod_valid", "prod_data", "prod_ready", "prod_abort")),
 )

@@ -41,7 +41,8 @@ module pulse_channel (
   output logic               hist_valid,
   output logic [10:0]        hist_bin,
 
-  output logic [3:0]         increments
+  output logic [3:0]         increments,
+  output logic               drained
 );
 
   // one position for every ring of distributed RAM, each read at its own distance
@@ -130,6 +131,17 @@ module pulse_channel (
 
   assign wanted8 = pcross8 && armed_pipe[7] && !early8;
 
+  // a pulse wanted at sample 8 reaches the queue 19 cycles later
+  logic [4:0] armed_recent;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst)
+      armed_recent <= '0;
+    else if (armed_pipe[7])
+      armed_recent <= 5'd31;
+    else if (armed_recent != '0)
+      armed_recent <= armed_recent - 1'b1;
+
   pulse_delay #(.WIDTH(3), .DELAY(18), .CLEAR(1'b1)) flags (
     .clk  (proc_clk),
     .rst  (proc_rst),
@@ -182,6 +194,7 @@ module pulse_channel (
   logic completed;
   logic completed_piled;
   logic lost;
+  logic events_empty;
 
   pulse_events events (
     .clk             (proc_clk),
@@ -208,10 +221,16 @@ module pulse_channel (
     .hist_bin        (hist_bin),
     .completed       (completed),
     .completed_piled (completed_piled),
-    .lost            (lost)
+    .lost            (lost),
+    .empty           (events_empty)
   );
 
   // status counts, kept in pulse_core
   assign increments = {lost, completed_piled, completed, pcross8};
+
+  // no pulse of the armed time left in the channel
+  always_ff @(posedge proc_clk)
+    if (proc_rst) drained <= 1'b1;
+    else          drained <= !armed && armed_pipe == '0 && armed_recent == '0 && events_empty;
 
 endmodule

@@ -29,7 +29,8 @@ module pulse_core (
   output logic         prod_valid,
   output logic [31:0]  prod_data,
   input  logic         prod_ready,
-  output logic         prod_abort
+  output logic         prod_abort,
+  output logic         drained
 );
 
   // commands in sys_clk
@@ -142,6 +143,11 @@ module pulse_core (
   logic [15:0]        word_valid;
   logic [15:0][31:0]  word;
   logic [15:0][3:0]   increments;
+  logic [15:0]        channel_drained;
+  logic [3:0]         group_drained;
+  logic               channels_drained;
+  logic               quiet;
+  logic               producer_idle;
   logic [15:0]        host_read;
   logic [10:0]        host_bin;
   logic [15:0]        host_done;
@@ -249,7 +255,8 @@ module pulse_core (
       .word            (word[c]),
       .hist_valid      (hist_valid),
       .hist_bin        (hist_bin),
-      .increments      (increments[c])
+      .increments      (increments[c]),
+      .drained         (channel_drained[c])
     );
 
     pulse_histogram histogram (
@@ -298,6 +305,15 @@ module pulse_core (
     );
   end
 
+  // drained flags, one register per group of four channels and one at list mode
+  for (genvar g = 0; g < 4; g++) begin : drained_group
+    (* keep *) always_ff @(posedge proc_clk)
+      group_drained[g] <= &channel_drained[4*g +: 4];
+  end
+
+  always_ff @(posedge proc_clk)
+    channels_drained <= &group_drained;
+
   // list mode and histogram dumps
   logic [31:0] merged;
   logic [31:0] merge_lost;
@@ -313,6 +329,8 @@ module pulse_core (
     .side_full         (side_full),
     .merged            (merged),
     .merge_lost        (merge_lost),
+    .channels_drained  (channels_drained),
+    .quiet             (quiet),
     .dump_start        (dump_start),
     .dump_allow        (dump_allow),
     .dump_result_valid (dump_result_valid),
@@ -334,8 +352,18 @@ module pulse_core (
     .prod_abort        (prod_abort),
     .count_read        (count_read),
     .count_select      (count_select),
-    .count_value       (count_value)
+    .count_value       (count_value),
+    .producer_idle     (producer_idle)
   );
+
+  // every event of the armed time written
+  logic quiet_seen;
+
+  sync_bit quiet_sync (.clk(sys_clk), .d(quiet), .q(quiet_seen));
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) drained <= 1'b1;
+    else         drained <= quiet_seen && producer_idle;
 
   // status of the processing domain: window bins, merge and channel counts
   logic [15:0] far_addr;

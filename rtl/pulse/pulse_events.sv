@@ -28,7 +28,8 @@ module pulse_events (
 
   output logic               completed,
   output logic               completed_piled,
-  output logic               lost
+  output logic               lost,
+  output logic               empty
 );
 
   localparam int DEPTH = 32;
@@ -324,12 +325,14 @@ module pulse_events (
       completed       <= 1'b0;
       completed_piled <= 1'b0;
       lost            <= 1'b0;
+      empty           <= 1'b1;
     end else begin
       hist_valid      <= finish_held && (!head_piled || hist_pileup);
       hist_bin        <= head_energy[15:5];
       completed       <= finish_held;
       completed_piled <= finish_held && head_piled;
       lost            <= wanted26 && full;
+      empty           <= occupancy == '0 && !offer && !taking && phase == '0;
     end
 
 endmodule

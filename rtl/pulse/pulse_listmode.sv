@@ -9,6 +9,8 @@ module pulse_listmode #(
   output logic [1:0]         side_full,
   output logic [31:0]        merged,
   output logic [31:0]        merge_lost,
+  input  logic               channels_drained,
+  output logic               quiet,
 
   output logic [15:0]        dump_start,
   output logic               dump_allow,
@@ -34,7 +36,8 @@ module pulse_listmode #(
 
   input  logic               count_read,
   input  logic [2:0]         count_select,
-  output logic [31:0]        count_value
+  output logic [31:0]        count_value,
+  output logic               producer_idle
 );
 
   localparam logic [23:0] DUMP_WORDS = 24'd2050;
@@ -168,6 +171,26 @@ module pulse_listmode #(
     .rd_empty (event_empty),
     .rd_level ()
   );
+
+  // Nothing of the armed time is left once the channels, the side queues and
+  // the crossing have stayed empty for 32 cycles, which is longer than an
+  // event takes from a channel through its side merge into a queue here.
+  logic       quiet_now;
+  logic [5:0] quiet_for;
+
+  always_ff @(posedge proc_clk)
+    if (proc_rst) begin
+      quiet_now <= 1'b1;
+      quiet_for <= 6'd32;
+    end else begin
+      quiet_now <= channels_drained && queued == '0 && landed == '0 && !moving && event_level == '0;
+      if (!quiet_now)
+        quiet_for <= '0;
+      else if (!quiet_for[5])
+        quiet_for <= quiet_for + 1'b1;
+    end
+
+  assign quiet = quiet_for[5];
 
   // dump start, from sys_clk to the reader in proc_clk
   logic       start_valid;
@@ -443,6 +466,11 @@ module pulse_listmode #(
         default: state <= IDLE;
       endcase
     end
+
+  // a dump in progress also holds the next epoch's marker back
+  always_ff @(posedge sys_clk)
+    if (sys_rst) producer_idle <= 1'b1;
+    else         producer_idle <= event_empty && state == IDLE && owed == '0;
 
   // Producer counts, in distributed RAM with one adder. At most one count
   // steps in a cycle. Each step waits as a pending bit until no read takes the

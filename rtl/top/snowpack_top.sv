@@ -446,6 +446,8 @@ module snowpack_top #(
   logic        abort;
   logic        arm;
   logic        armed;
+  logic        core_drained;
+  logic        drained_seen;
   logic        marker_request;
   logic [15:0] marker_cause;
   logic        marker_done;
@@ -464,6 +466,10 @@ module snowpack_top #(
     if (recovery_rst) side_errors <= '0;
     else              side_errors <= {fifo_overflow_r, fifo_underflow_r, frame_error_r,
                                       fifo_overflow_l, fifo_underflow_l, frame_error_l};
+
+  (* keep *) always_ff @(posedge sys_clk)
+    if (recovery_rst) drained_seen <= 1'b1;
+    else              drained_seen <= core_drained;
 
   supervisor #(.STABLE_CYCLES(STABLE_CYCLES)) recovery (
     .sys_clk        (sys_clk),
@@ -484,6 +490,7 @@ module snowpack_top #(
     .abort          (abort),
     .align_request  (align_request),
     .arm            (arm),
+    .core_drained   (drained_seen),
     .armed          (armed),
     .marker_request (marker_request),
     .marker_cause   (marker_cause),
@@ -933,6 +940,7 @@ module snowpack_top #(
     .prod_data      (variant_data),
     .prod_ready     (variant_ready),
     .prod_abort     (variant_abort),
+    .drained        (core_drained),
     .ident_variant  (ident_variant),
     .ident_golden   (ident_golden),
     .ident_build    (ident_build)

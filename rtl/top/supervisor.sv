@@ -31,6 +31,7 @@ module supervisor #(
 
   // arming and epoch markers
   input  logic        arm,
+  input  logic        core_drained,
   output logic        armed,
   output logic        marker_request,
   output logic [15:0] marker_cause,
@@ -185,8 +186,9 @@ module supervisor #(
           end
 
           RUNNING: begin
-            // the marker of a new epoch is written before the core sees armed
-            if (arm && !armed && !marker_busy && !marker_request) begin
+            // The marker of a new epoch is written before the core sees armed
+            // and after the core has written every event of the last one.
+            if (arm && !armed && core_drained && !marker_busy && !marker_request) begin
               marker_request <= 1'b1;
               marker_cause   <= pending | {15'h0, arm_new | !arm_seen};
               marker_busy    <= 1'b1;

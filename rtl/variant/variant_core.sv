@@ -35,6 +35,7 @@ module variant_core #(
   output logic [31:0]  prod_data,
   input  logic         prod_ready,
   output logic         prod_abort,
+  output logic         drained,
 
   output logic [7:0]   ident_variant,
   output logic         ident_golden,
@@ -185,6 +186,23 @@ module variant_core #(
       prod_abort  <= core_prod_abort;
     end
 
+  // The core reports drained only 64 cycles after the disarm at the earliest,
+  // so a flag from before the arm reached the processing side is never taken.
+  logic       core_drained;
+  logic [5:0] disarmed_for;
+
+  always_ff @(posedge sys_clk)
+    if (core_sys_rst) begin
+      disarmed_for <= '1;
+      drained      <= 1'b1;
+    end else begin
+      if (core_armed_sys)
+        disarmed_for <= '0;
+      else if (disarmed_for != '1)
+        disarmed_for <= disarmed_for + 1'b1;
+      drained <= core_drained && !core_armed_sys && disarmed_for == '1;
+    end
+
   // channel logic of the image
   if (VARIANT == 0) begin : waveform
     wave_core core (
@@ -216,13 +234,10 @@ module variant_core #(
       .prod_valid     (core_valid),
       .prod_data      (core_data),
       .prod_ready     (core_ready),
-      .prod_abort     (core_prod_abort)
+      .prod_abort     (core_prod_abort),
+      .drained        (core_drained)
     );
   end else begin : pulse
-    logic ignored;
-
-    assign ignored = core_armed_sys;
-
     pulse_core core (
       .proc_clk       (proc_clk),
       .proc_rst       (core_proc_rst),
@@ -252,7 +267,8 @@ module variant_core #(
       .prod_valid     (core_valid),
       .prod_data      (core_data),
       .prod_ready     (core_ready),
-      .prod_abort     (core_prod_abort)
+      .prod_abort     (core_prod_abort),
+      .drained        (core_drained)
     );
   end
 

@@ -19,9 +19,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/wave_registers.sv" -match "*write_data*"
 // channels 8 to 15 take only the low bits of the right replica for their record check
 lint_off -rule UNUSEDSIGNAL -file "*/wave_core.sv" -match "*'timestamp_r'*"
 
-// armed_sys is part of the common port list and is used by the pulse image only
-lint_off -rule UNUSEDSIGNAL -file "*/variant_core.sv" -match "*armed_sys*"
-
 // abort is the name of the supervisor signal in the port list
 lint_off -rule SYMRSVDWORD -file "*" -match "*abort*"
 

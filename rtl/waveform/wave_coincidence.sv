@@ -37,7 +37,8 @@ module wave_coincidence #(
   input  logic              sys_rst,
   input  logic              event_pop,
   output logic              event_empty,
-  output logic [95:0]       event_data
+  output logic [95:0]       event_data,
+  output logic              drained
 );
 
   // sample alignment of armed with the crossings
@@ -530,5 +531,10 @@ module wave_coincidence #(
     .rd_empty (event_empty),
     .rd_level ()
   );
+
+  // nothing admitted is left on this side once disarmed and the queue is empty
+  always_ff @(posedge proc_clk)
+    if (proc_rst) drained <= 1'b1;
+    else          drained <= !armed && armed_pipe == '0 && fifo_level == '0;
 
 endmodule

@@ -29,7 +29,8 @@ module wave_core (
   output logic         prod_valid,
   output logic [31:0]  prod_data,
   input  logic         prod_ready,
-  output logic         prod_abort
+  output logic         prod_abort,
+  output logic         drained
 );
 
   // settings in sys_clk
@@ -292,6 +293,7 @@ module wave_core (
   logic        event_pop;
   logic [95:0] event_data;
   logic [31:0] global_status;
+  logic        coincidence_drained;
 
   logic coincidence_rst;
 
@@ -332,7 +334,8 @@ module wave_core (
     .sys_rst            (sys_rst),
     .event_pop          (event_pop),
     .event_empty        (event_empty),
-    .event_data         (event_data)
+    .event_data         (event_data),
+    .drained            (coincidence_drained)
   );
 
   // event builder
@@ -374,6 +377,15 @@ module wave_core (
     .aborted         (builder_aborted),
     .mismatched      (builder_mismatched)
   );
+
+  // every admitted event written, for the marker of the next epoch
+  logic drained_seen;
+
+  sync_bit drained_sync (.clk(sys_clk), .d(coincidence_drained), .q(drained_seen));
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) drained <= 1'b1;
+    else         drained <= drained_seen && event_empty && builder_state == 4'd0;
 
   // status of the processing domain, channel pages and page 8
   logic [6:0]  far_addr;

@@ -50,6 +50,7 @@ module tb_pulse_channel #(
   logic               hist_valid;
   logic [10:0]        hist_bin;
   logic [3:0]         increments;
+  logic               drained;
   logic [1:0]         status_select = '0;
   logic [31:0]        status_data;
 

@@ -41,6 +41,7 @@ module tb_pulse_core;
   logic [31:0]  prod_data;
   logic         prod_ready;
   logic         prod_abort;
+  logic         drained;
 
   pulse_core dut (.*);
 
