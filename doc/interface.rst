@@ -213,13 +213,13 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - arm written during clock-loss recovery
      - The write succeeds and ``control.arm`` reads 1 at once. ``state.armed`` stays 0 until the supervisor runs again. It then writes an epoch marker whose cause holds the pending loss bits and the arm bit, and arms after that marker.
    * - arm cleared and set again quickly
-     - Every rise of ``arm`` seen while running opens a new epoch with its own marker. An epoch whose marker the buffer refuses still takes its epoch number and is counted in ``markers_lost``.
+     - Every rise of ``arm`` seen while running opens a new epoch with its own marker. The marker waits until every event admitted before the disarm has been written. An epoch whose marker the buffer refuses still takes its epoch number and is counted in ``markers_lost``.
    * - disarm while an event is being built
-     - No event is admitted after the disarm. An admitted event is written whole.
+     - No event is admitted after the disarm. An admitted event is written whole, and ahead of the marker of the next epoch.
    * - clock loss or capture error while an event is being written
      - The event's grant is aborted and committed as a skip record of the granted length. No partial event is published. A request still pending is answered first and its grant then abandoned the same way. An admitted event that has not yet requested its space is dropped and counts in ``admitted`` only.
    * - realign command (page 3) while running
-     - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. A realign command during a setup sequence restarts the sequence.
+     - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. An event with a record cut short by the stop is committed as a skip record of its granted length and counted in ``aborted`` of page 8, as after a clock loss. A realign command during a setup sequence restarts the sequence.
    * - lane override (page 3) while running
      - The lane takes the delay and bitslip of the override and reads ``ok``. The side stays aligned and the run and its epoch go on. The samples of the lane's channel are wrong while its delay is stepped to the new value.
    * - soft reset bit set during recovery
@@ -251,7 +251,7 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - register response and stream packet ready together
      - The response goes first, after at most one stream frame already on the wire (12.3 us).
    * - epoch marker and event builder request the event buffer together
-     - One grant at a time, and the order is free. A marker still precedes every event of its epoch, because the channels are armed only after it is written.
+     - One grant at a time, and the order is free. A marker still precedes every event of its epoch, because the channels are armed only after it is written. It also follows every event of the epoch before, because it is requested only once the variant core has written them. A histogram record carries no timestamp, and one requested before the arm can fall on either side of the marker.
    * - builder writes and stream reads at the SDRAM
      - Writes go first while the read FIFO holds a frame, otherwise the two alternate.
    * - producer abort while its request is pending

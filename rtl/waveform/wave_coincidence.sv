@@ -25,6 +25,7 @@ module wave_coincidence #(
   output logic [15:0][12:0] cmd_pretrigger,
   output logic [15:0]       cmd_done,
   output logic [15:0]       cmd_done_buffer,
+  output logic [15:0]       cmd_cut,
   output logic [15:0]       cmd_lost,
   input  logic [15:0]       release_valid,
   input  logic [15:0]       release_buffer,
@@ -36,7 +37,8 @@ module wave_coincidence #(
   input  logic              sys_rst,
   input  logic              event_pop,
   output logic              event_empty,
-  output logic [95:0]       event_data
+  output logic [95:0]       event_data,
+  output logic              drained
 );
 
   // sample alignment of armed with the crossings
@@ -231,6 +233,7 @@ module wave_coincidence #(
     logic     write;
     logic     write_buffer;
     logic     done;
+    logic     cut;
   } step_t;
 
   // One sample of a channel's buffers. Both outcomes of the admission are
@@ -253,11 +256,13 @@ module wave_coincidence #(
     result.write             = 1'b0;
     result.write_buffer      = now.live_buffer;
     result.done              = 1'b0;
+    result.cut               = 1'b0;
 
     if (!sample_live) begin
-      // a record cut short by a stop is offered as it is
+      // a record cut short by a stop is offered marked as cut
       if (now.post) begin
         result.done                           = 1'b1;
+        result.cut                            = 1'b1;
         result.next.busy     = result.next.busy | mine;
         result.next.post                      = 1'b0;
         if ((result.next.busy & other) == '0)
@@ -442,6 +447,7 @@ module wave_coincidence #(
         cmd_pretrigger[i]     <= '0;
         cmd_done[i]           <= 1'b0;
         cmd_done_buffer[i]    <= 1'b0;
+        cmd_cut[i]            <= 1'b0;
         cmd_lost[i]           <= 1'b0;
       end else begin
         cmd_write[i]          <= chosen.write;
@@ -452,6 +458,7 @@ module wave_coincidence #(
         cmd_pretrigger[i]     <= pretrigger_use[i];
         cmd_done[i]           <= chosen.done;
         cmd_done_buffer[i]    <= state.live_buffer;
+        cmd_cut[i]            <= chosen.cut;
         cmd_lost[i]           <= count_loss && lost_set[i];
       end
   end
@@ -524,5 +531,10 @@ module wave_coincidence #(
     .rd_empty (event_empty),
     .rd_level ()
   );
+
+  // nothing admitted is left on this side once disarmed and the queue is empty
+  always_ff @(posedge proc_clk)
+    if (proc_rst) drained <= 1'b1;
+    else          drained <= !armed && armed_pipe == '0 && fifo_level == '0;
 
 endmodule

@@ -29,7 +29,8 @@ module wave_core (
   output logic         prod_valid,
   output logic [31:0]  prod_data,
   input  logic         prod_ready,
-  output logic         prod_abort
+  output logic         prod_abort,
+  output logic         drained
 );
 
   // settings in sys_clk
@@ -147,6 +148,7 @@ module wave_core (
   logic [15:0][12:0] cmd_pretrigger;
   logic [15:0]       cmd_done;
   logic [15:0]       cmd_done_buffer;
+  logic [15:0]       cmd_cut;
   logic [15:0]       cmd_lost;
   wire [15:0]       release_valid;
   wire [15:0]       release_buffer;
@@ -159,6 +161,7 @@ module wave_core (
   wire [15:0]       record_ready;
   wire [15:0][11:0] record_words;
   wire [15:0]       record_match;
+  wire [15:0]       record_cut;
   logic [15:0]       read_advance;
   logic [15:0]       read_release;
   wire [15:0]       channel_valid;
@@ -264,6 +267,7 @@ module wave_core (
       .cmd_pretrigger     (cmd_pretrigger[c]),
       .cmd_done           (cmd_done[c]),
       .cmd_done_buffer    (cmd_done_buffer[c]),
+      .cmd_cut            (cmd_cut[c]),
       .cmd_lost           (cmd_lost[c]),
       .release_valid      (release_valid[c]),
       .release_buffer     (release_buffer[c]),
@@ -277,6 +281,7 @@ module wave_core (
       .record_ready       (record_ready[c]),
       .record_words       (record_words[c]),
       .record_match       (record_match[c]),
+      .record_cut         (record_cut[c]),
       .read_advance       (read_advance[c]),
       .read_release       (read_release[c]),
       .out_valid          (channel_valid[c]),
@@ -288,6 +293,7 @@ module wave_core (
   logic        event_pop;
   logic [95:0] event_data;
   logic [31:0] global_status;
+  logic        coincidence_drained;
 
   logic coincidence_rst;
 
@@ -318,6 +324,7 @@ module wave_core (
     .cmd_pretrigger     (cmd_pretrigger),
     .cmd_done           (cmd_done),
     .cmd_done_buffer    (cmd_done_buffer),
+    .cmd_cut            (cmd_cut),
     .cmd_lost           (cmd_lost),
     .release_valid      (release_valid),
     .release_buffer     (release_buffer),
@@ -327,7 +334,8 @@ module wave_core (
     .sys_rst            (sys_rst),
     .event_pop          (event_pop),
     .event_empty        (event_empty),
-    .event_data         (event_data)
+    .event_data         (event_data),
+    .drained            (coincidence_drained)
   );
 
   // event builder
@@ -349,6 +357,7 @@ module wave_core (
     .record_ready    (record_ready),
     .record_words    (record_words),
     .record_match    (record_match),
+    .record_cut      (record_cut),
     .event_time_low  (event_time_low),
     .read_advance    (read_advance),
     .read_release    (read_release),
@@ -368,6 +377,15 @@ module wave_core (
     .aborted         (builder_aborted),
     .mismatched      (builder_mismatched)
   );
+
+  // every admitted event written, for the marker of the next epoch
+  logic drained_seen;
+
+  sync_bit drained_sync (.clk(sys_clk), .d(coincidence_drained), .q(drained_seen));
+
+  always_ff @(posedge sys_clk)
+    if (sys_rst) drained <= 1'b1;
+    else         drained <= drained_seen && event_empty && builder_state == 4'd0;
 
   // status of the processing domain, channel pages and page 8
   logic [6:0]  far_addr;
