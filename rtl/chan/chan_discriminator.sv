@@ -34,17 +34,21 @@ module chan_discriminator (
     end
 
   // The moving sum adds each sample and drops the one L samples back, so a
-  // new length is taken only while no run is going on.
+  // new length is taken only while no run is going on. The stages up to the
+  // scaled sum must be empty too, because the last sums of a run are still
+  // scaled there for a few cycles after run falls.
   logic [1:0] length_code;
+  logic       live1;
+  logic       live2;
+  logic       live3;
 
   always_ff @(posedge clk)
-    if (rst || !run0)
+    if (rst || !(run0 || live1 || live2 || live3))
       length_code <= fast_length;
 
   // polarity and delay line
   logic signed [15:0] v1;
   logic signed [15:0] taps [1:8];
-  logic               live1;
   logic signed [13:0] x1;
 
   always_ff @(posedge clk)
@@ -67,7 +71,6 @@ module chan_discriminator (
   logic signed [15:0] leaving;
   logic signed [16:0] delta2;
   logic signed [15:0] v2;
-  logic               live2;
   logic signed [13:0] x2;
 
   always_comb
@@ -94,7 +97,6 @@ module chan_discriminator (
   // moving sum
   logic signed [18:0] sum3;
   logic signed [15:0] v3;
-  logic               live3;
   logic signed [13:0] x3;
 
   always_ff @(posedge clk)

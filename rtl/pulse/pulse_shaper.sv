@@ -41,16 +41,28 @@ module pulse_shaper (
       run1 <= run;
     end
 
-  // same rule as the discriminator: the length is taken between runs
+  // The length is taken as in the discriminator, once the stages that match
+  // its first four are empty, so both hold one length in every run. The slope
+  // stage meets the discriminator's scaled sum two cycles after its stage 4
+  // and takes the length through two registers.
   logic [1:0] length_code;
+  logic [1:0] length_code5;
+  logic [1:0] length_code6;
+  logic       live2;
+  logic       live3;
+  logic       live4;
 
   always_ff @(posedge clk)
-    if (rst || !run1)
+    if (rst || !(run1 || live2 || live3 || live4))
       length_code <= fast_length;
+
+  always_ff @(posedge clk) begin
+    length_code5 <= length_code;
+    length_code6 <= length_code5;
+  end
 
   // polarity, rail flag and moving-sum delay line
   logic signed [15:0] v2;
-  logic               live2;
   logic               rail2;
   logic signed [15:0] taps [1:8];
 
@@ -80,11 +92,9 @@ module pulse_shaper (
   // is held while the baseline settles and the CFD search starts after it.
   logic [2:0]         leaving;
   logic [2:0]         delta3;
-  logic               live3;
   logic [2:0]         low4;
   logic [2:0]         low5;
   logic [2:0]         low6;
-  logic               live4;
   logic               live5;
   logic               live6;
   logic [12:0]        count6;
@@ -145,7 +155,7 @@ module pulse_shaper (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  length;
 
-  assign length   = 4'd1 << length_code;
+  assign length   = 4'd1 << length_code6;
   assign low_mask = 3'(length - 1'b1);
   assign {low_leaving, mean_leaving} = mean_history[slot - length];
   assign borrow6  = (low6 & low_mask) < (low_leaving & low_mask);
