@@ -104,7 +104,7 @@ A histogram is read in one of two ways.
 
 A write to ``histogram_clear`` clears the named channels, and ``histogram_status.clearing`` reads 1 until the clear has completed, at least 2,048 processing cycles later. Reads made after the write never return counts from before the clear once it has acted, see Where requests meet. Histograms are cleared by this command and at configuration only. A processing reset, a lost sample clock and a unit reset keep every count.
 
-The write of ``shaping`` sets rise and flat top together. A refused write leaves both unchanged, sets ``refusal.refused`` and counts in ``refusals``. The host reads ``shaping`` back to see which values are in use.
+The write of ``shaping`` sets rise and flat top together. A refused write leaves both unchanged, sets ``refusal.refused`` and counts in ``refusals``. The host reads ``shaping`` back to see which values were accepted. They take effect at the next start of a run.
 
 Register protocol
 -----------------
@@ -202,8 +202,8 @@ Requests can meet on one register, on one resource or on one event. The table gi
      - The read returns the written value. A setting reaches its far domain within two copy round trips of the write.
    * - two settings written in one request during a run
      - Each register changes in its far domain in one step, but two registers can take effect at different samples. The order is free. A host that needs them together disarms first.
-   * - ``fast_length`` written during a run
-     - The channel keeps its moving-sum length until the run ends. The new value takes effect at the next start of a run, after a realign command, a soft reset of capture or processing, or a clock loss.
+   * - ``fast_length``, or ``shaping`` (pulse), written during a run
+     - The channel keeps its moving-sum length, rise and flat top until the run ends, and the energies of the run are those of the old values. The new value takes effect at the next start of a run, after a realign command, a soft reset of capture or processing, or a clock loss.
    * - a setting written while its domain is in reset
      - The write succeeds with status 0, reads back at once and is copied at the release, before the channels run again.
    * - a status read while the sample clock is lost

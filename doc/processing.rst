@@ -157,7 +157,7 @@ The pulse channel measures the energy of every pulse with a trapezoidal filter w
    ``hist_pileup``     1       pile-up events enter the histogram too
    =================== ======= ==========================================================
 
-``rise`` and ``flat`` are written together in one register. A write with ``R = 0`` or ``R + G > 1024`` is refused: both keep their previous values and a sticky refusal flag of the channel is set. ``R = 944`` with ``G = 80`` is accepted, and ``R = 945`` with ``G = 80`` is refused. The limit keeps each delay line inside one block RAM (1,024 x 18 bits).
+``rise`` and ``flat`` are written together in one register. A write with ``R = 0`` or ``R + G > 1024`` is refused: both keep their previous values and a sticky refusal flag of the channel is set. ``R = 944`` with ``G = 80`` is accepted, and ``R = 945`` with ``G = 80`` is refused. The limit keeps each delay line inside one block RAM (1,024 x 18 bits). Like ``fast_length``, an accepted ``R`` and ``G`` take effect at the next start of a run, because the delay lines and both accumulators hold sums formed with the old lengths, and a change in mid-run would leave ``p`` with a lasting offset.
 
 Trapezoid and pole-zero correction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +251,7 @@ Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`
 Settings changed in a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A setting written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
+A setting other than ``fast_length``, ``rise`` and ``flat`` that is written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
 
 .. table:: Resources of one pulse channel
 

@@ -320,7 +320,8 @@ The limits below concern a host. The README's list of known issues gives every o
    Two settings of one request can take effect at different      It disarms first when settings must change together, and before it
    samples, and a lowered peak delay can hold back an energy     lowers a peak delay (known issue 17).
    (Interface, Where requests meet)
-   ``fast_length`` takes effect at the next start of a run       It writes ``realign`` in page 3 after a change.
+   ``fast_length`` and ``shaping`` take effect at the next start It writes ``realign`` in page 3 after a change.
+   of a run
    A stream destination written while streaming can give one     It changes the destination while disarmed and after the stream has
    packet a wrong IPv4 checksum                                  drained.
    A packet lost to a transmit reset leaves no gap in the        It checks the record offsets of every packet (Interface, Stream).

@@ -222,6 +222,20 @@ module pulse_shaper (
 
   assign live14 = live_pipe[13];
 
+  // Rise and R + G are taken only while the shaper is empty, so a run keeps
+  // the delay lines and sums that it started with.
+  logic [10:0] rise_run;
+  logic [10:0] length2_run;
+  logic        live15;
+  logic        live16;
+
+  always_ff @(posedge clk)
+    if (rst || !(run1 || live2 || live3 || live4 || live5 || live6 || live7 || live8 || live_pipe != '0
+                 || live15 || live16)) begin
+      rise_run    <= rise;
+      length2_run <= length2;
+    end
+
   // delay lines
   //
   // Each line is a ring of exactly its delay, R words for v and R + G words
@@ -237,7 +251,6 @@ module pulse_shaper (
   logic [16:0]        line1_q15;
   logic signed [15:0] v15;
   logic               rail15;
-  logic               live15;
   logic               ready15;
 
   assign next1 = 11'(slot1) + 1'b1;
@@ -246,7 +259,7 @@ module pulse_shaper (
     if (rst || !live14) begin
       slot1  <= '0;
       round1 <= 1'b0;
-    end else if (next1 == rise) begin
+    end else if (next1 == rise_run) begin
       slot1  <= '0;
       round1 <= 1'b1;
     end else begin
@@ -275,7 +288,6 @@ module pulse_shaper (
   logic signed [14:0] e16;
   logic               rail16;
   logic               rail_late16;
-  logic               live16;
 
   always_ff @(posedge clk)
     if (rst || !live15) begin
@@ -306,7 +318,7 @@ module pulse_shaper (
     if (rst || !live16) begin
       slot2  <= '0;
       round2 <= 1'b0;
-    end else if (next2 == length2) begin
+    end else if (next2 == length2_run) begin
       slot2  <= '0;
       round2 <= 1'b1;
     end else begin
