@@ -246,7 +246,7 @@ A ``pcross`` at ``u`` produces an event when the unit is armed at ``u`` and ``u 
 
 Every event with the pile-up flag clear, and every event when ``hist_pileup`` is set, increments bin ``energy >> 5`` of the channel's histogram. A bin holds at 2\ :sup:`32` - 1. Histograms are cleared by command and at configuration only, so a lost sample clock does not clear a spectrum. A pulse whose event is cut by a reset of the processing domain may be missing from the histogram.
 
-Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`` until its event moves to the output register. A complete event at the head of the queue has its CFD fraction divided in six cycles and then moves to the output register, so at most one event leaves every seven cycles. The histogram update and the channel's event counts are made when the event moves to the output register. A pulse that finds the 32 places taken produces neither an event nor a histogram update and is counted as lost, but it still enters the pile-up test of its neighbours. When ``run`` falls, pulses whose events are not complete are dropped, and complete events still leave the channel.
+Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`` until its event moves to the output register. A pulse's energy enters its place within 32 cycles of its energy sample, in whatever order the pulses fall due. A complete event at the head of the queue has its CFD fraction divided in six cycles and then moves to the output register once its energy is in place, so at most one event leaves every seven cycles. The histogram update and the channel's event counts are made when the event moves to the output register. A pulse that finds the 32 places taken produces neither an event nor a histogram update and is counted as lost, but it still enters the pile-up test of its neighbours. When ``run`` falls, pulses whose events are not complete are dropped, and complete events still leave the channel.
 
 Settings changed in a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -317,9 +317,8 @@ The limits below concern a host. The README's list of known issues gives every o
    PROGRAMN pulse (Interface, Where requests meet)
    Tokens restart with a new image                               It opens the session of a new image from a new source port.
    The replay table has four entries                             It keeps at most four sources active.
-   Two settings of one request can take effect at different      It disarms first when settings must change together, and before it
-   samples, and a lowered peak delay can hold back an energy     lowers a peak delay (known issue 17).
-   (Interface, Where requests meet)
+   Two settings of one request can take effect at different      It disarms first when settings must change together.
+   samples (Interface, Where requests meet)
    ``fast_length`` and ``shaping`` take effect at the next start It writes ``realign`` in page 3 after a change.
    of a run
    A stream destination written while streaming can give one     It changes the destination while disarmed and after the stream has

@@ -59,8 +59,8 @@ module pulse_events (
 
   // energy and completion samples
   //
-  // A pulse is complete once its energy is taken and max(I, 17) samples have
-  // passed, which is sample u + max(K, I - 1, 16).
+  // A pulse is complete at sample u + max(K, I - 1, 16), once its energy
+  // sample has passed and max(I, 17) samples after it.
   logic [11:0] now;
 
   always_ff @(posedge clk)
@@ -71,15 +71,14 @@ module pulse_events (
 
   // queue of pulses, from push through energy and completion to the output
   logic [INDEX:0]   write_pointer;
-  logic [INDEX:0]   energy_pointer;
   logic [INDEX:0]   done_pointer;
   logic [INDEX:0]   read_pointer;
   logic [INDEX:0]   occupancy;
   logic             full;
   logic             push;
-  logic             take_energy;
   logic             complete;
   logic [11:0]      waited;
+  logic [11:0]      span;
 
   logic [50:0]      entry;
   logic [11:0]      energy_due [DEPTH];
@@ -88,26 +87,73 @@ module pulse_events (
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
   assign push        = wanted26 && !full;
-  assign take_energy = energy_pointer != write_pointer ? energy_due[energy_pointer[INDEX-1:0]] == now
-                                                       : push && peak == '0;
+  assign span        = peak >= window ? 12'(peak) + 1'b1 : 12'(window);
   assign waited      = now - done_due[done_pointer[INDEX-1:0]];
-  assign complete    = done_pointer != energy_pointer && waited < 12'd2048;
+  assign complete    = done_pointer != write_pointer && waited < 12'd2048;
 
   assign entry = {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
 
   always_ff @(posedge clk)
     if (push) begin
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
-      done_due[write_pointer[INDEX-1:0]]   <= now + 12'(window);
+      done_due[write_pointer[INDEX-1:0]]   <= now + span;
     end
+
+  // energy samples
+  //
+  // Pulses fall due in another order than the queue's when the peak delay is
+  // lowered in mid-run, so the energy is not taken at the head. The last 32
+  // energies are kept in a ring, and each place of the queue is looked at
+  // once every 32 cycles, when now is its index. A place whose energy sample
+  // lies 0 to 31 samples back copies it from the ring in the next cycle,
+  // which finds every pulse once and equal samples for pulses that fall due
+  // together. A place pushed in the cycle it is looked at is due at once
+  // only for K = 0, and its sample is then the present one. A taken place copies no more, because an event held
+  // at the output for 4,096 cycles would otherwise see its sample come round.
+  logic [16:0]      recent [DEPTH];
+  logic [INDEX-1:0] look_place;
+  logic [11:0]      look_due;
+  logic [11:0]      look_late;
+  logic             look_fresh;
+  logic             copy;
+  logic [INDEX-1:0] copy_place;
+  logic [INDEX-1:0] copy_index;
+  logic [DEPTH-1:0] taken;
+  logic             head_ready;
+
+  assign look_place = now[INDEX-1:0];
+  assign look_fresh = push && write_pointer[INDEX-1:0] == look_place;
+  assign look_due   = energy_due[look_place];
+  assign look_late  = now - look_due;
+
+  always_ff @(posedge clk)
+    recent[now[INDEX-1:0]] <= {energy26, saturated26};
+
+  always_ff @(posedge clk)
+    if (rst)
+      copy <= 1'b0;
+    else
+      copy <= look_fresh ? peak == '0 : look_late < 12'(DEPTH) && !taken[look_place];
+
+  always_ff @(posedge clk) begin
+    copy_place <= look_place;
+    copy_index <= look_fresh ? look_place : look_due[INDEX-1:0];
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : place
+    always_ff @(posedge clk)
+      if (rst || (push && write_pointer[INDEX-1:0] == k))
+        taken[k] <= 1'b0;
+      else if (copy && copy_place == k)
+        taken[k] <= 1'b1;
+  end
 
   // block RAM of the queue
   //
   // The upper 36 bits of an entry fill one memory and its low 15 bits a
   // second one, both written by the push and read at the head's place, where
   // they are steady while the fraction is divided. The energy keeps its own
-  // write port in distributed RAM, because energies can fall due in successive
-  // cycles when the peak delay is lowered in mid-run.
+  // write port in distributed RAM, written by the copy from the ring.
   (* ram_style = "block", no_rw_check *) logic [35:0] stamps [DEPTH];
   (* ram_style = "block", no_rw_check *) logic [14:0] tails [DEPTH];
   logic [16:0]      energies [DEPTH];
@@ -122,13 +168,15 @@ module pulse_events (
     end
 
   always_ff @(posedge clk)
-    if (take_energy)
-      energies[energy_pointer[INDEX-1:0]] <= {energy26, saturated26};
+    if (copy)
+      energies[copy_place] <= recent[copy_index];
 
+  // head_ready follows taken a cycle late, with the energy read beside it
   always_ff @(posedge clk) begin
     head_upper <= stamps[read_pointer[INDEX-1:0]];
     head_lower <= tails[read_pointer[INDEX-1:0]];
     head_taken <= energies[read_pointer[INDEX-1:0]];
+    head_ready <= taken[read_pointer[INDEX-1:0]];
   end
 
   // The CFD values of a pulse are written a cycle after its push, which keeps
@@ -156,17 +204,13 @@ module pulse_events (
   // a pulse that is not complete when the run ends is dropped
   always_ff @(posedge clk)
     if (rst) begin
-      write_pointer  <= '0;
-      energy_pointer <= '0;
-      done_pointer   <= '0;
+      write_pointer <= '0;
+      done_pointer  <= '0;
     end else if (!live26) begin
-      write_pointer  <= done_pointer;
-      energy_pointer <= done_pointer;
+      write_pointer <= done_pointer;
     end else begin
       if (push)
         write_pointer <= write_pointer + 1'b1;
-      if (take_energy)
-        energy_pointer <= energy_pointer + 1'b1;
       if (complete)
         done_pointer <= done_pointer + 1'b1;
     end
@@ -224,7 +268,7 @@ module pulse_events (
   assign fits_second      = !trial_second[18];
   assign remainder_second = (fits_second ? trial_second[17:0] : remainder_first) << 1;
 
-  assign finish_held  = holding && steps == '0 && free;
+  assign finish_held  = holding && steps == '0 && free && head_ready;
   assign load_pointer = finish_held ? read_pointer + 1'b1 : read_pointer;
   assign load         = (!holding || finish_held) && load_pointer != done_pointer;
 

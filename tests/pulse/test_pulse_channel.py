@@ -2,8 +2,6 @@ import os
 import random
 from dataclasses import replace
 
-import pytest
-
 from snowpack_model.pulse import pulse_channel
 from snowpack_model.pulse_vectors import channel_expectation
 from pulselib import DISCRIMINATOR, TAIL, ChannelRun, pulses, run_channel, shaping
@@ -261,9 +259,6 @@ def test_settings_changed_in_mid_run():
     assert run.expected.events[:4] == steady.events[:4] and run.expected.events[4] != steady.events[4]
 
 
-@pytest.mark.xfail(strict=True, reason="the channel takes energies in queue order, so a pulse whose energy sample "
-                   "falls before that of the pulse ahead of it, after the peak delay was lowered, waits for the "
-                   "12-bit sample count to come round")
 def test_peak_delay_lowered_with_a_pulse_in_flight():
     # the second pulse's energy sample, u2 + 100, comes before the first one's, u1 + 400
     settings = shaping(peak=400)
