@@ -106,10 +106,10 @@ module pulse_events (
   // energies are kept in a ring, and each place of the queue is looked at
   // once every 32 cycles, when now is its index. A place whose energy sample
   // lies 0 to 31 samples back copies it from the ring in the next cycle,
-  // which finds every pulse once and equal samples for pulses that fall due
-  // together. A place pushed in the cycle it is looked at is due at once
-  // only for K = 0, and its sample is then the present one. A taken place copies no more, because an event held
-  // at the output for 4,096 cycles would otherwise see its sample come round.
+  // which finds every pulse once, also pulses that fall due together. A place
+  // pushed in the cycle it is looked at is due at once only for K = 0. A
+  // taken place copies no more, because an event held at the output for
+  // 4,096 cycles would otherwise see its sample come round.
   logic [16:0]      recent [DEPTH];
   logic [INDEX-1:0] look_place;
   logic [11:0]      look_due;
