@@ -41,16 +41,28 @@ module pulse_shaper (
       run1 <= run;
     end
 
-  // same rule as the discriminator: the length is taken between runs
+  // The length is taken as in the discriminator, once the stages that match
+  // its first four are empty, so both hold one length in every run. The slope
+  // stage meets the discriminator's scaled sum two cycles after its stage 4
+  // and takes the length through two registers.
   logic [1:0] length_code;
+  logic [1:0] length_code5;
+  logic [1:0] length_code6;
+  logic       live2;
+  logic       live3;
+  logic       live4;
 
   always_ff @(posedge clk)
-    if (rst || !run1)
+    if (rst || !(run1 || live2 || live3 || live4))
       length_code <= fast_length;
+
+  always_ff @(posedge clk) begin
+    length_code5 <= length_code;
+    length_code6 <= length_code5;
+  end
 
   // polarity, rail flag and moving-sum delay line
   logic signed [15:0] v2;
-  logic               live2;
   logic               rail2;
   logic signed [15:0] taps [1:8];
 
@@ -80,11 +92,9 @@ module pulse_shaper (
   // is held while the baseline settles and the CFD search starts after it.
   logic [2:0]         leaving;
   logic [2:0]         delta3;
-  logic               live3;
   logic [2:0]         low4;
   logic [2:0]         low5;
   logic [2:0]         low6;
-  logic               live4;
   logic               live5;
   logic               live6;
   logic [12:0]        count6;
@@ -145,7 +155,7 @@ module pulse_shaper (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  length;
 
-  assign length   = 4'd1 << length_code;
+  assign length   = 4'd1 << length_code6;
   assign low_mask = 3'(length - 1'b1);
   assign {low_leaving, mean_leaving} = mean_history[slot - length];
   assign borrow6  = (low6 & low_mask) < (low_leaving & low_mask);
@@ -212,6 +222,20 @@ module pulse_shaper (
 
   assign live14 = live_pipe[13];
 
+  // Rise and R + G are taken only while the shaper is empty, so a run keeps
+  // the delay lines and sums that it started with.
+  logic [10:0] rise_run;
+  logic [10:0] length2_run;
+  logic        live15;
+  logic        live16;
+
+  always_ff @(posedge clk)
+    if (rst || !(run1 || live2 || live3 || live4 || live5 || live6 || live7 || live8 || live_pipe != '0
+                 || live15 || live16)) begin
+      rise_run    <= rise;
+      length2_run <= length2;
+    end
+
   // delay lines
   //
   // Each line is a ring of exactly its delay, R words for v and R + G words
@@ -227,7 +251,6 @@ module pulse_shaper (
   logic [16:0]        line1_q15;
   logic signed [15:0] v15;
   logic               rail15;
-  logic               live15;
   logic               ready15;
 
   assign next1 = 11'(slot1) + 1'b1;
@@ -236,7 +259,7 @@ module pulse_shaper (
     if (rst || !live14) begin
       slot1  <= '0;
       round1 <= 1'b0;
-    end else if (next1 == rise) begin
+    end else if (next1 == rise_run) begin
       slot1  <= '0;
       round1 <= 1'b1;
     end else begin
@@ -265,7 +288,6 @@ module pulse_shaper (
   logic signed [14:0] e16;
   logic               rail16;
   logic               rail_late16;
-  logic               live16;
 
   always_ff @(posedge clk)
     if (rst || !live15) begin
@@ -296,7 +318,7 @@ module pulse_shaper (
     if (rst || !live16) begin
       slot2  <= '0;
       round2 <= 1'b0;
-    end else if (next2 == length2) begin
+    end else if (next2 == length2_run) begin
       slot2  <= '0;
       round2 <= 1'b1;
     end else begin
