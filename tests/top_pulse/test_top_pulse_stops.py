@@ -109,7 +109,7 @@ def switched(old, new, index):
 
 def test_peak_delay_lowered_with_pulses_in_flight():
     """peak written from 55 to 15 while pulses of the old delay are in flight: every pulse has its event, with
-    the energy at u + K(u) of the delay in force at its pcross, and the events leave in completion order"""
+    the energy at u + K(u) of the delay in force at its pcross, and the events leave in pcross order"""
     setup = peak_setup(PEAK_OLD)
     stimulus = pulse_stimulus({PEAK_CHANNEL: [(t, PEAK_HEIGHT) for t in PEAK_TIMES]}, PEAK_COUNT)
     s = Script()
@@ -162,9 +162,9 @@ def test_peak_delay_lowered_with_pulses_in_flight():
     for index in range(first, last + 1):
         pairs = switched(old, new, index)
         if sorted(mine, key=timestamp_of) == sorted((words for words, _ in pairs), key=timestamp_of):
-            done = {tuple(words): at for words, at in pairs}
-            order = [done[tuple(words)] for words in mine]
-            assert order == sorted(order), "events of the channel leave out of completion order"
+            # the queue releases events in pcross order, also where a lowered delay completes a later pulse first
+            stamps = [timestamp_of(words) for words in mine]
+            assert stamps == sorted(stamps), "events of the channel leave out of pcross order"
             fits.append(index)
     if not fits:
         wrong = [describe(words) for words in mine
