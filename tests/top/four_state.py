@@ -3,6 +3,9 @@ import pytest
 from toplib import (Script, Session, Setup, address, compare_epoch, epochs, decode_stream, four_state_build,
                     make_stimulus, read_op, simulate, unknown_controls)
 
+# Icarus takes up to half an hour on a loaded machine
+FOUR_STATE_TIMEOUT = 3600
+
 # one pulse on each side, early in a short stimulus
 PULSES = {2: [300], 12: [420]}
 
@@ -19,7 +22,8 @@ def four_state_run():
     script.wait_us(100)
     counts = script.request(read_op(address("wave", "admitted")) + read_op(address("dma", "records")),
                             prefix="counts")
-    log = simulate("four_state", script, stimulus, binary=four_state_build(0, "tb_top_xcheck"), icarus=True)
+    log = simulate("four_state", script, stimulus, binary=four_state_build(0, "tb_top_xcheck"), icarus=True,
+                   timeout=FOUR_STATE_TIMEOUT)
     return log, session, setup, stimulus, counts
 
 

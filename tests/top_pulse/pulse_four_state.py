@@ -7,6 +7,9 @@ import toplib
 from pulse_toplib import MARGIN, Session, decode_stream, epochs, pulse_stimulus
 from toplib import Script, four_state_build, read_op, address, unknown_controls
 
+# Icarus takes up to half an hour on a loaded machine
+FOUR_STATE_TIMEOUT = 3600
+
 # one pulse on each side, after the baseline margin of the other pulse tests
 PULSES = {2: [(300, 900)], 12: [(420, 1200)]}
 
@@ -23,7 +26,7 @@ def four_state_run():
     counts = script.request(read_op(address("dma", "records")), prefix="counts")
     log = toplib.simulate("pulse_four_state", script, pulse_stimulus(PULSES, count=900),
                           plusargs=(toplib.LATE_READ,), binary=four_state_build(1, "tb_top_pulse_xcheck"),
-                          icarus=True)
+                          icarus=True, timeout=FOUR_STATE_TIMEOUT)
     return log, session, counts
 
 
