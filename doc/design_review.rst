@@ -113,7 +113,7 @@ The budgets that the review recomputed and that held are derived again in Specif
      - During lane training the ADCs send a test pattern and the delays are swept, so the channels see pattern words and misaligned words. The discriminator reports crossings and trigger-out sends false pulses to chained units.
      - major
      - The channels run only after both sides are aligned, the ADCs send normal samples and both capture FIFOs are read. The first 1,024 samples of a run settle the baseline and report nothing, and trigger-out is held low while the channels do not run.
-     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL: tests/wave/test_discriminator.py compares ``chan_discriminator`` with the model bit for bit, including large pulses during the 1,024 settling samples, none of which may be reported. ``test_nothing_before_the_baseline_settles`` (tests/wave) feeds training words with ``run`` low and large pulses inside the first 1,024 samples to ``variant_core`` and finds no event before sample 1,024. Trigger-out at the top level during lane training: not yet built.
+     - Model: ``test_nothing_is_reported_while_settling`` (model/tests). RTL: tests/wave/test_discriminator.py compares ``chan_discriminator`` with the model bit for bit, including large pulses during the 1,024 settling samples, none of which may be reported. ``test_nothing_before_the_baseline_settles`` (tests/wave) feeds training words with ``run`` low and large pulses inside the first 1,024 samples to ``variant_core`` and finds no event before sample 1,024. ``test_runs_start_on_normal_samples`` (tests/top and tests/top_pulse) holds every channel at code 0 through bring-up, a realignment and a recovery, with the converter model passing each test-mode change through its 16-sample pipeline, and finds every baseline of the waveform image at 0 and no trigger-out pulse in either image.
    * - Case 4
      - While the sample clock is lost, one rule said a status read of ``proc_clk`` times out after 4,096 cycles and counts as a bus timeout, and another said the ``sys_clk`` side answers an error at once while the peer is in reset. A host could not tell a lost clock from a hung page.
      - major

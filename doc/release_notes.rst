@@ -45,14 +45,13 @@ Every figure below is copied from the README's status table or from the run reco
                                     the old rules fail as intended                   runs)
    packing                          124 I/O, every port on its pin, waveform 58,529  ``make pack`` in ``.ci/run``, 458ffa9
                                     logic cells (69 %), pulse 65,714 (78 %)
-   flash assembly and boot address  pass on the small design; not run with routed    tests/tools/test_flash_image.py (Flash
-                                    images of the release tree                       assembly and boot-address check)
-   line coverage of the top-level   waveform 93.1 % (3,769 of 4,047 RTL lines),      ``make coverage``, e8f0b12
-   testbench                        pulse 90.7 % (3,797 of 4,188)
-   smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, e8f0b12
-   netlist                          arm and 2 events equal to the model, pulse
-                                    identifier test
-   four-state run (Icarus)          0 unknown values on 47 pins and 67 unit          ``make four-state``, 458ffa9
+   flash assembly and boot address  pass with the routed waveform, golden and pulse  ``make flash``, 7449ab4 (Flash assembly
+                                    images of seed 1, every slot read back           and boot-address check)
+   line coverage of the top-level   waveform 94.9 % (4,171 of 4,394 RTL lines),      ``make coverage``, 7449ab4
+   testbench                        pulse 91.5 % (4,232 of 4,624)
+   smoke test on the synthesized    SMOKE_RESULT                                     ``make netlist-smoke``, 7449ab4
+   netlist
+   four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state``, 7449ab4
                                     handshakes after the reset, both images
    ================================ ================================================ ==========================================
 
@@ -88,31 +87,28 @@ Every figure below is copied from the README's status table or from the run reco
    ========= ======================= ======== ================ =========== ==========================
    Image     LUT4                    FF       EBR              Multipliers Run
    ========= ======================= ======== ================ =========== ==========================
-   waveform  53,726 (121 % of the    47,121   139 (90 % of     16          ``make synth``, 9ab183d
+   waveform  52,976 (119 % of the    46,094   139 (90 % of     16          ``make synth``, 7449ab4
              44,500 estimate)                 154)
-   pulse     54,516 (112 % of the    43,529   159 (130 % of    96          ``make synth VARIANT=pulse``,
-             48,800 estimate)                 122)                         be290a3
+   pulse     58,259 (119 % of the    46,697   159 (130 % of    96          ``make synth VARIANT=pulse``,
+             48,800 estimate)                 122)                         7449ab4
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route runs are ``make pnr SHELL_LOCK=`` on seeds 1 to 4 of 458ffa9, with router2, the static placer and the site plan, and without the shell lock, because no shell-alone run of that shell had legalised then (README, known issue 3). Hold had 0 violations in every run, and every clock crossing stayed within its bound, the largest ``proc_clk`` to ``sys_clk`` at 6.46 of 10 ns (Timing closure of the waveform image, section Both images with the links and the site plan).
+The place and route runs are ``make seeds`` on seeds 1 and 2 of 7449ab4 for both images and ``make synth pnr GOLDEN=1`` on seed 1 for the golden image, with router2, the static placer, the site plan and the lock of the shell placed alone. Hold had 0 violations in every run, every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 6.61 of 10 ns, and the shell cells sat on the same BEL in both images (Timing closure of the waveform image, section Both images after the port-level mends).
 
-.. table:: Place and route of 458ffa9, routed maximum frequency in MHz
+.. table:: Place and route of 7449ab4, routed maximum frequency in MHz
 
    ======== ====== ======= ======== ========= ========= ========== ==========
    Image    Seed   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
    ======== ====== ======= ======== ========= ========= ========== ==========
    target          100     80       140       140       125        125
-   waveform 1      94.8    83.7     176.9     169.6     163.2      170.7
-   waveform 2      95.7    80.1     147.0     162.0     166.9      160.5
-   waveform 3      91.3    82.6     141.9     173.0     183.0      153.2
-   waveform 4      90.3    81.3     154.3     173.3     170.9      159.5
-   pulse    1      91.5    84.7     164.4     152.9     165.6      169.1
-   pulse    2      92.3    79.3     159.8     164.3     187.7      148.9
-   pulse    3      84.9    85.4     137.1     164.4     178.6      169.8
-   pulse    4      81.1    88.0     145.4     167.5     159.3      164.9
+   waveform 1      85.2    68.7     180.1     142.8     165.6      144.9
+   waveform 2      86.6    78.7     183.0     172.1     160.6      141.0
+   golden   1      85.2    68.7     180.1     142.8     165.6      144.9
+   pulse    1      80.1    77.0     173.3     170.3     141.7      143.4
+   pulse    2      82.5    71.2     176.1     170.6     161.9      141.5
    ======== ====== ======= ======== ========= ========= ========== ==========
 
-No run met every clock. ``sys_clk`` is not met in either image, and its best figure of any run is 99.1 MHz (142fe59, seed 2, Routed paths of the waveform image).
+No run met every clock. ``sys_clk`` and ``proc_clk`` are not met in either image. The best ``sys_clk`` of any run is 104.4 MHz, on seed 2 of the waveform image of f2d1c6f, before the port-level mends, which missed ``proc_clk`` by 0.9 MHz.
 
 Known issues
 ------------
@@ -130,20 +126,20 @@ The README's list of known issues holds every open item with its cause and figur
    resources                                    7              LUT use is above the specification's estimates in both
                                                                images, and the pulse image uses more EBR than the
                                                                estimate's 122.
-   limits of the release checks                 9, 11, 19      No image has been loaded into a device, the netlist event
+   limits of the release checks                 9, 11, 18, 20  No image has been loaded into a device, the netlist event
                                                                test runs on the waveform netlist only, the four-state run
                                                                samples its controls once a nanosecond, and some reachable
                                                                lines have no top-level test.
    assumed figures and arguments                10, 13, 14,    Interface timing rests partly on assumed part figures, the
-                                                15, 16, 20     protocol models leave out some cases, planted fault f001,
+                                                15, 16, 19     protocol models leave out some cases, planted fault f001,
                                                                the offset of the ``crossing4`` case and the unreachable
                                                                abandon rest on arguments made by reading the code, and the
                                                                waveform Poisson loss is not resolved against the drain.
-   behaviour stated as limits                   8, 12, 18      Listed in the User guide, Limits, with what a host does.
-   known test misses                            5, 17, 18      Strict xfail tests with their reasons.
+   behaviour stated as limits                   8, 12          Listed in the User guide, Limits, with what a host does.
+   known test misses                            5, 17          Strict xfail tests with their reasons.
    ============================================ ============== ===============================================================
 
 Not run for these notes
 -----------------------
 
-The release run (``make full`` from a clean clone of the release commit) was not made, because timing closure is open. ``make flash`` and ``make placement-check`` were not run with routed images of the release tree, and the line coverage and the netlist smoke test were not run again on it. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of 458ffa9.
+The release run (``make full`` from a clean clone of the release commit) was not made, because timing closure is open. ``make placement-check`` was not run as one target, and seeds 3 and 4 were not run. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of 7449ab4.

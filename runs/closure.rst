@@ -278,3 +278,38 @@ Both images of f2d1c6f were then placed with that lock and the site plan (``make
 Every crossing stayed within its bound in the three runs, the largest ``proc_clk`` to ``sys_clk`` at 7.11 of 10 ns (waveform, seed 2). Each image placed and routed in about 14 minutes, against 25 to 60 minutes without the lock. Waveform seed 2 is the first run of any tree to meet ``sys_clk`` (104.4 MHz); it missed ``proc_clk`` by 0.9 MHz on the coincidence's admission, from channel 14's control at (91, 25) through ``settled_next[14]`` to the central admission at (47, 50), 4.82 ns of route in one hop (the path that keeps ``wave_core`` below its third of margin alone). ``proc_clk`` is met on seed 1 of both images; ``eth_tx_clk`` of the pulse image missed by 0.3 MHz. The worst ``sys_clk`` path of each image now lies in the variant core, not the shell: in the waveform image one bit of the waveform page's write data at (61, 50) reaches the coincidence's multiplicity register at (30, 9) over 10.73 ns of route, and in the pulse image the variant port's request at (74, 48) reaches the pulse page's read select and its copies of the refusal counts (9.83 ns of route in five hops). Both are settings or status registers that the static placer put far from the page that writes or reads them, which the settings tree of the plan (one register stage per group) does not yet cover for the global page registers.
 
 What was not run: seeds 2 to 4 of the pulse image and seeds 3 and 4 of the waveform image with the lock. A second commit moved ``build`` before they could start, and their synthesis was stopped.
+
+Both images after the port-level mends (7449ab4)
+------------------------------------------------
+
+The mends of the receive buffer, the MDIO read, the recovery causes, the stable flag, the power-up reset, the start of a run, the status after a loss, the lane override, the edge-clock restart, the marker's wait, the cut record, the deferred ``fast_length`` and ``shaping`` and the pulse energies in any queue order changed the shell and both variant cores. The shell was placed alone again and locked (Placement of the shell alone, runs 30 and 31), the site plans were found unchanged (``make site-plan-current``), and both images were placed and routed with the lock and the site plan on seeds 1 and 2 with ``make seeds``, the golden image on seed 1 with ``make synth pnr VARIANT=waveform GOLDEN=1``. Each run took 40 to 50 minutes, most of it in the static placer's legaliser, with nine other jobs on the machine.
+
+.. table:: Routed maximum frequency of 7449ab4 in MHz, with the lock and the site plan
+
+   ============ ==== ======= ======== ========= ========= ========== ==========
+   Image        Seed sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ============ ==== ======= ======== ========= ========= ========== ==========
+   target            100     80       140       140       125        125
+   waveform     1    85.2    68.7     180.1     142.8     165.6      144.9
+   waveform     2    86.6    78.7     183.0     172.1     160.6      141.0
+   golden       1    85.2    68.7     180.1     142.8     165.6      144.9
+   pulse        1    80.1    77.0     173.3     170.3     141.7      143.4
+   pulse        2    82.5    71.2     176.1     170.6     161.9      141.5
+   ============ ==== ======= ======== ========= ========= ========== ==========
+
+Hold had 0 violations in all five runs, every crossing stayed within its bound (largest ``sys_clk`` to ``proc_clk``, 6.61 of 10 ns, pulse seed 2), every planned block was on its site, and the 28,917 shell cells sat on the same BEL in the waveform and pulse images of seed 1 (``tools/placement_compare.py``). The golden image routed to the same figures as the waveform image of seed 1.
+
+Every worst path is in a variant core and is made of one or two long routes:
+
+* waveform seed 1, ``proc_clk``: the coincidence's status select drives one LUT of channel 4 that the synthesis shares across the channels' status read data, and its output travels 10.76 ns to channel 3 (14.55 ns in all, 13.80 in routes);
+* waveform, ``sys_clk``: the waveform page's write data to a setting register, 11.35 ns of route;
+* pulse, ``sys_clk``: the variant port's request through the pulse page's read select (4.05 to 4.10 ns on ``read_channel``) to the refusal copies, 10.5 to 10.7 ns of route, as on f2d1c6f;
+* pulse seed 1, ``proc_clk``: a histogram's host read valid placed 38 tiles from its histogram (6.43 ns); seed 2: the energy ring that now lets a pulse take its own energy sample, whose place lookup and due-sample compare cross a channel's area (11.34 ns of route).
+
+Against the locked runs of f2d1c6f (waveform ``sys_clk`` 89.9 and 104.4, pulse 85.8) every image lost ``sys_clk`` and ``proc_clk``. The pulse image packs 70,738 LUT4 (85 % of the device) against 65,714 before, with the energy ring of each event queue, and its placement is denser. No layout fix was made in this run, so none is in the tree.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No run meets ``sys_clk`` or ``proc_clk``; every other clock is met on every run.
+* Seeds 3 and 4 were not run.

@@ -134,3 +134,8 @@ Flash of f2d1c6f
    flash check: pass
 
 The golden image was synthesized at a later commit than the waveform image, so its ``build`` register differs as well as its golden flag, and the two were placed separately; the 40 lines are those differences after placement.
+
+Images of 7449ab4
+-----------------
+
+``make flash`` assembled the routed waveform, golden and pulse images of 7449ab4 (seed 1, the lock of the mended shell) and passed: waveform 1,582,729 bytes at 0x000000 and golden at 0x200000 with boot address 0x400000, pulse 1,796,176 bytes at 0x400000 with boot address 0x000000, jump table at 0xFFFF00 to 0x200000, 6 ``ecppack`` and ``ecpunpack`` runs, smallest slot margin 300,720 bytes. The golden image was built at the same commit as the waveform image, and the two slots differ in 2 configuration lines, those of the golden flag.

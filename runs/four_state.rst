@@ -49,3 +49,8 @@ Run on the tree with the register tree
 --------------------------------------
 
 The register bus with tags renamed the page strobes of ``snowpack_top``: the centre group keeps ``pg_valid`` and ``pg_ready`` for six pages, the network and event buffer pages have ``net_valid`` and ``buffer_valid`` with their ready signals, and the variant core's port is ``req_valid[5]`` and ``ans_ready[5]``. The monitor first failed on the merged tree, with the old names reading as unknown from 3,671 ns (a bit select beyond ``pg_valid[5:0]``). With the names updated, ``make four-state`` on 458ffa9 passed both images (4 passed in 729 s), the same 114 controls sampled.
+
+Run on the mended tree (7449ab4)
+--------------------------------
+
+``make four-state`` on the RTL of 7449ab4 gave 4 passed in 1,620 s with four place and route runs on the machine. The Icarus limit of each run was raised from 1,500 to 3,600 s, because the pulse run had taken about 27 minutes under such a load and was cut at 849 us of its 939 us. The break target was not run again.

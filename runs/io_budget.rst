@@ -38,3 +38,8 @@ The trigger-out row counts the 22 or 23 samples of that tree. With the 19 or 20 
 The ADC lanes gain from the database's IDDRX2F setup and hold (0.38 ns together, against 0.64 ns assumed). RGMII receive without the input delay would have had 0.20 ns of hold margin at the rising edge and 0.10 ns at the falling edge, because RXC reaches its IDDRX1F over 11 pips and the data over 2. The flash loses most, because the routed paths from the flash window's registers to the configuration corner add 4 to 5 ns at both ends of the MISO loop, on top of the assumed USRMCLK delay.
 
 Not checked: every pip of the primary tree, the edge clocks and the pad wires carries nextpnr's default of 50 ps, so the clock insertions are those of the routing but not of the silicon. The flash chip select and the ADC SPI input pass a LUT and keep assumed figures. The IDDRX1F figures of the database hold for the rising edge only, and the falling edge of RXC carries an assumed 0.1 ns. No seed other than 1 was routed, and no image was loaded into a device.
+
+Routed images of 7449ab4
+------------------------
+
+``make io-budget IO_BUDGET_RUN=7449ab4`` on seed 1 of both images, placed with the lock of the mended shell, wrote doc/gen/io_budget.rst again. No budget is under zero, and the smallest margins are those of the earlier run but the flash MISO setup, 0.37 ns in place of 0.38: ADC lane eye +/- 0.33 ns, RGMII receive 0.45 ns at the falling edge, RGMII transmit skew 0.37 ns, SDRAM write hold 1.95 ns, ADC SPI read hold 9.26 ns, trigger-out 46.94 ns. Seed 2 was not read.

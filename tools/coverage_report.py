@@ -13,7 +13,8 @@ NO_LINES = {
     "rtl/top/clock_gen.sv": "instances only",
     "rtl/sdram/sdram_io_reg.sv": "its process is the fabric stand-in, not built with the I/O cells",
 }
-NOT_IN = {"waveform": {"rtl/common/async_fifo_ebr.sv": "used by the pulse list mode only"}}
+NOT_IN = {"waveform": {"rtl/common/async_fifo_ebr.sv": "used by the pulse list mode only"},
+          "pulse": {"rtl/common/settings_tree.sv": "used by the waveform core only"}}
 
 
 def expected_units(image):

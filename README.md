@@ -2,7 +2,7 @@
 
 Firmware for a 16-channel, 80 Msps digitizer on an LFE5U-85F-8BG381 (speed grade 8, CABGA381). One SystemVerilog source builds two images on a common shell: a waveform recorder (`VARIANT=0`) and a pulse processor (`VARIANT=1`). The shell holds lane capture, the MAC, UDP and register bridge, the SDRAM event buffer, registers, clocks, flash and ADC setup. The host reaches the unit only through 32-bit registers and an event stream in UDP on the gigabit port.
 
-Both images are built at full size and tested against the bit-exact reference model. The shell is synthesized once with the variant core as a black box, and both images link the same shell netlist. Both images place and route with the shell placed alone and locked, and the two routed shells are identical. No run meets every clock yet: the best waveform run met `sys_clk` and missed `proc_clk` by 0.9 MHz (see Known issues).
+Both images are built at full size and tested against the bit-exact reference model. The shell is synthesized once with the variant core as a black box, and both images link the same shell netlist. Both images place and route with the shell placed alone and locked, and the two routed shells are identical. No run meets every clock: after the port-level mends of 7449ab4 both images miss `sys_clk` and `proc_clk` on every seed run (see Known issues).
 
 ## Documents
 
@@ -63,53 +63,52 @@ Figures below name the run and commit they come from. The test results are those
 | `make test` | pass | 583 passed, 4 known misses (strict xfail: a slip of one data lane alone; a peak delay lowered with a pulse in flight; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, 458ffa9 |
 | Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the new discriminator loop), 5 equivalent | `.ci/run`, 458ffa9; runs/planted_faults.rst, runs/planted_resets.rst |
 | Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, 458ffa9 |
-| Synthesis of the waveform image | pass | 52,886 LUT4 (carry cells counted twice, 119 % of the 44,500 estimate), 45,946 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,836 LUT4 and 12,007 FF, variant core 38,050 LUT4 | `make synth`, 458ffa9 |
-| Synthesis of the pulse image | pass | 54,463 LUT4 (112 % of the 48,800 estimate), 45,546 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 39,627 LUT4 | `make synth VARIANT=pulse`, 458ffa9 |
+| Synthesis of the waveform image | pass | 52,976 LUT4 (carry cells counted twice, 119 % of the 44,500 estimate), 46,094 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,855 LUT4 and 12,046 FF, variant core 38,121 LUT4 | `make synth`, 7449ab4 |
+| Synthesis of the pulse image | pass | 58,259 LUT4 (119 % of the 48,800 estimate), 46,697 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 43,404 LUT4 | `make synth VARIANT=pulse`, 7449ab4 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,529 logic cells (69 %), pulse 65,714 (78 %) | `make pack` in `.ci/run`, 458ffa9 |
 | Links between units | pass in simulation | event stream over a credit link (2 relays each way, 16-word receiver FIFO); register bus with 4-bit tags and three register stages each way, late answers dropped and counted in `stale_answers` (R17); settings crossed once per group of four channels; timestamps through one register per group and per channel; one trigger-out OR register per side (R13); list mode as four 32-bit words per event through an 8:1 merge per side and a 2:1 merge | tests/common/test_link_credit.py, tests/top/test_top_link_resets.py (R14), tests/top/test_top_late_answer.py (R17), tests/pulse/test_pulse_merge.py; runs/links.rst |
 | Units at a third of margin, out of context | not met for `wave_core` | discriminator 132.0 MHz (121.1 before), restorer 116.9, trapezoid 133.1, histogram 145.6, list mode 167.3 and 178.5, `pulse_channel` 118.3 against 107; `wave_core` 96.5 `proc_clk` and 138.0 `sys_clk` against 107 and 133 (91.1 and 114.5 at 3973940), on the coincidence's per-channel control | `make ooc`, d223724, be290a3, 4153c18; runs/unit_timing.rst, runs/unit_timing_pulse.rst, runs/closure_paths.rst |
-| Shell placed alone in its regions | timing not met | f2d1c6f regions, seed 1 (run 27): placed and routed in 4.3 min, `sys_clk` 106.7 of 115 MHz, every other raised target met (`proc_clk` 136.9 of 92, capture 167.4 and 178.3 of 161, Ethernet 169.4 and 160.0 of 144), hold 0, 6 of 27,236 constrained cells one tile outside their region; best `sys_clk` of a shell-alone run 113.8 (b6e1a72, run 13); eleven runs stalled in the legaliser before the capture regions were widened | `make shell-place`; runs/shell_alone.rst |
+| Shell placed alone in its regions | timing not met | 7449ab4 shell, seed 2 (run 31): `sys_clk` 113.7 of 115 MHz, `cap_l_clk` 142.3 of 161, `eth_tx_clk` 140.3 of 144, every other raised target met (`proc_clk` 137.6 of 92, `cap_r_clk` 172.0, `eth_rx_clk` 160.5), hold 0, 2 of 27,285 constrained cells one tile outside their region; seed 1 (run 30) `sys_clk` 110.2, `cap_r_clk` 146.7, `eth_rx_clk` 135.9, 4 cells outside; both legalised, 8.0 min for seed 1 | `make shell-place`, 7449ab4; runs/shell_alone.rst |
 | Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors (eight whole pulse groups in each half); waveform plan 144 blocks, pulse plan 244; the check fails on the regions of 3973940 and on each bad input of tests/cases/flow | `.ci/run`, 458ffa9; runs/site_plan.rst |
-| Place and route, waveform image, four seeds | timing not met | `sys_clk` 94.8, 95.7, 91.3 and 90.3 of 100 MHz; `proc_clk` 83.7, 80.1, 82.6 and 81.3 of 80 (met on every seed); `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed | `make pnr SHELL_LOCK=` on seeds 1 to 4, 458ffa9; runs/closure.rst |
-| Place and route, pulse image, four seeds | timing not met | routed on every seed; `sys_clk` 91.5, 92.3, 84.9 and 81.1 of 100 MHz; `proc_clk` 84.7, 79.3, 85.4 and 88.0 of 80 (met on seeds 1, 3 and 4); `cap_l_clk` 137.1 of 140 on seed 3; every other clock met on every seed | `make pnr VARIANT=pulse SHELL_LOCK=` on seeds 1 to 4, 458ffa9; runs/closure.rst |
-| Hold | met | 0 violations in all eight runs | same runs |
-| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in all eight runs; largest `proc_clk` to `sys_clk`, 6.46 of 10 ns (waveform, seed 3) | same runs |
-| Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,859 cells of shell-alone run 27 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | f2d1c6f; runs/shell_alone.rst |
-| Place and route with the lock of the shell placed alone | timing not met | f2d1c6f: waveform seed 1 `sys_clk` 89.9, `proc_clk` 81.4 MHz; waveform seed 2 `sys_clk` 104.4 (met, the first run to meet it), `proc_clk` 79.1; pulse seed 1 `sys_clk` 85.8, `proc_clk` 80.1, `eth_tx_clk` 124.7 of 125; every other clock met, hold 0, every crossing within its bound; about 14 minutes per image; seeds 3 and 4 and pulse seeds 2 to 4 not run | `make synth pnr`, f2d1c6f; runs/closure.rst |
-| Shell placement across the two images | pass | 28,859 of 28,859 shell cells on the same BEL in the routed waveform and pulse images of f2d1c6f, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
-| Flash assembly and boot-address check (R1) | pass | `make flash` with the routed waveform, golden and pulse images of f2d1c6f (seed 1, the shell lock): waveform at 0x000000 and golden at 0x200000 boot to 0x400000, the pulse image at 0x400000 boots to 0x000000, jump table at 0xFFFF00 to 0x200000, every slot read back with `ecpunpack` (6 runs), golden and waveform slots differ in 40 configuration lines; the check fails on an `ecpmulti` chain | `make flash`, f2d1c6f; tests/tools/test_flash_image.py; runs/flash.rst |
-| Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.38 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=9913906` on the images of `make synth pnr SHELL_LOCK=`, 9913906; runs/io_budget.rst |
+| Place and route, waveform image, seeds 1 and 2 | timing not met | `sys_clk` 85.2 and 86.6 of 100 MHz; `proc_clk` 68.7 and 78.7 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on both (lowest `cap_r_clk` 142.8 of 140); the golden image on seed 1 has the figures of the waveform image | `make seeds SEEDS="1 2"` and `make synth pnr GOLDEN=1`, with the lock and the site plan, 7449ab4; runs/closure.rst |
+| Place and route, pulse image, seeds 1 and 2 | timing not met | `sys_clk` 80.1 and 82.5 of 100 MHz; `proc_clk` 77.0 and 71.2 of 80; every other clock met on both; 70,738 LUT4 placed (85 % of the device) | `make seeds VARIANT=pulse SEEDS="1 2"`, 7449ab4; runs/closure.rst |
+| Hold | met | 0 violations in all five runs | same runs |
+| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in all five runs; largest `sys_clk` to `proc_clk`, 6.61 of 10 ns (pulse, seed 2) | same runs |
+| Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,917 cells of shell-alone run 31 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | 7449ab4; runs/shell_alone.rst |
+| Shell placement across the two images | pass | 28,917 of 28,917 shell cells on the same BEL in the routed waveform and pulse images of 7449ab4, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
+| Flash assembly and boot-address check (R1) | pass | `make flash` with the routed waveform, golden and pulse images of 7449ab4 (seed 1, the shell lock): waveform at 0x000000 and golden at 0x200000 boot to 0x400000, the pulse image at 0x400000 boots to 0x000000, jump table at 0xFFFF00 to 0x200000, every slot read back with `ecpunpack` (6 runs), golden and waveform slots differ in 2 configuration lines, smallest slot margin 300,720 bytes (pulse); the check fails on an `ecpmulti` chain | `make flash`, 7449ab4; tests/tools/test_flash_image.py; runs/flash.rst |
+| Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.37 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=7449ab4` on seed 1 of both images, 7449ab4; doc/gen/io_budget.rst, runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, d7b906c, runs/measured_figures.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
 | Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 419.5 to 432.9 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), d26a9c1; runs/measured_figures.rst |
-| Line coverage of the top-level testbench | met | waveform 93.1 % (3,769 of 4,047 RTL lines), pulse 90.7 % (3,797 of 4,188) | `make coverage`, e8f0b12, not run again on 458ffa9; runs/coverage.rst |
+| Line coverage of the top-level testbench | met | waveform 94.9 % (4,171 of 4,394 RTL lines), pulse 91.5 % (4,232 of 4,624) | `make coverage` on the RTL of 7449ab4 (80 passed, 1 known miss); runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model; pulse: identifier test | `make netlist-smoke`, e8f0b12, not run again on 458ffa9; runs/netlist_smoke.rst |
-| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and 67 unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state`, 458ffa9 (4 passed, 729 s); runs/four_state.rst |
+| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` on the RTL of 7449ab4 (4 passed, 1,620 s); runs/four_state.rst |
 | Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, 458ffa9 |
 
 ## Known issues
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **No run meets every clock after place and route.** On 458ffa9, with the links, the site plan and no lock, the waveform image met every clock but `sys_clk` on all four seeds, which reached 90.3 to 95.7 MHz of 100, and the pulse image reached 81.1 to 92.3 MHz (runs/closure.rst, section Both images with the links and the site plan). Every worst `sys_clk` path but one starts at a shell register that the unlocked placer put 40 to 90 tiles from the logic it drives: the reset copies of the event buffer and the SDRAM controller, read as synchronous resets inside their logic, and the right capture side's control. Those registers belong to shell regions that only the shell-alone placement applies, and no shell-alone run of this shell had legalised when these runs were made (item 3). The best routed `sys_clk` of any tree is 99.1 MHz (142fe59, seed 2, unlocked). The attempts before this structure are listed in runs/closure.rst and runs/closure_paths.rst; the links and the site plan raised `sys_clk` by 4 to 13 MHz over the locked runs of a8e3b5e and met `proc_clk` on every seed. With the lock of the shell placed alone (f2d1c6f) the shell paths leave the worst list. Waveform seed 2 met `sys_clk` at 104.4 MHz and missed `proc_clk` by 0.9 MHz on the coincidence's admission (item 6), so no run has met every clock yet. Seed 1 reached `sys_clk` 89.9 MHz in the waveform image and 85.8 in the pulse image on variant paths: the waveform page's write data to the coincidence's multiplicity register (10.73 ns of route) and the variant port's request to the pulse page's read select (9.83 ns of route), registers that the static placer put far from their page. `sys_clk` is therefore open, with the global page registers of the variant cores given the group stages of the settings tree, and the reset copies taken out of the shell's logic, as the next steps.
-2. **The pulse image misses `sys_clk`, and `proc_clk`, `cap_l_clk` or `eth_tx_clk` on one run each.** It routed on all four seeds of 458ffa9 with the site plan and without the lock: `proc_clk` 84.7, 79.3, 85.4 and 88.0 of 80 MHz, `sys_clk` 81.1 to 92.3, `cap_l_clk` 137.1 of 140 on seed 3 (runs/closure.rst). With the lock of the shell placed alone (f2d1c6f, seed 1) it met `proc_clk` at 80.1 and missed `eth_tx_clk` by 0.3 MHz (124.7) and `sys_clk` at 85.8 MHz. The two-level list-mode merge took the list-mode nets out of the router's congestion (runs/unit_timing_pulse.rst, runs/pulse_place_route.rst), and without the site plan router2's overuse still stops falling. 
-3. **The shell lock comes from a shell-alone run with six cells outside their regions.** After the last shell changes, eleven shell-alone runs stalled in the heap placer's legaliser on flip-flops of the right capture region with control sets of their own (runs/shell_alone.rst, runs 16 to 26). With the middle rectangle of each capture region three columns wider, seeds 1 and 2 legalised, and the lock was written from seed 1 (run 27) with `tools/shell_lock.py write`, because `make shell-lock` refuses a run with 6 of 27,236 constrained cells one tile outside their region; the cause of those six was not found. The four-seed runs of 458ffa9 in the table above were made before this lock, without one; seed 1 of each image of f2d1c6f was placed with it, and the two routed shells are identical.
-4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run reached 106.7 of 115 MHz, with every other raised target met, on the stream link's receiver ready inside the network region (9.4 ns, from the packetizer's word count through the receiver's ready and credit return to the packetizer's accept logic). The best shell-alone run of the merged tree reached 113.8 MHz (b6e1a72, run 13), from 62.1 on the tree of the earlier lock (runs/shell_alone.rst).
+1. **No run meets every clock after place and route.** The images of 7449ab4, placed with the lock of the mended shell and the site plan on seeds 1 and 2, meet every clock but `sys_clk` and `proc_clk`: waveform `sys_clk` 85.2 and 86.6 of 100 MHz and `proc_clk` 68.7 and 78.7 of 80, pulse 80.1 and 82.5 and 77.0 and 71.2 (runs/closure.rst, section Both images after the port-level mends). Every worst path lies in a variant core and is one or two long routes: the waveform page's write data to a setting register (11.15 ns of route), the pulse page's read select to its refusal copies (about 10.5 ns), a status read LUT that synthesis shares across the waveform channels (10.76 ns to channel 3), a histogram's host read valid placed 38 tiles from its histogram, and the pulse energy ring's place lookup. Before the mends, with the lock of the earlier shell (f2d1c6f), waveform seed 2 met `sys_clk` at 104.4 MHz and missed `proc_clk` by 0.9 MHz, so no run has met every clock; the best routed `sys_clk` of a waveform image is that run. The open steps are the ones those paths name: group register stages for the variant cores' global page registers, the coincidence's admission look-ahead (item 6), and registers that keep each channel's status read within its channel.
+2. **The pulse image misses `sys_clk` and `proc_clk`.** On 7449ab4 it routed on seeds 1 and 2 (`sys_clk` 80.1 and 82.5, `proc_clk` 77.0 and 71.2 MHz) with every other clock met. The energy ring that lets every pulse take its own energy sample added about 3,400 LUT4, so the image places 70,738 LUT4 (85 % of the device), and its ring lookup is one of the worst `proc_clk` paths. Before the mends it met `proc_clk` on three of four unlocked seeds of 458ffa9 and on the locked seed 1 of f2d1c6f (80.1 MHz).
+3. **The shell lock comes from a shell-alone run with two cells outside their regions.** The mended shell of 7449ab4 was placed alone on seeds 1 and 2 (runs/shell_alone.rst, runs 30 and 31), and both legalised. Seed 1 left 4 of 27,285 constrained cells one tile outside their region and seed 2 left 2, so `make shell-lock` refuses both, and the lock was written from seed 2 with `tools/shell_lock.py write`. The cause of those cells was not found.
+4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run (7449ab4, seed 2) reached 113.7 of 115 MHz, on the path from the protocol logic's frame index through its fetch decision to the receive FIFO's read enable inside the network region (8.79 ns, 6.96 of it in routes). The same run missed two other raised targets while meeting the image's: `cap_l_clk` 142.3 of 161 (image 140) on the capture FIFO's full flag, and `eth_tx_clk` 140.3 of 144 (image 125) (runs/shell_alone.rst).
 5. **Two estimates of the channel groups disagree.** `tools/floorplan.py` counts whole channel groups in fixed runs of six multipliers from the outer edge and finds 7 and 6 on the committed regions, whose centre region reaches x 72, while the site plan's check, which places every group, finds eight in each half. `test_project_regions_keep_eight_groups_per_half_and_the_earlier_ones_did_not` (tests/flow/test_shell_place.py) and `test_document_table_is_current` (tests/flow/test_floorplan.py) are strict xfails for that reason, and doc/gen/floorplan.rst still holds the table of the earlier regions.
 6. **`wave_core` misses its third of margin out of context.** It reaches 96.5 MHz in `proc_clk` against 107 (91.1 at 3973940) and 138.0 in `sys_clk` against 133 at 4153c18. The worst path takes each channel's settled flag into the 16 admission copies of the coincidence, and fixing it needs a cycle of look-ahead in the specification and the model together (runs/closure_paths.rst). `pulse_channel` reaches 118.3 and its restorer 116.9 MHz, which meet 107.
-7. **LUT use is above the specification's estimates.** The waveform image synthesizes to 52,886 LUT4 (119 % of 44,500) and the pulse image to 54,463 (112 % of 48,800) at 458ffa9, carry cells counted twice. One pulse channel took 1,193 LUT4 and 395 carry cells at ee5d530, 1,983 with carry counted twice, against 1,800 (Unit timing of the pulse channel). The pulse image uses 159 block RAMs against the estimate's 122, because each channel's event queue takes three.
+7. **LUT use is above the specification's estimates.** The waveform image synthesizes to 52,976 LUT4 (119 % of 44,500) and the pulse image to 58,259 (119 % of 48,800) at 7449ab4, carry cells counted twice. The pulse image grew by about 3,400 LUT4 with the energy ring of each channel's event queue, which lets a pulse take its own energy sample in any queue order (about 214 LUT4 and 61 FF per channel). The pulse image uses 159 block RAMs against the estimate's 122, because each channel's event queue takes three.
 8. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 9. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
 10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 9913906 (seed 1, site plan, no lock, before the merge of the shell-alone placement and the present lock) and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.38 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. No seed other than 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` was not run as one target (the shell placement of the two routed images of f2d1c6f was compared with `tools/placement_compare.py`), and `make full` was not run from a clean clone.
+11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` was not run as one target (the shell placement of the two routed images of 7449ab4 was compared with `tools/placement_compare.py`), seeds 3 and 4 were not run, and `make full` was not run from a clean clone.
 12. **Behaviour the documents state as limits:** the receive soft reset and `phy_control.reset` cannot be cleared over the network (only a power-up or reboot ends them); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet still taking words at a transmit reset is lost without a number, while the packets that the reset flushes or cuts keep theirs and leave a gap; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
 15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 9.12 % (standard error 0.09 %) with 509 us and 8.55 % with 480 us, the longest and shortest drains of a full event measured at the pins while the link streams (479.9 to 508.7 us, d7b906c). Telling the two apart would take about 20 hours of simulation (runs/rate.rst, runs/measured_figures.rst).
 16. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
 17. **The late-answer test holds the supervisor.** A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
-18. **A peak delay lowered in mid-run can hold back the next pulse's energy.** Channel processing gives every pulse the peak delay in force at its `pcross`, but `pulse_events` takes energies in queue order and compares the head's due sample with a 12-bit sample count. When a later pulse falls due before the pulse ahead of it, its due sample has passed by the time it reaches the head, and it waits until the count comes round 4,096 samples later. `test_peak_delay_lowered_with_a_pulse_in_flight` (tests/pulse) is a listed miss: with the delay lowered from 400 to 100 between two pulses 220 samples apart the channel wrote 1 event where the model gives 2. A host that lowers the peak delay disarms first. A raised delay, and every change between pulses, match the model (`test_settings_changed_in_mid_run`).
-19. **Lines no top-level test reaches:** the pulse image is 0.7 points above the 90 % line target, and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet. Only the MDIO frames got one (runs/coverage.rst).
-20. **The abandon of a request on a lost receive FIFO is no longer reached.** Since the receive reset is held off while a request is answered, the receive frame FIFO is held in mid-request only by a unit reset, which resets the bridge and the protocol logic with it. The abandon in `net_bridge` and the return of `net_control` to idle when the FIFO is lost are therefore unreachable, so a planted fault in them would be equivalent. This rests on reading the code.
+18. **Lines no top-level test reaches:** the pulse image is 1.5 points above the 90 % line target (7449ab4), and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet (runs/coverage.rst).
+19. **The abandon of a request on a lost receive FIFO is no longer reached.** Since the receive reset is held off while a request is answered, the receive frame FIFO is held in mid-request only by a unit reset, which resets the bridge and the protocol logic with it. The abandon in `net_bridge` and the return of `net_control` to idle when the FIFO is lost are therefore unreachable, so a planted fault in them would be equivalent. This rests on reading the code.
+20. **Limits of the port-level tests and mends of 7449ab4.** The test of causes recorded during recovery powers the converters down while running and sets both soft resets during that recovery; a stopped sample clock with a soft reset in its wait is not tested on its own. The edge-clock restart is tested at the recovery from a stopped sample clock, not at a capture soft reset, and run and capture_ready after a loss are read in the waveform image only (the shell netlist is the same in both). The receive-buffer test reaches the one-word window of the commit cycle only with the testbench's clock rates and frame gap, and the stable flag is checked with the stability wait shortened to 20 us, so its first millisecond is not checked. An override of the frame lane while running steps its delay towards the new value and can give a frame-word error, and so a recovery; this was found by reading and not tested. The power-up reset rests on the configuration value of one flip-flop, seen in the netlist and the cell model only. The MDIO input is taken on the `sys_clk` edge that raises MDC, with no synchronizer and no row in the timing budgets. The marker's wait for the variant core rests on two windows (31 cycles after a disarm and 32 quiet cycles of the pulse merge) that were derived by reading the stage counts, not proved. Pulses whose events are not complete when `run` falls are dropped without a count, as Channel processing states.
