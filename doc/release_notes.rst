@@ -28,29 +28,30 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 458ffa9, and the place and route runs are of the same commit.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 1452729, and the place and route runs are of 7449ab4, whose RTL and constraints are those of 1452729.
 
 .. table:: Tests and checks
 
    ================================ ================================================ ==========================================
    Item                             Result                                           Run
    ================================ ================================================ ==========================================
-   test suites                      583 passed, 4 known misses (strict xfail)        ``.ci/run``, 458ffa9
-   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, 458ffa9
-   lint, pin plan, register map,    pass                                             ``.ci/run``, 458ffa9
+   test suites                      606 passed, 3 known misses (strict xfail)        ``.ci/run``, 1452729
+   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, 1452729
+   lint, pin plan, register map,    pass                                             ``.ci/run``, 1452729
    documents, site plan
    shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check`` in ``.ci/run``,
-                                    shells                                           458ffa9
+                                    shells                                           1452729
    protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
                                     the old rules fail as intended                   runs)
-   packing                          124 I/O, every port on its pin, waveform 58,529  ``make pack`` in ``.ci/run``, 458ffa9
-                                    logic cells (69 %), pulse 65,714 (78 %)
+   packing                          124 I/O, every port on its pin, waveform 58,623  ``make pack`` in ``.ci/run``, 1452729
+                                    logic cells (70 %), pulse 70,738 (84 %)
    flash assembly and boot address  pass with the routed waveform, golden and pulse  ``make flash``, 7449ab4 (Flash assembly
                                     images of seed 1, every slot read back           and boot-address check)
    line coverage of the top-level   waveform 94.9 % (4,171 of 4,394 RTL lines),      ``make coverage``, 7449ab4
    testbench                        pulse 91.5 % (4,232 of 4,624)
-   smoke test on the synthesized    SMOKE_RESULT                                     ``make netlist-smoke``, 7449ab4
-   netlist
+   smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, 7449ab4
+   netlist                          arm and 2 events equal to the model; the pulse
+                                    identifier test not finished on 7449ab4
    four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state``, 7449ab4
                                     handshakes after the reset, both images
    ================================ ================================================ ==========================================

@@ -56,3 +56,8 @@ The same two tests pass on the RTL in ``make test``, where ``test_smoke_event`` 
 Before the block RAM model existed, the waveform netlist answered no request (617 us simulated, three requests without a response), which is how the empty ``DP16KD`` of ``cells_sim.v`` was found.
 
 The netlist build takes about 10 minutes of Verilator and 4.4 GB, and the netlist runs at about 8 us of simulated time per second, so the target stays outside CI (``make full`` runs it for both images).
+
+Netlists of 7449ab4
+-------------------
+
+``make netlist-smoke VARIANT=waveform BUILD_ID=7449ab44`` on the synthesized waveform netlist of 7449ab4 gave 2 passed in 2,261 s (the identifier test and the session with the arm and 2 events equal to the model), with place and route runs beside it. The pulse run of the same commit was started after it and had not finished when this record was written. The break target was not run again.

@@ -55,17 +55,17 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 458ffa9 with an empty HOME (1,092 s in all), unless a line says otherwise. `.ci/run` passed again on clean clones of f3b430b (1,163 s) and f2d1c6f (1,067 s, the lock of the shell placed alone, its regions, site plans and landing tiles); the commits after f2d1c6f change only the README, the documents, run records and the placement pictures. The place and route runs of both images are of 458ffa9, on the committed seed and three others, with the site plan and without the shell lock (see Known issues 1 to 4).
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 1452729 with an empty HOME (2,366 s in all, with a netlist simulation running beside it; the test step took 1,620 s), unless a line says otherwise. The place and route runs, the flash, the interface budgets, the coverage and the four-state run are of 7449ab4, whose RTL, constraints and flow are those of 1452729; the commits after 7449ab4 change tests, documents, run records and the coverage report's list of files outside an image. The earlier runs of 458ffa9 and f2d1c6f are in runs/closure.rst.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Lint, pin plan, register map, document and site plan checks | pass | | `.ci/run`, 458ffa9 |
-| `make test` | pass | 583 passed, 4 known misses (strict xfail: a slip of one data lane alone; a peak delay lowered with a pulse in flight; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, 458ffa9 |
-| Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the new discriminator loop), 5 equivalent | `.ci/run`, 458ffa9; runs/planted_faults.rst, runs/planted_resets.rst |
-| Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, 458ffa9 |
+| Lint, pin plan, register map, document and site plan checks | pass | | `.ci/run`, 1452729 |
+| `make test` | pass | 606 passed, 3 known misses (strict xfail: a slip of one data lane alone; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, 1452729 |
+| Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the discriminator loop), 5 equivalent | `.ci/run`, 1452729; runs/planted_faults.rst, runs/planted_resets.rst |
+| Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, 1452729 |
 | Synthesis of the waveform image | pass | 52,976 LUT4 (carry cells counted twice, 119 % of the 44,500 estimate), 46,094 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,855 LUT4 and 12,046 FF, variant core 38,121 LUT4 | `make synth`, 7449ab4 |
 | Synthesis of the pulse image | pass | 58,259 LUT4 (119 % of the 48,800 estimate), 46,697 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 43,404 LUT4 | `make synth VARIANT=pulse`, 7449ab4 |
-| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,529 logic cells (69 %), pulse 65,714 (78 %) | `make pack` in `.ci/run`, 458ffa9 |
+| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,623 logic cells (70 %), pulse 70,738 (84 %) | `make pack` in `.ci/run`, 1452729 |
 | Links between units | pass in simulation | event stream over a credit link (2 relays each way, 16-word receiver FIFO); register bus with 4-bit tags and three register stages each way, late answers dropped and counted in `stale_answers` (R17); settings crossed once per group of four channels; timestamps through one register per group and per channel; one trigger-out OR register per side (R13); list mode as four 32-bit words per event through an 8:1 merge per side and a 2:1 merge | tests/common/test_link_credit.py, tests/top/test_top_link_resets.py (R14), tests/top/test_top_late_answer.py (R17), tests/pulse/test_pulse_merge.py; runs/links.rst |
 | Units at a third of margin, out of context | not met for `wave_core` | discriminator 132.0 MHz (121.1 before), restorer 116.9, trapezoid 133.1, histogram 145.6, list mode 167.3 and 178.5, `pulse_channel` 118.3 against 107; `wave_core` 96.5 `proc_clk` and 138.0 `sys_clk` against 107 and 133 (91.1 and 114.5 at 3973940), on the coincidence's per-channel control | `make ooc`, d223724, be290a3, 4153c18; runs/unit_timing.rst, runs/unit_timing_pulse.rst, runs/closure_paths.rst |
 | Shell placed alone in its regions | timing not met | 7449ab4 shell, seed 2 (run 31): `sys_clk` 113.7 of 115 MHz, `cap_l_clk` 142.3 of 161, `eth_tx_clk` 140.3 of 144, every other raised target met (`proc_clk` 137.6 of 92, `cap_r_clk` 172.0, `eth_rx_clk` 160.5), hold 0, 2 of 27,285 constrained cells one tile outside their region; seed 1 (run 30) `sys_clk` 110.2, `cap_r_clk` 146.7, `eth_rx_clk` 135.9, 4 cells outside; both legalised, 8.0 min for seed 1 | `make shell-place`, 7449ab4; runs/shell_alone.rst |
@@ -84,9 +84,9 @@ Figures below name the run and commit they come from. The test results are those
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
 | Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 419.5 to 432.9 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), d26a9c1; runs/measured_figures.rst |
 | Line coverage of the top-level testbench | met | waveform 94.9 % (4,171 of 4,394 RTL lines), pulse 91.5 % (4,232 of 4,624) | `make coverage` on the RTL of 7449ab4 (80 passed, 1 known miss); runs/coverage.rst |
-| Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model; pulse: identifier test | `make netlist-smoke`, e8f0b12, not run again on 458ffa9; runs/netlist_smoke.rst |
+| Smoke test on the synthesized netlist | pass for the waveform image, pulse not finished | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 2,261 s); pulse: identifier test started on the same netlists and not finished when these figures were written (last pass e8f0b12) | `make netlist-smoke BUILD_ID=7449ab44`, 7449ab4; runs/netlist_smoke.rst |
 | Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` on the RTL of 7449ab4 (4 passed, 1,620 s); runs/four_state.rst |
-| Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, 458ffa9 |
+| Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, 1452729 |
 
 ## Known issues
 
