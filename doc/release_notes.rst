@@ -50,8 +50,8 @@ Every figure below is copied from the README's status table or from the run reco
    line coverage of the top-level   waveform 94.9 % (4,171 of 4,394 RTL lines),      ``make coverage``, 7449ab4
    testbench                        pulse 91.5 % (4,232 of 4,624)
    smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, 7449ab4
-   netlist                          arm and 2 events equal to the model; the pulse
-                                    identifier test not finished on 7449ab4
+   netlist                          arm and 2 events equal to the model, pulse
+                                    identifier test
    four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state``, 7449ab4
                                     handshakes after the reset, both images
    ================================ ================================================ ==========================================

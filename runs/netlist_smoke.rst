@@ -60,4 +60,4 @@ The netlist build takes about 10 minutes of Verilator and 4.4 GB, and the netlis
 Netlists of 7449ab4
 -------------------
 
-``make netlist-smoke VARIANT=waveform BUILD_ID=7449ab44`` on the synthesized waveform netlist of 7449ab4 gave 2 passed in 2,261 s (the identifier test and the session with the arm and 2 events equal to the model), with place and route runs beside it. The pulse run of the same commit was started after it and had not finished when this record was written. The break target was not run again.
+``make netlist-smoke VARIANT=waveform BUILD_ID=7449ab44`` on the synthesized waveform netlist of 7449ab4 gave 2 passed in 2,261 s (the identifier test and the session with the arm and 2 events equal to the model), with place and route runs beside it. ``make netlist-smoke VARIANT=pulse BUILD_ID=7449ab44`` then gave 1 passed (the identifier test) in 1,714 s, most of it the Verilator build of the netlist. The break target was not run again.
