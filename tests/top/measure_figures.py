@@ -25,7 +25,11 @@ BUILDER_IDLE = (0x10F, 0)
 
 
 def full_event_setup(pretrigger):
-    return Setup(waveform=WaveformSettings(record_length=4096, pretrigger=pretrigger),
+    if isinstance(pretrigger, (list, tuple)):
+        waveform = [WaveformSettings(record_length=4096, pretrigger=value) for value in pretrigger]
+    else:
+        waveform = WaveformSettings(record_length=4096, pretrigger=pretrigger)
+    return Setup(waveform=waveform,
                  coincidence=CoincidenceSettings(coinc_mask=0x0001, multiplicity=1, window=8, readout_mask=0xFFFF,
                                                  readout_self=0))
 
@@ -69,27 +73,41 @@ def poll_reads(log, tag):
     raise AssertionError(f"no poll {tag}")
 
 
+def pretrigger_sets(arguments):
+    """one pretrigger on every channel, or 16 drawn from a range for each seed"""
+    for pretrigger in arguments.pretrigger:
+        yield f"drain_{pretrigger}", pretrigger
+    for seed in arguments.draw_seed:
+        generator = random.Random(seed)
+        yield f"drain_draw_{seed}", [generator.randint(*arguments.draw_range) for _ in range(16)]
+    if arguments.channel_pretriggers:
+        yield "drain_channels", arguments.channel_pretriggers
+
+
 def drain(arguments):
     stimulus = make_stimulus({0: [PULSE]}, count=PULSE + 4200)
-    for pretrigger in arguments.pretrigger:
+    for name, pretrigger in pretrigger_sets(arguments):
         script, session, tags, setup = drain_script(pretrigger)
-        log = simulate(f"drain_{pretrigger}", script, stimulus, timeout=7200)
+        log = simulate(name, script, stimulus, timeout=7200)
         session.check_start(log)
         rises = [time for time, _ in trigger_rises(log)]
+        run = f"pretriggers {pretrigger}" if isinstance(pretrigger, list) else f"pretrigger {pretrigger}"
         for index, name in enumerate(("idle", "streaming")):
             inject_ns = log.injects[index][3]
             rise_ns = next(t / 1000 for t in rises if t / 1000 > inject_ns)
-            # last sample of the record at the converter's sampling edge
-            last_ns = rise_ns - arguments.latency_ns + (4096 - pretrigger - 1) * SAMPLE_NS
+            # last sample of the event, that of the record with the smallest pretrigger, at the converter's
+            # sampling edge
+            smallest = min(pretrigger) if isinstance(pretrigger, list) else pretrigger
+            last_ns = rise_ns - arguments.latency_ns + (4096 - smallest - 1) * SAMPLE_NS
             state, done_ns, reads = poll_reads(log, tags[name + "_done"])
             start_ns = log.steps[tags[name + "_done"]]
             step_ns = (done_ns - start_ns) / max(reads, 1)
             early_ns, late_ns = poll_window(log, tags[name + "_done"])
             first_ns, seen_ns = poll_window(log, tags[name + "_busy"])
-            print(f"pretrigger {pretrigger} {name}: drain ended {(early_ns - last_ns) / 1000:.1f} to "
+            print(f"{run} {name}: drain ended {(early_ns - last_ns) / 1000:.1f} to "
                   f"{(late_ns - last_ns) / 1000:.1f} us after the last sample, records written from "
                   f"{(first_ns - last_ns) / 1000:.1f} to {(seen_ns - last_ns) / 1000:.1f} us on")
-            print(f"pretrigger {pretrigger} {name}: drain ends {(done_ns - last_ns) / 1000:.1f} us after the "
+            print(f"{run} {name}: drain ends {(done_ns - last_ns) / 1000:.1f} us after the "
                   f"last sample ({state}, {reads} polls, {step_ns / 1000:.2f} us apart), "
                   f"builder busy from {(log.polls[tags[name + '_busy']][1] - last_ns) / 1000:.1f} us, "
                   f"folder {log.folder}")
@@ -158,7 +176,11 @@ def loss(arguments):
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 drain_command = commands.add_parser("drain")
-drain_command.add_argument("--pretrigger", type=int, nargs="+", default=[0, 2048, 4096])
+drain_command.add_argument("--pretrigger", type=int, nargs="*", default=[0, 2048, 4096])
+drain_command.add_argument("--draw-seed", type=int, nargs="*", default=[],
+                           help="16 pretriggers drawn from --draw-range for each seed")
+drain_command.add_argument("--draw-range", type=int, nargs=2, default=[100, 2000])
+drain_command.add_argument("--channel-pretriggers", type=int, nargs=16, help="one pretrigger per channel")
 drain_command.add_argument("--latency-ns", type=float, default=425.0,
                            help="trigger-out latency from the crossing's sampling edge")
 drain_command.set_defaults(run=drain)
