@@ -86,7 +86,7 @@ Waveform channel
    ``zs_threshold``  15      minimum peak-to-peak of a kept record
    ================= ======= ==========================================================
 
-Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. The first buffer goes live at the sample with timestamp 0. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. A record cut short by the end of the run is offered as cut, and its event is written as a skip record. The other buffer becomes live at sample ``n - P + R``, the first sample after the record, if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
+Each channel owns two buffers of 4,096 samples. One buffer is live and receives every sample while the channel is armed. The first buffer goes live at the sample with timestamp 0. A trigger at sample ``n`` selects the record ``x[n-P]`` to ``x[n-P+R-1]``, so the live buffer goes on to receive the ``R-P`` post-trigger samples ``x[n]`` onward. A record takes the record length and pretrigger in force at its trigger. After the last of them (at once when ``R = P``) the buffer is full and is offered to the event builder. A record cut short by the end of the run is offered as cut, and its event is written as a skip record. The other buffer becomes live at sample ``n - P + R``, the first sample after the record, if it is free. If it is still being read, no buffer is live and samples are dropped until it is released.
 
 A channel can accept a trigger at sample ``n`` only when a buffer is live, it is not receiving post-trigger samples, and it has received at least ``P`` samples before ``n`` since it went live. A record therefore never contains a sample of an earlier record.
 
@@ -252,7 +252,6 @@ Settings changed in a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A setting other than ``fast_length``, ``rise`` and ``flat`` that is written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
-A record takes the record length and pretrigger in force at its trigger.
 
 .. table:: Resources of one pulse channel
 

@@ -68,9 +68,10 @@ Every figure below is copied from the README's status table or from the run reco
                                              4.0 % that the slope filter merges, a dump of all 16   (Sustained rate of the pulse image)
                                              histograms in mid-run without a lost event (914 us
                                              periodic, 865 us Poisson)
-   event drain, 16 channels of 4,096         358.1 to 366.1 us after the last sample with the link  ``tests/top/measure_figures.py drain``
-   samples                                   idle, 479.9 to 508.7 us while it streams, model loss   and ``loss``, d7b906c (Event drain)
-                                             9.12 % at 800 Poisson triggers/s with 509 us
+   event drain, 16 channels of 4,096         at most 367.7 us after the event's last sample with    ``tests/top/measure_figures.py drain``
+   samples, any pretriggers                  the link idle and 508.8 us while it streams, first     and ``loss``, 2e5dd81 (Event drain)
+                                             write at most 26.8 us after it, model loss 9.12 % at
+                                             800 Poisson triggers/s with 509 us
    trigger-out latency                       19 or 20 samples in the FPGA, 419.5 to 432.9 ns from   tests/top_pulse, d26a9c1
                                              the converter's sampling edge with the converter       (Trigger-out latency)
                                              model's 16-sample pipeline, both images within one

@@ -133,7 +133,7 @@ Register responses and epoch markers take a negligible share. The plan gave 105.
 SDRAM bandwidth
 ~~~~~~~~~~~~~~~
 
-The 32-bit SDRAM at 100 MHz has a peak of 400 MB/s. The specification gives 280 MB/s at 70 % efficiency, and every budget is held against that figure. The controller closes the row after every burst. A 128-word write burst takes 133 cycles (activate, tRCD, 128 columns, write recovery, precharge and tRP), a read burst 132. One auto refresh of 7 cycles falls due every 646 cycles. Full bursts therefore reach 128 / 133 x (1 - 7 / 646) = 95 %, or 381 MB/s. A short simulation of the controller alone (Icarus Verilog, back-to-back 128-word bursts for 20,000 cycles each, refresh included) gave 95.2 % for writes, 95.9 % for reads and 95.3 % for alternating writes and reads. Short bursts at the ends of records and after a flush lower that figure, so the 70 % of the specification stays the limit.
+The 32-bit SDRAM at 100 MHz has a peak of 400 MB/s. The specification gives 280 MB/s at 70 % efficiency, and every budget is held against that figure. The controller closes the row after every burst. A 128-word write burst takes 133 cycles (activate, tRCD, 128 columns, write recovery, precharge and tRP), a read burst 132. One auto refresh of 7 cycles falls due every 645 cycles. Full bursts therefore reach 128 / 133 x (1 - 7 / 645) = 95 %, or 381 MB/s. A short simulation of the controller alone (Icarus Verilog, back-to-back 128-word bursts for 20,000 cycles each, refresh included) gave 95.2 % for writes, 95.9 % for reads and 95.3 % for alternating writes and reads. Short bursts at the ends of records and after a flush lower that figure, so the 70 % of the specification stays the limit.
 
 .. table:: SDRAM load, against 280 MB/s
 
@@ -151,9 +151,9 @@ Event drain
 
 The builder reads one word per cycle, so the 32,820 words of a full event leave the rings in 328 us when nothing stalls it. The SDRAM is the slower stage. Full bursts give 0.952 words per cycle, so with the link idle the writes take 345 us. While the link drains the ring at 118.3 MB/s, reads take 0.296 words per cycle, and the builder's writes get the remaining 0.656 words per cycle, so the writes take 32,820 / 0.656 = 50,020 cycles, 500 us.
 
-Measured at the pins with one trigger of a full event (16 channels of 4,096 samples) and the builder's state polled through page 8, the drain ends 358.1 to 366.1 us after the event's last sample with the link idle, and 479.9 to 508.7 us while the link streams the event before, over pretriggers of 0, 2,048 and 4,096 samples (``python3 tests/top/measure_figures.py drain``, commit d7b906c). Each range runs from the read of the last poll that found the builder busy to that of the first that found it idle, and the polls were 4.4 us apart with the link idle and 13.0 us apart while it streamed. The builder starts writing records 18.8 to 26.8 us after the event's last sample, and with the link idle the drain is that wait plus the 345 us of full bursts. The longest drain is 41 % of the 1,250 us between periodic triggers at 800/s.
+Measured at the pins with one trigger of a full event (16 channels of 4,096 samples) and the builder's state polled through page 8, the drain ends at most 367.7 us after the event's last sample with the link idle, and at most 508.8 us while the link streams the event before. The event's last sample is the last sample of its record with the smallest pretrigger. The figures hold for any pretriggers, because every channel scans its record once after the record's last sample, and only the record that ends last sets the builder's wait. They were measured with one pretrigger of 0, 2,048 or 4,096 on every channel, with 16 pretriggers drawn from 100 to 2,000 and from 0 to 4,096, and with the smallest pretrigger on the first and on the last channel (``python3 tests/top/measure_figures.py drain``, commit 2e5dd81, 11 events with the link idle and 11 while it streams). Each figure is the read of the first poll that found the builder idle, and the polls were 4.4 us apart with the link idle and 13.0 us apart while it streamed. The builder starts writing records at most 26.8 us after the event's last sample, and with the link idle the drain is that wait plus the 345 us of full bursts. The longest drain is 41 % of the 1,250 us between periodic triggers at 800/s.
 
-Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. At 800 random triggers/s the link streams nearly all the time, and the reference model gives 9.12 % lost (standard error 0.09 %, 100,000 triggers) with the longest measured drain of 509 us (``python3 tests/top/measure_figures.py loss --drain-us 509``, commit d7b906c).
+Periodic triggers at 800/s lose no event. Random (Poisson) triggers find both buffers of a channel busy at times, and whole events are then lost and counted. At 800 random triggers/s the link streams nearly all the time, and the reference model gives 9.12 % lost (standard error 0.09 %, 100,000 triggers) with the longest measured drain of 509 us (``python3 tests/top/measure_figures.py loss --drain-us 509``, commit 2e5dd81).
 
 Event buffer
 ~~~~~~~~~~~~

@@ -1,26 +1,36 @@
 Figures of the documents measured at the pins
 =============================================
 
-These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. They were made on the trees of d26a9c1 to 54e0489, whose RTL and testbenches are those of 9efcdac, with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
+These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. The drain runs were made on 2e5dd81, whose RTL is that of 5c9adfe, and the others on the trees of d26a9c1 to 54e0489, whose RTL and testbenches are those of 9efcdac, all with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
 
 Event drain
 -----------
 
-``python3 tests/top/measure_figures.py drain`` arms the waveform image with record length 4,096, coincidence mask 0x0001, multiplicity 1 and readout set 0xFFFF, so one pulse on channel 0 fires one event of 16 records. It injects the pulse twice: once with the link idle, and once about 100 us after the first event has drained, while the link streams that event. After each pulse it polls ``builder`` of page 8, first for the record state (5) and then for idle with no event pending. The event's last sample is placed at the trigger-out rise minus 425 ns plus ``R - P - 1`` samples. A state change is bracketed by the send time of the last poll that missed it and the send time of the first that found it plus the shortest round trip of the run (2.3 us), since every read falls between the send and the arrival of its request.
+``python3 tests/top/measure_figures.py drain`` arms the waveform image with record length 4,096, coincidence mask 0x0001, multiplicity 1 and readout set 0xFFFF, so one pulse on channel 0 fires one event of 16 records. It injects the pulse twice: once with the link idle, and once about 100 us after the first event has drained, while the link streams that event. After each pulse it polls ``builder`` of page 8, first for the record state (5) and then for idle with no event pending. The event's last sample is the last sample of its record with the smallest pretrigger, placed at the trigger-out rise minus 425 ns plus ``R - Pmin - 1`` samples. A state change is bracketed by the send time of the last poll that missed it and the send time of the first that found it plus the shortest round trip of the run (2.3 us), since every read falls between the send and the arrival of its request.
+
+The runs of 2e5dd81 (RTL of 5c9adfe) took one pretrigger on every channel (``--pretrigger``), 16 pretriggers drawn from 100 to 2,000 (``--draw-seed 1 2 3 4``) and from 0 to 4,096 (``--draw-seed 5 6 --draw-range 0 4096``), and the smallest pretrigger on the first or on the last channel (``--channel-pretriggers``, 0 on channel 0 and 2,000 on the others, or 4,096 on channels 0 to 14 and 0 on channel 15).
 
 .. table:: Full event, times after its last sample
 
-   ========== ======================= ======================= ==========================
-   Pretrigger Records written from    Drain ended, link idle  Drain ended, link streams
-   ========== ======================= ======================= ==========================
-   0          20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
-   2,048      19.4 to 26.1 us         358.8 to 365.5 us       493.1 to 508.5 us
-   4,096      18.8 to 25.5 us         358.1 to 364.8 us       493.4 to 508.7 us
-   ========== ======================= ======================= ==========================
+   ============================ ======================= ======================= ==========================
+   Pretriggers                  Records written from    Drain ended, link idle  Drain ended, link streams
+   ============================ ======================= ======================= ==========================
+   0 on every channel           20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
+   2,048 on every channel       19.4 to 26.1 us         358.7 to 365.4 us       493.1 to 508.5 us
+   4,096 on every channel       18.8 to 25.5 us         358.1 to 364.8 us       493.4 to 508.8 us
+   drawn, 100 to 2,000, seed 1  18.6 to 25.3 us         357.9 to 364.6 us       484.4 to 499.8 us
+   drawn, 100 to 2,000, seed 2  18.4 to 25.1 us         357.7 to 364.4 us       484.4 to 499.8 us
+   drawn, 100 to 2,000, seed 3  17.3 to 24.0 us         361.0 to 367.7 us       479.3 to 494.6 us
+   drawn, 100 to 2,000, seed 4  17.4 to 24.1 us         356.8 to 363.5 us       484.3 to 499.7 us
+   drawn, 0 to 4,096, seed 5    17.0 to 23.7 us         360.7 to 367.4 us       479.3 to 494.7 us
+   drawn, 0 to 4,096, seed 6    20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
+   0 on channel 0, 2,000 else   20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
+   0 on channel 15, 4,096 else  20.1 to 26.8 us         359.4 to 366.1 us       479.9 to 495.3 us
+   ============================ ======================= ======================= ==========================
 
-The records-written column is that of the idle case. The polls were 4.35 us apart with the link idle and 13.04 us apart while it streamed, because each response then waits behind a stream frame. A first version of the script took the arrival of the first response that found the builder idle (364.9 to 366.2 us idle, 504.1 to 517.4 us streaming), which is late by the response's wait. With the link idle the writes take about 340 us after the late start, the 0.952 words per cycle of full bursts (about 133 cycles per 128-word burst). The wait of about 20 us before the first write matches one pass over a record (2,048 cycles), but its cause in ``wave_builder`` was not traced. While the link streams, the measured drain is shorter than the 20 us plus the 500 us that the Specification's arithmetic gives, and that difference was not traced either.
+The records-written column is that of the idle case. The polls were 4.35 us apart with the link idle and 13.04 us apart while it streamed, because each response then waits behind a stream frame. So the longest drain is 367.7 us with the link idle and 508.8 us while it streams, and the first write comes at most 26.8 us after the event's last sample, whatever the pretriggers. The wait is one scan of a record: a channel reads its record once for the minimum, maximum and CFD fraction (``SCAN`` in ``wave_channel``, 2,048 cycles) before it offers it, and the builder starts when every record of the event is offered, so only the record that ends last sets the wait. Measured from the end of a record other than the last, the same drains read longer by the difference of the pretriggers times 12.5 ns, up to 24 us for pretriggers 1,900 apart. With the link idle the writes take about 340 us after that wait, the 0.952 words per cycle of full bursts (about 133 cycles per 128-word burst). While the link streams, the measured drain is shorter than the 20 us plus the 500 us that the Specification's arithmetic gives, and that difference was not traced.
 
-``python3 tests/top/measure_figures.py loss --drain-us 509`` runs the admission model of the reference model as its Waveform loss figure does (100,000 triggers at 800/s, pretrigger 2,048, seed 23): periodic 0 lost, Poisson 9,125 lost, 9.12 % (standard error 0.09 %). The same computation gives 8.95 % at 500 us, the figure of the model's record, and 8.55 % (8,553 lost) at 480 us, the shortest drain measured while the link streams.
+``python3 tests/top/measure_figures.py loss --drain-us 509`` runs the admission model of the reference model as its Waveform loss figure does (100,000 triggers at 800/s, pretrigger 2,048, seed 23): periodic 0 lost, Poisson 9,125 lost, 9.12 % (standard error 0.09 %). The same computation gives 8.95 % at 500 us, the figure of the model's record, and 8.54 % (8,538 lost) at 479 us, the shortest drain measured while the link streams (2e5dd81).
 
 Side merge
 ----------

@@ -80,7 +80,7 @@ Figures below name the run and commit they come from. The test results are those
 | Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.37 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=7449ab4` on seed 1 of both images, 7449ab4; doc/gen/io_budget.rst, runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
-| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, d7b906c, runs/measured_figures.rst |
+| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, 2e5dd81, runs/measured_figures.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
 | Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 419.5 to 432.9 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), d26a9c1; runs/measured_figures.rst |
 | Line coverage of the top-level testbench | met | waveform 94.9 % (4,171 of 4,394 RTL lines), pulse 91.5 % (4,232 of 4,624) | `make coverage` on the RTL of 7449ab4 (80 passed, 1 known miss); runs/coverage.rst |
@@ -106,7 +106,7 @@ Each item stays here until it is resolved. Targets are those of the requirements
 12. **Behaviour the documents state as limits:** the receive soft reset and `phy_control.reset` cannot be cleared over the network (only a power-up or reboot ends them); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet still taking words at a transmit reset is lost without a number, while the packets that the reset flushes or cuts keep theirs and leave a gap; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
-15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 9.12 % (standard error 0.09 %) with 509 us and 8.55 % with 480 us, the longest and shortest drains of a full event measured at the pins while the link streams (479.9 to 508.7 us, d7b906c). Telling the two apart would take about 20 hours of simulation (runs/rate.rst, runs/measured_figures.rst).
+15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 9.12 % (standard error 0.09 %) with 509 us and 8.54 % with 479 us, the longest and shortest drains of a full event measured at the pins while the link streams, for any pretriggers (479.3 to 508.8 us, 2e5dd81). Telling the two apart would take about 20 hours of simulation (runs/rate.rst, runs/measured_figures.rst).
 16. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
 17. **The late-answer test holds the supervisor.** A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
 18. **Lines no top-level test reaches:** the pulse image is 1.5 points above the 90 % line target (7449ab4), and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet (runs/coverage.rst).
