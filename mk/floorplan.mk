@@ -113,4 +113,5 @@ site-plan-current: $(SITE_GRID)
 	    diff -u -I '^#' constraints/site_plan_$$image.csv $(FLOORPLAN)/site_plan_$$image.csv || exit 1; \
 	done
 
-FULL_TARGETS += floorplan-check placement-check site-plan-check site-plan-current
+FULL_TARGETS += floorplan-check site-plan-check
+FULL_ROUTED_TARGETS += placement-check site-plan-current

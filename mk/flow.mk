@@ -31,10 +31,12 @@ OUT := $(FLOW)/$(VARIANT)$(if $(filter 1,$(GOLDEN)),-golden)
 .PHONY: pins pins-check lint shell variant synth pack pnr seeds shell-check ooc full flow-clean FORCE
 
 # content keys: a stage reruns when the hash of its inputs and settings changes, never for a new date
+# The temporary file is named by the shell's process, because the runs of make full look at the same
+# keys from several make processes at once.
 define content_key
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(1); sha256sum $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { printf '%s\n' $(1); sha256sum $(2); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # pin plan
@@ -180,9 +182,11 @@ pnr: $(OUT)/seed-$(SEED)/report.json
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(SHELL_REGION_COUNT) $(call run_list,$(SEED)) > $(OUT)/summary-$(SEED).txt; status=$$?; cat $(OUT)/summary-$(SEED).txt; exit $$status
 
-# nextpnr places on one core, so the seeds run two at a time
+# nextpnr places on one core, so the seeds run two at a time unless SEED_JOBS says otherwise
+SEED_JOBS ?= 2
+
 seeds:
-	-$(MAKE) -j2 -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
+	-$(MAKE) -j$(SEED_JOBS) -k $(foreach seed,$(SEEDS),$(OUT)/seed-$(seed)/report.json)
 	@$(call verify_plan,$(SEEDS))
 	@$(PYTHON) tools/flow_report.py full --clocks $(CLOCK_TABLE) --crossings $(CROSSING_TABLE) --estimates $(ESTIMATES) --variant $(VARIANT) \
 	    $(SHELL_REGION_COUNT) $(call run_list,$(SEEDS)) > $(OUT)/summary-seeds.txt; status=$$?; cat $(OUT)/summary-seeds.txt; exit $$status
@@ -192,18 +196,47 @@ ooc:
 	OUT=$(FLOW)/ooc/$(TOP) tools/ooc.sh $(if $(filter command line,$(origin TOP)),$(TOP),$(error set TOP=<module>)) \
 	    $(or $(FREQ),$(error set FREQ=<MHz>)) "$(CLOCKS)" $(OOC_FILES)
 
-# every full-size result; other areas append their targets to FULL_TARGETS
-FULL_TARGETS += pins-check flow-full shell-check
+# Every full-size result, in three stages. The three netlists come first, side by side. Then every run
+# that needs a netlist or nothing goes at once: other areas append these to FULL_TARGETS. Last come the
+# targets that read the routed images or synthesize a shell again, appended to FULL_ROUTED_TARGETS.
+FULL_TARGETS += pins-check flow-full
+FULL_ROUTED_TARGETS += shell-check
+FULL_JOBS ?= 12
 
-.PHONY: flow-full
+IMAGE_OPTIONS_waveform := VARIANT=waveform GOLDEN=0
+IMAGE_OPTIONS_pulse := VARIANT=pulse GOLDEN=0
+IMAGE_OPTIONS_golden := VARIANT=waveform GOLDEN=1
+
+.PHONY: flow-full flow-netlists flow-fragments flow-synth-% flow-seeds-% flow-golden
+
+flow-synth-%:
+	$(MAKE) --no-print-directory synth $(IMAGE_OPTIONS_$*)
+
+flow-netlists: flow-synth-waveform flow-synth-pulse flow-synth-golden
+
+# the floorplan fragments of the waveform and golden runs share one folder, so they are written first
+flow-fragments:
+	$(MAKE) --no-print-directory floorplan $(IMAGE_OPTIONS_waveform)
+	$(MAKE) --no-print-directory floorplan $(IMAGE_OPTIONS_golden)
+	$(MAKE) --no-print-directory floorplan $(IMAGE_OPTIONS_pulse)
+
+flow-seeds-%:
+	$(MAKE) --no-print-directory seeds VARIANT=$* SEED_JOBS=4
+
+flow-golden:
+	$(MAKE) --no-print-directory pnr $(IMAGE_OPTIONS_golden)
+
+# the four seeds of both images and the golden image's committed seed, nine runs side by side
 flow-full:
-	$(MAKE) synth seeds VARIANT=waveform
-	$(MAKE) synth seeds VARIANT=pulse
-	$(MAKE) synth pnr VARIANT=waveform GOLDEN=1
-	$(MAKE) flash
+	$(MAKE) -j3 -k flow-netlists
+	$(MAKE) flow-fragments
+	status=0; $(MAKE) -j3 -k flow-seeds-waveform flow-seeds-pulse flow-golden || status=1; \
+	$(MAKE) flash || status=1; exit $$status
 
 full:
-	$(MAKE) -k $(FULL_TARGETS)
+	$(MAKE) -j3 -k flow-netlists
+	status=0; $(MAKE) -j$(FULL_JOBS) -k $(FULL_TARGETS) || status=1; \
+	$(MAKE) -k $(FULL_ROUTED_TARGETS) || status=1; exit $$status
 
 flow-clean:
 	rm -rf $(FLOW)

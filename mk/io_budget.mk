@@ -24,4 +24,4 @@ io-budget: $(IO_BUDGET_PATHS)
 	    --parts $(IO_PARTS) --pins constraints/pins.csv --timing $(TRELLIS_TIMING) \
 	    --source "make pnr of $(IO_BUDGET_RUN), seed $(SEED), images $(IO_BUDGET_VARIANTS)" --rst $(IO_BUDGET_RST)
 
-FULL_TARGETS += io-budget
+FULL_ROUTED_TARGETS += io-budget

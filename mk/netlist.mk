@@ -1,7 +1,7 @@
 NETLIST_CELLS_DIR = $(shell yosys-config --datdir)
 NETLIST_OUT = $(FLOW)/$(VARIANT)
 
-.PHONY: netlist netlist-smoke netlist-smoke-break netlist-smoke-images four-state four-state-break
+.PHONY: netlist netlist-smoke netlist-smoke-break netlist-smoke-images netlist-smoke-image-% four-state four-state-break
 
 FULL_TARGETS += netlist-smoke-images four-state
 
@@ -31,9 +31,11 @@ netlist-smoke-break: $(NETLIST_OUT)/netlist.v
 	TOP_NETLIST_CELLS=$(NETLIST_CELLS_DIR)/ecp5/cells_sim.v:$(NETLIST_CELLS_DIR)/simcells.v \
 	    $(PYTHON) -m pytest -q -p no:cacheprovider tests/top/test_top_smoke.py::test_smoke
 
-netlist-smoke-images:
-	$(MAKE) netlist-smoke VARIANT=waveform
-	$(MAKE) netlist-smoke VARIANT=pulse
+# the two images side by side under make -j
+netlist-smoke-images: netlist-smoke-image-waveform netlist-smoke-image-pulse
+
+netlist-smoke-image-%:
+	$(MAKE) --no-print-directory netlist-smoke VARIANT=$*
 
 # the top-level testbench of both images in Icarus Verilog, about ten minutes each, outside CI
 four-state:

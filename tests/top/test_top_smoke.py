@@ -113,7 +113,9 @@ def build_netlist(netlist):
         raise AssertionError("TOP_NETLIST needs the netlist file and TOP_NETLIST_CELLS its cell models")
     sources = [netlist] + ecp5_models() + model_sources() + testbench_sources()
     libraries = [flag for cell in cells for flag in ("-v", str(cell))]
-    with build_lock("tb_top_netlist"):
-        return verilator_build("test_top/tb_top_netlist", "tb_top", sources, defines=["NETLIST"],
+    # one folder per image, so that both netlists can be built at once
+    name = f"tb_top_netlist_{os.environ.get('TOP_NETLIST_VARIANT', '0')}"
+    with build_lock(name):
+        return verilator_build(f"test_top/{name}", "tb_top", sources, defines=["NETLIST"],
                                includes=[cells[0].parent], timeout=3600,
                                flags=["--timescale", "1ns/1ps", "-CFLAGS", "-O1", "-Wno-MODDUP"] + libraries)

@@ -49,7 +49,7 @@ It runs every pytest suite in `tests/` and `model/tests` in parallel (pytest, py
 | `make netlist-smoke-break VARIANT=waveform` | the identifier test on a copy of the netlist with one LUT of the identifier read path inverted, which must fail |
 | `make four-state` | the top-level testbench of both images in Icarus Verilog with a session, an arm and one pulse per side; no pin and no listed handshake between units may be unknown from 1 us after the system reset (outside CI, 6 to 11 minutes per image) |
 | `make four-state-break` | the four-state run on a copy of `rtl/` whose flash chip select has no reset, which must fail |
-| `make full` | every full-size result from committed files, outside CI |
+| `make full` | every full-size result from committed files, outside CI: the three netlists side by side, then every run that needs a netlist at once (`FULL_JOBS`, 12 by default; the nine place and route runs, coverage, netlist smoke tests, four-state runs, rate runs, the shell placed alone), then the checks that read the routed images |
 
 Build products go to `build/`, which is never committed. Stages rebuild when the content of their inputs changes. Page 0's `build` register carries the first 8 hex digits of the checked-out commit, so every new commit synthesizes the shell and the variant core again, and a tree outside git must be given `BUILD_ID=<8 hex digits>`.
 
