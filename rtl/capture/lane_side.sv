@@ -103,6 +103,7 @@ module lane_side #(
   logic [LANES-1:0] delayed;
   logic [LANES-1:0] delay_loadn;
   logic [LANES-1:0] delay_move;
+  logic [LANES-1:0] delay_direction;
   logic [LANES-1:0] delay_flag;
   logic [3:0]       quad [LANES];
 
@@ -113,14 +114,16 @@ module lane_side #(
     // takes them into registers of its own first and acts one cycle later.
     logic loadn_lane;
     logic move_lane;
+    logic direction_lane;
 
     always_ff @(posedge cap_clk) begin
-      loadn_lane <= delay_loadn[i];
-      move_lane  <= delay_move[i];
+      loadn_lane     <= delay_loadn[i];
+      move_lane      <= delay_move[i];
+      direction_lane <= delay_direction[i];
     end
 
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-      .A(pads[i]), .LOADN(loadn_lane), .MOVE(move_lane), .DIRECTION(1'b0),
+      .A(pads[i]), .LOADN(loadn_lane), .MOVE(move_lane), .DIRECTION(direction_lane),
       .Z(delayed[i]), .CFLAG(delay_flag[i])
     );
     IDDRX2F capture (
@@ -222,7 +225,8 @@ module lane_side #(
     .words(words), .strobe(strobe), .expected(expected),
     .command_valid(command_valid), .command_override(command[15]), .command_lane(command[14:10]),
     .command_delay(command[9:3]), .command_slip(command[2:0]),
-    .delay_loadn(delay_loadn), .delay_move(delay_move), .slips(slips), .gear_slip(gear_slip),
+    .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .slips(slips), .gear_slip(gear_slip),
     .done(train_done), .aligned(train_aligned), .lane_ok(train_ok), .taps(taps)
   );
 

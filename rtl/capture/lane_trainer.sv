@@ -21,6 +21,7 @@ module lane_trainer #(
 
   output logic [LANES-1:0]     delay_loadn,
   output logic [LANES-1:0]     delay_move,
+  output logic [LANES-1:0]     delay_direction,
   output logic [LANES*3-1:0]   slips,
   output logic                 gear_slip,
 
@@ -61,6 +62,7 @@ module lane_trainer #(
   logic [1:0] retries;
   logic [LANES-1:0] failing;
   logic             failed_check;
+  logic             downward;
 
   // commands are registered, they come from the transfer with long routes
   logic       start_train;
@@ -144,6 +146,33 @@ module lane_trainer #(
   logic clear_all;
   logic all_ok;
 
+  // Settings of the selected lane for an override, an and-or select in two register
+  // stages. They follow a new lane three cycles late, inside the wait of LOAD.
+  logic [6:0] delay_pick [5];
+  logic [2:0] slip_pick [5];
+  logic [6:0] group_delay [5];
+  logic [2:0] group_slip [5];
+  logic [6:0] present_delay;
+  logic [2:0] present_slip;
+
+  always_comb
+    for (int g = 0; g < 5; g++) begin
+      delay_pick[g] = '0;
+      slip_pick[g]  = '0;
+      for (int j = 0; j < 4; j++)
+        if (4 * g + j < LANES) begin
+          delay_pick[g] = delay_pick[g] | (target[4*g+j] & {7{selected[4*g+j]}});
+          slip_pick[g]  = slip_pick[g] | (lane_slip[4*g+j] & {3{selected[4*g+j]}});
+        end
+    end
+
+  always_ff @(posedge clk) begin
+    group_delay   <= delay_pick;
+    group_slip    <= slip_pick;
+    present_delay <= group_delay[0] | group_delay[1] | group_delay[2] | group_delay[3] | group_delay[4];
+    present_slip  <= group_slip[0] | group_slip[1] | group_slip[2] | group_slip[3] | group_slip[4];
+  end
+
   always_ff @(posedge clk) begin
     clear_all <= rst;
     all_ok    <= &lane_ok;
@@ -178,6 +207,7 @@ module lane_trainer #(
       retries       <= '0;
       failing       <= '0;
       failed_check  <= 1'b0;
+      downward      <= 1'b0;
       reference     <= '0;
       previous      <= '0;
       first         <= 1'b0;
@@ -209,6 +239,7 @@ module lane_trainer #(
         retries     <= '0;
         overriding  <= 1'b0;
         scanning    <= 1'b1;
+        downward    <= 1'b0;
         lane        <= 5'(FRAME);
         state       <= START;
       end else begin
@@ -224,9 +255,7 @@ module lane_trainer #(
           START: begin
             wait_count <= '0;
             if (overriding) begin
-              write_target <= 1'b1;
               target_value <= command_delay_q;
-              write_slip   <= 1'b1;
               slip_value   <= command_slip_q;
             end else begin
               clear_slips <= 1'b1;
@@ -236,7 +265,8 @@ module lane_trainer #(
             state <= LOAD;
           end
 
-          // delay of the lane back to zero taps
+          // A training loads the delay of the lane back to zero taps. An override
+          // steps it from its present value instead, because the side is running.
           LOAD: begin
             wait_count  <= wait_count + 1'b1;
             step        <= '0;
@@ -245,9 +275,18 @@ module lane_trainer #(
             best_end    <= '0;
             previous_pass <= 1'b0;
             if (wait_count == 5'd4) begin
-              wait_count  <= '0;
-              remaining   <= target_value;
-              placed      <= target_value == '0;
+              wait_count <= '0;
+              if (overriding) begin
+                downward     <= target_value < present_delay;
+                remaining    <= target_value < present_delay ? present_delay - target_value
+                                                             : target_value - present_delay;
+                placed       <= target_value == present_delay;
+                write_target <= target_value != present_delay;
+                write_slip   <= slip_value != present_slip;
+              end else begin
+                remaining <= target_value;
+                placed    <= target_value == '0;
+              end
               if (scanning) state <= SETTLE;
               else          state <= PLACE;
             end
@@ -425,22 +464,25 @@ module lane_trainer #(
   logic slipping;
   logic moving_q;
   logic loading_q;
+  logic downward_q;
   logic [LANES-1:0] selected_q;
 
   assign stepping = !rst && !start_train;
   assign moving   = stepping && state == MOVE_HIGH;
-  assign loading  = stepping && state == LOAD && wait_count != '0 && wait_count != 5'd4;
+  assign loading  = stepping && state == LOAD && wait_count != '0 && wait_count != 5'd4 && !overriding;
   assign slipping = stepping && state == SEARCH && !match && tries != 3'd6 && lane == 5'(FRAME);
 
   always_ff @(posedge clk) begin
     moving_q   <= moving;
     loading_q  <= loading;
+    downward_q <= downward;
     selected_q <= selected;
     gear_slip  <= slipping;
   end
 
-  assign delay_move  = {LANES{moving_q}} & selected_q;
-  assign delay_loadn = ~({LANES{loading_q}} & selected_q);
+  assign delay_move      = {LANES{moving_q}} & selected_q;
+  assign delay_direction = {LANES{downward_q}} & selected_q;
+  assign delay_loadn     = ~({LANES{loading_q}} & selected_q);
 
   always_comb
     for (int i = 0; i < LANES; i++) begin

@@ -374,6 +374,110 @@ module tb_capture #(
     else $display("%s flagged after %0d ns", what, waited * 10);
   endtask
 
+  // pins of every DELAYF of side A while a lane is overridden
+  bit watching = 1'b0;
+  int watch_lane;
+  int watch_low;
+  int watch_high;
+  bit watch_down;
+  int moves_seen;
+  int lane_taps [17];
+  bit [6:0] reported;
+
+  // each kind of fault is reported once per override
+  function automatic void watch_fault(input int kind, input string what);
+    if (!reported[kind]) fault($sformatf("override of lane %0d: %s", watch_lane, what));
+    reported[kind] = 1'b1;
+  endfunction
+
+  for (genvar i = 0; i < 17; i++) begin : watch
+    always @(negedge left.input_cell[i].delay.LOADN)
+      if (watching) watch_fault(0, $sformatf("LOADN fell on lane %0d", i));
+
+    always @(posedge left.input_cell[i].delay.MOVE)
+      if (watching) begin
+        if (i != watch_lane)
+          watch_fault(1, $sformatf("MOVE on lane %0d", i));
+        else if (left.input_cell[i].delay.DIRECTION != watch_down)
+          watch_fault(2, $sformatf("DIRECTION %0d at the rise of MOVE", left.input_cell[i].delay.DIRECTION));
+      end
+
+    always @(negedge left.input_cell[i].delay.MOVE)
+      if (watching && i == watch_lane) begin
+        moves_seen++;
+        if (left.input_cell[i].delay.DIRECTION != watch_down)
+          watch_fault(2, $sformatf("DIRECTION %0d at the fall of MOVE", left.input_cell[i].delay.DIRECTION));
+      end
+
+    always @(left.input_cell[i].delay.DIRECTION)
+      if (watching && left.input_cell[i].delay.MOVE)
+        watch_fault(3, $sformatf("DIRECTION of lane %0d changed while MOVE was high", i));
+
+    always @(left.input_cell[i].delay.taps) begin
+      lane_taps[i] = left.input_cell[i].delay.taps;
+      if (watching && (i != watch_lane || int'(left.input_cell[i].delay.taps) < watch_low
+                       || int'(left.input_cell[i].delay.taps) > watch_high))
+        watch_fault(4, $sformatf("lane %0d at %0d taps, outside %0d to %0d", i, left.input_cell[i].delay.taps,
+                                 watch_low, watch_high));
+    end
+  end
+
+  always @(posedge left.gear_slip)
+    if (watching) watch_fault(5, "gearbox slip");
+
+  always @(posedge left.trainer.write_slip)
+    if (watching) watch_fault(6, "slip written, although the override keeps it");
+
+  int overrides_started = 0;
+
+  always @(posedge cap_l_clk)
+    if (left.trainer.start_override) overrides_started++;
+
+  // one override of side A through the page, watched at the pins
+  task automatic override(input int lane, input int delay);
+    logic [31:0] value;
+    logic failed;
+    int old_delay;
+    int slip;
+    int waited = 0;
+    int started = overrides_started;
+    access(1'b1, 12'h404, lane, value, failed);
+    access(1'b0, 12'h408, 0, value, failed);
+    old_delay = field(value, 0, 7);
+    slip = field(value, 8, 3);
+    if (old_delay != lane_taps[lane])
+      fault($sformatf("lane %0d reads %0d taps, its DELAYF holds %0d", lane, old_delay, lane_taps[lane]));
+    watch_lane = lane;
+    watch_low  = old_delay < delay ? old_delay : delay;
+    watch_high = old_delay < delay ? delay : old_delay;
+    watch_down = delay < old_delay;
+    moves_seen = 0;
+    reported   = '0;
+    watching   = 1'b1;
+    access(1'b1, 12'h40C, (slip << 8) | delay, value, failed);
+    access(1'b1, 12'h410, 1, value, failed);
+    while (waited < 2000 && overrides_started == started) begin
+      @(posedge sys_clk);
+      waited++;
+    end
+    @(posedge cap_l_clk);
+    while (waited < 2000 && left.trainer.state != 0) begin
+      @(posedge sys_clk);
+      waited++;
+    end
+    if (waited == 2000) fault($sformatf("override of lane %0d did not end", lane));
+    repeat (40) @(posedge sys_clk);
+    watching = 1'b0;
+    access(1'b0, 12'h408, 0, value, failed);
+    $display("override of lane %0d from %0d to %0d taps: %0d moves, lane reads delay %0d slip %0d ok %0d", lane,
+             old_delay, delay, moves_seen, field(value, 0, 7), field(value, 8, 3), value[16]);
+    if (moves_seen != watch_high - watch_low)
+      fault($sformatf("override of lane %0d from %0d to %0d: %0d moves", lane, old_delay, delay, moves_seen));
+    if (lane_taps[lane] != delay || field(value, 0, 7) != delay || field(value, 8, 3) != slip || !value[16])
+      fault($sformatf("override of lane %0d: DELAYF at %0d taps, lane reads 0x%08x", lane, lane_taps[lane],
+                      value));
+  endtask
+
   real skews_a [17];
   real skews_b [17];
 
@@ -463,7 +567,7 @@ module tb_capture #(
     confirm("normal samples after a test pattern", 500);
 
     if (scenario != "align" && scenario != "slip" && scenario != "clock" && scenario != "faults"
-        && scenario != "phase")
+        && scenario != "phase" && scenario != "override")
       fault($sformatf("unknown scenario %s", scenario));
 
     if (scenario == "slip" || scenario == "faults") begin
@@ -541,6 +645,25 @@ module tb_capture #(
         $display("%s: trainings %0d aligned, %0d failed", what, field(value, 0, 16), field(value, 16, 16));
         confirm(what, 1500);
       end
+    end
+
+    if (scenario == "override") begin
+      // Overrides of the frame lane and of a data lane while the side delivers, each
+      // up, down and to its own values, by a few taps inside the eye. Every sample of
+      // the side must stay exact and no error flag may rise.
+      int lanes [2] = '{16, 5};
+      restart_checks();
+      foreach (lanes[k]) begin
+        int trained;
+        access(1'b1, 12'h404, lanes[k], value, failed);
+        access(1'b0, 12'h408, 0, value, failed);
+        trained = field(value, 0, 7);
+        override(lanes[k], trained + 4);
+        override(lanes[k], trained - 4);
+        override(lanes[k], trained - 4);
+        override(lanes[k], trained);
+      end
+      confirm("overrides", 500);
     end
 
     begin

@@ -97,3 +97,10 @@ def test_phase_step_during_training_never_leaves_a_wrong_alignment():
     assert len(steps) == 7, steps
     assert {lane for phase, lane in steps if phase == "0.7"} == {"16", "0", "7", "15"}
     assert len(latencies(text)) == 9
+
+
+def test_override_steps_the_delay_from_its_present_value():
+    # overrides of the frame lane and of data lane 5 while the side runs, watched at the DELAYF pins
+    text = run(build(), ["scenario=override", "seed=4", "coarse", "one_side"], timeout=600)
+    moves = [int(m) for m in re.findall(r"^override of lane \d+ from \d+ to \d+ taps: (\d+) moves", text, re.M)]
+    assert moves == [4, 8, 0, 4] * 2, moves
