@@ -221,7 +221,7 @@ Requests can meet on one register, on one resource or on one event. The table gi
    * - realign command (page 3) while running
      - The run stops, the unit disarms, both sides realign, and the unit rearms with a new epoch marker if ``arm`` is set. An event with a record cut short by the stop is committed as a skip record of its granted length and counted in ``aborted`` of page 8, as after a clock loss. A realign command during a setup sequence restarts the sequence.
    * - lane override (page 3) while running
-     - The lane takes the delay and bitslip of the override and reads ``ok``. The side stays aligned and the run and its epoch go on. The samples of the lane's channel are wrong while its delay is stepped to the new value.
+     - The lane takes the delay and bitslip of the override and reads ``ok``. The side stays aligned and the run and its epoch go on. An override that keeps the lane inside its eye gives no wrong sample on any lane.
    * - soft reset bit set during recovery
      - Its cause is added, and recovery waits until the bit is cleared.
    * - a loss flag cleared (w1c) in the cycle of a new loss

@@ -97,7 +97,7 @@ The capture clocks, the sample clock and ``proc_clk`` come from one source and d
 Data path
 ---------
 
-Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a frame clock. Each lane passes DELAYF and IDDRX2F, which give 4 bits per ``cap_clk`` cycle, and a 4:7 gearbox forms 7-bit words. Training sets the delay and the bit slip of every lane from the ADC's test pattern. It ends with a check of all 17 lanes at once over 32 words, and the side is reported aligned only if every lane showed its expected word in each of them. A lane trained early can have moved by then, for example when a step of the converter's clock phase drops bits, which acts as a slip of every lane. A failed check therefore trains the whole side again, at most twice. After a third failed check the side ends its training with the failing lanes marked untrained, and the setup sequence makes its next attempt after its timeout. Two lane words form one 14-bit sample. Each side writes its 8 samples into a 16-word capture FIFO, and ``proc_clk`` reads it from the cycle in which its fill reaches the start level of 3. Every channel then presents one sample per ``proc_clk`` cycle.
+Each ADC sends 8 channels on 16 LVDS lanes at 560 Mb/s, plus a bit clock and a frame clock. Each lane passes DELAYF and IDDRX2F, which give 4 bits per ``cap_clk`` cycle, and a 4:7 gearbox forms 7-bit words. Training sets the delay and the bit slip of every lane from the ADC's test pattern. It ends with a check of all 17 lanes at once over 32 words, and the side is reported aligned only if every lane showed its expected word in each of them. A lane trained early can have moved by then, for example when a step of the converter's clock phase drops bits, which acts as a slip of every lane. A failed check therefore trains the whole side again, at most twice. After a third failed check the side ends its training with the failing lanes marked untrained, and the setup sequence makes its next attempt after its timeout. An override (page 3) gives one lane the delay and bitslip of its override register while the side runs on. The delay is stepped one tap at a time from its present value to the new one, with no reload to zero taps as at the start of a training, and the bitslip is written only if it changes. Two lane words form one 14-bit sample. Each side writes its 8 samples into a 16-word capture FIFO, and ``proc_clk`` reads it from the cycle in which its fill reaches the start level of 3. Every channel then presents one sample per ``proc_clk`` cycle.
 
 While running, each side checks every frame word and the fill of its capture FIFO. A wrong frame word, an underflow or an overflow is handled as a clock loss (see Recovery after a clock loss). A slip of the frame lane, or of all lanes at once, shows as a wrong frame word. A slip of one data lane alone changes no frame word and is not detected.
 
