@@ -147,13 +147,19 @@ module lane_trainer #(
   logic all_ok;
 
   // Settings of the selected lane for an override, an and-or select in two register
-  // stages. They follow a new lane three cycles late, inside the wait of LOAD.
+  // stages, and their distance to the override one stage later. They follow a new
+  // lane four cycles late, inside the wait of LOAD.
   logic [6:0] delay_pick [5];
   logic [2:0] slip_pick [5];
   logic [6:0] group_delay [5];
   logic [2:0] group_slip [5];
   logic [6:0] present_delay;
   logic [2:0] present_slip;
+  logic [6:0] distance_up;
+  logic [6:0] distance_down;
+  logic       going_down;
+  logic       same_delay;
+  logic       same_slip;
 
   always_comb
     for (int g = 0; g < 5; g++) begin
@@ -171,6 +177,11 @@ module lane_trainer #(
     group_slip    <= slip_pick;
     present_delay <= group_delay[0] | group_delay[1] | group_delay[2] | group_delay[3] | group_delay[4];
     present_slip  <= group_slip[0] | group_slip[1] | group_slip[2] | group_slip[3] | group_slip[4];
+    distance_up   <= target_value - present_delay;
+    distance_down <= present_delay - target_value;
+    going_down    <= target_value < present_delay;
+    same_delay    <= target_value == present_delay;
+    same_slip     <= slip_value == present_slip;
   end
 
   always_ff @(posedge clk) begin
@@ -277,12 +288,11 @@ module lane_trainer #(
             if (wait_count == 5'd4) begin
               wait_count <= '0;
               if (overriding) begin
-                downward     <= target_value < present_delay;
-                remaining    <= target_value < present_delay ? present_delay - target_value
-                                                             : target_value - present_delay;
-                placed       <= target_value == present_delay;
-                write_target <= target_value != present_delay;
-                write_slip   <= slip_value != present_slip;
+                downward     <= going_down;
+                remaining    <= going_down ? distance_down : distance_up;
+                placed       <= same_delay;
+                write_target <= !same_delay;
+                write_slip   <= !same_slip;
               end else begin
                 remaining <= target_value;
                 placed    <= target_value == '0;
