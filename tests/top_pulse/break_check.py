@@ -18,7 +18,10 @@ SELECT = {"address": None, "model": None, "response": None,
           "reset_clears": "histogram_kept or dumps_match or settings_survive or soft_reset_alone or unit_reset"}
 # tests that compare no model output, and tests that read no response
 EXEMPT = {"model": {"test_image_select_between_both_images", "test_receive_reset_stops_requests",
-                    "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records"},
+                    "test_soft_reset_alone_in_mid_traffic", "test_stream_of_whole_records",
+                    "test_one_epoch_through_every_override"}
+          | {f"test_frame_lane_override_while_running[{side}-{step}]" for side in ("left", "right")
+             for step in ("own", "two_more", "two_fewer")},
           "response": {"test_receive_reset_stops_requests", "test_list_mode_events_match_the_model",
                        "test_histogram_dumps_match_the_model", "test_timestamp_origin_of_every_epoch"}}
 
