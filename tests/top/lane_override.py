@@ -78,8 +78,8 @@ def trained_values(log, tags):
 # frame lane
 
 def frame_overrides(script, trained, wait_us=100):
-    """the frame lane of each side overridden with its trained values and two taps either side, each case
-    from a running supervisor with loss_flags cleared"""
+    """the frame lane of each side overridden with its trained values, then two taps more, then two taps fewer
+    than trained, each case from a running supervisor with loss_flags cleared"""
     tags = {}
     for side in SIDES:
         delay, slip = trained[side, FRAME_LANE]
@@ -100,9 +100,13 @@ def check_frame_case(log, tags, trained, side, name):
     assert log.polls[tags[side, name, "running"]][0] == "done", "the supervisor was not running before the override"
     response = log.response(tags[side, name, "override"])
     assert response.status == 0 and set(response.results) == {0}, f"override: {response.results}"
+    # the cases of a side follow each other, so each starts from the delay that the one before left
+    names = [case for case, _ in STEPS]
+    start = delay + (dict(STEPS)[names[names.index(name) - 1]] if names.index(name) else 0)
     lane_before, _, _, losses_before, epoch_before, _, _ = values(log, tags[side, name, "before"], writes=1)
-    assert (lane_before & 0x7F, lane_before >> 8 & 7) == (delay, slip), \
-        f"{side} frame lane {lane_before:#x} before the override, trained {delay} and {slip} at bring-up"
+    assert (lane_before & 0x7F, lane_before >> 8 & 7) == (start, slip), \
+        (f"{side} frame lane {lane_before:#x} before the override, expected delay {start} and slip {slip} "
+         f"(trained {delay} at bring-up)")
     after = values(log, tags[side, name, "after"])
     lane, side_status, flags, losses, epoch, status, state = after
     text = describe(*after)
