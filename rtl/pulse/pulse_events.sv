@@ -84,6 +84,8 @@ module pulse_events (
   logic [50:0]      entry;
   logic [11:0]      energy_due [DEPTH];
   logic [11:0]      done_due [DEPTH];
+  (* ram_style = "distributed" *) logic marks [DEPTH];
+  logic             mark;
 
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
@@ -98,6 +100,7 @@ module pulse_events (
     if (push) begin
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
       done_due[write_pointer[INDEX-1:0]]   <= now + span;
+      marks[write_pointer[INDEX-1:0]]      <= mark;
     end
 
   // energy samples
@@ -111,21 +114,35 @@ module pulse_events (
   // pushed in the cycle it is looked at is due at once only for K = 0. A
   // taken place copies no more, because an event held at the output for
   // 4,096 cycles would otherwise see its sample come round.
+  //
+  // A place is taken while its copied bit differs from its mark. The push
+  // sets the mark to the copied bit and the copy sets the copied bit to the
+  // inverse of the mark, so each has one write port and fits distributed RAM.
+  // A copy into the place pushed in the same cycle is dropped, because the
+  // push must win.
   logic [16:0]      recent [DEPTH];
+  (* ram_style = "distributed" *) logic copied [DEPTH];
   logic [INDEX-1:0] look_place;
   logic [11:0]      look_due;
   logic [11:0]      look_late;
+  logic             look_mark;
   logic             look_fresh;
+  logic             look_taken;
   logic             copy;
+  logic             copy_write;
+  logic             copy_flag;
   logic [INDEX-1:0] copy_place;
   logic [INDEX-1:0] copy_index;
-  logic [DEPTH-1:0] taken;
   logic             head_ready;
 
   assign look_place = now[INDEX-1:0];
   assign look_fresh = push && write_pointer[INDEX-1:0] == look_place;
   assign look_due   = energy_due[look_place];
+  assign look_mark  = marks[look_place];
   assign look_late  = now - look_due;
+  assign look_taken = look_mark != copied[look_place];
+  assign mark       = copied[write_pointer[INDEX-1:0]];
+  assign copy_write = copy && !(push && write_pointer[INDEX-1:0] == copy_place);
 
   always_ff @(posedge clk)
     recent[now[INDEX-1:0]] <= {energy26, saturated26};
@@ -134,33 +151,33 @@ module pulse_events (
     if (rst)
       copy <= 1'b0;
     else
-      copy <= look_fresh ? peak == '0 : look_late < 12'(DEPTH) && !taken[look_place];
+      copy <= look_fresh ? peak == '0 : look_late < 12'(DEPTH) && !look_taken;
 
   always_ff @(posedge clk) begin
     copy_place <= look_place;
     copy_index <= look_fresh ? look_place : look_due[INDEX-1:0];
+    copy_flag  <= !(look_fresh ? mark : look_mark);
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : place
-    always_ff @(posedge clk)
-      if (rst || (push && write_pointer[INDEX-1:0] == k))
-        taken[k] <= 1'b0;
-      else if (copy && copy_place == k)
-        taken[k] <= 1'b1;
-  end
+  always_ff @(posedge clk)
+    if (copy_write)
+      copied[copy_place] <= copy_flag;
 
   // block RAM of the queue
   //
   // The upper 36 bits of an entry fill one memory and its low 15 bits a
   // second one, both written by the push and read at the head's place, where
   // they are steady while the fraction is divided. The energy keeps its own
-  // write port in distributed RAM, written by the copy from the ring.
+  // write port in distributed RAM, written by the copy from the ring with
+  // the copied bit beside it.
   (* ram_style = "block", no_rw_check *) logic [35:0] stamps [DEPTH];
   (* ram_style = "block", no_rw_check *) logic [14:0] tails [DEPTH];
-  logic [16:0]      energies [DEPTH];
+  logic [17:0]      energies [DEPTH];
   logic [35:0]      head_upper;
   logic [14:0]      head_lower;
+  logic             head_mark;
   logic [16:0]      head_taken;
+  logic             head_copied;
 
   always_ff @(posedge clk)
     if (push) begin
@@ -169,16 +186,26 @@ module pulse_events (
     end
 
   always_ff @(posedge clk)
-    if (copy)
-      energies[copy_place] <= recent[copy_index];
+    if (copy_write)
+      energies[copy_place] <= {copy_flag, recent[copy_index]};
 
-  // head_ready follows taken a cycle late, with the energy read beside it
   always_ff @(posedge clk) begin
-    head_upper <= stamps[read_pointer[INDEX-1:0]];
-    head_lower <= tails[read_pointer[INDEX-1:0]];
-    head_taken <= energies[read_pointer[INDEX-1:0]];
-    head_ready <= taken[read_pointer[INDEX-1:0]];
+    head_upper                <= stamps[read_pointer[INDEX-1:0]];
+    head_lower                <= tails[read_pointer[INDEX-1:0]];
+    head_mark                 <= marks[read_pointer[INDEX-1:0]];
+    {head_copied, head_taken} <= energies[read_pointer[INDEX-1:0]];
   end
+
+  assign head_ready = head_mark != head_copied;
+
+`ifndef SYNTHESIS
+  // distributed RAM is zero after configuration
+  initial
+    for (int i = 0; i < DEPTH; i++) begin
+      copied[i]   = 1'b0;
+      energies[i] = '0;
+    end
+`endif
 
   // The CFD values of a pulse are written a cycle after its push, which keeps
   // the search of the CFD window off the queue's write. They are read only
