@@ -90,7 +90,7 @@ module pulse_events (
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
   assign push        = wanted26 && !full;
-  assign span        = peak >= window ? 12'(peak) + 1'b1 : 12'(window);
+  assign span        = peak >= window ? 12'(peak) : 12'(window);
   assign waited      = now - done_due[done_pointer[INDEX-1:0]];
   assign complete    = done_pointer != write_pointer && waited < 12'd2048;
 
@@ -99,7 +99,7 @@ module pulse_events (
   always_ff @(posedge clk)
     if (push) begin
       energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
-      done_due[write_pointer[INDEX-1:0]]   <= now + span;
+      done_due[write_pointer[INDEX-1:0]]   <= now + span + 12'(peak >= window);
       marks[write_pointer[INDEX-1:0]]      <= mark;
     end
 
