@@ -198,14 +198,13 @@ module pulse_events (
 
   assign head_ready = head_mark != head_copied;
 
-`ifndef SYNTHESIS
-  // distributed RAM is zero after configuration
+  // Every copy of the copied bit must start equal, so the RAMs that hold it
+  // are given their configuration value.
   initial
     for (int i = 0; i < DEPTH; i++) begin
       copied[i]   = 1'b0;
       energies[i] = '0;
     end
-`endif
 
   // The CFD values of a pulse are written a cycle after its push, which keeps
   // the search of the CFD window off the queue's write. They are read only
