@@ -82,6 +82,8 @@ module pulse_events (
   logic [11:0]      span;
 
   logic [50:0]      entry;
+  logic [11:0]      due;
+  logic [6:0]       due_round;
   logic [11:0]      energy_due [DEPTH];
   logic [11:0]      done_due [DEPTH];
   (* ram_style = "distributed" *) logic marks [DEPTH];
@@ -96,9 +98,14 @@ module pulse_events (
 
   assign entry = {timestamp[47:4], stamp_low[3:0], stamp_low[4], found26, close26};
 
+  // The energy sample is kept as the round of 32 cycles in which its place is
+  // looked at, with its position in the ring.
+  assign due       = now + 12'(peak);
+  assign due_round = due[11:INDEX] + 7'(write_pointer[INDEX-1:0] < due[INDEX-1:0]);
+
   always_ff @(posedge clk)
     if (push) begin
-      energy_due[write_pointer[INDEX-1:0]] <= now + 12'(peak);
+      energy_due[write_pointer[INDEX-1:0]] <= {due_round, due[INDEX-1:0]};
       done_due[write_pointer[INDEX-1:0]]   <= now + span + 12'(peak >= window);
       marks[write_pointer[INDEX-1:0]]      <= mark;
     end
@@ -123,8 +130,8 @@ module pulse_events (
   logic [16:0]      recent [DEPTH];
   (* ram_style = "distributed" *) logic copied [DEPTH];
   logic [INDEX-1:0] look_place;
-  logic [11:0]      look_due;
-  logic [11:0]      look_late;
+  logic [6:0]       look_round;
+  logic [INDEX-1:0] look_index;
   logic             look_mark;
   logic             look_fresh;
   logic             look_taken;
@@ -137,9 +144,8 @@ module pulse_events (
 
   assign look_place = now[INDEX-1:0];
   assign look_fresh = push && write_pointer[INDEX-1:0] == look_place;
-  assign look_due   = energy_due[look_place];
+  assign {look_round, look_index} = energy_due[look_place];
   assign look_mark  = marks[look_place];
-  assign look_late  = now - look_due;
   assign look_taken = look_mark != copied[look_place];
   assign mark       = copied[write_pointer[INDEX-1:0]];
   assign copy_write = copy && !(push && write_pointer[INDEX-1:0] == copy_place);
@@ -151,11 +157,11 @@ module pulse_events (
     if (rst)
       copy <= 1'b0;
     else
-      copy <= look_fresh ? peak == '0 : look_late < 12'(DEPTH) && !look_taken;
+      copy <= look_fresh ? peak == '0 : look_round == now[11:INDEX] && !look_taken;
 
   always_ff @(posedge clk) begin
     copy_place <= look_place;
-    copy_index <= look_fresh ? look_place : look_due[INDEX-1:0];
+    copy_index <= look_fresh ? look_place : look_index;
     copy_flag  <= !(look_fresh ? mark : look_mark);
   end
 
