@@ -511,8 +511,15 @@ module wave_channel #(
       lost_triggers <= lost_next & {32{!clearing}};
     end
 
+  // The select is registered here first, so that synthesis cannot share its
+  // decode with the other channels across the die.
+  logic [1:0] status_choice;
+
+  (* keep *) always_ff @(posedge proc_clk)
+    status_choice <= status_select;
+
   always_ff @(posedge proc_clk)
-    case (status_select)
+    case (status_choice)
       2'd0:    status_data <= 32'(baseline);
       2'd1:    status_data <= crossings;
       2'd2:    status_data <= lost_triggers;

@@ -514,8 +514,13 @@ module wave_coincidence #(
       end
     end
 
+  logic status_choice;
+
+  (* keep *) always_ff @(posedge proc_clk)
+    status_choice <= status_select;
+
   always_ff @(posedge proc_clk)
-    status_data <= status_select ? lost : admitted;
+    status_data <= status_choice ? lost : admitted;
 
   async_fifo #(.W(96), .DEPTH_LOG2(5)) events (
     .wr_clk   (proc_clk),

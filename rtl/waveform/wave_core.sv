@@ -392,7 +392,7 @@ module wave_core (
   logic        far_strobe;
   logic [31:0] far_data;
 
-  status_bridge #(.AW(7), .FAR_LATENCY(2)) status (
+  status_bridge #(.AW(7), .FAR_LATENCY(3)) status (
     .sys_clk    (sys_clk),
     .sys_rst    (sys_rst),
     .req_valid  (status_valid),
@@ -409,9 +409,10 @@ module wave_core (
     .far_data   (far_data)
   );
 
-  // far_data is taken three cycles after far_addr changes. Each source keeps
-  // one register, each side selects its channel into one more, and the final
-  // selection is combinational.
+  // far_data is taken four cycles after far_addr changes. Each source takes
+  // the select into a register of its own and its word into the next, each
+  // side selects its channel into one more, and the final selection is
+  // combinational.
   logic [31:0] status_left;
   logic [31:0] status_right;
   logic [31:0] status_global;
