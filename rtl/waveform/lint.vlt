@@ -15,6 +15,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/wave_core.sv" -match "*far_strobe*"
 // register writes use only the bits of their fields
 lint_off -rule UNUSEDSIGNAL -file "*/wave_registers.sv" -match "*vpg_wdata*"
 lint_off -rule UNUSEDSIGNAL -file "*/wave_registers.sv" -match "*write_data*"
+lint_off -rule UNUSEDSIGNAL -file "*/wave_registers.sv" -match "*group_data*"
 
 // channels 8 to 15 take only the low bits of the right replica for their record check
 lint_off -rule UNUSEDSIGNAL -file "*/wave_core.sv" -match "*'timestamp_r'*"

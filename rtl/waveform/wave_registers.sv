@@ -210,10 +210,9 @@ module wave_registers
   assign pretrigger_value = 13'(limit(32'(access_data[12:0]), 0, 4096));
   assign delay_value      = 4'(limit(32'(access_data[3:0]), 1, 15));
 
-  // Writes take effect one cycle after the access. The write is registered
-  // first, with its channel and field decoded one-hot and the limited values
-  // formed, so the enables and data reach the registers of all 16 channels
-  // from flops.
+  // The write is registered first, with its channel and field decoded
+  // one-hot and the limited values formed, so the enables and data leave the
+  // page from flops.
   logic              write_global;
   logic [15:0]       write_channel;
   logic [9:0]        write_field;
@@ -245,61 +244,118 @@ module wave_registers
     write_delay      <= delay_value;
   end
 
+  // Each group of four channels takes the write through a kept stage of its
+  // own, placed beside its settings, so no write route crosses the die in one
+  // hop. A channel setting then changes two cycles after the access, and its
+  // read back comes from the copies below.
+  logic [3:0][3:0]  group_write;
+  logic [3:0][9:0]  group_field;
+  logic [3:0][31:0] group_data;
+  logic [3:0][3:0]  group_shift;
+  logic [3:0][12:0] group_length;
+  logic [3:0][12:0] group_pretrigger;
+  logic [3:0][3:0]  group_delay;
+
+  for (genvar g = 0; g < 4; g++) begin : group
+    (* keep *) always_ff @(posedge clk)
+      if (rst) group_write[g] <= '0;
+      else     group_write[g] <= write_channel[4*g +: 4];
+
+    (* keep *) always_ff @(posedge clk) begin
+      group_field[g]      <= write_field;
+      group_data[g]       <= write_data;
+      group_shift[g]      <= write_shift;
+      group_length[g]     <= write_length;
+      group_pretrigger[g] <= write_pretrigger;
+      group_delay[g]      <= write_delay;
+    end
+  end
+
+  // global settings, read back from here
+  logic [15:0] coinc_mask_value;
+  logic [4:0]  multiplicity_value;
+  logic [7:0]  window_value;
+  logic [15:0] readout_mask_value;
+  logic        readout_self_value;
+  logic        global_clear_value;
+
   always_ff @(posedge clk)
     if (rst) begin
-      coinc_mask    <= WAVE_COINC_MASK_RESET[15:0];
-      multiplicity  <= WAVE_MULTIPLICITY_RESET[4:0];
-      window        <= WAVE_WINDOW_RESET[7:0];
-      readout_mask  <= WAVE_READOUT_RESET[15:0];
-      readout_self  <= WAVE_READOUT_RESET[16];
-      global_clear  <= 1'b0;
-      for (int i = 0; i < 16; i++) begin
-        polarity[i]      <= WAVE_CHANNEL_POLARITY_RESET[0];
-        fast_length[i]   <= WAVE_CHANNEL_FAST_LENGTH_RESET[1:0];
-        bl_shift[i]      <= WAVE_CHANNEL_BL_SHIFT_RESET[3:0];
-        holdoff[i]       <= WAVE_CHANNEL_HOLDOFF_RESET[11:0];
-        threshold[i]     <= WAVE_CHANNEL_THRESHOLD_RESET[15:0];
-        record_length[i] <= WAVE_CHANNEL_RECORD_LENGTH_RESET[12:0];
-        pretrigger[i]    <= WAVE_CHANNEL_PRETRIGGER_RESET[12:0];
-        cfd_delay[i]     <= WAVE_CHANNEL_CFD_RESET[3:0];
-        cfd_fraction[i]  <= WAVE_CHANNEL_CFD_RESET[15:8];
-        zs_enable[i]     <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[31];
-        zs_threshold[i]  <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[14:0];
-        channel_clear[i] <= 1'b0;
-      end
-    end else begin
-      if (write_global)
-        case (write_offset)
-          WAVE_COINC_MASK:   coinc_mask   <= write_data[15:0];
-          WAVE_MULTIPLICITY: multiplicity <= 5'(limit(32'(write_data[4:0]), 1, 16));
-          WAVE_WINDOW:       window       <= 8'(limit(32'(write_data[7:0]), 1, 128));
-          WAVE_READOUT: begin
-            readout_mask <= write_data[15:0];
-            readout_self <= write_data[16];
-          end
-          WAVE_CONTROL:      global_clear <= global_clear ^ write_data[0];
-          default: ;
-        endcase
-      for (int i = 0; i < 16; i++)
-        if (write_channel[i]) begin
-          if (write_field[0]) polarity[i]      <= write_data[0];
-          if (write_field[1]) fast_length[i]   <= write_data[1:0];
-          if (write_field[2]) bl_shift[i]      <= write_shift;
-          if (write_field[3]) holdoff[i]       <= write_data[11:0];
-          if (write_field[4]) threshold[i]     <= write_data[15:0];
-          if (write_field[5]) record_length[i] <= write_length;
-          if (write_field[6]) pretrigger[i]    <= write_pretrigger;
-          if (write_field[7]) begin
-            cfd_delay[i]    <= write_delay;
-            cfd_fraction[i] <= write_data[15:8];
-          end
-          if (write_field[8]) begin
-            zs_enable[i]    <= write_data[31];
-            zs_threshold[i] <= write_data[14:0];
-          end
-          if (write_field[9]) channel_clear[i] <= channel_clear[i] ^ write_data[0];
+      coinc_mask_value   <= WAVE_COINC_MASK_RESET[15:0];
+      multiplicity_value <= WAVE_MULTIPLICITY_RESET[4:0];
+      window_value       <= WAVE_WINDOW_RESET[7:0];
+      readout_mask_value <= WAVE_READOUT_RESET[15:0];
+      readout_self_value <= WAVE_READOUT_RESET[16];
+      global_clear_value <= 1'b0;
+    end else if (write_global)
+      case (write_offset)
+        WAVE_COINC_MASK:   coinc_mask_value   <= write_data[15:0];
+        WAVE_MULTIPLICITY: multiplicity_value <= 5'(limit(32'(write_data[4:0]), 1, 16));
+        WAVE_WINDOW:       window_value       <= 8'(limit(32'(write_data[7:0]), 1, 128));
+        WAVE_READOUT: begin
+          readout_mask_value <= write_data[15:0];
+          readout_self_value <= write_data[16];
         end
+        WAVE_CONTROL:      global_clear_value <= global_clear_value ^ write_data[0];
+        default: ;
+      endcase
+
+  // The units take the global settings from a kept copy one cycle later, which
+  // the placer can put beside them.
+  (* keep *) always_ff @(posedge clk)
+    if (rst) begin
+      coinc_mask   <= WAVE_COINC_MASK_RESET[15:0];
+      multiplicity <= WAVE_MULTIPLICITY_RESET[4:0];
+      window       <= WAVE_WINDOW_RESET[7:0];
+      readout_mask <= WAVE_READOUT_RESET[15:0];
+      readout_self <= WAVE_READOUT_RESET[16];
+      global_clear <= 1'b0;
+    end else begin
+      coinc_mask   <= coinc_mask_value;
+      multiplicity <= multiplicity_value;
+      window       <= window_value;
+      readout_mask <= readout_mask_value;
+      readout_self <= readout_self_value;
+      global_clear <= global_clear_value;
     end
+
+  // channel settings, written from the stage of their group
+  for (genvar c = 0; c < 16; c++) begin : member
+    localparam int G = c / 4;
+
+    always_ff @(posedge clk)
+      if (rst) begin
+        polarity[c]      <= WAVE_CHANNEL_POLARITY_RESET[0];
+        fast_length[c]   <= WAVE_CHANNEL_FAST_LENGTH_RESET[1:0];
+        bl_shift[c]      <= WAVE_CHANNEL_BL_SHIFT_RESET[3:0];
+        holdoff[c]       <= WAVE_CHANNEL_HOLDOFF_RESET[11:0];
+        threshold[c]     <= WAVE_CHANNEL_THRESHOLD_RESET[15:0];
+        record_length[c] <= WAVE_CHANNEL_RECORD_LENGTH_RESET[12:0];
+        pretrigger[c]    <= WAVE_CHANNEL_PRETRIGGER_RESET[12:0];
+        cfd_delay[c]     <= WAVE_CHANNEL_CFD_RESET[3:0];
+        cfd_fraction[c]  <= WAVE_CHANNEL_CFD_RESET[15:8];
+        zs_enable[c]     <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[31];
+        zs_threshold[c]  <= WAVE_CHANNEL_ZERO_SUPPRESSION_RESET[14:0];
+        channel_clear[c] <= 1'b0;
+      end else if (group_write[G][c % 4]) begin
+        if (group_field[G][0]) polarity[c]      <= group_data[G][0];
+        if (group_field[G][1]) fast_length[c]   <= group_data[G][1:0];
+        if (group_field[G][2]) bl_shift[c]      <= group_shift[G];
+        if (group_field[G][3]) holdoff[c]       <= group_data[G][11:0];
+        if (group_field[G][4]) threshold[c]     <= group_data[G][15:0];
+        if (group_field[G][5]) record_length[c] <= group_length[G];
+        if (group_field[G][6]) pretrigger[c]    <= group_pretrigger[G];
+        if (group_field[G][7]) begin
+          cfd_delay[c]    <= group_delay[G];
+          cfd_fraction[c] <= group_data[G][15:8];
+        end
+        if (group_field[G][8]) begin
+          zs_enable[c]    <= group_data[G][31];
+          zs_threshold[c] <= group_data[G][14:0];
+        end
+        if (group_field[G][9]) channel_clear[c] <= channel_clear[c] ^ group_data[G][0];
+      end
+  end
 
   // Channel settings are read back from copies in distributed RAM, which is far
   // smaller than a 16-way select of the registers. A copy counts only once it
@@ -345,10 +401,10 @@ module wave_registers
   logic [31:0] global_value;
   logic [31:0] channel_value;
 
-  assign global_value = {32{global_field[0]}} & 32'(coinc_mask)
-                      | {32{global_field[1]}} & 32'(multiplicity)
-                      | {32{global_field[2]}} & 32'(window)
-                      | {32{global_field[3]}} & {15'd0, readout_self, readout_mask}
+  assign global_value = {32{global_field[0]}} & 32'(coinc_mask_value)
+                      | {32{global_field[1]}} & 32'(multiplicity_value)
+                      | {32{global_field[2]}} & 32'(window_value)
+                      | {32{global_field[3]}} & {15'd0, readout_self_value, readout_mask_value}
                       | {32{global_field[4]}} & {23'd0, builder_pending, 4'd0, builder_state}
                       | {32{global_field[5]}} & builder_written
                       | {32{global_field[6]}} & builder_refused
