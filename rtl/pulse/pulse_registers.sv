@@ -98,15 +98,21 @@ module pulse_registers
 
   // A write of a copied setting waits while another copy is pending, so that
   // every setting reaches the processing domain within two round trips of the
-  // copy handshake.
+  // copy handshake. A write is answered in the cycle after the access. A read
+  // is registered first and answered a cycle later, so the read address of the
+  // distributed RAM comes from a flop.
   logic        local_ready;
   logic [31:0] local_data;
   logic [3:0]  local_tag;
   logic        local_access;
+  logic        local_write;
+  logic        local_read;
+  logic        reading;
   logic        copy_busy;
 
-  assign local_access = vpg_valid && !local_ready && !(status_read && !vpg_write) && !initializing
-                        && !(vpg_write && copy_busy);
+  assign local_access = vpg_valid && !local_ready && !reading && !initializing;
+  assign local_write  = local_access && vpg_write && !copy_busy;
+  assign local_read   = local_access && !vpg_write && !status_read;
   assign vpg_ready      = local_ready || status_ready;
   assign vpg_error      = status_ready && status_error;
   assign vpg_rdata      = local_ready ? local_data : status_data;
@@ -160,8 +166,8 @@ module pulse_registers
       write_global  <= 1'b0;
       write_setting <= 1'b0;
     end else begin
-      write_global  <= local_access && vpg_write && global_page;
-      write_setting <= initializing || (local_access && vpg_write && channel_page);
+      write_global  <= local_write && global_page;
+      write_setting <= initializing || (local_write && channel_page);
     end
 
   always_ff @(posedge clk) begin
@@ -273,9 +279,9 @@ module pulse_registers
   assign refusal_write  = write_setting && write_field[6] && write_refused;
   assign refusals_after = refusals_before == '1 ? refusals_before : refusals_before + 1'b1;
 
-  // The count is read in the cycle of the access and written back in the next.
-  // Accesses are at least two cycles apart, so the read always sees the last
-  // write.
+  // The count is read in the cycle of the access, written back in the next
+  // and answers a read a cycle later. Accesses are at least two cycles apart,
+  // so the read always sees the last write.
   always_ff @(posedge clk)
     refusals_before <= refusals_known[channel] ? refusals_copy[channel] : '0;
 
@@ -305,10 +311,10 @@ module pulse_registers
   logic [3:0]  read_channel;
   logic        copy_taken;
 
-  // The channel to copy is found a cycle ahead. The handshake is not ready
-  // again for several cycles after a copy, so the copy never repeats a stale
-  // choice. A read takes the distributed RAM in the cycles of its access, and
-  // the copy waits.
+  // The channel to copy is found a cycle ahead and becomes the read address a
+  // cycle later. The handshake is not ready again for several cycles after a
+  // copy, so the copy never repeats a stale choice. A read holds the address
+  // for the cycle after its access, and the copy waits in that cycle.
   always_ff @(posedge clk) begin
     copy_channel <= '0;
     for (int c = 15; c >= 0; c--)
@@ -316,12 +322,14 @@ module pulse_registers
         copy_channel <= 4'(c);
   end
 
+  always_ff @(posedge clk)
+    read_channel <= local_read ? channel : copy_channel;
+
   assign copy_busy      = pending != '0 && !peer_down;
-  assign read_channel   = vpg_valid && !vpg_write ? channel : copy_channel;
-  assign settings_valid = pending != '0 && !initializing && !(vpg_valid && !vpg_write);
+  assign settings_valid = pending != '0 && !initializing && !reading;
   assign copy_taken     = settings_valid && settings_ready;
 
-  assign settings_data = {copy_channel,
+  assign settings_data = {read_channel,
                           polarity_copy[read_channel], fast_copy[read_channel], shift_copy[read_channel],
                           holdoff_copy[read_channel], threshold_copy[read_channel], cfd_copy[read_channel][3:0],
                           cfd_copy[read_channel][11:4], shaping_copy[read_channel][10:0],
@@ -336,7 +344,7 @@ module pulse_registers
       pending <= '1;
     end else begin
       if (copy_taken) begin
-        pending[5'(copy_channel)] <= 1'b0;
+        pending[5'(read_channel)] <= 1'b0;
         pending[16]           <= 1'b0;
       end
       if (write_setting)
@@ -345,10 +353,34 @@ module pulse_registers
         pending[16] <= 1'b1;
     end
 
+  // the access of a read, taken in its first cycle
+  logic       read_global;
+  logic       read_channel_page;
+  logic [8:0] read_offset;
+  logic [3:0] read_number;
+  logic [3:0] read_tag;
+
+  always_ff @(posedge clk)
+    if (rst) reading <= 1'b0;
+    else     reading <= local_read;
+
+  always_ff @(posedge clk)
+    if (local_read) begin
+      read_global       <= global_page;
+      read_channel_page <= channel_page;
+      read_offset       <= offset;
+      read_number       <= channel;
+      read_tag          <= vpg_tag;
+    end
+
   // producer counts of the list mode, read from its distributed RAM
-  assign count_read   = vpg_valid && !vpg_write && global_page && offset >= PULSE_WRITTEN[8:0]
-                        && offset <= PULSE_DUMPS_REFUSED[8:0];
-  assign count_select = 3'(offset - PULSE_WRITTEN[8:0]);
+  always_ff @(posedge clk)
+    if (rst) count_read <= 1'b0;
+    else     count_read <= local_read && global_page && offset >= PULSE_WRITTEN[8:0]
+                           && offset <= PULSE_DUMPS_REFUSED[8:0];
+
+  always_ff @(posedge clk)
+    count_select <= 3'(offset - PULSE_WRITTEN[8:0]);
 
   // histogram status, a clear counts as running until its completion is seen
   logic [15:0] clearing;
@@ -363,12 +395,12 @@ module pulse_registers
       local_data  <= '0;
       local_tag   <= '0;
     end else begin
-      local_ready <= local_access;
+      local_ready <= local_write || reading;
       local_data  <= '0;
-      local_tag   <= vpg_tag;
-      if (local_access && !vpg_write) begin
-        if (global_page)
-          case (offset)
+      local_tag   <= reading ? read_tag : vpg_tag;
+      if (reading) begin
+        if (read_global)
+          case (read_offset)
             PULSE_LIST_MODE[8:0]:        local_data <= 32'(list_enable);
             PULSE_WINDOW[8:0]:           local_data <= 32'(window_channel);
             PULSE_HISTOGRAM_STATUS[8:0]: local_data <= {dump_request, clearing};
@@ -376,8 +408,8 @@ module pulse_registers
             PULSE_DUMPS_REFUSED[8:0]:    local_data <= count_value;
             default: ;
           endcase
-        else if (channel_page)
-          case (offset)
+        else if (read_channel_page)
+          case (read_offset)
             PULSE_CHANNEL_POLARITY:
               local_data <= 32'(polarity_copy[read_channel]);
             PULSE_CHANNEL_FAST_LENGTH:
@@ -411,9 +443,9 @@ module pulse_registers
             PULSE_CHANNEL_HISTOGRAM:
               local_data <= 32'(histogram_copy[read_channel]);
             PULSE_CHANNEL_REFUSAL:
-              local_data <= 32'(refusal[channel]);
+              local_data <= 32'(refusal[read_number]);
             PULSE_CHANNEL_REFUSALS:
-              local_data <= refusals_known[channel] ? refusals_copy[channel] : '0;
+              local_data <= refusals_before;
             default: ;
           endcase
       end
