@@ -259,6 +259,18 @@ module pulse_core (
       .drained         (channel_drained[c])
     );
 
+    // A window read passes one kept register beside its histogram, so the read
+    // that crosses the die ends at a flop and not in the issue logic.
+    logic        host_valid;
+    logic [10:0] host_bin_c;
+
+    (* keep *) always_ff @(posedge proc_clk)
+      if (histogram_rst) host_valid <= 1'b0;
+      else               host_valid <= host_read[c];
+
+    (* keep *) always_ff @(posedge proc_clk)
+      host_bin_c <= host_bin;
+
     pulse_histogram histogram (
       .clk           (proc_clk),
       .rst           (histogram_rst),
@@ -269,8 +281,8 @@ module pulse_core (
       .settled       (histogram_settled[c]),
       .update_valid  (hist_valid),
       .update_bin    (hist_bin),
-      .host_valid    (host_read[c]),
-      .host_bin      (host_bin),
+      .host_valid    (host_valid),
+      .host_bin      (host_bin_c),
       .dump_start    (dump_start[c]),
       .dump_allow    (dump_offered),
       .host_done     (host_done[c]),
@@ -370,7 +382,7 @@ module pulse_core (
   logic        far_strobe;
   logic [31:0] far_data;
 
-  status_bridge #(.AW(16), .FAR_LATENCY(6)) status (
+  status_bridge #(.AW(16), .FAR_LATENCY(7)) status (
     .sys_clk    (sys_clk),
     .sys_rst    (sys_rst),
     .req_valid  (status_valid),
@@ -387,13 +399,14 @@ module pulse_core (
     .far_data   (far_data)
   );
 
-  // A window read reaches its histogram one cycle after the strobe, takes the
+  // A window read reaches its histogram two cycles after the strobe, takes the
   // issue slot at once and returns three cycles later. Window reads and dump
   // words share one read path per side, since no dump read is allowed in a
   // cycle with a window read and both return after the same number of cycles.
-  // The answer leaves through the side's register and one more, six cycles
+  // The answer leaves through the side's register and one more, seven cycles
   // after the strobe in all.
   logic        window_read;
+  logic        window_issue;
   logic [31:0] side_left;
   logic [31:0] side_right;
   logic [31:0] read_word;
@@ -402,17 +415,19 @@ module pulse_core (
 
   always_ff @(posedge proc_clk)
     if (proc_rst) begin
-      host_read   <= '0;
-      window_read <= 1'b0;
+      host_read    <= '0;
+      window_read  <= 1'b0;
+      window_issue <= 1'b0;
     end else begin
-      host_read   <= far_strobe && far_addr[15] ? 16'd1 << far_addr[14:11] : '0;
-      window_read <= far_strobe && far_addr[15];
+      host_read    <= far_strobe && far_addr[15] ? 16'd1 << far_addr[14:11] : '0;
+      window_read  <= far_strobe && far_addr[15];
+      window_issue <= window_read;
     end
 
   always_ff @(posedge proc_clk)
     host_bin <= far_addr[10:0];
 
-  assign dump_offered = dump_allow && !window_read;
+  assign dump_offered = dump_allow && !window_issue;
 
   always_ff @(posedge proc_clk) begin
     logic [31:0] left;
