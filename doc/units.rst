@@ -191,7 +191,7 @@ The decoder ends an access only on an answer that carries the tag of the access 
 
 A page ends every access to its own space, including offsets without a register, which read as zero and ignore writes. A page may see ``pg_valid`` fall without ``pg_ready`` after a timeout and must then drop the access without side effects. A page whose register space spans several pages (the variant region) gets a wider ``pg_addr``, and each capture side gets the offset in its window.
 
-The decoder holds its request until it has seen the answer, three cycles after ``pg_ready``. The page stage drops ``pg_valid`` in the cycle after the page's ``pg_ready`` with the tag of the access and keeps it low for the rest of that access, so a page sees ``pg_valid`` high in the cycle of its ``pg_ready`` only. An answer with another tag leaves ``pg_valid`` as it is. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
+The decoder holds its request until it has seen the answer, three cycles after ``pg_ready``. The page stage drops ``pg_valid`` in the cycle after the page's ``pg_ready`` with the tag of the access and keeps it low for the rest of that access, so a page sees ``pg_valid`` high in the cycle of its ``pg_ready`` only. An answer with another tag leaves ``pg_valid`` as it is. The waveform page (``wave_registers``) registers the access in its first cycle and answers every access from registers, three cycles after ``vpg_valid`` rises for its own registers and one cycle after the status bridge's answer for a status read. A channel setting changes two cycles after the page's write stage and a global setting reaches the units one cycle after the page's register, since both pass a kept register placed near their users. The pulse page (``pulse_registers``) answers a write one cycle after ``vpg_valid`` rises and a read of its own registers two cycles after, because the read address of its distributed RAM is registered first. The network page (``net_regs``) registers a one-hot read select in the first cycle of an access and answers two cycles after ``pg_valid`` rises.
 
 Register writes never cross a clock domain by handshake. Every writable register lives in ``sys_clk``, and settings reach other domains through ``settings_copy``, ``settings_tree`` or, in the pulse image, ``pulse_settings``. A command such as a counter clear is a toggle bit in the copied settings, and the far side acts on every change of that bit. Status of another domain is read through ``status_bridge``.
 
@@ -366,13 +366,20 @@ Settings, timestamps, resets and the record read reach the 16 channels through r
    ======================== ========================================================== ===============================
    Link                     Tree                                                       Cycles
    ======================== ========================================================== ===============================
-   channel settings         ``sys_clk`` shadows in the page, one ``settings_tree``     not fixed, within two round
-   (waveform)               per group of four channels, whose four copies are the      trips of the handshake
+   channel settings         the page's write stage, one kept write stage of each       not fixed, within two round
+   (waveform)               group of four, the ``sys_clk`` shadows, one                trips of the handshake
+                            ``settings_tree`` per group, whose four copies are the
                             channels' own registers
    channel settings         one ``pulse_settings`` handshake, one channel at a time,   not fixed, within two round
    (pulse)                  a register of each group of four, the channel registers    trips of the handshake
-   global settings          one ``settings_copy`` to the coincidence, and the window   not fixed, the channels one
-   (waveform)               through one register of each channel                       cycle behind the coincidence
+   global settings          the page's registers, one kept copy for the units, one     not fixed, the channels one
+   (waveform)               ``settings_copy`` to the coincidence, and the window       cycle behind the coincidence
+                            through one register of each channel
+   status read (waveform)   ``far_addr`` register of the bridge, one select register   4 from ``far_addr``
+                            and one word register of each channel and of the
+                            coincidence, an 8:1 select register per side
+   window read (pulse)      one-hot read register, one register beside each            2 from the strobe
+                            histogram
    timestamps               boundary register of ``variant_core``, one register of     3 from the shell's replica
                             each group of four, one register of each channel
    processing reset         boundary copy in ``variant_core``, one copy per channel    asserted at once, released 3
