@@ -313,3 +313,34 @@ What failed or was not checked
 
 * No run meets ``sys_clk`` or ``proc_clk``; every other clock is met on every run.
 * Seeds 3 and 4 were not run.
+
+Registers on the worst paths of 7449ab4
+---------------------------------------
+
+None of the worst paths above was made by a port-level mend. The diff from f2d1c6f to 7449ab4 in the waveform and variant files and in ``pulse_core`` adds the cut record and the drained flags, and touches neither the status read, nor the page writes, nor the pulse page, nor the window read. Each path is a register or a shared LUT whose sinks lie across the die, which the placer of the larger netlist put at one end:
+
+* waveform ``proc_clk``: synthesis decodes ``status_select`` once, in a LUT placed in channel 4 (``discriminator.baseline_LUT4_B_Z_LUT4_Z``) whose output feeds 197 ``status_data`` LUTs of all 16 channels, while ``status_select[0]`` loads 547 sinks;
+* waveform ``sys_clk``: ``write_data`` of the page is one register with 57 sinks, the settings of all 16 channels and the global registers;
+* pulse ``sys_clk``: ``read_channel`` is a LUT of ``vpg_valid`` and the page's channel, and loads the read address of 50 distributed RAM cells, as on f2d1c6f;
+* pulse ``proc_clk``, seed 1: ``host_read[14]`` has 17 sinks, all in the histogram's issue logic.
+
+The fan-outs are those of the synthesized ``variant_core`` of 7449ab4. Every path now ends at a kept register placed beside its users. Each channel and the coincidence register the status select and decode it themselves, and the status bridge takes the word a cycle later. The page writes reach each group of four channels through a kept stage of the group, and the units take the global settings from a kept copy of the page's registers. The pulse page registers a read before it reads its distributed RAM and answers a cycle later, and each histogram takes the window read from a kept register of its own. Writes keep their timing on the pulse page and move by one cycle on the waveform page, far inside the two round trips of the copy.
+
+.. table:: Units out of context in MHz, before on an export of 5c9adfe, after on the files of 31ce310
+
+   ==================== ======== ====== ====== ====== =============================================
+   Unit                 Clock    Target Before After  Worst path after
+   ==================== ======== ====== ====== ====== =============================================
+   ``wave_registers``   sys_clk  133    174.1  186.6
+   ``pulse_registers``  clk      133    153.9  174.7
+   ``wave_channel``     proc_clk 107    135.2  137.2
+   ``wave_channel``     sys_clk  133    169.8  178.6
+   ``wave_coincidence`` proc_clk 107    122.3  113.3  buffer control of one channel, as before
+   ``wave_coincidence`` sys_clk  133    213.4  244.7
+   ``wave_core``        proc_clk 107    102.2  96.1   ``control[5].freed`` to ``admission[10]``
+   ``wave_core``        sys_clk  133    120.8  130.7  ``abort`` register to ``builder.unread``
+   ==================== ======== ====== ====== ====== =============================================
+
+Every run is ``tools/ooc.sh`` as ``make ooc`` calls it, with ``CLOCKS="proc_clk=107 sys_clk=133"`` for the units with both clocks, static placer and default seed. No run had a hold violation. The paths named above start or end at unit ports, so the figures do not show them, and the ``wave_core`` figures move with the placement of the admission, which none of these changes touches (9.79 ns before, 10.40 ns after, from a channel's ``freed`` register to a settled copy). ``wave_core`` stays a listed miss in both clocks. ``make synth VARIANT=waveform`` gave 53,069 LUT4 and 46,519 FF against 52,976 and 46,094, and the shell netlist kept the hash of 7449ab4, so the committed lock applies.
+
+What was not checked: ``pulse_core`` and ``pulse_histogram`` were not run out of context (a ``pulse_core`` run has never finished), and the pulse image was neither synthesized nor placed. The energy ring of pulse seed 2 is in a file outside these changes.
