@@ -343,4 +343,4 @@ The fan-outs are those of the synthesized ``variant_core`` of 7449ab4. Every pat
 
 Every run is ``tools/ooc.sh`` as ``make ooc`` calls it, with ``CLOCKS="proc_clk=107 sys_clk=133"`` for the units with both clocks, static placer and default seed. No run had a hold violation. The paths named above start or end at unit ports, so the figures do not show them, and the ``wave_core`` figures move with the placement of the admission, which none of these changes touches (9.79 ns before, 10.40 ns after, from a channel's ``freed`` register to a settled copy). ``wave_core`` stays a listed miss in both clocks. ``make synth VARIANT=waveform`` gave 53,069 LUT4 and 46,519 FF against 52,976 and 46,094, and the shell netlist kept the hash of 7449ab4, so the committed lock applies.
 
-What was not checked: ``pulse_core`` and ``pulse_histogram`` were not run out of context (a ``pulse_core`` run has never finished), and the pulse image was neither synthesized nor placed. The energy ring of pulse seed 2 is in a file outside these changes.
+What was not checked: ``pulse_core`` and ``pulse_histogram`` were not run out of context (a ``pulse_core`` run has never finished), and the pulse image was neither synthesized nor placed. A ``make pnr VARIANT=waveform SEED=1`` of this netlist with the lock and the site plan was stopped after 22 minutes, still in the static placer's strict legaliser (48,556 cells), so the effect on the routed image is not measured. The energy ring of pulse seed 2 is in a file outside these changes.
