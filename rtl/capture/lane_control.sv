@@ -23,6 +23,9 @@ module lane_control (
   input  logic [16:0]        train_ok,
   input  logic [17*7-1:0]    taps,
   input  logic [17*3-1:0]    slips,
+  input  logic               view_claim,
+  input  logic [4:0]         view_lane,
+  output logic [9:0]         view_fields,
   input  logic               frame_error_cap,
   input  logic               overflow_cap,
 
@@ -146,21 +149,28 @@ module lane_control (
         cap_generation <= next_generation;
     end
 
-  // the lane fields pass two register stages of multiplexer, with the
-  // selection beside them
+  // The lane fields pass two register stages of multiplexer, with the
+  // selection beside them. While the trainer runs an override it claims the
+  // multiplexer for its lane, whose present delay and slip it steps from. The
+  // selection is registered first, because the claim comes from the trainer's
+  // state.
   logic [9:0] group_fields [8];
+  logic [4:0] view_select;
   logic [4:0] group_select;
   logic [4:0] report_select;
   logic [9:0] report_fields;
 
+  assign view_fields = report_fields;
+
   always_ff @(posedge cap_clk) begin
+    view_select <= view_claim ? view_lane : cap_select;
     for (int g = 0; g < 8; g++) begin
       group_fields[g] <= '0;
       for (int j = 0; j < 4; j++)
-        if (4 * g + j < LANES && cap_select[1:0] == 2'(j))
+        if (4 * g + j < LANES && view_select[1:0] == 2'(j))
           group_fields[g] <= {taps[7*(4*g+j) +: 7], slips[3*(4*g+j) +: 3]};
     end
-    group_select  <= cap_select;
+    group_select  <= view_select;
     report_fields <= group_fields[group_select[4:2]];
     report_select <= group_select;
   end

@@ -219,6 +219,9 @@ module lane_side #(
   logic        train_aligned;
   logic [16:0] train_ok;
   logic [LANES*7-1:0] taps;
+  logic        view_claim;
+  logic [4:0]  view_lane;
+  logic [9:0]  view_fields;
 
   lane_trainer #(.LANES(LANES), .OBSERVE_WORDS(OBSERVE_WORDS)) trainer (
     .clk(cap_clk), .rst(trainer_rst),
@@ -226,6 +229,7 @@ module lane_side #(
     .command_valid(command_valid), .command_override(command[15]), .command_lane(command[14:10]),
     .command_delay(command[9:3]), .command_slip(command[2:0]),
     .delay_loadn(delay_loadn), .delay_move(delay_move), .delay_direction(delay_direction),
+    .view_claim(view_claim), .view_lane(view_lane), .view_fields(view_fields),
     .slips(slips), .gear_slip(gear_slip),
     .done(train_done), .aligned(train_aligned), .lane_ok(train_ok), .taps(taps)
   );
@@ -351,6 +355,7 @@ module lane_side #(
     .reg_ready(reg_ready), .reg_error(reg_error), .reg_rdata(reg_rdata),
     .cap_clk(cap_clk), .cap_rst(capture_rst), .command_valid(command_valid), .command(command),
     .train_done(train_done), .train_aligned(train_aligned), .train_ok(train_ok), .taps(taps),
+    .view_claim(view_claim), .view_lane(view_lane), .view_fields(view_fields),
     .slips(slips), .frame_error_cap(frame_error_cap), .overflow_cap(overflow_cap),
     .proc_clk(proc_clk), .proc_rst(proc_rst), .reading(reading), .lowest(lowest),
     .highest(highest), .underflow_proc(underflow_proc)

@@ -22,6 +22,9 @@ module lane_trainer #(
   output logic [LANES-1:0]     delay_loadn,
   output logic [LANES-1:0]     delay_move,
   output logic [LANES-1:0]     delay_direction,
+  output logic                 view_claim,
+  output logic [4:0]           view_lane,
+  input  logic [9:0]           view_fields,
   output logic [LANES*3-1:0]   slips,
   output logic                 gear_slip,
 
@@ -146,13 +149,10 @@ module lane_trainer #(
   logic clear_all;
   logic all_ok;
 
-  // Settings of the selected lane for an override, an and-or select in two register
-  // stages, and their distance to the override one stage later. They follow a new
-  // lane four cycles late, inside the wait of LOAD.
-  logic [6:0] delay_pick [5];
-  logic [2:0] slip_pick [5];
-  logic [6:0] group_delay [5];
-  logic [2:0] group_slip [5];
+  // The present delay and slip of the overridden lane come from the report
+  // multiplexer of the control unit, which the trainer claims from START until
+  // the override is done. They arrive three cycles later and their distance to
+  // the override one cycle after that, inside the wait of LOAD.
   logic [6:0] present_delay;
   logic [2:0] present_slip;
   logic [6:0] distance_up;
@@ -161,22 +161,11 @@ module lane_trainer #(
   logic       same_delay;
   logic       same_slip;
 
-  always_comb
-    for (int g = 0; g < 5; g++) begin
-      delay_pick[g] = '0;
-      slip_pick[g]  = '0;
-      for (int j = 0; j < 4; j++)
-        if (4 * g + j < LANES) begin
-          delay_pick[g] = delay_pick[g] | (target[4*g+j] & {7{selected[4*g+j]}});
-          slip_pick[g]  = slip_pick[g] | (lane_slip[4*g+j] & {3{selected[4*g+j]}});
-        end
-    end
+  assign view_claim = overriding && state != IDLE;
+  assign view_lane  = lane;
+  assign {present_delay, present_slip} = view_fields;
 
   always_ff @(posedge clk) begin
-    group_delay   <= delay_pick;
-    group_slip    <= slip_pick;
-    present_delay <= group_delay[0] | group_delay[1] | group_delay[2] | group_delay[3] | group_delay[4];
-    present_slip  <= group_slip[0] | group_slip[1] | group_slip[2] | group_slip[3] | group_slip[4];
     distance_up   <= target_value - present_delay;
     distance_down <= present_delay - target_value;
     going_down    <= target_value < present_delay;
