@@ -72,7 +72,7 @@ Every figure below is copied from the README's status table or from the run reco
    samples, any pretriggers                  the link idle and 508.8 us while it streams, first     and ``loss``, 2e5dd81 (Event drain)
                                              write at most 26.8 us after it, model loss 9.12 % at
                                              800 Poisson triggers/s with 509 us
-   trigger-out latency                       19 or 20 samples in the FPGA, 419.5 to 432.9 ns from   tests/top_pulse, d26a9c1
+   trigger-out latency                       19 or 20 samples in the FPGA, 421.9 to 436.5 ns from   tests/top_pulse, ddffc44
                                              the converter's sampling edge with the converter       (Trigger-out latency)
                                              model's 16-sample pipeline, both images within one
                                              sample of each other over realignments

@@ -231,10 +231,10 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   the samples in ``variant_core``
    OR register of the side in the shell, I/O cell    2            mask and OR in front of the
    register                                                       first, one LUT between them
-   total, measured at the pin                        33.6 to 34.6 419.5 to 432.9 ns
+   total, measured at the pin                        33.8 to 34.9 421.9 to 436.5 ns
    ================================================= ============ ===============================
 
-The FPGA part is 19 or 20 samples. The stage counts are whole clock periods, and their sum of 35 or 36 samples is about one and a half samples above the measured total. The total was measured in both images from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin, with the converter model's pipeline of 16 samples, over three alignments at swept converter phases each (``test_trigger_out_latency_of_both_images`` in tests/top_pulse, commit d26a9c1): 419.5 to 432.9 ns in the pulse image (125 pulses) and 421.7 to 432.9 ns in the waveform image (9 pulses). The I/O register's delay to the pin is not in the simulation, and Timing budgets gives the routed output path, so the path stays well within the limit of 500 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and the top-level tests hold the whole path of both images within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9).
+The FPGA part is 19 or 20 samples. The stage counts are whole clock periods, and their sum of 35 or 36 samples is about one sample above the measured total. The total was measured in both images from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin, with the converter model's pipeline of 16 samples, over three alignments at swept converter phases each (``test_trigger_out_latency_of_both_images`` in tests/top_pulse, on the RTL of ddffc44): 421.9 to 436.5 ns in the pulse image (122 pulses) and 423.9 to 435.9 ns in the waveform image (9 pulses). The I/O register's delay to the pin is not in the simulation, and Timing budgets gives the routed output path, so the path stays well within the limit of 500 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and the top-level tests hold the whole path of both images within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9).
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

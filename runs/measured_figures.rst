@@ -1,7 +1,7 @@
 Figures of the documents measured at the pins
 =============================================
 
-These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. The drain runs were made on 2e5dd81, whose RTL is that of 5c9adfe, and the others on the trees of d26a9c1 to 54e0489, whose RTL and testbenches are those of 9efcdac, all with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
+These runs give the figures of the event drain, the side merge, the trigger-out latency and the stream numbering after a transmit reset that the Specification, Units and internal interfaces and Interface state. The drain runs were made on 2e5dd81, whose RTL is that of 5c9adfe, the trigger-out runs on the RTL of ddffc44, and the others on the trees of d26a9c1 to 54e0489, whose RTL and testbenches are those of 9efcdac, all with Verilator 5 builds of the top-level testbench (``tb/top``) and of the list-mode testbench (``tests/pulse/tb_pulse_merge.sv``). Each top-level run simulated about 1.5 to 2.6 ms and took under three minutes.
 
 Event drain
 -----------
@@ -55,7 +55,7 @@ The reference model has no queue, so its event comparison fails on these bursts,
 Trigger-out latency
 -------------------
 
-``python3 -m pytest tests/top_pulse/test_top_pulse_trigger.py -s`` (three alignments at swept converter phases in each image, the converter model's pipeline 16 samples) printed the latency from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin: pulse image 419.5 to 432.9 ns over 125 pulses, waveform image 421.7 to 432.9 ns over 9 pulses. The I/O cell models add no delay. The run took 19.6 minutes including both builds.
+``python3 -m pytest tests/top_pulse/test_top_pulse_trigger.py -s`` (three alignments at swept converter phases in each image, the converter model's pipeline 16 samples) printed the latency from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin. On the RTL of ddffc44, which restarts the edge-clock chains at every release of the capture hold, it gave 421.9 to 436.5 ns over 122 pulses in the pulse image and 423.9 to 435.9 ns over 9 pulses in the waveform image, 33.8 to 34.9 samples. On the RTL of 9efcdac, before that restart, the same test gave 419.5 to 432.9 ns (125 pulses) and 421.7 to 432.9 ns (9 pulses). The I/O cell models add no delay. The run took 8.5 minutes with both builds already made.
 
 Transmit reset
 --------------

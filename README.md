@@ -82,7 +82,7 @@ Figures below name the run and commit they come from. The test results are those
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, 2e5dd81, runs/measured_figures.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
-| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 419.5 to 432.9 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), d26a9c1; runs/measured_figures.rst |
+| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 421.9 to 436.5 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), ddffc44; runs/measured_figures.rst |
 | Line coverage of the top-level testbench | met | waveform 94.9 % (4,171 of 4,394 RTL lines), pulse 91.5 % (4,232 of 4,624) | `make coverage` on the RTL of 7449ab4 (80 passed, 1 known miss); runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 2,261 s); pulse: identifier test (1 passed, 1,714 s) | `make netlist-smoke BUILD_ID=7449ab44`, 7449ab4; runs/netlist_smoke.rst |
 | Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` on the RTL of 7449ab4 (4 passed, 1,620 s); runs/four_state.rst |
