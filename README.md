@@ -112,3 +112,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 18. **Lines no top-level test reaches:** the pulse image is 1.5 points above the 90 % line target (7449ab4), and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet (runs/coverage.rst).
 19. **The abandon of a request on a lost receive FIFO is no longer reached.** Since the receive reset is held off while a request is answered, the receive frame FIFO is held in mid-request only by a unit reset, which resets the bridge and the protocol logic with it. The abandon in `net_bridge` and the return of `net_control` to idle when the FIFO is lost are therefore unreachable, so a planted fault in them would be equivalent. This rests on reading the code.
 20. **Limits of the port-level tests and mends of 7449ab4.** The test of causes recorded during recovery powers the converters down while running and sets both soft resets during that recovery; a stopped sample clock with a soft reset in its wait is not tested on its own. The edge-clock restart is tested at the recovery from a stopped sample clock, not at a capture soft reset, and run and capture_ready after a loss are read in the waveform image only (the shell netlist is the same in both). The receive-buffer test reaches the one-word window of the commit cycle only with the testbench's clock rates and frame gap, and the stable flag is checked with the stability wait shortened to 20 us, so its first millisecond is not checked. The power-up reset rests on the configuration value of one flip-flop, seen in the netlist and the cell model only. The MDIO input is taken on the `sys_clk` edge that raises MDC, with no synchronizer and no row in the timing budgets. The marker's wait for the variant core rests on two windows (31 cycles after a disarm and 32 quiet cycles of the pulse merge) that were derived by reading the stage counts, not proved. Pulses whose events are not complete when `run` falls are dropped without a count, as Channel processing states.
+21. **Limits of the override and size mends of ddffc44.** After a reset of the capture domain the trainer's delays read zero while each DELAYF keeps its taps until the next training, so an override before the first training after that reset steps from a wrong start. The DELAYF behaviour the override relies on (DIRECTION 0 adds delay, a step at the falling edge of MOVE) is that of the project's simulation model; no vendor description of the ports was found in the public documentation searched (runs/lane_override.rst). The unit test of the override drives one side, and the top-level tests override the frame lane and one data lane per side. The energy copy flags of `pulse_events` sit in distributed RAM that a reset does not clear and rely on its configuration value of zero; the old and new forms of the unit gave the same outputs on random stimulus over 4 million cycles on 8 seeds in a comparison testbench that is not committed, because it needs the old RTL. Whether a port-level mend made the worst paths of 7449ab4 longer was judged from the diff and the fan-outs of the 7449ab4 netlist; f2d1c6f was not synthesized again to compare (runs/closure.rst). `pulse_core` and `pulse_histogram` were not timed out of context, and the pulse page's status valid is still formed from the port's request without a register.
