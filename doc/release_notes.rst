@@ -28,7 +28,7 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 1452729, and the place and route runs are of 7449ab4, whose RTL and constraints are those of 1452729.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 1452729, and the place and route runs, the release simulations and the coverage are those of ``make full`` on a clean clone of ddffc44.
 
 .. table:: Tests and checks
 
@@ -45,15 +45,16 @@ Every figure below is copied from the README's status table or from the run reco
                                     the old rules fail as intended                   runs)
    packing                          124 I/O, every port on its pin, waveform 58,623  ``make pack`` in ``.ci/run``, 1452729
                                     logic cells (70 %), pulse 70,738 (84 %)
-   flash assembly and boot address  pass with the routed waveform, golden and pulse  ``make flash``, 7449ab4 (Flash assembly
-                                    images of seed 1, every slot read back           and boot-address check)
-   line coverage of the top-level   waveform 94.9 % (4,171 of 4,394 RTL lines),      ``make coverage``, 7449ab4
-   testbench                        pulse 91.5 % (4,232 of 4,624)
-   smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke``, 7449ab4
-   netlist                          arm and 2 events equal to the model, pulse
+   flash assembly and boot address  pass with the routed waveform and golden images  ``tools/flash_image.py`` by hand, ddffc44
+                                    of seed 1 and the pulse image of seed 2, every   (Timing closure, Both images after the
+                                    slot read back                                   override and size mends)
+   line coverage of the top-level   waveform 95.0 % (4,218 of 4,440 RTL lines),      ``make coverage``, ddffc44
+   testbench                        pulse 92.1 % (4,300 of 4,667)
+   smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke-images`` in
+   netlist                          arm and 2 events equal to the model, pulse       ``make full``, ddffc44
                                     identifier test
-   four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state``, 7449ab4
-                                    handshakes after the reset, both images
+   four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state`` in ``make full``,
+                                    handshakes after the reset, both images          ddffc44
    ================================ ================================================ ==========================================
 
 .. table:: Rates and latency
@@ -89,28 +90,31 @@ Every figure below is copied from the README's status table or from the run reco
    ========= ======================= ======== ================ =========== ==========================
    Image     LUT4                    FF       EBR              Multipliers Run
    ========= ======================= ======== ================ =========== ==========================
-   waveform  52,976 (119 % of the    46,094   139 (90 % of     16          ``make synth``, 7449ab4
+   waveform  53,219 (120 % of the    46,601   139 (90 % of     16          ``make synth``, ddffc44
              44,500 estimate)                 154)
-   pulse     58,259 (119 % of the    46,697   159 (130 % of    96          ``make synth VARIANT=pulse``,
-             48,800 estimate)                 122)                         7449ab4
+   pulse     56,201 (115 % of the    46,598   159 (130 % of    96          ``make synth VARIANT=pulse``,
+             48,800 estimate)                 122)                         ddffc44
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route runs are ``make seeds`` on seeds 1 and 2 of 7449ab4 for both images and ``make synth pnr GOLDEN=1`` on seed 1 for the golden image, with router2, the static placer, the site plan and the lock of the shell placed alone. Hold had 0 violations in every run, every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 6.61 of 10 ns, and the shell cells sat on the same BEL in both images (Timing closure of the waveform image, section Both images after the port-level mends).
+The place and route runs are those of ``make full`` on a clean clone of ddffc44: seeds 1 to 4 of both images and seed 1 of the golden image, with router2, the static placer, the site plan and the lock of the shell placed alone. Hold had 0 violations in every routed run, every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 7.00 of 10 ns, and the shell cells sat on the same BEL in both images (Timing closure of the waveform image, section Both images after the override and size mends).
 
-.. table:: Place and route of 7449ab4, routed maximum frequency in MHz
+.. table:: Place and route of ddffc44, routed maximum frequency in MHz
 
    ======== ====== ======= ======== ========= ========= ========== ==========
    Image    Seed   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
    ======== ====== ======= ======== ========= ========= ========== ==========
    target          100     80       140       140       125        125
-   waveform 1      85.2    68.7     180.1     142.8     165.6      144.9
-   waveform 2      86.6    78.7     183.0     172.1     160.6      141.0
-   golden   1      85.2    68.7     180.1     142.8     165.6      144.9
-   pulse    1      80.1    77.0     173.3     170.3     141.7      143.4
-   pulse    2      82.5    71.2     176.1     170.6     161.9      141.5
+   waveform 1      95.8    78.0     173.0     173.2     167.0      149.7
+   waveform 2      100.1   80.8     177.3     150.5     143.3      145.8
+   waveform 3      103.6   73.0     173.4     176.1     173.7      142.2
+   waveform 4      94.5    78.9     161.0     173.5     147.1      148.4
+   golden   1      95.8    78.0     173.0     173.2     167.0      149.7
+   pulse    2      85.5    79.9     149.6     147.9     164.7      148.8
+   pulse    3      93.3    71.2     177.0     165.8     153.7      145.8
+   pulse    4      91.5    80.4     165.4     157.8     180.0      148.1
    ======== ====== ======= ======== ========= ========= ========== ==========
 
-No run met every clock. ``sys_clk`` and ``proc_clk`` are not met in either image. The best ``sys_clk`` of any run is 104.4 MHz, on seed 2 of the waveform image of f2d1c6f, before the port-level mends, which missed ``proc_clk`` by 0.9 MHz.
+Waveform seed 2 meets every clock. The committed seed (1) misses ``sys_clk`` and ``proc_clk`` in the waveform image, and the router of the pulse image did not converge on it. No pulse run meets ``sys_clk``.
 
 Known issues
 ------------
@@ -122,14 +126,16 @@ The README's list of known issues holds every open item with its cause and figur
    ============================================ ============== ===============================================================
    Area                                         README items   State
    ============================================ ============== ===============================================================
-   timing closure of both images                1 to 6         Neither image meets ``sys_clk`` after place and route, the
-                                                               shell lock does not come from the shell placed alone, and
-                                                               ``wave_core`` misses its third of margin alone.
+   timing closure of both images                1 to 6         The committed seed misses ``sys_clk`` and ``proc_clk``, the
+                                                               pulse image misses ``sys_clk`` on every seed, the shell
+                                                               lock comes from a run with cells outside their regions,
+                                                               and ``wave_core`` misses its third of margin alone.
    resources                                    7              LUT use is above the specification's estimates in both
-                                                               images, and the pulse image uses more EBR than the
-                                                               estimate's 122.
-   limits of the release checks                 9, 11, 18, 20  No image has been loaded into a device, the netlist event
-                                                               test runs on the waveform netlist only, the four-state run
+                                                               images, the pulse image is larger than before the
+                                                               port-level mends, and it uses more EBR than the estimate's
+                                                               122.
+   limits of the release checks                 9, 11, 18,     No image has been loaded into a device, the netlist event
+                                                20, 21         test runs on the waveform netlist only, the four-state run
                                                                samples its controls once a nanosecond, and some reachable
                                                                lines have no top-level test.
    assumed figures and arguments                10, 13, 14,    Interface timing rests partly on assumed part figures, the
@@ -144,4 +150,4 @@ The README's list of known issues holds every open item with its cause and figur
 Not run for these notes
 -----------------------
 
-The release run (``make full`` from a clean clone of the release commit) was not made, because timing closure is open. ``make placement-check`` was not run as one target, and seeds 3 and 4 were not run. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of 7449ab4.
+``make full`` ran on a clean clone of ddffc44 and was stopped with the router of pulse seed 1 still running, so its last stage did not run: the flash, interface budget and placement checks were made by hand on pulse seed 2 instead, ``make shell-check`` is covered by CI, and ``make site-plan-current`` passed on the same netlists before the run. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of ddffc44.

@@ -344,3 +344,79 @@ The fan-outs are those of the synthesized ``variant_core`` of 7449ab4. Every pat
 Every run is ``tools/ooc.sh`` as ``make ooc`` calls it, with ``CLOCKS="proc_clk=107 sys_clk=133"`` for the units with both clocks, static placer and default seed. No run had a hold violation. The paths named above start or end at unit ports, so the figures do not show them, and the ``wave_core`` figures move with the placement of the admission, which none of these changes touches (9.79 ns before, 10.40 ns after, from a channel's ``freed`` register to a settled copy). ``wave_core`` stays a listed miss in both clocks. ``make synth VARIANT=waveform`` gave 53,069 LUT4 and 46,519 FF against 52,976 and 46,094, and the shell netlist kept the hash of 7449ab4, so the committed lock applies.
 
 What was not checked: ``pulse_core`` and ``pulse_histogram`` were not run out of context (a ``pulse_core`` run has never finished), and the pulse image was neither synthesized nor placed. A ``make pnr VARIANT=waveform SEED=1`` of this netlist with the lock and the site plan was stopped after 22 minutes, still in the static placer's strict legaliser (48,556 cells), so the effect on the routed image is not measured. The energy ring of pulse seed 2 is in a file outside these changes.
+
+Both images after the override and size mends (ddffc44)
+-------------------------------------------------------
+
+The tree of ddffc44 carries the registers of the section above, a smaller energy copy in ``pulse_events`` (copy flags in distributed RAM, the look as a compare of the 32-cycle round, the completion sample as one sum) and the lane override that steps the delay from its present value. The shell changed with the override, so it was placed alone again and locked (Placement of the shell alone, run 36). ``make full`` ran on a clean clone of ddffc44 with an empty build folder, starting at 05:34: the three netlists side by side, then the nine place and route runs with every simulation of the release at once, static placer, router2, the lock and the site plan. The strict legaliser took about 50 minutes on each waveform run and under 10 on each pulse run, with about 25 jobs on 15 cores.
+
+.. table:: Routed maximum frequency of ddffc44 in MHz, with the lock and the site plan
+
+   ============ ==== ======= ======== ========= ========= ========== ==========
+   Image        Seed sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
+   ============ ==== ======= ======== ========= ========= ========== ==========
+   target            100     80       140       140       125        125
+   waveform     1    95.8    78.0     173.0     173.2     167.0      149.7
+   waveform     2    100.1   80.8     177.3     150.5     143.3      145.8
+   waveform     3    103.6   73.0     173.4     176.1     173.7      142.2
+   waveform     4    94.5    78.9     161.0     173.5     147.1      148.4
+   golden       1    95.8    78.0     173.0     173.2     167.0      149.7
+   pulse        1    \-      \-       \-        \-        \-         \-
+   pulse        2    85.5    79.9     149.6     147.9     164.7      148.8
+   pulse        3    93.3    71.2     177.0     165.8     153.7      145.8
+   pulse        4    91.5    80.4     165.4     157.8     180.0      148.1
+   ============ ==== ======= ======== ========= ========= ========== ==========
+
+Pulse seed 1 has no figures because it did not route. Waveform seed 2 is the first run of any tree to meet every clock. Hold had 0 violations in the eight routed runs, every crossing stayed within its bound (largest ``sys_clk`` to ``proc_clk``, 7.00 of 10 ns, pulse seed 2), and every planned block was on its site. The router of pulse seed 1 did not converge: its overuse fell to 511 wires at iteration 24 and then rose to 9,447 at iteration 106, when the run was stopped by hand at 07:19 after about 75 minutes of routing. The waveform image placed 58,886 LUT4 and the pulse image 69,404 (83 % of the device) against 70,738 on 7449ab4.
+
+.. table:: Against the runs before and after the port-level mends, same seeds, MHz
+
+   ================ =============== =============== =============== ===============
+   Image, seed      sys_clk before  sys_clk now     proc_clk before proc_clk now
+   ================ =============== =============== =============== ===============
+   waveform, 1      89.9, 85.2      95.8            81.4, 68.7      78.0
+   waveform, 2      104.4, 86.6     100.1           79.1, 78.7      80.8
+   pulse, 1         85.8, 80.1      not routed      80.1, 77.0      not routed
+   pulse, 2         82.5            85.5            71.2            79.9
+   ================ =============== =============== =============== ===============
+
+The first figure of each "before" cell is f2d1c6f, the second 7449ab4. Every figure of 7449ab4 was raised, but waveform seed 1 stays below f2d1c6f in ``proc_clk`` and waveform seed 2 below it in ``sys_clk`` while meeting its target, and pulse seed 1 did not route. The worst paths are again single long routes:
+
+* waveform seed 1, ``proc_clk``: channel 0's discriminator, from ``x0`` at (60, 8) through a LUT of ``polarity_p`` placed at (11, 75) and back to ``v1`` (11.30 ns of route in 12.81);
+* waveform seed 1, ``sys_clk``: the builder's queue write to the enable of ``written`` (8.78 ns of route);
+* pulse seed 2, ``proc_clk``: the list mode's ``dump_allow`` through the window issue to histogram 13 (11.04 ns of route); ``sys_clk``: the pulse page's ``read_offset`` through the window channel select to ``local_data`` (10.04 ns);
+* pulse seed 3, ``proc_clk``: channel 1's restorer, ``level`` to ``step`` (11.88 ns of route).
+
+The other targets of ``make full`` on the same clone:
+
+.. table:: Release targets of ddffc44
+
+   ============================= ===================================================================================
+   Target                        Result
+   ============================= ===================================================================================
+   ``pins-check``                pass
+   ``site-plan-check``           pass
+   ``floorplan-check``           fails on the channel-group estimate (README known issue 5)
+   ``shell-place``               run 36 again, the same figures and the same 13 cells outside their regions
+   ``netlist-smoke-images``      waveform 2 passed (4,154 s), pulse 1 passed (3,582 s)
+   ``four-state``                4 passed (3,116 s)
+   ``rate``                      periodic 200 and 3,200 events written of as many, 106.19 and 106.37 MB/s of UDP
+                                 payload; Poisson 30 of 383 lost (7.83 %), no partial event
+   ``rate-pulse``                20 ms periodic 80,000 of 80,000 written, Poisson 0 lost with 3,297 merged; 5 ms
+                                 with all 16 histograms dumped 0 lost (912.6 and 865.2 us from command to last record)
+   ``coverage``                  94 passed, 1 known miss, 2 errors: the build of the pulse coverage testbench passed
+                                 its 900 s limit twice on the loaded machine; run again alone, below
+   ``flash``, ``io-budget``,     not reached, because they read pulse seed 1; run by hand on waveform seed 1 and
+   ``placement-check``           pulse seed 2, below
+   ``shell-check``,              not reached; ``make shell-check`` runs in CI, and ``make site-plan-current``
+   ``site-plan-current``         passed on the same netlists before the run
+   ============================= ===================================================================================
+
+By hand on the routed images of this run: ``tools/placement_compare.py`` found 29,169 of 29,169 shell cells on the same BEL in waveform seed 1 and pulse seed 2; ``tools/flash_image.py assemble`` and ``check`` with the waveform and golden images of seed 1 and the pulse image of seed 2 passed (6 ``ecppack``/``ecpunpack`` runs, golden and waveform slots differ in 2 configuration lines, smallest slot margin 325,062 bytes, pulse); ``tools/io_budget.py`` on the same two images gave no budget under zero, with the smallest margins of 7449ab4 (ADC lane eye +/- 0.33 ns, flash MISO setup 0.37 ns in the pulse image and 0.79 in the waveform image, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns, trigger-out 46.94 ns). doc/gen/io_budget.rst was not written again, because ``make io-budget`` takes seed 1 of both images.
+
+What failed or was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The committed seed (1) misses ``sys_clk`` and ``proc_clk`` in the waveform image and did not route in the pulse image, and no pulse run meets every clock.
+* ``make full`` did not finish: it was stopped with pulse seed 1 still routing, so its last stage did not run, and the flash, interface budget and placement checks above were made by hand on pulse seed 2.
+* No layout fix or ECO was made, so none is in the tree.

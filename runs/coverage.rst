@@ -5,7 +5,7 @@ Line coverage of the top-level testbench
 
 Four files carry no point in an image and are left out of its table: ``top/clock_gen.sv`` (instances only), ``sdram/sdram_io_reg.sv`` (its process is the fabric stand-in, which is not built with the I/O cells), ``common/async_fifo_ebr.sv`` in the waveform image (used by the pulse list mode only) and ``common/settings_tree.sv`` in the pulse image (used by the waveform core only).
 
-The figures come from ``make coverage`` on the RTL of 7449ab4. The tests took 2,103 s with 8 workers on a loaded machine and gave 80 passed and the known miss. The report first failed on that run, because it expected data of ``common/settings_tree.sv`` in the pulse image, which does not use it; the file was added to the report's list of files outside an image and the report was made again from the same data. The earlier figures, 93.1 % and 90.7 % on e8f0b12, had fewer top-level tests.
+The figures come from ``make coverage`` on a clean clone of ddffc44. Inside ``make full`` the tests gave 94 passed, the known miss and 2 errors, because the build of the pulse testbench with coverage passed its 900 s limit twice with about 25 jobs on the machine; ``make coverage`` alone on the same clone then built it, reused the other runs and gave 96 passed and the known miss in 83 s. The figures of 7449ab4 were 94.9 % and 91.5 %. The earlier figures, 93.1 % and 90.7 % on e8f0b12, had fewer top-level tests.
 
 Results
 -------
@@ -15,11 +15,11 @@ Results
    ======== ===== ===== =======
    Image    Lines Hit   Percent
    ======== ===== ===== =======
-   waveform 4,394 4,171 94.9
-   pulse    4,624 4,232 91.5
+   waveform 4,440 4,218 95.0
+   pulse    4,667 4,300 92.1
    ======== ===== ===== =======
 
-Both images meet the 90 % target. The pulse image is 1.5 points above it, so a test removed or a unit grown can take it under.
+Both images meet the 90 % target. The pulse image is 2.1 points above it, so a test removed or a unit grown can take it under.
 
 .. table:: Lines per unit
 
@@ -29,9 +29,9 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    waveform capture/adc_spi.sv              58    57    98.3
    waveform capture/capture_fifo.sv         42    42   100.0
    waveform capture/capture_regs.sv        142   108    76.1
-   waveform capture/lane_control.sv        151   139    92.1
-   waveform capture/lane_side.sv           110   109    99.1
-   waveform capture/lane_trainer.sv        247   234    94.7
+   waveform capture/lane_control.sv        152   140    92.1
+   waveform capture/lane_side.sv           111   110    99.1
+   waveform capture/lane_trainer.sv        261   248    95.0
    waveform capture/lane_word.sv            19    16    84.2
    waveform chan/chan_discriminator.sv     104   103    99.0
    waveform common/async_fifo.sv            39    39   100.0
@@ -61,7 +61,7 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    waveform sdram/sdram_ctrl.sv            148   146    98.6
    waveform top/acquisition_page.sv         41    37    90.2
    waveform top/clock_monitor.sv            31    31   100.0
-   waveform top/clocks_page.sv              39    33    84.6
+   waveform top/clocks_page.sv              39    34    87.2
    waveform top/epoch_writer.sv             36    32    88.9
    waveform top/flash_page.sv              104    81    77.9
    waveform top/ident_page.sv               41    41   100.0
@@ -74,17 +74,17 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    waveform top/trigger_out.sv              18    18   100.0
    waveform variant/variant_core.sv         67    67   100.0
    waveform waveform/wave_builder.sv       202   185    91.6
-   waveform waveform/wave_channel.sv       323   320    99.1
-   waveform waveform/wave_coincidence.sv   257   234    91.1
+   waveform waveform/wave_channel.sv       325   322    99.1
+   waveform waveform/wave_coincidence.sv   259   236    91.1
    waveform waveform/wave_core.sv           34    34   100.0
-   waveform waveform/wave_registers.sv     174   171    98.3
-   waveform total                         4394  4171    94.9
+   waveform waveform/wave_registers.sv     200   197    98.5
+   waveform total                         4440  4218    95.0
    pulse    capture/adc_spi.sv              58    57    98.3
    pulse    capture/capture_fifo.sv         42    42   100.0
    pulse    capture/capture_regs.sv        142   101    71.1
-   pulse    capture/lane_control.sv        151   123    81.5
-   pulse    capture/lane_side.sv           110   107    97.3
-   pulse    capture/lane_trainer.sv        247   226    91.5
+   pulse    capture/lane_control.sv        152   139    91.4
+   pulse    capture/lane_side.sv           111   108    97.3
+   pulse    capture/lane_trainer.sv        261   249    95.4
    pulse    capture/lane_word.sv            19    16    84.2
    pulse    chan/chan_discriminator.sv     104   103    99.0
    pulse    common/async_fifo.sv            39    39   100.0
@@ -109,13 +109,13 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    pulse    net/net_stream.sv              128   125    97.7
    pulse    net/net_top.sv                  28    28   100.0
    pulse    pulse/pulse_channel.sv          18    18   100.0
-   pulse    pulse/pulse_core.sv             59    59   100.0
+   pulse    pulse/pulse_core.sv             66    66   100.0
    pulse    pulse/pulse_counts.sv           38    38   100.0
    pulse    pulse/pulse_delay.sv            15    15   100.0
-   pulse    pulse/pulse_events.sv          137   137   100.0
+   pulse    pulse/pulse_events.sv          140   140   100.0
    pulse    pulse/pulse_histogram.sv       102    92    90.2
    pulse    pulse/pulse_listmode.sv        240   216    90.0
-   pulse    pulse/pulse_registers.sv       207   153    73.9
+   pulse    pulse/pulse_registers.sv       224   170    75.9
    pulse    pulse/pulse_restorer.sv         44    44   100.0
    pulse    pulse/pulse_settings.sv         46    46   100.0
    pulse    pulse/pulse_shaper.sv          218   217    99.5
@@ -127,7 +127,7 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    pulse    sdram/sdram_ctrl.sv            148   146    98.6
    pulse    top/acquisition_page.sv         41    35    85.4
    pulse    top/clock_monitor.sv            31    31   100.0
-   pulse    top/clocks_page.sv              39    33    84.6
+   pulse    top/clocks_page.sv              39    34    87.2
    pulse    top/epoch_writer.sv             36    32    88.9
    pulse    top/flash_page.sv              104    33    31.7
    pulse    top/ident_page.sv               41    40    97.6
@@ -139,13 +139,13 @@ Both images meet the 90 % target. The pulse image is 1.5 points above it, so a t
    pulse    top/timestamp_pair.sv           18    18   100.0
    pulse    top/trigger_out.sv              18    18   100.0
    pulse    variant/variant_core.sv         67    67   100.0
-   pulse    total                         4624  4232    91.5
+   pulse    total                         4667  4300    92.1
    ======== ============================ ===== ===== =======
 
 Uncovered lines
 ---------------
 
-``build/coverage/uncovered.txt`` lists every line that no test reached (223 in the waveform image, 392 in the pulse image on 7449ab4). The three groups below were read on e8f0b12 and have a reason:
+``build/coverage/uncovered.txt`` lists every line that no test reached (222 in the waveform image, 367 in the pulse image on ddffc44). The three groups below were read on e8f0b12 and have a reason:
 
 - ``pulse/pulse_registers.sv`` (54 lines) and ``capture/capture_regs.sv`` (47 lines in each image) return reset values and the ADC setup sequence from functions with a case statement. The case items counted as never reached belong to those functions, which are probably evaluated only while the model is built (not checked further).
 - ``net/net_mdio.sv`` is the MDIO command. ``test_mdio_frames`` in ``tests/top`` now covers all 32 lines in the waveform image; the pulse suite has no such test, so 20 lines stay uncovered there.

@@ -54,3 +54,8 @@ Run on the mended tree (7449ab4)
 --------------------------------
 
 ``make four-state`` on the RTL of 7449ab4 gave 4 passed in 1,620 s with four place and route runs on the machine. The Icarus limit of each run was raised from 1,500 to 3,600 s, because the pulse run had taken about 27 minutes under such a load and was cut at 849 us of its 939 us. The break target was not run again.
+
+Release run of ddffc44
+----------------------
+
+``make four-state`` ran inside ``make full`` on a clean clone of ddffc44: 4 passed in 3,116 s, with about 25 jobs on the machine.

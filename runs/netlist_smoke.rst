@@ -61,3 +61,8 @@ Netlists of 7449ab4
 -------------------
 
 ``make netlist-smoke VARIANT=waveform BUILD_ID=7449ab44`` on the synthesized waveform netlist of 7449ab4 gave 2 passed in 2,261 s (the identifier test and the session with the arm and 2 events equal to the model), with place and route runs beside it. ``make netlist-smoke VARIANT=pulse BUILD_ID=7449ab44`` then gave 1 passed (the identifier test) in 1,714 s, most of it the Verilator build of the netlist. The break target was not run again.
+
+Release run of ddffc44
+----------------------
+
+``make netlist-smoke-images`` ran inside ``make full`` on a clean clone of ddffc44, both images side by side, each build in a folder of its own, with about 25 jobs on the machine: the waveform netlist passed the identifier test and the session with 2 events equal to the model (2 passed, 4,154 s), the pulse netlist the identifier test (1 passed, 3,582 s).

@@ -128,3 +128,8 @@ Not covered
 -----------
 
 The runs leave out the lane capture, clock losses, soft resets, register traffic during the stream, zero suppression, noise and pulses of other shapes. The ring never wraps within a run (a 0.5 s run writes fewer than 13,000,000 of its 16,777,216 words), and the host never stalls the link, so the ring holds at most the events being drained. The SDRAM model keeps every written word, which limits a run to the ring size.
+
+Release run of ddffc44
+----------------------
+
+``make rate`` ran inside ``make full`` on a clean clone of ddffc44, beside the place and route runs. Coincident triggers: 200 of 200 events written, 106.19 MB/s of UDP payload over the 250 ms window (2,850 s of wall time). Staggered triggers: 3,200 of 3,200 written, 106.37 MB/s (2,922 s). Poisson triggers at 800/s: 30 of 383 events lost (7.83 %), 353 written, no partial event, 93.70 MB/s over 500 ms (4,198 s). Written plus lost equals offered in each run.

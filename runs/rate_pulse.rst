@@ -152,3 +152,8 @@ Not covered
 -----------
 
 The runs leave out the lane capture, clock losses, soft resets, register traffic during the stream, and stalls of the host. The ring never wraps and never fills, so ``refused`` is never exercised here. Pulses have one shape and two heights, and the settings are the same on every channel except the energy scale. The periodic runs place the pulses of all 16 channels on the same samples, so the merge takes 16 events at once every 320 samples, and the Poisson runs let every channel draw its own times. A 20 ms run gives 5,000 events per channel and 80,000 in all. Runs of 320 ms, which would give 80,000 events per channel, were not made, because the model keeps every trace of a channel in memory (about 0.9 GB per 20 ms of samples, 14 GB for 320 ms) and would take about 110 minutes per run on one core.
+
+Release run of ddffc44
+----------------------
+
+``make rate-pulse`` ran inside ``make full`` on a clean clone of ddffc44. The 20 ms runs: periodic 80,000 offered and 80,000 written, 65.43 MB/s of UDP payload, a dump in mid-run 86.6 us from the command to the last record; Poisson 80,493 offered, 77,196 written and 3,297 merged by pile-up, 0 lost. The 5 ms runs with all 16 histograms dumped: periodic 20,000 of 20,000 written, dump 912.6 us; Poisson 19,306 written and 777 merged, 0 lost, dump 865.2 us.

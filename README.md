@@ -55,7 +55,7 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 1452729 with an empty HOME (2,366 s in all, with a netlist simulation running beside it; the test step took 1,620 s), unless a line says otherwise. The place and route runs, the flash, the interface budgets, the coverage and the four-state run are of 7449ab4, whose RTL, constraints and flow are those of 1452729; the commits after 7449ab4 change tests, documents, run records and the coverage report's list of files outside an image. The earlier runs of 458ffa9 and f2d1c6f are in runs/closure.rst.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 1452729 with an empty HOME (2,366 s in all, with a netlist simulation running beside it; the test step took 1,620 s), unless a line says otherwise. The place and route runs, the shell-alone run, the netlist smoke tests, the four-state run, the rate runs and the coverage are of `make full` on a clean clone of ddffc44 (runs/closure.rst, section Both images after the override and size mends); the commits after ddffc44 change documents and run records only. The earlier runs of 458ffa9, f2d1c6f and 7449ab4 are in runs/closure.rst.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
@@ -63,53 +63,53 @@ Figures below name the run and commit they come from. The test results are those
 | `make test` | pass | 606 passed, 3 known misses (strict xfail: a slip of one data lane alone; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, 1452729 |
 | Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the discriminator loop), 5 equivalent | `.ci/run`, 1452729; runs/planted_faults.rst, runs/planted_resets.rst |
 | Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, 1452729 |
-| Synthesis of the waveform image | pass | 52,976 LUT4 (carry cells counted twice, 119 % of the 44,500 estimate), 46,094 FF, 139 EBR (90 % of 154), 16 multipliers; shell 14,855 LUT4 and 12,046 FF, variant core 38,121 LUT4 | `make synth`, 7449ab4 |
-| Synthesis of the pulse image | pass | 58,259 LUT4 (119 % of the 48,800 estimate), 46,697 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 43,404 LUT4 | `make synth VARIANT=pulse`, 7449ab4 |
+| Synthesis of the waveform image | pass | 53,219 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,601 FF, 139 EBR (90 % of 154), 16 multipliers; shell 15,005 LUT4 and 12,128 FF, variant core 38,214 LUT4 | `make synth` in `make full`, ddffc44 |
+| Synthesis of the pulse image | pass | 56,201 LUT4 (115 % of the 48,800 estimate; 58,259 at 7449ab4, 54,463 at f2d1c6f), 46,598 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 41,196 LUT4 | `make synth VARIANT=pulse` in `make full`, ddffc44 |
 | Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,623 logic cells (70 %), pulse 70,738 (84 %) | `make pack` in `.ci/run`, 1452729 |
 | Links between units | pass in simulation | event stream over a credit link (2 relays each way, 16-word receiver FIFO); register bus with 4-bit tags and three register stages each way, late answers dropped and counted in `stale_answers` (R17); settings crossed once per group of four channels; timestamps through one register per group and per channel; one trigger-out OR register per side (R13); list mode as four 32-bit words per event through an 8:1 merge per side and a 2:1 merge | tests/common/test_link_credit.py, tests/top/test_top_link_resets.py (R14), tests/top/test_top_late_answer.py (R17), tests/pulse/test_pulse_merge.py; runs/links.rst |
-| Units at a third of margin, out of context | not met for `wave_core` | discriminator 132.0 MHz (121.1 before), restorer 116.9, trapezoid 133.1, histogram 145.6, list mode 167.3 and 178.5, `pulse_channel` 118.3 against 107; `wave_core` 96.5 `proc_clk` and 138.0 `sys_clk` against 107 and 133 (91.1 and 114.5 at 3973940), on the coincidence's per-channel control | `make ooc`, d223724, be290a3, 4153c18; runs/unit_timing.rst, runs/unit_timing_pulse.rst, runs/closure_paths.rst |
-| Shell placed alone in its regions | timing not met | 7449ab4 shell, seed 2 (run 31): `sys_clk` 113.7 of 115 MHz, `cap_l_clk` 142.3 of 161, `eth_tx_clk` 140.3 of 144, every other raised target met (`proc_clk` 137.6 of 92, `cap_r_clk` 172.0, `eth_rx_clk` 160.5), hold 0, 2 of 27,285 constrained cells one tile outside their region; seed 1 (run 30) `sys_clk` 110.2, `cap_r_clk` 146.7, `eth_rx_clk` 135.9, 4 cells outside; both legalised, 8.0 min for seed 1 | `make shell-place`, 7449ab4; runs/shell_alone.rst |
+| Units at a third of margin, out of context | not met for `wave_core` | discriminator 132.0 MHz (121.1 before), restorer 116.9, trapezoid 133.1, histogram 145.6, list mode 167.3 and 178.5, `pulse_channel` 116.1 against 107; `lane_side` 191.1, 194.1 and 180.1 MHz on seeds 1 to 3 against 187; `wave_registers` 186.6 and `pulse_registers` 174.7 against 133; `wave_core` 96.1 `proc_clk` and 130.7 `sys_clk` against 107 and 133, on the coincidence's admission and the builder's abort | `make ooc` and `make capture-timing`, d223724, be290a3, 31ce310, 07d9e40, ddffc44; runs/unit_timing.rst, runs/unit_timing_pulse.rst, runs/closure.rst, runs/lane_override.rst |
+| Shell placed alone in its regions | timing not met | ddffc44 shell, seed 1 (run 36): `sys_clk` 109.5 of 115 MHz, `cap_l_clk` 154.3 of 161, every other raised target met (`proc_clk` 133.7 of 92, `cap_r_clk` 180.6, `eth_rx_clk` 168.5, `eth_tx_clk` 154.7), hold 0, 13 of 27,560 constrained cells one tile outside their region, 11.3 min; seeds 2 and 3 stalled in the placer; `make full` gave the same run again | `make shell-place`, ddffc44; runs/shell_alone.rst |
 | Site plan of the variant's block RAMs and multipliers (R16) | applied by default | `make site-plan-check` 0 errors (eight whole pulse groups in each half); waveform plan 144 blocks, pulse plan 244; the check fails on the regions of 3973940 and on each bad input of tests/cases/flow | `.ci/run`, 458ffa9; runs/site_plan.rst |
-| Place and route, waveform image, seeds 1 and 2 | timing not met | `sys_clk` 85.2 and 86.6 of 100 MHz; `proc_clk` 68.7 and 78.7 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on both (lowest `cap_r_clk` 142.8 of 140); the golden image on seed 1 has the figures of the waveform image | `make seeds SEEDS="1 2"` and `make synth pnr GOLDEN=1`, with the lock and the site plan, 7449ab4; runs/closure.rst |
-| Place and route, pulse image, seeds 1 and 2 | timing not met | `sys_clk` 80.1 and 82.5 of 100 MHz; `proc_clk` 77.0 and 71.2 of 80; every other clock met on both; 70,738 LUT4 placed (85 % of the device) | `make seeds VARIANT=pulse SEEDS="1 2"`, 7449ab4; runs/closure.rst |
-| Hold | met | 0 violations in all five runs | same runs |
-| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in all five runs; largest `sys_clk` to `proc_clk`, 6.61 of 10 ns (pulse, seed 2) | same runs |
-| Shell placement lock | applied by default | `constraints/shell_lock.csv`, 28,917 cells of shell-alone run 31 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | 7449ab4; runs/shell_alone.rst |
-| Shell placement across the two images | pass | 28,917 of 28,917 shell cells on the same BEL in the routed waveform and pulse images of 7449ab4, seed 1 | `tools/placement_compare.py` on those runs; runs/closure.rst |
-| Flash assembly and boot-address check (R1) | pass | `make flash` with the routed waveform, golden and pulse images of 7449ab4 (seed 1, the shell lock): waveform at 0x000000 and golden at 0x200000 boot to 0x400000, the pulse image at 0x400000 boots to 0x000000, jump table at 0xFFFF00 to 0x200000, every slot read back with `ecpunpack` (6 runs), golden and waveform slots differ in 2 configuration lines, smallest slot margin 300,720 bytes (pulse); the check fails on an `ecpmulti` chain | `make flash`, 7449ab4; tests/tools/test_flash_image.py; runs/flash.rst |
-| Interface timing budgets | routed, no budget under zero | smallest margins: ADC lane eye +/- 0.33 ns, flash MISO setup 0.37 ns, RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; clock tree pips at nextpnr's 50 ps default | `make io-budget IO_BUDGET_RUN=7449ab4` on seed 1 of both images, 7449ab4; doc/gen/io_budget.rst, runs/io_budget.rst |
+| Place and route, waveform image, seeds 1 to 4 | every clock met on seed 2; not met on the committed seed | `sys_clk` 95.8, 100.1, 103.6 and 94.5 of 100 MHz; `proc_clk` 78.0, 80.8, 73.0 and 78.9 of 80; `cap_l_clk`, `cap_r_clk`, `eth_rx_clk` and `eth_tx_clk` met on every seed (lowest `eth_tx_clk` 142.2 of 125); the golden image on seed 1 has the figures of the waveform image | `make full` on a clean clone of ddffc44, with the lock and the site plan; runs/closure.rst |
+| Place and route, pulse image, seeds 1 to 4 | timing not met | seed 1 did not route (router overuse rose again after iteration 24, stopped); seeds 2 to 4: `sys_clk` 85.5, 93.3 and 91.5 of 100 MHz, `proc_clk` 79.9, 71.2 and 80.4 of 80; every other clock met; 69,404 LUT4 placed (83 % of the device) | `make full` on a clean clone of ddffc44; runs/closure.rst |
+| Hold | met | 0 violations in the eight routed runs | same runs |
+| Clock crossings in the routed design | within bounds | every pair of constraints/crossings.csv in the eight routed runs; largest `sys_clk` to `proc_clk`, 7.00 of 10 ns (pulse, seed 2) | same runs |
+| Shell placement lock | applied by default | `constraints/shell_lock.csv`, 29,169 cells of shell-alone run 36 with the shell netlist hash, written with `tools/shell_lock.py write` because `make shell-lock` refuses a run with cells outside their region; a lock of another shell netlist is refused (seen after a one-line shell change, tests/flow/test_shell_place.py) | ddffc44; runs/shell_alone.rst |
+| Shell placement across the two images | pass | 29,169 of 29,169 shell cells on the same BEL in the routed waveform image of seed 1 and the pulse image of seed 2 (pulse seed 1 did not route, so `make placement-check` was not run) | `tools/placement_compare.py` on the runs of `make full`, ddffc44; runs/closure.rst |
+| Flash assembly and boot-address check (R1) | pass, by hand | `tools/flash_image.py assemble` and `check` with the routed waveform and golden images of seed 1 and the pulse image of seed 2 of ddffc44 (`make flash` takes pulse seed 1, which did not route): waveform at 0x000000 and golden at 0x200000 boot to 0x400000, the pulse image at 0x400000 boots to 0x000000, jump table at 0xFFFF00 to 0x200000, every slot read back with `ecpunpack` (6 runs), golden and waveform slots differ in 2 configuration lines, smallest slot margin 325,062 bytes (pulse); the check fails on an `ecpmulti` chain | ddffc44; tests/tools/test_flash_image.py; runs/flash.rst, runs/closure.rst |
+| Interface timing budgets | routed, no budget under zero | ddffc44, waveform seed 1 and pulse seed 2 by hand with `tools/io_budget.py`: ADC lane eye +/- 0.33 ns, flash MISO setup 0.37 ns (pulse) and 0.79 ns (waveform), RGMII transmit skew 0.37 ns, RGMII receive 0.45 ns (falling edge, 18-tap input delay), SDRAM write hold 1.95 ns, trigger-out 46.94 ns; doc/gen/io_budget.rst holds the same margins from 7449ab4 (seed 1 of both images), because `make io-budget` takes pulse seed 1; clock tree pips at nextpnr's 50 ps default | runs/closure.rst, runs/io_budget.rst |
 | Reference model tests and figures | pass | energy, pile-up, re-arm and loss figures | runs/model_figures.rst |
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
-| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.2 MB/s of UDP payload; Poisson: 8.1 % lost (model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `tests/rate/run_rate.py` on the RTL of 76ed543; runs/rate.rst; short runs on the credit link, 91fd3f3: no loss, 106.2 and 106.3 MB/s; drain and model loss `tests/top/measure_figures.py`, 2e5dd81, runs/measured_figures.rst |
-| Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | periodic: 400,000 of 400,000 written in 100 ms, 64.9 MB/s of UDP payload (e50ff83); with a dump of all 16 histograms in mid-run, 0 list-mode events lost in 5 ms runs (914 us periodic, 865 us Poisson dump time, be290a3) | `make rate-pulse`; runs/rate_pulse.rst |
+| Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.19 and 106.37 MB/s of UDP payload (coincident and staggered); Poisson: 30 of 383 lost (7.83 %; model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `make rate` in `make full`, ddffc44; runs/rate.rst; drain and model loss `tests/top/measure_figures.py`, 2e5dd81, runs/measured_figures.rst |
+| Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | 20 ms periodic: 80,000 of 80,000 written, 65.43 MB/s of UDP payload; Poisson 0 lost, 3,297 merged by pile-up; 5 ms runs with all 16 histograms dumped in mid-run: 0 list-mode events lost (912.6 us periodic, 865.2 us Poisson dump time) | `make rate-pulse` in `make full`, ddffc44; runs/rate_pulse.rst |
 | Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 421.9 to 436.5 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), ddffc44; runs/measured_figures.rst |
-| Line coverage of the top-level testbench | met | waveform 94.9 % (4,171 of 4,394 RTL lines), pulse 91.5 % (4,232 of 4,624) | `make coverage` on the RTL of 7449ab4 (80 passed, 1 known miss); runs/coverage.rst |
-| Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 2,261 s); pulse: identifier test (1 passed, 1,714 s) | `make netlist-smoke BUILD_ID=7449ab44`, 7449ab4; runs/netlist_smoke.rst |
-| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` on the RTL of 7449ab4 (4 passed, 1,620 s); runs/four_state.rst |
+| Line coverage of the top-level testbench | met | waveform 95.0 % (4,218 of 4,440 RTL lines), pulse 92.1 % (4,300 of 4,667) | `make coverage` on a clean clone of ddffc44 (96 passed, 1 known miss; inside `make full` 2 tests failed on the 900 s build limit of the loaded machine); runs/coverage.rst |
+| Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 4,154 s); pulse: identifier test (1 passed, 3,582 s), both with about 25 jobs on the machine | `make netlist-smoke-images` in `make full`, ddffc44; runs/netlist_smoke.rst |
+| Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` in `make full`, ddffc44 (4 passed, 3,116 s); runs/four_state.rst |
 | Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, 1452729 |
 
 ## Known issues
 
 Each item stays here until it is resolved. Targets are those of the requirements and are not eased.
 
-1. **No run meets every clock after place and route.** The images of 7449ab4, placed with the lock of the mended shell and the site plan on seeds 1 and 2, meet every clock but `sys_clk` and `proc_clk`: waveform `sys_clk` 85.2 and 86.6 of 100 MHz and `proc_clk` 68.7 and 78.7 of 80, pulse 80.1 and 82.5 and 77.0 and 71.2 (runs/closure.rst, section Both images after the port-level mends). Every worst path lies in a variant core and is one or two long routes: the waveform page's write data to a setting register (11.15 ns of route), the pulse page's read select to its refusal copies (about 10.5 ns), a status read LUT that synthesis shares across the waveform channels (10.76 ns to channel 3), a histogram's host read valid placed 38 tiles from its histogram, and the pulse energy ring's place lookup. Before the mends, with the lock of the earlier shell (f2d1c6f), waveform seed 2 met `sys_clk` at 104.4 MHz and missed `proc_clk` by 0.9 MHz, so no run has met every clock; the best routed `sys_clk` of a waveform image is that run. The open steps are the ones those paths name: group register stages for the variant cores' global page registers, the coincidence's admission look-ahead (item 6), and registers that keep each channel's status read within its channel.
-2. **The pulse image misses `sys_clk` and `proc_clk`.** On 7449ab4 it routed on seeds 1 and 2 (`sys_clk` 80.1 and 82.5, `proc_clk` 77.0 and 71.2 MHz) with every other clock met. The energy ring that lets every pulse take its own energy sample added about 3,400 LUT4, so the image places 70,738 LUT4 (85 % of the device), and its ring lookup is one of the worst `proc_clk` paths. Before the mends it met `proc_clk` on three of four unlocked seeds of 458ffa9 and on the locked seed 1 of f2d1c6f (80.1 MHz).
-3. **The shell lock comes from a shell-alone run with two cells outside their regions.** The mended shell of 7449ab4 was placed alone on seeds 1 and 2 (runs/shell_alone.rst, runs 30 and 31), and both legalised. Seed 1 left 4 of 27,285 constrained cells one tile outside their region and seed 2 left 2, so `make shell-lock` refuses both, and the lock was written from seed 2 with `tools/shell_lock.py write`. The cause of those cells was not found.
-4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run (7449ab4, seed 2) reached 113.7 of 115 MHz, on the path from the protocol logic's frame index through its fetch decision to the receive FIFO's read enable inside the network region (8.79 ns, 6.96 of it in routes). The same run missed two other raised targets while meeting the image's: `cap_l_clk` 142.3 of 161 (image 140) on the capture FIFO's full flag, and `eth_tx_clk` 140.3 of 144 (image 125) (runs/shell_alone.rst).
+1. **The committed seed does not meet every clock after place and route.** `make full` on a clean clone of ddffc44, with the lock and the site plan, routed the waveform image on seeds 1 to 4 and the pulse image on seeds 2 to 4 (runs/closure.rst, section Both images after the override and size mends). Waveform seed 2 met every clock (`sys_clk` 100.1, `proc_clk` 80.8 MHz), the first run of any tree to do so; seed 1, the committed seed, reached 95.8 and 78.0, seed 3 103.6 and 73.0, seed 4 94.5 and 78.9. Against the runs before the port-level mends on the same seeds (f2d1c6f) seed 1 gained `sys_clk` (89.9) but stays below in `proc_clk` (81.4), and seed 2 gained `proc_clk` (79.1) but stays below in `sys_clk` (104.4) while meeting its target. The worst paths are single long routes of one unit: on seed 1 a LUT of channel 0's discriminator placed 49 columns from its channel (11.30 ns of route) and the builder's queue write to the enable of its written count (8.78 ns). The committed seed stays 1, because the golden image and the flash check were run on it; a change of seed needs the golden image routed again on the new one.
+2. **The pulse image misses `sys_clk` on every seed and did not route on seed 1.** On ddffc44 the router of seed 1 did not converge (overuse 511 wires at iteration 24, 9,447 at iteration 106, stopped by hand), so the committed seed has no pulse image, `make flash`, `make io-budget` and `make placement-check` did not run, and those checks were made by hand with seed 2. Seeds 2 to 4 reached `sys_clk` 85.5, 93.3 and 91.5 MHz and `proc_clk` 79.9, 71.2 and 80.4 (met on seed 4), with every other clock met. The worst paths are the list mode's dump permission to a histogram's window issue and the pulse page's read offset through the window channel select (10 to 11 ns of route), and a restorer loop inside one channel on seed 3. The image places 69,404 LUT4 (83 % of the device) against 70,738 on 7449ab4 and 65,714 on f2d1c6f.
+3. **The shell lock comes from a shell-alone run with 13 cells outside their regions.** The shell of ddffc44 was placed alone on seeds 1 to 3 (runs/shell_alone.rst, runs 36 to 38); seeds 2 and 3 stalled in the placer and only seed 1 routed. It left 13 of 27,560 constrained cells one tile outside their region, so `make shell-lock` refuses it, and the lock was written from it with `tools/shell_lock.py write`. The cause of those cells and of the stalls was not found.
+4. **The shell alone misses `sys_clk` at 15 % above the image's clock.** The lock's source run (ddffc44, seed 1) reached 109.5 of 115 MHz, on a path in the event path from the SDRAM controller's activate count to the event buffer's write FIFO, and `cap_l_clk` 154.3 of 161 (image 140) on the capture FIFO's write pointer (runs/shell_alone.rst).
 5. **Two estimates of the channel groups disagree.** `tools/floorplan.py` counts whole channel groups in fixed runs of six multipliers from the outer edge and finds 7 and 6 on the committed regions, whose centre region reaches x 72, while the site plan's check, which places every group, finds eight in each half. `test_project_regions_keep_eight_groups_per_half_and_the_earlier_ones_did_not` (tests/flow/test_shell_place.py) and `test_document_table_is_current` (tests/flow/test_floorplan.py) are strict xfails for that reason, and doc/gen/floorplan.rst still holds the table of the earlier regions.
-6. **`wave_core` misses its third of margin out of context.** It reaches 96.5 MHz in `proc_clk` against 107 (91.1 at 3973940) and 138.0 in `sys_clk` against 133 at 4153c18. The worst path takes each channel's settled flag into the 16 admission copies of the coincidence, and fixing it needs a cycle of look-ahead in the specification and the model together (runs/closure_paths.rst). `pulse_channel` reaches 118.3 and its restorer 116.9 MHz, which meet 107.
-7. **LUT use is above the specification's estimates.** The waveform image synthesizes to 52,976 LUT4 (119 % of 44,500) and the pulse image to 58,259 (119 % of 48,800) at 7449ab4, carry cells counted twice. The pulse image grew by about 3,400 LUT4 with the energy ring of each channel's event queue, which lets a pulse take its own energy sample in any queue order (about 214 LUT4 and 61 FF per channel). The pulse image uses 159 block RAMs against the estimate's 122, because each channel's event queue takes three.
+6. **`wave_core` misses its third of margin out of context.** It reaches 96.1 MHz in `proc_clk` against 107 and 130.7 in `sys_clk` against 133 at 31ce310. The `proc_clk` path takes a channel's freed flag into the admission copies of the coincidence, and fixing it needs a cycle of look-ahead in the specification and the model together (runs/closure_paths.rst); the `sys_clk` path is the builder's abort into its unread count. `pulse_channel` reaches 116.1 and its restorer 116.9 MHz, which meet 107.
+7. **LUT use is above the specification's estimates, and the pulse image is still larger than before the port-level mends.** The waveform image synthesizes to 53,219 LUT4 (120 % of 44,500) and the pulse image to 56,201 (115 % of 48,800) at ddffc44, carry cells counted twice. The pulse image was 54,463 before the mends (f2d1c6f) and 58,259 after them (7449ab4); the smaller energy copy of `pulse_events` (2,064 LUT4 per channel against 2,204) took back about 2,100, so about 1,700 remain, most of them the energy copy that lets each pulse take its own energy sample. The pulse image uses 159 block RAMs against the estimate's 122, because each channel's event queue takes three.
 8. **A slip of one data lane alone is not detected.** Only the frame lane's word and the capture FIFO fill are checked while running, so a slip of one data lane without the frame lane goes unflagged until the next realignment (known miss in tests/top).
 9. **Four-state run, limits:** `make four-state` runs the full top-level testbench of both images in Icarus, but it samples the 114 listed controls once a nanosecond, so an unknown level shorter than 1 ns is not seen, and data buses are not checked. A first monitor that reacted to every change saw `prod_valid[0]` and `prod_abort[0]` unknown for zero time just after the first event of the waveform run; the cause was not traced (runs/four_state.rst). The run takes 6 to 11 minutes per image and is outside CI.
-10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 9913906 (seed 1, site plan, no lock, before the merge of the shell-alone placement and the present lock) and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.38 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. No seed other than 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
-11. **Release items not run yet:** No image has been loaded into a device. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs. `make placement-check` was not run as one target (the shell placement of the two routed images of 7449ab4 was compared with `tools/placement_compare.py`), seeds 3 and 4 were not run, and `make full` was not run from a clean clone.
+10. **Interface timing rests partly on assumed figures.** Every budget of the timing budgets document now takes the routed paths of the waveform and pulse images of 7449ab4 (seed 1, lock and site plan), and the images of ddffc44 (waveform seed 1, pulse seed 2, read by hand) gave the same smallest margins and the pad and I/O logic figures of the speed grade 8 Trellis timing database, and no budget is under zero (`make io-budget`, runs/io_budget.rst). The smallest margins are the ADC lane eye (+/- 0.33 ns), the flash MISO setup (0.37 ns in the pulse image, 7.5 ns on the assumed figures, because of 4 to 5 ns of route at both ends of the loop), RGMII transmit skew (0.37 ns) and RGMII receive setup at the falling edge (0.45 ns). RGMII receive now has a DELAYG of 18 taps on every data and control input, derived from the routed clock insertion. Still assumed: the part figures of the PHY, SDRAM, flash and converters, the DELAYG and DELAYF tap step, the USRMCLK delay, the falling-edge figures of IDDRX1F, and every pip of the primary clock tree, the edge clocks and the pad wires, which nextpnr gives 50 ps without device data. The receive delay was derived from those default figures, so a slower tree lowers its hold margin one for one, and the falling edge has none left at 0.55 ns more. The flash chip select and the ADC SPI input pass a LUT before or after their register and keep assumed figures. Apart from that pulse seed 2, only seed 1 has been read. The ECP5 behavioral models assume the IDDRX2F bit order, the DELAYF direction and the PLL phase direction from public behaviour.
+11. **Release items not run in full:** No image has been loaded into a device. `make full` ran on a clean clone of ddffc44 and was stopped with the router of pulse seed 1 still running, so its last stage (`make flash`, `make io-budget`, `make placement-check`, `make shell-check`, `make site-plan-current`) did not run; the flash, interface budget and placement checks were made by hand on pulse seed 2, `make shell-check` runs in CI and `make site-plan-current` passed on the same netlists before the run. Its `floorplan-check` fails on item 5. The smoke test on the synthesized netlist runs the event test on the waveform netlist only, because that test speaks the waveform registers; the pulse netlist runs the identifier test. The block RAM model `sim/ecp5/DP16KD.v` was written here from the mapping that yosys uses and is checked only through those netlist runs.
 12. **Behaviour the documents state as limits:** the receive soft reset and `phy_control.reset` cannot be cleared over the network (only a power-up or reboot ends them); a unit reset and an image select in one request shorten the PROGRAMN pulse, so hosts send image select alone; a flash clock divider of 0 breaks the MISO budget although the register allows it; session tokens restart with a new image; a stream packet still taking words at a transmit reset is lost without a number, while the packets that the reset flushes or cuts keep theirs and leave a gap; a changed stream destination in mid-packet can give one packet a bad IPv4 checksum; the first two samples of a run are dropped and two stale samples follow a stopped capture FIFO, because the samples enter the variant core one cycle after the run flag; a histogram dump starts only when no list-mode event waits in the list-mode FIFO, so above the producer's capacity a dump can wait without end.
 13. **Protocol models leave out** response duplication, CRC collisions, malformed requests, burst reads and power cycles, and two replay rules are not reached at the model's size (runs/models.rst). The RTL of both protocol units was first written while the models were running and then reconciled with them.
 14. **Planted fault f001 is marked equivalent** on a cycle-by-cycle argument made by reading the code (runs/planted_f001.rst), not by a formal proof.
 15. **The waveform Poisson loss is not resolved against the drain.** The RTL lost 8.1 % (standard error 0.9 %) at 76ed543; the model gives 9.12 % (standard error 0.09 %) with 509 us and 8.54 % with 479 us, the longest and shortest drains of a full event measured at the pins while the link streams, for any pretriggers (479.3 to 508.8 us, 2e5dd81). Telling the two apart would take about 20 hours of simulation (runs/rate.rst, runs/measured_figures.rst).
 16. **The trigger offset of the `crossing4` case is dead logic.** In `wave_channel` a trigger in the cycle of `crossing4` sets the CFD time invalid and starts the time search whenever the window is open, and the search overwrites the offset in the cycle that it validates the time. The value formed for that case (`offset_crossing`) therefore never reaches a record, and no test can fail when its minus one is left out: tests/wave passed all 17 tests with that fault planted. The argument rests on reading the code, as that of f001 does, not on a formal proof. The second place of a channel's record queue, the other gap found with a8e3b5e, is now covered by `test_second_record_waits_behind_a_searching_head` (tests/wave).
 17. **The late-answer test holds the supervisor.** A pause of the sample clock cannot make a page answer after the bus timeout while the supervisor works as specified, because a stopped clock is seen within 2,048 cycles and the read then ends with status 2. `test_top_late_answer.py` therefore holds the supervisor's loss inputs during its 50 us pause, which stands for a supervisor window longer than the bus timeout (Design review, R17).
-18. **Lines no top-level test reaches:** the pulse image is 1.5 points above the 90 % line target (7449ab4), and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet (runs/coverage.rst).
+18. **Lines no top-level test reaches:** the pulse image is 2.1 points above the 90 % line target (ddffc44), and most uncovered lines that a test could reach (the flash window in the pulse image, register reads, coincidence and alignment retry cases) have no top-level test yet (runs/coverage.rst).
 19. **The abandon of a request on a lost receive FIFO is no longer reached.** Since the receive reset is held off while a request is answered, the receive frame FIFO is held in mid-request only by a unit reset, which resets the bridge and the protocol logic with it. The abandon in `net_bridge` and the return of `net_control` to idle when the FIFO is lost are therefore unreachable, so a planted fault in them would be equivalent. This rests on reading the code.
 20. **Limits of the port-level tests and mends of 7449ab4.** The test of causes recorded during recovery powers the converters down while running and sets both soft resets during that recovery; a stopped sample clock with a soft reset in its wait is not tested on its own. The edge-clock restart is tested at the recovery from a stopped sample clock, not at a capture soft reset, and run and capture_ready after a loss are read in the waveform image only (the shell netlist is the same in both). The receive-buffer test reaches the one-word window of the commit cycle only with the testbench's clock rates and frame gap, and the stable flag is checked with the stability wait shortened to 20 us, so its first millisecond is not checked. The power-up reset rests on the configuration value of one flip-flop, seen in the netlist and the cell model only. The MDIO input is taken on the `sys_clk` edge that raises MDC, with no synchronizer and no row in the timing budgets. The marker's wait for the variant core rests on two windows (31 cycles after a disarm and 32 quiet cycles of the pulse merge) that were derived by reading the stage counts, not proved. Pulses whose events are not complete when `run` falls are dropped without a count, as Channel processing states.
 21. **Limits of the override and size mends of ddffc44.** After a reset of the capture domain the trainer's delays read zero while each DELAYF keeps its taps until the next training, so an override before the first training after that reset steps from a wrong start. The DELAYF behaviour the override relies on (DIRECTION 0 adds delay, a step at the falling edge of MOVE) is that of the project's simulation model; no vendor description of the ports was found in the public documentation searched (runs/lane_override.rst). The unit test of the override drives one side, and the top-level tests override the frame lane and one data lane per side. The energy copy flags of `pulse_events` sit in distributed RAM that a reset does not clear and rely on its configuration value of zero; the old and new forms of the unit gave the same outputs on random stimulus over 4 million cycles on 8 seeds in a comparison testbench that is not committed, because it needs the old RTL. Whether a port-level mend made the worst paths of 7449ab4 longer was judged from the diff and the fan-outs of the 7449ab4 netlist; f2d1c6f was not synthesized again to compare (runs/closure.rst). `pulse_core` and `pulse_histogram` were not timed out of context, and the pulse page's status valid is still formed from the port's request without a register.
