@@ -355,8 +355,26 @@ def test_lock_refuses_a_carry_chain_locked_in_part(pairs):
     assert "shell lock: ERROR the CCU2 cluster of core." in result.stdout and "is locked in part" in result.stdout
 
 
+def beside_a_locked_lut(placement, register):
+    """The lock with the register on the flip-flop site of a locked output LUT, in a tile without the
+    counter's registers, which have another reset. The constant that the packer gives the register then
+    finds the register's LUT site taken. The lock of the seed 1 run has it there on one machine and not on
+    another, so the test sets it."""
+    site = placement[register]
+    if site.replace(".FF", ".K") in placement.values():
+        return placement
+    taken = set(placement.values())
+    reset_tiles = {bel.rpartition("/")[0] for key, bel in placement.items() if key.startswith("count_TRELLIS_FF_Q")}
+    moved = dict(placement)
+    moved[register] = next(bel.replace(".K", ".FF") for key, bel in sorted(placement.items())
+                           if key.startswith("led_LUT4_Z") and bel.replace(".K", ".FF") not in taken
+                           and bel.rpartition("/")[0] not in reset_tiles)
+    return moved
+
+
 def test_lock_gives_a_constant_input_of_a_locked_register_to_m(pairs):
     folder, netlists, placement = pairs
+    placement = beside_a_locked_lut(placement, "relay_TRELLIS_FF_Q")
     result = place_static(folder, netlists[2], "constant", 2, locked(folder, "constant", placement), route=True)
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
     assert "shell lock: relay_TRELLIS_FF_Q takes $PACKER_VCC_NET on M" in result.stdout
