@@ -28,23 +28,23 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 1452729, and the place and route runs, the release simulations and the coverage are those of ``make full`` on a clean clone of ddffc44.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of d70dbeb, and the place and route runs, the release simulations and the coverage are those of ``make full`` on a clean clone of ddffc44.
 
 .. table:: Tests and checks
 
    ================================ ================================================ ==========================================
    Item                             Result                                           Run
    ================================ ================================================ ==========================================
-   test suites                      606 passed, 3 known misses (strict xfail)        ``.ci/run``, 1452729
-   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, 1452729
-   lint, pin plan, register map,    pass                                             ``.ci/run``, 1452729
+   test suites                      623 passed, 3 known misses (strict xfail)        ``.ci/run``, d70dbeb
+   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, d70dbeb
+   lint, pin plan, register map,    pass                                             ``.ci/run``, d70dbeb
    documents, site plan
    shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check`` in ``.ci/run``,
-                                    shells                                           1452729
+                                    shells                                           d70dbeb
    protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
                                     the old rules fail as intended                   runs)
-   packing                          124 I/O, every port on its pin, waveform 58,623  ``make pack`` in ``.ci/run``, 1452729
-                                    logic cells (70 %), pulse 70,738 (84 %)
+   packing                          124 I/O, every port on its pin, waveform 58,886  ``make pack`` in ``.ci/run``, d70dbeb
+                                    logic cells (70 %), pulse 69,404 (83 %)
    flash assembly and boot address  pass with the routed waveform and golden images  ``tools/flash_image.py`` by hand, ddffc44
                                     of seed 1 and the pulse image of seed 2, every   (Timing closure, Both images after the
                                     slot read back                                   override and size mends)
@@ -135,9 +135,10 @@ The README's list of known issues holds every open item with its cause and figur
                                                                port-level mends, and it uses more EBR than the estimate's
                                                                122.
    limits of the release checks                 9, 11, 18,     No image has been loaded into a device, the netlist event
-                                                20, 21         test runs on the waveform netlist only, the four-state run
-                                                               samples its controls once a nanosecond, and some reachable
-                                                               lines have no top-level test.
+                                                20, 21, 22     test runs on the waveform netlist only, the four-state run
+                                                               samples its controls once a nanosecond, some reachable
+                                                               lines have no top-level test, and layout runs were seen to
+                                                               repeat on this machine only.
    assumed figures and arguments                10, 13, 14,    Interface timing rests partly on assumed part figures, the
                                                 15, 16, 19     protocol models leave out some cases, planted fault f001,
                                                                the offset of the ``crossing4`` case and the unreachable

@@ -156,3 +156,13 @@ The shell changed for timing closure after 0f03902, the last time in abb19ff (Ro
 
 The locked seed 2 placed and routed in 20 minutes on the shared machine, and every crossing stayed within its bound. Its ``proc_clk`` fell to 65.6 MHz, and ``cap_r_clk`` was again lower than in the unlocked runs. The pulse runs bound every shell cell with no error but did not route (Place and route of the pulse image, section Block RAM queues and the lock), and neither wrote its placement, so for this lock the placement check was run between two waveform images only, and the pulse image was not compared even after placement.
 
+
+The lock test design in CI (12946fd)
+------------------------------------
+
+``test_lock_gives_a_constant_input_of_a_locked_register_to_m`` (tests/flow/test_floorplan.py) failed in the CI run of 12946fd. It locks the shell cells of ``tests/cases/flow/lock_pairs.sv`` (variant 0, static placer, seed 1) and places variant 2, where the shell register ``relay`` takes a constant. The test expected the packer's constant to find the LUT site next to ``relay`` taken and so go to M; in CI that site was free, the constant joined ``relay`` as a pair partner, and the script printed::
+
+   shell lock: 45 cells bound, 7 already placed, 0 global buffers moved, 16 pair partners bound, 0 registers on M,
+               2 free cells on 178969 free sites, 0 errors
+
+The first locked cells that CI printed lie in other tiles than here (``$feed_out$core_shell_mix_1_CCU2C_S1_3$CCU2_COMB1$COMB1`` on X64/Y47 in CI, X67/Y44 here), so the seed 1 placement of the test design differed. On this machine, with yosys 0.69 and nextpnr-ecp5 0.11.1, the netlist was the same byte for byte in five runs (empty HOME, run side by side) and with the source on another path, and the shell cells took the same sites in six runs side by side, six runs beside 16 busy processes, four runs on two to five processors (``taskset``) and runs with 1, 2, 4, 8, 15 and 32 threads; ``relay`` was always on X68/Y43/SLICED.FF0 beside the locked ``led_LUT4_Z_2``. The cause of the CI placement was not found. With ``relay`` moved in the lock to a free flip-flop site whose LUT site is free, the test failed here with the line above. The test now moves ``relay`` beside a locked output LUT, in a tile without the counter's registers, whenever the seed 1 lock leaves its LUT site free, and passes both with the lock as it comes and with ``relay`` moved (d70dbeb).

@@ -55,17 +55,17 @@ Build products go to `build/`, which is never committed. Stages rebuild when the
 
 ## Status
 
-Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit 1452729 with an empty HOME (2,366 s in all, with a netlist simulation running beside it; the test step took 1,620 s), unless a line says otherwise. The place and route runs, the shell-alone run, the netlist smoke tests, the four-state run, the rate runs and the coverage are of `make full` on a clean clone of ddffc44 (runs/closure.rst, section Both images after the override and size mends); the commits after ddffc44 change documents and run records only. The earlier runs of 458ffa9, f2d1c6f and 7449ab4 are in runs/closure.rst.
+Figures below name the run and commit they come from. The test results are those of `.ci/run` on a clean clone of commit d70dbeb with an empty HOME (2,341 s in all; the test step took 1,559 s), unless a line says otherwise. The place and route runs, the shell-alone run, the netlist smoke tests, the four-state run, the rate runs and the coverage are of `make full` on a clean clone of ddffc44 (runs/closure.rst, section Both images after the override and size mends); the commits after ddffc44 change documents, run records and one flow test only. The earlier runs of 458ffa9, f2d1c6f and 7449ab4 are in runs/closure.rst.
 
 | Item | State | Figure | Source |
 |---|---|---|---|
-| Lint, pin plan, register map, document and site plan checks | pass | | `.ci/run`, 1452729 |
-| `make test` | pass | 606 passed, 3 known misses (strict xfail: a slip of one data lane alone; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, 1452729 |
-| Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the discriminator loop), 5 equivalent | `.ci/run`, 1452729; runs/planted_faults.rst, runs/planted_resets.rst |
-| Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, 1452729 |
+| Lint, pin plan, register map, document and site plan checks | pass | | `.ci/run`, d70dbeb |
+| `make test` | pass | 623 passed, 3 known misses (strict xfail: a slip of one data lane alone; two tests of the channel-group estimate of `tools/floorplan.py`, item 5) | `.ci/run`, d70dbeb |
+| Planted faults | pass | 26 rows, 21 active faults caught (4 in constraints and flow settings, 3 in the pulse RTL, 2 in the discriminator loop), 5 equivalent | `.ci/run`, d70dbeb; runs/planted_faults.rst, runs/planted_resets.rst |
+| Shell netlist across images | pass | waveform, pulse and golden shells one hash | `make shell-check` in `.ci/run`, d70dbeb |
 | Synthesis of the waveform image | pass | 53,219 LUT4 (carry cells counted twice, 120 % of the 44,500 estimate), 46,601 FF, 139 EBR (90 % of 154), 16 multipliers; shell 15,005 LUT4 and 12,128 FF, variant core 38,214 LUT4 | `make synth` in `make full`, ddffc44 |
 | Synthesis of the pulse image | pass | 56,201 LUT4 (115 % of the 48,800 estimate; 58,259 at 7449ab4, 54,463 at f2d1c6f), 46,598 FF, 159 EBR (130 % of 122), 96 multipliers; variant core 41,196 LUT4 | `make synth VARIANT=pulse` in `make full`, ddffc44 |
-| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,623 logic cells (70 %), pulse 70,738 (84 %) | `make pack` in `.ci/run`, 1452729 |
+| Packing for the device | pass | 124 I/O, every port on its pin; waveform 58,886 logic cells (70 %), pulse 69,404 (83 %) | `make pack` in `.ci/run`, d70dbeb |
 | Links between units | pass in simulation | event stream over a credit link (2 relays each way, 16-word receiver FIFO); register bus with 4-bit tags and three register stages each way, late answers dropped and counted in `stale_answers` (R17); settings crossed once per group of four channels; timestamps through one register per group and per channel; one trigger-out OR register per side (R13); list mode as four 32-bit words per event through an 8:1 merge per side and a 2:1 merge | tests/common/test_link_credit.py, tests/top/test_top_link_resets.py (R14), tests/top/test_top_late_answer.py (R17), tests/pulse/test_pulse_merge.py; runs/links.rst |
 | Units at a third of margin, out of context | not met for `wave_core` | discriminator 132.0 MHz (121.1 before), restorer 116.9, trapezoid 133.1, histogram 145.6, list mode 167.3 and 178.5, `pulse_channel` 116.1 against 107; `lane_side` 191.1, 194.1 and 180.1 MHz on seeds 1 to 3 against 187; `wave_registers` 186.6 and `pulse_registers` 174.7 against 133; `wave_core` 96.1 `proc_clk` and 130.7 `sys_clk` against 107 and 133, on the coincidence's admission and the builder's abort | `make ooc` and `make capture-timing`, d223724, be290a3, 31ce310, 07d9e40, ddffc44; runs/unit_timing.rst, runs/unit_timing_pulse.rst, runs/closure.rst, runs/lane_override.rst |
 | Shell placed alone in its regions | timing not met | ddffc44 shell, seed 1 (run 36): `sys_clk` 109.5 of 115 MHz, `cap_l_clk` 154.3 of 161, every other raised target met (`proc_clk` 133.7 of 92, `cap_r_clk` 180.6, `eth_rx_clk` 168.5, `eth_tx_clk` 154.7), hold 0, 13 of 27,560 constrained cells one tile outside their region, 11.3 min; seeds 2 and 3 stalled in the placer; `make full` gave the same run again | `make shell-place`, ddffc44; runs/shell_alone.rst |
@@ -86,7 +86,7 @@ Figures below name the run and commit they come from. The test results are those
 | Line coverage of the top-level testbench | met | waveform 95.0 % (4,218 of 4,440 RTL lines), pulse 92.1 % (4,300 of 4,667) | `make coverage` on a clean clone of ddffc44 (96 passed, 1 known miss; inside `make full` 2 tests failed on the 900 s build limit of the loaded machine); runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 4,154 s); pulse: identifier test (1 passed, 3,582 s), both with about 25 jobs on the machine | `make netlist-smoke-images` in `make full`, ddffc44; runs/netlist_smoke.rst |
 | Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` in `make full`, ddffc44 (4 passed, 3,116 s); runs/four_state.rst |
-| Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, 1452729 |
+| Build identifier | 1.0 | page 0 `variant` bits 31:16 read 0x0100, `build` the first 8 hex digits of the commit | tests/tools, tests/top in `.ci/run`, d70dbeb |
 
 ## Known issues
 
@@ -113,3 +113,4 @@ Each item stays here until it is resolved. Targets are those of the requirements
 19. **The abandon of a request on a lost receive FIFO is no longer reached.** Since the receive reset is held off while a request is answered, the receive frame FIFO is held in mid-request only by a unit reset, which resets the bridge and the protocol logic with it. The abandon in `net_bridge` and the return of `net_control` to idle when the FIFO is lost are therefore unreachable, so a planted fault in them would be equivalent. This rests on reading the code.
 20. **Limits of the port-level tests and mends of 7449ab4.** The test of causes recorded during recovery powers the converters down while running and sets both soft resets during that recovery; a stopped sample clock with a soft reset in its wait is not tested on its own. The edge-clock restart is tested at the recovery from a stopped sample clock, not at a capture soft reset, and run and capture_ready after a loss are read in the waveform image only (the shell netlist is the same in both). The receive-buffer test reaches the one-word window of the commit cycle only with the testbench's clock rates and frame gap, and the stable flag is checked with the stability wait shortened to 20 us, so its first millisecond is not checked. The power-up reset rests on the configuration value of one flip-flop, seen in the netlist and the cell model only. The MDIO input is taken on the `sys_clk` edge that raises MDC, with no synchronizer and no row in the timing budgets. The marker's wait for the variant core rests on two windows (31 cycles after a disarm and 32 quiet cycles of the pulse merge) that were derived by reading the stage counts, not proved. Pulses whose events are not complete when `run` falls are dropped without a count, as Channel processing states.
 21. **Limits of the override and size mends of ddffc44.** After a reset of the capture domain the trainer's delays read zero while each DELAYF keeps its taps until the next training, so an override before the first training after that reset steps from a wrong start. The DELAYF behaviour the override relies on (DIRECTION 0 adds delay, a step at the falling edge of MOVE) is that of the project's simulation model; no vendor description of the ports was found in the public documentation searched (runs/lane_override.rst). The unit test of the override drives one side, and the top-level tests override the frame lane and one data lane per side. The energy copy flags of `pulse_events` sit in distributed RAM that a reset does not clear and rely on its configuration value of zero; the old and new forms of the unit gave the same outputs on random stimulus over 4 million cycles on 8 seeds in a comparison testbench that is not committed, because it needs the old RTL. Whether a port-level mend made the worst paths of 7449ab4 longer was judged from the diff and the fan-outs of the 7449ab4 netlist; f2d1c6f was not synthesized again to compare (runs/closure.rst). `pulse_core` and `pulse_histogram` were not timed out of context, and the pulse page's status valid is still formed from the port's request without a register.
+22. **One CI run placed the lock test design differently from this machine.** In the CI run of 12946fd the static placer put the shell cells of `tests/cases/flow/lock_pairs.sv` (seed 1) on other sites than every run here with the same yosys and nextpnr, netlist and seed, whatever the thread count, load or processor count, so `test_lock_gives_a_constant_input_of_a_locked_register_to_m` found a site free that it expected taken and failed. The cause was not found. The test now sets that site itself (d70dbeb), but the images' layout figures and the lock assume that a run repeats on the same inputs and seed, which was seen on this machine only (runs/shell_lock.rst, section The lock test design in CI).
