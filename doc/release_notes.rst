@@ -73,10 +73,11 @@ Every figure below is copied from the README's status table or from the run reco
    samples, any pretriggers                  the link idle and 508.8 us while it streams, first     and ``loss``, 2e5dd81 (Event drain)
                                              write at most 26.8 us after it, model loss 9.12 % at
                                              800 Poisson triggers/s with 509 us
-   trigger-out latency                       19 or 20 samples in the FPGA, 421.9 to 436.5 ns from   tests/top_pulse, ddffc44
-                                             the converter's sampling edge with the converter       (Trigger-out latency)
-                                             model's 16-sample pipeline, both images within one
-                                             sample of each other over realignments
+   trigger-out latency                       19 or 20 samples in the FPGA, 412.5 to 450.0 ns from   tests/top_pulse, ddffc44
+                                             the converter's sampling edge at any phase of its      (Trigger-out latency)
+                                             sample clock with the converter model's 16-sample
+                                             pipeline, both images within one sample of each
+                                             other over realignments
    register bus with tags                    ``rb_ready`` in cycle 7 after ``rb_valid`` for a page  tests/top_units and tests/common,
                                              that answers in the cycle after ``pg_valid``,          9ab183d
                                              ``reg_decoder`` alone 198.1 MHz

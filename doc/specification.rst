@@ -231,10 +231,10 @@ The trigger-out latency is counted from the ADC's analog input to the pin, from 
                                                                   the samples in ``variant_core``
    OR register of the side in the shell, I/O cell    2            mask and OR in front of the
    register                                                       first, one LUT between them
-   total, measured at the pin                        33.8 to 34.9 421.9 to 436.5 ns
+   total, at the pin, any converter phase            33 to 36     412.5 to 450.0 ns
    ================================================= ============ ===============================
 
-The FPGA part is 19 or 20 samples. The stage counts are whole clock periods, and their sum of 35 or 36 samples is about one sample above the measured total. The total was measured in both images from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin, with the converter model's pipeline of 16 samples, over three alignments at swept converter phases each (``test_trigger_out_latency_of_both_images`` in tests/top_pulse, on the RTL of ddffc44): 421.9 to 436.5 ns in the pulse image (122 pulses) and 423.9 to 435.9 ns in the waveform image (9 pulses). The I/O register's delay to the pin is not in the simulation, and Timing budgets gives the routed output path, so the path stays well within the limit of 500 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and the top-level tests hold the whole path of both images within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9).
+The FPGA part is 19 or 20 samples. The pin rises on a ``proc_clk`` edge, and the converter's sample clock shares the source of ``clk_sample`` at any phase from 0 to 12.5 ns, so the total is a whole number of sample periods less that phase. The stage counts are whole periods and sum to 35 or 36 samples. Measured totals were as low as 34 periods less the phase, so over every phase the total lies above 33 samples (412.5 ns) and at most 36 samples (450.0 ns), which is approached at a phase just above zero when the stages sum to 36 samples. The measured totals lie inside that range. They were taken in both images from the converter's sampling edge of the first sample at which the fast filter reaches the threshold to the rise at the pin, with the converter model's pipeline of 16 samples, over three alignments at converter phases swept from 0.3 to 9.1 ns (``test_trigger_out_latency_of_both_images`` in tests/top_pulse, on the RTL of ddffc44): 421.9 to 436.5 ns in the pulse image (122 pulses) and 423.9 to 435.9 ns in the waveform image (9 pulses). The I/O register's delay to the pin is not in the simulation, and Timing budgets gives the routed output path, so the path stays well within the limit of 500 ns. The boundary of ``variant_core`` adds no register to this path. The samples land in the input register of the discriminator, and the crossings of each side land in the shell in one register that holds their masked OR. One LUT forms the pin level from the two side registers, the stretch flag and ``run``, so both sides have the same depth to the pin. The fast filter is a moving sum of up to 8 samples, so a slowly rising pulse reaches the threshold up to 7 samples after its first sample above it. That delay belongs to the filter setting and is the same in both images. The pipeline is identical in both images, so their latencies differ by at most the one sample of the capture start. The lane capture tests hold the pins-to-samples delay within 11 sample periods, and the top-level tests hold the whole path of both images within 500 ns and one sample of spread over realignments at swept converter phases (see Design review, R9).
 
 Recorded contradictions
 ~~~~~~~~~~~~~~~~~~~~~~~

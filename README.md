@@ -82,7 +82,7 @@ Figures below name the run and commit they come from. The test results are those
 | Protocol models | pass | bridge 23,972,271 states, DMA 2,844,352 states; old rules fail as intended | `make model`, cbb7a00; runs/models.rst |
 | Sustained rate, waveform, 800 triggers/s, 16 channels, 4,096 samples | met | periodic: 0 lost, 106.19 and 106.37 MB/s of UDP payload (coincident and staggered); Poisson: 30 of 383 lost (7.83 %; model 9.12 % with the longest drain measured at the pins, 509 us); written plus lost equals offered, no partial event | `make rate` in `make full`, ddffc44; runs/rate.rst; drain and model loss `tests/top/measure_figures.py`, 2e5dd81, runs/measured_figures.rst |
 | Sustained rate, pulse, 250,000 counts/s on 16 channels, list mode | met | 20 ms periodic: 80,000 of 80,000 written, 65.43 MB/s of UDP payload; Poisson 0 lost, 3,297 merged by pile-up; 5 ms runs with all 16 histograms dumped in mid-run: 0 list-mode events lost (912.6 us periodic, 865.2 us Poisson dump time) | `make rate-pulse` in `make full`, ddffc44; runs/rate_pulse.rst |
-| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 421.9 to 436.5 ns from the converter's sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), ddffc44; runs/measured_figures.rst |
+| Trigger-out latency (R9, R13) | met in simulation | 19 or 20 samples in the FPGA through one OR register per side and one LUT before the I/O register; 412.5 to 450.0 ns (33 to 36 samples) at any phase of the converter's sample clock, from its sampling edge of the first sample at which the fast filter reaches the threshold, with the converter model's 16-sample pipeline; measured 421.9 to 436.5 ns at phases of 0.3 to 9.1 ns, both images within one sample of each other over realignments | `test_trigger_out_latency_of_both_images` (tests/top_pulse), ddffc44; runs/measured_figures.rst; range over every phase in Specification, Timestamps and latencies |
 | Line coverage of the top-level testbench | met | waveform 95.0 % (4,218 of 4,440 RTL lines), pulse 92.1 % (4,300 of 4,667) | `make coverage` on a clean clone of ddffc44 (96 passed, 1 known miss; inside `make full` 2 tests failed on the 900 s build limit of the loaded machine); runs/coverage.rst |
 | Smoke test on the synthesized netlist | pass | waveform: identifier test and a session with the arm and 2 events equal to the model (2 passed, 4,154 s); pulse: identifier test (1 passed, 3,582 s), both with about 25 jobs on the machine | `make netlist-smoke-images` in `make full`, ddffc44; runs/netlist_smoke.rst |
 | Four-state run (Icarus) | pass | 0 unknown values on 47 pins and the listed unit handshakes after the reset, each image with a session, the arm and one pulse per side | `make four-state` in `make full`, ddffc44 (4 passed, 3,116 s); runs/four_state.rst |
