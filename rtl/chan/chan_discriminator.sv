@@ -33,6 +33,23 @@ module chan_discriminator (
       run0 <= run;
     end
 
+  // Settings are registered beside the logic that reads them, so that their
+  // copy in the settings tree, which may lie far away, pulls no datapath with
+  // it. A new value therefore takes effect a cycle later.
+  logic               polarity_held;
+  logic signed [15:0] threshold_held;
+  logic [11:0]        holdoff_held;
+  logic [3:0]         remaining_shift;
+
+  // k is 4 to 15, as the registers limit it, so every shift by k takes its
+  // first four bits as a fixed shift and selects only the rest
+  always_ff @(posedge clk) begin
+    polarity_held   <= polarity;
+    threshold_held  <= threshold;
+    holdoff_held    <= holdoff;
+    remaining_shift <= bl_shift - 4'd4;
+  end
+
   // The moving sum adds each sample and drops the one L samples back, so a
   // new length is taken only while no run is going on. The stages up to the
   // scaled sum must be empty too, because the last sums of a run are still
@@ -59,7 +76,7 @@ module chan_discriminator (
       for (int i = 1; i <= 8; i++)
         taps[i] <= '0;
     end else begin
-      v1    <= polarity ? -16'(x0) : 16'(x0);
+      v1    <= polarity_held ? -16'(x0) : 16'(x0);
       live1 <= 1'b1;
       x1    <= x0;
       taps[1] <= v1;
@@ -130,21 +147,16 @@ module chan_discriminator (
   logic               settle4;
   logic [10:0]        count4;
   logic signed [13:0] x4;
-  logic [3:0]         remaining_shift;
   logic signed [31:0] level;
   logic signed [15:0] level_int;
 
   assign level_int       = level[31:16];
   assign scaled          = 16'(sum3 >>> length_code);
   assign fast_next       = scaled - level_int;
-  assign hit_difference  = 18'(fast_next) - 18'(threshold);
-  assign keep_difference = 18'(fast_next) - 18'(threshold >>> 1);
+  assign hit_difference  = 18'(fast_next) - 18'(threshold_held);
+  assign keep_difference = 18'(fast_next) - 18'(threshold_held >>> 1);
 
   assign settle4 = !count4[10];
-
-  // k is 4 to 15, as the registers limit it, so every shift by k takes its
-  // first four bits as a fixed shift and selects only the rest
-  assign remaining_shift = bl_shift - 4'd4;
 
   always_ff @(posedge clk)
     if (rst || !live3) begin
@@ -212,8 +224,8 @@ module chan_discriminator (
       hold      <= '0;
       hold_zero <= 1'b1;
     end else if (cross_next) begin
-      hold      <= holdoff;
-      hold_zero <= holdoff == '0;
+      hold      <= holdoff_held;
+      hold_zero <= holdoff_held == '0;
     end else if (!hold_zero) begin
       hold      <= hold - 1'b1;
       hold_zero <= hold == 12'd1;

@@ -25,9 +25,10 @@ module pulse_channel (
   input  logic [7:0]         cfd_fraction,
   input  logic               hist_pileup,
 
-  // R + G, max(I, 17) and the fit mask of the shift, formed in pulse_settings
+  // R + G, the distance max(K + 1, I, 17) to completion and the fit mask of
+  // the shift, formed in pulse_settings
   input  logic [10:0]        length2,
-  input  logic [10:0]        window,
+  input  logic [11:0]        completion,
   input  logic [15:0]        fit_mask,
 
   output logic               crossing,
@@ -201,7 +202,7 @@ module pulse_channel (
     .rst             (proc_rst),
     .peak            (peak),
     .pileup          (pileup),
-    .window          (window),
+    .completion      (completion),
     .hist_pileup     (hist_pileup),
     .timestamp       (timestamp),
     .live26          (live26),

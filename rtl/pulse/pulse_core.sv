@@ -102,7 +102,7 @@ module pulse_core (
   // Settings reach proc_clk one channel at a time through one handshake, each
   // copy with the global settings beside it. Every channel keeps its own
   // registers, loaded when a copy of its channel arrives.
-  logic [15:0][208:0] settings_p;
+  logic [15:0][209:0] settings_p;
   logic [15:0]        loaded;
   logic [15:0]        list_enable_p;
   logic [15:0][3:0]   histogram_clear_p;
@@ -153,7 +153,7 @@ module pulse_core (
   logic [15:0]        host_done;
   logic [15:0]        dump_start;
   logic               dump_allow;
-  logic               dump_offered;
+  logic               window_read;
   logic [15:0]        dump_done;
   logic [15:0][31:0]  read_data;
   logic [3:0][47:0]   timestamp_group;
@@ -188,7 +188,7 @@ module pulse_core (
     logic [15:0]        bl_weight_p;
     logic               hist_pileup_p;
     logic [10:0]        length2_p;
-    logic [10:0]        window_p;
+    logic [11:0]        completion_p;
     logic [15:0]        fit_mask_p;
     logic               channel_rst;
     logic               histogram_rst;
@@ -200,7 +200,7 @@ module pulse_core (
     assign {polarity_p, fast_length_p, bl_shift_p, holdoff_p, threshold_p,
             cfd_delay_p, cfd_fraction_p, rise_p, pole_zero_p, energy_shift_p,
             gain_p, peak_p, pileup_p, pulse_threshold_p, bl_holdoff_p, bl_weight_p,
-            hist_pileup_p, length2_p, window_p, fit_mask_p} = settings_p[c];
+            hist_pileup_p, length2_p, completion_p, fit_mask_p} = settings_p[c];
 
     // Each channel and each histogram has its own copy of the processing
     // reset, asserted with it and released one cycle later, so the domain
@@ -245,7 +245,7 @@ module pulse_core (
       .cfd_fraction    (cfd_fraction_p),
       .hist_pileup     (hist_pileup_p),
       .length2         (length2_p),
-      .window          (window_p),
+      .completion      (completion_p),
       .fit_mask        (fit_mask_p),
       .crossing        (crossing[c]),
       .above           (above[c]),
@@ -270,6 +270,15 @@ module pulse_core (
 
     (* keep *) always_ff @(posedge proc_clk)
       host_bin_c <= host_bin;
+
+    // The dump permission is registered beside its histogram as well, a cycle
+    // after the list mode gives it, and never in the cycle in which any window
+    // read takes its issue slot.
+    logic dump_offered;
+
+    (* keep *) always_ff @(posedge proc_clk)
+      if (histogram_rst) dump_offered <= 1'b0;
+      else               dump_offered <= dump_allow && !window_read;
 
     pulse_histogram histogram (
       .clk           (proc_clk),
@@ -405,8 +414,6 @@ module pulse_core (
   // cycle with a window read and both return after the same number of cycles.
   // The answer leaves through the side's register and one more, seven cycles
   // after the strobe in all.
-  logic        window_read;
-  logic        window_issue;
   logic [31:0] side_left;
   logic [31:0] side_right;
   logic [31:0] read_word;
@@ -417,17 +424,13 @@ module pulse_core (
     if (proc_rst) begin
       host_read    <= '0;
       window_read  <= 1'b0;
-      window_issue <= 1'b0;
     end else begin
       host_read    <= far_strobe && far_addr[15] ? 16'd1 << far_addr[14:11] : '0;
       window_read  <= far_strobe && far_addr[15];
-      window_issue <= window_read;
     end
 
   always_ff @(posedge proc_clk)
     host_bin <= far_addr[10:0];
-
-  assign dump_offered = dump_allow && !window_issue;
 
   always_ff @(posedge proc_clk) begin
     logic [31:0] left;

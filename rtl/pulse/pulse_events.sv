@@ -4,7 +4,7 @@ module pulse_events (
 
   input  logic [10:0]        peak,
   input  logic [10:0]        pileup,
-  input  logic [10:0]        window,
+  input  logic [11:0]        completion,
   input  logic               hist_pileup,
 
   input  logic [47:0]        timestamp,
@@ -79,7 +79,6 @@ module pulse_events (
   logic             push;
   logic             complete;
   logic [11:0]      waited;
-  logic [11:0]      span;
 
   logic [50:0]      entry;
   logic [11:0]      due;
@@ -92,7 +91,6 @@ module pulse_events (
   assign occupancy   = write_pointer - read_pointer;
   assign full        = occupancy[INDEX];
   assign push        = wanted26 && !full;
-  assign span        = peak >= window ? 12'(peak) : 12'(window);
   assign waited      = now - done_due[done_pointer[INDEX-1:0]];
   assign complete    = done_pointer != write_pointer && waited < 12'd2048;
 
@@ -106,7 +104,7 @@ module pulse_events (
   always_ff @(posedge clk)
     if (push) begin
       energy_due[write_pointer[INDEX-1:0]] <= {due_round, due[INDEX-1:0]};
-      done_due[write_pointer[INDEX-1:0]]   <= now + span + 12'(peak >= window);
+      done_due[write_pointer[INDEX-1:0]]   <= now + completion;
       marks[write_pointer[INDEX-1:0]]      <= mark;
     end
 
@@ -172,12 +170,12 @@ module pulse_events (
   // block RAM of the queue
   //
   // The upper 36 bits of an entry fill one memory and its low 15 bits a
-  // second one, both written by the push and read at the head's place, where
-  // they are steady while the fraction is divided. The energy keeps its own
+  // second one with the mark, both written by the push and read at the head's
+  // place, where they are steady while the fraction is divided. The energy keeps its own
   // write port in distributed RAM, written by the copy from the ring with
   // the copied bit beside it.
   (* ram_style = "block", no_rw_check *) logic [35:0] stamps [DEPTH];
-  (* ram_style = "block", no_rw_check *) logic [14:0] tails [DEPTH];
+  (* ram_style = "block", no_rw_check *) logic [15:0] tails [DEPTH];
   logic [17:0]      energies [DEPTH];
   logic [35:0]      head_upper;
   logic [14:0]      head_lower;
@@ -188,7 +186,7 @@ module pulse_events (
   always_ff @(posedge clk)
     if (push) begin
       stamps[write_pointer[INDEX-1:0]] <= entry[50:15];
-      tails[write_pointer[INDEX-1:0]]  <= entry[14:0];
+      tails[write_pointer[INDEX-1:0]]  <= {mark, entry[14:0]};
     end
 
   always_ff @(posedge clk)
@@ -197,8 +195,7 @@ module pulse_events (
 
   always_ff @(posedge clk) begin
     head_upper                <= stamps[read_pointer[INDEX-1:0]];
-    head_lower                <= tails[read_pointer[INDEX-1:0]];
-    head_mark                 <= marks[read_pointer[INDEX-1:0]];
+    {head_mark, head_lower}   <= tails[read_pointer[INDEX-1:0]];
     {head_copied, head_taken} <= energies[read_pointer[INDEX-1:0]];
   end
 

@@ -40,7 +40,7 @@ module pulse_registers
 
   logic [4:0]  page;
   logic [8:0]  offset;
-  logic [13:0] window_word;
+  logic [10:0] window_word;
   logic [3:0]  channel;
   logic        global_page;
   logic        window_page;
@@ -50,11 +50,20 @@ module pulse_registers
 
   assign page         = vpg_addr[13:9];
   assign offset       = vpg_addr[8:0];
-  assign window_word  = vpg_addr - (14'(PULSE_PAGE * 512) + 14'(PULSE_WINDOW_BINS));
   assign channel      = page[3:0];
   assign global_page  = page == 5'(PULSE_PAGE);
-  assign window_page  = window_word < 14'(PULSE_WINDOW_BINS_COUNT);
   assign channel_page = page[4];
+
+  // The window fills four whole pages, so it is found from the page number
+  // alone, without a subtraction in the path to the page's ready.
+  localparam int WINDOW_FIRST = PULSE_PAGE + int'(PULSE_WINDOW_BINS) / 512;
+
+  if (int'(PULSE_WINDOW_BINS) % 512 != 0 || PULSE_WINDOW_BINS_COUNT != 2048) begin : window_layout
+    $error("the histogram window must fill four whole pages");
+  end
+
+  assign window_page = page >= 5'(WINDOW_FIRST) && page <= 5'(WINDOW_FIRST + 3);
+  assign window_word = {2'(page - 5'(WINDOW_FIRST)), offset};
 
   // status of the processing domain goes through the bridge: window bins, the
   // merge counts and the channel counts
@@ -63,7 +72,7 @@ module pulse_registers
     status_addr = '0;
     if (window_page) begin
       status_read = 1'b1;
-      status_addr = {1'b1, window_channel, window_word[10:0]};
+      status_addr = {1'b1, window_channel, window_word};
     end else if (global_page && (offset == PULSE_MERGED[8:0] || offset == PULSE_MERGE_LOST[8:0])) begin
       status_read = 1'b1;
       status_addr = {15'd0, offset == PULSE_MERGE_LOST[8:0]};
@@ -353,12 +362,13 @@ module pulse_registers
         pending[16] <= 1'b1;
     end
 
-  // the access of a read, taken in its first cycle
-  logic       read_global;
-  logic       read_channel_page;
-  logic [8:0] read_offset;
-  logic [3:0] read_number;
-  logic [3:0] read_tag;
+  // The access of a read is taken in its first cycle, its field decoded
+  // there to one select bit, so that the answer is an AND-OR of the fields.
+  localparam int ANSWERS = 22;
+
+  logic [ANSWERS-1:0] read_select;
+  logic [3:0]        read_number;
+  logic [3:0]        read_tag;
 
   always_ff @(posedge clk)
     if (rst) reading <= 1'b0;
@@ -366,11 +376,40 @@ module pulse_registers
 
   always_ff @(posedge clk)
     if (local_read) begin
-      read_global       <= global_page;
-      read_channel_page <= channel_page;
-      read_offset       <= offset;
       read_number       <= channel;
       read_tag          <= vpg_tag;
+      read_select       <= '0;
+      if (global_page)
+        case (offset)
+          PULSE_LIST_MODE[8:0]:        read_select[0] <= 1'b1;
+          PULSE_WINDOW[8:0]:           read_select[1] <= 1'b1;
+          PULSE_HISTOGRAM_STATUS[8:0]: read_select[2] <= 1'b1;
+          PULSE_WRITTEN[8:0], PULSE_REFUSED[8:0], PULSE_ABORTED[8:0], PULSE_DUMPS[8:0],
+          PULSE_DUMPS_REFUSED[8:0]:    read_select[3] <= 1'b1;
+          default: ;
+        endcase
+      else if (channel_page)
+        case (offset)
+          PULSE_CHANNEL_POLARITY:        read_select[4] <= 1'b1;
+          PULSE_CHANNEL_FAST_LENGTH:     read_select[5] <= 1'b1;
+          PULSE_CHANNEL_BL_SHIFT:        read_select[6] <= 1'b1;
+          PULSE_CHANNEL_HOLDOFF:         read_select[7] <= 1'b1;
+          PULSE_CHANNEL_THRESHOLD:       read_select[8] <= 1'b1;
+          PULSE_CHANNEL_CFD:             read_select[9] <= 1'b1;
+          PULSE_CHANNEL_SHAPING:         read_select[10] <= 1'b1;
+          PULSE_CHANNEL_POLE_ZERO:       read_select[11] <= 1'b1;
+          PULSE_CHANNEL_ENERGY_SHIFT:    read_select[12] <= 1'b1;
+          PULSE_CHANNEL_GAIN:            read_select[13] <= 1'b1;
+          PULSE_CHANNEL_PEAK:            read_select[14] <= 1'b1;
+          PULSE_CHANNEL_PILEUP:          read_select[15] <= 1'b1;
+          PULSE_CHANNEL_PULSE_THRESHOLD: read_select[16] <= 1'b1;
+          PULSE_CHANNEL_BL_HOLDOFF:      read_select[17] <= 1'b1;
+          PULSE_CHANNEL_BL_WEIGHT:       read_select[18] <= 1'b1;
+          PULSE_CHANNEL_HISTOGRAM:       read_select[19] <= 1'b1;
+          PULSE_CHANNEL_REFUSAL:         read_select[20] <= 1'b1;
+          PULSE_CHANNEL_REFUSALS:        read_select[21] <= 1'b1;
+          default: ;
+        endcase
     end
 
   // producer counts of the list mode, read from its distributed RAM
@@ -389,6 +428,38 @@ module pulse_registers
     for (int c = 0; c < 16; c++)
       clearing[c] = histogram_clear[c] != clear_done[c] || !settled || peer_down;
 
+  logic [ANSWERS-1:0][31:0] field_value;
+  logic [31:0]             selected;
+
+  assign field_value[0]  = 32'(list_enable);
+  assign field_value[1]  = 32'(window_channel);
+  assign field_value[2]  = {dump_request, clearing};
+  assign field_value[3]  = count_value;
+  assign field_value[4]  = 32'(polarity_copy[read_channel]);
+  assign field_value[5]  = 32'(fast_copy[read_channel]);
+  assign field_value[6]  = 32'(shift_copy[read_channel]);
+  assign field_value[7]  = 32'(holdoff_copy[read_channel]);
+  assign field_value[8]  = 32'(threshold_copy[read_channel]);
+  assign field_value[9]  = {16'd0, cfd_copy[read_channel][11:4], 4'd0, cfd_copy[read_channel][3:0]};
+  assign field_value[10] = {5'd0, shaping_copy[read_channel][21:11], 5'd0, shaping_copy[read_channel][10:0]};
+  assign field_value[11] = 32'(pole_zero_copy[read_channel]);
+  assign field_value[12] = 32'(energy_copy[read_channel]);
+  assign field_value[13] = 32'(gain_copy[read_channel]);
+  assign field_value[14] = 32'(peak_copy[read_channel]);
+  assign field_value[15] = 32'(pileup_copy[read_channel]);
+  assign field_value[16] = 32'(pulse_copy[read_channel]);
+  assign field_value[17] = 32'(bl_holdoff_copy[read_channel]);
+  assign field_value[18] = 32'(bl_weight_copy[read_channel]);
+  assign field_value[19] = 32'(histogram_copy[read_channel]);
+  assign field_value[20] = 32'(refusal[read_number]);
+  assign field_value[21] = refusals_before;
+
+  always_comb begin
+    selected = '0;
+    for (int f = 0; f < ANSWERS; f++)
+      selected = selected | (field_value[f] & {32{read_select[f]}});
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       local_ready <= 1'b0;
@@ -396,59 +467,8 @@ module pulse_registers
       local_tag   <= '0;
     end else begin
       local_ready <= local_write || reading;
-      local_data  <= '0;
+      local_data  <= reading ? selected : '0;
       local_tag   <= reading ? read_tag : vpg_tag;
-      if (reading) begin
-        if (read_global)
-          case (read_offset)
-            PULSE_LIST_MODE[8:0]:        local_data <= 32'(list_enable);
-            PULSE_WINDOW[8:0]:           local_data <= 32'(window_channel);
-            PULSE_HISTOGRAM_STATUS[8:0]: local_data <= {dump_request, clearing};
-            PULSE_WRITTEN[8:0], PULSE_REFUSED[8:0], PULSE_ABORTED[8:0], PULSE_DUMPS[8:0],
-            PULSE_DUMPS_REFUSED[8:0]:    local_data <= count_value;
-            default: ;
-          endcase
-        else if (read_channel_page)
-          case (read_offset)
-            PULSE_CHANNEL_POLARITY:
-              local_data <= 32'(polarity_copy[read_channel]);
-            PULSE_CHANNEL_FAST_LENGTH:
-              local_data <= 32'(fast_copy[read_channel]);
-            PULSE_CHANNEL_BL_SHIFT:
-              local_data <= 32'(shift_copy[read_channel]);
-            PULSE_CHANNEL_HOLDOFF:
-              local_data <= 32'(holdoff_copy[read_channel]);
-            PULSE_CHANNEL_THRESHOLD:
-              local_data <= 32'(threshold_copy[read_channel]);
-            PULSE_CHANNEL_CFD:
-              local_data <= {16'd0, cfd_copy[read_channel][11:4], 4'd0, cfd_copy[read_channel][3:0]};
-            PULSE_CHANNEL_SHAPING:
-              local_data <= {5'd0, shaping_copy[read_channel][21:11], 5'd0, shaping_copy[read_channel][10:0]};
-            PULSE_CHANNEL_POLE_ZERO:
-              local_data <= 32'(pole_zero_copy[read_channel]);
-            PULSE_CHANNEL_ENERGY_SHIFT:
-              local_data <= 32'(energy_copy[read_channel]);
-            PULSE_CHANNEL_GAIN:
-              local_data <= 32'(gain_copy[read_channel]);
-            PULSE_CHANNEL_PEAK:
-              local_data <= 32'(peak_copy[read_channel]);
-            PULSE_CHANNEL_PILEUP:
-              local_data <= 32'(pileup_copy[read_channel]);
-            PULSE_CHANNEL_PULSE_THRESHOLD:
-              local_data <= 32'(pulse_copy[read_channel]);
-            PULSE_CHANNEL_BL_HOLDOFF:
-              local_data <= 32'(bl_holdoff_copy[read_channel]);
-            PULSE_CHANNEL_BL_WEIGHT:
-              local_data <= 32'(bl_weight_copy[read_channel]);
-            PULSE_CHANNEL_HISTOGRAM:
-              local_data <= 32'(histogram_copy[read_channel]);
-            PULSE_CHANNEL_REFUSAL:
-              local_data <= 32'(refusal[read_number]);
-            PULSE_CHANNEL_REFUSALS:
-              local_data <= refusals_before;
-            default: ;
-          endcase
-      end
     end
 
 endmodule

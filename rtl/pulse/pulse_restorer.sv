@@ -17,6 +17,15 @@ module pulse_restorer (
   output logic               saturated26
 );
 
+  // settings registered beside their logic, as in the discriminator
+  logic [11:0] holdoff_held;
+  logic [15:0] weight_held;
+
+  always_ff @(posedge clk) begin
+    holdoff_held <= bl_holdoff;
+    weight_held  <= bl_weight;
+  end
+
   // hold-off after the last pabove
   logic [11:0] hold;
   logic        hold_zero;
@@ -29,8 +38,8 @@ module pulse_restorer (
       hold      <= '0;
       hold_zero <= 1'b1;
     end else if (pabove8) begin
-      hold      <= bl_holdoff;
-      hold_zero <= bl_holdoff == '0;
+      hold      <= holdoff_held;
+      hold_zero <= holdoff_held == '0;
     end else if (!hold_zero) begin
       hold      <= hold - 1'b1;
       hold_zero <= hold == 12'd1;
@@ -52,7 +61,7 @@ module pulse_restorer (
   assign level_int  = 35'(level >>> 16);
   assign difference = 36'(y23) - 36'(level_int);
   assign step_fits  = difference[35:17] == '0 || difference[35:17] == '1;
-  assign product    = step * $signed({1'b0, bl_weight});
+  assign product    = step * $signed({1'b0, weight_held});
 
   always_ff @(posedge clk)
     if (rst) begin

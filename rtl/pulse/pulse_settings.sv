@@ -7,7 +7,7 @@ module pulse_settings (
 
   input  logic               proc_clk,
   input  logic               proc_rst,
-  output logic [15:0][208:0] channel_settings,
+  output logic [15:0][209:0] channel_settings,
   output logic [15:0]        channel_loaded,
   output logic [80:0]        global_settings,
   output logic               global_loaded
@@ -91,17 +91,21 @@ module pulse_settings (
     logic [10:0]  rise;
     logic [10:0]  flat;
     logic [4:0]   energy_shift;
+    logic [10:0]  peak;
     logic [10:0]  pileup;
     logic [10:0]  length2;
     logic [10:0]  window;
+    logic [11:0]  completion;
     logic [15:0]  fit_mask;
 
     assign rise         = staged[134:124];
     assign flat         = staged[123:113];
     assign energy_shift = staged[88:84];
+    assign peak         = staged[66:56];
     assign pileup       = staged[55:45];
     assign length2      = rise + flat;
     assign window       = pileup > 11'd17 ? pileup : 11'd17;
+    assign completion   = peak >= window ? 12'(peak) + 1'b1 : 12'(window);
     assign fit_mask     = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
 
     (* keep *) always_ff @(posedge proc_clk)
@@ -124,7 +128,7 @@ module pulse_settings (
 
       always_ff @(posedge proc_clk)
         if (staged_valid && staged_channel == 2'(k))
-          channel_settings[C] <= {staged[181:124], staged[112:0], length2, window, fit_mask};
+          channel_settings[C] <= {staged[181:124], staged[112:0], length2, completion, fit_mask};
 
       always_ff @(posedge proc_clk)
         channel_loaded[C] <= !hold && (channel_loaded[C] || (staged_valid && staged_channel == 2'(k)));

@@ -62,9 +62,15 @@ module pulse_shaper (
   end
 
   // polarity, rail flag and moving-sum delay line
+  //
+  // The polarity is registered beside the negation, as in the discriminator.
+  logic               polarity_held;
   logic signed [15:0] v2;
   logic               rail2;
   logic signed [15:0] taps [1:8];
+
+  always_ff @(posedge clk)
+    polarity_held <= polarity;
 
   always_ff @(posedge clk)
     if (rst || !run1) begin
@@ -74,7 +80,7 @@ module pulse_shaper (
       for (int i = 1; i <= 8; i++)
         taps[i] <= '0;
     end else begin
-      v2    <= polarity ? -16'(x1) : 16'(x1);
+      v2    <= polarity_held ? -16'(x1) : 16'(x1);
       live2 <= 1'b1;
       rail2 <= x1 == -14'sd8192 || x1 == 14'sd8191;
       taps[1] <= v2;

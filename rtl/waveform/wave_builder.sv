@@ -396,9 +396,15 @@ module wave_builder (
   logic abandon;
   logic check;
 
-  assign finished = (state == HEADER || state == RECORDS) && !stop && last_word;
   assign refusal  = state == REQUEST && !prod_grant && prod_refuse;
   assign abandon  = prod_abort;
+
+  // The end of an event is counted a cycle later, so the producer's ready
+  // does not reach the enables of the count.
+  always_ff @(posedge clk)
+    if (rst) finished <= 1'b0;
+    else     finished <= (state == HEADER || state == RECORDS) && !stop && last_word;
+
   always_ff @(posedge clk)
     if (rst) check <= 1'b0;
     else     check <= state == SIZE && unread != '0 && lowest_fresh && (record_match & lowest_unread) == '0;

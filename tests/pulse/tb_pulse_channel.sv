@@ -35,10 +35,12 @@ module tb_pulse_channel #(
   // formed by pulse_settings in the core
   logic [10:0]        length2;
   logic [10:0]        window;
+  logic [11:0]        completion;
   logic [15:0]        fit_mask;
 
   assign length2  = rise + flat;
   assign window   = pileup > 11'd17 ? pileup : 11'd17;
+  assign completion = peak >= window ? 12'(peak) + 1'b1 : 12'(window);
   assign fit_mask = energy_shift[4] ? '0 : 16'hffff << energy_shift[3:0];
 
   logic               crossing;
