@@ -251,7 +251,7 @@ Each channel keeps its pulses in a queue of 32 places from the pulse's ``pcross`
 Settings changed in a run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A setting other than ``fast_length``, ``rise`` and ``flat`` that is written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
+A setting other than ``fast_length``, ``rise`` and ``flat`` that is written while the channel runs takes effect at one sample ``n0`` of the channel, which Interface bounds by two round trips of the settings copy after the write and one sample more for the polarity, ``T``, both hold-offs, ``k`` and the restorer weight, which are registered once more in the channel. Samples before ``n0`` are processed with the old value and samples from ``n0`` on with the new one. The slope threshold ``U`` therefore decides ``pabove[n]``, and with it the restorer's hold, with its new value from ``n0`` on. A pulse takes the peak delay ``K`` in force at its ``pcross`` ``u``, so its energy sample is ``u + K(u)`` and it is complete at ``u + max(K(u), I - 1, 16)``. A pulse already in flight keeps its delay, also when a later pulse's energy sample then comes first. The reference model applies changes of ``K`` and ``U`` at a given sample and the other settings per run.
 
 .. table:: Resources of one pulse channel
 

@@ -380,6 +380,8 @@ Settings, timestamps, resets and the record read reach the 16 channels through r
                             coincidence, an 8:1 select register per side
    window read (pulse)      one-hot read register, one register beside each            2 from the strobe
                             histogram
+   dump permission (pulse)  the list mode's register, one register beside each         1, and none in the cycle in
+                            histogram                                                  which a window read issues
    timestamps               boundary register of ``variant_core``, one register of     3 from the shell's replica
                             each group of four, one register of each channel
    processing reset         boundary copy in ``variant_core``, one copy per channel    asserted at once, released 3

@@ -212,7 +212,7 @@ module pulse_listmode #(
   );
 
   // The histogram reads its bins in order while dump_allow is set. Up to about
-  // eight reads are still on their way when it falls, so it falls at 12 words
+  // nine reads are still on their way when it falls, so it falls at 12 words
   // in a crossing of 32.
   logic [5:0] dump_level;
   logic       dump_push_full;
