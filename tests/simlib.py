@@ -136,3 +136,17 @@ def workdir(name):
     path = BUILD / "run" / name / str(os.getpid())
     path.mkdir(parents=True, exist_ok=True)
     return path
+
+
+def planted_copy(source, old, new, name):
+    """a copy of one source with one line changed, for a check that must fail on it"""
+    source = pathlib.Path(source)
+    text = source.read_text()
+    if text.count(old) != 1:
+        raise SimError(f"the text to change is found {text.count(old)} times in {source}")
+    path = BUILD / "planted" / name / source.name
+    path.parent.mkdir(parents=True, exist_ok=True)
+    changed = text.replace(old, new)
+    if not path.exists() or path.read_text() != changed:
+        path.write_text(changed)
+    return path
