@@ -408,7 +408,7 @@ Pulse core
 Settings
 ~~~~~~~~
 
-Every setting is held once in each domain. In ``sys_clk`` the 182 bits of channel settings live in distributed RAM, one entry per channel and register, which also serves the read back. In the 256 cycles after the release of ``sys_rst`` the page writes every entry with its reset value and takes no access. In ``proc_clk`` each channel has its own registers, which ``pulse_settings`` loads. It is the handshake of ``toggle_xfer`` with a held copy of 267 bits, which are the channel number, the 182 bits of one channel as they are in the RAM and the 81 bits of list-mode enables, histogram clear counts and count clear. A cycle after a copy arrives, the global settings load from the held copy. In the same cycle the channel's part lands in one register of each group of four channels, loaded by a flag of that group, and in the next cycle the registers of that channel load from its group's register together with three values that every channel would otherwise form for itself: ``R + G`` for the second delay line, ``max(I, 17)`` for the completion of a pulse and the mask of the range test that precedes the clamp of ``t``. The channel registers have no reset. Only their ``loaded`` flags are cleared by a reset of either end.
+Every setting has one copy in each domain, which its logic reads directly or through one more register. In ``sys_clk`` the 182 bits of channel settings live in distributed RAM, one entry per channel and register, which also serves the read back. In the 256 cycles after the release of ``sys_rst`` the page writes every entry with its reset value and takes no access. In ``proc_clk`` each channel has its own registers, which ``pulse_settings`` loads. It is the handshake of ``toggle_xfer`` with a held copy of 267 bits, which are the channel number, the 182 bits of one channel as they are in the RAM and the 81 bits of list-mode enables, histogram clear counts and count clear. A cycle after a copy arrives, the global settings load from the held copy. In the same cycle the channel's part lands in one register of each group of four channels, loaded by a flag of that group, and in the next cycle the registers of that channel load from its group's register together with three values that every channel would otherwise form for itself: ``R + G`` for the second delay line, ``max(K + 1, I, 17)``, from which the completion of a pulse is counted, and the mask of the range test that precedes the clamp of ``t``. The polarity, ``T``, both hold-offs, ``k`` and the restorer weight are registered once more beside the logic that reads them, so that the channel registers can lie apart from it. The channel registers have no reset. Only their ``loaded`` flags are cleared by a reset of either end.
 
 A write marks its channel, or the global settings, as pending, and every release of ``sys_rst`` or ``proc_rst`` marks all of them. While the handshake is free, the lowest pending channel is copied, so a release copies the 16 channels in turn. A read of the page's own registers takes the RAM in the cycles of its access, and the copy waits. A write of any register waits while a copy is pending and the processing domain is out of reset, so every write reaches ``proc_clk`` within two round trips of the handshake. A channel runs and arms only once its own copy has arrived after the last release (``loaded``), and the histograms start once the first copy has arrived.
 

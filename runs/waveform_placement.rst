@@ -1,7 +1,7 @@
 Placement of the waveform image
 ===============================
 
-``waveform_placement.png`` beside this record shows the routed placement of commit ddffc44, seed 2, placed with the shell lock of that commit and the site plan by ``make full`` (Closure, Both images after the override and size mends), the first run to meet every clock. ``pulse_placement.png`` shows the pulse image of the same run, seed 2. It was drawn by ``tools/placement_png.py`` from the routed netlist. Each tile of the 127 x 96 grid takes the colour of the unit with most cells in it. The top edge of the picture is the top of the die (banks 0 and 1, RGMII), the left and right edges hold the two ADC sides, and the SDRAM pins sit at the lower left and lower right.
+``waveform_placement.png`` beside this record shows the routed placement of commit 7a52586, seed 3, placed with the shell lock and the site plan by ``make full`` (Closure, Both images after the size and route mends), the run of that commit that meets every clock. ``pulse_placement.png`` shows the pulse image of the same run, seed 1, the only pulse seed of that run that routed. It was drawn by ``tools/placement_png.py`` from the routed netlist. Each tile of the 127 x 96 grid takes the colour of the unit with most cells in it. The top edge of the picture is the top of the die (banks 0 and 1, RGMII), the left and right edges hold the two ADC sides, and the SDRAM pins sit at the lower left and lower right.
 
 .. table:: Colours
 
