@@ -28,33 +28,32 @@ Both images stream their records over UDP and trigger the trigger-out pin from t
 Measured figures
 ----------------
 
-Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of d70dbeb, and the place and route runs, the release simulations and the coverage are those of ``make full`` on a clean clone of ddffc44.
+Every figure below is copied from the README's status table or from the run record named with it, with the command and commit of its run. The test figures are those of ``.ci/run`` on a clean clone of 9777bad, and the place and route runs, the release simulations and the coverage are those of ``make full`` on a clean clone of 7a52586.
 
 .. table:: Tests and checks
 
    ================================ ================================================ ==========================================
    Item                             Result                                           Run
    ================================ ================================================ ==========================================
-   test suites                      623 passed, 3 known misses (strict xfail)        ``.ci/run``, d70dbeb
-   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, d70dbeb
-   lint, pin plan, register map,    pass                                             ``.ci/run``, d70dbeb
+   test suites                      633 passed, 3 known misses (strict xfail)        ``.ci/run``, 9777bad
+   planted faults                   21 of 21 active faults caught, 5 equivalent      ``.ci/run``, 9777bad
+   lint, pin plan, register map,    pass                                             ``.ci/run``, 9777bad
    documents, site plan
    shell netlist across images      one hash for the waveform, pulse and golden      ``make shell-check`` in ``.ci/run``,
-                                    shells                                           d70dbeb
+                                    shells                                           9777bad
    protocol models                  bridge 23,972,271 states, DMA 2,844,352 states,  ``make model``, cbb7a00 (Protocol model
                                     the old rules fail as intended                   runs)
-   packing                          124 I/O, every port on its pin, waveform 58,886  ``make pack`` in ``.ci/run``, d70dbeb
-                                    logic cells (70 %), pulse 69,404 (83 %)
-   flash assembly and boot address  pass with the routed waveform and golden images  ``tools/flash_image.py`` by hand, ddffc44
-                                    of seed 1 and the pulse image of seed 2, every   (Timing closure, Both images after the
-                                    slot read back                                   override and size mends)
-   line coverage of the top-level   waveform 95.0 % (4,218 of 4,440 RTL lines),      ``make coverage``, ddffc44
-   testbench                        pulse 92.1 % (4,300 of 4,667)
+   packing                          124 I/O, every port on its pin, waveform 58,956  ``make pack`` in ``.ci/run``, 9777bad
+                                    logic cells (70 %), pulse 68,990 (82 %)
+   flash assembly and boot address  pass with the routed waveform, golden and pulse  ``make flash`` in ``make full``, 7a52586
+                                    images of seed 1, every slot read back
+   line coverage of the top-level   waveform 95.0 % (4,226 of 4,448 RTL lines),      ``make coverage``, 7a52586
+   testbench                        pulse 92.4 % (4,307 of 4,660)
    smoke test on the synthesized    waveform identifier test and a session with the  ``make netlist-smoke-images`` in
-   netlist                          arm and 2 events equal to the model, pulse       ``make full``, ddffc44
+   netlist                          arm and 2 events equal to the model, pulse       ``make full``, 7a52586
                                     identifier test
    four-state run (Icarus)          0 unknown values on 47 pins and the listed unit  ``make four-state`` in ``make full``,
-                                    handshakes after the reset, both images          ddffc44
+                                    handshakes after the reset, both images          7a52586
    ================================ ================================================ ==========================================
 
 .. table:: Rates and latency
@@ -91,31 +90,29 @@ Every figure below is copied from the README's status table or from the run reco
    ========= ======================= ======== ================ =========== ==========================
    Image     LUT4                    FF       EBR              Multipliers Run
    ========= ======================= ======== ================ =========== ==========================
-   waveform  53,219 (120 % of the    46,601   139 (90 % of     16          ``make synth``, ddffc44
+   waveform  53,289 (120 % of the    47,130   139 (90 % of     16          ``make synth``, 7a52586
              44,500 estimate)                 154)
-   pulse     56,201 (115 % of the    46,598   159 (130 % of    96          ``make synth VARIANT=pulse``,
-             48,800 estimate)                 122)                         ddffc44
+   pulse     56,015 (115 % of the    47,600   159 (130 % of    96          ``make synth VARIANT=pulse``,
+             48,800 estimate)                 122)                         7a52586
    ========= ======================= ======== ================ =========== ==========================
 
-The place and route runs are those of ``make full`` on a clean clone of ddffc44: seeds 1 to 4 of both images and seed 1 of the golden image, with router2, the static placer, the site plan and the lock of the shell placed alone. Hold had 0 violations in every routed run, every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 7.00 of 10 ns, and the shell cells sat on the same BEL in both images (Timing closure of the waveform image, section Both images after the override and size mends).
+The place and route runs are those of ``make full`` on a clean clone of 7a52586: seeds 1 to 4 of both images and seed 1 of the golden image, with router2, the static placer, the site plan and the lock of the shell placed alone. The routers of pulse seeds 2 to 4 did not converge and were stopped after 3 hours. Hold had 0 violations in the six routed runs, every clock crossing stayed within its bound, the largest ``sys_clk`` to ``proc_clk`` at 7.23 of 10 ns, and the shell cells sat on the same BEL in both images (Timing closure of the waveform image, section Both images after the size and route mends).
 
-.. table:: Place and route of ddffc44, routed maximum frequency in MHz
+.. table:: Place and route of 7a52586, routed maximum frequency in MHz
 
    ======== ====== ======= ======== ========= ========= ========== ==========
    Image    Seed   sys_clk proc_clk cap_l_clk cap_r_clk eth_rx_clk eth_tx_clk
    ======== ====== ======= ======== ========= ========= ========== ==========
    target          100     80       140       140       125        125
-   waveform 1      95.8    78.0     173.0     173.2     167.0      149.7
-   waveform 2      100.1   80.8     177.3     150.5     143.3      145.8
-   waveform 3      103.6   73.0     173.4     176.1     173.7      142.2
-   waveform 4      94.5    78.9     161.0     173.5     147.1      148.4
-   golden   1      95.8    78.0     173.0     173.2     167.0      149.7
-   pulse    2      85.5    79.9     149.6     147.9     164.7      148.8
-   pulse    3      93.3    71.2     177.0     165.8     153.7      145.8
-   pulse    4      91.5    80.4     165.4     157.8     180.0      148.1
+   waveform 1      104.4   73.1     161.6     181.9     179.6      143.2
+   waveform 2      99.0    81.0     173.0     171.6     166.6      151.0
+   waveform 3      101.3   86.0     181.1     183.5     153.0      147.6
+   waveform 4      95.5    79.9     163.2     142.3     149.8      153.9
+   golden   1      104.4   73.1     161.6     181.9     179.6      143.2
+   pulse    1      96.1    52.4     179.4     143.1     162.3      143.6
    ======== ====== ======= ======== ========= ========= ========== ==========
 
-Waveform seed 2 meets every clock. The committed seed (1) misses ``sys_clk`` and ``proc_clk`` in the waveform image, and the router of the pulse image did not converge on it. No pulse run meets ``sys_clk``.
+Waveform seed 3 meets every clock. The committed seed (1) misses ``proc_clk`` in both images and ``sys_clk`` in the pulse image, and no pulse run meets every clock.
 
 Known issues
 ------------
@@ -127,19 +124,21 @@ The README's list of known issues holds every open item with its cause and figur
    ============================================ ============== ===============================================================
    Area                                         README items   State
    ============================================ ============== ===============================================================
-   timing closure of both images                1 to 6         The committed seed misses ``sys_clk`` and ``proc_clk``, the
-                                                               pulse image misses ``sys_clk`` on every seed, the shell
-                                                               lock comes from a run with cells outside their regions,
-                                                               and ``wave_core`` misses its third of margin alone.
+   timing closure of both images                1 to 6         The committed seed misses ``proc_clk`` in both images and
+                                                               ``sys_clk`` in the pulse image, no pulse run meets every
+                                                               clock, the shell lock comes from a run with cells outside
+                                                               their regions, and ``wave_core`` and ``pulse_channel`` miss
+                                                               their third of margin alone.
    resources                                    7              LUT use is above the specification's estimates in both
                                                                images, the pulse image is larger than before the
                                                                port-level mends, and it uses more EBR than the estimate's
                                                                122.
    limits of the release checks                 9, 11, 18,     No image has been loaded into a device, the netlist event
-                                                20, 21, 22     test runs on the waveform netlist only, the four-state run
+                                                20 to 23       test runs on the waveform netlist only, the four-state run
                                                                samples its controls once a nanosecond, some reachable
-                                                               lines have no top-level test, and layout runs were seen to
-                                                               repeat on this machine only.
+                                                               lines have no top-level test, layout runs were seen to
+                                                               repeat on this machine only, and the equivalence tests of
+                                                               the last mends hold only with settings changed while idle.
    assumed figures and arguments                10, 13, 14,    Interface timing rests partly on assumed part figures, the
                                                 15, 16, 19     protocol models leave out some cases, planted fault f001,
                                                                the offset of the ``crossing4`` case and the unreachable
@@ -152,4 +151,4 @@ The README's list of known issues holds every open item with its cause and figur
 Not run for these notes
 -----------------------
 
-``make full`` ran on a clean clone of ddffc44 and was stopped with the router of pulse seed 1 still running, so its last stage did not run: the flash, interface budget and placement checks were made by hand on pulse seed 2 instead, ``make shell-check`` is covered by CI, and ``make site-plan-current`` passed on the same netlists before the run. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of ddffc44.
+``make full`` ran to its end on a clean clone of 7a52586 and failed on the targets that the README's known issues list: the clocks of the routed images, the channel-group estimate of ``floorplan-check``, the shell placed alone, one coverage build on the loaded machine and the flash MISO budget of the pulse image. The coverage was then made alone on the same clone. ``build`` holds the first 32 bits of the commit that an image is built from, so the routed figures above belong to images of 7a52586.

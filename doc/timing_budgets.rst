@@ -97,7 +97,7 @@ The routed paths run from the registers of the flash window to the configuration
    :start-after: .. flash table
    :end-before: .. adc_spi table
 
-MISO setup is the tightest path, because the register that drives MCLK and the MISO register lie far from the corner, so 4 to 5 ns of route are added to both ends of the loop, and the assumed USRMCLK delay has a wide range. A divider of 0 (50 MHz) samples MISO 10 ns after the falling edge, before the flash output can be valid, so the window must be used with a divider of at least 1.
+MISO setup is the tightest path, because the register that drives MCLK and the MISO register lie far from the corner, so 4 to 5 ns of route are added to both ends of the loop, and the assumed USRMCLK delay has a wide range. Its routes are not locked with the shell's placement, so the margin moves with the routing of each image, and the pulse image of the table misses it by 0.14 ns with the USRMCLK delay at the upper end of its assumed range. A divider of 0 (50 MHz) samples MISO 10 ns after the falling edge, before the flash output can be valid, so the window must be used with a divider of at least 1.
 
 ADC SPI
 -------

@@ -5,7 +5,7 @@ Line coverage of the top-level testbench
 
 Four files carry no point in an image and are left out of its table: ``top/clock_gen.sv`` (instances only), ``sdram/sdram_io_reg.sv`` (its process is the fabric stand-in, which is not built with the I/O cells), ``common/async_fifo_ebr.sv`` in the waveform image (used by the pulse list mode only) and ``common/settings_tree.sv`` in the pulse image (used by the waveform core only).
 
-The figures come from ``make coverage`` on a clean clone of ddffc44. Inside ``make full`` the tests gave 94 passed, the known miss and 2 errors, because the build of the pulse testbench with coverage passed its 900 s limit twice with about 25 jobs on the machine; ``make coverage`` alone on the same clone then built it, reused the other runs and gave 96 passed and the known miss in 83 s. The figures of 7449ab4 were 94.9 % and 91.5 %. The earlier figures, 93.1 % and 90.7 % on e8f0b12, had fewer top-level tests.
+The figures come from ``make coverage`` on a clean clone of 7a52586. Inside ``make full`` the tests gave 95 passed, the known miss and 1 failure, because the build of one pulse testbench with coverage passed its 900 s limit with about 25 jobs on the machine; ``make coverage`` alone on the same clone then built it, reused the other runs and gave 96 passed and the known miss. The figures of ddffc44 were 95.0 % and 92.1 %, those of 7449ab4 94.9 % and 91.5 %. The earlier figures, 93.1 % and 90.7 % on e8f0b12, had fewer top-level tests.
 
 Results
 -------
@@ -15,11 +15,11 @@ Results
    ======== ===== ===== =======
    Image    Lines Hit   Percent
    ======== ===== ===== =======
-   waveform 4,440 4,218 95.0
-   pulse    4,667 4,300 92.1
+   waveform 4,448 4,226 95.0
+   pulse    4,660 4,307 92.4
    ======== ===== ===== =======
 
-Both images meet the 90 % target. The pulse image is 2.1 points above it, so a test removed or a unit grown can take it under.
+Both images meet the 90 % target. The pulse image is 2.4 points above it, so a test removed or a unit grown can take it under.
 
 .. table:: Lines per unit
 
@@ -33,7 +33,7 @@ Both images meet the 90 % target. The pulse image is 2.1 points above it, so a t
    waveform capture/lane_side.sv           111   110    99.1
    waveform capture/lane_trainer.sv        261   248    95.0
    waveform capture/lane_word.sv            19    16    84.2
-   waveform chan/chan_discriminator.sv     104   103    99.0
+   waveform chan/chan_discriminator.sv     109   108    99.1
    waveform common/async_fifo.sv            39    39   100.0
    waveform common/link_credit.sv           55    55   100.0
    waveform common/reg_page_port.sv         18    18   100.0
@@ -73,12 +73,12 @@ Both images meet the 90 % target. The pulse image is 2.1 points above it, so a t
    waveform top/timestamp_pair.sv           18    18   100.0
    waveform top/trigger_out.sv              18    18   100.0
    waveform variant/variant_core.sv         67    67   100.0
-   waveform waveform/wave_builder.sv       202   185    91.6
+   waveform waveform/wave_builder.sv       205   188    91.7
    waveform waveform/wave_channel.sv       325   322    99.1
    waveform waveform/wave_coincidence.sv   259   236    91.1
    waveform waveform/wave_core.sv           34    34   100.0
    waveform waveform/wave_registers.sv     200   197    98.5
-   waveform total                         4440  4218    95.0
+   waveform total                         4448  4226    95.0
    pulse    capture/adc_spi.sv              58    57    98.3
    pulse    capture/capture_fifo.sv         42    42   100.0
    pulse    capture/capture_regs.sv        142   101    71.1
@@ -86,7 +86,7 @@ Both images meet the 90 % target. The pulse image is 2.1 points above it, so a t
    pulse    capture/lane_side.sv           111   108    97.3
    pulse    capture/lane_trainer.sv        261   249    95.4
    pulse    capture/lane_word.sv            19    16    84.2
-   pulse    chan/chan_discriminator.sv     104   103    99.0
+   pulse    chan/chan_discriminator.sv     109   108    99.1
    pulse    common/async_fifo.sv            39    39   100.0
    pulse    common/async_fifo_ebr.sv        46    46   100.0
    pulse    common/link_credit.sv           55    55   100.0
@@ -109,16 +109,16 @@ Both images meet the 90 % target. The pulse image is 2.1 points above it, so a t
    pulse    net/net_stream.sv              128   125    97.7
    pulse    net/net_top.sv                  28    28   100.0
    pulse    pulse/pulse_channel.sv          18    18   100.0
-   pulse    pulse/pulse_core.sv             66    66   100.0
+   pulse    pulse/pulse_core.sv             67    67   100.0
    pulse    pulse/pulse_counts.sv           38    38   100.0
    pulse    pulse/pulse_delay.sv            15    15   100.0
-   pulse    pulse/pulse_events.sv          140   140   100.0
+   pulse    pulse/pulse_events.sv          138   138   100.0
    pulse    pulse/pulse_histogram.sv       102    92    90.2
    pulse    pulse/pulse_listmode.sv        240   216    90.0
-   pulse    pulse/pulse_registers.sv       224   170    75.9
-   pulse    pulse/pulse_restorer.sv         44    44   100.0
-   pulse    pulse/pulse_settings.sv         46    46   100.0
-   pulse    pulse/pulse_shaper.sv          218   217    99.5
+   pulse    pulse/pulse_registers.sv       207   167    80.7
+   pulse    pulse/pulse_restorer.sv         47    47   100.0
+   pulse    pulse/pulse_settings.sv         47    47   100.0
+   pulse    pulse/pulse_shaper.sv          220   219    99.5
    pulse    pulse/pulse_side_merge.sv       51    51   100.0
    pulse    pulse/pulse_timing.sv           37    37   100.0
    pulse    sdram/dma_fifo.sv               56    56   100.0
@@ -139,13 +139,13 @@ Both images meet the 90 % target. The pulse image is 2.1 points above it, so a t
    pulse    top/timestamp_pair.sv           18    18   100.0
    pulse    top/trigger_out.sv              18    18   100.0
    pulse    variant/variant_core.sv         67    67   100.0
-   pulse    total                         4667  4300    92.1
+   pulse    total                         4660  4307    92.4
    ======== ============================ ===== ===== =======
 
 Uncovered lines
 ---------------
 
-``build/coverage/uncovered.txt`` lists every line that no test reached (222 in the waveform image, 367 in the pulse image on ddffc44). The three groups below were read on e8f0b12 and have a reason:
+``build/coverage/uncovered.txt`` lists every line that no test reached (222 in the waveform image, 353 in the pulse image on 7a52586). The three groups below were read on e8f0b12 and have a reason:
 
 - ``pulse/pulse_registers.sv`` (54 lines) and ``capture/capture_regs.sv`` (47 lines in each image) return reset values and the ADC setup sequence from functions with a case statement. The case items counted as never reached belong to those functions, which are probably evaluated only while the model is built (not checked further).
 - ``net/net_mdio.sv`` is the MDIO command. ``test_mdio_frames`` in ``tests/top`` now covers all 32 lines in the waveform image; the pulse suite has no such test, so 20 lines stay uncovered there.

@@ -43,3 +43,15 @@ Routed images of 7449ab4
 ------------------------
 
 ``make io-budget IO_BUDGET_RUN=7449ab4`` on seed 1 of both images, placed with the lock of the mended shell, wrote doc/gen/io_budget.rst again. No budget is under zero, and the smallest margins are those of the earlier run but the flash MISO setup, 0.37 ns in place of 0.38: ADC lane eye +/- 0.33 ns, RGMII receive 0.45 ns at the falling edge, RGMII transmit skew 0.37 ns, SDRAM write hold 1.95 ns, ADC SPI read hold 9.26 ns, trigger-out 46.94 ns. Seed 2 was not read.
+
+Routed images of 7a52586
+------------------------
+
+``make io-budget`` in ``make full`` on a clean clone of 7a52586 read seed 1 of both images and wrote doc/gen/io_budget.rst again. The flash MISO setup misses by 0.14 ns in the pulse image and has 0.50 ns in the waveform image, against 0.78 and 0.37 ns on 7449ab4. The shell cells sit on the same sites in both images, but the routes are not locked, and in the pulse image the MISO pin reaches its register 0.4 ns later (4.73 to 5.20 ns against 4.32 to 4.74) while the loop through USRMCLK is 0.2 ns longer. Every other budget keeps the smallest margin of 7449ab4: ADC lane eye +/- 0.33 ns, RGMII receive 0.45 ns at the falling edge, RGMII transmit skew 0.37 ns, SDRAM write hold 1.95 ns and trigger-out 46.94 ns.
+
+::
+
+   io-budget: Configuration flash: MISO setup at the sampling register -0.14 ns (miss)
+   io-budget: ADC SPI: read data hold at the unit 9.57 ns (met)
+
+The miss takes the USRMCLK delay at the upper end of its assumed 3 to 10 ns. It was not mended.
